@@ -1,0 +1,28 @@
+# Karakol-RMC build
+
+SHELL := /bin/bash
+ROOT := $(CURDIR)
+BUILD := build
+THREADS ?= 4
+
+.PHONY: all help
+all: help
+
+help:
+	@echo "targets: sim model synth place route gds signoff ci"
+
+# tool commands and synthesis
+-include tools/tools.mk
+
+# physical flow for both levels
+-include flow/flow.mk
+-include flow/rmc_top/top.mk
+
+# protocol models
+-include model/murphi/model.mk
+
+# testbench runs
+-include tb/tb.mk
+
+# sign-off and own checks
+-include scripts/signoff.mk
