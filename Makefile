@@ -12,7 +12,7 @@ help:
 	@echo "targets: sim model synth place route gds signoff ci"
 
 # tool commands and synthesis
--include tools/tools.mk
+-include tools/*.mk
 
 # physical flow for both levels
 -include flow/flow.mk
@@ -21,8 +21,6 @@ help:
 # protocol models
 -include model/murphi/model.mk
 
-# testbench runs
--include tb/tb.mk
 
 # sign-off and own checks
 -include scripts/signoff.mk
