@@ -1,0 +1,591 @@
+// Bank parked misses and groups
+
+module rmc_miss_buffer
+  import rmc_pkg::*;
+#(
+  parameter int ENTRIES = 32
+) (
+  input  logic                 clk,
+  input  logic                 rst,
+  input  logic                 scan_en,
+
+  // lookup pipeline
+  input  logic [PAGE_W-1:0]    e4_page,
+  input  logic                 e5_lookup,
+  input  logic                 e5_hit,
+  input  logic                 e5_port,
+  input  logic [PAGE_W-1:0]    e5_page,
+  input  logic [TAG_W-1:0]     e5_tag,
+  input  logic [OPCODE_W-1:0]  e5_opcode,
+  output logic                 park_merge,
+
+  // releases
+  input  logic                 rel_grant,
+  output logic                 rel_valid,
+  output logic                 rel_port,
+  output logic [TAG_W-1:0]     rel_tag,
+  output logic [OPCODE_W-1:0]  rel_opcode,
+  output logic [ENTRY_W-1:0]   rel_entry,
+  output logic                 rel_pending,
+
+  // table reads
+  input  logic                 treq_grant,
+  output logic                 treq_valid,
+  output logic [PAGE_W-1:0]    treq_page,
+  output logic                 treq_pending,
+
+  // fills
+  input  logic                 fill_valid,
+  input  logic [PAGE_W-1:0]    fill_page,
+  input  logic [ENTRY_W-1:0]   fill_entry,
+  output logic                 fill_done,
+  output logic                 fill_drop,
+
+  // updates
+  input  logic                 upd_valid,
+  input  logic [PAGE_W-1:0]    upd_page,
+  input  logic [ENTRY_W-1:0]   upd_entry,
+  output logic                 upd_done,
+  output logic                 upd_drop,
+
+  // SRAM work
+  output logic                 job_start,
+  output logic                 job_update,
+  output logic [PAGE_W-1:0]    job_page,
+  output logic [ENTRY_W-1:0]   job_entry,
+  input  logic                 job_done,
+  input  logic                 job_found,
+  input  logic                 starved,
+
+  // status
+  output logic                 hold,
+  output logic                 busy
+);
+
+  localparam int INDEX_W = $clog2(ENTRIES);
+  localparam int COUNT_W = $clog2(ENTRIES + 1);
+
+  // Lookups that can still reach the bank after hold rises: E1, E2 and
+  // E3 to E5, plus two dispatched while hold travels to the hub, plus one
+  // for the hold register itself.
+  localparam int HOLD_RESERVE = 8;
+
+  typedef enum logic [1:0] {
+    SVC_IDLE,
+    SVC_MATCH,
+    SVC_APPLY,
+    SVC_JOB
+  } svc_state_t;
+
+  function automatic logic [ENTRIES-1:0] lowest(input logic [ENTRIES-1:0] vector);
+    logic seen;
+    seen = 1'b0;
+    for (int i = 0; i < ENTRIES; i++) begin
+      lowest[i] = vector[i] & ~seen;
+      seen = seen | vector[i];
+    end
+  endfunction
+
+  function automatic logic [INDEX_W-1:0] encode(input logic [ENTRIES-1:0] onehot);
+    encode = '0;
+    for (int i = 0; i < ENTRIES; i++) begin
+      if (onehot[i]) begin
+        encode = encode | INDEX_W'(i);
+      end
+    end
+  endfunction
+
+  function automatic logic [COUNT_W-1:0] ones(input logic [ENTRIES-1:0] vector);
+    ones = '0;
+    for (int i = 0; i < ENTRIES; i++) begin
+      ones = ones + COUNT_W'(vector[i]);
+    end
+  endfunction
+
+  // request part of each slot
+  logic [ENTRIES-1:0]                 req_valid;
+  logic [ENTRIES-1:0]                 req_head;
+  logic [ENTRIES-1:0]                 req_tail;
+  logic [ENTRIES-1:0]                 req_ready;
+  logic [ENTRIES-1:0][INDEX_W-1:0]    req_next;
+  logic [ENTRIES-1:0][INDEX_W-1:0]    req_group;
+  logic [ENTRIES-1:0]                 req_port;
+  logic [ENTRIES-1:0][TAG_W-1:0]      req_tag;
+  logic [ENTRIES-1:0][OPCODE_W-1:0]   req_opcode;
+
+  // group part of each slot, used while its leader's group is open
+  logic [ENTRIES-1:0]                 grp_open;
+  logic [ENTRIES-1:0]                 grp_filled;
+  logic [ENTRIES-1:0]                 grp_updated;
+  logic [ENTRIES-1:0]                 grp_writing;
+  logic [ENTRIES-1:0]                 grp_treq;
+  logic [ENTRIES-1:0]                 grp_members;
+  logic [ENTRIES-1:0][PAGE_W-1:0]     grp_page;
+  logic [ENTRIES-1:0][ENTRY_W-1:0]    grp_entry;
+
+  // service sequencer for fills and updates
+  svc_state_t                         svc_state;
+  logic                               svc_update;
+  logic [PAGE_W-1:0]                  svc_page;
+  logic [ENTRY_W-1:0]                 svc_entry;
+  logic [ENTRIES-1:0]                 svc_match;
+  logic [INDEX_W-1:0]                 svc_index;
+  logic                               svc_matched;
+
+  // page match against the lookup in E4, registered at E5
+  logic [ENTRIES-1:0]                 lookup_match;
+  logic                               same_ahead;
+  logic                               alloc_ahead;
+  logic [ENTRIES-1:0]                 alloc_ahead_slot;
+  logic [INDEX_W-1:0]                 alloc_ahead_index;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      lookup_match <= '0;
+      same_ahead <= 1'b0;
+    end else begin
+      for (int g = 0; g < ENTRIES; g++) begin
+        lookup_match[g] <= grp_open[g] & (grp_page[g] == e4_page);
+      end
+      same_ahead <= e5_lookup & (e4_page == e5_page);
+    end
+  end
+
+  // lookup decision at E6: merge into an open group or lead a new one
+  logic                               bypass;
+  logic [ENTRIES-1:0]                 found_groups;
+  logic                               park_lead;
+  logic                               park;
+  logic [INDEX_W-1:0]                 merge_index;
+  logic [ENTRIES-1:0]                 slot_free;
+  logic [ENTRIES-1:0]                 slot_pick;
+  logic [INDEX_W-1:0]                 slot_index;
+  logic [INDEX_W-1:0]                 new_group;
+  logic                               new_head;
+  logic                               new_ready;
+  logic [ENTRIES-1:0]                 alloc;
+  logic [ENTRIES-1:0]                 lead;
+
+  // releases
+  logic [ENTRIES-1:0]                 releasable;
+  logic [ENTRIES-1:0]                 rel_pick;
+  logic                               rel_fire;
+  logic [INDEX_W-1:0]                 rel_index;
+  logic [INDEX_W-1:0]                 rel_group;
+  logic [INDEX_W-1:0]                 rel_next;
+  logic                               rel_last;
+  logic [ENTRIES-1:0]                 rel_emptied;
+  logic [ENTRIES-1:0]                 live_members;
+
+  // fills and updates applied to groups
+  logic [ENTRIES-1:0]                 svc_hits;
+  logic [ENTRIES-1:0]                 fill_apply;
+  logic [ENTRIES-1:0]                 upd_apply;
+  logic [ENTRIES-1:0]                 entry_write;
+  logic [INDEX_W-1:0]                 svc_hit_index;
+  logic                               write_finish;
+
+  // A lookup in E5 whose group was allocated one cycle ahead missed it in
+  // the page match, so it joins that group directly.
+  assign bypass = same_ahead & alloc_ahead;
+  assign found_groups = (lookup_match & grp_open) | (bypass ? alloc_ahead_slot : '0);
+  assign park = e5_lookup & ~e5_hit;
+  assign park_merge = park & |found_groups;
+  assign park_lead = park & ~|found_groups;
+  assign merge_index = bypass ? alloc_ahead_index : encode(lookup_match);
+
+  assign slot_free = ~req_valid & ~grp_open;
+  assign slot_pick = lowest(slot_free);
+  assign slot_index = encode(slot_pick);
+  assign alloc = park ? slot_pick : '0;
+  assign lead = park_lead ? slot_pick : '0;
+  assign new_group = park_lead ? slot_index : merge_index;
+
+  assign releasable = req_valid & req_head & req_ready;
+  assign rel_pick = rel_grant ? lowest(releasable) : '0;
+  assign rel_fire = |rel_pick;
+  assign rel_index = encode(rel_pick);
+  assign rel_group = req_group[rel_index];
+  assign rel_next = req_next[rel_index];
+  assign rel_last = req_tail[rel_index];
+
+  always_comb begin
+    for (int g = 0; g < ENTRIES; g++) begin
+      rel_emptied[g] = rel_fire & rel_last & (rel_group == INDEX_W'(g));
+    end
+  end
+
+  // A tail that leaves in the cycle of a merge is not linked, so the
+  // joining request becomes the head itself.
+  assign live_members = grp_members & ~rel_emptied;
+  assign new_head = park_lead | ~|(found_groups & live_members);
+  assign new_ready = park_merge & |(found_groups & (grp_filled | fill_apply));
+
+  assign svc_hits = (svc_state == SVC_APPLY) ? (svc_match & grp_open) : '0;
+  assign fill_apply = svc_update ? '0 : svc_hits;
+  assign upd_apply = svc_update ? svc_hits : '0;
+  assign entry_write = upd_apply | (fill_apply & ~grp_updated);
+  assign svc_hit_index = encode(svc_match);
+  assign write_finish = (svc_state == SVC_JOB) & ~svc_update & job_done;
+
+  // request flags and links
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      req_valid <= '0;
+      req_head <= '0;
+      req_tail <= '0;
+      req_ready <= '0;
+      req_next <= '0;
+    end else begin
+      for (int i = 0; i < ENTRIES; i++) begin
+        if (alloc[i]) begin
+          req_valid[i] <= 1'b1;
+          req_head[i] <= new_head;
+          req_tail[i] <= 1'b1;
+          req_ready[i] <= new_ready;
+        end else begin
+          if (rel_pick[i]) begin
+            req_valid[i] <= 1'b0;
+            req_head[i] <= 1'b0;
+          end else if (rel_fire && !rel_last && rel_next == INDEX_W'(i)) begin
+            req_head[i] <= 1'b1;
+          end
+          if (park_merge && req_valid[i] && req_tail[i] && !rel_pick[i] && req_group[i] == merge_index) begin
+            req_tail[i] <= 1'b0;
+            req_next[i] <= slot_index;
+          end
+          if (|fill_apply && req_group[i] == svc_hit_index) begin
+            req_ready[i] <= 1'b1;
+          end
+        end
+      end
+    end
+  end
+
+  // request payload, clocked only when the slot is allocated
+  for (genvar i = 0; i < ENTRIES; i++) begin : g_request
+    logic request_clock;
+
+    rmc_clock_gate u_gate (
+      .clk      (clk),
+      .enable   (alloc[i]),
+      .force_on (rst),
+      .scan_en  (scan_en),
+      .gclk     (request_clock)
+    );
+
+    logic [INDEX_W-1:0]  group_q;
+    logic                port_q;
+    logic [TAG_W-1:0]    tag_q;
+    logic [OPCODE_W-1:0] opcode_q;
+
+    always_ff @(posedge request_clock) begin
+      if (rst) begin
+        group_q <= '0;
+        port_q <= 1'b0;
+        tag_q <= '0;
+        opcode_q <= '0;
+      end else begin
+        group_q <= new_group;
+        port_q <= e5_port;
+        tag_q <= e5_tag;
+        opcode_q <= e5_opcode;
+      end
+    end
+
+    assign req_group[i] = group_q;
+    assign req_port[i] = port_q;
+    assign req_tag[i] = tag_q;
+    assign req_opcode[i] = opcode_q;
+  end
+
+  // group flags
+  logic [ENTRIES-1:0] treq_pick;
+  logic [ENTRIES-1:0] group_close;
+
+  assign treq_pick = treq_grant ? lowest(grp_treq) : '0;
+
+  // The lookup in E5 may still join a group that it matched, so that group
+  // stays open for one more cycle.
+  assign group_close = grp_open & grp_filled & ~grp_writing & ~grp_members & ~(e5_lookup ? lookup_match : '0);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      grp_open <= '0;
+      grp_filled <= '0;
+      grp_updated <= '0;
+      grp_writing <= '0;
+      grp_treq <= '0;
+      grp_members <= '0;
+    end else begin
+      for (int g = 0; g < ENTRIES; g++) begin
+        if (lead[g]) begin
+          grp_open[g] <= 1'b1;
+          grp_filled[g] <= 1'b0;
+          grp_updated[g] <= 1'b0;
+          grp_writing[g] <= 1'b0;
+          grp_treq[g] <= 1'b1;
+          grp_members[g] <= 1'b1;
+        end else begin
+          if (group_close[g]) begin
+            grp_open[g] <= 1'b0;
+          end
+          if (fill_apply[g]) begin
+            grp_filled[g] <= 1'b1;
+            grp_writing[g] <= 1'b1;
+            grp_treq[g] <= 1'b0;
+          end else if (treq_pick[g]) begin
+            grp_treq[g] <= 1'b0;
+          end
+          if (write_finish && svc_index == INDEX_W'(g)) begin
+            grp_writing[g] <= 1'b0;
+          end
+          if (upd_apply[g]) begin
+            grp_updated[g] <= 1'b1;
+          end
+          if (park_merge && found_groups[g]) begin
+            grp_members[g] <= 1'b1;
+          end else if (rel_emptied[g]) begin
+            grp_members[g] <= 1'b0;
+          end
+        end
+      end
+    end
+  end
+
+  // group page and entry registers, clocked only when written
+  for (genvar g = 0; g < ENTRIES; g++) begin : g_group
+    logic page_clock;
+    logic entry_clock;
+
+    rmc_clock_gate u_page_gate (
+      .clk      (clk),
+      .enable   (lead[g]),
+      .force_on (rst),
+      .scan_en  (scan_en),
+      .gclk     (page_clock)
+    );
+
+    rmc_clock_gate u_entry_gate (
+      .clk      (clk),
+      .enable   (entry_write[g]),
+      .force_on (rst),
+      .scan_en  (scan_en),
+      .gclk     (entry_clock)
+    );
+
+    logic [PAGE_W-1:0]  page_q;
+    logic [ENTRY_W-1:0] entry_q;
+
+    always_ff @(posedge page_clock) begin
+      if (rst) begin
+        page_q <= '0;
+      end else begin
+        page_q <= e5_page;
+      end
+    end
+
+    always_ff @(posedge entry_clock) begin
+      if (rst) begin
+        entry_q <= '0;
+      end else begin
+        entry_q <= svc_entry;
+      end
+    end
+
+    assign grp_page[g] = page_q;
+    assign grp_entry[g] = entry_q;
+  end
+
+  // allocation seen by the next lookup
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      alloc_ahead <= 1'b0;
+      alloc_ahead_slot <= '0;
+      alloc_ahead_index <= '0;
+    end else begin
+      alloc_ahead <= park_lead;
+      alloc_ahead_slot <= slot_pick;
+      alloc_ahead_index <= slot_index;
+    end
+  end
+
+  // release output, reading the group's entry register as it leaves
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      rel_valid <= 1'b0;
+      rel_port <= 1'b0;
+      rel_tag <= '0;
+      rel_opcode <= '0;
+      rel_entry <= '0;
+      rel_pending <= 1'b0;
+    end else begin
+      rel_valid <= rel_fire;
+      rel_port <= req_port[rel_index];
+      rel_tag <= req_tag[rel_index];
+      rel_opcode <= req_opcode[rel_index];
+      rel_entry <= grp_entry[rel_group];
+      rel_pending <= |(releasable & ~rel_pick);
+    end
+  end
+
+  // table read output
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      treq_valid <= 1'b0;
+      treq_page <= '0;
+      treq_pending <= 1'b0;
+    end else begin
+      treq_valid <= |treq_pick;
+      treq_page <= grp_page[encode(treq_pick)];
+      treq_pending <= |(grp_treq & ~treq_pick);
+    end
+  end
+
+  // fill and update queues
+  logic                        fill_waiting;
+  logic [PAGE_W+ENTRY_W-1:0]   fill_head;
+  logic                        upd_waiting;
+  logic [PAGE_W+ENTRY_W-1:0]   upd_head;
+  logic                        take_update;
+  logic                        take_fill;
+  logic                        last_update;
+
+  assign take_update = (svc_state == SVC_IDLE) & upd_waiting & (~fill_waiting | ~last_update);
+  assign take_fill = (svc_state == SVC_IDLE) & fill_waiting & ~take_update;
+
+  rmc_service_queue #(
+    .WIDTH (PAGE_W + ENTRY_W),
+    .DEPTH (FILL_DEPTH)
+  ) u_fill_queue (
+    .clk       (clk),
+    .rst       (rst),
+    .push      (fill_valid),
+    .push_data ({fill_page, fill_entry}),
+    .pop       (take_fill),
+    .not_empty (fill_waiting),
+    .head      (fill_head)
+  );
+
+  rmc_service_queue #(
+    .WIDTH (PAGE_W + ENTRY_W),
+    .DEPTH (UPD_DEPTH)
+  ) u_update_queue (
+    .clk       (clk),
+    .rst       (rst),
+    .push      (upd_valid),
+    .push_data ({upd_page, upd_entry}),
+    .pop       (take_update),
+    .not_empty (upd_waiting),
+    .head      (upd_head)
+  );
+
+  // service sequence: take one, match its page, apply it, then its SRAM work
+  logic [ENTRIES-1:0] svc_page_match;
+
+  always_comb begin
+    for (int g = 0; g < ENTRIES; g++) begin
+      svc_page_match[g] = grp_open[g] & (grp_page[g] == svc_page) & (svc_update | ~grp_filled[g]);
+    end
+  end
+
+  assign job_start = (svc_state == SVC_APPLY) & (svc_update | |svc_hits);
+  assign job_update = svc_update;
+  assign job_page = svc_page;
+  assign job_entry = svc_update ? svc_entry : grp_entry[svc_index];
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      svc_state <= SVC_IDLE;
+      svc_update <= 1'b0;
+      svc_page <= '0;
+      svc_entry <= '0;
+      svc_match <= '0;
+      svc_index <= '0;
+      svc_matched <= 1'b0;
+      last_update <= 1'b0;
+    end else begin
+      case (svc_state)
+        SVC_IDLE: begin
+          if (take_update) begin
+            svc_state <= SVC_MATCH;
+            svc_update <= 1'b1;
+            {svc_page, svc_entry} <= upd_head;
+            last_update <= 1'b1;
+          end else if (take_fill) begin
+            svc_state <= SVC_MATCH;
+            svc_update <= 1'b0;
+            {svc_page, svc_entry} <= fill_head;
+            last_update <= 1'b0;
+          end
+        end
+        SVC_MATCH: begin
+          svc_match <= svc_page_match;
+          svc_state <= SVC_APPLY;
+        end
+        SVC_APPLY: begin
+          svc_index <= svc_hit_index;
+          svc_matched <= |svc_hits;
+          svc_state <= job_start ? SVC_JOB : SVC_IDLE;
+        end
+        SVC_JOB: begin
+          if (job_done) begin
+            svc_state <= SVC_IDLE;
+          end
+        end
+        default: begin
+          svc_state <= SVC_IDLE;
+        end
+      endcase
+    end
+  end
+
+  // Report an update only after every lookup that read the SRAM before its
+  // write has left with its result: the write edge plus two cycles.
+  logic upd_finish;
+  logic upd_finish_drop;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      fill_done <= 1'b0;
+      fill_drop <= 1'b0;
+      upd_finish <= 1'b0;
+      upd_finish_drop <= 1'b0;
+      upd_done <= 1'b0;
+      upd_drop <= 1'b0;
+    end else begin
+      fill_done <= (svc_state == SVC_APPLY) & ~svc_update;
+      fill_drop <= (svc_state == SVC_APPLY) & ~svc_update & ~|svc_hits;
+      upd_finish <= (svc_state == SVC_JOB) & svc_update & job_done;
+      upd_finish_drop <= ~svc_matched & ~job_found;
+      upd_done <= upd_finish;
+      upd_drop <= upd_finish & upd_finish_drop;
+    end
+  end
+
+  // hold before the free slots run out
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      hold <= 1'b0;
+    end else begin
+      hold <= (ones(slot_free) <= COUNT_W'(HOLD_RESERVE)) | starved;
+    end
+  end
+
+  assign busy = |req_valid | |grp_open | fill_valid | upd_valid | fill_waiting | upd_waiting | (svc_state != SVC_IDLE) | upd_finish | upd_done;
+
+  // invariants
+  function automatic logic page_in_group(input logic [PAGE_W-1:0] page, input logic [ENTRIES-1:0] open, input logic [ENTRIES-1:0][PAGE_W-1:0] pages);
+    page_in_group = 1'b0;
+    for (int g = 0; g < ENTRIES; g++) begin
+      page_in_group = page_in_group | (open[g] & (pages[g] == page));
+    end
+  endfunction
+
+  one_group_per_page: assert property (@(posedge clk) disable iff (rst) !(park_lead) || (!page_in_group(e5_page, grp_open, grp_page)));
+  one_group_found: assert property (@(posedge clk) disable iff (rst) !(park) || ((found_groups & (found_groups - 1'b1)) == '0));
+  slot_available: assert property (@(posedge clk) disable iff (rst) !(park) || (|slot_free));
+  release_filled: assert property (@(posedge clk) disable iff (rst) !(rel_fire) || (grp_filled[rel_group] && grp_open[rel_group]));
+  merge_open: assert property (@(posedge clk) disable iff (rst) !(park_merge) || (|(found_groups & grp_open)));
+
+endmodule
