@@ -1,0 +1,310 @@
+// Lookup dispatch and bank turns
+
+module rmc_dispatch
+  import rmc_pkg::*;
+(
+  input  logic                              clk,
+  input  logic                              rst,
+
+  // configuration and commands
+  input  logic                              cfg_enable,
+  input  logic                              cmd_invalidate,
+
+  // skid buffers of both request ports
+  input  logic [1:0]                        push,
+  input  logic [1:0][1:0]                   entry_valid,
+  input  logic [1:0][1:0][PAGE_W-1:0]       entry_page,
+  input  logic [1:0][BANK_W-1:0]            head_bank,
+  input  logic [1:0][TAG_W-1:0]             head_tag,
+  input  logic [1:0][OPCODE_W-1:0]          head_opcode,
+  output logic [1:0]                        pop,
+  output logic                              open_next,
+
+  // bank status from the row taps
+  input  logic [BANKS-1:0]                  bank_hold,
+  input  logic [BANKS-1:0]                  bank_ready,
+  input  logic [BANKS-1:0]                  bank_idle,
+  input  logic [BANKS-1:0]                  bank_rel_pending,
+
+  // egresses
+  input  logic [1:0]                        credit_hit,
+  input  logic [1:0]                        credit_park,
+  input  logic [1:0]                        starve,
+  input  logic [1:0][3:0]                   relq_count,
+
+  // outbound lanes, one per request port
+  output logic [1:0][BANKS-1:0]             lane_valid,
+  output logic [1:0][PAGE_W-1:0]            lane_page,
+  output logic [1:0][TAG_W-1:0]             lane_tag,
+  output logic [1:0][OPCODE_W-1:0]          lane_opcode,
+
+  // bank control
+  output logic [BANKS-1:0]                  rel_grant,
+  output logic                              sweep_start,
+
+  // status and events
+  output logic                              stat_open,
+  output logic                              stat_init_done,
+  output logic                              stat_invalidating,
+  output logic [1:0]                        evt_lookup
+);
+
+  localparam int CREDIT_W = $clog2(RSP_QUEUE_DEPTH + 1);
+  localparam int TURN_TRIP = 5;
+
+  // ---------------------------------------------------------------
+  // arrival order across the ports
+
+  // age_q[i][j] is set when entry i of port 0 arrived no later than
+  // entry j of port 1. Port 0 counts as older within one cycle.
+  logic [1:0][1:0] age_q;
+  logic [1:0][1:0] arrived_next;
+  logic [1:0][1:0] age_next;
+
+  always_comb begin
+    for (int port = 0; port < 2; port++) begin
+      logic left_none;
+      logic left_one;
+      left_none = ~entry_valid[port][0] | (pop[port] & ~entry_valid[port][1]);
+      left_one = (entry_valid[port][0] & ~entry_valid[port][1] & ~pop[port])
+               | (entry_valid[port][1] & pop[port]);
+      arrived_next[port][0] = left_none & push[port];
+      arrived_next[port][1] = left_one & push[port];
+    end
+  end
+
+  // Entries that stay move down one slot when their port pops.
+  always_comb begin
+    for (int i = 0; i < 2; i++) begin
+      for (int j = 0; j < 2; j++) begin
+        logic source_0;
+        logic source_1;
+        source_0 = (i == 0) ? pop[0] : 1'b1;
+        source_1 = (j == 0) ? pop[1] : 1'b1;
+        if (arrived_next[1][j]) begin
+          age_next[i][j] = 1'b1;
+        end else if (arrived_next[0][i]) begin
+          age_next[i][j] = 1'b0;
+        end else begin
+          age_next[i][j] = age_q[source_0][source_1];
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      age_q <= '0;
+    end else begin
+      age_q <= age_next;
+    end
+  end
+
+  // hold a head behind an older request for its page on the other port
+  logic [1:0] same_page_0;
+  logic [1:0] same_page_1;
+  logic [1:0] blocked;
+
+  assign same_page_0[0] = entry_page[0][0] == entry_page[1][0];
+  assign same_page_0[1] = entry_page[0][0] == entry_page[1][1];
+  assign same_page_1[0] = same_page_0[0];
+  assign same_page_1[1] = entry_page[0][1] == entry_page[1][0];
+
+  assign blocked[0] = |(entry_valid[1] & same_page_0 & ~{age_q[0][1], age_q[0][0]});
+  assign blocked[1] = |(entry_valid[0] & same_page_1 & {age_q[1][0], age_q[0][0]});
+
+  // ---------------------------------------------------------------
+  // response credits
+
+  logic [1:0][CREDIT_W-1:0] credit_q;
+  logic [1:0]               credit_free;
+
+  always_ff @(posedge clk) begin
+    for (int port = 0; port < 2; port++) begin
+      if (rst) begin
+        credit_q[port] <= CREDIT_W'(RSP_QUEUE_DEPTH);
+      end else begin
+        credit_q[port] <= credit_q[port]
+                        - CREDIT_W'(pop[port])
+                        + CREDIT_W'(credit_hit[port])
+                        + CREDIT_W'(credit_park[port]);
+      end
+    end
+  end
+
+  assign credit_free[0] = credit_q[0] != '0;
+  assign credit_free[1] = credit_q[1] != '0;
+
+  // ---------------------------------------------------------------
+  // one lookup per bank per cycle
+
+  logic [1:0] eligible;
+  logic       conflict;
+  logic       priority_q;
+
+  // A starving release takes the port's slot, so its head waits a cycle.
+  always_comb begin
+    for (int port = 0; port < 2; port++) begin
+      eligible[port] = entry_valid[port][0]
+                     & ~blocked[port]
+                     & ~bank_hold[head_bank[port]]
+                     & credit_free[port]
+                     & ~starve[port];
+    end
+  end
+
+  assign conflict = &eligible & (head_bank[0] == head_bank[1]);
+  assign pop[0] = eligible[0] & ~(conflict & priority_q);
+  assign pop[1] = eligible[1] & ~(conflict & ~priority_q);
+
+  // alternate the winner of bank conflicts
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      priority_q <= 1'b0;
+    end else if (conflict) begin
+      priority_q <= ~priority_q;
+    end
+  end
+
+  // load the lanes
+  always_ff @(posedge clk) begin
+    for (int port = 0; port < 2; port++) begin
+      if (rst) begin
+        lane_valid[port] <= '0;
+        lane_page[port] <= '0;
+        lane_tag[port] <= '0;
+        lane_opcode[port] <= '0;
+      end else begin
+        for (int bank = 0; bank < BANKS; bank++) begin
+          lane_valid[port][bank] <= pop[port] & (head_bank[port] == BANK_W'(bank));
+        end
+        lane_page[port] <= entry_page[port][0];
+        lane_tag[port] <= head_tag[port];
+        lane_opcode[port] <= head_opcode[port];
+      end
+    end
+  end
+
+  assign evt_lookup[0] = |lane_valid[0];
+  assign evt_lookup[1] = |lane_valid[1];
+
+  // ---------------------------------------------------------------
+  // release turns
+
+  // Every turn in flight may bring back a release for either port, so
+  // each release queue keeps a slot for it.
+  logic [TURN_TRIP-1:0] turn_pipe_q;
+  logic [3:0]           turns_in_flight;
+  logic                 turn_room;
+  logic [BANK_W-1:0]    last_turn_q;
+  logic                 pick_found;
+  logic [BANK_W-1:0]    pick_bank;
+
+  always_comb begin
+    turns_in_flight = '0;
+    for (int stage = 0; stage < TURN_TRIP; stage++) begin
+      turns_in_flight = turns_in_flight + 4'(turn_pipe_q[stage]);
+    end
+  end
+
+  assign turn_room = (relq_count[0] + turns_in_flight < 4'(REL_QUEUE_DEPTH))
+                   & (relq_count[1] + turns_in_flight < 4'(REL_QUEUE_DEPTH));
+
+  // pick the next pending bank after the last turn
+  always_comb begin
+    pick_found = 1'b0;
+    pick_bank = last_turn_q;
+    for (int step = 1; step <= BANKS; step++) begin
+      if (!pick_found && bank_rel_pending[BANK_W'(last_turn_q + BANK_W'(step))]) begin
+        pick_found = 1'b1;
+        pick_bank = BANK_W'(last_turn_q + BANK_W'(step));
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      rel_grant <= '0;
+      last_turn_q <= '0;
+      turn_pipe_q <= '0;
+    end else begin
+      rel_grant <= '0;
+      if (pick_found && turn_room) begin
+        rel_grant[pick_bank] <= 1'b1;
+        last_turn_q <= pick_bank;
+      end
+      turn_pipe_q <= {turn_pipe_q[TURN_TRIP-2:0], pick_found & turn_room};
+    end
+  end
+
+  // ---------------------------------------------------------------
+  // port opening and invalidate-all
+
+  typedef enum logic [1:0] {
+    PORTS_RUN,
+    PORTS_DRAIN,
+    PORTS_SWEEP
+  } ports_state_t;
+
+  ports_state_t state_q;
+  logic [3:0]   wait_q;
+  logic         all_ready;
+  logic         all_idle;
+  logic         ingress_empty;
+
+  assign all_ready = &bank_ready;
+  assign all_idle = &bank_idle;
+  assign ingress_empty = ~entry_valid[0][0] & ~entry_valid[1][0];
+
+  // Count out the lookups still on the spine before trusting the banks'
+  // idle, and the sweep command's trip before trusting their ready.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      state_q <= PORTS_RUN;
+      wait_q <= '0;
+      sweep_start <= 1'b0;
+    end else begin
+      sweep_start <= 1'b0;
+      case (state_q)
+        PORTS_RUN: begin
+          wait_q <= '0;
+          if (cmd_invalidate) begin
+            state_q <= PORTS_DRAIN;
+          end
+        end
+        PORTS_DRAIN: begin
+          if (!ingress_empty) begin
+            wait_q <= '0;
+          end else if (wait_q != '1) begin
+            wait_q <= wait_q + 1'b1;
+          end else if (all_idle && all_ready) begin
+            state_q <= PORTS_SWEEP;
+            wait_q <= '0;
+            sweep_start <= 1'b1;
+          end
+        end
+        default: begin
+          if (wait_q != '1) begin
+            wait_q <= wait_q + 1'b1;
+          end else if (all_ready) begin
+            state_q <= PORTS_RUN;
+          end
+        end
+      endcase
+    end
+  end
+
+  assign open_next = cfg_enable & all_ready & (state_q == PORTS_RUN) & ~cmd_invalidate;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      stat_open <= 1'b0;
+    end else begin
+      stat_open <= open_next;
+    end
+  end
+
+  assign stat_init_done = all_ready;
+  assign stat_invalidating = state_q != PORTS_RUN;
+
+endmodule

@@ -1,0 +1,238 @@
+// Response port egress
+
+module rmc_egress
+  import rmc_pkg::*;
+#(
+  localparam int ANSWER_W = OPCODE_W + TAG_W + ENTRY_W
+) (
+  input  logic                          clk,
+  input  logic                          rst,
+  input  logic                          rst_n,
+  input  logic                          scan_en,
+
+  // results of this port from the row taps
+  input  logic [3:0]                    row_hit,
+  input  logic [3:0]                    row_park,
+  input  logic [3:0][ANSWER_W-1:0]      row_answer,
+
+  // releases for this port
+  input  logic                          rel_valid,
+  input  logic [ANSWER_W-1:0]           rel_answer,
+
+  // response port
+  output logic                          rsp_valid,
+  input  logic                          rsp_ready,
+  output logic [63:0]                   rsp_data,
+
+  // dispatch
+  output logic                          credit_hit,
+  output logic                          credit_park,
+  output logic                          starve,
+  output logic [3:0]                    relq_count,
+
+  // answer flow for the update port
+  output logic                          ans_enter_hit,
+  output logic                          ans_enter_rel,
+  output logic                          ans_leave_hit,
+  output logic                          ans_leave_rel
+);
+
+  localparam int RSPQ_PTR_W = $clog2(RSP_QUEUE_DEPTH);
+  localparam int RELQ_PTR_W = $clog2(REL_QUEUE_DEPTH);
+  localparam int STARVE_CYCLES = 16;
+
+  // merge the rows, at most one carries this port's result
+  logic                hit_in;
+  logic                park_in;
+  logic [ANSWER_W-1:0] hit_answer;
+
+  assign hit_in = |row_hit;
+  assign park_in = |row_park;
+  assign hit_answer = row_answer[0] | row_answer[1] | row_answer[2] | row_answer[3];
+
+  // response register state
+  logic                out_valid_q;
+  logic                out_hit_q;
+  logic [ANSWER_W-1:0] out_answer_q;
+  logic                take;
+  logic                out_free;
+
+  assign rsp_valid = out_valid_q & rst_n;
+  assign take = rsp_valid & rsp_ready;
+  assign out_free = ~out_valid_q | take;
+
+  // ---------------------------------------------------------------
+  // response queue, hits only
+
+  logic [ANSWER_W-1:0]   rspq_data [RSP_QUEUE_DEPTH];
+  logic [RSPQ_PTR_W-1:0] rspq_wr_q;
+  logic [RSPQ_PTR_W-1:0] rspq_rd_q;
+  logic [RSPQ_PTR_W:0]   rspq_count_q;
+  logic                  rspq_empty;
+  logic                  rspq_push;
+  logic                  rspq_pop;
+
+  // ---------------------------------------------------------------
+  // release queue
+
+  logic [ANSWER_W-1:0]   relq_data [REL_QUEUE_DEPTH];
+  logic [RELQ_PTR_W-1:0] relq_wr_q;
+  logic [RELQ_PTR_W-1:0] relq_rd_q;
+  logic [RELQ_PTR_W:0]   relq_count_q;
+  logic                  relq_empty;
+  logic                  relq_push;
+  logic                  relq_pop;
+
+  assign rspq_empty = rspq_count_q == '0;
+  assign relq_empty = relq_count_q == '0;
+
+  // choose what the response register takes
+  logic load_queue;
+  logic load_bypass;
+  logic load_release;
+
+  // Older hits in the queue go first. A release only takes a cycle with
+  // no hit waiting and none arriving.
+  assign load_queue = out_free & ~rspq_empty;
+  assign load_bypass = out_free & rspq_empty & hit_in;
+  assign load_release = out_free & rspq_empty & ~hit_in & ~relq_empty;
+
+  assign rspq_push = hit_in & ~load_bypass;
+  assign rspq_pop = load_queue;
+  assign relq_push = rel_valid;
+  assign relq_pop = load_release;
+
+  // queue pointers
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      rspq_wr_q <= '0;
+      rspq_rd_q <= '0;
+      rspq_count_q <= '0;
+      relq_wr_q <= '0;
+      relq_rd_q <= '0;
+      relq_count_q <= '0;
+    end else begin
+      if (rspq_push) begin
+        rspq_wr_q <= rspq_wr_q + 1'b1;
+      end
+      if (rspq_pop) begin
+        rspq_rd_q <= rspq_rd_q + 1'b1;
+      end
+      rspq_count_q <= rspq_count_q + (RSPQ_PTR_W+1)'(rspq_push) - (RSPQ_PTR_W+1)'(rspq_pop);
+      if (relq_push) begin
+        relq_wr_q <= relq_wr_q + 1'b1;
+      end
+      if (relq_pop) begin
+        relq_rd_q <= relq_rd_q + 1'b1;
+      end
+      relq_count_q <= relq_count_q + (RELQ_PTR_W+1)'(relq_push) - (RELQ_PTR_W+1)'(relq_pop);
+    end
+  end
+
+  // store with one clock gate per entry
+  for (genvar index = 0; index < RSP_QUEUE_DEPTH; index++) begin : g_rspq
+    logic                entry_clk;
+    logic [ANSWER_W-1:0] entry_q;
+
+    rmc_clock_gate u_gate (
+      .clk      (clk),
+      .enable   (rspq_push && rspq_wr_q == RSPQ_PTR_W'(index)),
+      .force_on (rst),
+      .scan_en  (scan_en),
+      .gclk     (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      if (rst) begin
+        entry_q <= '0;
+      end else begin
+        entry_q <= hit_answer;
+      end
+    end
+
+    assign rspq_data[index] = entry_q;
+  end
+
+  for (genvar index = 0; index < REL_QUEUE_DEPTH; index++) begin : g_relq
+    logic                entry_clk;
+    logic [ANSWER_W-1:0] entry_q;
+
+    rmc_clock_gate u_gate (
+      .clk      (clk),
+      .enable   (relq_push && relq_wr_q == RELQ_PTR_W'(index)),
+      .force_on (rst),
+      .scan_en  (scan_en),
+      .gclk     (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      if (rst) begin
+        entry_q <= '0;
+      end else begin
+        entry_q <= rel_answer;
+      end
+    end
+
+    assign relq_data[index] = entry_q;
+  end
+
+  // ---------------------------------------------------------------
+  // response register
+
+  logic [ANSWER_W-1:0] local_answer;
+
+  assign local_answer = rspq_empty ? relq_data[relq_rd_q] : rspq_data[rspq_rd_q];
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      out_valid_q <= 1'b0;
+      out_hit_q <= 1'b0;
+      out_answer_q <= '0;
+    end else if (out_free) begin
+      out_valid_q <= load_queue | load_bypass | load_release;
+      out_hit_q <= ~load_release;
+      out_answer_q <= load_bypass ? hit_answer : local_answer;
+    end
+  end
+
+  // answer fields: reserved, mapped, hit, opcode, tag, tier and frame
+  assign rsp_data = {13'b0,
+                     out_answer_q[ENTRY_MAPPED],
+                     out_hit_q,
+                     out_answer_q[ANSWER_W-1:ENTRY_W],
+                     out_answer_q[ENTRY_MAPPED-1:0]};
+
+  // ---------------------------------------------------------------
+  // credits and starvation
+
+  logic [$clog2(STARVE_CYCLES)-1:0] wait_q;
+
+  // Count the cycles the head release has waited, and ask the dispatch
+  // to skip one request of this port every 16 of them.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      credit_hit <= 1'b0;
+      credit_park <= 1'b0;
+      wait_q <= '0;
+      starve <= 1'b0;
+    end else begin
+      credit_hit <= take & out_hit_q;
+      credit_park <= park_in;
+      if (relq_empty || relq_pop) begin
+        wait_q <= '0;
+      end else begin
+        wait_q <= wait_q + 1'b1;
+      end
+      starve <= ~relq_empty & ~relq_pop & (wait_q == '1);
+    end
+  end
+
+  assign relq_count = relq_count_q;
+
+  // answer flow, in the cycle before the edge that moves the answer
+  assign ans_enter_hit = hit_in;
+  assign ans_enter_rel = rel_valid;
+  assign ans_leave_hit = take & out_hit_q;
+  assign ans_leave_rel = take & ~out_hit_q;
+
+endmodule
