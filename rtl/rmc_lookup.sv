@@ -117,11 +117,12 @@ module rmc_lookup
 
   assign way_usable = ~way_mask & ~way_need;
   assign way_sweep_last = way_sweep_active & (way_sweep_set == '1);
-  assign way_sweep_cleared = way_sweep_last ? way_sweep_ways : '0;
+  assign way_sweep_cleared = way_sweep_last ? (way_sweep_ways & ~way_mask) : '0;
   assign way_sweep_waiting = way_need & ~way_mask;
 
   // A disabled way keeps its need flag, so it is written invalid in every set
   // before it is used again. Its SRAM is idle, so the sweep takes every cycle.
+  // A way disabled during its sweep leaves the sweep and needs a new one.
   always_ff @(posedge clk) begin
     if (rst) begin
       way_need <= '0;
@@ -133,6 +134,7 @@ module rmc_lookup
       if (way_sweep_active) begin
         way_sweep_set <= way_sweep_set + 1'b1;
         way_sweep_active <= ~way_sweep_last;
+        way_sweep_ways <= way_sweep_ways & ~way_mask;
       end else if (|way_sweep_waiting) begin
         way_sweep_active <= 1'b1;
         way_sweep_set <= '0;
@@ -326,7 +328,7 @@ module rmc_lookup
       sram_wdata[w] = common_wdata;
       sram_ce[w] = 1'b0;
       sram_we[w] = 1'b0;
-      if (way_sweep_active && way_sweep_ways[w]) begin
+      if (way_sweep_active && way_sweep_ways[w] && !way_mask[w]) begin
         // clear valid and keep the tag field's parity even
         sram_addr[w] = way_sweep_set;
         sram_wdata[w][PAGE_W] = 1'b0;
