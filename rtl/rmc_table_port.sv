@@ -19,7 +19,9 @@ module rmc_table_port (
   output logic [39:0] tbl_req_addr,
   input  logic        tbl_fill_valid,
   output logic        tbl_fill_ready,
+  // verilator lint_off UNUSEDSIGNAL
   input  logic [63:0] tbl_fill_data,
+  // verilator lint_on UNUSEDSIGNAL
 
   // fills to the row taps
   output logic        fill_valid,
@@ -28,5 +30,222 @@ module rmc_table_port (
   output logic [30:0] fill_entry,
   input  logic [7:0]  fill_done
 );
+
+  import rmc_pkg::*;
+
+  // A turn's return reaches ret_valid_q this many cycles after its grant
+  // register was set: row tap, bank input, bank output, row tap, this input.
+  localparam int RETURN_CYCLES = 5;
+  localparam int QUEUE_DEPTH = 8;
+  localparam int QUEUE_PTR_W = $clog2(QUEUE_DEPTH);
+  localparam int RESERVE_W = $clog2(QUEUE_DEPTH + 1);
+  localparam int CREDIT_W = $clog2(FILL_DEPTH + 1);
+
+  // register spine inputs
+  logic [BANKS-1:0]  pending_q;
+  logic              ret_valid_q;
+  logic [PAGE_W-1:0] ret_page_q;
+  logic [BANKS-1:0]  fill_done_q;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      pending_q <= '0;
+      ret_valid_q <= 1'b0;
+      fill_done_q <= '0;
+    end else begin
+      pending_q <= treq_pending;
+      ret_valid_q <= treq_ret_valid;
+      fill_done_q <= fill_done;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    ret_page_q <= treq_ret_page;
+  end
+
+  // track turns in flight
+  logic [RETURN_CYCLES:1] turn_pipe;
+  logic                   turn_given;
+  logic                   turn_back;
+  logic                   turn_next;
+
+  assign turn_given = |treq_grant;
+  assign turn_back = turn_pipe[RETURN_CYCLES];
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      turn_pipe <= '0;
+    end else begin
+      turn_pipe <= {turn_pipe[RETURN_CYCLES-1:1], turn_given};
+    end
+  end
+
+  // read queue
+  logic [PAGE_W-1:0]      queue_page [QUEUE_DEPTH];
+  logic [QUEUE_PTR_W-1:0] queue_wr_ptr;
+  logic [QUEUE_PTR_W-1:0] queue_rd_ptr;
+  logic [QUEUE_PTR_W:0]   queue_count;
+  logic                   queue_push;
+  logic                   queue_pop;
+  logic                   out_valid_q;
+  logic                   out_load;
+
+  assign queue_push = turn_back & ret_valid_q;
+  assign out_load = ~out_valid_q | tbl_req_ready;
+  assign queue_pop = out_load & (queue_count != '0);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      queue_wr_ptr <= '0;
+      queue_rd_ptr <= '0;
+      queue_count <= '0;
+    end else begin
+      if (queue_push) begin
+        queue_wr_ptr <= queue_wr_ptr + 1'b1;
+      end
+      if (queue_pop) begin
+        queue_rd_ptr <= queue_rd_ptr + 1'b1;
+      end
+      queue_count <= queue_count + (QUEUE_PTR_W+1)'(queue_push) - (QUEUE_PTR_W+1)'(queue_pop);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (queue_push) begin
+      queue_page[queue_wr_ptr] <= ret_page_q;
+    end
+  end
+
+  // Reserve a queue slot for every turn in flight, because a turn may
+  // bring back a read and the spine cannot be stopped.
+  logic [RESERVE_W-1:0] reserved_q;
+  logic                 turn_empty;
+  logic                 turn_allowed;
+
+  assign turn_empty = turn_back & ~ret_valid_q;
+  assign turn_allowed = reserved_q < RESERVE_W'(QUEUE_DEPTH);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      reserved_q <= '0;
+    end else begin
+      reserved_q <= reserved_q + RESERVE_W'(turn_next)
+                  - RESERVE_W'(queue_pop) - RESERVE_W'(turn_empty);
+    end
+  end
+
+  // pick the next pending bank after the last grant
+  logic [BANK_W-1:0] last_bank_q;
+  logic              pick_found;
+  logic [BANK_W-1:0] pick_bank;
+
+  assign turn_next = pick_found & turn_allowed;
+
+  always_comb begin
+    pick_found = 1'b0;
+    pick_bank = last_bank_q;
+    for (int step = 1; step <= BANKS; step++) begin
+      if (!pick_found && pending_q[BANK_W'(last_bank_q + BANK_W'(step))]) begin
+        pick_found = 1'b1;
+        pick_bank = BANK_W'(last_bank_q + BANK_W'(step));
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      treq_grant <= '0;
+      last_bank_q <= '0;
+    end else begin
+      treq_grant <= '0;
+      if (turn_next) begin
+        treq_grant[pick_bank] <= 1'b1;
+        last_bank_q <= pick_bank;
+      end
+    end
+  end
+
+  // drive the table read from a register
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      out_valid_q <= 1'b0;
+    end else if (out_load) begin
+      out_valid_q <= queue_count != '0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      tbl_req_addr <= '0;
+    end else if (queue_pop) begin
+      tbl_req_addr <= cfg_table_base + {8'b0, queue_page[queue_rd_ptr], 3'b000};
+    end
+  end
+
+  assign tbl_req_valid = out_valid_q & rst_n;
+
+  // hold one fill ahead of the credit check
+  logic              hold_valid_q;
+  logic [PAGE_W-1:0] hold_page_q;
+  logic [ENTRY_W-1:0] hold_entry_q;
+  logic [BANK_W-1:0] hold_bank;
+  logic              fill_ready_q;
+  logic              fill_accept;
+  logic              fill_issue;
+  logic              hold_valid_next;
+
+  assign fill_accept = tbl_fill_valid & fill_ready_q;
+  assign hold_bank = page_bank(hold_page_q);
+
+  always_ff @(posedge clk) begin
+    if (fill_accept) begin
+      hold_page_q <= tbl_fill_data[ENTRY_W +: PAGE_W];
+      hold_entry_q <= tbl_fill_data[ENTRY_W-1:0];
+    end
+  end
+
+  // fill credits per bank
+  logic [CREDIT_W-1:0] credit_q [BANKS];
+
+  assign fill_issue = hold_valid_q & (credit_q[hold_bank] != '0);
+  assign hold_valid_next = fill_accept | (hold_valid_q & ~fill_issue);
+
+  always_ff @(posedge clk) begin
+    for (int bank = 0; bank < BANKS; bank++) begin
+      if (rst) begin
+        credit_q[bank] <= CREDIT_W'(FILL_DEPTH);
+      end else begin
+        credit_q[bank] <= credit_q[bank]
+                        + CREDIT_W'(fill_done_q[bank])
+                        - CREDIT_W'(fill_issue && hold_bank == BANK_W'(bank));
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      hold_valid_q <= 1'b0;
+      fill_ready_q <= 1'b0;
+      fill_valid <= 1'b0;
+    end else begin
+      hold_valid_q <= hold_valid_next;
+      fill_ready_q <= ~hold_valid_next;
+      fill_valid <= fill_issue;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      fill_bank <= '0;
+      fill_page <= '0;
+      fill_entry <= '0;
+    end else if (fill_issue) begin
+      fill_bank <= hold_bank;
+      fill_page <= hold_page_q;
+      fill_entry <= hold_entry_q;
+    end
+  end
+
+  assign tbl_fill_ready = fill_ready_q & rst_n;
 
 endmodule
