@@ -4,11 +4,23 @@ Karakol-RMC design plan
 Karakol-RMC is the hot-page remap cache of a tiered memory-expansion controller. It takes
 lookups on two request ports, hashes each 29-bit device page to one of eight banks, and
 answers on two response ports with the page's tier and 28-bit frame. Each bank is a 4-way
-set-associative cache of 256 sets with one 256x64 SRAM per way. Ports and registers are
-defined in the interface specification (Karakol-RMC interface).
+set-associative cache of 256 sets with one 256x64 SRAM per way. A miss parks in its bank,
+where later requests for the same page merge with it, and one read goes to the
+memory-resident table. The migration engine changes entries through the update port, and
+software configures and observes the cache over AXI4-Lite.
+
+The block is built in ASAP7 at 1.125 GHz as a top level, ``rmc_top``, and eight placed copies
+of one hardened partition, ``rmc_bank``. What you see at the ports and registers is defined in
+the interface specification (Karakol-RMC interface). This plan defines the units, the lookup
+pipeline, the rules inside the banks and the hub, the floorplan and clocking, and derives the
+main sizes and margins. Figures that rest on the typical-only SRAM model are marked as
+estimates, and figures that wait for a synthesis or layout run say so.
 
 Levels and units
 ----------------
+
+Bank ``b`` is instance ``u_bank<b>``. It stands in row ``b / 2`` (row 0 is nearest the hub,
+row 3 at the top edge) on side ``b % 2`` (0 is left, 1 is right).
 
 .. list-table::
    :header-rows: 1
@@ -21,16 +33,16 @@ Levels and units
      - Two-entry skid buffer per request port with registered ``ready``; bank and set hash
    * - ``rmc_dispatch``
      - top, hub
-     - 2x8 arbitration, same-page order across ports, bank hold, response credits, release and table-request turns, two outbound lanes
+     - 2x8 arbitration, same-page order across ports, bank hold, response credits, release turns, two outbound lanes, port opening and invalidate-all
    * - ``rmc_spine_row`` (x4)
      - top, spine
      - Row tap: lane-to-bank select, return merge per response port, release, table-request, fill and update taps, status taps, reset register
    * - ``rmc_egress`` (x2)
      - top, hub
-     - Response queue (16), release queue (8), response register
+     - Response queue (16), release queue (8), response register, starvation count
    * - ``rmc_table_port``
      - top, hub
-     - Table read queue, address from ``TABLE_BASE``, fill routing by the fill's page, per-bank fill credits
+     - Table-request turns, table read queue (8), address from ``TABLE_BASE``, fill routing by the fill's page, per-bank fill credits
    * - ``rmc_update_port``
      - top, north end
      - Update register, hash, per-bank update credits, applied-sequence tracking
@@ -39,15 +51,63 @@ Levels and units
      - AXI4-Lite slave, core-domain configuration, counters, parity-error log, commands
    * - ``rmc_bank`` (x8)
      - partition
-     - ``rmc_lookup``, ``rmc_miss_buffer``, four ``rmc_sram_256x64``
+     - ``rmc_lookup``, ``rmc_miss_buffer`` with its fill and update queues (``rmc_service_queue``), four ``rmc_sram_256x64``
    * - ``rmc_clock_gate``, ``rmc_reset_sync``, ``rmc_sram_256x64``
      - both
      - Wrappers of ``ICGx1_ASAP7_75t_R``, of the reset synchronizer and of ``fakeram_256x64``
 
+Clocks and modes
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period in ``func``
+     - Period in ``shift``
+     - Logic
+   * - ``clk``
+     - 0.889 ns
+     - 10 ns
+     - Lookup, banks, spine, hub, core-domain registers of ``rmc_regs``
+   * - ``reg_clk``
+     - 1.778 ns
+     - 10 ns
+     - AXI4-Lite slave and its write and read channels
+
+The clock generator divides ``reg_clk`` from the core clock, so every rising edge of
+``reg_clk`` coincides with a rising edge of ``clk`` at the pins. Paths between the two clocks
+are timed as synchronous paths and have no synchronizer. Signals from the core to the register
+domain are levels, and commands from the register domain are edge-detected in the core,
+because a one-cycle core pulse can fall between two ``reg_clk`` edges.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - ``scan_en``
+     - ``test_mode``
+     - Use
+   * - ``func``
+     - 0
+     - 0
+     - Operation
+   * - ``shift``
+     - 1
+     - 1
+     - Scan shift, both clocks at 10 ns in phase
+
+Setup is timed at SS (0.63 V, 100 C) with maximum RC and hold at FF (0.77 V) with minimum RC,
+in both modes, with 5% OCV on cells and nets and a clock uncertainty of 27 ps for setup and
+8 ps for hold. The SRAMs carry a further 10% derate because their Liberty is a typical view
+only.
+
 Lookup pipeline
 ---------------
 
-E0 is the clock edge at which the request handshake completes.
+Every bank is the same number of register stages from the hub in both directions, so the hit
+latency is equal by construction and no bank is padded. The long spine wires each get a whole
+cycle. E0 is the clock edge at which the request handshake completes.
 
 .. list-table::
    :header-rows: 1
@@ -81,13 +141,69 @@ E0 is the clock edge at which the request handshake completes.
      - hub
 
 The response handshake completes at E9 when ``rspN_ready`` is 1, so the hit latency is
-9 cycles for every bank.
+9 cycles for every bank, against the specification's limit of 13. Four spare cycles remain for
+stages that placed timing may show are needed. Such a stage is added equally for all banks.
+
+The hit latency is counted from the request handshake to the response handshake of a lookup
+that is dispatched at once and whose response port is ready. Every other case is contention:
+any wait before dispatch (a bank conflict with the other port, an older request in the skid
+buffer, a same-page hold, the bank's ``hold`` or sweep, no response credit, a withheld slot for
+a starving release) and ``rspN_ready`` held low. The latency of each bank is measured in a run
+of its own, in which hits reach the banks in turn with no contention, and the run prints each
+bank's count and the minimum and maximum over the eight banks.
+
+Dispatch
+--------
+
+The dispatch takes at most one request from the head of each skid buffer per cycle and sends
+at most one lookup to each bank per cycle. A head is eligible when all of the following hold:
+
+* it is valid and no older request for the same page waits in the other port's skid buffer,
+* its bank does not show ``hold``,
+* its port has a response credit,
+* its port's egress has not asked for a withheld slot (``starve``) in this cycle.
+
+When both heads are eligible and map to the same bank, one waits a cycle. The winner
+alternates, so the port that lost the last conflict wins the next one, and port 0 wins the
+first conflict after reset.
+
+Requests for one page are released in the order in which the block accepted them. The
+dispatch therefore holds a port's head while the other port's skid buffer holds an older
+request for the same page. Port 0 counts as older when both arrived in the same cycle.
+
+Each port holds 16 response credits, one per lookup in flight. A credit is taken at dispatch
+and comes back when a hit leaves the response register or when a parked result reaches the hub
+at E8, so a hit always finds room in its port's response queue.
+
+The request ports are open when ``CTRL.ENABLE`` is 1, every bank has finished its sweep and no
+invalidate-all is in progress. ``ready`` of an ingress falls one cycle after the ports close
+and also whenever its second skid entry would be full.
+
+Releases and the response register
+----------------------------------
+
+Misses return a parked result at E6, which frees the credit. Parked requests come back later on
+a shared release lane, one per cycle and only on a turn given by the dispatch, into a release
+queue for each response port, so releases for one port never block the other's. The dispatch
+gives at most one release turn per cycle, round robin over the banks whose ``rel_pending`` it
+sees, and only while each release queue has more free entries than turns in flight.
+
+The response register takes, in this order of priority, the oldest hit waiting in the response
+queue, a hit arriving at E8 (bypassing the empty queue), or the oldest release. A release
+therefore takes a response cycle in which its port's E7 carries no hit and no hit waits. When
+the release at the head of a queue has waited 16 cycles, the egress asks the dispatch to
+withhold one request of its port, which frees that port's response cycle 7 cycles later. The
+count restarts, so under a stream of hits one slot in every 16 cycles goes to the releases and
+no release starves.
+
+Within one class the egress is first in, first out: hits leave in the order in which they
+arrived at E8, and releases in the order in which they entered the release queue.
 
 Bank partition interface
 ------------------------
 
 Every input of ``rmc_bank`` is registered at its pins before use, and every output comes
-from a register at its pins. Single-bit event outputs are one-cycle pulses; levels are
+from a register at its pins. Single-bit event outputs are one-cycle pulses and levels are
 marked. Widths use the interface specification's fields (entry = ``{mapped, tier, frame}``,
 31 bits).
 
@@ -182,14 +298,14 @@ marked. Widths use the interface specification's fields (entry = ``{mapped, tier
 Turns and credits
 ^^^^^^^^^^^^^^^^^
 
-The spine carries no backpressure. The dispatch gives release and table-request turns, at
-most one of each per cycle over all banks, round robin among banks whose ``*_pending`` it
-sees. A turn is given only when the hub can store what it may bring back (release queue of
-each port, table read queue) counting every turn still in flight. A turn that finds nothing
-brings back ``valid`` = 0. The table port holds ``FILL_DEPTH`` = 4 fill credits for each
-bank and the update port ``UPD_DEPTH`` = 4 update credits; ``fill_done`` and ``upd_done``
-return them. The dispatch holds 16 response credits per port, one per lookup, returned when
-a hit leaves the response register or a parked result reaches the hub.
+The spine carries no backpressure. The dispatch gives release turns and the table port gives
+table-request turns, at most one of each per cycle over all banks, round robin among banks
+whose ``*_pending`` they see. A turn is given only when the hub can store what it may bring
+back (release queue of each port, table read queue) counting every turn still in flight. A
+turn that finds nothing brings back ``valid`` = 0. The table port holds ``FILL_DEPTH`` = 4
+fill credits for each bank and the update port ``UPD_DEPTH`` = 4 update credits; ``fill_done``
+and ``upd_done`` return them. The dispatch holds 16 response credits per port, one per lookup,
+returned when a hit leaves the response register or a parked result reaches the hub.
 
 Bank rules
 ^^^^^^^^^^
@@ -221,12 +337,64 @@ Bank rules
 * A disabled way is ignored by lookups, probes and fills. When a ``way_mask`` bit clears, the
   bank writes that way invalid in every set before it uses it again.
 
+The following rules complete the ones above and are fixed by the RTL as built.
+
+* Fills and updates wait in two queues of four entries in the bank and are served one at a
+  time. When both queues hold work, fills and updates take turns. Each is matched against the
+  open groups in one cycle and applied to them in the next. Its SRAM work (probe, read, choice
+  of way, write) then runs to its end before the next one is taken, so the SRAM write of a fill
+  always reads the entry register after every update served before it.
+* An update matches every open group for its page, filled or not. A fill matches only an open
+  group whose fill has not arrived, so a second fill for one group is dropped and counted.
+* The way of a fill is chosen in this order: the enabled way that holds the page (with good
+  tag parity), the lowest enabled way with a parity error, the lowest enabled invalid way, and
+  the next enabled way after the one last replaced. An update writes only the way that holds
+  its page. With every way of a bank disabled, fills write nothing and their requests are still
+  released with the fill's entry.
+* A parked request, including every merged one, takes one of the N entries. A group keeps its
+  leader's entry until the group closes.
+* Between groups the release order is free. The bank releases the ready head of the group in
+  the lowest entry.
+* SRAM work that has waited 12 cycles for a cycle without a lookup asserts ``hold`` until it
+  gets its cycle.
+* ``upd_done`` leaves the bank two cycles after the update's SRAM write, or after its probe when
+  nothing is written, which is after the result of every lookup that read the old word.
+
 Applied updates
 ^^^^^^^^^^^^^^^
 
 An update counts as applied, for ``UPD_SEQ`` and the limit of 15, once its bank has returned
 ``upd_done`` and every answer that was in the response and release queues and registers at
 that time has been taken at its response port.
+
+The update port implements this with a drain barrier. It counts the answers held in each egress
+by class (hits and releases), and when the earliest unapplied updates have all returned
+``upd_done`` it takes a snapshot of those counts. Each class leaves its egress in order, so the
+barrier ends when as many answers of each class have left as the snapshot held, and every
+update covered by it becomes applied at once. Answers and ``upd_done`` reach the update port
+with the same delay from the bank's output registers, so an answer that left its bank in or
+before the cycle of an ``upd_done`` is counted as held when that ``upd_done`` arrives. A
+response port held not ready therefore stops ``UPD_SEQ``, and after 15 unapplied updates it
+stops the update port too.
+
+Invalidate-all and the way mask
+-------------------------------
+
+The invalidate-all command closes the request ports at once. The dispatch still sends the
+requests already in the skid buffers, waits 15 cycles for the lookups on the spine, and then
+waits until every bank shows ``idle`` and ``ready`` in the same cycle. Fills and updates are
+accepted all the while, so parked misses drain. It then sends ``sweep_start``, every bank writes
+its 256 sets invalid in cycles without a lookup, and the ports reopen when every bank shows
+``ready`` again and ``CTRL.ENABLE`` is 1. The drain lasts about as long as the longest table
+read outstanding, and the sweep 256 cycles. An update that reaches a bank between its
+``idle`` and its ``sweep_start`` can write its page after the sweep. That entry is the newest
+one for the page, so no old translation survives.
+
+A way whose ``way_mask`` bit is set takes no lookup, probe or fill in its bank from the cycle
+the mask reaches the bank's input register. Clearing the bit does not enable the way at once.
+The bank first writes every set of that way invalid, one set per cycle (256 cycles, using the
+way's idle SRAM, so lookups are not delayed), and then enables it. A way whose bit is set again
+during that sweep stays disabled, and ways whose bits clear during a sweep are swept after it.
 
 Resets
 ------
@@ -237,3 +405,510 @@ only the ports' ``ready`` and ``valid`` outputs, combinationally, so that no han
 completes while the pin is low. ``test_mode`` bypasses the synchronizers. The core reset
 reaches the banks through one register in each row tap, so all banks leave reset together.
 ``rmc_clock_gate`` forces its enable during reset.
+
+ASAP7's scan flops have no asynchronous reset, so every register other than the synchronizer
+stages resets synchronously. The row tap's reset register and the bank's input register on
+``rst`` are not reset themselves. The banks therefore enter and leave reset two cycles after the
+hub and the row taps. The path from a reset pin to the gated port outputs is combinational and
+is bounded to one core cycle (0.889 ns) in the constraints.
+
+What each reset does
+^^^^^^^^^^^^^^^^^^^^
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Clears
+     - Keeps running
+   * - ``rst_n`` alone
+     - Every core register: skid buffers, dispatch, credits, row taps, egresses, table and update ports, parked entries and groups, the core's configuration (``CTRL.ENABLE``, ``TABLE_BASE``, ``WAY_MASK`` return to 0), counters, ``PERR_LOG`` and ``UPD_SEQ``. Requests, table reads, fills and updates in flight are lost. After release every bank sweeps its 256 sets (the SRAMs have no reset) and the request ports stay closed until the sweep is done and software sets ``CTRL.ENABLE``.
+     - The register domain. AXI4-Lite reads go on and return the core's copy. Writes are not taken while the core is in reset.
+   * - ``reg_rst_n`` alone
+     - The AXI4-Lite channels and the write request to the core. A write in progress may or may not be applied.
+     - The core on its loaded configuration, with traffic, counters and the parity log. No command is issued by the reset, because the core detects a command on the rising edge of the request level and a reset only lowers it.
+   * - both
+     - The union of the two rows above. They may be asserted and released in any order.
+     - Nothing. The ports open only after software has loaded ``TABLE_BASE`` and set ``CTRL.ENABLE``.
+
+Minimum lengths
+^^^^^^^^^^^^^^^
+
+The minimum lengths are 8 ``clk`` cycles for ``rst_n`` and 4 ``reg_clk`` cycles (8 ``clk``
+cycles) for ``reg_rst_n``. A pin held low for L cycles of its clock gives a synchronized pulse
+of at least L - 1 cycles, because the first stage can miss one edge at each end. The core's
+pulse must be long enough for each of the following.
+
+.. list-table::
+   :header-rows: 1
+
+   * - What the core reset must clear
+     - Cycles of ``clk`` needed in the synchronized pulse
+   * - Two synchronizer stages
+     - They delay the pulse by two cycles and keep its length, so they add only the one lost edge counted above.
+   * - Row tap reset register and bank ``rst`` input register
+     - 3: the banks enter reset two cycles after the hub, and every bank output register must hold its reset value before the row taps leave reset, so that no tap captures bank state from before the reset.
+   * - The core's reset level as seen by the register domain
+     - 2: it must meet a ``reg_clk`` edge, so that the register domain holds its write readies low and drops a write request that meets the reset.
+   * - Clock gates
+     - 1: the enable is forced during reset, so gated registers take the reset on the same edge as the others.
+   * - Handshakes at the request, table, update and response ports
+     - 1: the registered readies and valids reset on the first edge, and the pin gating covers the edges before it.
+
+The longest need is 3 cycles, or a pin low for 4 cycles. 8 cycles leave a margin of 4 for
+a reset source whose low time is not an exact number of cycles. Nothing can reach a bank before
+it leaves reset: the first fill or update that the ports can accept after the hub leaves reset
+reaches a bank's input registers four cycles later, two cycles after the bank itself left
+reset.
+
+For the register domain, a pin low for 4 ``reg_clk`` cycles gives a pulse of at least 3. The
+AXI4-Lite channel registers reset on one edge. The core must see the write request level fall
+and lower its acknowledge before the register domain raises its next request, so that the next
+write is seen as new. The core needs one core cycle after the request falls, which a pulse of
+one ``reg_clk`` cycle covers, and a new write takes at least three more ``reg_clk`` cycles to
+raise its request. The margin is 2 cycles.
+
+Scan
+----
+
+The design has full scan with 20 chains. Chains never mix clock domains, and in ``shift`` both
+clocks run at 10 ns in phase, so no lock-up latches are needed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Registers
+     - Pins
+   * - 0 to 15
+     - Bank ``b`` holds chains ``2b`` and ``2b + 1``
+     - ``scan_in[2b+1:2b]`` and ``scan_out[2b+1:2b]`` of ``rmc_top``, through the bank's own ``scan_in[1:0]`` and ``scan_out[1:0]``
+   * - 16 to 18
+     - Core-clock registers of the top
+     - ``scan_in[18:16]``, ``scan_out[18:16]``
+   * - 19
+     - Register-domain registers (``reg_clk``)
+     - ``scan_in[19]``, ``scan_out[19]``
+
+The chains are stitched in the layout after the first global placement, by location. Each bank
+holds about 3,000 registers (estimate), so a bank chain holds about 1,500. The top's core
+registers are shared over three chains so that their lengths stay near those of the bank
+chains. The exact lengths are set at stitching. ``test_mode`` bypasses the reset
+synchronizers, so the tester drives the resets directly, and the clock gates take ``scan_en``
+on their SE input, so every gated register shifts. The SRAM contents are not scanned.
+
+Floorplan
+---------
+
+The die is an L about twice as tall as wide. Its lower-right corner (40% of the width, 15% of
+the height) belongs to the link layer's retry buffer and is kept free of cells, pins and
+routing of this block.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - Place (estimate from the trial bank of 114 x 105 um)
+   * - Die
+     - about 265 x 530 um
+   * - Notch (retry buffer)
+     - lower right, 106 x 79 um
+   * - Hub
+     - bottom strip left of the notch, about 159 x 79 um
+   * - Banks
+     - four rows from y = 79 um to the top edge, left column flush with the west edge, right column flush with the east edge
+   * - Spine
+     - about 36 um wide between the columns, from the hub to the top edge, holding the row taps, the update port at the north end and the repeaters of the spine buses
+   * - Channels between bank rows
+     - 10 um, no logic
+
+Every plain channel between partitions is at most 10 um wide. The banks of a row abut the
+spine, which is a placement region of the top and not a channel.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instance
+     - Row
+     - Side
+     - Orientation
+     - Lower-left corner (estimate)
+   * - ``u_bank0``, ``u_bank1``
+     - 0
+     - left, right
+     - R0, MY
+     - (0, 79), (151, 79)
+   * - ``u_bank2``, ``u_bank3``
+     - 1
+     - left, right
+     - R0, MY
+     - (0, 194), (151, 194)
+   * - ``u_bank4``, ``u_bank5``
+     - 2
+     - left, right
+     - R0, MY
+     - (0, 309), (151, 309)
+   * - ``u_bank6``, ``u_bank7``
+     - 3
+     - left, right
+     - R0, MY
+     - (0, 424), (151, 424)
+
+One GDS serves all eight banks. Each right bank is the left one flipped about the vertical
+axis. The floorplan script finds the banks and the SRAMs by query and places them from the
+bank's LEF size, so the coordinates above follow the outline fixed at RTL freeze.
+
+Inside a bank the four SRAMs stand in two columns of two against the outer edge (west in the
+bank's own frame), placed MY so their pins face the spine, with a channel between the columns
+for the outer column's pin wiring. The compare logic sits beside the SRAM pins and the
+parked-miss entries between it and the bank pins.
+
+Pins
+^^^^
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pins
+     - Edge
+   * - ``req0_*``, ``req1_*``, ``rsp0_*``, ``rsp1_*``
+     - bottom, left of the notch
+   * - ``clk``, ``reg_clk``
+     - bottom, at the foot of the spine
+   * - ``tbl_*``, ``axi_*``, ``rst_n``, ``reg_rst_n``, ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``
+     - left, within the hub's height
+   * - ``upd_*``
+     - top, above the spine
+
+Every bank pin is on the spine-side edge (east in the bank's own frame), grouped by interface,
+with the clock pin at mid-height. MY keeps the pins' heights, so the two banks of a row face
+each other across the spine with matching pins. A bank has 184 signal inputs and 161 outputs,
+which take about 66 um of its 105 um edge at a pitch of four tracks on M4 and M6.
+
+Layers
+^^^^^^
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Signal routing
+     - Supply
+   * - ``rmc_bank``
+     - M1 to M6
+     - VDD and VSS grid up to M6, with pins on M6
+   * - ``rmc_top``
+     - M1 to M7, M7 also over the banks
+     - M7 straps onto the banks' M6 pins, M8 and M9 power only, fed on M9 at the chip's bump positions
+
+Clock tree
+----------
+
+Both clock pins sit at the foot of the spine on the bottom edge. The ``clk`` trunk runs up
+the spine on M7 with strong buffers and taps at each row for the row registers and the two
+banks' clock pins, and it ends at the update port's registers at the north end. The tree is
+balanced over the hub, the north-end registers, the row taps and the registers inside the
+banks, with each bank's own insertion delay counted, so that the port registers of each clock
+lie within 5% of the period (44 ps) of their mean arrival. ``reg_clk`` is balanced to the hub's
+``clk`` arrival, so the synchronous paths between the two clocks see no more skew than paths
+within one.
+
+The root sits at the foot of the spine because the north-end registers are then about 530 um
+from it, against about 580 um and a detour across the hub from a root on the left edge. A
+balanced tree to the deepest register of ``u_bank7`` needs about 300 ps of insertion (estimate:
+about 200 ps for 480 um of repeated M7 trunk at SS and about 100 ps inside the bank). Budgets
+count from the mean arrival, so the insertion itself costs no budget, but the skew between row 3
+and the hub falls on the spine crossings and is counted there. The first clock-tree run reports
+insertion and skew at the port registers of each clock and at the row taps against the bank
+clock pins.
+
+Power
+^^^^^
+
+The specification allows a static IR drop of 3% on each rail, with every SRAM at 3 mW. The
+drops of the two levels add, so the limit is shared out as 1.0% inside a bank, from its M6
+pins to its cells, and 2.0% at the top, from the bumps on M9 down to the banks' M6 pins and to
+the hub's and spine's cells. The top takes the larger share because all eight banks' current
+(32 SRAMs, 96 mW of it) flows through its grid, while a bank's grid spans only its own
+114 x 105 um and carries its own four SRAMs and logic.
+
+Sizes and margins
+-----------------
+
+Parked-miss entries
+^^^^^^^^^^^^^^^^^^^
+
+N, the parked-miss entries per bank, is the parameter ``PARKED_ENTRIES`` of ``rmc_bank``
+(planned 32). At 1.8 lookups per cycle and a 90% hit rate, each bank parks 1.8 x 0.1 / 8 =
+0.0225 requests per cycle, and each stays about 490 cycles (450 cycles of table latency plus
+the turns, the spine, the fill's service and the release). A bank therefore holds about 11
+parked entries on average, with a Poisson spread. It holds while its free entries are at most
+8 (see below), that is while its parked entries reach N - 8:
+
+.. list-table::
+   :header-rows: 1
+
+   * - N
+     - Share of cycles a bank holds (Poisson, mean 11)
+     - Lookups per cycle (cycle models of the dispatch)
+   * - 24
+     - about 7 to 9%
+     - 1.52 to 1.60
+   * - 28
+     - about 1%
+     - 1.80
+   * - 30
+     - about 0.2%
+     - between 1.80 and 1.87
+   * - 32
+     - about 0.05%
+     - 1.87
+
+A bank on hold stalls every port whose head maps to it, so a hold share of a few percent per
+bank costs far more than that share of throughput. Throughput sets the floor at 30, which keeps
+a margin over the required 1.8. Within 30 to 40, N is set from the cell count of the first
+synthesis, to come nearest the estimate of 22,000 cells per bank, confirmed by the workload
+run, and then frozen. The value at RTL freeze is 32 until that synthesis is run.
+
+Hold threshold
+^^^^^^^^^^^^^^
+
+``hold`` leaves the bank from a register, is registered again in the row tap and is used by
+the dispatch for its E1 decision. While it travels, lookups keep arriving. When the bank
+computes ``hold`` from its free entries in one cycle, the lookups that can still allocate an
+entry are those in E1, E2 and E3 to E5 (five), the two dispatched while ``hold`` crosses the
+bank's output register and the row tap, and one for the cycle in which the hold register
+itself is loaded: 8 in all. The bank asserts ``hold`` when at most 8 entries are free
+(``HOLD_RESERVE`` = 8), so even if every one of those lookups misses, at least one entry stays
+free.
+
+Response credits and queue
+^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+A credit taken at E1 returns, for a hit, when the hit leaves the response register at E9, and
+the dispatch can use it again two cycles later: a round trip of 10 cycles. One lookup per cycle
+on a port therefore needs 10 credits. The 16 credits match the 16 entries of the response
+queue, so a hit never finds the queue full, and the 6 beyond the round trip let a port absorb
+6 cycles of ``rspN_ready`` low before the dispatch stops taking its requests.
+
+Release queue and turns in flight
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+A release turn goes from the dispatch's grant register to the row tap, the bank's input
+register and the bank's release register, back to the row tap and into the release queue: a
+round trip of 5 cycles, during which up to 5 turns are in flight. The port of a release is not
+known when its turn is given, so the dispatch gives a turn only while each port's queue count
+plus the turns in flight is below 8. With 8 entries the lane still gives one release per cycle
+while the ports take them. The block needs about 0.18 releases per cycle (every miss and merge
+at 1.8 lookups per cycle and 10% misses), so the lane has more than five times that rate.
+
+Table reads
+^^^^^^^^^^^
+
+Table-request turns have the same round trip of 5 cycles. The table port keeps a read queue of
+8 entries and reserves one entry for every turn in flight, so a returning read always finds
+room. It issues at most one read per cycle. The table side needs about 0.18 reads per cycle at
+most (fewer with merges), so a full queue is rare. Each bank has 4 fill credits, for the four
+entries of its fill queue. The table port holds one fill at a time until its bank has a credit,
+and accepts at most one fill every two cycles, which is over ten times the fill rate needed.
+
+Update credits and the limit of 15
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+Each bank has 4 update credits, for the four entries of its update queue. An update takes a
+bank about 8 cycles from its queue to ``upd_done`` when no lookup delays it, and the
+port accepts at most one update every two cycles, so 4 credits keep a bank busy under a burst
+aimed at it. The sequence number has 4 bits. The port accepts no update while 15 are
+unapplied, so the window from the last applied number to the newest accepted one spans at most
+15 of the 16 values, and ``UPD_SEQ`` is never ambiguous.
+
+Bank area
+^^^^^^^^^
+
+The bank's utilization is its standard-cell area over its area less the four SRAMs' footprints
+(4 x 16.72 x 42 um = 2,809 um²). At the specification's 54%, the bank's area is the SRAM
+footprint plus the cell area divided by 0.54. The trial bank of 114 x 105 um (11,970 um²)
+assumes 4,950 um² of cells, about 0.22 um² per cell for 22,000 cells with scan flops, clock
+gates and hold buffers. The outline is set at RTL freeze from the first synthesis, keeping
+the height near 105 um so that the die stays twice as tall as wide.
+
+Die outline
+^^^^^^^^^^^
+
+With the trial bank, the width is two banks and the spine, 2 x 114 + 37 = 265 um, and the height
+is the hub, four rows and three channels, 79 + 4 x 105 + 3 x 10 = 529 um, about 530 um. The notch
+is 40% of the width (106 um) by 15% of the height (79 um), and the hub fills the 159 um left of
+it, so the right bank of row 0 stands on the notch. The outline follows the bank's outline at
+RTL freeze.
+
+Spine crossings
+^^^^^^^^^^^^^^^
+
+The critical top-level paths are the spine crossings E1 to E2 and E7 to E8, up to about 450 um
+from the hub to row 3, and the answer-flow signals from the egresses to the update port at the
+north end. A repeated wire of 450 um at SS costs about 180 to 300 ps, depending on layer and
+repeater (for example about 205 ps on M7 with a ``BUFx12f`` every 90 um, about 235 ps on M5).
+The budget of the worst crossing, hub to the row tap of ``u_bank7``, is, as an estimate:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - ps
+   * - Launch register clock to output (SS)
+     - 65
+   * - Repeated wire, 450 um
+     - 270
+   * - Lane select before the row tap register
+     - 40
+   * - Setup of the row tap register
+     - 30
+   * - OCV, 5% of cells and wire
+     - 20
+   * - Skew between the hub and row 3 (5% of the period)
+     - 44
+   * - Uncertainty
+     - 27
+   * - Total against 889
+     - 496
+
+The return crossing adds the OR of the four rows and the choice of the response register's input
+(about 100 ps) and stays near 560 ps. Both leave more than 300 ps of slack, so one cycle per
+crossing holds even if the wire costs twice the estimate.
+
+About 1,170 signals run up the foot of the spine if the four rows' returns are merged at the hub
+(outbound lanes 112, fills 64, turns, mask and reset 53, returns 744, bank status 176, update
+tracking 17), or about 610 if the merge is placed along the spine. The spine's 36 um give 750
+tracks on M5 and 560 on M7, and M7 over the inner half of each bank adds about 890 more on each
+side, so the buses fit at well under half of the tracks.
+
+SRAM read to compare
+^^^^^^^^^^^^^^^^^^^^
+
+E4 to E5 is the bank's critical path: the SRAM read, the 29-bit page compare and the two parity
+trees (31 and 32 bits) of each way, registered at E5. Way select, hit and the park decision
+follow in E5 to E6. The SRAM's clock to output is 218 ps in its Liberty and 240 ps with the 10%
+derate. As an estimate at SS:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - ps
+   * - SRAM clock to output, derated
+     - 240
+   * - Wire from the SRAM pins to the compare logic
+     - 10
+   * - Parity tree, five levels of XOR2
+     - 230
+   * - Setup of the E5 register
+     - 30
+   * - OCV and skew inside the bank
+     - 40
+   * - Uncertainty
+     - 27
+   * - Total against 889
+     - 577
+
+This figure rests on the typical-only SRAM model and is an estimate. The page compare (an
+XNOR and a 29-input AND tree) is shorter than the parity tree. The SRAM needs 50 ps of setup and
+50 ps of hold on every input at every corner, because its one view is used at each corner. At FF
+a register's clock to output is about 31 ps, so each of the 74 inputs of each SRAM (address,
+enables, write data) needs about 30 to 40 ps of added delay for hold, about 300 hold buffers per
+bank (estimate). E3 to E4 (the bank input register, the set hash and the address select to the
+SRAM pins) is about 340 ps including the SRAM's setup.
+
+Top port budgets
+^^^^^^^^^^^^^^^^
+
+A budget is the delay outside the block, counted from the mean clock arrival at the port
+registers. What remains of the cycle, less the uncertainty, is the block's own.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Budget outside
+     - Inside the block
+   * - ``req*``, ``rsp*``
+     - ``clk``
+     - 355 ps
+     - 507 ps
+   * - ``upd_*``
+     - ``clk``
+     - 400 ps
+     - 462 ps
+   * - ``tbl_*``
+     - ``clk``
+     - 445 ps
+     - 417 ps
+   * - ``axi_*``
+     - ``reg_clk``
+     - 890 ps
+     - 861 ps
+   * - every port in ``shift``
+     - both, 10 ns
+     - 2.5 ns
+     - 7.47 ns
+
+Every input goes straight to a register (the request hash is two levels of XOR before the skid
+buffer) and every output comes from a register, apart from the reset gating, so each inside
+budget is far more than its path needs.
+
+Bank port budgets
+^^^^^^^^^^^^^^^^^
+
+Every bank pin is registered on both sides, in the row tap and at the bank's pins, so the bank's
+budgets come from the short crossing between the row tap in the spine and the bank's pin: at
+most about 70 um of wire with one repeater. The delays below count from the mean clock arrival
+at the bank's registers, as the top's balanced tree delivers it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Ports
+     - Input delay max
+     - Input delay min
+     - Output delay max
+     - Output delay min
+   * - ``func`` (0.889 ns)
+     - every input except ``clk``
+     - 0.300 ns
+     - 0.020 ns
+     -
+     -
+   * - ``func`` (0.889 ns)
+     - every output
+     -
+     -
+     - 0.400 ns
+     - -0.020 ns
+   * - ``shift`` (10 ns)
+     - every input except ``clk``
+     - 5.000 ns
+     - 0.020 ns
+     -
+     -
+   * - ``shift`` (10 ns)
+     - every output
+     -
+     -
+     - 5.000 ns
+     - -0.020 ns
+
+Every input is driven by ``BUFx4_ASAP7_75t_R`` and every output carries 13 fF (about 70 um of
+wire at 0.173 fF/um and one buffer input).
+
+In ``func`` an input's delay outside the bank is the row tap's clock to output (65 ps), the wire
+and its repeater (45 ps), the skew between the row tap and the bank's registers (44 ps) and OCV
+(8 ps), 162 ps in all. It is budgeted at 300 ps, and the bank keeps 889 - 300 - 27 = 562 ps from
+its pin to its input register. An output's delay outside is the wire and repeater (45 ps), the
+row tap's return merge (about 110 ps), the row tap register's setup (30 ps), the skew (44 ps)
+and OCV (10 ps), 239 ps in all. It is budgeted at 400 ps, and the bank keeps 462 ps from its
+output register to its pin. In ``shift`` the top's part of a bank's scan input is the top pin's
+2.5 ns and about 0.4 ns across the top, so half the 10 ns period goes to each side. The minimum
+delays say that the top changes no input earlier than 20 ps after the edge and needs each output
+held for 20 ps after it. The budgets are closed in all eight placed contexts, the mirrored ones
+included.
