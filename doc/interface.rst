@@ -3,7 +3,11 @@ Karakol-RMC interface
 
 Karakol-RMC translates device pages into tier and frame numbers. You send lookups on two
 request ports and receive answers on two response ports, each answer carrying the tag of
-its request. This page defines what is visible at the ports and registers of ``rmc_top``.
+its request. A page that the cache holds is answered at a fixed latency. A page that it does
+not hold is read from the memory-resident table through the table port and answered when the
+table's entry arrives. The migration engine changes entries through the update port, and
+software configures the block and reads its counters over AXI4-Lite. This page defines what is
+visible at the ports and registers of ``rmc_top``.
 
 Clocks and resets
 -----------------
@@ -33,6 +37,9 @@ Clocks and resets
      - in, out
      - Scan chains. Chains 0 to 15 run through the banks, 16 to 18 through the core-clock logic of the top, 19 through the register domain.
 
+In scan shift, ``scan_en`` and ``test_mode`` are 1 and both clocks run at 10 ns in phase.
+``test_mode`` makes the reset pins act on the registers directly, without their synchronizers.
+
 Reset behaviour:
 
 * While ``rst_n`` is low, ``req0_ready``, ``req1_ready``, ``tbl_fill_ready``, ``upd_ready``,
@@ -49,6 +56,26 @@ Reset behaviour:
   their reset values, because readback returns the core's copy.
 * An AXI4-Lite write that meets the assertion of ``reg_rst_n`` may or may not be applied.
   Its master sees no handshake and must repeat it after reset.
+
+The following rules complete the list above.
+
+* The gated outputs follow their reset pin through logic only. In the layout they fall within
+  one core cycle (0.889 ns) of the pin, so no handshake completes at an edge more than one core
+  cycle after the pin fell. In RTL simulation they fall at once.
+* Requests accepted before ``rst_n`` falls are never answered, and updates not yet applied are
+  lost. The transaction layer and the migration engine must be reset together with the core.
+  The table already holds every update, so nothing stale remains after the reset.
+* A fill that arrives after a core reset for a read issued before it is dropped and counted in
+  ``FILL_DROP_COUNT``, because it matches no waiting read. It never answers another page.
+* An AXI4-Lite write whose handshake completed before ``rst_n`` fell gets its write response.
+  Whether the core applied it or not, the core reset returns the configuration to its reset
+  values, and the write is never applied after the reset.
+* AXI4-Lite reads are served while the core is in reset and return the core's reset values.
+* The first cycle in which a port can complete a handshake after a reset ends is the cycle
+  after its registered ``ready`` (or ``valid``) rises. For the request ports that is after the
+  init sweep and ``CTRL.ENABLE``. For the table, update and response ports it is about three
+  core cycles after ``rst_n`` rises, and for AXI4-Lite about three ``reg_clk`` cycles after
+  ``reg_rst_n`` rises (two synchronizer stages and the ready register).
 
 Request ports
 -------------
@@ -83,6 +110,11 @@ Ports ``req0_`` and ``req1_`` are identical. A request transfers at a rising edg
      - in
      - 7
      - Opcode, returned with the answer. It has no effect on the lookup.
+
+``ready`` is 1 while the ports are open (``STATUS.OPEN``) and the port's two-entry skid buffer
+has room. It does not depend on ``valid`` in the same cycle, and the block does not require
+``valid`` to stay high until ``ready`` is 1. Each port accepts at most one request per cycle.
+Tags need not be unique. The block never compares them.
 
 Response ports
 --------------
@@ -138,6 +170,14 @@ leave out of order.
    * - 63:51
      - reserved
      - 0
+
+``valid`` comes from a register. Once it is 1, it stays 1 with the same data until the answer
+is taken, except that a core reset removes it. You may hold ``ready`` low for any time. The
+answer to a hit leaves 9 cycles after its request's handshake when nothing contends with it.
+Contention (any wait before the lookup is dispatched, and ``ready`` held low) is defined in the
+design plan (Karakol-RMC design plan, section "Lookup pipeline"). The entry of an answer is the
+one that the cache or the table held for the page when the answer left its bank, subject to
+the update rules below.
 
 Page hash
 ---------
@@ -207,6 +247,14 @@ it by that page.
      - sequence
      - Update port only: update sequence number. Ignored on fills.
 
+One read is issued for each group of parked requests for a page, however many requests merge
+into it. ``tbl_req_valid`` and ``tbl_req_addr`` come from registers and hold until the read is
+taken. You must answer every read exactly once with a fill whose check field holds the read's
+page, and you may hold ``tbl_req_ready`` low for any time. ``tbl_fill_ready`` comes from a
+register and is 0 in the cycle after every fill that it takes, so the port takes at most one
+fill every two cycles. A fill whose page has no read outstanding (a fill sent twice, or one for a read issued
+before a core reset) is dropped and counted in ``FILL_DROP_COUNT``.
+
 Update port
 -----------
 
@@ -237,6 +285,64 @@ The port accepts no update while 15 accepted updates are not yet applied.
      - 64
      - Update, above
 
+``upd_ready`` comes from a register and is 0 in the cycle after every update that it takes, so
+the port takes at most one update every two cycles. The block neither checks nor reorders the
+sequence numbers. It tracks updates in acceptance order and reports in ``UPD_SEQ`` the sequence
+field of the latest update that is applied together with every update accepted before it, so
+you must number updates consecutively modulo 16 for ``UPD_SEQ`` to be meaningful.
+
+An update counts as applied once its bank has written it and every answer that was waiting in
+the block's response and release queues at that time has been taken at its response port.
+Once ``UPD_SEQ`` covers an update for page P, no answer that leaves a response port after that
+``UPD_SEQ`` read carries an entry of P older than that update. A response port held not ready
+therefore holds ``UPD_SEQ`` back, and after 15 unapplied updates it holds ``upd_ready`` low.
+
+Where requests meet
+-------------------
+
+The table gives the outcome wherever two requests can meet on one page, set, bank, response
+port or SRAM cycle. "Free" means that either order can be seen, and both are correct.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+   * - Two requests for one page on different ports
+     - Answers after a miss are released by their bank in acceptance order, port 0's request counting as older when both were accepted in the same cycle. With both response ports ready and no release waiting ahead of them, they leave in that order. Otherwise each response port keeps the order of its own answers and the order across the ports is free, as is the order of a hit on one port and any answer on the other.
+   * - Two requests for one page on one port
+     - Hits leave in acceptance order. A later request can hit once the fill has been written to the cache, and it can then leave before older requests of the same page that still wait for their release. Answers after a miss leave in acceptance order.
+   * - Two requests for different pages in one bank in one cycle
+     - One is dispatched a cycle later. The winner alternates between the ports, port 0 first after reset.
+   * - Two requests for different pages in one set
+     - Free. A fill for one page can replace the other page's way, so a later lookup of the other page can miss and read the table again.
+   * - A hit and a release for one response port in one cycle
+     - The hit goes first. A release that has waited 16 cycles makes the block skip one request of that port, so the release leaves within about 25 cycles of reaching the head of its queue while the port is ready.
+   * - A lookup and a fill or update write in one SRAM cycle
+     - The lookup goes first and the write waits. Work that waits 12 cycles stops new lookups to that bank until it is done.
+   * - A fill and an update for one page
+     - The update wins, in either arrival order. Once the update counts as applied, no answer for the page carries the fill's entry, and the cache ends with the update's entry.
+   * - An update and a lookup for one page
+     - A lookup that read the cache before the update's write returns the old entry. It leaves before the update counts as applied.
+   * - Two updates for one page
+     - They are applied in acceptance order, so the later one stands.
+   * - Two fills for one page
+     - The first is used, the second is dropped and counted.
+   * - An update for a page neither cached nor parked
+     - Dropped and counted. A later miss reads the new entry from the table.
+   * - Invalidate-all and traffic
+     - Requests accepted before the command's write response can hit old entries. Requests accepted after the ports reopen never hit an entry cached before the command.
+   * - A ``WAY_MASK`` write and lookups
+     - Requests accepted after the write response never hit a way that the write disabled. A way that the write enables is used once the bank has swept it invalid (256 cycles or more).
+   * - An AXI4-Lite write and a read of one register
+     - A read whose address handshake completes after the write response (``bvalid`` high) returns the new value. Earlier reads return the old or the new value (free).
+   * - ``CTRL.CLEAR`` and events
+     - Events in the cycles around the clear may or may not be counted (free). Events at least 8 core cycles after the write response are counted.
+   * - A parity error and the clear of ``PERR_LOG``
+     - An error in the cycle of the clear is logged.
+   * - Parity errors in several banks in one cycle
+     - The lowest bank is logged, each error is counted.
+
 AXI4-Lite
 ---------
 
@@ -246,6 +352,13 @@ The register port is an AXI4-Lite slave on ``reg_clk`` with 12-bit addresses and
 ``axi_arvalid``, ``axi_arready``, ``axi_araddr[11:0]``, ``axi_rvalid``, ``axi_rready``,
 ``axi_rdata[31:0]``, ``axi_rresp[1:0]``. Responses are always OKAY. Unmapped addresses read 0
 and ignore writes. Byte strobes apply to every writable register.
+
+A write is taken when address and data are both valid. ``axi_awready`` and ``axi_wready`` rise
+together for one cycle, one ``reg_clk`` cycle after both valids, so you may raise either valid
+first and must keep both until the handshake. One write is handled at a time. Its response
+follows once the core has applied it, a few core cycles later. One read is handled at a time.
+``axi_arready`` rises one cycle after ``axi_arvalid``, and the data, sampled from the core at
+the address handshake, follows in the next cycle. Address bits 1:0 are ignored.
 
 Registers
 ---------
@@ -342,3 +455,33 @@ Registers
 Configuration registers (``CTRL.ENABLE``, ``TABLE_BASE``, ``WAY_MASK``) and counters are
 held in the core domain and reset by ``rst_n`` only. Reads return the core's copy. A write
 is applied in the core before its write response.
+
+Register rules
+^^^^^^^^^^^^^^
+
+* Every write to ``CTRL`` with strobe 0 set loads ``ENABLE`` from bit 0, so to start
+  invalidate-all with the ports staying enabled you write 0x3. A write of ``INVALIDATE`` while
+  ``STATUS.INVALIDATING`` is 1 is ignored.
+* Load both halves of ``TABLE_BASE`` before you set ``ENABLE``. The base is used as it stands
+  when each read is issued, so a base changed under traffic gives reads from a mixture of the
+  two bases.
+* ``STATUS.INIT_DONE`` is 0 during every sweep, the one after a core reset and the one of an
+  invalidate-all. ``STATUS.OPEN`` follows ``ENABLE``, ``INIT_DONE`` and ``INVALIDATING`` within
+  two core cycles.
+* Invalidate-all closes the request ports before its write response, lets every accepted
+  request be answered (fills and updates are accepted meanwhile), writes every set of every
+  bank invalid, and reopens the ports. ``STATUS.INVALIDATING`` is 1 until the ports may reopen.
+  The command takes about as long as the longest outstanding table read, plus about 300
+  cycles.
+* A disabled way takes no lookup, probe or fill in its bank. When you clear a ``WAY_MASK``
+  bit, the bank first writes that way invalid in every set (256 cycles) and uses it after that,
+  so a stale translation never comes back.
+* Counters are 32 bits wide and wrap. A counter includes every event that happened at least
+  8 core cycles before the read's address handshake. ``HIT_COUNT``, ``MISS_COUNT`` and
+  ``MERGE_COUNT`` add up to ``LOOKUP_COUNT`` while no lookup is in flight, if none was in flight
+  at the last clear. ``PERR_COUNT`` counts
+  a lookup or probe once however many of its ways failed. ``UPD_COUNT`` counts updates as they
+  become applied.
+* ``PERR_LOG`` holds the first parity error after it was last cleared. You clear it by writing
+  1 to bit 31 with strobe 3 set. ``way`` is the lowest failing way of the lookup or probe.
+* ``UPD_SEQ.VALID`` is 0 after a core reset until the first update is applied.

@@ -394,7 +394,8 @@ A way whose ``way_mask`` bit is set takes no lookup, probe or fill in its bank f
 the mask reaches the bank's input register. Clearing the bit does not enable the way at once.
 The bank first writes every set of that way invalid, one set per cycle (256 cycles, using the
 way's idle SRAM, so lookups are not delayed), and then enables it. A way whose bit is set again
-during that sweep stays disabled, and ways whose bits clear during a sweep are swept after it.
+during that sweep leaves the sweep and stays disabled, and clearing its bit later starts a new
+full sweep. Ways whose bits clear during a sweep are swept after it.
 
 Resets
 ------
