@@ -117,17 +117,26 @@ module rmc_dispatch
   // response credits
 
   logic [1:0][CREDIT_W-1:0] credit_q;
+  logic [1:0][CREDIT_W-1:0] credit_back;
   logic [1:0]               credit_free;
+
+  // Add the returns first, because the dispatch decision comes late.
+  always_comb begin
+    for (int port = 0; port < 2; port++) begin
+      credit_back[port] = credit_q[port]
+                        + CREDIT_W'(credit_hit[port])
+                        + CREDIT_W'(credit_park[port]);
+    end
+  end
 
   always_ff @(posedge clk) begin
     for (int port = 0; port < 2; port++) begin
       if (rst) begin
         credit_q[port] <= CREDIT_W'(RSP_QUEUE_DEPTH);
+      end else if (pop[port]) begin
+        credit_q[port] <= credit_back[port] - 1'b1;
       end else begin
-        credit_q[port] <= credit_q[port]
-                        - CREDIT_W'(pop[port])
-                        + CREDIT_W'(credit_hit[port])
-                        + CREDIT_W'(credit_park[port]);
+        credit_q[port] <= credit_back[port];
       end
     end
   end
@@ -196,9 +205,11 @@ module rmc_dispatch
   logic [TURN_TRIP-1:0] turn_pipe_q;
   logic [3:0]           turns_in_flight;
   logic                 turn_room;
-  logic [BANK_W-1:0]    last_turn_q;
-  logic                 pick_found;
-  logic [BANK_W-1:0]    pick_bank;
+  logic [BANKS-1:0]     above_last_q;
+  logic [BANKS-1:0]     pending_above;
+  logic [BANKS-1:0]     pick_from;
+  logic [BANKS-1:0]     pick;
+  logic [BANKS-1:0]     turn;
 
   always_comb begin
     turns_in_flight = '0;
@@ -210,30 +221,35 @@ module rmc_dispatch
   assign turn_room = (relq_count[0] + turns_in_flight < 4'(REL_QUEUE_DEPTH))
                    & (relq_count[1] + turns_in_flight < 4'(REL_QUEUE_DEPTH));
 
-  // pick the next pending bank after the last turn
+  // Round robin: the lowest pending bank above the last turn, else the
+  // lowest pending bank.
+  assign pending_above = bank_rel_pending & above_last_q;
+  assign pick_from = (|pending_above) ? pending_above : bank_rel_pending;
+
   always_comb begin
-    pick_found = 1'b0;
-    pick_bank = last_turn_q;
-    for (int step = 1; step <= BANKS; step++) begin
-      if (!pick_found && bank_rel_pending[BANK_W'(last_turn_q + BANK_W'(step))]) begin
-        pick_found = 1'b1;
-        pick_bank = BANK_W'(last_turn_q + BANK_W'(step));
+    pick = '0;
+    for (int bank = 0; bank < BANKS; bank++) begin
+      if (pick_from[bank] && pick == '0) begin
+        pick[bank] = 1'b1;
       end
     end
   end
 
+  assign turn = turn_room ? pick : '0;
+
   always_ff @(posedge clk) begin
     if (rst) begin
       rel_grant <= '0;
-      last_turn_q <= '0;
+      above_last_q <= '0;
       turn_pipe_q <= '0;
     end else begin
-      rel_grant <= '0;
-      if (pick_found && turn_room) begin
-        rel_grant[pick_bank] <= 1'b1;
-        last_turn_q <= pick_bank;
+      rel_grant <= turn;
+      if (|turn) begin
+        for (int bank = 0; bank < BANKS; bank++) begin
+          above_last_q[bank] <= |(turn & BANKS'((1 << bank) - 1));
+        end
       end
-      turn_pipe_q <= {turn_pipe_q[TURN_TRIP-2:0], pick_found & turn_room};
+      turn_pipe_q <= {turn_pipe_q[TURN_TRIP-2:0], |turn};
     end
   end
 

@@ -68,6 +68,7 @@ module rmc_egress
   logic [RSPQ_PTR_W-1:0] rspq_wr_q;
   logic [RSPQ_PTR_W-1:0] rspq_rd_q;
   logic [RSPQ_PTR_W:0]   rspq_count_q;
+  logic                  rspq_empty_q;
   logic                  rspq_empty;
   logic                  rspq_push;
   logic                  rspq_pop;
@@ -79,12 +80,11 @@ module rmc_egress
   logic [RELQ_PTR_W-1:0] relq_wr_q;
   logic [RELQ_PTR_W-1:0] relq_rd_q;
   logic [RELQ_PTR_W:0]   relq_count_q;
+  logic                  relq_empty_q;
   logic                  relq_empty;
   logic                  relq_push;
   logic                  relq_pop;
 
-  assign rspq_empty = rspq_count_q == '0;
-  assign relq_empty = relq_count_q == '0;
 
   // choose what the response register takes
   logic load_queue;
@@ -102,6 +102,38 @@ module rmc_egress
   assign relq_push = rel_valid;
   assign relq_pop = load_release;
 
+  // Select among precomputed counts, because push and pop arrive late
+  // from the response ready pin.
+  logic [RSPQ_PTR_W:0] rspq_count_next;
+  logic [RELQ_PTR_W:0] relq_count_next;
+
+  always_comb begin
+    case ({rspq_push, rspq_pop})
+      2'b10: rspq_count_next = rspq_count_q + 1'b1;
+      2'b01: rspq_count_next = rspq_count_q - 1'b1;
+      default: rspq_count_next = rspq_count_q;
+    endcase
+    case ({relq_push, relq_pop})
+      2'b10: relq_count_next = relq_count_q + 1'b1;
+      2'b01: relq_count_next = relq_count_q - 1'b1;
+      default: relq_count_next = relq_count_q;
+    endcase
+  end
+
+  // keep the empty flags in registers of their own
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      rspq_empty_q <= 1'b1;
+      relq_empty_q <= 1'b1;
+    end else begin
+      rspq_empty_q <= rspq_count_next == '0;
+      relq_empty_q <= relq_count_next == '0;
+    end
+  end
+
+  assign rspq_empty = rspq_empty_q;
+  assign relq_empty = relq_empty_q;
+
   // queue pointers
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -118,25 +150,26 @@ module rmc_egress
       if (rspq_pop) begin
         rspq_rd_q <= rspq_rd_q + 1'b1;
       end
-      rspq_count_q <= rspq_count_q + (RSPQ_PTR_W+1)'(rspq_push) - (RSPQ_PTR_W+1)'(rspq_pop);
+      rspq_count_q <= rspq_count_next;
       if (relq_push) begin
         relq_wr_q <= relq_wr_q + 1'b1;
       end
       if (relq_pop) begin
         relq_rd_q <= relq_rd_q + 1'b1;
       end
-      relq_count_q <= relq_count_q + (RELQ_PTR_W+1)'(relq_push) - (RELQ_PTR_W+1)'(relq_pop);
+      relq_count_q <= relq_count_next;
     end
   end
 
-  // store with one clock gate per entry
+  // Store every arriving hit at the write pointer, which moves only when
+  // the hit stays queued. This keeps the ready pin off the entry gates.
   for (genvar index = 0; index < RSP_QUEUE_DEPTH; index++) begin : g_rspq
     logic                entry_clk;
     logic [ANSWER_W-1:0] entry_q;
 
     rmc_clock_gate u_gate (
       .clk      (clk),
-      .enable   (rspq_push && rspq_wr_q == RSPQ_PTR_W'(index)),
+      .enable   (hit_in && rspq_wr_q == RSPQ_PTR_W'(index)),
       .force_on (rst),
       .scan_en  (scan_en),
       .gclk     (entry_clk)
@@ -179,19 +212,33 @@ module rmc_egress
   // ---------------------------------------------------------------
   // response register
 
+  // Gate the response register with its load condition, so that the
+  // response ready pin reaches only the clock gate and a crossing from
+  // the rows lands through one 2:1 mux.
+  logic                out_clk;
+  logic                bypass;
   logic [ANSWER_W-1:0] local_answer;
 
+  rmc_clock_gate u_out_gate (
+    .clk      (clk),
+    .enable   (out_free),
+    .force_on (rst),
+    .scan_en  (scan_en),
+    .gclk     (out_clk)
+  );
+
+  assign bypass = rspq_empty & hit_in;
   assign local_answer = rspq_empty ? relq_data[relq_rd_q] : rspq_data[rspq_rd_q];
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge out_clk) begin
     if (rst) begin
       out_valid_q <= 1'b0;
       out_hit_q <= 1'b0;
       out_answer_q <= '0;
-    end else if (out_free) begin
-      out_valid_q <= load_queue | load_bypass | load_release;
-      out_hit_q <= ~load_release;
-      out_answer_q <= load_bypass ? hit_answer : local_answer;
+    end else begin
+      out_valid_q <= ~rspq_empty | hit_in | ~relq_empty;
+      out_hit_q <= ~rspq_empty | hit_in;
+      out_answer_q <= bypass ? hit_answer : local_answer;
     end
   end
 
