@@ -12,7 +12,9 @@ module rmc_regs (
   // AXI4-Lite slave on reg_clk
   input  logic        axi_awvalid,
   output logic        axi_awready,
+  // verilator lint_off UNUSEDSIGNAL
   input  logic [11:0] axi_awaddr,
+  // verilator lint_on UNUSEDSIGNAL
   input  logic        axi_wvalid,
   output logic        axi_wready,
   input  logic [31:0] axi_wdata,
@@ -22,7 +24,9 @@ module rmc_regs (
   output logic [1:0]  axi_bresp,
   input  logic        axi_arvalid,
   output logic        axi_arready,
+  // verilator lint_off UNUSEDSIGNAL
   input  logic [11:0] axi_araddr,
+  // verilator lint_on UNUSEDSIGNAL
   output logic        axi_rvalid,
   input  logic        axi_rready,
   output logic [31:0] axi_rdata,
@@ -53,5 +57,357 @@ module rmc_regs (
   input  logic [7:0][7:0] perr_set,
   input  logic [7:0][1:0] perr_way
 );
+
+  import rmc_pkg::*;
+
+  // word addresses
+  localparam logic [9:0] ADDR_ID = 10'h000;
+  localparam logic [9:0] ADDR_CTRL = 10'h001;
+  localparam logic [9:0] ADDR_STATUS = 10'h002;
+  localparam logic [9:0] ADDR_TABLE_BASE_LO = 10'h004;
+  localparam logic [9:0] ADDR_TABLE_BASE_HI = 10'h005;
+  localparam logic [9:0] ADDR_WAY_MASK = 10'h006;
+  localparam logic [9:0] ADDR_UPD_SEQ = 10'h007;
+  localparam logic [9:0] ADDR_PERR_LOG = 10'h008;
+  localparam logic [9:0] ADDR_COUNT_FIRST = 10'h010;
+
+  localparam logic [31:0] BLOCK_ID = 32'h524D_4301;
+  localparam int COUNTERS = 8;
+  localparam int COUNT_LOOKUP = 0;
+  localparam int COUNT_HIT = 1;
+  localparam int COUNT_MISS = 2;
+  localparam int COUNT_MERGE = 3;
+  localparam int COUNT_FILL_DROP = 4;
+  localparam int COUNT_UPD_DROP = 5;
+  localparam int COUNT_PERR = 6;
+  localparam int COUNT_UPD = 7;
+
+  // register domain
+
+  logic        wr_ready_q;
+  logic        wr_accept;
+  logic        wr_held_q;
+  logic        cmd_req_q;
+  logic        bvalid_q;
+  logic [9:0]  cmd_addr_q;
+  logic [31:0] cmd_data_q;
+  logic [3:0]  cmd_strb_q;
+  logic        cmd_ack;
+
+  // Accept address and data together, with the readies low while the
+  // core is in reset. The rst_n pin gates them at the outputs only.
+  assign wr_accept = axi_awvalid & axi_wvalid & wr_ready_q;
+
+  always_ff @(posedge reg_clk) begin
+    if (reg_rst) begin
+      wr_ready_q <= 1'b0;
+    end else begin
+      wr_ready_q <= axi_awvalid & axi_wvalid & ~wr_ready_q & ~rst
+                  & ~wr_held_q & ~cmd_req_q & ~bvalid_q;
+    end
+  end
+
+  always_ff @(posedge reg_clk) begin
+    if (reg_rst) begin
+      cmd_addr_q <= '0;
+      cmd_data_q <= '0;
+      cmd_strb_q <= '0;
+    end else if (wr_accept) begin
+      cmd_addr_q <= axi_awaddr[11:2];
+      cmd_data_q <= axi_wdata;
+      cmd_strb_q <= axi_wstrb;
+    end
+  end
+
+  // A write taken on the edge where rst_n was already low shows the core
+  // reset one register edge later, and its master saw no handshake, so
+  // drop it there. A request that meets a core reset stays up and is
+  // applied once the core has left reset.
+  always_ff @(posedge reg_clk) begin
+    if (reg_rst) begin
+      wr_held_q <= 1'b0;
+      cmd_req_q <= 1'b0;
+      bvalid_q <= 1'b0;
+    end else begin
+      wr_held_q <= wr_accept;
+      if (wr_held_q && !rst) begin
+        cmd_req_q <= 1'b1;
+      end else if (cmd_req_q && cmd_ack) begin
+        cmd_req_q <= 1'b0;
+      end
+      if (cmd_req_q && cmd_ack) begin
+        bvalid_q <= 1'b1;
+      end else if (axi_bready) begin
+        bvalid_q <= 1'b0;
+      end
+    end
+  end
+
+  assign axi_awready = wr_ready_q & rst_n & reg_rst_n;
+  assign axi_wready = wr_ready_q & rst_n & reg_rst_n;
+  assign axi_bvalid = bvalid_q & reg_rst_n;
+  assign axi_bresp = 2'b00;
+
+  // read channel
+  logic        rd_ready_q;
+  logic        rd_accept;
+  logic        rvalid_q;
+  logic [31:0] read_word;
+
+  assign rd_accept = axi_arvalid & rd_ready_q;
+
+  always_ff @(posedge reg_clk) begin
+    if (reg_rst) begin
+      rd_ready_q <= 1'b0;
+      rvalid_q <= 1'b0;
+      axi_rdata <= '0;
+    end else begin
+      rd_ready_q <= axi_arvalid & ~rd_ready_q & ~rvalid_q;
+      if (rd_accept) begin
+        rvalid_q <= 1'b1;
+        axi_rdata <= read_word;
+      end else if (axi_rready) begin
+        rvalid_q <= 1'b0;
+      end
+    end
+  end
+
+  assign axi_arready = rd_ready_q & reg_rst_n;
+  assign axi_rvalid = rvalid_q & reg_rst_n;
+  assign axi_rresp = 2'b00;
+
+  // core domain
+
+  // detect a new write request
+  logic cmd_seen_q;
+  logic cmd_apply;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      cmd_seen_q <= 1'b0;
+    end else begin
+      cmd_seen_q <= cmd_req_q;
+    end
+  end
+
+  assign cmd_apply = cmd_req_q & ~cmd_seen_q;
+  assign cmd_ack = cmd_seen_q;
+
+  // decode the write
+  logic write_ctrl;
+  logic write_base_lo;
+  logic write_base_hi;
+  logic write_way_mask;
+  logic write_perr_log;
+  logic config_write;
+
+  assign write_ctrl = cmd_apply & (cmd_addr_q == ADDR_CTRL);
+  assign write_base_lo = cmd_apply & (cmd_addr_q == ADDR_TABLE_BASE_LO);
+  assign write_base_hi = cmd_apply & (cmd_addr_q == ADDR_TABLE_BASE_HI);
+  assign write_way_mask = cmd_apply & (cmd_addr_q == ADDR_WAY_MASK);
+  assign write_perr_log = cmd_apply & (cmd_addr_q == ADDR_PERR_LOG);
+  assign config_write = write_ctrl | write_base_lo | write_base_hi | write_way_mask;
+
+  // gate the configuration clock to writes
+  logic config_clk;
+
+  rmc_clock_gate u_config_gate (
+    .clk      (clk),
+    .enable   (config_write),
+    .force_on (rst),
+    .scan_en  (scan_en),
+    .gclk     (config_clk)
+  );
+
+  // configuration
+  logic [39:3] table_base_q;
+
+  always_ff @(posedge config_clk) begin
+    if (rst) begin
+      cfg_enable <= 1'b0;
+      table_base_q <= '0;
+      cfg_way_mask <= '0;
+    end else begin
+      if (write_ctrl && cmd_strb_q[0]) begin
+        cfg_enable <= cmd_data_q[0];
+      end
+      if (write_base_lo && cmd_strb_q[0]) begin
+        table_base_q[7:3] <= cmd_data_q[7:3];
+      end
+      for (int lane = 1; lane < 4; lane++) begin
+        if (write_base_lo && cmd_strb_q[lane]) begin
+          table_base_q[8*lane +: 8] <= cmd_data_q[8*lane +: 8];
+        end
+      end
+      if (write_base_hi && cmd_strb_q[0]) begin
+        table_base_q[39:32] <= cmd_data_q[7:0];
+      end
+      for (int lane = 0; lane < 4; lane++) begin
+        if (write_way_mask && cmd_strb_q[lane]) begin
+          cfg_way_mask[8*lane +: 8] <= cmd_data_q[8*lane +: 8];
+        end
+      end
+    end
+  end
+
+  assign cfg_table_base = {table_base_q, 3'b000};
+
+  // commands
+  logic clear_counts;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      cmd_invalidate <= 1'b0;
+      clear_counts <= 1'b0;
+    end else begin
+      cmd_invalidate <= write_ctrl & cmd_strb_q[0] & cmd_data_q[1];
+      clear_counts <= write_ctrl & cmd_strb_q[0] & cmd_data_q[2];
+    end
+  end
+
+  // register events at the hub boundary
+  logic [1:0]       lookup_q;
+  logic [BANKS-1:0] hit_q;
+  logic [BANKS-1:0] miss_q;
+  logic [BANKS-1:0] merge_q;
+  logic [BANKS-1:0] fill_drop_q;
+  logic [BANKS-1:0] upd_drop_q;
+  logic [3:0]       upd_applied_q;
+  logic [BANKS-1:0] perr_valid_q;
+  logic [BANKS-1:0][SET_W-1:0] perr_set_q;
+  logic [BANKS-1:0][1:0] perr_way_q;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      lookup_q <= '0;
+      hit_q <= '0;
+      miss_q <= '0;
+      merge_q <= '0;
+      fill_drop_q <= '0;
+      upd_drop_q <= '0;
+      upd_applied_q <= '0;
+      perr_valid_q <= '0;
+      perr_set_q <= '0;
+      perr_way_q <= '0;
+    end else begin
+      lookup_q <= evt_lookup;
+      hit_q <= evt_hit;
+      miss_q <= evt_miss;
+      merge_q <= evt_merge;
+      fill_drop_q <= evt_fill_drop;
+      upd_drop_q <= evt_upd_drop;
+      upd_applied_q <= evt_upd_applied;
+      perr_valid_q <= perr_valid;
+      perr_set_q <= perr_set;
+      perr_way_q <= perr_way;
+    end
+  end
+
+  // Register the number of events of each kind before adding it, to keep
+  // the population count out of the counters' carry chains.
+  function automatic logic [3:0] count_ones(input logic [BANKS-1:0] bits);
+    count_ones = '0;
+    for (int bank = 0; bank < BANKS; bank++) begin
+      count_ones = count_ones + 4'(bits[bank]);
+    end
+  endfunction
+
+  logic [3:0] increment_q [COUNTERS];
+
+  always_ff @(posedge clk) begin
+    if (rst || clear_counts) begin
+      for (int index = 0; index < COUNTERS; index++) begin
+        increment_q[index] <= '0;
+      end
+    end else begin
+      increment_q[COUNT_LOOKUP] <= 4'(lookup_q[0]) + 4'(lookup_q[1]);
+      increment_q[COUNT_HIT] <= count_ones(hit_q);
+      increment_q[COUNT_MISS] <= count_ones(miss_q);
+      increment_q[COUNT_MERGE] <= count_ones(merge_q);
+      increment_q[COUNT_FILL_DROP] <= count_ones(fill_drop_q);
+      increment_q[COUNT_UPD_DROP] <= count_ones(upd_drop_q);
+      increment_q[COUNT_PERR] <= count_ones(perr_valid_q);
+      increment_q[COUNT_UPD] <= upd_applied_q;
+    end
+  end
+
+  logic [31:0] count_q [COUNTERS];
+
+  always_ff @(posedge clk) begin
+    for (int index = 0; index < COUNTERS; index++) begin
+      if (rst || clear_counts) begin
+        count_q[index] <= '0;
+      end else begin
+        count_q[index] <= count_q[index] + 32'(increment_q[index]);
+      end
+    end
+  end
+
+  // log the first parity error, lowest bank first
+  logic              perr_log_valid_q;
+  logic [BANK_W-1:0] perr_log_bank_q;
+  logic [SET_W-1:0]  perr_log_set_q;
+  logic [1:0]        perr_log_way_q;
+  logic              perr_found;
+  logic [BANK_W-1:0] perr_bank;
+  logic              perr_clear;
+
+  always_comb begin
+    perr_found = 1'b0;
+    perr_bank = '0;
+    for (int bank = BANKS - 1; bank >= 0; bank--) begin
+      if (perr_valid_q[bank]) begin
+        perr_found = 1'b1;
+        perr_bank = BANK_W'(bank);
+      end
+    end
+  end
+
+  assign perr_clear = write_perr_log & cmd_strb_q[3] & cmd_data_q[31];
+
+  // A new error in the clearing cycle is kept, so none is lost.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      perr_log_valid_q <= 1'b0;
+      perr_log_bank_q <= '0;
+      perr_log_set_q <= '0;
+      perr_log_way_q <= '0;
+    end else if (perr_found && (!perr_log_valid_q || perr_clear)) begin
+      perr_log_valid_q <= 1'b1;
+      perr_log_bank_q <= perr_bank;
+      perr_log_set_q <= perr_set_q[perr_bank];
+      perr_log_way_q <= perr_way_q[perr_bank];
+    end else if (perr_clear) begin
+      perr_log_valid_q <= 1'b0;
+      perr_log_bank_q <= '0;
+      perr_log_set_q <= '0;
+      perr_log_way_q <= '0;
+    end
+  end
+
+  // read back the core's values on reg_clk
+
+  logic [9:0] read_addr;
+
+  assign read_addr = axi_araddr[11:2];
+
+  always_comb begin
+    read_word = '0;
+    if (read_addr[9:3] == ADDR_COUNT_FIRST[9:3]) begin
+      read_word = count_q[read_addr[2:0]];
+    end else begin
+      case (read_addr)
+        ADDR_ID: read_word = BLOCK_ID;
+        ADDR_CTRL: read_word[0] = cfg_enable;
+        ADDR_STATUS: read_word[2:0] = {stat_invalidating, stat_init_done, stat_open};
+        ADDR_TABLE_BASE_LO: read_word = cfg_table_base[31:0];
+        ADDR_TABLE_BASE_HI: read_word[7:0] = cfg_table_base[39:32];
+        ADDR_WAY_MASK: read_word = cfg_way_mask;
+        ADDR_UPD_SEQ: read_word[8:0] = {upd_seq_valid, 4'b0000, upd_seq};
+        ADDR_PERR_LOG: read_word = {perr_log_valid_q, 18'b0, perr_log_bank_q, perr_log_set_q, perr_log_way_q};
+        default: read_word = '0;
+      endcase
+    end
+  end
 
 endmodule
