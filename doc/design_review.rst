@@ -1,0 +1,151 @@
+Karakol-RMC design review
+=========================
+
+The plan was reviewed before design work against the requirements, by working concrete cases
+through it. Each fault below was shown with a failing case and has been fixed in the design
+plan (Karakol-RMC design plan) and the interface specification (Karakol-RMC interface).
+Testbench runs are named by their ``+test=`` argument.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Fault
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - Both ports saturated at 90% hits and a 450-cycle table: with 24 parked entries a bank holds about 7% of the time and the block reaches only 1.52 to 1.60 lookups per cycle.
+     - serious
+     - N has a floor of 30 set by throughput and is chosen within 30 to 40 from the cell count (planned 32).
+     - ``+test=workload``, ``FIGURE lookups_per_kcycle`` of at least 1800
+   * - R2
+     - One port streams hits after one miss: its response register is loaded every cycle, the release never finds a slot and, on a shared ordered lane, blocks the other port's releases too.
+     - serious
+     - A release queue per response port. A release that has waited 16 cycles makes the dispatch withhold one request of its port, which frees that port's response cycle 7 cycles later.
+     - ``+test=release_starve``
+   * - R3
+     - Port 0 takes A (page P) behind a head that loses a bank conflict, port 1 takes B (page P) next cycle, B is dispatched first, leads the group and is released before A.
+     - serious
+     - The dispatch holds a port's head while the other port holds an older request for the same page, port 0 first when both arrived in one cycle.
+     - ``+test=update_race`` (same-page order part)
+   * - R4
+     - An update for P reaches the bank after the old fill arrived and the leader left, and the followers still leave with the fill's old entry.
+     - serious
+     - A group stays open to updates until its last request has left, and each release reads the group's entry register as it leaves.
+     - ``+test=update_race``, and the message model
+   * - R5
+     - In the workload run, hits that lose a conflict or wait behind a hold are answered in 10 or more cycles, so the latency differed between banks and runs.
+     - serious
+     - Any wait before dispatch and ``ready`` held low are contention. Each bank's latency is measured in a run of its own without contention.
+     - ``+test=latency``, ``FIGURE hit_latency_min`` and ``hit_latency_max`` (at most 13, spread 0)
+   * - R6
+     - At 1.8 lookups per cycle no bank is ever free of parked misses, so an invalidate-all that waits for all eight to drain with the ports open never starts.
+     - serious
+     - The command closes the request ports at once, lets lookups in flight finish and parked misses drain with fills and updates still accepted, then sweeps and reopens.
+     - ``+test=invalidate_all``
+   * - R7
+     - A core reset with about 80 table reads outstanding clears an in-order list of bank numbers, so every later fill goes to the wrong bank or group.
+     - serious
+     - Every table entry carries its page. Fills are routed by that page and matched by page against the bank's groups, strays are dropped and counted, and the table side is reset with the core.
+     - ``+test=reset_core`` (reads outstanding and stray fills)
+   * - R8
+     - ``reg_rst_n`` alone in mid-traffic returns ``TABLE_BASE`` to 0 under traffic, and after both resets the ports open before software has loaded the base.
+     - serious
+     - The core's configuration sits in core-domain registers reset by ``rst_n`` only. ``CTRL.ENABLE`` resets to 0 and keeps the request ports closed.
+     - ``+test=reset_reg``, ``+test=reset_both``
+   * - R9
+     - ``rst_n`` falls between two edges while ``req0_valid`` is high, the registered ``ready`` is still 1 at the next edge, and the request is accepted and then lost. Fills, updates, table reads and register writes alike.
+     - serious
+     - Every ``ready`` and outgoing ``valid`` is gated by its domain's raw reset pin.
+     - ``+test=reset_core``, ``+test=reset_reg``, ``+test=reset_both`` (every input valid across the reset)
+   * - R10
+     - With ``clk`` on the left edge the north-end registers are about 580 um from the root and a balanced tree needs about 440 ps of insertion, with the skew of row 3 against the hub falling on the spine crossings.
+     - serious
+     - Both clock pins at the foot of the spine, a trunk up the spine on M7, bank insertion counted in the balance, ``reg_clk`` balanced to ``clk``.
+     - The first clock-tree run of the top (run record in ``runs/``): insertion and skew at the port registers and row taps
+   * - R11
+     - A parked entry's valid bit behind a clock gate keeps its 1 through reset, and repeated resets leak entries until the bank holds for good.
+     - minor
+     - ``rmc_clock_gate`` forces its enable during reset.
+     - ``+test=reset_core`` (capacity of every bank before and after the reset), the four-state check after reset
+   * - R12
+     - A core event on an edge that coincides with a ``reg_clk`` edge is missed, and a one-cycle register command is seen on two core edges.
+     - minor
+     - Events are counted in the core domain, core-to-register signals are levels, commands are edge-detected in the core.
+     - ``+test=basic`` (counters after bursts and ``CLEAR``), ``+test=mixed``
+   * - R13
+     - A stuck parity bit in one way makes it the victim of every fill of its set, so each new page misses again and the bank fills its parked entries.
+     - minor
+     - Parity-error log (bank, set, way) with a counter, and a per-bank way-disable mask.
+     - ``+test=parity`` (stuck bit, log, mask, hit rate restored)
+   * - R14
+     - An update to a busy bank can finish after a later one to another bank, and with 17 outstanding, numbers 0 and 16 are both pending in 4 bits.
+     - minor
+     - ``UPD_SEQ`` is the highest number up to which every update is applied, and the port takes no update while 15 are unapplied.
+     - ``+test=update_burst``
+
+The outline, the bank area at 54%, the pin pitch on every edge and on the bank's spine side,
+the spine tracks and crossings, the SRAM read to compare, the 9-cycle hit latency, the hold
+round trip, the response credits, the port field widths and scan shift with synchronous resets
+were checked without fault. IR drop and the SLVT share could not be checked before the power
+grid and the first synthesis.
+
+Second review
+-------------
+
+A second review, of the interface and plan as first drafted, found five more cases. The fixes
+are in the drafts as they stand.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - A fill that read the table before an update arrives after the update has set the parked group's entry and overwrites it. Or the fill's SRAM write waits behind lookups while the group's last request leaves, the group closes, the update for the page is dropped and the write then caches the old entry.
+     - serious
+     - Each group has an "updated" flag that a fill respects. The fill's SRAM write takes the group's entry register as it is at the write, and the group stays open to updates until that write is done.
+     - ``+test=update_race`` (older fill after the update, fill write behind a stream of hits), the message model, whose fault runs 2 and 5 must fail
+   * - S2
+     - AXI4-Lite writes complete while ``rst_n`` is low. The core's copy stays 0 while readback shows the written value, so the ports later open on a base of 0.
+     - serious
+     - The write readies are 0 while the core is in reset, and configuration reads return the core's copy.
+     - ``+test=reset_core`` (a write in each cycle around the reset)
+   * - S3
+     - ``UPD_SEQ`` reports an update as applied while answers with the old frame still wait in a response or release queue behind a response port held not ready.
+     - serious
+     - An update counts as applied only once every answer waiting in the queues when its bank finished it has been taken ("Applied updates" in the plan).
+     - ``+test=update_burst`` (applied limit with a held port)
+   * - S4
+     - A way disabled for a parity fault keeps its old words. Clearing its mask bit brings back a translation that an update changed while the way was disabled.
+     - serious
+     - A disabled way is ignored by lookups, probes and fills, and is swept invalid in every set before a cleared mask bit takes effect.
+     - ``+test=parity`` (disable, update, enable again, never the old frame)
+   * - S5
+     - An asynchronous reset assertion reaches the data logic of registers that reset synchronously, so the domain that keeps running can capture a corrupt value at the assertion.
+     - serious
+     - Both resets are synchronized on assertion too, and the raw pins only gate port outputs combinationally. An AXI4-Lite write that meets ``reg_rst_n`` assertion may or may not be applied, and its master sees no handshake.
+     - ``+test=reset_reg``, ``+test=reset_core`` (the other domain keeps running without a wrong answer)
+
+Rules settled with these fixes
+------------------------------
+
+* An update matches every open group for its page, filled or not, and a fill matches only a
+  group whose fill has not arrived. A second fill for one group is dropped and counted.
+* A write that completed its handshake before a core reset gets its response, and the reset
+  undoes it. A write is never applied after the reset that it met.
+* A response port held not ready holds ``UPD_SEQ`` back and, after 15 unapplied updates, the
+  update port too. This is the cost of the drain rule and is not a fault.
+* A way disabled again during its re-enable sweep leaves the sweep and needs a full sweep when
+  it is enabled later.
+* A reset of one domain issues no command in the other, because commands are detected on the
+  rising edge of a level that a reset only lowers.
