@@ -121,8 +121,8 @@ module rmc_regs (
 
   // A write taken on the edge where rst_n was already low shows the core
   // reset one register edge later, and its master saw no handshake, so
-  // drop it there. A request that meets a core reset stays up and is
-  // applied once the core has left reset.
+  // drop it there without a response. A request that meets a core reset
+  // is answered and withdrawn, so it is never applied after the reset.
   always_ff @(posedge reg_clk) begin
     if (reg_rst) begin
       wr_held_q <= 1'b0;
@@ -132,10 +132,10 @@ module rmc_regs (
       wr_held_q <= wr_accept;
       if (wr_held_q && !rst) begin
         cmd_req_q <= 1'b1;
-      end else if (cmd_req_q && cmd_ack) begin
+      end else if (cmd_req_q && (cmd_ack || rst)) begin
         cmd_req_q <= 1'b0;
       end
-      if (cmd_req_q && cmd_ack) begin
+      if (cmd_req_q && (cmd_ack || rst)) begin
         bvalid_q <= 1'b1;
       end else if (axi_bready) begin
         bvalid_q <= 1'b0;
