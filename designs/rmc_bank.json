@@ -1,0 +1,69 @@
+{
+  "top": "rmc_bank",
+  "files": [
+    "rtl/rmc_pkg.sv",
+    "rtl/rmc_clock_gate.sv",
+    "rtl/rmc_reset_sync.sv",
+    "rtl/rmc_sram_256x64.sv",
+    "rtl/rmc_service_queue.sv",
+    "rtl/rmc_lookup.sv",
+    "rtl/rmc_miss_buffer.sv",
+    "rtl/rmc_bank.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 0.889,
+      "target_ns": 0.889
+    }
+  ],
+  "reset": {
+    "port": "rst",
+    "active": "high",
+    "sync": true
+  },
+  "bench": {
+    "top": "rmc_tb",
+    "files": [
+      "rtl/rmc_ingress.sv",
+      "rtl/rmc_dispatch.sv",
+      "rtl/rmc_spine_row.sv",
+      "rtl/rmc_egress.sv",
+      "rtl/rmc_regs.sv",
+      "rtl/rmc_table_port.sv",
+      "rtl/rmc_update_port.sv",
+      "rtl/rmc_top.sv",
+      "model/rmc_model_pkg.sv",
+      "tb/rmc_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "instance": "dut.u_bank7",
+    "plusargs": [
+      "+test=basic"
+    ],
+    "timescale": "1ns/1ps"
+  },
+  "spec": "doc/plan.rst",
+  "model": "model/rmc_model_pkg.sv",
+  "macros": [
+    "fakeram_256x64"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/flow.mk",
+    "sdc": [
+      "constraints/rmc_bank.func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_lookups_per_kcycle",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

@@ -1,0 +1,64 @@
+#!/usr/bin/env bash
+# Continuous integration checks
+
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+passed=0
+failed=0
+failures=()
+
+# run one named step and count its outcome
+step() {
+  local name=$1
+  shift
+  local start=$SECONDS
+  echo "=== ${name}: $*"
+  if "$@"; then
+    passed=$((passed + 1))
+    echo "=== ${name}: passed in $((SECONDS - start)) s"
+  else
+    failed=$((failed + 1))
+    failures+=("${name}")
+    echo "=== ${name}: FAILED in $((SECONDS - start)) s"
+  fi
+}
+
+# judge one sign-off verdict: PASS, OPEN and PARTIAL are accepted
+verdict() {
+  local out=$1
+  shift
+  signoff run "$@" --out "${out}" -j "${CI_CORES:-8}" 2>&1 | tee "${out}.log"
+  local status=${PIPESTATUS[0]}
+  local last
+  last=$(grep -E '^SIGNOFF (PASS|OPEN|PARTIAL|FAIL|ERROR)' "${out}.log" | tail -n 1)
+  if [[ ${status} -ne 0 || -z ${last} || ${last} == "SIGNOFF FAIL"* || ${last} == "SIGNOFF ERROR"* ]]; then
+    echo "verdict: ${last:-none} (exit ${status})"
+    return 1
+  fi
+  echo "verdict: ${last}"
+}
+
+mkdir -p build/ci
+
+# sources, bench and mutants at both levels
+step top-function verdict build/ci/top-function signoff/rmc_top.toml --only "${CI_TOP_CHECKS:-lock,design,bench}"
+step bank-function verdict build/ci/bank-function signoff/rmc_bank.toml --only lock,design
+
+# bank through global placement, then its netlist against the RTL
+step bank-place make --no-print-directory ci-bank-place
+step bank-equivalence make --no-print-directory ci-bank-equiv
+
+# floorplan and scan targets of the placed bank
+step bank-floorplan make --no-print-directory ci-bank-floorplan
+
+# constraints of both levels before routing
+step bank-early verdict build/ci/bank-early signoff/rmc_bank.toml --early build/rmc_bank/place.def
+step top-early verdict build/ci/top-early signoff/rmc_top.toml --early build/rmc_top/synth.v
+
+echo
+if [[ ${failed} -gt 0 ]]; then
+  echo "failed steps: ${failures[*]}"
+fi
+echo "ci: ${passed} passed, ${failed} failed"
+[[ ${failed} -eq 0 ]]

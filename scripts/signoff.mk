@@ -1,0 +1,5 @@
+# Sign-off and continuous integration
+
+.PHONY: ci
+ci:
+	bash scripts/ci.sh
