@@ -10,20 +10,21 @@ set width [expr {[llength $argv] > 1 ? [lindex $argv 1] : 114.0}]
 set height [expr {[llength $argv] > 2 ? [lindex $argv 2] : 105.0}]
 file mkdir $out_dir
 
-# ports from the bottom of the east edge up, clk kept near mid-height
+# ports from the bottom of the east edge up, grouped by interface as the partition's own
+# floorplan groups them, with clk near mid-height
 set ports {
+  {upd_valid in 1} {upd_page in 29} {upd_entry in 31} {upd_done out 1} {upd_drop out 1}
+  {fill_valid in 1} {fill_page in 29} {fill_entry in 31} {fill_done out 1} {fill_drop out 1}
   {lkp_valid in 1} {lkp_port in 1} {lkp_page in 29} {lkp_tag in 12} {lkp_opcode in 7}
+  {clk in 1}
   {res_valid out 1} {res_port out 1} {res_hit out 1} {res_merge out 1} {res_tag out 12}
   {res_opcode out 7} {res_entry out 31}
   {rel_grant in 1} {rel_valid out 1} {rel_port out 1} {rel_tag out 12} {rel_opcode out 7}
   {rel_entry out 31} {rel_pending out 1}
-  {clk in 1} {rst in 1}
   {treq_grant in 1} {treq_valid out 1} {treq_page out 29} {treq_pending out 1}
-  {fill_valid in 1} {fill_page in 29} {fill_entry in 31} {fill_done out 1} {fill_drop out 1}
-  {upd_valid in 1} {upd_page in 29} {upd_entry in 31} {upd_done out 1} {upd_drop out 1}
-  {way_mask in 4} {sweep_start in 1} {hold out 1} {ready out 1} {idle out 1}
-  {perr_valid out 1} {perr_set out 8} {perr_way out 2}
+  {hold out 1} {ready out 1} {idle out 1} {perr_valid out 1} {perr_set out 8} {perr_way out 2}
   {evt_hit out 1} {evt_miss out 1} {evt_merge out 1}
+  {rst in 1} {way_mask in 4} {sweep_start in 1}
   {scan_en in 1} {scan_in in 2} {scan_out out 2}
 }
 

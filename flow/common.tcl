@@ -1,0 +1,163 @@
+# Libraries, design loading and checks shared by the stages
+
+set level $::env(LEVEL)
+set build $::env(LEVEL_BUILD)
+set level_dir $::env(LEVEL_DIR)
+set platform $::env(PLATFORM_DIR)
+
+proc stage_log {text} {
+  puts "\[$::level\] $text"
+}
+
+# read the technology, the cells and the macros
+proc read_libraries {} {
+  read_lef $::env(TECH_LEF)
+  foreach lef $::env(CELL_LEFS) {
+    read_lef $lef
+  }
+  foreach lef $::env(MACRO_LEFS) {
+    read_lef $lef
+  }
+  foreach lib $::env(SLOW_LIBS) {
+    read_liberty $lib
+  }
+  foreach lib $::env(MACRO_SLOW_LIBS) {
+    read_liberty $lib
+  }
+}
+
+# read the functional constraints as the flow times them
+proc read_flow_constraints {} {
+  read_sdc $::env(SDC_FUNC)
+
+  # Free the scan enable that the functional mode holds at 0, so that
+  # the shift paths through the scan inputs are timed and repaired too.
+  unset_case_analysis [get_ports scan_en]
+
+  source $::env(PLATFORM_DIR)/setRC.tcl
+  set_dont_use $::env(PNR_DONT_USE)
+}
+
+# routing tracks of the platform, once the outline is set
+proc make_platform_tracks {} {
+  source $::env(PLATFORM_DIR)/openRoad/make_tracks.tcl
+}
+
+# open the database of an earlier stage
+proc load_stage {name} {
+  read_libraries
+  read_db $::build/$name.odb
+  read_flow_constraints
+}
+
+# source the level's own part of a stage where it has one
+proc level_step {name} {
+  set script $::level_dir/$name.tcl
+  if {[file exists $script]} {
+    stage_log "running $script"
+    uplevel #0 [list source $script]
+  }
+}
+
+# source the tool's own settings of a stage where there are any
+proc tool_step {name} {
+  set script $::env(TOOL_HOOKS)/$name.tcl
+  if {[file exists $script]} {
+    uplevel #0 [list source $script]
+  }
+}
+
+proc save_stage {name} {
+  write_db $::build/$name.odb
+  stage_log "wrote $::build/$name.odb"
+}
+
+proc save_def {name} {
+  write_def $::build/$name.def
+  stage_log "wrote $::build/$name.def"
+}
+
+# fail on a supply pin that no net reaches
+proc check_supplies {} {
+  set open 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    foreach iterm [$inst getITerms] {
+      set type [[$iterm getMTerm] getSigType]
+      if {$type ne "POWER" && $type ne "GROUND"} {
+        continue
+      }
+      if {[$iterm getNet] eq "NULL"} {
+        incr open
+        if {$open <= 10} {
+          puts "open supply pin [$inst getName]/[[$iterm getMTerm] getName]"
+        }
+      }
+    }
+  }
+  if {$open > 0} {
+    error "$open supply pins are unconnected"
+  }
+  stage_log "every supply pin is connected"
+}
+
+# fail on a macro outside the core, off the grid or overlapping another
+proc check_macros {} {
+  set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  set grid [[ord::get_db_tech] getManufacturingGrid]
+  set boxes {}
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] ni {FIRM LOCKED COVER}} {
+      error "macro $name is not fixed"
+    }
+    set box [$inst getBBox]
+    set x0 [$box xMin]
+    set y0 [$box yMin]
+    set x1 [$box xMax]
+    set y1 [$box yMax]
+    if {$x0 < [$core xMin] || $y0 < [$core yMin] || $x1 > [$core xMax] || $y1 > [$core yMax]} {
+      error "macro $name lies outside the core"
+    }
+    lassign [$inst getOrigin] ox oy
+    if {$ox % $grid != 0 || $oy % $grid != 0} {
+      error "macro $name is off the manufacturing grid"
+    }
+    foreach other $boxes {
+      lassign $other other_name ax0 ay0 ax1 ay1
+      if {$x0 < $ax1 && $ax0 < $x1 && $y0 < $ay1 && $ay0 < $y1} {
+        error "macros $name and $other_name overlap"
+      }
+    }
+    lappend boxes [list $name $x0 $y0 $x1 $y1]
+  }
+  stage_log "[llength $boxes] macros inside the core, on the grid, apart"
+}
+
+# fail on an endpoint that no constraint reaches
+proc check_constrained {} {
+  with_output_to_variable text {check_setup -verbose -unconstrained_endpoints}
+  if {[string trim $text] ne ""} {
+    puts $text
+    error "unconstrained endpoints"
+  }
+  stage_log "every endpoint is constrained"
+}
+
+# report setup and hold of the loaded design, in ns
+proc report_stage_timing {name} {
+  set report $::build/reports/$name
+  file mkdir [file dirname $report]
+  report_checks -path_delay max -group_path_count 10 -format full_clock_expanded \
+    -fields {slew cap input_pins fanout} -digits 1 > $report.setup.rpt
+  report_checks -path_delay min -group_path_count 10 -format full_clock_expanded \
+    -digits 1 > $report.hold.rpt
+  report_tns -digits 1 > $report.tns.rpt
+  set setup [sta::worst_slack_cmd max]
+  set hold [sta::worst_slack_cmd min]
+  stage_log [format "%s: worst setup slack %.1f ps, worst hold slack %.1f ps" $name \
+    [sta::time_sta_ui $setup] [sta::time_sta_ui $hold]]
+}

@@ -1,0 +1,127 @@
+# Physical flow, generic rules for every level
+
+FLOW_DIR := flow
+VIEWER ?= openroad
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
+
+# cells of each threshold voltage, the first giving flops and clock buffers
+VT_TAGS := R L
+vt_lef = $(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(1)_1x_220121a.lef
+vt_libs = $(LIB_DIR)/asap7sc7p5t_AO_$(1)_$(2)_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_INVBUF_$(1)_$(2)_nldm_220122.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_OA_$(1)_$(2)_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_SEQ_$(1)_$(2)_nldm_220123.lib \
+  $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(1)_$(2)_nldm_211120.lib.gz
+vt_name = $(if $(filter L,$(1)),LVT,RVT)
+
+TECH_LEF := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
+CELL_LEFS := $(foreach vt,$(VT_TAGS),$(call vt_lef,$(vt)))
+SLOW_LIBS := $(foreach vt,$(VT_TAGS),$(call vt_libs,$(call vt_name,$(vt)),SS))
+TYPICAL_LIBS := $(foreach vt,$(VT_TAGS),$(call vt_libs,$(call vt_name,$(vt)),TT))
+FAST_LIBS := $(foreach vt,$(VT_TAGS),$(call vt_libs,$(call vt_name,$(vt)),FF))
+CELL_GDS := $(foreach vt,$(VT_TAGS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+
+# Bar the platform's weak cells, and every flop that the scan swap can't
+# replace: DFFHQx4 (no scan twin), the falling-edge, set-reset and latch cells.
+SYNTH_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4* DFFL* DFFASRHQN* DHLx* DLLx*
+PNR_DONT_USE := $(SYNTH_DONT_USE) ICG*
+
+# scan flops of the same drive for each plain flop
+SCAN_TWINS := $(foreach vt,$(VT_TAGS),$(foreach drive,1 2 3,DFFHQNx$(drive)_ASAP7_75t_$(vt) SDFHx$(drive)_ASAP7_75t_$(vt)))
+
+TAP_DISTANCE := 25
+MACRO_HALO_X := 2
+MACRO_HALO_Y := 2
+
+FLOW_COMMON := $(FLOW_DIR)/common.tcl $(FLOW_DIR)/flow.mk
+STAMP := $(FLOW_DIR)/stamp.sh
+
+.PHONY: FORCE synth place cts route gds
+FORCE:
+
+# Rules of one level; a level sets LEVEL.TOP, .RTL, .SDC_FUNC, .SDC_SHIFT,
+# .MACRO_LEFS, .MACRO_SLOW_LIBS and the rest in flow/LEVEL/settings.mk.
+define level_rules
+$(1).BUILD := $(BUILD)/$(1)
+$(1).DIR := $(FLOW_DIR)/$(1)
+
+$(1).ENV = LEVEL=$(1) LEVEL_BUILD=$$($(1).BUILD) LEVEL_DIR=$$($(1).DIR) FLOW_DIR=$(FLOW_DIR) \
+  PLATFORM_DIR=$(PLATFORM_DIR) TOOL_HOOKS=$(TOOL_HOOKS) THREADS=$(THREADS) \
+  DESIGN_TOP=$$($(1).TOP) TECH_LEF=$(TECH_LEF) CELL_LEFS='$(CELL_LEFS)' \
+  MACRO_LEFS='$$($(1).MACRO_LEFS)' SLOW_LIBS='$(SLOW_LIBS)' MACRO_SLOW_LIBS='$$($(1).MACRO_SLOW_LIBS)' \
+  SDC_FUNC=$$($(1).SDC_FUNC) SDC_SHIFT=$$($(1).SDC_SHIFT) PNR_DONT_USE='$(PNR_DONT_USE)' \
+  TAP_CELL=TAPCELL_ASAP7_75t_R TAP_DISTANCE=$(TAP_DISTANCE) \
+  MACRO_HALO_X=$(MACRO_HALO_X) MACRO_HALO_Y=$(MACRO_HALO_Y) \
+  SCAN_ENABLE=$$($(1).SCAN_ENABLE) SCAN_INPUTS='$$($(1).SCAN_INPUTS)' SCAN_OUTPUTS='$$($(1).SCAN_OUTPUTS)' \
+  SCAN_TWINS='$(SCAN_TWINS)' PLACE_DENSITY=$$($(1).PLACE_DENSITY) \
+  ROUTING_LAYERS=$$($(1).ROUTING_LAYERS) CLOCK_LAYERS=$$($(1).CLOCK_LAYERS)
+
+$(1).SYNTH_ENV = THREADS=$(THREADS) SYNTH_TOP=$$($(1).TOP) SYNTH_OUT=$$($(1).BUILD) \
+  SYNTH_LIBS='$(SLOW_LIBS)' SYNTH_MACRO_LIBS='$$($(1).MACRO_SLOW_LIBS)' \
+  SYNTH_DONT_USE='$(SYNTH_DONT_USE)' SYNTH_RTL='$$($(1).RTL)' SYNTH_SDC=$$($(1).SDC_FUNC) \
+  SYNTH_BLACKBOXES='$$($(1).BLACKBOXES)' SYNTH_KEEP_MODULES='$$($(1).KEEP_MODULES)'
+
+# run one place-and-route stage: script, log
+$(1).pnr = cd $(ROOT) && env $$($(1).ENV) $(PNR) -log $$($(1).BUILD)/logs/$$(2).log $(FLOW_DIR)/$$(1).tcl
+
+.PHONY: $(1)-synth $(1)-floorplan $(1)-scan $(1)-pdn $(1)-gplace $(1)-place $(1)-image
+synth: $(1)-synth
+place: $(1)-place
+
+# synthesis
+$(1)-synth: $$($(1).BUILD)/synth.v
+$$($(1).BUILD)/synth.stamp: FORCE
+	@$(STAMP) $$@ "$$($(1).SYNTH_ENV)" $$($(1).RTL) $$($(1).SDC_FUNC) $(SYNTH_SCRIPT) $(FLOW_DIR)/flow.mk
+$$($(1).BUILD)/synth.v: $$($(1).BUILD)/synth.stamp
+	@mkdir -p $$($(1).BUILD)/logs
+	@echo "[$(1)] synthesis"
+	cd $(ROOT) && env $$($(1).SYNTH_ENV) $(SYNTH) > $$($(1).BUILD)/logs/synth.log 2>&1 \
+	  || (tail -20 $$($(1).BUILD)/logs/synth.log; exit 1)
+	@grep -h "$(SYNTH_SUMMARY)" $$($(1).BUILD)/logs/synth.log || true
+
+# floorplan: outline, macros, pins, taps
+$(1)-floorplan: $$($(1).BUILD)/floorplan.odb
+$$($(1).BUILD)/floorplan.stamp: $$($(1).BUILD)/synth.v FORCE
+	@$(STAMP) $$@ "$$($(1).ENV)" $$< $(FLOW_COMMON) $(FLOW_DIR)/floorplan.tcl $$(wildcard $$($(1).DIR)/floorplan.tcl) $$($(1).SDC_FUNC)
+$$($(1).BUILD)/floorplan.odb: $$($(1).BUILD)/floorplan.stamp
+	@mkdir -p $$($(1).BUILD)/logs
+	$$(call $(1).pnr,floorplan,floorplan)
+
+# scan swap
+$(1)-scan: $$($(1).BUILD)/scan.odb
+$$($(1).BUILD)/scan.stamp: $$($(1).BUILD)/floorplan.odb FORCE
+	@$(STAMP) $$@ "$$($(1).ENV)" $$< $(FLOW_COMMON) $(FLOW_DIR)/scan_swap.tcl $$($(1).SDC_FUNC)
+$$($(1).BUILD)/scan.odb: $$($(1).BUILD)/scan.stamp
+	$$(call $(1).pnr,scan_swap,scan)
+
+# power grid
+$(1)-pdn: $$($(1).BUILD)/pdn.odb
+$$($(1).BUILD)/pdn.stamp: $$($(1).BUILD)/scan.odb FORCE
+	@$(STAMP) $$@ "$$($(1).ENV)" $$< $(FLOW_COMMON) $(FLOW_DIR)/pdn.tcl $$(wildcard $$($(1).DIR)/pdn.tcl) $$($(1).SDC_FUNC)
+$$($(1).BUILD)/pdn.odb: $$($(1).BUILD)/pdn.stamp
+	$$(call $(1).pnr,pdn,pdn)
+
+# global placement with scan stitching
+$(1)-gplace: $$($(1).BUILD)/gplace.odb
+$$($(1).BUILD)/gplace.stamp: $$($(1).BUILD)/pdn.odb FORCE
+	@$(STAMP) $$@ "$$($(1).ENV)" $$< $(FLOW_COMMON) $(FLOW_DIR)/gplace.tcl $(FLOW_DIR)/scan_stitch.tcl $$($(1).SDC_FUNC)
+$$($(1).BUILD)/gplace.odb: $$($(1).BUILD)/gplace.stamp
+	$$(call $(1).pnr,gplace,gplace)
+
+# repair and detailed placement
+$(1)-place: $$($(1).BUILD)/place.odb
+$$($(1).BUILD)/place.stamp: $$($(1).BUILD)/gplace.odb FORCE
+	@$(STAMP) $$@ "$$($(1).ENV)" $$< $(FLOW_COMMON) $(FLOW_DIR)/place.tcl $$($(1).SDC_FUNC) $$($(1).SDC_SHIFT)
+$$($(1).BUILD)/place.odb: $$($(1).BUILD)/place.stamp
+	$$(call $(1).pnr,place,place)
+
+# picture of the placed level
+$(1)-image: $$($(1).BUILD)/place.png
+$$($(1).BUILD)/place.png: $$($(1).BUILD)/place.odb $(FLOW_DIR)/image.tcl
+	cd $(ROOT) && env $$($(1).ENV) IMAGE_DEF=$$($(1).BUILD)/place.def IMAGE=$$@ QT_QPA_PLATFORM=offscreen \
+	  $(VIEWER) -no_init -no_splash -exit -threads $(THREADS) -log $$($(1).BUILD)/logs/image.log $(FLOW_DIR)/image.tcl
+endef
+
+include $(FLOW_DIR)/rmc_bank/settings.mk
+$(eval $(call level_rules,rmc_bank))

@@ -1,0 +1,25 @@
+# Global placement stage
+
+source $::env(FLOW_DIR)/common.tcl
+source $::env(FLOW_DIR)/scan_stitch.tcl
+load_stage pdn
+tool_step gplace
+
+set_routing_layers -signal $::env(ROUTING_LAYERS) -clock $::env(CLOCK_LAYERS)
+set density $::env(PLACE_DENSITY)
+
+# place once to learn where the scan flops sit
+global_placement -density $density
+stage_log "first global placement done"
+
+# stitch the chains by location, in bands of ten rows
+set row_height [[[lindex [[ord::get_db_block] getRows] 0] getSite] getHeight]
+stitch_scan_chains $::env(SCAN_INPUTS) $::env(SCAN_OUTPUTS) [expr {10 * $row_height}]
+
+# place again with the chains and for timing
+global_placement -density $density -timing_driven -incremental
+estimate_parasitics -placement
+report_stage_timing gplace
+
+check_macros
+save_stage gplace

@@ -1,0 +1,26 @@
+# Detailed placement stage
+
+source $::env(FLOW_DIR)/common.tcl
+load_stage gplace
+tool_step place
+
+set_routing_layers -signal $::env(ROUTING_LAYERS) -clock $::env(CLOCK_LAYERS)
+
+# repair slew, capacitance and fanout, then legalize
+estimate_parasitics -placement
+repair_design
+global_connect
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+# time the placed design in the flow's constraints
+estimate_parasitics -placement
+report_stage_timing place
+
+check_macros
+check_supplies
+check_constrained
+save_stage place
+save_def place
+write_verilog -remove_cells [list $::env(TAP_CELL)] $::build/place.v

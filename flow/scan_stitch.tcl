@@ -1,0 +1,75 @@
+# Scan chains by location
+
+# Order the scan flops along a serpentine over bands of rows, cut the
+# order into one chain per scan input, and tie each flop's scan input to
+# the output of the flop before it. A chain ends on its scan output port,
+# whose tie cell goes.
+proc stitch_scan_chains {inputs outputs band} {
+  set block [ord::get_db_block]
+  set flops {}
+  foreach inst [$block getInsts] {
+    if {[string match SDF* [[$inst getMaster] getName]]} {
+      lassign [$inst getLocation] x y
+      lappend flops [list [expr {$y / $band}] $x [$inst getName] $inst]
+    }
+  }
+
+  # sort by band, west to east in even bands and back in odd ones
+  set ordered {}
+  set bands {}
+  foreach flop $flops {
+    dict lappend bands [lindex $flop 0] $flop
+  }
+  foreach index [lsort -integer [dict keys $bands]] {
+    set members [lsort -integer -index 1 [lsort -index 2 [dict get $bands $index]]]
+    if {$index % 2} {
+      set members [lreverse $members]
+    }
+    foreach flop $members {
+      lappend ordered [lindex $flop 3]
+    }
+  }
+
+  set count [llength $inputs]
+  set total [llength $ordered]
+  set length [expr {($total + $count - 1) / $count}]
+  for {set chain 0} {$chain < $count} {incr chain} {
+    set members [lrange $ordered [expr {$chain * $length}] [expr {($chain + 1) * $length - 1}]]
+
+    # take the chain's input from its port
+    set input [$block findBTerm [lindex $inputs $chain]]
+    set previous [$input getNet]
+    if {$previous eq "NULL"} {
+      set previous [odb::dbNet_create $block [lindex $inputs $chain]]
+      $input connect $previous
+    }
+
+    foreach inst $members {
+      [$inst findITerm SI] connect $previous
+      set output [$inst findITerm QN]
+      set previous [$output getNet]
+      if {$previous eq "NULL"} {
+        set previous [odb::dbNet_create $block "scan_net_[$inst getId]"]
+        $output connect $previous
+      }
+    }
+
+    # replace the tie on the scan output with the chain's last flop
+    set port [$block findBTerm [lindex $outputs $chain]]
+    set tied [$port getNet]
+    if {$tied ne "NULL"} {
+      foreach iterm [$tied getITerms] {
+        set driver [$iterm getInst]
+        if {[string match TIE* [[$driver getMaster] getName]] && [$iterm isOutputSignal]} {
+          odb::dbInst_destroy $driver
+        }
+      }
+      $port disconnect
+      if {[llength [$tied getITerms]] == 0 && [llength [$tied getBTerms]] == 0} {
+        odb::dbNet_destroy $tied
+      }
+    }
+    $port connect $previous
+    stage_log "scan chain $chain: [llength $members] flops, [lindex $inputs $chain] to [lindex $outputs $chain]"
+  }
+}
