@@ -175,6 +175,8 @@ module rmc_update_port (
   // Hold one drain barrier at a time: it snapshots the answers in both
   // egresses once updates are done, and releases them as applied when
   // those answers have left. Each class leaves its egress in order.
+  // The snapshot comes at least two cycles after the upd_done was
+  // registered, so the answer flow may lag upd_done by up to two cycles.
   logic             barrier_q;
   logic [SEQ_W-1:0] barrier_target_q;
   logic [OCC_W-1:0] remain_hit_q [PORTS];
