@@ -258,12 +258,10 @@ module rmc_egress
   // to skip one request of this port every 16 of them.
   always_ff @(posedge clk) begin
     if (rst) begin
-      credit_hit <= 1'b0;
       credit_park <= 1'b0;
       wait_q <= '0;
       starve <= 1'b0;
     end else begin
-      credit_hit <= take & out_hit_q;
       credit_park <= park_in;
       if (relq_empty || relq_pop) begin
         wait_q <= '0;
@@ -275,12 +273,23 @@ module rmc_egress
   end
 
   assign relq_count = relq_count_q;
+  assign credit_hit = ans_leave_hit;
 
-  // answer flow, in the cycle before the edge that moves the answer
-  assign ans_enter_hit = hit_in;
-  assign ans_enter_rel = rel_valid;
-  assign ans_leave_hit = take & out_hit_q;
-  assign ans_leave_rel = take & ~out_hit_q;
+  // Register the answer flow before it crosses the spine to the update
+  // port, each pulse one cycle after the edge that moved its answer.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      ans_enter_hit <= 1'b0;
+      ans_enter_rel <= 1'b0;
+      ans_leave_hit <= 1'b0;
+      ans_leave_rel <= 1'b0;
+    end else begin
+      ans_enter_hit <= hit_in;
+      ans_enter_rel <= rel_valid;
+      ans_leave_hit <= take & out_hit_q;
+      ans_leave_rel <= take & ~out_hit_q;
+    end
+  end
 
   // credits and turns keep the queues from overflowing
   logic [3:0] row_result;
