@@ -491,9 +491,9 @@ clocks run at 10 ns in phase, so no lock-up latches are needed.
      - Register-domain registers (``reg_clk``)
      - ``scan_in[19]``, ``scan_out[19]``
 
-The chains are stitched in the layout after the first global placement, by location. Each bank
-holds about 3,000 registers (estimate), so a bank chain holds about 1,500. The top's core
-registers are shared over three chains so that their lengths stay near those of the bank
+The chains are stitched in the layout after the first global placement, by location. A bank
+holds 5,423 registers at N = 40 (first synthesis), so a bank chain holds about 2,700. The top's
+core registers are shared over three chains so that their lengths stay near those of the bank
 chains. The exact lengths are set at stitching. ``test_mode`` bypasses the reset
 synchronizers, so the tester drives the resets directly, and the clock gates take ``scan_en``
 on their SE input, so every gated register shifts. The SRAM contents are not scanned.
@@ -630,8 +630,8 @@ The specification allows a static IR drop of 3% on each rail, with every SRAM at
 drops of the two levels add, so the limit is shared out as 1.0% inside a bank, from its M6
 pins to its cells, and 2.0% at the top, from the bumps on M9 down to the banks' M6 pins and to
 the hub's and spine's cells. The top takes the larger share because all eight banks' current
-(32 SRAMs, 96 mW of it) flows through its grid, while a bank's grid spans only its own
-114 x 105 um and carries its own four SRAMs and logic.
+(32 SRAMs, 96 mW of it) flows through its grid, while a bank's grid spans only its own area
+and carries its own four SRAMs and logic.
 
 Sizes and margins
 -----------------
@@ -639,12 +639,12 @@ Sizes and margins
 Parked-miss entries
 ^^^^^^^^^^^^^^^^^^^
 
-N, the parked-miss entries per bank, is the parameter ``PARKED_ENTRIES`` of ``rmc_bank``
-(planned 32). At 1.8 lookups per cycle and a 90% hit rate, each bank parks 1.8 x 0.1 / 8 =
-0.0225 requests per cycle, and each stays about 490 cycles (450 cycles of table latency plus
-the turns, the spine, the fill's service and the release). A bank therefore holds about 11
-parked entries on average, with a Poisson spread. It holds while its free entries are at most
-8 (see below), that is while its parked entries reach N - 8:
+N, the parked-miss entries per bank, is the parameter ``PARKED_ENTRIES`` of ``rmc_bank``.
+At 1.8 lookups per cycle and a 90% hit rate, each bank parks 1.8 x 0.1 / 8 = 0.0225 requests
+per cycle, and each stays about 490 cycles (450 cycles of table latency plus the turns, the
+spine, the fill's service and the release). A bank therefore holds about 11 parked entries on
+average, with a Poisson spread. It holds while its free entries are at most 8 (see below), that
+is while its parked entries reach N - 8:
 
 .. list-table::
    :header-rows: 1
@@ -667,9 +667,26 @@ parked entries on average, with a Poisson spread. It holds while its free entrie
 
 A bank on hold stalls every port whose head maps to it, so a hold share of a few percent per
 bank costs far more than that share of throughput. Throughput sets the floor at 30, which keeps
-a margin over the required 1.8. Within 30 to 40, N is set from the cell count of the first
-synthesis, to come nearest the estimate of 22,000 cells per bank, confirmed by the workload
-run, and then frozen. The value at RTL freeze is 32 until that synthesis is run.
+a margin over the required 1.8. Within 30 to 40, N is the value whose bank comes nearest the
+estimate of 22,000 cells at the first synthesis:
+
+.. list-table::
+   :header-rows: 1
+
+   * - N
+     - Bank cells at the first synthesis
+   * - 30
+     - 15,125
+   * - 32
+     - 16,270
+   * - 36
+     - 17,888
+   * - 40
+     - 19,366 (5,423 registers)
+
+Each entry costs about 400 cells, and even N = 40 stays 12% under the estimate, so N is 40. At
+N = 40 a bank holds in fewer than one cycle in a million (Poisson tail beyond 31 entries), and
+the workload run confirms the throughput.
 
 Hold threshold
 ^^^^^^^^^^^^^^
@@ -729,18 +746,22 @@ Bank area
 The bank's utilization is its standard-cell area over its area less the four SRAMs' footprints
 (4 x 16.72 x 42 um = 2,809 um²). At the specification's 54%, the bank's area is the SRAM
 footprint plus the cell area divided by 0.54. The trial bank of 114 x 105 um (11,970 um²)
-assumes 4,950 um² of cells, about 0.22 um² per cell for 22,000 cells with scan flops, clock
-gates and hold buffers. The outline is set at RTL freeze from the first synthesis, keeping
-the height near 105 um so that the die stays twice as tall as wide.
+assumed 4,950 um² of cells, about 0.22 um² per cell for 22,000 cells. The first synthesis gives
+about 0.33 um² per cell (5,317 um² for 16,201 cells), so at N = 40 the cells take about
+6,350 um² and the bank about 14,600 um² (estimate). The outline is set at RTL freeze from the
+synthesis at N = 40, with its height a multiple of the 0.27 um row pitch.
 
 Die outline
 ^^^^^^^^^^^
 
-With the trial bank, the width is two banks and the spine, 2 x 114 + 37 = 265 um, and the height
-is the hub, four rows and three channels, 79 + 4 x 105 + 3 x 10 = 529 um, about 530 um. The notch
-is 40% of the width (106 um) by 15% of the height (79 um), and the hub fills the 159 um left of
-it, so the right bank of row 0 stands on the notch. The outline follows the bank's outline at
-RTL freeze.
+The die is two bank columns and the spine wide, W = 2 w + 36 um, for a bank of width w and
+height h. Its height is the hub (15% of the height, the notch's share), four rows and three
+channels of 10 um, so 0.85 H = 4 h + 30 um. The L is twice as tall as wide when H = 2 W, that is
+when h = 0.85 w + 7.8 um. The trial bank of 114 x 105 um meets this and gives a die of
+2 x 114 + 37 = 265 um by 79 + 4 x 105 + 3 x 10 = 529 um, about 530 um, with a notch of 106 x 79 um
+(40% of the width, 15% of the height). The hub fills the 159 um left of the notch, so the right
+bank of row 0 stands on the notch. A bank of about 14,600 um² gives about 126 x 115 um and a die
+of about 289 x 578 um (estimate). The outline follows the bank's outline at RTL freeze.
 
 Spine crossings
 ^^^^^^^^^^^^^^^
