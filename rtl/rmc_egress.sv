@@ -296,11 +296,11 @@ module rmc_egress
 
   assign row_result = row_hit | row_park;
 
-  result_single: assert property (@(posedge clk) disable iff (rst !== 1'b0)
+  result_single: assert property (@(posedge clk) disable iff (rst !== 1'b0 || !rst_n)
     (row_result & (row_result - 1'b1)) == '0);
-  rspq_bound: assert property (@(posedge clk) disable iff (rst !== 1'b0)
+  rspq_bound: assert property (@(posedge clk) disable iff (rst !== 1'b0 || !rst_n)
     !(rspq_push && !rspq_pop && rspq_count_q == (RSPQ_PTR_W+1)'(RSP_QUEUE_DEPTH)));
-  relq_bound: assert property (@(posedge clk) disable iff (rst !== 1'b0)
+  relq_bound: assert property (@(posedge clk) disable iff (rst !== 1'b0 || !rst_n)
     !(relq_push && !relq_pop && relq_count_q == (RELQ_PTR_W+1)'(REL_QUEUE_DEPTH)));
 
 endmodule
