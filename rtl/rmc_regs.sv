@@ -312,15 +312,24 @@ module rmc_regs (
     end
   endfunction
 
-  logic [3:0] increment_q [COUNTERS];
+  logic [1:0] lookup_increment_q;
+  logic [3:0] increment_q [1:COUNTERS-1];
+  logic [3:0] increment [COUNTERS];
 
   always_ff @(posedge clk) begin
     if (rst || clear_counts) begin
-      for (int index = 0; index < COUNTERS; index++) begin
+      lookup_increment_q <= '0;
+    end else begin
+      lookup_increment_q <= 2'(lookup_q[0]) + 2'(lookup_q[1]);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst || clear_counts) begin
+      for (int index = 1; index < COUNTERS; index++) begin
         increment_q[index] <= '0;
       end
     end else begin
-      increment_q[COUNT_LOOKUP] <= 4'(lookup_q[0]) + 4'(lookup_q[1]);
       increment_q[COUNT_HIT] <= count_ones(hit_q);
       increment_q[COUNT_MISS] <= count_ones(miss_q);
       increment_q[COUNT_MERGE] <= count_ones(merge_q);
@@ -331,6 +340,13 @@ module rmc_regs (
     end
   end
 
+  always_comb begin
+    increment[COUNT_LOOKUP] = {2'b00, lookup_increment_q};
+    for (int index = 1; index < COUNTERS; index++) begin
+      increment[index] = increment_q[index];
+    end
+  end
+
   logic [31:0] count_q [COUNTERS];
 
   always_ff @(posedge clk) begin
@@ -338,7 +354,7 @@ module rmc_regs (
       if (rst || clear_counts) begin
         count_q[index] <= '0;
       end else begin
-        count_q[index] <= count_q[index] + 32'(increment_q[index]);
+        count_q[index] <= count_q[index] + 32'(increment[index]);
       end
     end
   end

@@ -34,7 +34,9 @@ module rmc_update_port (
   localparam int RING = 2 ** SEQ_W;
   localparam int FIFO_PTR_W = $clog2(UPD_DEPTH);
   localparam int FIFO_COUNT_W = $clog2(UPD_DEPTH + 1);
-  localparam int OCC_W = 5;
+  // answers an egress can hold: queue and response register
+  localparam int HIT_OCC_W = $clog2(RSP_QUEUE_DEPTH + 2);
+  localparam int REL_OCC_W = $clog2(REL_QUEUE_DEPTH + 2);
   localparam int PORTS = 2;
 
   // register spine and egress inputs
@@ -148,15 +150,15 @@ module rmc_update_port (
   end
 
   // count answers held in each egress, by class
-  logic [OCC_W-1:0] occ_hit_q [PORTS];
-  logic [OCC_W-1:0] occ_rel_q [PORTS];
-  logic [OCC_W-1:0] occ_hit_next [PORTS];
-  logic [OCC_W-1:0] occ_rel_next [PORTS];
+  logic [HIT_OCC_W-1:0] occ_hit_q [PORTS];
+  logic [REL_OCC_W-1:0] occ_rel_q [PORTS];
+  logic [HIT_OCC_W-1:0] occ_hit_next [PORTS];
+  logic [REL_OCC_W-1:0] occ_rel_next [PORTS];
 
   always_comb begin
     for (int port = 0; port < PORTS; port++) begin
-      occ_hit_next[port] = occ_hit_q[port] + OCC_W'(enter_hit_q[port]) - OCC_W'(leave_hit_q[port]);
-      occ_rel_next[port] = occ_rel_q[port] + OCC_W'(enter_rel_q[port]) - OCC_W'(leave_rel_q[port]);
+      occ_hit_next[port] = occ_hit_q[port] + HIT_OCC_W'(enter_hit_q[port]) - HIT_OCC_W'(leave_hit_q[port]);
+      occ_rel_next[port] = occ_rel_q[port] + REL_OCC_W'(enter_rel_q[port]) - REL_OCC_W'(leave_rel_q[port]);
     end
   end
 
@@ -179,8 +181,8 @@ module rmc_update_port (
   // registered, so the answer flow may lag upd_done by up to two cycles.
   logic             barrier_q;
   logic [SEQ_W-1:0] barrier_target_q;
-  logic [OCC_W-1:0] remain_hit_q [PORTS];
-  logic [OCC_W-1:0] remain_rel_q [PORTS];
+  logic [HIT_OCC_W-1:0] remain_hit_q [PORTS];
+  logic [REL_OCC_W-1:0] remain_rel_q [PORTS];
   logic             barrier_start;
   logic             barrier_end;
   logic [SEQ_W-1:0] applied_ptr_q;
