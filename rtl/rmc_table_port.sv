@@ -5,7 +5,10 @@ module rmc_table_port (
   input  logic        rst,
   input  logic        rst_n,
 
+  // bits 2:0 of the base are 0
+  // verilator lint_off UNUSEDSIGNAL
   input  logic [39:0] cfg_table_base,
+  // verilator lint_on UNUSEDSIGNAL
 
   // table-request turns over the spine
   input  logic [7:0]  treq_pending,
@@ -174,13 +177,17 @@ module rmc_table_port (
     end
   end
 
+  logic [ADDR_W-1:3] req_word_q;
+
   always_ff @(posedge clk) begin
     if (rst) begin
-      tbl_req_addr <= '0;
+      req_word_q <= '0;
     end else if (queue_pop) begin
-      tbl_req_addr <= cfg_table_base + {8'b0, queue_page[queue_rd_ptr], 3'b000};
+      req_word_q <= cfg_table_base[ADDR_W-1:3] + (ADDR_W-3)'(queue_page[queue_rd_ptr]);
     end
   end
+
+  assign tbl_req_addr = {req_word_q, 3'b000};
 
   assign tbl_req_valid = out_valid_q & rst_n;
 
