@@ -30,7 +30,7 @@ row 3 at the top edge) on side ``b % 2`` (0 is left, 1 is right).
      - Function
    * - ``rmc_ingress`` (x2)
      - top, hub
-     - Two-entry skid buffer per request port with registered ``ready``; bank and set hash
+     - Two-entry skid buffer per request port with registered ``ready``; bank hash (the bank computes the set)
    * - ``rmc_dispatch``
      - top, hub
      - 2x8 arbitration, same-page order across ports, bank hold, response credits, release turns, two outbound lanes, port opening and invalidate-all
@@ -371,9 +371,11 @@ The update port implements this with a drain barrier. It counts the answers held
 by class (hits and releases), and when the earliest unapplied updates have all returned
 ``upd_done`` it takes a snapshot of those counts. Each class leaves its egress in order, so the
 barrier ends when as many answers of each class have left as the snapshot held, and every
-update covered by it becomes applied at once. Answers and ``upd_done`` reach the update port
-with the same delay from the bank's output registers, so an answer that left its bank in or
-before the cycle of an ``upd_done`` is counted as held when that ``upd_done`` arrives. A
+update covered by it becomes applied at once. The answer flow is registered in the egress
+before it crosses the spine, so it reaches the update port up to two cycles after an
+``upd_done`` that left its bank in the same cycle. The barrier takes its snapshot at least two
+cycles after it registered the ``upd_done``, so an answer that left its bank in or before the
+cycle of an ``upd_done`` is counted as held. A
 response port held not ready therefore stops ``UPD_SEQ``, and after 15 unapplied updates it
 stops the update port too.
 
@@ -509,7 +511,7 @@ routing of this block.
    :header-rows: 1
 
    * - Region
-     - Place (estimate from the trial bank of 114 x 105 um)
+     - Place (from the trial bank of 114 x 105 um, set with the outline at RTL freeze)
    * - Die
      - about 265 x 530 um
    * - Notch (retry buffer)
@@ -533,7 +535,7 @@ spine, which is a placement region of the top and not a channel.
      - Row
      - Side
      - Orientation
-     - Lower-left corner (estimate)
+     - Lower-left corner (trial bank)
    * - ``u_bank0``, ``u_bank1``
      - 0
      - left, right
@@ -560,8 +562,8 @@ axis. The floorplan script finds the banks and the SRAMs by query and places the
 bank's LEF size, so the coordinates above follow the outline fixed at RTL freeze.
 
 Inside a bank the four SRAMs stand in two columns of two against the outer edge (west in the
-bank's own frame), placed MY so their pins face the spine, with a channel between the columns
-for the outer column's pin wiring. The compare logic sits beside the SRAM pins and the
+bank's own frame), placed MY so their pins face the spine, with a channel of 15.12 um between
+the columns for the outer column's pin wiring. The compare logic sits beside the SRAM pins and the
 parked-miss entries between it and the bank pins.
 
 Pins
@@ -583,8 +585,9 @@ Pins
 
 Every bank pin is on the spine-side edge (east in the bank's own frame), grouped by interface,
 with the clock pin at mid-height. MY keeps the pins' heights, so the two banks of a row face
-each other across the spine with matching pins. A bank has 184 signal inputs and 161 outputs,
-which take about 66 um of its 105 um edge at a pitch of four tracks on M4 and M6.
+each other across the spine with matching pins. A bank has 184 signal inputs and 161 outputs
+on M4, five tracks (0.24 um) apart with a gap of 1.2 um between groups, which take about 90 um of
+its 105.3 um edge.
 
 Layers
 ^^^^^^
@@ -743,25 +746,27 @@ unapplied, so the window from the last applied number to the newest accepted one
 Bank area
 ^^^^^^^^^
 
-The bank's utilization is its standard-cell area over its area less the four SRAMs' footprints
-(4 x 16.72 x 42 um = 2,809 um²). At the specification's 54%, the bank's area is the SRAM
-footprint plus the cell area divided by 0.54. The trial bank of 114 x 105 um (11,970 um²)
-assumed 4,950 um² of cells, about 0.22 um² per cell for 22,000 cells. The first synthesis gives
-about 0.33 um² per cell (5,317 um² for 16,201 cells), so at N = 40 the cells take about
-6,350 um² and the bank about 14,600 um² (estimate). The outline is set at RTL freeze from the
-synthesis at N = 40, with its height a multiple of the 0.27 um row pitch.
+The bank's utilization is its cell and SRAM area over its area, as the sign-off figure and the
+placer count it. At N = 40 the first synthesis gives 3,081 um² of standard cells, and the four
+SRAMs take 2,809 um² (16.72 x 42 um each), so at the specification's 54% the bank needs
+10,908 um². The bank is 390 rows of 0.27 um (105.3 um) high, which keeps its pins' edge at the
+trial height, and 103.572 um (1,918 sites) wide: 103.572 x 105.3 um at 54.0%. The trial bank of
+114 x 105 um used before synthesis left room for 22,000 cells at an area per cell that the
+synthesis did not reach (about 0.16 um² per cell at N = 40).
 
 Die outline
 ^^^^^^^^^^^
 
-The die is two bank columns and the spine wide, W = 2 w + 36 um, for a bank of width w and
-height h. Its height is the hub (15% of the height, the notch's share), four rows and three
-channels of 10 um, so 0.85 H = 4 h + 30 um. The L is twice as tall as wide when H = 2 W, that is
-when h = 0.85 w + 7.8 um. The trial bank of 114 x 105 um meets this and gives a die of
-2 x 114 + 37 = 265 um by 79 + 4 x 105 + 3 x 10 = 529 um, about 530 um, with a notch of 106 x 79 um
-(40% of the width, 15% of the height). The hub fills the 159 um left of the notch, so the right
-bank of row 0 stands on the notch. A bank of about 14,600 um² gives about 126 x 115 um and a die
-of about 289 x 578 um (estimate). The outline follows the bank's outline at RTL freeze.
+The die is two bank columns and the spine wide, W = 2 w + s, for a bank of width w and a spine
+of width s. Its height is the hub (15% of the height, the notch's share), four rows and three
+channels of 10 um, so 0.85 H = 4 h + 30 um for a bank of height h. With the trial bank of
+114 x 105 um and a 37 um spine this gave 265 x 529 um, about 265 x 530 um, with a notch of
+106 x 79 um (40% of the width, 15% of the height). The hub fills the width left of the notch,
+so the right bank of row 0 stands on the notch.
+
+With the bank at 103.572 x 105.3 um the height stays about 531 um (hub about 80 um). A spine of
+36 um gives a width of about 243 um, so the die is 2.2 times as tall as wide, and a spine of about 58 um
+keeps the width at 265 um. The outline is fixed with the top's floorplan at RTL freeze.
 
 Spine crossings
 ^^^^^^^^^^^^^^^
@@ -920,7 +925,7 @@ at the bank's registers, as the top's balanced tree delivers it.
      - 5.000 ns
      - -0.020 ns
 
-Every input is driven by ``BUFx4_ASAP7_75t_R`` and every output carries 13 fF (about 70 um of
+Every input is driven by ``BUFx2_ASAP7_75t_R``, as at the top's ports, and every output carries 13 fF (about 70 um of
 wire at 0.173 fF/um and one buffer input).
 
 In ``func`` an input's delay outside the bank is the row tap's clock to output (65 ps), the wire
