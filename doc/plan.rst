@@ -586,8 +586,8 @@ Pins
 Every bank pin is on the spine-side edge (east in the bank's own frame), grouped by interface,
 with the clock pin at mid-height. MY keeps the pins' heights, so the two banks of a row face
 each other across the spine with matching pins. A bank has 184 signal inputs and 161 outputs
-on M4, five tracks (0.24 um) apart with a gap of 1.2 um between groups, which take about 90 um of
-its 105.3 um edge.
+on M4, five tracks (0.24 um) apart with a gap of 1.2 um between groups, which spread over its
+105.3 um edge from 2 um to 103.5 um.
 
 Layers
 ^^^^^^
