@@ -456,6 +456,20 @@ Configuration registers (``CTRL.ENABLE``, ``TABLE_BASE``, ``WAY_MASK``) and coun
 held in the core domain and reset by ``rst_n`` only. Reads return the core's copy. A write
 is applied in the core before its write response.
 
+Start-up
+^^^^^^^^
+
+After both resets you bring the block up in this order:
+
+#. Write ``TABLE_BASE_LO`` and ``TABLE_BASE_HI``.
+#. Write ``WAY_MASK`` if a way is to stay disabled.
+#. Write 0x1 to ``CTRL``.
+#. Read ``STATUS`` until ``OPEN`` is 1. ``INIT_DONE`` rises about 260 core cycles after
+   ``rst_n`` rises, and ``OPEN`` follows once ``ENABLE`` is set.
+
+After a core reset alone you repeat every step, because the configuration has returned to its
+reset values. After a register-domain reset alone the block goes on as configured.
+
 Register rules
 ^^^^^^^^^^^^^^
 
