@@ -52,6 +52,28 @@ module rmc_dispatch
   localparam int CREDIT_W = $clog2(RSP_QUEUE_DEPTH + 1);
   localparam int TURN_TRIP = 5;
 
+  // Land the bank status from the spine in registers, so that a whole
+  // cycle is left for the dispatch decision. A bank's hold reaches the
+  // decision two cycles after it rose at the bank's pins.
+  logic [BANKS-1:0] hold_q;
+  logic [BANKS-1:0] ready_q;
+  logic [BANKS-1:0] idle_q;
+  logic [BANKS-1:0] rel_pending_q;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      hold_q <= '0;
+      ready_q <= '0;
+      idle_q <= '0;
+      rel_pending_q <= '0;
+    end else begin
+      hold_q <= bank_hold;
+      ready_q <= bank_ready;
+      idle_q <= bank_idle;
+      rel_pending_q <= bank_rel_pending;
+    end
+  end
+
   // ---------------------------------------------------------------
   // arrival order across the ports
 
@@ -156,7 +178,7 @@ module rmc_dispatch
     for (int port = 0; port < 2; port++) begin
       eligible[port] = entry_valid[port][0]
                      & ~blocked[port]
-                     & ~bank_hold[head_bank[port]]
+                     & ~hold_q[head_bank[port]]
                      & credit_free[port]
                      & ~starve[port];
     end
@@ -223,8 +245,8 @@ module rmc_dispatch
 
   // Round robin: the lowest pending bank above the last turn, else the
   // lowest pending bank.
-  assign pending_above = bank_rel_pending & above_last_q;
-  assign pick_from = (|pending_above) ? pending_above : bank_rel_pending;
+  assign pending_above = rel_pending_q & above_last_q;
+  assign pick_from = (|pending_above) ? pending_above : rel_pending_q;
 
   always_comb begin
     pick = '0;
@@ -268,8 +290,8 @@ module rmc_dispatch
   logic         all_idle;
   logic         ingress_empty;
 
-  assign all_ready = &bank_ready;
-  assign all_idle = &bank_idle;
+  assign all_ready = &ready_q;
+  assign all_idle = &idle_q;
   assign ingress_empty = ~entry_valid[0][0] & ~entry_valid[1][0];
 
   // Count out the lookups still on the spine before trusting the banks'
