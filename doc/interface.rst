@@ -62,9 +62,10 @@ The following rules complete the list above.
 * The gated outputs follow their reset pin through logic only. In the layout they fall within
   one core cycle (0.889 ns) of the pin, so no handshake completes at an edge more than one core
   cycle after the pin fell. In RTL simulation they fall at once.
-* Requests accepted before ``rst_n`` falls are never answered, and updates not yet applied are
-  lost. The transaction layer and the migration engine must be reset together with the core.
-  The table already holds every update, so nothing stale remains after the reset.
+* Requests not yet answered when ``rst_n`` falls are never answered, and updates not yet
+  applied are never reported in ``UPD_SEQ``. The transaction layer and the migration engine
+  must be reset together with the core. The table already holds every update and the cache is
+  swept invalid, so nothing stale remains after the reset.
 * A fill that arrives after a core reset for a read issued before it is dropped and counted in
   ``FILL_DROP_COUNT``, because it matches no waiting read. It never answers another page.
 * An AXI4-Lite write whose handshake completed before ``rst_n`` fell gets its write response.
