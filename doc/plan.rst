@@ -845,6 +845,19 @@ enables, write data) needs about 30 to 40 ps of added delay for hold, about 300 
 bank (estimate). E3 to E4 (the bank input register, the set hash and the address select to the
 SRAM pins) is about 340 ps including the SRAM's setup.
 
+Miss-buffer paths
+^^^^^^^^^^^^^^^^^
+
+The miss buffer compares a page against all N group pages three times: the lookup's page in E4
+to E5, the page of a fill or update in its match cycle, and the lookup's decision at E6, where
+the choice of a free entry and the merge into a group fan out to every entry. The release path
+(the lowest ready head, its group's entry register and the release register) is of the same
+kind. These paths grow with N, and in the first runs they, not the SRAM read, are the bank's
+longest. Before repair the first synthesis at N = 32 missed by 123 ps on the allocation at E6
+(ideal clocks, wires by fan-out). After the first placement, still at N = 32, the worst setup
+path is the release choice, with 59 ps of slack at SS before the clock tree is built. The
+figures at N = 40 follow with its first placement.
+
 Top port budgets
 ^^^^^^^^^^^^^^^^
 
