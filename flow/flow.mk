@@ -34,10 +34,16 @@ TAP_DISTANCE := 25
 MACRO_HALO_X := 2
 MACRO_HALO_Y := 2
 
+EQUIV_BUDGET ?= 600
+
+# show a stage's own lines and its errors, the log keeps the rest
+PROGRESS = { grep -E '^\[[a-z_]+\] |ERROR|^Error' || true; }
+upper = $(if $(filter func,$(1)),FUNC,SHIFT)
+
 FLOW_COMMON := $(FLOW_DIR)/common.tcl $(FLOW_DIR)/flow.mk
 STAMP := $(FLOW_DIR)/stamp.sh
 
-.PHONY: FORCE synth place cts route gds
+.PHONY: FORCE synth place cts route gds ci-flow ci-equiv ci-floorplan
 FORCE:
 
 # Rules of one level; a level sets LEVEL.TOP, .RTL, .SDC_FUNC, .SDC_SHIFT,
@@ -55,7 +61,8 @@ $(1).ENV = LEVEL=$(1) LEVEL_BUILD=$$($(1).BUILD) LEVEL_DIR=$$($(1).DIR) FLOW_DIR
   MACRO_HALO_X=$(MACRO_HALO_X) MACRO_HALO_Y=$(MACRO_HALO_Y) \
   SCAN_ENABLE=$$($(1).SCAN_ENABLE) SCAN_INPUTS='$$($(1).SCAN_INPUTS)' SCAN_OUTPUTS='$$($(1).SCAN_OUTPUTS)' \
   SCAN_TWINS='$(SCAN_TWINS)' PLACE_DENSITY=$$($(1).PLACE_DENSITY) \
-  ROUTING_LAYERS=$$($(1).ROUTING_LAYERS) CLOCK_LAYERS=$$($(1).CLOCK_LAYERS)
+  ROUTING_LAYERS=$$($(1).ROUTING_LAYERS) CLOCK_LAYERS=$$($(1).CLOCK_LAYERS) \
+  SUPPLY_PIN_LAYER=$$($(1).SUPPLY_PIN_LAYER)
 
 $(1).SYNTH_ENV = THREADS=$(THREADS) SYNTH_TOP=$$($(1).TOP) SYNTH_OUT=$$($(1).BUILD) \
   SYNTH_LIBS='$(SLOW_LIBS)' SYNTH_MACRO_LIBS='$$($(1).MACRO_SLOW_LIBS)' \
@@ -63,9 +70,10 @@ $(1).SYNTH_ENV = THREADS=$(THREADS) SYNTH_TOP=$$($(1).TOP) SYNTH_OUT=$$($(1).BUI
   SYNTH_BLACKBOXES='$$($(1).BLACKBOXES)' SYNTH_KEEP_MODULES='$$($(1).KEEP_MODULES)'
 
 # run one place-and-route stage: script, log
-$(1).pnr = cd $(ROOT) && env $$($(1).ENV) $(PNR) -log $$($(1).BUILD)/logs/$$(2).log $(FLOW_DIR)/$$(1).tcl
+$(1).pnr = @echo "[$(1)] $$(2)" && set -o pipefail && cd $(ROOT) && env $$($(1).ENV) $(PNR) \
+  -log $$($(1).BUILD)/logs/$$(2).log $(FLOW_DIR)/$$(1).tcl | $(PROGRESS)
 
-.PHONY: $(1)-synth $(1)-floorplan $(1)-scan $(1)-pdn $(1)-gplace $(1)-place $(1)-image
+.PHONY: $(1)-synth $(1)-floorplan $(1)-scan $(1)-pdn $(1)-gplace $(1)-place $(1)-image $(1)-timing $(1)-equiv $(1)-check-floorplan $(1)-ci
 synth: $(1)-synth
 place: $(1)-place
 
@@ -76,7 +84,7 @@ $$($(1).BUILD)/synth.stamp: FORCE
 $$($(1).BUILD)/synth.v: $$($(1).BUILD)/synth.stamp
 	@mkdir -p $$($(1).BUILD)/logs
 	@echo "[$(1)] synthesis"
-	cd $(ROOT) && env $$($(1).SYNTH_ENV) $(SYNTH) > $$($(1).BUILD)/logs/synth.log 2>&1 \
+	@cd $(ROOT) && env $$($(1).SYNTH_ENV) $(SYNTH) > $$($(1).BUILD)/logs/synth.log 2>&1 \
 	  || (tail -20 $$($(1).BUILD)/logs/synth.log; exit 1)
 	@grep -h "$(SYNTH_SUMMARY)" $$($(1).BUILD)/logs/synth.log || true
 
@@ -105,23 +113,57 @@ $$($(1).BUILD)/pdn.odb: $$($(1).BUILD)/pdn.stamp
 # global placement with scan stitching
 $(1)-gplace: $$($(1).BUILD)/gplace.odb
 $$($(1).BUILD)/gplace.stamp: $$($(1).BUILD)/pdn.odb FORCE
-	@$(STAMP) $$@ "$$($(1).ENV)" $$< $(FLOW_COMMON) $(FLOW_DIR)/gplace.tcl $(FLOW_DIR)/scan_stitch.tcl $$($(1).SDC_FUNC)
+	@$(STAMP) $$@ "$$($(1).ENV)" $$< $(FLOW_COMMON) $(FLOW_DIR)/gplace.tcl $(FLOW_DIR)/scan_stitch.tcl $$(wildcard $$($(1).DIR)/gplace.tcl $$($(1).DIR)/scan_chains.tcl) $$($(1).SDC_FUNC)
 $$($(1).BUILD)/gplace.odb: $$($(1).BUILD)/gplace.stamp
 	$$(call $(1).pnr,gplace,gplace)
 
 # repair and detailed placement
 $(1)-place: $$($(1).BUILD)/place.odb
 $$($(1).BUILD)/place.stamp: $$($(1).BUILD)/gplace.odb FORCE
-	@$(STAMP) $$@ "$$($(1).ENV)" $$< $(FLOW_COMMON) $(FLOW_DIR)/place.tcl $$($(1).SDC_FUNC) $$($(1).SDC_SHIFT)
+	@$(STAMP) $$@ "$$($(1).ENV)" $$< $(FLOW_COMMON) $(FLOW_DIR)/place.tcl $$(wildcard $$($(1).DIR)/place.tcl) $$($(1).SDC_FUNC) $$($(1).SDC_SHIFT)
 $$($(1).BUILD)/place.odb: $$($(1).BUILD)/place.stamp
 	$$(call $(1).pnr,place,place)
+
+# timing of the placed level in each mode
+$(1)-timing: $$($(1).BUILD)/reports/place.func.tns.rpt $$($(1).BUILD)/reports/place.shift.tns.rpt
+$$($(1).BUILD)/reports/place.%.tns.rpt: $$($(1).BUILD)/place.odb $(FLOW_DIR)/timing.tcl $$($(1).SDC_FUNC) $$($(1).SDC_SHIFT)
+	@set -o pipefail && cd $(ROOT) && env $$($(1).ENV) TIMING_STAGE=place TIMING_MODE=$$* TIMING_SDC=$$($(1).SDC_$$(call upper,$$*)) \
+	  $(PNR) -log $$($(1).BUILD)/logs/timing.$$*.log $(FLOW_DIR)/timing.tcl | $(PROGRESS)
+	@$(FLOW_DIR)/check_log.sh $$($(1).BUILD)/logs/timing.$$*.log
+
+# equivalence of the placed netlist with the RTL, scan held off
+$(1)-equiv: $$($(1).BUILD)/equiv/in/place.v
+	@env $$($(1).SYNTH_ENV) SCAN_ENABLE=$$($(1).SCAN_ENABLE) SCAN_OUTPUTS='$$($(1).SCAN_OUTPUTS)' \
+	  EQUIV_CLOCKS='$$($(1).CLOCKS)' EQUIV_BUDGET=$(EQUIV_BUDGET) $(EQUIV) $$($(1).BUILD)/equiv $$<
+$$($(1).BUILD)/equiv/in/place.v: $$($(1).BUILD)/place.odb $(FLOW_DIR)/equiv_netlist.tcl
+	@mkdir -p $$(@D)
+	@set -o pipefail && cd $(ROOT) && env $$($(1).ENV) EQUIV_STAGE=place EQUIV_NETLIST=$$@ \
+	  $(PNR) -log $$($(1).BUILD)/logs/equiv_netlist.log $(FLOW_DIR)/equiv_netlist.tcl | $(PROGRESS)
+
+# floorplan and scan targets of the placed level
+$(1)-check-floorplan: $$($(1).BUILD)/place.odb
+	@set -o pipefail && cd $(ROOT) && env $$($(1).ENV) CHECK_STAGE=place CHECK_TARGETS=$$($(1).DIR)/targets.tcl \
+	  $(PNR) -log $$($(1).BUILD)/logs/check_floorplan.log scripts/check_floorplan.tcl \
+	  | { grep -E '^(PASS|FAIL|  |check_floorplan)|ERROR|^Error' || true; }
+
+# the flow through placement as CI runs it: constraints that match
+# nothing fail here, the stages fail on open endpoints, macros and supplies
+$(1)-ci: $(1)-place $(1)-timing
+	@$(FLOW_DIR)/check_log.sh $$(addprefix $$($(1).BUILD)/logs/,floorplan.log scan.log pdn.log gplace.log \
+	  place.log timing.func.log timing.shift.log)
 
 # picture of the placed level
 $(1)-image: $$($(1).BUILD)/place.png
 $$($(1).BUILD)/place.png: $$($(1).BUILD)/place.odb $(FLOW_DIR)/image.tcl
-	cd $(ROOT) && env $$($(1).ENV) IMAGE_DEF=$$($(1).BUILD)/place.def IMAGE=$$@ QT_QPA_PLATFORM=offscreen \
+	@cd $(ROOT) && env $$($(1).ENV) IMAGE_DEF=$$($(1).BUILD)/place.def IMAGE=$$@ QT_QPA_PLATFORM=offscreen \
 	  $(VIEWER) -no_init -no_splash -exit -threads $(THREADS) -log $$($(1).BUILD)/logs/image.log $(FLOW_DIR)/image.tcl
 endef
 
 include $(FLOW_DIR)/rmc_bank/settings.mk
 $(eval $(call level_rules,rmc_bank))
+
+# CI: the bank through placement, its equivalence, and the floorplan
+# targets of every level that has them
+ci-flow: rmc_bank-ci
+ci-equiv: rmc_bank-equiv
+ci-floorplan: rmc_bank-check-floorplan

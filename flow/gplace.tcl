@@ -7,14 +7,20 @@ tool_step gplace
 
 set_routing_layers -signal $::env(ROUTING_LAYERS) -clock $::env(CLOCK_LAYERS)
 set density $::env(PLACE_DENSITY)
+level_step gplace
 
 # place once to learn where the scan flops sit
 global_placement -density $density
 stage_log "first global placement done"
 
-# stitch the chains by location, in bands of ten rows
-set row_height [[[lindex [[ord::get_db_block] getRows] 0] getSite] getHeight]
-stitch_scan_chains $::env(SCAN_INPUTS) $::env(SCAN_OUTPUTS) [expr {10 * $row_height}]
+# Stitch the chains by location, in bands of ten rows, unless the level
+# orders its chains itself.
+if {[file exists $::level_dir/scan_chains.tcl]} {
+  level_step scan_chains
+} else {
+  set row_height [[[lindex [[ord::get_db_block] getRows] 0] getSite] getHeight]
+  stitch_scan_chains $::env(SCAN_INPUTS) $::env(SCAN_OUTPUTS) [expr {10 * $row_height}]
+}
 
 # place again with the chains and for timing
 global_placement -density $density -timing_driven -incremental

@@ -3,6 +3,7 @@
 source $::env(FLOW_DIR)/common.tcl
 load_stage gplace
 tool_step place
+level_step place
 
 set_routing_layers -signal $::env(ROUTING_LAYERS) -clock $::env(CLOCK_LAYERS)
 

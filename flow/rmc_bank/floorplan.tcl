@@ -1,7 +1,7 @@
 # Bank partition floorplan
 
 # outline
-set width 93.636
+set width 103.572
 set height 105.3
 initialize_floorplan -site asap7sc7p5t \
   -die_area [list 0 0 $width $height] -core_area [list 0 0 $width $height]

@@ -20,3 +20,7 @@ rmc_bank.SCAN_OUTPUTS := scan_out[0] scan_out[1]
 rmc_bank.PLACE_DENSITY := 0.62
 rmc_bank.ROUTING_LAYERS := M2-M6
 rmc_bank.CLOCK_LAYERS := M4-M6
+rmc_bank.SUPPLY_PIN_LAYER := M6
+
+# clocks for the equivalence check
+rmc_bank.CLOCKS := clk

@@ -1,0 +1,30 @@
+# Top level settings
+
+rmc_top.TOP := rmc_top
+rmc_top.RTL := rtl/rmc_pkg.sv rtl/rmc_clock_gate.sv rtl/rmc_reset_sync.sv \
+  rtl/rmc_service_queue.sv rtl/rmc_ingress.sv rtl/rmc_dispatch.sv rtl/rmc_spine_row.sv \
+  rtl/rmc_egress.sv rtl/rmc_table_port.sv rtl/rmc_update_port.sv rtl/rmc_regs.sv rtl/rmc_top.sv
+rmc_top.SDC_FUNC := constraints/rmc_top.func.sdc
+rmc_top.SDC_SHIFT := constraints/rmc_top.shift.sdc
+
+# The banks come in as hardened macros, from the partition's abstract once it is written and
+# from the trial abstract until then.
+TRIAL_BANK := $(BUILD)/topflow/trial
+BANK_ABSTRACT ?= $(if $(wildcard $(BUILD)/rmc_bank/abstract/rmc_bank.lef),$(BUILD)/rmc_bank/abstract,$(TRIAL_BANK))
+rmc_top.MACRO_LEFS := $(BANK_ABSTRACT)/rmc_bank.lef
+rmc_top.MACRO_SLOW_LIBS := $(BANK_ABSTRACT)/rmc_bank_SS.lib
+rmc_top.MACRO_GDS :=
+
+# row taps keep their own cells, so that the floorplan can fence them
+rmc_top.KEEP_MODULES := rmc_spine_row
+
+# scan chains 16 to 18 on clk and 19 on reg_clk; 0 to 15 run through the banks
+rmc_top.SCAN_ENABLE := scan_en
+rmc_top.SCAN_INPUTS := scan_in[16] scan_in[17] scan_in[18] scan_in[19]
+rmc_top.SCAN_OUTPUTS := scan_out[16] scan_out[17] scan_out[18] scan_out[19]
+
+# placement and routing
+# Signals route up to M7, which also crosses the banks. M8 and M9 carry power only.
+rmc_top.PLACE_DENSITY := 0.45
+rmc_top.ROUTING_LAYERS := M2-M7
+rmc_top.CLOCK_LAYERS := M4-M7

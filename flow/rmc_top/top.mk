@@ -1,0 +1,11 @@
+# Top level flow
+
+include flow/rmc_top/settings.mk
+$(eval $(call level_rules,rmc_top))
+
+# trial bank abstract
+$(TRIAL_BANK)/rmc_bank.lef $(TRIAL_BANK)/rmc_bank_SS.lib: flow/rmc_top/trial_bank.tcl
+	tclsh flow/rmc_top/trial_bank.tcl $(TRIAL_BANK)
+
+# resynthesize when the bank's timing view changes
+$(BUILD)/rmc_top/synth.stamp: $(rmc_top.MACRO_SLOW_LIBS)

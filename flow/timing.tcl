@@ -1,0 +1,14 @@
+# Timing of a saved stage in one mode
+
+source $::env(FLOW_DIR)/common.tcl
+set stage $::env(TIMING_STAGE)
+set mode $::env(TIMING_MODE)
+
+read_libraries
+read_db $::build/$stage.odb
+read_sdc $::env(TIMING_SDC)
+source $::env(PLATFORM_DIR)/setRC.tcl
+
+estimate_parasitics -placement
+check_constrained
+report_stage_timing $stage.$mode

@@ -1,0 +1,364 @@
+# Floorplan and scan targets of a placed level
+
+set stage $::env(CHECK_STAGE)
+source $::env(FLOW_DIR)/common.tcl
+source $::env(CHECK_TARGETS)
+
+read_libraries
+read_db $::build/$stage.odb
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set failures 0
+
+proc um {value} {
+  return [expr {double($value) / $::dbu}]
+}
+
+proc verdict {name ok text} {
+  if {$ok} {
+    puts "PASS $name: $text"
+  } else {
+    puts "FAIL $name: $text"
+    incr ::failures
+  }
+}
+
+proc target {key} {
+  if {![dict exists $::targets $key]} {
+    error "no target $key in $::env(CHECK_TARGETS)"
+  }
+  return [dict get $::targets $key]
+}
+
+set die [$block getDieArea]
+set core [$block getCoreArea]
+set macros {}
+set cells {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend macros $inst
+  } else {
+    lappend cells $inst
+  }
+}
+
+# outline
+lassign [target outline] width height
+set die_width [um [$die dx]]
+set die_height [um [$die dy]]
+verdict outline [expr {abs($die_width - $width) < 0.001 && abs($die_height - $height) < 0.001}] \
+  [format "die %.3f x %.3f um, target %.3f x %.3f" $die_width $die_height $width $height]
+
+# utilization: cells, taps and macros over the core
+set area 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [expr {$area + double([$master getWidth]) * [$master getHeight]}]
+}
+set core_area [expr {double([$core dx]) * [$core dy]}]
+set utilization [expr {$area / $core_area}]
+lassign [target utilization] least most
+verdict utilization [expr {$utilization >= $least && $utilization <= $most}] \
+  [format "%.1f%% of the core, target %.0f%% to %.0f%%" [expr {100 * $utilization}] \
+    [expr {100 * $least}] [expr {100 * $most}]]
+
+# macro count and orientation
+foreach {pattern count orientation} [target macros] {
+  set found 0
+  set wrong {}
+  foreach inst $macros {
+    if {![string match $pattern [[$inst getMaster] getName]]} {
+      continue
+    }
+    incr found
+    if {[$inst getOrient] ne $orientation} {
+      lappend wrong "[$inst getName] [$inst getOrient]"
+    }
+  }
+  verdict "macros $pattern" [expr {$found == $count && [llength $wrong] == 0}] \
+    "$found placed, target $count in $orientation[expr {[llength $wrong] ? ", wrong: [join $wrong {, }]" : ""}]"
+}
+
+# macros against their edge
+foreach {pattern edge count} [target macro_edges] {
+  set found 0
+  foreach inst $macros {
+    if {![string match $pattern [[$inst getMaster] getName]]} {
+      continue
+    }
+    set box [$inst getBBox]
+    switch $edge {
+      west { set touch [expr {[$box xMin] == [$core xMin]}] }
+      east { set touch [expr {[$box xMax] == [$core xMax]}] }
+      south { set touch [expr {[$box yMin] == [$core yMin]}] }
+      north { set touch [expr {[$box yMax] == [$core yMax]}] }
+    }
+    incr found $touch
+  }
+  verdict "macro edge $pattern" [expr {$found == $count}] "$found against the $edge edge, target $count"
+}
+
+# channels between macro columns
+set least_gap [target channel]
+set narrow {}
+foreach first $macros {
+  foreach second $macros {
+    set a [$first getBBox]
+    set b [$second getBBox]
+    if {[$a xMax] > [$b xMin] || [$a yMax] <= [$b yMin] || [$b yMax] <= [$a yMin]} {
+      continue
+    }
+    set gap [um [expr {[$b xMin] - [$a xMax]}]]
+    if {$gap > 0 && $gap < $least_gap} {
+      lappend narrow [format "%s to %s %.2f um" [$first getName] [$second getName] $gap]
+    }
+  }
+}
+verdict channels [expr {[llength $narrow] == 0}] \
+  "target at least $least_gap um between macros side by side[expr {[llength $narrow] ? ": [join $narrow {, }]" : ""}]"
+
+# keep-outs: no standard cell within the halo of a macro
+lassign [target halo] halo_x halo_y
+set halo_x [expr {round($halo_x * $dbu)}]
+set halo_y [expr {round($halo_y * $dbu)}]
+set intruders 0
+foreach inst $cells {
+  if {[$inst getPlacementStatus] eq "NONE" || [$inst getPlacementStatus] eq "UNPLACED"} {
+    continue
+  }
+  set box [$inst getBBox]
+  foreach macro $macros {
+    set keep [$macro getBBox]
+    if {[$box xMax] > [$keep xMin] - $halo_x && [$box xMin] < [$keep xMax] + $halo_x &&
+        [$box yMax] > [$keep yMin] - $halo_y && [$box yMin] < [$keep yMax] + $halo_y} {
+      incr intruders
+      if {$intruders <= 5} {
+        puts "  [$inst getName] lies in the keep-out of [$macro getName]"
+      }
+    }
+  }
+}
+verdict keep-outs [expr {$intruders == 0}] "$intruders cells inside a macro's keep-out of [target halo] um"
+
+# pin edges and layers
+proc pin_edge {box} {
+  global die
+  if {[$box xMax] == [$die xMax]} { return east }
+  if {[$box xMin] == [$die xMin]} { return west }
+  if {[$box yMax] == [$die yMax]} { return north }
+  if {[$box yMin] == [$die yMin]} { return south }
+  return inside
+}
+
+set misplaced {}
+set checked 0
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] in {POWER GROUND}} {
+    continue
+  }
+  set name [$bterm getName]
+  set rule ""
+  foreach {pattern edge layers} [target pins] {
+    if {[string match $pattern $name]} {
+      set rule [list $edge $layers]
+      break
+    }
+  }
+  if {$rule eq ""} {
+    lappend misplaced "$name has no target"
+    continue
+  }
+  lassign $rule edge layers
+  set pins [$bterm getBPins]
+  if {[llength $pins] == 0} {
+    lappend misplaced "$name unplaced"
+    continue
+  }
+  foreach pin $pins {
+    foreach box [$pin getBoxes] {
+      set layer [[$box getTechLayer] getName]
+      set side [pin_edge $box]
+      if {$side ne $edge || $layer ni $layers} {
+        lappend misplaced "$name on $side $layer"
+      }
+    }
+  }
+  incr checked
+}
+verdict "pin edges" [expr {[llength $misplaced] == 0}] \
+  "$checked signal pins[expr {[llength $misplaced] ? ", wrong: [join [lrange $misplaced 0 9] {, }]" : " on their edges and layers"}]"
+
+# clock pins near the middle of their edge
+foreach {name tolerance} [target clock_pins] {
+  set bterm [$block findBTerm $name]
+  if {$bterm eq "NULL" || [llength [$bterm getBPins]] == 0} {
+    verdict "clock pin $name" 0 "not found or unplaced"
+    continue
+  }
+  set box [lindex [[lindex [$bterm getBPins] 0] getBoxes] 0]
+  if {[pin_edge $box] in {east west}} {
+    set offset [um [expr {([$box yMin] + [$box yMax]) / 2 - ([$die yMin] + [$die yMax]) / 2}]]
+  } else {
+    set offset [um [expr {([$box xMin] + [$box xMax]) / 2 - ([$die xMin] + [$die xMax]) / 2}]]
+  }
+  verdict "clock pin $name" [expr {abs($offset) <= $tolerance}] \
+    [format "%.2f um from the middle of its edge, target within %.1f" $offset $tolerance]
+}
+
+# supply pins and their layer
+set supply_layer [target supply_pins]
+foreach name {VDD VSS} {
+  set bterm [$block findBTerm $name]
+  set layers {}
+  if {$bterm ne "NULL"} {
+    foreach pin [$bterm getBPins] {
+      foreach box [$pin getBoxes] {
+        lappend layers [[$box getTechLayer] getName]
+      }
+    }
+  }
+  set layers [lsort -unique $layers]
+  verdict "supply pins $name" [expr {$layers eq [list $supply_layer]}] \
+    "on [expr {[llength $layers] ? [join $layers {, }] : "no layer"}], target $supply_layer"
+}
+
+# routing layers of the flow and of every wire so far
+proc level_of {name} {
+  return [[[ord::get_db_tech] findLayer $name] getRoutingLevel]
+}
+lassign [target routing] bottom top
+lassign [split $::env(ROUTING_LAYERS) -] flow_bottom flow_top
+lassign [split $::env(CLOCK_LAYERS) -] clock_bottom clock_top
+verdict "routing layers" [expr {[level_of $flow_top] <= [level_of $top] && [level_of $clock_top] <= [level_of $top] && [level_of $flow_bottom] >= [level_of $bottom]}] \
+  "signals on $::env(ROUTING_LAYERS), clocks on $::env(CLOCK_LAYERS), target $bottom to $top"
+
+set above 0
+foreach net [$block getNets] {
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box isVia]} {
+        continue
+      }
+      set layer [$box getTechLayer]
+      if {[$layer getType] eq "ROUTING" && [$layer getRoutingLevel] > [level_of [target supply_top]]} {
+        incr above
+      }
+    }
+  }
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    foreach shape [$wire getShapes] {
+      if {[$shape isVia]} {
+        continue
+      }
+      if {[[$shape getTechLayer] getRoutingLevel] > [level_of $top]} {
+        incr above
+      }
+    }
+  }
+}
+verdict "wire layers" [expr {$above == 0}] "$above shapes above $top (supplies above [target supply_top])"
+
+# scan chains, traced from each input port to its output port
+set chained {}
+proc scan_load {net} {
+  # the next scan input on a net, through buffers and inverters
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match SDF* $master] && [[$iterm getMTerm] getName] eq "SI"} {
+      return [list flop $inst]
+    }
+  }
+  foreach bterm [$net getBTerms] {
+    if {[$bterm getIoType] eq "OUTPUT"} {
+      return [list port $bterm]
+    }
+  }
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match BUF* $master] || [string match INV* $master] || [string match HB* $master]} {
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          set found [scan_load [$output getNet]]
+          if {$found ne ""} {
+            return $found
+          }
+        }
+      }
+    }
+  }
+  return ""
+}
+
+set lengths {}
+foreach chain [target chains] {
+  lassign $chain input output
+  set port [$block findBTerm $input]
+  if {$port eq "NULL" || [$port getNet] eq "NULL"} {
+    verdict "chain $input" 0 "no net on $input"
+    continue
+  }
+  set net [$port getNet]
+  set length 0
+  set end ""
+  while {1} {
+    set next [scan_load $net]
+    if {$next eq ""} {
+      set end "a net that reaches no scan input or port"
+      break
+    }
+    lassign $next kind object
+    if {$kind eq "port"} {
+      set end [$object getName]
+      break
+    }
+    if {[dict exists $chained [$object getName]]} {
+      set end "a loop at [$object getName]"
+      break
+    }
+    dict set chained [$object getName] 1
+    incr length
+    set net [[$object findITerm QN] getNet]
+    if {$net eq "NULL"} {
+      set end "an open output at [$object getName]"
+      break
+    }
+  }
+  lappend lengths $length
+  verdict "chain $input" [expr {$end eq $output && $length > 0}] "$length flops, ends at $end, target $output"
+}
+
+set scan_flops 0
+foreach inst $cells {
+  if {[string match SDF* [[$inst getMaster] getName]]} {
+    incr scan_flops
+  }
+}
+set plain_flops 0
+foreach inst $cells {
+  if {[string match DFF* [[$inst getMaster] getName]]} {
+    incr plain_flops
+  }
+}
+verdict "chain coverage" [expr {[dict size $chained] == $scan_flops && $plain_flops == 0}] \
+  "[dict size $chained] of $scan_flops scan flops on a chain, $plain_flops flops without scan"
+if {[llength $lengths] > 1} {
+  set spread [expr {[tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc::min {*}$lengths]}]
+  verdict "chain balance" [expr {$spread <= [target chain_spread]}] \
+    "lengths [join $lengths {, }], target a spread of at most [target chain_spread]"
+}
+
+if {$failures > 0} {
+  puts "check_floorplan: $failures checks failed on $::level"
+  exit 1
+}
+puts "check_floorplan: every check passed on $::level"
