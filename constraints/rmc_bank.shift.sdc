@@ -41,13 +41,13 @@ set inputs [list {*}$lookup_in {*}$release_in {*}$table_in {*}$fill_in {*}$updat
 set outputs [list {*}$result_out {*}$release_out {*}$table_out {*}$fill_out {*}$update_out {*}$status_out {*}$scan_out]
 
 # spine-side drivers and loads
-set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y $inputs
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [list [get_ports clk] {*}$inputs]
 set_load 13 $outputs
 
 # Give the top and the bank half of the shift period each, from the mean
 # clock arrival at the bank's registers.
 set outside [at_mean_arrival clk]
 set_input_delay {*}$outside -max 5000 $inputs
-set_input_delay {*}$outside -min 20 $inputs
+set_input_delay {*}$outside -min 0 $inputs
 set_output_delay {*}$outside -max 5000 $outputs
 set_output_delay {*}$outside -min -20 $outputs
