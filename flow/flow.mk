@@ -38,6 +38,7 @@ EQUIV_BUDGET ?= 600
 
 # show a stage's own lines and its errors, the log keeps the rest
 PROGRESS = { grep -E '^\[[a-z_]+\] |ERROR|^Error' || true; }
+corner_libs = $(if $(filter SS,$(1)),$(SLOW_LIBS),$(if $(filter TT,$(1)),$(TYPICAL_LIBS),$(FAST_LIBS)))
 upper = $(if $(filter func,$(1)),FUNC,SHIFT)
 
 FLOW_COMMON := $(FLOW_DIR)/common.tcl $(FLOW_DIR)/flow.mk
@@ -73,7 +74,7 @@ $(1).SYNTH_ENV = THREADS=$(THREADS) SYNTH_TOP=$$($(1).TOP) SYNTH_OUT=$$($(1).BUI
 $(1).pnr = @echo "[$(1)] $$(2)" && set -o pipefail && cd $(ROOT) && env $$($(1).ENV) $(PNR) \
   -log $$($(1).BUILD)/logs/$$(2).log $(FLOW_DIR)/$$(1).tcl | $(PROGRESS)
 
-.PHONY: $(1)-synth $(1)-floorplan $(1)-scan $(1)-pdn $(1)-gplace $(1)-place $(1)-image $(1)-timing $(1)-equiv $(1)-check-floorplan $(1)-ci
+.PHONY: $(1)-synth $(1)-floorplan $(1)-scan $(1)-pdn $(1)-gplace $(1)-place $(1)-image $(1)-timing $(1)-equiv $(1)-check-floorplan $(1)-ci $(1)-abstract
 synth: $(1)-synth
 place: $(1)-place
 
@@ -151,6 +152,16 @@ $(1)-check-floorplan: $$($(1).BUILD)/place.odb
 $(1)-ci: $(1)-place $(1)-timing
 	@$(FLOW_DIR)/check_log.sh $$(addprefix $$($(1).BUILD)/logs/,floorplan.log scan.log pdn.log gplace.log \
 	  place.log timing.func.log timing.shift.log)
+
+# abstract and timing views of the placed level, one session a corner
+$(1)-abstract: $$(foreach corner,SS TT FF,$$($(1).BUILD)/abstract/$$($(1).TOP)_$$(corner).lib)
+$$($(1).BUILD)/abstract/views.sdc: $$($(1).SDC_FUNC)
+	@mkdir -p $$(@D)
+	@grep -v '^set_driving_cell' $$< > $$@
+$$($(1).BUILD)/abstract/$$($(1).TOP)_%.lib: $$($(1).BUILD)/place.odb $$($(1).BUILD)/abstract/views.sdc $(FLOW_DIR)/abstract.tcl
+	@set -o pipefail && cd $(ROOT) && env $$($(1).ENV) ABSTRACT_STAGE=place VIEW_CORNER=$$* \
+	  VIEW_LIBS='$$(call corner_libs,$$*)' VIEW_SDC=$$($(1).BUILD)/abstract/views.sdc \
+	  $(PNR) -log $$($(1).BUILD)/logs/abstract.$$*.log $(FLOW_DIR)/abstract.tcl | $(PROGRESS)
 
 # picture of the placed level
 $(1)-image: $$($(1).BUILD)/place.png

@@ -1,0 +1,32 @@
+# Abstract and timing view of a level
+
+source $::env(FLOW_DIR)/common.tcl
+set stage $::env(ABSTRACT_STAGE)
+set corner $::env(VIEW_CORNER)
+set folder $::build/abstract
+file mkdir $folder
+
+# Load one corner alone, since a session with several gives every view the
+# slow clock-to-output.
+read_lef $::env(TECH_LEF)
+foreach lef [concat $::env(CELL_LEFS) $::env(MACRO_LEFS)] {
+  read_lef $lef
+}
+foreach lib [concat $::env(VIEW_LIBS) $::env(MACRO_SLOW_LIBS)] {
+  read_liberty $lib
+}
+read_db $::build/$stage.odb
+
+# Time from constraints without the driving cells, which the view would
+# otherwise count into every arc.
+read_sdc $::env(VIEW_SDC)
+source $::env(PLATFORM_DIR)/setRC.tcl
+estimate_parasitics -placement
+
+write_timing_model -library_name $::env(DESIGN_TOP)_$corner $folder/$::env(DESIGN_TOP)_$corner.lib
+stage_log "wrote the $corner timing view"
+
+if {$corner eq "SS"} {
+  write_abstract_lef -bloat_occupied_layers $folder/$::env(DESIGN_TOP).lef
+  stage_log "wrote the abstract"
+}
