@@ -46,11 +46,11 @@ step top-function verdict build/ci/top-function signoff/rmc_top.toml --only "${C
 step bank-function verdict build/ci/bank-function signoff/rmc_bank.toml --only lock,design
 
 # bank through global placement, then its netlist against the RTL
-step bank-place make --no-print-directory ci-bank-place
-step bank-equivalence make --no-print-directory ci-bank-equiv
+step bank-place make --no-print-directory ci-flow
+step bank-equivalence make --no-print-directory ci-equiv
 
 # floorplan and scan targets of the placed bank
-step bank-floorplan make --no-print-directory ci-bank-floorplan
+step bank-floorplan make --no-print-directory ci-floorplan
 
 # constraints of both levels before routing
 step bank-early verdict build/ci/bank-early signoff/rmc_bank.toml --early build/rmc_bank/place.def
