@@ -1,0 +1,570 @@
+// Remap cache reference model
+
+package rmc_model_pkg;
+
+  // run status
+  int errors = 0;
+  int error_limit = 40;
+  longint now = 0;
+
+  function automatic void fail(string message);
+    errors = errors + 1;
+    if (errors <= error_limit) begin
+      $display("ERROR cycle %0d: %s", now, message);
+    end
+  endfunction
+
+  function automatic void note(string message);
+    $display("cycle %0d: %s", now, message);
+  endfunction
+
+  // seeded generator, so that both simulators draw the same stream
+  longint unsigned rng_state = 64'h2545F4914F6CDD1D;
+
+  function automatic void seed_random(int seed);
+    rng_state = 64'h2545F4914F6CDD1D ^ (longint'(seed) * 64'h9E3779B97F4A7C15);
+    if (rng_state == 0) begin
+      rng_state = 1;
+    end
+  endfunction
+
+  function automatic bit [31:0] random32();
+    rng_state = rng_state ^ (rng_state << 13);
+    rng_state = rng_state ^ (rng_state >> 7);
+    rng_state = rng_state ^ (rng_state << 17);
+    return rng_state[47:16];
+  endfunction
+
+  function automatic int random_below(int limit);
+    if (limit <= 1) begin
+      return 0;
+    end
+    return int'(random32() % limit);
+  endfunction
+
+  function automatic bit chance(int percent);
+    return random_below(100) < percent;
+  endfunction
+
+  // page hash
+  function automatic bit [10:0] page_hash(bit [28:0] page);
+    return page[10:0] ^ page[21:11] ^ {4'b0000, page[28:22]};
+  endfunction
+
+  function automatic int page_bank(bit [28:0] page);
+    bit [10:0] hash;
+    hash = page_hash(page);
+    return int'(hash[2:0]);
+  endfunction
+
+  function automatic int page_set(bit [28:0] page);
+    bit [10:0] hash;
+    hash = page_hash(page);
+    return int'(hash[10:3]);
+  endfunction
+
+  // build a page that hashes to a bank and set from 18 free upper bits
+  function automatic bit [28:0] make_page(int bank, int set, bit [17:0] upper);
+    bit [28:0] page;
+    bit [10:0] target;
+    target = {set[7:0], bank[2:0]};
+    page[28:11] = upper;
+    page[10:0] = target ^ page[21:11] ^ {4'b0000, page[28:22]};
+    return page;
+  endfunction
+
+  // pages already handed out, so that a fresh page is never reused
+  bit page_used [bit [28:0]];
+
+  function automatic bit [28:0] fresh_page(int bank, int set);
+    bit [28:0] page;
+    int guard;
+    bit [31:0] draw;
+    guard = 0;
+    do begin
+      draw = random32();
+      page = make_page(bank, set, draw[17:0]);
+      guard = guard + 1;
+    end while (page_used.exists(page) && guard < 1000);
+    page_used[page] = 1'b1;
+    return page;
+  endfunction
+
+  function automatic bit [28:0] fresh_page_anywhere();
+    return fresh_page(random_below(8), random_below(256));
+  endfunction
+
+  // table entry {mapped, tier, frame} at reset of the table, unique per page
+  function automatic bit [30:0] initial_entry(bit [28:0] page);
+    bit [27:0] frame;
+    bit [1:0] tier;
+    bit mapped;
+    frame = (page[27:0] * 28'h9E3779B) ^ 28'h5A5A5A5;
+    tier = {page[28], page[0] ^ page[7]};
+    mapped = page[5:2] != 4'hF;
+    return {mapped, tier, frame};
+  endfunction
+
+  // table versions, keyed by {page, index}
+  int version_count [bit [28:0]];
+  bit [30:0] version_entry [bit [44:0]];
+
+  function automatic bit [44:0] version_key(bit [28:0] page, int index);
+    return {page, index[15:0]};
+  endfunction
+
+  function automatic void touch_page(bit [28:0] page);
+    if (!version_count.exists(page)) begin
+      version_count[page] = 1;
+      version_entry[version_key(page, 0)] = initial_entry(page);
+    end
+  endfunction
+
+  function automatic int latest_version(bit [28:0] page);
+    touch_page(page);
+    return version_count[page] - 1;
+  endfunction
+
+  function automatic bit [30:0] table_entry(bit [28:0] page);
+    touch_page(page);
+    return version_entry[version_key(page, version_count[page] - 1)];
+  endfunction
+
+  // write a new entry into the table, returning its version
+  function automatic int table_write(bit [28:0] page, bit [30:0] entry);
+    int index;
+    touch_page(page);
+    index = version_count[page];
+    version_entry[version_key(page, index)] = entry;
+    version_count[page] = index + 1;
+    return index;
+  endfunction
+
+  function automatic bit [30:0] new_entry(bit [28:0] page);
+    bit [30:0] entry;
+    bit [30:0] current;
+    bit [31:0] draw;
+    current = table_entry(page);
+    do begin
+      draw = random32();
+      entry[27:0] = draw[27:0];
+      entry[29:28] = draw[29:28];
+      entry[30] = chance(90);
+    end while (entry == current);
+    return entry;
+  endfunction
+
+  // oldest version that an answer may still carry, per page; a raise
+  // takes effect on the cycle after it was seen
+  int floor_version [bit [28:0]];
+  int floor_pending [bit [28:0]];
+  longint floor_pending_cycle [bit [28:0]];
+
+  function automatic int floor_at(bit [28:0] page, longint cycle);
+    int result;
+    result = 0;
+    if (floor_version.exists(page)) begin
+      result = floor_version[page];
+    end
+    if (floor_pending.exists(page) && cycle > floor_pending_cycle[page] && floor_pending[page] > result) begin
+      result = floor_pending[page];
+    end
+    return result;
+  endfunction
+
+  function automatic void raise_floor(bit [28:0] page, int version, longint cycle);
+    int settled;
+    settled = floor_at(page, cycle);
+    floor_version[page] = settled;
+    if (floor_pending.exists(page) && floor_pending_cycle[page] == cycle && floor_pending[page] > version) begin
+      version = floor_pending[page];
+    end
+    floor_pending[page] = version;
+    floor_pending_cycle[page] = cycle;
+  endfunction
+
+  function automatic void raise_all_floors(longint cycle);
+    foreach (version_count[page]) begin
+      raise_floor(page, version_count[page] - 1, cycle);
+    end
+  endfunction
+
+  // requests waiting for their answer, keyed by {port, tag}
+  typedef struct {
+    bit [28:0] page;
+    bit [6:0] opcode;
+    longint accept_cycle;
+    longint serial;
+    int epoch;
+    bit must_hit;
+    int mark;
+  } request_t;
+
+  request_t waiting [bit [12:0]];
+  longint serial_next = 0;
+  int tags_in_use [bit [12:0]];
+
+  // what the marked requests of a directed test saw
+  longint mark_accept [int];
+  longint mark_answer [int];
+  int mark_port [int];
+  bit mark_hit [int];
+  int mark_version [int];
+  longint mark_serial [int];
+
+  // the answer just taken
+  bit [28:0] last_page;
+  bit last_hit;
+  longint last_accept;
+  int last_port;
+
+  // order per port
+  longint last_hit_serial [2];
+  longint last_miss_serial [bit [29:0]];
+  int last_miss_version [bit [29:0]];
+
+  // residency since the last invalidation
+  int cache_epoch = 0;
+  longint fill_cycle [bit [28:0]];
+  longint first_fill_cycle [bit [28:0]];
+  bit page_in_set [bit [28:0]];
+  int set_pages [bit [10:0]];
+  bit hit_checks = 1'b1;
+  int resident_delay = 200;
+  longint certain_after = 0;
+  bit [31:0] way_mask = 0;
+
+  // outstanding table reads by page
+  longint read_open [bit [28:0]];
+
+  // counts since reset or clear
+  longint count_lookups = 0;
+  longint count_hits = 0;
+  longint count_miss_answers = 0;
+  longint count_reads = 0;
+  longint count_fills = 0;
+  longint count_updates = 0;
+  longint count_fill_strays = 0;
+  longint total_answers = 0;
+  longint total_dropped_requests = 0;
+
+  function automatic int enabled_ways(int bank);
+    int ways;
+    ways = 0;
+    for (int way = 0; way < 4; way++) begin
+      if (!way_mask[4 * bank + way]) begin
+        ways = ways + 1;
+      end
+    end
+    return ways;
+  endfunction
+
+  function automatic bit [10:0] set_key(bit [28:0] page);
+    return page_hash(page);
+  endfunction
+
+  function automatic bit resident_certain(bit [28:0] page, longint cycle);
+    if (!hit_checks || !fill_cycle.exists(page)) begin
+      return 1'b0;
+    end
+    if (fill_cycle[page] <= certain_after || cycle - fill_cycle[page] < resident_delay) begin
+      return 1'b0;
+    end
+    return set_pages[set_key(page)] <= enabled_ways(page_bank(page));
+  endfunction
+
+  // tags are unique among the requests of a port that wait for answers
+  bit [11:0] tag_next [2];
+
+  function automatic bit [11:0] take_tag(int port);
+    bit [11:0] tag;
+    int guard;
+    guard = 0;
+    do begin
+      tag = tag_next[port];
+      tag_next[port] = tag_next[port] + 12'd1 + 12'(random_below(3));
+      guard = guard + 1;
+    end while (tags_in_use.exists({port[0], tag}) && guard < 5000);
+    tags_in_use[{port[0], tag}] = 1;
+    return tag;
+  endfunction
+
+  function automatic void request_accepted(int port, bit [28:0] page, bit [11:0] tag, bit [6:0] opcode, int mark, longint cycle);
+    request_t request;
+    bit [12:0] key;
+    key = {port[0], tag};
+    if (waiting.exists(key)) begin
+      fail($sformatf("bench reused tag %03h on port %0d", tag, port));
+    end
+    touch_page(page);
+    page_used[page] = 1'b1;
+    request.page = page;
+    request.opcode = opcode;
+    request.accept_cycle = cycle;
+    request.serial = serial_next;
+    request.epoch = cache_epoch;
+    request.must_hit = resident_certain(page, cycle);
+    request.mark = mark;
+    serial_next = serial_next + 1;
+    waiting[key] = request;
+    tags_in_use[key] = 1;
+    count_lookups = count_lookups + 1;
+    if (mark != 0) begin
+      mark_accept[mark] = cycle;
+      mark_port[mark] = port;
+      mark_serial[mark] = request.serial;
+    end
+  endfunction
+
+  // newest version at or above the floor that carries this entry, or -1
+  function automatic int match_version(bit [28:0] page, bit [30:0] entry, int floor);
+    int found;
+    found = -1;
+    for (int index = floor; index < version_count[page]; index++) begin
+      if (version_entry[version_key(page, index)] == entry) begin
+        found = index;
+      end
+    end
+    return found;
+  endfunction
+
+  function automatic void answer_taken(int port, bit [63:0] data, longint cycle);
+    request_t request;
+    bit [12:0] key;
+    bit [11:0] tag;
+    bit hit;
+    bit [30:0] entry;
+    int floor;
+    int version;
+    bit [29:0] order_key;
+    tag = data[41:30];
+    key = {port[0], tag};
+    total_answers = total_answers + 1;
+    if (!waiting.exists(key)) begin
+      fail($sformatf("port %0d answered tag %03h that no waiting request has (data %016h)", port, tag, data));
+      return;
+    end
+    request = waiting[key];
+    waiting.delete(key);
+    tags_in_use.delete(key);
+    hit = data[49];
+    entry = {data[50], data[29:28], data[27:0]};
+
+    // format
+    if (data[48:42] != request.opcode) begin
+      fail($sformatf("port %0d tag %03h: opcode %02h, expected %02h", port, tag, data[48:42], request.opcode));
+    end
+    if (data[63:51] != 0) begin
+      fail($sformatf("port %0d tag %03h: reserved bits %04h", port, tag, data[63:51]));
+    end
+
+    // entry against the table versions
+    floor = floor_at(request.page, cycle);
+    version = match_version(request.page, entry, floor);
+    if (version < 0) begin
+      if (match_version(request.page, entry, 0) >= 0) begin
+        fail($sformatf("port %0d tag %03h page %07h: stale entry %08h (version %0d, oldest allowed %0d, latest %08h)",
+                       port, tag, request.page, entry, match_version(request.page, entry, 0), floor, table_entry(request.page)));
+      end else begin
+        fail($sformatf("port %0d tag %03h page %07h: entry %08h is no version of the page (latest %08h)",
+                       port, tag, request.page, entry, table_entry(request.page)));
+      end
+    end
+
+    // hit bit: a hit needs a fill before the lookup read the SRAM, at
+    // least five cycles before its answer
+    if (hit && request.epoch == cache_epoch &&
+        (!first_fill_cycle.exists(request.page) || first_fill_cycle[request.page] > cycle - 5)) begin
+      fail($sformatf("port %0d tag %03h page %07h: hit, but the page was not filled since the last invalidation", port, tag, request.page));
+    end
+    if (!hit && request.must_hit) begin
+      fail($sformatf("port %0d tag %03h page %07h: miss on a resident page (bank %0d set %0d, filled at %0d, %0d pages in the set, accepted at %0d)",
+                     port, tag, request.page, page_bank(request.page), page_set(request.page), fill_cycle[request.page],
+                     set_pages[set_key(request.page)], request.accept_cycle));
+    end
+
+    // order
+    order_key = {port[0], request.page};
+    if (hit) begin
+      if (request.serial < last_hit_serial[port]) begin
+        fail($sformatf("port %0d tag %03h: hit answered out of acceptance order", port, tag));
+      end
+      last_hit_serial[port] = request.serial;
+      count_hits = count_hits + 1;
+    end else begin
+      if (last_miss_serial.exists(order_key) && request.serial < last_miss_serial[order_key]) begin
+        fail($sformatf("port %0d tag %03h page %07h: release out of acceptance order", port, tag, request.page));
+      end
+      if (last_miss_version.exists(order_key) && version >= 0 && version < last_miss_version[order_key]) begin
+        fail($sformatf("port %0d tag %03h page %07h: release carries version %0d after version %0d", port, tag, request.page,
+                       version, last_miss_version[order_key]));
+      end
+      last_miss_serial[order_key] = request.serial;
+      if (version >= 0) begin
+        last_miss_version[order_key] = version;
+      end
+      count_miss_answers = count_miss_answers + 1;
+    end
+
+    last_page = request.page;
+    last_hit = hit;
+    last_accept = request.accept_cycle;
+    last_port = port;
+    if (request.mark != 0) begin
+      mark_answer[request.mark] = cycle;
+      mark_hit[request.mark] = hit;
+      mark_version[request.mark] = version;
+    end
+  endfunction
+
+  // table side
+  function automatic void read_issued(bit [28:0] page, longint cycle);
+    bit found;
+    if (read_open.exists(page)) begin
+      fail($sformatf("second table read for page %07h while the first is unanswered", page));
+    end
+    found = 1'b0;
+    foreach (waiting[key]) begin
+      if (waiting[key].page == page) begin
+        found = 1'b1;
+      end
+    end
+    if (!found) begin
+      fail($sformatf("table read for page %07h, which no waiting request has", page));
+    end
+    read_open[page] = cycle;
+    count_reads = count_reads + 1;
+  endfunction
+
+  function automatic void fill_accepted(bit [28:0] page, bit stray, longint cycle);
+    read_open.delete(page);
+    fill_cycle[page] = cycle;
+    if (!first_fill_cycle.exists(page)) begin
+      first_fill_cycle[page] = cycle;
+    end
+    if (!page_in_set.exists(page)) begin
+      page_in_set[page] = 1'b1;
+      if (set_pages.exists(set_key(page))) begin
+        set_pages[set_key(page)] = set_pages[set_key(page)] + 1;
+      end else begin
+        set_pages[set_key(page)] = 1;
+      end
+    end
+    count_fills = count_fills + 1;
+    if (stray) begin
+      count_fill_strays = count_fill_strays + 1;
+    end
+  endfunction
+
+  // forget every cached page: after an invalidation or reset
+  function automatic void forget_cache();
+    fill_cycle.delete();
+    first_fill_cycle.delete();
+    page_in_set.delete();
+    cache_epoch = cache_epoch + 1;
+    set_pages.delete();
+  endfunction
+
+  // a way enabled again is swept invalid before use, so fills during the
+  // next 256 cycles may find no way
+  // before the command: nothing resident is certain until it is done;
+  // after its write response: nothing filled before is cached
+  function automatic void invalidate_started();
+    certain_after = 64'h7FFF_FFFF_FFFF_FFFF;
+  endfunction
+
+  function automatic void invalidate_done(longint cycle);
+    certain_after = cycle;
+    raise_all_floors(cycle);
+  endfunction
+
+  function automatic void way_mask_written(bit [31:0] mask, longint cycle);
+    way_mask = mask;
+    certain_after = cycle + 300;
+  endfunction
+
+  // updates, numbered from 0 at each core reset
+  bit [28:0] update_page [int];
+  int update_version [int];
+  int updates_accepted = 0;
+  int updates_applied = 0;
+  int updates_base = 0;
+
+  function automatic bit [3:0] next_sequence();
+    return 4'(updates_accepted - updates_base);
+  endfunction
+
+  function automatic void update_accepted(bit [28:0] page, int version, longint cycle);
+    update_page[updates_accepted] = page;
+    update_version[updates_accepted] = version;
+    updates_accepted = updates_accepted + 1;
+    count_updates = count_updates + 1;
+  endfunction
+
+  function automatic int updates_unapplied();
+    return updates_accepted - updates_applied;
+  endfunction
+
+  // UPD_SEQ read back: every update up to the sequence number is applied
+  function automatic void upd_seq_seen(bit [31:0] value, longint cycle);
+    int known;
+    int applied;
+    bit [3:0] number;
+    known = updates_applied - updates_base;
+    number = value[3:0];
+    if (!value[8]) begin
+      if (known != 0) begin
+        fail($sformatf("UPD_SEQ not valid after %0d applied updates", known));
+      end
+      return;
+    end
+    if (updates_accepted == updates_base) begin
+      fail($sformatf("UPD_SEQ valid (%08h) with no update sent since reset", value));
+      return;
+    end
+    applied = known + int'(4'(number + 4'd1 - 4'(known)));
+    if (applied > updates_accepted - updates_base) begin
+      fail($sformatf("UPD_SEQ %0d claims updates not yet accepted (%0d accepted, %0d known applied)", number,
+                     updates_accepted - updates_base, known));
+      return;
+    end
+    for (int index = updates_applied; index < updates_base + applied; index++) begin
+      raise_floor(update_page[index], update_version[index], cycle);
+    end
+    updates_applied = updates_base + applied;
+  endfunction
+
+  function automatic void clear_counts();
+    count_lookups = 0;
+    count_hits = 0;
+    count_miss_answers = 0;
+    count_reads = 0;
+    count_fills = 0;
+    count_updates = 0;
+    count_fill_strays = 0;
+  endfunction
+
+  // core reset: requests, reads and updates in flight are lost
+  function automatic void core_reset(longint cycle);
+    total_dropped_requests = total_dropped_requests + waiting.num();
+    waiting.delete();
+    tags_in_use.delete();
+    read_open.delete();
+    last_miss_serial.delete();
+    last_miss_version.delete();
+    last_hit_serial[0] = serial_next;
+    last_hit_serial[1] = serial_next;
+    forget_cache();
+    raise_all_floors(cycle);
+    updates_base = updates_accepted;
+    updates_applied = updates_accepted;
+    way_mask = 0;
+    certain_after = cycle;
+    clear_counts();
+  endfunction
+
+  function automatic bit quiet();
+    return waiting.num() == 0 && read_open.num() == 0;
+  endfunction
+
+endpackage
