@@ -3,7 +3,9 @@
 rmc_top.TOP := rmc_top
 rmc_top.RTL := rtl/rmc_pkg.sv rtl/rmc_clock_gate.sv rtl/rmc_reset_sync.sv \
   rtl/rmc_service_queue.sv rtl/rmc_ingress.sv rtl/rmc_dispatch.sv rtl/rmc_spine_row.sv \
-  rtl/rmc_egress.sv rtl/rmc_table_port.sv rtl/rmc_update_port.sv rtl/rmc_regs.sv rtl/rmc_top.sv
+  rtl/rmc_egress.sv rtl/rmc_table_port.sv rtl/rmc_update_port.sv rtl/rmc_regs.sv rtl/rmc_bank.sv \
+  rtl/rmc_top.sv
+rmc_top.CLOCKS := clk reg_clk
 rmc_top.SDC_FUNC := constraints/rmc_top.func.sdc
 rmc_top.SDC_SHIFT := constraints/rmc_top.shift.sdc
 
@@ -14,9 +16,10 @@ BANK_ABSTRACT ?= $(if $(wildcard $(BUILD)/rmc_bank/abstract/rmc_bank.lef),$(BUIL
 rmc_top.MACRO_LEFS := $(BANK_ABSTRACT)/rmc_bank.lef
 rmc_top.MACRO_SLOW_LIBS := $(BANK_ABSTRACT)/rmc_bank_SS.lib
 rmc_top.MACRO_GDS :=
+rmc_top.BLACKBOXES := rmc_bank
 
-# row taps keep their own cells, so that the floorplan can fence them
-rmc_top.KEEP_MODULES := rmc_spine_row
+# row taps and the update port keep their own cells, so that the floorplan can place them by region
+rmc_top.KEEP_MODULES := rmc_spine_row rmc_update_port
 
 # scan chains 16 to 18 on clk and 19 on reg_clk; 0 to 15 run through the banks
 rmc_top.SCAN_ENABLE := scan_en
