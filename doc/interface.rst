@@ -319,6 +319,8 @@ port or SRAM cycle. "Free" means that either order can be seen, and both are cor
      - Free. A fill for one page can replace the other page's way, so a later lookup of the other page can miss and read the table again.
    * - A hit and a release for one response port in one cycle
      - The hit goes first. A release that has waited 16 cycles makes the block skip one request of that port, so the release leaves within about 25 cycles of reaching the head of its queue while the port is ready.
+   * - One response port held not ready and the other port's answers
+     - The other port's hits and releases go on, except releases of a page whose older request waits for the held port. Those leave after it, in acceptance order.
    * - A lookup and a fill or update write in one SRAM cycle
      - The lookup goes first and the write waits. Work that waits 12 cycles stops new lookups to that bank until it is done.
    * - A fill and an update for one page

@@ -184,9 +184,14 @@ Releases and the response register
 
 Misses return a parked result at E6, which frees the credit. Parked requests come back later on
 a shared release lane, one per cycle and only on a turn given by the dispatch, into a release
-queue for each response port, so releases for one port never block the other's. The dispatch
-gives at most one release turn per cycle, round robin over the banks whose ``rel_pending`` it
-sees, and only while each release queue has more free entries than turns in flight.
+queue for each response port. Each turn is for one response port. A port is eligible for a turn
+when some bank shows a releasable request for it (``rel_pending[p]``) and its release queue has
+room for every turn for that port still in flight. The dispatch alternates between the eligible
+ports and goes round robin over the banks pending for the chosen port, and the bank then
+releases only a request for that port. Releases for one port therefore never block the other's,
+except within one page: the requests of one group leave in acceptance order across both ports,
+so a group whose oldest waiting request is for a port held not ready waits, with its later
+requests for the other port.
 
 The response register takes, in this order of priority, the oldest hit waiting in the response
 queue, a hit arriving at E8 (bypassing the empty queue), or the oldest release. A release
@@ -234,18 +239,18 @@ marked. Widths use the interface specification's fields (entry = ``{mapped, tier
      - out
      - 1, 1, 1, 1, 12, 7, 31
      - Result at E6, exactly 3 cycles after the lookup was captured. ``res_hit`` = 0 is a parked result; ``res_merge`` says it joined an open group.
-   * - ``rel_grant``
+   * - ``rel_grant``, ``rel_grant_port``
      - in
-     - 1
-     - Release turn
+     - 1, 1
+     - Release turn and the response port it is for
    * - ``rel_valid``, ``rel_port``, ``rel_tag``, ``rel_opcode``, ``rel_entry``
      - out
      - 1, 1, 12, 7, 31
-     - Release, one cycle after the captured grant; ``rel_valid`` is 0 if nothing is releasable
+     - Release, one cycle after the captured grant, for the granted port (``rel_port`` equals ``rel_grant_port``); ``rel_valid`` is 0 if nothing is releasable for it
    * - ``rel_pending``
      - out (level)
-     - 1
-     - A release is waiting
+     - 2
+     - Bit p: the oldest waiting request of some filled group is for response port p
    * - ``treq_grant``
      - in
      - 1
@@ -301,8 +306,8 @@ Turns and credits
 The spine carries no backpressure. The dispatch gives release turns and the table port gives
 table-request turns, at most one of each per cycle over all banks, round robin among banks
 whose ``*_pending`` they see. A turn is given only when the hub can store what it may bring
-back (release queue of each port, table read queue) counting every turn still in flight. A
-turn that finds nothing brings back ``valid`` = 0. The table port holds ``FILL_DEPTH`` = 4
+back (the release queue of the turn's port, the table read queue) counting every turn still in
+flight. A turn that finds nothing brings back ``valid`` = 0. The table port holds ``FILL_DEPTH`` = 4
 fill credits for each bank and the update port ``UPD_DEPTH`` = 4 update credits; ``fill_done``
 and ``upd_done`` return them. The dispatch holds 16 response credits per port, one per lookup,
 returned when a hit leaves the response register or a parked result reaches the hub.
@@ -694,14 +699,13 @@ the workload run confirms the throughput.
 Hold threshold
 ^^^^^^^^^^^^^^
 
-``hold`` leaves the bank from a register, is registered again in the row tap and is used by
-the dispatch for its E1 decision. While it travels, lookups keep arriving. When the bank
-computes ``hold`` from its free entries in one cycle, the lookups that can still allocate an
-entry are those in E1, E2 and E3 to E5 (five), the two dispatched while ``hold`` crosses the
-bank's output register and the row tap, and one for the cycle in which the hold register
-itself is loaded: 8 in all. The bank asserts ``hold`` when at most 8 entries are free
-(``HOLD_RESERVE`` = 8), so even if every one of those lookups misses, at least one entry stays
-free.
+``hold`` leaves the bank from a register, is registered again in the row tap and once more at
+the dispatch, which uses it for its E1 decision. While it travels, lookups keep arriving. When
+the bank reads its free entries in one cycle, the lookups that can still allocate an entry are
+those then in E1 to E5 (five) and the three dispatched while ``hold`` crosses the bank's output
+register, the row tap and the dispatch's register: 8 in all. The bank asserts ``hold`` when at
+most 8 entries are free (``HOLD_RESERVE`` = 8), so even if every one of those lookups misses, no
+lookup finds the entries full. The reserve has no spare entry.
 
 Response credits and queue
 ^^^^^^^^^^^^^^^^^^^^^^^^^^
@@ -717,10 +721,10 @@ Release queue and turns in flight
 
 A release turn goes from the dispatch's grant register to the row tap, the bank's input
 register and the bank's release register, back to the row tap and into the release queue: a
-round trip of 5 cycles, during which up to 5 turns are in flight. The port of a release is not
-known when its turn is given, so the dispatch gives a turn only while each port's queue count
-plus the turns in flight is below 8. With 8 entries the lane still gives one release per cycle
-while the ports take them. The block needs about 0.18 releases per cycle (every miss and merge
+round trip of 5 cycles, during which up to 5 turns are in flight. Each turn is for one port, so
+the dispatch gives a turn for a port only while that port's queue count plus its turns in
+flight is below 8. With 8 entries the lane still gives one release per cycle while the ports
+take them. The block needs about 0.18 releases per cycle (every miss and merge
 at 1.8 lookups per cycle and 10% misses), so the lane has more than five times that rate.
 
 Table reads
@@ -915,8 +919,8 @@ at the bank's registers, as the top's balanced tree delivers it.
      - Output delay min
    * - ``func`` (0.889 ns)
      - every input except ``clk``
-     - 0.300 ns
-     - 0.020 ns
+     - 0.400 ns
+     - 0.000 ns
      -
      -
    * - ``func`` (0.889 ns)
@@ -928,7 +932,7 @@ at the bank's registers, as the top's balanced tree delivers it.
    * - ``shift`` (10 ns)
      - every input except ``clk``
      - 5.000 ns
-     - 0.020 ns
+     - 0.000 ns
      -
      -
    * - ``shift`` (10 ns)
@@ -938,17 +942,18 @@ at the bank's registers, as the top's balanced tree delivers it.
      - 5.000 ns
      - -0.020 ns
 
-Every input is driven by ``BUFx2_ASAP7_75t_R``, as at the top's ports, and every output carries 13 fF (about 70 um of
-wire at 0.173 fF/um and one buffer input).
+Every input, ``clk`` included, is driven by ``BUFx2_ASAP7_75t_R``, as at the top's ports, and
+every output carries 13 fF (about 70 um of wire at 0.173 fF/um and one buffer input).
 
 In ``func`` an input's delay outside the bank is the row tap's clock to output (65 ps), the wire
 and its repeater (45 ps), the skew between the row tap and the bank's registers (44 ps) and OCV
-(8 ps), 162 ps in all. It is budgeted at 300 ps, and the bank keeps 889 - 300 - 27 = 562 ps from
-its pin to its input register. An output's delay outside is the wire and repeater (45 ps), the
-row tap's return merge (about 110 ps), the row tap register's setup (30 ps), the skew (44 ps)
-and OCV (10 ps), 239 ps in all. It is budgeted at 400 ps, and the bank keeps 462 ps from its
-output register to its pin. In ``shift`` the top's part of a bank's scan input is the top pin's
-2.5 ns and about 0.4 ns across the top, so half the 10 ns period goes to each side. The minimum
-delays say that the top changes no input earlier than 20 ps after the edge and needs each output
-held for 20 ps after it. The budgets are closed in all eight placed contexts, the mirrored ones
-included.
+(8 ps), 162 ps in all. It is budgeted at 400 ps, which leaves the margin to the row tap's side,
+and the bank keeps 889 - 400 - 27 = 462 ps from its pin to its input register, far more than a
+buffer and a register at the pin need. An output's delay outside is the wire and repeater
+(45 ps), the row tap's return merge (about 110 ps), the row tap register's setup (30 ps), the
+skew (44 ps) and OCV (10 ps), 239 ps in all. It is budgeted at 400 ps, and the bank keeps 462 ps
+from its output register to its pin. In ``shift`` a chain can enter a bank straight from a top
+pin, whose own budget is 2.5 ns, and cross about 0.4 ns of the top, so half the 10 ns period
+goes to each side. The minimum input delay of 0 leaves every input's hold to the bank, and the
+minimum output delay says that the row tap needs each output held for 20 ps after the edge. The
+budgets are closed in all eight placed contexts, the mirrored ones included.
