@@ -186,22 +186,6 @@ module rmc_tb;
   bit [28:0] recent_misses [$];
   int target_bank = -1;
 
-  // answer bounds for the starvation test
-  bit bound_on = 1'b0;
-  int hit_bound = 40;
-  int release_bound = 120;
-
-  function automatic void check_bound();
-    if (last_hit && cycle - last_accept > hit_bound) begin
-      fail($sformatf("port %0d hit on page %07h answered %0d cycles after acceptance, bound %0d", last_port, last_page,
-                     cycle - last_accept, hit_bound));
-    end
-    if (!last_hit && fill_done_cycle.exists(last_page) && cycle - fill_done_cycle[last_page] > release_bound) begin
-      fail($sformatf("port %0d release of page %07h answered %0d cycles after its fill, bound %0d", last_port, last_page,
-                     cycle - fill_done_cycle[last_page], release_bound));
-    end
-  endfunction
-
   // response ports: 0 always ready, 1 random, 2 held
   int ready_mode [2];
   int ready_percent = 70;
@@ -230,6 +214,26 @@ module rmc_tb;
   longint fills_done = 0;
   longint fill_done_cycle [bit [28:0]];
 
+  // answer bounds for the starvation test
+  bit bound_on = 1'b0;
+  bit [1:0] bound_ports = 2'b11;
+  int hit_bound = 40;
+  int release_bound = 120;
+
+  function automatic void check_bound();
+    if (!bound_ports[last_port]) begin
+      return;
+    end
+    if (last_hit && cycle - last_accept > hit_bound) begin
+      fail($sformatf("port %0d hit on page %07h answered %0d cycles after acceptance, bound %0d", last_port, last_page,
+                     cycle - last_accept, hit_bound));
+    end
+    if (!last_hit && fill_done_cycle.exists(last_page) && cycle - fill_done_cycle[last_page] > release_bound) begin
+      fail($sformatf("port %0d release of page %07h answered %0d cycles after its fill, bound %0d", last_port, last_page,
+                     cycle - fill_done_cycle[last_page], release_bound));
+    end
+  endfunction
+
   // update side
   typedef struct {
     bit [28:0] page;
@@ -246,6 +250,8 @@ module rmc_tb;
 
   // register port state
   bit axi_lock = 1'b0;
+  longint write_taken = -1;
+  longint core_reset_cycle = 0;
   bit enable_sent = 1'b0;
   longint core_release_cycle = 0;
   longint closed_until = 0;
@@ -481,6 +487,31 @@ module rmc_tb;
     upd_data <= {next_sequence(), upd_current.page, upd_current.entry};
   end
 
+  // an answer or table read stays valid with the same data until taken
+  bit held_rsp [2];
+  logic [63:0] held_rsp_data [2];
+  bit held_read = 1'b0;
+  logic [39:0] held_read_addr;
+
+  always @(posedge clk) begin
+    if (checks_on && rst_n === 1'b1 && core_reset_cycle < cycle - 1) begin
+      for (int port = 0; port < 2; port++) begin
+        if (held_rsp[port] && (!port_rsp_valid(port) || port_rsp_data(port) !== held_rsp_data[port])) begin
+          fail($sformatf("port %0d answer %016h withdrawn or changed before it was taken", port, held_rsp_data[port]));
+        end
+      end
+      if (held_read && (s_tbl_req_valid !== 1'b1 || s_tbl_req_addr !== held_read_addr)) begin
+        fail($sformatf("table read at %010h withdrawn or changed before it was taken", held_read_addr));
+      end
+    end
+    for (int port = 0; port < 2; port++) begin
+      held_rsp[port] = port_rsp_valid(port) && !rsp_ready_q[port];
+      held_rsp_data[port] = port_rsp_data(port);
+    end
+    held_read = s_tbl_req_valid === 1'b1 && tbl_req_ready !== 1'b1;
+    held_read_addr = s_tbl_req_addr;
+  end
+
   // outputs while a reset is low: no handshake can complete
   always @(posedge clk) begin
     if (started && rst_n === 1'b0) begin
@@ -533,6 +564,7 @@ module rmc_tb;
       table_base = 0;
       enable_sent = 1'b0;
       core_resets = core_resets + 1;
+      core_reset_cycle = cycle;
     end
   end
 
@@ -568,6 +600,7 @@ module rmc_tb;
     w_done = 1'b0;
     b_done = 1'b0;
     waited = 0;
+    write_taken = -1;
     while (!b_done) begin
       bit awvalid;
       bit wvalid;
@@ -591,6 +624,9 @@ module rmc_tb;
         if (!w_done && axi_wvalid && s_axi_wready === 1'b1) begin
           w_done = 1'b1;
           wvalid = 1'b0;
+        end
+        if (aw_done && w_done && write_taken < 0) begin
+          write_taken = cycle;
         end
         if (aw_done && w_done && address == REG_CTRL && data[0]) begin
           enable_sent = 1'b1;
@@ -970,6 +1006,21 @@ module rmc_tb;
     wait_quiet(2000, "hits");
     expect_marks_hit(first, mark_next, 1'b1, "hits");
 
+    note("a fill sent twice");
+    page = fresh_page(6, 201);
+    send(0, page);
+    wait_quiet(1000, "first fill");
+    begin
+      read_t again;
+      again.page = page;
+      again.entry = table_entry(page);
+      again.due = 0;
+      fills_forced.push_back(again);
+    end
+    wait_quiet(1000, "second fill");
+    wait_cycles(40);
+    expect_register(REG_FILL_DROP_COUNT, 32'h1, "FILL_DROP_COUNT after a fill sent twice");
+
     note("merges on one page from both ports");
     page = fresh_page(3, 77);
     reads_before = count_reads;
@@ -983,7 +1034,7 @@ module rmc_tb;
     if (count_reads != reads_before + 1) begin
       fail($sformatf("ten requests for one page made %0d table reads", count_reads - reads_before));
     end
-    check_counters("after merges", 0, 0);
+    check_counters("after merges", 1, 0);
 
     note("random traffic with back-pressure and reordered fills");
     hot_pages = pages;
@@ -1002,7 +1053,7 @@ module rmc_tb;
     wait_quiet(5000, "random traffic");
     ready_mode[0] = 0;
     ready_mode[1] = 0;
-    check_counters("after random traffic", 0, 0);
+    check_counters("after random traffic", 1, 0);
 
     note("clear");
     clear_counters();
@@ -1087,7 +1138,7 @@ module rmc_tb;
       page = fresh_page(variant, 180 + variant);
       send(variant % 2, page);
       wait_read(page, 500, "read under hits");
-      table_write(page, new_entry(page));
+      void'(table_write(page, new_entry(page)));
       update_queue.delete();
       wait_fill(page, 500, "fill under hits");
       wait_cycles(variant * 3);
@@ -1176,6 +1227,28 @@ module rmc_tb;
       stop_traffic();
       wait_quiet(2000, "stream");
     end
+
+    // releases for one port never wait for the other port's held queue
+    note("port 1 held while port 0 releases");
+    bound_ports = 2'b01;
+    ready_mode[1] = 2;
+    for (int index = 0; index < 24; index++) begin
+      send(1, fresh_page_anywhere());
+    end
+    wait_cycles(150);
+    for (int round = 0; round < 8; round++) begin
+      send(0, fresh_page_anywhere());
+      send(0, fresh_page_anywhere());
+      send(0, pages[round]);
+      wait_cycles(40);
+    end
+    wait_cycles(200);
+    if (waiting.num() < 24) begin
+      fail($sformatf("only %0d answers wait behind the held port", waiting.num()));
+    end
+    ready_mode[1] = 0;
+    wait_quiet(2000, "held port");
+    bound_ports = 2'b11;
     bound_on = 1'b0;
     note($sformatf("every hit answered within %0d cycles and every release within %0d cycles of its fill", hit_bound,
                    release_bound));
@@ -1378,10 +1451,16 @@ module rmc_tb;
           pulse_reset(1'b1, 1'b0, RST_CYCLES, 0.5);
         end
       join
+      // a write taken before the reset fell is never applied after it; one
+      // held off by the reset is taken after it and applied
       axi_read(REG_TABLE_BASE_LO, value);
-      if (value != 0 && value != written) begin
-        fail($sformatf("TABLE_BASE_LO reads %08h after a core reset %0d cycles into its write of %08h", value, offset,
-                       written));
+      if (write_taken <= core_reset_cycle && value != 0) begin
+        fail($sformatf("TABLE_BASE_LO reads %08h after a core reset that followed its write (taken at %0d, reset at %0d)",
+                       value, write_taken, core_reset_cycle));
+      end
+      if (write_taken > core_reset_cycle && value != written) begin
+        fail($sformatf("TABLE_BASE_LO reads %08h, written %08h after a core reset (taken at %0d, reset at %0d)", value,
+                       written, write_taken, core_reset_cycle));
       end
       axi_read(REG_LOOKUP_COUNT, value);
       if (value != 0) begin
@@ -1886,6 +1965,14 @@ module rmc_tb;
     scan_en = 1'b0;
     test_mode = 1'b0;
     scan_in = '0;
+    req0_valid = 1'b0;
+    req0_page = '0;
+    req0_tag = '0;
+    req0_opcode = '0;
+    req1_valid = 1'b0;
+    req1_page = '0;
+    req1_tag = '0;
+    req1_opcode = '0;
     rsp_ready_q[0] = 1'b1;
     rsp_ready_q[1] = 1'b1;
     tbl_req_ready = 1'b0;
