@@ -16,12 +16,12 @@ foreach lib [concat $::env(VIEW_LIBS) $::env(MACRO_SLOW_LIBS)] {
   read_liberty $lib
 }
 read_db $::build/$stage.odb
+source $::env(PLATFORM_DIR)/setRC.tcl
+estimate_parasitics -placement
 
 # Time from constraints without the driving cells, which the view would
 # otherwise count into every arc.
 read_sdc $::env(VIEW_SDC)
-source $::env(PLATFORM_DIR)/setRC.tcl
-estimate_parasitics -placement
 
 write_timing_model -library_name $::env(DESIGN_TOP)_$corner $folder/$::env(DESIGN_TOP)_$corner.lib
 stage_log "wrote the $corner timing view"

@@ -18,23 +18,39 @@ proc read_libraries {} {
   foreach lef $::env(MACRO_LEFS) {
     read_lef $lef
   }
-  foreach lib $::env(SLOW_LIBS) {
-    read_liberty $lib
+  if {![info exists ::env(FAST_LIBS)] || $::env(FAST_LIBS) eq ""} {
+    foreach lib [concat $::env(SLOW_LIBS) $::env(MACRO_SLOW_LIBS)] {
+      read_liberty $lib
+    }
+    return
   }
-  foreach lib $::env(MACRO_SLOW_LIBS) {
-    read_liberty $lib
+
+  # Time setup at the slow corner and hold at both. The SRAMs have only
+  # a typical view, which stands in at both corners.
+  define_corners slow fast
+  foreach lib [concat $::env(SLOW_LIBS) $::env(MACRO_SLOW_LIBS)] {
+    read_liberty -corner slow $lib
+  }
+  foreach lib [concat $::env(FAST_LIBS) $::env(MACRO_SLOW_LIBS)] {
+    read_liberty -corner fast $lib
   }
 }
 
 # read the functional constraints as the flow times them
 proc read_flow_constraints {} {
+  # Behind the clock tree the port budgets count from the registers' mean
+  # clock arrival, which the constraints read from this flag.
+  if {[info exists ::env(CLOCK_TREE_BUILT)] && $::env(CLOCK_TREE_BUILT)} {
+    set ::clock_tree_built 1
+  }
   read_sdc $::env(SDC_FUNC)
+  if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+    set_propagated_clock [all_clocks]
+  }
 
   # Free the scan enable that the functional mode holds at 0, so that
   # the shift paths through the scan inputs are timed and repaired too.
   unset_case_analysis [get_ports scan_en]
-
-  source $::env(PLATFORM_DIR)/setRC.tcl
   set_dont_use $::env(PNR_DONT_USE)
 }
 
@@ -43,10 +59,24 @@ proc make_platform_tracks {} {
   source $::env(PLATFORM_DIR)/openRoad/make_tracks.tcl
 }
 
-# open the database of an earlier stage
-proc load_stage {name} {
+# extract the routed wires and time with them
+proc extract_wires {name} {
+  extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+  write_spef $::build/$name.spef
+  read_spef $::build/$name.spef
+}
+
+# Open the database of an earlier stage. Behind the clock tree the wires
+# are estimated or extracted ahead of the constraints, since the port
+# budgets take their reference register from the timing at that moment.
+proc load_stage {name {wires none}} {
   read_libraries
   read_db $::build/$name.odb
+  source $::env(PLATFORM_DIR)/setRC.tcl
+  switch $wires {
+    placement { estimate_parasitics -placement }
+    extracted { extract_wires $name }
+  }
   read_flow_constraints
 }
 
@@ -156,8 +186,17 @@ proc report_stage_timing {name} {
   report_checks -path_delay min -group_path_count 10 -format full_clock_expanded \
     -digits 1 > $report.hold.rpt
   report_tns -digits 1 > $report.tns.rpt
-  set setup [sta::worst_slack_cmd max]
-  set hold [sta::worst_slack_cmd min]
-  stage_log [format "%s: worst setup slack %.1f ps, worst hold slack %.1f ps" $name \
-    [sta::time_sta_ui $setup] [sta::time_sta_ui $hold]]
+  set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
+  set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
+  set text [format "%s: worst setup slack %.1f ps, worst hold slack %.1f ps" $name $setup $hold]
+  file delete $report.corners.rpt
+  foreach corner [sta::corners] {
+    set corner_name [$corner name]
+    if {$corner_name eq "default"} {
+      continue
+    }
+    report_checks -path_delay max -corner $corner_name -group_path_count 1 -format end -digits 1 >> $report.corners.rpt
+    report_checks -path_delay min -corner $corner_name -group_path_count 1 -format end -digits 1 >> $report.corners.rpt
+  }
+  stage_log $text
 }

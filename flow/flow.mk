@@ -2,6 +2,7 @@
 
 FLOW_DIR := flow
 VIEWER ?= openroad
+KLAYOUT ?= klayout
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
 
@@ -39,6 +40,14 @@ EQUIV_BUDGET ?= 600
 # show a stage's own lines and its errors, the log keeps the rest
 PROGRESS = { grep -E '^\[[a-z_]+\] |ERROR|^Error' || true; }
 corner_libs = $(if $(filter SS,$(1)),$(SLOW_LIBS),$(if $(filter TT,$(1)),$(TYPICAL_LIBS),$(FAST_LIBS)))
+# stages from the clock tree on time hold at the fast corner too
+HOLD_MARGIN ?= 15
+CORNER_ENV = FAST_LIBS='$(FAST_LIBS)' HOLD_MARGIN=$(HOLD_MARGIN) \
+  CTS_ROOT_BUFFER=BUFx12_ASAP7_75t_R CTS_BUFFERS='BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R'
+
+FILL_CELLS := $(foreach vt,$(VT_TAGS),FILLERxp5_ASAP7_75t_$(vt) FILLER_ASAP7_75t_$(vt) \
+  DECAPx1_ASAP7_75t_$(vt) DECAPx2_ASAP7_75t_$(vt) DECAPx4_ASAP7_75t_$(vt) DECAPx6_ASAP7_75t_$(vt) DECAPx10_ASAP7_75t_$(vt))
+
 upper = $(if $(filter func,$(1)),FUNC,SHIFT)
 
 FLOW_COMMON := $(FLOW_DIR)/common.tcl $(FLOW_DIR)/flow.mk
@@ -71,12 +80,15 @@ $(1).SYNTH_ENV = THREADS=$(THREADS) SYNTH_TOP=$$($(1).TOP) SYNTH_OUT=$$($(1).BUI
   SYNTH_BLACKBOXES='$$($(1).BLACKBOXES)' SYNTH_KEEP_MODULES='$$($(1).KEEP_MODULES)'
 
 # run one place-and-route stage: script, log
-$(1).pnr = @echo "[$(1)] $$(2)" && set -o pipefail && cd $(ROOT) && env $$($(1).ENV) $(PNR) \
+$(1).pnr = @echo "[$(1)] $$(2)" && set -o pipefail && cd $(ROOT) && env $$($(1).ENV) $$(3) $(PNR) \
   -log $$($(1).BUILD)/logs/$$(2).log $(FLOW_DIR)/$$(1).tcl | $(PROGRESS)
 
-.PHONY: $(1)-synth $(1)-floorplan $(1)-scan $(1)-pdn $(1)-gplace $(1)-place $(1)-image $(1)-timing $(1)-equiv $(1)-check-floorplan $(1)-ci $(1)-abstract
+.PHONY: $(1)-synth $(1)-floorplan $(1)-scan $(1)-pdn $(1)-gplace $(1)-place $(1)-image $(1)-timing $(1)-equiv $(1)-check-floorplan $(1)-ci $(1)-abstract $(1)-cts $(1)-route $(1)-finish $(1)-gds $(1)-image-final
 synth: $(1)-synth
 place: $(1)-place
+cts: $(1)-cts
+route: $(1)-route
+gds: $(1)-gds
 
 # synthesis
 $(1)-synth: $$($(1).BUILD)/synth.v
@@ -125,6 +137,37 @@ $$($(1).BUILD)/place.stamp: $$($(1).BUILD)/gplace.odb FORCE
 $$($(1).BUILD)/place.odb: $$($(1).BUILD)/place.stamp
 	$$(call $(1).pnr,place,place)
 
+# clock tree, with both corners loaded
+$(1)-cts: $$($(1).BUILD)/cts.odb
+$$($(1).BUILD)/cts.stamp: $$($(1).BUILD)/place.odb FORCE
+	@$(STAMP) $$@ "$$($(1).ENV) $(CORNER_ENV)" $$< $(FLOW_COMMON) $(FLOW_DIR)/cts.tcl $$(wildcard $$($(1).DIR)/cts.tcl) $$($(1).SDC_FUNC)
+$$($(1).BUILD)/cts.odb: $$($(1).BUILD)/cts.stamp
+	$$(call $(1).pnr,cts,cts,$(CORNER_ENV))
+
+# routing
+$(1)-route: $$($(1).BUILD)/route.odb
+$$($(1).BUILD)/route.stamp: $$($(1).BUILD)/cts.odb FORCE
+	@$(STAMP) $$@ "$$($(1).ENV) $(CORNER_ENV)" $$< $(FLOW_COMMON) $(FLOW_DIR)/route.tcl $$(wildcard $$($(1).DIR)/route.tcl) $$($(1).SDC_FUNC)
+$$($(1).BUILD)/route.odb: $$($(1).BUILD)/route.stamp
+	$$(call $(1).pnr,route,route,$(CORNER_ENV) CLOCK_TREE_BUILT=1)
+
+# fill, extraction and the final database
+$(1)-finish: $$($(1).BUILD)/final.odb
+$$($(1).BUILD)/final.stamp: $$($(1).BUILD)/route.odb FORCE
+	@$(STAMP) $$@ "$$($(1).ENV) $(CORNER_ENV) $(FILL_CELLS)" $$< $(FLOW_COMMON) $(FLOW_DIR)/finish.tcl $$($(1).SDC_FUNC)
+$$($(1).BUILD)/final.odb: $$($(1).BUILD)/final.stamp
+	$$(call $(1).pnr,finish,finish,$(CORNER_ENV) CLOCK_TREE_BUILT=1 FILL_CELLS='$(FILL_CELLS)')
+
+# GDS of the finished level
+$(1)-gds: $$($(1).BUILD)/final.gds
+$$($(1).BUILD)/final.gds: $$($(1).BUILD)/final.odb $(FLOW_DIR)/gds_merge.py
+	@echo "[$(1)] GDS merge"
+	@cd $(ROOT) && env $$($(1).ENV) CELL_GDS='$(CELL_GDS)' MACRO_GDS='$$($(1).MACRO_GDS)' \
+	  GDS_ALLOW_EMPTY='$$($(1).GDS_ALLOW_EMPTY)' MERGE_DEF=$$($(1).BUILD)/final.def MERGE_GDS=$$@ \
+	  $(KLAYOUT) -b -r $(FLOW_DIR)/gds_merge.py > $$($(1).BUILD)/logs/gds.log 2>&1 \
+	  || (tail -5 $$($(1).BUILD)/logs/gds.log; exit 1)
+	@tail -1 $$($(1).BUILD)/logs/gds.log
+
 # timing of the placed level in each mode
 $(1)-timing: $$($(1).BUILD)/reports/place.func.tns.rpt $$($(1).BUILD)/reports/place.shift.tns.rpt
 $$($(1).BUILD)/reports/place.%.tns.rpt: $$($(1).BUILD)/place.odb $(FLOW_DIR)/timing.tcl $$($(1).SDC_FUNC) $$($(1).SDC_SHIFT)
@@ -163,11 +206,14 @@ $$($(1).BUILD)/abstract/$$($(1).TOP)_%.lib: $$($(1).BUILD)/place.odb $$($(1).BUI
 	  VIEW_LIBS='$$(call corner_libs,$$*)' VIEW_SDC=$$($(1).BUILD)/abstract/views.sdc \
 	  $(PNR) -log $$($(1).BUILD)/logs/abstract.$$*.log $(FLOW_DIR)/abstract.tcl | $(PROGRESS)
 
-# picture of the placed level
+# pictures of the placed and the finished level
 $(1)-image: $$($(1).BUILD)/place.png
-$$($(1).BUILD)/place.png: $$($(1).BUILD)/place.odb $(FLOW_DIR)/image.tcl
-	@cd $(ROOT) && env $$($(1).ENV) IMAGE_DEF=$$($(1).BUILD)/place.def IMAGE=$$@ QT_QPA_PLATFORM=offscreen \
-	  $(VIEWER) -no_init -no_splash -exit -threads $(THREADS) -log $$($(1).BUILD)/logs/image.log $(FLOW_DIR)/image.tcl
+$(1)-image-final: $$($(1).BUILD)/final.png
+$$($(1).BUILD)/%.png: $$($(1).BUILD)/%.odb $(FLOW_DIR)/image.tcl
+	@echo "[$(1)] picture of $$*"
+	@cd $(ROOT) && env $$($(1).ENV) IMAGE_DEF=$$($(1).BUILD)/$$*.def IMAGE=$$@ QT_QPA_PLATFORM=offscreen \
+	  $(VIEWER) -no_init -no_splash -exit -threads $(THREADS) -log $$($(1).BUILD)/logs/image.$$*.log \
+	  $(FLOW_DIR)/image.tcl > /dev/null
 endef
 
 include $(FLOW_DIR)/rmc_bank/settings.mk

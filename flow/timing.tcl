@@ -6,9 +6,8 @@ set mode $::env(TIMING_MODE)
 
 read_libraries
 read_db $::build/$stage.odb
-read_sdc $::env(TIMING_SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
-
 estimate_parasitics -placement
+read_sdc $::env(TIMING_SDC)
 check_constrained
 report_stage_timing $stage.$mode

@@ -23,14 +23,17 @@ if {[llength $srams] != 4} {
 # Stand the SRAMs in two columns of two against the west edge, mirrored so
 # that their pins face the spine side. Way 0 and 1 form the outer column
 # and way 2 and 3 the inner one, with a channel between them for the
-# outer column's pins.
+# outer column's pins. The two SRAMs of a column stand four rows apart,
+# since a pin at the foot of the upper one is too close to the lower
+# one's obstruction when they abut.
 set sram_width 16.72
 set sram_height 42.0
 set channel 15.12
+set stack_gap 1.08
 set columns [list 0 [expr {$sram_width + $channel}]]
 foreach name $srams way {0 1 2 3} {
   set x [lindex $columns [expr {$way / 2}]]
-  set y [expr {($way % 2) * $sram_height}]
+  set y [expr {($way % 2) * ($sram_height + $stack_gap)}]
   place_macro -macro_name $name -location [list $x $y] -orientation MY
 }
 

@@ -24,3 +24,4 @@ rmc_bank.SUPPLY_PIN_LAYER := M6
 
 # clocks for the equivalence check
 rmc_bank.CLOCKS := clk
+rmc_bank.GDS_ALLOW_EMPTY := fakeram_256x64

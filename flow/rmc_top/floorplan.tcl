@@ -95,7 +95,9 @@ if {$channel < 0} {
   error "bank rows would overlap: pitch [um $row_pitch] um under the bank height"
 }
 set die_width [grid_up [expr {2 * $bank_width + $spine_width}] $grid_x]
-set die_height [grid_up [expr {$bank_base + 3 * $row_pitch + $bank_height}] $row_height]
+# The banks' obstructions reach a little past their outline, so the top row keeps one row of
+# clearance under the north edge.
+set die_height [grid_up [expr {$bank_base + 3 * $row_pitch + $bank_height + $row_height}] $row_height]
 set spine_left $bank_width
 set spine_right [expr {$die_width - $bank_width}]
 
@@ -176,59 +178,5 @@ foreach row [$block getRows] {
   }
 }
 stage_log "$cut rows cut back to the spine across the channels"
-
-# place the row taps and the update port by region
-# Each row tap holds the E2 and E7 registers of its two banks, so it is fenced into the middle
-# of the spine beside them. Strips of 8 um on either side stay open for the repeaters of the
-# buses that run up the spine, because a region admits no other cell. The update port takes
-# the north end of the spine, under its pins, with a height from its cell area at the
-# placement density.
-set repeater_strip [dbu 8.0]
-
-proc unit_cells {pattern} {
-  set cells {}
-  foreach inst [$::block getInsts] {
-    if {[regexp $pattern [$inst getName]]} {
-      lappend cells $inst
-    }
-  }
-  if {[llength $cells] == 0} {
-    error "no cells match $pattern"
-  }
-  return $cells
-}
-
-proc cell_area {cells} {
-  set area 0
-  foreach inst $cells {
-    set master [$inst getMaster]
-    set area [expr {$area + double([$master getWidth]) * [$master getHeight]}]
-  }
-  return $area
-}
-
-proc place_by_region {name cells left low right high} {
-  set region [odb::dbRegion_create $::block $name]
-  $region setRegionType INCLUSIVE
-  odb::dbBox_create $region $left $low $right $high
-  set group [odb::dbGroup_create $region $name]
-  foreach inst $cells {
-    $group addInst $inst
-  }
-  stage_log "$name: [llength $cells] cells in ([um $left], [um $low]) to ([um $right], [um $high])"
-}
-
-set update_cells [unit_cells {^u_update_port[./]}]
-set update_height [grid_up [expr {round([cell_area $update_cells] / $::env(PLACE_DENSITY) \
-  / ($spine_right - $spine_left))}] $row_height]
-set update_low [expr {$die_height - $update_height}]
-place_by_region update_port $update_cells $spine_left $update_low $spine_right $die_height
-
-for {set row 0} {$row < 4} {incr row} {
-  set low [expr {$bank_base + $row * $row_pitch}]
-  set high [expr {min($low + $bank_height, $update_low)}]
-  place_by_region row_tap$row [unit_cells "^u_row$row\[./\]"] \
-    [expr {$spine_left + $repeater_strip}] $low [expr {$spine_right - $repeater_strip}] $high
-}
 
 level_step pins

@@ -1,0 +1,94 @@
+# Top level scan chains
+
+# Chains 0 to 15 run through the banks. The top's own flops form chains 16 to 18 on clk and
+# chain 19 on reg_clk, so that no chain mixes the two clocks. Each domain's flops are ordered
+# along a serpentine over bands of ten rows and cut into equal chains.
+set block [ord::get_db_block]
+set band [expr {10 * [[[lindex [$block getRows] 0] getSite] getHeight]}]
+set domains {clk {16 17 18} reg_clk {19}}
+
+# sort the scan flops by clock
+set flops {}
+foreach cell [get_cells *] {
+  set inst [$block findInst [get_full_name $cell]]
+  if {![string match SDF* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set clocks [lmap clock [get_property [get_pins -of_objects $cell -filter "name == CLK"] clocks] {
+    get_name $clock
+  }]
+  if {[llength $clocks] != 1 || ![dict exists $domains [lindex $clocks 0]]} {
+    error "scan flop [$inst getName] is on clocks {$clocks}, not on one of [dict keys $domains]"
+  }
+  lassign [$inst getLocation] x y
+  dict lappend flops [lindex $clocks 0] [list [expr {$y / $band}] $x [$inst getName] $inst]
+}
+
+# order along the serpentine, west to east in even bands and back in odd ones
+proc serpentine {members} {
+  set bands {}
+  foreach flop $members {
+    dict lappend bands [lindex $flop 0] $flop
+  }
+  set ordered {}
+  foreach index [lsort -integer [dict keys $bands]] {
+    set row [lsort -integer -index 1 [lsort -index 2 [dict get $bands $index]]]
+    if {$index % 2} {
+      set row [lreverse $row]
+    }
+    foreach flop $row {
+      lappend ordered [lindex $flop 3]
+    }
+  }
+  return $ordered
+}
+
+# tie each flop's scan input to the flop before it, from the chain's input port
+proc stitch_chain {chain members} {
+  set block $::block
+  set input [$block findBTerm "scan_in\[$chain\]"]
+  set previous [$input getNet]
+  if {$previous eq "NULL"} {
+    set previous [odb::dbNet_create $block "scan_in\[$chain\]"]
+    $input connect $previous
+  }
+  foreach inst $members {
+    [$inst findITerm SI] connect $previous
+    set output [$inst findITerm QN]
+    set previous [$output getNet]
+    if {$previous eq "NULL"} {
+      set previous [odb::dbNet_create $block "scan_net_[$inst getId]"]
+      $output connect $previous
+    }
+  }
+
+  # replace the tie on the chain's output port with its last flop
+  set port [$block findBTerm "scan_out\[$chain\]"]
+  set tied [$port getNet]
+  if {$tied ne "NULL"} {
+    foreach iterm [$tied getITerms] {
+      if {[string match TIE* [[[$iterm getInst] getMaster] getName]] && [$iterm isOutputSignal]} {
+        odb::dbInst_destroy [$iterm getInst]
+      }
+    }
+    $port disconnect
+    if {[llength [$tied getITerms]] == 0 && [llength [$tied getBTerms]] == 0} {
+      odb::dbNet_destroy $tied
+    }
+  }
+  $port connect $previous
+  stage_log "scan chain $chain: [llength $members] flops"
+}
+
+dict for {clock chains} $domains {
+  if {![dict exists $flops $clock]} {
+    error "no scan flops on $clock"
+  }
+  set ordered [serpentine [dict get $flops $clock]]
+  set length [expr {([llength $ordered] + [llength $chains] - 1) / [llength $chains]}]
+  set first 0
+  foreach chain $chains {
+    stitch_chain $chain [lrange $ordered $first [expr {$first + $length - 1}]]
+    incr first $length
+  }
+}
