@@ -262,7 +262,7 @@ verdict "wire layers" [expr {$above == 0}] "$above shapes above $top (supplies a
 
 # scan chains, traced from each input port to its output port
 set chained {}
-proc scan_load {net} {
+proc scan_load {net output} {
   # the next scan input on a net, through buffers and inverters
   foreach iterm [$net getITerms] {
     if {![$iterm isInputSignal]} {
@@ -275,7 +275,7 @@ proc scan_load {net} {
     }
   }
   foreach bterm [$net getBTerms] {
-    if {[$bterm getIoType] eq "OUTPUT"} {
+    if {[$bterm getName] eq $output} {
       return [list port $bterm]
     }
   }
@@ -286,9 +286,9 @@ proc scan_load {net} {
     set inst [$iterm getInst]
     set master [[$inst getMaster] getName]
     if {[string match BUF* $master] || [string match INV* $master] || [string match HB* $master]} {
-      foreach output [$inst getITerms] {
-        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-          set found [scan_load [$output getNet]]
+      foreach pin [$inst getITerms] {
+        if {[$pin isOutputSignal] && [$pin getNet] ne "NULL"} {
+          set found [scan_load [$pin getNet] $output]
           if {$found ne ""} {
             return $found
           }
@@ -311,7 +311,7 @@ foreach chain [target chains] {
   set length 0
   set end ""
   while {1} {
-    set next [scan_load $net]
+    set next [scan_load $net $output]
     if {$next eq ""} {
       set end "a net that reaches no scan input or port"
       break
