@@ -15,8 +15,8 @@ module fakeram_256x64 (
   int bank = -1;
   int way = -1;
 
-  // take bank and way from the instance path: the digits after u_bank,
-  // then the last digits further down
+  // take bank and way from the instance path: the digit after u_bank, then
+  // the first digit further down (Verilator appends a block name to %m)
   initial begin
     string path;
     int position;
@@ -37,7 +37,7 @@ module fakeram_256x64 (
       last = -1;
       for (int i = position + 1; i < path.len(); i++) begin
         digit = path.getc(i) - "0";
-        if (digit >= 0 && digit <= 9) begin
+        if (last < 0 && digit >= 0 && digit <= 9) begin
           last = digit;
         end
       end
