@@ -42,7 +42,18 @@
     "seconds": 40,
     "instance": "dut.u_bank7",
     "plusargs": [
-      "+test=basic"
+      "+test=basic",
+      "+test=update_race",
+      "+test=release_starve",
+      "+test=invalidate_all",
+      "+test=reset_core",
+      "+test=reset_reg",
+      "+test=reset_both",
+      "+test=parity",
+      "+test=update_burst",
+      "+test=latency",
+      "+test=workload",
+      "+test=mixed +seed=2"
     ],
     "timescale": "1ns/1ps"
   },
