@@ -459,7 +459,7 @@ module rmc_lookup
   assign busy = lkp_valid | e4_lookup | e4_probe | e5_lookup | e5_probe | (job_state != JOB_IDLE) | job_done | sweep_active | way_sweep_active;
 
   // lookups own the SRAM cycle, so the sequencer never writes under one
-  job_write_check: assert property (@(posedge clk) disable iff (rst) !(write_issue) || (!lkp_valid));
-  job_start_check: assert property (@(posedge clk) disable iff (rst) !(job_start) || (job_state == JOB_IDLE));
+  job_write_check: assert property (@(posedge clk) disable iff (rst !== 1'b0) !(write_issue) || (!lkp_valid));
+  job_start_check: assert property (@(posedge clk) disable iff (rst !== 1'b0) !(job_start) || (job_state == JOB_IDLE));
 
 endmodule

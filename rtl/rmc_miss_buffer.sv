@@ -250,7 +250,7 @@ module rmc_miss_buffer
           end else if (rel_fire && !rel_last && rel_next == INDEX_W'(i)) begin
             req_head[i] <= 1'b1;
           end
-          if (park_merge && req_valid[i] && req_tail[i] && !rel_pick[i] && req_group[i] == merge_index) begin
+          if (park_merge && req_valid[i] && req_tail[i] && req_group[i] == merge_index) begin
             req_tail[i] <= 1'b0;
             req_next[i] <= slot_index;
           end
@@ -582,10 +582,18 @@ module rmc_miss_buffer
     end
   endfunction
 
-  one_group_per_page: assert property (@(posedge clk) disable iff (rst) !(park_lead) || (!page_in_group(e5_page, grp_open, grp_page)));
-  one_group_found: assert property (@(posedge clk) disable iff (rst) !(park) || ((found_groups & (found_groups - 1'b1)) == '0));
-  slot_available: assert property (@(posedge clk) disable iff (rst) !(park) || (|slot_free));
-  release_filled: assert property (@(posedge clk) disable iff (rst) !(rel_fire) || (grp_filled[rel_group] && grp_open[rel_group]));
-  merge_open: assert property (@(posedge clk) disable iff (rst) !(park_merge) || (|(found_groups & grp_open)));
+  function automatic logic requests_in_open_groups(input logic [ENTRIES-1:0] valid, input logic [ENTRIES-1:0][INDEX_W-1:0] group, input logic [ENTRIES-1:0] open);
+    requests_in_open_groups = 1'b1;
+    for (int i = 0; i < ENTRIES; i++) begin
+      requests_in_open_groups = requests_in_open_groups & (~valid[i] | open[group[i]]);
+    end
+  endfunction
+
+  one_group_per_page: assert property (@(posedge clk) disable iff (rst !== 1'b0) !(park_lead) || (!page_in_group(e5_page, grp_open, grp_page)));
+  one_group_found: assert property (@(posedge clk) disable iff (rst !== 1'b0) !(park) || ((found_groups & (found_groups - 1'b1)) == '0));
+  slot_available: assert property (@(posedge clk) disable iff (rst !== 1'b0) !(park) || (|slot_free));
+  release_filled: assert property (@(posedge clk) disable iff (rst !== 1'b0) !(rel_fire) || (grp_filled[rel_group] && grp_open[rel_group]));
+  request_group_open: assert property (@(posedge clk) disable iff (rst !== 1'b0) requests_in_open_groups(req_valid, req_group, grp_open));
+  merge_open: assert property (@(posedge clk) disable iff (rst !== 1'b0) !(park_merge) || (|(found_groups & grp_open)));
 
 endmodule

@@ -52,7 +52,7 @@ module rmc_service_queue #(
   end
 
   // credits keep the queue from overflowing
-  overflow_check: assert property (@(posedge clk) disable iff (rst) !(push) || ((count < (POINTER_W + 1)'(DEPTH)) || pop));
-  underflow_check: assert property (@(posedge clk) disable iff (rst) !(pop) || (not_empty));
+  overflow_check: assert property (@(posedge clk) disable iff (rst !== 1'b0) !(push) || ((count < (POINTER_W + 1)'(DEPTH)) || pop));
+  underflow_check: assert property (@(posedge clk) disable iff (rst !== 1'b0) !(pop) || (not_empty));
 
 endmodule
