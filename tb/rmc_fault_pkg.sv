@@ -20,11 +20,11 @@ package rmc_fault_pkg;
   int stuck_reads = 0;
 
   // copy of every word written, for locating a page's way
-  bit [63:0] shadow [8][4][256];
-  bit shadow_written [8][4][256];
+  bit [63:0] shadow [8][4][256] = '{default: '0};
+  bit shadow_written [8][4][256] = '{default: '0};
 
   // instances that found their bank and way
-  int placed [8][4];
+  int placed [8][4] = '{default: 0};
   int unplaced = 0;
 
   function automatic void clear_faults();

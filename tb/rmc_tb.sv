@@ -249,7 +249,8 @@ module rmc_tb;
   longint update_accept_cycle [int];
 
   // register port state
-  bit axi_lock = 1'b0;
+  bit write_lock = 1'b0;
+  bit read_lock = 1'b0;
   longint write_taken = -1;
   longint core_reset_cycle = 0;
   bit enable_sent = 1'b0;
@@ -575,11 +576,19 @@ module rmc_tb;
 
   // AXI4-Lite master; a reset of the register domain restarts the transfer
   // with its valid still high, as the interface asks the master to repeat it
-  task automatic axi_lock_take();
-    while (axi_lock) begin
+  // one write and one read may be in flight together
+  task automatic take_write_lock();
+    while (write_lock) begin
       @(posedge reg_clk);
     end
-    axi_lock = 1'b1;
+    write_lock = 1'b1;
+  endtask
+
+  task automatic take_read_lock();
+    while (read_lock) begin
+      @(posedge reg_clk);
+    end
+    read_lock = 1'b1;
   endtask
 
   task automatic axi_write(input bit [11:0] address, input bit [31:0] data, input bit [3:0] strobe = 4'hF);
@@ -587,7 +596,7 @@ module rmc_tb;
     bit w_done;
     bit b_done;
     int waited;
-    axi_lock_take();
+    take_write_lock();
     @(posedge reg_clk);
     #(drive_ns);
     axi_awaddr = address;
@@ -659,14 +668,14 @@ module rmc_tb;
     if (address == REG_CTRL && !data[0]) begin
       enable_sent = 1'b0;
     end
-    axi_lock = 1'b0;
+    write_lock = 1'b0;
   endtask
 
   task automatic axi_read(input bit [11:0] address, output bit [31:0] data);
     bit ar_done;
     bit r_done;
     int waited;
-    axi_lock_take();
+    take_read_lock();
     @(posedge reg_clk);
     #(drive_ns);
     axi_araddr = address;
@@ -717,7 +726,7 @@ module rmc_tb;
       axi_arvalid = arvalid;
       axi_rready = rready;
     end
-    axi_lock = 1'b0;
+    read_lock = 1'b0;
   endtask
 
   task automatic expect_register(input bit [11:0] address, input bit [31:0] expected, input string what);
@@ -1440,6 +1449,22 @@ module rmc_tb;
       end
     end
 
+    note("register reads during a core reset");
+    fork
+      pulse_reset(1'b1, 1'b0, 60, 0.3);
+      begin
+        wait (rst_n === 1'b0);
+        expect_register(REG_TABLE_BASE_LO, 32'h0, "TABLE_BASE_LO read during a core reset");
+        expect_register(REG_CTRL, 32'h0, "CTRL read during a core reset");
+        expect_register(REG_LOOKUP_COUNT, 32'h0, "LOOKUP_COUNT read during a core reset");
+        if (rst_n !== 1'b0) begin
+          fail("core reset ended before the reads");
+        end
+      end
+    join
+    wait_status(32'h2, 32'h2, SWEEP_CYCLES + 200, "sweep");
+    configure();
+
     note("core reset in each cycle of a register write");
     for (int offset = 0; offset < 12; offset++) begin
       bit [31:0] written;
@@ -1524,6 +1549,7 @@ module rmc_tb;
   task automatic test_reset_both();
     bit [28:0] pages [$];
     bit [31:0] value;
+    read_t stray;
     start_up();
     pick_hot(4, pages);
     warm(pages, "warm");
@@ -1536,9 +1562,17 @@ module rmc_tb;
       generate_on[1] = 1'b1;
       push_update(pages[random_below(pages.size())]);
       wait_cycles(200);
+
+      // every input valid high across the reset
       keep_inputs_in_reset = 1'b1;
+      stray.page = fresh_page_anywhere();
+      stray.entry = table_entry(stray.page);
+      stray.due = 0;
+      fills_forced.push_back(stray);
+      push_update(fresh_page_anywhere());
       fork
         axi_write(REG_WAY_MASK, 32'h0);
+        axi_read(REG_LOOKUP_COUNT, value);
         begin
           wait_cycles(offset);
           pulse_reset(1'b1, 1'b1, RST_CYCLES, 0.15 * (offset + 1));
@@ -1558,6 +1592,25 @@ module rmc_tb;
       check_counters("after both resets", count_fill_strays, -1);
       warm(pages, "warm after both resets");
     end
+
+    // test mode: the reset pins act without their synchronizers
+    note("both resets in test mode");
+    test_mode = 1'b1;
+    hot_pages = pages;
+    generate_on[0] = 1'b1;
+    generate_on[1] = 1'b1;
+    wait_cycles(100);
+    pulse_reset(1'b1, 1'b1, RST_CYCLES, 0.4);
+    stop_traffic();
+    wait_status(32'h2, 32'h2, SWEEP_CYCLES + 200, "sweep in test mode");
+    configure();
+    wait_quiet(3000, "after resets in test mode");
+    warm(pages, "warm in test mode");
+    check_counters("in test mode", count_fill_strays, -1);
+    test_mode = 1'b0;
+    pulse_reset(1'b1, 1'b1, RST_CYCLES, 0.4);
+    wait_status(32'h2, 32'h2, SWEEP_CYCLES + 200, "sweep after test mode");
+    configure();
   endtask
 
   // parity errors, a stuck bit, the way mask, and a way enabled again
