@@ -22,6 +22,7 @@ $(SIM_DIR)/files.f: $(SIM_RTL) $(SIM_BENCH)
 	@printf '%s\n' $(SIM_RTL) $(SIM_BENCH) $(SIM_CELLS) > $@
 
 # every run in the simulator; a run passes when its last line is BENCH PASS
+# and the simulator saw no failed assertion
 sim: $(SIM_DIR)/files.f
 	@failed=0; \
 	for run in $(SIM_RUNS); do \
@@ -29,8 +30,9 @@ sim: $(SIM_DIR)/files.f
 	  args="+test=$${run//,/ +}"; \
 	  $(SIM_EXE) sim -f $(SIM_DIR)/files.f --top rmc_tb --seed $(SIM_SEED) --threads 1 --build-threads 1 \
 	    --timescale 1ns/1ps $$args $(SIM_PERIOD) > $$log 2>&1; \
+	  status=$$?; \
 	  last=$$(grep -v '^-' $$log | tail -n 1); \
-	  if [ "$$last" = "BENCH PASS" ]; then echo "sim: $$run passed"; \
+	  if [ "$$last" = "BENCH PASS" ] && [ $$status -eq 0 ]; then echo "sim: $$run passed"; \
 	  else echo "sim: $$run FAILED ($$log)"; failed=1; fi; \
 	  grep '^FIGURE' $$log || true; \
 	done; \
@@ -50,8 +52,9 @@ sim-random: $(SIM_DIR)/files.f
 	  $(SIM_EXE) sim -f $(SIM_DIR)/files.f --top rmc_tb --seed $(SIM_SEED) --threads 1 --build-threads 1 \
 	    --timescale 1ns/1ps --two-state=random:$(SIM_SEED) --two-state-module rmc_top \
 	    $$args $(SIM_PERIOD) > $$log 2>&1; \
+	  status=$$?; \
 	  last=$$(grep -v '^-' $$log | tail -n 1); \
-	  if [ "$$last" = "BENCH PASS" ]; then echo "sim-random: $$run passed"; \
+	  if [ "$$last" = "BENCH PASS" ] && [ $$status -eq 0 ]; then echo "sim-random: $$run passed"; \
 	  else echo "sim-random: $$run FAILED ($$log)"; failed=1; fi; \
 	done; \
 	exit $$failed
