@@ -513,6 +513,27 @@ module rmc_tb;
     held_read_addr = s_tbl_req_addr;
   end
 
+  // fill and update ports take at most one transfer every two cycles;
+  // awready and wready rise together
+  bit fill_taken_last = 1'b0;
+  bit update_taken_last = 1'b0;
+
+  always @(posedge clk) begin
+    if (checks_on && rst_n === 1'b1) begin
+      if (fill_taken_last && s_tbl_fill_ready === 1'b1) begin
+        fail("tbl_fill_ready is 1 in the cycle after a fill");
+      end
+      if (update_taken_last && s_upd_ready === 1'b1) begin
+        fail("upd_ready is 1 in the cycle after an update");
+      end
+      if (s_axi_awready !== s_axi_wready) begin
+        fail("axi_awready and axi_wready differ");
+      end
+    end
+    fill_taken_last = tbl_fill_valid === 1'b1 && s_tbl_fill_ready === 1'b1;
+    update_taken_last = upd_valid === 1'b1 && s_upd_ready === 1'b1;
+  end
+
   // outputs while a reset is low: no handshake can complete
   always @(posedge clk) begin
     if (started && rst_n === 1'b0) begin
@@ -1746,6 +1767,42 @@ module rmc_tb;
     axi_write(REG_WAY_MASK, 32'h0);
     wait_cycles(SWEEP_CYCLES + 50);
 
+    // one way enabled in every bank: a second page in a set replaces the first
+    note("one way enabled in every bank");
+    begin
+      bit [31:0] mask;
+      bit [28:0] first_page;
+      bit [28:0] second_page;
+      mask = 0;
+      for (int b = 0; b < 8; b++) begin
+        mask = mask | ((32'hF & ~(32'h1 << (b % 4))) << (4 * b));
+      end
+      way_mask_written(mask, cycle);
+      axi_write(REG_WAY_MASK, mask);
+      hit_checks = 1'b0;
+      for (int b = 0; b < 8; b++) begin
+        first_page = fresh_page(b, 60 + b);
+        second_page = fresh_page(b, 60 + b);
+        send(0, first_page);
+        wait_quiet(1000, "first page with one way");
+        wait_cycles(30);
+        if (find_way(b, 60 + b, first_page) != b % 4) begin
+          fail($sformatf("bank %0d filled way %0d with only way %0d enabled", b, find_way(b, 60 + b, first_page), b % 4));
+        end
+        send(1, second_page);
+        wait_quiet(1000, "second page with one way");
+        wait_cycles(30);
+        first = mark_next + 1;
+        send(0, first_page, new_mark());
+        wait_quiet(1000, "first page again");
+        expect_marks_hit(first, first, 1'b0, "page replaced in a bank with one way enabled");
+      end
+      way_mask_written(32'h0, cycle);
+      axi_write(REG_WAY_MASK, 32'h0);
+      wait_cycles(SWEEP_CYCLES + 50);
+      hit_checks = 1'b1;
+    end
+
     // disable a way, refill elsewhere, update, enable again: never the old frame
     note("way enabled again after an update");
     hit_checks = 1'b1;
@@ -1892,6 +1949,43 @@ module rmc_tb;
     end
     $display("FIGURE hit_latency_min %0d", overall_min);
     $display("FIGURE hit_latency_max %0d", overall_max);
+    if (overall_min != 9 || overall_max != 9) begin
+      fail($sformatf("hit latency %0d to %0d cycles, the interface gives 9", overall_min, overall_max));
+    end
+
+    // two hits for one bank in one cycle: the winner alternates between the ports
+    note("bank conflicts");
+    for (int round = 0; round < 6; round++) begin
+      int marks [2];
+      int bank;
+      bit [28:0] pair [$];
+      bank = round % 8;
+      pair.delete();
+      foreach (pages[index]) begin
+        if (page_bank(pages[index]) == bank) begin
+          pair.push_back(pages[index]);
+        end
+      end
+      marks[0] = new_mark();
+      marks[1] = new_mark();
+      send(0, pair[0], marks[0]);
+      send(1, pair[1], marks[1]);
+      wait_quiet(200, "bank conflict");
+      wait_cycles(4);
+      latency = int'(mark_answer[marks[0]] - mark_accept[marks[0]]);
+      mark = int'(mark_answer[marks[1]] - mark_accept[marks[1]]);
+      if (mark_accept[marks[0]] != mark_accept[marks[1]]) begin
+        fail("conflicting requests were not accepted in one cycle");
+      end else if (!((latency == 9 && mark == 10) || (latency == 10 && mark == 9))) begin
+        fail($sformatf("bank conflict answered after %0d and %0d cycles, expected 9 and 10", latency, mark));
+      end else begin
+        overall_min = latency == 9 ? 0 : 1;
+        if (round > 0 && overall_min == overall_max) begin
+          fail($sformatf("port %0d won two bank conflicts in a row", overall_min));
+        end
+        overall_max = overall_min;
+      end
+    end
   endtask
 
   // both ports offered a request every cycle at a 90% hit rate, table latency 450
