@@ -3,7 +3,7 @@
 module rmc_bank
   import rmc_pkg::*;
 #(
-  parameter int PARKED_ENTRIES = 32
+  parameter int PARKED_ENTRIES = 40
 ) (
   input  logic                clk,
   input  logic                rst,
@@ -31,12 +31,13 @@ module rmc_bank
 
   // releases
   input  logic                rel_grant,
+  input  logic                rel_grant_port,
   output logic                rel_valid,
   output logic                rel_port,
   output logic [TAG_W-1:0]    rel_tag,
   output logic [OPCODE_W-1:0] rel_opcode,
   output logic [ENTRY_W-1:0]  rel_entry,
-  output logic                rel_pending,
+  output logic [1:0]          rel_pending,
 
   // table reads
   input  logic                treq_grant,
@@ -82,6 +83,7 @@ module rmc_bank
   logic [TAG_W-1:0]    lkp_tag_q;
   logic [OPCODE_W-1:0] lkp_opcode_q;
   logic                rel_grant_q;
+  logic                rel_grant_port_q;
   logic                treq_grant_q;
   logic                fill_valid_q;
   logic [PAGE_W-1:0]   fill_page_q;
@@ -104,6 +106,7 @@ module rmc_bank
       lkp_tag_q <= '0;
       lkp_opcode_q <= '0;
       rel_grant_q <= 1'b0;
+      rel_grant_port_q <= 1'b0;
       treq_grant_q <= 1'b0;
       fill_valid_q <= 1'b0;
       fill_page_q <= '0;
@@ -120,6 +123,7 @@ module rmc_bank
       lkp_tag_q <= lkp_tag;
       lkp_opcode_q <= lkp_opcode;
       rel_grant_q <= rel_grant;
+      rel_grant_port_q <= rel_grant_port;
       treq_grant_q <= treq_grant;
       fill_valid_q <= fill_valid;
       fill_page_q <= fill_page;
@@ -207,47 +211,48 @@ module rmc_bank
   rmc_miss_buffer #(
     .ENTRIES (PARKED_ENTRIES)
   ) u_miss_buffer (
-    .clk          (clk),
-    .rst          (rst_q),
-    .scan_en      (scan_en),
-    .e4_page      (e4_page),
-    .e5_lookup    (e5_lookup),
-    .e5_hit       (e5_hit),
-    .e5_port      (e5_port),
-    .e5_page      (e5_page),
-    .e5_tag       (e5_tag),
-    .e5_opcode    (e5_opcode),
-    .park_merge   (park_merge),
-    .rel_grant    (rel_grant_q),
-    .rel_valid    (rel_valid),
-    .rel_port     (rel_port),
-    .rel_tag      (rel_tag),
-    .rel_opcode   (rel_opcode),
-    .rel_entry    (rel_entry),
-    .rel_pending  (rel_pending),
-    .treq_grant   (treq_grant_q),
-    .treq_valid   (treq_valid),
-    .treq_page    (treq_page),
-    .treq_pending (treq_pending),
-    .fill_valid   (fill_valid_q),
-    .fill_page    (fill_page_q),
-    .fill_entry   (fill_entry_q),
-    .fill_done    (fill_done),
-    .fill_drop    (fill_drop),
-    .upd_valid    (upd_valid_q),
-    .upd_page     (upd_page_q),
-    .upd_entry    (upd_entry_q),
-    .upd_done     (upd_done),
-    .upd_drop     (upd_drop),
-    .job_start    (job_start),
-    .job_update   (job_update),
-    .job_page     (job_page),
-    .job_entry    (job_entry),
-    .job_done     (job_done),
-    .job_found    (job_found),
-    .starved      (starved),
-    .hold         (hold),
-    .busy         (buffer_busy)
+    .clk            (clk),
+    .rst            (rst_q),
+    .scan_en        (scan_en),
+    .e4_page        (e4_page),
+    .e5_lookup      (e5_lookup),
+    .e5_hit         (e5_hit),
+    .e5_port        (e5_port),
+    .e5_page        (e5_page),
+    .e5_tag         (e5_tag),
+    .e5_opcode      (e5_opcode),
+    .park_merge     (park_merge),
+    .rel_grant      (rel_grant_q),
+    .rel_grant_port (rel_grant_port_q),
+    .rel_valid      (rel_valid),
+    .rel_port       (rel_port),
+    .rel_tag        (rel_tag),
+    .rel_opcode     (rel_opcode),
+    .rel_entry      (rel_entry),
+    .rel_pending    (rel_pending),
+    .treq_grant     (treq_grant_q),
+    .treq_valid     (treq_valid),
+    .treq_page      (treq_page),
+    .treq_pending   (treq_pending),
+    .fill_valid     (fill_valid_q),
+    .fill_page      (fill_page_q),
+    .fill_entry     (fill_entry_q),
+    .fill_done      (fill_done),
+    .fill_drop      (fill_drop),
+    .upd_valid      (upd_valid_q),
+    .upd_page       (upd_page_q),
+    .upd_entry      (upd_entry_q),
+    .upd_done       (upd_done),
+    .upd_drop       (upd_drop),
+    .job_start      (job_start),
+    .job_update     (job_update),
+    .job_page       (job_page),
+    .job_entry      (job_entry),
+    .job_done       (job_done),
+    .job_found      (job_found),
+    .starved        (starved),
+    .hold           (hold),
+    .busy           (buffer_busy)
   );
 
   // one SRAM per way

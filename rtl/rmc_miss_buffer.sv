@@ -21,12 +21,13 @@ module rmc_miss_buffer
 
   // releases
   input  logic                 rel_grant,
+  input  logic                 rel_grant_port,
   output logic                 rel_valid,
   output logic                 rel_port,
   output logic [TAG_W-1:0]     rel_tag,
   output logic [OPCODE_W-1:0]  rel_opcode,
   output logic [ENTRY_W-1:0]   rel_entry,
-  output logic                 rel_pending,
+  output logic [1:0]           rel_pending,
 
   // table reads
   input  logic                 treq_grant,
@@ -65,10 +66,10 @@ module rmc_miss_buffer
   localparam int INDEX_W = $clog2(ENTRIES);
   localparam int COUNT_W = $clog2(ENTRIES + 1);
 
-  // Lookups that can still reach the bank after hold rises: E1, E2 and
-  // E3 to E5, plus two dispatched while hold travels to the hub, plus one
-  // for the hold register itself.
-  localparam int HOLD_RESERVE = 8;
+  // Lookups that can still allocate after the free count falls to the
+  // reserve: those in E1 to E5, and three dispatched while hold passes the
+  // bank, row tap and dispatch registers. One more is kept spare.
+  localparam int HOLD_RESERVE = 9;
 
   typedef enum logic [1:0] {
     SVC_IDLE,
@@ -168,6 +169,7 @@ module rmc_miss_buffer
 
   // releases
   logic [ENTRIES-1:0]                 releasable;
+  logic [ENTRIES-1:0]                 releasable_port1;
   logic [ENTRIES-1:0]                 rel_pick;
   logic                               rel_fire;
   logic [INDEX_W-1:0]                 rel_index;
@@ -201,8 +203,11 @@ module rmc_miss_buffer
   assign lead = park_lead ? slot_pick : '0;
   assign new_group = park_lead ? slot_index : merge_index;
 
+  // A turn is for one response port, so a port held not ready never stops
+  // the other's releases. The group's head still goes first.
   assign releasable = req_valid & req_head & req_ready;
-  assign rel_pick = rel_grant ? lowest(releasable) : '0;
+  assign releasable_port1 = releasable & req_port;
+  assign rel_pick = rel_grant ? lowest(rel_grant_port ? releasable_port1 : releasable & ~req_port) : '0;
   assign rel_fire = |rel_pick;
   assign rel_index = encode(rel_pick);
   assign rel_group = req_group[rel_index];
@@ -418,14 +423,15 @@ module rmc_miss_buffer
       rel_tag <= '0;
       rel_opcode <= '0;
       rel_entry <= '0;
-      rel_pending <= 1'b0;
+      rel_pending <= '0;
     end else begin
       rel_valid <= rel_fire;
       rel_port <= req_port[rel_index];
       rel_tag <= req_tag[rel_index];
       rel_opcode <= req_opcode[rel_index];
       rel_entry <= grp_entry[rel_group];
-      rel_pending <= |(releasable & ~rel_pick);
+      rel_pending[0] <= |(releasable & ~req_port & ~rel_pick);
+      rel_pending[1] <= |(releasable_port1 & ~rel_pick);
     end
   end
 
