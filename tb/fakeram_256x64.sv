@@ -66,8 +66,11 @@ module fakeram_256x64 (
         word = mem[addr_in];
         if (transient_armed && transient_bank == bank && transient_way == way && transient_set == int'(addr_in)) begin
           word[transient_bit] = ~word[transient_bit];
-          transient_armed = 1'b0;
           transient_hits = transient_hits + 1;
+          transient_reads = transient_reads - 1;
+          if (transient_reads <= 0) begin
+            transient_armed = 1'b0;
+          end
         end
         if (stuck_on && stuck_bank == bank && stuck_way == way && stuck_set == int'(addr_in)) begin
           word[stuck_bit] = stuck_value;

@@ -2,8 +2,9 @@
 
 package rmc_fault_pkg;
 
-  // single flip on the next read of one word
+  // flip on the next reads of one word
   bit transient_armed = 1'b0;
+  int transient_reads = 1;
   int transient_bank = 0;
   int transient_way = 0;
   int transient_set = 0;

@@ -1186,6 +1186,36 @@ module rmc_tb;
     end
     hot_pages.delete();
 
+    // a lookup meeting its group as the group closes, with and without the
+    // response port held around the release
+    note("lookup against a closing group");
+    table_latency = 20;
+    for (int variant = 0; variant < 37; variant++) begin
+      int offset;
+      int hold;
+      offset = variant < 25 ? variant : (variant - 25) * 2;
+      hold = variant < 25 ? 0 : 1 + (variant - 25) % 3;
+      page = fresh_page(variant % 8, 230 + variant % 16);
+      fill_hold = 1'b1;
+      send(0, page);
+      wait_read(page, 500, "read of the closing group");
+      fill_hold = 1'b0;
+      wait_fill(page, 200, "fill of the closing group");
+      fork
+        begin
+          wait_cycles(offset);
+          send(0, page);
+        end
+        if (hold > 0) begin
+          wait_cycles(3);
+          ready_mode[0] = 2;
+          wait_cycles(hold);
+          ready_mode[0] = 0;
+        end
+      join
+      wait_quiet(1000, "closing group");
+    end
+
     // same-page order across ports, in the sequence of the review: port 0
     // takes A behind a head that loses a bank conflict, port 1 takes B
     note("same-page order across ports");
@@ -1455,6 +1485,9 @@ module rmc_tb;
       configure();
       table_latency = 40;
       table_jitter = 0;
+      for (int index = 0; index < reads_cancelled.size() && index < 8; index++) begin
+        send(index % 2, reads_cancelled[index].page);
+      end
       wait_quiet(3000, "requests held across the reset");
       wait_updates_applied(1000, "update held across the reset");
       warm(pages, "warm after reset");
@@ -1697,6 +1730,56 @@ module rmc_tb;
       wait_quiet(1000, "after transient error");
       expect_marks_hit(first, first, 1'b1, "lookup after the refill");
     end
+
+    // an entry error seen by the lookup and by the fill's probe, then an
+    // update and another page in the set: never the entry from before the error
+    note("entry error seen by lookup and probe");
+    for (int variant = 0; variant < 2; variant++) begin
+      bit [28:0] other;
+      bank = 6 - variant;
+      set = 40 + variant;
+      page = fresh_page(bank, set);
+      other = fresh_page(bank, set);
+      send(0, page);
+      wait_quiet(1000, "fill before the entry error");
+      wait_cycles(resident_delay);
+      way = find_way(bank, set, page);
+      if (way < 0) begin
+        fail($sformatf("page %07h not found in bank %0d set %0d", page, bank, set));
+        way = 0;
+      end
+      transient_bank = bank;
+      transient_way = way;
+      transient_set = set;
+      transient_bit = 45;
+      transient_reads = 2;
+      transient_armed = 1'b1;
+      hit_checks = 1'b0;
+      first = mark_next + 1;
+      send(1, page, new_mark());
+      wait_quiet(1000, "entry error");
+      expect_marks_hit(first, first, 1'b0, "lookup reading an entry error");
+      note($sformatf("entry error read %0d times by the lookup and the refill", 2 - (transient_armed ? transient_reads : 0)));
+      transient_armed = 1'b0;
+      transient_reads = 1;
+      wait_cycles(40);
+      push_update(page);
+      wait_updates_applied(1000, "update after an entry error");
+      for (int index = 0; index < 4; index++) begin
+        send(index % 2, page);
+      end
+      send(0, other);
+      wait_quiet(1000, "another page in the set");
+      wait_cycles(40);
+      for (int index = 0; index < 4; index++) begin
+        send(index % 2, page);
+      end
+      wait_quiet(1000, "lookups after another page");
+      axi_write(REG_PERR_LOG, 32'h8000_0000);
+      hit_checks = 1'b1;
+    end
+    axi_read(REG_PERR_COUNT, value);
+    perr_before = value;
 
     // a stuck valid bit: four pages in one set, one way always failing
     note("stuck bit");
