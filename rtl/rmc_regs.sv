@@ -193,27 +193,47 @@ module rmc_regs (
   assign cmd_apply = cmd_req_q & ~cmd_seen_q;
   assign cmd_ack = cmd_seen_q;
 
-  // decode the write
+  // Register the decoded write, to keep the address compare out of the
+  // configuration and parity-log paths. It takes effect on the edge after
+  // cmd_seen_q rises, which is no later than the register domain can see
+  // the acknowledge, so the write is applied by its response.
   logic write_ctrl;
-  logic write_base_lo;
-  logic write_base_hi;
-  logic write_way_mask;
-  logic write_perr_log;
-  logic config_write;
+  logic write_ctrl_q;
+  logic write_base_lo_q;
+  logic write_base_hi_q;
+  logic write_way_mask_q;
+  logic write_perr_log_q;
+  logic config_write_q;
 
   assign write_ctrl = cmd_apply & (cmd_addr_q == ADDR_CTRL);
-  assign write_base_lo = cmd_apply & (cmd_addr_q == ADDR_TABLE_BASE_LO);
-  assign write_base_hi = cmd_apply & (cmd_addr_q == ADDR_TABLE_BASE_HI);
-  assign write_way_mask = cmd_apply & (cmd_addr_q == ADDR_WAY_MASK);
-  assign write_perr_log = cmd_apply & (cmd_addr_q == ADDR_PERR_LOG);
-  assign config_write = write_ctrl | write_base_lo | write_base_hi | write_way_mask;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      write_ctrl_q <= 1'b0;
+      write_base_lo_q <= 1'b0;
+      write_base_hi_q <= 1'b0;
+      write_way_mask_q <= 1'b0;
+      write_perr_log_q <= 1'b0;
+      config_write_q <= 1'b0;
+    end else begin
+      write_ctrl_q <= write_ctrl;
+      write_base_lo_q <= cmd_apply & (cmd_addr_q == ADDR_TABLE_BASE_LO);
+      write_base_hi_q <= cmd_apply & (cmd_addr_q == ADDR_TABLE_BASE_HI);
+      write_way_mask_q <= cmd_apply & (cmd_addr_q == ADDR_WAY_MASK);
+      write_perr_log_q <= cmd_apply & (cmd_addr_q == ADDR_PERR_LOG);
+      config_write_q <= cmd_apply & (cmd_addr_q == ADDR_CTRL
+                                     || cmd_addr_q == ADDR_TABLE_BASE_LO
+                                     || cmd_addr_q == ADDR_TABLE_BASE_HI
+                                     || cmd_addr_q == ADDR_WAY_MASK);
+    end
+  end
 
   // gate the configuration clock to writes
   logic config_clk;
 
   rmc_clock_gate u_config_gate (
     .clk      (clk),
-    .enable   (config_write),
+    .enable   (config_write_q),
     .force_on (rst),
     .scan_en  (scan_en),
     .gclk     (config_clk)
@@ -228,22 +248,22 @@ module rmc_regs (
       table_base_q <= '0;
       cfg_way_mask <= '0;
     end else begin
-      if (write_ctrl && cmd_strb_q[0]) begin
+      if (write_ctrl_q && cmd_strb_q[0]) begin
         cfg_enable <= cmd_data_q[0];
       end
-      if (write_base_lo && cmd_strb_q[0]) begin
+      if (write_base_lo_q && cmd_strb_q[0]) begin
         table_base_q[7:3] <= cmd_data_q[7:3];
       end
       for (int lane = 1; lane < 4; lane++) begin
-        if (write_base_lo && cmd_strb_q[lane]) begin
+        if (write_base_lo_q && cmd_strb_q[lane]) begin
           table_base_q[8*lane +: 8] <= cmd_data_q[8*lane +: 8];
         end
       end
-      if (write_base_hi && cmd_strb_q[0]) begin
+      if (write_base_hi_q && cmd_strb_q[0]) begin
         table_base_q[39:32] <= cmd_data_q[7:0];
       end
       for (int lane = 0; lane < 4; lane++) begin
-        if (write_way_mask && cmd_strb_q[lane]) begin
+        if (write_way_mask_q && cmd_strb_q[lane]) begin
           cfg_way_mask[8*lane +: 8] <= cmd_data_q[8*lane +: 8];
         end
       end
@@ -379,7 +399,7 @@ module rmc_regs (
     end
   end
 
-  assign perr_clear = write_perr_log & cmd_strb_q[3] & cmd_data_q[31];
+  assign perr_clear = write_perr_log_q & cmd_strb_q[3] & cmd_data_q[31];
 
   // A new error in the clearing cycle is kept, so none is lost.
   always_ff @(posedge clk) begin

@@ -84,24 +84,22 @@ module rmc_table_port (
   end
 
   // read queue
-  logic [PAGE_W-1:0]      queue_page [QUEUE_DEPTH];
-  logic [QUEUE_PTR_W-1:0] queue_wr_ptr;
-  logic [QUEUE_PTR_W-1:0] queue_rd_ptr;
-  logic [QUEUE_PTR_W:0]   queue_count;
-  logic                   queue_push;
-  logic                   queue_pop;
-  logic                   out_valid_q;
-  logic                   out_load;
+  logic [PAGE_W-1:0]    queue_page [QUEUE_DEPTH];
+  logic [QUEUE_PTR_W:0] queue_wr_ptr;
+  logic [QUEUE_PTR_W:0] queue_rd_ptr;
+  logic                 queue_push;
+  logic                 queue_pop;
+  logic                 queue_pop_q;
+  logic                 queue_filled;
 
   assign queue_push = turn_back & ret_valid_q;
-  assign out_load = ~out_valid_q | tbl_req_ready;
-  assign queue_pop = out_load & (queue_count != '0);
+  assign queue_filled = queue_wr_ptr != queue_rd_ptr;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       queue_wr_ptr <= '0;
       queue_rd_ptr <= '0;
-      queue_count <= '0;
+      queue_pop_q <= 1'b0;
     end else begin
       if (queue_push) begin
         queue_wr_ptr <= queue_wr_ptr + 1'b1;
@@ -109,18 +107,20 @@ module rmc_table_port (
       if (queue_pop) begin
         queue_rd_ptr <= queue_rd_ptr + 1'b1;
       end
-      queue_count <= queue_count + (QUEUE_PTR_W+1)'(queue_push) - (QUEUE_PTR_W+1)'(queue_pop);
+      queue_pop_q <= queue_pop;
     end
   end
 
   always_ff @(posedge clk) begin
     if (queue_push) begin
-      queue_page[queue_wr_ptr] <= ret_page_q;
+      queue_page[queue_wr_ptr[QUEUE_PTR_W-1:0]] <= ret_page_q;
     end
   end
 
   // Reserve a queue slot for every turn in flight, because a turn may
-  // bring back a read and the spine cannot be stopped.
+  // bring back a read and the spine cannot be stopped. A slot is freed
+  // one cycle after its read left the queue, which keeps tbl_req_ready
+  // out of the count.
   logic [RESERVE_W-1:0] reserved_q;
   logic                 turn_empty;
   logic                 turn_allowed;
@@ -133,7 +133,7 @@ module rmc_table_port (
       reserved_q <= '0;
     end else begin
       reserved_q <= reserved_q + RESERVE_W'(turn_next)
-                  - RESERVE_W'(queue_pop) - RESERVE_W'(turn_empty);
+                  - RESERVE_W'(queue_pop_q) - RESERVE_W'(turn_empty);
     end
   end
 
@@ -168,22 +168,44 @@ module rmc_table_port (
     end
   end
 
-  // drive the table read from a register
+  // Stage the head of the queue in a register ahead of the address adder,
+  // so tbl_req_ready only selects between registers.
+  logic              head_valid_q;
+  logic [PAGE_W-1:0] head_page_q;
+  logic              head_free;
+  logic              out_valid_q;
+  logic              out_load;
+
+  assign out_load = ~out_valid_q | tbl_req_ready;
+  assign head_free = ~head_valid_q | out_load;
+  assign queue_pop = head_free & queue_filled;
+
   always_ff @(posedge clk) begin
     if (rst) begin
-      out_valid_q <= 1'b0;
-    end else if (out_load) begin
-      out_valid_q <= queue_count != '0;
+      head_valid_q <= 1'b0;
+      head_page_q <= '0;
+    end else begin
+      if (head_free) begin
+        head_valid_q <= queue_filled;
+      end
+      if (queue_pop) begin
+        head_page_q <= queue_page[queue_rd_ptr[QUEUE_PTR_W-1:0]];
+      end
     end
   end
 
+  // drive the table read from a register
   logic [ADDR_W-1:3] req_word_q;
 
   always_ff @(posedge clk) begin
     if (rst) begin
+      out_valid_q <= 1'b0;
       req_word_q <= '0;
-    end else if (queue_pop) begin
-      req_word_q <= cfg_table_base[ADDR_W-1:3] + (ADDR_W-3)'(queue_page[queue_rd_ptr]);
+    end else if (out_load) begin
+      out_valid_q <= head_valid_q;
+      if (head_valid_q) begin
+        req_word_q <= cfg_table_base[ADDR_W-1:3] + (ADDR_W-3)'(head_page_q);
+      end
     end
   end
 

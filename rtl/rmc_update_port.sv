@@ -187,7 +187,6 @@ module rmc_update_port (
   logic             barrier_end;
   logic [SEQ_W-1:0] applied_ptr_q;
   logic [SEQ_W-1:0] applied_ptr_next;
-  logic [SEQ_W-1:0] accept_ptr_next;
 
   assign barrier_start = ~barrier_q & (done_ptr_q != applied_ptr_q);
 
@@ -233,7 +232,6 @@ module rmc_update_port (
 
   // publish the applied sequence
   assign applied_ptr_next = barrier_end ? barrier_target_q : applied_ptr_q;
-  assign accept_ptr_next = accept_ptr_q + SEQ_W'(accept);
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -244,7 +242,7 @@ module rmc_update_port (
       evt_upd_applied <= '0;
     end else begin
       applied_ptr_q <= applied_ptr_next;
-      accept_ptr_q <= accept_ptr_next;
+      accept_ptr_q <= accept_ptr_q + SEQ_W'(accept);
       evt_upd_applied <= '0;
       if (barrier_end) begin
         upd_seq <= sequence_q[barrier_target_q - 1'b1];
@@ -256,14 +254,20 @@ module rmc_update_port (
 
   // Take a new update only into an empty register and below the limit
   // of unapplied updates, so upd_ready comes straight from a register.
+  // A taken update fills the register, so upd_valid only clears the
+  // ready. The limit is checked on the registered pointers, which keeps
+  // the ready low for one more cycle after a barrier ends.
+  logic below_limit;
+
+  assign below_limit = accept_ptr_q - applied_ptr_q != SEQ_W'(UPD_MAX_UNAPPLIED);
+
   always_ff @(posedge clk) begin
     if (rst) begin
       hold_valid_q <= 1'b0;
       ready_q <= 1'b0;
     end else begin
       hold_valid_q <= hold_valid_next;
-      ready_q <= ~hold_valid_next
-               & (accept_ptr_next - applied_ptr_next != SEQ_W'(UPD_MAX_UNAPPLIED));
+      ready_q <= ~accept & ~(hold_valid_q & ~issue) & below_limit;
     end
   end
 
