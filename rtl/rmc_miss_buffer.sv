@@ -495,10 +495,24 @@ module rmc_miss_buffer
     end
   end
 
+  // A fill for a group that an update has already set writes the update's
+  // entry. Nothing else applies until the write is done, so the service
+  // register holds the group's entry register as it is at the write.
+  logic [ENTRY_W-1:0] updated_entry;
+  logic               fill_of_updated;
+
+  always_comb begin
+    updated_entry = '0;
+    for (int g = 0; g < ENTRIES; g++) begin
+      updated_entry = updated_entry | (grp_entry[g] & {ENTRY_W{svc_hits[g] & grp_updated[g]}});
+    end
+  end
+
+  assign fill_of_updated = ~svc_update & |(svc_hits & grp_updated);
   assign job_start = (svc_state == SVC_APPLY) & (svc_update | |svc_hits);
   assign job_update = svc_update;
   assign job_page = svc_page;
-  assign job_entry = svc_update ? svc_entry : grp_entry[svc_index];
+  assign job_entry = svc_entry;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -530,6 +544,9 @@ module rmc_miss_buffer
           svc_state <= SVC_APPLY;
         end
         SVC_APPLY: begin
+          if (fill_of_updated) begin
+            svc_entry <= updated_entry;
+          end
           svc_index <= svc_hit_index;
           svc_matched <= |svc_hits;
           svc_state <= job_start ? SVC_JOB : SVC_IDLE;
