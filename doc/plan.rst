@@ -327,9 +327,15 @@ Bank rules
   one cycle ahead of it (bypass), so one page never has two groups.
 * A fill that matches a group whose fill has not arrived sets the group's entry register,
   unless an update has already set it, and queues the SRAM write. Other fills are dropped.
+* A way holds the page when it is enabled and valid and its tag field has good parity and
+  names the page, whatever the entry field's parity. Fill and update probes write that way.
 * The SRAM write of a fill probes the set and writes into the way that holds the page, else
   an invalid or parity-failed enabled way, else a round-robin victim among enabled ways. It
   writes the group's entry register as it is at the write.
+* The miss-buffer page match of a lookup is taken at E5 from its E4 page. A lookup joins
+  only a group that is still open at its E6 decision. A group that closed after the match is
+  not joined, and the lookup leads a new group (a second table read for a page that is now
+  cached). A group does not close at an edge where the lookup in E6 joins it.
 * An update overwrites the entry register of an open group for its page and marks it updated,
   and rewrites the page's way if the page is cached. A group is open from its allocation until
   its last request has left and its SRAM write has finished.
@@ -351,13 +357,20 @@ The following rules complete the ones above and are fixed by the RTL as built.
   always reads the entry register after every update served before it.
 * An update matches every open group for its page, filled or not. A fill matches only an open
   group whose fill has not arrived, so a second fill for one group is dropped and counted.
-* The way of a fill is chosen in this order: the enabled way that holds the page (with good
-  tag parity), the lowest enabled way with a parity error, the lowest enabled invalid way, and
-  the next enabled way after the one last replaced. An update writes only the way that holds
+* The way of a fill is chosen in this order: the way that holds the page, the lowest enabled
+  way with a parity error, the lowest enabled invalid way, and the next enabled way after the
+  one last replaced. An update writes only the way that holds
   its page. With every way of a bank disabled, fills write nothing and their requests are still
   released with the fill's entry.
-* A parked request, including every merged one, takes one of the N entries. A group keeps its
-  leader's entry until the group closes.
+* A parked request, including every merged one, takes one of the N entries. An entry holds one
+  request and, if that request led, its group, so it is free only when both have gone.
+* A fill is taken as the answer of the open group of its page whose fill has not arrived,
+  whichever read it answers. The bank has no read numbers, so this is correct only because the
+  table side is reset with the core and sends no fill of a read from before the reset.
+* A lookup that reads the page's way after the fill's write hits, even while older requests of
+  its group still wait for release, and its hit can leave before them. The order of release is
+  kept among the parked requests of a page. The answers agree, because the way and the group's
+  entry register hold the same entry and an update rewrites both.
 * Between groups the release order is free. The bank releases the ready head of the group in
   the lowest entry.
 * SRAM work that has waited 12 cycles for a cycle without a lookup asserts ``hold`` until it
@@ -403,6 +416,59 @@ The bank first writes every set of that way invalid, one set per cycle (256 cycl
 way's idle SRAM, so lookups are not delayed), and then enables it. A way whose bit is set again
 during that sweep leaves the sweep and stays disabled, and clearing its bit later starts a new
 full sweep. Ways whose bits clear during a sweep are swept after it.
+
+Protocol models
+---------------
+
+The ordering rules are a main job of the block, so two Murphi models of one bank were checked
+before the miss-buffer RTL was written. ``make model`` runs them outside CI. It also runs each
+model with one fault put in on purpose (a missing rule of this plan), and each such run must
+fail with the error that the fault causes. In both models an answer is checked as it leaves the
+bank: it may carry no entry older than an update already applied, and the answers of one page
+never go back in version.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Model
+     - Holds
+     - Size
+     - Checks
+     - Result
+   * - Messages (``bank_messages.m``)
+     - Requests on two ports, dispatch, lookup, park and merge, table reads answered in any order, fills, a stray fill, an update, releases, a core reset, an invalidate-all and a parity error, one SRAM operation at a time
+     - 2 pages, one set of 2 ways, 4 request slots, 2 groups of up to 2 requests, 2 reads, 2 fills
+     - A page in two ways, a cached entry older than an applied update, two groups for one page, a parked request outside its group; every request answered, invalidate-all completes
+     - pass, 2,269,419 states, 118 s
+   * - Pipeline (``bank_pipeline.m``)
+     - The bank cycle by cycle from E3 to E6: SRAM arbiter, page match, allocation bypass, group entry registers, fill and update service, release, ``upd_done`` timing and ``hold``
+     - 2 pages, one set of 2 ways, 3 parked entries, 2 groups, 2 reads, one update, one invalidate-all
+     - A page in two ways, a cached entry older than an applied update, two groups for one page, an overflow of the parked entries; every request answered, invalidate-all completes
+     - pass, 211,920 states, 25 s
+
+The models found three rules that the first draft of this plan lacked, and each counterexample
+is now a testbench case:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Finding
+     - Rule, in "Bank rules" or the interface
+     - Testbench case
+   * - A lookup matched a group at E5 that closed before its E6 decision, merged into the closed group and was never answered.
+     - A lookup joins only a group still open at E6, and a group does not close at an edge where the lookup in E6 joins it.
+     - ``+test=update_race``, lookup against a closing group
+   * - A way whose entry field had a parity error was not counted as holding its page, so the fill wrote the page into a second way.
+     - A way holds the page when its tag field is valid, has good parity and names the page, whatever the entry field reads.
+     - ``+test=parity``, entry error seen by lookup and probe
+   * - A fill of a read cancelled by a core reset arrived after the ports reopened and answered a new read of its page with an entry older than an applied update.
+     - The table side sends no fill, after ``rst_n`` rises, for a read issued before the reset.
+     - ``+test=reset_core``, fills of reads left open across the reset
+
+The models leave out the other banks, the hash and the set index (every page falls in one set),
+the hub's credits, turns and queues, and the spine's delays. The drain rule of "Applied
+updates", which counts answers in the egresses, is outside them. It is checked by the update
+port's own unit bench, with the answer flow delayed by 0 to 3 cycles, and by ``+test=update_burst``.
 
 Resets
 ------
@@ -516,19 +582,19 @@ routing of this block.
    :header-rows: 1
 
    * - Region
-     - Place (from the trial bank of 114 x 105 um, set with the outline at RTL freeze)
+     - Place (top floorplan with the bank of 103.572 x 105.3 um)
    * - Die
-     - about 265 x 530 um
+     - 243.216 x 528.93 um
    * - Notch (retry buffer)
-     - lower right, 106 x 79 um
+     - lower right, 97.308 x 79.38 um
    * - Hub
-     - bottom strip left of the notch, about 159 x 79 um
+     - bottom strip left of the notch, 145.908 x 79.92 um
    * - Banks
-     - four rows from y = 79 um to the top edge, left column flush with the west edge, right column flush with the east edge
+     - four rows from y = 79.92 um to the top edge, left column flush with the west edge, right column flush with the east edge
    * - Spine
-     - about 36 um wide between the columns, from the hub to the top edge, holding the row taps, the update port at the north end and the repeaters of the spine buses
+     - 36.072 um wide between the columns, from the hub to the top edge, holding the row taps, the update port at the north end and the repeaters of the spine buses
    * - Channels between bank rows
-     - 10 um, no logic
+     - 9.18 um, no logic
 
 Every plain channel between partitions is at most 10 um wide. The banks of a row abut the
 spine, which is a placement region of the top and not a channel.
@@ -540,27 +606,27 @@ spine, which is a placement region of the top and not a channel.
      - Row
      - Side
      - Orientation
-     - Lower-left corner (trial bank)
+     - Lower-left corner (um)
    * - ``u_bank0``, ``u_bank1``
      - 0
      - left, right
      - R0, MY
-     - (0, 79), (151, 79)
+     - (0, 79.92), (139.644, 79.92)
    * - ``u_bank2``, ``u_bank3``
      - 1
      - left, right
      - R0, MY
-     - (0, 194), (151, 194)
+     - (0, 194.4), (139.644, 194.4)
    * - ``u_bank4``, ``u_bank5``
      - 2
      - left, right
      - R0, MY
-     - (0, 309), (151, 309)
+     - (0, 308.88), (139.644, 308.88)
    * - ``u_bank6``, ``u_bank7``
      - 3
      - left, right
      - R0, MY
-     - (0, 424), (151, 424)
+     - (0, 423.36), (139.644, 423.36)
 
 One GDS serves all eight banks. Each right bank is the left one flipped about the vertical
 axis. The floorplan script finds the banks and the SRAMs by query and places them from the
@@ -704,8 +770,8 @@ the dispatch, which uses it for its E1 decision. While it travels, lookups keep 
 the bank reads its free entries in one cycle, the lookups that can still allocate an entry are
 those then in E1 to E5 (five) and the three dispatched while ``hold`` crosses the bank's output
 register, the row tap and the dispatch's register: 8 in all. The bank asserts ``hold`` when at
-most 8 entries are free (``HOLD_RESERVE`` = 8), so even if every one of those lookups misses, no
-lookup finds the entries full. The reserve has no spare entry.
+most 9 entries are free (``HOLD_RESERVE`` = 9), so even if every one of those lookups misses, one
+entry stays free as a spare against one more register on the path.
 
 Response credits and queue
 ^^^^^^^^^^^^^^^^^^^^^^^^^^
@@ -768,9 +834,10 @@ channels of 10 um, so 0.85 H = 4 h + 30 um for a bank of height h. With the tria
 106 x 79 um (40% of the width, 15% of the height). The hub fills the width left of the notch,
 so the right bank of row 0 stands on the notch.
 
-With the bank at 103.572 x 105.3 um the height stays about 531 um (hub about 80 um). A spine of
-36 um gives a width of about 243 um, so the die is 2.2 times as tall as wide, and a spine of about 58 um
-keeps the width at 265 um. The outline is fixed with the top's floorplan at RTL freeze.
+With the bank at 103.572 x 105.3 um and the spine at 36 um, the top's floorplan gives a die of
+243.216 x 528.93 um, 2.2 times as tall as wide, with a notch of 97.308 x 79.38 um, a hub
+145.908 um wide and 79.92 um high, and channels of 9.18 um between the rows. The top's floorplan
+snaps every figure to the rows, sites and pin tracks.
 
 Spine crossings
 ^^^^^^^^^^^^^^^
@@ -810,7 +877,7 @@ crossing holds even if the wire costs twice the estimate.
 About 1,170 signals run up the foot of the spine if the four rows' returns are merged at the hub
 (outbound lanes 112, fills 64, turns, mask and reset 53, returns 744, bank status 176, update
 tracking 17), or about 610 if the merge is placed along the spine. The spine's 36 um give 750
-tracks on M5 and 560 on M7, and M7 over the inner half of each bank adds about 890 more on each
+tracks on M5 and 560 on M7, and M7 over the inner half of each bank adds about 800 more on each
 side, so the buses fit at well under half of the tracks.
 
 SRAM read to compare
