@@ -90,11 +90,9 @@ set_output_delay {*}$register_clock -min 0 [get_ports {scan_out[19]}]
 
 # asynchronous resets
 # rst_n and reg_rst_n assert asynchronously and are released through two-stage synchronizers.
-# Their paths into registers are bounded to one core period, without clock latency, and have
-# no hold check. The raw pins also gate the ports' ready and valid outputs combinationally.
-# Those paths keep the output budgets, counted from a reg_clk edge, which is also a clk edge.
-# Counted from the clk edge between two reg_clk edges, rst_n would leave no time at all to
-# reach axi_awready and axi_wready against their 890 ps budget.
-set_input_delay {*}$register_clock 0 [get_ports {rst_n reg_rst_n}]
-set_max_delay 889 -ignore_clock_latency -from [get_ports {rst_n reg_rst_n}] -to [all_registers -data_pins]
-set_false_path -hold -from [get_ports {rst_n reg_rst_n}] -to [all_registers -data_pins]
+# The raw pins also gate the ports' ready and valid outputs combinationally. Every path from
+# them, into the synchronizers and out to the gated ports, is bounded to one core period
+# without clock latency and has no hold check. The pins get no input delay, so the bound
+# alone times them.
+set_max_delay 889 -ignore_clock_latency -from [get_ports {rst_n reg_rst_n}]
+set_false_path -hold -from [get_ports {rst_n reg_rst_n}]

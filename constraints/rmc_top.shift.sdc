@@ -53,9 +53,8 @@ set_output_delay {*}$register_clock -min 0 $register_outputs
 
 # asynchronous resets
 # With test_mode at 1 the tester drives the resets straight to the registers, but not in step
-# with a clock edge. Their paths into registers are bounded to one core period, without clock
-# latency, and have no hold check. The raw pins also gate the ports' ready and valid outputs
-# combinationally. Those paths keep the output budgets, counted from a reg_clk edge.
-set_input_delay {*}$register_clock 0 [get_ports {rst_n reg_rst_n}]
-set_max_delay 889 -ignore_clock_latency -from [get_ports {rst_n reg_rst_n}] -to [all_registers -data_pins]
-set_false_path -hold -from [get_ports {rst_n reg_rst_n}] -to [all_registers -data_pins]
+# with a clock edge. The raw pins also gate the ports' ready and valid outputs combinationally.
+# Every path from them is bounded to one core period without clock latency and has no hold
+# check. The pins get no input delay, so the bound alone times them.
+set_max_delay 889 -ignore_clock_latency -from [get_ports {rst_n reg_rst_n}]
+set_false_path -hold -from [get_ports {rst_n reg_rst_n}]

@@ -1,8 +1,7 @@
 # Top level global placement settings
 
-# Price signal wires as on M4 and M5, where the long nets of the spine and the hub run; the
-# platform's figure is that of M2 and M3 and makes the spine look a third slower.
-set_wire_rc -signal -layers {M4 M5}
+# estimate wires as the top routes them
+source $::level_dir/rc.tcl
 
 # place the row taps and the update port by region
 # The regions are made here, after the scan swap, which replaces every flop by a new cell.

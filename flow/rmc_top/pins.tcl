@@ -62,9 +62,11 @@ place_pin -pin_name clk -layer M5 -force_to_die_boundary \
 place_pin -pin_name reg_clk -layer M5 -force_to_die_boundary \
   -location [list [um [on_track M5 [expr {$spine_middle + $clock_gap}] x]] 0]
 
-# request and response ports on the bottom edge, west of the spine
+# Request and response ports on the bottom edge, west of the spine. The responses stand
+# nearest the spine, because their registers close the return crossing (E7 to E8), while each
+# request is registered in its skid buffer before the dispatch.
 set ports [port_names {req0_valid req0_ready req0_page* req0_tag* req0_opcode*
-  rsp0_valid rsp0_ready rsp0_data* req1_valid req1_ready req1_page* req1_tag* req1_opcode*
+  req1_valid req1_ready req1_page* req1_tag* req1_opcode* rsp0_valid rsp0_ready rsp0_data*
   rsp1_valid rsp1_ready rsp1_data*}]
 spread_pins $ports bottom M5 $edge_margin [expr {$spine_middle - 4 * $clock_gap}]
 

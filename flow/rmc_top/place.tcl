@@ -1,7 +1,7 @@
 # Top level placement settings
 
-# price signal wires as on M4 and M5, as in global placement
-set_wire_rc -signal -layers {M4 M5}
+# estimate wires as the top routes them
+source $::level_dir/rc.tcl
 
 # Legalize the placement by region, then hold the registers of the row taps and the update
 # port where they stand and drop the regions. Repair moves cells without regard to regions,
