@@ -24,7 +24,7 @@ module rmc_dispatch
   input  logic [BANKS-1:0]                  bank_hold,
   input  logic [BANKS-1:0]                  bank_ready,
   input  logic [BANKS-1:0]                  bank_idle,
-  input  logic [BANKS-1:0]                  bank_rel_pending,
+  input  logic [BANKS-1:0][1:0]             bank_rel_pending,
 
   // egresses
   input  logic [1:0]                        credit_hit,
@@ -40,6 +40,7 @@ module rmc_dispatch
 
   // bank control
   output logic [BANKS-1:0]                  rel_grant,
+  output logic                              rel_grant_port,
   output logic                              sweep_start,
 
   // status and events
@@ -58,7 +59,7 @@ module rmc_dispatch
   logic [BANKS-1:0] hold_q;
   logic [BANKS-1:0] ready_q;
   logic [BANKS-1:0] idle_q;
-  logic [BANKS-1:0] rel_pending_q;
+  logic [BANKS-1:0][1:0] rel_pending_q;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -202,17 +203,20 @@ module rmc_dispatch
     for (int port = 0; port < 2; port++) begin
       if (rst) begin
         lane_valid[port] <= '0;
-        lane_page[port] <= '0;
-        lane_tag[port] <= '0;
-        lane_opcode[port] <= '0;
       end else begin
         for (int bank = 0; bank < BANKS; bank++) begin
           lane_valid[port][bank] <= pop[port] & (head_bank[port] == BANK_W'(bank));
         end
-        lane_page[port] <= entry_page[port][0];
-        lane_tag[port] <= head_tag[port];
-        lane_opcode[port] <= head_opcode[port];
       end
+    end
+  end
+
+  // Lane data loads every cycle and needs no reset.
+  always_ff @(posedge clk) begin
+    for (int port = 0; port < 2; port++) begin
+      lane_page[port] <= entry_page[port][0];
+      lane_tag[port] <= head_tag[port];
+      lane_opcode[port] <= head_opcode[port];
     end
   end
 
@@ -222,31 +226,43 @@ module rmc_dispatch
   // ---------------------------------------------------------------
   // release turns
 
-  // Every turn in flight may bring back a release for either port, so
-  // each release queue keeps a slot for it.
-  logic [TURN_TRIP-1:0] turn_pipe_q;
-  logic [3:0]           turns_in_flight;
-  logic                 turn_room;
-  logic [BANKS-1:0]     above_last_q;
-  logic [BANKS-1:0]     pending_above;
-  logic [BANKS-1:0]     pick_from;
-  logic [BANKS-1:0]     pick;
-  logic [BANKS-1:0]     turn;
+  // A turn is for one response port, and the bank then releases only a
+  // request for that port. A port takes a turn while its release queue
+  // has room for every turn of that port still in flight.
+  logic [1:0][BANKS-1:0]     pending_for;
+  logic [1:0][TURN_TRIP-1:0] turn_pipe_q;
+  logic [1:0][3:0]           turns_in_flight;
+  logic [1:0]                port_wanted;
+  logic                      last_port_q;
+  logic                      turn_port;
+  logic                      turn_any;
+  logic [1:0][BANKS-1:0]     above_last_q;
+  logic [BANKS-1:0]          pending_above;
+  logic [BANKS-1:0]          pick_from;
+  logic [BANKS-1:0]          pick;
 
   always_comb begin
-    turns_in_flight = '0;
-    for (int stage = 0; stage < TURN_TRIP; stage++) begin
-      turns_in_flight = turns_in_flight + 4'(turn_pipe_q[stage]);
+    for (int port = 0; port < 2; port++) begin
+      turns_in_flight[port] = '0;
+      for (int stage = 0; stage < TURN_TRIP; stage++) begin
+        turns_in_flight[port] = turns_in_flight[port] + 4'(turn_pipe_q[port][stage]);
+      end
+      for (int bank = 0; bank < BANKS; bank++) begin
+        pending_for[port][bank] = rel_pending_q[bank][port];
+      end
+      port_wanted[port] = (relq_count[port] + turns_in_flight[port] < 4'(REL_QUEUE_DEPTH))
+                        & (|pending_for[port]);
     end
   end
 
-  assign turn_room = (relq_count[0] + turns_in_flight < 4'(REL_QUEUE_DEPTH))
-                   & (relq_count[1] + turns_in_flight < 4'(REL_QUEUE_DEPTH));
+  // alternate between the ports that want a turn
+  assign turn_any = |port_wanted;
+  assign turn_port = (&port_wanted) ? ~last_port_q : port_wanted[1];
 
-  // Round robin: the lowest pending bank above the last turn, else the
-  // lowest pending bank.
-  assign pending_above = rel_pending_q & above_last_q;
-  assign pick_from = (|pending_above) ? pending_above : rel_pending_q;
+  // Round robin: the lowest pending bank above the port's last turn,
+  // else its lowest pending bank.
+  assign pending_above = pending_for[turn_port] & above_last_q[turn_port];
+  assign pick_from = (|pending_above) ? pending_above : pending_for[turn_port];
 
   always_comb begin
     pick = '0;
@@ -257,21 +273,25 @@ module rmc_dispatch
     end
   end
 
-  assign turn = turn_room ? pick : '0;
-
   always_ff @(posedge clk) begin
     if (rst) begin
       rel_grant <= '0;
+      rel_grant_port <= 1'b0;
+      last_port_q <= 1'b1;
       above_last_q <= '0;
       turn_pipe_q <= '0;
     end else begin
-      rel_grant <= turn;
-      if (|turn) begin
+      rel_grant <= turn_any ? pick : '0;
+      rel_grant_port <= turn_port;
+      if (turn_any) begin
+        last_port_q <= turn_port;
         for (int bank = 0; bank < BANKS; bank++) begin
-          above_last_q[bank] <= |(turn & BANKS'((1 << bank) - 1));
+          above_last_q[turn_port][bank] <= |(pick & BANKS'((1 << bank) - 1));
         end
       end
-      turn_pipe_q <= {turn_pipe_q[TURN_TRIP-2:0], |turn};
+      for (int port = 0; port < 2; port++) begin
+        turn_pipe_q[port] <= {turn_pipe_q[port][TURN_TRIP-2:0], turn_any & (turn_port == 1'(port))};
+      end
     end
   end
 

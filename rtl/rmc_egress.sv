@@ -163,6 +163,8 @@ module rmc_egress
 
   // Store every arriving hit at the write pointer, which moves only when
   // the hit stays queued. This keeps the ready pin off the entry gates.
+  // Entries are data only and are read only after they were written, so
+  // they have no reset.
   for (genvar index = 0; index < RSP_QUEUE_DEPTH; index++) begin : g_rspq
     logic                entry_clk;
     logic [ANSWER_W-1:0] entry_q;
@@ -170,17 +172,13 @@ module rmc_egress
     rmc_clock_gate u_gate (
       .clk      (clk),
       .enable   (hit_in && rspq_wr_q == RSPQ_PTR_W'(index)),
-      .force_on (rst),
+      .force_on (1'b0),
       .scan_en  (scan_en),
       .gclk     (entry_clk)
     );
 
     always_ff @(posedge entry_clk) begin
-      if (rst) begin
-        entry_q <= '0;
-      end else begin
-        entry_q <= hit_answer;
-      end
+      entry_q <= hit_answer;
     end
 
     assign rspq_data[index] = entry_q;
@@ -193,17 +191,13 @@ module rmc_egress
     rmc_clock_gate u_gate (
       .clk      (clk),
       .enable   (relq_push && relq_wr_q == RELQ_PTR_W'(index)),
-      .force_on (rst),
+      .force_on (1'b0),
       .scan_en  (scan_en),
       .gclk     (entry_clk)
     );
 
     always_ff @(posedge entry_clk) begin
-      if (rst) begin
-        entry_q <= '0;
-      end else begin
-        entry_q <= rel_answer;
-      end
+      entry_q <= rel_answer;
     end
 
     assign relq_data[index] = entry_q;
@@ -234,12 +228,15 @@ module rmc_egress
     if (rst) begin
       out_valid_q <= 1'b0;
       out_hit_q <= 1'b0;
-      out_answer_q <= '0;
     end else begin
       out_valid_q <= ~rspq_empty | hit_in | ~relq_empty;
       out_hit_q <= ~rspq_empty | hit_in;
-      out_answer_q <= bypass ? hit_answer : local_answer;
     end
+  end
+
+  // The answer is data only, so the reset is kept off its wide mux.
+  always_ff @(posedge out_clk) begin
+    out_answer_q <= bypass ? hit_answer : local_answer;
   end
 
   // answer fields: reserved, mapped, hit, opcode, tag, tier and frame

@@ -17,6 +17,7 @@ module rmc_spine_row
 
   // turns
   input  logic [1:0]                    rel_grant,
+  input  logic                          rel_grant_port,
   input  logic [1:0]                    treq_grant,
 
   // fills and updates
@@ -42,7 +43,7 @@ module rmc_spine_row
   output logic [1:0]                    tap_hold,
   output logic [1:0]                    tap_ready,
   output logic [1:0]                    tap_idle,
-  output logic [1:0]                    tap_rel_pending,
+  output logic [1:0][1:0]               tap_rel_pending,
   output logic [1:0]                    tap_treq_pending,
   output logic [1:0]                    tap_fill_done,
   output logic [1:0]                    tap_fill_drop,
@@ -69,12 +70,13 @@ module rmc_spine_row
   input  logic [1:0][OPCODE_W-1:0]      bank_res_opcode,
   input  logic [1:0][ENTRY_W-1:0]       bank_res_entry,
   output logic [1:0]                    bank_rel_grant,
+  output logic                          bank_rel_grant_port,
   input  logic [1:0]                    bank_rel_valid,
   input  logic [1:0]                    bank_rel_port,
   input  logic [1:0][TAG_W-1:0]         bank_rel_tag,
   input  logic [1:0][OPCODE_W-1:0]      bank_rel_opcode,
   input  logic [1:0][ENTRY_W-1:0]       bank_rel_entry,
-  input  logic [1:0]                    bank_rel_pending,
+  input  logic [1:0][1:0]               bank_rel_pending,
   output logic [1:0]                    bank_treq_grant,
   input  logic [1:0]                    bank_treq_valid,
   input  logic [1:0][PAGE_W-1:0]        bank_treq_page,
@@ -111,21 +113,26 @@ module rmc_spine_row
       if (rst) begin
         bank_lkp_valid[side] <= 1'b0;
         bank_lkp_port[side] <= 1'b0;
-        bank_lkp_page[side] <= '0;
-        bank_lkp_tag[side] <= '0;
-        bank_lkp_opcode[side] <= '0;
       end else begin
         bank_lkp_valid[side] <= lane_valid[0][side] | lane_valid[1][side];
         bank_lkp_port[side] <= ~lane_valid[0][side];
-        if (lane_valid[0][side]) begin
-          bank_lkp_page[side] <= lane_page[0];
-          bank_lkp_tag[side] <= lane_tag[0];
-          bank_lkp_opcode[side] <= lane_opcode[0];
-        end else begin
-          bank_lkp_page[side] <= lane_page[1];
-          bank_lkp_tag[side] <= lane_tag[1];
-          bank_lkp_opcode[side] <= lane_opcode[1];
-        end
+      end
+    end
+  end
+
+  // Data registers below load every cycle and have no reset. They are
+  // flushed from reset sources while the reset lasts, which keeps the
+  // reset off their next-state logic.
+  always_ff @(posedge clk) begin
+    for (int side = 0; side < 2; side++) begin
+      if (lane_valid[0][side]) begin
+        bank_lkp_page[side] <= lane_page[0];
+        bank_lkp_tag[side] <= lane_tag[0];
+        bank_lkp_opcode[side] <= lane_opcode[0];
+      end else begin
+        bank_lkp_page[side] <= lane_page[1];
+        bank_lkp_tag[side] <= lane_tag[1];
+        bank_lkp_opcode[side] <= lane_opcode[1];
       end
     end
   end
@@ -153,13 +160,12 @@ module rmc_spine_row
       if (rst) begin
         ret_hit[port] <= 1'b0;
         ret_park[port] <= 1'b0;
-        ret_answer[port] <= '0;
       end else begin
         ret_hit[port] <= |pick_hit[port];
         ret_park[port] <= |pick_park[port];
-        ret_answer[port] <= ({ANSWER_W{pick_hit[port][0]}} & bank_answer[0])
-                          | ({ANSWER_W{pick_hit[port][1]}} & bank_answer[1]);
       end
+      ret_answer[port] <= ({ANSWER_W{pick_hit[port][0]}} & bank_answer[0])
+                        | ({ANSWER_W{pick_hit[port][1]}} & bank_answer[1]);
     end
   end
 
@@ -175,27 +181,30 @@ module rmc_spine_row
   always_ff @(posedge clk) begin
     if (rst) begin
       ret_rel_valid <= '0;
-      ret_rel_answer <= '0;
       ret_treq_valid <= 1'b0;
-      ret_treq_page <= '0;
     end else begin
       ret_rel_valid[0] <= |(bank_rel_valid & ~bank_rel_port);
       ret_rel_valid[1] <= |(bank_rel_valid & bank_rel_port);
-      ret_rel_answer <= ({ANSWER_W{bank_rel_valid[0]}} & release_answer[0])
-                      | ({ANSWER_W{bank_rel_valid[1]}} & release_answer[1]);
       ret_treq_valid <= |bank_treq_valid;
-      ret_treq_page <= ({PAGE_W{bank_treq_valid[0]}} & bank_treq_page[0])
-                     | ({PAGE_W{bank_treq_valid[1]}} & bank_treq_page[1]);
     end
+  end
+
+  always_ff @(posedge clk) begin
+    ret_rel_answer <= ({ANSWER_W{bank_rel_valid[0]}} & release_answer[0])
+                    | ({ANSWER_W{bank_rel_valid[1]}} & release_answer[1]);
+    ret_treq_page <= ({PAGE_W{bank_treq_valid[0]}} & bank_treq_page[0])
+                   | ({PAGE_W{bank_treq_valid[1]}} & bank_treq_page[1]);
   end
 
   // pass the turns on
   always_ff @(posedge clk) begin
     if (rst) begin
       bank_rel_grant <= '0;
+      bank_rel_grant_port <= 1'b0;
       bank_treq_grant <= '0;
     end else begin
       bank_rel_grant <= rel_grant;
+      bank_rel_grant_port <= rel_grant_port;
       bank_treq_grant <= treq_grant;
     end
   end
@@ -214,17 +223,10 @@ module rmc_spine_row
   end
 
   always_ff @(posedge clk) begin
-    if (rst) begin
-      bank_fill_page <= '0;
-      bank_fill_entry <= '0;
-      bank_upd_page <= '0;
-      bank_upd_entry <= '0;
-    end else begin
-      bank_fill_page <= fill_page;
-      bank_fill_entry <= fill_entry;
-      bank_upd_page <= upd_page;
-      bank_upd_entry <= upd_entry;
-    end
+    bank_fill_page <= fill_page;
+    bank_fill_entry <= fill_entry;
+    bank_upd_page <= upd_page;
+    bank_upd_entry <= upd_entry;
   end
 
   // register the status and events
@@ -240,8 +242,6 @@ module rmc_spine_row
       tap_upd_done <= '0;
       tap_upd_drop <= '0;
       tap_perr_valid <= '0;
-      tap_perr_set <= '0;
-      tap_perr_way <= '0;
       tap_evt_hit <= '0;
       tap_evt_miss <= '0;
       tap_evt_merge <= '0;
@@ -256,12 +256,15 @@ module rmc_spine_row
       tap_upd_done <= bank_upd_done;
       tap_upd_drop <= bank_upd_drop;
       tap_perr_valid <= bank_perr_valid;
-      tap_perr_set <= bank_perr_set;
-      tap_perr_way <= bank_perr_way;
       tap_evt_hit <= bank_evt_hit;
       tap_evt_miss <= bank_evt_miss;
       tap_evt_merge <= bank_evt_merge;
     end
+  end
+
+  always_ff @(posedge clk) begin
+    tap_perr_set <= bank_perr_set;
+    tap_perr_way <= bank_perr_way;
   end
 
 endmodule
