@@ -66,8 +66,11 @@ The following rules complete the list above.
   applied are never reported in ``UPD_SEQ``. The transaction layer and the migration engine
   must be reset together with the core. The table already holds every update and the cache is
   swept invalid, so nothing stale remains after the reset.
-* A fill that arrives after a core reset for a read issued before it is dropped and counted in
-  ``FILL_DROP_COUNT``, because it matches no waiting read. It never answers another page.
+* The table side must send no fill, after ``rst_n`` rises, for a read issued before the reset.
+  The block takes a fill as the answer to any open read of its page, so such a fill would answer
+  a new read of the page, possibly with an entry older than an applied update. A fill whose
+  page has no open read is dropped and counted in ``FILL_DROP_COUNT``, and a fill never answers
+  another page.
 * An AXI4-Lite write whose handshake completed before ``rst_n`` fell gets its write response.
   Whether the core applied it or not, the core reset returns the configuration to its reset
   values, and the write is never applied after the reset.
@@ -180,6 +183,26 @@ design plan (Karakol-RMC design plan, section "Lookup pipeline"). The entry of a
 one that the cache or the table held for the page when the answer left its bank, subject to
 the update rules below.
 
+Answer bounds
+^^^^^^^^^^^^^
+
+The bounds below hold while the response port is ready and no hit waits in its response queue.
+A hit stream on the port does not lengthen them.
+
+* A release at the head of its port's release queue leaves within 25 cycles: 16 cycles of
+  waiting, one to ask the dispatch to withhold a request of the port, 7 for the freed response
+  cycle to reach the response register, and one for the handshake. A release that enters the
+  queue behind k others leaves within 25 (k + 1) cycles, at most 200.
+* A parked request enters its release queue within 31 cycles of its fill's handshake at
+  ``tbl_fill_*`` when its bank has no other fill, update or release waiting and the queue has
+  room: 4 cycles to reach the bank, 3 to take, match and apply the fill, 3 for the bank's
+  pending flag to reach the dispatch, up to 16 for a turn and 5 for the turn's round trip.
+* Each fill or update waiting ahead of it in its bank adds up to 46 cycles, because work that
+  waits 12 cycles for the SRAM stops new lookups to the bank. Each release of its bank for the
+  same port ahead of it adds up to 16 cycles.
+
+The sum of these terms bounds the time from the fill's handshake to the answer's handshake.
+
 Page hash
 ---------
 
@@ -253,8 +276,9 @@ into it. ``tbl_req_valid`` and ``tbl_req_addr`` come from registers and hold unt
 taken. You must answer every read exactly once with a fill whose check field holds the read's
 page, and you may hold ``tbl_req_ready`` low for any time. ``tbl_fill_ready`` comes from a
 register and is 0 in the cycle after every fill that it takes, so the port takes at most one
-fill every two cycles. A fill whose page has no read outstanding (a fill sent twice, or one for a read issued
-before a core reset) is dropped and counted in ``FILL_DROP_COUNT``.
+fill every two cycles. A fill whose page has no open read (a fill sent twice, for example) is dropped and
+counted in ``FILL_DROP_COUNT``. A fill is taken as the answer to the open read of its page,
+whichever read it was sent for.
 
 Update port
 -----------
@@ -318,7 +342,7 @@ port or SRAM cycle. "Free" means that either order can be seen, and both are cor
    * - Two requests for different pages in one set
      - Free. A fill for one page can replace the other page's way, so a later lookup of the other page can miss and read the table again.
    * - A hit and a release for one response port in one cycle
-     - The hit goes first. A release that has waited 16 cycles makes the block skip one request of that port, so the release leaves within about 25 cycles of reaching the head of its queue while the port is ready.
+     - The hit goes first. A release that has waited 16 cycles makes the block skip one request of that port, so no release starves (see "Answer bounds").
    * - One response port held not ready and the other port's answers
      - The other port's hits and releases go on, except releases of a page whose older request waits for the held port. Those leave after it, in acceptance order.
    * - A lookup and a fill or update write in one SRAM cycle
@@ -488,8 +512,11 @@ Register rules
 * Invalidate-all closes the request ports before its write response, lets every accepted
   request be answered (fills and updates are accepted meanwhile), writes every set of every
   bank invalid, and reopens the ports. ``STATUS.INVALIDATING`` is 1 until the ports may reopen.
-  The command takes about as long as the longest outstanding table read, plus about 300
-  cycles.
+  It falls within L + 2P + 500 core cycles of the write response, where L is the longest time
+  the table side takes to answer a read and P the number of requests accepted and not yet
+  answered at the command, provided the response ports take every answer at once,
+  ``tbl_req_ready`` stays 1 and no update arrives meanwhile. The sweep starts only in a cycle in
+  which no bank has any work, so updates that keep arriving can delay it.
 * A disabled way takes no lookup, probe or fill in its bank. When you clear a ``WAY_MASK``
   bit, the bank first writes that way invalid in every set (256 cycles) and uses it after that,
   so a stale translation never comes back.
@@ -499,6 +526,12 @@ Register rules
   at the last clear. ``PERR_COUNT`` counts
   a lookup or probe once however many of its ways failed. ``UPD_COUNT`` counts updates as they
   become applied.
+* A lookup or probe reports a parity error when any enabled way of its set fails the parity of
+  its tag field or of its entry field, whether or not that way is valid or names the page. It is
+  counted once in ``PERR_COUNT`` however many ways failed. A lookup can hit in one way and
+  report an error in another.
 * ``PERR_LOG`` holds the first parity error after it was last cleared. You clear it by writing
   1 to bit 31 with strobe 3 set. ``way`` is the lowest failing way of the lookup or probe.
-* ``UPD_SEQ.VALID`` is 0 after a core reset until the first update is applied.
+* ``UPD_SEQ`` reads 0 with ``VALID`` 0 after a core reset until the first update is applied.
+  The block takes the number of each update as it comes, so the engine may restart its
+  numbering at any value after the reset.
