@@ -27,7 +27,7 @@ First review
      - One port streams hits after one miss: its response register is loaded every cycle, the release never finds a slot and, on a shared ordered lane, blocks the other port's releases too.
      - serious
      - A release queue per response port. A release that has waited 16 cycles makes the dispatch withhold one request of its port, which frees that port's response cycle 7 cycles later.
-     - ``+test=release_starve``
+     - ``+test=release_starve`` (answer bounds of the interface, and releases of one port while the other is held)
    * - R3
      - Port 0 takes A (page P) behind a head that loses a bank conflict, port 1 takes B (page P) next cycle, B is dispatched first, leads the group and is released before A.
      - serious
@@ -51,7 +51,7 @@ First review
    * - R7
      - A core reset with about 80 table reads outstanding clears an in-order list of bank numbers, so every later fill goes to the wrong bank or group.
      - serious
-     - Every table entry carries its page. Fills are routed by that page and matched by page against the bank's groups, strays are dropped and counted, and the table side is reset with the core.
+     - Every table entry carries its page. Fills are routed by that page and matched by page against the bank's groups, a fill with no open read of its page is dropped and counted, and the table side is reset with the core, so it sends no fill of a read from before the reset.
      - ``+test=reset_core`` (reads outstanding and stray fills)
    * - R8
      - ``reg_rst_n`` alone in mid-traffic returns ``TABLE_BASE`` to 0 under traffic, and after both resets the ports open before software has loaded the base.

@@ -17,9 +17,9 @@ Outline and keep-out
    * - Item
      - Value
    * - Outline
-     - L, about 265 x 530 um (estimate from the trial bank; fixed from the bank outline at RTL freeze)
+     - L, 243.216 x 528.93 um (bounding box)
    * - Notch
-     - lower right, 40% of the width by 15% of the height, about 106 x 79 um
+     - lower right, 97.308 x 79.38 um (40% of the width by 15% of the height, rounded out to sites and rows)
    * - Origin
      - lower-left corner of the bounding box
 
@@ -109,9 +109,9 @@ order and alone. The usual order after power-up is both together, then ``CTRL.EN
 
 The table side (the memory controller that answers ``tbl_*`` reads), the transaction layer and
 the migration engine must be reset together with ``rst_n``. A core reset cancels every read that
-the block has issued, drops every request and update in flight, and the block expects the table
-side to drop the reads that it has not answered. A fill that still arrives after the reset is
-dropped and counted, so it does no harm, but its read is never answered.
+the block has issued and drops every request and update in flight. The table side must drop the
+reads that it has not answered and send no fill for them after ``rst_n`` rises, because the
+block would take such a fill as the answer to a new read of the same page.
 
 While a reset pin is low, the port readies and valids of its domain are 0 through logic from
 the pin, and they fall within one core cycle of the pin. After ``rst_n`` rises the block writes
@@ -198,12 +198,15 @@ fixed at stitching and are listed with the netlist. The SRAM contents are not on
 Supply
 ------
 
-The block has one supply, ``VDD`` and ``VSS``, on M9 at the chip's bump positions. The top's
-grid runs on M8 and M9, drops through M7 straps onto the banks' M6 pins and feeds the hub's and
-spine's cells. The specification allows 3% static IR drop per rail with every SRAM at 3 mW, and
-the block uses 2.0% of it at the top and 1.0% inside each bank, so the drop from the bumps to
-every cell stays within 3% when your bumps meet the block's supply pins directly. The block's
-power at the workload's activity is reported with the sign-off results (not measured yet).
+The block has one supply, ``VDD`` and ``VSS``. Its pins are its M9 straps, 1.6 um wide at a
+pitch of 21.6 um with ``VDD`` and ``VSS`` alternating, which you connect to the chip's bumps. The
+top's grid runs on M9 and M8 (the same straps), M7 (0.544 um at 10.8 um pitch) and down to the
+banks' M6 pins and the hub's and spine's cells. The specification allows 3% static IR drop per
+rail with every SRAM at 3 mW. The block uses 2.0% of it at the top and 1.0% inside each bank,
+taking every M9 strap as fed along its length, so your bumps must feed every strap and the drop
+between a bump and its strap is outside the block's 3%. No bump positions have been given to the
+block yet. The block's power at the workload's activity is reported with the sign-off results
+(not measured yet).
 
 Layers
 ------
