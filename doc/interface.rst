@@ -75,6 +75,9 @@ The following rules complete the list above.
   Whether the core applied it or not, the core reset returns the configuration to its reset
   values, and the write is never applied after the reset.
 * AXI4-Lite reads are served while the core is in reset and return the core's reset values.
+* Data outputs (``rspN_data``, ``tbl_req_addr``, ``axi_rdata``) are undefined while their
+  ``valid`` is 0, after a reset in particular. Every ``valid`` and ``ready`` output is defined
+  from the first edge of the reset on.
 * The first cycle in which a port can complete a handshake after a reset ends is the cycle
   after its registered ``ready`` (or ``valid``) rises. For the request ports that is after the
   init sweep and ``CTRL.ENABLE``. For the table, update and response ports it is about three

@@ -480,9 +480,13 @@ completes while the pin is low. ``test_mode`` bypasses the synchronizers. The co
 reaches the banks through one register in each row tap, so all banks leave reset together.
 ``rmc_clock_gate`` forces its enable during reset.
 
-ASAP7's scan flops have no asynchronous reset, so every register other than the synchronizer
-stages resets synchronously. The row tap's reset register and the bank's input register on
-``rst`` are not reset themselves. The banks therefore enter and leave reset two cycles after the
+ASAP7's scan flops have no asynchronous reset, so registers reset synchronously. Every register
+that holds state (valid bits, pointers, counts, credits, state machines, configuration) is
+reset. Registers that only carry data beside a valid bit that is reset (lane payloads, queue
+entries, the answers in the row taps and the response register) take no reset, which keeps the
+reset off the data paths. Their contents are unknown after reset and are never used before they
+are loaded. The row tap's reset register and the bank's input register on ``rst`` are not reset
+themselves. The banks therefore enter and leave reset two cycles after the
 hub and the row taps. The path from a reset pin to the gated port outputs is combinational and
 is bounded to one core cycle (0.889 ns) in the constraints.
 
