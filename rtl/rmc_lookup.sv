@@ -75,13 +75,6 @@ module rmc_lookup
     JOB_WRITE
   } job_state_t;
 
-  // word layout: tag field {0, parity, valid, page}, entry field {parity, entry}
-  function automatic logic [63:0] cache_word(input logic [PAGE_W-1:0] page, input logic [ENTRY_W-1:0] entry);
-    logic [PAGE_W:0] tag_bits;
-    tag_bits = {1'b1, page};
-    cache_word = {^entry, entry, 1'b0, ^tag_bits, tag_bits};
-  endfunction
-
   function automatic logic [WAYS-1:0] lowest_way(input logic [WAYS-1:0] ways);
     logic [WAYS-1:0] seen;
     seen = '0;
@@ -180,6 +173,8 @@ module rmc_lookup
   logic            job_victim;
   logic [1:0]      victim_pointer;
   logic [STARVE_W-1:0] wait_count;
+  logic            job_tag_parity;
+  logic            job_entry_parity;
 
   assign sram_free = ~lkp_valid & ~sweep_active;
   assign probe_issue = (job_state == JOB_PROBE) & sram_free;
@@ -255,6 +250,8 @@ module rmc_lookup
       job_found <= 1'b0;
       job_done <= 1'b0;
       victim_pointer <= '0;
+      job_tag_parity <= 1'b0;
+      job_entry_parity <= 1'b0;
     end else begin
       job_done <= 1'b0;
       case (job_state)
@@ -272,6 +269,8 @@ module rmc_lookup
           job_state <= JOB_DECIDE;
         end
         JOB_DECIDE: begin
+          job_tag_parity <= ~^job_page;
+          job_entry_parity <= ^job_entry;
           job_way <= job_update ? lowest_way(holds_ways) : chosen_way;
           job_victim <= ~job_update & ~|holds_ways & ~|damaged_ways & ~|empty_ways;
           job_found <= |holds_ways;
@@ -320,7 +319,10 @@ module rmc_lookup
   logic [63:0]      common_wdata;
 
   assign common_set = lkp_valid ? lkp_set : (sweep_active ? sweep_set : job_set);
-  assign common_wdata = sweep_active ? '0 : cache_word(job_page, job_entry);
+  // Word layout: tag field {0, parity, valid, page}, entry field {parity, entry}.
+  // The parities are taken while the job decides, and its page and entry
+  // stay until the write. Every other write is of an invalid word.
+  assign common_wdata = write_issue ? {job_entry_parity, job_entry, 1'b0, job_tag_parity, 1'b1, job_page} : '0;
 
   always_comb begin
     for (int w = 0; w < WAYS; w++) begin

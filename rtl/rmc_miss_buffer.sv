@@ -169,10 +169,13 @@ module rmc_miss_buffer
 
   // releases
   logic [ENTRIES-1:0]                 releasable;
-  logic [ENTRIES-1:0]                 releasable_port1;
+  logic [1:0][ENTRIES-1:0]            releasable_port;
+  logic [1:0][ENTRIES-1:0]            rel_next_candidate;
+  logic [1:0][INDEX_W-1:0]            rel_next_candidate_group;
+  logic [1:0][ENTRIES-1:0]            rel_candidate;
+  logic [1:0][INDEX_W-1:0]            rel_candidate_group;
   logic [ENTRIES-1:0]                 rel_pick;
   logic                               rel_fire;
-  logic [INDEX_W-1:0]                 rel_index;
   logic [INDEX_W-1:0]                 rel_group;
   logic [INDEX_W-1:0]                 rel_next;
   logic                               rel_last;
@@ -204,15 +207,43 @@ module rmc_miss_buffer
   assign new_group = park_lead ? slot_index : merge_index;
 
   // A turn is for one response port, so a port held not ready never stops
-  // the other's releases. The group's head still goes first.
+  // the other's releases. The group's head still goes first. The request
+  // for each port's turn is chosen a cycle ahead, leaving out the one that
+  // leaves now, and a request stays releasable until it leaves.
   assign releasable = req_valid & req_head & req_ready;
-  assign releasable_port1 = releasable & req_port;
-  assign rel_pick = rel_grant ? lowest(rel_grant_port ? releasable_port1 : releasable & ~req_port) : '0;
+  assign releasable_port[0] = releasable & ~req_port;
+  assign releasable_port[1] = releasable & req_port;
+  assign rel_pick = rel_grant ? rel_candidate[rel_grant_port] : '0;
   assign rel_fire = |rel_pick;
-  assign rel_index = encode(rel_pick);
-  assign rel_group = req_group[rel_index];
-  assign rel_next = req_next[rel_index];
-  assign rel_last = req_tail[rel_index];
+  assign rel_group = rel_candidate_group[rel_grant_port];
+  assign rel_last = |(rel_pick & req_tail);
+
+  always_comb begin
+    rel_next = '0;
+    for (int i = 0; i < ENTRIES; i++) begin
+      rel_next = rel_next | (req_next[i] & {INDEX_W{rel_pick[i]}});
+    end
+  end
+
+  always_comb begin
+    for (int p = 0; p < 2; p++) begin
+      rel_next_candidate[p] = lowest(releasable_port[p] & ~rel_pick);
+      rel_next_candidate_group[p] = '0;
+      for (int i = 0; i < ENTRIES; i++) begin
+        rel_next_candidate_group[p] = rel_next_candidate_group[p] | (req_group[i] & {INDEX_W{rel_next_candidate[p][i]}});
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      rel_candidate <= '0;
+      rel_candidate_group <= '0;
+    end else begin
+      rel_candidate <= rel_next_candidate;
+      rel_candidate_group <= rel_next_candidate_group;
+    end
+  end
 
   always_comb begin
     for (int g = 0; g < ENTRIES; g++) begin
@@ -267,13 +298,20 @@ module rmc_miss_buffer
     end
   end
 
-  // request payload, clocked only when the slot is allocated
+  // The payload and page of a free slot are never read, so the first free
+  // slot takes them for every lookup in E5. The clock gates then wait for
+  // no hit or match result.
+  logic [ENTRIES-1:0] slot_load;
+
+  assign slot_load = e5_lookup ? slot_pick : '0;
+
+  // request payload
   for (genvar i = 0; i < ENTRIES; i++) begin : g_request
     logic request_clock;
 
     rmc_clock_gate u_gate (
       .clk      (clk),
-      .enable   (alloc[i]),
+      .enable   (slot_load[i]),
       .force_on (rst),
       .scan_en  (scan_en),
       .gclk     (request_clock)
@@ -358,14 +396,14 @@ module rmc_miss_buffer
     end
   end
 
-  // group page and entry registers, clocked only when written
+  // group page and entry registers
   for (genvar g = 0; g < ENTRIES; g++) begin : g_group
     logic page_clock;
     logic entry_clock;
 
     rmc_clock_gate u_page_gate (
       .clk      (clk),
-      .enable   (lead[g]),
+      .enable   (slot_load[g]),
       .force_on (rst),
       .scan_en  (scan_en),
       .gclk     (page_clock)
@@ -416,6 +454,18 @@ module rmc_miss_buffer
   end
 
   // release output, reading the group's entry register as it leaves
+  logic [TAG_W-1:0]    pick_tag;
+  logic [OPCODE_W-1:0] pick_opcode;
+
+  always_comb begin
+    pick_tag = '0;
+    pick_opcode = '0;
+    for (int i = 0; i < ENTRIES; i++) begin
+      pick_tag = pick_tag | (req_tag[i] & {TAG_W{rel_pick[i]}});
+      pick_opcode = pick_opcode | (req_opcode[i] & {OPCODE_W{rel_pick[i]}});
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (rst) begin
       rel_valid <= 1'b0;
@@ -426,12 +476,12 @@ module rmc_miss_buffer
       rel_pending <= '0;
     end else begin
       rel_valid <= rel_fire;
-      rel_port <= req_port[rel_index];
-      rel_tag <= req_tag[rel_index];
-      rel_opcode <= req_opcode[rel_index];
+      rel_port <= rel_grant_port;
+      rel_tag <= pick_tag;
+      rel_opcode <= pick_opcode;
       rel_entry <= grp_entry[rel_group];
-      rel_pending[0] <= |(releasable & ~req_port & ~rel_pick);
-      rel_pending[1] <= |(releasable_port1 & ~rel_pick);
+      rel_pending[0] <= |rel_next_candidate[0];
+      rel_pending[1] <= |rel_next_candidate[1];
     end
   end
 
@@ -615,6 +665,7 @@ module rmc_miss_buffer
   one_group_per_page: assert property (@(posedge clk) disable iff (rst !== 1'b0) !(park_lead) || (!page_in_group(e5_page, grp_open, grp_page)));
   one_group_found: assert property (@(posedge clk) disable iff (rst !== 1'b0) !(park) || ((found_groups & (found_groups - 1'b1)) == '0));
   slot_available: assert property (@(posedge clk) disable iff (rst !== 1'b0) !(park) || (|slot_free));
+  release_ready: assert property (@(posedge clk) disable iff (rst !== 1'b0) (rel_pick & ~releasable) == '0);
   release_filled: assert property (@(posedge clk) disable iff (rst !== 1'b0) !(rel_fire) || (grp_filled[rel_group] && grp_open[rel_group]));
   request_group_open: assert property (@(posedge clk) disable iff (rst !== 1'b0) requests_in_open_groups(req_valid, req_group, grp_open));
   merge_open: assert property (@(posedge clk) disable iff (rst !== 1'b0) !(park_merge) || (|(found_groups & grp_open)));
