@@ -1,0 +1,561 @@
+-- Remap bank message model
+
+const
+  PAGES : 2;
+  WAYS : 2;
+  PARKED : 2;
+  SLOTS : 4;
+  GROUPS : 2;
+  READS : 2;
+  FILLS : 2;
+  UPDATES : 1;
+  RESETS : 1;
+  INVALIDATES : 1;
+  ERRORS : 1;
+  STRAYS : 1;
+
+  -- Mutation selector for the failure runs of make model (0 is the design).
+  -- 1 no same-page hold in the dispatch, 2 a fill overwrites an updated
+  -- entry, 3 probes match only hits, 4 fills of cancelled reads survive a
+  -- core reset, 5 a group closes to updates at its last release although
+  -- its SRAM write waits, 6 updates skip groups whose fill has arrived,
+  -- 7 a fill for an updated group is dropped.
+  FAULT : 0;
+
+type
+  Page : scalarset(PAGES);
+  Way : scalarset(WAYS);
+  Slot : scalarset(SLOTS);
+  Group : scalarset(GROUPS);
+  Port : scalarset(2);
+  ReadIndex : scalarset(READS);
+  FillIndex : scalarset(FILLS);
+  Version : 0..UPDATES;
+  Rank : 0..SLOTS-1;
+  Position : 0..PARKED-1;
+  Count : 0..PARKED;
+
+  SlotState : enum { Free, Waiting, Parked };
+
+  -- Waiting is a request accepted at a port and not yet looked up
+  Request : record
+    state : SlotState;
+    port : Port;
+    page : Page;
+    rank : Rank;
+  end;
+
+  Line : record
+    valid : boolean;
+    page : Page;
+    version : Version;
+    tag_error : boolean;
+    entry_error : boolean;
+  end;
+
+  MissGroup : record
+    open : boolean;
+    page : Page;
+    read_sent : boolean;
+    filled : boolean;
+    updated : boolean;
+    write_pending : boolean;
+    entry : Version;
+    members : array [Position] of Slot;
+    count : Count;
+  end;
+
+  Read : record
+    valid : boolean;
+    page : Page;
+  end;
+
+  Fill : record
+    valid : boolean;
+    page : Page;
+    version : Version;
+  end;
+
+  Phase : enum { Running, Draining };
+
+var
+  requests : array [Slot] of Request;
+  lines : array [Way] of Line;
+  groups : array [Group] of MissGroup;
+  reads : array [ReadIndex] of Read;
+  fills : array [FillIndex] of Fill;
+  update : Fill;
+  phase : Phase;
+
+  -- table contents and ghost state of the checks
+  table : array [Page] of Version;
+  applied : array [Page] of Version;
+  answered : array [Page] of Version;
+
+  updates_sent : 0..UPDATES;
+  resets_done : 0..RESETS;
+  invalidates_done : 0..INVALIDATES;
+  errors_done : 0..ERRORS;
+  strays_done : 0..STRAYS;
+
+-- helpers
+
+function live_count() : 0..SLOTS;
+var n : 0..SLOTS;
+begin
+  n := 0;
+  for s : Slot do
+    if requests[s].state != Free then n := n + 1; end;
+  end;
+  return n;
+end;
+
+function parked_count() : 0..SLOTS;
+var n : 0..SLOTS;
+begin
+  n := 0;
+  for s : Slot do
+    if requests[s].state = Parked then n := n + 1; end;
+  end;
+  return n;
+end;
+
+function hit_line(w : Way; p : Page) : boolean;
+begin
+  return lines[w].valid & !lines[w].tag_error & !lines[w].entry_error
+         & lines[w].page = p;
+end;
+
+-- A probe takes a way whose tag field is good and names the page, whatever
+-- its entry field holds, so a fill never adds a second way for the page.
+function holds_page(w : Way; p : Page) : boolean;
+begin
+  if FAULT = 3 then return hit_line(w, p); end;
+  return lines[w].valid & !lines[w].tag_error & lines[w].page = p;
+end;
+
+function cached(p : Page) : boolean;
+begin
+  return exists w : Way do holds_page(w, p) endexists;
+end;
+
+function spare_line(w : Way) : boolean;
+begin
+  return !lines[w].valid | lines[w].tag_error | lines[w].entry_error;
+end;
+
+function open_group(p : Page) : boolean;
+begin
+  return exists g : Group do groups[g].open & groups[g].page = p endexists;
+end;
+
+procedure clear_request(s : Slot);
+var r : Rank;
+begin
+  r := requests[s].rank;
+  undefine requests[s];
+  requests[s].state := Free;
+  for t : Slot do
+    if requests[t].state != Free & requests[t].rank > r then
+      requests[t].rank := requests[t].rank - 1;
+    end;
+  end;
+end;
+
+procedure close_group(g : Group);
+begin
+  undefine groups[g];
+  groups[g].open := false;
+  groups[g].read_sent := false;
+  groups[g].filled := false;
+  groups[g].updated := false;
+  groups[g].write_pending := false;
+  groups[g].count := 0;
+end;
+
+procedure clear_line(w : Way);
+begin
+  undefine lines[w];
+  lines[w].valid := false;
+  lines[w].tag_error := false;
+  lines[w].entry_error := false;
+end;
+
+-- check an answer as it leaves the bank
+procedure answer(s : Slot; v : Version);
+var p : Page;
+begin
+  p := requests[s].page;
+  assert v >= applied[p] "answer older than an applied update";
+  assert v >= answered[p] "answers for a page go back in version";
+  answered[p] := v;
+  clear_request(s);
+end;
+
+startstate "reset"
+begin
+  for s : Slot do
+    undefine requests[s];
+    requests[s].state := Free;
+  end;
+  for w : Way do clear_line(w); end;
+  for g : Group do close_group(g); end;
+  for r : ReadIndex do
+    undefine reads[r];
+    reads[r].valid := false;
+  end;
+  for f : FillIndex do
+    undefine fills[f];
+    fills[f].valid := false;
+  end;
+  undefine update;
+  update.valid := false;
+  phase := Running;
+  for p : Page do
+    table[p] := 0;
+    applied[p] := 0;
+    answered[p] := 0;
+  end;
+  updates_sent := 0;
+  resets_done := 0;
+  invalidates_done := 0;
+  errors_done := 0;
+  strays_done := 0;
+end;
+
+-- accept a request into the port's skid entry
+ruleset q : Port; p : Page do
+  rule "accept"
+    phase = Running
+    & !(exists s : Slot do requests[s].state = Waiting & requests[s].port = q endexists)
+    & (exists s : Slot do requests[s].state = Free endexists)
+  ==>
+  var n : 0..SLOTS;
+  var done : boolean;
+  begin
+    n := live_count();
+    done := false;
+    for s : Slot do
+      if !done & requests[s].state = Free then
+        requests[s].state := Waiting;
+        requests[s].port := q;
+        requests[s].page := p;
+        requests[s].rank := n;
+        done := true;
+      end;
+    end;
+  end;
+end;
+
+-- dispatch and look up, one at a time
+ruleset s : Slot do
+  rule "lookup"
+    requests[s].state = Waiting
+    & parked_count() < PARKED
+    & (FAULT = 1
+       | !(exists t : Slot do
+             requests[t].state = Waiting & requests[t].port != requests[s].port
+             & requests[t].page = requests[s].page & requests[t].rank < requests[s].rank
+           endexists))
+  ==>
+  var p : Page;
+  var done : boolean;
+  begin
+    p := requests[s].page;
+    assert !(exists t : Slot do
+               requests[t].state = Waiting & requests[t].page = p
+               & requests[t].rank < requests[s].rank
+             endexists) "lookup overtakes an older request for its page";
+
+    done := false;
+
+    -- hit
+    for w : Way do
+      if !done & hit_line(w, p) then
+        answer(s, lines[w].version);
+        done := true;
+      end;
+    end;
+
+    -- merge
+    for g : Group do
+      if !done & groups[g].open & groups[g].page = p then
+        assert groups[g].count < PARKED "group overflow";
+        groups[g].members[groups[g].count] := s;
+        groups[g].count := groups[g].count + 1;
+        requests[s].state := Parked;
+        done := true;
+      end;
+    end;
+
+    -- lead a new group
+    for g : Group do
+      if !done & !groups[g].open then
+        groups[g].open := true;
+        groups[g].page := p;
+        groups[g].members[0] := s;
+        groups[g].count := 1;
+        requests[s].state := Parked;
+        done := true;
+      end;
+    end;
+    assert done "no free group";
+  end;
+end;
+
+-- table read for a new group
+ruleset g : Group do
+  rule "send read"
+    groups[g].open & !groups[g].read_sent
+    & (exists r : ReadIndex do !reads[r].valid endexists)
+  ==>
+  var done : boolean;
+  begin
+    done := false;
+    for r : ReadIndex do
+      if !done & !reads[r].valid then
+        reads[r].valid := true;
+        reads[r].page := groups[g].page;
+        done := true;
+      end;
+    end;
+    groups[g].read_sent := true;
+  end;
+end;
+
+-- the table answers reads in any order
+ruleset r : ReadIndex; f : FillIndex do
+  rule "table read"
+    reads[r].valid & !fills[f].valid
+  ==>
+  begin
+    fills[f].valid := true;
+    fills[f].page := reads[r].page;
+    fills[f].version := table[reads[r].page];
+    undefine reads[r];
+    reads[r].valid := false;
+  end;
+end;
+
+-- a fill sets the entry of the group waiting for it, else it is dropped
+procedure take_fill(p : Page; v : Version);
+begin
+  for g : Group do
+    if groups[g].open & groups[g].page = p & !groups[g].filled
+       & !(FAULT = 7 & groups[g].updated) then
+      if !groups[g].updated | FAULT = 2 then
+        groups[g].entry := v;
+      end;
+      groups[g].filled := true;
+      groups[g].write_pending := true;
+    end;
+  end;
+end;
+
+ruleset f : FillIndex do
+  rule "fill"
+    fills[f].valid
+  ==>
+  begin
+    take_fill(fills[f].page, fills[f].version);
+    undefine fills[f];
+    fills[f].valid := false;
+  end;
+end;
+
+-- A stray fill is legal only while no read of its page is open, because
+-- the bank takes any fill of its page as the answer to an open read.
+ruleset p : Page; v : Version do
+  rule "stray fill"
+    strays_done < STRAYS & v <= table[p]
+    & !(exists g : Group do groups[g].open & groups[g].page = p & !groups[g].filled endexists)
+  ==>
+  begin
+    strays_done := strays_done + 1;
+    take_fill(p, v);
+  end;
+end;
+
+-- probe and write of a fill, one SRAM operation
+ruleset g : Group; w : Way do
+  rule "fill write"
+    groups[g].open & groups[g].write_pending
+    & (holds_page(w, groups[g].page)
+       | (!cached(groups[g].page)
+          & (spare_line(w) | !(exists x : Way do spare_line(x) endexists))))
+  ==>
+  begin
+    lines[w].valid := true;
+    lines[w].page := groups[g].page;
+    lines[w].version := groups[g].entry;
+    lines[w].tag_error := false;
+    lines[w].entry_error := false;
+    groups[g].write_pending := false;
+    if groups[g].count = 0 then close_group(g); end;
+  end;
+end;
+
+-- migration engine writes the table, then sends the update
+ruleset p : Page do
+  rule "send update"
+    updates_sent < UPDATES & !update.valid
+  ==>
+  begin
+    table[p] := table[p] + 1;
+    update.valid := true;
+    update.page := p;
+    update.version := table[p];
+    updates_sent := updates_sent + 1;
+  end;
+end;
+
+rule "apply update"
+  update.valid
+==>
+var p : Page;
+begin
+  p := update.page;
+  for g : Group do
+    if groups[g].open & groups[g].page = p
+       & !(FAULT = 5 & groups[g].count = 0)
+       & !(FAULT = 6 & groups[g].filled) then
+      groups[g].entry := update.version;
+      groups[g].updated := true;
+    end;
+  end;
+  for w : Way do
+    if holds_page(w, p) then
+      lines[w].version := update.version;
+      lines[w].entry_error := false;
+    end;
+  end;
+  assert applied[p] <= update.version "updates applied out of order";
+  applied[p] := update.version;
+  undefine update;
+  update.valid := false;
+end;
+
+-- release the oldest request of a filled group
+ruleset g : Group do
+  rule "release"
+    groups[g].open & groups[g].filled & groups[g].count > 0
+  ==>
+  var s : Slot;
+  begin
+    s := groups[g].members[0];
+    assert !(exists t : Slot do
+               requests[t].state != Free & t != s & requests[t].page = requests[s].page
+               & requests[t].rank < requests[s].rank
+             endexists) "release overtakes an older request for its page";
+    answer(s, groups[g].entry);
+    for i : Position do
+      if i + 1 < groups[g].count then
+        groups[g].members[i] := groups[g].members[i + 1];
+      end;
+    end;
+    groups[g].count := groups[g].count - 1;
+    undefine groups[g].members[groups[g].count];
+    if groups[g].count = 0 & !groups[g].write_pending then close_group(g); end;
+  end;
+end;
+
+-- Core reset: the table side is reset with the core, so its reads and the
+-- fills on their way are lost. Requests in flight are never answered.
+rule "core reset"
+  resets_done < RESETS
+==>
+begin
+  resets_done := resets_done + 1;
+  for s : Slot do
+    undefine requests[s];
+    requests[s].state := Free;
+  end;
+  for w : Way do clear_line(w); end;
+  for g : Group do close_group(g); end;
+  for r : ReadIndex do
+    undefine reads[r];
+    reads[r].valid := false;
+  end;
+  if FAULT != 4 then
+    for f : FillIndex do
+      undefine fills[f];
+      fills[f].valid := false;
+    end;
+  end;
+  undefine update;
+  update.valid := false;
+  phase := Running;
+end;
+
+-- invalidate-all closes the ports, drains, then sweeps
+rule "invalidate all"
+  phase = Running & invalidates_done < INVALIDATES
+==>
+begin
+  invalidates_done := invalidates_done + 1;
+  phase := Draining;
+end;
+
+rule "sweep"
+  phase = Draining
+  & live_count() = 0
+  & !(exists g : Group do groups[g].open endexists)
+==>
+begin
+  for w : Way do clear_line(w); end;
+  phase := Running;
+end;
+
+ruleset w : Way; tag : boolean do
+  rule "parity error"
+    errors_done < ERRORS & lines[w].valid
+  ==>
+  begin
+    errors_done := errors_done + 1;
+    if tag then
+      lines[w].tag_error := true;
+    else
+      lines[w].entry_error := true;
+    end;
+  end;
+end;
+
+-- ownership and data
+
+invariant "page in two ways"
+  forall x : Way do forall y : Way do
+    x != y & lines[x].valid & lines[y].valid & !lines[x].tag_error & !lines[y].tag_error
+    -> lines[x].page != lines[y].page
+  endforall endforall;
+
+invariant "cached entry older than an applied update"
+  forall w : Way do
+    hit_line(w, lines[w].page) -> lines[w].version >= applied[lines[w].page]
+  endforall;
+
+invariant "two groups for one page"
+  forall x : Group do forall y : Group do
+    x != y & groups[x].open & groups[y].open -> groups[x].page != groups[y].page
+  endforall endforall;
+
+invariant "parked request outside its group"
+  forall s : Slot do
+    requests[s].state = Parked
+    -> exists g : Group do
+         groups[g].open & groups[g].page = requests[s].page
+         & exists i : Position do i < groups[g].count & groups[g].members[i] = s endexists
+       endexists
+  endforall;
+
+invariant "waiting group without a request"
+  forall g : Group do
+    groups[g].open & !groups[g].filled -> groups[g].count > 0
+  endforall;
+
+-- deadlock
+
+liveness "every request answered"
+  live_count() = 0;
+
+liveness "invalidate-all completes"
+  phase = Running;
