@@ -929,11 +929,11 @@ module rmc_tb;
     wait_cycles(resident_delay + 10);
   endtask
 
-  // a few pages in every bank, at most two per set
+  // a few pages in every bank, one per set, the banks interleaved
   function automatic void pick_hot(input int per_bank, output bit [28:0] pages [$]);
     pages.delete();
-    for (int bank = 0; bank < 8; bank++) begin
-      for (int index = 0; index < per_bank; index++) begin
+    for (int index = 0; index < per_bank; index++) begin
+      for (int bank = 0; bank < 8; bank++) begin
         pages.push_back(fresh_page(bank, (index * 37 + bank * 11) % 256));
       end
     end
