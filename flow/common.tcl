@@ -169,7 +169,7 @@ proc check_macros {} {
 
 # fail on an endpoint that no constraint reaches
 proc check_constrained {} {
-  with_output_to_variable text {check_setup -verbose -unconstrained_endpoints}
+  with_output_to_variable text {check_setup -verbose -unconstrained_endpoints -no_input_delay -no_output_delay}
   if {[string trim $text] ne ""} {
     puts $text
     error "unconstrained endpoints"

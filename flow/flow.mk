@@ -77,7 +77,8 @@ $(1).ENV = LEVEL=$(1) LEVEL_BUILD=$$($(1).BUILD) LEVEL_DIR=$$($(1).DIR) FLOW_DIR
 $(1).SYNTH_ENV = THREADS=$(THREADS) SYNTH_TOP=$$($(1).TOP) SYNTH_OUT=$$($(1).BUILD) \
   SYNTH_LIBS='$(SLOW_LIBS)' SYNTH_MACRO_LIBS='$$($(1).MACRO_SLOW_LIBS)' \
   SYNTH_DONT_USE='$(SYNTH_DONT_USE)' SYNTH_RTL='$$($(1).RTL)' SYNTH_SDC=$$($(1).SDC_FUNC) \
-  SYNTH_BLACKBOXES='$$($(1).BLACKBOXES)' SYNTH_KEEP_MODULES='$$($(1).KEEP_MODULES)'
+  SYNTH_BLACKBOXES='$$($(1).BLACKBOXES)' SYNTH_KEEP_MODULES='$$($(1).KEEP_MODULES)' \
+  SYNTH_PARAMETERS='$$($(1).PARAMETERS)'
 
 # run one place-and-route stage: script, log
 $(1).pnr = @echo "[$(1)] $$(2)" && set -o pipefail && cd $(ROOT) && env $$($(1).ENV) $$(3) $(PNR) \
@@ -178,7 +179,8 @@ $$($(1).BUILD)/reports/place.%.tns.rpt: $$($(1).BUILD)/place.odb $(FLOW_DIR)/tim
 # equivalence of the placed netlist with the RTL, scan held off
 $(1)-equiv: $$($(1).BUILD)/equiv/in/place.v
 	@env $$($(1).SYNTH_ENV) SCAN_ENABLE=$$($(1).SCAN_ENABLE) SCAN_OUTPUTS='$$($(1).SCAN_OUTPUTS)' \
-	  EQUIV_CLOCKS='$$($(1).CLOCKS)' EQUIV_BUDGET=$(EQUIV_BUDGET) $(EQUIV) $$($(1).BUILD)/equiv $$<
+	  EQUIV_CLOCKS='$$($(1).CLOCKS)' EQUIV_RESET=$$($(1).RESET) EQUIV_RESET_CYCLES=$$($(1).RESET_CYCLES) \
+	  EQUIV_HINTS=$$($(1).BUILD)/stages EQUIV_BUDGET=$(EQUIV_BUDGET) $(EQUIV) $$($(1).BUILD)/equiv $$<
 $$($(1).BUILD)/equiv/in/place.v: $$($(1).BUILD)/place.odb $(FLOW_DIR)/equiv_netlist.tcl
 	@mkdir -p $$(@D)
 	@set -o pipefail && cd $(ROOT) && env $$($(1).ENV) EQUIV_STAGE=place EQUIV_NETLIST=$$@ \

@@ -88,7 +88,7 @@ place_pin -pin_name clk -layer $pin_layer -location [list $width [on_track $midd
 # north half: results, releases, table requests, status, control, scan
 set y [expr {$middle + $group_gap + $pin_pitch}]
 set y [place_group {res_valid res_port res_hit res_merge res_tag* res_opcode* res_entry*} $y]
-set y [place_group {rel_grant rel_valid rel_port rel_tag* rel_opcode* rel_entry* rel_pending} $y]
+set y [place_group {rel_grant rel_grant_port rel_valid rel_port rel_tag* rel_opcode* rel_entry* rel_pending*} $y]
 set y [place_group {treq_grant treq_valid treq_page* treq_pending} $y]
 set y [place_group {hold ready idle perr_valid perr_set* perr_way* evt_hit evt_miss evt_merge} $y]
 set y [place_group {rst way_mask* sweep_start} $y]

@@ -25,3 +25,5 @@ rmc_bank.SUPPLY_PIN_LAYER := M6
 # clocks for the equivalence check
 rmc_bank.CLOCKS := clk
 rmc_bank.GDS_ALLOW_EMPTY := fakeram_256x64
+rmc_bank.RESET := rst
+rmc_bank.RESET_CYCLES := 3
