@@ -2,7 +2,10 @@
 
 # Chains 0 to 15 run through the banks. The top's own flops form chains 16 to 18 on clk and
 # chain 19 on reg_clk, so that no chain mixes the two clocks. Each domain's flops are ordered
-# along a serpentine over bands of ten rows and cut into equal chains.
+# along a serpentine over bands of ten rows, from the hub's southwest corner up the spine, and
+# dealt out in turn to its chains. Each chain climbs on every other flop of its share and comes
+# back down on the rest, so that it starts and ends in the hub, beside its scan pins on the west
+# edge.
 set block [ord::get_db_block]
 set band [expr {10 * [[[lindex [$block getRows] 0] getSite] getHeight]}]
 set domains {clk {16 17 18} reg_clk {19}}
@@ -85,10 +88,22 @@ dict for {clock chains} $domains {
     error "no scan flops on $clock"
   }
   set ordered [serpentine [dict get $flops $clock]]
-  set length [expr {([llength $ordered] + [llength $chains] - 1) / [llength $chains]}]
-  set first 0
+  set count [llength $chains]
+  set index 0
   foreach chain $chains {
-    stitch_chain $chain [lrange $ordered $first [expr {$first + $length - 1}]]
-    incr first $length
+    set share {}
+    for {set at $index} {$at < [llength $ordered]} {incr at $count} {
+      lappend share [lindex $ordered $at]
+    }
+    set up {}
+    set down {}
+    foreach {even odd} $share {
+      lappend up $even
+      if {$odd ne ""} {
+        lappend down $odd
+      }
+    }
+    stitch_chain $chain [concat $up [lreverse $down]]
+    incr index
   }
 }
