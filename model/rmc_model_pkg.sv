@@ -489,9 +489,11 @@ package rmc_model_pkg;
   int updates_accepted = 0;
   int updates_applied = 0;
   int updates_base = 0;
+  int sequence_offset = 0;
 
+  // the engine may start from any number after a core reset
   function automatic bit [3:0] next_sequence();
-    return 4'(updates_accepted - updates_base);
+    return 4'(updates_accepted - updates_base + sequence_offset);
   endfunction
 
   function automatic void update_accepted(bit [28:0] page, int version, longint cycle);
@@ -511,7 +513,7 @@ package rmc_model_pkg;
     int applied;
     bit [3:0] number;
     known = updates_applied - updates_base;
-    number = value[3:0];
+    number = 4'(value[3:0] - 4'(sequence_offset));
     if (!value[8]) begin
       if (known != 0) begin
         fail($sformatf("UPD_SEQ not valid after %0d applied updates", known));
@@ -558,6 +560,7 @@ package rmc_model_pkg;
     raise_all_floors(cycle);
     updates_base = updates_accepted;
     updates_applied = updates_accepted;
+    sequence_offset = random_below(16);
     way_mask = 0;
     certain_after = cycle;
     clear_counts();

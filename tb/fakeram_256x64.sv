@@ -46,7 +46,7 @@ module fakeram_256x64 (
       end
     end
     if (bank >= 0 && way >= 0) begin
-      placed[bank][way] = placed[bank][way] + 1;
+      placed[bank * 4 + way] = placed.exists(bank * 4 + way) ? placed[bank * 4 + way] + 1 : 1;
     end else begin
       unplaced = unplaced + 1;
     end
@@ -58,8 +58,7 @@ module fakeram_256x64 (
       if (we_in) begin
         mem[addr_in] <= wd_in;
         if (bank >= 0 && way >= 0) begin
-          shadow[bank][way][addr_in] = wd_in;
-          shadow_written[bank][way][addr_in] = 1'b1;
+          shadow[word_key(bank, way, int'(addr_in))] = wd_in;
         end
       end else begin
         logic [63:0] word;

@@ -20,12 +20,16 @@ package rmc_fault_pkg;
   bit stuck_value = 1'b0;
   int stuck_reads = 0;
 
-  // copy of every word written, for locating a page's way
-  bit [63:0] shadow [8][4][256] = '{default: '0};
-  bit shadow_written [8][4][256] = '{default: '0};
+  // copy of every word written, keyed by {bank, way, set}, for locating a
+  // page's way; associative arrays start empty whatever the start state
+  bit [63:0] shadow [int];
 
-  // instances that found their bank and way
-  int placed [8][4] = '{default: 0};
+  function automatic int word_key(int bank, int way, int set);
+    return bank * 1024 + way * 256 + set;
+  endfunction
+
+  // instances that found their bank and way, keyed by bank * 4 + way
+  int placed [int];
   int unplaced = 0;
 
   function automatic void clear_faults();
@@ -38,7 +42,8 @@ package rmc_fault_pkg;
     int found;
     found = -1;
     for (int way = 0; way < 4; way++) begin
-      if (shadow_written[bank][way][set] && shadow[bank][way][set][29] && shadow[bank][way][set][28:0] == page) begin
+      if (shadow.exists(word_key(bank, way, set)) && shadow[word_key(bank, way, set)][29] &&
+          shadow[word_key(bank, way, set)][28:0] == page) begin
         found = way;
       end
     end

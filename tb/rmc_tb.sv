@@ -218,9 +218,26 @@ module rmc_tb;
   bit bound_on = 1'b0;
   bit [1:0] bound_ports = 2'b11;
   int hit_bound = 40;
-  int release_bound = 120;
+
+  // bound of the interface: 31 cycles from the fill to the release queue,
+  // 46 more per fill or update ahead in the bank, 16 per release of the
+  // port ahead, and 25 per place in the release queue; work ahead is
+  // over-counted from the 200 cycles before the fill
+  longint bank_work [$];
+  longint release_log [2][$];
+
+  function automatic void log_bank_work(int bank);
+    bank_work.push_back(cycle * 8 + bank);
+    while (bank_work.size() > 0 && bank_work[0] / 8 < cycle - 2000) begin
+      void'(bank_work.pop_front());
+    end
+  endfunction
 
   function automatic void check_bound();
+    longint fill;
+    int ahead;
+    int queued;
+    int bound;
     if (!bound_ports[last_port]) begin
       return;
     end
@@ -228,9 +245,32 @@ module rmc_tb;
       fail($sformatf("port %0d hit on page %07h answered %0d cycles after acceptance, bound %0d", last_port, last_page,
                      cycle - last_accept, hit_bound));
     end
-    if (!last_hit && fill_done_cycle.exists(last_page) && cycle - fill_done_cycle[last_page] > release_bound) begin
-      fail($sformatf("port %0d release of page %07h answered %0d cycles after its fill, bound %0d", last_port, last_page,
-                     cycle - fill_done_cycle[last_page], release_bound));
+    if (!last_hit && fill_done_cycle.exists(last_page)) begin
+      fill = fill_done_cycle[last_page];
+      ahead = 0;
+      foreach (bank_work[index]) begin
+        if (bank_work[index] % 8 == page_bank(last_page) && bank_work[index] / 8 >= fill - 200 &&
+            bank_work[index] / 8 < fill) begin
+          ahead = ahead + 1;
+        end
+      end
+      queued = 0;
+      foreach (release_log[last_port][index]) begin
+        if (release_log[last_port][index] > fill) begin
+          queued = queued + 1;
+        end
+      end
+      bound = 31 + 46 * ahead + 16 * queued + 25 * (queued + 1);
+      if (cycle - fill > bound) begin
+        fail($sformatf("port %0d release of page %07h answered %0d cycles after its fill, bound %0d (%0d ahead in the bank, %0d in the port)",
+                       last_port, last_page, cycle - fill, bound, ahead, queued));
+      end
+    end
+    if (!last_hit) begin
+      release_log[last_port].push_back(cycle);
+      while (release_log[last_port].size() > 0 && release_log[last_port][0] < cycle - 2000) begin
+        void'(release_log[last_port].pop_front());
+      end
     end
   endfunction
 
@@ -417,6 +457,7 @@ module rmc_tb;
       if (fill_busy && s_tbl_fill_ready === 1'b1) begin
         fill_accepted(fill_current.page, fill_current_stray, cycle);
         fill_done_cycle[fill_current.page] = cycle;
+        log_bank_work(page_bank(fill_current.page));
         fills_done = fills_done + 1;
         fill_busy = 1'b0;
       end
@@ -424,6 +465,7 @@ module rmc_tb;
       // updates
       if (upd_busy && s_upd_ready === 1'b1) begin
         update_accept_cycle[updates_accepted] = cycle;
+        log_bank_work(page_bank(upd_current.page));
         update_accepted(upd_current.page, upd_current_version, cycle);
         upd_handshakes = upd_handshakes + 1;
         upd_busy = 1'b0;
@@ -856,6 +898,7 @@ module rmc_tb;
     reg_rst_n = 1'b0;
     started = 1'b1;
     wait_cycles(2 * RST_CYCLES);
+    $asserton;
     #(period_ns * 0.3);
     reg_rst_n = 1'b1;
     rst_n = 1'b1;
@@ -1310,8 +1353,7 @@ module rmc_tb;
     wait_quiet(2000, "held port");
     bound_ports = 2'b11;
     bound_on = 1'b0;
-    note($sformatf("every hit answered within %0d cycles and every release within %0d cycles of its fill", hit_bound,
-                   release_bound));
+    note($sformatf("every hit answered within %0d cycles and every release within the bound after its fill", hit_bound));
     check_counters("after streams", 0, 0);
   endtask
 
@@ -1319,6 +1361,8 @@ module rmc_tb;
   task automatic test_invalidate_all();
     bit [28:0] pages [$];
     longint start;
+    int waiting_at_command;
+    int limit;
     bit [31:0] status;
     int first;
     start_up();
@@ -1343,6 +1387,7 @@ module rmc_tb;
       end
       note($sformatf("%0d requests waiting and %0d reads open at the command", waiting.num(), read_open.num()));
       poll_on = 1'b0;
+      waiting_at_command = waiting.num();
       invalidate_started();
       axi_write(REG_CTRL, 32'h3);
       forget_cache();
@@ -1352,10 +1397,17 @@ module rmc_tb;
       if (status[2] != 1'b1 || status[0] != 1'b0) begin
         fail($sformatf("STATUS %08h right after invalidate-all, expected INVALIDATING and not OPEN", status));
       end
-      for (int index = 0; index < 4; index++) begin
-        push_update(pages[random_below(pages.size())]);
+
+      // the interface bounds the drain and sweep without updates; the first
+      // round sends updates during the drain and allows twice the bound
+      limit = table_latency + table_jitter + 2 * waiting_at_command + 500;
+      if (round == 0) begin
+        for (int index = 0; index < 4; index++) begin
+          push_update(pages[random_below(pages.size())]);
+        end
+        limit = 2 * limit;
       end
-      wait_status(32'h7, 32'h3, 350 + SWEEP_CYCLES + 200, "invalidate-all done");
+      wait_status(32'h7, 32'h3, limit, "invalidate-all done");
       note($sformatf("invalidate-all took %0d cycles", cycle - start));
       invalidate_done(cycle);
       stop_traffic();
@@ -1682,9 +1734,11 @@ module rmc_tb;
     if (unplaced != 0) begin
       fail($sformatf("%0d SRAM instances found no bank and way in their path", unplaced));
     end
-    foreach (placed[b, w]) begin
-      if (placed[b][w] != 1) begin
-        fail($sformatf("bank %0d way %0d has %0d SRAM instances", b, w, placed[b][w]));
+    for (int b = 0; b < 8; b++) begin
+      for (int w = 0; w < 4; w++) begin
+        if (!placed.exists(b * 4 + w) || placed[b * 4 + w] != 1) begin
+          fail($sformatf("bank %0d way %0d has %0d SRAM instances", b, w, placed.exists(b * 4 + w) ? placed[b * 4 + w] : 0));
+        end
       end
     end
     table_latency = 30;
@@ -1952,7 +2006,8 @@ module rmc_tb;
       stop_traffic();
       wait_quiet(3000, "update burst");
       wait_updates_applied(2000, "update burst");
-      expect_register(REG_UPD_SEQ, {23'h0, 1'b1, 4'h0, 4'(updates_accepted - updates_base - 1)}, "UPD_SEQ after a burst");
+      expect_register(REG_UPD_SEQ, {23'h0, 1'b1, 4'h0, 4'(updates_accepted - updates_base - 1 + sequence_offset)},
+                      "UPD_SEQ after a burst");
       check_counters("after update burst", 0, drops);
     end
 
@@ -2190,6 +2245,9 @@ module rmc_tb;
 
   // run
   initial begin
+    // the design's assertions start once the first reset has reached it,
+    // since a random start state is no reset
+    $assertoff;
     rst_n = 1'b0;
     reg_rst_n = 1'b0;
     scan_en = 1'b0;
