@@ -923,7 +923,9 @@ module rmc_tb;
       reg_resets = reg_resets + 1;
     end
     wait_cycles(clk_cycles);
-    #(period_ns * 0.1);
+
+    // release at the same phase, so the pulse lasts exactly its cycles
+    #(period_ns * fraction);
     rst_n = 1'b1;
     reg_rst_n = 1'b1;
   endtask
