@@ -966,9 +966,9 @@ module rmc_tb;
   endtask
 
   // cache a set of pages: miss each once and let the fills settle
-  task automatic warm(input bit [28:0] pages [$], input string what);
+  task automatic warm(input bit [28:0] pages [$], input string what, input int port = -1);
     foreach (pages[index]) begin
-      send(index % 2, pages[index]);
+      send(port < 0 ? index % 2 : port, pages[index]);
     end
     wait_quiet(20000, what);
     wait_cycles(resident_delay + 10);
@@ -2057,7 +2057,10 @@ module rmc_tb;
     int latency;
     start_up();
     pick_hot(2, pages);
-    warm(pages, "warm");
+
+    // warm through port 0 alone, so that the first bank conflict after
+    // reset is the one below
+    warm(pages, "warm", 0);
     for (int bank = 0; bank < 8; bank++) begin
       latency_min[bank] = 1000;
       latency_max[bank] = 0;
@@ -2120,6 +2123,9 @@ module rmc_tb;
         fail($sformatf("bank conflict answered after %0d and %0d cycles, expected 9 and 10", latency, mark));
       end else begin
         overall_min = latency == 9 ? 0 : 1;
+        if (round == 0 && overall_min != 0) begin
+          fail("port 1 won the first bank conflict after reset");
+        end
         if (round > 0 && overall_min == overall_max) begin
           fail($sformatf("port %0d won two bank conflicts in a row", overall_min));
         end
