@@ -184,7 +184,6 @@ module rmc_tb;
   int idle_percent = 0;
   bit [28:0] hot_pages [$];
   bit [28:0] recent_misses [$];
-  int target_bank = -1;
 
   // response ports: 0 always ready, 1 random, 2 held
   int ready_mode [2];
@@ -286,7 +285,6 @@ module rmc_tb;
   update_t upd_current;
   int upd_current_version = 0;
   longint upd_handshakes = 0;
-  longint update_accept_cycle [int];
 
   // register port state
   bit write_lock = 1'b0;
@@ -335,11 +333,7 @@ module rmc_tb;
     end else if (recent_misses.size() > 0 && chance(repeat_percent)) begin
       item.page = recent_misses[random_below(recent_misses.size())];
     end else begin
-      if (target_bank >= 0) begin
-        item.page = fresh_page(target_bank, random_below(256));
-      end else begin
-        item.page = fresh_page_anywhere();
-      end
+      item.page = fresh_page_anywhere();
       recent_misses.push_back(item.page);
       if (recent_misses.size() > 24) begin
         void'(recent_misses.pop_front());
@@ -464,7 +458,6 @@ module rmc_tb;
 
       // updates
       if (upd_busy && s_upd_ready === 1'b1) begin
-        update_accept_cycle[updates_accepted] = cycle;
         log_bank_work(page_bank(upd_current.page));
         update_accepted(upd_current.page, upd_current_version, cycle);
         upd_handshakes = upd_handshakes + 1;
@@ -2301,8 +2294,8 @@ module rmc_tb;
     $display("rmc_tb: test %s seed %0d period %0.3f ns", test_name, seed, period_ns);
     run_test();
     if (errors == 0) begin
-      $display("rmc_tb: %0d requests answered, %0d table reads, %0d updates, %0d core and %0d register resets",
-               total_answers, reads_seen, upd_handshakes, core_resets, reg_resets);
+      $display("rmc_tb: %0d requests answered, %0d table reads, %0d updates, %0d UPD_SEQ polls, %0d core and %0d register resets",
+               total_answers, reads_seen, upd_handshakes, polls_done, core_resets, reg_resets);
       $display("BENCH PASS");
     end else begin
       $display("rmc_tb: %0d errors", errors);
