@@ -101,39 +101,34 @@ module rmc_bank
   always_ff @(posedge clk) begin
     if (rst_q) begin
       lkp_valid_q <= 1'b0;
-      lkp_port_q <= 1'b0;
-      lkp_page_q <= '0;
-      lkp_tag_q <= '0;
-      lkp_opcode_q <= '0;
       rel_grant_q <= 1'b0;
-      rel_grant_port_q <= 1'b0;
       treq_grant_q <= 1'b0;
       fill_valid_q <= 1'b0;
-      fill_page_q <= '0;
-      fill_entry_q <= '0;
       upd_valid_q <= 1'b0;
-      upd_page_q <= '0;
-      upd_entry_q <= '0;
       way_mask_q <= '0;
       sweep_start_q <= 1'b0;
     end else begin
       lkp_valid_q <= lkp_valid;
-      lkp_port_q <= lkp_port;
-      lkp_page_q <= lkp_page;
-      lkp_tag_q <= lkp_tag;
-      lkp_opcode_q <= lkp_opcode;
       rel_grant_q <= rel_grant;
-      rel_grant_port_q <= rel_grant_port;
       treq_grant_q <= treq_grant;
       fill_valid_q <= fill_valid;
-      fill_page_q <= fill_page;
-      fill_entry_q <= fill_entry;
       upd_valid_q <= upd_valid;
-      upd_page_q <= upd_page;
-      upd_entry_q <= upd_entry;
       way_mask_q <= way_mask;
       sweep_start_q <= sweep_start;
     end
+  end
+
+  // data beside a valid takes no reset
+  always_ff @(posedge clk) begin
+    lkp_port_q <= lkp_port;
+    lkp_page_q <= lkp_page;
+    lkp_tag_q <= lkp_tag;
+    lkp_opcode_q <= lkp_opcode;
+    rel_grant_port_q <= rel_grant_port;
+    fill_page_q <= fill_page;
+    fill_entry_q <= fill_entry;
+    upd_page_q <= upd_page;
+    upd_entry_q <= upd_entry;
   end
 
   // lookup pipeline and SRAM access

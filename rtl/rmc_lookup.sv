@@ -250,8 +250,6 @@ module rmc_lookup
       job_found <= 1'b0;
       job_done <= 1'b0;
       victim_pointer <= '0;
-      job_tag_parity <= 1'b0;
-      job_entry_parity <= 1'b0;
     end else begin
       job_done <= 1'b0;
       case (job_state)
@@ -269,8 +267,6 @@ module rmc_lookup
           job_state <= JOB_DECIDE;
         end
         JOB_DECIDE: begin
-          job_tag_parity <= ~^job_page;
-          job_entry_parity <= ^job_entry;
           job_way <= job_update ? lowest_way(holds_ways) : chosen_way;
           job_victim <= ~job_update & ~|holds_ways & ~|damaged_ways & ~|empty_ways;
           job_found <= |holds_ways;
@@ -294,6 +290,13 @@ module rmc_lookup
           job_state <= JOB_IDLE;
         end
       endcase
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (job_state == JOB_DECIDE) begin
+      job_tag_parity <= ~^job_page;
+      job_entry_parity <= ^job_entry;
     end
   end
 
@@ -356,56 +359,47 @@ module rmc_lookup
     if (rst) begin
       e4_lookup <= 1'b0;
       e4_probe <= 1'b0;
-      e4_page <= '0;
-      e4_port <= 1'b0;
-      e4_tag <= '0;
-      e4_opcode <= '0;
-      e4_set <= '0;
       e4_usable <= '0;
     end else begin
       e4_lookup <= lkp_valid;
       e4_probe <= probe_issue;
-      e4_page <= lkp_valid ? lkp_page : job_page;
-      e4_port <= lkp_port;
-      e4_tag <= lkp_tag;
-      e4_opcode <= lkp_opcode;
-      e4_set <= lkp_valid ? lkp_set : job_set;
       e4_usable <= way_usable & {WAYS{lkp_valid | probe_issue}};
     end
   end
 
-  // E5: compare and parity of the four ways
+  always_ff @(posedge clk) begin
+    e4_page <= lkp_valid ? lkp_page : job_page;
+    e4_port <= lkp_port;
+    e4_tag <= lkp_tag;
+    e4_opcode <= lkp_opcode;
+    e4_set <= lkp_valid ? lkp_set : job_set;
+  end
+
+  // E5: compare and parity of the four ways, used only where e5_usable is set
   always_ff @(posedge clk) begin
     if (rst) begin
       e5_lookup <= 1'b0;
       e5_probe <= 1'b0;
-      e5_page <= '0;
-      e5_port <= 1'b0;
-      e5_tag <= '0;
-      e5_opcode <= '0;
-      e5_set <= '0;
       e5_usable <= '0;
-      e5_match <= '0;
-      e5_valid_bit <= '0;
-      e5_tag_bad <= '0;
-      e5_entry_bad <= '0;
-      e5_entry <= '0;
     end else begin
       e5_lookup <= e4_lookup;
       e5_probe <= e4_probe;
-      e5_page <= e4_page;
-      e5_port <= e4_port;
-      e5_tag <= e4_tag;
-      e5_opcode <= e4_opcode;
-      e5_set <= e4_set;
       e5_usable <= e4_usable;
-      for (int w = 0; w < WAYS; w++) begin
-        e5_match[w] <= sram_rdata[w][PAGE_W] & (sram_rdata[w][PAGE_W-1:0] == e4_page);
-        e5_valid_bit[w] <= sram_rdata[w][PAGE_W];
-        e5_tag_bad[w] <= ^sram_rdata[w][PAGE_W+1:0];
-        e5_entry_bad[w] <= ^sram_rdata[w][63:32];
-        e5_entry[w] <= sram_rdata[w][32+ENTRY_W-1:32];
-      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    e5_page <= e4_page;
+    e5_port <= e4_port;
+    e5_tag <= e4_tag;
+    e5_opcode <= e4_opcode;
+    e5_set <= e4_set;
+    for (int w = 0; w < WAYS; w++) begin
+      e5_match[w] <= sram_rdata[w][PAGE_W] & (sram_rdata[w][PAGE_W-1:0] == e4_page);
+      e5_valid_bit[w] <= sram_rdata[w][PAGE_W];
+      e5_tag_bad[w] <= ^sram_rdata[w][PAGE_W+1:0];
+      e5_entry_bad[w] <= ^sram_rdata[w][63:32];
+      e5_entry[w] <= sram_rdata[w][32+ENTRY_W-1:32];
     end
   end
 
@@ -422,40 +416,40 @@ module rmc_lookup
   always_ff @(posedge clk) begin
     if (rst) begin
       res_valid <= 1'b0;
-      res_port <= 1'b0;
       res_hit <= 1'b0;
       res_merge <= 1'b0;
-      res_tag <= '0;
-      res_opcode <= '0;
-      res_entry <= '0;
       evt_hit <= 1'b0;
       evt_miss <= 1'b0;
       evt_merge <= 1'b0;
     end else begin
       res_valid <= e5_lookup;
-      res_port <= e5_port;
       res_hit <= e5_hit;
       res_merge <= park_merge;
-      res_tag <= e5_tag;
-      res_opcode <= e5_opcode;
-      res_entry <= e5_hit ? hit_entry : '0;
       evt_hit <= e5_hit;
       evt_miss <= e5_lookup & ~e5_hit & ~park_merge;
       evt_merge <= park_merge;
     end
   end
 
+  always_ff @(posedge clk) begin
+    res_port <= e5_port;
+    res_tag <= e5_tag;
+    res_opcode <= e5_opcode;
+    res_entry <= hit_entry;
+  end
+
   // parity report from lookups and probes
   always_ff @(posedge clk) begin
     if (rst) begin
       perr_valid <= 1'b0;
-      perr_set <= '0;
-      perr_way <= '0;
     end else begin
       perr_valid <= |damaged_ways;
-      perr_set <= e5_set;
-      perr_way <= way_index(lowest_way(damaged_ways));
     end
+  end
+
+  always_ff @(posedge clk) begin
+    perr_set <= e5_set;
+    perr_way <= way_index(lowest_way(damaged_ways));
   end
 
   assign busy = lkp_valid | e4_lookup | e4_probe | e5_lookup | e5_probe | (job_state != JOB_IDLE) | job_done | sweep_active | way_sweep_active;

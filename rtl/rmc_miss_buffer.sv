@@ -323,17 +323,10 @@ module rmc_miss_buffer
     logic [OPCODE_W-1:0] opcode_q;
 
     always_ff @(posedge request_clock) begin
-      if (rst) begin
-        group_q <= '0;
-        port_q <= 1'b0;
-        tag_q <= '0;
-        opcode_q <= '0;
-      end else begin
-        group_q <= new_group;
-        port_q <= e5_port;
-        tag_q <= e5_tag;
-        opcode_q <= e5_opcode;
-      end
+      group_q <= new_group;
+      port_q <= e5_port;
+      tag_q <= e5_tag;
+      opcode_q <= e5_opcode;
     end
 
     assign req_group[i] = group_q;
@@ -421,19 +414,11 @@ module rmc_miss_buffer
     logic [ENTRY_W-1:0] entry_q;
 
     always_ff @(posedge page_clock) begin
-      if (rst) begin
-        page_q <= '0;
-      end else begin
-        page_q <= e5_page;
-      end
+      page_q <= e5_page;
     end
 
     always_ff @(posedge entry_clock) begin
-      if (rst) begin
-        entry_q <= '0;
-      end else begin
-        entry_q <= svc_entry;
-      end
+      entry_q <= svc_entry;
     end
 
     assign grp_page[g] = page_q;
@@ -444,13 +429,14 @@ module rmc_miss_buffer
   always_ff @(posedge clk) begin
     if (rst) begin
       alloc_ahead <= 1'b0;
-      alloc_ahead_slot <= '0;
-      alloc_ahead_index <= '0;
     end else begin
       alloc_ahead <= park_lead;
-      alloc_ahead_slot <= slot_pick;
-      alloc_ahead_index <= slot_index;
     end
+  end
+
+  always_ff @(posedge clk) begin
+    alloc_ahead_slot <= slot_pick;
+    alloc_ahead_index <= slot_index;
   end
 
   // release output, reading the group's entry register as it leaves
@@ -469,33 +455,43 @@ module rmc_miss_buffer
   always_ff @(posedge clk) begin
     if (rst) begin
       rel_valid <= 1'b0;
-      rel_port <= 1'b0;
-      rel_tag <= '0;
-      rel_opcode <= '0;
-      rel_entry <= '0;
       rel_pending <= '0;
     end else begin
       rel_valid <= rel_fire;
-      rel_port <= rel_grant_port;
-      rel_tag <= pick_tag;
-      rel_opcode <= pick_opcode;
-      rel_entry <= grp_entry[rel_group];
       rel_pending[0] <= |rel_next_candidate[0];
       rel_pending[1] <= |rel_next_candidate[1];
     end
+  end
+
+  always_ff @(posedge clk) begin
+    rel_port <= rel_grant_port;
+    rel_tag <= pick_tag;
+    rel_opcode <= pick_opcode;
+    rel_entry <= grp_entry[rel_group];
   end
 
   // table read output
   always_ff @(posedge clk) begin
     if (rst) begin
       treq_valid <= 1'b0;
-      treq_page <= '0;
       treq_pending <= 1'b0;
     end else begin
       treq_valid <= |treq_pick;
-      treq_page <= grp_page[encode(treq_pick)];
       treq_pending <= |(grp_treq & ~treq_pick);
     end
+  end
+
+  logic [PAGE_W-1:0] pick_page;
+
+  always_comb begin
+    pick_page = '0;
+    for (int g = 0; g < ENTRIES; g++) begin
+      pick_page = pick_page | (grp_page[g] & {PAGE_W{treq_pick[g]}});
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    treq_page <= pick_page;
   end
 
   // fill and update queues
@@ -568,8 +564,6 @@ module rmc_miss_buffer
     if (rst) begin
       svc_state <= SVC_IDLE;
       svc_update <= 1'b0;
-      svc_page <= '0;
-      svc_entry <= '0;
       svc_match <= '0;
       svc_index <= '0;
       svc_matched <= 1'b0;
@@ -580,12 +574,10 @@ module rmc_miss_buffer
           if (take_update) begin
             svc_state <= SVC_MATCH;
             svc_update <= 1'b1;
-            {svc_page, svc_entry} <= upd_head;
             last_update <= 1'b1;
           end else if (take_fill) begin
             svc_state <= SVC_MATCH;
             svc_update <= 1'b0;
-            {svc_page, svc_entry} <= fill_head;
             last_update <= 1'b0;
           end
         end
@@ -594,9 +586,6 @@ module rmc_miss_buffer
           svc_state <= SVC_APPLY;
         end
         SVC_APPLY: begin
-          if (fill_of_updated) begin
-            svc_entry <= updated_entry;
-          end
           svc_index <= svc_hit_index;
           svc_matched <= |svc_hits;
           svc_state <= job_start ? SVC_JOB : SVC_IDLE;
@@ -610,6 +599,17 @@ module rmc_miss_buffer
           svc_state <= SVC_IDLE;
         end
       endcase
+    end
+  end
+
+  // page and entry of the fill or update in service
+  always_ff @(posedge clk) begin
+    if (take_update) begin
+      {svc_page, svc_entry} <= upd_head;
+    end else if (take_fill) begin
+      {svc_page, svc_entry} <= fill_head;
+    end else if (svc_state == SVC_APPLY && fill_of_updated) begin
+      svc_entry <= updated_entry;
     end
   end
 

@@ -25,11 +25,15 @@ module rmc_service_queue #(
 
   // store arrivals
   always_ff @(posedge clk) begin
+    if (push) begin
+      slots[write_pointer] <= push_data;
+    end
+  end
+
+  always_ff @(posedge clk) begin
     if (rst) begin
-      slots <= '0;
       write_pointer <= '0;
     end else if (push) begin
-      slots[write_pointer] <= push_data;
       write_pointer <= write_pointer + 1'b1;
     end
   end
