@@ -75,7 +75,7 @@ module rmc_bank
 
   assign scan_out = '0;
 
-  // input registers at the pins
+  // register every input at the pins
   logic                rst_q;
   logic                lkp_valid_q;
   logic                lkp_port_q;
@@ -118,7 +118,7 @@ module rmc_bank
     end
   end
 
-  // data beside a valid takes no reset
+  // register data beside a valid, without reset
   always_ff @(posedge clk) begin
     lkp_port_q <= lkp_port;
     lkp_page_q <= lkp_page;
@@ -131,7 +131,7 @@ module rmc_bank
     upd_entry_q <= upd_entry;
   end
 
-  // lookup pipeline and SRAM access
+  // run the lookup pipeline and the SRAM access
   logic                          job_start;
   logic                          job_update;
   logic [PAGE_W-1:0]             job_page;
@@ -202,7 +202,7 @@ module rmc_bank
     .busy        (lookup_busy)
   );
 
-  // parked misses, groups, fills and updates
+  // park misses, serve fills and updates
   rmc_miss_buffer #(
     .ENTRIES (PARKED_ENTRIES)
   ) u_miss_buffer (
@@ -250,7 +250,7 @@ module rmc_bank
     .busy           (buffer_busy)
   );
 
-  // one SRAM per way
+  // give each way its SRAM
   for (genvar w = 0; w < WAYS; w++) begin : g_way
     rmc_sram_256x64 u_sram (
       .clk   (clk),
@@ -262,7 +262,7 @@ module rmc_bank
     );
   end
 
-  // idle once nothing is parked, queued or in flight
+  // report idle once nothing is parked, queued or in flight
   always_ff @(posedge clk) begin
     if (rst_q) begin
       idle <= 1'b0;

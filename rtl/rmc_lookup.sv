@@ -98,7 +98,7 @@ module rmc_lookup
   assign lkp_set = page_set(lkp_page);
   assign job_set = page_set(job_page);
 
-  // way enables and re-enable sweep
+  // track the usable ways
   logic [WAYS-1:0]  way_need;
   logic [WAYS-1:0]  way_usable;
   logic             way_sweep_active;
@@ -136,7 +136,7 @@ module rmc_lookup
     end
   end
 
-  // init and invalidate sweep
+  // sweep every set after reset and on command
   logic             sweep_active;
   logic [SET_W-1:0] sweep_set;
   logic             sweep_issue;
@@ -164,7 +164,7 @@ module rmc_lookup
     end
   end
 
-  // SRAM work sequencer
+  // sequence the SRAM work
   job_state_t      job_state;
   logic            sram_free;
   logic            probe_issue;
@@ -199,7 +199,7 @@ module rmc_lookup
   logic [WAYS-1:0]     e5_entry_bad;
   logic [WAYS-1:0][ENTRY_W-1:0] e5_entry;
 
-  // per-way outcome of the read in E5
+  // classify the ways read in E5
   logic [WAYS-1:0] hit_ways;
   logic [WAYS-1:0] hit_way;
   logic [WAYS-1:0] holds_ways;
@@ -317,7 +317,7 @@ module rmc_lookup
     end
   end
 
-  // SRAM address, enables and data
+  // drive the SRAM address, enables and data
   logic [SET_W-1:0] common_set;
   logic [63:0]      common_wdata;
 
@@ -354,7 +354,7 @@ module rmc_lookup
     end
   end
 
-  // E4: address captured in the SRAM
+  // capture E4 with the SRAM address
   always_ff @(posedge clk) begin
     if (rst) begin
       e4_lookup <= 1'b0;
@@ -375,7 +375,7 @@ module rmc_lookup
     e4_set <= lkp_valid ? lkp_set : job_set;
   end
 
-  // E5: compare and parity of the four ways, used only where e5_usable is set
+  // compare and check parity of the four ways at E5, used only where e5_usable is set
   always_ff @(posedge clk) begin
     if (rst) begin
       e5_lookup <= 1'b0;
@@ -403,7 +403,7 @@ module rmc_lookup
     end
   end
 
-  // E6: way select and result
+  // select the way and register the result at E6
   logic [ENTRY_W-1:0] hit_entry;
 
   always_comb begin
@@ -438,7 +438,7 @@ module rmc_lookup
     res_entry <= hit_entry;
   end
 
-  // parity report from lookups and probes
+  // report parity errors of lookups and probes
   always_ff @(posedge clk) begin
     if (rst) begin
       perr_valid <= 1'b0;
@@ -454,7 +454,7 @@ module rmc_lookup
 
   assign busy = lkp_valid | e4_lookup | e4_probe | e5_lookup | e5_probe | (job_state != JOB_IDLE) | job_done | sweep_active | way_sweep_active;
 
-  // lookups own the SRAM cycle, so the sequencer never writes under one
+  // check that the sequencer never writes under a lookup
   job_write_check: assert property (@(posedge clk) disable iff (rst !== 1'b0) !(write_issue) || (!lkp_valid));
   job_start_check: assert property (@(posedge clk) disable iff (rst !== 1'b0) !(job_start) || (job_state == JOB_IDLE));
 

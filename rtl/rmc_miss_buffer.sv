@@ -133,7 +133,7 @@ module rmc_miss_buffer
   logic [INDEX_W-1:0]                 svc_index;
   logic                               svc_matched;
 
-  // page match against the lookup in E4, registered at E5
+  // match the E4 lookup's page against the open groups
   logic [ENTRIES-1:0]                 lookup_match;
   logic                               same_ahead;
   logic                               alloc_ahead;
@@ -264,7 +264,7 @@ module rmc_miss_buffer
   assign svc_hit_index = encode(svc_match);
   assign write_finish = (svc_state == SVC_JOB) & ~svc_update & job_done;
 
-  // request flags and links
+  // update request flags and links
   always_ff @(posedge clk) begin
     if (rst) begin
       req_valid <= '0;
@@ -305,7 +305,7 @@ module rmc_miss_buffer
 
   assign slot_load = e5_lookup ? slot_pick : '0;
 
-  // request payload
+  // store the request payload
   for (genvar i = 0; i < ENTRIES; i++) begin : g_request
     logic request_clock;
 
@@ -335,7 +335,7 @@ module rmc_miss_buffer
     assign req_opcode[i] = opcode_q;
   end
 
-  // group flags
+  // update group flags
   logic [ENTRIES-1:0] treq_pick;
   logic [ENTRIES-1:0] group_close;
 
@@ -389,7 +389,7 @@ module rmc_miss_buffer
     end
   end
 
-  // group page and entry registers
+  // store group pages and entries
   for (genvar g = 0; g < ENTRIES; g++) begin : g_group
     logic page_clock;
     logic entry_clock;
@@ -425,7 +425,7 @@ module rmc_miss_buffer
     assign grp_entry[g] = entry_q;
   end
 
-  // allocation seen by the next lookup
+  // pass the allocation to the next lookup
   always_ff @(posedge clk) begin
     if (rst) begin
       alloc_ahead <= 1'b0;
@@ -439,7 +439,7 @@ module rmc_miss_buffer
     alloc_ahead_index <= slot_index;
   end
 
-  // release output, reading the group's entry register as it leaves
+  // send a release, reading the group's entry register as it leaves
   logic [TAG_W-1:0]    pick_tag;
   logic [OPCODE_W-1:0] pick_opcode;
 
@@ -470,7 +470,7 @@ module rmc_miss_buffer
     rel_entry <= grp_entry[rel_group];
   end
 
-  // table read output
+  // send a table read
   always_ff @(posedge clk) begin
     if (rst) begin
       treq_valid <= 1'b0;
@@ -494,7 +494,7 @@ module rmc_miss_buffer
     treq_page <= pick_page;
   end
 
-  // fill and update queues
+  // queue fills and updates
   logic                        fill_waiting;
   logic [PAGE_W+ENTRY_W-1:0]   fill_head;
   logic                        upd_waiting;
@@ -532,7 +532,7 @@ module rmc_miss_buffer
     .head      (upd_head)
   );
 
-  // service sequence: take one, match its page, apply it, then its SRAM work
+  // take a fill or an update, match its page, apply it, then do its SRAM work
   logic [ENTRIES-1:0] svc_page_match;
 
   always_comb begin
@@ -602,7 +602,7 @@ module rmc_miss_buffer
     end
   end
 
-  // page and entry of the fill or update in service
+  // hold the page and entry in service
   always_ff @(posedge clk) begin
     if (take_update) begin
       {svc_page, svc_entry} <= upd_head;
@@ -647,7 +647,7 @@ module rmc_miss_buffer
 
   assign busy = |req_valid | |grp_open | fill_valid | upd_valid | fill_waiting | upd_waiting | (svc_state != SVC_IDLE) | upd_finish | upd_done;
 
-  // invariants
+  // check invariants
   function automatic logic page_in_group(input logic [PAGE_W-1:0] page, input logic [ENTRIES-1:0] open, input logic [ENTRIES-1:0][PAGE_W-1:0] pages);
     page_in_group = 1'b0;
     for (int g = 0; g < ENTRIES; g++) begin

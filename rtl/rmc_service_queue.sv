@@ -55,7 +55,7 @@ module rmc_service_queue #(
     end
   end
 
-  // credits keep the queue from overflowing
+  // check that credits keep the queue from overflowing
   overflow_check: assert property (@(posedge clk) disable iff (rst !== 1'b0) !(push) || ((count < (POINTER_W + 1)'(DEPTH)) || pop));
   underflow_check: assert property (@(posedge clk) disable iff (rst !== 1'b0) !(pop) || (not_empty));
 
