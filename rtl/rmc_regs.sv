@@ -108,11 +108,7 @@ module rmc_regs (
   end
 
   always_ff @(posedge reg_clk) begin
-    if (reg_rst) begin
-      cmd_addr_q <= '0;
-      cmd_data_q <= '0;
-      cmd_strb_q <= '0;
-    end else if (wr_accept) begin
+    if (wr_accept) begin
       cmd_addr_q <= axi_awaddr[11:2];
       cmd_data_q <= axi_wdata;
       cmd_strb_q <= axi_wstrb;
@@ -160,15 +156,19 @@ module rmc_regs (
     if (reg_rst) begin
       rd_ready_q <= 1'b0;
       rvalid_q <= 1'b0;
-      axi_rdata <= '0;
     end else begin
       rd_ready_q <= axi_arvalid & ~rd_ready_q & ~rvalid_q;
       if (rd_accept) begin
         rvalid_q <= 1'b1;
-        axi_rdata <= read_word;
       end else if (axi_rready) begin
         rvalid_q <= 1'b0;
       end
+    end
+  end
+
+  always_ff @(posedge reg_clk) begin
+    if (rd_accept) begin
+      axi_rdata <= read_word;
     end
   end
 
@@ -307,8 +307,6 @@ module rmc_regs (
       upd_drop_q <= '0;
       upd_applied_q <= '0;
       perr_valid_q <= '0;
-      perr_set_q <= '0;
-      perr_way_q <= '0;
     end else begin
       lookup_q <= evt_lookup;
       hit_q <= evt_hit;
@@ -318,9 +316,12 @@ module rmc_regs (
       upd_drop_q <= evt_upd_drop;
       upd_applied_q <= evt_upd_applied;
       perr_valid_q <= perr_valid;
-      perr_set_q <= perr_set;
-      perr_way_q <= perr_way;
     end
+  end
+
+  always_ff @(posedge clk) begin
+    perr_set_q <= perr_set;
+    perr_way_q <= perr_way;
   end
 
   // Register the number of events of each kind before adding it, to keep

@@ -183,14 +183,14 @@ module rmc_table_port (
   always_ff @(posedge clk) begin
     if (rst) begin
       head_valid_q <= 1'b0;
-      head_page_q <= '0;
-    end else begin
-      if (head_free) begin
-        head_valid_q <= queue_filled;
-      end
-      if (queue_pop) begin
-        head_page_q <= queue_page[queue_rd_ptr[QUEUE_PTR_W-1:0]];
-      end
+    end else if (head_free) begin
+      head_valid_q <= queue_filled;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (queue_pop) begin
+      head_page_q <= queue_page[queue_rd_ptr[QUEUE_PTR_W-1:0]];
     end
   end
 
@@ -200,12 +200,14 @@ module rmc_table_port (
   always_ff @(posedge clk) begin
     if (rst) begin
       out_valid_q <= 1'b0;
-      req_word_q <= '0;
     end else if (out_load) begin
       out_valid_q <= head_valid_q;
-      if (head_valid_q) begin
-        req_word_q <= cfg_table_base[ADDR_W-1:3] + (ADDR_W-3)'(head_page_q);
-      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (out_load && head_valid_q) begin
+      req_word_q <= cfg_table_base[ADDR_W-1:3] + (ADDR_W-3)'(head_page_q);
     end
   end
 
@@ -264,11 +266,7 @@ module rmc_table_port (
   end
 
   always_ff @(posedge clk) begin
-    if (rst) begin
-      fill_bank <= '0;
-      fill_page <= '0;
-      fill_entry <= '0;
-    end else if (fill_issue) begin
+    if (fill_issue) begin
       fill_bank <= hold_bank;
       fill_page <= hold_page_q;
       fill_entry <= hold_entry_q;

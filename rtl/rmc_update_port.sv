@@ -277,16 +277,16 @@ module rmc_update_port (
   always_ff @(posedge clk) begin
     if (rst) begin
       upd_out_valid <= 1'b0;
-      upd_out_bank <= '0;
-      upd_out_page <= '0;
-      upd_out_entry <= '0;
     end else begin
       upd_out_valid <= issue;
-      if (issue) begin
-        upd_out_bank <= hold_bank;
-        upd_out_page <= hold_page_q;
-        upd_out_entry <= hold_entry_q;
-      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (issue) begin
+      upd_out_bank <= hold_bank;
+      upd_out_page <= hold_page_q;
+      upd_out_entry <= hold_entry_q;
     end
   end
 
