@@ -192,6 +192,12 @@ Answer bounds
 The bounds below hold while the response port is ready and no hit waits in its response queue.
 A hit stream on the port does not lengthen them.
 
+* A hit is answered within 13 cycles of its handshake when no same-page wait applies and its
+  bank does not hold: the 9 cycles of the pipeline, one for a request ahead of it in its skid
+  buffer, one lost bank conflict for each of the two (the winner alternates) and one withheld
+  slot (one in 16 cycles at most). A bank holds while a fill or update waits 12 cycles for the
+  SRAM, which can add up to 20 cycles for each such fill or update, and while its free parked
+  entries are few.
 * A release at the head of its port's release queue leaves within 25 cycles: 16 cycles of
   waiting, one to ask the dispatch to withhold a request of the port, 7 for the freed response
   cycle to reach the response register, and one for the handshake. A release that enters the
