@@ -78,11 +78,12 @@ The following rules complete the list above.
 * Data outputs (``rspN_data``, ``tbl_req_addr``, ``axi_rdata``) are undefined while their
   ``valid`` is 0, after a reset in particular. Every ``valid`` and ``ready`` output is defined
   from the first edge of the reset on.
-* The first cycle in which a port can complete a handshake after a reset ends is the cycle
-  after its registered ``ready`` (or ``valid``) rises. For the request ports that is after the
-  init sweep and ``CTRL.ENABLE``. For the table, update and response ports it is about three
-  core cycles after ``rst_n`` rises, and for AXI4-Lite about three ``reg_clk`` cycles after
-  ``reg_rst_n`` rises (two synchronizer stages and the ready register).
+* The first handshake after a reset ends can complete at the third rising edge of the port's
+  clock after the pin rises, or at the fourth when the first synchronizer stage misses the rise:
+  two edges for the synchronizer and one for the registered ``ready``. This holds for
+  ``tbl_fill_ready`` and ``upd_ready`` after ``rst_n``, and for ``axi_arready`` after
+  ``reg_rst_n`` (an AXI4-Lite write also needs the core out of reset). The request ports open
+  only after the init sweep and ``CTRL.ENABLE``.
 
 Request ports
 -------------
