@@ -51,10 +51,11 @@ set_input_delay {*}$register_clock -min 0 $register_inputs
 set_output_delay {*}$register_clock -max 2500 $register_outputs
 set_output_delay {*}$register_clock -min 0 $register_outputs
 
-# asynchronous resets
-# With test_mode at 1 the tester drives the resets straight to the registers, but not in step
-# with a clock edge. The raw pins also gate the ports' ready and valid outputs combinationally.
-# Every path from them is bounded to one core period without clock latency and has no hold
-# check. The pins get no input delay, so the bound alone times them.
-set_max_delay 889 -ignore_clock_latency -from [get_ports {rst_n reg_rst_n}]
-set_false_path -hold -from [get_ports {rst_n reg_rst_n}]
+# resets
+# With test_mode at 1 the synchronizers are bypassed and the tester drives rst_n and
+# reg_rst_n straight to the registers, in step with its clock like any other input, so both
+# are timed against their clocks with the shift budget.
+set_input_delay {*}$core_clock -max 2500 [get_ports rst_n]
+set_input_delay {*}$core_clock -min 0 [get_ports rst_n]
+set_input_delay {*}$register_clock -max 2500 [get_ports reg_rst_n]
+set_input_delay {*}$register_clock -min 0 [get_ports reg_rst_n]
