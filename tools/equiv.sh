@@ -3,7 +3,8 @@
 #
 # Usage: equiv.sh FOLDER NETLIST
 # Reads SYNTH_TOP, SYNTH_RTL, SYNTH_LIBS, SYNTH_MACRO_LIBS, SCAN_OUTPUTS,
-# SCAN_ENABLE, EQUIV_CLOCKS, EQUIV_BUDGET and THREADS from the environment.
+# SCAN_ENABLE, EQUIV_CLOCKS, EQUIV_RESET, EQUIV_RESET_CYCLES, EQUIV_HINTS,
+# EQUIV_BUDGET and THREADS from the environment.
 # The checker refuses links and inputs in its own folder, so it runs in
 # the real path of FOLDER with its inputs in FOLDER/in.
 
@@ -15,18 +16,37 @@ mkdir -p "$folder/in"
 cd "$folder"
 cp "$netlist" in/net.v
 
+# the synthesis stages guide the search; nothing in them is believed
+rm -rf in/stages
+if [[ -n ${EQUIV_HINTS:-} && -d ${EQUIV_HINTS} ]]; then
+  cp -r "${EQUIV_HINTS}" in/stages
+fi
+
 # reference without the scan outputs
 remove=()
 for port in $(printf '%s\n' ${SCAN_OUTPUTS} | sed 's/\[.*//' | sort -u); do
   remove+=(--remove-port "$port")
+done
+parameters=()
+for parameter in ${SYNTH_PARAMETERS:-}; do
+  parameters+=(-G "$parameter")
 done
 libs=()
 for lib in ${SYNTH_LIBS} ${SYNTH_MACRO_LIBS}; do
   libs+=(--lib "$lib")
 done
 echo "equivalence: writing the reference of ${SYNTH_TOP}"
-(cd "$OLDPWD" && gatesyn ref --top "${SYNTH_TOP}" "${libs[@]}" "${remove[@]}" \
+(cd "$OLDPWD" && gatesyn ref --top "${SYNTH_TOP}" "${libs[@]}" "${remove[@]}" "${parameters[@]}" \
   --threads "${THREADS}" --findings "$folder/in/ref.found" -o "$folder/in/ref.v" ${SYNTH_RTL})
+
+# An x of the RTL (a read past the end of an array) may take any value in
+# the netlist, as sign-off's checks take it too; say where they are.
+golden_x=free
+if grep -q '^x ' in/ref.found; then
+  golden_x=dont_care
+  echo "equivalence: the RTL has x values, which match any value:"
+  grep -E '^(x |warning .*pass the end)' in/ref.found | sed 's/^/  /'
+fi
 
 liberty=$(printf "'%s', " ${SYNTH_LIBS} ${SYNTH_MACRO_LIBS})
 clocks=$(printf "'%s', " ${EQUIV_CLOCKS})
@@ -38,15 +58,20 @@ verilog_design1_top: '${SYNTH_TOP}'
 verilog_design2_top: '${SYNTH_TOP}'
 liberty_files: [${liberty%, }]
 mode: replace
-golden_x: free
+golden_x: ${golden_x}
 coarse_cells: true
 clock: [${clocks%, }]
 constants: {${SCAN_ENABLE}: 0}
+reset: {${EQUIV_RESET}: 1}
+reset_cycles: ${EQUIV_RESET_CYCLES}
 report_json: 'report.json'
 log_file: 'equiv.log'
 budget_wall_s: ${EQUIV_BUDGET}
 threads: ${THREADS}
 JOB
+if [[ -d in/stages ]]; then
+  echo "hints: ['in/stages']" >> job.yaml
+fi
 
 echo "equivalence: checking $2 against the RTL"
 status=0
