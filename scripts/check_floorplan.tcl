@@ -63,12 +63,12 @@ verdict utilization [expr {$utilization >= $least && $utilization <= $most}] \
   [format "%.1f%% of the core, target %.0f%% to %.0f%%" [expr {100 * $utilization}] \
     [expr {100 * $least}] [expr {100 * $most}]]
 
-# macro count and orientation
+# macro count and orientation, by master or instance name
 foreach {pattern count orientation} [target macros] {
   set found 0
   set wrong {}
   foreach inst $macros {
-    if {![string match $pattern [[$inst getMaster] getName]]} {
+    if {![string match $pattern [[$inst getMaster] getName]] && ![string match $pattern [$inst getName]]} {
       continue
     }
     incr found
@@ -84,7 +84,7 @@ foreach {pattern count orientation} [target macros] {
 foreach {pattern edge count} [target macro_edges] {
   set found 0
   foreach inst $macros {
-    if {![string match $pattern [[$inst getMaster] getName]]} {
+    if {![string match $pattern [[$inst getMaster] getName]] && ![string match $pattern [$inst getName]]} {
       continue
     }
     set box [$inst getBBox]
@@ -99,9 +99,10 @@ foreach {pattern edge count} [target macro_edges] {
   verdict "macro edge $pattern" [expr {$found == $count}] "$found against the $edge edge, target $count"
 }
 
-# channels between macro columns
+# channels between macros side by side, at least and at most
 set least_gap [target channel]
-set narrow {}
+set most_gap [expr {[dict exists $targets channel_max] ? [dict get $targets channel_max] : ""}]
+set wrong {}
 foreach first $macros {
   foreach second $macros {
     set a [$first getBBox]
@@ -110,13 +111,27 @@ foreach first $macros {
       continue
     }
     set gap [um [expr {[$b xMin] - [$a xMax]}]]
-    if {$gap > 0 && $gap < $least_gap} {
-      lappend narrow [format "%s to %s %.2f um" [$first getName] [$second getName] $gap]
+    if {$gap <= 0} {
+      continue
+    }
+    # only the nearest neighbour to the east counts
+    set nearer 0
+    foreach third $macros {
+      set c [$third getBBox]
+      if {[$c xMin] >= [$a xMax] && [$c xMin] < [$b xMin] && [$c yMax] > [$a yMin] && [$a yMax] > [$c yMin]} {
+        set nearer 1
+      }
+    }
+    if {$nearer} {
+      continue
+    }
+    if {$gap < $least_gap || ($most_gap ne "" && $gap > $most_gap)} {
+      lappend wrong [format "%s to %s %.2f um" [$first getName] [$second getName] $gap]
     }
   }
 }
-verdict channels [expr {[llength $narrow] == 0}] \
-  "target at least $least_gap um between macros side by side[expr {[llength $narrow] ? ": [join $narrow {, }]" : ""}]"
+verdict channels [expr {[llength $wrong] == 0}] \
+  "target [expr {$most_gap ne "" ? "$least_gap to $most_gap" : "at least $least_gap"}] um between macros side by side[expr {[llength $wrong] ? ": [join $wrong {, }]" : ""}]"
 
 # keep-outs: no standard cell within the halo of a macro
 lassign [target halo] halo_x halo_y
