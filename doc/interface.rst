@@ -383,12 +383,31 @@ port or SRAM cycle. "Free" means that either order can be seen, and both are cor
 AXI4-Lite
 ---------
 
-The register port is an AXI4-Lite slave on ``reg_clk`` with 12-bit addresses and 32-bit data:
-``axi_awvalid``, ``axi_awready``, ``axi_awaddr[11:0]``, ``axi_wvalid``, ``axi_wready``,
-``axi_wdata[31:0]``, ``axi_wstrb[3:0]``, ``axi_bvalid``, ``axi_bready``, ``axi_bresp[1:0]``,
-``axi_arvalid``, ``axi_arready``, ``axi_araddr[11:0]``, ``axi_rvalid``, ``axi_rready``,
-``axi_rdata[31:0]``, ``axi_rresp[1:0]``. Responses are always OKAY. Unmapped addresses read 0
-and ignore writes. Byte strobes apply to every writable register.
+The register port is an AXI4-Lite slave on ``reg_clk`` with 12-bit addresses and 32-bit data.
+Responses are always OKAY. Unmapped addresses read 0 and ignore writes. Byte strobes apply to
+every writable register.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Channel
+     - Signals from the master
+     - Signals to the master
+   * - Write address
+     - ``axi_awvalid``, ``axi_awaddr[11:0]``
+     - ``axi_awready``
+   * - Write data
+     - ``axi_wvalid``, ``axi_wdata[31:0]``, ``axi_wstrb[3:0]``
+     - ``axi_wready``
+   * - Write response
+     - ``axi_bready``
+     - ``axi_bvalid``, ``axi_bresp[1:0]``
+   * - Read address
+     - ``axi_arvalid``, ``axi_araddr[11:0]``
+     - ``axi_arready``
+   * - Read data
+     - ``axi_rready``
+     - ``axi_rvalid``, ``axi_rdata[31:0]``, ``axi_rresp[1:0]``
 
 A write is taken when address and data are both valid. ``axi_awready`` and ``axi_wready`` rise
 together for one cycle, one ``reg_clk`` cycle after both valids, so you may raise either valid
