@@ -50,7 +50,7 @@ FILL_CELLS := $(foreach vt,$(VT_TAGS),FILLERxp5_ASAP7_75t_$(vt) FILLER_ASAP7_75t
 
 upper = $(if $(filter func,$(1)),FUNC,SHIFT)
 
-FLOW_COMMON := $(FLOW_DIR)/common.tcl $(FLOW_DIR)/flow.mk
+FLOW_COMMON := $(FLOW_DIR)/common.tcl tools/tools.mk
 STAMP := $(FLOW_DIR)/stamp.sh
 
 .PHONY: FORCE synth place cts route gds ci-flow ci-equiv ci-floorplan
@@ -94,7 +94,7 @@ gds: $(1)-gds
 # synthesis
 $(1)-synth: $$($(1).BUILD)/synth.v
 $$($(1).BUILD)/synth.stamp: FORCE
-	@$(STAMP) $$@ "$$($(1).SYNTH_ENV)" $$($(1).RTL) $$($(1).SDC_FUNC) $(SYNTH_SCRIPT) $(FLOW_DIR)/flow.mk
+	@$(STAMP) $$@ "$$($(1).SYNTH_ENV)" $$($(1).RTL) $$($(1).SDC_FUNC) $(SYNTH_SCRIPT) tools/tools.mk
 $$($(1).BUILD)/synth.v: $$($(1).BUILD)/synth.stamp
 	@mkdir -p $$($(1).BUILD)/logs
 	@echo "[$(1)] synthesis"
