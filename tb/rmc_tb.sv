@@ -216,9 +216,11 @@ module rmc_tb;
   // answer bounds for the starvation test
   bit bound_on = 1'b0;
   bit [1:0] bound_ports = 2'b11;
-  int hit_bound = 40;
+  int hit_bound = 13;
 
-  // bound of the interface: 31 cycles from the fill to the release queue,
+  // bounds of the interface: a hit within 13 cycles and 20 more for each
+  // fill or update of its bank around its wait; a release 31 cycles from
+  // the fill to the release queue,
   // 46 more per fill or update ahead in the bank, 16 per release of the
   // port ahead, and 25 per place in the release queue; work ahead is
   // over-counted from the 200 cycles before the fill
@@ -240,9 +242,18 @@ module rmc_tb;
     if (!bound_ports[last_port]) begin
       return;
     end
-    if (last_hit && cycle - last_accept > hit_bound) begin
-      fail($sformatf("port %0d hit on page %07h answered %0d cycles after acceptance, bound %0d", last_port, last_page,
-                     cycle - last_accept, hit_bound));
+    if (last_hit) begin
+      ahead = 0;
+      foreach (bank_work[index]) begin
+        if (bank_work[index] % 8 == page_bank(last_page) && bank_work[index] / 8 >= last_accept - 100) begin
+          ahead = ahead + 1;
+        end
+      end
+      bound = hit_bound + 20 * ahead;
+      if (cycle - last_accept > bound) begin
+        fail($sformatf("port %0d hit on page %07h answered %0d cycles after acceptance, bound %0d (%0d fills and updates in its bank)",
+                       last_port, last_page, cycle - last_accept, bound, ahead));
+      end
     end
     if (!last_hit && fill_done_cycle.exists(last_page)) begin
       fill = fill_done_cycle[last_page];
@@ -567,6 +578,79 @@ module rmc_tb;
     end
     fill_taken_last = tbl_fill_valid === 1'b1 && s_tbl_fill_ready === 1'b1;
     update_taken_last = upd_valid === 1'b1 && s_upd_ready === 1'b1;
+  end
+
+  // the first fill or update after rst_n rises, offered from the rise,
+  // completes at the third or fourth edge
+  longint rise_cycle = -1;
+  bit fill_offered_at_rise = 1'b0;
+  bit update_offered_at_rise = 1'b0;
+
+  always @(posedge rst_n) begin
+    if (started) begin
+      rise_cycle = cycle;
+      fill_offered_at_rise = fill_busy;
+      update_offered_at_rise = upd_busy;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (rise_cycle >= 0 && rst_n === 1'b1) begin
+      if (fill_offered_at_rise && tbl_fill_valid === 1'b1) begin
+        if (s_tbl_fill_ready === 1'b1 && cycle < rise_cycle + 3) begin
+          fail($sformatf("fill taken at edge %0d after rst_n rose, earlier than the third", cycle - rise_cycle));
+        end
+        if (s_tbl_fill_ready === 1'b1 || cycle >= rise_cycle + 4) begin
+          if (s_tbl_fill_ready !== 1'b1) begin
+            fail("fill offered from the rise of rst_n not taken by the fourth edge");
+          end
+          note($sformatf("fill offered across the reset taken at edge %0d after rst_n rose", cycle - rise_cycle));
+          fill_offered_at_rise = 1'b0;
+        end
+      end
+      if (update_offered_at_rise && upd_valid === 1'b1) begin
+        if (s_upd_ready === 1'b1 && cycle < rise_cycle + 3) begin
+          fail($sformatf("update taken at edge %0d after rst_n rose, earlier than the third", cycle - rise_cycle));
+        end
+        if (s_upd_ready === 1'b1 || cycle >= rise_cycle + 4) begin
+          if (s_upd_ready !== 1'b1) begin
+            fail("update offered from the rise of rst_n not taken by the fourth edge");
+          end
+          note($sformatf("update offered across the reset taken at edge %0d after rst_n rose", cycle - rise_cycle));
+          update_offered_at_rise = 1'b0;
+        end
+      end
+    end
+  end
+
+  // the first read after reg_rst_n rises, offered from the rise, is taken
+  // at the third or fourth reg_clk edge
+  int reg_edges_since_rise = -1;
+  bit read_offered_at_rise = 1'b0;
+
+  always @(posedge reg_rst_n) begin
+    if (started) begin
+      reg_edges_since_rise = 0;
+      read_offered_at_rise = axi_arvalid === 1'b1;
+    end
+  end
+
+  always @(posedge reg_clk) begin
+    if (reg_edges_since_rise >= 0 && reg_rst_n === 1'b1) begin
+      reg_edges_since_rise = reg_edges_since_rise + 1;
+      if (read_offered_at_rise) begin
+        if (s_axi_arready === 1'b1 && reg_edges_since_rise < 3) begin
+          fail($sformatf("read taken at reg_clk edge %0d after reg_rst_n rose, earlier than the third", reg_edges_since_rise));
+        end
+        if (s_axi_arready === 1'b1 || reg_edges_since_rise >= 4) begin
+          if (s_axi_arready !== 1'b1) begin
+            fail("read offered from the rise of reg_rst_n not taken by the fourth reg_clk edge");
+          end
+          note($sformatf("read offered across the reset taken at reg_clk edge %0d after reg_rst_n rose", reg_edges_since_rise));
+          read_offered_at_rise = 1'b0;
+        end
+      end
+    end
   end
 
   // outputs while a reset is low: no handshake can complete
