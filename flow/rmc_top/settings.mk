@@ -31,3 +31,4 @@ rmc_top.SCAN_OUTPUTS := scan_out[16] scan_out[17] scan_out[18] scan_out[19]
 rmc_top.PLACE_DENSITY := 0.45
 rmc_top.ROUTING_LAYERS := M2-M7
 rmc_top.CLOCK_LAYERS := M4-M7
+rmc_top.SUPPLY_PIN_LAYER := M9

@@ -16,3 +16,7 @@ $(BUILD)/rmc_top/synth.stamp: $(rmc_top.MACRO_SLOW_LIBS)
 ci-top-synth:
 	$(MAKE) rmc_bank-abstract
 	$(MAKE) rmc_top-synth
+
+# floorplan targets in CI
+.PHONY: ci-floorplan
+ci-floorplan: rmc_top-check-floorplan

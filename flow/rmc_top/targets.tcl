@@ -1,0 +1,31 @@
+# Top level floorplan targets
+
+set targets [dict create]
+
+# outline bounding box, from the bank abstract of 103.572 x 105.3 um
+dict set targets outline {243.216 528.93}
+
+# cells, taps and banks over the core once placed
+dict set targets utilization {0.60 0.80}
+
+# banks by row, even ones in R0 against the west edge, odd ones in MY against the east edge
+dict set targets macros {u_bank[0246] 4 R0 u_bank[1357] 4 MY}
+dict set targets macro_edges {u_bank[0246] west 4 u_bank[1357] east 4}
+
+# The two banks of a row stand across the spine, about 36 um apart.
+dict set targets channel 36.0
+dict set targets channel_max 37.0
+dict set targets halo {2.0 2.0}
+
+# pins by interface, clocks at the foot of the spine near the middle of the south edge
+dict set targets pins {req* south M5 rsp* south M5 clk south M5 reg_clk south M5 upd* north M5 * west M4}
+dict set targets clock_pins {clk 2.0 reg_clk 2.0}
+dict set targets supply_pins M9
+
+# layers
+dict set targets routing {M2 M7}
+dict set targets supply_top M9
+
+# The top's own chains: 16 to 18 on clk, 19 on reg_clk alone, so their lengths differ by design.
+dict set targets chains {{scan_in[16] scan_out[16]} {scan_in[17] scan_out[17]} {scan_in[18] scan_out[18]} {scan_in[19] scan_out[19]}}
+dict set targets chain_spread 2500
