@@ -1503,6 +1503,21 @@ module rmc_tb;
       wait_updates_applied(2000, "updates around invalidate-all");
       wait_cycles(resident_delay);
     end
+
+    // a second command while the first is in progress is ignored: one sweep
+    note("invalidate-all issued twice");
+    invalidate_started();
+    axi_write(REG_CTRL, 32'h3);
+    forget_cache();
+    start = cycle;
+    axi_write(REG_CTRL, 32'h3);
+    wait_status(32'h7, 32'h3, SWEEP_CYCLES + 200, "invalidate-all issued twice");
+    note($sformatf("invalidate-all issued twice took %0d cycles", cycle - start));
+    invalidate_done(cycle);
+    foreach (pages[index]) begin
+      send(index % 2, pages[index]);
+    end
+    wait_quiet(3000, "lookups after the second invalidate-all");
     check_counters("after invalidate-all", 0, -1);
   endtask
 
