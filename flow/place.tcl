@@ -7,7 +7,8 @@ level_step place
 
 set_routing_layers -signal $::env(ROUTING_LAYERS) -clock $::env(CLOCK_LAYERS)
 
-# repair slew, capacitance and fanout, then legalize
+# buffer every port, then repair slew, capacitance and fanout, and legalize
+buffer_ports -inputs -outputs
 estimate_parasitics -placement
 repair_design
 global_connect
