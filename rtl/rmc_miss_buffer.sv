@@ -442,13 +442,16 @@ module rmc_miss_buffer
   // send a release, reading the group's entry register as it leaves
   logic [TAG_W-1:0]    pick_tag;
   logic [OPCODE_W-1:0] pick_opcode;
+  logic [ENTRY_W-1:0]  pick_entry;
 
   always_comb begin
     pick_tag = '0;
     pick_opcode = '0;
+    pick_entry = '0;
     for (int i = 0; i < ENTRIES; i++) begin
       pick_tag = pick_tag | (req_tag[i] & {TAG_W{rel_pick[i]}});
       pick_opcode = pick_opcode | (req_opcode[i] & {OPCODE_W{rel_pick[i]}});
+      pick_entry = pick_entry | (grp_entry[i] & {ENTRY_W{rel_group == INDEX_W'(i)}});
     end
   end
 
@@ -467,7 +470,7 @@ module rmc_miss_buffer
     rel_port <= rel_grant_port;
     rel_tag <= pick_tag;
     rel_opcode <= pick_opcode;
-    rel_entry <= grp_entry[rel_group];
+    rel_entry <= pick_entry;
   end
 
   // send a table read
