@@ -17,7 +17,15 @@ foreach lib [concat $::env(VIEW_LIBS) $::env(MACRO_SLOW_LIBS)] {
 }
 read_db $::build/$stage.odb
 source $::env(PLATFORM_DIR)/setRC.tcl
-estimate_parasitics -placement
+
+# take the extracted wires of a routed stage, else estimate them; behind
+# the tree the port budgets count from the mean clock arrival
+if {[file exists $::build/$stage.spef]} {
+  read_spef $::build/$stage.spef
+  set ::clock_tree_built 1
+} else {
+  estimate_parasitics -placement
+}
 
 # Time from constraints without the driving cells, which the view would
 # otherwise count into every arc.

@@ -15,4 +15,5 @@ report_stage_timing final
 
 save_stage final
 save_def final
+write_spef $::build/final.spef
 write_verilog -remove_cells [concat [list $::env(TAP_CELL)] $::env(FILL_CELLS)] $::build/final.v

@@ -3,6 +3,7 @@
 FLOW_DIR := flow
 VIEWER ?= openroad
 KLAYOUT ?= klayout
+FLOW_HOME ?= /opt/orfs/flow
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
 
@@ -60,6 +61,7 @@ FORCE:
 # .MACRO_LEFS, .MACRO_SLOW_LIBS and the rest in flow/LEVEL/settings.mk.
 define level_rules
 $(1).BUILD := $(BUILD)/$(1)
+$(1).ABSTRACT_STAGE ?= place
 $(1).DIR := $(FLOW_DIR)/$(1)
 
 $(1).ENV = LEVEL=$(1) LEVEL_BUILD=$$($(1).BUILD) LEVEL_DIR=$$($(1).DIR) FLOW_DIR=$(FLOW_DIR) \
@@ -203,8 +205,8 @@ $(1)-abstract: $$(foreach corner,SS TT FF,$$($(1).BUILD)/abstract/$$($(1).TOP)_$
 $$($(1).BUILD)/abstract/views.sdc: $$($(1).SDC_FUNC)
 	@mkdir -p $$(@D)
 	@grep -v '^set_driving_cell' $$< > $$@
-$$($(1).BUILD)/abstract/$$($(1).TOP)_%.lib: $$($(1).BUILD)/place.odb $$($(1).BUILD)/abstract/views.sdc $(FLOW_DIR)/abstract.tcl
-	@set -o pipefail && cd $(ROOT) && env $$($(1).ENV) ABSTRACT_STAGE=place VIEW_CORNER=$$* \
+$$($(1).BUILD)/abstract/$$($(1).TOP)_%.lib: $$($(1).BUILD)/$$($(1).ABSTRACT_STAGE).odb $$($(1).BUILD)/abstract/views.sdc $(FLOW_DIR)/abstract.tcl
+	@set -o pipefail && cd $(ROOT) && env $$($(1).ENV) ABSTRACT_STAGE=$$($(1).ABSTRACT_STAGE) VIEW_CORNER=$$* \
 	  VIEW_LIBS='$$(call corner_libs,$$*)' VIEW_SDC=$$($(1).BUILD)/abstract/views.sdc \
 	  $(PNR) -log $$($(1).BUILD)/logs/abstract.$$*.log $(FLOW_DIR)/abstract.tcl | $(PROGRESS)
 
