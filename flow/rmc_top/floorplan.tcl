@@ -119,14 +119,33 @@ stage_log [format "die %.3f x %.3f um, notch %.3f x %.3f um, hub %.3f x %.3f um,
   [um $die_width] [um $die_height] [um [expr {$die_width - $notch_left}]] [um $notch_top] \
   [um $notch_left] [um $bank_base] [um $channel]]
 
-# The L-shaped outline gets no rows in the notch and a placement blockage over it. Routing
-# obstructions on every layer keep wires out too, the power grid included, because the
-# router and the grid take the outline's bounding box.
+# The L-shaped outline gets no rows in the notch, a placement blockage and an obstruction on
+# every layer over it, so no cell, pin or wire of the top can land there. Check that it did,
+# and obstruct any routing layer that it left open.
 set notch_box [list $notch_left 0 $die_width $notch_top]
-foreach layer [$tech getLayers] {
-  if {[$layer getType] eq "ROUTING"} {
-    odb::dbObstruction_create $block $layer {*}$notch_box
+set obstructed {}
+foreach obstruction [$block getObstructions] {
+  set box [$obstruction getBBox]
+  if {[$box xMin] <= $notch_left && [$box yMin] <= 0 && [$box xMax] >= $die_width && [$box yMax] >= $notch_top} {
+    lappend obstructed [[$box getTechLayer] getName]
   }
+}
+foreach layer [$tech getLayers] {
+  if {[$layer getType] eq "ROUTING" && [$layer getName] ni $obstructed} {
+    odb::dbObstruction_create $block $layer {*}$notch_box
+    stage_log "notch obstructed on [$layer getName]"
+  }
+}
+set blocked 0
+foreach blockage [$block getBlockages] {
+  set box [$blockage getBBox]
+  if {[$box xMin] <= $notch_left && [$box yMin] <= 0 && [$box xMax] >= $die_width && [$box yMax] >= $notch_top} {
+    incr blocked
+  }
+}
+if {$blocked == 0} {
+  odb::dbBlockage_create $block {*}$notch_box
+  stage_log "notch blocked for placement"
 }
 
 # place the banks
