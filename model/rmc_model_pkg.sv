@@ -2,7 +2,7 @@
 
 package rmc_model_pkg;
 
-  // run status
+  // count errors
   int errors = 0;
   int error_limit = 40;
   longint now = 0;
@@ -18,7 +18,7 @@ package rmc_model_pkg;
     $display("cycle %0d: %s", now, message);
   endfunction
 
-  // seeded generator, so that both simulators draw the same stream
+  // draw from a seeded generator, so that both simulators see one stream
   longint unsigned rng_state = 64'h2545F4914F6CDD1D;
 
   function automatic void seed_random(int seed);
@@ -46,7 +46,7 @@ package rmc_model_pkg;
     return random_below(100) < percent;
   endfunction
 
-  // page hash
+  // hash a page to its bank and set
   function automatic bit [10:0] page_hash(bit [28:0] page);
     return page[10:0] ^ page[21:11] ^ {4'b0000, page[28:22]};
   endfunction
@@ -73,7 +73,7 @@ package rmc_model_pkg;
     return page;
   endfunction
 
-  // pages already handed out, so that a fresh page is never reused
+  // remember the pages handed out, so that a fresh page is never reused
   bit page_used [bit [28:0]];
 
   function automatic bit [28:0] fresh_page(int bank, int set);
@@ -94,7 +94,7 @@ package rmc_model_pkg;
     return fresh_page(random_below(8), random_below(256));
   endfunction
 
-  // table entry {mapped, tier, frame} at reset of the table, unique per page
+  // give each page a unique table entry {mapped, tier, frame} to start
   function automatic bit [30:0] initial_entry(bit [28:0] page);
     bit [27:0] frame;
     bit [1:0] tier;
@@ -105,7 +105,7 @@ package rmc_model_pkg;
     return {mapped, tier, frame};
   endfunction
 
-  // table versions, keyed by {page, index}
+  // keep every version of the table, keyed by {page, index}
   int version_count [bit [28:0]];
   bit [30:0] version_entry [bit [44:0]];
 
@@ -154,8 +154,8 @@ package rmc_model_pkg;
     return entry;
   endfunction
 
-  // oldest version that an answer may still carry, per page; a raise
-  // takes effect on the cycle after it was seen
+  // keep the oldest version that an answer may still carry, per page; a
+  // raise takes effect on the cycle after it was seen
   int floor_version [bit [28:0]];
   int floor_pending [bit [28:0]];
   longint floor_pending_cycle [bit [28:0]];
@@ -189,7 +189,7 @@ package rmc_model_pkg;
     end
   endfunction
 
-  // requests waiting for their answer, keyed by {port, tag}
+  // hold the requests waiting for their answer, keyed by {port, tag}
   typedef struct {
     bit [28:0] page;
     bit [6:0] opcode;
@@ -204,7 +204,7 @@ package rmc_model_pkg;
   longint serial_next = 0;
   int tags_in_use [bit [12:0]];
 
-  // what the marked requests of a directed test saw
+  // record what the marked requests of a directed test saw
   longint mark_accept [int];
   longint mark_answer [int];
   int mark_port [int];
@@ -212,18 +212,18 @@ package rmc_model_pkg;
   int mark_version [int];
   longint mark_serial [int];
 
-  // the answer just taken
+  // describe the answer just taken
   bit [28:0] last_page;
   bit last_hit;
   longint last_accept;
   int last_port;
 
-  // order per port
+  // track the order per port
   longint last_hit_serial [2];
   longint last_miss_serial [bit [29:0]];
   int last_miss_version [bit [29:0]];
 
-  // residency since the last invalidation
+  // track residency since the last invalidation
   int cache_epoch = 0;
   longint fill_cycle [bit [28:0]];
   longint first_fill_cycle [bit [28:0]];
@@ -234,10 +234,10 @@ package rmc_model_pkg;
   longint certain_after = 0;
   bit [31:0] way_mask = 0;
 
-  // outstanding table reads by page
+  // track outstanding table reads by page
   longint read_open [bit [28:0]];
 
-  // counts since reset or clear
+  // count events since reset or clear
   longint count_lookups = 0;
   longint count_hits = 0;
   longint count_miss_answers = 0;
@@ -273,7 +273,7 @@ package rmc_model_pkg;
     return set_pages[set_key(page)] <= enabled_ways(page_bank(page));
   endfunction
 
-  // tags are unique among the requests of a port that wait for answers
+  // keep tags unique among the requests of a port that wait for answers
   bit [11:0] tag_next [2];
 
   function automatic bit [11:0] take_tag(int port);
@@ -316,7 +316,7 @@ package rmc_model_pkg;
     end
   endfunction
 
-  // newest version at or above the floor that carries this entry, or -1
+  // find the newest version at or above the floor with this entry, or -1
   function automatic int match_version(bit [28:0] page, bit [30:0] entry, int floor);
     int found;
     found = -1;
@@ -350,7 +350,7 @@ package rmc_model_pkg;
     hit = data[49];
     entry = {data[50], data[29:28], data[27:0]};
 
-    // format
+    // check the format
     if (data[48:42] != request.opcode) begin
       fail($sformatf("port %0d tag %03h: opcode %02h, expected %02h", port, tag, data[48:42], request.opcode));
     end
@@ -358,7 +358,7 @@ package rmc_model_pkg;
       fail($sformatf("port %0d tag %03h: reserved bits %04h", port, tag, data[63:51]));
     end
 
-    // entry against the table versions
+    // check the entry against the table versions
     floor = floor_at(request.page, cycle);
     version = match_version(request.page, entry, floor);
     if (version < 0) begin
@@ -371,8 +371,8 @@ package rmc_model_pkg;
       end
     end
 
-    // hit bit: a hit needs a fill before the lookup read the SRAM, at
-    // least five cycles before its answer
+    // check the hit bit: a hit needs a fill before the lookup read the
+    // SRAM, at least five cycles before its answer
     if (hit && request.epoch == cache_epoch &&
         (!first_fill_cycle.exists(request.page) || first_fill_cycle[request.page] > cycle - 5)) begin
       fail($sformatf("port %0d tag %03h page %07h: hit, but the page was not filled since the last invalidation", port, tag, request.page));
@@ -383,7 +383,7 @@ package rmc_model_pkg;
                      set_pages[set_key(request.page)], request.accept_cycle));
     end
 
-    // order
+    // check the order
     order_key = {port[0], request.page};
     if (hit) begin
       if (request.serial < last_hit_serial[port]) begin
@@ -417,7 +417,7 @@ package rmc_model_pkg;
     end
   endfunction
 
-  // table side
+  // follow the table side
   function automatic void read_issued(bit [28:0] page, longint cycle);
     bit found;
     if (read_open.exists(page)) begin
@@ -456,7 +456,7 @@ package rmc_model_pkg;
     end
   endfunction
 
-  // forget every cached page: after an invalidation or reset
+  // forget every cached page after an invalidation or reset
   function automatic void forget_cache();
     fill_cycle.delete();
     first_fill_cycle.delete();
@@ -465,10 +465,8 @@ package rmc_model_pkg;
     set_pages.delete();
   endfunction
 
-  // a way enabled again is swept invalid before use, so fills during the
-  // next 256 cycles may find no way
-  // before the command: nothing resident is certain until it is done;
-  // after its write response: nothing filled before is cached
+  // trust no residency from an invalidate-all command until it is done;
+  // the bench forgets the cache after the command's write response
   function automatic void invalidate_started();
     certain_after = 64'h7FFF_FFFF_FFFF_FFFF;
   endfunction
@@ -478,12 +476,15 @@ package rmc_model_pkg;
     raise_all_floors(cycle);
   endfunction
 
+  // trust no residency for 300 cycles after a mask write, since a way
+  // enabled again is swept invalid before use and fills meanwhile may find
+  // no way
   function automatic void way_mask_written(bit [31:0] mask, longint cycle);
     way_mask = mask;
     certain_after = cycle + 300;
   endfunction
 
-  // updates, numbered from 0 at each core reset
+  // number the updates from each core reset
   bit [28:0] update_page [int];
   int update_version [int];
   int updates_accepted = 0;
@@ -491,7 +492,7 @@ package rmc_model_pkg;
   int updates_base = 0;
   int sequence_offset = 0;
 
-  // the engine may start from any number after a core reset
+  // start the engine from any number after a core reset
   function automatic bit [3:0] next_sequence();
     return 4'(updates_accepted - updates_base + sequence_offset);
   endfunction
@@ -507,7 +508,7 @@ package rmc_model_pkg;
     return updates_accepted - updates_applied;
   endfunction
 
-  // UPD_SEQ read back: every update up to the sequence number is applied
+  // read UPD_SEQ back: every update up to its number is applied
   function automatic void upd_seq_seen(bit [31:0] value, longint cycle);
     int known;
     int applied;
@@ -546,7 +547,7 @@ package rmc_model_pkg;
     count_fill_strays = 0;
   endfunction
 
-  // core reset: requests, reads and updates in flight are lost
+  // lose requests, reads and updates in flight at a core reset
   function automatic void core_reset(longint cycle);
     total_dropped_requests = total_dropped_requests + waiting.num();
     waiting.delete();

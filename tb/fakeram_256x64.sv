@@ -52,7 +52,7 @@ module fakeram_256x64 (
     end
   end
 
-  // read registered at the address edge; a write replaces the word
+  // register the read at the address edge; let a write replace the word
   always @(posedge clk) begin
     if (ce_in) begin
       if (we_in) begin

@@ -2,7 +2,7 @@
 
 package rmc_fault_pkg;
 
-  // flip on the next reads of one word
+  // flip a bit on the next reads of one word
   bit transient_armed = 1'b0;
   int transient_reads = 1;
   int transient_bank = 0;
@@ -11,7 +11,7 @@ package rmc_fault_pkg;
   int transient_bit = 0;
   int transient_hits = 0;
 
-  // bit held at a value on every read of one word
+  // hold a bit at a value on every read of one word
   bit stuck_on = 1'b0;
   int stuck_bank = 0;
   int stuck_way = 0;
@@ -20,15 +20,15 @@ package rmc_fault_pkg;
   bit stuck_value = 1'b0;
   int stuck_reads = 0;
 
-  // copy of every word written, keyed by {bank, way, set}, for locating a
-  // page's way; associative arrays start empty whatever the start state
+  // copy every word written, keyed by {bank, way, set}, to locate a page's
+  // way; associative arrays start empty whatever the start state
   bit [63:0] shadow [int];
 
   function automatic int word_key(int bank, int way, int set);
     return bank * 1024 + way * 256 + set;
   endfunction
 
-  // instances that found their bank and way, keyed by bank * 4 + way
+  // count the instances that found their bank and way, keyed by bank * 4 + way
   int placed [int];
   int unplaced = 0;
 

@@ -5,7 +5,7 @@ module rmc_tb;
   import rmc_model_pkg::*;
   import rmc_fault_pkg::*;
 
-  // register map
+  // name the registers
   localparam bit [11:0] REG_ID = 12'h000;
   localparam bit [11:0] REG_CTRL = 12'h004;
   localparam bit [11:0] REG_STATUS = 12'h008;
@@ -27,7 +27,7 @@ module rmc_tb;
   localparam int REG_RST_CYCLES = 4;
   localparam int SWEEP_CYCLES = 256;
 
-  // design ports
+  // connect the design
   logic clk;
   logic reg_clk;
   logic rst_n;
@@ -86,7 +86,7 @@ module rmc_tb;
 
   rmc_top dut (.*);
 
-  // run settings
+  // set up the run
   string test_name = "basic";
   int seed = 1;
   real period_ns = 0.889;
@@ -96,7 +96,7 @@ module rmc_tb;
   longint watchdog_cycles = 400000;
   bit trace_axi = 1'b0;
 
-  // outputs sampled just before each rising edge of clk, so that every
+  // sample the outputs just before each rising edge of clk, so that every
   // process judges a handshake on the same values whatever the order in
   // which the simulator resumes them
   logic s_req0_ready;
@@ -139,8 +139,8 @@ module rmc_tb;
     s_axi_rresp = axi_rresp;
   endfunction
 
-  // clocks: reg_clk toggles with every rising edge of clk, so its rising
-  // edges fall on clk's in the same time step
+  // toggle reg_clk with every rising edge of clk, in the same time step,
+  // so that its rising edges fall on clk's
   longint cycle = 0;
 
   initial begin
@@ -162,7 +162,7 @@ module rmc_tb;
     end
   end
 
-  // request drivers
+  // drive the request ports
   typedef struct {
     bit [28:0] page;
     bit [6:0] opcode;
@@ -177,7 +177,7 @@ module rmc_tb;
   int req_gap [2];
   longint accepted [2];
 
-  // generated traffic
+  // shape the generated traffic
   bit generate_on [2];
   int hot_percent = 90;
   int repeat_percent = 10;
@@ -185,12 +185,12 @@ module rmc_tb;
   bit [28:0] hot_pages [$];
   bit [28:0] recent_misses [$];
 
-  // response ports: 0 always ready, 1 random, 2 held
+  // pace the response ports: 0 always ready, 1 random, 2 held
   int ready_mode [2];
   int ready_percent = 70;
   logic rsp_ready_q [2];
 
-  // table side
+  // model the table side
   typedef struct {
     bit [28:0] page;
     bit [30:0] entry;
@@ -213,17 +213,16 @@ module rmc_tb;
   longint fills_done = 0;
   longint fill_done_cycle [bit [28:0]];
 
-  // answer bounds for the starvation test
+  // bound the answers in the starvation run
   bit bound_on = 1'b0;
   bit [1:0] bound_ports = 2'b11;
   int hit_bound = 13;
 
-  // bounds of the interface: a hit within 13 cycles and 20 more for each
-  // fill or update of its bank around its wait; a release 31 cycles from
-  // the fill to the release queue,
-  // 46 more per fill or update ahead in the bank, 16 per release of the
-  // port ahead, and 25 per place in the release queue; work ahead is
-  // over-counted from the 200 cycles before the fill
+  // allow a hit 13 cycles and 20 more for each fill or update of its bank
+  // around its wait; allow a release 31 cycles from its fill to the release
+  // queue, 46 more per fill or update ahead in the bank, 16 per release of
+  // the port ahead and 25 per place in the release queue. Work ahead is
+  // over-counted from the 200 cycles before the fill.
   longint bank_work [$];
   longint release_log [2][$];
 
@@ -284,7 +283,7 @@ module rmc_tb;
     end
   endfunction
 
-  // update side
+  // model the migration engine
   typedef struct {
     bit [28:0] page;
     bit [30:0] entry;
@@ -297,7 +296,7 @@ module rmc_tb;
   int upd_current_version = 0;
   longint upd_handshakes = 0;
 
-  // register port state
+  // track the register port
   bit write_lock = 1'b0;
   bit read_lock = 1'b0;
   longint write_taken = -1;
@@ -309,7 +308,7 @@ module rmc_tb;
   bit poll_on = 1'b0;
   longint polls_done = 0;
 
-  // reset bookkeeping
+  // count the resets
   bit started = 1'b0;
   bit checks_on = 1'b0;
   longint core_resets = 0;
@@ -330,7 +329,7 @@ module rmc_tb;
     return port == 0 ? s_rsp0_data : s_rsp1_data;
   endfunction
 
-  // next generated request of a port
+  // draw the next generated request of a port
   function automatic send_t generated(int port);
     send_t item;
     item.opcode = 7'(random32());
@@ -366,7 +365,7 @@ module rmc_tb;
     return send_queue[0].size() == 0 && send_queue[1].size() == 0 && !req_busy[0] && !req_busy[1];
   endfunction
 
-  // table read address back to its page
+  // map a table read address back to its page
   function automatic void table_read(bit [39:0] address);
     bit [39:0] offset;
     read_t read;
@@ -424,12 +423,12 @@ module rmc_tb;
     upd_busy = 1'b1;
   endfunction
 
-  // sample every port at the edge, then drive the next inputs
+  // judge every port at the edge, then drive the next inputs
   always @(posedge clk) begin : edge_process
     now = cycle;
     if (started) begin
 
-      // requests
+      // accept requests
       for (int port = 0; port < 2; port++) begin
         if (req_busy[port] && port_ready(port)) begin
           if (!enable_sent) begin
@@ -445,7 +444,7 @@ module rmc_tb;
         end
       end
 
-      // answers
+      // take answers
       for (int port = 0; port < 2; port++) begin
         if (port_rsp_valid(port) && rsp_ready_q[port]) begin
           answer_taken(port, port_rsp_data(port), cycle);
@@ -455,7 +454,7 @@ module rmc_tb;
         end
       end
 
-      // table reads and fills
+      // take table reads and finish fills
       if (s_tbl_req_valid === 1'b1 && tbl_req_ready === 1'b1) begin
         table_read(s_tbl_req_addr);
       end
@@ -467,7 +466,7 @@ module rmc_tb;
         fill_busy = 1'b0;
       end
 
-      // updates
+      // finish updates
       if (upd_busy && s_upd_ready === 1'b1) begin
         log_bank_work(page_bank(upd_current.page));
         update_accepted(upd_current.page, upd_current_version, cycle);
@@ -475,7 +474,7 @@ module rmc_tb;
         upd_busy = 1'b0;
       end
 
-      // next requests
+      // present the next requests
       for (int port = 0; port < 2; port++) begin
         if (!req_busy[port]) begin
           if (req_gap[port] > 0) begin
@@ -498,7 +497,7 @@ module rmc_tb;
         end
       end
 
-      // response ready
+      // pace the response ports
       for (int port = 0; port < 2; port++) begin
         case (ready_mode[port])
           0: rsp_ready_q[port] <= 1'b1;
@@ -507,7 +506,7 @@ module rmc_tb;
         endcase
       end
 
-      // table side
+      // pace the table side
       case (table_ready_mode)
         0: tbl_req_ready <= 1'b1;
         1: tbl_req_ready <= chance(60);
@@ -534,7 +533,7 @@ module rmc_tb;
     upd_data <= {next_sequence(), upd_current.page, upd_current.entry};
   end
 
-  // an answer or table read stays valid with the same data until taken
+  // check that an answer or table read stays valid with its data until taken
   bit held_rsp [2];
   logic [63:0] held_rsp_data [2];
   bit held_read = 1'b0;
@@ -559,8 +558,7 @@ module rmc_tb;
     held_read_addr = s_tbl_req_addr;
   end
 
-  // fill and update ports take at most one transfer every two cycles;
-  // awready and wready rise together
+  // check one fill and one update in two cycles at most, and awready with wready
   bit fill_taken_last = 1'b0;
   bit update_taken_last = 1'b0;
 
@@ -580,8 +578,8 @@ module rmc_tb;
     update_taken_last = upd_valid === 1'b1 && s_upd_ready === 1'b1;
   end
 
-  // the first fill or update after rst_n rises, offered from the rise,
-  // completes at the third or fourth edge
+  // check that a fill or update offered from the rise of rst_n completes at
+  // the third or fourth edge
   longint rise_cycle = -1;
   bit fill_offered_at_rise = 1'b0;
   bit update_offered_at_rise = 1'b0;
@@ -623,8 +621,8 @@ module rmc_tb;
     end
   end
 
-  // the first read after reg_rst_n rises, offered from the rise, is taken
-  // at the third or fourth reg_clk edge
+  // check that a read offered from the rise of reg_rst_n is taken at the
+  // third or fourth reg_clk edge
   int reg_edges_since_rise = -1;
   bit read_offered_at_rise = 1'b0;
 
@@ -653,7 +651,7 @@ module rmc_tb;
     end
   end
 
-  // outputs while a reset is low: no handshake can complete
+  // check the outputs while a reset is low: no handshake can complete
   always @(posedge clk) begin
     if (started && rst_n === 1'b0) begin
       if (s_req0_ready !== 1'b0 || s_req1_ready !== 1'b0 || s_tbl_fill_ready !== 1'b0 || s_upd_ready !== 1'b0) begin
@@ -681,7 +679,7 @@ module rmc_tb;
     end
   end
 
-  // core reset: the table side and the migration engine reset with the core
+  // reset the table side and the migration engine with the core
   always @(negedge rst_n) begin
     if (started) begin
       core_reset(cycle);
@@ -714,9 +712,9 @@ module rmc_tb;
     closed_until = cycle + SWEEP_CYCLES;
   end
 
-  // AXI4-Lite master; a reset of the register domain restarts the transfer
-  // with its valid still high, as the interface asks the master to repeat it
-  // one write and one read may be in flight together
+  // drive AXI4-Lite; a reset of the register domain restarts the transfer
+  // with its valid still high, since the slave forgets it
+  // keep one write and one read in flight at most
   task automatic take_write_lock();
     while (write_lock) begin
       @(posedge reg_clk);
@@ -877,7 +875,7 @@ module rmc_tb;
     end
   endtask
 
-  // register port trace, for debugging
+  // trace the register port for debugging
   always @(posedge reg_clk) begin
     if (trace_axi) begin
       $display("axi %0d: aw %b%b w %b%b b %b%b ar %b%b %03h r %b%b %08h rst %b", cycle, axi_awvalid, s_axi_awready, axi_wvalid,
@@ -886,7 +884,7 @@ module rmc_tb;
     end
   end
 
-  // UPD_SEQ poller
+  // poll UPD_SEQ
   initial begin
     bit [31:0] value;
     forever begin
@@ -902,7 +900,7 @@ module rmc_tb;
     end
   end
 
-  // waits
+  // wait for cycles, quiet, updates and status
   task automatic wait_cycles(input int count);
     repeat (count) @(posedge clk);
   endtask
@@ -953,7 +951,7 @@ module rmc_tb;
     end
   endtask
 
-  // configuration after a core reset
+  // configure after a core reset
   task automatic configure(input bit enable = 1'b1);
     bit [39:0] base;
     base[39:32] = 8'(random32());
@@ -988,7 +986,7 @@ module rmc_tb;
     wait_status(32'h1, 32'h1, 100, "ports open after enable");
   endtask
 
-  // reset pulses, asserted and released between edges
+  // pulse resets between edges
   task automatic pulse_reset(input bit core, input bit registers, input int clk_cycles, input real fraction);
     @(posedge clk);
     #(period_ns * fraction);
@@ -1001,13 +999,13 @@ module rmc_tb;
     end
     wait_cycles(clk_cycles);
 
-    // release at the same phase, so the pulse lasts exactly its cycles
+    // release at the same phase, so that the pulse lasts exactly its cycles
     #(period_ns * fraction);
     rst_n = 1'b1;
     reg_rst_n = 1'b1;
   endtask
 
-  // counters against the model, at a quiet point
+  // compare the counters with the model at a quiet point
   task automatic check_counters(input string what, input longint fill_drops = -1, input longint upd_drops = -1,
                                 input bit perr_zero = 1'b1);
     bit [31:0] value;
@@ -1051,7 +1049,7 @@ module rmc_tb;
     wait_cycles(resident_delay + 10);
   endtask
 
-  // a few pages in every bank, one per set, the banks interleaved
+  // pick a few pages in every bank, one per set, the banks interleaved
   function automatic void pick_hot(input int per_bank, output bit [28:0] pages [$]);
     pages.delete();
     for (int index = 0; index < per_bank; index++) begin
@@ -1113,7 +1111,7 @@ module rmc_tb;
     return mark_next;
   endfunction
 
-  // hits, misses, merges and releases on both ports; registers; counters
+  // test hits, misses, merges and releases on both ports, registers and counters
   task automatic test_basic();
     bit [28:0] pages [$];
     bit [28:0] page;
@@ -1218,7 +1216,7 @@ module rmc_tb;
     check_counters("after clear", 0, 0);
   endtask
 
-  // update and fill races; same-page order across ports
+  // test the update and fill races and same-page order across ports
   task automatic test_update_race();
     bit [28:0] pages [$];
     bit [28:0] bank_pages [$];
@@ -1230,7 +1228,7 @@ module rmc_tb;
     pick_hot(4, pages);
     warm(pages, "warm");
 
-    // an update while a group of twelve is released
+    // update a group of twelve while it is released
     note("update while a group is released");
     table_latency = 60;
     for (int variant = 0; variant < 6; variant++) begin
@@ -1255,7 +1253,7 @@ module rmc_tb;
       wait_quiet(1000, "lookups after the update");
     end
 
-    // an older fill arriving after the update of its page
+    // send an older fill after the update of its page
     note("older fill after an update");
     for (int variant = 0; variant < 4; variant++) begin
       page = fresh_page((variant * 3) % 8, 140 + variant);
@@ -1274,7 +1272,7 @@ module rmc_tb;
       expect_marks_hit(first, mark_next, 1'b1, "lookups after older fill");
     end
 
-    // an older fill whose SRAM write waits behind a stream of hits
+    // let an older fill's SRAM write wait behind a stream of hits
     note("older fill whose write waits while its group closes");
     for (int variant = 0; variant < 8; variant++) begin
       bank_pages.delete();
@@ -1310,8 +1308,8 @@ module rmc_tb;
     end
     hot_pages.delete();
 
-    // a lookup meeting its group as the group closes, with and without the
-    // response port held around the release
+    // meet a closing group with a lookup, with and without the response
+    // port held around the release
     note("lookup against a closing group");
     table_latency = 20;
     for (int variant = 0; variant < 37; variant++) begin
@@ -1340,8 +1338,8 @@ module rmc_tb;
       wait_quiet(1000, "closing group");
     end
 
-    // same-page order across ports, in the sequence of the review: port 0
-    // takes A behind a head that loses a bank conflict, port 1 takes B
+    // order one page across ports: port 0 takes A behind a head that loses
+    // a bank conflict, then port 1 takes B
     note("same-page order across ports");
     table_latency = 40;
     for (int variant = 0; variant < 12; variant++) begin
@@ -1384,7 +1382,7 @@ module rmc_tb;
     check_counters("after races", 0, -1);
   endtask
 
-  // a release under a stream of hits, with misses parked on both ports
+  // test releases under a stream of hits, with misses parked on both ports
   task automatic test_release_starve();
     bit [28:0] pages [$];
     start_up();
@@ -1412,7 +1410,7 @@ module rmc_tb;
       wait_quiet(2000, "stream");
     end
 
-    // releases for one port never wait for the other port's held queue
+    // hold port 1: port 0's releases must not wait for it
     note("port 1 held while port 0 releases");
     bound_ports = 2'b01;
     ready_mode[1] = 2;
@@ -1438,7 +1436,7 @@ module rmc_tb;
     check_counters("after streams", 0, 0);
   endtask
 
-  // invalidate-all in mid-traffic with misses parked
+  // test invalidate-all in mid-traffic with misses parked
   task automatic test_invalidate_all();
     bit [28:0] pages [$];
     longint start;
@@ -1479,8 +1477,8 @@ module rmc_tb;
         fail($sformatf("STATUS %08h right after invalidate-all, expected INVALIDATING and not OPEN", status));
       end
 
-      // the interface bounds the drain and sweep without updates; the first
-      // round sends updates during the drain and allows twice the bound
+      // bound the drain and sweep; the first round sends updates during the
+      // drain, which delay it, and allows twice the bound
       limit = table_latency + table_jitter + 2 * waiting_at_command + 500;
       if (round == 0) begin
         for (int index = 0; index < 4; index++) begin
@@ -1504,7 +1502,7 @@ module rmc_tb;
       wait_cycles(resident_delay);
     end
 
-    // a second command while the first is in progress is ignored: one sweep
+    // issue a second command during the sweep, which must be ignored
     note("invalidate-all issued twice");
     invalidate_started();
     axi_write(REG_CTRL, 32'h3);
@@ -1521,8 +1519,8 @@ module rmc_tb;
     check_counters("after invalidate-all", 0, -1);
   endtask
 
-  // parked-entry capacity of every bank: send misses with the fills held
-  // until the ports stop accepting
+  // measure the parked-entry capacity of every bank: send misses with the
+  // fills held until the ports stop accepting
   task automatic measure_capacity(output int capacity [8]);
     longint last_accept;
     longint total;
@@ -1548,8 +1546,8 @@ module rmc_tb;
     end
   endtask
 
-  // core reset in mid-traffic with reads outstanding, stray fills, an access
-  // in the first cycle after it, and a reset in each cycle of a register write
+  // test core resets in mid-traffic with reads outstanding, stray fills, an
+  // access in the first cycle after each, and one in each cycle of a write
   task automatic test_reset_core();
     bit [28:0] pages [$];
     int capacity_before [8];
@@ -1587,7 +1585,7 @@ module rmc_tb;
       end
       poll_on = 1'b0;
 
-      // every input valid high across the reset
+      // hold every input valid high across the reset
       keep_inputs_in_reset = 1'b1;
       stray.page = fresh_page_anywhere();
       stray.entry = table_entry(stray.page);
@@ -1607,13 +1605,13 @@ module rmc_tb;
       keep_inputs_in_reset = 1'b0;
       note($sformatf("%0d reads cancelled by the reset", reads_cancelled.size()));
 
-      // the write attempted during the reset took effect after it
+      // expect the write attempted during the reset to take effect after it
       expect_register(REG_TABLE_BASE_HI, {24'h0, high}, "TABLE_BASE_HI written during a core reset");
       expect_register(REG_TABLE_BASE_LO, 32'h0, "TABLE_BASE_LO after a core reset");
       expect_register(REG_CTRL, 32'h0, "CTRL after a core reset");
       expect_register(REG_WAY_MASK, 32'h0, "WAY_MASK after a core reset");
 
-      // fills of the cancelled reads and strays, all before the ports open
+      // send fills of the cancelled reads and strays before the ports open
       foreach (reads_cancelled[index]) begin
         fills_forced.push_back(reads_cancelled[index]);
       end
@@ -1678,8 +1676,8 @@ module rmc_tb;
           pulse_reset(1'b1, 1'b0, RST_CYCLES, 0.5);
         end
       join
-      // a write taken before the reset fell is never applied after it; one
-      // held off by the reset is taken after it and applied
+      // expect a write taken before the reset fell never to be applied, and
+      // one held off by the reset to be taken and applied after it
       axi_read(REG_TABLE_BASE_LO, value);
       if (write_taken <= core_reset_cycle && value != 0) begin
         fail($sformatf("TABLE_BASE_LO reads %08h after a core reset that followed its write (taken at %0d, reset at %0d)",
@@ -1700,7 +1698,7 @@ module rmc_tb;
     end
   endtask
 
-  // register-domain reset alone in mid-traffic
+  // test register-domain resets alone in mid-traffic
   task automatic test_reset_reg();
     bit [28:0] pages [$];
     bit [31:0] value;
@@ -1729,7 +1727,7 @@ module rmc_tb;
       expect_register(REG_CTRL, 32'h1, "CTRL after a register reset");
       expect_register(REG_STATUS, 32'h3, "STATUS after a register reset");
 
-      // a read of a core counter cut by the reset
+      // cut a read of a core counter with the reset
       fork
         axi_read(REG_LOOKUP_COUNT, value);
         begin
@@ -1747,7 +1745,7 @@ module rmc_tb;
     check_counters("after register resets", 0, -1);
   endtask
 
-  // both resets together; no request accepted before CTRL.ENABLE
+  // test both resets together; no request may be accepted before CTRL.ENABLE
   task automatic test_reset_both();
     bit [28:0] pages [$];
     bit [31:0] value;
@@ -1765,7 +1763,7 @@ module rmc_tb;
       push_update(pages[random_below(pages.size())]);
       wait_cycles(200);
 
-      // every input valid high across the reset
+      // hold every input valid high across the reset
       keep_inputs_in_reset = 1'b1;
       stray.page = fresh_page_anywhere();
       stray.entry = table_entry(stray.page);
@@ -1795,7 +1793,7 @@ module rmc_tb;
       warm(pages, "warm after both resets");
     end
 
-    // test mode: the reset pins act without their synchronizers
+    // run resets in test mode, where the pins act without their synchronizers
     note("both resets in test mode");
     test_mode = 1'b1;
     hot_pages = pages;
@@ -1815,7 +1813,7 @@ module rmc_tb;
     configure();
   endtask
 
-  // parity errors, a stuck bit, the way mask, and a way enabled again
+  // test parity errors, a stuck bit, the way mask and a way enabled again
   task automatic test_parity();
     bit [28:0] page;
     bit [28:0] set_pages_list [$];
@@ -1839,7 +1837,7 @@ module rmc_tb;
     end
     table_latency = 30;
 
-    // transient errors in the entry field and in the tag parity bit
+    // flip a bit of the entry field or the tag parity once
     for (int variant = 0; variant < 4; variant++) begin
       bank = variant * 2 + 1;
       set = 20 + variant;
@@ -1881,8 +1879,8 @@ module rmc_tb;
       expect_marks_hit(first, first, 1'b1, "lookup after the refill");
     end
 
-    // an entry error seen by the lookup and by the fill's probe, then an
-    // update and another page in the set: never the entry from before the error
+    // show an entry error to the lookup and to the fill's probe, then update
+    // and fill another page in the set: never the entry from before the error
     note("entry error seen by lookup and probe");
     for (int variant = 0; variant < 2; variant++) begin
       bit [28:0] other;
@@ -1931,7 +1929,7 @@ module rmc_tb;
     axi_read(REG_PERR_COUNT, value);
     perr_before = value;
 
-    // a stuck valid bit: four pages in one set, one way always failing
+    // stick a valid bit: four pages in one set, one way always failing
     note("stuck bit");
     bank = 5;
     set = 99;
@@ -2000,7 +1998,7 @@ module rmc_tb;
     axi_write(REG_WAY_MASK, 32'h0);
     wait_cycles(SWEEP_CYCLES + 50);
 
-    // one way enabled in every bank: a second page in a set replaces the first
+    // enable one way in every bank: a second page in a set replaces the first
     note("one way enabled in every bank");
     begin
       bit [31:0] mask;
@@ -2071,7 +2069,7 @@ module rmc_tb;
     stuck_on = 1'b0;
   endtask
 
-  // bursts of updates across banks; the applied limit with a held port
+  // test bursts of updates across banks and the applied limit behind a held port
   task automatic test_update_burst();
     bit [28:0] pages [$];
     bit [28:0] page;
@@ -2140,7 +2138,7 @@ module rmc_tb;
     check_counters("after clear", 0, 0);
   endtask
 
-  // hit latency of every bank with no contention
+  // measure the hit latency of every bank with no contention
   task automatic test_latency();
     bit [28:0] pages [$];
     int latency_min [8];
@@ -2187,10 +2185,10 @@ module rmc_tb;
     $display("FIGURE hit_latency_min %0d", overall_min);
     $display("FIGURE hit_latency_max %0d", overall_max);
     if (overall_min != 9 || overall_max != 9) begin
-      fail($sformatf("hit latency %0d to %0d cycles, the interface gives 9", overall_min, overall_max));
+      fail($sformatf("hit latency %0d to %0d cycles, expected 9", overall_min, overall_max));
     end
 
-    // two hits for one bank in one cycle: the winner alternates between the ports
+    // send two hits for one bank in one cycle: the winner alternates
     note("bank conflicts");
     for (int round = 0; round < 6; round++) begin
       int marks [2];
@@ -2228,7 +2226,7 @@ module rmc_tb;
     end
   endtask
 
-  // both ports offered a request every cycle at a 90% hit rate, table latency 450
+  // offer both ports a request every cycle at a 90% hit rate, table latency 450
   task automatic test_workload();
     bit [28:0] pages [$];
     longint start_accepts;
@@ -2273,7 +2271,7 @@ module rmc_tb;
     check_counters("after workload", 0, -1);
   endtask
 
-  // random mix of traffic, back-pressure, updates and commands
+  // mix traffic, back-pressure, updates and commands at random
   task automatic test_mixed();
     bit [28:0] pages [$];
     start_up();
@@ -2347,9 +2345,9 @@ module rmc_tb;
     end
   endtask
 
-  // run
+  // run the test
   initial begin
-    // the design's assertions start once the first reset has reached it,
+    // start the design's assertions once the first reset has reached it,
     // since a random start state is no reset
     $assertoff;
     rst_n = 1'b0;
@@ -2407,7 +2405,7 @@ module rmc_tb;
     $finish;
   end
 
-  // watchdog
+  // stop a run that hangs
   initial begin
     void'($value$plusargs("watchdog=%d", watchdog_cycles));
     wait (cycle > watchdog_cycles);
