@@ -60,7 +60,7 @@ module rmc_regs (
 
   import rmc_pkg::*;
 
-  // word addresses
+  // name the word addresses
   localparam logic [9:0] ADDR_ID = 10'h000;
   localparam logic [9:0] ADDR_CTRL = 10'h001;
   localparam logic [9:0] ADDR_STATUS = 10'h002;
@@ -82,7 +82,7 @@ module rmc_regs (
   localparam int COUNT_PERR = 6;
   localparam int COUNT_UPD = 7;
 
-  // register domain
+  // run the AXI4-Lite channels on reg_clk
 
   logic        wr_ready_q;
   logic        wr_accept;
@@ -144,7 +144,7 @@ module rmc_regs (
   assign axi_bvalid = bvalid_q & reg_rst_n;
   assign axi_bresp = 2'b00;
 
-  // read channel
+  // serve one read at a time
   logic        rd_ready_q;
   logic        rd_accept;
   logic        rvalid_q;
@@ -176,9 +176,7 @@ module rmc_regs (
   assign axi_rvalid = rvalid_q & reg_rst_n;
   assign axi_rresp = 2'b00;
 
-  // core domain
-
-  // detect a new write request
+  // detect a new write request in the core
   logic cmd_seen_q;
   logic cmd_apply;
 
@@ -239,7 +237,7 @@ module rmc_regs (
     .gclk     (config_clk)
   );
 
-  // configuration
+  // load the configuration by byte strobes
   logic [39:3] table_base_q;
 
   always_ff @(posedge config_clk) begin
@@ -272,7 +270,7 @@ module rmc_regs (
 
   assign cfg_table_base = {table_base_q, 3'b000};
 
-  // commands
+  // issue the commands once per write
   logic clear_counts;
 
   always_ff @(posedge clk) begin

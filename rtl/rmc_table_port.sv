@@ -5,7 +5,7 @@ module rmc_table_port (
   input  logic        rst,
   input  logic        rst_n,
 
-  // bits 2:0 of the base are 0
+  // use bits 39:3 of the base
   // verilator lint_off UNUSEDSIGNAL
   input  logic [39:0] cfg_table_base,
   // verilator lint_on UNUSEDSIGNAL
@@ -83,7 +83,7 @@ module rmc_table_port (
     end
   end
 
-  // read queue
+  // queue the pages that the turns bring back
   logic [PAGE_W-1:0]    queue_page [QUEUE_DEPTH];
   logic [QUEUE_PTR_W:0] queue_wr_ptr;
   logic [QUEUE_PTR_W:0] queue_rd_ptr;
@@ -235,7 +235,7 @@ module rmc_table_port (
     end
   end
 
-  // fill credits per bank
+  // count fill credits per bank
   logic [CREDIT_W-1:0] credit_q [BANKS];
 
   assign fill_issue = hold_valid_q & (credit_q[hold_bank] != '0);

@@ -34,7 +34,7 @@ module rmc_update_port (
   localparam int RING = 2 ** SEQ_W;
   localparam int FIFO_PTR_W = $clog2(UPD_DEPTH);
   localparam int FIFO_COUNT_W = $clog2(UPD_DEPTH + 1);
-  // answers an egress can hold: queue and response register
+  // size the counts to an egress's queue and response register
   localparam int HIT_OCC_W = $clog2(RSP_QUEUE_DEPTH + 2);
   localparam int REL_OCC_W = $clog2(REL_QUEUE_DEPTH + 2);
   localparam int PORTS = 2;
@@ -87,7 +87,7 @@ module rmc_update_port (
     end
   end
 
-  // per-bank queues of ring indices, whose free slots are the update credits
+  // queue ring indices per bank, whose free slots are the update credits
   logic [SEQ_W-1:0]        fifo_index_q [BANKS][UPD_DEPTH];
   logic [FIFO_PTR_W-1:0]   fifo_wr_q [BANKS];
   logic [FIFO_PTR_W-1:0]   fifo_rd_q [BANKS];
