@@ -357,6 +357,10 @@ ruleset f : FillIndex do
     fills[f].valid
   ==>
   begin
+    assert FAULT = 4
+      | exists g : Group do
+          groups[g].open & groups[g].page = fills[f].page & !groups[g].filled
+        endexists "fill without its group";
     take_fill(fills[f].page, fills[f].version);
     undefine fills[f];
     fills[f].valid := false;

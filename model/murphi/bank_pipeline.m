@@ -6,7 +6,7 @@ const
   PARKED : 3;
   GROUPS : 2;
   READS : 2;
-  UPDATES : 1;
+  UPDATES : 2;
   INVALIDATES : 1;
 
   -- Close rule beyond the plan: 0 none, 1 a group does not close while the
@@ -350,6 +350,9 @@ ruleset take : boolean; lookup_page : Page; give : boolean; chosen : Group; fill
 
     -- fill from the table
     if fill.valid then
+      assert exists h : Group do
+               groups[h].open & groups[h].page = fill.page & !groups[h].filled
+             endexists "fill without its group";
       for h : Group do
         if groups[h].open & groups[h].page = fill.page & !groups[h].filled
            & !(FAULT = 6 & groups[h].updated) then

@@ -39,7 +39,7 @@ gcc -O2 -mcx16 -o "$out/$name" "$out/$name.c" -lpthread \
 # explore
 echo "model $name: checking, limit $limit s"
 start=$(date +%s)
-timeout "$limit" "$out/$name" > "$out/$name.log" 2>&1
+timeout --foreground "$limit" "$out/$name" > "$out/$name.log" 2>&1
 status=$?
 seconds=$(( $(date +%s) - start ))
 states=$(grep -a -m1 -o '[0-9]* states, [0-9]* rules fired' "$out/$name.log")

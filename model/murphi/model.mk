@@ -26,7 +26,7 @@ model:
 	$(MODEL_RUN) $(MODEL_PIPELINE) pipeline_fault3 "cached entry older than an applied update" FAULT=3 || failed=1; \
 	$(MODEL_RUN) $(MODEL_PIPELINE) pipeline_fault4 "answer older than an applied update" FAULT=4 || failed=1; \
 	$(MODEL_RUN) $(MODEL_PIPELINE) pipeline_fault5 "answer older than an applied update" FAULT=5 || failed=1; \
-	$(MODEL_RUN) $(MODEL_PIPELINE) pipeline_fault6 "every request answered" FAULT=6 || failed=1; \
+	$(MODEL_RUN) $(MODEL_PIPELINE) pipeline_fault6 "every request answered" FAULT=6 UPDATES=1 || failed=1; \
 	$(MODEL_RUN) $(MODEL_PIPELINE) pipeline_fault7 "group overflow" FAULT=7 || failed=1; \
 	if [ $$failed -ne 0 ]; then echo "model: FAIL"; exit 1; fi; \
 	echo "model: PASS"
