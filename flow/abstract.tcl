@@ -16,7 +16,7 @@ foreach lib [concat $::env(VIEW_LIBS) $::env(MACRO_SLOW_LIBS)] {
   read_liberty $lib
 }
 read_db $::build/$stage.odb
-source $::env(PLATFORM_DIR)/setRC.tcl
+set_wire_estimate
 
 # take the extracted wires of a routed stage, else estimate them; behind
 # the tree the port budgets count from the mean clock arrival

@@ -54,6 +54,12 @@ proc read_flow_constraints {} {
   set_dont_use $::env(PNR_DONT_USE)
 }
 
+# wire values of the platform, then the level's own estimate where it has one
+proc set_wire_estimate {} {
+  source $::env(PLATFORM_DIR)/setRC.tcl
+  level_step rc
+}
+
 # routing tracks of the platform, once the outline is set
 proc make_platform_tracks {} {
   source $::env(PLATFORM_DIR)/openRoad/make_tracks.tcl
@@ -72,7 +78,7 @@ proc extract_wires {name} {
 proc load_stage {name {wires none}} {
   read_libraries
   read_db $::build/$name.odb
-  source $::env(PLATFORM_DIR)/setRC.tcl
+  set_wire_estimate
   switch $wires {
     placement { estimate_parasitics -placement }
     extracted { extract_wires $name }
@@ -167,14 +173,58 @@ proc check_macros {} {
   stage_log "[llength $boxes] macros inside the core, on the grid, apart"
 }
 
-# fail on an endpoint that no constraint reaches
+# Fail on an endpoint that no constraint reaches and on a port without a
+# delay, but for those that a set_max_delay alone bounds, as the
+# constraints do for asynchronous inputs.
+proc bounded_by_max_delay {name direction} {
+  set object [get_ports -quiet $name]
+  if {[llength $object] == 0} {
+    set object [get_pins -quiet $name]
+  }
+  if {[llength $object] == 0} {
+    return 0
+  }
+  if {$direction eq "from"} {
+    set paths [find_timing_paths -from $object -path_delay max]
+  } else {
+    set paths [find_timing_paths -to $object -path_delay max]
+  }
+  if {[llength $paths] == 0} {
+    return 0
+  }
+  foreach path $paths {
+    if {[$path path_group] ne "path delay"} {
+      return 0
+    }
+  }
+  return 1
+}
+
 proc check_constrained {} {
   with_output_to_variable text {check_setup -verbose -unconstrained_endpoints -no_input_delay -no_output_delay}
-  if {[string trim $text] ne ""} {
-    puts $text
-    error "unconstrained endpoints"
+  set open {}
+  set bounded 0
+  set direction to
+  foreach line [split $text "\n"] {
+    if {[string match "Warning:*" $line]} {
+      set direction [expr {[string match "*missing set_input_delay*" $line] ? "from" : "to"}]
+      continue
+    }
+    set name [string trim $line]
+    if {$name eq ""} {
+      continue
+    }
+    if {[bounded_by_max_delay $name $direction]} {
+      incr bounded
+    } else {
+      lappend open $name
+    }
   }
-  stage_log "every endpoint is constrained"
+  if {[llength $open] > 0} {
+    puts $text
+    error "[llength $open] unconstrained endpoints or ports without a delay: [join [lrange $open 0 9] {, }]"
+  }
+  stage_log "every endpoint is constrained ($bounded bounded by a maximum delay alone)"
 }
 
 # report setup and hold of the loaded design, in ns

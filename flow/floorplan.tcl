@@ -6,7 +6,7 @@ source $::env(FLOW_DIR)/common.tcl
 read_libraries
 read_verilog $::build/synth.v
 link_design $::env(DESIGN_TOP)
-source $::env(PLATFORM_DIR)/setRC.tcl
+set_wire_estimate
 read_flow_constraints
 
 # outline, macros and pins of the level

@@ -51,7 +51,7 @@ FILL_CELLS := $(foreach vt,$(VT_TAGS),FILLERxp5_ASAP7_75t_$(vt) FILLER_ASAP7_75t
 
 upper = $(if $(filter func,$(1)),FUNC,SHIFT)
 
-FLOW_COMMON := $(FLOW_DIR)/common.tcl tools/tools.mk
+FLOW_COMMON := $(FLOW_DIR)/common.tcl tools/tools.mk $(wildcard tools/hooks/*.tcl)
 STAMP := $(FLOW_DIR)/stamp.sh
 
 .PHONY: FORCE synth place cts route gds ci-flow ci-equiv ci-floorplan
@@ -76,6 +76,11 @@ $(1).ENV = LEVEL=$(1) LEVEL_BUILD=$$($(1).BUILD) LEVEL_DIR=$$($(1).DIR) FLOW_DIR
   ROUTING_LAYERS=$$($(1).ROUTING_LAYERS) CLOCK_LAYERS=$$($(1).CLOCK_LAYERS) \
   SUPPLY_PIN_LAYER=$$($(1).SUPPLY_PIN_LAYER)
 
+# a stage's inputs besides the previous database: the level's own scripts
+# and settings, its constraints and its macro views
+$(1).INPUTS = $$(filter-out %/targets.tcl,$$(wildcard $$($(1).DIR)/*.tcl)) $$($(1).DIR)/settings.mk $$($(1).SDC_FUNC) $$($(1).SDC_SHIFT) \
+  $$($(1).MACRO_LEFS) $$($(1).MACRO_SLOW_LIBS)
+
 $(1).SYNTH_ENV = THREADS=$(THREADS) SYNTH_TOP=$$($(1).TOP) SYNTH_OUT=$$($(1).BUILD) \
   SYNTH_LIBS='$(SLOW_LIBS)' SYNTH_MACRO_LIBS='$$($(1).MACRO_SLOW_LIBS)' \
   SYNTH_DONT_USE='$(SYNTH_DONT_USE)' SYNTH_RTL='$$($(1).RTL)' SYNTH_SDC=$$($(1).SDC_FUNC) \
@@ -96,7 +101,7 @@ gds: $(1)-gds
 # synthesis
 $(1)-synth: $$($(1).BUILD)/synth.v
 $$($(1).BUILD)/synth.stamp: FORCE
-	@$(STAMP) $$@ "$$($(1).SYNTH_ENV)" $$($(1).RTL) $$($(1).SDC_FUNC) $(SYNTH_SCRIPT) tools/tools.mk
+	@$(STAMP) $$@ "$$($(1).SYNTH_ENV)" $$($(1).RTL) $$($(1).SDC_FUNC) $$($(1).MACRO_SLOW_LIBS) $(SYNTH_SCRIPT) tools/tools.mk
 $$($(1).BUILD)/synth.v: $$($(1).BUILD)/synth.stamp
 	@mkdir -p $$($(1).BUILD)/logs
 	@echo "[$(1)] synthesis"
@@ -107,7 +112,7 @@ $$($(1).BUILD)/synth.v: $$($(1).BUILD)/synth.stamp
 # floorplan: outline, macros, pins, taps
 $(1)-floorplan: $$($(1).BUILD)/floorplan.odb
 $$($(1).BUILD)/floorplan.stamp: $$($(1).BUILD)/synth.v FORCE
-	@$(STAMP) $$@ "$$($(1).ENV)" $$< $(FLOW_COMMON) $(FLOW_DIR)/floorplan.tcl $$(wildcard $$($(1).DIR)/floorplan.tcl) $$($(1).SDC_FUNC)
+	@$(STAMP) $$@ "$$($(1).ENV)" $$< $(FLOW_COMMON) $(FLOW_DIR)/floorplan.tcl $$($(1).INPUTS)
 $$($(1).BUILD)/floorplan.odb: $$($(1).BUILD)/floorplan.stamp
 	@mkdir -p $$($(1).BUILD)/logs
 	$$(call $(1).pnr,floorplan,floorplan)
@@ -115,49 +120,49 @@ $$($(1).BUILD)/floorplan.odb: $$($(1).BUILD)/floorplan.stamp
 # scan swap
 $(1)-scan: $$($(1).BUILD)/scan.odb
 $$($(1).BUILD)/scan.stamp: $$($(1).BUILD)/floorplan.odb FORCE
-	@$(STAMP) $$@ "$$($(1).ENV)" $$< $(FLOW_COMMON) $(FLOW_DIR)/scan_swap.tcl $$($(1).SDC_FUNC)
+	@$(STAMP) $$@ "$$($(1).ENV)" $$< $(FLOW_COMMON) $(FLOW_DIR)/scan_swap.tcl $$($(1).INPUTS)
 $$($(1).BUILD)/scan.odb: $$($(1).BUILD)/scan.stamp
 	$$(call $(1).pnr,scan_swap,scan)
 
 # power grid
 $(1)-pdn: $$($(1).BUILD)/pdn.odb
 $$($(1).BUILD)/pdn.stamp: $$($(1).BUILD)/scan.odb FORCE
-	@$(STAMP) $$@ "$$($(1).ENV)" $$< $(FLOW_COMMON) $(FLOW_DIR)/pdn.tcl $$(wildcard $$($(1).DIR)/pdn.tcl) $$($(1).SDC_FUNC)
+	@$(STAMP) $$@ "$$($(1).ENV)" $$< $(FLOW_COMMON) $(FLOW_DIR)/pdn.tcl $$($(1).INPUTS)
 $$($(1).BUILD)/pdn.odb: $$($(1).BUILD)/pdn.stamp
 	$$(call $(1).pnr,pdn,pdn)
 
 # global placement with scan stitching
 $(1)-gplace: $$($(1).BUILD)/gplace.odb
 $$($(1).BUILD)/gplace.stamp: $$($(1).BUILD)/pdn.odb FORCE
-	@$(STAMP) $$@ "$$($(1).ENV)" $$< $(FLOW_COMMON) $(FLOW_DIR)/gplace.tcl $(FLOW_DIR)/scan_stitch.tcl $$(wildcard $$($(1).DIR)/gplace.tcl $$($(1).DIR)/scan_chains.tcl) $$($(1).SDC_FUNC)
+	@$(STAMP) $$@ "$$($(1).ENV)" $$< $(FLOW_COMMON) $(FLOW_DIR)/gplace.tcl $(FLOW_DIR)/scan_stitch.tcl $$($(1).INPUTS)
 $$($(1).BUILD)/gplace.odb: $$($(1).BUILD)/gplace.stamp
 	$$(call $(1).pnr,gplace,gplace)
 
 # repair and detailed placement
 $(1)-place: $$($(1).BUILD)/place.odb
 $$($(1).BUILD)/place.stamp: $$($(1).BUILD)/gplace.odb FORCE
-	@$(STAMP) $$@ "$$($(1).ENV)" $$< $(FLOW_COMMON) $(FLOW_DIR)/place.tcl $$(wildcard $$($(1).DIR)/place.tcl) $$($(1).SDC_FUNC) $$($(1).SDC_SHIFT)
+	@$(STAMP) $$@ "$$($(1).ENV)" $$< $(FLOW_COMMON) $(FLOW_DIR)/place.tcl $$($(1).INPUTS)
 $$($(1).BUILD)/place.odb: $$($(1).BUILD)/place.stamp
 	$$(call $(1).pnr,place,place)
 
 # clock tree, with both corners loaded
 $(1)-cts: $$($(1).BUILD)/cts.odb
 $$($(1).BUILD)/cts.stamp: $$($(1).BUILD)/place.odb FORCE
-	@$(STAMP) $$@ "$$($(1).ENV) $(CORNER_ENV)" $$< $(FLOW_COMMON) $(FLOW_DIR)/cts.tcl $$(wildcard $$($(1).DIR)/cts.tcl) $$($(1).SDC_FUNC)
+	@$(STAMP) $$@ "$$($(1).ENV) $(CORNER_ENV)" $$< $(FLOW_COMMON) $(FLOW_DIR)/cts.tcl $$($(1).INPUTS)
 $$($(1).BUILD)/cts.odb: $$($(1).BUILD)/cts.stamp
 	$$(call $(1).pnr,cts,cts,$(CORNER_ENV))
 
 # routing
 $(1)-route: $$($(1).BUILD)/route.odb
 $$($(1).BUILD)/route.stamp: $$($(1).BUILD)/cts.odb FORCE
-	@$(STAMP) $$@ "$$($(1).ENV) $(CORNER_ENV)" $$< $(FLOW_COMMON) $(FLOW_DIR)/route.tcl $$(wildcard $$($(1).DIR)/route.tcl) $$($(1).SDC_FUNC)
+	@$(STAMP) $$@ "$$($(1).ENV) $(CORNER_ENV)" $$< $(FLOW_COMMON) $(FLOW_DIR)/route.tcl $$($(1).INPUTS)
 $$($(1).BUILD)/route.odb: $$($(1).BUILD)/route.stamp
 	$$(call $(1).pnr,route,route,$(CORNER_ENV) CLOCK_TREE_BUILT=1)
 
 # fill, extraction and the final database
 $(1)-finish: $$($(1).BUILD)/final.odb
 $$($(1).BUILD)/final.stamp: $$($(1).BUILD)/route.odb FORCE
-	@$(STAMP) $$@ "$$($(1).ENV) $(CORNER_ENV) $(FILL_CELLS)" $$< $(FLOW_COMMON) $(FLOW_DIR)/finish.tcl $$($(1).SDC_FUNC)
+	@$(STAMP) $$@ "$$($(1).ENV) $(CORNER_ENV) $(FILL_CELLS)" $$< $(FLOW_COMMON) $(FLOW_DIR)/finish.tcl $$($(1).INPUTS)
 $$($(1).BUILD)/final.odb: $$($(1).BUILD)/final.stamp
 	$$(call $(1).pnr,finish,finish,$(CORNER_ENV) CLOCK_TREE_BUILT=1 FILL_CELLS='$(FILL_CELLS)')
 

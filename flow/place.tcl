@@ -11,9 +11,15 @@ set_routing_layers -signal $::env(ROUTING_LAYERS) -clock $::env(CLOCK_LAYERS)
 buffer_ports -inputs -outputs
 estimate_parasitics -placement
 repair_design
-global_connect
+detailed_placement
+
+# repair setup on the legal places, where long wires show their true
+# buffering, and legalize again
+estimate_parasitics -placement
+repair_timing -setup
 detailed_placement
 optimize_mirroring
+global_connect
 check_placement -verbose
 
 # time the placed design in the flow's constraints

@@ -2,8 +2,48 @@
 
 # Order the scan flops along a serpentine over bands of rows, cut the
 # order into one chain per scan input, and tie each flop's scan input to
-# the output of the flop before it. A chain ends on its scan output port,
+# the output of the flop before it. Each chain starts at the flop nearest
+# its scan input pin and ends at the one nearest its scan output pin, so
+# that the port paths stay short. A chain ends on its scan output port,
 # whose tie cell goes.
+proc pin_center {block name} {
+  set box [[lindex [[$block findBTerm $name] getBPins] 0] getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc distance {inst point} {
+  lassign [$inst getLocation] x y
+  lassign $point px py
+  return [expr {abs($x - $px) + abs($y - $py)}]
+}
+
+proc nearest {insts point} {
+  set best [lindex $insts 0]
+  foreach inst $insts {
+    if {[distance $inst $point] < [distance $best $point]} {
+      set best $inst
+    }
+  }
+  return $best
+}
+
+proc chain_order {members input output} {
+  set first [nearest $members $input]
+  set rest [lsearch -all -inline -not -exact $members $first]
+  set last [nearest $rest $output]
+  set middle [lsearch -all -inline -not -exact $rest $last]
+  if {[llength $middle] > 1} {
+    lassign [[lindex $middle 0] getLocation] ax ay
+    lassign [[lindex $middle end] getLocation] bx by
+    set ahead [expr {[distance $first [list $ax $ay]] + [distance $last [list $bx $by]]}]
+    set back [expr {[distance $first [list $bx $by]] + [distance $last [list $ax $ay]]}]
+    if {$back < $ahead} {
+      set middle [lreverse $middle]
+    }
+  }
+  return [list $first {*}$middle $last]
+}
+
 proc stitch_scan_chains {inputs outputs band} {
   set block [ord::get_db_block]
   set flops {}
@@ -35,6 +75,8 @@ proc stitch_scan_chains {inputs outputs band} {
   set length [expr {($total + $count - 1) / $count}]
   for {set chain 0} {$chain < $count} {incr chain} {
     set members [lrange $ordered [expr {$chain * $length}] [expr {($chain + 1) * $length - 1}]]
+    set members [chain_order $members [pin_center $block [lindex $inputs $chain]] \
+      [pin_center $block [lindex $outputs $chain]]]
 
     # take the chain's input from its port
     set input [$block findBTerm [lindex $inputs $chain]]

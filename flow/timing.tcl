@@ -6,7 +6,7 @@ set mode $::env(TIMING_MODE)
 
 read_libraries
 read_db $::build/$stage.odb
-source $::env(PLATFORM_DIR)/setRC.tcl
+set_wire_estimate
 estimate_parasitics -placement
 read_sdc $::env(TIMING_SDC)
 check_constrained
