@@ -83,7 +83,6 @@ module rmc_regs (
   localparam int COUNT_UPD = 7;
 
   // run the AXI4-Lite channels on reg_clk
-
   logic        wr_ready_q;
   logic        wr_accept;
   logic        wr_held_q;
@@ -200,7 +199,7 @@ module rmc_regs (
   logic write_base_lo_q;
   logic write_base_hi_q;
   logic write_way_mask_q;
-  logic write_perr_log_q;
+  logic perr_clear_q;
   logic config_write_q;
 
   assign write_ctrl = cmd_apply & (cmd_addr_q == ADDR_CTRL);
@@ -211,14 +210,14 @@ module rmc_regs (
       write_base_lo_q <= 1'b0;
       write_base_hi_q <= 1'b0;
       write_way_mask_q <= 1'b0;
-      write_perr_log_q <= 1'b0;
+      perr_clear_q <= 1'b0;
       config_write_q <= 1'b0;
     end else begin
       write_ctrl_q <= write_ctrl;
       write_base_lo_q <= cmd_apply & (cmd_addr_q == ADDR_TABLE_BASE_LO);
       write_base_hi_q <= cmd_apply & (cmd_addr_q == ADDR_TABLE_BASE_HI);
       write_way_mask_q <= cmd_apply & (cmd_addr_q == ADDR_WAY_MASK);
-      write_perr_log_q <= cmd_apply & (cmd_addr_q == ADDR_PERR_LOG);
+      perr_clear_q <= cmd_apply & (cmd_addr_q == ADDR_PERR_LOG) & cmd_strb_q[3] & cmd_data_q[31];
       config_write_q <= cmd_apply & (cmd_addr_q == ADDR_CTRL
                                      || cmd_addr_q == ADDR_TABLE_BASE_LO
                                      || cmd_addr_q == ADDR_TABLE_BASE_HI
@@ -385,7 +384,6 @@ module rmc_regs (
   logic [1:0]        perr_log_way_q;
   logic              perr_found;
   logic [BANK_W-1:0] perr_bank;
-  logic              perr_clear;
 
   always_comb begin
     perr_found = 1'b0;
@@ -398,7 +396,6 @@ module rmc_regs (
     end
   end
 
-  assign perr_clear = write_perr_log_q & cmd_strb_q[3] & cmd_data_q[31];
 
   // A new error in the clearing cycle is kept, so none is lost.
   always_ff @(posedge clk) begin
@@ -407,12 +404,12 @@ module rmc_regs (
       perr_log_bank_q <= '0;
       perr_log_set_q <= '0;
       perr_log_way_q <= '0;
-    end else if (perr_found && (!perr_log_valid_q || perr_clear)) begin
+    end else if (perr_found && (!perr_log_valid_q || perr_clear_q)) begin
       perr_log_valid_q <= 1'b1;
       perr_log_bank_q <= perr_bank;
       perr_log_set_q <= perr_set_q[perr_bank];
       perr_log_way_q <= perr_way_q[perr_bank];
-    end else if (perr_clear) begin
+    end else if (perr_clear_q) begin
       perr_log_valid_q <= 1'b0;
       perr_log_bank_q <= '0;
       perr_log_set_q <= '0;
