@@ -10,6 +10,7 @@ read_db $::build/$stage.odb
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set failures 0
+set shape [odb::dbShape]
 
 proc um {value} {
   return [expr {double($value) / $::dbu}]
@@ -50,10 +51,13 @@ set die_height [um [$die dy]]
 verdict outline [expr {abs($die_width - $width) < 0.001 && abs($die_height - $height) < 0.001}] \
   [format "die %.3f x %.3f um, target %.3f x %.3f" $die_width $die_height $width $height]
 
-# utilization: cells, taps and macros over the core
+# utilization: cells, taps and macros over the core, without fill
 set area 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
+  if {[$master getType] eq "CORE_SPACER" || [string match DECAP* [$master getName]]} {
+    continue
+  }
   set area [expr {$area + double([$master getWidth]) * [$master getHeight]}]
 }
 set core_area [expr {double([$core dx]) * [$core dy]}]
@@ -155,6 +159,114 @@ foreach inst $cells {
   }
 }
 verdict keep-outs [expr {$intruders == 0}] "$intruders cells inside a macro's keep-out of [target halo] um"
+
+# channels between macros one above the other, free of cells
+if {[dict exists $targets channel_rows]} {
+  lassign [dict get $targets channel_rows] least most
+  set wrong {}
+  set checked 0
+  foreach lower $macros {
+    set a [$lower getBBox]
+    set above_macro ""
+    foreach upper $macros {
+      set b [$upper getBBox]
+      if {[$b yMin] < [$a yMax] || [$b xMax] <= [$a xMin] || [$a xMax] <= [$b xMin]} {
+        continue
+      }
+      if {$above_macro eq "" || [$b yMin] < [[$above_macro getBBox] yMin]} {
+        set above_macro $upper
+      }
+    }
+    if {$above_macro eq ""} {
+      continue
+    }
+    set b [$above_macro getBBox]
+    set gap [um [expr {[$b yMin] - [$a yMax]}]]
+    incr checked
+    if {$gap < $least || $gap > $most} {
+      lappend wrong [format "%s to %s %.2f um" [$lower getName] [$above_macro getName] $gap]
+    }
+    set x0 [expr {max([$a xMin], [$b xMin])}]
+    set x1 [expr {min([$a xMax], [$b xMax])}]
+    foreach inst $cells {
+      set box [$inst getBBox]
+      if {[$box xMax] > $x0 && [$box xMin] < $x1 && [$box yMax] > [$a yMax] && [$box yMin] < [$b yMin]} {
+        lappend wrong "[$inst getName] in the channel above [$lower getName]"
+        break
+      }
+    }
+  }
+  verdict "stacked channels" [expr {[llength $wrong] == 0}] \
+    "$checked channels, target $least to $most um and no cell[expr {[llength $wrong] ? ": [join [lrange $wrong 0 9] {, }]" : ""}]"
+}
+
+# keep-out boxes: no row, cell, pin, wire or via, and an obstruction on
+# every routing layer
+proc overlaps {box x0 y0 x1 y1} {
+  expr {[$box xMax] > $x0 && [$box xMin] < $x1 && [$box yMax] > $y0 && [$box yMin] < $y1}
+}
+
+if {[dict exists $targets keep_out]} {
+  foreach {x0 y0 x1 y1} [dict get $targets keep_out] {
+    set area [format "(%.3f %.3f) to (%.3f %.3f)" $x0 $y0 $x1 $y1]
+    lassign [lmap value [list $x0 $y0 $x1 $y1] { expr {round($value * $dbu)} }] bx0 by0 bx1 by1
+    set found {}
+    foreach row [$block getRows] {
+      if {[overlaps [$row getBBox] $bx0 $by0 $bx1 $by1]} {
+        lappend found "row [$row getName]"
+        break
+      }
+    }
+    foreach inst [$block getInsts] {
+      if {[overlaps [$inst getBBox] $bx0 $by0 $bx1 $by1]} {
+        lappend found "cell [$inst getName]"
+        break
+      }
+    }
+    foreach bterm [$block getBTerms] {
+      foreach pin [$bterm getBPins] {
+        if {[overlaps [$pin getBBox] $bx0 $by0 $bx1 $by1]} {
+          lappend found "pin [$bterm getName]"
+        }
+      }
+    }
+    foreach net [$block getNets] {
+      foreach swire [$net getSWires] {
+        foreach box [$swire getWires] {
+          if {[overlaps $box $bx0 $by0 $bx1 $by1]} {
+            lappend found "supply wire of [$net getName]"
+            break
+          }
+        }
+      }
+      set wire [$net getWire]
+      if {$wire ne "NULL"} {
+        set shapes [odb::dbWireShapeItr]
+        $shapes begin $wire
+        while {[$shapes next $shape]} {
+          if {[$shape xMax] > $bx0 && [$shape xMin] < $bx1 && [$shape yMax] > $by0 && [$shape yMin] < $by1} {
+            lappend found "wire of [$net getName]"
+            break
+          }
+        }
+      }
+    }
+    set covered {}
+    foreach obstruction [$block getObstructions] {
+      set box [$obstruction getBBox]
+      if {[$box xMin] <= $bx0 && [$box yMin] <= $by0 && [$box xMax] >= $bx1 && [$box yMax] >= $by1} {
+        lappend covered [[$box getTechLayer] getName]
+      }
+    }
+    foreach layer [[ord::get_db_tech] getLayers] {
+      if {[$layer getType] eq "ROUTING" && [$layer getName] ni $covered} {
+        lappend found "no obstruction on [$layer getName]"
+      }
+    }
+    verdict "keep-out $area" [expr {[llength $found] == 0}] \
+      "[expr {[llength $found] ? [join [lrange $found 0 9] {, }] : "empty and obstructed on every routing layer"}]"
+  }
+}
 
 # pin edges and layers
 proc pin_edge {box} {
@@ -263,11 +375,10 @@ foreach net [$block getNets] {
   }
   set wire [$net getWire]
   if {$wire ne "NULL"} {
-    foreach shape [$wire getShapes] {
-      if {[$shape isVia]} {
-        continue
-      }
-      if {[[$shape getTechLayer] getRoutingLevel] > [level_of $top]} {
+    set shapes [odb::dbWireShapeItr]
+    $shapes begin $wire
+    while {[$shapes next $shape]} {
+      if {![$shape isVia] && [[$shape getTechLayer] getRoutingLevel] > [level_of $top]} {
         incr above
       }
     }
@@ -277,6 +388,22 @@ verdict "wire layers" [expr {$above == 0}] "$above shapes above $top (supplies a
 
 # scan chains, traced from each input port to its output port
 set chained {}
+# buffers, inverters and delay cells: one signal in and one out
+proc one_in_one_out {master} {
+  set inputs 0
+  set outputs 0
+  foreach mterm [$master getMTerms] {
+    if {[$mterm getSigType] ni {SIGNAL CLOCK}} {
+      continue
+    }
+    switch [$mterm getIoType] {
+      INPUT { incr inputs }
+      OUTPUT { incr outputs }
+    }
+  }
+  expr {$inputs == 1 && $outputs == 1}
+}
+
 proc scan_load {net output} {
   # the next scan input on a net, through buffers and inverters
   foreach iterm [$net getITerms] {
@@ -300,7 +427,7 @@ proc scan_load {net output} {
     }
     set inst [$iterm getInst]
     set master [[$inst getMaster] getName]
-    if {[string match BUF* $master] || [string match INV* $master] || [string match HB* $master]} {
+    if {[one_in_one_out [$inst getMaster]]} {
       foreach pin [$inst getITerms] {
         if {[$pin isOutputSignal] && [$pin getNet] ne "NULL"} {
           set found [scan_load [$pin getNet] $output]
