@@ -66,10 +66,11 @@ The following rules complete the list above.
   applied are never reported in ``UPD_SEQ``. The transaction layer and the migration engine
   must be reset together with the core. The table already holds every update and the cache is
   swept invalid, so nothing stale remains after the reset.
-* The table side must send no fill, after ``rst_n`` rises, for a read issued before the reset.
-  The block takes a fill as the answer to any open read of its page, so such a fill would answer
-  a new read of the page, possibly with an entry older than an applied update. A fill whose
-  page has no open read is dropped and counted in ``FILL_DROP_COUNT``, and a fill never answers
+* The table side must present no fill, after ``rst_n`` rises, for a read issued before the
+  reset. The block takes a fill as the answer to any open read of its page and cannot tell a
+  late fill from the answer to a new read of the same page, which it could then answer with an
+  entry older than an applied update. A fill for a page with no open read, including a late fill
+  of a cancelled read, is dropped and counted in ``FILL_DROP_COUNT``. A fill never answers
   another page.
 * An AXI4-Lite write whose handshake completed before ``rst_n`` fell gets its write response.
   Whether the core applied it or not, the core reset returns the configuration to its reset
@@ -78,9 +79,10 @@ The following rules complete the list above.
 * Data outputs (``rspN_data``, ``tbl_req_addr``, ``axi_rdata``) are undefined while their
   ``valid`` is 0, after a reset in particular. Every ``valid`` and ``ready`` output is defined
   from the first edge of the reset on.
-* The first handshake after a reset ends can complete at the third rising edge of the port's
-  clock after the pin rises, or at the fourth when the first synchronizer stage misses the rise:
-  two edges for the synchronizer and one for the registered ``ready``. This holds for
+* The first handshake after a reset ends completes at the fourth rising edge of the port's clock
+  after the pin rises between two edges, or at the fifth when the first synchronizer stage
+  misses the rise: two edges for the synchronizer, one at which the registers leave reset and
+  load ``ready``, and the handshake itself. This holds for
   ``tbl_fill_ready`` and ``upd_ready`` after ``rst_n``, and for ``axi_arready`` after
   ``reg_rst_n`` (an AXI4-Lite write also needs the core out of reset). The request ports open
   only after the init sweep and ``CTRL.ENABLE``.

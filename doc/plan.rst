@@ -421,11 +421,11 @@ Protocol models
 ---------------
 
 The ordering rules are a main job of the block, so two Murphi models of one bank were checked
-before the miss-buffer RTL was written. ``make model`` runs them outside CI. It also runs each
-model with one fault put in on purpose (a missing rule of this plan), and each such run must
-fail with the error that the fault causes. In both models an answer is checked as it leaves the
-bank: it may carry no entry older than an update already applied, and the answers of one page
-never go back in version.
+before the miss-buffer RTL was frozen. ``make model`` runs them outside CI, in about 7 minutes
+with all mutations. Each model is also run with one rule of this plan broken on purpose, and
+each such run must fail with the error that the broken rule causes, so every check is seen to
+fail. Both pages of a model hash to one bank and one set, so every request collides. The models'
+own guide (Protocol models, in the model directory) gives every check, mutation and trace.
 
 .. list-table::
    :header-rows: 1
@@ -433,18 +433,22 @@ never go back in version.
    * - Model
      - Holds
      - Size
-     - Checks
      - Result
    * - Messages (``bank_messages.m``)
-     - Requests on two ports, dispatch, lookup, park and merge, table reads answered in any order, fills, a stray fill, an update, releases, a core reset, an invalidate-all and a parity error, one SRAM operation at a time
-     - 2 pages, one set of 2 ways, 4 request slots, 2 groups of up to 2 requests, 2 reads, 2 fills
-     - A page in two ways, a cached entry older than an applied update, two groups for one page, a parked request outside its group; every request answered, invalidate-all completes
-     - pass, 2,269,419 states, 118 s
+     - One message at a time: requests on two ports with the same-page hold, lookup, park and merge, table reads answered in any order, fills, a stray fill, an update, releases, a core reset, an invalidate-all and a parity error
+     - 2 pages, 2 ways, 2 parked entries and 2 skid entries, 2 groups, 2 reads, 2 fills, 1 update
+     - pass, 2,269,419 states, 113 s
    * - Pipeline (``bank_pipeline.m``)
-     - The bank cycle by cycle from E3 to E6: SRAM arbiter, page match, allocation bypass, group entry registers, fill and update service, release, ``upd_done`` timing and ``hold``
-     - 2 pages, one set of 2 ways, 3 parked entries, 2 groups, 2 reads, one update, one invalidate-all
-     - A page in two ways, a cached entry older than an applied update, two groups for one page, an overflow of the parked entries; every request answered, invalidate-all completes
-     - pass, 211,920 states, 25 s
+     - One clock edge per step from E3 to E6, with only the stalls and bypasses of "Bank rules": SRAM arbiter, page match, allocation bypass, group entry registers, fill and update service, release, ``upd_done`` timing and ``hold``
+     - 2 pages, 2 ways, 3 parked entries, 2 groups, 2 reads, 2 updates
+     - pass, 954,174 states, 120 s
+
+Both check that no page sits in two ways, that no cached entry and no answer leaving the bank is
+older than an update already applied to its page, that a page has at most one group, that no
+parked entry, group or read overflows, that every request can still be answered and
+invalidate-all can still complete from every state, and that no state deadlocks. The message
+model also checks acceptance and release order within a page and that the answers of a page
+never go back in version.
 
 The models found three rules that the first draft of this plan lacked, and each counterexample
 is now a testbench case:
@@ -462,13 +466,17 @@ is now a testbench case:
      - A way holds the page when its tag field is valid, has good parity and names the page, whatever the entry field reads.
      - ``+test=parity``, entry error seen by lookup and probe
    * - A fill of a read cancelled by a core reset arrived after the ports reopened and answered a new read of its page with an entry older than an applied update.
-     - The table side sends no fill, after ``rst_n`` rises, for a read issued before the reset.
+     - The table side presents no fill, after ``rst_n`` rises, for a read issued before the reset.
      - ``+test=reset_core``, fills of reads left open across the reset
 
-The models leave out the other banks, the hash and the set index (every page falls in one set),
-the hub's credits, turns and queues, and the spine's delays. The drain rule of "Applied
-updates", which counts answers in the egresses, is outside them. It is checked by the update
-port's own unit bench, with the answer flow delayed by 0 to 3 cycles, and by ``+test=update_burst``.
+The models leave out the other banks and sets, the way mask and its sweep, traffic that never
+stops (so release starvation under a hit stream and invalidate-all under continuous updates are
+not shown), the response slots, credits and release turns, and the update port's sequence
+numbers, its limit of 15 and its drain rule. The message model has two parked entries because it
+ran past five minutes with three. The pipeline model has no core reset, parity error or stray
+fill, which the message model covers. The drain rule of "Applied updates" is checked by the
+update port's unit bench, with the answer flow delayed by 0 to 3 cycles, and by
+``+test=update_burst``.
 
 Resets
 ------
