@@ -100,7 +100,9 @@ because a one-cycle core pulse can fall between two ``reg_clk`` edges.
 Setup is timed at SS (0.63 V, 100 C) with maximum RC and hold at FF (0.77 V) with minimum RC,
 in both modes, with 5% OCV on cells and nets and a clock uncertainty of 27 ps for setup and
 8 ps for hold. The SRAMs carry a further 10% derate because their Liberty is a typical view
-only.
+only. Synthesis uses RVT and LVT cells and no SLVT, so the SLVT share stays at 0% against the
+specification's limit of 35%. At the bank's first layout 11% of its cells were LVT, because RVT
+alone missed the clock by 31 ps.
 
 Lookup pipeline
 ---------------
@@ -702,8 +704,9 @@ within one.
 
 The root sits at the foot of the spine because the north-end registers are then about 530 um
 from it, against about 580 um and a detour across the hub from a root on the left edge. A
-balanced tree to the deepest register of ``u_bank7`` needs about 300 ps of insertion (estimate:
-about 200 ps for 480 um of repeated M7 trunk at SS and about 100 ps inside the bank). Budgets
+balanced tree to the deepest register of ``u_bank7`` needs about 450 ps of insertion: about
+200 ps for 480 um of repeated M7 trunk at SS (estimate) and 250 ps inside the bank, as the bank's
+own tree measured at its first layout (13 ps of skew inside the bank). Budgets
 count from the mean arrival, so the insertion itself costs no budget, but the skew between row 3
 and the hub falls on the spine crossings and is counted there. The first clock-tree run reports
 insertion and skew at the port registers of each clock and at the row taps against the bank
