@@ -508,10 +508,13 @@ package rmc_model_pkg;
     return updates_accepted - updates_applied;
   endfunction
 
-  // read UPD_SEQ back: every update up to its number is applied
-  function automatic void upd_seq_seen(bit [31:0] value, longint cycle);
+  // read UPD_SEQ back: every update up to its number is applied. Since the
+  // port holds at most 15 unapplied, the count applied is at least the
+  // count accepted before the read less 15, which settles the number's wrap.
+  function automatic void upd_seq_seen(bit [31:0] value, longint cycle, int accepted_before = -1);
     int known;
     int applied;
+    int least;
     bit [3:0] number;
     known = updates_applied - updates_base;
     number = 4'(value[3:0] - 4'(sequence_offset));
@@ -525,7 +528,11 @@ package rmc_model_pkg;
       fail($sformatf("UPD_SEQ valid (%08h) with no update sent since reset", value));
       return;
     end
-    applied = known + int'(4'(number + 4'd1 - 4'(known)));
+    least = known;
+    if (accepted_before >= 0 && accepted_before - updates_base - 15 > least) begin
+      least = accepted_before - updates_base - 15;
+    end
+    applied = least + int'(4'(number + 4'd1 - 4'(least)));
     if (applied > updates_accepted - updates_base) begin
       fail($sformatf("UPD_SEQ %0d claims updates not yet accepted (%0d accepted, %0d known applied)", number,
                      updates_accepted - updates_base, known));

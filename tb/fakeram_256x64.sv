@@ -71,6 +71,10 @@ module fakeram_256x64 (
             transient_armed = 1'b0;
           end
         end
+        if (flip_reads.exists(word_key(bank, way, int'(addr_in))) && flip_reads[word_key(bank, way, int'(addr_in))] > 0) begin
+          word[flip_bit[word_key(bank, way, int'(addr_in))]] = ~word[flip_bit[word_key(bank, way, int'(addr_in))]];
+          flip_reads[word_key(bank, way, int'(addr_in))] = flip_reads[word_key(bank, way, int'(addr_in))] - 1;
+        end
         if (stuck_on && stuck_bank == bank && stuck_way == way && stuck_set == int'(addr_in)) begin
           word[stuck_bit] = stuck_value;
           stuck_reads = stuck_reads + 1;

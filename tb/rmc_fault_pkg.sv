@@ -11,6 +11,10 @@ package rmc_fault_pkg;
   int transient_bit = 0;
   int transient_hits = 0;
 
+  // flip more bits on the next reads of other words, keyed by word
+  int flip_bit [int];
+  int flip_reads [int];
+
   // hold a bit at a value on every read of one word
   bit stuck_on = 1'b0;
   int stuck_bank = 0;

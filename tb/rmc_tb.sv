@@ -887,12 +887,16 @@ module rmc_tb;
   // poll UPD_SEQ
   initial begin
     bit [31:0] value;
+    int accepted_before;
+    longint resets_before;
     forever begin
       @(posedge reg_clk);
       if (poll_on && reg_rst_n === 1'b1 && rst_n === 1'b1) begin
+        accepted_before = updates_accepted;
+        resets_before = core_resets;
         axi_read(REG_UPD_SEQ, value);
-        if (rst_n === 1'b1) begin
-          upd_seq_seen(value, cycle);
+        if (rst_n === 1'b1 && core_resets == resets_before) begin
+          upd_seq_seen(value, cycle, accepted_before);
         end
         polls_done = polls_done + 1;
         repeat (4) @(posedge reg_clk);
@@ -927,10 +931,12 @@ module rmc_tb;
   task automatic wait_updates_applied(input int limit, input string what);
     longint start;
     bit [31:0] value;
+    int accepted_before;
     start = cycle;
     while (updates_applied < updates_accepted && cycle - start < limit) begin
+      accepted_before = updates_accepted;
       axi_read(REG_UPD_SEQ, value);
-      upd_seq_seen(value, cycle);
+      upd_seq_seen(value, cycle, accepted_before);
     end
     if (updates_applied < updates_accepted) begin
       fail($sformatf("%s: UPD_SEQ shows %0d of %0d updates applied after %0d cycles", what, updates_applied - updates_base,
@@ -1171,20 +1177,61 @@ module rmc_tb;
     wait_cycles(40);
     expect_register(REG_FILL_DROP_COUNT, 32'h1, "FILL_DROP_COUNT after a fill sent twice");
 
-    note("merges on one page from both ports");
-    page = fresh_page(3, 77);
-    reads_before = count_reads;
-    first = mark_next + 1;
-    for (int index = 0; index < 5; index++) begin
-      send(0, page, new_mark());
-      send(1, page, new_mark());
-    end
-    wait_quiet(2000, "merges");
-    expect_marks_hit(first, mark_next, 1'b0, "merged requests");
-    if (count_reads != reads_before + 1) begin
-      fail($sformatf("ten requests for one page made %0d table reads", count_reads - reads_before));
+    note("merges on one page from both ports, in every bank");
+    for (int bank = 0; bank < 8; bank++) begin
+      page = fresh_page(bank, 77);
+      reads_before = count_reads;
+      first = mark_next + 1;
+      for (int index = 0; index < 5; index++) begin
+        send(0, page, new_mark());
+        send(1, page, new_mark());
+      end
+      wait_quiet(2000, "merges");
+      expect_marks_hit(first, mark_next, 1'b0, "merged requests");
+      if (count_reads != reads_before + 1) begin
+        fail($sformatf("ten requests for one page made %0d table reads", count_reads - reads_before));
+      end
     end
     check_counters("after merges", 1, 0);
+
+    // fill four pages into one set of every bank: all four stay; a fifth
+    // replaces exactly one of them
+    note("four and five pages in one set");
+    table_latency = 30;
+    for (int bank = 0; bank < 8; bank++) begin
+      bit [28:0] four [$];
+      int misses;
+      four.delete();
+      for (int index = 0; index < 5; index++) begin
+        four.push_back(fresh_page(bank, 130 + bank));
+      end
+      for (int index = 0; index < 4; index++) begin
+        send(index % 2, four[index]);
+        wait_quiet(1000, "four pages");
+      end
+      wait_cycles(40);
+      first = mark_next + 1;
+      for (int index = 0; index < 4; index++) begin
+        send(index % 2, four[index], new_mark());
+      end
+      wait_quiet(1000, "four pages again");
+      expect_marks_hit(first, mark_next, 1'b1, "four pages in one set");
+      send(0, four[4]);
+      wait_quiet(1000, "fifth page");
+      wait_cycles(40);
+      first = mark_next + 1;
+      for (int index = 0; index < 4; index++) begin
+        send(index % 2, four[index], new_mark());
+      end
+      wait_quiet(1000, "four pages after the fifth");
+      misses = 0;
+      for (int mark = first; mark <= mark_next; mark++) begin
+        misses = misses + (mark_hit[mark] ? 0 : 1);
+      end
+      if (misses != 1) begin
+        fail($sformatf("bank %0d: a fifth page in a full set made %0d of the four miss, expected 1", bank, misses));
+      end
+    end
 
     note("random traffic with back-pressure and reordered fills");
     hot_pages = pages;
@@ -1305,6 +1352,68 @@ module rmc_tb;
       send(1, page, new_mark());
       wait_quiet(1000, "lookups after the waiting write");
       expect_marks_hit(first, mark_next, 1'b1, "lookups after the waiting write");
+    end
+    hot_pages.delete();
+
+    // fill every group slot of a bank: update half the pages before their
+    // fills and the other half 6 to 15 cycles after their fills, under a
+    // stream of hits that delays the fill writes; the halves swap every two
+    // banks
+    note("updates against every group slot");
+    table_latency = 20;
+    for (int bank = 0; bank < 8; bank++) begin
+      bit [28:0] slot_pages [$];
+      int slot_marks [$];
+      bit updated [$];
+      int pending;
+      bank_pages.delete();
+      foreach (pages[index]) begin
+        if (page_bank(pages[index]) == bank) begin
+          bank_pages.push_back(pages[index]);
+        end
+      end
+      slot_pages.delete();
+      slot_marks.delete();
+      updated.delete();
+      fill_hold = 1'b1;
+      for (int index = 0; index < 36; index++) begin
+        slot_pages.push_back(fresh_page(bank, random_below(256)));
+        slot_marks.push_back(new_mark());
+        updated.push_back((index + bank / 2) % 2 == 0);
+        send(index % 2, slot_pages[index], slot_marks[index]);
+      end
+      wait_cycles(150);
+      for (int index = 0; index < 36; index++) begin
+        if (updated[index]) begin
+          push_update(slot_pages[index]);
+        end
+      end
+      wait_cycles(100);
+      hot_pages = bank_pages;
+      hot_percent = 100;
+      generate_on[0] = 1'b1;
+      generate_on[1] = 1'b1;
+      fill_hold = 1'b0;
+      pending = 18;
+      while (pending > 0 && cycle < watchdog_cycles) begin
+        @(posedge clk);
+        for (int index = 0; index < 36; index++) begin
+          if (!updated[index] && fill_done_cycle.exists(slot_pages[index]) &&
+              cycle >= fill_done_cycle[slot_pages[index]] + 6 + index % 10) begin
+            push_update(slot_pages[index]);
+            updated[index] = 1'b1;
+            pending = pending - 1;
+          end
+        end
+      end
+      wait_cycles(60);
+      stop_traffic();
+      wait_quiet(3000, "updates against every group slot");
+      wait_updates_applied(2000, "updates against every group slot");
+      foreach (slot_pages[index]) begin
+        send(index % 2, slot_pages[index]);
+      end
+      wait_quiet(2000, "lookups after updates against every group slot");
     end
     hot_pages.delete();
 
@@ -1519,17 +1628,21 @@ module rmc_tb;
     check_counters("after invalidate-all", 0, -1);
   endtask
 
-  // measure the parked-entry capacity of every bank: send misses with the
-  // fills held until the ports stop accepting
+  // measure the parked-entry capacity of every bank: send misses, about a
+  // third of them joining the group of a page sent six pairs earlier, with
+  // the fills held until the ports stop accepting
   task automatic measure_capacity(output int capacity [8]);
     longint last_accept;
     longint total;
+    bit [28:0] leaders [$];
     for (int bank = 0; bank < 8; bank++) begin
       fill_hold = 1'b1;
       total = accepted[0] + accepted[1];
+      leaders.delete();
       for (int index = 0; index < 30; index++) begin
-        send(0, fresh_page(bank, random_below(256)));
-        send(1, fresh_page(bank, random_below(256)));
+        leaders.push_back(fresh_page(bank, random_below(256)));
+        send(index % 2, leaders[index]);
+        send(1 - index % 2, index >= 6 && (index + bank) % 3 != 0 ? leaders[index - 6] : fresh_page(bank, random_below(256)));
       end
       last_accept = cycle;
       while (cycle - last_accept < 150) begin
@@ -1879,6 +1992,28 @@ module rmc_tb;
       expect_marks_hit(first, first, 1'b1, "lookup after the refill");
     end
 
+    // fail two ways of a set in every bank at once: the lower one is logged
+    note("parity errors in two ways at once");
+    for (int b = 0; b < 8; b++) begin
+      int low;
+      int high;
+      low = b % 3;
+      high = 3 - (b % 2);
+      set = 200 + b;
+      page = fresh_page(b, set);
+      flip_bit[word_key(b, low, set)] = 30;
+      flip_reads[word_key(b, low, set)] = 1;
+      flip_bit[word_key(b, high, set)] = 30;
+      flip_reads[word_key(b, high, set)] = 1;
+      axi_write(REG_PERR_LOG, 32'h8000_0000);
+      send(b % 2, page);
+      wait_quiet(1000, "two failing ways");
+      expect_register(REG_PERR_LOG, {1'b1, 18'h0, 3'(b), 8'(set), 2'(low)}, "PERR_LOG with two failing ways");
+      flip_reads.delete();
+      flip_bit.delete();
+    end
+    axi_write(REG_PERR_LOG, 32'h8000_0000);
+
     // show an entry error to the lookup and to the fill's probe, then update
     // and fill another page in the set: never the entry from before the error
     note("entry error seen by lookup and probe");
@@ -2067,6 +2202,26 @@ module rmc_tb;
     end
     hit_checks = 1'b1;
     stuck_on = 1'b0;
+
+    // cache and hit a page in every way of every bank once the masks are clear
+    note("every way usable after the masks");
+    wait_cycles(SWEEP_CYCLES + 50);
+    for (int b = 0; b < 8; b++) begin
+      bit [28:0] four [$];
+      four.delete();
+      for (int index = 0; index < 4; index++) begin
+        four.push_back(fresh_page(b, 240 + b));
+        send(index % 2, four[index]);
+      end
+      wait_quiet(1000, "four ways");
+      wait_cycles(40);
+      first = mark_next + 1;
+      for (int index = 0; index < 4; index++) begin
+        send(index % 2, four[index], new_mark());
+      end
+      wait_quiet(1000, "four ways again");
+      expect_marks_hit(first, mark_next, 1'b1, "a page in every way after the masks");
+    end
   endtask
 
   // test bursts of updates across banks and the applied limit behind a held port
