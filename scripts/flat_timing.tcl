@@ -1,0 +1,73 @@
+# Flat timing of the top and its banks
+
+# Reads the top's netlist with the banks' own netlist in place of their timing views, the
+# extracted wires of both levels (one SPEF of the bank for every copy) and one mode's
+# constraints at one corner, and fails on any negative setup or hold slack.
+# Settings come from the environment: FLAT_MODE, FLAT_CORNER, FLAT_LIBS, FLAT_TOP_NETLIST,
+# FLAT_BANK_NETLIST, FLAT_TOP_SPEF, FLAT_BANK_SPEF, FLAT_SDC and FLAT_REPORT.
+
+proc setting {name} {
+  if {![info exists ::env($name)] || $::env($name) eq ""} {
+    puts "flat_timing: FAIL, $name is not set"
+    exit 1
+  }
+  return $::env($name)
+}
+
+proc need_file {path} {
+  if {![file readable $path]} {
+    puts "flat_timing: FAIL, $path is missing"
+    exit 1
+  }
+  return $path
+}
+
+set mode [setting FLAT_MODE]
+set corner [setting FLAT_CORNER]
+set report [setting FLAT_REPORT]
+file mkdir [file dirname $report]
+puts "flat_timing: $mode mode at $corner"
+
+# read the cells and the SRAM, never the bank's own timing view
+foreach lib [setting FLAT_LIBS] {
+  read_liberty [need_file $lib]
+}
+
+# link the top over the banks' netlist
+read_verilog [need_file [setting FLAT_BANK_NETLIST]]
+read_verilog [need_file [setting FLAT_TOP_NETLIST]]
+link_design rmc_top
+set banks [get_cells u_bank*]
+if {[llength $banks] != 8} {
+  puts "flat_timing: FAIL, [llength $banks] banks linked, expected 8"
+  exit 1
+}
+puts "flat_timing: linked [llength [get_cells -hierarchical *]] instances"
+
+# Annotate the top's wires, then each bank copy with the bank's own extraction.
+read_spef [need_file [setting FLAT_TOP_SPEF]]
+set bank_spef [need_file [setting FLAT_BANK_SPEF]]
+foreach bank $banks {
+  read_spef -path [get_full_name $bank] $bank_spef
+}
+puts "flat_timing: wires of the top and of 8 banks read"
+
+# Read the constraints as sign-off does behind the tree, so that port budgets count from the
+# registers' mean clock arrival, which here takes in the registers inside the banks too.
+set ::clock_tree_built 1
+read_sdc [need_file [setting FLAT_SDC]]
+set_propagated_clock [all_clocks]
+
+# report and judge
+set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
+set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
+report_checks -path_delay max -group_path_count 20 -format full_clock_expanded -digits 1 > $report
+report_checks -path_delay min -group_path_count 20 -format full_clock_expanded -digits 1 >> $report
+report_tns -digits 1 >> $report
+report_check_types -max_slew -max_capacitance -violators >> $report
+puts [format "flat_timing: worst setup %.1f ps, worst hold %.1f ps (%s)" $setup $hold $report]
+if {$setup < 0 || $hold < 0} {
+  puts "flat_timing: FAIL, $mode at $corner"
+  exit 1
+}
+puts "flat_timing: PASS, $mode at $corner"
