@@ -41,18 +41,19 @@ verdict() {
 
 mkdir -p build/ci
 
-# sources, bench and mutants at both levels
-step top-function verdict build/ci/top-function signoff/rmc_top.toml --only "${CI_TOP_CHECKS:-lock,design,bench}"
-step bank-function verdict build/ci/bank-function signoff/rmc_bank.toml --only lock,design
+# sources, bench, coverage and mutants at both levels
+step top-function verdict build/ci/top-function signoff/rmc_top.toml --only lock,design,bench,coverage,mutants
+step bank-function verdict build/ci/bank-function signoff/rmc_bank.toml --only lock,design,bench,coverage,mutants
 
 # bank through global placement, then its netlist against the RTL
 step bank-place make --no-print-directory ci-flow
 step bank-equivalence make --no-print-directory ci-equiv
 
-# floorplan and scan targets of the placed bank
-step bank-floorplan make --no-print-directory ci-floorplan
+# floorplan and scan targets of the placed levels
+step floorplan make --no-print-directory ci-floorplan
 
 # constraints of both levels before routing
+step top-synthesis make --no-print-directory ci-top-synth
 step bank-early verdict build/ci/bank-early signoff/rmc_bank.toml --early build/rmc_bank/place.def
 step top-early verdict build/ci/top-early signoff/rmc_top.toml --early build/rmc_top/synth.v
 
