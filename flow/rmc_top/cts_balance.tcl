@@ -13,6 +13,7 @@ set port [$block findBTerm reg_clk]
 set pin_box [[lindex [$port getBPins] 0] getBBox]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 set location [list [expr {double([$pin_box xMin]) / $dbu}] [expr {double([$pin_box yMax]) / $dbu + 2.0}]]
+
 # balance at the slow corner where the session holds several
 proc arrival {clock} {
   if {[catch {mean_clock_arrival $clock slow} time]} {
@@ -34,6 +35,7 @@ for {set step 1} {$step <= 40} {incr step} {
   incr padding
   estimate_parasitics -placement
 }
+set gap [expr {[arrival clk] - [arrival reg_clk]}]
 stage_log [format "reg_clk padded by %d buffers, mean arrivals %.1f ps (clk) and %.1f ps (reg_clk)" \
   $padding [arrival clk] [arrival reg_clk]]
 if {$gap >= $tolerance} {
