@@ -30,7 +30,8 @@ module rmc_dispatch
   input  logic [1:0]                        credit_hit,
   input  logic [1:0]                        credit_park,
   input  logic [1:0]                        starve,
-  input  logic [1:0][3:0]                   relq_count,
+  input  logic [1:0]                        rel_taken,
+  input  logic [1:0]                        rel_arrived,
 
   // outbound lanes, one per request port
   output logic [1:0][BANKS-1:0]             lane_valid,
@@ -227,48 +228,52 @@ module rmc_dispatch
   // release turns
 
   // A turn is for one response port, and the bank then releases only a
-  // request for that port. A port takes a turn while its release queue
-  // has room for every turn of that port still in flight.
-  logic [1:0][BANKS-1:0]     pending_for;
-  logic [1:0][TURN_TRIP-1:0] turn_pipe_q;
-  logic [1:0][3:0]           turns_in_flight;
-  logic [1:0]                port_wanted;
-  logic                      last_port_q;
-  logic                      turn_port;
-  logic                      turn_any;
-  logic [1:0][BANKS-1:0]     above_last_q;
-  logic [BANKS-1:0]          pending_above;
-  logic [BANKS-1:0]          pick_from;
-  logic [BANKS-1:0]          pick;
+  // request for that port. Each port holds one credit per entry of its
+  // release queue: a turn takes one, and it comes back when the release
+  // leaves the queue or when the turn returns empty.
+  localparam int REL_CREDIT_W = $clog2(REL_QUEUE_DEPTH + 1);
+
+  logic [1:0][BANKS-1:0]        pending_for;
+  logic [1:0][TURN_TRIP-1:0]    turn_pipe_q;
+  logic [1:0][REL_CREDIT_W-1:0] rel_credit_q;
+  logic [1:0]                   rel_empty;
+  logic [1:0]                   port_turn;
+  logic [1:0]                   port_wanted;
+  logic                         last_port_q;
+  logic                         turn_port;
+  logic                         turn_any;
+  logic [1:0][BANKS-1:0]        above_last_q;
+  logic [1:0][BANKS-1:0]        pending_above;
+  logic [1:0][BANKS-1:0]        pick_from;
+  logic [1:0][BANKS-1:0]        pick;
 
   always_comb begin
     for (int port = 0; port < 2; port++) begin
-      turns_in_flight[port] = '0;
-      for (int stage = 0; stage < TURN_TRIP; stage++) begin
-        turns_in_flight[port] = turns_in_flight[port] + 4'(turn_pipe_q[port][stage]);
-      end
       for (int bank = 0; bank < BANKS; bank++) begin
         pending_for[port][bank] = rel_pending_q[bank][port];
       end
-      port_wanted[port] = (relq_count[port] + turns_in_flight[port] < 4'(REL_QUEUE_DEPTH))
-                        & (|pending_for[port]);
+      port_wanted[port] = (rel_credit_q[port] != '0) & (|pending_for[port]);
+      rel_empty[port] = turn_pipe_q[port][TURN_TRIP-1] & ~rel_arrived[port];
     end
   end
 
   // alternate between the ports that want a turn
   assign turn_any = |port_wanted;
   assign turn_port = (&port_wanted) ? ~last_port_q : port_wanted[1];
+  assign port_turn[0] = turn_any & ~turn_port;
+  assign port_turn[1] = turn_any & turn_port;
 
-  // Round robin: the lowest pending bank above the port's last turn,
-  // else its lowest pending bank.
-  assign pending_above = pending_for[turn_port] & above_last_q[turn_port];
-  assign pick_from = (|pending_above) ? pending_above : pending_for[turn_port];
-
+  // Pick a bank for each port at once, the lowest pending bank above the
+  // port's last turn, else its lowest pending bank.
   always_comb begin
-    pick = '0;
-    for (int bank = 0; bank < BANKS; bank++) begin
-      if (pick_from[bank] && pick == '0) begin
-        pick[bank] = 1'b1;
+    for (int port = 0; port < 2; port++) begin
+      pending_above[port] = pending_for[port] & above_last_q[port];
+      pick_from[port] = (|pending_above[port]) ? pending_above[port] : pending_for[port];
+      pick[port] = '0;
+      for (int bank = 0; bank < BANKS; bank++) begin
+        if (pick_from[port][bank] && pick[port] == '0) begin
+          pick[port][bank] = 1'b1;
+        end
       end
     end
   end
@@ -281,19 +286,38 @@ module rmc_dispatch
       above_last_q <= '0;
       turn_pipe_q <= '0;
     end else begin
-      rel_grant <= turn_any ? pick : '0;
+      rel_grant <= ({BANKS{port_turn[0]}} & pick[0]) | ({BANKS{port_turn[1]}} & pick[1]);
       rel_grant_port <= turn_port;
       if (turn_any) begin
         last_port_q <= turn_port;
-        for (int bank = 0; bank < BANKS; bank++) begin
-          above_last_q[turn_port][bank] <= |(pick & BANKS'((1 << bank) - 1));
-        end
       end
       for (int port = 0; port < 2; port++) begin
-        turn_pipe_q[port] <= {turn_pipe_q[port][TURN_TRIP-2:0], turn_any & (turn_port == 1'(port))};
+        if (port_turn[port]) begin
+          for (int bank = 0; bank < BANKS; bank++) begin
+            above_last_q[port][bank] <= |(pick[port] & BANKS'((1 << bank) - 1));
+          end
+        end
+        turn_pipe_q[port] <= {turn_pipe_q[port][TURN_TRIP-2:0], port_turn[port]};
       end
     end
   end
+
+  always_ff @(posedge clk) begin
+    for (int port = 0; port < 2; port++) begin
+      if (rst) begin
+        rel_credit_q[port] <= REL_CREDIT_W'(REL_QUEUE_DEPTH);
+      end else begin
+        rel_credit_q[port] <= rel_credit_q[port]
+                            + REL_CREDIT_W'(rel_taken[port])
+                            + REL_CREDIT_W'(rel_empty[port])
+                            - REL_CREDIT_W'(port_turn[port]);
+      end
+    end
+  end
+
+  // a release arrives only at the end of a turn of its port
+  release_on_turn: assert property (@(posedge clk) disable iff (rst !== 1'b0)
+    (rel_arrived & ~{turn_pipe_q[1][TURN_TRIP-1], turn_pipe_q[0][TURN_TRIP-1]}) == '0);
 
   // ---------------------------------------------------------------
   // port opening and invalidate-all

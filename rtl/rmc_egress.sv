@@ -28,7 +28,7 @@ module rmc_egress
   output logic                          credit_hit,
   output logic                          credit_park,
   output logic                          starve,
-  output logic [3:0]                    relq_count,
+  output logic                          rel_taken,
 
   // answer flow for the update port
   output logic                          ans_enter_hit,
@@ -120,14 +120,21 @@ module rmc_egress
     endcase
   end
 
-  // keep the empty flags in registers of their own
+  // Keep the empty flags in registers of their own, from a compare made
+  // ahead of the late push and pop.
+  logic rspq_one;
+  logic relq_one;
+
+  assign rspq_one = rspq_count_q == (RSPQ_PTR_W+1)'(1);
+  assign relq_one = relq_count_q == (RELQ_PTR_W+1)'(1);
+
   always_ff @(posedge clk) begin
     if (rst) begin
       rspq_empty_q <= 1'b1;
       relq_empty_q <= 1'b1;
     end else begin
-      rspq_empty_q <= rspq_count_next == '0;
-      relq_empty_q <= relq_count_next == '0;
+      rspq_empty_q <= ~rspq_push & (rspq_empty_q | (rspq_pop & rspq_one));
+      relq_empty_q <= ~relq_push & (relq_empty_q | (relq_pop & relq_one));
     end
   end
 
@@ -256,10 +263,12 @@ module rmc_egress
   always_ff @(posedge clk) begin
     if (rst) begin
       credit_park <= 1'b0;
+      rel_taken <= 1'b0;
       wait_q <= '0;
       starve <= 1'b0;
     end else begin
       credit_park <= park_in;
+      rel_taken <= relq_pop;
       if (relq_empty || relq_pop) begin
         wait_q <= '0;
       end else begin
@@ -269,7 +278,6 @@ module rmc_egress
     end
   end
 
-  assign relq_count = relq_count_q;
   assign credit_hit = ans_leave_hit;
 
   // Register the answer flow before it crosses the spine to the update

@@ -132,7 +132,7 @@ module rmc_top
   logic [1:0]                     credit_hit;
   logic [1:0]                     credit_park;
   logic [1:0]                     starve;
-  logic [1:0][3:0]                relq_count;
+  logic [1:0]                     rel_taken;
   logic [1:0]                     ans_enter_hit;
   logic [1:0]                     ans_enter_rel;
   logic [1:0]                     ans_leave_hit;
@@ -156,6 +156,15 @@ module rmc_top
   logic [3:0][ANSWER_W-1:0]       row_rel_answer;
   logic [3:0]                     row_treq_valid;
   logic [3:0][PAGE_W-1:0]         row_treq_page;
+
+  // row returns merged for the hub
+  logic [1:0]                     release_valid;
+  logic [ANSWER_W-1:0]            release_answer;
+  logic                           treq_ret_valid;
+  logic [PAGE_W-1:0]              treq_ret_page;
+  logic [1:0][3:0]                port_hit;
+  logic [1:0][3:0]                port_park;
+  logic [1:0][3:0][ANSWER_W-1:0]  port_answer;
 
   // row status taps
   logic [BANKS-1:0]               tap_hold;
@@ -282,7 +291,8 @@ module rmc_top
     .credit_hit        (credit_hit),
     .credit_park       (credit_park),
     .starve            (starve),
-    .relq_count        (relq_count),
+    .rel_taken         (rel_taken),
+    .rel_arrived       (release_valid),
     .lane_valid        (lane_valid),
     .lane_page         (lane_page),
     .lane_tag          (lane_tag),
@@ -1085,14 +1095,6 @@ module rmc_top
 
   // Turns are one per cycle, so at most one row returns a release or a
   // table read in any cycle.
-  logic [1:0]                     release_valid;
-  logic [ANSWER_W-1:0]            release_answer;
-  logic                           treq_ret_valid;
-  logic [PAGE_W-1:0]              treq_ret_page;
-  logic [1:0][3:0]                port_hit;
-  logic [1:0][3:0]                port_park;
-  logic [1:0][3:0][ANSWER_W-1:0]  port_answer;
-
   always_comb begin
     release_valid = '0;
     release_answer = '0;
@@ -1127,7 +1129,7 @@ module rmc_top
     .credit_hit    (credit_hit[0]),
     .credit_park   (credit_park[0]),
     .starve        (starve[0]),
-    .relq_count    (relq_count[0]),
+    .rel_taken     (rel_taken[0]),
     .ans_enter_hit (ans_enter_hit[0]),
     .ans_enter_rel (ans_enter_rel[0]),
     .ans_leave_hit (ans_leave_hit[0]),
@@ -1150,7 +1152,7 @@ module rmc_top
     .credit_hit    (credit_hit[1]),
     .credit_park   (credit_park[1]),
     .starve        (starve[1]),
-    .relq_count    (relq_count[1]),
+    .rel_taken     (rel_taken[1]),
     .ans_enter_hit (ans_enter_hit[1]),
     .ans_enter_rel (ans_enter_rel[1]),
     .ans_leave_hit (ans_leave_hit[1]),
