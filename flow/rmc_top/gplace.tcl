@@ -1,10 +1,6 @@
 # Top level global placement settings
 
-# estimate wires as the top routes them
-source $::level_dir/rc.tcl
-
 # place the row taps and the update port by region
-# The regions are made here, after the scan swap, which replaces every flop by a new cell.
 set block [ord::get_db_block]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 set row_height [[[lindex [$block getRows] 0] getSite] getHeight]

@@ -1,8 +1,5 @@
 # Top level placement settings
 
-# estimate wires as the top routes them
-source $::level_dir/rc.tcl
-
 # Legalize the placement by region, then hold the registers of the row taps and the update
 # port where they stand and drop the regions. Repair moves cells without regard to regions,
 # and legalization would then carry them back from across the die, while the repeaters of
@@ -22,13 +19,3 @@ foreach group [$block getGroups] {
   odb::dbRegion_destroy $region
 }
 stage_log "$held registers of the row taps and the update port held in place"
-
-# Repair setup at placement, since the spine crossings are known from here on and the stage
-# must end within 45 ps of the clock. A second round after legalization takes up what the
-# first one left, mostly on the long buses.
-estimate_parasitics -placement
-repair_design
-repair_timing -setup -setup_margin 10
-detailed_placement
-estimate_parasitics -placement
-repair_timing -setup -setup_margin 10

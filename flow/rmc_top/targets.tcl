@@ -17,6 +17,11 @@ dict set targets channel 36.0
 dict set targets channel_max 37.0
 dict set targets halo {2.0 2.0}
 
+# The notch belongs to the link layer's retry buffer, and the channels between bank rows hold no
+# cell and stay within 10 um.
+dict set targets keep_out {145.908 0 243.216 79.38}
+dict set targets channel_rows {5.0 10.0}
+
 # pins by interface, clocks at the foot of the spine near the middle of the south edge
 dict set targets pins {req* south M5 rsp* south M5 clk south M5 reg_clk south M5 upd* north M5 * west M4}
 dict set targets clock_pins {clk 2.0 reg_clk 2.0}
