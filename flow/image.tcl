@@ -9,8 +9,6 @@ foreach lef $::env(MACRO_LEFS) {
 }
 read_def $::env(IMAGE_DEF)
 
-# show cells, macros, pins and the grid
-gui::set_display_controls "*" visible true
-gui::set_display_controls "Tracks/*" visible false
-gui::set_display_controls "Misc/Instances/*" visible true
-save_image -width 1600 $::env(IMAGE)
+# leave the supply grid out, which hides the cells and signal wires
+save_image -width 1200 -display_option {Nets/Power false} -display_option {Nets/Ground false} \
+  $::env(IMAGE)
