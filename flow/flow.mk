@@ -210,7 +210,9 @@ $(1)-abstract: $$(foreach corner,SS TT FF,$$($(1).BUILD)/abstract/$$($(1).TOP)_$
 $$($(1).BUILD)/abstract/views.sdc: $$($(1).SDC_FUNC)
 	@mkdir -p $$(@D)
 	@grep -v '^set_driving_cell' $$< > $$@
-$$($(1).BUILD)/abstract/$$($(1).TOP)_%.lib: $$($(1).BUILD)/$$($(1).ABSTRACT_STAGE).odb $$($(1).BUILD)/abstract/views.sdc $(FLOW_DIR)/abstract.tcl
+$$($(1).BUILD)/abstract/views.stamp: $$($(1).BUILD)/$$($(1).ABSTRACT_STAGE).odb $$($(1).BUILD)/abstract/views.sdc FORCE
+	@$(STAMP) $$@ "$$($(1).ENV) $$($(1).ABSTRACT_STAGE)" $$< $$($(1).BUILD)/abstract/views.sdc $(FLOW_DIR)/abstract.tcl $(FLOW_DIR)/common.tcl
+$$($(1).BUILD)/abstract/$$($(1).TOP)_%.lib: $$($(1).BUILD)/abstract/views.stamp
 	@set -o pipefail && cd $(ROOT) && env $$($(1).ENV) ABSTRACT_STAGE=$$($(1).ABSTRACT_STAGE) VIEW_CORNER=$$* \
 	  VIEW_LIBS='$$(call corner_libs,$$*)' VIEW_SDC=$$($(1).BUILD)/abstract/views.sdc \
 	  $(PNR) -log $$($(1).BUILD)/logs/abstract.$$*.log $(FLOW_DIR)/abstract.tcl | $(PROGRESS)
