@@ -78,13 +78,26 @@ Results
      - regions after the swap, flops held, two repairs
      - -143 ps (reset to AXI outputs)
      - +94 ps, -11 ps
+   * - Generic repair after legalization
+     - bank's
+     - the stage's own second repair, close reachable ends
+     - -128 ps (reset to AXI outputs)
+     - +90 ps, -4 ps
 
-In the last run the other worst paths were the chains through the banks (scan_in[14] to
+In the held-registers run the other worst paths were the chains through the banks (scan_in[14] to
 u_bank7 -166 ps, u_bank7 to scan_out[14] -267 ps; the bank's scan_in pin has a 203 ps setup
 because its chain starts far from the pin), u_regs.cmd_strb_q[3] to perr_log_set_q[7] (-103 ps)
 and rsp0_ready to u_egress0 (-112 ps). Shift mode has 4.3 ns of slack or more everywhere. In a
 trial run with the router's option to close reachable ends (not in the flow yet), the last two
 came to -41 and -26 ps and E7->E8 to +42 ps.
+
+In the last run, with the placement stage's own second repair and the router's option to close
+reachable ends, the func mode's worst paths apart from the reset to the AXI outputs were
+u_bank7/scan_out[0] to scan_out[14] (-310 ps), scan_in[14] to u_bank7 (-142 ps),
+u_regs.perr_clear_q to perr_log_set_q[3] (-115 ps) and rsp0_ready to u_egress0.rspq_count_q[4]
+(-80 ps). The run took 13 s of synthesis, 4 s of floorplan, 2 s of scan swap, 3 s of grid, 21 s
+of global placement and 29 s of placement; both modes time in 2.5 s, and sign-off's early check
+(lock, placement, constrained, exceptions, sdc) passes on its DEF in about a minute.
 
 Open
 ----
@@ -92,9 +105,12 @@ Open
 - Reset to AXI4-Lite outputs: the raw reset pins gate the AXI ready and valid outputs, whose
   890 ps output budget exceeds the 889 ps bound on the reset pins, so these paths miss by their
   own delay in any layout (-143 ps here).
-- Bank scan pins: -166 and -267 ps until the bank's chains start and end at their pins.
-- The flow's check for unconstrained endpoints stops the placement stage, because the reset
-  synchronizers' first stages are timed by the reset's max delay alone. These runs used a copy
-  of the stage without that check; sign-off's own check passes them.
+- Bank scan pins: the bank's chains now start and end at their pins, but its clock to scan_out
+  alone is 245 ps, and rows 2 and 3 lie some 560 um from the scan pins on the west edge. With the
+  355 ps port budget in func mode these paths cannot close without a top register at each end
+  of the bank chains.
+- Before the flow passed endpoints that a max delay alone bounds, the placement stage stopped at
+  its unconstrained-endpoint check, and the held-registers runs used a copy of the stage without
+  that check.
 - Clock tree: not built for the top in these runs. A trial with the flow's generic tree gave
   1150 ps of latency (a chain of twelve delay buffers ahead of the hub's registers).
