@@ -439,18 +439,23 @@ own guide (Protocol models, in the model directory) gives every check, mutation 
    * - Messages (``bank_messages.m``)
      - One message at a time: requests on two ports with the same-page hold, lookup, park and merge, table reads answered in any order, fills, a stray fill, an update, releases, a core reset, an invalidate-all and a parity error
      - 2 pages, 2 ways, 2 parked entries and 2 skid entries, 2 groups, 2 reads, 2 fills, 1 update
-     - pass, 2,269,419 states, 113 s
+     - pass, 2,269,419 states, about 2 minutes
    * - Pipeline (``bank_pipeline.m``)
      - One clock edge per step from E3 to E6, with only the stalls and bypasses of "Bank rules": SRAM arbiter, page match, allocation bypass, group entry registers, fill and update service, release, ``upd_done`` timing and ``hold``
      - 2 pages, 2 ways, 3 parked entries, 2 groups, 2 reads, 2 updates
-     - pass, 954,174 states, 120 s
+     - pass, 954,174 states, about 2 minutes
 
 Both check that no page sits in two ways, that no cached entry and no answer leaving the bank is
 older than an update already applied to its page, that a page has at most one group, that no
 parked entry, group or read overflows, that every request can still be answered and
-invalidate-all can still complete from every state, and that no state deadlocks. The message
+invalidate-all can still complete from every state, and that no state deadlocks. A fill of a read
+that the bank sent must find its group waiting, which is the message that no other state
+expects. The pipeline model also checks that no lookup merges into a closed group. The message
 model also checks acceptance and release order within a page and that the answers of a page
-never go back in version.
+never go back in version. In the pipeline that last check does not hold and is not made: before
+an update's ``upd_done``, a release can read the updated entry register one edge before a hit
+that read the SRAM ahead of the update's write leaves with the older entry, which the plan
+allows because both leave before the update counts as applied.
 
 The models found three rules that the first draft of this plan lacked, and each counterexample
 is now a testbench case:
