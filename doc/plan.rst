@@ -808,8 +808,9 @@ Release queue and turns in flight
 A release turn goes from the dispatch's grant register to the row tap, the bank's input
 register and the bank's release register, back to the row tap and into the release queue: a
 round trip of 5 cycles, during which up to 5 turns are in flight. Each turn is for one port, so
-the dispatch gives a turn for a port only while that port's queue count plus its turns in
-flight is below 8. With 8 entries the lane still gives one release per cycle while the ports
+the dispatch holds 8 release credits for each port, one per entry of its queue. A turn takes one,
+and it comes back when the release leaves the queue or when the turn returns empty. With 8
+entries against a round trip of 5, the lane still gives one release per cycle while the ports
 take them. The block needs about 0.18 releases per cycle (every miss and merge
 at 1.8 lookups per cycle and 10% misses), so the lane has more than five times that rate.
 
