@@ -25,7 +25,8 @@ Outline and keep-out
 
 The notch holds no cell, pin, wire or supply strap of the block on any layer, so you can place
 the retry buffer there and route it on every layer. The block's LEF gives the bounding box as
-its size and the L as an overlap polygon, so your placer sees the notch as free.
+its size and the L as an overlap polygon, so your placer sees the notch as free. The LEF is
+written with the routed block and does not exist yet.
 
 Pins
 ----
@@ -46,9 +47,10 @@ Pins
    * - ``upd_*``
      - top, above the middle of the block
    * - ``VDD``, ``VSS``
-     - M9, at the chip's bump positions
+     - M9 straps over the whole L (see "Supply")
 
-Signal pins are on M4 and M5. The exact pin positions are in the LEF.
+Signal pins are on M4 on the left edge and on M5 on the bottom and top edges. The exact pin
+positions are in the LEF.
 
 Clocks
 ------
