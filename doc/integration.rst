@@ -116,7 +116,7 @@ reads that it has not answered and send no fill for them after ``rst_n`` rises, 
 block would take such a fill as the answer to a new read of the same page.
 
 While a reset pin is low, the port readies and valids of its domain are 0 through logic from
-the pin, and they fall within one core cycle of the pin. After ``rst_n`` rises the block writes
+the pin, so no handshake completes at an edge more than one core cycle after the pin fell. After ``rst_n`` rises the block writes
 its cache invalid (256 cycles) and keeps the request ports closed until that is done and
 software has set ``CTRL.ENABLE``.
 
@@ -158,8 +158,8 @@ register and every output comes from one, except the reset gating above.
      - 2.5 ns
 
 The budgets assume a ``BUFx2_ASAP7_75t_R`` driving each input and 5 fF on each output. The
-resets, ``scan_en`` and ``test_mode`` are static in ``func``. The path from a reset pin to the
-gated port outputs is bounded to 0.889 ns.
+resets, ``scan_en`` and ``test_mode`` are static in ``func``. The paths from a reset pin to the
+gated port outputs are bounded by one core cycle, their port's budget included.
 
 Scan
 ----
