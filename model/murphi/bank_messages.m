@@ -269,7 +269,7 @@ ruleset s : Slot do
 
     done := false;
 
-    -- hit
+    -- answer a hit
     for w : Way do
       if !done & hit_line(w, p) then
         answer(s, lines[w].version);
@@ -277,7 +277,7 @@ ruleset s : Slot do
       end;
     end;
 
-    -- merge
+    -- join the open group of the page
     for g : Group do
       if !done & groups[g].open & groups[g].page = p then
         assert groups[g].count < PARKED "group overflow";
@@ -303,7 +303,7 @@ ruleset s : Slot do
   end;
 end;
 
--- table read for a new group
+-- send the table read of a new group
 ruleset g : Group do
   rule "send read"
     groups[g].open & !groups[g].read_sent
@@ -323,7 +323,7 @@ ruleset g : Group do
   end;
 end;
 
--- the table answers reads in any order
+-- serve table reads in any order
 ruleset r : ReadIndex; f : FillIndex do
   rule "table read"
     reads[r].valid & !fills[f].valid
@@ -337,7 +337,7 @@ ruleset r : ReadIndex; f : FillIndex do
   end;
 end;
 
--- a fill sets the entry of the group waiting for it, else it is dropped
+-- set the entry of the group waiting for a fill, else drop the fill
 procedure take_fill(p : Page; v : Version);
 begin
   for g : Group do
@@ -380,7 +380,7 @@ ruleset p : Page; v : Version do
   end;
 end;
 
--- probe and write of a fill, one SRAM operation
+-- probe and write a fill in one SRAM operation
 ruleset g : Group; w : Way do
   rule "fill write"
     groups[g].open & groups[g].write_pending
@@ -399,7 +399,7 @@ ruleset g : Group; w : Way do
   end;
 end;
 
--- migration engine writes the table, then sends the update
+-- write the table, then send the update
 ruleset p : Page do
   rule "send update"
     updates_sent < UPDATES & !update.valid
@@ -463,8 +463,8 @@ ruleset g : Group do
   end;
 end;
 
--- Core reset: the table side is reset with the core, so its reads and the
--- fills on their way are lost. Requests in flight are never answered.
+-- Reset the core. The table side is reset with it, so its reads and the
+-- fills on their way are lost, and requests in flight are never answered.
 rule "core reset"
   resets_done < RESETS
 ==>
@@ -491,7 +491,7 @@ begin
   phase := Running;
 end;
 
--- invalidate-all closes the ports, drains, then sweeps
+-- close the ports for invalidate-all, drain, then sweep
 rule "invalidate all"
   phase = Running & invalidates_done < INVALIDATES
 ==>
@@ -524,7 +524,7 @@ ruleset w : Way; tag : boolean do
   end;
 end;
 
--- ownership and data
+-- check ownership and data
 
 invariant "page in two ways"
   forall x : Way do forall y : Way do
@@ -556,7 +556,7 @@ invariant "waiting group without a request"
     groups[g].open & !groups[g].filled -> groups[g].count > 0
   endforall;
 
--- deadlock
+-- check progress
 
 liveness "every request answered"
   live_count() = 0;

@@ -17,8 +17,8 @@ const
   -- Mutation selector for the failure runs of make model (0 is the design).
   -- 1 no allocation bypass, 2 no upd_done delay after a write, 3 the fill
   -- write takes the entry seen at the fill, 4 updates skip a group whose
-  -- last request has left while its SRAM write waits, 5 lookups do not get the SRAM first, 6 a fill for an
-  -- updated group is dropped, 7 no hold.
+  -- last request has left while its SRAM write waits, 5 lookups do not get
+  -- the SRAM first, 6 a fill for an updated group is dropped, 7 no hold.
   FAULT : 0;
 
 type
@@ -243,7 +243,7 @@ begin
   phase := Draining;
 end;
 
--- one clock edge of the bank
+-- advance the bank by one clock edge
 
 ruleset take : boolean; lookup_page : Page; give : boolean; chosen : Group; fill_first : boolean do
   rule "clock"
@@ -269,7 +269,7 @@ ruleset take : boolean; lookup_page : Page; give : boolean; chosen : Group; fill
     clear_input(next_allocated);
     undefine next_group;
 
-    -- E5 compare and miss-buffer match of the lookup in E4, before any
+    -- take the E5 compare and page match of the lookup in E4, before any
     -- change at this edge
     if e4.valid then
       next5 := e4;
@@ -282,7 +282,7 @@ ruleset take : boolean; lookup_page : Page; give : boolean; chosen : Group; fill
       end;
     end;
 
-    -- E6 decision of the lookup in E5
+    -- decide at E6
     if e5.valid then
       if e5.hit then
         check_answer(e5.page, e5.version);
@@ -320,7 +320,7 @@ ruleset take : boolean; lookup_page : Page; give : boolean; chosen : Group; fill
       end;
     end;
 
-    -- E4 SRAM read of the lookup in E3
+    -- read the SRAM for the lookup in E3
     sram_free := !e3.valid | FAULT = 5;
     if e3.valid then
       next4.valid := true;
@@ -335,7 +335,7 @@ ruleset take : boolean; lookup_page : Page; give : boolean; chosen : Group; fill
       end;
     end;
 
-    -- E3 capture
+    -- capture a lookup at E3
     if take then
       next3.valid := true;
       next3.page := lookup_page;
@@ -348,7 +348,7 @@ ruleset take : boolean; lookup_page : Page; give : boolean; chosen : Group; fill
     end;
     grant := give;
 
-    -- fill from the table
+    -- take a fill from the table
     if fill.valid then
       assert exists h : Group do
                groups[h].open & groups[h].page = fill.page & !groups[h].filled
@@ -367,7 +367,7 @@ ruleset take : boolean; lookup_page : Page; give : boolean; chosen : Group; fill
       clear_input(fill);
     end;
 
-    -- SRAM work in a cycle without a lookup
+    -- do SRAM work in a cycle without a lookup
     if sram_free then
       if operation = FillWrite then
         lines[target_way].valid := true;
@@ -410,7 +410,8 @@ ruleset take : boolean; lookup_page : Page; give : boolean; chosen : Group; fill
           end;
         end;
         if done then
-          -- fill probe: the page's way, else an invalid way, else the victim
+          -- probe for a fill, taking the page's way, else an invalid way,
+          -- else the victim
           held := false;
           for x : Way do
             if lines[x].valid & lines[x].page = groups[g].page then
@@ -434,7 +435,8 @@ ruleset take : boolean; lookup_page : Page; give : boolean; chosen : Group; fill
           target_group := g;
           target_way := w;
         elsif update.valid then
-          -- update probe: group entry now, way write in a later cycle
+          -- probe for an update, setting the group entry now and the way
+          -- in a later cycle
           for h : Group do
             if groups[h].open & groups[h].page = update.page
                & !(FAULT = 4 & groups[h].count = 0) then
@@ -470,7 +472,7 @@ ruleset take : boolean; lookup_page : Page; give : boolean; chosen : Group; fill
       end;
     end;
 
-    -- upd_done one edge after its write
+    -- send upd_done one edge after the write
     if done_due then
       assert applied[done_page] <= done_version "updates applied out of order";
       applied[done_page] := done_version;
@@ -491,7 +493,7 @@ ruleset take : boolean; lookup_page : Page; give : boolean; chosen : Group; fill
   end;
 end;
 
--- ownership and data
+-- check ownership and data
 
 invariant "page in two ways"
   forall x : Way do forall y : Way do
@@ -511,7 +513,7 @@ invariant "two groups for one page"
 invariant "parked entries overflow"
   parked() <= PARKED;
 
--- deadlock
+-- check progress
 
 liveness "every request answered"
   in_flight() = 0 & parked() = 0;

@@ -1,12 +1,11 @@
 #!/bin/bash
 # Murphi model run
-#
-# check.sh MODEL NAME EXPECT [CONSTANT=VALUE ...]
-# EXPECT is "pass", or the error text that the run must report.
 
 set -u
 model=$1
 name=$2
+
+# expect "pass", or the text of the error that the run must report
 expect=$3
 shift 3
 out=${MODEL_BUILD:-build/model}

@@ -14,19 +14,19 @@ model:
 	$(MODEL_RUN) $(MODEL_PIPELINE) pipeline pass || failed=1; \
 	$(MODEL_RUN) $(MODEL_PIPELINE) pipeline_close_wait pass CLOSE_RULE=1 || failed=1; \
 	$(MODEL_RUN) $(MODEL_PIPELINE) pipeline_plan_rules "merge into a closed group" CLOSE_RULE=0 || failed=1; \
-	$(MODEL_RUN) $(MODEL_MESSAGES) messages_fault1 "lookup overtakes an older request" FAULT=1 || failed=1; \
-	$(MODEL_RUN) $(MODEL_MESSAGES) messages_fault2 "cached entry older than an applied update" FAULT=2 || failed=1; \
+	$(MODEL_RUN) $(MODEL_MESSAGES) messages_fault1 "overtakes an older request" FAULT=1 || failed=1; \
+	$(MODEL_RUN) $(MODEL_MESSAGES) messages_fault2 "older than an applied update" FAULT=2 || failed=1; \
 	$(MODEL_RUN) $(MODEL_MESSAGES) messages_fault3 "page in two ways" FAULT=3 || failed=1; \
 	$(MODEL_RUN) $(MODEL_MESSAGES) messages_fault4 "older than an applied update" FAULT=4 || failed=1; \
-	$(MODEL_RUN) $(MODEL_MESSAGES) messages_fault5 "cached entry older than an applied update" FAULT=5 || failed=1; \
+	$(MODEL_RUN) $(MODEL_MESSAGES) messages_fault5 "older than an applied update" FAULT=5 || failed=1; \
 	$(MODEL_RUN) $(MODEL_MESSAGES) messages_fault6 "older than an applied update" FAULT=6 || failed=1; \
 	$(MODEL_RUN) $(MODEL_MESSAGES) messages_fault7 "deadlock" FAULT=7 || failed=1; \
 	$(MODEL_RUN) $(MODEL_PIPELINE) pipeline_fault1 "two groups for one page" FAULT=1 || failed=1; \
-	$(MODEL_RUN) $(MODEL_PIPELINE) pipeline_fault2 "answer older than an applied update" FAULT=2 || failed=1; \
-	$(MODEL_RUN) $(MODEL_PIPELINE) pipeline_fault3 "cached entry older than an applied update" FAULT=3 || failed=1; \
-	$(MODEL_RUN) $(MODEL_PIPELINE) pipeline_fault4 "answer older than an applied update" FAULT=4 || failed=1; \
-	$(MODEL_RUN) $(MODEL_PIPELINE) pipeline_fault5 "answer older than an applied update" FAULT=5 || failed=1; \
+	$(MODEL_RUN) $(MODEL_PIPELINE) pipeline_fault2 "older than an applied update" FAULT=2 || failed=1; \
+	$(MODEL_RUN) $(MODEL_PIPELINE) pipeline_fault3 "older than an applied update" FAULT=3 || failed=1; \
+	$(MODEL_RUN) $(MODEL_PIPELINE) pipeline_fault4 "older than an applied update" FAULT=4 || failed=1; \
+	$(MODEL_RUN) $(MODEL_PIPELINE) pipeline_fault5 "older than an applied update" FAULT=5 || failed=1; \
 	$(MODEL_RUN) $(MODEL_PIPELINE) pipeline_fault6 "every request answered" FAULT=6 UPDATES=1 || failed=1; \
-	$(MODEL_RUN) $(MODEL_PIPELINE) pipeline_fault7 "group overflow" FAULT=7 || failed=1; \
+	$(MODEL_RUN) $(MODEL_PIPELINE) pipeline_fault7 "overflow" FAULT=7 || failed=1; \
 	if [ $$failed -ne 0 ]; then echo "model: FAIL"; exit 1; fi; \
 	echo "model: PASS"
