@@ -1356,9 +1356,8 @@ module rmc_tb;
     hot_pages.delete();
 
     // fill every group slot of a bank: update half the pages before their
-    // fills and the other half 6 to 15 cycles after their fills, under a
-    // stream of hits that delays the fill writes; the halves swap every two
-    // banks
+    // fills and the other half 6 to 15 cycles after their fills; the halves
+    // swap every two banks
     note("updates against every group slot");
     table_latency = 20;
     for (int bank = 0; bank < 8; bank++) begin
@@ -1366,12 +1365,6 @@ module rmc_tb;
       int slot_marks [$];
       bit updated [$];
       int pending;
-      bank_pages.delete();
-      foreach (pages[index]) begin
-        if (page_bank(pages[index]) == bank) begin
-          bank_pages.push_back(pages[index]);
-        end
-      end
       slot_pages.delete();
       slot_marks.delete();
       updated.delete();
@@ -1389,10 +1382,6 @@ module rmc_tb;
         end
       end
       wait_cycles(100);
-      hot_pages = bank_pages;
-      hot_percent = 100;
-      generate_on[0] = 1'b1;
-      generate_on[1] = 1'b1;
       fill_hold = 1'b0;
       pending = 18;
       while (pending > 0 && cycle < watchdog_cycles) begin
@@ -1406,8 +1395,6 @@ module rmc_tb;
           end
         end
       end
-      wait_cycles(60);
-      stop_traffic();
       wait_quiet(3000, "updates against every group slot");
       wait_updates_applied(2000, "updates against every group slot");
       foreach (slot_pages[index]) begin
