@@ -1402,7 +1402,6 @@ module rmc_tb;
       end
       wait_quiet(2000, "lookups after updates against every group slot");
     end
-    hot_pages.delete();
 
     // meet a closing group with a lookup, with and without the response
     // port held around the release
