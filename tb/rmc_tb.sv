@@ -210,7 +210,6 @@ module rmc_tb;
   read_t fill_current;
   bit fill_current_stray = 1'b0;
   longint reads_seen = 0;
-  longint fills_done = 0;
   longint fill_done_cycle [bit [28:0]];
 
   // bound the answers in the starvation run
@@ -302,7 +301,6 @@ module rmc_tb;
   longint write_taken = -1;
   longint core_reset_cycle = 0;
   bit enable_sent = 1'b0;
-  longint core_release_cycle = 0;
   longint closed_until = 0;
   bit keep_inputs_in_reset = 1'b0;
   bit poll_on = 1'b0;
@@ -462,7 +460,6 @@ module rmc_tb;
         fill_accepted(fill_current.page, fill_current_stray, cycle);
         fill_done_cycle[fill_current.page] = cycle;
         log_bank_work(page_bank(fill_current.page));
-        fills_done = fills_done + 1;
         fill_busy = 1'b0;
       end
 
@@ -708,7 +705,6 @@ module rmc_tb;
   end
 
   always @(posedge rst_n) begin
-    core_release_cycle = cycle;
     closed_until = cycle + SWEEP_CYCLES;
   end
 
@@ -1684,6 +1680,13 @@ module rmc_tb;
       end
       poll_on = 1'b0;
 
+      // hold the fills back, then let a burst of them in just before the
+      // reset, so that the banks' fill queues are not empty when it falls
+      fill_hold = 1'b1;
+      wait_cycles(60);
+      fill_hold = 1'b0;
+      wait_cycles(6 + 2 * round);
+
       // hold every input valid high across the reset
       keep_inputs_in_reset = 1'b1;
       stray.page = fresh_page_anywhere();
@@ -2241,6 +2244,12 @@ module rmc_tb;
       stop_traffic();
       wait_quiet(3000, "update burst");
       wait_updates_applied(2000, "update burst");
+      first = mark_next + 1;
+      foreach (pages[index]) begin
+        send(index % 2, pages[index], new_mark());
+      end
+      wait_quiet(2000, "lookups after an update burst");
+      expect_marks_hit(first, mark_next, 1'b1, "lookups after an update burst");
       expect_register(REG_UPD_SEQ, {23'h0, 1'b1, 4'h0, 4'(updates_accepted - updates_base - 1 + sequence_offset)},
                       "UPD_SEQ after a burst");
       check_counters("after update burst", 0, drops);
