@@ -1271,6 +1271,10 @@ module rmc_tb;
     pick_hot(4, pages);
     warm(pages, "warm");
 
+    // read UPD_SEQ all along, so that an answer leaving after its update
+    // counts as applied is held to the new entry
+    poll_on = 1'b1;
+
     // update a group of twelve while it is released
     note("update while a group is released");
     table_latency = 60;
