@@ -311,8 +311,7 @@ whose ``*_pending`` they see. A turn is given only when the hub can store what i
 back (the release queue of the turn's port, the table read queue) counting every turn still in
 flight. A turn that finds nothing brings back ``valid`` = 0. The table port holds ``FILL_DEPTH`` = 4
 fill credits for each bank and the update port ``UPD_DEPTH`` = 4 update credits; ``fill_done``
-and ``upd_done`` return them. The dispatch holds 16 response credits per port, one per lookup,
-returned when a hit leaves the response register or a parked result reaches the hub.
+and ``upd_done`` return them. Response credits are described under "Dispatch".
 
 Bank rules
 ^^^^^^^^^^
