@@ -360,9 +360,9 @@ The following rules complete the ones above and are fixed by the RTL as built.
   group whose fill has not arrived, so a second fill for one group is dropped and counted.
 * The way of a fill is chosen in this order: the way that holds the page, the lowest enabled
   way with a parity error, the lowest enabled invalid way, and the next enabled way after the
-  one last replaced. An update writes only the way that holds
-  its page. With every way of a bank disabled, fills write nothing and their requests are still
-  released with the fill's entry.
+  one last replaced. An update writes only the way that holds its page. With every way of a
+  bank disabled, fills write nothing and their requests are still released with the fill's
+  entry.
 * A parked request, including every merged one, takes one of the N entries. An entry holds one
   request and, if that request led, its group, so it is free only when both have gone.
 * A fill is taken as the answer of the open group of its page whose fill has not arrived,
@@ -394,9 +394,8 @@ update covered by it becomes applied at once. The answer flow is registered in t
 before it crosses the spine, so it reaches the update port up to two cycles after an
 ``upd_done`` that left its bank in the same cycle. The barrier takes its snapshot at least two
 cycles after it registered the ``upd_done``, so an answer that left its bank in or before the
-cycle of an ``upd_done`` is counted as held. A
-response port held not ready therefore stops ``UPD_SEQ``, and after 15 unapplied updates it
-stops the update port too.
+cycle of an ``upd_done`` is counted as held. A response port held not ready therefore stops
+``UPD_SEQ``, and after 15 unapplied updates it stops the update port too.
 
 Invalidate-all and the way mask
 -------------------------------
