@@ -293,6 +293,7 @@ module scan_shift_tb;
   int compared [CHAINS];
   int mismatched [CHAINS];
   int unknown [CHAINS];
+  int early [CHAINS];
 
   // step a xorshift generator of one chain
   function automatic bit next_bit(int chain);
@@ -323,6 +324,13 @@ module scan_shift_tb;
       @(posedge clk);
       @(negedge clk);
       for (int chain = 0; chain < CHAINS; chain++) begin
+        // Flops start unknown, so the output stays X until the first bit has
+        // passed every flop: a known value before then means a shorter chain.
+        if (cycle + 1 < LENGTH[chain] && !$isunknown(scan_out[chain])) begin
+          early[chain]++;
+          if (early[chain] <= 3) $display("chain %0d: %b at edge %0d, before the chain is full", chain,
+                                          scan_out[chain], cycle);
+        end
         if (cycle + 1 >= LENGTH[chain]) begin
           logic expected;
           expected = sent[chain][cycle + 1 - LENGTH[chain]] ^ INVERTED[chain];
@@ -343,10 +351,12 @@ module scan_shift_tb;
     failed = 0;
     for (int chain = 0; chain < CHAINS; chain++) begin
       bit pass;
-      pass = compared[chain] >= LENGTH[chain] && mismatched[chain] == 0 && unknown[chain] == 0;
+      pass = compared[chain] >= LENGTH[chain] && mismatched[chain] == 0 && unknown[chain] == 0
+             && early[chain] == 0;
       if (!pass) failed++;
-      $display("CHAIN %0d length %0d compared %0d mismatched %0d unknown %0d %s", chain, LENGTH[chain],
-               compared[chain], mismatched[chain], unknown[chain], pass ? "PASS" : "FAIL");
+      $display("CHAIN %0d length %0d compared %0d mismatched %0d unknown %0d early %0d %s", chain,
+               LENGTH[chain], compared[chain], mismatched[chain], unknown[chain], early[chain],
+               pass ? "PASS" : "FAIL");
     end
     if (failed == 0) $display("SHIFT PASS");
     else $error("SHIFT FAIL: %0d chains", failed);
@@ -517,7 +527,8 @@ def main():
     # judge every chain from the bench's summary
     summary = {}
     for line in lines:
-        match = re.match(r"CHAIN (\d+) length (\d+) compared (\d+) mismatched (\d+) unknown (\d+) (PASS|FAIL)$",
+        match = re.match(r"CHAIN (\d+) length (\d+) compared (\d+) mismatched (\d+) unknown (\d+) early (\d+) "
+                         r"(PASS|FAIL)$",
                          line)
         if match:
             summary[int(match.group(1))] = match
@@ -525,7 +536,7 @@ def main():
         match = summary.get(chain)
         if match is None:
             failures.append(f"chain {chain}: no result from the simulation")
-        elif match.group(6) != "PASS" or int(match.group(2)) != results[chain]["length"]:
+        elif match.group(7) != "PASS" or int(match.group(2)) != results[chain]["length"]:
             failures.append(f"chain {chain}: {match.group(0)}")
     if status != 0:
         failures.append(f"simulator exit status {status}")
@@ -535,7 +546,7 @@ def main():
     say(f"{'chain':>5} {'length':>7} {'inverting':>9} {'result':>6}")
     for chain in range(count):
         match = summary.get(chain)
-        verdict = match.group(6) if match else "none"
+        verdict = match.group(7) if match else "none"
         say(f"{chain:>5} {results[chain]['length']:>7} {'yes' if results[chain]['inverted'] else 'no':>9} "
             f"{verdict:>6}")
     for failure in failures:
