@@ -20,9 +20,10 @@ def main():
     parser.add_argument("--sources", nargs="+", required=True, type=Path, help="design and models, in order")
     parser.add_argument("--bench", required=True, type=Path)
     parser.add_argument("--cycles", type=int, default=600)
+    parser.add_argument("--payload-x", action="store_true", help="leave data inputs unknown beside a valid of 0")
     parser.add_argument("--out", required=True, type=Path)
     parser.add_argument("--simulate", required=True,
-                        help="simulator command; {files}, {top} and {cycles} are replaced")
+                        help="simulator command; {files}, {top}, {cycles} and {plusargs} are replaced")
     args = parser.parse_args()
     started = time.time()
 
@@ -39,7 +40,9 @@ def main():
     files.write_text("\n".join(map(str, [*args.sources, args.bench])) + "\n")
 
     # run the bench
-    command = args.simulate.format(files=shlex.quote(str(files)), top="fourstate_tb", cycles=args.cycles)
+    plusargs = "+payload_x" if args.payload_x else ""
+    command = args.simulate.format(files=shlex.quote(str(files)), top="fourstate_tb", cycles=args.cycles,
+                                   plusargs=plusargs)
     say(f"simulating {args.label}: {command}")
     log_path = args.out / "sim.log"
     lines = []
@@ -50,7 +53,7 @@ def main():
             log.write(line)
             line = line.rstrip("\n")
             lines.append(line)
-            if re.match(r"(inputs|resets|checked|checking|X on|SIGNAL|FOURSTATE|\d+ checks)|.* is ", line):
+            if re.match(r"(inputs|payload|resets|checked|checking|X on|SIGNAL|FOURSTATE|\d+ checks)|.* is ", line):
                 say(line)
         status = process.wait()
     say(f"simulator exit status {status} after {time.time() - started:.0f} s, log {log_path}")

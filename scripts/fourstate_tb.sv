@@ -109,25 +109,29 @@ module fourstate_tb;
     end
   endtask
 
-  // drive every input but the clocks to its idle value
+  // Drive every input but the clocks to its idle value. With +payload_x the data beside a
+  // valid that is 0 stays unknown, as a protocol allows.
   task automatic drive_idle();
+    logic payload;
+    payload = $test$plusargs("payload_x") ? 1'bx : 1'b0;
     scan_en = 1'b0;
     test_mode = 1'b0;
     scan_in = '0;
     {req0_valid, req1_valid} = '0;
-    {req0_page, req0_tag, req0_opcode, req1_page, req1_tag, req1_opcode} = '0;
+    {req0_page, req0_tag, req0_opcode, req1_page, req1_tag, req1_opcode} = {96{payload}};
     {rsp0_ready, rsp1_ready} = '0;
     tbl_req_ready = 1'b0;
     tbl_fill_valid = 1'b0;
-    tbl_fill_data = '0;
+    tbl_fill_data = {64{payload}};
     upd_valid = 1'b0;
-    upd_data = '0;
+    upd_data = {64{payload}};
     {axi_awvalid, axi_wvalid, axi_arvalid, axi_bready, axi_rready} = '0;
-    {axi_awaddr, axi_araddr, axi_wdata, axi_wstrb} = '0;
+    {axi_awaddr, axi_araddr, axi_wdata, axi_wstrb} = {60{payload}};
   endtask
 
   initial begin
     if ($value$plusargs("cycles=%d", check_cycles)) $display("checking %0d cycles", check_cycles);
+    if ($test$plusargs("payload_x")) $display("payload inputs unknown while their valid is 0");
 
     // start from unknown inputs
     {rst_n, reg_rst_n, scan_en, test_mode, scan_in} = 'x;
