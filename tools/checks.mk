@@ -14,7 +14,7 @@ DFT_MACRO := fakeram_256x64=tb/rmc_fault_pkg.sv:tb/fakeram_256x64.sv
 DFT_NETLIST_SIM = $(SIM_EXE) sim -nospecify --threads 1 --build-threads 1 --seed 1 --timescale 1ns/1ps \
   --top {top} -f {files}
 DFT_RTL_SIM = $(SIM_EXE) sim --threads 1 --build-threads 1 --seed 1 --timescale 1ns/1ps \
-  --top {top} -f {files} +cycles={cycles}
+  --top {top} -f {files} +cycles={cycles} {plusargs}
 
 .PHONY: signoff check-scan check-scan-bank check-scan-top check-fourstate check-fourstate-rtl \
   check-fourstate-netlist check-dft-cases
@@ -71,14 +71,17 @@ FOURSTATE_BANK_NETLIST ?= $(BUILD)/rmc_bank/final.v
 FOURSTATE_RTL_OUT ?= $(DFT_DIR)/fourstate/rtl
 FOURSTATE_NETLIST_OUT ?= $(DFT_DIR)/fourstate/netlist
 
+FOURSTATE_RTL_ARGS = --sources $(FOURSTATE_RTL) $(DFT_CELL_DIR)/asap7sc7p5t_SEQ_RVT_TT_220101.v \
+  tb/rmc_fault_pkg.sv tb/fakeram_256x64.sv --bench scripts/fourstate_tb.sv --cycles $(FOURSTATE_CYCLES) \
+  --simulate '$(DFT_RTL_SIM)'
 FOURSTATE_RUN_RTL = python3 scripts/fourstate.py --label "rmc_top RTL from $(FOURSTATE_RTL_DIR)" \
-  --sources $(FOURSTATE_RTL) $(DFT_CELL_DIR)/asap7sc7p5t_SEQ_RVT_TT_220101.v tb/rmc_fault_pkg.sv \
-  tb/fakeram_256x64.sv --bench scripts/fourstate_tb.sv --cycles $(FOURSTATE_CYCLES) \
-  --out $(FOURSTATE_RTL_OUT) --simulate '$(DFT_RTL_SIM)'
+  --out $(FOURSTATE_RTL_OUT) $(FOURSTATE_RTL_ARGS) && \
+  python3 scripts/fourstate.py --label "rmc_top RTL from $(FOURSTATE_RTL_DIR), payload unknown" \
+  --out $(FOURSTATE_RTL_OUT)/payload_x --payload-x $(FOURSTATE_RTL_ARGS)
 FOURSTATE_RUN_NETLIST = python3 scripts/fourstate.py --label "rmc_top netlist $(FOURSTATE_TOP_NETLIST)" \
   --sources $(DFT_CELLS) tb/rmc_fault_pkg.sv tb/fakeram_256x64.sv $(FOURSTATE_BANK_NETLIST) \
   $(FOURSTATE_TOP_NETLIST) --bench scripts/fourstate_tb.sv --cycles $(FOURSTATE_CYCLES) \
-  --out $(FOURSTATE_NETLIST_OUT) --simulate '$(DFT_NETLIST_SIM) +cycles={cycles}'
+  --out $(FOURSTATE_NETLIST_OUT) --simulate '$(DFT_NETLIST_SIM) +cycles={cycles} {plusargs}'
 
 check-fourstate-rtl:
 	@$(FOURSTATE_RUN_RTL)
