@@ -90,23 +90,86 @@ def pin_bits(cell, pin, instance, width):
 
 
 class Tracer:
-    """Follows scan chains from scan input to scan output through buffers,
-    inverters, scan flops and the chains of hardened blocks."""
+    """Follows scan chains from scan input to scan output through scan flops,
+    the chains of hardened blocks, and buffers, inverters and gates that
+    pass the chain on while the shift mode's inputs are held."""
 
-    def __init__(self, level, blocks, scan_in, scan_out):
+    def __init__(self, level, blocks, scan_in, scan_out, held):
         self.level = level
         self.blocks = blocks
         self.scan_in = scan_in
         self.scan_out = scan_out
         self.roots = {}
         self.used = {}
+        self.constants = self.shift_constants(held)
+
+    def shift_constants(self, held):
+        """Nets that hold a value in shift: held ports, ties and the logic
+        that only they drive."""
+        level = self.level
+        constants = {}
+        changed = []
+        for port, value in held.items():
+            for bit in level.module.port_bits(port) if port in level.module.direction else []:
+                constants[level.find(bit)] = int(value)
+                changed.append(level.find(bit))
+        for instance in level.module.instances:
+            cell = level.cells[instance.cell]
+            if cell.function is not None and not cell.inputs():
+                net = level.pin_net.get((instance.name, cell.outputs()[0]))
+                if net is not None:
+                    constants[net] = cell.evaluate({})
+                    changed.append(net)
+        for bit in ("const0", "const1"):
+            constants[bit] = int(bit[-1])
+        while changed:
+            net = changed.pop()
+            for load, pin in level.loads.get(net, []):
+                if load == "port":
+                    continue
+                cell = level.cells[load.cell]
+                if cell.function is None:
+                    continue
+                values = {}
+                for name in cell.inputs():
+                    source = level.pin_net.get((load.name, name))
+                    if source not in constants:
+                        break
+                    values[name] = constants[source]
+                else:
+                    output = level.pin_net.get((load.name, cell.outputs()[0]))
+                    if output is not None and output not in constants:
+                        constants[output] = cell.evaluate(values)
+                        changed.append(output)
+        return constants
+
+    def passes(self, instance, pin):
+        """The output net of a cell that passes its input pin on in shift,
+        with the other inputs held, and whether it inverts."""
+        cell = self.level.cells[instance.cell]
+        if cell.function is None:
+            return None
+        values = {}
+        for name in cell.inputs():
+            if name == pin:
+                continue
+            source = self.level.pin_net.get((instance.name, name))
+            if source not in self.constants:
+                return None
+            values[name] = self.constants[source]
+        low = cell.evaluate({**values, pin: 0})
+        high = cell.evaluate({**values, pin: 1})
+        output = self.level.pin_net.get((instance.name, cell.outputs()[0]))
+        if low == high or output is None:
+            return None
+        return output, low
 
     def is_scan_flop(self, cell):
         return "SI" in cell.direction and ("QN" in cell.direction or "Q" in cell.direction)
 
     def endpoints(self, net):
-        """Chain endpoints reached from a net through lone buffers and
-        inverters: (kind, instance, pin, inverted)."""
+        """Chain endpoints reached from a net through cells that pass it on
+        in shift: (kind, instance, pin, inverted)."""
         found = []
         stack = [(net, 0)]
         seen = set()
@@ -121,11 +184,9 @@ class Tracer:
                         found.append(("port", None, pin, inverted))
                     continue
                 cell = self.level.cells[load.cell]
-                if cell.gate is not None:
-                    kind, _, output = cell.gate
-                    after = self.level.pin_net.get((load.name, output))
-                    if after is not None:
-                        stack.append((after, inverted ^ (kind == "not")))
+                passed = self.passes(load, pin)
+                if passed is not None:
+                    stack.append((passed[0], inverted ^ passed[1]))
                 elif self.is_scan_flop(cell):
                     if pin == "SI":
                         found.append(("flop", load, pin, inverted))
@@ -235,7 +296,8 @@ def parse_chains(text):
 def trace_level(args, cells, modules, blocks):
     module = modules[args.top]
     level = Level(module, cells)
-    tracer = Tracer(level, blocks, args.scan_in, args.scan_out)
+    held = dict(item.split("=") for item in args.hold)
+    tracer = Tracer(level, blocks, args.scan_in, args.scan_out, held)
     count = len(module.port_bits(args.scan_in))
     if count != len(module.port_bits(args.scan_out)):
         raise TraceError(f"{args.top}: {args.scan_in} and {args.scan_out} differ in width")
@@ -383,7 +445,7 @@ def main():
     parser.add_argument("--domain", action="append", default=[],
                         help="CHAINS=CLOCK: the clock port of those chains, for example 0-18=clk")
     parser.add_argument("--block-chains", default="",
-                        help="chains that run through the blocks, two to each block in name order")
+                        help="chains that run through the blocks, in the blocks' name order")
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--out", required=True, type=Path)
     parser.add_argument("--simulate", required=True,
@@ -479,7 +541,7 @@ def main():
             failures.append(f"chain {chain}: clocked by {clocks[0]}, not {expected_clock[chain]}")
         if chain in block_chains:
             position = block_chains.index(chain)
-            per_block = 2
+            per_block = len(next(iter(blocks.values()))) if blocks else 1
             want = f"{instances[position // per_block]}/{args.scan_in}[{position % per_block}]" \
                 if position // per_block < len(instances) else "a block that does not exist"
             if result["through"] != [want]:

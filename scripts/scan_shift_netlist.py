@@ -199,6 +199,17 @@ def read_netlist(path):
 CELL_MODULE = re.compile(r"^module\s+(\w+)\s*\((.*?)\);(.*?)^endmodule", re.M | re.S)
 CELL_PORT = re.compile(r"^\s*(input|output)\s+([^;]*);", re.M)
 CELL_GATE = re.compile(r"^\s*(not|buf)\s*\(\s*(\w+)\s*,\s*(\w+)\s*\)\s*;", re.M)
+CELL_PRIMITIVE = re.compile(r"^\s*(\w+)\s*\(([^;]*)\)\s*;", re.M)
+PRIMITIVES = {
+    "and": lambda values: int(all(values)),
+    "or": lambda values: int(any(values)),
+    "nand": lambda values: int(not all(values)),
+    "nor": lambda values: int(not any(values)),
+    "xor": lambda values: sum(values) % 2,
+    "xnor": lambda values: 1 - sum(values) % 2,
+    "buf": lambda values: values[0],
+    "not": lambda values: 1 - values[0],
+}
 ANSI_PORT = re.compile(r"\b(input|output)\s+(?:logic|wire|reg)?\s*(\[\s*(\d+)\s*:\s*(\d+)\s*\])?\s*(\w+)")
 
 
@@ -211,6 +222,15 @@ class Cell:
         self.direction = {}
         self.ranges = {}
         self.gate = None
+        self.function = None
+
+    def evaluate(self, values):
+        """Output of a combinational cell for input values of 0 and 1."""
+        nets = dict(values)
+        nets["1'b0"], nets["1'b1"] = 0, 1
+        for kind, output, sources in self.function:
+            nets[output] = PRIMITIVES[kind]([nets[source] for source in sources])
+        return nets[self.outputs()[0]]
 
     def inputs(self):
         return [pin for pin, way in self.direction.items() if way == "input"]
@@ -234,12 +254,41 @@ def read_cell_models(paths):
             function = body.split("specify")[0]
             statements = [line for line in function.splitlines()
                           if line.strip() and not line.strip().startswith(("//", "input", "output"))]
+            cell.function = primitive_function(cell, function)
             if len(gates) == 1 and len(statements) == 1 and len(cell.direction) == 2:
                 kind, output, source = gates[0]
                 if cell.direction.get(output) == "output" and cell.direction.get(source) == "input":
                     cell.gate = (kind, source, output)
             cells[cell.name] = cell
     return cells
+
+
+def primitive_function(cell, text):
+    """Gates of a cell with one output built from primitives alone, in an
+    order that evaluates, or None."""
+    gates = []
+    for kind, arguments in CELL_PRIMITIVE.findall(text):
+        if kind in ("input", "output", "wire"):
+            continue
+        if kind not in PRIMITIVES:
+            return None
+        names = [name.strip() for name in arguments.split(",")]
+        gates.append((kind, names[0], names[1:]))
+    if not gates or len(cell.outputs()) != 1:
+        return None
+    known = set(cell.inputs()) | {"1'b0", "1'b1"}
+    ordered = []
+    while gates:
+        ready = [gate for gate in gates if all(source in known for source in gate[2])]
+        if not ready:
+            return None
+        for gate in ready:
+            ordered.append(gate)
+            known.add(gate[1])
+            gates.remove(gate)
+    if cell.outputs()[0] not in known:
+        return None
+    return ordered
 
 
 def read_ansi_model(path, name):
