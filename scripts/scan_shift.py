@@ -101,6 +101,7 @@ class Tracer:
         self.scan_out = scan_out
         self.roots = {}
         self.used = {}
+        self.unheld = []
         self.constants = self.shift_constants(held)
 
     def shift_constants(self, held):
@@ -256,6 +257,8 @@ class Tracer:
                     raise TraceError(f"chain {chain}: {instance.name} has no output connected")
                 length += 1
                 last = instance.name
+                if self.constants.get(self.level.pin_net.get((instance.name, "SE"))) != 1:
+                    self.unheld.append(instance.name)
                 inverted ^= output == "QN"
                 clocks.add(self.clock_root(self.level.pin_net[(instance.name, "CLK")]))
                 net = self.level.pin_net[(instance.name, output)]
@@ -310,6 +313,9 @@ def trace_level(args, cells, modules, blocks):
             errors.append(str(error))
             results[chain] = None
     loose = [name for name in tracer.scan_flops() if name not in tracer.used]
+    if tracer.unheld:
+        errors.append(f"{len(tracer.unheld)} flops on the chains of {args.top} without SE held at 1 "
+                      f"in shift, first {tracer.unheld[0]}")
     return results, errors, loose, count
 
 
@@ -466,7 +472,7 @@ def main():
     cells = read_cell_models(args.cells)
     if not cells:
         say("no cell models read")
-        say("SCAN SHIFT FAIL")
+        say(f"SCAN SHIFT FAIL ({args.top})")
         return 1
     macro_files = []
     for item in args.macro:
@@ -487,11 +493,11 @@ def main():
         modules = read_netlist(args.netlist)
     except NetlistError as error:
         say(f"unreadable netlist: {error}")
-        say("SCAN SHIFT FAIL")
+        say(f"SCAN SHIFT FAIL ({args.top})")
         return 1
     if args.top not in modules:
         say(f"{args.netlist} has no module {args.top}")
-        say("SCAN SHIFT FAIL")
+        say(f"SCAN SHIFT FAIL ({args.top})")
         return 1
 
     # trace each block's chains, then the level's
@@ -508,7 +514,7 @@ def main():
                 failures.append(f"block {name}: {error}")
             if loose:
                 failures.append(f"block {name}: {len(loose)} scan flops on no chain, first {loose[0]}")
-            if errors:
+            if any(result is None for result in results.values()):
                 raise TraceError(f"block {name} has chains that can't be traced")
             blocks[name] = results
         results, errors, loose, count = trace_level(args, cells, modules, blocks)
@@ -516,7 +522,7 @@ def main():
         failures.append(str(error))
         for failure in failures:
             say(failure)
-        say("SCAN SHIFT FAIL")
+        say(f"SCAN SHIFT FAIL ({args.top})")
         return 1
     failures.extend(errors)
     if loose:
@@ -555,7 +561,7 @@ def main():
     for failure in failures:
         say(failure)
     if any(result is None for result in results.values()):
-        say("SCAN SHIFT FAIL: a chain can't be traced, so nothing is simulated")
+        say(f"SCAN SHIFT FAIL ({args.top}): a chain can't be traced, so nothing is simulated")
         return 1
     say(f"traced {count} chains, {sum(r['length'] for r in results.values())} flops "
         f"in {time.time() - started:.0f} s")
