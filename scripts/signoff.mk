@@ -1,5 +1,8 @@
 # Sign-off and continuous integration
 
-.PHONY: ci
+.PHONY: ci signoff
 ci:
 	bash scripts/ci.sh
+
+signoff:
+	bash scripts/signoff.sh

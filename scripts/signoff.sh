@@ -1,0 +1,57 @@
+#!/usr/bin/env bash
+# Sign-off of both levels from a clean build
+
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+jobs=${SIGNOFF_JOBS:-8}
+passed=0
+failed=0
+failures=()
+
+# run one named step and count its outcome
+step() {
+  local name=$1
+  shift
+  local start=$SECONDS
+  echo "=== ${name}: $*"
+  if "$@"; then
+    passed=$((passed + 1))
+    echo "=== ${name}: passed in $((SECONDS - start)) s"
+  else
+    failed=$((failed + 1))
+    failures+=("${name}")
+    echo "=== ${name}: FAILED in $((SECONDS - start)) s"
+  fi
+}
+
+# run the sign-off command on one level; only SIGNOFF PASS passes
+judge() {
+  local config=$1
+  local name
+  name=$(basename "${config}" .toml)
+  mkdir -p build/signoff
+  signoff run "${config}" -j "${jobs}" 2>&1 | tee "build/signoff/${name}.log"
+  grep -q '^SIGNOFF PASS' "build/signoff/${name}.log"
+}
+
+# bank partition to GDS and its views, then its sign-off
+step bank-layout make --no-print-directory rmc_bank-gds rmc_bank-abstract
+step bank-signoff judge signoff/rmc_bank.toml
+
+# top level to GDS over the bank's views, then its sign-off
+step top-layout make --no-print-directory rmc_top-gds
+step top-signoff judge signoff/rmc_top.toml
+
+# own checks of what the sign-off command does not measure
+step scan-shift make --no-print-directory check-scan
+step four-state make --no-print-directory check-fourstate
+step flat-timing make --no-print-directory rmc_top-flat-timing
+step targets make --no-print-directory check-targets
+
+echo
+if [[ ${failed} -gt 0 ]]; then
+  echo "failed steps: ${failures[*]}"
+fi
+echo "signoff: ${passed} passed, ${failed} failed"
+[[ ${failed} -eq 0 ]]
