@@ -232,7 +232,8 @@ Hand-off views
 --------------
 
 ``make`` builds every view from the repository's own checkout with the installed tools. The
-bank partition is merged into the block's GDS, so you receive one block.
+bank partition is merged into the block's GDS, so you receive one block. The views come from
+the routed block, and their make target is added with it: it does not exist yet.
 
 .. list-table::
    :header-rows: 1
