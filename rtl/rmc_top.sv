@@ -184,6 +184,9 @@ module rmc_top
   logic [BANKS-1:0]               tap_evt_merge;
 
   // bank pins
+  logic [15:0]                    scan_head_q;
+  logic [15:0]                    scan_tail_q;
+  logic [15:0]                    bank_scan_out;
   logic [3:0]                     bank_rst;
   logic [BANKS-1:0]               lkp_valid;
   logic [BANKS-1:0]               lkp_port;
@@ -667,8 +670,8 @@ module rmc_top
     .clk            (clk),
     .rst            (bank_rst[0]),
     .scan_en        (scan_en),
-    .scan_in        (scan_in[1:0]),
-    .scan_out       (scan_out[1:0]),
+    .scan_in        (scan_head_q[1:0]),
+    .scan_out       (bank_scan_out[1:0]),
     .lkp_valid      (lkp_valid[0]),
     .lkp_port       (lkp_port[0]),
     .lkp_page       (lkp_page[0]),
@@ -720,8 +723,8 @@ module rmc_top
     .clk            (clk),
     .rst            (bank_rst[0]),
     .scan_en        (scan_en),
-    .scan_in        (scan_in[3:2]),
-    .scan_out       (scan_out[3:2]),
+    .scan_in        (scan_head_q[3:2]),
+    .scan_out       (bank_scan_out[3:2]),
     .lkp_valid      (lkp_valid[1]),
     .lkp_port       (lkp_port[1]),
     .lkp_page       (lkp_page[1]),
@@ -773,8 +776,8 @@ module rmc_top
     .clk            (clk),
     .rst            (bank_rst[1]),
     .scan_en        (scan_en),
-    .scan_in        (scan_in[5:4]),
-    .scan_out       (scan_out[5:4]),
+    .scan_in        (scan_head_q[5:4]),
+    .scan_out       (bank_scan_out[5:4]),
     .lkp_valid      (lkp_valid[2]),
     .lkp_port       (lkp_port[2]),
     .lkp_page       (lkp_page[2]),
@@ -826,8 +829,8 @@ module rmc_top
     .clk            (clk),
     .rst            (bank_rst[1]),
     .scan_en        (scan_en),
-    .scan_in        (scan_in[7:6]),
-    .scan_out       (scan_out[7:6]),
+    .scan_in        (scan_head_q[7:6]),
+    .scan_out       (bank_scan_out[7:6]),
     .lkp_valid      (lkp_valid[3]),
     .lkp_port       (lkp_port[3]),
     .lkp_page       (lkp_page[3]),
@@ -879,8 +882,8 @@ module rmc_top
     .clk            (clk),
     .rst            (bank_rst[2]),
     .scan_en        (scan_en),
-    .scan_in        (scan_in[9:8]),
-    .scan_out       (scan_out[9:8]),
+    .scan_in        (scan_head_q[9:8]),
+    .scan_out       (bank_scan_out[9:8]),
     .lkp_valid      (lkp_valid[4]),
     .lkp_port       (lkp_port[4]),
     .lkp_page       (lkp_page[4]),
@@ -932,8 +935,8 @@ module rmc_top
     .clk            (clk),
     .rst            (bank_rst[2]),
     .scan_en        (scan_en),
-    .scan_in        (scan_in[11:10]),
-    .scan_out       (scan_out[11:10]),
+    .scan_in        (scan_head_q[11:10]),
+    .scan_out       (bank_scan_out[11:10]),
     .lkp_valid      (lkp_valid[5]),
     .lkp_port       (lkp_port[5]),
     .lkp_page       (lkp_page[5]),
@@ -985,8 +988,8 @@ module rmc_top
     .clk            (clk),
     .rst            (bank_rst[3]),
     .scan_en        (scan_en),
-    .scan_in        (scan_in[13:12]),
-    .scan_out       (scan_out[13:12]),
+    .scan_in        (scan_head_q[13:12]),
+    .scan_out       (bank_scan_out[13:12]),
     .lkp_valid      (lkp_valid[6]),
     .lkp_port       (lkp_port[6]),
     .lkp_page       (lkp_page[6]),
@@ -1038,8 +1041,8 @@ module rmc_top
     .clk            (clk),
     .rst            (bank_rst[3]),
     .scan_en        (scan_en),
-    .scan_in        (scan_in[15:14]),
-    .scan_out       (scan_out[15:14]),
+    .scan_in        (scan_head_q[15:14]),
+    .scan_out       (bank_scan_out[15:14]),
     .lkp_valid      (lkp_valid[7]),
     .lkp_port       (lkp_port[7]),
     .lkp_page       (lkp_page[7]),
@@ -1088,6 +1091,20 @@ module rmc_top
   );
   /* verilator lint_on PINCONNECTEMPTY */
 
+  // Register both ends of each bank chain beside the scan pins, so that
+  // the long leg between the hub and a bank gets a whole cycle. The tail
+  // register also gives scan_out a known value after reset.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      scan_head_q <= '0;
+      scan_tail_q <= '0;
+    end else begin
+      scan_head_q <= scan_in[15:0];
+      scan_tail_q <= bank_scan_out;
+    end
+  end
+
+  assign scan_out[15:0] = scan_tail_q;
   assign scan_out[19:16] = '0;
 
   // ---------------------------------------------------------------
