@@ -134,6 +134,44 @@ RTL 2f83ce1 (40 entries), flow of this record, 4 threads.
 
 The flow through placement takes about 20 s from a clean build folder, the later stages about
 30 s more, the equivalence check of the placed netlist about 50 s, and the sign-off slack and
-electrical checks 93 s. Equivalence, placement, grid, macros, routing and clocks passed in
-sign-off; DRC, LVS, power and IR drop were not run by these runs. The SRAMs have only a typical
-view, so every path through them is an estimate.
+electrical checks 93 s. The SRAMs have only a typical view, so every path through them is an
+estimate.
+
+Sign-off groups on the finished bank
+------------------------------------
+
+With the flow of commit 1392836 (port buffers, a second setup repair, chains that start and
+end at their pins), the finished bank gave, group by group:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Verdict
+     - Note
+   * - slack
+     - pass
+     - setup +27.0 ps, hold +14.1 ps
+   * - electrical
+     - pass
+     - no fanout limit in Liberty or the SDC
+   * - placement, macros, grid, routing, clocks
+     - pass
+     - 
+   * - power, IR drop
+     - pass
+     - 30.4 mW, SRAM power only as Liberty states it (run before 1392836)
+   * - equiv, rtl, structure
+     - pass
+     - scan_en held at 0; 2 of 17,017 compare points rest on random cycles
+   * - sdc, constrained, exceptions, corners, parasitics
+     - pass
+     - 
+   * - crossings, size
+     - pass
+     - 19,095 cells of the 44,000 planned
+   * - DRC, LVS
+     - pass
+     - DRC on 36 of 121 windows; the SRAMs are black boxes taken by their LEF pins
+
+The function groups (bench, coverage, mutants, gate simulation) were not run by these runs.
