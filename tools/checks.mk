@@ -16,10 +16,8 @@ DFT_NETLIST_SIM = $(SIM_EXE) sim -nospecify --threads 1 --build-threads 1 --seed
 DFT_RTL_SIM = $(SIM_EXE) sim --threads 1 --build-threads 1 --seed 1 --timescale 1ns/1ps \
   --top {top} -f {files} +cycles={cycles} {plusargs}
 
-.PHONY: signoff check-scan check-scan-bank check-scan-top check-fourstate check-fourstate-rtl \
+.PHONY: check-scan check-scan-bank check-scan-top check-fourstate check-fourstate-rtl \
   check-fourstate-netlist check-dft-cases
-
-signoff: check-scan check-fourstate
 
 # The kit models its RVT cells only. LVT cells differ in threshold, not in
 # function, so they take renamed copies of the RVT models, made outside the
