@@ -3,7 +3,7 @@
 source $::env(FLOW_DIR)/common.tcl
 set stage $::env(ABSTRACT_STAGE)
 set corner $::env(VIEW_CORNER)
-set folder $::build/abstract
+set folder $::env(VIEW_FOLDER)
 file mkdir $folder
 
 # Load one corner alone, since a session with several gives every view the
@@ -32,7 +32,7 @@ if {[file exists $::build/$stage.spef]} {
 read_sdc $::env(VIEW_SDC)
 
 write_timing_model -library_name $::env(DESIGN_TOP)_$corner $folder/$::env(DESIGN_TOP)_$corner.lib
-stage_log "wrote the $corner timing view"
+stage_log "wrote the $corner timing view of $stage"
 
 if {$corner eq "SS"} {
   write_abstract_lef -bloat_occupied_layers $folder/$::env(DESIGN_TOP).lef

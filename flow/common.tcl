@@ -50,7 +50,11 @@ proc read_flow_constraints {} {
 
   # Free the scan enable that the functional mode holds at 0, so that
   # the shift paths through the scan inputs are timed and repaired too.
-  unset_case_analysis [get_ports scan_en]
+  # Its own paths get no setup check at the functional period, since the
+  # enable only changes in shift mode, whose period is 10 ns.
+  set enable [get_ports $::env(SCAN_ENABLE)]
+  unset_case_analysis $enable
+  set_false_path -setup -from $enable
   set_dont_use $::env(PNR_DONT_USE)
 }
 

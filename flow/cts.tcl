@@ -16,6 +16,9 @@ clock_tree_synthesis -root_buf $::env(CTS_ROOT_BUFFER) -buf_list $::env(CTS_BUFF
 set_propagated_clock [all_clocks]
 stage_log "clock tree built"
 
+# let the level balance its clocks against each other
+level_step cts_balance
+
 # Read the constraints again once the tree stands and its wires are
 # estimated, so that the port budgets count from the registers' mean
 # clock arrival.

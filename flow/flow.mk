@@ -61,7 +61,6 @@ FORCE:
 # .MACRO_LEFS, .MACRO_SLOW_LIBS and the rest in flow/LEVEL/settings.mk.
 define level_rules
 $(1).BUILD := $(BUILD)/$(1)
-$(1).ABSTRACT_STAGE ?= place
 $(1).DIR := $(FLOW_DIR)/$(1)
 
 $(1).ENV = LEVEL=$(1) LEVEL_BUILD=$$($(1).BUILD) LEVEL_DIR=$$($(1).DIR) FLOW_DIR=$(FLOW_DIR) \
@@ -72,7 +71,7 @@ $(1).ENV = LEVEL=$(1) LEVEL_BUILD=$$($(1).BUILD) LEVEL_DIR=$$($(1).DIR) FLOW_DIR
   TAP_CELL=TAPCELL_ASAP7_75t_R TAP_DISTANCE=$(TAP_DISTANCE) \
   MACRO_HALO_X=$(MACRO_HALO_X) MACRO_HALO_Y=$(MACRO_HALO_Y) \
   SCAN_ENABLE=$$($(1).SCAN_ENABLE) SCAN_INPUTS='$$($(1).SCAN_INPUTS)' SCAN_OUTPUTS='$$($(1).SCAN_OUTPUTS)' \
-  SCAN_TWINS='$(SCAN_TWINS)' PLACE_DENSITY=$$($(1).PLACE_DENSITY) \
+  SCAN_TWINS='$(SCAN_TWINS)' SCAN_OUTPUT_GATE=AND2x2_ASAP7_75t_R PLACE_DENSITY=$$($(1).PLACE_DENSITY) \
   ROUTING_LAYERS=$$($(1).ROUTING_LAYERS) CLOCK_LAYERS=$$($(1).CLOCK_LAYERS) \
   SUPPLY_PIN_LAYER=$$($(1).SUPPLY_PIN_LAYER)
 
@@ -91,7 +90,12 @@ $(1).SYNTH_ENV = THREADS=$(THREADS) SYNTH_TOP=$$($(1).TOP) SYNTH_OUT=$$($(1).BUI
 $(1).pnr = @echo "[$(1)] $$(2)" && set -o pipefail && cd $(ROOT) && env $$($(1).ENV) $$(3) $(PNR) \
   -log $$($(1).BUILD)/logs/$$(2).log $(FLOW_DIR)/$$(1).tcl | $(PROGRESS)
 
-.PHONY: $(1)-synth $(1)-floorplan $(1)-scan $(1)-pdn $(1)-gplace $(1)-place $(1)-image $(1)-timing $(1)-equiv $(1)-check-floorplan $(1)-ci $(1)-abstract $(1)-cts $(1)-route $(1)-finish $(1)-gds $(1)-image-final
+# write the views of one stage and corner into a folder
+$(1).views = @set -o pipefail && cd $(ROOT) && env $$($(1).ENV) ABSTRACT_STAGE=$$(1) VIEW_CORNER=$$(2) \
+  VIEW_FOLDER=$$(3) VIEW_LIBS='$$(call corner_libs,$$(2))' VIEW_SDC=$$($(1).BUILD)/abstract/views.sdc \
+  $(PNR) -log $$($(1).BUILD)/logs/abstract.$$(1).$$(2).log $(FLOW_DIR)/abstract.tcl | $(PROGRESS)
+
+.PHONY: $(1)-synth $(1)-floorplan $(1)-scan $(1)-pdn $(1)-gplace $(1)-place $(1)-image $(1)-timing $(1)-equiv $(1)-check-floorplan $(1)-ci $(1)-abstract $(1)-abstract-placed $(1)-cts $(1)-route $(1)-finish $(1)-gds $(1)-image-final
 synth: $(1)-synth
 place: $(1)-place
 cts: $(1)-cts
@@ -205,17 +209,23 @@ $(1)-ci: $(1)-place $(1)-timing
 	@$(FLOW_DIR)/check_log.sh $$(addprefix $$($(1).BUILD)/logs/,floorplan.log scan.log pdn.log gplace.log \
 	  place.log timing.func.log timing.shift.log)
 
-# abstract and timing views of the placed level, one session a corner
+# Abstract and timing views, one session a corner: from the finished
+# level in abstract/, for the parent's clock tree and sign-off, and from
+# the placed level with ideal clocks in abstract/placed/, for the
+# parent's placement.
 $(1)-abstract: $$(foreach corner,SS TT FF,$$($(1).BUILD)/abstract/$$($(1).TOP)_$$(corner).lib)
+$(1)-abstract-placed: $$(foreach corner,SS TT FF,$$($(1).BUILD)/abstract/placed/$$($(1).TOP)_$$(corner).lib)
 $$($(1).BUILD)/abstract/views.sdc: $$($(1).SDC_FUNC)
 	@mkdir -p $$(@D)
 	@grep -v '^set_driving_cell' $$< > $$@
-$$($(1).BUILD)/abstract/views.stamp: $$($(1).BUILD)/$$($(1).ABSTRACT_STAGE).odb $$($(1).BUILD)/abstract/views.sdc FORCE
-	@$(STAMP) $$@ "$$($(1).ENV) $$($(1).ABSTRACT_STAGE)" $$< $$($(1).BUILD)/abstract/views.sdc $(FLOW_DIR)/abstract.tcl $(FLOW_DIR)/common.tcl
+$$($(1).BUILD)/abstract/views.stamp: $$($(1).BUILD)/final.odb $$($(1).BUILD)/abstract/views.sdc FORCE
+	@$(STAMP) $$@ "$$($(1).ENV)" $$< $$($(1).BUILD)/abstract/views.sdc $(FLOW_DIR)/abstract.tcl $(FLOW_DIR)/common.tcl
+$$($(1).BUILD)/abstract/placed/views.stamp: $$($(1).BUILD)/place.odb $$($(1).BUILD)/abstract/views.sdc FORCE
+	@$(STAMP) $$@ "$$($(1).ENV)" $$< $$($(1).BUILD)/abstract/views.sdc $(FLOW_DIR)/abstract.tcl $(FLOW_DIR)/common.tcl
 $$($(1).BUILD)/abstract/$$($(1).TOP)_%.lib: $$($(1).BUILD)/abstract/views.stamp
-	@set -o pipefail && cd $(ROOT) && env $$($(1).ENV) ABSTRACT_STAGE=$$($(1).ABSTRACT_STAGE) VIEW_CORNER=$$* \
-	  VIEW_LIBS='$$(call corner_libs,$$*)' VIEW_SDC=$$($(1).BUILD)/abstract/views.sdc \
-	  $(PNR) -log $$($(1).BUILD)/logs/abstract.$$*.log $(FLOW_DIR)/abstract.tcl | $(PROGRESS)
+	$$(call $(1).views,final,$$*,$$($(1).BUILD)/abstract)
+$$($(1).BUILD)/abstract/placed/$$($(1).TOP)_%.lib: $$($(1).BUILD)/abstract/placed/views.stamp
+	$$(call $(1).views,place,$$*,$$($(1).BUILD)/abstract/placed)
 
 # pictures of the placed and the finished level
 $(1)-image: $$($(1).BUILD)/place.png

@@ -4,8 +4,7 @@
 # order into one chain per scan input, and tie each flop's scan input to
 # the output of the flop before it. Each chain starts at the flop nearest
 # its scan input pin and ends at the one nearest its scan output pin, so
-# that the port paths stay short. A chain ends on its scan output port,
-# whose tie cell goes.
+# that the port paths stay short.
 proc pin_center {block name} {
   set box [[lindex [[$block findBTerm $name] getBPins] 0] getBBox]
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
@@ -42,6 +41,29 @@ proc chain_order {members input output} {
     }
   }
   return [list $first {*}$middle $last]
+}
+
+# Drive a scan output port from the chain's last flop through an AND with
+# the scan enable, in place of the RTL's tie. The port then reads 0 in
+# functional mode, as the RTL has it, rather than an unreset register.
+proc drive_scan_output {block name chain_net} {
+  set port [$block findBTerm $name]
+  set net [$port getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create $block $name]
+    $port connect $net
+  }
+  foreach iterm [$net getITerms] {
+    set driver [$iterm getInst]
+    if {[$iterm isOutputSignal] && [string match TIE* [[$driver getMaster] getName]]} {
+      odb::dbInst_destroy $driver
+    }
+  }
+  set master [[ord::get_db] findMaster $::env(SCAN_OUTPUT_GATE)]
+  set gate [odb::dbInst_create $block $master "scan_gate_[regsub -all {[^A-Za-z0-9]+} $name _]"]
+  [$gate findITerm A] connect $chain_net
+  [$gate findITerm B] connect [$block findNet $::env(SCAN_ENABLE)]
+  [$gate findITerm Y] connect $net
 }
 
 proc stitch_scan_chains {inputs outputs band} {
@@ -96,22 +118,7 @@ proc stitch_scan_chains {inputs outputs band} {
       }
     }
 
-    # replace the tie on the scan output with the chain's last flop
-    set port [$block findBTerm [lindex $outputs $chain]]
-    set tied [$port getNet]
-    if {$tied ne "NULL"} {
-      foreach iterm [$tied getITerms] {
-        set driver [$iterm getInst]
-        if {[string match TIE* [[$driver getMaster] getName]] && [$iterm isOutputSignal]} {
-          odb::dbInst_destroy $driver
-        }
-      }
-      $port disconnect
-      if {[llength [$tied getITerms]] == 0 && [llength [$tied getBTerms]] == 0} {
-        odb::dbNet_destroy $tied
-      }
-    }
-    $port connect $previous
+    drive_scan_output $block [lindex $outputs $chain] $previous
     stage_log "scan chain $chain: [llength $members] flops, [lindex $inputs $chain] to [lindex $outputs $chain]"
   }
 }

@@ -388,17 +388,46 @@ verdict "wire layers" [expr {$above == 0}] "$above shapes above $top (supplies a
 
 # scan chains, traced from each input port to its output port
 set chained {}
-# buffers, inverters and delay cells: one signal in and one out
-proc one_in_one_out {master} {
+# the scan enable's nets, through the buffers and inverters of its tree
+set enable_nets {}
+set pending [list [[$block findBTerm $::env(SCAN_ENABLE)] getNet]]
+while {[llength $pending]} {
+  set net [lindex $pending 0]
+  set pending [lrange $pending 1 end]
+  if {$net eq "NULL" || [dict exists $enable_nets [$net getName]]} {
+    continue
+  }
+  dict set enable_nets [$net getName] 1
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    set ios [lmap pin [$inst getITerms] {
+      expr {[[$pin getMTerm] getSigType] in {SIGNAL CLOCK} ? [[$pin getMTerm] getIoType] : "SUPPLY"}
+    }]
+    if {[$iterm isInputSignal] && [llength [lsearch -all $ios INPUT]] == 1 && [llength [lsearch -all $ios OUTPUT]] == 1} {
+      foreach pin [$inst getITerms] {
+        if {[$pin isOutputSignal]} {
+          lappend pending [$pin getNet]
+        }
+      }
+    }
+  }
+}
+
+# cells that pass the chain: one output, and one input besides those on
+# the scan enable (buffers, inverters, delay cells, the output gates)
+proc passes_chain {inst} {
   set inputs 0
   set outputs 0
-  foreach mterm [$master getMTerms] {
-    if {[$mterm getSigType] ni {SIGNAL CLOCK}} {
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] ni {SIGNAL CLOCK}} {
       continue
     }
-    switch [$mterm getIoType] {
-      INPUT { incr inputs }
-      OUTPUT { incr outputs }
+    set net [$iterm getNet]
+    if {[$iterm isInputSignal] && !($net ne "NULL" && [dict exists $::enable_nets [$net getName]])} {
+      incr inputs
+    }
+    if {[$iterm isOutputSignal]} {
+      incr outputs
     }
   }
   expr {$inputs == 1 && $outputs == 1}
@@ -427,7 +456,7 @@ proc scan_load {net output} {
     }
     set inst [$iterm getInst]
     set master [[$inst getMaster] getName]
-    if {[one_in_one_out [$inst getMaster]]} {
+    if {[passes_chain $inst]} {
       foreach pin [$inst getITerms] {
         if {[$pin isOutputSignal] && [$pin getNet] ne "NULL"} {
           set found [scan_load [$pin getNet] $output]
