@@ -1985,25 +1985,28 @@ module rmc_tb;
       expect_marks_hit(first, first, 1'b1, "lookup after the refill");
     end
 
-    // fail two ways of a set in every bank at once: the lower one is logged
-    note("parity errors in two ways at once");
+    // fail every way of a set in every bank at once, then two of them: the
+    // lowest failing way is logged
+    note("parity errors in several ways at once");
     for (int b = 0; b < 8; b++) begin
-      int low;
-      int high;
-      low = b % 3;
-      high = 3 - (b % 2);
-      set = 200 + b;
-      page = fresh_page(b, set);
-      flip_bit[word_key(b, low, set)] = 30;
-      flip_reads[word_key(b, low, set)] = 1;
-      flip_bit[word_key(b, high, set)] = 30;
-      flip_reads[word_key(b, high, set)] = 1;
-      axi_write(REG_PERR_LOG, 32'h8000_0000);
-      send(b % 2, page);
-      wait_quiet(1000, "two failing ways");
-      expect_register(REG_PERR_LOG, {1'b1, 18'h0, 3'(b), 8'(set), 2'(low)}, "PERR_LOG with two failing ways");
-      flip_reads.delete();
-      flip_bit.delete();
+      for (int pass = 0; pass < 2; pass++) begin
+        int low;
+        low = pass == 0 ? 0 : 1 + b % 2;
+        set = 200 + b + 8 * pass;
+        page = fresh_page(b, set);
+        for (int w = low; w < 4; w++) begin
+          if (pass == 0 || w == low || w == 3) begin
+            flip_bit[word_key(b, w, set)] = 30;
+            flip_reads[word_key(b, w, set)] = 1;
+          end
+        end
+        axi_write(REG_PERR_LOG, 32'h8000_0000);
+        send(b % 2, page);
+        wait_quiet(1000, "failing ways");
+        expect_register(REG_PERR_LOG, {1'b1, 18'h0, 3'(b), 8'(set), 2'(low)}, "PERR_LOG with several failing ways");
+        flip_reads.delete();
+        flip_bit.delete();
+      end
     end
     axi_write(REG_PERR_LOG, 32'h8000_0000);
 
