@@ -54,7 +54,7 @@ upper = $(if $(filter func,$(1)),FUNC,SHIFT)
 FLOW_COMMON := $(FLOW_DIR)/common.tcl tools/tools.mk $(wildcard tools/hooks/*.tcl)
 STAMP := $(FLOW_DIR)/stamp.sh
 
-.PHONY: FORCE synth place cts route gds ci-flow ci-equiv ci-floorplan
+.PHONY: FORCE synth place cts route gds ci-flow ci-equiv ci-floorplan check-targets check-die-vt check-clock-slew
 FORCE:
 
 # Rules of one level; a level sets LEVEL.TOP, .RTL, .SDC_FUNC, .SDC_SHIFT,
@@ -95,7 +95,7 @@ $(1).views = @set -o pipefail && cd $(ROOT) && env $$($(1).ENV) ABSTRACT_STAGE=$
   VIEW_FOLDER=$$(3) VIEW_LIBS='$$(call corner_libs,$$(2))' VIEW_SDC=$$($(1).BUILD)/abstract/views.sdc \
   $(PNR) -log $$($(1).BUILD)/logs/abstract.$$(1).$$(2).log $(FLOW_DIR)/abstract.tcl | $(PROGRESS)
 
-.PHONY: $(1)-synth $(1)-floorplan $(1)-scan $(1)-pdn $(1)-gplace $(1)-place $(1)-image $(1)-timing $(1)-equiv $(1)-check-floorplan $(1)-ci $(1)-abstract $(1)-abstract-placed $(1)-cts $(1)-route $(1)-finish $(1)-gds $(1)-image-final
+.PHONY: $(1)-synth $(1)-floorplan $(1)-scan $(1)-pdn $(1)-gplace $(1)-place $(1)-image $(1)-timing $(1)-equiv $(1)-check-floorplan $(1)-check-final $(1)-ci $(1)-abstract $(1)-abstract-placed $(1)-cts $(1)-route $(1)-finish $(1)-gds $(1)-image-final
 synth: $(1)-synth
 place: $(1)-place
 cts: $(1)-cts
@@ -203,6 +203,12 @@ $(1)-check-floorplan: $$($(1).BUILD)/place.odb
 	  $(PNR) -log $$($(1).BUILD)/logs/check_floorplan.log scripts/check_floorplan.tcl \
 	  | { grep -E '^(PASS|FAIL|  |check_floorplan)|ERROR|^Error' || true; }
 
+# floorplan, scan and specification targets of the finished level
+$(1)-check-final: $$($(1).BUILD)/final.odb
+	@set -o pipefail && cd $(ROOT) && env $$($(1).ENV) CHECK_STAGE=final CHECK_TARGETS=$$($(1).DIR)/targets.tcl \
+	  $(PNR) -log $$($(1).BUILD)/logs/check_final.log scripts/check_floorplan.tcl \
+	  | { grep -E '^(PASS|FAIL|  |check_floorplan)|ERROR|^Error' || true; }
+
 # the flow through placement as CI runs it: constraints that match
 # nothing fail here, the stages fail on open endpoints, macros and supplies
 $(1)-ci: $(1)-place $(1)-timing
@@ -245,3 +251,20 @@ $(eval $(call level_rules,rmc_bank))
 ci-flow: rmc_bank-ci
 ci-equiv: rmc_bank-equiv
 ci-floorplan: rmc_bank-check-floorplan
+
+# The project's own checks of the specification's targets on the finished
+# levels: floorplan and scan targets, utilization, SLVT share of each level
+# and of the whole die, and the clock-path slew limit where an SDC sets one.
+SLVT_LIMIT := 0.35
+check-targets: check-die-vt check-clock-slew
+check-die-vt: rmc_bank-check-final rmc_top-check-final
+	@scripts/check_die_vt.sh $(SLVT_LIMIT) $(BUILD)/rmc_top/reports/vt.final.txt rmc_bank
+
+# No slew measurement of the clock tree is written yet, so a limit on it
+# in any constraint file fails here rather than pass unmeasured.
+check-clock-slew:
+	@if grep -l -E 'set_max_transition.*-clock_path' constraints/*.sdc; then \
+	  echo "FAIL clock-path slew: a constraint file sets a limit that no check measures"; exit 1; \
+	else \
+	  echo "PASS clock-path slew: no constraint file sets set_max_transition -clock_path, so none is measured"; \
+	fi

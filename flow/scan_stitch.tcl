@@ -48,22 +48,45 @@ proc chain_order {members input output} {
 # functional mode, as the RTL has it, rather than an unreset register.
 proc drive_scan_output {block name chain_net} {
   set port [$block findBTerm $name]
-  set net [$port getNet]
-  if {$net eq "NULL"} {
-    set net [odb::dbNet_create $block $name]
-    $port connect $net
+  set old [$port getNet]
+  if {$old ne "NULL"} {
+    $port disconnect
+    remove_dead_drivers $old
   }
-  foreach iterm [$net getITerms] {
-    set driver [$iterm getInst]
-    if {[$iterm isOutputSignal] && [string match TIE* [[$driver getMaster] getName]]} {
-      odb::dbInst_destroy $driver
-    }
-  }
+  set net [odb::dbNet_create $block "scan_output_[regsub -all {[^A-Za-z0-9]+} $name _]"]
+  $port connect $net
   set master [[ord::get_db] findMaster $::env(SCAN_OUTPUT_GATE)]
   set gate [odb::dbInst_create $block $master "scan_gate_[regsub -all {[^A-Za-z0-9]+} $name _]"]
   [$gate findITerm A] connect $chain_net
   [$gate findITerm B] connect [$block findNet $::env(SCAN_ENABLE)]
   [$gate findITerm Y] connect $net
+}
+
+# Remove a net that nothing reads any more, with the tie cells and
+# buffers that drove only it, back to the first net that is still read.
+proc remove_dead_drivers {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      return
+    }
+  }
+  if {[llength [$net getBTerms]] > 0} {
+    return
+  }
+  set inputs {}
+  foreach iterm [$net getITerms] {
+    set driver [$iterm getInst]
+    foreach pin [$driver getITerms] {
+      if {[$pin isInputSignal] && [$pin getNet] ne "NULL"} {
+        lappend inputs [$pin getNet]
+      }
+    }
+    odb::dbInst_destroy $driver
+  }
+  odb::dbNet_destroy $net
+  foreach input $inputs {
+    remove_dead_drivers $input
+  }
 }
 
 proc stitch_scan_chains {inputs outputs band} {

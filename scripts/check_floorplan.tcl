@@ -67,6 +67,56 @@ verdict utilization [expr {$utilization >= $least && $utilization <= $most}] \
   [format "%.1f%% of the core, target %.0f%% to %.0f%%" [expr {100 * $utilization}] \
     [expr {100 * $least}] [expr {100 * $most}]]
 
+# utilization at synthesis, from which the outline was sized
+if {[dict exists $targets synthesis_utilization]} {
+  lassign [dict get $targets synthesis_utilization] least most
+  set file $::build/reports/floorplan.area.txt
+  if {![file exists $file] || [scan [read [set channel [open $file]]] "cells %f macros %f core %f" \
+      synth_cells synth_macros synth_core] != 3} {
+    verdict "synthesis utilization" 0 "no readable $file"
+  } else {
+    close $channel
+    set value [expr {($synth_cells + $synth_macros) / $synth_core}]
+    verdict "synthesis utilization" [expr {$value >= $least && $value <= $most}] \
+      [format "%.1f%% (%.1f um2 of cells and %.1f of macros over %.1f), target %.0f%% to %.0f%%" \
+        [expr {100 * $value}] $synth_cells $synth_macros $synth_core [expr {100 * $least}] [expr {100 * $most}]]
+  }
+}
+
+# share of SLVT cells, fill, decap and taps aside; the counts go to a
+# file for the share over the whole die
+if {[dict exists $targets slvt_share]} {
+  set counted 0
+  set slvt 0
+  set blocks {}
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set name [$master getName]
+    if {[$master isBlock]} {
+      dict incr blocks $name
+      continue
+    }
+    if {[$master getType] eq "CORE_SPACER" || [string match DECAP* $name] || [string match TAPCELL* $name]} {
+      continue
+    }
+    incr counted
+    if {[string match *_SL $name]} {
+      incr slvt
+    }
+  }
+  set share [expr {$counted ? double($slvt) / $counted : 0}]
+  verdict "SLVT share" [expr {$counted > 0 && $share <= [dict get $targets slvt_share]}] \
+    [format "%d of %d cells, %.1f%%, target at most %.0f%%" $slvt $counted [expr {100 * $share}] \
+      [expr {100 * [dict get $targets slvt_share]}]]
+  file mkdir $::build/reports
+  set counts [open $::build/reports/vt.$stage.txt w]
+  puts $counts "level $::level cells $counted slvt $slvt"
+  dict for {name count} $blocks {
+    puts $counts "block $name $count"
+  }
+  close $counts
+}
+
 # macro count and orientation, by master or instance name
 foreach {pattern count orientation} [target macros] {
   set found 0

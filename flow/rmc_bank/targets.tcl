@@ -26,3 +26,7 @@ dict set targets supply_top M6
 # two chains of equal length
 dict set targets chains {{scan_in[0] scan_out[0]} {scan_in[1] scan_out[1]}}
 dict set targets chain_spread 1
+
+# cells and SRAMs over the outline at synthesis, and the SLVT share of the specification
+dict set targets synthesis_utilization {0.53 0.55}
+dict set targets slvt_share 0.35
