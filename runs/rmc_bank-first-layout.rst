@@ -175,3 +175,37 @@ end at their pins), the finished bank gave, group by group:
      - DRC on 36 of 121 windows; the SRAMs are black boxes taken by their LEF pins
 
 The function groups (bench, coverage, mutants, gate simulation) were not run by these runs.
+
+Scan outputs gated
+------------------
+
+A four-state run of the stitched netlists showed each scan output unknown after reset in
+functional mode, since every chain ends on a data register that takes no reset. Each scan output
+is now driven through an AND2 with the scan enable, so it reads 0 in functional mode as the RTL
+has it. With the enable freed in the flow (for hold repair of the shift paths), the path from the
+enable through the gate to the port failed setup at 889 ps (place stage -268 ps); the flow now
+times no setup from the enable, whose own mode has 10 ns. The same flow at commit 8ef8afb:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Setup (ps)
+     - Hold (ps)
+   * - placement, func
+     - +45.3
+     - +18.7
+   * - placement, shift
+     - +4,612.5
+     - +18.7
+   * - clock tree
+     - +21.9
+     - +14.9
+   * - routing (global routes)
+     - +15.8
+     - +15.0
+   * - finished, extracted
+     - +24.9
+     - +13.2
+
+Routing again ended with no violation. The sign-off groups above were not rerun on this layout.
