@@ -208,4 +208,5 @@ times no setup from the enable, whose own mode has 10 ns. The same flow at commi
      - +24.9
      - +13.2
 
-Routing again ended with no violation. The sign-off groups above were not rerun on this layout.
+Routing again ended with no violation. On this layout the sign-off slack (setup +31.1 ps, hold
++12.5 ps), electrical, equiv and structure groups pass; the others were not rerun.
