@@ -39,6 +39,8 @@ Clocks and resets
 
 In scan shift, ``scan_en`` and ``test_mode`` are 1 and both clocks run at 10 ns in phase.
 ``test_mode`` makes the reset pins act on the registers directly, without their synchronizers.
+``scan_out`` reads 0 while ``scan_en`` is 0 once the core has been reset. Chains 0 to 15 pass
+through one register of the top at each end, which adds two to their length.
 
 Reset behaviour:
 

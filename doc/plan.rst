@@ -581,10 +581,13 @@ clocks run at 10 ns in phase, so no lock-up latches are needed.
      - Register-domain registers (``reg_clk``)
      - ``scan_in[19]``, ``scan_out[19]``
 
-The chains are stitched in the layout after the first global placement, by location. A bank
-holds 5,423 registers at N = 40 (first synthesis), so a bank chain holds about 2,700. The top's
-core registers are shared over three chains so that their lengths stay near those of the bank
-chains. The exact lengths are set at stitching. ``test_mode`` bypasses the reset
+The chains are stitched in the layout after the first global placement, by location, and each
+starts and ends at the flops nearest its pins. A bank holds 5,423 registers at N = 40 (first
+synthesis), so a bank chain holds about 2,700. Each bank chain has one register of the top at
+each end, in the hub beside the scan pins, so the long leg between the hub and a bank gets a
+whole shift cycle. The top's core registers are shared over three chains so that their lengths
+stay near those of the bank chains. The exact lengths are set at stitching. Every scan output is
+gated with ``scan_en`` in the layout, so it reads 0 in ``func``. ``test_mode`` bypasses the reset
 synchronizers, so the tester drives the resets directly, and the clock gates take ``scan_en``
 on their SE input, so every gated register shifts. The SRAM contents are not scanned.
 
@@ -1038,8 +1041,8 @@ and the bank keeps 889 - 400 - 27 = 462 ps from its pin to its input register, f
 buffer and a register at the pin need. An output's delay outside is the wire and repeater
 (45 ps), the row tap's return merge (about 110 ps), the row tap register's setup (30 ps), the
 skew (44 ps) and OCV (10 ps), 239 ps in all. It is budgeted at 400 ps, and the bank keeps 462 ps
-from its output register to its pin. In ``shift`` a chain can enter a bank straight from a top
-pin, whose own budget is 2.5 ns, and cross about 0.4 ns of the top, so half the 10 ns period
-goes to each side. The minimum input delay of 0 leaves every input's hold to the bank, and the
+from its output register to its pin. In ``shift`` a bank chain enters and leaves the bank
+through a register of the top in the hub, up to about 0.5 ns of wire away, so the crossing needs
+far less than the 10 ns period, and half of it goes to each side. The minimum input delay of 0 leaves every input's hold to the bank, and the
 minimum output delay says that the row tap needs each output held for 20 ps after the edge. The
 budgets are closed in all eight placed contexts, the mirrored ones included.
