@@ -196,8 +196,7 @@ The block has full scan over 20 chains, which never mix the two clocks.
 
 A bank chain holds about 2,700 registers (first synthesis at N = 40) and one register of the top
 at each end. The chain lengths are fixed at stitching and are listed with the netlist. The SRAM
-contents are not on the chains. Every ``scan_out`` reads 0 while ``scan_en`` is 0, so you can
-leave the scan outputs unconnected in your functional timing.
+contents are not on the chains. Every ``scan_out`` reads 0 while ``scan_en`` is 0.
 
 Supply
 ------
