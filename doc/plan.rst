@@ -591,6 +591,56 @@ gated with ``scan_en`` in the layout, so it reads 0 in ``func``. ``test_mode`` b
 synchronizers, so the tester drives the resets directly, and the clock gates take ``scan_en``
 on their SE input, so every gated register shifts. The SRAM contents are not scanned.
 
+Verification
+------------
+
+The reference model and this plan came before the RTL. The top-level testbench is
+self-checking against that model and was written from this plan and the interface
+specification, not from the RTL. It drives every port with its own table side, migration
+engine and AXI4-Lite master, checks every answer's entry against the table and the updates,
+and checks the port rules, the counters and the bounds of the interface. Its SRAM model can flip
+or hold a bit of any word. The same runs serve the RTL and the netlists in sign-off, which also
+measures coverage and kills mutants with them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run (``+test=``)
+     - What it exercises
+   * - ``basic``
+     - hits, misses, merges and releases on both ports, registers and counters
+   * - ``update_race``
+     - fills against updates, a lookup against a closing group, same-page order across ports
+   * - ``release_starve``
+     - releases under a stream of hits with misses parked on both ports, and one port held
+   * - ``invalidate_all``
+     - invalidate-all in mid-traffic with misses parked
+   * - ``reset_core``
+     - core resets in mid-traffic with reads outstanding, late fills, an access in the first cycle after each, a reset in each cycle of a register write, parked capacity before and after
+   * - ``reset_reg``
+     - register-domain resets alone in mid-traffic
+   * - ``reset_both``
+     - both resets together, and no request before ``CTRL.ENABLE``
+   * - ``parity``
+     - parity errors, a stuck bit, the way mask and a way enabled again
+   * - ``update_burst``
+     - bursts of updates across banks, and the applied limit behind a held port
+   * - ``latency``
+     - the hit latency of every bank without contention (``FIGURE hit_latency_min`` and ``hit_latency_max``)
+   * - ``workload``
+     - both ports offered a request every cycle at a 90% hit rate and a 450-cycle table (``FIGURE lookups_per_kcycle``), and the activity for power
+   * - ``mixed``
+     - random traffic, back-pressure, updates and commands
+
+The project's own checks cover what the sign-off command does not: a scan shift through every
+chain of the routed netlists, with each chain traced from its input pin to its output pin and a
+random pattern shifted through it in ``shift`` mode; a four-state simulation of the top, RTL and
+routed netlist, from unknown inputs through both resets at their minimum length, in which no
+``valid``, ``ready``, response code or scan output is unknown afterwards and the pin-gated
+outputs are 0 while ``rst_n`` is low; flat timing across both levels with extracted parasitics;
+and the floorplan, scan, utilization, SLVT-share and clock-slew targets. Each of these checks
+has bad inputs on which it is seen to fail.
+
 Floorplan
 ---------
 
