@@ -638,8 +638,8 @@ random pattern shifted through it in ``shift`` mode; a four-state simulation of 
 routed netlist, from unknown inputs through both resets at their minimum length, in which no
 ``valid``, ``ready``, response code or scan output is unknown afterwards and the pin-gated
 outputs are 0 while ``rst_n`` is low; flat timing across both levels with extracted parasitics;
-and the floorplan, scan, utilization, SLVT-share and clock-slew targets. Each of these checks
-has bad inputs on which it is seen to fail.
+and the floorplan, scan, utilization, SLVT-share and clock-slew targets. The scan and
+four-state checks each have bad inputs on which they are seen to fail.
 
 Floorplan
 ---------
