@@ -1438,9 +1438,9 @@ module rmc_tb;
     note("same-page order across ports");
     table_latency = 40;
     for (int variant = 0; variant < 12; variant++) begin
-      int lead;
+      int ahead;
       int bank;
-      lead = variant % 2;
+      ahead = variant % 2;
       bank = (variant / 2) % 8;
       bank_pages.delete();
       foreach (pages[index]) begin
@@ -1452,11 +1452,11 @@ module rmc_tb;
       marks[0] = new_mark();
       marks[1] = new_mark();
       marks[2] = new_mark();
-      send(lead, bank_pages[0]);
-      send(1 - lead, bank_pages[1]);
-      send(lead, page, marks[0]);
-      send(1 - lead, page, marks[1], variant / 4);
-      send(lead, page, marks[2], 1);
+      send(ahead, bank_pages[0]);
+      send(1 - ahead, bank_pages[1]);
+      send(ahead, page, marks[0]);
+      send(1 - ahead, page, marks[1], variant / 4);
+      send(ahead, page, marks[2], 1);
       wait_quiet(1000, "same-page order");
       for (int index = 0; index < 2; index++) begin
         int early;
