@@ -68,6 +68,10 @@ set update_height [grid_up [expr {round([cell_area $update_cells] / $::env(PLACE
 set update_low [expr {$die_height - $update_height}]
 place_by_region update_port $update_cells $spine_left $update_low $spine_right $die_height
 
+# The head and tail registers of the bank chains stand by the scan pins on the west edge.
+set hub_top [[dict get $banks 0] yMin]
+place_by_region scan_ends [unit_cells {^scan_(head|tail)_q\\?\[}] 0 0 [expr {round(20.0 * $dbu)}] $hub_top
+
 for {set row 0} {$row < 4} {incr row} {
   set low [[dict get $banks [expr {2 * $row}]] yMin]
   set high [expr {min([[dict get $banks [expr {2 * $row}]] yMax], $update_low)}]

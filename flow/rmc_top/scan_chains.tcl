@@ -1,6 +1,7 @@
 # Top level scan chains
 
-# Chains 0 to 15 run through the banks. The top's own flops form chains 16 to 18 on clk and
+# Chains 0 to 15 run through the banks, between a head and a tail register of the top beside
+# the scan pins. The top's own flops form chains 16 to 18 on clk and
 # chain 19 on reg_clk, so that no chain mixes the two clocks. Each domain's flops are ordered
 # along a serpentine over bands of ten rows, from the hub's southwest corner up the spine, and
 # dealt out in turn to its chains. Each chain climbs on every other flop of its share and comes
@@ -10,11 +11,16 @@ set block [ord::get_db_block]
 set band [expr {10 * [[[lindex [$block getRows] 0] getSite] getHeight]}]
 set domains {clk {16 17 18} reg_clk {19}}
 
-# sort the scan flops by clock
+# sort the scan flops by clock, keeping the bank chains' own head and tail registers apart
 set flops {}
+set ends {}
 foreach cell [get_cells *] {
   set inst [$block findInst [get_full_name $cell]]
   if {![string match SDF* [[$inst getMaster] getName]]} {
+    continue
+  }
+  if {[regexp {^scan_(head|tail)_q\\?\[([0-9]+)\\?\]} [$inst getName] -> end chain]} {
+    dict set ends $end $chain $inst
     continue
   }
   set clocks [lmap clock [get_property [get_pins -of_objects $cell -filter "name == CLK"] clocks] {
@@ -65,23 +71,27 @@ proc stitch_chain {chain members} {
     }
   }
 
-  # replace the tie on the chain's output port with its last flop
-  set port [$block findBTerm "scan_out\[$chain\]"]
-  set tied [$port getNet]
-  if {$tied ne "NULL"} {
-    foreach iterm [$tied getITerms] {
-      if {[string match TIE* [[[$iterm getInst] getMaster] getName]] && [$iterm isOutputSignal]} {
-        odb::dbInst_destroy [$iterm getInst]
-      }
-    }
-    $port disconnect
-    if {[llength [$tied getITerms]] == 0 && [llength [$tied getBTerms]] == 0} {
-      odb::dbNet_destroy $tied
-    }
-  }
-  $port connect $previous
+  # drive the chain's output port from its last flop, gated by the scan enable
+  drive_scan_output $block "scan_out\[$chain\]" $previous
   stage_log "scan chain $chain: [llength $members] flops"
 }
+
+# Each bank chain shifts from its port through the head register into the bank and out through
+# the tail register, so their scan inputs take the same nets as their data in function.
+for {set chain 0} {$chain < 16} {incr chain} {
+  if {![dict exists $ends head $chain] || ![dict exists $ends tail $chain]} {
+    error "bank chain $chain has no head or tail register"
+  }
+  set bank [$block findInst "u_bank[expr {$chain / 2}]"]
+  set bank_out [[$bank findITerm "scan_out\[[expr {$chain % 2}]\]"] getNet]
+  set port_in [[$block findBTerm "scan_in\[$chain\]"] getNet]
+  if {$bank_out eq "NULL" || $port_in eq "NULL"} {
+    error "bank chain $chain has no net at its port or bank end"
+  }
+  [[dict get $ends head $chain] findITerm SI] connect $port_in
+  [[dict get $ends tail $chain] findITerm SI] connect $bank_out
+}
+stage_log "bank chains 0 to 15: head and tail registers in place"
 
 dict for {clock chains} $domains {
   if {![dict exists $flops $clock]} {

@@ -9,12 +9,12 @@ rmc_top.CLOCKS := clk reg_clk
 rmc_top.SDC_FUNC := constraints/rmc_top.func.sdc
 rmc_top.SDC_SHIFT := constraints/rmc_top.shift.sdc
 
-# The banks come in as hardened macros, from the partition's abstract once it is written and
-# from the trial abstract until then.
-TRIAL_BANK := $(BUILD)/topflow/trial
-BANK_ABSTRACT ?= $(if $(wildcard $(BUILD)/rmc_bank/abstract/rmc_bank.lef),$(BUILD)/rmc_bank/abstract,$(TRIAL_BANK))
-rmc_top.MACRO_LEFS := $(BANK_ABSTRACT)/rmc_bank.lef
-rmc_top.MACRO_SLOW_LIBS := $(BANK_ABSTRACT)/rmc_bank_SS.lib
+# The banks come in as hardened macros. Stages up to placement time the top with ideal clocks,
+# so they read the placed bank's views, which have no clock insertion; the clock tree and the
+# stages after it read the finished bank's views. Both have the same LEF.
+rmc_top.MACRO_LEFS := $(BUILD)/rmc_bank/abstract/placed/rmc_bank.lef
+rmc_top.MACRO_SLOW_LIBS := $(BUILD)/rmc_bank/abstract/placed/rmc_bank_SS.lib
+rmc_top.MACRO_SLOW_LIBS_TREE := $(BUILD)/rmc_bank/abstract/rmc_bank_SS.lib
 rmc_top.MACRO_GDS :=
 rmc_top.BLACKBOXES := rmc_bank
 
