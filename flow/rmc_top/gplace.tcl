@@ -68,9 +68,24 @@ set update_height [grid_up [expr {round([cell_area $update_cells] / $::env(PLACE
 set update_low [expr {$die_height - $update_height}]
 place_by_region update_port $update_cells $spine_left $update_low $spine_right $die_height
 
-# The head and tail registers of the bank chains stand by the scan pins on the west edge.
+# The head and tail registers of a bank chain split its way from the scan pins in the hub to
+# the bank's pins: the bank takes its inputs 400 ps after the edge and the ports 355 ps, too
+# little for one leg from the hub to the upper rows. They stand in the spine's west strip,
+# halfway between the hub and the middle of their bank row.
 set hub_top [[dict get $banks 0] yMin]
-place_by_region scan_ends [unit_cells {^scan_(head|tail)_q\\?\[}] 0 0 [expr {round(20.0 * $dbu)}] $hub_top
+set scan_ends {}
+foreach inst [$block getInsts] {
+  if {[regexp {^scan_(head|tail)_q\\?\[([0-9]+)\\?\]} [$inst getName] -> end chain]} {
+    dict lappend scan_ends [expr {$chain / 4}] $inst
+  }
+}
+dict for {row cells} $scan_ends {
+  set bank [dict get $banks [expr {2 * $row}]]
+  set middle [expr {($hub_top + ([$bank yMin] + [$bank yMax]) / 2) / 2}]
+  set half [expr {round(6.0 * $dbu)}]
+  place_by_region scan_ends$row $cells $spine_left [expr {$middle - $half}] \
+    [expr {$spine_left + $repeater_strip}] [expr {$middle + $half}]
+}
 
 for {set row 0} {$row < 4} {incr row} {
   set low [[dict get $banks [expr {2 * $row}]] yMin]
