@@ -83,6 +83,11 @@ Results
      - the stage's own second repair, close reachable ends
      - -128 ps (reset to AXI outputs)
      - +90 ps, -4 ps
+   * - Bank chain ends
+     - bank's, placed
+     - head and tail registers halfway up the spine, RTL b6c5807
+     - -101 ps (reset to AXI outputs), +45 ps on every other path
+     - +103 ps, +103 ps
 
 In the held-registers run the other worst paths were the chains through the banks (scan_in[14] to
 u_bank7 -166 ps, u_bank7 to scan_out[14] -267 ps; the bank's scan_in pin has a 203 ps setup
@@ -99,18 +104,23 @@ u_regs.perr_clear_q to perr_log_set_q[3] (-115 ps) and rsp0_ready to u_egress0.r
 of global placement and 29 s of placement; both modes time in 2.5 s, and sign-off's early check
 (lock, placement, constrained, exceptions, sdc) passes on its DEF in about a minute.
 
+The top then registers both ends of each bank chain (scan_head_q, scan_tail_q). Beside the scan
+pins, the head left 450 ps or more to the upper banks, against their 400 ps input budget, so the
+pair of each row stands in the spine's west strip halfway between the hub and the row. In that
+run every func path but the reset to the AXI outputs met, worst +45 ps (rsp0_ready to
+u_egress0.rspq_count_q[2]), and shift mode had 4.56 ns in hand. The banks' budgets in all eight
+places (make check-budgets) still failed in func mode at SS on way_mask and sweep_start, which
+go from the hub to the banks without a row-tap register (-60 to -143 ps at rows 1 to 3).
+
 Open
 ----
 
 - Reset to AXI4-Lite outputs: the raw reset pins gate the AXI ready and valid outputs, whose
   890 ps output budget exceeds the 889 ps bound on the reset pins, so these paths miss by their
   own delay in any layout (-143 ps here).
-- Bank scan pins: the bank's chains now start and end at their pins, but its clock to scan_out
-  alone is 245 ps, and rows 2 and 3 lie some 560 um from the scan pins on the west edge. With the
-  355 ps port budget in func mode these paths cannot close without a top register at each end
-  of the bank chains.
-- Before the flow passed endpoints that a max delay alone bounds, the placement stage stopped at
-  its unconstrained-endpoint check, and the held-registers runs used a copy of the stage without
-  that check.
+- way_mask and sweep_start against the banks' 400 ps input budget at rows 1 to 3.
+- The placement stage stops at its unconstrained-endpoint check, because the bank's views,
+  written with scan_en held at 0, have no arc to scan_out, which feeds the tail registers. The
+  last runs used the stage with that check stubbed.
 - Clock tree: not built for the top in these runs. A trial with the flow's generic tree gave
   1150 ps of latency (a chain of twelve delay buffers ahead of the hub's registers).
