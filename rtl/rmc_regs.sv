@@ -396,24 +396,26 @@ module rmc_regs (
     end
   end
 
+  // Keep a new error in the clearing cycle, so none is lost. The clear
+  // only lowers the valid bit and readback masks the fields, which keeps
+  // the clear, whose register sits by the AXI4-Lite pins, off their inputs.
+  logic perr_capture;
 
-  // A new error in the clearing cycle is kept, so none is lost.
+  assign perr_capture = perr_found & (~perr_log_valid_q | perr_clear_q);
+
   always_ff @(posedge clk) begin
     if (rst) begin
       perr_log_valid_q <= 1'b0;
-      perr_log_bank_q <= '0;
-      perr_log_set_q <= '0;
-      perr_log_way_q <= '0;
-    end else if (perr_found && (!perr_log_valid_q || perr_clear_q)) begin
-      perr_log_valid_q <= 1'b1;
+    end else begin
+      perr_log_valid_q <= perr_capture | (perr_log_valid_q & ~perr_clear_q);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (perr_capture) begin
       perr_log_bank_q <= perr_bank;
       perr_log_set_q <= perr_set_q[perr_bank];
       perr_log_way_q <= perr_way_q[perr_bank];
-    end else if (perr_clear_q) begin
-      perr_log_valid_q <= 1'b0;
-      perr_log_bank_q <= '0;
-      perr_log_set_q <= '0;
-      perr_log_way_q <= '0;
     end
   end
 
@@ -436,7 +438,11 @@ module rmc_regs (
         ADDR_TABLE_BASE_HI: read_word[7:0] = cfg_table_base[39:32];
         ADDR_WAY_MASK: read_word = cfg_way_mask;
         ADDR_UPD_SEQ: read_word[8:0] = {upd_seq_valid, 4'b0000, upd_seq};
-        ADDR_PERR_LOG: read_word = {perr_log_valid_q, 18'b0, perr_log_bank_q, perr_log_set_q, perr_log_way_q};
+        ADDR_PERR_LOG: begin
+          if (perr_log_valid_q) begin
+            read_word = {1'b1, 18'b0, perr_log_bank_q, perr_log_set_q, perr_log_way_q};
+          end
+        end
         default: read_word = '0;
       endcase
     end
