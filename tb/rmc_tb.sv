@@ -182,6 +182,8 @@ module rmc_tb;
   int hot_percent = 90;
   int repeat_percent = 10;
   int idle_percent = 0;
+  int withdraw_percent = 0;
+  longint withdrawn = 0;
   bit [28:0] hot_pages [$];
   bit [28:0] recent_misses [$];
 
@@ -469,6 +471,15 @@ module rmc_tb;
         update_accepted(upd_current.page, upd_current_version, cycle);
         upd_handshakes = upd_handshakes + 1;
         upd_busy = 1'b0;
+      end
+
+      // withdraw a waiting request now and then, which the ports allow
+      for (int port = 0; port < 2; port++) begin
+        if (req_busy[port] && withdraw_percent > 0 && chance(withdraw_percent)) begin
+          tags_in_use.delete({port[0], req_tag_current[port]});
+          req_busy[port] = 1'b0;
+          withdrawn = withdrawn + 1;
+        end
       end
 
       // present the next requests
@@ -2447,6 +2458,7 @@ module rmc_tb;
       table_jitter = random_below(200);
       fill_shuffle = chance(50);
       table_ready_mode = random_below(2);
+      withdraw_percent = random_below(2) * 10;
       note($sformatf("phase %0d: hits %0d%%, table latency %0d+%0d", phase, hot_percent, table_latency, table_jitter));
       generate_on[0] = 1'b1;
       generate_on[1] = 1'b1;
@@ -2472,6 +2484,8 @@ module rmc_tb;
     ready_mode[0] = 0;
     ready_mode[1] = 0;
     table_ready_mode = 0;
+    withdraw_percent = 0;
+    note($sformatf("%0d requests withdrawn before they were taken", withdrawn));
     wait_quiet(5000, "mixed drain");
     wait_updates_applied(2000, "mixed updates");
     poll_on = 1'b0;
