@@ -1201,42 +1201,50 @@ module rmc_tb;
     end
     check_counters("after merges", 1, 0);
 
-    // fill four pages into one set of every bank: all four stay; a fifth
-    // replaces exactly one of them
-    note("four and five pages in one set");
+    // fill four pages into one set of every bank: all four stay. A fifth and
+    // a sixth then take two round-robin victims, which differ, so both stay
+    // and exactly two of the four miss
+    note("four, five and six pages in one set");
     table_latency = 30;
     for (int bank = 0; bank < 8; bank++) begin
-      bit [28:0] four [$];
+      bit [28:0] six [$];
       int misses;
-      four.delete();
-      for (int index = 0; index < 5; index++) begin
-        four.push_back(fresh_page(bank, 130 + bank));
+      six.delete();
+      for (int index = 0; index < 6; index++) begin
+        six.push_back(fresh_page(bank, 130 + bank));
       end
       for (int index = 0; index < 4; index++) begin
-        send(index % 2, four[index]);
+        send(index % 2, six[index]);
         wait_quiet(1000, "four pages");
       end
       wait_cycles(40);
       first = mark_next + 1;
       for (int index = 0; index < 4; index++) begin
-        send(index % 2, four[index], new_mark());
+        send(index % 2, six[index], new_mark());
       end
       wait_quiet(1000, "four pages again");
       expect_marks_hit(first, mark_next, 1'b1, "four pages in one set");
-      send(0, four[4]);
-      wait_quiet(1000, "fifth page");
-      wait_cycles(40);
+      for (int index = 4; index < 6; index++) begin
+        send(0, six[index]);
+        wait_quiet(1000, "fifth and sixth pages");
+        wait_cycles(40);
+      end
+      first = mark_next + 1;
+      send(0, six[4], new_mark());
+      send(1, six[5], new_mark());
+      wait_quiet(1000, "fifth and sixth pages again");
+      expect_marks_hit(first, mark_next, 1'b1, "two pages that took round-robin victims");
       first = mark_next + 1;
       for (int index = 0; index < 4; index++) begin
-        send(index % 2, four[index], new_mark());
+        send(index % 2, six[index], new_mark());
       end
-      wait_quiet(1000, "four pages after the fifth");
+      wait_quiet(1000, "four pages after the sixth");
       misses = 0;
       for (int mark = first; mark <= mark_next; mark++) begin
         misses = misses + (mark_hit[mark] ? 0 : 1);
       end
-      if (misses != 1) begin
-        fail($sformatf("bank %0d: a fifth page in a full set made %0d of the four miss, expected 1", bank, misses));
+      if (misses != 2) begin
+        fail($sformatf("bank %0d: two more pages in a full set made %0d of the four miss, expected 2", bank, misses));
       end
     end
 
