@@ -159,7 +159,9 @@ register and every output comes from one, except the reset gating above.
 
 The budgets assume a ``BUFx2_ASAP7_75t_R`` driving each input and 5 fF on each output. The
 resets, ``scan_en`` and ``test_mode`` are static in ``func``. The paths from a reset pin to the
-gated port outputs are bounded by one core cycle, their port's budget included.
+gated port outputs are bounded by one core cycle, their port's budget included. The AXI4-Lite
+outputs cannot meet that bound beside their 890 ps budget, so after a reset pin falls, allow one
+more ``reg_clk`` cycle before you rely on their readies and valids being 0.
 
 Scan
 ----

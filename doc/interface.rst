@@ -64,7 +64,8 @@ The following rules complete the list above.
 * The gated outputs follow their reset pin through logic only. In the layout no handshake
   completes at an edge more than one core cycle (0.889 ns) after the pin fell, because each gated
   output falls within 0.889 ns less its port's budget (0.534 ns for the request and response
-  ports). In RTL simulation they fall at once.
+  ports). The AXI4-Lite outputs, whose budget is 0.890 ns, cannot meet that bound in a layout, and
+  for them it is an open item. In RTL simulation every gated output falls at once.
 * Requests not yet answered when ``rst_n`` falls are never answered, and updates not yet
   applied are never reported in ``UPD_SEQ``. The transaction layer and the migration engine
   must be reset together with the core. The table already holds every update and the cache is

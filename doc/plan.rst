@@ -143,7 +143,8 @@ cycle. E0 is the clock edge at which the request handshake completes.
      - hub
 
 The response handshake completes at E9 when ``rspN_ready`` is 1, so the hit latency is
-9 cycles for every bank, against the specification's limit of 13. Four spare cycles remain for
+9 cycles for every bank, against the specification's limit of 13. The latency run measures 9
+cycles at every bank (``hit_latency_min`` and ``hit_latency_max`` both 9). Four spare cycles remain for
 stages that placed timing may show are needed. Such a stage is added equally for all banks.
 
 The hit latency is counted from the request handshake to the response handshake of a lookup
@@ -501,7 +502,15 @@ reset off the data paths. Their contents are unknown after reset and are never u
 are loaded. The row tap's reset register and the bank's input register on ``rst`` are not reset
 themselves. The banks therefore enter and leave reset two cycles after the
 hub and the row taps. The path from a reset pin to the gated port outputs is combinational and
-is bounded to one core cycle (0.889 ns) in the constraints.
+is bounded to one core cycle (0.889 ns) in the constraints, the port's budget included.
+
+The paths from the reset pins to the AXI4-Lite outputs cannot meet that bound in any layout.
+The specification bounds every path from an asynchronous input by 0.889 ns, and the AXI4-Lite
+outputs have an output budget of 0.890 ns, which leaves less than nothing for the path inside
+the block. The raw pins must still gate those outputs, or a handshake could complete after the
+reset asserts. These paths are therefore an open item, a conflict between two of the
+specification's limits, and they show as failing paths in the top's timing (-143 ps at the
+first placement).
 
 What each reset does
 ^^^^^^^^^^^^^^^^^^^^
@@ -776,7 +785,9 @@ drops of the two levels add, so the limit is shared out as 1.0% inside a bank, f
 pins to its cells, and 2.0% at the top, from the bumps on M9 down to the banks' M6 pins and to
 the hub's and spine's cells. The top takes the larger share because all eight banks' current
 (32 SRAMs, 96 mW of it) flows through its grid, while a bank's grid spans only its own area
-and carries its own four SRAMs and logic.
+and carries its own four SRAMs and logic. A bank draws 30.4 mW at the workload's activity, with each
+of its four SRAMs counted at 3 mW, so the eight banks draw about 243 mW. The hub's and spine's
+power and the IR drop of either level are not measured yet.
 
 Sizes and margins
 -----------------
@@ -831,7 +842,8 @@ estimate of 22,000 cells at the first synthesis:
 
 Each entry costs about 400 cells, and even N = 40 stays 12% under the estimate, so N is 40. At
 N = 40 a bank holds in fewer than one cycle in a million (Poisson tail beyond 31 entries), and
-the workload run confirms the throughput.
+the workload run confirms the throughput: 1,866 lookups per 1,000 cycles at N = 40, against
+the required 1,800.
 
 Hold threshold
 ^^^^^^^^^^^^^^
@@ -895,6 +907,10 @@ SRAMs take 2,809 um² (16.72 x 42 um each), so at the specification's 54% the ba
 trial height, and 103.572 um (1,918 sites) wide: 103.572 x 105.3 um at 54.0%. The trial bank of
 114 x 105 um used before synthesis left room for 22,000 cells at an area per cell that the
 synthesis did not reach (about 0.16 um² per cell at N = 40).
+
+The outline is now frozen. The bank's synthesis in the flow gives 19,102 cells (5,519
+registers) and 3,045.8 um² of cells, 53.7% in that outline. The finished bank, with its port
+buffers, clock tree and hold cells, fills 62%.
 
 Die outline
 ^^^^^^^^^^^
@@ -999,7 +1015,8 @@ kind. These paths grow with N, and in the first runs they, not the SRAM read, ar
 longest. Before repair the first synthesis at N = 32 missed by 123 ps on the allocation at E6
 (ideal clocks, wires by fan-out). After the first placement, still at N = 32, the worst setup
 path is the release choice, with 59 ps of slack at SS before the clock tree is built. The
-figures at N = 40 follow with its first placement.
+finished bank at N = 40 meets setup by 31 ps at SS and hold by 12.5 ps at FF in sign-off, with a
+clock latency of about 250 ps and 13 ps of skew inside the bank.
 
 Top port budgets
 ^^^^^^^^^^^^^^^^
@@ -1037,7 +1054,8 @@ registers. What remains of the cycle, less the uncertainty, is the block's own.
 
 Every input goes straight to a register (the request hash is two levels of XOR before the skid
 buffer) and every output comes from a register, apart from the reset gating, so each inside
-budget is far more than its path needs.
+budget is far more than its path needs. The reset gating of the AXI4-Lite outputs is the one
+path that cannot meet its bound, as "Resets" explains.
 
 Bank port budgets
 ^^^^^^^^^^^^^^^^^
