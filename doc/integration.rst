@@ -160,8 +160,9 @@ register and every output comes from one, except the reset gating above.
 The budgets assume a ``BUFx2_ASAP7_75t_R`` driving each input and 5 fF on each output. The
 resets, ``scan_en`` and ``test_mode`` are static in ``func``. The paths from a reset pin to the
 gated port outputs are bounded by one core cycle, their port's budget included. The AXI4-Lite
-outputs cannot meet that bound beside their 890 ps budget, so after a reset pin falls, allow one
-more ``reg_clk`` cycle before you rely on their readies and valids being 0.
+outputs cannot meet that bound beside their 890 ps budget, which is an open item of the block's
+timing. Their gating path is about 100 ps from pin to pin (before routing), so with your 890 ps
+no AXI4-Lite handshake completes at a ``reg_clk`` edge more than about 1 ns after the pin fell.
 
 Scan
 ----

@@ -509,8 +509,10 @@ The specification bounds every path from an asynchronous input by 0.889 ns, and 
 outputs have an output budget of 0.890 ns, which leaves less than nothing for the path inside
 the block. The raw pins must still gate those outputs, or a handshake could complete after the
 reset asserts. These paths are therefore an open item, a conflict between two of the
-specification's limits, and they show as failing paths in the top's timing (-143 ps at the
-first placement).
+specification's limits, and they show as failing paths in the top's timing. At the top's clock
+tree stage, before routing, the gating path itself is about 100 ps from pin to pin (slack
+-101 ps against the bound less the budget), so an AXI4-Lite handshake is in fact blocked at
+every ``reg_clk`` edge more than about 1 ns after the pin fell.
 
 What each reset does
 ^^^^^^^^^^^^^^^^^^^^
