@@ -211,6 +211,7 @@ module rmc_tb;
   bit fill_busy = 1'b0;
   read_t fill_current;
   bit fill_current_stray = 1'b0;
+  bit [3:0] fill_nibble = 4'h0;
   longint reads_seen = 0;
   longint fill_done_cycle [bit [28:0]];
 
@@ -382,9 +383,11 @@ module rmc_tb;
     reads_pending.push_back(read);
   endfunction
 
+  // fill bits 63:60 with noise, which the block must ignore on fills
   function automatic void next_fill();
     int pick;
     pick = -1;
+    fill_nibble = 4'(random32());
     if (fills_forced.size() > 0) begin
       fill_current = fills_forced.pop_front();
       fill_current_stray = 1'b1;
@@ -536,7 +539,7 @@ module rmc_tb;
     req1_tag <= req_tag_current[1];
     req1_opcode <= req_current[1].opcode;
     tbl_fill_valid <= fill_busy;
-    tbl_fill_data <= {4'(random32()), fill_current.page, fill_current.entry};
+    tbl_fill_data <= {fill_nibble, fill_current.page, fill_current.entry};
     upd_valid <= upd_busy;
     upd_data <= {next_sequence(), upd_current.page, upd_current.entry};
   end
