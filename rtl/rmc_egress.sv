@@ -102,32 +102,42 @@ module rmc_egress
   assign relq_push = rel_valid;
   assign relq_pop = load_release;
 
-  // Select among precomputed counts, because push and pop arrive late
-  // from the response ready pin.
-  logic [RSPQ_PTR_W:0] rspq_count_next;
-  logic [RELQ_PTR_W:0] relq_count_next;
+  // Count from registered push and pop, so the response ready pin reaches
+  // only the pointers and the empty flags. The exact count is the lagging
+  // count corrected by the last push and pop.
+  logic                rspq_push_q;
+  logic                rspq_pop_q;
+  logic                relq_push_q;
+  logic                relq_pop_q;
+  logic [RSPQ_PTR_W:0] rspq_count;
+  logic [RELQ_PTR_W:0] relq_count;
+  logic                rspq_one;
+  logic                relq_one;
 
-  always_comb begin
-    case ({rspq_push, rspq_pop})
-      2'b10: rspq_count_next = rspq_count_q + 1'b1;
-      2'b01: rspq_count_next = rspq_count_q - 1'b1;
-      default: rspq_count_next = rspq_count_q;
-    endcase
-    case ({relq_push, relq_pop})
-      2'b10: relq_count_next = relq_count_q + 1'b1;
-      2'b01: relq_count_next = relq_count_q - 1'b1;
-      default: relq_count_next = relq_count_q;
-    endcase
+  assign rspq_count = rspq_count_q + (RSPQ_PTR_W+1)'(rspq_push_q) - (RSPQ_PTR_W+1)'(rspq_pop_q);
+  assign relq_count = relq_count_q + (RELQ_PTR_W+1)'(relq_push_q) - (RELQ_PTR_W+1)'(relq_pop_q);
+  assign rspq_one = rspq_count == (RSPQ_PTR_W+1)'(1);
+  assign relq_one = relq_count == (RELQ_PTR_W+1)'(1);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      rspq_push_q <= 1'b0;
+      rspq_pop_q <= 1'b0;
+      relq_push_q <= 1'b0;
+      relq_pop_q <= 1'b0;
+      rspq_count_q <= '0;
+      relq_count_q <= '0;
+    end else begin
+      rspq_push_q <= rspq_push;
+      rspq_pop_q <= rspq_pop;
+      relq_push_q <= relq_push;
+      relq_pop_q <= relq_pop;
+      rspq_count_q <= rspq_count;
+      relq_count_q <= relq_count;
+    end
   end
 
-  // Keep the empty flags in registers of their own, from a compare made
-  // ahead of the late push and pop.
-  logic rspq_one;
-  logic relq_one;
-
-  assign rspq_one = rspq_count_q == (RSPQ_PTR_W+1)'(1);
-  assign relq_one = relq_count_q == (RELQ_PTR_W+1)'(1);
-
+  // keep the empty flags in registers of their own
   always_ff @(posedge clk) begin
     if (rst) begin
       rspq_empty_q <= 1'b1;
@@ -146,10 +156,8 @@ module rmc_egress
     if (rst) begin
       rspq_wr_q <= '0;
       rspq_rd_q <= '0;
-      rspq_count_q <= '0;
       relq_wr_q <= '0;
       relq_rd_q <= '0;
-      relq_count_q <= '0;
     end else begin
       if (rspq_push) begin
         rspq_wr_q <= rspq_wr_q + 1'b1;
@@ -157,14 +165,12 @@ module rmc_egress
       if (rspq_pop) begin
         rspq_rd_q <= rspq_rd_q + 1'b1;
       end
-      rspq_count_q <= rspq_count_next;
       if (relq_push) begin
         relq_wr_q <= relq_wr_q + 1'b1;
       end
       if (relq_pop) begin
         relq_rd_q <= relq_rd_q + 1'b1;
       end
-      relq_count_q <= relq_count_next;
     end
   end
 
@@ -304,8 +310,8 @@ module rmc_egress
   result_single: assert property (@(posedge clk) disable iff (rst !== 1'b0 || !rst_n)
     (row_result & (row_result - 1'b1)) == '0);
   rspq_bound: assert property (@(posedge clk) disable iff (rst !== 1'b0 || !rst_n)
-    !(rspq_push && !rspq_pop && rspq_count_q == (RSPQ_PTR_W+1)'(RSP_QUEUE_DEPTH)));
+    !(rspq_push && !rspq_pop && rspq_count == (RSPQ_PTR_W+1)'(RSP_QUEUE_DEPTH)));
   relq_bound: assert property (@(posedge clk) disable iff (rst !== 1'b0 || !rst_n)
-    !(relq_push && !relq_pop && relq_count_q == (RELQ_PTR_W+1)'(REL_QUEUE_DEPTH)));
+    !(relq_push && !relq_pop && relq_count == (RELQ_PTR_W+1)'(REL_QUEUE_DEPTH)));
 
 endmodule

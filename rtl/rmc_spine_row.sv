@@ -15,6 +15,10 @@ module rmc_spine_row
   input  logic [1:0][TAG_W-1:0]         lane_tag,
   input  logic [1:0][OPCODE_W-1:0]      lane_opcode,
 
+  // bank control
+  input  logic [1:0][3:0]               way_mask,
+  input  logic                          sweep_start,
+
   // turns
   input  logic [1:0]                    rel_grant,
   input  logic                          rel_grant_port,
@@ -58,6 +62,8 @@ module rmc_spine_row
 
   // bank pins
   output logic                          bank_rst,
+  output logic [1:0][3:0]               bank_way_mask,
+  output logic                          bank_sweep_start,
   output logic [1:0]                    bank_lkp_valid,
   output logic [1:0]                    bank_lkp_port,
   output logic [1:0][PAGE_W-1:0]        bank_lkp_page,
@@ -138,6 +144,7 @@ module rmc_spine_row
   end
 
   // merge the results per response port
+  logic [1:0][1:0]          pick_port;
   logic [1:0][1:0]          pick_hit;
   logic [1:0][1:0]          pick_park;
   logic [1:0][ANSWER_W-1:0] bank_answer;
@@ -146,15 +153,16 @@ module rmc_spine_row
     for (int side = 0; side < 2; side++) begin
       bank_answer[side] = {bank_res_opcode[side], bank_res_tag[side], bank_res_entry[side]};
       for (int port = 0; port < 2; port++) begin
-        pick_hit[port][side] = bank_res_valid[side] & bank_res_hit[side]
-                             & (bank_res_port[side] == 1'(port));
-        pick_park[port][side] = bank_res_valid[side] & ~bank_res_hit[side]
-                              & (bank_res_port[side] == 1'(port));
+        pick_port[port][side] = bank_res_valid[side] & (bank_res_port[side] == 1'(port));
+        pick_hit[port][side] = pick_port[port][side] & bank_res_hit[side];
+        pick_park[port][side] = pick_port[port][side] & ~bank_res_hit[side];
       end
     end
   end
 
-  // Unpicked answers are zero so that the hub can merge rows with an OR.
+  // Answers of other ports are zero so that the hub can merge rows with an
+  // OR. A parked result's answer is kept, because one port has at most
+  // one result per cycle and the hub reads the answer only with a hit.
   always_ff @(posedge clk) begin
     for (int port = 0; port < 2; port++) begin
       if (rst) begin
@@ -164,8 +172,8 @@ module rmc_spine_row
         ret_hit[port] <= |pick_hit[port];
         ret_park[port] <= |pick_park[port];
       end
-      ret_answer[port] <= ({ANSWER_W{pick_hit[port][0]}} & bank_answer[0])
-                        | ({ANSWER_W{pick_hit[port][1]}} & bank_answer[1]);
+      ret_answer[port] <= ({ANSWER_W{pick_port[port][0]}} & bank_answer[0])
+                        | ({ANSWER_W{pick_port[port][1]}} & bank_answer[1]);
     end
   end
 
@@ -196,13 +204,17 @@ module rmc_spine_row
                    | ({PAGE_W{bank_treq_valid[1]}} & bank_treq_page[1]);
   end
 
-  // pass the turns on
+  // pass the turns and the bank control on
   always_ff @(posedge clk) begin
     if (rst) begin
+      bank_way_mask <= '0;
+      bank_sweep_start <= 1'b0;
       bank_rel_grant <= '0;
       bank_rel_grant_port <= 1'b0;
       bank_treq_grant <= '0;
     end else begin
+      bank_way_mask <= way_mask;
+      bank_sweep_start <= sweep_start;
       bank_rel_grant <= rel_grant;
       bank_rel_grant_port <= rel_grant_port;
       bank_treq_grant <= treq_grant;
