@@ -1,6 +1,7 @@
 # Simulator runs of the scan shift and four-state checks
 
 SIM_EXE ?= poppy
+FLOW_HOME ?= /opt/orfs/flow
 DFT_DIR := $(BUILD)/dft
 DFT_CELL_DIR := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
 DFT_RVT_CELLS := $(addprefix $(DFT_CELL_DIR)/asap7sc7p5t_,AO_RVT_TT_201020.v INVBUF_RVT_TT_201020.v \
