@@ -76,8 +76,8 @@ You must deliver ``reg_clk`` so that each of its rising edges coincides with a r
 between the two as synchronous paths and has no synchronizer between them. In ``shift`` both
 clocks run at 10 ns in phase. Inside the block the ``clk`` tree is balanced over every register,
 including those of the banks, and ``reg_clk`` is balanced to ``clk``. The insertion delay of each
-clock is in the block's Liberty views (about 450 ps for ``clk``, an estimate until the top's clock
-tree is built, of which 250 ps inside the banks is measured).
+clock is in the block's Liberty views. The first clock-tree trials, before routing, put the
+mean arrival of both clocks at the top's registers at about 630 ps.
 
 The block is timed with 27 ps of setup and 8 ps of hold uncertainty on both clocks, at SS
 (0.63 V, 100 C) for setup and FF (0.77 V) for hold.

@@ -771,9 +771,13 @@ within one.
 
 The root sits at the foot of the spine because the north-end registers are then about 530 um
 from it, against about 580 um and a detour across the hub from a root on the left edge. A
-balanced tree to the deepest register of ``u_bank7`` needs about 450 ps of insertion: about
-200 ps for 480 um of repeated M7 trunk at SS (estimate) and 250 ps inside the bank, as the bank's
-own tree measured at its first layout (13 ps of skew inside the bank). Budgets
+balanced tree to the deepest register of ``u_bank7`` was estimated at about 450 ps of
+insertion: about 200 ps for 480 um of repeated M7 trunk at SS and 250 ps inside the bank, as the
+bank's own tree measured at its first layout (13 ps of skew inside the bank). The first
+clock-tree trials of the top, before routing, give more: ``clk`` reaches the banks' clock pins at
+344 to 368 ps, the banks' registers 247 to 342 ps later, and the top's registers at 618 to
+648 ps, where they wait for the banks. The tree builds each clock alone, so ``reg_clk`` is padded
+at its root with 12 buffers until its mean arrival (622 to 624 ps) meets that of ``clk``. Budgets
 count from the mean arrival, so the insertion itself costs no budget, but the skew between row 3
 and the hub falls on the spine crossings and is counted there. The first clock-tree run reports
 insertion and skew at the port registers of each clock and at the row taps against the bank
@@ -961,8 +965,12 @@ The budget of the worst crossing, hub to the row tap of ``u_bank7``, is, as an e
      - 496
 
 The return crossing adds the OR of the four rows and the choice of the response register's input
-(about 100 ps) and stays near 560 ps. Both leave more than 300 ps of slack, so one cycle per
-crossing holds even if the wire costs twice the estimate.
+(about 100 ps) and stays near 560 ps. Both leave more than 300 ps of slack in this estimate, so
+one cycle per crossing holds even if the wire costs twice the estimate. The first clock-tree
+trial of the top, before routing, closes E1 to E2 at row 3 with only 6 ps of slack: the timing
+repair drove the 450 um with six ``BUFx2`` repeaters of about 90 ps each, so the wire cost about
+570 ps, twice this estimate, and the row-3 crossing has no margin left until the spine buses get
+stronger repeaters.
 
 About 1,170 signals run up the foot of the spine if the four rows' returns are merged at the hub
 (outbound lanes 112, fills 64, turns, mask and reset 53, returns 744, bank status 176, update
