@@ -70,21 +70,27 @@ place_by_region update_port $update_cells $spine_left $update_low $spine_right $
 
 # The head and tail registers of a bank chain split its way from the scan pins in the hub to
 # the bank's pins: the bank takes its inputs 400 ps after the edge and the ports 355 ps, too
-# little for one leg from the hub to the upper rows. They stand in the spine's west strip,
-# halfway between the hub and the middle of their bank row.
+# little for one leg from the hub to the upper rows. Each bank's pair stands in the spine's
+# strip on its own side, three fifths of the way from the hub to the middle of its row, which
+# leaves the bank's leg the shorter budget.
 set hub_top [[dict get $banks 0] yMin]
 set scan_ends {}
 foreach inst [$block getInsts] {
   if {[regexp {^scan_(head|tail)_q\\?\[([0-9]+)\\?\]} [$inst getName] -> end chain]} {
-    dict lappend scan_ends [expr {$chain / 4}] $inst
+    dict lappend scan_ends [expr {$chain / 2}] $inst
   }
 }
-dict for {row cells} $scan_ends {
-  set bank [dict get $banks [expr {2 * $row}]]
-  set middle [expr {($hub_top + ([$bank yMin] + [$bank yMax]) / 2) / 2}]
-  set half [expr {round(6.0 * $dbu)}]
-  place_by_region scan_ends$row $cells $spine_left [expr {$middle - $half}] \
-    [expr {$spine_left + $repeater_strip}] [expr {$middle + $half}]
+dict for {index cells} $scan_ends {
+  set bank [dict get $banks $index]
+  set middle [expr {round($hub_top + 0.6 * (([$bank yMin] + [$bank yMax]) / 2 - $hub_top))}]
+  set half [expr {round(4.0 * $dbu)}]
+  if {$index % 2 == 0} {
+    set left $spine_left
+  } else {
+    set left [expr {$spine_right - $repeater_strip}]
+  }
+  place_by_region scan_ends$index $cells $left [expr {$middle - $half}] \
+    [expr {$left + $repeater_strip}] [expr {$middle + $half}]
 }
 
 for {set row 0} {$row < 4} {incr row} {

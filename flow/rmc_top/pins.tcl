@@ -70,12 +70,13 @@ set ports [port_names {req0_valid req0_ready req0_page* req0_tag* req0_opcode*
   rsp1_valid rsp1_ready rsp1_data*}]
 spread_pins $ports bottom M5 $edge_margin [expr {$spine_middle - 4 * $clock_gap}]
 
-# Table, test, reset and AXI4-Lite pins on the west edge within the hub's height. The resets
-# stand beside the AXI4-Lite pins, whose ready and valid outputs they gate.
+# Table, AXI4-Lite, reset and test pins on the west edge within the hub's height. The resets
+# stand beside the AXI4-Lite pins, whose ready and valid outputs they gate, and the scan pins
+# at the north end, nearest the banks' chains.
 set ports [port_names {tbl_req_valid tbl_req_ready tbl_req_addr* tbl_fill_valid tbl_fill_ready
-  tbl_fill_data* scan_en test_mode scan_in* scan_out* rst_n reg_rst_n axi_awvalid axi_awready
-  axi_awaddr* axi_wvalid axi_wready axi_wdata* axi_wstrb* axi_bvalid axi_bready axi_bresp*
-  axi_arvalid axi_arready axi_araddr* axi_rvalid axi_rready axi_rdata* axi_rresp*}]
+  tbl_fill_data* axi_awvalid axi_awready axi_awaddr* axi_wvalid axi_wready axi_wdata* axi_wstrb*
+  axi_bvalid axi_bready axi_bresp* axi_arvalid axi_arready axi_araddr* axi_rvalid axi_rready
+  axi_rdata* axi_rresp* rst_n reg_rst_n scan_en test_mode scan_in* scan_out*}]
 spread_pins $ports left M4 $edge_margin [expr {$bank_base - $edge_margin}]
 
 # update port on the top edge, above the spine
