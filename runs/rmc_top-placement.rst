@@ -88,6 +88,11 @@ Results
      - head and tail registers halfway up the spine, RTL b6c5807
      - -101 ps (reset to AXI outputs), +45 ps on every other path
      - +103 ps, +103 ps
+   * - Row-tap registers for way_mask
+     - bank's, placed
+     - RTL 0499acf, scan pins at the hub's north end, chain ends three fifths up
+     - -106 ps (reset to AXI outputs), +55 ps on every other path
+     - +59 ps, +75 ps
 
 In the held-registers run the other worst paths were the chains through the banks (scan_in[14] to
 u_bank7 -166 ps, u_bank7 to scan_out[14] -267 ps; the bank's scan_in pin has a 203 ps setup
@@ -118,7 +123,9 @@ Open
 - Reset to AXI4-Lite outputs: the raw reset pins gate the AXI ready and valid outputs, whose
   890 ps output budget exceeds the 889 ps bound on the reset pins, so these paths miss by their
   own delay in any layout (-143 ps here).
-- way_mask and sweep_start against the banks' 400 ps input budget at rows 1 to 3.
+- With RTL 0499acf, way_mask and sweep_start pass through the row taps and every bank pin meets
+  its budget but one output: u_bank4/res_port -26 ps against the 400 ps output budget (the row
+  tap's return merge after it; +44 ps at the other banks).
 - The placement stage stops at its unconstrained-endpoint check, because the bank's views,
   written with scan_en held at 0, have no arc to scan_out, which feeds the tail registers. The
   last runs used the stage with that check stubbed.
