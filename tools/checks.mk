@@ -71,6 +71,7 @@ FOURSTATE_RTL_OUT ?= $(DFT_DIR)/fourstate/rtl
 FOURSTATE_NETLIST_OUT ?= $(DFT_DIR)/fourstate/netlist
 
 FOURSTATE_RTL_ARGS = --sources $(FOURSTATE_RTL) $(DFT_CELL_DIR)/asap7sc7p5t_SEQ_RVT_TT_220101.v \
+  $(DFT_CELL_DIR)/asap7sc7p5t_SIMPLE_RVT_TT_201020.v $(DFT_CELL_DIR)/asap7sc7p5t_INVBUF_RVT_TT_201020.v \
   tb/rmc_fault_pkg.sv tb/fakeram_256x64.sv --bench scripts/fourstate_tb.sv --cycles $(FOURSTATE_CYCLES) \
   --simulate '$(DFT_RTL_SIM)'
 FOURSTATE_RUN_RTL = python3 scripts/fourstate.py --label "rmc_top RTL from $(FOURSTATE_RTL_DIR)" \

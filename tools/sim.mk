@@ -4,10 +4,11 @@ SIM_EXE ?= poppy
 VERILATOR ?= verilator
 SIM_DIR := $(BUILD)/tb
 
-# sources in compile order; the clock gate cell comes from the kit
+# sources in compile order; the clock gate and reset-select cells come from the kit
 SIM_RTL := rtl/rmc_pkg.sv $(filter-out rtl/rmc_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 SIM_BENCH := model/rmc_model_pkg.sv tb/rmc_fault_pkg.sv tb/fakeram_256x64.sv tb/rmc_tb.sv
-SIM_CELLS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+SIM_CELLS := $(addprefix $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_,SEQ_RVT_TT_220101.v \
+  SIMPLE_RVT_TT_201020.v INVBUF_RVT_TT_201020.v)
 SIM_PERIOD := +period_ns=0.889
 SIM_SEED ?= 1
 
