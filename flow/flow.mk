@@ -215,7 +215,10 @@ $(1)-ci: $(1)-place $(1)-timing
 	@$(FLOW_DIR)/check_log.sh $$(addprefix $$($(1).BUILD)/logs/,floorplan.log scan.log pdn.log gplace.log \
 	  place.log timing.func.log timing.shift.log)
 
-# Abstract and timing views, one session a corner: from the finished
+# Abstract and timing views, one session a corner, from the functional
+# constraints without their driving cells and without the scan_en case, so
+# that the views keep the arcs to scan_out that the parent's chain registers
+# need: from the finished
 # level in abstract/, for the parent's clock tree and sign-off, and from
 # the placed level with ideal clocks in abstract/placed/, for the
 # parent's placement.
@@ -223,7 +226,7 @@ $(1)-abstract: $$(foreach corner,SS TT FF,$$($(1).BUILD)/abstract/$$($(1).TOP)_$
 $(1)-abstract-placed: $$(foreach corner,SS TT FF,$$($(1).BUILD)/abstract/placed/$$($(1).TOP)_$$(corner).lib)
 $$($(1).BUILD)/abstract/views.sdc: $$($(1).SDC_FUNC)
 	@mkdir -p $$(@D)
-	@grep -v '^set_driving_cell' $$< > $$@
+	@grep -v -e '^set_driving_cell' -e '^set_case_analysis .*scan_en' $$< > $$@
 $$($(1).BUILD)/abstract/views.stamp: $$($(1).BUILD)/final.odb $$($(1).BUILD)/abstract/views.sdc FORCE
 	@$(STAMP) $$@ "$$($(1).ENV)" $$< $$($(1).BUILD)/abstract/views.sdc $(FLOW_DIR)/abstract.tcl $(FLOW_DIR)/common.tcl
 $$($(1).BUILD)/abstract/placed/views.stamp: $$($(1).BUILD)/place.odb $$($(1).BUILD)/abstract/views.sdc FORCE
