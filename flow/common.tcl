@@ -26,12 +26,17 @@ proc read_libraries {} {
   }
 
   # Time setup at the slow corner and hold at both. The SRAMs have only
-  # a typical view, which stands in at both corners.
+  # a typical view, which stands in at both corners; a hardened block
+  # brings its fast view where the level names one.
   define_corners slow fast
   foreach lib [concat $::env(SLOW_LIBS) $::env(MACRO_SLOW_LIBS)] {
     read_liberty -corner slow $lib
   }
-  foreach lib [concat $::env(FAST_LIBS) $::env(MACRO_SLOW_LIBS)] {
+  set macro_fast $::env(MACRO_SLOW_LIBS)
+  if {[info exists ::env(MACRO_FAST_LIBS)] && $::env(MACRO_FAST_LIBS) ne ""} {
+    set macro_fast $::env(MACRO_FAST_LIBS)
+  }
+  foreach lib [concat $::env(FAST_LIBS) $macro_fast] {
     read_liberty -corner fast $lib
   }
 }

@@ -80,6 +80,14 @@ $(1).ENV = LEVEL=$(1) LEVEL_BUILD=$$($(1).BUILD) LEVEL_DIR=$$($(1).DIR) FLOW_DIR
 $(1).INPUTS = $$(filter-out %/targets.tcl,$$(wildcard $$($(1).DIR)/*.tcl)) $$($(1).DIR)/settings.mk $$($(1).SDC_FUNC) $$($(1).SDC_SHIFT) \
   $$($(1).MACRO_LEFS) $$($(1).MACRO_SLOW_LIBS)
 
+# Macro views from the clock tree on: a level whose macros carry their own
+# clock trees times its ideal-clock stages with views that have none, and
+# the tree and later stages with the finished ones, at both corners.
+$(1).TREE_SLOW_LIBS = $$(or $$($(1).MACRO_SLOW_LIBS_TREE),$$($(1).MACRO_SLOW_LIBS))
+$(1).TREE_FAST_LIBS = $$(or $$($(1).MACRO_FAST_LIBS_TREE),$$($(1).TREE_SLOW_LIBS))
+$(1).TREE_ENV = MACRO_SLOW_LIBS='$$($(1).TREE_SLOW_LIBS)' MACRO_FAST_LIBS='$$($(1).TREE_FAST_LIBS)'
+$(1).TREE_INPUTS = $$($(1).INPUTS) $$($(1).TREE_SLOW_LIBS) $$($(1).TREE_FAST_LIBS)
+
 $(1).SYNTH_ENV = THREADS=$(THREADS) SYNTH_TOP=$$($(1).TOP) SYNTH_OUT=$$($(1).BUILD) \
   SYNTH_LIBS='$(SLOW_LIBS)' SYNTH_MACRO_LIBS='$$($(1).MACRO_SLOW_LIBS)' \
   SYNTH_DONT_USE='$(SYNTH_DONT_USE)' SYNTH_RTL='$$($(1).RTL)' SYNTH_SDC=$$($(1).SDC_FUNC) \
@@ -152,23 +160,23 @@ $$($(1).BUILD)/place.odb: $$($(1).BUILD)/place.stamp
 # clock tree, with both corners loaded
 $(1)-cts: $$($(1).BUILD)/cts.odb
 $$($(1).BUILD)/cts.stamp: $$($(1).BUILD)/place.odb FORCE
-	@$(STAMP) $$@ "$$($(1).ENV) $(CORNER_ENV)" $$< $(FLOW_COMMON) $(FLOW_DIR)/cts.tcl $$($(1).INPUTS)
+	@$(STAMP) $$@ "$$($(1).ENV) $(CORNER_ENV) $$($(1).TREE_ENV)" $$< $(FLOW_COMMON) $(FLOW_DIR)/cts.tcl $$($(1).TREE_INPUTS)
 $$($(1).BUILD)/cts.odb: $$($(1).BUILD)/cts.stamp
-	$$(call $(1).pnr,cts,cts,$(CORNER_ENV))
+	$$(call $(1).pnr,cts,cts,$(CORNER_ENV) $$($(1).TREE_ENV))
 
 # routing
 $(1)-route: $$($(1).BUILD)/route.odb
 $$($(1).BUILD)/route.stamp: $$($(1).BUILD)/cts.odb FORCE
-	@$(STAMP) $$@ "$$($(1).ENV) $(CORNER_ENV)" $$< $(FLOW_COMMON) $(FLOW_DIR)/route.tcl $$($(1).INPUTS)
+	@$(STAMP) $$@ "$$($(1).ENV) $(CORNER_ENV) $$($(1).TREE_ENV)" $$< $(FLOW_COMMON) $(FLOW_DIR)/route.tcl $$($(1).TREE_INPUTS)
 $$($(1).BUILD)/route.odb: $$($(1).BUILD)/route.stamp
-	$$(call $(1).pnr,route,route,$(CORNER_ENV) CLOCK_TREE_BUILT=1)
+	$$(call $(1).pnr,route,route,$(CORNER_ENV) CLOCK_TREE_BUILT=1 $$($(1).TREE_ENV))
 
 # fill, extraction and the final database
 $(1)-finish: $$($(1).BUILD)/final.odb
 $$($(1).BUILD)/final.stamp: $$($(1).BUILD)/route.odb FORCE
-	@$(STAMP) $$@ "$$($(1).ENV) $(CORNER_ENV) $(FILL_CELLS)" $$< $(FLOW_COMMON) $(FLOW_DIR)/finish.tcl $$($(1).INPUTS)
+	@$(STAMP) $$@ "$$($(1).ENV) $(CORNER_ENV) $(FILL_CELLS) $$($(1).TREE_ENV)" $$< $(FLOW_COMMON) $(FLOW_DIR)/finish.tcl $$($(1).TREE_INPUTS)
 $$($(1).BUILD)/final.odb: $$($(1).BUILD)/final.stamp
-	$$(call $(1).pnr,finish,finish,$(CORNER_ENV) CLOCK_TREE_BUILT=1 FILL_CELLS='$(FILL_CELLS)')
+	$$(call $(1).pnr,finish,finish,$(CORNER_ENV) CLOCK_TREE_BUILT=1 FILL_CELLS='$(FILL_CELLS)' $$($(1).TREE_ENV))
 
 # GDS of the finished level
 $(1)-gds: $$($(1).BUILD)/final.gds

@@ -500,6 +500,13 @@ proc scan_load {net output} {
       return [list port $bterm]
     }
   }
+  # a hardened block's scan input, whose chain its own level judges
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] isBlock] &&
+        [regexp {^scan_in\[[0-9]+\]$} [[$iterm getMTerm] getName]]} {
+      return [list block $iterm]
+    }
+  }
   foreach iterm [$net getITerms] {
     if {![$iterm isInputSignal]} {
       continue
@@ -542,6 +549,19 @@ foreach chain [target chains] {
       set end [$object getName]
       break
     }
+    if {$kind eq "block"} {
+      # step through the block from scan_in[i] to scan_out[i]
+      set block_inst [$object getInst]
+      set pin_name [string map {scan_in scan_out} [[$object getMTerm] getName]]
+      set block_out [$block_inst findITerm $pin_name]
+      if {$block_out eq "NULL" || [$block_out getNet] eq "NULL"} {
+        set end "[$block_inst getName] with no net on $pin_name"
+        break
+      }
+      lappend through($input) [$block_inst getName]
+      set net [$block_out getNet]
+      continue
+    }
     if {[dict exists $chained [$object getName]]} {
       set end "a loop at [$object getName]"
       break
@@ -555,7 +575,8 @@ foreach chain [target chains] {
     }
   }
   lappend lengths $length
-  verdict "chain $input" [expr {$end eq $output && $length > 0}] "$length flops, ends at $end, target $output"
+  set via [expr {[info exists through($input)] ? " through [join $through($input) {, }]" : ""}]
+  verdict "chain $input" [expr {$end eq $output && $length > 0}] "$length flops$via, ends at $end, target $output"
 }
 
 set scan_flops 0

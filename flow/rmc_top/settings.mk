@@ -15,6 +15,7 @@ rmc_top.SDC_SHIFT := constraints/rmc_top.shift.sdc
 rmc_top.MACRO_LEFS := $(BUILD)/rmc_bank/abstract/placed/rmc_bank.lef
 rmc_top.MACRO_SLOW_LIBS := $(BUILD)/rmc_bank/abstract/placed/rmc_bank_SS.lib
 rmc_top.MACRO_SLOW_LIBS_TREE := $(BUILD)/rmc_bank/abstract/rmc_bank_SS.lib
+rmc_top.MACRO_FAST_LIBS_TREE := $(BUILD)/rmc_bank/abstract/rmc_bank_FF.lib
 rmc_top.MACRO_GDS :=
 rmc_top.BLACKBOXES := rmc_bank
 

@@ -6,6 +6,9 @@ $(eval $(call level_rules,rmc_top))
 # resynthesize when the bank's timing view changes, and make it first
 $(BUILD)/rmc_top/synth.stamp: $(rmc_top.MACRO_SLOW_LIBS)
 
+# the finished bank's views for the clock tree and after
+$(BUILD)/rmc_top/cts.stamp: $(rmc_top.MACRO_SLOW_LIBS_TREE) $(rmc_top.MACRO_FAST_LIBS_TREE)
+
 # synthesized top for the early sign-off check
 .PHONY: ci-top-synth
 ci-top-synth: rmc_top-synth
