@@ -3,6 +3,14 @@
 import os
 import klayout.db as db
 
+
+def fail(message):
+    # KLayout's batch mode ends quietly with status 0 on SystemExit, so
+    # print the reason and leave with a failing status ourselves.
+    print(f"gds_merge: {message}", flush=True)
+    os._exit(1)
+
+
 platform = os.environ["PLATFORM_DIR"]
 lefs = [os.environ["TECH_LEF"]] + os.environ["CELL_LEFS"].split() + os.environ["MACRO_LEFS"].split()
 cell_gds = os.environ["CELL_GDS"].split() + os.environ.get("MACRO_GDS", "").split()
@@ -33,7 +41,7 @@ main.read(os.environ["MERGE_DEF"], options)
 
 cell = main.cell(top)
 if cell is None:
-    raise SystemExit(f"gds_merge: no cell {top} in the DEF")
+    fail(f"no cell {top} in the DEF")
 
 # refuse cells that came out empty, but for macros that have no GDS
 empty = []
@@ -43,7 +51,7 @@ for index in cell.called_cells():
     if child.bbox().empty() and not any(child.name.startswith(prefix) for prefix in allowed):
         empty.append(child.name)
 if empty:
-    raise SystemExit(f"gds_merge: empty cells {', '.join(sorted(empty)[:10])}")
+    fail(f"empty cells {', '.join(sorted(empty)[:10])}")
 
 # keep only the top and what it calls
 for index in list(main.each_top_cell()):

@@ -16,7 +16,10 @@ rmc_top.MACRO_LEFS := $(BUILD)/rmc_bank/abstract/placed/rmc_bank.lef
 rmc_top.MACRO_SLOW_LIBS := $(BUILD)/rmc_bank/abstract/placed/rmc_bank_SS.lib
 rmc_top.MACRO_SLOW_LIBS_TREE := $(BUILD)/rmc_bank/abstract/rmc_bank_SS.lib
 rmc_top.MACRO_FAST_LIBS_TREE := $(BUILD)/rmc_bank/abstract/rmc_bank_FF.lib
-rmc_top.MACRO_GDS :=
+rmc_top.MACRO_GDS := $(BUILD)/rmc_bank/final.gds
+
+# The kit's SRAM inside each bank has no layout of its own, as at the bank's level.
+rmc_top.GDS_ALLOW_EMPTY := fakeram
 rmc_top.BLACKBOXES := rmc_bank
 
 # row taps and the update port keep their own cells, so that the floorplan can place them by region

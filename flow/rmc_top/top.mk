@@ -9,6 +9,9 @@ $(BUILD)/rmc_top/synth.stamp: $(rmc_top.MACRO_SLOW_LIBS)
 # the finished bank's views for the clock tree and after
 $(BUILD)/rmc_top/cts.stamp: $(rmc_top.MACRO_SLOW_LIBS_TREE) $(rmc_top.MACRO_FAST_LIBS_TREE)
 
+# the bank's layout for the top's GDS
+$(BUILD)/rmc_top/final.gds: $(rmc_top.MACRO_GDS)
+
 # synthesized top for the early sign-off check
 .PHONY: ci-top-synth
 ci-top-synth: rmc_top-synth
