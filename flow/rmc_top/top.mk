@@ -29,12 +29,29 @@ BUDGET_RUNS := func.SS func.FF shift.SS shift.FF
 .PHONY: check-budgets
 check-targets: check-budgets
 check-budgets: $(BUILD)/rmc_top/$(BUDGET_STAGE).odb
-	@set -e; for run in $(BUDGET_RUNS); do \
+	@set -o pipefail; status=0; for run in $(BUDGET_RUNS); do \
 	  mode=$${run%.*}; corner=$${run#*.}; \
 	  if [ $$corner = SS ]; then libs='$(SLOW_LIBS)'; else libs='$(FAST_LIBS)'; fi; \
 	  env $(rmc_top.ENV) BUDGET_MODE=$$mode BUDGET_CORNER=$$corner BUDGET_STAGE=$(BUDGET_STAGE) \
 	    BUDGET_LIMITS="signoff/rmc_bank.limits.toml signoff/rmc_bank.toml" BUDGET_LIBS="$$libs" \
 	    BUDGET_BANK_LIB=$(call budget_view,$$corner) BUDGET_SDC=constraints/rmc_top.$$mode.sdc \
 	    $(PNR) -log $(BUILD)/rmc_top/logs/budgets.$$run.log scripts/check_budgets.tcl \
-	    | grep -E '^(PASS|FAIL|check_budgets)'; \
-	done
+	    | grep -E '^(PASS|FAIL|check_budgets)' || status=1; \
+	done; exit $$status
+
+# Flat timing of the routed top over the routed banks' netlists, each mode at the slow and the
+# fast corner. ASAP7 has one set of extraction rules, so one SPEF of each level serves both.
+FLAT_RUNS := func.SS func.FF shift.SS shift.FF
+flat_libs = $(if $(filter SS,$(1)),$(SLOW_LIBS),$(FAST_LIBS)) $(LIB_DIR)/fakeram_256x64.lib
+
+.PHONY: rmc_top-flat-timing
+rmc_top-flat-timing: $(foreach run,$(FLAT_RUNS),$(BUILD)/rmc_top/reports/flat.$(run).rpt)
+$(BUILD)/rmc_top/reports/flat.%.rpt: scripts/flat_timing.tcl $(BUILD)/rmc_top/final.odb \
+    $(BUILD)/rmc_bank/final.odb $(rmc_top.SDC_FUNC) $(rmc_top.SDC_SHIFT)
+	env FLAT_MODE=$(word 1,$(subst ., ,$*)) FLAT_CORNER=$(word 2,$(subst ., ,$*)) \
+	  FLAT_LIBS='$(call flat_libs,$(word 2,$(subst ., ,$*)))' \
+	  FLAT_TOP_NETLIST=$(BUILD)/rmc_top/final.v FLAT_TOP_SPEF=$(BUILD)/rmc_top/final.spef \
+	  FLAT_BANK_NETLIST=$(BUILD)/rmc_bank/final.v FLAT_BANK_SPEF=$(BUILD)/rmc_bank/final.spef \
+	  FLAT_SDC=constraints/rmc_top.$(word 1,$(subst ., ,$*)).sdc FLAT_REPORT=$@.next \
+	  sta -no_init -exit -threads $(THREADS) scripts/flat_timing.tcl
+	mv $@.next $@
