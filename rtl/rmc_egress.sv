@@ -11,9 +11,9 @@ module rmc_egress
   input  logic                          scan_en,
 
   // results of this port from the row taps
-  input  logic [3:0]                    row_hit,
+  input  logic [3:0][1:0]               row_hit,
   input  logic [3:0]                    row_park,
-  input  logic [3:0][ANSWER_W-1:0]      row_answer,
+  input  logic [3:0][1:0][ANSWER_W-1:0] row_answer,
 
   // releases for this port
   input  logic                          rel_valid,
@@ -41,14 +41,22 @@ module rmc_egress
   localparam int RELQ_PTR_W = $clog2(REL_QUEUE_DEPTH);
   localparam int STARVE_CYCLES = 16;
 
-  // merge the rows, at most one carries this port's result
+  // merge the banks, at most one carries this port's result
   logic                hit_in;
   logic                park_in;
   logic [ANSWER_W-1:0] hit_answer;
 
   assign hit_in = |row_hit;
   assign park_in = |row_park;
-  assign hit_answer = row_answer[0] | row_answer[1] | row_answer[2] | row_answer[3];
+
+  always_comb begin
+    hit_answer = '0;
+    for (int row = 0; row < 4; row++) begin
+      for (int side = 0; side < 2; side++) begin
+        hit_answer = hit_answer | ({ANSWER_W{row_hit[row][side]}} & row_answer[row][side]);
+      end
+    end
+  end
 
   // response register state
   logic                out_valid_q;
@@ -303,9 +311,9 @@ module rmc_egress
   end
 
   // credits and turns keep the queues from overflowing
-  logic [3:0] row_result;
+  logic [11:0] row_result;
 
-  assign row_result = row_hit | row_park;
+  assign row_result = {row_hit, row_park};
 
   result_single: assert property (@(posedge clk) disable iff (rst !== 1'b0 || !rst_n)
     (row_result & (row_result - 1'b1)) == '0);

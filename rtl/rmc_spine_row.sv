@@ -35,7 +35,7 @@ module rmc_spine_row
   input  logic [ENTRY_W-1:0]            upd_entry,
 
   // returns, per response port
-  output logic [1:0]                    ret_hit,
+  output logic [1:0][1:0]               ret_hit,
   output logic [1:0]                    ret_park,
   output logic [1:0][ANSWER_W-1:0]      ret_answer,
   output logic [1:0]                    ret_rel_valid,
@@ -160,21 +160,23 @@ module rmc_spine_row
     end
   end
 
-  // Answers of other ports are zero so that the hub can merge rows with an
-  // OR. A parked result's answer is kept, because one port has at most
-  // one result per cycle and the hub reads the answer only with a hit.
+  // Register each bank's answer as it is, with a hit flag per port and
+  // bank, so that the result pins drive only a few gates. The hub selects
+  // the answer of its port by these flags.
   always_ff @(posedge clk) begin
     for (int port = 0; port < 2; port++) begin
       if (rst) begin
-        ret_hit[port] <= 1'b0;
+        ret_hit[port] <= '0;
         ret_park[port] <= 1'b0;
       end else begin
-        ret_hit[port] <= |pick_hit[port];
+        ret_hit[port] <= pick_hit[port];
         ret_park[port] <= |pick_park[port];
       end
-      ret_answer[port] <= ({ANSWER_W{pick_port[port][0]}} & bank_answer[0])
-                        | ({ANSWER_W{pick_port[port][1]}} & bank_answer[1]);
     end
+  end
+
+  always_ff @(posedge clk) begin
+    ret_answer <= bank_answer;
   end
 
   // release and table-request returns

@@ -149,7 +149,7 @@ module rmc_top
   logic [ENTRY_W-1:0]             upd_out_entry;
 
   // row returns
-  logic [3:0][1:0]                row_hit;
+  logic [3:0][1:0][1:0]           row_hit;
   logic [3:0][1:0]                row_park;
   logic [3:0][1:0][ANSWER_W-1:0]  row_answer;
   logic [3:0][1:0]                row_rel_valid;
@@ -162,9 +162,8 @@ module rmc_top
   logic [ANSWER_W-1:0]            release_answer;
   logic                           treq_ret_valid;
   logic [PAGE_W-1:0]              treq_ret_page;
-  logic [1:0][3:0]                port_hit;
+  logic [1:0][3:0][1:0]           port_hit;
   logic [1:0][3:0]                port_park;
-  logic [1:0][3:0][ANSWER_W-1:0]  port_answer;
 
   // row status taps
   logic [BANKS-1:0]               tap_hold;
@@ -1143,7 +1142,6 @@ module rmc_top
       for (int port = 0; port < 2; port++) begin
         port_hit[port][row] = row_hit[row][port];
         port_park[port][row] = row_park[row][port];
-        port_answer[port][row] = row_answer[row][port];
       end
     end
   end
@@ -1155,7 +1153,7 @@ module rmc_top
     .scan_en       (scan_en),
     .row_hit       (port_hit[0]),
     .row_park      (port_park[0]),
-    .row_answer    (port_answer[0]),
+    .row_answer    (row_answer),
     .rel_valid     (release_valid[0]),
     .rel_answer    (release_answer),
     .rsp_valid     (rsp0_valid),
@@ -1178,7 +1176,7 @@ module rmc_top
     .scan_en       (scan_en),
     .row_hit       (port_hit[1]),
     .row_park      (port_park[1]),
-    .row_answer    (port_answer[1]),
+    .row_answer    (row_answer),
     .rel_valid     (release_valid[1]),
     .rel_answer    (release_answer),
     .rsp_valid     (rsp1_valid),
