@@ -595,8 +595,9 @@ clocks run at 10 ns in phase, so no lock-up latches are needed.
 The chains are stitched in the layout after the first global placement, by location, and each
 starts and ends at the flops nearest its pins. A bank holds 5,423 registers at N = 40 (first
 synthesis), so a bank chain holds about 2,700. Each bank chain has one register of the top at
-each end, in the hub beside the scan pins, so the long leg between the hub and a bank gets a
-whole shift cycle. The top's core registers are shared over three chains so that their lengths
+each end, placed on the bank's own side of the spine three fifths of the way from the scan pins
+(at the north end of the hub's west edge) to the bank's row, so both legs of the long path
+between the pins and the bank fit their budgets. The top's core registers are shared over three chains so that their lengths
 stay near those of the bank chains. The exact lengths are set at stitching. Every scan output is
 gated with ``scan_en`` in the layout, so it reads 0 in ``func``. ``test_mode`` bypasses the reset
 synchronizers, so the tester drives the resets directly, and the clock gates take ``scan_en``
@@ -970,7 +971,8 @@ one cycle per crossing holds even if the wire costs twice the estimate. The firs
 trial of the top, before routing, closes E1 to E2 at row 3 with only 6 ps of slack: the timing
 repair drove the 450 um with six ``BUFx2`` repeaters of about 90 ps each, so the wire cost about
 570 ps, twice this estimate, and the row-3 crossing has no margin left until the spine buses get
-stronger repeaters.
+stronger repeaters. The latest placement of the top (ideal clocks) meets E1 to E2 by 59 ps and
+E7 to E8 by 75 ps.
 
 About 1,170 signals run up the foot of the spine if the four rows' returns are merged at the hub
 (outbound lanes 112, fills 64, turns, mask and reset 53, returns 744, bank status 176, update
@@ -1120,7 +1122,10 @@ buffer and a register at the pin need. An output's delay outside is the wire and
 (45 ps), the row tap's return merge (about 110 ps), the row tap register's setup (30 ps), the
 skew (44 ps) and OCV (10 ps), 239 ps in all. It is budgeted at 400 ps, and the bank keeps 462 ps
 from its output register to its pin. In ``shift`` a bank chain enters and leaves the bank
-through a register of the top in the hub, up to about 0.5 ns of wire away, so the crossing needs
-far less than the 10 ns period, and half of it goes to each side. The minimum input delay of 0 leaves every input's hold to the bank, and the
-minimum output delay says that the row tap needs each output held for 20 ps after the edge. The
-budgets are closed in all eight placed contexts, the mirrored ones included.
+through a register of the top on its side of the spine, so the crossing needs far less than the
+10 ns period, and half of it goes to each side. The minimum input delay of 0 leaves every
+input's hold to the bank, and the minimum output delay says that the row tap needs each output held for 20 ps after the edge. The
+budgets are closed in all eight placed contexts, the mirrored ones included. In the latest
+placement of the top every bank pin meets its budget but one: the ``res_port`` output of
+``u_bank4`` misses its 400 ps by 26 ps, because of the row tap's return merge behind it (the
+other banks meet it by 44 ps). That miss is open.
