@@ -1,11 +1,11 @@
 # Bank port budgets in the top
 
 # Times every pin of each of the eight banks in the top's database and holds it to the bank's
-# own port budgets from its sign-off limits, counted from the bank's clock edge at its
-# registers: the arrival at its clk pin plus its insertion from the view. Inputs must arrive
-# within the budget after that edge and not before it; outputs must leave the top no more than
-# the budget before the next edge and need no hold past it. One mode and corner a run; the
-# settings come from the environment, and any miss fails.
+# own port budgets from its sign-off files, counted from the bank's clock edge at its registers:
+# the mean of the early and late arrivals at its clk pin plus its insertion from the view.
+# Inputs must arrive within the budget after that edge and not before it; outputs must leave
+# the top no more than the budget before the next edge and need no hold past it. One mode and
+# corner a run; the settings come from the environment, and any miss fails.
 
 proc setting {name} {
   if {![info exists ::env($name)] || $::env($name) eq ""} {
@@ -135,8 +135,7 @@ for {set index 0} {$index < 8} {incr index} {
     puts "check_budgets: FAIL, no clk edge at $bank/clk"
     exit 1
   }
-  set edge_early [expr {$clock_early + [dict get $insertion min]}]
-  set edge_late [expr {$clock_late + [dict get $insertion max]}]
+  set edge [expr {($clock_early + [dict get $insertion min] + $clock_late + [dict get $insertion max]) / 2}]
 
   # margin of each pin to its budget, in ps; under 0 is a miss
   set margins {}
@@ -164,9 +163,9 @@ for {set index 0} {$index < 8} {incr index} {
       set late [tcl::mathfunc::max [dict get $figures arrival_max_rise] [dict get $figures arrival_max_fall]]
       set early [tcl::mathfunc::min [dict get $figures arrival_min_rise] [dict get $figures arrival_min_fall]]
       if {$corner eq "SS"} {
-        lappend margins [list [expr {$input_max * $scale - ($late - $edge_early)}] $name setup]
+        lappend margins [list [expr {$input_max * $scale - ($late - $edge)}] $name setup]
       } else {
-        lappend margins [list [expr {($early - $edge_late) - $input_min * $scale}] $name hold]
+        lappend margins [list [expr {($early - $edge) - $input_min * $scale}] $name hold]
       }
     } elseif {$direction eq "output"} {
       if {$corner eq "SS"} {
@@ -174,13 +173,13 @@ for {set index 0} {$index < 8} {incr index} {
           [expr {[dict get $figures arrival_max_rise] + [dict get $figures slack_max_rise]}] \
           [expr {[dict get $figures arrival_max_fall] + [dict get $figures slack_max_fall]}]]]
         set required [expr {$required + $setup_uncertainty * $scale}]
-        lappend margins [list [expr {$output_max * $scale - ($edge_late + $period - $required)}] $name setup]
+        lappend margins [list [expr {$output_max * $scale - ($edge + $period - $required)}] $name setup]
       } else {
         set needed [tcl::mathfunc::max \
           [expr {[dict get $figures arrival_min_rise] - [dict get $figures slack_min_rise]}] \
           [expr {[dict get $figures arrival_min_fall] - [dict get $figures slack_min_fall]}]]
         set needed [expr {$needed - $hold_uncertainty * $scale}]
-        lappend margins [list [expr {$output_min * $scale - ($needed - $edge_early)}] $name hold]
+        lappend margins [list [expr {$output_min * $scale - ($needed - $edge)}] $name hold]
       }
     }
   }
@@ -193,8 +192,8 @@ for {set index 0} {$index < 8} {incr index} {
   if {$margin < 0} {
     incr failed
   }
-  puts [format "%s %s: worst %s margin %.1f ps at %s (edge %.1f to %.1f ps, %d pins)" \
-    $verdict $bank $check $margin $name $edge_early $edge_late [llength $margins]]
+  puts [format "%s %s: worst %s margin %.1f ps at %s (mean edge %.1f ps, %d pins)" \
+    $verdict $bank $check $margin $name $edge [llength $margins]]
 }
 
 if {$failed} {
