@@ -46,5 +46,15 @@ needs the banks' outputs held past the edge, which the budget's minimum of 0 doe
 tree was balanced at SS only; balancing the row taps' registers to the banks' registers at FF as
 well would remove both.
 
-Not run yet: sign-off of the top, hold at FF after the flat netlist, and the IR drop at the chosen
-bump positions.
+Flat timing over the routed bank's netlist and wires (make rmc_top-flat-timing, ten minutes for
+four runs) agreed: func at SS -101.9 ps setup and +36.5 ps hold, func at FF -56.4 ps and +9.4 ps,
+both only on the reset to the AXI outputs; shift at SS and FF passed (hold +25.1 and +10.0 ps).
+
+Rerun at RTL 09a5528, where the row taps register each bank's result and the egress selects it by
+port: final setup -102.5 ps (reset to AXI outputs), E7->E8 -4.4 ps, every other func path +9 ps or
+more, hold +9.0 ps. The banks' budgets, counted from the mean clock edge at the banks' registers,
+then failed on one pin at SS (u_bank3/rel_valid -22.7 ps) and on output hold at FF at every bank
+(-2.5 to -21.3 ps), since the tree is balanced at SS alone.
+
+Not run yet: sign-off of the top, flat timing of the rerun, and the IR drop at the chosen bump
+positions.
