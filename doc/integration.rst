@@ -211,8 +211,8 @@ banks' M6 pins and the hub's and spine's cells. The specification allows 3% stat
 rail with every SRAM at 3 mW. The block uses 2.0% of it at the top and 1.0% inside each bank,
 taking every M9 strap as fed along its length, so your bumps must feed every strap and the drop
 between a bump and its strap is outside the block's 3%. No bump positions have been given to the
-block yet. Each bank draws 30.4 mW at the workload's activity, with each SRAM counted at 3 mW,
-about 243 mW for the eight. The power of the whole block is not measured yet.
+block yet. Each bank draws 30.3 mW at the workload's activity, with each SRAM counted at 3 mW,
+about 242 mW for the eight. The power of the whole block is not measured yet.
 
 Layers
 ------

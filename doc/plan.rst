@@ -136,10 +136,10 @@ cycle. E0 is the clock edge at which the request handshake completes.
      - way select, hit, merge or park, result ``res_``
      - bank pins
    * - E7
-     - row return merge per response port
+     - row tap, each bank's result with its hit flags per response port
      - spine
    * - E8
-     - response register (queue bypassed when empty)
+     - response register, the port's answer selected by the flags (queue bypassed when empty)
      - hub
 
 The response handshake completes at E9 when ``rspN_ready`` is 1, so the hit latency is
@@ -653,6 +653,11 @@ outputs are 0 while ``rst_n`` is low; flat timing across both levels with extrac
 and the floorplan, scan, utilization, SLVT-share and clock-slew targets. The scan and
 four-state checks each have bad inputs on which they are seen to fail.
 
+The bank partition has passed the sign-off command whole once (SIGNOFF PASS, N = 40, setup
++31.1 ps at SS and hold +12.5 ps at FF). The top has not been signed off: its timing misses on
+the reset paths to the AXI4-Lite outputs (see "Resets") and on the bank budgets (see "Bank port
+budgets").
+
 Floorplan
 ---------
 
@@ -792,8 +797,8 @@ drops of the two levels add, so the limit is shared out as 1.0% inside a bank, f
 pins to its cells, and 2.0% at the top, from the bumps on M9 down to the banks' M6 pins and to
 the hub's and spine's cells. The top takes the larger share because all eight banks' current
 (32 SRAMs, 96 mW of it) flows through its grid, while a bank's grid spans only its own area
-and carries its own four SRAMs and logic. A bank draws 30.4 mW at the workload's activity, with each
-of its four SRAMs counted at 3 mW, so the eight banks draw about 243 mW. The hub's and spine's
+and carries its own four SRAMs and logic. A bank draws 30.3 mW at the workload's activity, with each
+of its four SRAMs counted at 3 mW, so the eight banks draw about 242 mW. The hub's and spine's
 power and the IR drop of either level are not measured yet.
 
 Sizes and margins
@@ -849,7 +854,7 @@ estimate of 22,000 cells at the first synthesis:
 
 Each entry costs about 400 cells, and even N = 40 stays 12% under the estimate, so N is 40. At
 N = 40 a bank holds in fewer than one cycle in a million (Poisson tail beyond 31 entries), and
-the workload run confirms the throughput: 1,866 lookups per 1,000 cycles at N = 40, against
+the workload run confirms the throughput: 1,863 lookups per 1,000 cycles at N = 40, against
 the required 1,800.
 
 Hold threshold
@@ -965,14 +970,16 @@ The budget of the worst crossing, hub to the row tap of ``u_bank7``, is, as an e
    * - Total against 889
      - 496
 
-The return crossing adds the OR of the four rows and the choice of the response register's input
-(about 100 ps) and stays near 560 ps. Both leave more than 300 ps of slack in this estimate, so
+The return crossing adds the selection of the port's answer among the eight banks' results by
+their flags and the choice of the response register's input (about 100 ps) and stays near
+560 ps. Both leave more than 300 ps of slack in this estimate, so
 one cycle per crossing holds even if the wire costs twice the estimate. The first clock-tree
 trial of the top, before routing, closes E1 to E2 at row 3 with only 6 ps of slack: the timing
 repair drove the 450 um with six ``BUFx2`` repeaters of about 90 ps each, so the wire cost about
 570 ps, twice this estimate, and the row-3 crossing has no margin left until the spine buses get
-stronger repeaters. The latest placement of the top (ideal clocks) meets E1 to E2 by 59 ps and
-E7 to E8 by 75 ps.
+stronger repeaters. The first routed top, extracted at SS, meets E1 to E2 by 160 ps and E7 to E8
+by 43 ps. Once the row taps registered each bank's result as it is and the egress took over the
+selection, E7 to E8 missed by 4.4 ps in the rerun, which is open.
 
 About 1,170 signals run up the foot of the spine if the four rows' returns are merged at the hub
 (outbound lanes 112, fills 64, turns, mask and reset 53, returns 744, bank status 176, update
@@ -1119,13 +1126,17 @@ and its repeater (45 ps), the skew between the row tap and the bank's registers 
 (8 ps), 162 ps in all. It is budgeted at 400 ps, which leaves the margin to the row tap's side,
 and the bank keeps 889 - 400 - 27 = 462 ps from its pin to its input register, far more than a
 buffer and a register at the pin need. An output's delay outside is the wire and repeater
-(45 ps), the row tap's return merge (about 110 ps), the row tap register's setup (30 ps), the
-skew (44 ps) and OCV (10 ps), 239 ps in all. It is budgeted at 400 ps, and the bank keeps 462 ps
+(45 ps), the row tap's flag gates (about 40 ps), the row tap register's setup (30 ps), the skew
+(44 ps) and OCV (10 ps), 169 ps in all. It is budgeted at 400 ps, and the bank keeps 462 ps
 from its output register to its pin. In ``shift`` a bank chain enters and leaves the bank
 through a register of the top on its side of the spine, so the crossing needs far less than the
 10 ns period, and half of it goes to each side. The minimum input delay of 0 leaves every
-input's hold to the bank, and the minimum output delay says that the row tap needs each output held for 20 ps after the edge. The
-budgets are closed in all eight placed contexts, the mirrored ones included. In the latest
-placement of the top every bank pin meets its budget but one: the ``res_port`` output of
-``u_bank4`` misses its 400 ps by 26 ps, because of the row tap's return merge behind it (the
-other banks meet it by 44 ps). That miss is open.
+input's hold to the bank, and the minimum output delay says that the row tap needs each output
+held for 20 ps after the edge. The budgets must be closed in all eight placed contexts, the
+mirrored ones included, and they are not closed yet. On the first routed top the result outputs missed their 400 ps at SS,
+because hold repair put up to four buffers behind them, and the row taps' registers see their
+edge 29 to 43 ps after the banks' registers at FF, so the outputs' hold fails too: the tree is
+balanced at SS only. With each result registered as it is in the row tap, one output still
+misses at SS (``u_bank3`` ``rel_valid``, -22.7 ps) and the output hold misses at every bank at FF
+(-2.5 to -21.3 ps). Balancing the row taps to the banks' registers at FF as well is the fix in
+view.
