@@ -46,6 +46,7 @@ step top-signoff judge signoff/rmc_top.toml
 # own checks of what the sign-off command does not measure
 step scan-shift make --no-print-directory check-scan
 step four-state make --no-print-directory check-fourstate
+step check-faults make --no-print-directory check-dft-cases
 step flat-timing make --no-print-directory rmc_top-flat-timing
 step targets make --no-print-directory check-targets
 
