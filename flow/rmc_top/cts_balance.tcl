@@ -41,3 +41,134 @@ stage_log [format "reg_clk padded by %d buffers, mean arrivals %.1f ps (clk) and
 if {$gap >= $tolerance} {
   error "reg_clk is still [format %.1f $gap] ps ahead of clk"
 }
+
+# A bank's outputs may change at its own clock edge (the output budget's minimum is 0), and
+# the row taps register most of them with nothing between, while its inputs must not change
+# before that edge. The tree balances the banks at the slow corner only, and at the fast one
+# their registers come some ps before the row taps'. Delay each bank's clock pin with buffers
+# beside it until its outputs leave the hold margin at the fast corner; then give each input
+# that comes too early for the later edge a dont_touch buffer of its own, where its setup
+# budget at the slow corner leaves room.
+proc view_insertion {view} {
+  set file [open $view]
+  set text [read $file]
+  close $file
+  set sum 0.0
+  foreach side {min max} {
+    if {![regexp "${side}_clock_tree_path;\[^\}\]*values\\(\"(\[-0-9.\]+)" $text -> value]} {
+      error "no ${side}_clock_tree_path in $view"
+    }
+    set sum [expr {$sum + $value}]
+  }
+  return [expr {$sum / 2}]
+}
+set input_budget 400.0
+set hold_uncertainty 8.0
+set fast_insertion [view_insertion [lindex $::env(MACRO_FAST_LIBS) 0]]
+set slow_insertion [view_insertion [lindex $::env(MACRO_SLOW_LIBS) 0]]
+
+proc bank_edge {bank scene insertion} {
+  with_output_to_variable text {report_arrival -scene $scene [get_pins $bank/clk]}
+  if {![regexp {\(clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+    error "no clk edge at $bank/clk"
+  }
+  return [expr {($early + $late) / 2 + $insertion}]
+}
+
+proc pin_values {pin properties} {
+  set values {}
+  foreach property $properties {
+    set value [get_property $pin $property]
+    if {![string is double -strict $value] || abs($value) > 1e6} {
+      return {}
+    }
+    lappend values $value
+  }
+  return $values
+}
+
+# Hold margins of a bank's pins at the fast corner, outputs against the row taps' registers
+# and inputs against the bank's edge, as {output_margin {pin margin setup_margin ...}} with
+# each input's setup margin at the slow corner.
+proc bank_margins {bank} {
+  set fast_edge [bank_edge $bank fast $::fast_insertion]
+  set slow_edge [bank_edge $bank slow $::slow_insertion]
+  set output_margin 1e9
+  set inputs {}
+  foreach pin [get_pins $bank/*] {
+    if {[string match */clk [get_full_name $pin]]} {
+      continue
+    }
+    set values [pin_values $pin {arrival_min_rise arrival_min_fall slack_min_rise slack_min_fall arrival_max_rise arrival_max_fall}]
+    if {[llength $values] == 0} {
+      continue
+    }
+    lassign $values rise fall rise_slack fall_slack late_rise late_fall
+    if {[get_property $pin direction] eq "output"} {
+      set needed [expr {max($rise - $rise_slack, $fall - $fall_slack) - $::hold_uncertainty}]
+      set output_margin [expr {min($output_margin, $fast_edge - $needed)}]
+    } else {
+      lappend inputs [get_full_name $pin] [expr {min($rise, $fall) - $fast_edge}] \
+        [expr {$::input_budget - (max($late_rise, $late_fall) - $slow_edge)}]
+    }
+  }
+  return [list $output_margin $inputs]
+}
+
+proc least_input {inputs} {
+  set least 1e9
+  foreach {pin margin setup} $inputs {
+    set least [expr {min($least, $margin)}]
+  }
+  return $least
+}
+
+set hold_target 12.0
+set setup_room 30.0
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  set bank [$inst getName]
+  set bank_box [$inst getBBox]
+  set pin_box [[$inst findITerm clk] getBBox]
+  set outside [expr {[$pin_box xMax] > [$bank_box xCenter] ? [$bank_box xMax] + 4 * $dbu : [$bank_box xMin] - 4 * $dbu}]
+  set location [list [expr {double($outside) / $dbu}] [expr {double([$pin_box yMin]) / $dbu}]]
+
+  # delay the bank's clock
+  set delays 0
+  lassign [bank_margins $bank] output_margin inputs
+  while {$output_margin < $hold_target && $delays < 4} {
+    insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -load_pins [list $bank/clk] -location $location \
+      -buffer_name ${bank}_clock_delay -net_name ${bank}_clock_delay
+    incr delays
+    estimate_parasitics -placement
+    lassign [bank_margins $bank] output_margin inputs
+  }
+
+  # hold the early inputs back
+  set padded 0
+  for {set round 0} {$round < 3} {incr round} {
+    set late {}
+    foreach {pin margin setup} $inputs {
+      if {$margin < $hold_target && $setup > $setup_room} {
+        lappend late $pin
+      }
+    }
+    if {[llength $late] == 0} {
+      break
+    }
+    foreach pin $late {
+      set box [[[ord::get_db_block] findITerm $pin] getBBox]
+      set buffer [insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins [list $pin] \
+        -location [list [expr {double($outside) / $dbu}] [expr {double([$box yMin]) / $dbu}]] \
+        -buffer_name ${bank}_input_delay -net_name ${bank}_input_delay]
+      set_dont_touch [get_full_name $buffer]
+      incr padded
+    }
+    estimate_parasitics -placement
+    lassign [bank_margins $bank] output_margin inputs
+  }
+  stage_log [format "%s: clock delayed by %d buffers, %d input buffers; hold margins %.1f ps (outputs) and %.1f ps (inputs) at the fast corner" \
+    $bank $delays $padded $output_margin [least_input $inputs]]
+}
