@@ -61,12 +61,15 @@ module rmc_egress
   // response register state
   logic                out_valid_q;
   logic                out_hit_q;
-  logic [ANSWER_W-1:0] out_answer_q;
+  logic [ANSWER_W-1:0] out_hit_answer_q;
+  logic [ANSWER_W-1:0] out_local_answer_q;
+  logic                out_bypass_q;
   logic                take;
   logic                out_free;
 
+  // The raw pin gates only the port; inside, the registered valid counts.
   assign rsp_valid = out_valid_q & rst_n;
-  assign take = rsp_valid & rsp_ready;
+  assign take = out_valid_q & rsp_ready;
   assign out_free = ~out_valid_q | take;
 
   // ---------------------------------------------------------------
@@ -228,11 +231,14 @@ module rmc_egress
   // response register
 
   // Gate the response register with its load condition, so that the
-  // response ready pin reaches only the clock gate and a crossing from
-  // the rows lands through one 2:1 mux.
+  // response ready pin reaches only the clock gate. A hit that bypasses
+  // the empty queue lands in a register of its own, so the crossing from
+  // the rows ends in the select by port alone, and the port takes the
+  // answer through a 2:1 mux behind the registers.
   logic                out_clk;
   logic                bypass;
   logic [ANSWER_W-1:0] local_answer;
+  logic [ANSWER_W-1:0] out_answer;
 
   rmc_clock_gate u_out_gate (
     .clk      (clk),
@@ -255,17 +261,28 @@ module rmc_egress
     end
   end
 
-  // The answer is data only, so the reset is kept off its wide mux.
   always_ff @(posedge out_clk) begin
-    out_answer_q <= bypass ? hit_answer : local_answer;
+    if (rst) begin
+      out_bypass_q <= 1'b0;
+    end else begin
+      out_bypass_q <= bypass;
+    end
   end
+
+  // The answers are data only, so the reset is kept off their wide logic.
+  always_ff @(posedge out_clk) begin
+    out_hit_answer_q <= hit_answer;
+    out_local_answer_q <= local_answer;
+  end
+
+  assign out_answer = out_bypass_q ? out_hit_answer_q : out_local_answer_q;
 
   // answer fields: reserved, mapped, hit, opcode, tag, tier and frame
   assign rsp_data = {13'b0,
-                     out_answer_q[ENTRY_MAPPED],
+                     out_answer[ENTRY_MAPPED],
                      out_hit_q,
-                     out_answer_q[ANSWER_W-1:ENTRY_W],
-                     out_answer_q[ENTRY_MAPPED-1:0]};
+                     out_answer[ANSWER_W-1:ENTRY_W],
+                     out_answer[ENTRY_MAPPED-1:0]};
 
   // ---------------------------------------------------------------
   // credits and starvation

@@ -36,8 +36,10 @@ module rmc_ingress
 
   // The raw pin closes the port at once, before the synchronized reset
   // reaches the registers, so no request is taken while rst_n is low.
+  // Inside, the registered ready counts, and a request taken there in
+  // those cycles is cleared by the reset that follows.
   assign req_ready = ready_q & rst_n;
-  assign push = req_valid & req_ready;
+  assign push = req_valid & ready_q;
 
   // hash the page on the way in
   assign incoming = {page_bank(req_page), req_opcode, req_tag, req_page};

@@ -39,7 +39,8 @@ module rmc_spine_row
   output logic [1:0]                    ret_park,
   output logic [1:0][ANSWER_W-1:0]      ret_answer,
   output logic [1:0]                    ret_rel_valid,
-  output logic [ANSWER_W-1:0]           ret_rel_answer,
+  output logic [1:0]                    ret_rel_side,
+  output logic [1:0][ANSWER_W-1:0]      ret_rel_answer,
   output logic                          ret_treq_valid,
   output logic [PAGE_W-1:0]             ret_treq_page,
 
@@ -188,20 +189,23 @@ module rmc_spine_row
     end
   end
 
+  // Register each bank's release as it is, with its valid, so that the
+  // release pins drive only a few gates. The hub merges them.
   always_ff @(posedge clk) begin
     if (rst) begin
       ret_rel_valid <= '0;
+      ret_rel_side <= '0;
       ret_treq_valid <= 1'b0;
     end else begin
       ret_rel_valid[0] <= |(bank_rel_valid & ~bank_rel_port);
       ret_rel_valid[1] <= |(bank_rel_valid & bank_rel_port);
+      ret_rel_side <= bank_rel_valid;
       ret_treq_valid <= |bank_treq_valid;
     end
   end
 
   always_ff @(posedge clk) begin
-    ret_rel_answer <= ({ANSWER_W{bank_rel_valid[0]}} & release_answer[0])
-                    | ({ANSWER_W{bank_rel_valid[1]}} & release_answer[1]);
+    ret_rel_answer <= release_answer;
     ret_treq_page <= ({PAGE_W{bank_treq_valid[0]}} & bank_treq_page[0])
                    | ({PAGE_W{bank_treq_valid[1]}} & bank_treq_page[1]);
   end

@@ -153,7 +153,8 @@ module rmc_top
   logic [3:0][1:0]                row_park;
   logic [3:0][1:0][ANSWER_W-1:0]  row_answer;
   logic [3:0][1:0]                row_rel_valid;
-  logic [3:0][ANSWER_W-1:0]       row_rel_answer;
+  logic [3:0][1:0]                row_rel_side;
+  logic [3:0][1:0][ANSWER_W-1:0]  row_rel_answer;
   logic [3:0]                     row_treq_valid;
   logic [3:0][PAGE_W-1:0]         row_treq_page;
 
@@ -339,6 +340,7 @@ module rmc_top
     .ret_park            (row_park[0]),
     .ret_answer          (row_answer[0]),
     .ret_rel_valid       (row_rel_valid[0]),
+    .ret_rel_side        (row_rel_side[0]),
     .ret_rel_answer      (row_rel_answer[0]),
     .ret_treq_valid      (row_treq_valid[0]),
     .ret_treq_page       (row_treq_page[0]),
@@ -430,6 +432,7 @@ module rmc_top
     .ret_park            (row_park[1]),
     .ret_answer          (row_answer[1]),
     .ret_rel_valid       (row_rel_valid[1]),
+    .ret_rel_side        (row_rel_side[1]),
     .ret_rel_answer      (row_rel_answer[1]),
     .ret_treq_valid      (row_treq_valid[1]),
     .ret_treq_page       (row_treq_page[1]),
@@ -521,6 +524,7 @@ module rmc_top
     .ret_park            (row_park[2]),
     .ret_answer          (row_answer[2]),
     .ret_rel_valid       (row_rel_valid[2]),
+    .ret_rel_side        (row_rel_side[2]),
     .ret_rel_answer      (row_rel_answer[2]),
     .ret_treq_valid      (row_treq_valid[2]),
     .ret_treq_page       (row_treq_page[2]),
@@ -612,6 +616,7 @@ module rmc_top
     .ret_park            (row_park[3]),
     .ret_answer          (row_answer[3]),
     .ret_rel_valid       (row_rel_valid[3]),
+    .ret_rel_side        (row_rel_side[3]),
     .ret_rel_answer      (row_rel_answer[3]),
     .ret_treq_valid      (row_treq_valid[3]),
     .ret_treq_page       (row_treq_page[3]),
@@ -1136,7 +1141,10 @@ module rmc_top
     treq_ret_page = '0;
     for (int row = 0; row < 4; row++) begin
       release_valid = release_valid | row_rel_valid[row];
-      release_answer = release_answer | row_rel_answer[row];
+      for (int side = 0; side < 2; side++) begin
+        release_answer = release_answer
+                       | ({ANSWER_W{row_rel_side[row][side]}} & row_rel_answer[row][side]);
+      end
       treq_ret_valid = treq_ret_valid | row_treq_valid[row];
       treq_ret_page = treq_ret_page | row_treq_page[row];
       for (int port = 0; port < 2; port++) begin
