@@ -979,7 +979,9 @@ repair drove the 450 um with six ``BUFx2`` repeaters of about 90 ps each, so the
 570 ps, twice this estimate, and the row-3 crossing has no margin left until the spine buses get
 stronger repeaters. The first routed top, extracted at SS, meets E1 to E2 by 160 ps and E7 to E8
 by 43 ps. Once the row taps registered each bank's result as it is and the egress took over the
-selection, E7 to E8 missed by 4.4 ps in the rerun, which is open.
+selection, E7 to E8 missed by 4.4 ps in the rerun. The egress now lands a bypassed hit in a
+register of its own, so the crossing ends at the selection by port, and the row taps register
+each bank's release unmerged. A routed run with these changes is not recorded yet.
 
 About 1,170 signals run up the foot of the spine if the four rows' returns are merged at the hub
 (outbound lanes 112, fills 64, turns, mask and reset 53, returns 744, bank status 176, update
@@ -1138,5 +1140,7 @@ because hold repair put up to four buffers behind them, and the row taps' regist
 edge 29 to 43 ps after the banks' registers at FF, so the outputs' hold fails too: the tree is
 balanced at SS only. With each result registered as it is in the row tap, one output still
 misses at SS (``u_bank3`` ``rel_valid``, -22.7 ps) and the output hold misses at every bank at FF
-(-2.5 to -21.3 ps). Balancing the row taps to the banks' registers at FF as well is the fix in
-view.
+(-2.5 to -21.3 ps). The top's clock stage now delays each bank's clock and holds back its early
+inputs after the tree is built, and on a trial at that RTL the budgets then passed in all eight
+places, in both modes, at SS and FF. The registered release and bypassed hit that followed are
+not yet through a recorded routed run.
