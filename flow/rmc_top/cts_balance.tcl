@@ -172,3 +172,21 @@ foreach inst [$block getInsts] {
   stage_log [format "%s: clock delayed by %d buffers, %d input buffers; hold margins %.1f ps (outputs) and %.1f ps (inputs) at the fast corner" \
     $bank $delays $padded $output_margin [least_input $inputs]]
 }
+
+# In shift mode test_mode bypasses the reset synchronizers, and the tester drives rst_n and
+# reg_rst_n as inputs in step with the clocks, with a hold check at each synchronizer's first
+# stage. The flow times the functional mode alone, where these pins have no hold check, so
+# give that path two dont_touch buffers (the miss was 9 ps at the slow corner without them).
+set stages [get_cells {u_core_reset.stage1* u_reg_reset.stage1*}]
+if {[llength $stages] != 2} {
+  error "found [llength $stages] reset synchronizer first stages, expected 2"
+}
+foreach stage $stages {
+  set pin [get_pins [get_full_name $stage]/D]
+  foreach step {1 2} {
+    set buffer [insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins [list [get_full_name $pin]] \
+      -buffer_name reset_hold -net_name reset_hold]
+    set_dont_touch [get_full_name $buffer]
+  }
+}
+stage_log "reset synchronizers' first stages held back by two buffers each"
