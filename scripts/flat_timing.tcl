@@ -37,7 +37,7 @@ foreach lib [setting FLAT_LIBS] {
 read_verilog [need_file [setting FLAT_BANK_NETLIST]]
 read_verilog [need_file [setting FLAT_TOP_NETLIST]]
 link_design rmc_top
-set banks [get_cells u_bank*]
+set banks [get_cells -filter "ref_name == rmc_bank" *]
 if {[llength $banks] != 8} {
   puts "flat_timing: FAIL, [llength $banks] banks linked, expected 8"
   exit 1
