@@ -164,12 +164,13 @@ $$($(1).BUILD)/cts.stamp: $$($(1).BUILD)/place.odb FORCE
 $$($(1).BUILD)/cts.odb: $$($(1).BUILD)/cts.stamp
 	$$(call $(1).pnr,cts,cts,$(CORNER_ENV) $$($(1).TREE_ENV))
 
-# routing
+# routing, with the level's setup margin where it sets one
 $(1)-route: $$($(1).BUILD)/route.odb
+$(1).ROUTE_ENV = $$(if $$($(1).SETUP_MARGIN),SETUP_MARGIN=$$($(1).SETUP_MARGIN))
 $$($(1).BUILD)/route.stamp: $$($(1).BUILD)/cts.odb FORCE
-	@$(STAMP) $$@ "$$($(1).ENV) $(CORNER_ENV) $$($(1).TREE_ENV)" $$< $(FLOW_COMMON) $(FLOW_DIR)/route.tcl $$($(1).TREE_INPUTS)
+	@$(STAMP) $$@ "$$($(1).ENV) $(CORNER_ENV) $$($(1).TREE_ENV) $$($(1).ROUTE_ENV)" $$< $(FLOW_COMMON) $(FLOW_DIR)/route.tcl $$($(1).TREE_INPUTS)
 $$($(1).BUILD)/route.odb: $$($(1).BUILD)/route.stamp
-	$$(call $(1).pnr,route,route,$(CORNER_ENV) CLOCK_TREE_BUILT=1 $$($(1).TREE_ENV))
+	$$(call $(1).pnr,route,route,$(CORNER_ENV) CLOCK_TREE_BUILT=1 $$($(1).TREE_ENV) $$($(1).ROUTE_ENV))
 
 # fill, extraction and the final database
 $(1)-finish: $$($(1).BUILD)/final.odb

@@ -14,9 +14,14 @@ global_route -congestion_report_file $::build/reports/route.congestion.rpt
 estimate_parasitics -global_routing
 report_stage_timing route.global
 
-# repair on the global routes, then route the changes again
-repair_timing -setup
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+# Repair on the global routes, then route the changes again. A level can keep a setup
+# margin for the extraction to come, which hold repair then leaves too.
+set margins {}
+if {[info exists ::env(SETUP_MARGIN)] && $::env(SETUP_MARGIN) ne ""} {
+  set margins [list -setup_margin $::env(SETUP_MARGIN)]
+}
+repair_timing -setup {*}$margins
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN) {*}$margins
 detailed_placement
 check_placement -verbose
 global_connect

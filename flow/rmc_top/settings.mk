@@ -36,3 +36,8 @@ rmc_top.PLACE_DENSITY := 0.45
 rmc_top.ROUTING_LAYERS := M2-M7
 rmc_top.CLOCK_LAYERS := M4-M7
 rmc_top.SUPPLY_PIN_LAYER := M9
+
+# Repair on the global routes keeps 15 ps of setup in hand, and hold repair leaves it too,
+# because extraction read the table port's input paths up to 7 ps slower than the global
+# routes did.
+rmc_top.SETUP_MARGIN := 15
