@@ -44,11 +44,17 @@ if {$gap >= $tolerance} {
 
 # A bank's outputs may change at its own clock edge (the output budget's minimum is 0), and
 # the row taps register most of them with nothing between, while its inputs must not change
-# before that edge. The tree balances the banks at the slow corner only, and at the fast one
-# their registers come some ps before the row taps'. Delay each bank's clock pin with buffers
-# beside it until its outputs leave the hold margin at the fast corner; then give each input
-# that comes too early for the later edge a dont_touch buffer of its own, where its setup
-# budget at the slow corner leaves room.
+# before that edge. The tree balances the banks at the slow corner, and at the fast one the
+# row taps' registers come some ps after the banks' own. Delaying the banks' clock would move
+# them off the mean clock arrival that the top's port budgets count from when the banks are
+# timed flat, so each pin that misses the hold margin at the fast corner gets dont_touch
+# buffers of its own instead, where its setup budget at the slow corner leaves room.
+set input_budget 400.0
+set output_budget 400.0
+set hold_uncertainty 8.0
+set setup_uncertainty 27.0
+set period [get_property [get_clocks clk] period]
+
 proc view_insertion {view} {
   set file [open $view]
   set text [read $file]
@@ -62,8 +68,6 @@ proc view_insertion {view} {
   }
   return [expr {$sum / 2}]
 }
-set input_budget 400.0
-set hold_uncertainty 8.0
 set fast_insertion [view_insertion [lindex $::env(MACRO_FAST_LIBS) 0]]
 set slow_insertion [view_insertion [lindex $::env(MACRO_SLOW_LIBS) 0]]
 
@@ -87,38 +91,43 @@ proc pin_values {pin properties} {
   return $values
 }
 
-# Hold margins of a bank's pins at the fast corner, outputs against the row taps' registers
-# and inputs against the bank's edge, as {output_margin {pin margin setup_margin ...}} with
-# each input's setup margin at the slow corner.
+# Margins of each timed pin of a bank to its budgets, as {pin direction hold setup ...}: hold at
+# the fast corner against the bank's edge, setup at the slow one.
 proc bank_margins {bank} {
   set fast_edge [bank_edge $bank fast $::fast_insertion]
   set slow_edge [bank_edge $bank slow $::slow_insertion]
-  set output_margin 1e9
-  set inputs {}
+  set margins {}
   foreach pin [get_pins $bank/*] {
     if {[string match */clk [get_full_name $pin]]} {
       continue
     }
-    set values [pin_values $pin {arrival_min_rise arrival_min_fall slack_min_rise slack_min_fall arrival_max_rise arrival_max_fall}]
+    set values [pin_values $pin {arrival_min_rise arrival_min_fall slack_min_rise slack_min_fall
+      arrival_max_rise arrival_max_fall slack_max_rise slack_max_fall}]
     if {[llength $values] == 0} {
       continue
     }
-    lassign $values rise fall rise_slack fall_slack late_rise late_fall
-    if {[get_property $pin direction] eq "output"} {
-      set needed [expr {max($rise - $rise_slack, $fall - $fall_slack) - $::hold_uncertainty}]
-      set output_margin [expr {min($output_margin, $fast_edge - $needed)}]
+    lassign $values early_rise early_fall hold_rise hold_fall late_rise late_fall setup_rise setup_fall
+    set direction [get_property $pin direction]
+    if {$direction eq "output"} {
+      set needed [expr {max($early_rise - $hold_rise, $early_fall - $hold_fall) - $::hold_uncertainty}]
+      set required [expr {min($late_rise + $setup_rise, $late_fall + $setup_fall) + $::setup_uncertainty}]
+      set hold [expr {$fast_edge - $needed}]
+      set setup [expr {$::output_budget - ($slow_edge + $::period - $required)}]
     } else {
-      lappend inputs [get_full_name $pin] [expr {min($rise, $fall) - $fast_edge}] \
-        [expr {$::input_budget - (max($late_rise, $late_fall) - $slow_edge)}]
+      set hold [expr {min($early_rise, $early_fall) - $fast_edge}]
+      set setup [expr {$::input_budget - (max($late_rise, $late_fall) - $slow_edge)}]
     }
+    lappend margins [get_full_name $pin] $direction $hold $setup
   }
-  return [list $output_margin $inputs]
+  return $margins
 }
 
-proc least_input {inputs} {
+proc least {margins direction} {
   set least 1e9
-  foreach {pin margin setup} $inputs {
-    set least [expr {min($least, $margin)}]
+  foreach {pin kind hold setup} $margins {
+    if {$kind eq $direction} {
+      set least [expr {min($least, $hold)}]
+    }
   }
   return $least
 }
@@ -133,44 +142,38 @@ foreach inst [$block getInsts] {
   set bank_box [$inst getBBox]
   set pin_box [[$inst findITerm clk] getBBox]
   set outside [expr {[$pin_box xMax] > [$bank_box xCenter] ? [$bank_box xMax] + 4 * $dbu : [$bank_box xMin] - 4 * $dbu}]
-  set location [list [expr {double($outside) / $dbu}] [expr {double([$pin_box yMin]) / $dbu}]]
 
-  # delay the bank's clock
-  set delays 0
-  lassign [bank_margins $bank] output_margin inputs
-  while {$output_margin < $hold_target && $delays < 4} {
-    insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -load_pins [list $bank/clk] -location $location \
-      -buffer_name ${bank}_clock_delay -net_name ${bank}_clock_delay
-    incr delays
-    estimate_parasitics -placement
-    lassign [bank_margins $bank] output_margin inputs
-  }
-
-  # hold the early inputs back
-  set padded 0
+  # hold back the pins that change too early, three buffers at most
+  set padded {output 0 input 0}
+  set margins [bank_margins $bank]
   for {set round 0} {$round < 3} {incr round} {
-    set late {}
-    foreach {pin margin setup} $inputs {
-      if {$margin < $hold_target && $setup > $setup_room} {
-        lappend late $pin
+    set early {}
+    foreach {pin direction hold setup} $margins {
+      if {$hold < $hold_target && $setup > $setup_room} {
+        lappend early $pin $direction
       }
     }
-    if {[llength $late] == 0} {
+    if {[llength $early] == 0} {
       break
     }
-    foreach pin $late {
-      set box [[[ord::get_db_block] findITerm $pin] getBBox]
-      set buffer [insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins [list $pin] \
-        -location [list [expr {double($outside) / $dbu}] [expr {double([$box yMin]) / $dbu}]] \
-        -buffer_name ${bank}_input_delay -net_name ${bank}_input_delay]
+    foreach {pin direction} $early {
+      set box [[$block findITerm $pin] getBBox]
+      set location [list [expr {double($outside) / $dbu}] [expr {double([$box yMin]) / $dbu}]]
+      if {$direction eq "output"} {
+        set buffer [insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -net [get_full_name [get_nets -of_objects [get_pins $pin]]] \
+          -location $location -buffer_name bank_output_hold -net_name bank_output_hold]
+      } else {
+        set buffer [insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins [list $pin] \
+          -location $location -buffer_name bank_input_hold -net_name bank_input_hold]
+      }
       set_dont_touch [get_full_name $buffer]
-      incr padded
+      dict incr padded $direction
     }
     estimate_parasitics -placement
-    lassign [bank_margins $bank] output_margin inputs
+    set margins [bank_margins $bank]
   }
-  stage_log [format "%s: clock delayed by %d buffers, %d input buffers; hold margins %.1f ps (outputs) and %.1f ps (inputs) at the fast corner" \
-    $bank $delays $padded $output_margin [least_input $inputs]]
+  stage_log [format "%s: %d output and %d input hold buffers; hold margins %.1f ps (outputs) and %.1f ps (inputs) at the fast corner" \
+    $bank [dict get $padded output] [dict get $padded input] [least $margins output] [least $margins input]]
 }
 
 # In shift mode test_mode bypasses the reset synchronizers, and the tester drives rst_n and
