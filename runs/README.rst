@@ -2,7 +2,7 @@ Runs
 ====
 
 Each row is one run of the flow that decided something. Slack is the worst at SS with 5% OCV and
-27 ps of uncertainty (hold at FF with 8 ps) in the functional mode, in picoseconds; before the
+27 ps of uncertainty (hold at FF with 8 ps) in the functional mode, in picoseconds. Before the
 clock tree it is with ideal clocks. Overflow is the global router's, DRC the detailed router's
 violation count, area the standard-cell area without macros. The records beside this page give
 cause, fix and report lines.
@@ -34,45 +34,122 @@ cause, fix and report lines.
      - rmc_bank-first-layout
    * - rmc_bank
      - N = 40, first layout
-     - 68d5d24
+     - 2f83ce1
      - GDS
-     - +29.0
+     - +36.7
      - 0
      - +14.2
      - 0
      - 0
      - 3,126
      - rmc_bank-first-layout
+   * - rmc_bank
+     - whole sign-off, SIGNOFF PASS
+     - 2f83ce1 (flow f03a381)
+     - sign-off
+     - +31.1
+     - 0
+     - +12.5
+     - 0
+     - 0
+     - 3,889
+     - rmc_bank-signoff
    * - rmc_top
      - first placement, trial abstract
      - d425ee3
      - placement
      - -1444
      - not read
-     - not timed
+     - +13
      - not run
      - not run
-     - not read
+     - 3,100
      - rmc_top-placement
    * - rmc_top
      - units fenced through repair
-     - d425ee3
+     - before 021fa9d
      - placement
      - -2708
      - not read
-     - not timed
+     - +21
      - not run
      - not run
      - not read
      - rmc_top-placement
    * - rmc_top
-     - regions after the scan swap, flops held
-     - bank's abstract
+     - units free, one repair, trial abstract
+     - before 021fa9d
      - placement
-     - -143
-     - not read
-     - not timed
+     - -99
+     - -4346
+     - +18
      - not run
      - not run
      - not read
      - rmc_top-placement
+   * - rmc_top
+     - registers held, two repairs, bank abstract
+     - 741ca0f
+     - placement
+     - -143 (reset to AXI)
+     - -4431
+     - +25
+     - not run
+     - not run
+     - not read
+     - rmc_top-placement
+   * - rmc_top
+     - repair after legalization
+     - 2f83ce1
+     - placement
+     - -128 (reset to AXI)
+     - -4816
+     - +23
+     - not run
+     - not run
+     - not read
+     - rmc_top-placement
+   * - rmc_top
+     - bank chain ends, placed views
+     - b6c5807
+     - placement
+     - -101 (reset to AXI), +45 other
+     - -437
+     - +21
+     - not run
+     - not run
+     - not read
+     - rmc_top-placement
+   * - rmc_top
+     - clock tree trial, reg_clk balanced
+     - b6c5807
+     - clock tree
+     - -99 (reset to AXI), +1 other
+     - -437
+     - +15
+     - not run
+     - not run
+     - not read
+     - rmc_top-clock-tree
+   * - rmc_top
+     - first routed top
+     - 0499acf
+     - GDS
+     - -101.9 (reset to AXI), +22.8 other
+     - not read
+     - +11.3
+     - 0
+     - 0
+     - not read
+     - rmc_top-route
+   * - rmc_top
+     - crossing fix, bank clock pins delayed
+     - 8baa6c2
+     - GDS
+     - -100.2 (reset to AXI), +6.5 other
+     - -454.5
+     - +10.6
+     - 0
+     - 0
+     - 4,893.5
+     - rmc_top-route
