@@ -1140,7 +1140,9 @@ because hold repair put up to four buffers behind them, and the row taps' regist
 edge 29 to 43 ps after the banks' registers at FF, so the outputs' hold fails too: the tree is
 balanced at SS only. With each result registered as it is in the row tap, one output still
 misses at SS (``u_bank3`` ``rel_valid``, -22.7 ps) and the output hold misses at every bank at FF
-(-2.5 to -21.3 ps). The top's clock stage now delays each bank's clock and holds back its early
-inputs after the tree is built, and on a trial at that RTL the budgets then passed in all eight
-places, in both modes, at SS and FF. The registered release and bypassed hit that followed are
+(-2.5 to -21.3 ps). The top's clock stage now holds back the banks' early pins with buffers of
+their own after the tree is built. It first delayed each bank's clock instead, which moved the
+mean clock arrival that the top's port budgets count from, so flat timing then missed
+``tbl_fill_valid`` by 49 ps. With the buffers the budgets pass in all eight places, in both
+modes, at SS and FF. The registered release and bypassed hit that followed are
 not yet through a recorded routed run.
