@@ -22,7 +22,7 @@ First review
      - Both ports saturated at 90% hits and a 450-cycle table: with 24 parked entries a bank holds about 7% of the time and the block reaches only 1.52 to 1.60 lookups per cycle.
      - serious
      - N has a floor of 30 set by throughput and is chosen within 30 to 40 from the cell count (planned 32).
-     - ``+test=workload``, ``FIGURE lookups_per_kcycle`` of at least 1800
+     - ``+test=workload``, ``FIGURE lookups_per_kcycle`` of at least 1800 (1,863 at N = 40)
    * - R2
      - One port streams hits after one miss: its response register is loaded every cycle, the release never finds a slot and, on a shared ordered lane, blocks the other port's releases too.
      - serious
@@ -42,7 +42,7 @@ First review
      - In the workload run, hits that lose a conflict or wait behind a hold are answered in 10 or more cycles, so the latency differed between banks and runs.
      - serious
      - Any wait before dispatch and ``ready`` held low are contention. Each bank's latency is measured in a run of its own without contention.
-     - ``+test=latency``, ``FIGURE hit_latency_min`` and ``hit_latency_max`` (at most 13, spread 0)
+     - ``+test=latency``, ``FIGURE hit_latency_min`` and ``hit_latency_max`` (at most 13, spread 0; 9 and 9 measured)
    * - R6
      - At 1.8 lookups per cycle no bank is ever free of parked misses, so an invalidate-all that waits for all eight to drain with the ports open never starts.
      - serious
@@ -67,7 +67,7 @@ First review
      - With ``clk`` on the left edge the north-end registers are about 580 um from the root and a balanced tree needs about 440 ps of insertion, with the skew of row 3 against the hub falling on the spine crossings.
      - serious
      - Both clock pins at the foot of the spine, a trunk up the spine on M7, bank insertion counted in the balance, ``reg_clk`` balanced to ``clk``.
-     - The first clock-tree run of the top (run record in ``runs/``): insertion and skew at the port registers and row taps
+     - The top's clock-tree runs (run record "rmc_top: first clock trees"): insertion and skew at the port registers and row taps, ``reg_clk`` balanced to ``clk``
    * - R11
      - A parked entry's valid bit behind a clock gate keeps its 1 through reset, and repeated resets leak entries until the bank holds for good.
      - minor
