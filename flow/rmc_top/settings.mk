@@ -37,7 +37,7 @@ rmc_top.ROUTING_LAYERS := M2-M7
 rmc_top.CLOCK_LAYERS := M4-M7
 rmc_top.SUPPLY_PIN_LAYER := M9
 
-# Repair on the global routes keeps 15 ps of setup in hand, and hold repair leaves it too,
-# because extraction read the table port's input paths up to 7 ps slower than the global
-# routes did.
-rmc_top.SETUP_MARGIN := 15
+# Repair on the global routes keeps 30 ps of setup in hand, and hold repair leaves it too:
+# extraction read the port paths up to 18 ps slower than the global routes did, and sign-off
+# another 6 ps, with 15 ps in hand tbl_fill_data[19] missed by 0.4 ps there.
+rmc_top.SETUP_MARGIN := 30
