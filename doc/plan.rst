@@ -799,7 +799,11 @@ the hub's and spine's cells. The top takes the larger share because all eight ba
 (32 SRAMs, 96 mW of it) flows through its grid, while a bank's grid spans only its own area
 and carries its own four SRAMs and logic. A bank draws 30.3 mW at the workload's activity, with each
 of its four SRAMs counted at 3 mW, so the eight banks draw about 242 mW. The hub's and spine's
-power and the IR drop of either level are not measured yet.
+power is not measured yet. The bank's sign-off measures a static drop of 0.42% (2.9 mV) against
+its 1.0%. The top's grid drops 1.55% on ``VDD`` and 1.68% on ``VSS`` against its 2.0%, with the
+supply fed at the bump array of the integration notes and M8 and M9 straps of 1.6 um at a pitch of
+5.4 um for each net. At the first pitch of 21.6 um the top dropped 5.2% and 5.9%. The two
+levels together stay within 2.1% of the specification's 3%.
 
 Sizes and margins
 -----------------
