@@ -107,7 +107,7 @@ Results
      - +5.9 ps, +2.1 ps
    * - Flat timing, func, other paths (SS / FF)
      - not run
-     - -49.1 ps / +10.6 ps
+     - -49.1 ps / not read
      - +17.0 ps / +8.0 ps
    * - Sign-off electrical
      - fails (axi_bready, 00:14 layout)
