@@ -143,13 +143,35 @@ cause, fix and report lines.
      - not read
      - rmc_top-route
    * - rmc_top
-     - crossing fix, bank clock pins delayed
+     - bank budgets by delayed bank clocks, port buffers kept
      - 8baa6c2
      - GDS
      - -100.2 (reset to AXI), +6.5 other
      - -454.5
      - +10.6
-     - 0
+     - 2 edges over the adjusted capacity, 0 real
      - 0
      - 4,893.5
-     - rmc_top-route
+     - rmc_top-budgets-and-grid
+   * - rmc_top
+     - pin hold buffers, 30 ps route margin, M8 and M9 at 5.4 um
+     - 8baa6c2 (flow b26fa19)
+     - GDS
+     - -100.3 (reset to AXI), +11.8 other
+     - -455.2
+     - +7.8
+     - 4 edges over the adjusted capacity, 0 real
+     - 0
+     - 4,923.2
+     - rmc_top-budgets-and-grid
+   * - rmc_top
+     - whole sign-off, 27 pass, slack open
+     - 8baa6c2 (flow b26fa19)
+     - sign-off
+     - -99.4 (reset to AXI), +11.1 other
+     - -452
+     - +6.5
+     - 0
+     - 0
+     - 4,923.2
+     - README (Status)
