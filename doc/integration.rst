@@ -76,8 +76,8 @@ You must deliver ``reg_clk`` so that each of its rising edges coincides with a r
 between the two as synchronous paths and has no synchronizer between them. In ``shift`` both
 clocks run at 10 ns in phase. Inside the block the ``clk`` tree is balanced over every register,
 including those of the banks, and ``reg_clk`` is balanced to ``clk``. The insertion delay of each
-clock is in the block's Liberty views. The first clock-tree trials, before routing, put the
-mean arrival of both clocks at the top's registers at about 630 ps.
+clock is in the block's Liberty views. On the routed block it is 552 ps for ``clk`` and 535 ps for
+``reg_clk`` at SS, with 38.8 ps of skew.
 
 The block is timed with 27 ps of setup and 8 ps of hold uncertainty on both clocks, at SS
 (0.63 V, 100 C) for setup and FF (0.77 V) for hold.
@@ -216,7 +216,8 @@ sign-off configuration). Your bumps must feed the M9 straps at those positions o
 together, and the drop between a bump and its strap is outside the block's 3%. At these positions
 the top's grid drops 1.55% on ``VDD`` and 1.68% on ``VSS``, and each bank 0.42%, so the block
 stays within about 2.1%. Each bank draws 30.3 mW at the workload's activity, with each SRAM counted at 3 mW,
-about 242 mW for the eight. The power of the whole block is not measured yet.
+about 242 mW for the eight, and the whole block draws 257.5 mW (typical corner; the SRAM share is
+an estimate from their typical-only model).
 
 Layers
 ------

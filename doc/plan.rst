@@ -653,10 +653,16 @@ outputs are 0 while ``rst_n`` is low; flat timing across both levels with extrac
 and the floorplan, scan, utilization, SLVT-share and clock-slew targets. The scan and
 four-state checks each have bad inputs on which they are seen to fail.
 
-The bank partition has passed the sign-off command whole once (SIGNOFF PASS, N = 40, setup
-+31.1 ps at SS and hold +12.5 ps at FF). The top has not been signed off: its timing misses on
-the reset paths to the AXI4-Lite outputs (see "Resets") and on the bank budgets (see "Bank port
-budgets").
+The bank partition has passed the sign-off command whole (SIGNOFF PASS, N = 40, setup +31.1 ps
+at SS and hold +12.5 ps at FF, clock latency 245 ps, skew 34.5 ps). The whole run of the top
+misses only on the five reset-pin paths to the AXI4-Lite outputs (-99.4 ps, see "Resets"); every
+other path meets (setup +11.1 ps, hold +6.5 ps at FF, shift +4.59 ns), the bank budgets pass in
+all eight places, and flat timing across both levels misses on those five paths alone
+(-100.3 ps). The top's clock latency is 552 ps for ``clk`` and 535 ps for ``reg_clk`` at SS, with
+38.8 ps of skew and 21.3 ps at the port registers. The bench covers 99.84% of the lines and
+99.76% of the branches, and kills 29 of 30 mutants at one level and 17 of 20 at the other. The
+synthesis gives 17,737 cells at the top and 170,458 over both levels. SRAM-related timing and
+power figures are estimates, because the SRAMs have a typical-only model.
 
 Floorplan
 ---------
@@ -799,7 +805,8 @@ the hub's and spine's cells. The top takes the larger share because all eight ba
 (32 SRAMs, 96 mW of it) flows through its grid, while a bank's grid spans only its own area
 and carries its own four SRAMs and logic. A bank draws 30.3 mW at the workload's activity, with each
 of its four SRAMs counted at 3 mW, so the eight banks draw about 242 mW. The hub's and spine's
-power is not measured yet. The bank's sign-off measures a static drop of 0.42% (2.9 mV) against
+power brings the whole block to 257.5 mW at the workload's activity (typical corner, SRAM
+power an estimate from their typical-only model). The bank's sign-off measures a static drop of 0.42% (2.9 mV) against
 its 1.0%. The top's grid drops 1.55% on ``VDD`` and 1.68% on ``VSS`` against its 2.0%, with the
 supply fed at the bump array of the integration notes and M8 and M9 straps of 1.6 um at a pitch of
 5.4 um for each net. At the first pitch of 21.6 um the top dropped 5.2% and 5.9%. The two
