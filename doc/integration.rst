@@ -240,9 +240,9 @@ every layer.
 Hand-off views
 --------------
 
-``make`` builds every view from the repository's own checkout with the installed tools. The
-bank partition is merged into the block's GDS, so you receive one block. The views come from
-the routed block, and their make target is added with it: it does not exist yet.
+``make handoff`` builds every view from the repository's own checkout with the installed tools
+and collects them in ``build/handoff``. The bank partition is merged into the block's GDS, so you
+receive one block. The views come from the routed levels.
 
 .. list-table::
    :header-rows: 1
@@ -257,8 +257,8 @@ the routed block, and their make target is added with it: it does not exist yet.
      - Timing views of ``rmc_top`` at SS, TT and FF, written from the routed block without input driving cells, so you add your own drivers
    * - Netlist
      - Verilog of ``rmc_top`` after routing, with the banks as instances of ``rmc_bank`` and the bank's own netlist beside it
-   * - SPEF, one per corner
-     - Parasitics of the top and of the bank partition
+   * - SPEF
+     - Parasitics of the top and of the bank partition. ASAP7 has one set of extraction rules, so one file of each level serves every corner
    * - SDC
      - Constraints of ``rmc_top`` for ``func`` and ``shift``
 
