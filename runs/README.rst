@@ -175,3 +175,14 @@ cause, fix and report lines.
      - 0
      - 4,923.2
      - README (Status)
+   * - rmc_top
+     - make signoff from a clean checkout: SIGNOFF OPEN, 29 pass
+     - 8baa6c2 (37b5c13)
+     - sign-off
+     - -99.4 (reset to AXI), +11.1 other
+     - -452
+     - +6.5
+     - 0
+     - 0
+     - 4,923.2
+     - rmc_top-signoff
