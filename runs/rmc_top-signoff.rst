@@ -59,6 +59,12 @@ FF, shift +4.59 ns, power 257.5 mW on the workload run, IR drop 1.68% (VSS) and 
 the assumed bumps, 17,737 cells at synthesis and 170,458 over both levels.
 
 The script then passed the scan shift through all 20 chains (7 s), the four-state check (4 s)
-and the bad inputs of both (4 s). Flat timing and the target checks were still running when
-this record was written; on the main build's identical layout, flat timing fails only on the same
-five paths and the target checks pass.
+and the bad inputs of both (4 s), and the target checks with the bank budgets in all eight
+places (7 s). Flat timing over both levels (151 s) failed on the same five paths alone::
+
+    flat_timing: linked 220187 instances
+    flat_timing: wires of the top and of 8 banks read
+    flat_timing: worst setup -100.3 ps, worst hold 31.8 ps (build/rmc_top/reports/flat.func.SS.rpt.next)
+    flat_timing: FAIL, func at SS
+
+The script closed with ``signoff: 7 passed, 2 failed`` (the top's OPEN verdict and flat timing).
