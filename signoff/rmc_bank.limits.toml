@@ -24,3 +24,9 @@ uncertainty_ns = [0.008, 0.027]
 
 [power]
 macro_mw.fakeram_256x64 = 3.0
+
+# outline fixed at RTL freeze by 54% utilization (103.572 x 105.3 um)
+[[goal]]
+figure = "die_area_um2"
+min = 10906.0
+max = 10906.3

@@ -11,7 +11,8 @@ top_layer = "M7"
 top_supply_layer = "M9"
 
 [timing]
-max_delay_ns = 0.889
+# longest bound on an asynchronous input: one period of the slowest functional clock (reg_clk)
+max_delay_ns = 1.778
 
 [[timing.clock]]
 name = "clk"
@@ -99,3 +100,8 @@ max = 13
 figure = "hit_latency_spread"
 value = "bench_hit_latency_max - bench_hit_latency_min"
 max = 0
+
+# outline bounding box, fixed at RTL freeze with the bank outline (243.216 x 528.93 um)
+[[goal]]
+figure = "die_area_um2"
+max = 128644.5
