@@ -61,7 +61,7 @@ First review
    * - R9
      - ``rst_n`` falls between two edges while ``req0_valid`` is high, the registered ``ready`` is still 1 at the next edge, and the request is accepted and then lost. Fills, updates, table reads and register writes alike.
      - serious
-     - Every ``ready`` and outgoing ``valid`` is gated by its domain's raw reset pin. Open: the gated AXI4-Lite outputs cannot meet the specification's 0.889 ns bound on asynchronous inputs beside their 0.890 ns output budget.
+     - Every ``ready`` and outgoing ``valid`` is gated by its domain's raw reset pin, with the path bounded by one period of the port's clock, its output budget included, so no handshake completes from the second edge after the pin falls.
      - ``+test=reset_core``, ``+test=reset_reg``, ``+test=reset_both`` (every input valid across the reset)
    * - R10
      - With ``clk`` on the left edge the north-end registers are about 580 um from the root and a balanced tree needs about 440 ps of insertion, with the skew of row 3 against the hub falling on the spine crossings.

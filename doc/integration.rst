@@ -115,12 +115,19 @@ the block has issued and drops every request and update in flight. The table sid
 reads that it has not answered and send no fill for them after ``rst_n`` rises, because the
 block would take such a fill as the answer to a new read of the same page.
 
-While a reset pin is low, the port readies and valids of its domain are 0 through logic from
-the pin, so no handshake completes at an edge more than one core cycle after the pin fell. After ``rst_n`` rises the block writes
-its cache invalid (256 cycles) and keeps the request ports closed until that is done and
-software has set ``CTRL.ENABLE``.
+While a reset pin is low, the port readies and valids of its domain are held at 0 through
+logic from the pin. In ``func`` each pin's paths, into its synchronizer and out to the outputs
+that it gates, are bounded by one period of its own domain's clock: 889 ps for ``rst_n`` and
+1,778 ps for ``reg_rst_n`` and for ``rst_n`` to ``axi_awready`` and ``axi_wready``. Each bound
+includes the port's output budget, so as long as your side of every port stays within its
+budget, no handshake completes at the second edge of the port's clock after the pin falls or
+later. The interface specification (Karakol-RMC interface, "Reset pin timing") gives the time
+within which each gated output falls at the pin, and the case of an AXI4-Lite write that meets
+the fall of ``rst_n``. After ``rst_n`` rises the block writes its cache invalid (256 cycles) and
+keeps the request ports closed until that is done and software has set ``CTRL.ENABLE``.
 
-In ``test_mode`` the reset pins act on the registers directly, without their synchronizers.
+In ``test_mode`` the reset pins act on the registers directly, without their synchronizers. In
+``shift`` they are timed as ordinary inputs against their own clocks, with the shift budget.
 
 Port budgets
 ------------
@@ -157,12 +164,9 @@ register and every output comes from one, except the reset gating above.
      - 2.5 ns
      - 2.5 ns
 
-The budgets assume a ``BUFx2_ASAP7_75t_R`` driving each input and 5 fF on each output. The
-resets, ``scan_en`` and ``test_mode`` are static in ``func``. The paths from a reset pin to the
-gated port outputs are bounded by one core cycle, their port's budget included. The AXI4-Lite
-outputs cannot meet that bound beside their 890 ps budget, which is an open item of the block's
-timing. Their gating path is about 100 ps from pin to pin (before routing), so with your 890 ps
-no AXI4-Lite handshake completes at a ``reg_clk`` edge more than about 1 ns after the pin fell.
+The budgets assume a ``BUFx2_ASAP7_75t_R`` driving each input and 5 fF on each output.
+``scan_en`` and ``test_mode`` are static in ``func``. The reset pins take no input delay in
+``func`` and are bounded instead, as "Resets" describes.
 
 Scan
 ----

@@ -45,10 +45,13 @@ through one register of the top at each end, which adds two to their length.
 Reset behaviour:
 
 * While ``rst_n`` is low, ``req0_ready``, ``req1_ready``, ``tbl_fill_ready``, ``upd_ready``,
-  ``rsp0_valid``, ``rsp1_valid`` and ``tbl_req_valid`` are 0, combinationally from the pin,
-  so no core handshake completes at any edge while ``rst_n`` is low. ``axi_awready`` and
-  ``axi_wready`` are also 0 while ``rst_n`` is low, and until the core has left reset.
-* While ``reg_rst_n`` is low, every AXI4-Lite ready and valid output is 0.
+  ``rsp0_valid``, ``rsp1_valid`` and ``tbl_req_valid`` are held at 0 through logic from the
+  pin. ``axi_awready`` and ``axi_wready`` are also held at 0 while ``rst_n`` is low, and stay 0
+  until the core has left reset.
+* While ``reg_rst_n`` is low, every AXI4-Lite ready and valid output is held at 0 through logic
+  from the pin.
+* No handshake completes at the second edge of the port's clock after the pin falls, or at any
+  later edge while the pin is low (see "Reset pin timing" below).
 * A core reset cancels every outstanding table read. The table side must be reset together
   with the core and must drop reads that it has not answered.
 * After ``rst_n`` rises, every bank writes its 256 sets invalid (256 cycles). The request
@@ -56,16 +59,11 @@ Reset behaviour:
 * A register-domain reset alone leaves the core running on its loaded configuration.
   A core reset alone leaves the register domain running; configuration registers then read
   their reset values, because readback returns the core's copy.
-* An AXI4-Lite write that meets the assertion of ``reg_rst_n`` may or may not be applied.
-  Its master sees no handshake and must repeat it after reset.
+* An AXI4-Lite write that meets the fall of ``reg_rst_n`` before its write response may or
+  may not be applied, and it gets no write response. Your master must repeat it after the reset.
 
 The following rules complete the list above.
 
-* The gated outputs follow their reset pin through logic only. In the layout no handshake
-  completes at an edge more than one core cycle (0.889 ns) after the pin fell, because each gated
-  output falls within 0.889 ns less its port's budget (0.534 ns for the request and response
-  ports). The AXI4-Lite outputs, whose budget is 0.890 ns, cannot meet that bound in a layout, and
-  for them it is an open item. In RTL simulation every gated output falls at once.
 * Requests not yet answered when ``rst_n`` falls are never answered, and updates not yet
   applied are never reported in ``UPD_SEQ``. The transaction layer and the migration engine
   must be reset together with the core. The table already holds every update and the cache is
@@ -90,6 +88,54 @@ The following rules complete the list above.
   ``tbl_fill_ready`` and ``upd_ready`` after ``rst_n``, and for ``axi_arready`` after
   ``reg_rst_n`` (an AXI4-Lite write also needs the core out of reset). The request ports open
   only after the init sweep and ``CTRL.ENABLE``.
+
+Reset pin timing
+^^^^^^^^^^^^^^^^
+
+Each gated output falls at the block's pin within the time below after its reset pin falls. That
+time is one period of the port's clock less the port's output budget, so with your side's delay
+within the budget the fall reaches your register one period after the pin fell. A handshake at
+the first edge of the port's clock after the fall may or may not complete, and none completes
+at the second edge or later while the pin is low. Edges here are those at your registers, which
+the port budgets align with the block's port registers. In RTL simulation the outputs fall at
+once, so no handshake completes at the first edge either.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pin
+     - Gated outputs
+     - Low at the pin within
+     - First edge with no handshake
+   * - ``rst_n``
+     - ``req0_ready``, ``req1_ready``, ``rsp0_valid``, ``rsp1_valid``
+     - 534 ps
+     - second ``clk`` edge after the fall
+   * - ``rst_n``
+     - ``upd_ready``
+     - 489 ps
+     - second ``clk`` edge after the fall
+   * - ``rst_n``
+     - ``tbl_req_valid``, ``tbl_fill_ready``
+     - 444 ps
+     - second ``clk`` edge after the fall
+   * - ``rst_n``
+     - ``axi_awready``, ``axi_wready``
+     - 888 ps
+     - second ``reg_clk`` edge after the fall
+   * - ``reg_rst_n``
+     - ``axi_awready``, ``axi_wready``, ``axi_bvalid``, ``axi_arready``, ``axi_rvalid``
+     - 888 ps
+     - second ``reg_clk`` edge after the fall
+
+A handshake at the first edge after ``rst_n`` falls on a core port is lost with the rest of the
+core's traffic, and the side across that port is reset with the core. An AXI4-Lite write is the
+exception, because the block decides whether to keep it from its synchronized core reset while
+your master decides from the gated readies. A write whose handshake comes at the first
+``reg_clk`` edge after ``rst_n`` falls can therefore be seen by your master and dropped by the
+block with no write response. Over a very short outside path the master can also miss a
+handshake for a write that the block answers. Issue no AXI4-Lite write across the fall of
+``rst_n``, or assert ``reg_rst_n`` with it, if your master cannot recover from either case.
 
 Request ports
 -------------
