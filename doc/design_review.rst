@@ -42,7 +42,7 @@ First review
      - In the workload run, hits that lose a conflict or wait behind a hold are answered in 10 or more cycles, so the latency differed between banks and runs.
      - serious
      - Any wait before dispatch and ``ready`` held low are contention. Each bank's latency is measured in a run of its own without contention.
-     - ``+test=latency``, ``FIGURE hit_latency_min`` and ``hit_latency_max`` (at most 13, spread 0; 9 and 9 measured)
+     - ``+test=latency``, ``FIGURE hit_latency_min`` and ``hit_latency_max`` (at most 13 with a spread of 0, measured 9 and 9)
    * - R6
      - At 1.8 lookups per cycle no bank is ever free of parked misses, so an invalidate-all that waits for all eight to drain with the ports open never starts.
      - serious

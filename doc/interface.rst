@@ -57,8 +57,8 @@ Reset behaviour:
 * After ``rst_n`` rises, every bank writes its 256 sets invalid (256 cycles). The request
   ports stay not ready until every bank has finished and ``CTRL.ENABLE`` is 1.
 * A register-domain reset alone leaves the core running on its loaded configuration.
-  A core reset alone leaves the register domain running; configuration registers then read
-  their reset values, because readback returns the core's copy.
+  A core reset alone leaves the register domain running, and configuration registers then
+  read their reset values, because readback returns the core's copy.
 * An AXI4-Lite write that meets the fall of ``reg_rst_n`` before its write response may or
   may not be applied, and it gets no write response. Your master must repeat it after the reset.
 
@@ -180,7 +180,7 @@ Response ports
 --------------
 
 Every request accepted on request port N is answered exactly once on response port N.
-Answers carry the request's tag. Hits leave in acceptance order; answers to misses can
+Answers carry the request's tag. Hits leave in acceptance order, and answers to misses can
 leave out of order.
 
 .. list-table::
@@ -275,7 +275,7 @@ Table port
 ----------
 
 A miss reads the page's entry from the memory-resident table. The read address is
-``TABLE_BASE + page * 8``. Reads are issued at most once per cycle; the table side may
+``TABLE_BASE + page * 8``. Reads are issued at most once per cycle, and the table side may
 answer them in any order. Each fill carries its page in a check field, and the block routes
 it by that page.
 
@@ -498,7 +498,7 @@ Registers
      - ``TABLE_BASE_LO``
      - RW
      - 0
-     - ``TABLE_BASE[31:0]``; bits 2:0 read 0
+     - ``TABLE_BASE[31:0]``, bits 2:0 read 0
    * - 0x014
      - ``TABLE_BASE_HI``
      - RW

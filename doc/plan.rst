@@ -30,7 +30,7 @@ row 3 at the top edge) on side ``b % 2`` (0 is left, 1 is right).
      - Function
    * - ``rmc_ingress`` (x2)
      - top, hub
-     - Two-entry skid buffer per request port with registered ``ready``; bank hash (the bank computes the set)
+     - Two-entry skid buffer per request port with registered ``ready``, and the bank hash (the bank computes the set)
    * - ``rmc_dispatch``
      - top, hub
      - 2x8 arbitration, same-page order across ports, bank hold, response credits, release turns, two outbound lanes, port opening and invalidate-all
@@ -144,8 +144,9 @@ cycle. E0 is the clock edge at which the request handshake completes.
 
 The response handshake completes at E9 when ``rspN_ready`` is 1, so the hit latency is
 9 cycles for every bank, against the specification's limit of 13. The latency run measures 9
-cycles at every bank (``hit_latency_min`` and ``hit_latency_max`` both 9). Four spare cycles remain for
-stages that placed timing may show are needed. Such a stage is added equally for all banks.
+cycles at every bank (``hit_latency_min`` and ``hit_latency_max`` both 9). The four cycles up to
+the limit were kept for stages that placed timing might need, to be added equally for all banks.
+The routed block closed timing without them.
 
 The hit latency is counted from the request handshake to the response handshake of a lookup
 that is dispatched at once and whose response port is ready. Every other case is contention:
@@ -233,7 +234,7 @@ marked. Widths use the interface specification's fields (entry = ``{mapped, tier
    * - ``scan_en``, ``scan_in``, ``scan_out``
      - in, in, out
      - 1, 2, 2
-     - Scan; ``scan_out`` is 0 until stitching
+     - Scan. ``scan_out`` is 0 in the RTL and comes from the bank's chains once they are stitched in the layout.
    * - ``lkp_valid``, ``lkp_port``, ``lkp_page``, ``lkp_tag``, ``lkp_opcode``
      - in
      - 1, 1, 29, 12, 7
@@ -241,7 +242,7 @@ marked. Widths use the interface specification's fields (entry = ``{mapped, tier
    * - ``res_valid``, ``res_port``, ``res_hit``, ``res_merge``, ``res_tag``, ``res_opcode``, ``res_entry``
      - out
      - 1, 1, 1, 1, 12, 7, 31
-     - Result at E6, exactly 3 cycles after the lookup was captured. ``res_hit`` = 0 is a parked result; ``res_merge`` says it joined an open group.
+     - Result at E6, exactly 3 cycles after the lookup was captured. ``res_hit`` = 0 is a parked result, and ``res_merge`` says that it joined an open group.
    * - ``rel_grant``, ``rel_grant_port``
      - in
      - 1, 1
@@ -249,7 +250,7 @@ marked. Widths use the interface specification's fields (entry = ``{mapped, tier
    * - ``rel_valid``, ``rel_port``, ``rel_tag``, ``rel_opcode``, ``rel_entry``
      - out
      - 1, 1, 12, 7, 31
-     - Release, one cycle after the captured grant, for the granted port (``rel_port`` equals ``rel_grant_port``); ``rel_valid`` is 0 if nothing is releasable for it
+     - Release, one cycle after the captured grant, for the granted port (``rel_port`` equals ``rel_grant_port``). ``rel_valid`` is 0 if nothing is releasable for it.
    * - ``rel_pending``
      - out (level)
      - 2
@@ -273,7 +274,7 @@ marked. Widths use the interface specification's fields (entry = ``{mapped, tier
    * - ``fill_done``, ``fill_drop``
      - out
      - 1, 1
-     - A fill has been consumed (credit returned); with ``fill_drop`` it matched no group
+     - A fill has been consumed and its credit returned. With ``fill_drop`` it matched no group.
    * - ``upd_valid``, ``upd_page``, ``upd_entry``
      - in
      - 1, 29, 31
@@ -281,7 +282,7 @@ marked. Widths use the interface specification's fields (entry = ``{mapped, tier
    * - ``upd_done``, ``upd_drop``
      - out
      - 1, 1
-     - An update has been applied (credit returned), in arrival order; with ``upd_drop`` it matched nothing
+     - An update has been applied and its credit returned, in arrival order. With ``upd_drop`` it matched nothing.
    * - ``way_mask``
      - in (level)
      - 4
@@ -289,11 +290,11 @@ marked. Widths use the interface specification's fields (entry = ``{mapped, tier
    * - ``sweep_start``
      - in
      - 1
-     - Start an invalidate-all sweep; only sent while ``idle``
+     - Start an invalidate-all sweep, sent only while ``idle``
    * - ``hold``, ``ready``, ``idle``
      - out (level)
      - 1, 1, 1
-     - Dispatch nothing; not sweeping; nothing parked, pending or in flight
+     - Dispatch nothing, not sweeping, and nothing parked, pending or in flight
    * - ``perr_valid``, ``perr_set``, ``perr_way``
      - out
      - 1, 8, 2
@@ -311,8 +312,8 @@ table-request turns, at most one of each per cycle over all banks, round robin a
 whose ``*_pending`` they see. A turn is given only when the hub can store what it may bring
 back (the release queue of the turn's port, the table read queue) counting every turn still in
 flight. A turn that finds nothing brings back ``valid`` = 0. The table port holds ``FILL_DEPTH`` = 4
-fill credits for each bank and the update port ``UPD_DEPTH`` = 4 update credits; ``fill_done``
-and ``upd_done`` return them. Response credits are described under "Dispatch".
+fill credits for each bank and the update port ``UPD_DEPTH`` = 4 update credits, which
+``fill_done`` and ``upd_done`` return. Response credits are described under "Dispatch".
 
 Bank rules
 ^^^^^^^^^^
@@ -323,9 +324,9 @@ Bank rules
 * A word is a tag field (bits 31:0: page 28:0, valid 29, even parity over 29:0 in bit 30,
   bit 31 is 0) and an entry field (bits 63:32: entry 30:0, even parity over it in bit 31).
 * A hit needs an enabled way with valid, matching page and good parity in both fields.
-  A parity error is a miss and is reported; that way is the preferred victim.
+  A parity error is a miss and is reported, and that way is the preferred victim.
 * A miss with no open group for its page becomes the leader of a new group and requests a
-  table read; otherwise it joins the group. A lookup sees the group allocated by the lookup
+  table read. Any other miss joins its page's group. A lookup sees the group allocated by the lookup
   one cycle ahead of it (bypass), so one page never has two groups.
 * A fill that matches a group whose fill has not arrived sets the group's entry register,
   unless an update has already set it, and queues the SRAM write. Other fills are dropped.
@@ -699,14 +700,29 @@ measures coverage and kills mutants with them.
    * - ``mixed``
      - random traffic, back-pressure, updates and commands
 
-The project's own checks cover what the sign-off command does not: a scan shift through every
-chain of the routed netlists, with each chain traced from its input pin to its output pin and a
-random pattern shifted through it in ``shift`` mode; a four-state simulation of the top, RTL and
-routed netlist, from unknown inputs through both resets at their minimum length, in which no
-``valid``, ``ready``, response code or scan output is unknown afterwards and the pin-gated
-outputs are 0 while ``rst_n`` is low; flat timing across both levels with extracted parasitics;
-and the floorplan, scan, utilization, SLVT-share and clock-slew targets. The scan and
-four-state checks each have bad inputs on which they are seen to fail.
+The project's own checks cover what the sign-off command does not.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Command
+     - What it does
+   * - Scan shift
+     - ``make check-scan``
+     - Traces every chain of the routed netlists from its input pin to its output pin, then shifts a random pattern of twice the longest chain through all chains in ``shift``
+   * - Four-state
+     - ``make check-fourstate``
+     - Simulates the top's RTL and routed netlist from unknown inputs through both resets at their minimum length. No ``valid``, ``ready``, response code or scan output may be unknown afterwards, and the pin-gated outputs must be 0 while ``rst_n`` is low.
+   * - Bad inputs
+     - ``make check-dft-cases``
+     - Runs both checks above on broken inputs (a reconnected scan input, a flop whose scan enable is tied off, ``CTRL.ENABLE`` without a reset), each of which must fail
+   * - Flat timing
+     - ``make rmc_top-flat-timing``
+     - Times both levels as one netlist with extracted parasitics, in both modes at SS and FF
+   * - Targets
+     - ``make check-targets``
+     - The floorplan and scan targets on the finished levels, utilization, the SLVT share of each level and of the whole die, and the bank budgets in all eight placed contexts. No constraint limits the clock-path slew, and the check fails if one does, because the project has no measurement of it.
 
 The bank partition has passed the sign-off command whole (SIGNOFF PASS, N = 40, setup +31.1 ps
 at SS and hold +12.5 ps at FF, clock latency 245 ps, skew 34.5 ps). The whole run of the top at
@@ -804,9 +820,11 @@ Pins
 
 Every bank pin is on the spine-side edge (east in the bank's own frame), grouped by interface,
 with the clock pin at mid-height. MY keeps the pins' heights, so the two banks of a row face
-each other across the spine with matching pins. A bank has 184 signal inputs and 161 outputs
+each other across the spine with matching pins. A bank has 184 signal inputs and 162 outputs
 on M4, five tracks (0.24 um) apart with a gap of 1.2 um between groups, which spread over its
-105.3 um edge from 2 um to 103.5 um.
+105.3 um edge from y = 2.0 um to 100.7 um. From the bottom the groups are the update, fill and
+lookup inputs, ``clk`` at 52.7 um, the result, release and table-request outputs, the status
+and event outputs, and then ``rst``, ``way_mask``, ``sweep_start`` and the scan pins.
 
 Layers
 ^^^^^^
