@@ -29,8 +29,8 @@ set stage [setting BUDGET_STAGE]
 set build [setting LEVEL_BUILD]
 puts "check_budgets: $mode mode at $corner on $build/$stage.odb"
 
-# Read the bank's budgets and clock uncertainty for this mode from its sign-off files: the first
-# [[timing.port]] and [[timing.clock]] whose modes take this mode, as sign-off reads them.
+# Read the bank's budgets and clock uncertainty for this mode from its sign-off files: every
+# [[timing.port]] and the first [[timing.clock]] whose modes take this mode, as sign-off reads them.
 set text ""
 foreach file [setting BUDGET_LIMITS] {
   set limits [open [need_file $file]]
@@ -74,12 +74,64 @@ proc first_entry {entries section mode keys} {
   exit 1
 }
 
-set budget [first_entry $entries timing.port $mode {input_ns output_ns}]
 set clock [first_entry $entries timing.clock $mode {uncertainty_ns}]
-lassign [dict get $budget input_ns] input_min input_max
-lassign [dict get $budget output_ns] output_min output_max
 lassign [dict get $clock uncertainty_ns] hold_uncertainty setup_uncertainty
-puts "check_budgets: budgets in $input_min..$input_max ns, out $output_min..$output_max ns"
+
+# Collect the port groups of this mode. A named group can only tighten "*", so a pin takes the
+# tightest bound of every group that matches it, and is counted under the first named one.
+set groups {}
+first_entry $entries timing.port $mode {name input_ns output_ns}
+foreach item $entries {
+  lassign $item section entry
+  if {$section ne "timing.port" || ([dict exists $entry modes] && $mode ni [dict get $entry modes])} {
+    continue
+  }
+  foreach key {name input_ns output_ns} {
+    if {![dict exists $entry $key]} {
+      puts "check_budgets: FAIL, a \[\[timing.port\]\] for $mode has no $key"
+      exit 1
+    }
+  }
+  lappend groups $entry
+  puts "check_budgets: group [dict get $entry name] in [join [dict get $entry input_ns] ..] ns,\
+    out [join [dict get $entry output_ns] ..] ns"
+}
+
+proc pin_budget {groups port mode} {
+  set base [regsub {\[[0-9]+\]$} $port ""]
+  set group ""
+  set budget {}
+  foreach entry $groups {
+    set pattern [dict get $entry name]
+    if {![string match $pattern $port] && ![string match $pattern $base]} {
+      continue
+    }
+    if {$group eq "" || ($group eq "*" && $pattern ne "*")} {
+      set group $pattern
+    }
+    lassign [dict get $entry input_ns] input_min input_max
+    lassign [dict get $entry output_ns] output_min output_max
+    foreach {key value tighter} [list input_min $input_min max input_max $input_max min \
+      output_min $output_min max output_max $output_max min] {
+      if {![dict exists $budget $key]} {
+        dict set budget $key $value
+      } else {
+        dict set budget $key [tcl::mathfunc::$tighter [dict get $budget $key] $value]
+      }
+    }
+  }
+  if {$group eq ""} {
+    puts "check_budgets: FAIL, no \[\[timing.port\]\] for $mode matches $port"
+    exit 1
+  }
+  return [dict replace $budget group $group]
+}
+
+# start each run without the last one's table, so that a failed run leaves none
+set table_path $build/reports/budgets.$mode.$corner.csv
+file mkdir [file dirname $table_path]
+file delete $table_path
+set commit [setting BUDGET_COMMIT]
 
 # load the top with the corner's libraries and the bank's view of it
 read_lef [need_file $::env(TECH_LEF)]
@@ -128,6 +180,7 @@ proc worst {values} {
 set period [get_property [get_clocks clk] period]
 set scale [expr {[sta::time_sta_ui 1e-9]}]
 set failed 0
+set rows {}
 for {set index 0} {$index < 8} {incr index} {
   set bank u_bank$index
   with_output_to_variable clock_text [list report_arrival [get_pins $bank/clk]]
@@ -139,12 +192,16 @@ for {set index 0} {$index < 8} {incr index} {
 
   # margin of each pin to its budget, in ps; under 0 is a miss
   set margins {}
+  set sides {}
   foreach pin [get_pins $bank/*] {
     set name [get_full_name $pin]
     if {[string match */clk $name] || [string match */VDD $name] || [string match */VSS $name]} {
       continue
     }
     set direction [get_property $pin direction]
+    set budget [pin_budget $groups [string range $name [string length $bank/] end] $mode]
+    set side [list [dict get $budget group] $direction]
+    dict set sides $side 1
     set figures {}
     foreach property {arrival_max_rise arrival_max_fall arrival_min_rise arrival_min_fall
       slack_max_rise slack_max_fall slack_min_rise slack_min_fall} {
@@ -163,9 +220,11 @@ for {set index 0} {$index < 8} {incr index} {
       set late [tcl::mathfunc::max [dict get $figures arrival_max_rise] [dict get $figures arrival_max_fall]]
       set early [tcl::mathfunc::min [dict get $figures arrival_min_rise] [dict get $figures arrival_min_fall]]
       if {$corner eq "SS"} {
-        lappend margins [list [expr {$input_max * $scale - ($late - $edge)}] $name setup]
+        set bound [dict get $budget input_max]
+        lappend margins [list [expr {$bound * $scale - ($late - $edge)}] $name setup $side $bound]
       } else {
-        lappend margins [list [expr {($early - $edge) - $input_min * $scale}] $name hold]
+        set bound [dict get $budget input_min]
+        lappend margins [list [expr {($early - $edge) - $bound * $scale}] $name hold $side $bound]
       }
     } elseif {$direction eq "output"} {
       if {$corner eq "SS"} {
@@ -173,13 +232,15 @@ for {set index 0} {$index < 8} {incr index} {
           [expr {[dict get $figures arrival_max_rise] + [dict get $figures slack_max_rise]}] \
           [expr {[dict get $figures arrival_max_fall] + [dict get $figures slack_max_fall]}]]]
         set required [expr {$required + $setup_uncertainty * $scale}]
-        lappend margins [list [expr {$output_max * $scale - ($edge + $period - $required)}] $name setup]
+        set bound [dict get $budget output_max]
+        lappend margins [list [expr {$bound * $scale - ($edge + $period - $required)}] $name setup $side $bound]
       } else {
         set needed [tcl::mathfunc::max \
           [expr {[dict get $figures arrival_min_rise] - [dict get $figures slack_min_rise]}] \
           [expr {[dict get $figures arrival_min_fall] - [dict get $figures slack_min_fall]}]]
         set needed [expr {$needed - $hold_uncertainty * $scale}]
-        lappend margins [list [expr {$output_min * $scale - ($needed - $edge)}] $name hold]
+        set bound [dict get $budget output_min]
+        lappend margins [list [expr {$bound * $scale - ($needed - $edge)}] $name hold $side $bound]
       }
     }
   }
@@ -187,14 +248,52 @@ for {set index 0} {$index < 8} {incr index} {
     puts "check_budgets: FAIL, no timed pin on $bank"
     exit 1
   }
-  lassign [lindex [lsort -real -index 0 $margins] 0] margin name check
+  set sorted [lsort -real -index 0 $margins]
+  lassign [lindex $sorted 0] margin name check
   set verdict [expr {$margin < 0 ? "FAIL" : "PASS"}]
   if {$margin < 0} {
     incr failed
   }
   puts [format "%s %s: worst %s margin %.1f ps at %s (mean edge %.1f ps, %d pins)" \
     $verdict $bank $check $margin $name $edge [llength $margins]]
+
+  # Keep the worst pin of each group and direction for the table. A side whose pins are all
+  # held constant in this mode gets a row with no margin.
+  set check [expr {$corner eq "SS" ? "setup" : "hold"}]
+  foreach side [lsort [dict keys $sides]] {
+    lassign $side group direction
+    set timed [lsearch -all -inline -exact -index 3 $sorted $side]
+    if {[llength $timed] == 0} {
+      lappend rows [list $bank $group $direction $check "" "" "" 0]
+      continue
+    }
+    lassign [lindex $timed 0] margin name - - bound
+    lappend rows [list $bank $group $direction $check $bound [format %.1f $margin] \
+      [string range $name [string length $bank/] end] [llength $timed]]
+  }
 }
+
+# Write the table, then the verdict, so that a miss still leaves its figures. The router's Tcl
+# has no csv package, so a field with a comma or a quote is quoted here.
+proc csv_line {fields} {
+  set quoted {}
+  foreach field $fields {
+    if {[regexp {[,"]} $field]} {
+      set field "\"[string map {\" \"\"} $field]\""
+    }
+    lappend quoted $field
+  }
+  return [join $quoted ,]
+}
+
+set table [open $table_path.next w]
+puts $table [csv_line {bank group direction check budget_ns margin_ps pin timed_pins stage commit}]
+foreach row $rows {
+  puts $table [csv_line [concat $row [list $stage $commit]]]
+}
+close $table
+file rename -force $table_path.next $table_path
+puts "check_budgets: wrote $table_path"
 
 if {$failed} {
   puts "check_budgets: FAIL, $failed banks miss their budget in $mode at $corner"

@@ -21,7 +21,8 @@ ci-top-synth: rmc_top-synth
 ci-floorplan: rmc_top-check-floorplan
 
 # The banks' port budgets in all eight places, on the finished top or the placed one until
-# then, each mode at the slow corner for setup and the fast one for hold.
+# then, each mode at the slow corner for setup and the fast one for hold. Each run also writes
+# the worst margin of every port group in reports/budgets.MODE.CORNER.csv.
 BUDGET_STAGE = $(if $(wildcard $(BUILD)/rmc_top/final.odb),final,place)
 budget_view = $(BUILD)/rmc_bank/abstract/$(if $(filter place,$(BUDGET_STAGE)),placed/)rmc_bank_$(1).lib
 BUDGET_RUNS := func.SS func.FF shift.SS shift.FF
@@ -29,10 +30,10 @@ BUDGET_RUNS := func.SS func.FF shift.SS shift.FF
 .PHONY: check-budgets
 check-targets: check-budgets
 check-budgets: $(BUILD)/rmc_top/$(BUDGET_STAGE).odb
-	@set -o pipefail; status=0; for run in $(BUDGET_RUNS); do \
+	@set -o pipefail; status=0; commit=$$(git describe --always --dirty); for run in $(BUDGET_RUNS); do \
 	  mode=$${run%.*}; corner=$${run#*.}; \
 	  if [ $$corner = SS ]; then libs='$(SLOW_LIBS)'; else libs='$(FAST_LIBS)'; fi; \
-	  env $(rmc_top.ENV) BUDGET_MODE=$$mode BUDGET_CORNER=$$corner BUDGET_STAGE=$(BUDGET_STAGE) \
+	  env $(rmc_top.ENV) BUDGET_MODE=$$mode BUDGET_CORNER=$$corner BUDGET_STAGE=$(BUDGET_STAGE) BUDGET_COMMIT=$$commit \
 	    BUDGET_LIMITS="signoff/rmc_bank.limits.toml signoff/rmc_bank.toml" BUDGET_LIBS="$$libs" \
 	    BUDGET_BANK_LIB=$(call budget_view,$$corner) BUDGET_SDC=constraints/rmc_top.$$mode.sdc \
 	    $(PNR) -log $(BUILD)/rmc_top/logs/budgets.$$run.log scripts/check_budgets.tcl \
