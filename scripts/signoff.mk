@@ -7,18 +7,23 @@ ci:
 signoff:
 	bash scripts/signoff.sh
 
-# hand-off views of both levels for chip integration
-HANDOFF := $(BUILD)/handoff
+# Hand-off views of both levels for chip integration. The views of the default build are
+# brought up to date first, with the routed databases taken as they are, so that no stage runs
+# again here. A build elsewhere (HANDOFF_BUILD) is only checked and collected.
+HANDOFF_BUILD ?= $(BUILD)
+HANDOFF ?= $(HANDOFF_BUILD)/handoff
+
+# The top's abstract has its bounding box with every layer obstructed over the notch, and no
+# OVERLAP, which the kit's technology LEF does not declare. Both checks stand as open items
+# until the abstract gives the L.
+HANDOFF_OPEN ?= lef-overlap lef-notch
+
 .PHONY: handoff
-handoff: rmc_bank-abstract rmc_top-abstract
-	@mkdir -p $(HANDOFF)
-	@for level in rmc_bank rmc_top; do \
-	  cp $(BUILD)/$$level/final.gds $(HANDOFF)/$$level.gds; \
-	  cp $(BUILD)/$$level/final.v $(HANDOFF)/$$level.v; \
-	  cp $(BUILD)/$$level/final.spef $(HANDOFF)/$$level.spef; \
-	  cp $(BUILD)/$$level/abstract/$$level.lef $(HANDOFF)/$$level.lef; \
-	  for corner in SS TT FF; do cp $(BUILD)/$$level/abstract/$${level}_$$corner.lib $(HANDOFF)/; done; \
-	  for mode in func shift; do cp constraints/$$level.$$mode.sdc $(HANDOFF)/; done; \
-	done
-	@echo "handoff: views of both levels in $(HANDOFF)"
-	@ls $(HANDOFF)
+handoff:
+ifeq ($(HANDOFF_BUILD),$(BUILD))
+	@$(MAKE) --no-print-directory -o $(BUILD)/rmc_bank/final.odb -o $(BUILD)/rmc_top/final.odb \
+	  rmc_bank-abstract rmc_top-abstract
+endif
+	@python3 scripts/handoff.py --build $(HANDOFF_BUILD) --out $(HANDOFF) --open '$(HANDOFF_OPEN)' \
+	  --port-libs '$(SLOW_LIBS) $(LIB_DIR)/fakeram_256x64.lib' \
+	  --corner-libs 'SS=$(word 1,$(SLOW_LIBS)) TT=$(word 1,$(TYPICAL_LIBS)) FF=$(word 1,$(FAST_LIBS))'
