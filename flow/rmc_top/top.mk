@@ -40,6 +40,11 @@ check-budgets: $(BUILD)/rmc_top/$(BUDGET_STAGE).odb
 	    | grep -E '^(PASS|FAIL|check_budgets)' || status=1; \
 	done; exit $$status
 
+# the documents' table of the bank budgets, from the last check-budgets run
+.PHONY: budget-table
+budget-table:
+	@python3 scripts/budget_table.py --reports $(BUILD)/rmc_top/reports --out doc/budgets.rst
+
 # Flat timing of the routed top over the routed banks' netlists, each mode at the slow and the
 # fast corner. ASAP7 has one set of extraction rules, so one SPEF of each level serves both.
 FLAT_RUNS := func.SS func.FF shift.SS shift.FF
