@@ -132,7 +132,9 @@ def check_build(build, findings):
         outputs += [("abstract/views.stamp", f"abstract/{level}_{corner}.lib") for corner in CORNERS]
         outputs.append(("abstract/views.stamp", f"abstract/{level}.lef"))
         if level == "rmc_bank":
-            outputs += [("abstract/placed/views.stamp", f"abstract/placed/{level}_{corner}.lib") for corner in CORNERS]
+            # the top reads only the slow view of the placed bank
+            outputs += [("abstract/placed/views.stamp", f"abstract/placed/{level}_SS.lib"),
+                        ("abstract/placed/views.stamp", f"abstract/placed/{level}.lef")]
         outputs += [("final.odb", "final.gds"), ("final.def", "final.gds")]
         if level == "rmc_top":
             outputs.append(("../rmc_bank/final.gds", "final.gds"))
@@ -448,9 +450,11 @@ def write_manifest(out, items, describe, dirty_inputs, runs, findings, layout, b
         f"Checkout: {describe}",
     ]
     if dirty_inputs:
-        lines.append(f"Local changes to build inputs: {', '.join(dirty_inputs)}")
+        lines.append(f"The build read these files with local changes: {', '.join(dirty_inputs)}")
+    elif describe.endswith("-dirty"):
+        lines.append("The build read this commit's files: the local changes are in files that no run of it read.")
     else:
-        lines.append("Every input recorded by the build's runs matches this checkout, with no local change.")
+        lines.append("The build read this commit's files.")
     lines.append(f"Build: {build}")
     lines.append("")
     lines.append("Sign-off runs (report.json records no commit, so its inputs' hashes are compared instead):")
