@@ -112,7 +112,7 @@ def main():
         "",
     ]
 
-    # budgets of each group
+    # list the budgets of each group
     header = ["Pin group", "Mode", "Input delay (ns)", "Output delay (ns)"]
     lines = []
     for group in groups:
@@ -121,7 +121,7 @@ def main():
                           budget_range(rows, mode, group, "output")])
     text += list_table([20, 10, 20, 20], header, lines)
 
-    # worst margin of each bank, one table a mode
+    # tabulate the worst margin of each bank, one table a mode
     for mode in MODES:
         text += [f"Worst margin in ``{mode}`` mode, in ps:", ""]
         header = ["Bank"]

@@ -125,7 +125,7 @@ def check_build(build, findings):
                 elif sha256(path) != digest:
                     findings.fail("stale", f"{path} changed after the {stage} run of {level} read it")
 
-        # outputs against the record of the run that wrote them
+        # compare outputs with the record of the run that wrote them
         outputs = [(f"{stage}.stamp", f"{stage}.odb") for stage in STAGES[1:]]
         outputs.append(("synth.stamp", "synth.v"))
         outputs += [("final.stamp", name) for name in ("final.def", "final.v", "final.spef")]
@@ -149,7 +149,7 @@ def check_build(build, findings):
 
 
 def local_changes(names):
-    # stamped inputs of the checkout that differ from the commit
+    # list the stamped inputs of the checkout that differ from the commit
     files = sorted(name for name in names if not name.startswith(("build/", "/")))
     result = subprocess.run(["git", "status", "--porcelain", "--"] + files,
                             capture_output=True, text=True, check=True)
@@ -184,7 +184,7 @@ def rtl_ports(level, libraries, findings):
 
 
 def def_outline(path):
-    # DIEAREA of the level's DEF in microns
+    # read the DIEAREA of the level's DEF
     units = None
     with open(path) as stream:
         for line in stream:
@@ -247,7 +247,7 @@ def check_lef(level, build, ports, findings):
         else:
             log(f"{path.name}: a PIN for each of the {len(ports)} port bits of {level}")
 
-    # outline of the routed level, in microns
+    # read the outline of the routed level, in microns
     units, outline = def_outline(build / level / "final.def")
     if not units or not outline:
         findings.fail("lef-size", f"no DIEAREA in {build / level / 'final.def'}")
@@ -277,7 +277,7 @@ def check_lef(level, build, ports, findings):
     else:
         log(f"{path.name}: OVERLAP is the die outline {corners}")
 
-    # nothing of the level may block the notch
+    # check that nothing of the level blocks the notch
     notch = db.Region(box.to_itype(0.001)) - die_region
     blocked = []
     for layer, shapes in sorted(lef["obs"].items()):
@@ -371,7 +371,7 @@ def check_gds(build, findings):
     if empty - {SRAM}:
         findings.fail("gds", f"empty cells besides {SRAM}: {', '.join(sorted(empty - {SRAM}))}")
 
-    # the top's GDS must hold eight copies of the bank's own layout
+    # check that the top's GDS holds eight copies of the bank's own layout
     placed = sum(1 for instance in top.cell("rmc_top").each_inst() if instance.cell.name == "rmc_bank")
     if placed != BANK_COUNT:
         findings.fail("gds", f"the top's GDS places {placed} banks, not {BANK_COUNT}")
@@ -510,7 +510,7 @@ def main():
     build = args.build
     log(f"collecting the views of {' and '.join(LEVELS)} from {build}")
 
-    # every view is there
+    # check that every view is there
     items = views(build)
     missing = [str(source) for source, _, _ in items if not source.is_file()]
     for source in missing:
@@ -519,13 +519,13 @@ def main():
         log(f"FAIL, missing views: {len(missing)}; {args.out} is left as it was")
         return 1
 
-    # the build is one consistent run of this checkout
+    # check that the build is one consistent run of this checkout
     stamped = check_build(build, findings)
     dirty_inputs = local_changes(stamped)
     describe = subprocess.run(["git", "describe", "--always", "--dirty"], capture_output=True,
                               text=True, check=True).stdout.strip()
 
-    # content of each view
+    # check the content of each view
     voltages = corner_voltages(args.corner_libs.split())
     for level in LEVELS:
         ports = rtl_ports(level, args.port_libs.split(), findings)
@@ -535,7 +535,7 @@ def main():
     layout = check_gds(build, findings)
     runs = check_signoff(build, findings)
 
-    # an open item that no longer fails must be taken off the list
+    # fail an open item that passes, so that the list stays current
     for item in sorted(set(open_items) - findings.failed_checks):
         findings.problems.append((item, "listed as open but passes"))
         log(f"FAIL {item}: listed as open but passes, so take it off the list")
