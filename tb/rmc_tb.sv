@@ -205,6 +205,7 @@ module rmc_tb;
   int table_latency = 40;
   int table_jitter = 0;
   bit fill_hold = 1'b0;
+  bit fill_pass [bit [28:0]];
   bit fill_shuffle = 1'b0;
   int table_ready_mode = 0;
   bit [39:0] table_base = 0;
@@ -213,6 +214,7 @@ module rmc_tb;
   bit fill_current_stray = 1'b0;
   bit [3:0] fill_nibble = 4'h0;
   longint reads_seen = 0;
+  int reads_of_page [bit [28:0]];
   longint fill_done_cycle [bit [28:0]];
 
   // bound the answers in the starvation run
@@ -378,6 +380,7 @@ module rmc_tb;
     end
     read.page = offset[31:3];
     read_issued(read.page, cycle);
+    reads_of_page[read.page] = reads_of_page.exists(read.page) ? reads_of_page[read.page] + 1 : 1;
     read.entry = table_entry(read.page);
     read.due = cycle + table_latency + (table_jitter > 0 ? random_below(table_jitter) : 0);
     reads_pending.push_back(read);
@@ -394,11 +397,8 @@ module rmc_tb;
       fill_busy = 1'b1;
       return;
     end
-    if (fill_hold) begin
-      return;
-    end
     for (int index = 0; index < reads_pending.size(); index++) begin
-      if (reads_pending[index].due <= cycle) begin
+      if (reads_pending[index].due <= cycle && (!fill_hold || fill_pass.exists(reads_pending[index].page))) begin
         if (pick < 0 || (fill_shuffle && chance(40))) begin
           pick = index;
         end
@@ -1110,6 +1110,23 @@ module rmc_tb;
     end
   endtask
 
+  // wait until a port has sent everything and a page has no request waiting
+  task automatic wait_page_answered(input bit [28:0] page, input int port, input int limit, input string what);
+    longint start;
+    bit unanswered;
+    start = cycle;
+    do begin
+      @(posedge clk);
+      unanswered = send_queue[port].size() > 0 || req_busy[port];
+      foreach (waiting[key]) begin
+        unanswered = unanswered || waiting[key].page == page;
+      end
+    end while (unanswered && cycle - start < limit);
+    if (unanswered) begin
+      fail($sformatf("%s: requests for page %07h not answered within %0d cycles", what, page, limit));
+    end
+  endtask
+
   task automatic expect_marks_hit(input int first, input int last, input bit hit, input string what);
     for (int mark = first; mark <= last; mark++) begin
       if (!mark_answer.exists(mark)) begin
@@ -1205,49 +1222,89 @@ module rmc_tb;
     check_counters("after merges", 1, 0);
 
     // fill four pages into one set of every bank: all four stay. A fifth and
-    // a sixth then take two round-robin victims, which differ, so both stay
-    // and exactly two of the four miss
-    note("four, five and six pages in one set");
+    // a sixth then take round-robin victims, the sixth the way after the
+    // fifth's. A fill into an empty way of another set and an update of the
+    // page in the way after the sixth's choose no victim, so a seventh page
+    // still takes that way. Of the first four, exactly the three in the ways
+    // of the fifth, sixth and seventh then miss.
+    note("four to seven pages in one set");
     table_latency = 30;
     for (int bank = 0; bank < 8; bank++) begin
-      bit [28:0] six [$];
-      int misses;
-      six.delete();
-      for (int index = 0; index < 6; index++) begin
-        six.push_back(fresh_page(bank, 130 + bank));
+      bit [28:0] seven [$];
+      int ways [7];
+      int next_way;
+      int updated;
+      seven.delete();
+      for (int index = 0; index < 7; index++) begin
+        seven.push_back(fresh_page(bank, 130 + bank));
       end
       for (int index = 0; index < 4; index++) begin
-        send(index % 2, six[index]);
+        send(index % 2, seven[index]);
         wait_quiet(1000, "four pages");
       end
       wait_cycles(40);
       first = mark_next + 1;
       for (int index = 0; index < 4; index++) begin
-        send(index % 2, six[index], new_mark());
+        send(index % 2, seven[index], new_mark());
       end
       wait_quiet(1000, "four pages again");
       expect_marks_hit(first, mark_next, 1'b1, "four pages in one set");
+      for (int index = 0; index < 4; index++) begin
+        ways[index] = find_way(bank, 130 + bank, seven[index]);
+      end
       for (int index = 4; index < 6; index++) begin
-        send(0, six[index]);
+        send(0, seven[index]);
         wait_quiet(1000, "fifth and sixth pages");
         wait_cycles(40);
+        ways[index] = find_way(bank, 130 + bank, seven[index]);
       end
       first = mark_next + 1;
-      send(0, six[4], new_mark());
-      send(1, six[5], new_mark());
+      send(0, seven[4], new_mark());
+      send(1, seven[5], new_mark());
       wait_quiet(1000, "fifth and sixth pages again");
       expect_marks_hit(first, mark_next, 1'b1, "two pages that took round-robin victims");
+      if (ways[4] < 0 || ways[5] != (ways[4] + 1) % 4) begin
+        fail($sformatf("bank %0d: fifth page in way %0d, sixth in way %0d, expected the way after the fifth's", bank,
+                       ways[4], ways[5]));
+      end
+
+      // write without a victim choice, then fill the seventh page
+      next_way = (ways[5] + 1) % 4;
+      updated = -1;
+      for (int index = 0; index < 4; index++) begin
+        if (ways[index] == next_way) begin
+          updated = index;
+        end
+      end
+      send(1, fresh_page(bank, 140 + bank));
+      wait_quiet(1000, "a fill into an empty way");
+      if (updated < 0) begin
+        fail($sformatf("bank %0d: none of the first four pages is in way %0d", bank, next_way));
+      end else begin
+        push_update(seven[updated]);
+        wait_quiet(1000, "an update in the way after the sixth's");
+      end
+      wait_cycles(40);
+      send(0, seven[6]);
+      wait_quiet(1000, "seventh page");
+      wait_cycles(40);
+      ways[6] = find_way(bank, 130 + bank, seven[6]);
+      if (ways[6] != next_way) begin
+        fail($sformatf("bank %0d: seventh page took way %0d, expected way %0d after the sixth's, since neither the update nor the fill into an empty way chose a victim",
+                       bank, ways[6], next_way));
+      end
       first = mark_next + 1;
       for (int index = 0; index < 4; index++) begin
-        send(index % 2, six[index], new_mark());
+        send(index % 2, seven[index], new_mark());
       end
-      wait_quiet(1000, "four pages after the sixth");
-      misses = 0;
-      for (int mark = first; mark <= mark_next; mark++) begin
-        misses = misses + (mark_hit[mark] ? 0 : 1);
-      end
-      if (misses != 2) begin
-        fail($sformatf("bank %0d: two more pages in a full set made %0d of the four miss, expected 2", bank, misses));
+      wait_quiet(1000, "four pages after the seventh");
+      for (int index = 0; index < 4; index++) begin
+        bit replaced;
+        replaced = ways[index] == ways[4] || ways[index] == ways[5] || ways[index] == next_way;
+        if (mark_hit[first + index] == replaced) begin
+          fail($sformatf("bank %0d: page of way %0d %s after the fifth, sixth and seventh pages took ways %0d, %0d and %0d",
+                         bank, ways[index], replaced ? "hit" : "missed", ways[4], ways[5], next_way));
+        end
       end
     end
 
@@ -1279,6 +1336,59 @@ module rmc_tb;
     end
     wait_quiet(2000, "after clear");
     check_counters("after clear", 0, 0);
+  endtask
+
+  // Park one miss in each of the 24 lowest group slots of a bank, which
+  // keeps the bank clear of its hold reserve, with the fills held. Then let
+  // the fills through one at a time from the highest slot down while port 0
+  // streams hits to the bank. The fill's SRAM write then waits about 30
+  // cycles while its group's request leaves, and port 1 looks the page up
+  // again meanwhile, spaced wider than a release takes so that the group
+  // empties between lookups. A lookup before the write must join the group
+  // and one after it must hit, so the page is read from the table only once.
+  task automatic check_write_window(input bit [28:0] pages [$]);
+    bit [28:0] bank_pages [$];
+    bit [28:0] page;
+    note("lookups while a fill's write waits, in the 24 lowest group slots");
+    table_latency = 20;
+    for (int bank = 0; bank < 8; bank++) begin
+      bit [28:0] slot_pages [$];
+      bank_pages.delete();
+      foreach (pages[index]) begin
+        if (page_bank(pages[index]) == bank) begin
+          bank_pages.push_back(pages[index]);
+        end
+      end
+      slot_pages.delete();
+      fill_hold = 1'b1;
+      for (int slot = 0; slot < 24; slot++) begin
+        slot_pages.push_back(fresh_page(bank, 190 + slot));
+        send(1, slot_pages[slot]);
+      end
+      wait_read(slot_pages[23], 500, "reads of the slot pages");
+      hot_pages = bank_pages;
+      hot_percent = 100;
+      generate_on[0] = 1'b1;
+      for (int slot = 23; slot >= 0; slot--) begin
+        page = slot_pages[slot];
+        fill_pass[page] = 1'b1;
+        wait_fill(page, 500, "fill of a slot page");
+        for (int index = 0; index < 3; index++) begin
+          send(1, page, 0, index == 0 ? 12 + slot % 4 : 9);
+        end
+        wait_page_answered(page, 1, 1000, "lookups while the write waits");
+        if (reads_of_page[page] != 1) begin
+          fail($sformatf("bank %0d slot %0d: page %07h read from the table %0d times; a lookup after its fill found neither its group nor its way",
+                         bank, slot, page, reads_of_page[page]));
+        end
+      end
+      stop_traffic();
+      fill_hold = 1'b0;
+      fill_pass.delete();
+      wait_quiet(2000, "lookups while the write waits");
+      note($sformatf("bank %0d: slots 23 to 0 looked up while their writes waited", bank));
+    end
+    hot_pages.delete();
   endtask
 
   // test the update and fill races and same-page order across ports
@@ -1376,6 +1486,8 @@ module rmc_tb;
       expect_marks_hit(first, mark_next, 1'b1, "lookups after the waiting write");
     end
     hot_pages.delete();
+
+    check_write_window(pages);
 
     // fill every group slot of a bank: update half the pages before their
     // fills and the other half 6 to 15 cycles after their fills; the halves
@@ -1502,6 +1614,7 @@ module rmc_tb;
   // test releases under a stream of hits, with misses parked on both ports
   task automatic test_release_starve();
     bit [28:0] pages [$];
+    int first;
     start_up();
     pick_hot(4, pages);
     warm(pages, "warm");
@@ -1550,6 +1663,76 @@ module rmc_tb;
     bound_ports = 2'b11;
     bound_on = 1'b0;
     note($sformatf("every hit answered within %0d cycles and every release within the bound after its fill", hit_bound));
+
+    // Park twelve misses in bank 7 and twelve in bank 0, two for each of six
+    // pages and all on one port, and hold the port's response while every
+    // fill arrives. Each bank then has several groups ready, so it shows a
+    // releasable request at every turn, and the port's turns must go round
+    // robin over the two banks. The first nine answers may have been in the
+    // release queue, on their way to it or in the response register when the
+    // port was let go; after them neither bank may leave more than two in a
+    // row while the other still has requests parked.
+    note("releases of one port from two banks");
+    for (int port = 0; port < 2; port++) begin
+      bit [28:0] two_bank_pages [$];
+      int bank_of_mark [int];
+      int order [$];
+      int left [2];
+      int run;
+      int run_bank;
+      int longest;
+      string banks_seen;
+      fill_hold = 1'b1;
+      ready_mode[port] = 2;
+      first = mark_next + 1;
+      two_bank_pages.delete();
+      for (int index = 0; index < 6; index++) begin
+        for (int side = 0; side < 2; side++) begin
+          two_bank_pages.push_back(fresh_page(side == 0 ? 7 : 0, 60 + 8 * port + index));
+          for (int copy = 0; copy < 2; copy++) begin
+            bank_of_mark[new_mark()] = side;
+            send(port, two_bank_pages[$], mark_next);
+          end
+        end
+      end
+      wait_read(two_bank_pages[$], 500, "reads of two banks");
+      fill_hold = 1'b0;
+      foreach (two_bank_pages[index]) begin
+        wait_fill(two_bank_pages[index], 500, "fills of two banks");
+      end
+      wait_cycles(60);
+      ready_mode[port] = 0;
+      wait_quiet(2000, "releases of two banks");
+
+      // put the answers in the order they were taken
+      order.delete();
+      for (int mark = first; mark <= mark_next; mark++) begin
+        order.push_back(mark);
+      end
+      order.sort() with (mark_answer[item]);
+      left[0] = 12;
+      left[1] = 12;
+      run = 0;
+      run_bank = -1;
+      longest = 0;
+      banks_seen = "";
+      foreach (order[index]) begin
+        int side;
+        side = bank_of_mark[order[index]];
+        banks_seen = {banks_seen, side == 0 ? "7" : "0"};
+        run = side == run_bank && index > 9 ? run + 1 : 1;
+        run_bank = side;
+        left[side] = left[side] - 1;
+        if (index >= 9 && left[1 - side] > 0 && run > longest) begin
+          longest = run;
+        end
+      end
+      note($sformatf("port %0d released from banks %s", port, banks_seen));
+      if (longest > 2) begin
+        fail($sformatf("port %0d: one bank released %0d in a row after the ninth answer while the other had requests parked; turns are not round robin over the banks",
+                       port, longest));
+      end
+    end
     check_counters("after streams", 0, 0);
   endtask
 
@@ -2322,6 +2505,7 @@ module rmc_tb;
     bit [28:0] pages [$];
     int latency_min [8];
     int latency_max [8];
+    int latency_hits [8];
     int overall_min;
     int overall_max;
     int mark;
@@ -2335,6 +2519,7 @@ module rmc_tb;
     for (int bank = 0; bank < 8; bank++) begin
       latency_min[bank] = 1000;
       latency_max[bank] = 0;
+      latency_hits[bank] = 0;
     end
     for (int round = 0; round < 4; round++) begin
       foreach (pages[index]) begin
@@ -2344,20 +2529,26 @@ module rmc_tb;
         wait_cycles(4);
         if (!mark_hit[mark]) begin
           fail($sformatf("latency lookup of page %07h missed", pages[index]));
-        end
-        latency = int'(mark_answer[mark] - mark_accept[mark]);
-        if (latency < latency_min[page_bank(pages[index])]) begin
-          latency_min[page_bank(pages[index])] = latency;
-        end
-        if (latency > latency_max[page_bank(pages[index])]) begin
-          latency_max[page_bank(pages[index])] = latency;
+        end else begin
+          latency = int'(mark_answer[mark] - mark_accept[mark]);
+          latency_hits[page_bank(pages[index])] = latency_hits[page_bank(pages[index])] + 1;
+          if (latency < latency_min[page_bank(pages[index])]) begin
+            latency_min[page_bank(pages[index])] = latency;
+          end
+          if (latency > latency_max[page_bank(pages[index])]) begin
+            latency_max[page_bank(pages[index])] = latency;
+          end
         end
       end
     end
     overall_min = 1000;
     overall_max = 0;
     for (int bank = 0; bank < 8; bank++) begin
-      $display("bank %0d hit latency %0d to %0d cycles", bank, latency_min[bank], latency_max[bank]);
+      $display("bank %0d hit latency %0d to %0d cycles over %0d hits", bank, latency_min[bank], latency_max[bank],
+               latency_hits[bank]);
+      if (latency_hits[bank] == 0) begin
+        fail($sformatf("no hit latency measured in bank %0d", bank));
+      end
       overall_min = latency_min[bank] < overall_min ? latency_min[bank] : overall_min;
       overall_max = latency_max[bank] > overall_max ? latency_max[bank] : overall_max;
     end
