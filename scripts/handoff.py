@@ -144,8 +144,29 @@ def check_build(build, findings):
             if not output_path.is_file() or not source_path.is_file():
                 continue
             if output_path.stat().st_mtime < source_path.stat().st_mtime:
+                if output == "final.gds" and judged_together(build, level):
+                    log(f"{output_path} is older than {source_path.resolve()}, but the sign-off run "
+                        f"of {level} read this GDS together with the files that are there now")
+                    continue
                 findings.fail("stale", f"{output_path} is older than {source_path.resolve()}")
     return stamped
+
+
+def judged_together(build, level):
+    # A stage that is run again can write the same DEF. Its GDS, merged from that DEF and the
+    # bank's GDS, still holds where the level's sign-off run read exactly these files together.
+    path = build / "signoff" / level / "report.json"
+    if not path.is_file():
+        return False
+    inputs = json.loads(path.read_text()).get("inputs", {})
+    names = [f"build/{level}/final.gds", f"build/{level}/final.def"]
+    if level == "rmc_top":
+        names.append("build/rmc_bank/final.gds")
+    for name in names:
+        source = remap(name, build)
+        if name not in inputs or not source.is_file() or sha256(source) != inputs[name]:
+            return False
+    return True
 
 
 def local_changes(names):
