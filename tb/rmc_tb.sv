@@ -1301,9 +1301,13 @@ module rmc_tb;
       for (int index = 0; index < 4; index++) begin
         bit replaced;
         replaced = ways[index] == ways[4] || ways[index] == ways[5] || ways[index] == next_way;
-        if (mark_hit[first + index] == replaced) begin
-          fail($sformatf("bank %0d: page of way %0d %s after the fifth, sixth and seventh pages took ways %0d, %0d and %0d",
-                         bank, ways[index], replaced ? "hit" : "missed", ways[4], ways[5], next_way));
+        if (mark_hit[first + index] && replaced) begin
+          fail($sformatf("bank %0d: page of way %0d hit after the fifth, sixth and seventh pages took ways %0d, %0d and %0d",
+                         bank, ways[index], ways[4], ways[5], next_way));
+        end
+        if (!mark_hit[first + index] && !replaced) begin
+          fail($sformatf("bank %0d: page of way %0d missed after the fifth, sixth and seventh pages took ways %0d, %0d and %0d",
+                         bank, ways[index], ways[4], ways[5], next_way));
         end
       end
     end
