@@ -424,8 +424,8 @@ def check_gds(build, findings):
     return {"empty": empty, "renamed": renamed}
 
 
-def check_signoff(build, findings):
-    """Each level's last sign-off run: its verdict, and whether it read the files handed off"""
+def check_signoff(build, stamped, findings):
+    """Each level's last sign-off run: its verdict, and whether it read the files of this build"""
     runs = {}
     for level in LEVELS:
         path = build / "signoff" / level / "report.json"
@@ -433,20 +433,27 @@ def check_signoff(build, findings):
             findings.fail("signoff-current", f"{path} is missing, so no sign-off run of {level} is known")
             continue
         report = json.loads(path.read_text())
+        inputs = report.get("inputs", {})
+
+        # A changed layout, view or build input means that sign-off judged another build. A
+        # changed bench or model leaves the views as judged, and is only listed.
         changed = []
-        for name, digest in sorted(report.get("inputs", {}).items()):
+        for name, digest in sorted(inputs.items()):
             source = remap(name, build)
             if not source.is_file() or sha256(source) != digest:
                 changed.append(name)
+        judged = [name for name in changed if name.startswith("build/") or name in stamped]
+        others = [name for name in changed if name not in judged]
         failed = sorted(name for name, check in report.get("checks", {}).items()
                         if check.get("status") not in ("pass", "n/a"))
         runs[level] = {"path": path, "name": report.get("name"), "verdict": report.get("verdict"),
-                       "version": report.get("version"), "inputs": len(report.get("inputs", {})),
-                       "changed": changed, "failed": failed, "commit": report.get("commit")}
-        if changed:
-            findings.fail("signoff-current", f"{len(changed)} of the {len(report.get('inputs', {}))} files that "
-                          f"the {level} sign-off run read have changed since: {', '.join(changed[:6])}")
-        log(f"sign-off of {level}: {report.get('verdict')}, {len(changed)} of its inputs changed since")
+                       "version": report.get("version"), "inputs": len(inputs),
+                       "judged": judged, "others": others, "failed": failed}
+        if judged:
+            findings.fail("signoff-current", f"{len(judged)} of the {len(inputs)} files that the {level} "
+                          f"sign-off run read are no longer this build's: {', '.join(judged[:6])}")
+        log(f"sign-off of {level}: {report.get('verdict')}; of its {len(inputs)} inputs, {len(judged)} "
+            f"layout or build files and {len(others)} others changed since")
     return runs
 
 
@@ -484,8 +491,12 @@ def write_manifest(out, items, describe, dirty_inputs, runs, findings, layout, b
         if run is None:
             lines.append(f"  {level}: no report")
             continue
-        status = "read exactly the files of this build" if not run["changed"] else \
-            f"{len(run['changed'])} of its {run['inputs']} inputs changed since: {', '.join(run['changed'])}"
+        if run["judged"]:
+            status = f"it read other versions of {', '.join(run['judged'])}"
+        else:
+            status = "it read this build's layout, views and build inputs"
+        if run["others"]:
+            status += f"; changed since, and not read by the build: {', '.join(run['others'])}"
         failed = f", not passed: {', '.join(run['failed'])}" if run["failed"] else ""
         lines.append(f"  {run['name']}: SIGNOFF {run['verdict']}{failed} ({run['path']}, "
                      f"version {run['version']}); {status}")
@@ -554,7 +565,7 @@ def main():
         check_liberty(level, build, ports, voltages, findings)
         check_netlist(level, build, findings)
     layout = check_gds(build, findings)
-    runs = check_signoff(build, findings)
+    runs = check_signoff(build, stamped, findings)
 
     # fail an open item that passes, so that the list stays current
     for item in sorted(set(open_items) - findings.failed_checks):
