@@ -4,6 +4,7 @@
 import argparse
 import csv
 import sys
+import textwrap
 from pathlib import Path
 
 BANKS = [f"u_bank{index}" for index in range(8)]
@@ -103,14 +104,15 @@ def main():
         "Bank port budgets",
         "=================",
         "",
+    ]
+    text += textwrap.wrap(
         "Each of the eight banks is timed in its placed context in the top against the port budgets "
         "of the bank's own sign-off configuration. A budget is the delay that the top may spend "
         "outside the bank, counted from the mean clock arrival at the bank's registers. Setup is "
         "timed at SS against the late bound and hold at FF against the early bound, and a margin "
         f"is the time left inside the budget, so a negative one is a miss. The figures come from "
-        f"the top's {stage} database at commit ``{commit}``.",
-        "",
-    ]
+        f"the top's {stage} database at commit ``{commit}``.", 100, break_on_hyphens=False)
+    text.append("")
 
     # list the budgets of each group
     header = ["Pin group", "Mode", "Input delay (ns)", "Output delay (ns)"]
@@ -151,7 +153,7 @@ def main():
                 names = [f"``{bank}``" for bank in missed]
                 names = names[0] if len(names) == 1 else ", ".join(names[:-1]) + " and " + names[-1]
                 sentence += f" The {check} budget is missed in {names}."
-        text += [sentence, ""]
+        text += textwrap.wrap(sentence, 100, break_on_hyphens=False) + [""]
 
     args.out.write_text("\n".join(text).rstrip("\n") + "\n")
     print(f"budget_table: wrote {args.out} from {stage} at {commit}", flush=True)
