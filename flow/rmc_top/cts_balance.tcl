@@ -44,11 +44,10 @@ if {$gap >= $tolerance} {
 
 # A bank's outputs may change at its own clock edge (the output budget's minimum is 0), and
 # the row taps register most of them with nothing between, while its inputs must not change
-# before that edge. The tree balances the banks at the slow corner, and at the fast one the
-# row taps' registers come some ps after the banks' own. Delaying the banks' clock would move
-# them off the mean clock arrival that the top's port budgets count from when the banks are
-# timed flat, so each pin that misses the hold margin at the fast corner gets dont_touch
-# buffers of its own instead, where its setup budget at the slow corner leaves room.
+# before that edge. The tree places the row taps' registers some ps after the banks' own edge.
+# Each pin that misses the hold target at the fast corner gets dont_touch buffers of its own,
+# where its setup budget at the slow corner leaves room. The target stands 20 ps above the
+# budget because the estimate here reads these short wires up to 14 ps slower than extraction.
 set input_budget 400.0
 set output_budget 400.0
 set hold_uncertainty 8.0
@@ -79,16 +78,21 @@ proc bank_edge {bank scene insertion} {
   return [expr {($early + $late) / 2 + $insertion}]
 }
 
-proc pin_values {pin properties} {
-  set values {}
-  foreach property $properties {
-    set value [get_property $pin $property]
-    if {![string is double -strict $value] || abs($value) > 1e6} {
-      return {}
-    }
-    lappend values $value
+# Times at a pin in one scene, as {early late} for arrivals or required times. A pin's timing
+# properties take the worst over every scene, which mixes the slow corner into the fast one's
+# hold margins, so read each scene's own report.
+proc scene_times {command scene pin} {
+  with_output_to_variable text {$command -scene $scene $pin}
+  set early {}
+  set late {}
+  foreach {-> min max} [regexp -all -inline {[rf] (-?[0-9][0-9.]*):(-?[0-9][0-9.]*)} $text] {
+    lappend early $min
+    lappend late $max
   }
-  return $values
+  if {[llength $early] == 0} {
+    return {}
+  }
+  return [list $early $late]
 }
 
 # Margins of each timed pin of a bank to its budgets, as {pin direction hold setup ...}: hold at
@@ -98,26 +102,31 @@ proc bank_margins {bank} {
   set slow_edge [bank_edge $bank slow $::slow_insertion]
   set margins {}
   foreach pin [get_pins $bank/*] {
-    if {[string match */clk [get_full_name $pin]]} {
+    set name [get_full_name $pin]
+    if {[string match */clk $name]} {
       continue
     }
-    set values [pin_values $pin {arrival_min_rise arrival_min_fall slack_min_rise slack_min_fall
-      arrival_max_rise arrival_max_fall slack_max_rise slack_max_fall}]
-    if {[llength $values] == 0} {
-      continue
-    }
-    lassign $values early_rise early_fall hold_rise hold_fall late_rise late_fall setup_rise setup_fall
     set direction [get_property $pin direction]
     if {$direction eq "output"} {
-      set needed [expr {max($early_rise - $hold_rise, $early_fall - $hold_fall) - $::hold_uncertainty}]
-      set required [expr {min($late_rise + $setup_rise, $late_fall + $setup_fall) + $::setup_uncertainty}]
+      set fast [scene_times report_required fast $name]
+      set slow [scene_times report_required slow $name]
+      if {$fast eq {} || $slow eq {}} {
+        continue
+      }
+      set needed [expr {[tcl::mathfunc::max {*}[lindex $fast 0]] - $::hold_uncertainty}]
+      set required [expr {[tcl::mathfunc::min {*}[lindex $slow 1]] + $::setup_uncertainty}]
       set hold [expr {$fast_edge - $needed}]
       set setup [expr {$::output_budget - ($slow_edge + $::period - $required)}]
     } else {
-      set hold [expr {min($early_rise, $early_fall) - $fast_edge}]
-      set setup [expr {$::input_budget - (max($late_rise, $late_fall) - $slow_edge)}]
+      set fast [scene_times report_arrival fast $name]
+      set slow [scene_times report_arrival slow $name]
+      if {$fast eq {} || $slow eq {}} {
+        continue
+      }
+      set hold [expr {[tcl::mathfunc::min {*}[lindex $fast 0]] - $fast_edge}]
+      set setup [expr {$::input_budget - ([tcl::mathfunc::max {*}[lindex $slow 1]] - $slow_edge)}]
     }
-    lappend margins [get_full_name $pin] $direction $hold $setup
+    lappend margins $name $direction $hold $setup
   }
   return $margins
 }
@@ -132,8 +141,19 @@ proc least {margins direction} {
   return $least
 }
 
-set hold_target 12.0
+proc least_setup {margins direction} {
+  set least 1e9
+  foreach {pin kind hold setup} $margins {
+    if {$kind eq $direction} {
+      set least [expr {min($least, $setup)}]
+    }
+  }
+  return $least
+}
+
+set hold_target 20.0
 set setup_room 30.0
+set setup_target 10.0
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} {
     continue
@@ -142,6 +162,22 @@ foreach inst [$block getInsts] {
   set bank_box [$inst getBBox]
   set pin_box [[$inst findITerm clk] getBBox]
   set outside [expr {[$pin_box xMax] > [$bank_box xCenter] ? [$bank_box xMax] + 4 * $dbu : [$bank_box xMin] - 4 * $dbu}]
+
+  # The row taps' registers that drive a bank's inputs can sit deeper in the tree than the
+  # bank's own edge, which eats into the input budget at the slow corner. Delay that bank's
+  # clock by a buffer or two where it does, since its outputs and input hold have room.
+  set delayed 0
+  set margins [bank_margins $bank]
+  while {$delayed < 2 && [least_setup $margins input] < $setup_target && [least $margins input] > $hold_target + 10.0} {
+    set buffer [insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -load_pins [list $bank/clk] \
+      -buffer_name bank_clock_delay -net_name bank_clock_delay]
+    set_dont_touch [get_full_name $buffer]
+    incr delayed
+    estimate_parasitics -placement
+    set margins [bank_margins $bank]
+  }
+  stage_log [format "%s: clock delayed by %d buffers; least input setup margin %.1f ps at the slow corner" \
+    $bank $delayed [least_setup $margins input]]
 
   # hold back the pins that change too early, three buffers at most
   set padded {output 0 input 0}
