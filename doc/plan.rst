@@ -337,8 +337,11 @@ Bank rules
   writes the group's entry register as it is at the write.
 * The miss-buffer page match of a lookup is taken at E5 from its E4 page. A lookup joins
   only a group that is still open at its E6 decision. A group that closed after the match is
-  not joined, and the lookup leads a new group (a second table read for a page that is now
-  cached). A group does not close at an edge where the lookup in E6 joins it.
+  not joined, and the lookup leads a new group, which reads the table again. A group does not
+  close at an edge where the lookup in E6 joins it. A group closes no earlier than two cycles
+  after its SRAM write, so a lookup that read the SRAM before the write still finds the group
+  open. The second read therefore happens only when the page's way was replaced, disabled or
+  failed its parity in the meantime.
 * An update overwrites the entry register of an open group for its page and marks it updated,
   and rewrites the page's way if the page is cached. A group is open from its allocation until
   its last request has left and its SRAM write has finished.
