@@ -8,6 +8,11 @@ runs its core at 1.125 GHz. Ports and registers are defined in the interface spe
 (Karakol-RMC interface). These notes give what you need to place, connect, clock, reset, power
 and test the block.
 
+Every measured figure below comes from the sign-off runs of ``rmc_top`` and ``rmc_bank`` at
+commit 0d5a641, both SIGNOFF PASS, or from the project's own checks on the same layouts, unless
+the text names another run. The SRAM model (``fakeram_256x64``) has a typical view only, so
+every timing and power figure that involves the SRAMs is an estimate.
+
 Outline and keep-out
 --------------------
 
@@ -17,40 +22,92 @@ Outline and keep-out
    * - Item
      - Value
    * - Outline
-     - L, 243.216 x 528.93 um (bounding box)
+     - L with the vertices (0, 0), (145.908, 0), (145.908, 79.38), (243.216, 79.38), (243.216, 528.93) and (0, 528.93) um
+   * - Bounding box
+     - 243.216 x 528.93 um (128,644 um²)
+   * - Area of the L
+     - 120,920 um²
    * - Notch
      - lower right, 97.308 x 79.38 um (40% of the width by 15% of the height, rounded out to sites and rows)
    * - Origin
      - lower-left corner of the bounding box
 
-The notch holds no cell, pin, wire or supply strap of the block on any layer, so you can place
-the retry buffer there and route it on every layer. The block's LEF gives the bounding box as
-its size and the L as an overlap polygon, so your placer sees the notch as free. The LEF is
-written with the routed block and does not exist yet.
+The layout holds no cell, pin, wire or supply strap of the block in the notch on any layer, so
+you can place the retry buffer there and route it on every layer. The block's LEF does not show
+this. It gives the bounding box as its size, has no overlap polygon and obstructs the whole
+bounding box on every layer, the notch included. Until the LEF carries the L as an overlap
+polygon, cut the notch out of the block's obstructions in your own copy of the abstract. An
+overlap polygon also needs an ``OVERLAP`` layer in your technology LEF, which ASAP7's LEF leaves
+commented out.
 
 Pins
 ----
 
+Signal pins are on M4 on the left edge and on M5 on the bottom and top edges, 0.24 um apart
+within a group. The table gives each group's range of pin centres, taken from the block's LEF.
+
 .. list-table::
    :header-rows: 1
 
-   * - Pins
-     - Edge
-   * - ``req0_*``, ``req1_*``, ``rsp0_*``, ``rsp1_*``
-     - bottom, left of the notch
-   * - ``clk``, ``reg_clk``
-     - bottom, at the foot of the spine (about one half of the width from the left)
-   * - ``tbl_*``, ``axi_*``
-     - left, within the bottom 15% of the height
-   * - ``rst_n``, ``reg_rst_n``, ``scan_en``, ``test_mode``, ``scan_in[19:0]``, ``scan_out[19:0]``
-     - left, within the bottom 15% of the height
-   * - ``upd_*``
-     - top, above the middle of the block
-   * - ``VDD``, ``VSS``
-     - M9 straps over the whole L (see "Supply")
+   * - Edge
+     - Layer
+     - Pins
+     - Range (um)
+   * - bottom (y = 0)
+     - M5
+     - ``req0_*`` (50)
+     - x = 2.268 to 26.700
+   * - bottom
+     - M5
+     - ``req1_*`` (50)
+     - x = 27.180 to 51.612
+   * - bottom
+     - M5
+     - ``rsp0_*`` (66)
+     - x = 52.092 to 84.492
+   * - bottom
+     - M5
+     - ``rsp1_*`` (66)
+     - x = 84.972 to 117.372
+   * - bottom
+     - M5
+     - ``clk``, ``reg_clk``
+     - x = 120.636 and 122.604, at the foot of the spine
+   * - top (y = 528.93)
+     - M5
+     - ``upd_*`` (66)
+     - x = 105.804 to 137.436, above the spine
+   * - left (x = 0)
+     - M4
+     - ``tbl_req_*`` (42)
+     - y = 2.172 to 14.220
+   * - left
+     - M4
+     - ``tbl_fill_*`` (66)
+     - y = 14.508 to 33.660
+   * - left
+     - M4
+     - ``axi_*`` (106)
+     - y = 33.948 to 64.812
+   * - left
+     - M4
+     - ``rst_n``, ``reg_rst_n``, ``scan_en``, ``test_mode``
+     - y = 65.148 to 66.012, in this order
+   * - left
+     - M4
+     - ``scan_in[19:0]``
+     - y = 66.300 to 71.916
+   * - left
+     - M4
+     - ``scan_out[19:0]``
+     - y = 72.204 to 77.772
+   * - whole L
+     - M9
+     - ``VDD``, ``VSS``
+     - straps, see "Supply"
 
-Signal pins are on M4 on the left edge and on M5 on the bottom and top edges. The exact pin
-positions are in the LEF.
+Every left-edge pin lies below y = 79.92 um, the top of the hub. No pin is on the right edge or
+in the notch.
 
 Clocks
 ------
@@ -75,12 +132,32 @@ You must deliver ``reg_clk`` so that each of its rising edges coincides with a r
 ``clk`` at the block's pins, within the clock uncertainty, because the block times the paths
 between the two as synchronous paths and has no synchronizer between them. In ``shift`` both
 clocks run at 10 ns in phase. Inside the block the ``clk`` tree is balanced over every register,
-including those of the banks, and ``reg_clk`` is balanced to ``clk``. The insertion delay of each
-clock is in the block's Liberty views. On the routed block it is 552 ps for ``clk`` and 535 ps for
-``reg_clk`` at SS, with 38.8 ps of skew.
+including those of the banks, and ``reg_clk`` is balanced to ``clk``.
+
+.. list-table:: Insertion delay, the mean arrival at the registers
+   :header-rows: 1
+
+   * - Clock
+     - SS
+     - TT
+     - FF
+   * - ``clk``
+     - 582 ps
+     - 421 ps
+     - 328 ps
+   * - ``reg_clk``
+     - 557 ps
+     - 392 ps
+     - 296 ps
+
+At SS the port registers lie within 16.8 ps (``clk``) and 1.2 ps (``reg_clk``) of their mean
+arrival, the clock skew that sign-off reports is 34.6 ps, and the worst clock-pin slew is
+34.4 ps at TT. Inside each
+bank the tree adds 245 ps at SS with 34.5 ps of skew. The Liberty views of the block carry the
+insertion delay, and the port budgets below count from the mean arrival.
 
 The block is timed with 27 ps of setup and 8 ps of hold uncertainty on both clocks, at SS
-(0.63 V, 100 C) for setup and FF (0.77 V) for hold.
+(0.63 V, 100 C) for setup and FF (0.77 V) for hold, with 5% OCV on cells and wires.
 
 Resets
 ------
@@ -123,8 +200,10 @@ includes the port's output budget, so as long as your side of every port stays w
 budget, no handshake completes at the second edge of the port's clock after the pin falls or
 later. The interface specification (Karakol-RMC interface, "Reset pin timing") gives the time
 within which each gated output falls at the pin, and the case of an AXI4-Lite write that meets
-the fall of ``rst_n``. After ``rst_n`` rises the block writes its cache invalid (256 cycles) and
-keeps the request ports closed until that is done and software has set ``CTRL.ENABLE``.
+the fall of ``rst_n``. On the signed-off layout the tightest of these paths is ``rst_n`` to
+``upd_ready``, with 67 ps to spare at SS, and the AXI4-Lite outputs have 563 ps or more. After
+``rst_n`` rises the block writes its cache invalid (256 cycles) and keeps the request ports
+closed until that is done and software has set ``CTRL.ENABLE``.
 
 In ``test_mode`` the reset pins act on the registers directly, without their synchronizers. In
 ``shift`` they are timed as ordinary inputs against their own clocks, with the shift budget.
@@ -164,26 +243,63 @@ register and every output comes from one, except the reset gating above.
      - 2.5 ns
      - 2.5 ns
 
-The budgets assume a ``BUFx2_ASAP7_75t_R`` driving each input and 5 fF on each output.
-``scan_en`` and ``test_mode`` are static in ``func``. The reset pins take no input delay in
-``func`` and are bounded instead, as "Resets" describes.
+The budgets assume a ``BUFx2_ASAP7_75t_R`` driving each input and 5 fF on each output, and every
+input's hold is met with no delay outside. ``scan_en`` and ``test_mode`` are static in
+``func``. The reset pins take no input delay in ``func`` and are bounded instead, as "Resets"
+describes. With these budgets the block's worst setup slack is 42.1 ps at SS in ``func``
+(4.55 ns in ``shift``) and its worst hold slack 10.7 ps at FF in both modes.
+
+The eight banks are hardened partitions with budgets of their own, met in each of their eight
+placed contexts. The margins of every bank are listed in the generated table "Bank port budgets"
+beside these notes.
+
+Hit latency
+-----------
+
+A hit with no contention leaves 9 cycles after its request's handshake, from every bank. The
+latency run of the testbench (``+test=latency``, seed 1, in the sign-off run of ``rmc_top`` at
+commit 0d5a641) sends hits to each bank in turn and measures each bank on its own.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bank
+     - Hit latency (cycles)
+     - Hits measured
+   * - ``u_bank0``
+     - 9
+     - 8
+   * - ``u_bank1``
+     - 9
+     - 8
+   * - ``u_bank2``
+     - 9
+     - 8
+   * - ``u_bank3``
+     - 9
+     - 8
+   * - ``u_bank4``
+     - 9
+     - 8
+   * - ``u_bank5``
+     - 9
+     - 8
+   * - ``u_bank6``
+     - 9
+     - 8
+   * - ``u_bank7``
+     - 9
+     - 8
+
+Every hit of every bank took exactly 9 cycles, so the spread is 0. The same run passes on the
+synthesized and the routed netlists in sign-off. The workload run reaches 1,863 lookups per
+1,000 cycles with both ports offered a request every cycle at a 90% hit rate and a 450-cycle
+table.
 
 Scan
 ----
 
 The block has full scan over 20 chains, which never mix the two clocks.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Chains
-     - Registers
-   * - 0 to 15
-     - the banks, two chains each (bank ``b`` holds chains ``2b`` and ``2b + 1``)
-   * - 16 to 18
-     - the core-clock registers of the top
-   * - 19
-     - the register domain
 
 .. list-table::
    :header-rows: 1
@@ -201,27 +317,122 @@ The block has full scan over 20 chains, which never mix the two clocks.
      - 1
      - both 10 ns, in phase
 
-A bank chain holds about 2,700 registers (first synthesis at N = 40) and one register of the top
-at each end. The chain lengths are fixed at stitching and are listed with the netlist. The SRAM
-contents are not on the chains. Every ``scan_out`` reads 0 while ``scan_en`` is 0.
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Registers
+     - Clock
+     - Length
+     - Inverting
+   * - 0, 2, 4, ..., 14
+     - chain 0 of bank ``b``, for chain ``2b``, with one register of the top at each end
+     - ``clk``
+     - 2,762
+     - no
+   * - 1, 3, 5, ..., 15
+     - chain 1 of bank ``b``, for chain ``2b + 1``, with one register of the top at each end
+     - ``clk``
+     - 2,761
+     - yes
+   * - 16, 17, 18
+     - the core-clock registers of the top
+     - ``clk``
+     - 2,245 each
+     - yes
+   * - 19
+     - the register domain
+     - ``reg_clk``
+     - 86
+     - no
+
+The scan flops shift through their inverted output, so a chain of an odd number of flops
+delivers each bit inverted at ``scan_out``. The lengths and inversions come from the
+scan shift check of the project (``make check-scan``) on the routed netlists at commit 0d5a641,
+which traced every chain and shifted a random pattern through all 20 without a mismatch. The
+SRAM contents are not on the chains. Every ``scan_out`` reads 0 while ``scan_en`` is 0.
 
 Supply
 ------
 
-The block has one supply, ``VDD`` and ``VSS``. Its pins are its M9 straps, 1.6 um wide at a
-pitch of 5.4 um for each net (``VSS`` at x = 5.0 + 5.4 k um, ``VDD`` 2.6 um to its right), which
-you connect to the chip's bumps. The top's grid runs on M9, M8 (straps of the same size across),
-M7 (0.544 um at 10.8 um pitch) and down to the banks' M6 pins and the hub's and spine's cells. The specification allows 3% static IR drop per
-rail with every SRAM at 3 mW. The block uses 2.0% of it at the top and 1.0% inside each bank.
-Its drop is analysed with the supply fed at a bump array that the block assumes: ``VDD`` and
-``VSS`` bumps alternate on a 40 um pitch in both directions over the L, none over the notch,
-37 of each, each feeding the nearest M9 strap of its net (the positions are listed in the top's
-sign-off configuration). Your bumps must feed the M9 straps at those positions or closer
-together, and the drop between a bump and its strap is outside the block's 3%. At these positions
-the top's grid drops 1.55% on ``VDD`` and 1.68% on ``VSS``, and each bank 0.42%, so the block
-stays within about 2.1%. Each bank draws 30.3 mW at the workload's activity, with each SRAM counted at 3 mW,
-about 242 mW for the eight, and the whole block draws 257.5 mW (typical corner; the SRAM share is
-an estimate from their typical-only model).
+The block has one supply, ``VDD`` and ``VSS``, and its supply pins are its M9 straps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Top level
+     - Inside each bank
+   * - M9
+     - straps up, 1.6 um wide at a pitch of 5.4 um for each net, ``VSS`` centred at x = 5.0 + 5.4 k um and ``VDD`` 2.6 um to its right. Those west of the notch run the full height, and those above it start at y = 80.38 um.
+     -
+   * - M8
+     - straps across, 1.6 um wide at 5.4 um for each net
+     -
+   * - M7
+     - straps up, 0.544 um at 10.8 um, also over the banks, landing on the banks' M6 straps
+     -
+   * - M6
+     - straps across, 0.288 um at 5.4 um
+     - straps across, 0.288 um at 5.4 um, the bank's supply pins
+   * - M5
+     - straps up, 0.12 um at 5.4 um
+     - straps up, 0.12 um at 5.4 um, joined to the SRAMs' M4 supply bars
+   * - M1, M2
+     - rails of the standard-cell rows
+     - rails of the standard-cell rows
+
+The specification allows a static IR drop of 3% on each rail with every SRAM at 3 mW. The block
+shares it out as 2.0% for the top, from the bumps to the banks' M6 pins and the hub's and spine's
+cells, and 1.0% inside each bank. The analysis feeds each net at a bump array that the block
+assumes, one feed point per bump on the nearest M9 strap of its net, 37 bumps for each net in
+rows 40 um apart and none over the notch:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rows (y, um)
+     - ``VDD`` feed points (x, um)
+     - ``VSS`` feed points (x, um)
+   * - 20
+     - 29.2, 94.0
+     - 69.8, 134.6
+   * - 60
+     - 50.8, 137.2
+     - 26.6, 91.4
+   * - 100, 180, 260, 340, 420, 500
+     - 29.2, 94.0, 180.4
+     - 69.8, 134.6, 221.0
+   * - 140, 220, 300, 380, 460
+     - 50.8, 137.2, 223.6
+     - 26.6, 91.4, 177.8
+
+Your bumps must feed the M9 straps at these positions or closer together. The drop between a
+bump and its strap is outside the block's share.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - ``VDD`` drop
+     - ``VSS`` drop
+     - Limit
+   * - Top, bumps to the banks' pins and the top's cells
+     - 1.55% (10.8 mV, at ``u_bank1``)
+     - 1.68% (11.7 mV, at ``u_bank6``)
+     - 2.0%
+   * - Each bank, its M6 pins to its cells
+     - 0.42% (2.94 mV)
+     - 0.41% (2.83 mV)
+     - 1.0%
+
+The two levels together drop at most 2.1%, against the specification's 3%.
+
+The block draws 257.7 mW at TT in ``func``: 242.0 mW in the eight banks and 15.7 mW in the hub
+and spine. A bank draws 30.25 mW, of which its four SRAMs take 24.66 mW. The activity comes from
+the testbench's workload run (``+test=workload``), simulated without cell delays over the
+12,555 ns after reset, so glitch power is not included. Each SRAM counts its typical Liberty power
+with the specification's 3 mW added, so the SRAM share is an estimate.
 
 Layers
 ------
@@ -238,15 +449,14 @@ Layers
    * - M8, M9
      - supply only, with ``VDD`` and ``VSS`` pins on M9
 
-The block uses every layer up to M9 over its L, so do not route over it. The notch is free on
-every layer.
+The block uses every layer up to M9 over its L, so do not route over it. The layout leaves the
+notch free on every layer, which the LEF does not yet show (see "Outline and keep-out").
 
 Hand-off views
 --------------
 
-``make handoff`` builds every view from the repository's own checkout with the installed tools
-and collects them in ``build/handoff``. The bank partition is merged into the block's GDS, so you
-receive one block. The views come from the routed levels.
+``make handoff`` collects every view from the routed levels in ``build/handoff``, with a
+manifest of their sizes, checksums, commit and sign-off verdicts.
 
 .. list-table::
    :header-rows: 1
@@ -254,17 +464,17 @@ receive one block. The views come from the routed levels.
    * - View
      - Content
    * - GDS
-     - The assembled layout of ``rmc_top`` with the eight banks and 32 SRAMs merged
+     - The assembled layout of ``rmc_top`` with the eight banks merged, and the bank's own GDS. ASAP7 has no layout for ``fakeram_256x64``, so its 32 instances are empty cells that you fill from your SRAM library.
    * - LEF
-     - The abstract of ``rmc_top``: outline with the notch, pins, obstructions on M1 to M7 and on the supply straps of M8 and M9
+     - The abstracts of ``rmc_top`` and ``rmc_bank``: size, pins and obstructions. The top's obstructions cover its whole bounding box, as "Outline and keep-out" explains.
    * - Liberty, one per corner
-     - Timing views of ``rmc_top`` at SS, TT and FF, written from the routed block without input driving cells, so you add your own drivers
+     - Timing views of both levels at SS, TT and FF, written from the routed levels without input driving cells, so you add your own drivers
    * - Netlist
-     - Verilog of ``rmc_top`` after routing, with the banks as instances of ``rmc_bank`` and the bank's own netlist beside it
+     - Verilog of ``rmc_top`` after routing, with the banks as instances of ``rmc_bank``, and the bank's own netlist
    * - SPEF
-     - Parasitics of the top and of the bank partition. ASAP7 has one set of extraction rules, so one file of each level serves every corner
+     - Parasitics of the top and of the bank. ASAP7 has one set of extraction rules, so one file of each level serves every corner.
    * - SDC
-     - Constraints of ``rmc_top`` for ``func`` and ``shift``
+     - Constraints of both levels for ``func`` and ``shift``
 
-The SRAM timing inside the views rests on a typical-only model of ``fakeram_256x64`` with a 10%
-derate, so every SRAM-related figure in them is an estimate.
+The SRAM timing inside the views rests on the typical-only model of ``fakeram_256x64`` with a
+10% derate, so every SRAM-related figure in them is an estimate.
