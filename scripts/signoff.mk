@@ -27,3 +27,10 @@ endif
 	@python3 scripts/handoff.py --build $(HANDOFF_BUILD) --out $(HANDOFF) --open '$(HANDOFF_OPEN)' \
 	  --port-libs '$(SLOW_LIBS) $(LIB_DIR)/fakeram_256x64.lib' \
 	  --corner-libs 'SS=$(word 1,$(SLOW_LIBS)) TT=$(word 1,$(TYPICAL_LIBS)) FF=$(word 1,$(FAST_LIBS))'
+
+# picture of the assembled top for the README: cell rows and SRAMs of every bank, from the merged GDS
+PYTHON ?= $(if $(PYTHON_EXE),$(PYTHON_EXE),python3)
+.PHONY: layout-picture
+layout-picture: $(BUILD)/rmc_top/final.gds scripts/layout_image.py
+	$(PYTHON) scripts/layout_image.py $(BUILD)/rmc_top/final.gds $(PLATFORM_DIR)/lef/fakeram_256x64.lef \
+	  doc/images/rmc_top.png 360
