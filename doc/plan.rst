@@ -11,10 +11,8 @@ software configures and observes the cache over AXI4-Lite.
 
 The block is built in ASAP7 at 1.125 GHz as a top level, ``rmc_top``, and eight placed copies
 of one hardened partition, ``rmc_bank``. What you see at the ports and registers is defined in
-the interface specification (Karakol-RMC interface). This plan defines the units, the lookup
-pipeline, the rules inside the banks and the hub, the floorplan and clocking, and derives the
-main sizes and margins. Figures that rest on the typical-only SRAM model are marked as
-estimates, and figures that wait for a synthesis or layout run say so.
+the interface specification (Karakol-RMC interface). Figures that rest on the typical-only
+SRAM model are marked as estimates, and measured figures name the run that gave them.
 
 Levels and units
 ----------------
@@ -526,39 +524,46 @@ path inside the block must be shorter by that budget.
      - Bound
      - Output budget
      - Path inside the block
+     - Slack at SS
    * - ``rst_n``
      - ``req0_ready``, ``req1_ready``, ``rsp0_valid``, ``rsp1_valid``
      - 889 ps
      - 355 ps
      - 534 ps
+     - 261 ps
    * - ``rst_n``
      - ``upd_ready``
      - 889 ps
      - 400 ps
      - 489 ps
+     - 67 ps
    * - ``rst_n``
      - ``tbl_req_valid``, ``tbl_fill_ready``
      - 889 ps
      - 445 ps
      - 444 ps
+     - 175 ps
    * - ``rst_n``
      - ``axi_awready``, ``axi_wready``
      - 1,778 ps
      - 890 ps
      - 888 ps
+     - 563 ps
    * - ``reg_rst_n``
      - ``axi_awready``, ``axi_wready``, ``axi_bvalid``, ``axi_arready``, ``axi_rvalid``
      - 1,778 ps
      - 890 ps
      - 888 ps
+     - 665 ps
 
 A gated output therefore reaches the register on the far side of its port, the outside delay
 included, within one period of its clock after the pin falls. The first edge of that clock after
 the fall may or may not see the output low, and no handshake completes at the second edge or at
 any later edge while the pin is low. Three or four edges after the fall the registers take the
 synchronized reset, so the registered readies and valids keep the ports closed after the pin
-rises until the registers leave reset. The gating path itself is about 100 ps from pin to pin, well
-inside the tightest bound of 444 ps.
+rises until the registers leave reset. The slack is that of the worst output of each row in the
+sign-off run of ``rmc_top`` at commit 0d5a641. ``upd_ready`` has the least, because its path runs
+from the west edge of the hub up the spine to the north end.
 
 In ``shift`` the synchronizers are bypassed and the tester drives both pins in step with its
 clocks, so each pin is timed as an ordinary input against its own clock with the shift budget
@@ -652,12 +657,15 @@ clocks run at 10 ns in phase, so no lock-up latches are needed.
      - ``scan_in[19]``, ``scan_out[19]``
 
 The chains are stitched in the layout after the first global placement, by location, and each
-starts and ends at the flops nearest its pins. A bank holds 5,423 registers at N = 40 (first
-synthesis), so a bank chain holds about 2,700. Each bank chain has one register of the top at
-each end, placed on the bank's own side of the spine three fifths of the way from the scan pins
-(at the north end of the hub's west edge) to the bank's row, so both legs of the long path
-between the pins and the bank fit their budgets. The top's core registers are shared over three chains so that their lengths
-stay near those of the bank chains. The exact lengths are set at stitching. Every scan output is
+starts and ends at the flops nearest its pins. A bank's 5,519 registers form chains of 2,760
+and 2,759. Each bank chain has one register of the top at each end, placed on the bank's own
+side of the spine three fifths of the way from the scan pins (at the north end of the hub's west
+edge) to the bank's row, so both legs of the long path between the pins and the bank fit their
+budgets, and the chain is 2,762 or 2,761 long at the top's pins. The top's 6,735 core-clock scan
+registers are dealt out over three chains of 2,245, near the length of the bank chains, along a
+serpentine from the hub up the spine and back, and the register domain's 86 form chain 19. The
+scan shift check passes through all 20 chains of the routed netlists at commit 0d5a641. Every
+scan output is
 gated with ``scan_en`` in the layout, so it reads 0 in ``func``. ``test_mode`` bypasses the reset
 synchronizers, so the tester drives the resets directly, and the clock gates take ``scan_en``
 on their SE input, so every gated register shifts. The SRAM contents are not scanned.
@@ -727,16 +735,53 @@ The project's own checks cover what the sign-off command does not.
      - ``make check-targets``
      - The floorplan and scan targets on the finished levels, utilization, the SLVT share of each level and of the whole die, and the bank budgets in all eight placed contexts. No constraint limits the clock-path slew, and the check fails if one does, because the project has no measurement of it.
 
-The bank partition has passed the sign-off command whole (SIGNOFF PASS, N = 40, setup +31.1 ps
-at SS and hold +12.5 ps at FF, clock latency 245 ps, skew 34.5 ps). The whole run of the top at
-b26fa19, under an earlier bound of 889 ps on every reset path, missed only on the five paths from
-the reset pins to the AXI4-Lite outputs (-99.4 ps), which now have 1,778 ps. Every other path
-met (setup +11.1 ps, hold +6.5 ps at FF, shift +4.59 ns), the bank budgets passed in all eight
-places, and flat timing across both levels missed on those five paths alone (-100.3 ps). The top's clock latency is 552 ps for ``clk`` and 535 ps for ``reg_clk`` at SS, with
-38.8 ps of skew and 21.3 ps at the port registers. The bench covers 99.84% of the lines and
-99.76% of the branches, and kills 29 of 30 mutants at one level and 17 of 20 at the other. The
-synthesis gives 17,737 cells at the top and 170,458 over both levels. SRAM-related timing and
-power figures are estimates, because the SRAMs have a typical-only model.
+Both levels pass the sign-off command whole, in its runs of ``rmc_bank`` and ``rmc_top`` at
+commit 0d5a641.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``rmc_bank``
+     - ``rmc_top``
+   * - Verdict
+     - SIGNOFF PASS
+     - SIGNOFF PASS
+   * - Setup slack, ``func`` at SS
+     - +31.1 ps
+     - +42.1 ps
+   * - Hold slack at FF
+     - +12.5 ps
+     - +10.7 ps
+   * - Setup slack, ``shift`` at SS
+     - +4.67 ns
+     - +4.55 ns
+   * - Line and branch coverage
+     - 99.59% and 99.41%
+     - 99.84% and 99.76%
+   * - Mutants killed, all and control
+     - 29 of 30 and 14 of 20
+     - 30 of 30 and 19 of 20
+   * - Clock insertion at SS, skew
+     - 245 ps, 34.5 ps
+     - 582 ps (``clk``) and 557 ps (``reg_clk``), 34.6 ps
+   * - Cells at synthesis, buffers and ties aside
+     - 19,095 (5,519 registers)
+     - 17,579 (6,853 registers), 170,339 over both levels
+   * - Power on the workload run, TT
+     - 30.25 mW
+     - 257.7 mW
+   * - Static IR drop, worst rail
+     - 0.42%
+     - 1.68%
+
+The one control mutant that survives at the top (``u_dispatch.wait_q[3]`` inverted in its
+increment) is argued equivalent. On the same layouts the project's own checks pass: flat timing
+across both levels (setup +25.3 ps at SS and hold +11.9 ps at FF in ``func``, setup +4.57 ns in
+``shift``), the bank budgets in all eight placed contexts (least margins +21.7 ps for setup and
++4.8 ps for hold), the scan shift through all 20 chains and the four-state check of the RTL and
+the routed netlist. SRAM-related timing and power figures are estimates, because the SRAMs
+have a typical-only model.
 
 Floorplan
 ---------
@@ -804,6 +849,14 @@ bank's own frame), placed MY so their pins face the spine, with a channel of 15.
 the columns for the outer column's pin wiring. The compare logic sits beside the SRAM pins and the
 parked-miss entries between it and the bank pins.
 
+.. figure:: images/rmc_bank.png
+   :width: 400px
+
+   The routed bank in its own frame, with the spine side to the east (layout of the sign-off run
+   of ``rmc_bank`` at commit 0d5a641), drawn by ``doc/images/rmc_bank.tcl`` with the wires and
+   fill cells left out. The four SRAMs stand in two columns at the west edge, and the placed
+   cells fill the rest of the bank.
+
 Pins
 ^^^^
 
@@ -867,26 +920,33 @@ clock-tree trials of the top, before routing, give more: ``clk`` reaches the ban
 648 ps, where they wait for the banks. The tree builds each clock alone, so ``reg_clk`` is padded
 at its root with 12 buffers until its mean arrival (622 to 624 ps) meets that of ``clk``. Budgets
 count from the mean arrival, so the insertion itself costs no budget, but the skew between row 3
-and the hub falls on the spine crossings and is counted there. The first clock-tree run reports
-insertion and skew at the port registers of each clock and at the row taps against the bank
-clock pins.
+and the hub falls on the spine crossings and is counted there.
+
+In the sign-off run of ``rmc_top`` at commit 0d5a641 the mean arrival at SS is 582 ps for
+``clk`` and 557 ps for ``reg_clk``. The port registers lie within 16.8 ps (``clk``) and 1.2 ps
+(``reg_clk``) of their mean, against 44 ps and 89 ps (5% of each period), the clock skew is
+34.6 ps and the worst clock-pin slew 34.4 ps at TT. Inside a bank the tree measures 245 ps of
+insertion and 34.5 ps of skew at SS.
 
 Power
-^^^^^
+-----
 
 The specification allows a static IR drop of 3% on each rail, with every SRAM at 3 mW. The
 drops of the two levels add, so the limit is shared out as 1.0% inside a bank, from its M6
 pins to its cells, and 2.0% at the top, from the bumps on M9 down to the banks' M6 pins and to
 the hub's and spine's cells. The top takes the larger share because all eight banks' current
-(32 SRAMs, 96 mW of it) flows through its grid, while a bank's grid spans only its own area
-and carries its own four SRAMs and logic. A bank draws 30.3 mW at the workload's activity, with each
-of its four SRAMs counted at 3 mW, so the eight banks draw about 242 mW. The hub's and spine's
-power brings the whole block to 257.5 mW at the workload's activity (typical corner, SRAM
-power an estimate from their typical-only model). The bank's sign-off measures a static drop of 0.42% (2.9 mV) against
-its 1.0%. The top's grid drops 1.55% on ``VDD`` and 1.68% on ``VSS`` against its 2.0%, with the
-supply fed at the bump array of the integration notes and M8 and M9 straps of 1.6 um at a pitch of
-5.4 um for each net. At the first pitch of 21.6 um the top dropped 5.2% and 5.9%. The two
-levels together stay within 2.1% of the specification's 3%.
+(32 SRAMs) flows through its grid, while a bank's grid spans only its own area and carries its
+own four SRAMs and logic.
+
+In the sign-off runs at commit 0d5a641 a bank draws 30.25 mW on the workload run at TT, of which
+its four SRAMs take 24.66 mW (their typical Liberty power with the specification's 3 mW added to
+each). The eight banks draw 242.0 mW and the hub and spine 15.7 mW, 257.7 mW in all. The activity
+comes from the workload run without cell delays, so glitch power is left out, and the SRAM share
+is an estimate. The bank's grid drops 0.42% (2.94 mV) against its 1.0%. The top's grid drops
+1.55% on ``VDD`` and 1.68% on ``VSS`` against its 2.0%, with the supply fed at the bump array of
+the integration notes and M8 and M9 straps of 1.6 um at a pitch of 5.4 um for each net. At the
+first pitch of 21.6 um the top dropped 5.2% and 5.9%. The two levels together stay within 2.1%
+of the specification's 3%.
 
 Sizes and margins
 -----------------
@@ -943,6 +1003,49 @@ Each entry costs about 400 cells, and even N = 40 stays 12% under the estimate, 
 N = 40 a bank holds in fewer than one cycle in a million (Poisson tail beyond 31 entries), and
 the workload run confirms the throughput: 1,863 lookups per 1,000 cycles at N = 40, against
 the required 1,800.
+
+Planned size
+^^^^^^^^^^^^
+
+The first estimate of the design was about 193,000 cells: 22,000 for each bank at N = 32, about
+3,000 of them registers, and 17,000 at the top, about 5,000 of them registers. The planned size
+is now the design as signed off, 170,339 cells at N = 40, the top of the accepted range. The
+figures count the cells at synthesis without buffers and ties, as the sign-off runs of both
+levels at commit 0d5a641 report them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Estimate
+     - Registers in the estimate
+     - Signed off
+     - Registers
+   * - ``rmc_bank``, each
+     - 22,000 (N = 32)
+     - about 3,000
+     - 19,095 (N = 40)
+     - 5,519
+   * - ``rmc_top``
+     - 17,000
+     - about 5,000
+     - 17,579
+     - 6,853
+   * - Both levels
+     - 193,000
+     - about 29,000
+     - 170,339
+     - 51,005
+
+Registers run well above the estimate at both levels. Each parked entry holds about 110
+registers (its request, its group's page and entry register, and the links between them), which
+is what the first synthesis added per entry from N = 30 to N = 40. The top registers every bank
+pin once more in its row taps (527 registers in each row) and keeps its response and release
+queues in registers (1,343 in each egress). The bank's other logic comes out far smaller than
+estimated, at about 13,600 cells against the 19,000 that the estimate left beside the
+registers. Even at N = 40 a bank therefore stays 13% under 22,000 cells, and the whole design
+12% under 193,000. The function is the one specified, with nothing added to reach the estimate
+and nothing removed to stay under it.
 
 Hold threshold
 ^^^^^^^^^^^^^^
@@ -1060,15 +1163,14 @@ The budget of the worst crossing, hub to the row tap of ``u_bank7``, is, as an e
 The return crossing adds the selection of the port's answer among the eight banks' results by
 their flags and the choice of the response register's input (about 100 ps) and stays near
 560 ps. Both leave more than 300 ps of slack in this estimate, so
-one cycle per crossing holds even if the wire costs twice the estimate. The first clock-tree
-trial of the top, before routing, closes E1 to E2 at row 3 with only 6 ps of slack: the timing
-repair drove the 450 um with six ``BUFx2`` repeaters of about 90 ps each, so the wire cost about
-570 ps, twice this estimate, and the row-3 crossing has no margin left until the spine buses get
-stronger repeaters. The first routed top, extracted at SS, meets E1 to E2 by 160 ps and E7 to E8
-by 43 ps. Once the row taps registered each bank's result as it is and the egress took over the
-selection, E7 to E8 missed by 4.4 ps in the rerun. The egress now lands a bypassed hit in a
-register of its own, so the crossing ends at the selection by port, and the row taps register
-each bank's release unmerged. A routed run with these changes is not recorded yet.
+one cycle per crossing holds even if the wire costs twice the estimate. At the first clock-tree
+trial the repair drove the 450 um with six ``BUFx2`` repeaters of about 90 ps each, twice this
+estimate, and E1 to E2 at row 3 kept only 6 ps. Once the row taps registered each bank's result
+as it is, E7 to E8 missed by 4.4 ps, until the egress landed a bypassed hit in a register of its
+own and the row taps registered each bank's release unmerged. In the sign-off run of ``rmc_top``
+at commit 0d5a641, extracted at SS, E1 to E2 at row 3 meets by 194 ps and E7 to E8 by at least
+113 ps (row 2 into the response queue's clock gate). The block's worst path is an input path
+(``rsp0_ready``, +42.1 ps).
 
 About 1,170 signals run up the foot of the spine if the four rows' returns are merged at the hub
 (outbound lanes 112, fills 64, turns, mask and reset 53, returns 744, bank status 176, update
@@ -1122,9 +1224,12 @@ the choice of a free entry and the merge into a group fan out to every entry. Th
 kind. These paths grow with N, and in the first runs they, not the SRAM read, are the bank's
 longest. Before repair the first synthesis at N = 32 missed by 123 ps on the allocation at E6
 (ideal clocks, wires by fan-out). After the first placement, still at N = 32, the worst setup
-path is the release choice, with 59 ps of slack at SS before the clock tree is built. The
-finished bank at N = 40 meets setup by 31 ps at SS and hold by 12.5 ps at FF in sign-off, with a
-clock latency of about 250 ps and 13 ps of skew inside the bank.
+path is the release choice, with 59 ps of slack at SS before the clock tree is built. It stays
+the worst in the finished bank at N = 40, which meets setup by 31.1 ps at SS (from the release
+port register to the choice of the candidate group) and hold by 12.5 ps at FF in the sign-off
+run of ``rmc_bank`` at commit 0d5a641, with a clock insertion of 245 ps and 34.5 ps of skew
+inside the bank. In the same run the SRAM read to E5 meets by 108 ps, an estimate that rests on
+the typical-only SRAM model.
 
 Top port budgets
 ^^^^^^^^^^^^^^^^
@@ -1221,15 +1326,15 @@ from its output register to its pin. In ``shift`` a bank chain enters and leaves
 through a register of the top on its side of the spine, so the crossing needs far less than the
 10 ns period, and half of it goes to each side. The minimum input delay of 0 leaves every
 input's hold to the bank, and the minimum output delay says that the row tap needs each output
-held for 20 ps after the edge. The budgets must be closed in all eight placed contexts, the
-mirrored ones included, and they are not closed yet. On the first routed top the result outputs missed their 400 ps at SS,
-because hold repair put up to four buffers behind them, and the row taps' registers see their
-edge 29 to 43 ps after the banks' registers at FF, so the outputs' hold fails too: the tree is
-balanced at SS only. With each result registered as it is in the row tap, one output still
-misses at SS (``u_bank3`` ``rel_valid``, -22.7 ps) and the output hold misses at every bank at FF
-(-2.5 to -21.3 ps). The top's clock stage now holds back the banks' early pins with buffers of
-their own after the tree is built. It first delayed each bank's clock instead, which moved the
-mean clock arrival that the top's port budgets count from, so flat timing then missed
-``tbl_fill_valid`` by 49 ps. With the buffers the budgets pass in all eight places, in both
-modes, at SS and FF. The registered release and bypassed hit that followed are
-not yet through a recorded routed run.
+held for 20 ps after the edge.
+
+The budgets are closed in all eight placed contexts, the mirrored ones included, in both modes
+at SS and FF. Three measures of the top's clock stage got them there, each after a routed run
+that missed. Hold repair had put up to four buffers behind the result outputs, and the row taps'
+registers saw their edge 29 to 43 ps after the banks' registers at FF, because the tree was
+balanced at SS only. The clock stage now holds back the banks' early pins with buffers of their
+own after the tree is built, and it balances each bank against its row taps from each corner's
+own arrival times. A bank whose row taps launch late into its input budget has its clock delayed
+by up to two buffers, and the early bank pins are padded to 20 ps. On the top at commit 0d5a641
+the least margins over the eight banks are +21.7 ps for setup and +4.8 ps for hold. The generated
+table "Bank port budgets" gives every bank's margins.
