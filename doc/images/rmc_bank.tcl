@@ -15,14 +15,15 @@ read_def build/rmc_bank/final.def
 
 # Leave out the supply, signal and clock wires and the fill cells, which would cover the
 # placed cells.
-file mkdir build/doc
+close [file tempfile full_picture rmc_bank.png]
 save_image -width 800 \
   -display_option {Nets/Power false} \
   -display_option {Nets/Ground false} \
   -display_option {Nets/Signal false} \
   -display_option {Nets/Clock false} \
   -display_option {{Instances/Physical/Fill cell} false} \
-  build/doc/rmc_bank_full.png
+  $full_picture
 
-# reduce to eight colours to keep the file small
-exec convert build/doc/rmc_bank_full.png -colors 8 -strip PNG8:doc/images/rmc_bank.png
+# reduce to eight colors to keep the file small
+exec convert $full_picture -colors 8 -strip PNG8:doc/images/rmc_bank.png
+file delete $full_picture
