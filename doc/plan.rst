@@ -191,7 +191,7 @@ when some bank shows a releasable request for it (``rel_pending[p]``) and its re
 room for every turn for that port still in flight. The dispatch alternates between the eligible
 ports and goes round robin over the banks pending for the chosen port, and the bank then
 releases only a request for that port. Releases for one port therefore never block the other's,
-except within one page: the requests of one group leave in acceptance order across both ports,
+except within one page. The requests of one group leave in acceptance order across both ports,
 so a group whose oldest waiting request is for a port held not ready waits, with its later
 requests for the other port.
 
@@ -203,7 +203,7 @@ withhold one request of its port, which frees that port's response cycle 7 cycle
 count restarts, so under a stream of hits one slot in every 16 cycles goes to the releases and
 no release starves.
 
-Within one class the egress is first in, first out: hits leave in the order in which they
+Within one class the egress is first in, first out. Hits leave in the order in which they
 arrived at E8, and releases in the order in which they entered the release queue.
 
 Bank partition interface
@@ -453,7 +453,7 @@ invalidate-all can still complete from every state, and that no state deadlocks.
 that the bank sent must find its group waiting, which is the message that no other state
 expects. The pipeline model also checks that no lookup merges into a closed group. The message
 model also checks acceptance and release order within a page and that the answers of a page
-never go back in version. In the pipeline that last check does not hold and is not made: before
+never go back in version. In the pipeline that last check does not hold and is not made. Before
 an update's ``upd_done``, a release can read the updated entry register one edge before a hit
 that read the SRAM ahead of the update's write leaves with the older entry, which the plan
 allows because both leave before the update counts as applied.
@@ -621,10 +621,10 @@ pulse must be long enough for each of the following.
    * - Handshakes at the request, table, update and response ports
      - 1: the registered readies and valids reset on the first edge, and the pin gating covers the edges before it.
 
-The longest need is 3 cycles, or a pin low for 4 cycles. 8 cycles leave a margin of 4 for
-a reset source whose low time is not an exact number of cycles. Nothing can reach a bank before
-it leaves reset: the first fill or update that the ports can accept after the hub leaves reset
-reaches a bank's input registers four cycles later, two cycles after the bank itself left
+The longest need is 3 cycles, or a pin low for 4 cycles. 8 cycles leave a margin of 4 for a
+reset source whose low time is not an exact number of cycles. Nothing can reach a bank before it
+leaves reset, because the first fill or update that the ports can accept after the hub leaves
+reset reaches a bank's input registers four cycles later, two cycles after the bank itself left
 reset.
 
 For the register domain, a pin low for 4 ``reg_clk`` cycles gives a pulse of at least 3. The
@@ -657,18 +657,18 @@ clocks run at 10 ns in phase, so no lock-up latches are needed.
      - ``scan_in[19]``, ``scan_out[19]``
 
 The chains are stitched in the layout after the first global placement, by location, and each
-starts and ends at the flops nearest its pins. A bank's 5,519 registers form chains of 2,760
-and 2,759. Each bank chain has one register of the top at each end, placed on the bank's own
-side of the spine three fifths of the way from the scan pins (at the north end of the hub's west
-edge) to the bank's row, so both legs of the long path between the pins and the bank fit their
+starts and ends at the flops nearest its pins. A bank's 5,519 registers form chains of 2,760 and
+2,759. Each bank chain has one register of the top at each end, placed on the bank's own side of
+the spine three fifths of the way from the scan pins (at the north end of the hub's west edge)
+to the bank's row, so both legs of the long path between the pins and the bank fit their
 budgets, and the chain is 2,762 or 2,761 long at the top's pins. The top's 6,735 core-clock scan
 registers are dealt out over three chains of 2,245, near the length of the bank chains, along a
 serpentine from the hub up the spine and back, and the register domain's 86 form chain 19. The
 scan shift check passes through all 20 chains of the routed netlists at commit 0d5a641. Every
-scan output is
-gated with ``scan_en`` in the layout, so it reads 0 in ``func``. ``test_mode`` bypasses the reset
-synchronizers, so the tester drives the resets directly, and the clock gates take ``scan_en``
-on their SE input, so every gated register shifts. The SRAM contents are not scanned.
+scan output is gated with ``scan_en`` in the layout, so it reads 0 in ``func``. ``test_mode``
+bypasses the reset synchronizers, so the tester drives the resets directly, and the clock gates
+take ``scan_en`` on their SE input, so every gated register shifts. The SRAM contents are not
+scanned.
 
 Verification
 ------------
@@ -915,10 +915,10 @@ from it, against about 580 um and a detour across the hub from a root on the lef
 balanced tree to the deepest register of ``u_bank7`` was estimated at about 450 ps of
 insertion: about 200 ps for 480 um of repeated M7 trunk at SS and 250 ps inside the bank, as the
 bank's own tree measured at its first layout (13 ps of skew inside the bank). The first
-clock-tree trials of the top, before routing, give more: ``clk`` reaches the banks' clock pins at
+clock-tree trials of the top, before routing, gave more. ``clk`` reached the banks' clock pins at
 344 to 368 ps, the banks' registers 247 to 342 ps later, and the top's registers at 618 to
-648 ps, where they wait for the banks. The tree builds each clock alone, so ``reg_clk`` is padded
-at its root with 12 buffers until its mean arrival (622 to 624 ps) meets that of ``clk``. Budgets
+648 ps, where they waited for the banks. The tree builds each clock alone, so ``reg_clk`` is
+padded at its root with buffers until its mean arrival meets that of ``clk``. Budgets
 count from the mean arrival, so the insertion itself costs no budget, but the skew between row 3
 and the hub falls on the spine crossings and is counted there.
 
@@ -1062,7 +1062,7 @@ Response credits and queue
 ^^^^^^^^^^^^^^^^^^^^^^^^^^
 
 A credit taken at E1 returns, for a hit, when the hit leaves the response register at E9, and
-the dispatch can use it again two cycles later: a round trip of 10 cycles. One lookup per cycle
+the dispatch can use it again two cycles later, a round trip of 10 cycles. One lookup per cycle
 on a port therefore needs 10 credits. The 16 credits match the 16 entries of the response
 queue, so a hit never finds the queue full, and the 6 beyond the round trip let a port absorb
 6 cycles of ``rspN_ready`` low before the dispatch stops taking its requests.
@@ -1071,8 +1071,8 @@ Release queue and turns in flight
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
 
 A release turn goes from the dispatch's grant register to the row tap, the bank's input
-register and the bank's release register, back to the row tap and into the release queue: a
-round trip of 5 cycles, during which up to 5 turns are in flight. Each turn is for one port, so
+register and the bank's release register, back to the row tap and into the release queue, a
+round trip of 5 cycles during which up to 5 turns are in flight. Each turn is for one port, so
 the dispatch holds 8 release credits for each port, one per entry of its queue. A turn takes one,
 and it comes back when the release leaves the queue or when the turn returns empty. With 8
 entries against a round trip of 5, the lane still gives one release per cycle while the ports
@@ -1106,11 +1106,11 @@ The bank's utilization is its cell and SRAM area over its area, as the sign-off 
 placer count it. At N = 40 the first synthesis gives 3,081 um² of standard cells, and the four
 SRAMs take 2,809 um² (16.72 x 42 um each), so at the specification's 54% the bank needs
 10,908 um². The bank is 390 rows of 0.27 um (105.3 um) high, which keeps its pins' edge at the
-trial height, and 103.572 um (1,918 sites) wide: 103.572 x 105.3 um at 54.0%. The trial bank of
+trial height, and 103.572 um (1,918 sites) wide, so 103.572 x 105.3 um at 54.0%. The trial bank of
 114 x 105 um used before synthesis left room for 22,000 cells at an area per cell that the
 synthesis did not reach (about 0.16 um² per cell at N = 40).
 
-The outline is now frozen. The bank's synthesis in the flow gives 19,102 cells (5,519
+The outline was fixed at RTL freeze. The bank's synthesis in the flow gives 19,102 cells (5,519
 registers) and 3,045.8 um² of cells, 53.7% in that outline. The finished bank, with its port
 buffers, clock tree and hold cells, fills 62%.
 
@@ -1274,7 +1274,7 @@ Bank port budgets
 ^^^^^^^^^^^^^^^^^
 
 Every bank pin is registered on both sides, in the row tap and at the bank's pins, so the bank's
-budgets come from the short crossing between the row tap in the spine and the bank's pin: at
+budgets come from the short crossing between the row tap in the spine and the bank's pin, at
 most about 70 um of wire with one repeater. The delays below count from the mean clock arrival
 at the bank's registers, as the top's balanced tree delivers it.
 
@@ -1337,4 +1337,6 @@ own after the tree is built, and it balances each bank against its row taps from
 own arrival times. A bank whose row taps launch late into its input budget has its clock delayed
 by up to two buffers, and the early bank pins are padded to 20 ps. On the top at commit 0d5a641
 the least margins over the eight banks are +21.7 ps for setup and +4.8 ps for hold. The generated
-table "Bank port budgets" gives every bank's margins.
+table "Bank port budgets" gives every bank's margins. It counts them against the bank's sign-off
+limits, which give 2.5 ns in ``shift`` and 0 as the output minimum where the constraints above
+give 5 ns and -20 ps.
