@@ -338,9 +338,9 @@ into it. ``tbl_req_valid`` and ``tbl_req_addr`` come from registers and hold unt
 taken. You must answer every read exactly once with a fill whose check field holds the read's
 page, and you may hold ``tbl_req_ready`` low for any time. ``tbl_fill_ready`` comes from a
 register and is 0 in the cycle after every fill that it takes, so the port takes at most one
-fill every two cycles. A fill whose page has no open read (a fill sent twice, for example) is dropped and
-counted in ``FILL_DROP_COUNT``. A fill is taken as the answer to the open read of its page,
-whichever read it was sent for.
+fill every two cycles. A fill whose page has no open read (a fill sent twice, for example) is
+dropped and counted in ``FILL_DROP_COUNT``. A fill is taken as the answer to the open read of its
+page, whichever read it was sent for.
 
 Update port
 -----------
