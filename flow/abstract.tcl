@@ -34,7 +34,67 @@ read_sdc $::env(VIEW_SDC)
 write_timing_model -library_name $::env(DESIGN_TOP)_$corner $folder/$::env(DESIGN_TOP)_$corner.lib
 stage_log "wrote the $corner timing view of $stage"
 
+# rectangles that tile a rectilinear outline, one band between each pair of corner heights
+proc outline_rects {points} {
+  set heights [lsort -integer -unique [lmap point $points {lindex $point 1}]]
+  set count [llength $points]
+  set rects {}
+  foreach bottom [lrange $heights 0 end-1] top [lrange $heights 1 end] {
+    set middle [expr {($bottom + $top) / 2.0}]
+    set crossings {}
+    for {set index 0} {$index < $count} {incr index} {
+      lassign [lindex $points $index] x0 y0
+      lassign [lindex $points [expr {($index + 1) % $count}]] x1 y1
+      if {$x0 == $x1 && min($y0, $y1) < $middle && max($y0, $y1) > $middle} {
+        lappend crossings $x0
+      }
+    }
+    foreach {left right} [lsort -integer $crossings] {
+      lappend rects [list $left $bottom $right $top]
+    }
+  }
+  return $rects
+}
+
 if {$corner eq "SS"} {
-  write_abstract_lef -bloat_occupied_layers $folder/$::env(DESIGN_TOP).lef
+  set lef $folder/$::env(DESIGN_TOP).lef
+  write_abstract_lef -bloat_occupied_layers $lef
   stage_log "wrote the abstract"
+
+  # The abstract obstructs the bounding box on every layer. Where the die is not a rectangle
+  # (the top's L), cut each of those obstructions down to the die's outline, so that the
+  # notch stays free for the chip. The kit's technology has no OVERLAP layer to carry it.
+  set block [ord::get_db_block]
+  set rects [outline_rects [[$block getDieAreaPolygon] getPoints]]
+  if {[llength $rects] > 1} {
+    set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+    set die [$block getDieArea]
+    set width [expr {double([$die xMax]) / $dbu}]
+    set height [expr {double([$die yMax]) / $dbu}]
+    set replacement ""
+    foreach rect $rects {
+      append replacement [format "     RECT  %.3f %.3f %.3f %.3f ;\n" {*}[lmap value $rect {expr {double($value) / $dbu}}]]
+    }
+    set file [open $lef]
+    set text [read $file]
+    close $file
+    set cut 0
+    set lines {}
+    foreach line [split $text "\n"] {
+      if {[regexp {^\s*RECT\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s*;} $line -> x0 y0 x1 y1]
+          && $x0 <= 0.001 && $y0 <= 0.001 && $x1 >= $width - 0.001 && $y1 >= $height - 0.001} {
+        lappend lines [string trimright $replacement "\n"]
+        incr cut
+      } else {
+        lappend lines $line
+      }
+    }
+    if {$cut == 0} {
+      error "no obstruction of the abstract covers the die's bounding box"
+    }
+    set file [open $lef w]
+    puts -nonewline $file [join $lines "\n"]
+    close $file
+    stage_log "cut $cut obstructions of the abstract to the die's outline"
+  }
 }

@@ -13,10 +13,9 @@ signoff:
 HANDOFF_BUILD ?= $(BUILD)
 HANDOFF ?= $(HANDOFF_BUILD)/handoff
 
-# The top's abstract has its bounding box with every layer obstructed over the notch, and no
-# OVERLAP, which the kit's technology LEF does not declare. Both checks stand as open items
-# until the abstract gives the L.
-HANDOFF_OPEN ?= lef-overlap lef-notch
+# The top's abstract gives the L by its obstructions, which leave the notch free. It has no
+# OVERLAP, since the kit's technology LEF declares no such layer, so that check stays open.
+HANDOFF_OPEN ?= lef-overlap
 
 .PHONY: handoff
 handoff:
