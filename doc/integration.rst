@@ -33,12 +33,11 @@ Outline and keep-out
      - lower-left corner of the bounding box
 
 The layout holds no cell, pin, wire or supply strap of the block in the notch on any layer, so
-you can place the retry buffer there and route it on every layer. The block's LEF does not show
-this. It gives the bounding box as its size, has no overlap polygon and obstructs the whole
-bounding box on every layer, the notch included. Until the LEF carries the L as an overlap
-polygon, cut the notch out of the block's obstructions in your own copy of the abstract. An
-overlap polygon also needs an ``OVERLAP`` layer in your technology LEF, which ASAP7's LEF leaves
-commented out.
+you can place the retry buffer there and route it on every layer. The block's LEF gives the
+bounding box as its size and the L by its obstructions, which cover the L on every layer and
+leave the notch free. It has no overlap polygon, because ASAP7's technology LEF declares no
+``OVERLAP`` layer. If your placer needs one, add that layer to your technology LEF and the L
+above as the block's overlap.
 
 Pins
 ----
@@ -449,8 +448,8 @@ Layers
    * - M8, M9
      - supply only, with ``VDD`` and ``VSS`` pins on M9
 
-The block uses every layer up to M9 over its L, so do not route over it. The layout leaves the
-notch free on every layer, which the LEF does not yet show (see "Outline and keep-out").
+The block uses every layer up to M9 over its L, so do not route over it. The layout and the
+LEF leave the notch free on every layer.
 
 Hand-off views
 --------------
@@ -466,7 +465,7 @@ manifest of their sizes, checksums, commit and sign-off verdicts.
    * - GDS
      - The assembled layout of ``rmc_top`` with the eight banks merged, and the bank's own GDS. ASAP7 has no layout for ``fakeram_256x64``, so its 32 instances are empty cells that you fill from your SRAM library.
    * - LEF
-     - The abstracts of ``rmc_top`` and ``rmc_bank``: size, pins and obstructions. The top's obstructions cover its whole bounding box, as "Outline and keep-out" explains.
+     - The abstracts of ``rmc_top`` and ``rmc_bank``: size, pins and obstructions. The top's obstructions cover its L and leave the notch free, as "Outline and keep-out" explains.
    * - Liberty, one per corner
      - Timing views of both levels at SS, TT and FF, written from the routed levels without input driving cells, so you add your own drivers
    * - Netlist
