@@ -186,3 +186,47 @@ cause, fix and report lines.
      - 0
      - 4,923.2
      - rmc_top-signoff
+   * - rmc_top
+     - reset pins bounded by their own domains
+     - 8baa6c2 (flow d058e98)
+     - sign-off
+     - +50.5
+     - 0
+     - +9.2
+     - 0
+     - 0
+     - 4,981.8
+     - rmc_top-closure
+   * - rmc_top
+     - bank balance per corner, bank clocks delayed, pins padded to 20 ps
+     - 8baa6c2 (flow 0d5a641)
+     - GDS
+     - +44.2
+     - 0
+     - +11.7
+     - 0
+     - 0
+     - not read
+     - rmc_top-closure
+   * - rmc_bank
+     - whole sign-off, SIGNOFF PASS, outline goal
+     - 2f83ce1 (flow 0d5a641)
+     - sign-off
+     - +31.1
+     - 0
+     - +12.5
+     - 0
+     - 0
+     - 3,889
+     - rmc_top-closure
+   * - rmc_top
+     - whole sign-off, SIGNOFF PASS
+     - 8baa6c2 (flow 0d5a641)
+     - sign-off
+     - +42.1
+     - 0
+     - +10.7
+     - 0
+     - 0
+     - 4,940.0
+     - rmc_top-closure
