@@ -109,8 +109,8 @@ following points are not covered by it or rest on estimates.
 * The SRAM model ``fakeram_256x64`` has a typical view only and no layout in ASAP7. Every timing
   and power figure that involves the SRAMs is an estimate, and the 32 SRAM instances are empty
   cells in the GDS, to be filled from your SRAM library.
-* The top's LEF gives the bounding box and obstructs it whole on every layer, the notch
-  included, because it has no overlap polygon. The layout itself leaves the notch free.
+* The top's LEF gives the L by its obstructions and leaves the notch free, but has no overlap
+  polygon, because ASAP7's technology LEF declares no ``OVERLAP`` layer.
 * An AXI4-Lite write whose handshake comes at the first ``reg_clk`` edge after ``rst_n`` falls
   can be dropped without a write response, because the block and your master sample the fall
   apart. RTL simulation cannot show it. The interface specification (Karakol-RMC interface,
