@@ -2500,8 +2500,114 @@ module rmc_tb;
     expect_marks_hit(first, mark_next, 1'b1, "lookups after the held port");
     poll_on = 1'b0;
     check_counters("after held port", 0, drops);
+
+    check_update_ways();
+    check_update_turns(drops);
+    check_high_chain();
+    check_counters("after the way, turn and chain checks", 0, drops);
     clear_counters();
     check_counters("after clear", 0, 0);
+  endtask
+
+  // Fill four pages into an empty set of each bank, so that they take ways
+  // 0 to 3 in order, then update all four: every way must take its update.
+  task automatic check_update_ways();
+    note("updates of pages in each of the four ways");
+    for (int bank = 0; bank < 8; bank++) begin
+      bit [28:0] four [$];
+      int first;
+      four.delete();
+      for (int way = 0; way < 4; way++) begin
+        four.push_back(fresh_page(bank, 200 + bank));
+        send(way % 2, four[way]);
+        wait_quiet(1000, "four pages into an empty set");
+        wait_cycles(20);
+        if (find_way(bank, 200 + bank, four[way]) != way) begin
+          fail($sformatf("bank %0d: page filled into a set with ways %0d to 3 empty took way %0d", bank, way,
+                         find_way(bank, 200 + bank, four[way])));
+        end
+      end
+      foreach (four[way]) begin
+        push_update(four[way]);
+      end
+      wait_quiet(1000, "updates of the four ways");
+      wait_updates_applied(2000, "updates of the four ways");
+      first = mark_next + 1;
+      foreach (four[way]) begin
+        send(way % 2, four[way], new_mark());
+      end
+      wait_quiet(1000, "lookups after updates of the four ways");
+      expect_marks_hit(first, mark_next, 1'b1, "lookups after updates of the four ways");
+    end
+  endtask
+
+  // Fills and updates waiting together in a bank take turns. Fill a set and
+  // a fifth page X, so that the next four victims are the ways after X's and
+  // then X's own. Let four fills into the set arrive back to back and hand
+  // an update of X in after the first: it must be served before the fourth
+  // fill replaces X, so it is applied and not dropped.
+  task automatic check_update_turns(input longint drops);
+    note("an update between four fills of its bank");
+    for (int bank = 0; bank < 8; bank++) begin
+      bit [28:0] pages [$];
+      bit [28:0] page;
+      pages.delete();
+      for (int index = 0; index < 9; index++) begin
+        pages.push_back(fresh_page(bank, 210 + bank));
+      end
+      for (int index = 0; index < 5; index++) begin
+        send(0, pages[index]);
+        wait_quiet(1000, "five pages into one set");
+      end
+      page = pages[4];
+      wait_cycles(20);
+      if (find_way(bank, 210 + bank, page) < 0) begin
+        fail($sformatf("bank %0d: fifth page of a set not written", bank));
+      end
+      fill_hold = 1'b1;
+      for (int index = 5; index < 9; index++) begin
+        send(index % 2, pages[index]);
+      end
+      for (int index = 5; index < 9; index++) begin
+        wait_read(pages[index], 500, "reads of four pages");
+      end
+      fill_hold = 1'b0;
+      wait_fill(pages[5], 200, "first of four fills");
+      push_update(page);
+      wait_quiet(1000, "an update between four fills");
+      wait_updates_applied(2000, "an update between four fills");
+      expect_register(REG_UPD_DROP_COUNT, 32'(drops), "UPD_DROP_COUNT after an update between four fills");
+    end
+  endtask
+
+  // Park thirty misses in a bank, then three requests for one page, which
+  // take entries 30 to 32 and link in that order. All three must be
+  // released once the fills come.
+  task automatic check_high_chain();
+    note("three requests of one page in parked entries 30 to 32");
+    for (int bank = 0; bank < 8; bank++) begin
+      bit [28:0] parked [$];
+      bit [28:0] page;
+      int first;
+      parked.delete();
+      fill_hold = 1'b1;
+      for (int index = 0; index < 30; index++) begin
+        parked.push_back(fresh_page(bank, random_below(256)));
+        send(1, parked[index]);
+      end
+      foreach (parked[index]) begin
+        wait_read(parked[index], 500, "reads of thirty parked misses");
+      end
+      page = fresh_page(bank, random_below(256));
+      first = mark_next + 1;
+      for (int index = 0; index < 3; index++) begin
+        send(0, page, new_mark());
+      end
+      wait_read(page, 500, "read of the page in entries 30 to 32");
+      fill_hold = 1'b0;
+      wait_quiet(2000, "releases from entries 30 to 32");
+      expect_marks_hit(first, mark_next, 1'b0, "three requests in entries 30 to 32");
+    end
   endtask
 
   // measure the hit latency of every bank with no contention
