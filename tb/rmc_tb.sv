@@ -2501,6 +2501,11 @@ module rmc_tb;
     poll_on = 1'b0;
     check_counters("after held port", 0, drops);
 
+    // stop a failing run here, since each check below would wait out its limits
+    if (errors > 0) begin
+      note("stopping after the errors above");
+      return;
+    end
     check_update_ways();
     check_update_turns(drops);
     check_high_chain();
