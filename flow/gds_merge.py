@@ -59,6 +59,6 @@ for index in list(main.each_top_cell()):
         main.delete_cell_rec(index)
 
 writer = db.SaveLayoutOptions()
-writer.write_timestamps = False
+writer.gds2_write_timestamps = False
 main.write(os.environ["MERGE_GDS"], writer)
 print(f"wrote {os.environ['MERGE_GDS']}")
