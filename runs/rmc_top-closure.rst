@@ -112,6 +112,16 @@ hang. The run at 0d5a641 reads::
     mutants all pass 100 % (at least 85), 30 of 30 caught (0 others proved equivalent, 1 set aside)
     mutants control pass 95 % (at least 70), 19 of 20 caught (1 others proved equivalent)
 
+At the bank (bench instance ``u_bank7``), three more checks in ``+test=update_burst`` answer
+survivors 18 (an update of a page in way 2 that wrote no way), 99 (a merge that relinked a
+request that was not the tail) and 103 (updates held until the fill queue emptied). A run of
+the bank's mutation check alone at 213f6df caught 30 of 30 (1 set aside) and 16 of 20 control
+mutants. Of the four control survivors, 101 (way 3's SRAM enable when the way is disabled
+between its probe and its write) leaves the stray word to the way's sweep before any lookup can
+read it, and 104 (``e5_lookup`` without reset) differs only in the first cycle of a reset that
+the plan requires to last at least three. Both are argued unobservable at the ports, not proved.
+105 and 108 are not analysed.
+
 Not run or not closed
 ---------------------
 
