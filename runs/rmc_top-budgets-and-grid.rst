@@ -77,7 +77,7 @@ dropped 5.2% on VDD and 5.9% on VSS, against 2.0%. The drop was already 15 to 20
 the bumps, so the M8 and M9 straps were the bottleneck. At a pitch of 5.4 um for each net (1.6
 um wide, as before) the same bumps give 1.55% and 1.68%. With each bump taken as a 16 um pad,
 which joins the three straps of its net under it at three points each, the drop is 0.82% and
-0.97% (a trial configuration in build/topflow/, not committed).
+0.97% (a trial configuration of the bump sources that was not committed).
 
 Results
 -------
