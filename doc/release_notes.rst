@@ -4,10 +4,14 @@ Karakol-RMC 1.0 release notes
 Karakol-RMC 1.0 is the first release of the hot-page remap cache of the tiered
 memory-expansion controller. It is one hard block, ``rmc_top``, with eight placed copies of the
 bank partition ``rmc_bank`` and 32 SRAMs, built in ASAP7 for a 1.125 GHz core clock and a
-562.5 MHz register clock. The release is commit of this release of the repository. Both levels
-pass the sign-off command whole, and the figures below come from its runs of ``rmc_bank`` and
-``rmc_top`` at commit 0d5a641 and from the project's own checks on the same layouts. The RTL,
-constraints and flow of the release are those of that commit.
+562.5 MHz register clock. The release was signed off at commit 41fa1c3: ``make signoff`` from a
+clean checkout of it gave SIGNOFF PASS at both levels with every own check passing, and
+``signoff run --release`` then passed at both levels. The commits after it change documents and
+records only. The figures below come from the sign-off runs of ``rmc_bank`` and ``rmc_top`` at
+commit 0d5a641 and from the project's own checks on the same layouts. The clean checkout of
+41fa1c3 rebuilt both levels to the same DEF and reproduced them. Between the two commits the
+testbench gained checks, the top's abstract was cut to the L and the GDS writer dropped its
+timestamps.
 
 Contents
 --------
@@ -43,7 +47,7 @@ Contents
      - ``runs/``
      - The table of runs and a record of each run that decided something
 
-The hand-off views are built from commit of this release with ``make handoff``. The integration
+The hand-off views are built with ``make handoff`` from a clean build of 41fa1c3 or a later commit of the release. The integration
 notes (Karakol-RMC integration notes) give the outline, pins, clocks, resets, supply, scan
 chains and the hit latency of each bank, and the table "Bank port budgets" gives the margins of
 each bank in its placed context.
@@ -97,8 +101,8 @@ Measured figures
      - Pass on the RTL and the routed netlist
      - ``make check-fourstate`` at 0d5a641
    * - Testbench coverage and mutants
-     - Top: 99.84% of lines and 99.76% of branches, 30 of 30 mutants and 19 of 20 control mutants killed. Bank: 99.59% and 99.41%, 29 of 30 and 14 of 20.
-     - Sign-off runs at 0d5a641
+     - Top: 99.84% of lines and 99.76% of branches, 30 of 30 mutants and 19 of 20 control mutants killed. Bank: 99.59% and 99.41%, 30 of 30 and 16 of 20.
+     - Sign-off runs at 0d5a641 (top) and 41fa1c3 (bank mutants)
 
 Limits of this release
 ----------------------
@@ -122,8 +126,9 @@ following points are not covered by it or rest on estimates.
   the bank), and markers of rules that stock blocks also break are not judged.
 * Equivalence was proved with ``scan_en`` at 0 only. The scan path is covered by the scan shift
   check instead.
-* The surviving control mutant at the top is argued equivalent, not proved. The bank's
-  surviving mutants (one of 30, and 6 of 20 control mutants) are listed in its sign-off report.
+* The surviving control mutant at the top is argued equivalent, not proved. Of the bank's four
+  surviving control mutants, two are argued unobservable at the ports and two are not analysed
+  (``runs/rmc_top-closure.rst``).
 * The two Murphi models run outside CI and leave out the other banks and sets, the way mask,
   traffic that never stops, the response slots, credits and release turns, and the update
   port's sequence numbers.

@@ -230,3 +230,14 @@ cause, fix and report lines.
      - 0
      - 4,940.0
      - rmc_top-closure
+   * - both
+     - make signoff from a clean checkout, then the release runs: SIGNOFF PASS at both levels
+     - 8baa6c2 (41fa1c3)
+     - release
+     - +42.1 (top), +31.1 (bank)
+     - 0
+     - +10.7 (top), +12.5 (bank)
+     - 0
+     - 0
+     - 4,940.0 (top), 3,889 (bank)
+     - release-1.0
