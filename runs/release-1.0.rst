@@ -84,5 +84,9 @@ The latency run in the top's release run gives every bank the same hit latency::
 What the runs leave out: the sign-off command's DRC reads a sample of the windows (265 of 1,325
 at the top), ASAP7's SRAM has a typical view and no layout, the top's LEF has no overlap polygon
 (``make handoff`` lists it as open), and four of the bank's twenty control mutants survive
-(``rmc_top-closure``). ``make handoff`` was run on the main build at 0d5a641 with the abstract of
-68bb25e, not in the clone.
+(``rmc_top-closure``). ``make handoff`` in the same clone then collected the 18 views with their
+manifest against the release runs::
+
+    handoff: sign-off of rmc_bank: PASS; of its 26 inputs, 0 layout or build files and 0 others changed since
+    handoff: sign-off of rmc_top: PASS; of its 31 inputs, 0 layout or build files and 0 others changed since
+    handoff: OPEN, 1 open items: 18 views and MANIFEST.txt in build/handoff
