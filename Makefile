@@ -17,6 +17,7 @@ help:
 # physical flow for both levels
 -include flow/flow.mk
 -include flow/rmc_top/top.mk
+-include flow/rmc_top/eco.mk
 
 # protocol models
 -include model/murphi/model.mk
