@@ -51,3 +51,16 @@ $(ECO_BUILD)/synth.v: $(ECO_BUILD)/synth.stamp
 	@cd $(ROOT) && env $(rmc_top_eco.SYNTH_ENV) $(SYNTH) > $(ECO_BUILD)/logs/synth.log 2>&1 \
 	  || (tail -20 $(ECO_BUILD)/logs/synth.log; exit 1)
 	@grep -h "$(SYNTH_SUMMARY)" $(ECO_BUILD)/logs/synth.log || true
+
+# The bank and the frozen top, rebuilt from the 1.0 sources, must equal the release 1.0 build
+# byte for byte: the bank's netlists, layout and views, and the top's database that the ECO
+# starts from.
+RELEASE_SUMS := eco/release-1.0.sha256
+.PHONY: check-release-base
+check-release-base: rmc_bank-gds rmc_bank-abstract rmc_top-gds
+	@grep -v '^#' $(RELEASE_SUMS) > $(BUILD)/release-1.0.sha256
+	@set -o pipefail; cd $(BUILD) && if sha256sum -c release-1.0.sha256 | sed 's/^/check-release-base: /'; then \
+	  echo "PASS check-release-base: $$(grep -c . release-1.0.sha256) files equal the release 1.0 build"; \
+	else \
+	  echo "FAIL check-release-base: the build differs from release 1.0"; exit 1; \
+	fi
