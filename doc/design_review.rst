@@ -149,3 +149,73 @@ Rules settled with these fixes
   it is enabled later.
 * A reset of one domain issues no command in the other, because commands are detected on the
   rising edge of a level that a reset only lowers.
+
+Review of the change for release 1.1
+------------------------------------
+
+Release 1.1 changes how the register port behaves across a core reset. In release 1.0 the raw
+``rst_n`` pin gated ``axi_awready`` and ``axi_wready`` (the fix of R9), while ``rmc_regs`` decided
+whether it had taken a write from its ungated ready register and the synchronized core reset. When
+``rst_n`` fell shortly before a ``reg_clk`` edge, the master could see a write handshake that the
+block dropped with no response, and then wait for a response that never came. The change takes every
+AXI4-Lite output from a register of the register domain, with no path from ``rst_n``, and answers a
+write that the core did not apply with SLVERR. It was reviewed like the plan, against the
+requirements, by working cases through it. Edges are ``clk`` rising edges, and ``reg_clk`` edges
+fall on the even ones.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C1
+     - The register domain reads synchronizer stage 2 and the core takes its reset from stage 3. ``rst_n`` falls after edge 10, stage 2 is still 0 when sampled at edge 12, so ``wr_ready_q`` loads 1. The core's registers take the reset at edge 14, where the register domain first sees stage 2 at 1, but ``axi_awready`` is the ready loaded at 12 and a write completes at 14 while the core is in reset.
+     - serious
+     - The register domain reads ``rst_notice`` from stage 2, and the core's ``rst`` is taken from stages 2 to 4 of the same chain. The register domain then sees the reset two ``clk`` edges before the core takes it, at a ``reg_clk`` edge strictly before.
+     - ``+test=reset_core`` (``rst_n`` falling at several phases of a ``reg_clk`` period around a write, no write handshake at an edge at which the core is in reset)
+   * - C2
+     - With the core's reset taken from stage 4 on release too, ``rst_n`` rises before edge j with ``upd_valid`` high, ``upd_ready`` loads 1 at j + 4 and the first handshake comes at j + 5 or j + 6 instead of the fourth edge. The release checks of the testbench and the minimum lengths of the plan no longer hold.
+     - serious
+     - Only the assertion of the core's reset moves later. Its release, and the first handshake of each core port after the rise, stay as in release 1.0. The minimum length of ``rst_n`` is derived again and stays 8 ``clk`` cycles.
+     - The release checks of ``+test=reset_core`` and ``+test=reset_both``, unchanged and passing, and both resets at their minimum lengths in ``+test=reset_both``
+   * - C3
+     - The functional constraints of release 1.0 bound ``rst_n`` to the write readies at 1,778 ps. Removing that line from the one functional constraint file makes the rebuild of release 1.0 time the path at 889 ps (about -100 ps at SS), so the base of the ECO no longer rebuilds as signed off. Keeping it leaves an exception that matches no path in the ECO's netlist, which sign-off's exception check fails.
+     - serious
+     - The base is rebuilt from the frozen sources of release 1.0, its constraints included, and the ECO's sign-off reads constraints of its own (plan, "Release 1.1 ECO").
+     - ``make check-release-base`` (the bank and the rebuilt top equal to the release 1.0 database) and the ECO's sign-off run of ``rmc_top``
+   * - C4
+     - With ``test_mode`` at 1 both synchronizers are bypassed, so the core takes the reset at the edge at which the register domain first sees it, and a write can complete at that edge. A rule that the write readies are low whenever the core is in reset fails there.
+     - minor
+     - The rule is stated for ``func`` only. The interface specification says what test mode does: every handshake still gets one response, OKAY when the core took the write and SLVERR when it did not.
+     - ``+test=reset_core``
+   * - C5
+     - ``reg_rst_n`` falls with a write response pending. The response is dropped, so "one response for every handshake" cannot hold across a register-domain reset.
+     - minor
+     - The rule holds while ``reg_rst_n`` is high. The master is reset with ``reg_rst_n``, as in AXI, and a write that meets its fall may or may not be applied.
+     - ``+test=reset_reg``, ``+test=reset_both``
+   * - C6
+     - Three checks of the release 1.0 testbench contradict the change: write readies low from the fall of ``rst_n``, responses always OKAY, and every write taken after the fall applied.
+     - minor
+     - The three checks are written again from the new specification, not dropped.
+     - ``+test=reset_core``
+   * - C7
+     - The reason "AXI4-Lite responses are always OKAY" in the sign-off configuration, and the same statement in the interface specification, become false.
+     - minor
+     - The interface specification gives OKAY and SLVERR. The ECO's sign-off configuration states its own reason.
+     - The ECO's sign-off run of ``rmc_top``
+   * - C8
+     - A write answered OKAY just before a core reset reads back as its reset value, so OKAY seems not to mean that the write took effect.
+     - minor
+     - OKAY means that the core applied the write, and the specification says that a core reset that follows returns the register to its reset value.
+     - ``+test=reset_core``
+
+The review found no fault in the plan's account of the release 1.0 hazard in both directions, the
+new ``clk`` to ``reg_clk`` path (889 ps, as the reset-to-ready path before it), the ``reg_rst_n``
+bound of 1,778 ps, ``reg_rst_n`` alone, both resets in either order of release, command edge
+detection across a core reset, reads and pending responses, the banks' reset through the row
+taps, scan shift, or the limit of twelve testbench runs, because the new cases fit an existing
+reset run.

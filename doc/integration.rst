@@ -8,10 +8,13 @@ runs its core at 1.125 GHz. Ports and registers are defined in the interface spe
 (Karakol-RMC interface). These notes give what you need to place, connect, clock, reset, power
 and test the block.
 
-Every measured figure below comes from the sign-off runs of ``rmc_top`` and ``rmc_bank`` at
-commit 0d5a641, both SIGNOFF PASS, or from the project's own checks on the same layouts, unless
-the text names another run. The SRAM model (``fakeram_256x64``) has a typical view only, so
-every timing and power figure that involves the SRAMs is an estimate.
+Every measured figure below comes from the sign-off runs of release 1.0, ``rmc_top`` and
+``rmc_bank`` at commit 0d5a641, both SIGNOFF PASS, or from the project's own checks on the same
+layouts, unless the text names another run. Release 1.1 changes only how the register port behaves
+across a core reset, by an ECO on the routed top (Karakol-RMC design plan, section "Release 1.1
+ECO"). The bank is the same, and the figures of the top are those of release 1.0. The SRAM model
+(``fakeram_256x64``) has a typical view only, so every timing and power figure that involves the
+SRAMs is an estimate.
 
 Outline and keep-out
 --------------------
@@ -191,18 +194,26 @@ the block has issued and drops every request and update in flight. The table sid
 reads that it has not answered and send no fill for them after ``rst_n`` rises, because the
 block would take such a fill as the answer to a new read of the same page.
 
-While a reset pin is low, the port readies and valids of its domain are held at 0 through
-logic from the pin. In ``func`` each pin's paths, into its synchronizer and out to the outputs
-that it gates, are bounded by one period of its own domain's clock: 889 ps for ``rst_n`` and
-1,778 ps for ``reg_rst_n`` and for ``rst_n`` to ``axi_awready`` and ``axi_wready``. Each bound
-includes the port's output budget, so as long as your side of every port stays within its
-budget, no handshake completes at the second edge of the port's clock after the pin falls or
-later. The interface specification (Karakol-RMC interface, "Reset pin timing") gives the time
-within which each gated output falls at the pin, and the case of an AXI4-Lite write that meets
-the fall of ``rst_n``. On the signed-off layout the tightest of these paths is ``rst_n`` to
-``upd_ready``, with 67 ps to spare at SS, and the AXI4-Lite outputs have 563 ps or more. After
-``rst_n`` rises the block writes its cache invalid (256 cycles) and keeps the request ports
-closed until that is done and software has set ``CTRL.ENABLE``.
+While ``rst_n`` is low, the readies and valids of the core ports are held at 0 through logic
+from the pin, and while ``reg_rst_n`` is low those of AXI4-Lite. In ``func`` each pin's paths,
+into its synchronizer and out to the outputs that it gates, are bounded by one period of its own
+domain's clock, 889 ps for ``rst_n`` and 1,778 ps for ``reg_rst_n``. Each bound includes the
+port's output budget, so as long as your side of every port stays within its budget, no
+handshake completes on these ports at the second edge of the port's clock after the pin falls
+or later. The interface specification (Karakol-RMC interface, "Reset pin timing") gives the
+time within which each gated output falls at the pin. On the signed-off layout of release 1.0
+the tightest of these paths is ``rst_n`` to ``upd_ready``, with 67 ps to spare at SS, and the
+AXI4-Lite outputs have 665 ps. After ``rst_n`` rises the block writes its cache invalid
+(256 cycles) and keeps the request ports closed until that is done and software has set
+``CTRL.ENABLE``.
+
+``rst_n`` reaches no AXI4-Lite output, because your AXI4-Lite master is reset with ``reg_rst_n``
+only. Across a core reset the register port keeps its write readies low at every ``reg_clk`` edge at
+which the core is in reset, answers a write that the core did not apply with SLVERR, and goes on
+serving reads and write responses (Karakol-RMC interface, "AXI4-Lite across a core reset"). Your
+master gets exactly one response for every handshake that it sees while ``reg_rst_n`` is high. After
+a core reset you load the configuration again in any case, so a write answered SLVERR needs no other
+handling.
 
 In ``test_mode`` the reset pins act on the registers directly, without their synchronizers. In
 ``shift`` they are timed as ordinary inputs against their own clocks, with the shift budget.

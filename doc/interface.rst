@@ -46,12 +46,14 @@ Reset behaviour:
 
 * While ``rst_n`` is low, ``req0_ready``, ``req1_ready``, ``tbl_fill_ready``, ``upd_ready``,
   ``rsp0_valid``, ``rsp1_valid`` and ``tbl_req_valid`` are held at 0 through logic from the
-  pin. ``axi_awready`` and ``axi_wready`` are also held at 0 while ``rst_n`` is low, and stay 0
-  until the core has left reset.
+  pin.
 * While ``reg_rst_n`` is low, every AXI4-Lite ready and valid output is held at 0 through logic
   from the pin.
-* No handshake completes at the second edge of the port's clock after the pin falls, or at any
-  later edge while the pin is low (see "Reset pin timing" below).
+* On these outputs no handshake completes at the second edge of the port's clock after the pin
+  falls, or at any later edge while the pin is low (see "Reset pin timing" below).
+* ``rst_n`` reaches no AXI4-Lite output. The register port takes no write while the core is in
+  reset, and it goes on serving reads and write responses (see "AXI4-Lite across a core reset"
+  below).
 * A core reset cancels every outstanding table read. The table side must be reset together
   with the core and must drop reads that it has not answered.
 * After ``rst_n`` rises, every bank writes its 256 sets invalid (256 cycles). The request
@@ -74,10 +76,6 @@ The following rules complete the list above.
   entry older than an applied update. A fill for a page with no open read, including a late fill
   of a cancelled read, is dropped and counted in ``FILL_DROP_COUNT``. A fill never answers
   another page.
-* An AXI4-Lite write whose handshake completed before ``rst_n`` fell gets its write response.
-  Whether the core applied it or not, the core reset returns the configuration to its reset
-  values, and the write is never applied after the reset.
-* AXI4-Lite reads are served while the core is in reset and return the core's reset values.
 * Data outputs (``rspN_data``, ``tbl_req_addr``, ``axi_rdata``) are undefined while their
   ``valid`` is 0, after a reset in particular. Every ``valid`` and ``ready`` output is defined
   from the first edge of the reset on.
@@ -119,23 +117,71 @@ once, so no handshake completes at the first edge either.
      - ``tbl_req_valid``, ``tbl_fill_ready``
      - 444 ps
      - second ``clk`` edge after the fall
-   * - ``rst_n``
-     - ``axi_awready``, ``axi_wready``
-     - 888 ps
-     - second ``reg_clk`` edge after the fall
    * - ``reg_rst_n``
      - ``axi_awready``, ``axi_wready``, ``axi_bvalid``, ``axi_arready``, ``axi_rvalid``
      - 888 ps
      - second ``reg_clk`` edge after the fall
 
 A handshake at the first edge after ``rst_n`` falls on a core port is lost with the rest of the
-core's traffic, and the side across that port is reset with the core. An AXI4-Lite write is the
-exception, because the block decides whether to keep it from its synchronized core reset while
-your master decides from the gated readies. A write whose handshake comes at the first
-``reg_clk`` edge after ``rst_n`` falls can therefore be seen by your master and dropped by the
-block with no write response. Over a very short outside path the master can also miss a
-handshake for a write that the block answers. Issue no AXI4-Lite write across the fall of
-``rst_n``, or assert ``reg_rst_n`` with it, if your master cannot recover from either case.
+core's traffic, and the side across that port is reset with the core.
+
+AXI4-Lite across a core reset
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+Every AXI4-Lite ready and valid output comes from a register of the register domain and is
+gated by ``reg_rst_n`` only, so the handshakes that you see at the pins are the ones that the
+block records. While ``reg_rst_n`` is high, every write handshake gets exactly one write
+response and every read handshake exactly one read response, and no response comes without a
+handshake. This holds at every phase of the fall and of the rise of ``rst_n`` against
+``reg_clk``.
+
+In ``func`` the register domain sees a core reset two ``clk`` edges before the core's registers
+take it. The write readies are therefore 0 at every ``reg_clk`` edge at which the core's
+registers are in reset, and the port takes no write while the logic behind it is in reset.
+Reads are never refused. The table counts edges from the fall of ``rst_n``, at the block's port
+registers as in "Reset pin timing". The figure in parentheses applies when the first
+synchronizer stage misses the fall.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Event after the fall of ``rst_n``
+     - Edge
+   * - The core's registers take the reset
+     - fifth ``clk`` edge (sixth)
+   * - A write handshake can still complete
+     - up to the second ``reg_clk`` edge (third)
+   * - No write handshake completes
+     - from the third ``reg_clk`` edge (fourth) while ``rst_n`` is low
+   * - A read returns the value from before the reset
+     - address handshake up to the fifth ``clk`` edge
+   * - A read returns the value from before the reset or the reset value
+     - address handshake at the sixth ``clk`` edge
+   * - A read returns the reset value
+     - address handshake from the seventh ``clk`` edge
+
+In ``func`` a write response is OKAY when the core has applied the write and SLVERR when it has not.
+A write whose handshake completes before ``rst_n`` falls is applied and answered OKAY, and the core
+reset that follows returns the register to its reset value. A write whose handshake completes after
+the fall is answered SLVERR and is never applied, except that one at the first ``reg_clk`` edge
+after the fall can be applied and answered OKAY when the first synchronizer stage misses the fall. A
+response that is pending when ``rst_n`` falls is still given. Because you load the configuration
+again after every core reset (see "Start-up"), a write answered SLVERR needs no other handling.
+
+A read returns the register's value at the ``reg_clk`` edge of its address handshake, with an
+OKAY response. ``ID`` reads its constant throughout.
+
+Only the assertion of the core reset is held back. After ``rst_n`` rises, the core's registers
+leave reset and the write readies open at the edges given above for the first handshake after a
+reset.
+
+With ``test_mode`` at 1 both synchronizers are bypassed, so the core's registers take the reset
+at the same edge at which the register domain sees it. The write readies can then be 1 at an
+edge at which the core is in reset, and the edges in the table do not apply. Every handshake
+still gets exactly one response. A write is answered OKAY when the core took it before its
+reset and SLVERR when it did not. A write that the core took at the edge before its reset is
+answered OKAY although the reset can keep it from reaching its register. In either case the
+register holds its reset value after the reset.
 
 Request ports
 -------------
@@ -436,8 +482,10 @@ AXI4-Lite
 ---------
 
 The register port is an AXI4-Lite slave on ``reg_clk`` with 12-bit addresses and 32-bit data.
-Responses are always OKAY. Unmapped addresses read 0 and ignore writes. Byte strobes apply to
-every writable register.
+Read responses are always OKAY. A write response (``axi_bresp``) is OKAY (``00``) when the write
+has been applied and SLVERR (``10``) when it has not, which happens only across a core reset
+(see "AXI4-Lite across a core reset"). Unmapped addresses read 0 and ignore writes, with an OKAY
+response. Byte strobes apply to every writable register.
 
 .. list-table::
    :header-rows: 1
@@ -464,7 +512,9 @@ every writable register.
 A write is taken when address and data are both valid. ``axi_awready`` and ``axi_wready`` rise
 together for one cycle, one ``reg_clk`` cycle after both valids, so you may raise either valid
 first and must keep both until the handshake. One write is handled at a time. Its response
-follows once the core has applied it, a few core cycles later. One read is handled at a time.
+follows once the core has applied it, so an OKAY can be taken at the third ``reg_clk`` edge
+after the write handshake at the earliest, and an SLVERR at the second. One read is handled at
+a time.
 ``axi_arready`` rises one cycle after ``axi_arvalid``, and the data, sampled from the core at
 the address handshake, follows in the next cycle. Address bits 1:0 are ignored.
 
@@ -562,7 +612,7 @@ Registers
 
 Configuration registers (``CTRL.ENABLE``, ``TABLE_BASE``, ``WAY_MASK``) and counters are
 held in the core domain and reset by ``rst_n`` only. Reads return the core's copy. A write
-is applied in the core before its write response.
+answered OKAY is applied in the core before its write response.
 
 Start-up
 ^^^^^^^^

@@ -489,13 +489,21 @@ update port's unit bench, with the answer flow delayed by 0 to 3 cycles, and by
 Resets
 ------
 
-``rmc_reset_sync`` synchronizes both assertion and release of each reset into its clock (two
-stages), so every register sees a clock-aligned synchronous reset. The raw reset pin gates
-only its domain's ``ready`` and ``valid`` outputs at the ports, through logic, so that the
-ports close within one period of the pin's fall, before the synchronized reset arrives.
-``test_mode`` bypasses the synchronizers. The core reset reaches the banks through one register
-in each row tap, so all banks leave reset together. ``rmc_clock_gate`` forces its enable during
-reset.
+``rmc_reset_sync`` synchronizes both assertion and release of each reset into its clock, so
+every register sees a clock-aligned synchronous reset. The register domain's instance
+``u_reg_reset`` has two stages. The core's instance ``u_core_reset`` has four (``LEAD`` = 2).
+Its second stage drives ``rst_notice``, which the register domain reads, and the core's reset
+``rst`` is the AND of stages 2, 3 and 4. In ``func`` the core's registers therefore take the
+reset two ``clk`` edges after ``rst_notice`` rises and leave it when stage 2 falls, as a
+two-stage synchronizer would. ``test_mode`` bypasses the synchronizers, so ``rst_notice`` and
+``rst`` then both follow the pin. ``rst_notice`` crosses into the register domain as a level on
+a synchronous ``clk`` to ``reg_clk`` path of one ``clk`` period.
+
+``rst_n`` gates the ready and valid outputs of the core ports and ``reg_rst_n`` those of
+AXI4-Lite, through logic, so that the ports close within one period of the pin's fall, before
+the synchronized reset arrives. ``rst_n`` reaches no AXI4-Lite output. The core reset reaches
+the banks through one register in each row tap, so all banks leave reset together.
+``rmc_clock_gate`` forces its enable during reset.
 
 ASAP7's scan flops have no asynchronous reset, so registers reset synchronously. Every register
 that holds state (valid bits, pointers, counts, credits, state machines, configuration) is
@@ -511,10 +519,8 @@ Reset pin timing
 In ``func`` each reset pin is bounded by one period of its own domain's clock, from the pin into
 its synchronizer and out to every port output that it gates. The bound ignores clock latency,
 because the pin belongs to no clock edge, and the pins have no hold check, because they assert
-asynchronously. ``rst_n`` also gates ``axi_awready`` and ``axi_wready``, since the core takes no
-write while it is in reset. Those two outputs belong to the register domain and take its period,
-as every AXI4-Lite output does. A gated output's bound includes its port's output budget, so the
-path inside the block must be shorter by that budget.
+asynchronously. A gated output's bound includes its port's output budget, so the path inside the
+block must be shorter by that budget.
 
 .. list-table::
    :header-rows: 1
@@ -543,12 +549,6 @@ path inside the block must be shorter by that budget.
      - 445 ps
      - 444 ps
      - 175 ps
-   * - ``rst_n``
-     - ``axi_awready``, ``axi_wready``
-     - 1,778 ps
-     - 890 ps
-     - 888 ps
-     - 563 ps
    * - ``reg_rst_n``
      - ``axi_awready``, ``axi_wready``, ``axi_bvalid``, ``axi_arready``, ``axi_rvalid``
      - 1,778 ps
@@ -559,24 +559,60 @@ path inside the block must be shorter by that budget.
 A gated output therefore reaches the register on the far side of its port, the outside delay
 included, within one period of its clock after the pin falls. The first edge of that clock after
 the fall may or may not see the output low, and no handshake completes at the second edge or at
-any later edge while the pin is low. Three or four edges after the fall the registers take the
-synchronized reset, so the registered readies and valids keep the ports closed after the pin
-rises until the registers leave reset. The slack is that of the worst output of each row in the
-sign-off run of ``rmc_top`` at commit 0d5a641. ``upd_ready`` has the least, because its path runs
-from the west edge of the hub up the spine to the north end.
+any later edge while the pin is low. The core's registers take the synchronized reset at the
+fifth or sixth ``clk`` edge after the fall and the register domain's at the third or fourth
+``reg_clk`` edge, so the registered readies and valids keep the ports closed after the pin rises
+until the registers leave reset. The slack is that of the worst output of each row in the
+sign-off run of release 1.0 (``rmc_top`` at commit 0d5a641). ``upd_ready`` has the least,
+because its path runs from the west edge of the hub up the spine to the north end.
 
 In ``shift`` the synchronizers are bypassed and the tester drives both pins in step with its
 clocks, so each pin is timed as an ordinary input against its own clock with the shift budget
 of 2.5 ns, and no bound applies.
 
-The core decides whether to keep an AXI4-Lite write from its synchronized reset, one ``reg_clk``
-edge after the write handshake, while the master decides from the gated ``axi_awready`` and
-``axi_wready`` that it sees. The two sample the fall of ``rst_n`` apart. Within one ``reg_clk``
-period of the fall they can disagree: the master can see a handshake that the block then drops
-with no write response, or, over a very short outside path, see none for a write that the block
-answers. Every other gated port faces a side that is reset with the core, so a handshake in that
-window is lost with the rest of the traffic. In RTL simulation the gating takes no time and the
-two always agree.
+AXI4-Lite writes across a core reset
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The master of the register port is reset with ``reg_rst_n`` only, so it must see every write
+handshake that the block records, and it must get a response for each. The write readies
+``axi_awready`` and ``axi_wready`` are the register ``wr_ready_q`` gated by ``reg_rst_n``, and
+every other AXI4-Lite output comes from a register in the same way, so the block and the master
+see the same handshakes at the same edges.
+
+``wr_ready_q`` loads 0 at every ``reg_clk`` edge at which ``rst_notice`` is high. A registered
+ready shows at an edge what it loaded one ``reg_clk`` edge earlier, which is why the register
+domain must see the core reset two ``clk`` edges ahead of the core. If the core's registers are
+in reset at a ``reg_clk`` edge E, stage 4 is high at E. It holds what stage 2 was at edge E - 2,
+which is also a ``reg_clk`` edge, and ``wr_ready_q`` loaded 0 there, so the readies are 0 at E.
+All stages are one chain, so the order holds whichever way the first stage resolves.
+
+A write handshake at ``reg_clk`` edge E sets ``wr_held_q``, and the register domain decides at
+edge E + 2.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``rst_notice`` at E + 2
+     - What follows
+     - Response
+   * - high
+     - No request goes to the core.
+     - SLVERR, ``bvalid_q`` set at E + 2
+   * - low
+     - ``cmd_req_q`` rises. The core takes the request at ``clk`` edge E + 3 (``cmd_seen_q`` and the decoded write registers), and the configuration register loads at E + 4.
+     - OKAY, ``bvalid_q`` set at E + 4
+
+When ``rst_notice`` is low at E + 2, stage 3 at E + 3 and stage 4 at E + 4 hold that same low
+value, so the core cannot be in reset at either edge and a request that has been issued is always
+applied. A core reset that comes later returns the register to its reset value. ``axi_bresp`` is
+``{slverr_q, 0}``, and a request that ``rst_notice`` withdraws before the core has acknowledged
+it is answered SLVERR. That can happen only in ``test_mode``, where ``rst_notice`` has no lead
+over ``rst``, so the readies-low rule holds in ``func`` only.
+
+Read data is sampled from the core's registers at the ``reg_clk`` edge of the address handshake,
+and reads are never refused. The edges at which a write can still complete and a read returns the
+old or the reset value are listed in the interface specification (Karakol-RMC interface, section
+"AXI4-Lite across a core reset").
 
 What each reset does
 ^^^^^^^^^^^^^^^^^^^^
@@ -589,7 +625,7 @@ What each reset does
      - Keeps running
    * - ``rst_n`` alone
      - Every core register: skid buffers, dispatch, credits, row taps, egresses, table and update ports, parked entries and groups, the core's configuration (``CTRL.ENABLE``, ``TABLE_BASE``, ``WAY_MASK`` return to 0), counters, ``PERR_LOG`` and ``UPD_SEQ``. Requests, table reads, fills and updates in flight are lost. After release every bank sweeps its 256 sets (the SRAMs have no reset) and the request ports stay closed until the sweep is done and software sets ``CTRL.ENABLE``.
-     - The register domain. AXI4-Lite reads go on and return the core's copy. Writes are not taken while the core is in reset.
+     - The register domain. AXI4-Lite reads go on and return the core's copy. Writes are not taken while the core is in reset, and a write that the register domain holds when it sees the reset is answered SLVERR.
    * - ``reg_rst_n`` alone
      - The AXI4-Lite channels and the write request to the core. A write in progress may or may not be applied.
      - The core on its loaded configuration, with traffic, counters and the parity log. No command is issued by the reset, because the core detects a command on the rising edge of the request level and a reset only lowers it.
@@ -601,31 +637,40 @@ Minimum lengths
 ^^^^^^^^^^^^^^^
 
 The minimum lengths are 8 ``clk`` cycles for ``rst_n`` and 4 ``reg_clk`` cycles (8 ``clk``
-cycles) for ``reg_rst_n``. A pin held low for L cycles of its clock gives a synchronized pulse
-of at least L - 1 cycles, because the first stage can miss one edge at each end. The core's
-pulse must be long enough for each of the following.
+cycles) for ``reg_rst_n``. A pin held low for L cycles of its clock gives stage 2 of its
+synchronizer a pulse of at least L - 1 cycles, because the first stage can miss one edge at each
+end. In the core, stages 3 and 4 hold back the assertion by two cycles but not the release, so
+``rst_notice`` lasts at least L - 1 cycles and ``rst`` at least L - 3. Each pulse must be long
+enough for the following.
 
 .. list-table::
    :header-rows: 1
 
    * - What the core reset must clear
-     - Cycles of ``clk`` needed in the synchronized pulse
-   * - Two synchronizer stages
-     - They delay the pulse by two cycles and keep its length, so they add only the one lost edge counted above.
+     - Pulse
+     - Cycles of ``clk`` needed
+     - ``rst_n`` low for
    * - Row tap reset register and bank ``rst`` input register
+     - ``rst``
      - 3: the banks enter reset two cycles after the hub, and every bank output register must hold its reset value before the row taps leave reset, so that no tap captures bank state from before the reset.
-   * - The core's reset level as seen by the register domain
-     - 2: it must meet a ``reg_clk`` edge, so that the register domain holds its write readies low and drops a write request that meets the reset.
+     - 6
+   * - Write readies and the decision on a held write
+     - ``rst_notice``
+     - 4: it must meet two ``reg_clk`` edges, the one at which ``wr_ready_q`` loads 0 and the next, at which a write taken at the first of the two is answered SLVERR. A write decided after the notice has fallen again would be applied after the reset.
+     - 5
    * - Clock gates
+     - ``rst``
      - 1: the enable is forced during reset, so gated registers take the reset on the same edge as the others.
+     - 4
    * - Handshakes at the request, table, update and response ports
-     - 1: the registered readies and valids reset on the first edge, and the pin gating covers the edges before it.
+     - ``rst``
+     - The pin gating holds these ports closed until their registered readies and valids take the reset, at the fifth or sixth ``clk`` edge after the fall, so the pin must still be low at the sixth edge.
+     - 6
 
-The longest need is 3 cycles, or a pin low for 4 cycles. 8 cycles leave a margin of 4 for a
-reset source whose low time is not an exact number of cycles. Nothing can reach a bank before it
-leaves reset, because the first fill or update that the ports can accept after the hub leaves
-reset reaches a bank's input registers four cycles later, two cycles after the bank itself left
-reset.
+The longest need is a pin low for 6 cycles. 8 cycles leave a margin of 2 for a reset source whose
+low time is not an exact number of cycles. Nothing can reach a bank before it leaves reset, because
+the first fill or update that the ports can accept after the hub leaves reset reaches a bank's input
+registers four cycles later, two cycles after the bank itself left reset.
 
 For the register domain, a pin low for 4 ``reg_clk`` cycles gives a pulse of at least 3. The
 AXI4-Lite channel registers reset on one edge. The core must see the write request level fall
@@ -947,6 +992,34 @@ is an estimate. The bank's grid drops 0.42% (2.94 mV) against its 1.0%. The top'
 the integration notes and M8 and M9 straps of 1.6 um at a pitch of 5.4 um for each net. At the
 first pitch of 21.6 um the top dropped 5.2% and 5.9%. The two levels together stay within 2.1%
 of the specification's 3%.
+
+Release 1.1 ECO
+---------------
+
+Release 1.1 changes how the register port behaves across a core reset ("AXI4-Lite writes across a
+core reset" above) and is built as a functional ECO on the routed top of release 1.0. The bank
+does not change, and its netlist, layout and views stay those of release 1.0. The RTL,
+testbench, reference model and constraints of release 1.0 stay frozen in ``rtl/``, ``tb/``,
+``model/`` and ``constraints/``, so that make still rebuilds the release 1.0 top in
+``build/rmc_top``. ``make check-release-base`` compares that build, and the bank's, with the
+checksums recorded from the release 1.0 database (``eco/release-1.0.sha256``), so that the ECO
+starts from the database that was signed off.
+
+Every change of the release is a patch in ``eco/``: ``rtl.patch`` for ``rmc_reset_sync``,
+``rmc_regs`` and ``rmc_top``, ``bench.patch`` for the testbench and reference model, and
+``constraints.patch`` for the functional constraints, which drop the bound from ``rst_n`` to
+``axi_awready`` and ``axi_wready`` because that path no longer exists. ``make eco-tree`` applies
+the patches to a copy in ``build/eco``, and the patched RTL is synthesized again with the top's
+settings into ``build/rmc_top_eco``. The ECO script ``flow/eco.tcl`` then changes the routed
+release 1.0 top to match that netlist. It places the new cells (among them ``stage3`` and
+``stage4`` of ``u_core_reset`` and ``slverr_q``) in free sites beside the logic that they join,
+deletes the cells that the change removes, routes only the touched nets again and repairs
+timing on the routed database. The result is written to ``build/rmc_top_eco``.
+
+The sign-off configuration of release 1.1 reads the ECO's database and netlist, the patched RTL
+and constraints in ``build/eco``, and the same limits as release 1.0. It freezes the rest of the
+top against the release 1.0 database and gives the reason for every exception. The equivalence
+check compares the ECO's netlist with the resynthesized RTL.
 
 Sizes and margins
 -----------------
