@@ -181,7 +181,7 @@ fall on the even ones.
      - With the core's reset taken from stage 4 on release too, ``rst_n`` rises before edge j with ``upd_valid`` high, ``upd_ready`` loads 1 at j + 4 and the first handshake comes at j + 5 or j + 6 instead of the fourth edge. The release checks of the testbench and the minimum lengths of the plan no longer hold.
      - serious
      - Only the assertion of the core's reset moves later. Its release, and the first handshake of each core port after the rise, stay as in release 1.0. The minimum length of ``rst_n`` is derived again and stays 8 ``clk`` cycles.
-     - The release checks of ``+test=reset_core`` and ``+test=reset_both``, unchanged and passing, and both resets at their minimum lengths in ``+test=reset_both``
+     - The release checks of ``+test=reset_core`` and ``+test=reset_both``, kept from release 1.0, with the resets at their minimum lengths
    * - C3
      - The functional constraints of release 1.0 bound ``rst_n`` to the write readies at 1,778 ps. Removing that line from the one functional constraint file makes the rebuild of release 1.0 time the path at 889 ps (about -100 ps at SS), so the base of the ECO no longer rebuilds as signed off. Keeping it leaves an exception that matches no path in the ECO's netlist, which sign-off's exception check fails.
      - serious
