@@ -606,8 +606,8 @@ When ``rst_notice`` is low at E + 2, stage 3 at E + 3 and stage 4 at E + 4 hold 
 value, so the core cannot be in reset at either edge and a request that has been issued is always
 applied. A core reset that comes later returns the register to its reset value. ``axi_bresp`` is
 ``{slverr_q, 0}``, and a request that ``rst_notice`` withdraws before the core has acknowledged
-it is answered SLVERR. That can happen only in ``test_mode``, where ``rst_notice`` has no lead
-over ``rst``, so the readies-low rule holds in ``func`` only.
+it is answered SLVERR. That can happen only in ``test_mode``, where ``rst_notice`` and ``rst``
+rise at the same edge, so the readies-low rule holds in ``func`` only.
 
 Read data is sampled from the core's registers at the ``reg_clk`` edge of the address handshake,
 and reads are never refused. The edges at which a write can still complete and a read returns the
