@@ -64,3 +64,82 @@ check-release-base: rmc_bank-gds rmc_bank-abstract rmc_top-gds
 	else \
 	  echo "FAIL check-release-base: the build differs from release 1.0"; exit 1; \
 	fi
+
+# The ECO's points: the registers and output ports whose logic the patch changes or that read
+# the core reset's notice, and the reset synchronizer's cells that the patch adds or rewires.
+# Their fan-in cones are copied from the ECO's netlist into the routed top.
+ECO_POINTS := u_regs.wr_ready_q u_regs.cmd_req_q u_regs.bvalid_q u_regs.slverr_q \
+  u_core_reset.g_lead.stage3 u_core_reset.g_lead.stage4 u_core_reset.g_lead.u_lead_gate \
+  u_core_reset.g_lead.u_notice_merge u_core_reset.u_merge axi_awready axi_wready axi_bresp[1]
+ECO_LEFS := $(CELL_LEFS) $(rmc_top.MACRO_LEFS)
+
+$(ECO_BUILD)/eco_patch.tcl: $(ECO_BUILD)/synth.v $(FLOW_DIR)/eco_patch.py
+	@python3 $(FLOW_DIR)/eco_patch.py $< rmc_top $@ $(ECO_POINTS) -- $(ECO_LEFS)
+
+# New gates are sized until their paths keep the finished 1.0 top's setup slack in the flow's
+# view (44.2 ps), and the ECO's endpoints are padded to the flow's hold margin.
+ECO_SETUP_TARGET := 45
+ECO_HOLD_BUFFER := BUFx2_ASAP7_75t_R
+
+# the ECO on the routed 1.0 top, with both corners loaded, as the finishing stage has them
+rmc_top_eco.ENV = $(subst LEVEL=rmc_top ,LEVEL=rmc_top_eco ,$(subst LEVEL_BUILD=$(rmc_top.BUILD) ,LEVEL_BUILD=$(ECO_BUILD) ,$(subst \
+  SDC_FUNC=$(rmc_top.SDC_FUNC) SDC_SHIFT=$(rmc_top.SDC_SHIFT),SDC_FUNC=$(rmc_top_eco.SDC_FUNC) SDC_SHIFT=$(rmc_top_eco.SDC_SHIFT),$(rmc_top.ENV))))
+ECO_ENV = $(rmc_top_eco.ENV) $(CORNER_ENV) CLOCK_TREE_BUILT=1 FILL_CELLS='$(FILL_CELLS)' $(rmc_top.TREE_ENV) \
+  ECO_BASE=$(rmc_top.BUILD)/final.odb ECO_PATCH=$(ECO_BUILD)/eco_patch.tcl \
+  ECO_SETUP_TARGET=$(ECO_SETUP_TARGET) ECO_HOLD_BUFFER=$(ECO_HOLD_BUFFER)
+
+.PHONY: rmc_top_eco rmc_top_eco-finish
+rmc_top_eco: rmc_top_eco-finish
+rmc_top_eco-finish: $(ECO_BUILD)/final.odb
+$(ECO_BUILD)/final.stamp: $(rmc_top.BUILD)/final.odb $(ECO_BUILD)/eco_patch.tcl FORCE
+	@$(STAMP) $@ "$(ECO_ENV)" $(rmc_top.BUILD)/final.odb $(ECO_BUILD)/eco_patch.tcl $(FLOW_DIR)/eco.tcl \
+	  $(FLOW_COMMON) $(rmc_top_eco.SDC_FUNC) $(rmc_top.TREE_INPUTS)
+$(ECO_BUILD)/final.odb: $(ECO_BUILD)/final.stamp
+	@mkdir -p $(ECO_BUILD)/logs
+	@echo "[rmc_top_eco] eco"
+	@set -o pipefail && cd $(ROOT) && env $(ECO_ENV) $(PNR) -log $(ECO_BUILD)/logs/eco.log \
+	  $(FLOW_DIR)/eco.tcl | $(PROGRESS)
+
+# run a script of your own in the ECO's setting: make rmc_top_eco-run RUN=path/to/script.tcl
+.PHONY: rmc_top_eco-run
+rmc_top_eco-run:
+	@cd $(ROOT) && env $(ECO_ENV) $(PNR) -log $(ECO_BUILD)/logs/run.log $(RUN)
+
+# GDS of the ECO's top
+.PHONY: rmc_top_eco-gds
+gds: rmc_top_eco-gds
+rmc_top_eco-gds: $(ECO_BUILD)/final.gds
+$(ECO_BUILD)/final.gds: $(ECO_BUILD)/final.odb $(FLOW_DIR)/gds_merge.py $(rmc_top.MACRO_GDS)
+	@echo "[rmc_top_eco] GDS merge"
+	@cd $(ROOT) && env $(rmc_top_eco.ENV) CELL_GDS='$(CELL_GDS)' MACRO_GDS='$(rmc_top.MACRO_GDS)' \
+	  GDS_ALLOW_EMPTY='$(rmc_top.GDS_ALLOW_EMPTY)' MERGE_DEF=$(ECO_BUILD)/final.def MERGE_GDS=$@ \
+	  $(KLAYOUT) -b -r $(FLOW_DIR)/gds_merge.py > $(ECO_BUILD)/logs/gds.log 2>&1 \
+	  || (tail -5 $(ECO_BUILD)/logs/gds.log; exit 1)
+	@tail -1 $(ECO_BUILD)/logs/gds.log
+
+# abstract and timing views of the ECO's top, one session a corner, as for every level
+.PHONY: rmc_top_eco-abstract
+rmc_top_eco-abstract: $(foreach corner,SS TT FF,$(ECO_BUILD)/abstract/rmc_top_$(corner).lib)
+$(ECO_BUILD)/abstract/views.sdc: $(rmc_top_eco.SDC_FUNC)
+	@mkdir -p $(@D)
+	@grep -v -e '^set_driving_cell' -e '^set_case_analysis .*scan_en' $< > $@
+$(ECO_BUILD)/abstract/views.stamp: $(ECO_BUILD)/final.odb $(ECO_BUILD)/abstract/views.sdc FORCE
+	@$(STAMP) $@ "$(rmc_top_eco.ENV)" $< $(ECO_BUILD)/abstract/views.sdc $(FLOW_DIR)/abstract.tcl $(FLOW_DIR)/common.tcl
+$(ECO_BUILD)/abstract/rmc_top_%.lib: $(ECO_BUILD)/abstract/views.stamp
+	@set -o pipefail && cd $(ROOT) && env $(rmc_top_eco.ENV) ABSTRACT_STAGE=final VIEW_CORNER=$* \
+	  VIEW_FOLDER=$(ECO_BUILD)/abstract VIEW_LIBS='$(call corner_libs,$*)' VIEW_SDC=$(ECO_BUILD)/abstract/views.sdc \
+	  $(PNR) -log $(ECO_BUILD)/logs/abstract.final.$*.log $(FLOW_DIR)/abstract.tcl | $(PROGRESS)
+
+# floorplan, scan and specification targets of the ECO's top
+.PHONY: rmc_top_eco-check-final
+rmc_top_eco-check-final: $(ECO_BUILD)/final.odb
+	@set -o pipefail && cd $(ROOT) && env $(rmc_top_eco.ENV) CHECK_STAGE=final CHECK_TARGETS=$(rmc_top.DIR)/targets.tcl \
+	  $(PNR) -log $(ECO_BUILD)/logs/check_final.log scripts/check_floorplan.tcl \
+	  | { grep -E '^(PASS|FAIL|  |check_floorplan)|ERROR|^Error' || true; }
+
+# picture of the ECO's top
+$(ECO_BUILD)/final.png: $(ECO_BUILD)/final.odb $(FLOW_DIR)/image.tcl
+	@echo "[rmc_top_eco] picture of final"
+	@cd $(ROOT) && env $(rmc_top_eco.ENV) IMAGE_DEF=$(ECO_BUILD)/final.def IMAGE=$@ QT_QPA_PLATFORM=offscreen \
+	  $(VIEWER) -no_init -no_splash -exit -threads $(THREADS) -log $(ECO_BUILD)/logs/image.final.log \
+	  $(FLOW_DIR)/image.tcl > /dev/null
