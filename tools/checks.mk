@@ -35,7 +35,7 @@ $(DFT_DIR)/cells/lvt.stamp: $(DFT_RVT_CELLS)
 # takes the placed ones
 SCAN_STAGE ?= final
 SCAN_BANK_NETLIST ?= $(BUILD)/rmc_bank/$(SCAN_STAGE).v
-SCAN_TOP_NETLIST ?= $(BUILD)/rmc_top/$(SCAN_STAGE).v
+SCAN_TOP_NETLIST ?= $(BUILD)/rmc_top_eco/final.v
 SCAN_TOP_BANK_NETLIST ?= $(BUILD)/rmc_bank/final.v
 SCAN_BANK_OUT ?= $(DFT_DIR)/scan/rmc_bank
 SCAN_TOP_OUT ?= $(DFT_DIR)/scan/rmc_top
@@ -61,11 +61,11 @@ check-scan: $(DFT_DIR)/cells/lvt.stamp
 	exit $$status
 
 # four-state reset of the top's RTL and of its routed netlist over the banks'
-FOURSTATE_RTL_DIR ?= rtl
+FOURSTATE_RTL_DIR ?= $(BUILD)/eco/rtl
 FOURSTATE_RTL = $(FOURSTATE_RTL_DIR)/rmc_pkg.sv \
   $(filter-out $(FOURSTATE_RTL_DIR)/rmc_pkg.sv,$(sort $(wildcard $(FOURSTATE_RTL_DIR)/*.sv)))
 FOURSTATE_CYCLES ?= 600
-FOURSTATE_TOP_NETLIST ?= $(BUILD)/rmc_top/final.v
+FOURSTATE_TOP_NETLIST ?= $(BUILD)/rmc_top_eco/final.v
 FOURSTATE_BANK_NETLIST ?= $(BUILD)/rmc_bank/final.v
 FOURSTATE_RTL_OUT ?= $(DFT_DIR)/fourstate/rtl
 FOURSTATE_NETLIST_OUT ?= $(DFT_DIR)/fourstate/netlist
