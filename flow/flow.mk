@@ -269,8 +269,8 @@ ci-floorplan: rmc_bank-check-floorplan
 # and of the whole die, and the clock-path slew limit where an SDC sets one.
 SLVT_LIMIT := 0.35
 check-targets: check-die-vt check-clock-slew
-check-die-vt: rmc_bank-check-final rmc_top-check-final
-	@scripts/check_die_vt.sh $(SLVT_LIMIT) $(BUILD)/rmc_top/reports/vt.final.txt rmc_bank
+check-die-vt: rmc_bank-check-final rmc_top_eco-check-final
+	@scripts/check_die_vt.sh $(SLVT_LIMIT) $(BUILD)/rmc_top_eco/reports/vt.final.txt rmc_bank
 
 # No slew measurement of the clock tree is written yet, so a limit on it
 # in any constraint file fails here rather than pass unmeasured.

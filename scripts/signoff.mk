@@ -30,6 +30,6 @@ endif
 # picture of the assembled top for the README: cell rows and SRAMs of every bank, from the merged GDS
 PYTHON ?= $(if $(PYTHON_EXE),$(PYTHON_EXE),python3)
 .PHONY: layout-picture
-layout-picture: $(BUILD)/rmc_top/final.gds scripts/layout_image.py
-	$(PYTHON) scripts/layout_image.py $(BUILD)/rmc_top/final.gds $(PLATFORM_DIR)/lef/fakeram_256x64.lef \
+layout-picture: $(BUILD)/rmc_top_eco/final.gds scripts/layout_image.py
+	$(PYTHON) scripts/layout_image.py $(BUILD)/rmc_top_eco/final.gds $(PLATFORM_DIR)/lef/fakeram_256x64.lef \
 	  doc/images/rmc_top.png 360

@@ -39,8 +39,11 @@ judge() {
 step bank-layout make --no-print-directory rmc_bank-gds rmc_bank-abstract
 step bank-signoff judge signoff/rmc_bank.toml
 
-# top level to GDS over the bank's views, then its sign-off
-step top-layout make --no-print-directory rmc_top-gds
+# the frozen 1.0 top to GDS over the bank's views, both equal to the release 1.0 build
+step release-base make --no-print-directory check-release-base
+
+# the ECO on the routed 1.0 top, then the top's sign-off
+step top-eco make --no-print-directory eco-tree rmc_top_eco-gds rmc_top_eco-abstract
 step top-signoff judge signoff/rmc_top.toml
 
 # own checks of what the sign-off command does not measure
