@@ -1010,16 +1010,22 @@ Every change of the release is a patch in ``eco/``: ``rtl.patch`` for ``rmc_rese
 ``constraints.patch`` for the functional constraints, which drop the bound from ``rst_n`` to
 ``axi_awready`` and ``axi_wready`` because that path no longer exists. ``make eco-tree`` applies
 the patches to a copy in ``build/eco``, and the patched RTL is synthesized again with the top's
-settings into ``build/rmc_top_eco``. The ECO script ``flow/eco.tcl`` then changes the routed
-release 1.0 top to match that netlist. It places the new cells (among them ``stage3`` and
-``stage4`` of ``u_core_reset`` and ``slverr_q``) in free sites beside the logic that they join,
-deletes the cells that the change removes, routes only the touched nets again and repairs
-timing on the routed database. The result is written to ``build/rmc_top_eco``.
+settings into ``build/rmc_top_eco``.
 
-The sign-off configuration of release 1.1 reads the ECO's database and netlist, the patched RTL
-and constraints in ``build/eco``, and the same limits as release 1.0. It freezes the rest of the
-top against the release 1.0 database and gives the reason for every exception. The equivalence
-check compares the ECO's netlist with the resynthesized RTL.
+``flow/eco_patch.py`` takes from that netlist the fan-in cones of the registers and outputs that
+the change touches, and ``flow/eco.tcl`` changes the routed release 1.0 top to match. It finds
+the old cones by query and deletes them, adds the new cells (among them three registers,
+``stage3`` and ``stage4`` of ``u_core_reset`` and ``slverr_q``) and places them beside the logic
+that they join with every other cell locked. It then sizes the new gates for setup, pads hold,
+routes only the touched nets again, extracts and fills. The result is written to
+``build/rmc_top_eco``.
+
+The top's sign-off configuration reads the ECO's database and netlist and the patched RTL and
+constraints in ``build/eco``, with the same limits as release 1.0. It freezes the ports, pins,
+pin order, outline, placement and clock tree against the release 1.0 database. The exceptions
+are the gates of the old cones that the ECO deletes, with their repair buffers, and the three
+registers that it adds to the leaves of the clock tree. The equivalence check compares the
+ECO's netlist with the resynthesized RTL.
 
 Sizes and margins
 -----------------
