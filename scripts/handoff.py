@@ -5,12 +5,15 @@ import argparse
 import gzip
 import hashlib
 import json
+import os
 import re
 import shutil
 import subprocess
 import sys
 import tempfile
 from pathlib import Path
+
+import handoff_sdc
 
 LEVELS = ("rmc_bank", "rmc_top")
 CORNERS = ("SS", "TT", "FF")
@@ -69,11 +72,17 @@ def remap(name, build):
     return Path(name)
 
 
-def views(build):
-    """(source, name in the hand-off, content) of every view"""
+def build_name(path, build):
+    # name a file of the build as stamps and sign-off reports do
+    relative = os.path.relpath(Path(path).resolve(), Path(build).resolve())
+    return str(path) if relative.startswith("..") else f"build/{relative}"
+
+
+def views(folders):
+    """(source, name in the hand-off, content) of every view but the SDCs, which are resolved"""
     items = []
     for level in LEVELS:
-        folder = build / level
+        folder = folders[level]
         if level == "rmc_top":
             gds_text = f"layout of {level} with the {BANK_COUNT} banks merged (sign-off's DRC and LVS read it)"
         else:
@@ -86,9 +95,6 @@ def views(build):
         items.append((folder / "final.v", f"{level}.v", f"routed netlist of {level}"))
         items.append((folder / "final.spef", f"{level}.spef",
                       f"parasitics of {level}, one extraction for SS, TT and FF"))
-        for mode in MODES:
-            items.append((Path("constraints") / f"{level}.{mode}.sdc", f"{level}.{mode}.sdc",
-                          f"constraints of {level} in {mode} mode"))
     return items
 
 
@@ -102,12 +108,12 @@ def read_stamp(path):
     return entries
 
 
-def check_build(build, findings):
+def check_build(build, folders, findings):
     """Every stage's recorded inputs must be the files that are there now, and every output
     must be at least as new as the record of the run that wrote it."""
     stamped = set()
     for level in LEVELS:
-        folder = build / level
+        folder = folders[level]
         records = [(stage, folder / f"{stage}.stamp") for stage in STAGES]
         records.append(("views", folder / "abstract" / "views.stamp"))
         if level == "rmc_bank":
@@ -137,14 +143,14 @@ def check_build(build, findings):
                         ("abstract/placed/views.stamp", f"abstract/placed/{level}.lef")]
         outputs += [("final.odb", "final.gds"), ("final.def", "final.gds")]
         if level == "rmc_top":
-            outputs.append(("../rmc_bank/final.gds", "final.gds"))
+            outputs.append((folders["rmc_bank"] / "final.gds", "final.gds"))
         for source, output in outputs:
             source_path = folder / source
             output_path = folder / output
             if not output_path.is_file() or not source_path.is_file():
                 continue
             if output_path.stat().st_mtime < source_path.stat().st_mtime:
-                if output == "final.gds" and judged_together(build, level):
+                if output == "final.gds" and judged_together(build, folders, level):
                     log(f"{output_path} is older than {source_path.resolve()}, but the sign-off run "
                         f"of {level} read this GDS together with the files that are there now")
                     continue
@@ -152,16 +158,16 @@ def check_build(build, findings):
     return stamped
 
 
-def judged_together(build, level):
+def judged_together(build, folders, level):
     # A stage that is run again can write the same DEF. Its GDS, merged from that DEF and the
     # bank's GDS, still holds where the level's sign-off run read exactly these files together.
     path = build / "signoff" / level / "report.json"
     if not path.is_file():
         return False
     inputs = json.loads(path.read_text()).get("inputs", {})
-    names = [f"build/{level}/final.gds", f"build/{level}/final.def"]
+    names = [build_name(folders[level] / "final.gds", build), build_name(folders[level] / "final.def", build)]
     if level == "rmc_top":
-        names.append("build/rmc_bank/final.gds")
+        names.append(build_name(folders["rmc_bank"] / "final.gds", build))
     for name in names:
         source = remap(name, build)
         if name not in inputs or not source.is_file() or sha256(source) != inputs[name]:
@@ -252,10 +258,10 @@ def parse_lef(path, macro):
     return lef
 
 
-def check_lef(level, build, ports, findings):
+def check_lef(level, folders, ports, findings):
     import klayout.db as db
 
-    path = build / level / "abstract" / f"{level}.lef"
+    path = folders[level] / "abstract" / f"{level}.lef"
     lef = parse_lef(path, level)
     if lef is None:
         findings.fail("lef-pins", f"{path} has no MACRO {level}")
@@ -269,9 +275,9 @@ def check_lef(level, build, ports, findings):
             log(f"{path.name}: a PIN for each of the {len(ports)} port bits of {level}")
 
     # read the outline of the routed level, in microns
-    units, outline = def_outline(build / level / "final.def")
+    units, outline = def_outline(folders[level] / "final.def")
     if not units or not outline:
-        findings.fail("lef-size", f"no DIEAREA in {build / level / 'final.def'}")
+        findings.fail("lef-size", f"no DIEAREA in {folders[level] / 'final.def'}")
         return
     scale = 1.0 / units
     die = db.DPolygon([db.DPoint(x * scale, y * scale) for x, y in outline])
@@ -316,10 +322,10 @@ def check_lef(level, build, ports, findings):
         log(f"{path.name}: no obstruction in the notch")
 
 
-def check_liberty(level, build, ports, reference_voltages, findings):
+def check_liberty(level, folders, ports, reference_voltages, findings):
     before = len(findings.problems) + len(findings.open)
     for corner in CORNERS:
-        path = build / level / "abstract" / f"{level}_{corner}.lib"
+        path = folders[level] / "abstract" / f"{level}_{corner}.lib"
         text = path.read_text()
         library = re.search(r"^library\s*\(\s*\"?([^\")\s]+)", text, re.M)
         if not library or library[1] != f"{level}_{corner}":
@@ -340,8 +346,8 @@ def check_liberty(level, build, ports, reference_voltages, findings):
         log(f"{level}: Liberty at {', '.join(CORNERS)} names its corner and every port bit")
 
 
-def check_netlist(level, build, findings):
-    path = build / level / "final.v"
+def check_netlist(level, folders, findings):
+    path = folders[level] / "final.v"
     text = path.read_text()
     if not re.search(rf"^module {level}\b", text, re.M):
         findings.fail("netlist", f"{path} has no module {level}")
@@ -352,7 +358,7 @@ def check_netlist(level, build, findings):
     else:
         log(f"{path.name}: module {level} with {found} instances of {child}")
 
-    spef = build / level / "final.spef"
+    spef = folders[level] / "final.spef"
     with open(spef) as stream:
         head = stream.read(4096)
     design = re.search(r'^\*DESIGN\s+"([^"]+)"', head, re.M)
@@ -371,14 +377,14 @@ def count_shapes(layout, name, layer):
     return count
 
 
-def check_gds(build, findings):
+def check_gds(folders, findings):
     import klayout.db as db
 
     log("reading both layouts")
     bank = db.Layout()
-    bank.read(str(build / "rmc_bank" / "final.gds"))
+    bank.read(str(folders["rmc_bank"] / "final.gds"))
     top = db.Layout()
-    top.read(str(build / "rmc_top" / "final.gds"))
+    top.read(str(folders["rmc_top"] / "final.gds"))
     empty = set()
     for layout, name in ((bank, "rmc_bank"), (top, "rmc_top")):
         tops = [cell.name for cell in layout.top_cells()]
@@ -503,6 +509,9 @@ def write_manifest(out, items, describe, dirty_inputs, runs, findings, layout, b
     lines.append("")
     lines.append("The kit has one set of extraction rules, so each level's SPEF is one extraction and "
                  "holds for SS, TT and FF alike.")
+    lines.append("The SDCs stand alone. The port budgets that the source constraints take from the mean clock "
+                 "arrival are plain numbers, resolved at each corner from the routed level, as each file's header "
+                 "says. Each SDC was read and timed with these views alone and gave the port slacks of its source.")
     if SRAM in layout["empty"]:
         lines.append(f"{SRAM} has no layout in the kit, so its {BANK_COUNT * SRAMS_PER_BANK} instances are "
                      "empty cells in both GDS files and must be replaced by the memory's own layout.")
@@ -524,14 +533,52 @@ def write_manifest(out, items, describe, dirty_inputs, runs, findings, layout, b
     (out / "MANIFEST.txt").write_text("\n".join(lines) + "\n")
 
 
+def sdc_jobs(folders, sdc_folders, cell_libs, sram_lib, work):
+    """One timing session of each level, mode and corner"""
+    jobs = []
+    for level in LEVELS:
+        for mode in MODES:
+            for corner in CORNERS:
+                if level == "rmc_bank":
+                    macro_libs, view_libs = [str(sram_lib)], []
+                else:
+                    macro_libs = [str(folders["rmc_bank"] / "abstract" / f"rmc_bank_{corner}.lib")]
+                    view_libs = [f"rmc_bank_{corner}.lib"]
+                prefix = work / f"{level}.{mode}.{corner}"
+                job = {"level": level, "mode": mode, "corner": corner, "top": level,
+                       "sdc": str(sdc_folders[level] / f"{level}.{mode}.sdc"),
+                       "netlist": str(folders[level] / "final.v"), "spef": str(folders[level] / "final.spef"),
+                       "libs": cell_libs[corner] + macro_libs,
+                       "kit_libs": cell_libs[corner] + ([str(sram_lib)] if level == "rmc_bank" else []),
+                       "view_libs": view_libs, "view_netlist": f"{level}.v", "view_spef": f"{level}.spef",
+                       "prefix": str(prefix)}
+                Path(f"{prefix}.job.json").write_text(json.dumps(job, indent=1) + "\n")
+                jobs.append(job)
+    return jobs
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--build", required=True, type=Path)
+    parser.add_argument("--top-build", type=Path, help="the top's routed level; default BUILD/rmc_top")
+    parser.add_argument("--top-sdc-dir", type=Path, default=Path("constraints"), help="folder of the top's SDCs")
     parser.add_argument("--out", required=True, type=Path)
+    parser.add_argument("--work", type=Path, help="folder of the SDC sessions; default OUT.work")
     parser.add_argument("--port-libs", required=True, help="Liberty files that the RTL instantiates")
     parser.add_argument("--corner-libs", required=True, help="CORNER=FILE of a cell library at each corner")
+    parser.add_argument("--cell-libs", nargs=2, action="append", required=True, metavar=("CORNER", "FILES"),
+                        help="every cell library of a corner, for the timing sessions")
+    parser.add_argument("--sram-lib", required=True, type=Path)
+    parser.add_argument("--sta", default="sta", help="the timing tool")
+    parser.add_argument("--jobs", type=int, default=4, help="timing sessions at a time, one thread each")
     parser.add_argument("--open", default="", help="checks that stand as open items")
     args = parser.parse_args()
+    folders = {"rmc_bank": args.build / "rmc_bank", "rmc_top": args.top_build or args.build / "rmc_top"}
+    sdc_folders = {"rmc_bank": Path("constraints"), "rmc_top": args.top_sdc_dir}
+    cell_libs = {corner: files.split() for corner, files in args.cell_libs}
+    if sorted(cell_libs) != sorted(CORNERS):
+        log(f"FAIL, cell libraries are given for {' '.join(sorted(cell_libs))}, not for {' '.join(CORNERS)}")
+        return 1
 
     open_items = args.open.split()
     unknown = [item for item in open_items if item not in CONTENT_CHECKS]
@@ -540,11 +587,13 @@ def main():
         return 1
     findings = Findings(open_items)
     build = args.build
-    log(f"collecting the views of {' and '.join(LEVELS)} from {build}")
+    log(f"collecting the views of {' and '.join(LEVELS)} from {folders['rmc_bank']} and {folders['rmc_top']}")
 
-    # check that every view is there
-    items = views(build)
+    # check that every view and every source SDC is there
+    items = views(folders)
+    sources = [Path(sdc_folders[level]) / f"{level}.{mode}.sdc" for level in LEVELS for mode in MODES]
     missing = [str(source) for source, _, _ in items if not source.is_file()]
+    missing += [str(source) for source in sources if not source.is_file()]
     for source in missing:
         findings.fail("missing", f"{source} is missing")
     if missing:
@@ -552,7 +601,7 @@ def main():
         return 1
 
     # check that the build is one consistent run of this checkout
-    stamped = check_build(build, findings)
+    stamped = check_build(build, folders, findings)
     dirty_inputs = local_changes(stamped)
     describe = subprocess.run(["git", "describe", "--always", "--dirty"], capture_output=True,
                               text=True, check=True).stdout.strip()
@@ -561,10 +610,10 @@ def main():
     voltages = corner_voltages(args.corner_libs.split())
     for level in LEVELS:
         ports = rtl_ports(level, args.port_libs.split(), findings)
-        check_lef(level, build, ports, findings)
-        check_liberty(level, build, ports, voltages, findings)
-        check_netlist(level, build, findings)
-    layout = check_gds(build, findings)
+        check_lef(level, folders, ports, findings)
+        check_liberty(level, folders, ports, voltages, findings)
+        check_netlist(level, folders, findings)
+    layout = check_gds(folders, findings)
     runs = check_signoff(build, stamped, findings)
 
     # fail an open item that passes, so that the list stays current
@@ -585,6 +634,26 @@ def main():
         if sha256(staging / name) != sha256(source):
             log(f"FAIL, the copy of {source} differs from it")
             return 1
+
+    # resolve the SDCs, then time each in a session of the copied views alone
+    work = args.work or args.out.with_name(args.out.name + ".work")
+    shutil.rmtree(work, ignore_errors=True)
+    work.mkdir(parents=True)
+    jobs = sdc_jobs(folders, sdc_folders, cell_libs, args.sram_lib, work)
+    log(f"resolving {len(jobs)} SDC sessions, {args.jobs} at a time, in {work}")
+    files, problems = handoff_sdc.write_all(jobs, staging, describe, args.sta, args.jobs)
+    if not problems:
+        problems = handoff_sdc.check_all(files, staging, args.sta, args.jobs)
+    if problems:
+        for problem in problems:
+            log(f"FAIL sdc: {problem}")
+        log(f"FAIL, {len(problems)} SDC problems; {args.out} is left as it was, the trial in {staging}")
+        return 1
+    for name, members in files.items():
+        corners = " ".join(job["corner"] for job in members)
+        job = members[0]
+        items.append((None, name, f"constraints of {job['level']} in {job['mode']} mode at {corners}, "
+                                  "port budgets resolved"))
     write_manifest(staging, items, describe, dirty_inputs, runs, findings, layout, build)
     shutil.rmtree(args.out, ignore_errors=True)
     staging.rename(args.out)

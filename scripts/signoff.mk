@@ -13,19 +13,63 @@ signoff:
 HANDOFF_BUILD ?= $(BUILD)
 HANDOFF ?= $(HANDOFF_BUILD)/handoff
 
+# the top's routed level and the folder of its SDCs, which a later release can move
+HANDOFF_TOP_BUILD ?= $(HANDOFF_BUILD)/rmc_top
+HANDOFF_TOP_SDC ?= constraints
+
 # The top's abstract gives the L by its obstructions, which leave the notch free. It has no
 # OVERLAP, since the kit's technology LEF declares no such layer, so that check stays open.
 HANDOFF_OPEN ?= lef-overlap
 
+# timing tool of the SDC sessions, each on one thread
+STA ?= sta
+
 .PHONY: handoff
 handoff:
 ifeq ($(HANDOFF_BUILD),$(BUILD))
-	@$(MAKE) --no-print-directory -o $(BUILD)/rmc_bank/final.odb -o $(BUILD)/rmc_top/final.odb \
-	  rmc_bank-abstract rmc_top-abstract
+	@$(MAKE) --no-print-directory -o $(BUILD)/rmc_bank/final.odb rmc_bank-abstract
+ifeq ($(HANDOFF_TOP_BUILD),$(BUILD)/rmc_top)
+	@$(MAKE) --no-print-directory -o $(BUILD)/rmc_top/final.odb rmc_top-abstract
 endif
-	@python3 scripts/handoff.py --build $(HANDOFF_BUILD) --out $(HANDOFF) --open '$(HANDOFF_OPEN)' \
+endif
+	@python3 scripts/handoff.py --build $(HANDOFF_BUILD) --top-build $(HANDOFF_TOP_BUILD) \
+	  --top-sdc-dir $(HANDOFF_TOP_SDC) --out $(HANDOFF) --open '$(HANDOFF_OPEN)' \
 	  --port-libs '$(SLOW_LIBS) $(LIB_DIR)/fakeram_256x64.lib' \
-	  --corner-libs 'SS=$(word 1,$(SLOW_LIBS)) TT=$(word 1,$(TYPICAL_LIBS)) FF=$(word 1,$(FAST_LIBS))'
+	  --corner-libs 'SS=$(word 1,$(SLOW_LIBS)) TT=$(word 1,$(TYPICAL_LIBS)) FF=$(word 1,$(FAST_LIBS))' \
+	  --cell-libs SS '$(SLOW_LIBS)' --cell-libs TT '$(TYPICAL_LIBS)' --cell-libs FF '$(FAST_LIBS)' \
+	  --sram-lib $(LIB_DIR)/fakeram_256x64.lib --sta $(STA) --jobs $(THREADS)
+
+# The hand-off's SDC check must pass a delivered SDC and fail each bad copy for the reason
+# given: a failing exit and the quoted text in its log. It reads the sessions of the last
+# make handoff.
+HANDOFF_CASES := $(HANDOFF).cases
+handoff_sdc_check = python3 scripts/handoff_sdc.py $(HANDOFF).work/$(1).job.json --sdc $(2) \
+  --views $(3) --work $(HANDOFF_CASES)/$(4) --sta $(STA) > $(HANDOFF_CASES)/$(4).log 2>&1
+define handoff_sdc_case
+	@echo "case $(4): expecting a failure"
+	@$(call handoff_sdc_check,$(1),$(2),$(3),$(4)); status=$$?; \
+	grep FAIL $(HANDOFF_CASES)/$(4).log | cut -c1-160 | tail -n 3; \
+	if [ $$status -ne 0 ] && grep -q '$(5)' $(HANDOFF_CASES)/$(4).log; then \
+	  echo "case $(4): failed as it should"; \
+	else \
+	  echo "case $(4): NOT CAUGHT (exit $$status, no line '$(5)')"; exit 1; \
+	fi
+endef
+
+.PHONY: handoff-sdc-cases
+handoff-sdc-cases:
+	@rm -rf $(HANDOFF_CASES) && mkdir -p $(HANDOFF_CASES)
+	@echo "case delivered: expecting a pass"
+	@$(call handoff_sdc_check,rmc_bank.func.SS,$(HANDOFF)/rmc_bank.func.SS.sdc,$(HANDOFF),delivered) \
+	  && echo "case delivered: passed as it should" || (tail -n 3 $(HANDOFF_CASES)/delivered.log; exit 1)
+	$(call handoff_sdc_case,rmc_bank.func.SS,constraints/rmc_bank.func.sdc,$(HANDOFF),sourced,does not stand alone)
+	@sed 's/{lkp_valid}/{lkp_vaild}/' $(HANDOFF)/rmc_bank.func.SS.sdc > $(HANDOFF_CASES)/wrong_port.sdc
+	$(call handoff_sdc_case,rmc_bank.func.SS,$(HANDOFF_CASES)/wrong_port.sdc,$(HANDOFF),wrong_port,port .lkp_vaild. not found)
+	@sed '/set_output_delay.*{res_valid}/d' $(HANDOFF)/rmc_bank.func.SS.sdc > $(HANDOFF_CASES)/no_output_delay.sdc
+	$(call handoff_sdc_case,rmc_bank.func.SS,$(HANDOFF_CASES)/no_output_delay.sdc,$(HANDOFF),no_output_delay,unconstrained)
+	@sed '/set_max_delay.*{rst_n}.*-to/d' $(HANDOFF)/rmc_top.func.SS.sdc > $(HANDOFF_CASES)/unmoved_bound.sdc
+	$(call handoff_sdc_case,rmc_top.func.SS,$(HANDOFF_CASES)/unmoved_bound.sdc,$(HANDOFF),unmoved_bound,port slacks differ)
+	$(call handoff_sdc_case,rmc_bank.func.SS,$(HANDOFF)/rmc_bank.func.SS.sdc,$(HANDOFF_CASES),no_views,is missing)
 
 # picture of the assembled top for the README: cell rows and SRAMs of every bank, from the merged GDS
 PYTHON ?= $(if $(PYTHON_EXE),$(PYTHON_EXE),python3)
