@@ -484,7 +484,20 @@ manifest of their sizes, checksums, commit and sign-off verdicts.
    * - SPEF
      - Parasitics of the top and of the bank. ASAP7 has one set of extraction rules, so one file of each level serves every corner.
    * - SDC
-     - Constraints of both levels for ``func`` and ``shift``
+     - Constraints of both levels for ``func`` and ``shift``, one file for each corner (such as ``rmc_top.func.SS.sdc``), each read with no other file
+
+Each SDC gives the port budgets as plain delays against the clock at the port. The source
+constraints count the budgets from the mean clock arrival of the routed tree, so ``make handoff``
+times each level at each corner and adds the clock arrival at the register nearest that mean to
+every input delay (early for ``-min``, late for ``-max``) and takes it from every output delay.
+The reset bounds with ``-ignore_clock_latency`` move by the same amount where they end at such
+an output. The header of each file names that register and its arrivals. Read an SDC with the
+netlist and SPEF of its level and the cell Liberty of its corner, and for ``rmc_top`` the bank's
+Liberty of the same corner. ``make handoff`` checks that each file loads without a warning in
+such a session and gives every port the slack of its source to within 0.01 ps. In ``shift``,
+OpenSTA clocks no register behind a clock gate whose test enable is held at 1, so it leaves
+about 3,400 endpoints of the bank and 3,100 of the top unconstrained with these files as with
+their sources. Sign-off times those paths.
 
 The SRAM timing inside the views rests on the typical-only model of ``fakeram_256x64`` with a
 10% derate, so every SRAM-related figure in them is an estimate.
