@@ -112,6 +112,9 @@ foreach anchor $eco_anchors {
   }
 }
 
+# New registers are scan flops from the start, as the scan swap made every other one.
+set scan_twins [dict create {*}$::env(SCAN_TWINS)]
+
 # create the new points, and find those that the database has
 set added {}
 set touched [dict create]
@@ -122,6 +125,9 @@ foreach point $eco_points {
     set inst [dict get $registers $name]
   }
   if {$inst eq "NULL"} {
+    if {[dict exists $scan_twins $master]} {
+      set master [dict get $scan_twins $master]
+    }
     set inst [odb::dbInst_create $block [$db findMaster $master] $netlist_name]
     lappend added $inst
     if {[regexp {^(DFF|SDF)} $master]} {
@@ -204,6 +210,62 @@ foreach anchor $eco_anchors {
   set net [[[dict get $registers $reference] findITerm CLK] getNet]
   [$inst findITerm CLK] connect $net
   dict set touched [$net getName] 1
+}
+
+# Make each new register a scan flop and put it on its anchor's chain, just after the anchor:
+# it takes the anchor's scan enable and its output as scan input, and hands its own output on
+# to the flop that followed the anchor.
+proc next_scan_input {net} {
+  foreach iterm [$net getITerms] {
+    if {[[$iterm getMTerm] getName] eq "SI"} {
+      return $iterm
+    }
+  }
+  foreach iterm [loads_of $net] {
+    set inst [$iterm getInst]
+    if {[is_buffer $inst]} {
+      set found [next_scan_input [[$inst findITerm Y] getNet]]
+      if {$found ne "NULL"} {
+        return $found
+      }
+    }
+  }
+  return NULL
+}
+
+set chain_tail [dict create]
+set scan_pins {}
+foreach anchor $eco_anchors {
+  lassign $anchor name reference
+  set inst [dict get $registers $name]
+  if {[lsearch $added $inst] < 0} {
+    continue
+  }
+  if {[$inst findITerm SI] eq "NULL"} {
+    error "$name is a [[$inst getMaster] getName], which has no scan twin"
+  }
+  set previous [dict get $registers $reference]
+  if {[dict exists $chain_tail $reference]} {
+    set previous [dict get $chain_tail $reference]
+  }
+  dict set chain_tail $reference $inst
+  set chain_net [[$previous findITerm QN] getNet]
+  set next [next_scan_input $chain_net]
+  if {$next ne "NULL"} {
+    set chain_net [$next getNet]
+  }
+  if {$next eq "NULL"} {
+    error "[$previous getName] drives no scan input, so $name can't follow it"
+  }
+  [$inst findITerm SE] connect [[$previous findITerm SE] getNet]
+  [$inst findITerm SI] connect $chain_net
+  $next disconnect
+  $next connect [[$inst findITerm QN] getNet]
+  foreach net [list $chain_net [[$inst findITerm QN] getNet] [[$inst findITerm SE] getNet]] {
+    dict set touched [$net getName] 1
+  }
+  lappend scan_pins "[$inst getName]/SI" "[[$next getInst] getName]/SI"
+  stage_log "$name follows [$previous getName] on its scan chain"
 }
 
 # Delete the gates that drive nothing any more, back through their cones, and their nets. Only
@@ -357,6 +419,9 @@ foreach sink $eco_sinks {
     lappend endpoints [lindex $sink 1]
   }
 }
+
+# the scan inputs that the new flops take and hand on are endpoints too
+lappend endpoints {*}$scan_pins
 
 # hold targets: the margin at the ECO's endpoints, and no less than before at the clock peers
 set hold_margin $::env(HOLD_MARGIN)
