@@ -26,7 +26,7 @@ Written by scripts/eco_patches.sh from an edited copy; make applies it with patc
      return waiting.num() == 0 && read_open.num() == 0;
    endfunction
  
-+  // follow the core reset synchronizer from the rst_n pin, as sampled at
++  // Follow the core reset synchronizer from the rst_n pin, as sampled at
 +  // each clk edge. The register domain's notice is the pin two edges back,
 +  // and in functional mode the core's registers are in reset at an edge
 +  // once the pin was low two, three and four edges back. Test mode bypasses
@@ -232,13 +232,13 @@ Written by scripts/eco_patches.sh from an edited copy; make applies it with patc
 +    if (!known) begin
 +      return;
 +    end
++    allowed = allowed.unique();
 +    found = 1'b0;
 +    list = "";
 +    foreach (allowed[index]) begin
 +      found = found || data == allowed[index];
 +      list = {list, $sformatf(" %08h", allowed[index])};
 +    end
-+    allowed = allowed.unique();
 +    if (!found) begin
 +      fail($sformatf("register %03h read at edge %0d returned %08h, expected one of%s", {word, 2'b00}, at_edge, data, list));
 +    end
