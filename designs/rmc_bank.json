@@ -3,7 +3,7 @@
   "files": [
     "rtl/rmc_pkg.sv",
     "rtl/rmc_clock_gate.sv",
-    "rtl/rmc_reset_sync.sv",
+    "build/eco/rtl/rmc_reset_sync.sv",
     "rtl/rmc_sram_256x64.sv",
     "rtl/rmc_service_queue.sv",
     "rtl/rmc_lookup.sv",
@@ -26,16 +26,16 @@
   "bench": {
     "top": "rmc_tb",
     "files": [
-      "rtl/rmc_ingress.sv",
-      "rtl/rmc_dispatch.sv",
-      "rtl/rmc_spine_row.sv",
-      "rtl/rmc_egress.sv",
-      "rtl/rmc_regs.sv",
-      "rtl/rmc_table_port.sv",
-      "rtl/rmc_update_port.sv",
-      "rtl/rmc_top.sv",
-      "model/rmc_model_pkg.sv",
-      "tb/rmc_tb.sv"
+      "build/eco/rtl/rmc_ingress.sv",
+      "build/eco/rtl/rmc_dispatch.sv",
+      "build/eco/rtl/rmc_spine_row.sv",
+      "build/eco/rtl/rmc_egress.sv",
+      "build/eco/rtl/rmc_regs.sv",
+      "build/eco/rtl/rmc_table_port.sv",
+      "build/eco/rtl/rmc_update_port.sv",
+      "build/eco/rtl/rmc_top.sv",
+      "build/eco/model/rmc_model_pkg.sv",
+      "build/eco/tb/rmc_tb.sv"
     ],
     "inc": [],
     "data": [],
