@@ -108,13 +108,13 @@ def read_stamp(path):
     return entries
 
 
-def check_build(build, folders, findings):
+def check_build(build, folders, stages, findings):
     """Every stage's recorded inputs must be the files that are there now, and every output
     must be at least as new as the record of the run that wrote it."""
     stamped = set()
     for level in LEVELS:
         folder = folders[level]
-        records = [(stage, folder / f"{stage}.stamp") for stage in STAGES]
+        records = [(stage, folder / f"{stage}.stamp") for stage in stages[level]]
         records.append(("views", folder / "abstract" / "views.stamp"))
         if level == "rmc_bank":
             records.append(("placed views", folder / "abstract" / "placed" / "views.stamp"))
@@ -132,7 +132,7 @@ def check_build(build, folders, findings):
                     findings.fail("stale", f"{path} changed after the {stage} run of {level} read it")
 
         # compare outputs with the record of the run that wrote them
-        outputs = [(f"{stage}.stamp", f"{stage}.odb") for stage in STAGES[1:]]
+        outputs = [(f"{stage}.stamp", f"{stage}.odb") for stage in stages[level][1:]]
         outputs.append(("synth.stamp", "synth.v"))
         outputs += [("final.stamp", name) for name in ("final.def", "final.v", "final.spef")]
         outputs += [("abstract/views.stamp", f"abstract/{level}_{corner}.lib") for corner in CORNERS]
@@ -561,6 +561,8 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--build", required=True, type=Path)
     parser.add_argument("--top-build", type=Path, help="the top's routed level; default BUILD/rmc_top")
+    parser.add_argument("--top-stages", nargs="+", default=list(STAGES),
+                        help="the stages that the top's folder records; an ECO's has synth and final")
     parser.add_argument("--top-sdc-dir", type=Path, default=Path("constraints"), help="folder of the top's SDCs")
     parser.add_argument("--out", required=True, type=Path)
     parser.add_argument("--work", type=Path, help="folder of the SDC sessions; default OUT.work")
@@ -601,7 +603,8 @@ def main():
         return 1
 
     # check that the build is one consistent run of this checkout
-    stamped = check_build(build, folders, findings)
+    stages = {"rmc_bank": STAGES, "rmc_top": tuple(args.top_stages)}
+    stamped = check_build(build, folders, stages, findings)
     dirty_inputs = local_changes(stamped)
     describe = subprocess.run(["git", "describe", "--always", "--dirty"], capture_output=True,
                               text=True, check=True).stdout.strip()
