@@ -35,8 +35,9 @@ judge() {
   grep -q '^SIGNOFF PASS' "build/signoff/${name}.log"
 }
 
-# bank partition to GDS and its views, then its sign-off
-step bank-layout make --no-print-directory rmc_bank-gds rmc_bank-abstract
+# bank partition to GDS and its views, then its sign-off, whose testbench runs the release 1.1
+# sources of the top
+step bank-layout make --no-print-directory rmc_bank-gds rmc_bank-abstract eco-tree
 step bank-signoff judge signoff/rmc_bank.toml
 
 # the frozen 1.0 top to GDS over the bank's views, both equal to the release 1.0 build
