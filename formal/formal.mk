@@ -1,0 +1,23 @@
+# Mutant proofs
+
+# Mutants proved equal to the frozen RTL at the bank's ports. Each has a
+# folder formal/NAME with NAME.sby and miter.args.
+PROVED_MUTANTS ?= bank104
+
+.PHONY: prove-mutants prove-mutants-bad
+prove-mutants:
+	@status=0; \
+	for mutant in $(PROVED_MUTANTS); do \
+	  formal/prove.sh $$mutant || status=1; \
+	done; \
+	exit $$status
+
+# The same run on mutant 109, which reports a fill dropped when it meets its group:
+# it must fail with a counterexample.
+prove-mutants-bad:
+	@if formal/prove.sh bank109; then \
+	  echo "prove-mutants-bad: bank109 passed, the proof cannot fail"; exit 1; \
+	fi; \
+	grep -q 'Status returned by engine: FAIL\|DONE (FAIL' $(BUILD)/formal/bank109/sby.log || \
+	  { echo "prove-mutants-bad: bank109 failed without a counterexample"; exit 1; }; \
+	echo "prove-mutants-bad: bank109 fails with a counterexample, as it must"

@@ -1,0 +1,64 @@
+#!/bin/sh
+# Mutant sources from the frozen RTL
+#
+# usage: formal/mutate.sh MUTANT OUTPUT_DIR
+# Copies rtl/ to OUTPUT_DIR and applies one mutant of the sign-off draw as a
+# source edit with the same effect on the netlist. A mutant whose line no
+# longer matches stops the script, so a moved line is never proved by mistake.
+set -eu
+
+mutant=$1
+out=$2
+root=$(cd "$(dirname "$0")/.." && pwd)
+
+rm -rf "$out"
+mkdir -p "$out"
+cp "$root"/rtl/*.sv "$out"/
+
+edit() {
+  file=$1 line=$2 from=$3 to=$4
+  if ! sed -n "${line}p" "$out/$file" | grep -qF "$from"; then
+    echo "mutate: $file:$line does not hold '$from'" >&2
+    exit 1
+  fi
+  sed -i "${line}s/$(printf '%s' "$from" | sed 's/[][\.*^$/]/\\&/g')/$(printf '%s' "$to" | sed 's/[\&/]/\\&/g')/" "$out/$file"
+  if cmp -s "$root/rtl/$file" "$out/$file"; then
+    echo "mutate: $file:$line unchanged" >&2
+    exit 1
+  fi
+  echo "mutate $mutant: $file:$line: $(sed -n "${line}p" "$out/$file" | sed 's/^ *//')"
+}
+
+case $mutant in
+  none)
+    echo "mutate none: frozen RTL"
+    ;;
+  bank101)
+    # way 3's SRAM enable of a write ignores way_usable
+    edit rmc_lookup.sv 351 "job_way[w] & way_usable[w]" "job_way[w] & (w == 3 ? 1'b1 : way_usable[w])"
+    ;;
+  bank104)
+    # e5_lookup loses its reset and loads e4_lookup in reset too
+    edit rmc_lookup.sv 381 "e5_lookup <= 1'b0;" "e5_lookup <= e4_lookup;"
+    ;;
+  bank105)
+    # svc_matched loads |svc_hits in every state, as if SVC_APPLY always matched
+    edit rmc_miss_buffer.sv 575 "case (svc_state)" "svc_matched <= |svc_hits; case (svc_state)"
+    ;;
+  bank108)
+    # group 3's entry clock gate is not forced on in reset
+    edit rmc_miss_buffer.sv 408 ".force_on (rst)," ".force_on (g == 3 ? 1'b0 : rst),"
+    ;;
+  bank109)
+    # a fill is reported dropped even when it meets its group
+    edit rmc_miss_buffer.sv 634 "~svc_update & ~|svc_hits;" "~svc_update & 1'b1;"
+    ;;
+  top94)
+    # bit 3 of the sweep wait count inverted at the adder's input
+    edit rmc_dispatch.sv 370 "wait_q <= wait_q + 1'b1;" "wait_q <= (wait_q ^ 4'b1000) + 1'b1;"
+    ;;
+  *)
+    echo "mutate: unknown mutant $mutant" >&2
+    exit 1
+    ;;
+esac
