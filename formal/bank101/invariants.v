@@ -29,3 +29,13 @@
     way3_no_stale_read: assert (!(stale && gate_g_way_3_u_sram_u_ram_ce_in && !gate_g_way_3_u_sram_u_ram_we_in &&
                                   gate_g_way_3_u_sram_u_ram_addr_in == watched_set));
   end
+
+  // where a stale word can be: in a way that still needs its sweep, ahead of
+  // that sweep, or ahead of the sweep after a reset while the bank is not ready
+  always @* begin
+    way3_stale_ahead: assert (!stale ||
+        (gate{u_lookup.way_need[3:0]}[3] &&
+         !(gate{u_lookup.way_sweep_active[0:0]} && gate{u_lookup.way_sweep_ways[3:0]}[3] &&
+           watched_set < gate{u_lookup.way_sweep_set[7:0]})) ||
+        (gate{u_lookup.sweep_active[0:0]} && !gate_ready && watched_set >= gate{u_lookup.sweep_set[7:0]}));
+  end
