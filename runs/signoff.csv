@@ -17,17 +17,17 @@ rmc_bank,wire_length_um,180442
 rmc_top,bench_hit_latency_max,9
 rmc_top,bench_hit_latency_min,9
 rmc_top,bench_lookups_per_kcycle,1863
-rmc_top,cell_area_um2,4940.04
+rmc_top,cell_area_um2,4942.27
 rmc_top,core_area_um2,77175.1
 rmc_top,die_area_um2,128644
-rmc_top,excepted_endpoints,36
-rmc_top,exceptions,8
+rmc_top,excepted_endpoints,32
+rmc_top,exceptions,7
 rmc_top,hit_latency_spread,0
-rmc_top,hold_slack_ns,0.010688
+rmc_top,hold_slack_ns,0.01244
 rmc_top,max_delays_ns,2.667
 rmc_top,period_ns,0.889
-rmc_top,power_mw,257.654
-rmc_top,setup_slack_ns,0.042129
-rmc_top,synth_cells,17618
-rmc_top,timed_endpoints,30854
-rmc_top,wire_length_um,562912
+rmc_top,power_mw,257.65
+rmc_top,setup_slack_ns,0.042127
+rmc_top,synth_cells,17886
+rmc_top,timed_endpoints,30868
+rmc_top,wire_length_um,563147
