@@ -22,6 +22,9 @@ help:
 # protocol models
 -include model/murphi/model.mk
 
+# formal proofs of the surviving mutants
+-include formal/formal.mk
+
 
 # sign-off and own checks
 -include scripts/signoff.mk
