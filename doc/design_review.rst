@@ -191,7 +191,7 @@ fall on the even ones.
      - With ``test_mode`` at 1 both synchronizers are bypassed, so the core takes the reset at the edge at which the register domain first sees it, and a write can complete at that edge. A rule that the write readies are low whenever the core is in reset fails there.
      - minor
      - The rule is stated for ``func`` only. The interface specification says what test mode does: every handshake still gets one response, OKAY when the core took the write and SLVERR when it did not.
-     - ``+test=reset_core``
+     - ``+test=reset_both`` (the same sweep of ``rst_n`` in test mode, requests withdrawn by the reset included)
    * - C5
      - ``reg_rst_n`` falls with a write response pending. The response is dropped, so "one response for every handshake" cannot hold across a register-domain reset.
      - minor

@@ -780,8 +780,9 @@ The project's own checks cover what the sign-off command does not.
      - ``make check-targets``
      - The floorplan and scan targets on the finished levels, utilization, the SLVT share of each level and of the whole die, and the bank budgets in all eight placed contexts. No constraint limits the clock-path slew, and the check fails if one does, because the project has no measurement of it.
 
-Both levels pass the sign-off command whole, in its runs of ``rmc_bank`` and ``rmc_top`` at
-commit 0d5a641.
+Both levels pass the sign-off command whole, in the runs of release 1.1 (``make signoff`` from a
+clean checkout of commit aa7720e). The bank's figures are those of release 1.0, since its layout
+is unchanged; the top's are those of the ECO's layout.
 
 .. list-table::
    :header-rows: 1
@@ -797,7 +798,7 @@ commit 0d5a641.
      - +42.1 ps
    * - Hold slack at FF
      - +12.5 ps
-     - +10.7 ps
+     - +12.4 ps
    * - Setup slack, ``shift`` at SS
      - +4.67 ns
      - +4.55 ns
@@ -805,24 +806,24 @@ commit 0d5a641.
      - 99.59% and 99.41%
      - 99.84% and 99.76%
    * - Mutants killed, all and control
-     - 29 of 30 and 14 of 20
+     - 30 of 30 and 17 of 20
      - 30 of 30 and 19 of 20
    * - Clock insertion at SS, skew
      - 245 ps, 34.5 ps
      - 582 ps (``clk``) and 557 ps (``reg_clk``), 34.6 ps
    * - Cells at synthesis, buffers and ties aside
      - 19,095 (5,519 registers)
-     - 17,579 (6,853 registers), 170,339 over both levels
+     - 17,848 (6,856 registers), 170,608 over both levels
    * - Power on the workload run, TT
      - 30.25 mW
-     - 257.7 mW
+     - 257.6 mW
    * - Static IR drop, worst rail
      - 0.42%
      - 1.68%
 
 The one control mutant that survives at the top (``u_dispatch.wait_q[3]`` inverted in its
 increment) is argued equivalent. On the same layouts the project's own checks pass: flat timing
-across both levels (setup +25.3 ps at SS and hold +11.9 ps at FF in ``func``, setup +4.57 ns in
+across both levels (setup +25.3 ps at SS and hold +12.3 ps at FF in ``func``, setup +4.57 ns in
 ``shift``), the bank budgets in all eight placed contexts (least margins +21.7 ps for setup and
 +4.8 ps for hold), the scan shift through all 20 chains and the four-state check of the RTL and
 the routed netlist. SRAM-related timing and power figures are estimates, because the SRAMs
