@@ -21,3 +21,14 @@ prove-mutants-bad:
 	grep -q 'Status returned by engine: FAIL\|DONE (FAIL' $(BUILD)/formal/bank109/sby.log || \
 	  { echo "prove-mutants-bad: bank109 failed without a counterexample"; exit 1; }; \
 	echo "prove-mutants-bad: bank109 fails with a counterexample, as it must"
+
+# Top mutant 94, proved at the dispatch's ports under an environment that is
+# proved on the release 1.1 top, whose sources eco-tree makes.
+.PHONY: prove-top94 prove-top94-bad
+prove-mutants: prove-top94
+prove-mutants-bad: prove-top94-bad
+prove-top94 prove-top94-bad: eco-tree
+prove-top94:
+	@formal/top94/prove.sh prove
+prove-top94-bad:
+	@formal/top94/prove.sh bad
