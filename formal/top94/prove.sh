@@ -67,7 +67,7 @@ case $mode in
     ;;
   early)
     # The ready of a bank still shows 4 cycles after sweep_start. PDR needs a
-    # trace past the first sweep, so this takes about 5 minutes.
+    # trace past the first sweep, so this takes 5 to 7 minutes.
     run environment-early environment --window 4:13
     expect_fail environment-early
     ;;
