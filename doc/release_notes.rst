@@ -1,5 +1,125 @@
-Karakol-RMC 1.0 release notes
-=============================
+Karakol-RMC release notes
+=========================
+
+Release 1.1
+-----------
+
+Karakol-RMC 1.1 fixes the register port across a core reset. In 1.0 the raw ``rst_n`` pin held
+``axi_awready`` and ``axi_wready`` low at the pins, while the register domain decided from its
+own ready register and the synchronized core reset whether it had taken a write. When ``rst_n``
+fell shortly before a ``reg_clk`` edge, your AXI4-Lite master could see a write handshake that the
+block then dropped without a write response, and the bus hung. Your master is reset only with
+``reg_rst_n``, so a core reset from a watchdog or another agent could meet a write at any time.
+
+In 1.1 every AXI4-Lite ready and valid output comes from a register of the register domain, and
+no path runs from ``rst_n`` to the port. Each handshake gets exactly one response while
+``reg_rst_n`` is high, at any phase of the fall or rise of ``rst_n``. The core's reset is held
+back by two ``clk`` edges on assertion, so that the register domain sees it coming and its write
+readies are low at every ``reg_clk`` edge at which the core is in reset. A write that the core
+applied is answered OKAY, and one that it did not apply is answered SLVERR. The release of the
+core reset, and the first handshake of each core port after ``rst_n`` rises, are as in 1.0. The
+interface specification (Karakol-RMC interface, "AXI4-Lite across a core reset") gives the edges.
+
+The change is a functional ECO on the routed 1.0 top. The 1.0 sources in ``rtl/``, ``tb/``,
+``model/`` and ``constraints/`` are frozen, and ``make`` rebuilds the 1.0 database from them, byte
+for byte equal to the release 1.0 build. The RTL, testbench and constraint changes are patches
+in ``eco/`` that ``make`` applies to a copy. The ECO script copies the changed logic from the
+resynthesized copy into the routed 1.0 top. The bank partition is unchanged: its RTL, netlist,
+GDS, LEF and Liberty are those of release 1.0, and ``make check-release-base`` shows them equal.
+
+ECO figures
+~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - Cells added
+     - 34: 3 scan flops (the synchronizer's third and fourth stages and the SLVERR register), 22 gates of the new cones, 9 hold buffers
+   * - Cells removed
+     - 14, the old cones of the changed registers and write readies with their repair buffers
+   * - Cells resized or moved
+     - 0
+   * - Nets routed again
+     - 81
+   * - Frozen against the 1.0 database
+     - Ports, pin shapes and order, outline, the placement of every kept cell and the clock tree
+
+Measured figures against the targets
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The release was signed off at commit aa7720e: ``make signoff`` from a clean checkout of it gave
+SIGNOFF PASS at both levels with every own check passing, and ``signoff run --release`` then
+passed at both levels (the run record "Release 1.1: clean-checkout sign-off and release runs").
+Figures of the bank are unchanged from release 1.0, since its layout is.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target (the specification's)
+     - Release 1.0
+     - Release 1.1
+   * - Core clock 889 ps, setup at SS and hold at FF, both modes
+     - Top: setup +42.1 ps, hold +10.7 ps
+     - Top: setup +42.1 ps, hold +12.4 ps, shift setup +4.55 ns. Bank: +31.1 ps, +12.5 ps.
+   * - Flat timing across both levels with extracted parasitics
+     - Setup +25.3 ps at SS, hold +11.9 ps at FF
+     - Setup +25.3 ps at SS, hold +12.3 ps at FF, shift setup +4.57 ns
+   * - Bank port budgets closed in all eight placed contexts
+     - +21.7 ps setup, +4.8 ps hold
+     - +21.7 ps setup, +4.8 ps hold
+   * - Reset pins bounded by one period of their clock
+     - Least slack 67 ps, AXI4-Lite outputs gated by ``rst_n`` at 563 ps or more
+     - Least slack 67 ps (``rst_n`` to ``upd_ready``), no path from ``rst_n`` to the AXI4-Lite outputs
+   * - One response per AXI4-Lite handshake across a core reset
+     - Not met at the first ``reg_clk`` edge after the fall of ``rst_n``
+     - Met in every testbench run, with ``rst_n`` swept across writes and reads at 3 phases of 14 ``clk`` edges in both modes
+   * - The same hit latency from every bank, at most 13 cycles
+     - 9 cycles, spread 0
+     - 9 cycles, spread 0
+   * - 1.8 lookups per cycle
+     - 1,863 per 1,000 cycles
+     - 1,863 per 1,000 cycles
+   * - Static IR drop, 2.0% at the top
+     - 1.68% (``VSS``)
+     - 1.68% (``VSS``), 1.55% (``VDD``)
+   * - Power on the workload run at TT (estimate)
+     - 257.7 mW
+     - 257.6 mW
+   * - Full scan
+     - 6,853 flops at the top on 4 chains
+     - 6,856 flops at the top on 4 chains (2,245, 2,247, 2,245 and 87), shift simulation passes
+   * - About 193,000 cells
+     - 170,339
+     - 170,608
+   * - Testbench coverage and mutants, top
+     - 99.84% of lines, 99.76% of branches, 30 of 30 and 19 of 20 control mutants
+     - 99.84% of lines, 99.76% of branches, 30 of 30 and 19 of 20 control mutants, every mutant in the changed logic caught
+
+Limits of release 1.1
+~~~~~~~~~~~~~~~~~~~~~
+
+* The 1.0 limits below still hold, but for the AXI4-Lite hazard, which this release removes, and
+  for the mutants, whose state is this.
+* Bank control mutant 108 (group 3's entry clock gate not forced on during reset) is not proved:
+  it is argued unable to change a bank port (the entry register differs only after a reset cycle
+  in which it was not written, and is read only after its next write), and its proof set-up in
+  ``formal/bank108`` is not decided. Top mutant 94 is proved equal at the top's ports in two
+  parts, from the first core reset on (``formal/README.rst``, "Mutant 94 of the top"); bank
+  mutants 101 and 104 are proved and 105 is killed by the testbench.
+* The 1.0 top is rebuilt from the frozen sources. Sign-off of 1.0 in its own configuration is
+  that of commit 41fa1c3; this tree signs off the ECO's top only.
+* In test mode the synchronizers are bypassed, the core takes its reset at the edge at which the
+  register domain sees it, and the write readies may be high at that edge. Every handshake is
+  still answered once, but OKAY then means only that the core took the write.
+* The testbench has no metastability. The interface's cases in which a synchronizer's first stage
+  misses an edge are derived, not simulated.
+* OpenSTA leaves registers behind a test-enabled clock gate untimed in ``shift``, so the flat
+  timing of ``shift`` does not time their scan inputs. Sign-off times them at each level.
+
+Release 1.0
+-----------
 
 Karakol-RMC 1.0 is the first release of the hot-page remap cache of the tiered
 memory-expansion controller. It is one hard block, ``rmc_top``, with eight placed copies of the
@@ -14,7 +134,7 @@ testbench gained checks, the top's abstract was cut to the L and the GDS writer 
 timestamps.
 
 Contents
---------
+~~~~~~~~
 
 .. list-table::
    :header-rows: 1
@@ -53,7 +173,7 @@ chains and the hit latency of each bank, and the table "Bank port budgets" gives
 each bank in its placed context.
 
 Measured figures
-----------------
+~~~~~~~~~~~~~~~~
 
 .. list-table::
    :header-rows: 1
@@ -105,7 +225,7 @@ Measured figures
      - Sign-off runs at 0d5a641 (top) and 41fa1c3 (bank mutants)
 
 Limits of this release
-----------------------
+~~~~~~~~~~~~~~~~~~~~~~
 
 Both levels give SIGNOFF PASS, and nothing that the sign-off command checks is open. The
 following points are not covered by it or rest on estimates.

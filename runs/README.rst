@@ -241,3 +241,36 @@ cause, fix and report lines.
      - 0
      - 4,940.0 (top), 3,889 (bank)
      - release-1.0
+   * - rmc_top
+     - release 1.1 ECO on the routed 1.0 top, logic and timing sign-off
+     - 1.0 with eco/ patches (9ec9c78)
+     - ECO, sign-off of logic and timing
+     - +42.1
+     - 0
+     - +12.4
+     - 0
+     - 0
+     - 4,942.4
+     - rmc_top-eco
+   * - both
+     - make signoff from a clean checkout: top FAIL on record only (1.0's exception count), then signoff run --record, SIGNOFF PASS
+     - 303e3a2
+     - sign-off
+     - +42.1 (top), +31.1 (bank)
+     - 0
+     - +12.4 (top), +12.5 (bank)
+     - 0
+     - 0
+     - 4,942.3 (top), 3,889 (bank)
+     - release-1.1
+   * - both
+     - make signoff from a clean checkout, then the release runs: SIGNOFF PASS at both levels
+     - aa7720e
+     - release
+     - +42.1 (top), +31.1 (bank)
+     - 0
+     - +12.4 (top), +12.5 (bank)
+     - 0
+     - 0
+     - 4,942.3 (top), 3,889 (bank)
+     - release-1.1
