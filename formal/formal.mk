@@ -2,7 +2,7 @@
 
 # Mutants proved equal to the frozen RTL at the bank's ports. Each has a
 # folder formal/NAME with NAME.sby and miter.args.
-PROVED_MUTANTS ?= bank101 bank104
+PROVED_MUTANTS ?= bank101 bank104 bank108
 
 .PHONY: prove-mutants prove-mutants-bad
 prove-mutants:

@@ -25,35 +25,50 @@
   assign group_page = gold_probe_u_miss_buffer_grp_page;
   assign request_group = gold_probe_u_miss_buffer_req_group;
 
-  // find shared pages, multiple matches and uncovered groups
-  reg shared_page;
-  reg [39:0] uncovered;
+  // encode the slot of the allocation one ahead
   reg [5:0] ahead_encoded;
-  integer g, h;
+  integer slot;
   always @* begin
-    shared_page = 1'b0;
     ahead_encoded = 6'd0;
-    for (g = 0; g < 40; g = g + 1) begin
-      for (h = g + 1; h < 40; h = h + 1) begin
-        shared_page = shared_page | (open_groups[g] & open_groups[h] &
-                                     group_page[g * 29 +: 29] == group_page[h * 29 +: 29]);
-      end
-      uncovered[g] = open_groups[g] & group_page[g * 29 +: 29] == lookup_page &
-                     ~lookup_match[g] & ~(bypass & ahead_slot[g]);
-      if (ahead_slot[g]) ahead_encoded = ahead_encoded | g;
+    for (slot = 0; slot < 40; slot = slot + 1) begin
+      if (ahead_slot[slot]) ahead_encoded = ahead_encoded | slot;
     end
   end
 
-  // An open group whose page is in E5 was matched in E4 or was led by the
-  // lookup one ahead, so a new group never repeats an open page.
   always @* begin
-    one_group_per_page: assert (!settled || !shared_page);
-    open_page_found: assert (!settled || uncovered == 40'd0);
-    lookup_match_single: assert (!settled || (lookup_match & (lookup_match - 40'd1)) == 40'd0);
-    service_match_single: assert (!settled || (service_match & (service_match - 40'd1)) == 40'd0);
     ahead_slot_single: assert (!settled || (ahead_slot & (ahead_slot - 40'd1)) == 40'd0);
     ahead_index_slot: assert (!settled || ahead_index == ahead_encoded);
-    bypass_alone: assert (!settled || !bypass || (lookup_match & open_groups) == 40'd0);
+  end
+
+  // An open group whose page is in E5 was matched in E4 or was led by the
+  // lookup one ahead, so a new group never repeats an open page. Each fact is
+  // stated per group or per pair of groups: as one wide assertion, the
+  // induction step is too hard for the SAT solver. The assertions in the
+  // loops carry no labels, because Yosys gives every copy the same name.
+  genvar g, h;
+  for (g = 0; g < 40; g = g + 1) begin : g_group
+    wire [28:0] page;
+    assign page = group_page[g * 29 +: 29];
+
+    always @* begin
+      // open page found
+      assert (!settled || !(open_groups[g] && page == lookup_page &&
+                            !lookup_match[g] && !(bypass && ahead_slot[g])));
+
+      // bypass alone
+      assert (!settled || !(bypass && lookup_match[g] && open_groups[g]));
+    end
+
+    for (h = g + 1; h < 40; h = h + 1) begin : g_other
+      always @* begin
+        // one open group per page
+        assert (!settled || !(open_groups[g] && open_groups[h] && page == group_page[h * 29 +: 29]));
+
+        // single page matches
+        assert (!settled || !(lookup_match[g] && lookup_match[h]));
+        assert (!settled || !(service_match[g] && service_match[h]));
+      end
+    end
   end
 
   // Group 3's entry register differs only after a reset cycle that did not
@@ -63,19 +78,19 @@
   wire stale;
   assign stale = gold{u_miss_buffer.g_group[3].entry_q[30:0]} != gate{u_miss_buffer.g_group[3].entry_q[30:0]};
 
-  reg [39:0] ready_in_group3;
-  integer i;
   always @* begin
-    for (i = 0; i < 40; i = i + 1) begin
-      ready_in_group3[i] = gold{u_miss_buffer.req_valid[39:0]}[i] & gold{u_miss_buffer.req_ready[39:0]}[i] &
-                           request_group[i * 6 +: 6] == 6'd3;
-    end
-  end
-
-  always @* begin
+    stale_after_reset: assert (!stale || settled);
     stale_not_filled: assert (!stale || (!gold{u_miss_buffer.grp_filled[39:0]}[3] &&
                                          !gold{u_miss_buffer.grp_updated[39:0]}[3]));
-    stale_not_ready: assert (!stale || ready_in_group3 == 40'd0);
     stale_not_candidate: assert (!stale || (gold{u_miss_buffer.rel_candidate_group[5:0]} != 6'd3 &&
                                             gold{u_miss_buffer.rel_candidate_group[11:6]} != 6'd3));
+  end
+
+  genvar i;
+  for (i = 0; i < 40; i = i + 1) begin : g_request
+    always @* begin
+      // no ready request in group 3
+      assert (!stale || !(gold{u_miss_buffer.req_valid[39:0]}[i] && gold{u_miss_buffer.req_ready[39:0]}[i] &&
+                          request_group[i * 6 +: 6] == 6'd3));
+    end
   end
