@@ -102,12 +102,11 @@ Limits of release 1.1
 
 * The 1.0 limits below still hold, but for the AXI4-Lite hazard, which this release removes, and
   for the mutants, whose state is this.
-* Bank control mutant 108 (group 3's entry clock gate not forced on during reset) is not proved:
-  it is argued unable to change a bank port (the entry register differs only after a reset cycle
-  in which it was not written, and is read only after its next write), and its proof set-up in
-  ``formal/bank108`` is not decided. Top mutant 94 is proved equal at the top's ports in two
-  parts, from the first core reset on (``formal/README.rst``, "Mutant 94 of the top"); bank
-  mutants 101 and 104 are proved and 105 is killed by the testbench.
+* Bank control mutant 108 (group 3's entry clock gate not forced on during reset) is proved
+  equal at the bank's ports in functional mode only (``scan_en`` at 0); with ``scan_en`` free the
+  proof's invariants fail and port equality is not settled (``formal/README.rst``). Top mutant 94
+  is proved equal at the top's ports in two parts, from the first core reset on; bank mutants 101
+  and 104 are proved and 105 is killed by the testbench.
 * The 1.0 top is rebuilt from the frozen sources. Sign-off of 1.0 in its own configuration is
   that of commit 41fa1c3; this tree signs off the ECO's top only.
 * In test mode the synchronizers are bypassed, the core takes its reset at the edge at which the

@@ -51,5 +51,5 @@ power 257.65 mW and 17,886 cells at synthesis.
 Not run in this record: ``make handoff`` in the clone, and CI at aa7720e (CI passed in a clean
 clone of 20f7104 in 1,242 s; the commits after it change the mutant proofs, documents and
 records, and the Makefile's include of ``formal/formal.mk``). The mutant proofs
-(``make prove-mutants``) are not part of ``make signoff`` and ran apart: bank 101 and 104 and top
-94 pass, bank 108 is not decided.
+(``make prove-mutants``) are not part of ``make signoff`` and ran apart: bank 101, 104 and 108 (functional mode) and top
+94 pass.
