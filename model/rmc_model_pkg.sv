@@ -554,8 +554,9 @@ package rmc_model_pkg;
     count_fill_strays = 0;
   endfunction
 
-  // lose requests, reads and updates in flight at a core reset
-  function automatic void core_reset(longint cycle);
+  // lose requests, reads and updates in flight at a core reset, and clear
+  // the configuration
+  function automatic void core_reset(longint cycle, bit bypass = 1'b0);
     total_dropped_requests = total_dropped_requests + waiting.num();
     waiting.delete();
     tags_in_use.delete();
@@ -572,10 +573,234 @@ package rmc_model_pkg;
     way_mask = 0;
     certain_after = cycle;
     clear_counts();
+    config_reset(cycle, bypass);
   endfunction
 
   function automatic bit quiet();
     return waiting.num() == 0 && read_open.num() == 0;
+  endfunction
+
+  // Follow the core reset synchronizer from the rst_n pin, as sampled at
+  // each clk edge. The register domain's notice is the pin two edges back,
+  // and in functional mode the core's registers are in reset at an edge
+  // once the pin was low two, three and four edges back. Test mode bypasses
+  // the synchronizer, so both follow the pin at once.
+  localparam int PIN_EDGES = 32;
+  bit pin_low [PIN_EDGES];
+  bit pin_bypass [PIN_EDGES];
+  longint pin_edge = -1;
+
+  function automatic void reset_pin_sampled(longint at_edge, bit low, bit bypass);
+    pin_low[at_edge % PIN_EDGES] = low;
+    pin_bypass[at_edge % PIN_EDGES] = bypass;
+    pin_edge = at_edge;
+  endfunction
+
+  function automatic bit pin_low_at(longint at_edge);
+    if (at_edge < 1 || at_edge > pin_edge || at_edge <= pin_edge - PIN_EDGES) begin
+      fail($sformatf("model: rst_n at edge %0d is outside the pin history (last edge %0d)", at_edge, pin_edge));
+      return 1'b0;
+    end
+    return pin_low[at_edge % PIN_EDGES];
+  endfunction
+
+  function automatic bit bypass_at(longint at_edge);
+    return at_edge >= 1 && at_edge <= pin_edge && at_edge > pin_edge - PIN_EDGES && pin_bypass[at_edge % PIN_EDGES];
+  endfunction
+
+  function automatic bit core_notice_at(longint at_edge);
+    if (bypass_at(at_edge)) begin
+      return pin_low_at(at_edge);
+    end
+    return pin_low_at(at_edge - 2);
+  endfunction
+
+  function automatic bit core_in_reset_at(longint at_edge);
+    if (bypass_at(at_edge)) begin
+      return pin_low_at(at_edge);
+    end
+    return pin_low_at(at_edge - 2) && pin_low_at(at_edge - 3) && pin_low_at(at_edge - 4);
+  endfunction
+
+  // Answer a write taken at the reg_clk edge `at_edge`. A notice at the next
+  // reg_clk edge answers it SLVERR there. Otherwise it goes to the core,
+  // which takes it at a clk edge where it is not in reset, and is answered
+  // OKAY at the reg_clk edge after that, or SLVERR if the notice withdraws
+  // it first (test mode only). Returns the edge at which BVALID shows at
+  // the pins, or -1 while the answer is still open at `last`.
+  function automatic longint write_answer(longint at_edge, longint last, output bit [1:0] response, output bit withdrawn);
+    response = 2'b00;
+    withdrawn = 1'b0;
+    if (at_edge + 2 > last) begin
+      return -1;
+    end
+    if (core_notice_at(at_edge + 2)) begin
+      response = 2'b10;
+      return at_edge + 4;
+    end
+    for (longint answer = at_edge + 4; answer <= last; answer += 2) begin
+      if (!core_in_reset_at(answer - 1)) begin
+        return answer + 2;
+      end
+      if (core_notice_at(answer)) begin
+        response = 2'b10;
+        withdrawn = 1'b1;
+        return answer + 2;
+      end
+    end
+    return -1;
+  endfunction
+
+  // Keep the loads of each configuration register that a read may still
+  // see, in order. A read taken at a reg_clk edge up to `last_old` sees the
+  // value ahead of a load, one after `last_either` sees the load's value,
+  // and one in between either. A load that may not have happened keeps both.
+  typedef struct {
+    bit [31:0] value;
+    bit known;
+    longint last_old;
+    longint last_either;
+    bit maybe;
+  } config_load_t;
+
+  config_load_t config_loads [bit [9:0]][$];
+  longint config_reads_certain = 0;
+  longint config_reads_either = 0;
+
+  function automatic bit [31:0] config_mask(bit [9:0] word);
+    case (word)
+      10'h001: return 32'h0000_0001;
+      10'h004: return 32'hFFFF_FFF8;
+      10'h005: return 32'h0000_00FF;
+      10'h006: return 32'hFFFF_FFFF;
+      default: return 32'h0000_0000;
+    endcase
+  endfunction
+
+  function automatic void config_start();
+    config_load_t unknown;
+    unknown.value = 0;
+    unknown.known = 1'b0;
+    unknown.last_old = -1;
+    unknown.last_either = -1;
+    unknown.maybe = 1'b0;
+    foreach (config_loads[word]) begin
+      config_loads[word].delete();
+    end
+    for (int word = 1; word <= 6; word++) begin
+      if (config_mask(10'(word)) != 0) begin
+        config_loads[10'(word)].push_back(unknown);
+      end
+    end
+  endfunction
+
+  // fold loads that no read can still tell apart into the first entry
+  function automatic void config_prune(bit [9:0] word, longint at_edge);
+    while (config_loads[word].size() > 1 && config_loads[word][1].last_either < at_edge - 40) begin
+      if (config_loads[word][1].maybe) begin
+        config_loads[word][0].known = config_loads[word][0].known && config_loads[word][1].known &&
+                                      config_loads[word][0].value == config_loads[word][1].value;
+      end else begin
+        config_loads[word][0].value = config_loads[word][1].value;
+        config_loads[word][0].known = config_loads[word][1].known;
+      end
+      config_loads[word].delete(1);
+    end
+  endfunction
+
+  // A write goes ahead of a reset whose window starts at the same edge,
+  // since the core is never in reset at the edge that applies a write.
+  function automatic void config_load(bit [9:0] word, config_load_t load, bit is_reset);
+    int place;
+    place = config_loads[word].size();
+    while (place > 1 && (is_reset ? config_loads[word][place - 1].last_old > load.last_old
+                                  : config_loads[word][place - 1].last_old >= load.last_old)) begin
+      place = place - 1;
+    end
+    config_loads[word].insert(place, load);
+    config_prune(word, load.last_old);
+  endfunction
+
+  function automatic void config_written(bit [9:0] word, bit [31:0] data, bit [3:0] strobe, longint last_old, longint last_either,
+                                         bit maybe);
+    config_load_t load;
+    config_load_t previous;
+    bit [31:0] lanes;
+    int place;
+    if (!config_loads.exists(word)) begin
+      return;
+    end
+    place = config_loads[word].size();
+    while (place > 1 && config_loads[word][place - 1].last_old >= last_old) begin
+      place = place - 1;
+    end
+    previous = config_loads[word][place - 1];
+    lanes = {{8{strobe[3]}}, {8{strobe[2]}}, {8{strobe[1]}}, {8{strobe[0]}}};
+    load.value = ((previous.value & ~lanes) | (data & lanes)) & config_mask(word);
+    load.known = previous.known || (config_mask(word) & ~lanes) == 0;
+    load.last_old = last_old;
+    load.last_either = last_either;
+    load.maybe = maybe;
+    config_load(word, load, 1'b0);
+  endfunction
+
+  // The core's registers take a reset at the 5th or 6th clk edge after the
+  // fall of rst_n, or at the first in test mode, so a read up to the 5th
+  // sees the old value. `at_edge` is the last clk edge before the fall.
+  function automatic void config_reset(longint at_edge, bit bypass);
+    config_load_t load;
+    load.value = 0;
+    load.known = 1'b1;
+    load.last_old = bypass ? at_edge + 1 : at_edge + 5;
+    load.last_either = bypass ? at_edge + 1 : at_edge + 6;
+    load.maybe = 1'b0;
+    foreach (config_loads[word]) begin
+      config_load(word, load, 1'b1);
+    end
+  endfunction
+
+  // judge a read of a configuration register taken at the reg_clk edge `at_edge`
+  function automatic void config_read(bit [9:0] word, longint at_edge, bit [31:0] data);
+    bit [31:0] allowed [$];
+    bit known;
+    bit found;
+    string list;
+    if (!config_loads.exists(word)) begin
+      return;
+    end
+    known = config_loads[word][0].known;
+    allowed.push_back(config_loads[word][0].value);
+    for (int index = 1; index < config_loads[word].size(); index++) begin
+      config_load_t load;
+      load = config_loads[word][index];
+      if (at_edge <= load.last_old) begin
+        break;
+      end
+      if (at_edge > load.last_either && !load.maybe) begin
+        allowed.delete();
+        known = 1'b1;
+      end
+      allowed.push_back(load.value);
+      known = known && load.known;
+    end
+    if (!known) begin
+      return;
+    end
+    allowed = allowed.unique();
+    found = 1'b0;
+    list = "";
+    foreach (allowed[index]) begin
+      found = found || data == allowed[index];
+      list = {list, $sformatf(" %08h", allowed[index])};
+    end
+    if (!found) begin
+      fail($sformatf("register %03h read at edge %0d returned %08h, expected one of%s", {word, 2'b00}, at_edge, data, list));
+    end
+    if (allowed.size() > 1) begin
+      config_reads_either = config_reads_either + 1;
+    end else begin
+      config_reads_certain = config_reads_certain + 1;
+    end
   endfunction
 
 endpackage

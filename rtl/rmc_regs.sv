@@ -4,8 +4,8 @@ module rmc_regs (
   input  logic        clk,
   input  logic        reg_clk,
   input  logic        rst,
+  input  logic        rst_notice,
   input  logic        reg_rst,
-  input  logic        rst_n,
   input  logic        reg_rst_n,
   input  logic        scan_en,
 
@@ -88,20 +88,23 @@ module rmc_regs (
   logic        wr_held_q;
   logic        cmd_req_q;
   logic        bvalid_q;
+  logic        slverr_q;
   logic [9:0]  cmd_addr_q;
   logic [31:0] cmd_data_q;
   logic [3:0]  cmd_strb_q;
   logic        cmd_ack;
 
-  // Accept address and data together, with the readies low while the
-  // core is in reset. The rst_n pin gates them at the outputs only.
+  // Accept address and data together. The readies go to the pins from
+  // their registers, so a handshake here is the one that the master sees.
+  // They load low on the core reset's notice, which reaches this domain
+  // a reg_clk edge before the core's registers take the reset.
   assign wr_accept = axi_awvalid & axi_wvalid & wr_ready_q;
 
   always_ff @(posedge reg_clk) begin
     if (reg_rst) begin
       wr_ready_q <= 1'b0;
     end else begin
-      wr_ready_q <= axi_awvalid & axi_wvalid & ~wr_ready_q & ~rst
+      wr_ready_q <= axi_awvalid & axi_wvalid & ~wr_ready_q & ~rst_notice
                   & ~wr_held_q & ~cmd_req_q & ~bvalid_q;
     end
   end
@@ -114,34 +117,40 @@ module rmc_regs (
     end
   end
 
-  // A write taken on the edge where rst_n was already low shows the core
-  // reset one register edge later, and its master saw no handshake, so
-  // drop it there without a response. A request that meets a core reset
-  // is answered and withdrawn, so it is never applied after the reset.
+  // A write held while the core reset is notified is answered SLVERR and
+  // never reaches the core. A request issued without the notice is taken
+  // by the core before its reset, and answered OKAY. One withdrawn by the
+  // notice before the core took it (only possible in test mode, where the
+  // reset has no lead) is answered SLVERR.
   always_ff @(posedge reg_clk) begin
     if (reg_rst) begin
       wr_held_q <= 1'b0;
       cmd_req_q <= 1'b0;
       bvalid_q <= 1'b0;
+      slverr_q <= 1'b0;
     end else begin
       wr_held_q <= wr_accept;
-      if (wr_held_q && !rst) begin
+      if (wr_held_q && !rst_notice) begin
         cmd_req_q <= 1'b1;
-      end else if (cmd_req_q && (cmd_ack || rst)) begin
+      end else if (cmd_req_q && (cmd_ack || rst_notice)) begin
         cmd_req_q <= 1'b0;
       end
-      if (cmd_req_q && (cmd_ack || rst)) begin
+      if (wr_held_q && rst_notice) begin
         bvalid_q <= 1'b1;
+        slverr_q <= 1'b1;
+      end else if (cmd_req_q && (cmd_ack || rst_notice)) begin
+        bvalid_q <= 1'b1;
+        slverr_q <= ~cmd_ack;
       end else if (axi_bready) begin
         bvalid_q <= 1'b0;
       end
     end
   end
 
-  assign axi_awready = wr_ready_q & rst_n & reg_rst_n;
-  assign axi_wready = wr_ready_q & rst_n & reg_rst_n;
+  assign axi_awready = wr_ready_q & reg_rst_n;
+  assign axi_wready = wr_ready_q & reg_rst_n;
   assign axi_bvalid = bvalid_q & reg_rst_n;
-  assign axi_bresp = 2'b00;
+  assign axi_bresp = {slverr_q, 1'b0};
 
   // serve one read at a time
   logic        rd_ready_q;

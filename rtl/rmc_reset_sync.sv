@@ -1,10 +1,13 @@
 // Reset synchronizer wrapper
 
-module rmc_reset_sync (
+module rmc_reset_sync #(
+  parameter int LEAD = 0
+) (
   input  logic clk,
   input  logic rst_n_pin,
   input  logic test_mode,
-  output logic rst
+  output logic rst,
+  output logic rst_notice
 );
 
   // synchronize assertion as well as release, so that every register
@@ -23,6 +26,7 @@ module rmc_reset_sync (
   logic pin_reset;
   logic functional_mode;
   logic test_reset;
+  logic functional_notice;
   logic functional_reset;
 
   INVx1_ASAP7_75t_R u_pin_invert (
@@ -44,8 +48,36 @@ module rmc_reset_sync (
   AND2x2_ASAP7_75t_R u_functional_gate (
     .A (functional_mode),
     .B (stage2),
-    .Y (functional_reset)
+    .Y (functional_notice)
   );
+
+  // Hold the domain's reset back by LEAD edges on assertion only, so that
+  // a reader of rst_notice sees it coming while its release stays on stage2.
+  if (LEAD == 2) begin : g_lead
+    logic stage3;
+    logic stage4;
+
+    always_ff @(posedge clk) begin
+      stage3 <= stage2;
+      stage4 <= stage3;
+    end
+
+    AND3x1_ASAP7_75t_R u_lead_gate (
+      .A (functional_notice),
+      .B (stage3),
+      .C (stage4),
+      .Y (functional_reset)
+    );
+
+    OR2x2_ASAP7_75t_R u_notice_merge (
+      .A (test_reset),
+      .B (functional_notice),
+      .Y (rst_notice)
+    );
+  end else begin : g_no_lead
+    assign functional_reset = functional_notice;
+    assign rst_notice = rst;
+  end
 
   OR2x2_ASAP7_75t_R u_merge (
     .A (test_reset),

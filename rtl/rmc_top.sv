@@ -76,20 +76,28 @@ module rmc_top
   // resets
 
   logic rst;
+  logic rst_notice;
   logic reg_rst;
 
-  rmc_reset_sync u_core_reset (
-    .clk       (clk),
-    .rst_n_pin (rst_n),
-    .test_mode (test_mode),
-    .rst       (rst)
+  // the register domain sees the core reset two clk edges ahead of the core
+  rmc_reset_sync #(
+    .LEAD (2)
+  ) u_core_reset (
+    .clk        (clk),
+    .rst_n_pin  (rst_n),
+    .test_mode  (test_mode),
+    .rst        (rst),
+    .rst_notice (rst_notice)
   );
 
   rmc_reset_sync u_reg_reset (
-    .clk       (reg_clk),
-    .rst_n_pin (reg_rst_n),
-    .test_mode (test_mode),
-    .rst       (reg_rst)
+    .clk        (reg_clk),
+    .rst_n_pin  (reg_rst_n),
+    .test_mode  (test_mode),
+    .rst        (reg_rst),
+    // verilator lint_off PINCONNECTEMPTY
+    .rst_notice ()
+    // verilator lint_on PINCONNECTEMPTY
   );
 
   // ---------------------------------------------------------------
@@ -1250,8 +1258,8 @@ module rmc_top
     .clk               (clk),
     .reg_clk           (reg_clk),
     .rst               (rst),
+    .rst_notice        (rst_notice),
     .reg_rst           (reg_rst),
-    .rst_n             (rst_n),
     .reg_rst_n         (reg_rst_n),
     .scan_en           (scan_en),
     .axi_awvalid       (axi_awvalid),
