@@ -7,7 +7,8 @@ DFT_CELL_DIR := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
 DFT_RVT_CELLS := $(addprefix $(DFT_CELL_DIR)/asap7sc7p5t_,AO_RVT_TT_201020.v INVBUF_RVT_TT_201020.v \
   OA_RVT_TT_201020.v SEQ_RVT_TT_220101.v SIMPLE_RVT_TT_201020.v)
 DFT_LVT_CELLS := $(subst _RVT_,_LVT_,$(patsubst $(DFT_CELL_DIR)/%,$(DFT_DIR)/cells/%,$(DFT_RVT_CELLS)))
-DFT_CELLS := $(DFT_RVT_CELLS) $(DFT_LVT_CELLS)
+DFT_SLVT_CELLS := $(subst _RVT_,_SLVT_,$(patsubst $(DFT_CELL_DIR)/%,$(DFT_DIR)/cells/%,$(DFT_RVT_CELLS)))
+DFT_CELLS := $(DFT_RVT_CELLS) $(DFT_LVT_CELLS) $(DFT_SLVT_CELLS)
 DFT_MACRO := fakeram_256x64=tb/rmc_fault_pkg.sv:tb/fakeram_256x64.sv
 
 # One thread and a fixed seed, so that runs repeat exactly. Netlists run
@@ -20,14 +21,15 @@ DFT_RTL_SIM = $(SIM_EXE) sim --threads 1 --build-threads 1 --seed 1 --timescale 
 .PHONY: check-scan check-scan-bank check-scan-top check-fourstate check-fourstate-rtl \
   check-fourstate-netlist check-dft-cases
 
-# The kit models its RVT cells only. LVT cells differ in threshold, not in
-# function, so they take renamed copies of the RVT models, made outside the
-# repository.
-$(DFT_DIR)/cells/lvt.stamp: $(DFT_RVT_CELLS)
+# The kit models its RVT cells only. LVT and SLVT cells differ in threshold,
+# not in function, so they take renamed copies of the RVT models, made
+# outside the repository.
+$(DFT_DIR)/cells/vt.stamp: $(DFT_RVT_CELLS)
 	@mkdir -p $(@D)
 	@for file in $(DFT_RVT_CELLS); do \
 	  name=$$(basename $$file); \
 	  sed 's/_ASAP7_75t_R\b/_ASAP7_75t_L/g' $$file > $(@D)/$${name/_RVT_/_LVT_}; \
+	  sed 's/_ASAP7_75t_R\b/_ASAP7_75t_SL/g' $$file > $(@D)/$${name/_RVT_/_SLVT_}; \
 	done
 	@touch $@
 
@@ -35,7 +37,7 @@ $(DFT_DIR)/cells/lvt.stamp: $(DFT_RVT_CELLS)
 # takes the placed ones
 SCAN_STAGE ?= final
 SCAN_BANK_NETLIST ?= $(BUILD)/rmc_bank/$(SCAN_STAGE).v
-SCAN_TOP_NETLIST ?= $(BUILD)/rmc_top_eco/final.v
+SCAN_TOP_NETLIST ?= $(BUILD)/rmc_top/final.v
 SCAN_TOP_BANK_NETLIST ?= $(BUILD)/rmc_bank/final.v
 SCAN_BANK_OUT ?= $(DFT_DIR)/scan/rmc_bank
 SCAN_TOP_OUT ?= $(DFT_DIR)/scan/rmc_top
@@ -48,24 +50,24 @@ SCAN_TOP = python3 scripts/scan_shift.py --top rmc_top --netlist $(SCAN_TOP_NETL
   --hold scan_en=1 --hold test_mode=1 --hold rst_n=1 --hold reg_rst_n=1 \
   --domain 0-18=clk --domain 19=reg_clk --block-chains 0-15 --out $(SCAN_TOP_OUT) $(SCAN_COMMON)
 
-check-scan-bank: $(DFT_DIR)/cells/lvt.stamp
+check-scan-bank: $(DFT_DIR)/cells/vt.stamp
 	@$(SCAN_BANK)
 
-check-scan-top: $(DFT_DIR)/cells/lvt.stamp
+check-scan-top: $(DFT_DIR)/cells/vt.stamp
 	@$(SCAN_TOP)
 
-check-scan: $(DFT_DIR)/cells/lvt.stamp
+check-scan: $(DFT_DIR)/cells/vt.stamp
 	@status=0; \
 	$(SCAN_BANK) || status=1; \
 	$(SCAN_TOP) || status=1; \
 	exit $$status
 
 # four-state reset of the top's RTL and of its routed netlist over the banks'
-FOURSTATE_RTL_DIR ?= $(BUILD)/eco/rtl
+FOURSTATE_RTL_DIR ?= rtl
 FOURSTATE_RTL = $(FOURSTATE_RTL_DIR)/rmc_pkg.sv \
   $(filter-out $(FOURSTATE_RTL_DIR)/rmc_pkg.sv,$(sort $(wildcard $(FOURSTATE_RTL_DIR)/*.sv)))
 FOURSTATE_CYCLES ?= 600
-FOURSTATE_TOP_NETLIST ?= $(BUILD)/rmc_top_eco/final.v
+FOURSTATE_TOP_NETLIST ?= $(BUILD)/rmc_top/final.v
 FOURSTATE_BANK_NETLIST ?= $(BUILD)/rmc_bank/final.v
 FOURSTATE_RTL_OUT ?= $(DFT_DIR)/fourstate/rtl
 FOURSTATE_NETLIST_OUT ?= $(DFT_DIR)/fourstate/netlist
@@ -86,10 +88,10 @@ FOURSTATE_RUN_NETLIST = python3 scripts/fourstate.py --label "rmc_top netlist $(
 check-fourstate-rtl:
 	@$(FOURSTATE_RUN_RTL)
 
-check-fourstate-netlist: $(DFT_DIR)/cells/lvt.stamp
+check-fourstate-netlist: $(DFT_DIR)/cells/vt.stamp
 	@$(FOURSTATE_RUN_NETLIST)
 
-check-fourstate: $(DFT_DIR)/cells/lvt.stamp
+check-fourstate: $(DFT_DIR)/cells/vt.stamp
 	@status=0; \
 	$(FOURSTATE_RUN_RTL) || status=1; \
 	$(FOURSTATE_RUN_NETLIST) || status=1; \
@@ -109,7 +111,7 @@ define expect_failure
 	fi
 endef
 
-check-dft-cases: $(DFT_DIR)/cells/lvt.stamp
+check-dft-cases: $(DFT_DIR)/cells/vt.stamp
 	@mkdir -p $(DFT_CASES)
 	@python3 tests/cases/scan_broken_chain.py si $(BUILD)/rmc_bank/final.v $(DFT_CASES)/scan_si.v
 	$(call expect_failure,scan_si,$(MAKE) --no-print-directory check-scan-bank \

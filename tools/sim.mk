@@ -4,14 +4,12 @@ SIM_EXE ?= poppy
 VERILATOR ?= verilator
 SIM_DIR := $(BUILD)/tb
 
-# sources in compile order, from the release 1.1 copy that make eco-tree patches; the clock
-# gate and reset-select cells come from the kit
-SIM_SOURCES := $(BUILD)/eco
-SIM_RTL := $(SIM_SOURCES)/rtl/rmc_pkg.sv $(filter-out %/rmc_pkg.sv,$(addprefix $(SIM_SOURCES)/,$(sort $(wildcard rtl/*.sv))))
-SIM_BENCH := $(addprefix $(SIM_SOURCES)/,model/rmc_model_pkg.sv tb/rmc_fault_pkg.sv tb/fakeram_256x64.sv tb/rmc_tb.sv)
+# sources in compile order; the clock gate and reset-select cells come from the kit
+SIM_RTL := rtl/rmc_pkg.sv $(filter-out %/rmc_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+SIM_BENCH := model/rmc_model_pkg.sv tb/rmc_fault_pkg.sv tb/fakeram_256x64.sv tb/rmc_tb.sv
 SIM_CELLS := $(addprefix $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_,SEQ_RVT_TT_220101.v \
   SIMPLE_RVT_TT_201020.v INVBUF_RVT_TT_201020.v)
-SIM_PERIOD := +period_ns=0.889
+SIM_PERIOD := +period_ns=0.8
 SIM_SEED ?= 1
 
 # the bench's runs as the sign-off names them: test=NAME,seed=N gives +test=NAME +seed=N
@@ -20,7 +18,6 @@ SIM_RUNS := basic update_race release_starve invalidate_all reset_core reset_reg
 
 .PHONY: sim sim-one sim-random sim-verilator
 
-$(SIM_RTL) $(SIM_BENCH): $(BUILD)/eco/applied
 $(SIM_DIR)/files.f: $(SIM_RTL) $(SIM_BENCH)
 	@mkdir -p $(SIM_DIR)
 	@printf '%s\n' $(SIM_RTL) $(SIM_BENCH) $(SIM_CELLS) > $@
