@@ -20,10 +20,10 @@ Clocks and resets
      - Description
    * - ``clk``
      - in
-     - Core clock, 889 ps. Every port except AXI4-Lite is sampled on its rising edge.
+     - Core clock, 800 ps (1.25 GHz). Every port except AXI4-Lite is sampled on its rising edge.
    * - ``reg_clk``
      - in
-     - Register clock, ``clk`` divided by two. Every rising edge coincides with a rising edge of ``clk``.
+     - Register clock, ``clk`` divided by two (1,600 ps). Every rising edge coincides with a rising edge of ``clk``.
    * - ``rst_n``
      - in
      - Core reset, active low, asynchronous assertion. Minimum length 8 ``clk`` cycles.
@@ -107,23 +107,25 @@ once, so no handshake completes at the first edge either.
      - First edge with no handshake
    * - ``rst_n``
      - ``req0_ready``, ``req1_ready``, ``rsp0_valid``, ``rsp1_valid``
-     - 534 ps
+     - 445 ps
      - second ``clk`` edge after the fall
    * - ``rst_n``
      - ``upd_ready``
-     - 489 ps
+     - 400 ps
      - second ``clk`` edge after the fall
    * - ``rst_n``
      - ``tbl_req_valid``, ``tbl_fill_ready``
-     - 444 ps
+     - 355 ps
      - second ``clk`` edge after the fall
    * - ``reg_rst_n``
      - ``axi_awready``, ``axi_wready``, ``axi_bvalid``, ``axi_arready``, ``axi_rvalid``
-     - 888 ps
+     - 710 ps
      - second ``reg_clk`` edge after the fall
 
-A handshake at the first edge after ``rst_n`` falls on a core port is lost with the rest of the
-core's traffic, and the side across that port is reset with the core.
+The output budgets are those of release 1.1, so each time is 89 ps shorter than in release 1.1
+(178 ps for ``reg_rst_n``), and the edge counts are unchanged. A handshake at the first edge after
+``rst_n`` falls on a core port is lost with the rest of the core's traffic, and the side across
+that port is reset with the core.
 
 AXI4-Lite across a core reset
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
