@@ -9,8 +9,9 @@ where later requests for the same page merge with it, and one read goes to the
 memory-resident table. The migration engine changes entries through the update port, and
 software configures and observes the cache over AXI4-Lite.
 
-The block is built in ASAP7 at 1.125 GHz as a top level, ``rmc_top``, and eight placed copies
-of one hardened partition, ``rmc_bank``. What you see at the ports and registers is defined in
+Release 2.0 builds the block in ASAP7 at 1.25 GHz as a top level, ``rmc_top``, and eight
+placed copies of one hardened partition, ``rmc_bank``. Releases 1.0 and 1.1 ran at 1.125 GHz and
+are built from their own commits. What you see at the ports and registers is defined in
 the interface specification (Karakol-RMC interface). Figures that rest on the typical-only
 SRAM model are marked as estimates, and measured figures name the run that gave them.
 
@@ -65,11 +66,11 @@ Clocks and modes
      - Period in ``shift``
      - Logic
    * - ``clk``
-     - 0.889 ns
+     - 0.800 ns
      - 10 ns
      - Lookup, banks, spine, hub, core-domain registers of ``rmc_regs``
    * - ``reg_clk``
-     - 1.778 ns
+     - 1.600 ns
      - 10 ns
      - AXI4-Lite slave and its write and read channels
 
@@ -98,9 +99,9 @@ because a one-cycle core pulse can fall between two ``reg_clk`` edges.
 Setup is timed at SS (0.63 V, 100 C) with maximum RC and hold at FF (0.77 V) with minimum RC,
 in both modes, with 5% OCV on cells and nets and a clock uncertainty of 27 ps for setup and
 8 ps for hold. The SRAMs carry a further 10% derate because their Liberty is a typical view
-only. Synthesis uses RVT and LVT cells and no SLVT, so the SLVT share stays at 0% against the
-specification's limit of 35%. At the bank's first layout 11% of its cells were LVT, because RVT
-alone missed the clock by 31 ps.
+only. The periods are those of release 2.0. Releases 1.0 and 1.1 ran at 0.889 ns and 1.778 ns,
+which are the specification's longest periods, and "Release 2.0 speed grade" gives what the
+shorter periods change.
 
 Lookup pipeline
 ---------------
@@ -530,31 +531,36 @@ block must be shorter by that budget.
      - Bound
      - Output budget
      - Path inside the block
-     - Slack at SS
+     - Slack at SS, release 1.0 at 889 ps
+     - Expected at 800 ps
    * - ``rst_n``
      - ``req0_ready``, ``req1_ready``, ``rsp0_valid``, ``rsp1_valid``
-     - 889 ps
+     - 800 ps
      - 355 ps
-     - 534 ps
+     - 445 ps
      - 261 ps
+     - about 172 ps
    * - ``rst_n``
      - ``upd_ready``
-     - 889 ps
+     - 800 ps
      - 400 ps
-     - 489 ps
+     - 400 ps
      - 67 ps
+     - about -22 ps
    * - ``rst_n``
      - ``tbl_req_valid``, ``tbl_fill_ready``
-     - 889 ps
+     - 800 ps
      - 445 ps
-     - 444 ps
+     - 355 ps
      - 175 ps
+     - about 86 ps
    * - ``reg_rst_n``
      - ``axi_awready``, ``axi_wready``, ``axi_bvalid``, ``axi_arready``, ``axi_rvalid``
-     - 1,778 ps
+     - 1,600 ps
      - 890 ps
-     - 888 ps
+     - 710 ps
      - 665 ps
+     - about 487 ps
 
 A gated output therefore reaches the register on the far side of its port, the outside delay
 included, within one period of its clock after the pin falls. The first edge of that clock after
@@ -562,9 +568,21 @@ the fall may or may not see the output low, and no handshake completes at the se
 any later edge while the pin is low. The core's registers take the synchronized reset at the
 fifth or sixth ``clk`` edge after the fall and the register domain's at the third or fourth
 ``reg_clk`` edge, so the registered readies and valids keep the ports closed after the pin rises
-until the registers leave reset. The slack is that of the worst output of each row in the
-sign-off run of release 1.0 (``rmc_top`` at commit 0d5a641). ``upd_ready`` has the least,
-because its path runs from the west edge of the hub up the spine to the north end.
+until the registers leave reset.
+
+These edge counts are the same in every release, because the synchronizers count edges and each
+bound is one period of the release's own clock. The bounds must follow the period. If
+``reg_rst_n`` falls 100 ps before a ``reg_clk`` edge, a bound left at 1,778 ps lets the fall of a
+gated AXI4-Lite output reach the master's register as late as 1,778 ps after the pin, past the
+second edge at 1,700 ps, so a handshake could still complete there. ``make check-targets``
+therefore reads both bounds from the functional constraints and fails unless each equals one
+period of its clock at 800 ps and 1,600 ps.
+
+The slack is that of the worst output of each row in the sign-off run of release 1.0
+(``rmc_top`` at commit 0d5a641), and the last column takes off the 89 ps (178 ps for
+``reg_rst_n``) by which the bound shrinks. ``upd_ready`` has the least, because its path runs
+from the west edge of the hub up the spine to the north end, and it misses at 800 ps unless the
+gate moves to the output and the reset reaches it on upper metal ("Paths that miss at 800 ps").
 
 In ``shift`` the synchronizers are bypassed and the tester drives both pins in step with its
 clocks, so each pin is timed as an ordinary input against its own clock with the shift budget
@@ -778,7 +796,15 @@ The project's own checks cover what the sign-off command does not.
      - Times both levels as one netlist with extracted parasitics, in both modes at SS and FF
    * - Targets
      - ``make check-targets``
-     - The floorplan and scan targets on the finished levels, utilization, the SLVT share of each level and of the whole die, and the bank budgets in all eight placed contexts. No constraint limits the clock-path slew, and the check fails if one does, because the project has no measurement of it.
+     - The floorplan and scan targets on the finished levels, utilization, the SLVT share of each level and of the whole die, the bank budgets in all eight placed contexts, and the reset pins' bounds against one period of each pin's clock at the release's periods. No constraint limits the clock-path slew, and the check fails if one does, because the project has no measurement of it.
+   * - Bad reset bound
+     - ``make check-reset-bounds-bad``
+     - Runs the bound check on a copy of the functional constraints with ``reg_rst_n`` bounded at 1,778 ps, which must fail
+
+The locked limits keep the specification's bars, the periods of 0.889 ns and 1.778 ns, which
+the release 2.0 constraints meet. The sign-off configuration of each level
+therefore also holds the release's own periods, 0.800 ns and 1.600 ns, as goals on the run's
+period figures, so that a run at the older periods fails. Release 2.0 has no sign-off run yet.
 
 Both levels pass the sign-off command whole, in the runs of release 1.1 (``make signoff`` from a
 clean checkout of commit aa7720e). The bank's figures are those of release 1.0, since its layout
@@ -952,7 +978,7 @@ the spine on M7 with strong buffers and taps at each row for the row registers a
 banks' clock pins, and it ends at the update port's registers at the north end. The tree is
 balanced over the hub, the north-end registers, the row taps and the registers inside the
 banks, with each bank's own insertion delay counted, so that the port registers of each clock
-lie within 5% of the period (44 ps) of their mean arrival. ``reg_clk`` is balanced to the hub's
+lie within 5% of the period (40 ps) of their mean arrival. ``reg_clk`` is balanced to the hub's
 ``clk`` arrival, so the synchronous paths between the two clocks see no more skew than paths
 within one.
 
@@ -968,11 +994,12 @@ padded at its root with buffers until its mean arrival meets that of ``clk``. Bu
 count from the mean arrival, so the insertion itself costs no budget, but the skew between row 3
 and the hub falls on the spine crossings and is counted there.
 
-In the sign-off run of ``rmc_top`` at commit 0d5a641 the mean arrival at SS is 582 ps for
-``clk`` and 557 ps for ``reg_clk``. The port registers lie within 16.8 ps (``clk``) and 1.2 ps
-(``reg_clk``) of their mean, against 44 ps and 89 ps (5% of each period), the clock skew is
-34.6 ps and the worst clock-pin slew 34.4 ps at TT. Inside a bank the tree measures 245 ps of
-insertion and 34.5 ps of skew at SS.
+In the sign-off run of ``rmc_top`` at commit 0d5a641 (releases 1.0 and 1.1) the mean arrival
+at SS was 582 ps for ``clk`` and 557 ps for ``reg_clk``. The port registers lay within 16.8 ps
+(``clk``) and 1.2 ps (``reg_clk``) of their mean, against 44 ps and 89 ps (5% of each period at
+1.125 GHz), the clock skew was 34.6 ps and the worst clock-pin slew 34.4 ps at TT. Inside a bank
+the tree measured 245 ps of insertion and 34.5 ps of skew at SS. Release 2.0 keeps this
+structure and aims at a shorter insertion ("Clock tree of release 2.0").
 
 Power
 -----
@@ -994,39 +1021,218 @@ the integration notes and M8 and M9 straps of 1.6 um at a pitch of 5.4 um for ea
 first pitch of 21.6 um the top dropped 5.2% and 5.9%. The two levels together stay within 2.1%
 of the specification's 3%.
 
+These are the figures of releases 1.0 and 1.1. At 1.25 GHz the dynamic power grows by the ratio of
+the clocks, 1.11, which puts the drops at about 0.45% in a bank and 1.80% at the top, still within
+their shares. Release 2.0 measures them again on its own layouts.
+
 Release 1.1 ECO
 ---------------
 
-Release 1.1 changes how the register port behaves across a core reset ("AXI4-Lite writes across a
-core reset" above) and is built as a functional ECO on the routed top of release 1.0. The bank
-does not change, and its netlist, layout and views stay those of release 1.0. The RTL,
-testbench, reference model and constraints of release 1.0 stay frozen in ``rtl/``, ``tb/``,
-``model/`` and ``constraints/``, so that make still rebuilds the release 1.0 top in
-``build/rmc_top``. ``make check-release-base`` compares that build, and the bank's, with the
-checksums recorded from the release 1.0 database (``eco/release-1.0.sha256``), so that the ECO
-starts from the database that was signed off.
-
-Every change of the release is a patch in ``eco/``: ``rtl.patch`` for ``rmc_reset_sync``,
-``rmc_regs`` and ``rmc_top``, ``bench.patch`` for the testbench and reference model, and
-``constraints.patch`` for the functional constraints, which drop the bound from ``rst_n`` to
-``axi_awready`` and ``axi_wready`` because that path no longer exists. ``make eco-tree`` applies
-the patches to a copy in ``build/eco``, and the patched RTL is synthesized again with the top's
-settings into ``build/rmc_top_eco``.
+Release 1.1 changed how the register port behaves across a core reset ("AXI4-Lite writes across
+a core reset" above) and was built as a functional ECO on the routed top of release 1.0. The
+bank did not change, and its netlist, layout and views stayed those of release 1.0. The RTL,
+testbench, reference model and constraints of release 1.0 stayed frozen, so that make rebuilt
+the release 1.0 database from them, and every change of the release was a patch that make
+applied to a copy. The patched RTL was synthesized again with the top's settings.
 
 ``flow/eco_patch.py`` takes from that netlist the fan-in cones of the registers and outputs that
-the change touches, and ``flow/eco.tcl`` changes the routed release 1.0 top to match. It finds
-the old cones by query and deletes them, adds the new cells (among them three registers,
+the change touches, and ``flow/eco.tcl`` changes the routed top to match. It finds the old cones
+by query and deletes them, adds the new cells (in release 1.1 three registers among them,
 ``stage3`` and ``stage4`` of ``u_core_reset`` and ``slverr_q``) and places them beside the logic
 that they join with every other cell locked. It then sizes the new gates for setup, pads hold,
-routes only the touched nets again, extracts and fills. The result is written to
-``build/rmc_top_eco``.
+routes only the touched nets again, extracts and fills. The sign-off configuration of release 1.1
+froze the ports, pins, pin order, outline, placement and clock tree against the release 1.0
+database, with the deleted gates and the three new registers as its exceptions, and the
+equivalence check compared the ECO's netlist with the resynthesized RTL.
 
-The top's sign-off configuration reads the ECO's database and netlist and the patched RTL and
-constraints in ``build/eco``, with the same limits as release 1.0. It freezes the ports, pins,
-pin order, outline, placement and clock tree against the release 1.0 database. The exceptions
-are the gates of the old cones that the ECO deletes, with their repair buffers, and the three
-registers that it adds to the leaves of the clock tree. The equivalence check compares the
-ECO's netlist with the resynthesized RTL.
+Release 2.0 folds the patches of release 1.1 into ``rtl/``, ``tb/``, ``model/`` and
+``constraints/``, which are now the sources of record, and builds both levels anew from them.
+Releases 1.0 and 1.1 are built from their own commits. The ECO stage stays in the flow for later
+changes to the routed top of release 2.0, with the patch and the registers and outputs that it
+changes given on make's command line.
+
+Release 2.0 speed grade
+-----------------------
+
+Release 2.0 is a 1.25 GHz grade of the same block, and it takes the place of release 1.1 in the
+chip's floorplan. The top keeps the outline, port names, pin positions and pin order of release
+1.1, which its sign-off configuration freezes against a view of the 1.1 top's routed DEF, and the
+bank keeps its outline of 103.572 x 105.3 um. The bank's pins may move along its spine-side edge.
+The function at every port is the same cycle for cycle: a hit latency of 9 from every bank, bank
+conflicts answered at 9 and 10, the register map, the reset behaviour and its edge counts, and
+every result of the release 1.1 testbench, which is kept unchanged with the reference model.
+Checks added for release 2.0 are in files of their own. Both levels are implemented again, so
+every timing view is new.
+
+Every other limit of the specification holds in absolute units. The port budgets of 355, 400, 445
+and 890 ps are the delays of the block's neighbours, which do not shrink with this block's clock.
+The uncertainty, OCV, the SLVT cap, the layers, the IR-drop shares, the channels, N = 40 and
+1.8 lookups per cycle stay as they are. The locked limits keep the specification's longest
+periods of 0.889 ns and 1.778 ns, so the release's own periods are goals of its sign-off
+configurations ("Verification"), and ``make check-targets`` holds its reset bounds ("Reset pin
+timing").
+
+Budgets at 800 ps
+^^^^^^^^^^^^^^^^^
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - Release 1.1 (889 ps)
+     - Release 2.0 (800 ps)
+   * - Core register to register, after 27 ps of setup uncertainty
+     - 862 ps
+     - 773 ps
+   * - Request and response ports, inside the block
+     - 507 ps
+     - 418 ps
+   * - Update port, inside the block
+     - 462 ps
+     - 373 ps
+   * - Table port, inside the block
+     - 417 ps
+     - 328 ps
+   * - AXI4-Lite, inside the block
+     - 861 ps of 1,778 ps
+     - 683 ps of 1,600 ps
+   * - Between ``clk`` and ``reg_clk``, one ``clk`` period
+     - 889 ps
+     - 800 ps
+   * - ``rst_n`` to the registers beyond its gated outputs
+     - 889 ps
+     - 800 ps
+   * - ``reg_rst_n`` to the registers beyond its gated outputs
+     - 1,778 ps
+     - 1,600 ps
+   * - Bank inputs and outputs, outside the bank
+     - 400 ps and 400 ps
+     - 370 ps and 340 ps
+
+The outside delays are absolute, so every path through a port of the top loses the whole 89 ps
+(178 ps at AXI4-Lite). "Top port budgets", "Bank port budgets" and "Reset pin timing" derive the
+figures.
+
+Paths that miss at 800 ps
+^^^^^^^^^^^^^^^^^^^^^^^^^
+
+Every path of release 1.1 with less than 89 ps of slack misses at 800 ps unless it is made
+faster. The table gives the paths nearest to that line in the runs of release 1.1 at 889 ps,
+whose bank and most of whose top are those of release 1.0, and in its flat timing across both
+levels.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - Slack at 889 ps
+     - Expected at 800 ps
+   * - Bank, from the release port register to the choice of the candidate group (the bank's worst)
+     - +31.1 ps
+     - about -58 ps
+   * - ``rsp0_ready`` into the response egress (the top's worst)
+     - +42.1 ps
+     - about -47 ps
+   * - Core reset's lead gate (``u_core_reset.g_lead.u_lead_gate``)
+     - +43.8 ps
+     - about -45 ps
+   * - ``rst_n`` to ``upd_ready``
+     - +67 ps
+     - about -22 ps
+   * - Flat timing across both levels
+     - +25.3 ps
+     - about -64 ps
+   * - E7 to E8, the spine return
+     - +113 ps
+     - about +24 ps
+   * - SRAM read to E5 (estimate, typical-only SRAM model)
+     - +108 ps
+     - about +19 ps
+   * - E1 to E2 at row 3
+     - +194 ps
+     - about +105 ps
+
+The paths are closed with these measures, in this order:
+
+#. Restructure and speed up the paths above. SLVT cells go on the critical paths within the
+   cap, a port's ``ready`` is used only as the last select of its logic, and the reset gates of
+   each output are placed at that output, with the reset routed to them on upper metal.
+#. Place the bank's pins, SRAMs and compare logic for the new paths.
+#. Shorten the clock tree ("Clock tree of release 2.0").
+#. Retime the RTL ("Retiming").
+
+The order follows what each measure can reach. A shorter tree saves about 13 ps of OCV on a
+spine crossing and 7 ps on a port path, and nothing inside a bank. Retiming cannot help an input
+path, which has no earlier stage, or the combinational reset gates. Placed timing at 800 ps,
+before the clock tree, reports each path of the table for both levels.
+
+Threshold voltages
+^^^^^^^^^^^^^^^^^^
+
+Synthesis maps to RVT and LVT cells only. SLVT cells come in with the timing repair of the
+place-and-route stages, which swaps cells on the critical paths to SLVT. The share of SLVT is
+held to the specification's 35% of cells at each level by ``make check-targets`` and over the
+whole die, with each bank counted eight times, by ``make check-die-vt``. A change of threshold
+voltage keeps a cell's footprint in ASAP7, so SLVT costs no area. Releases 1.0 and 1.1 used no
+SLVT cell, and at the bank's first layout 11% of its cells were LVT, because RVT alone missed
+the clock by 31 ps.
+
+Upsizing is the costly measure. The bank's synthesized netlist of release 1.1 already fills 53.7%
+of the bank's outline ("Bank area"), and the outline, fixed at 54% at RTL freeze, does not change.
+The utilization of release 2.0 is reported against the 54% that set the outline.
+
+Clock tree of release 2.0
+^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The tree keeps the structure of "Clock tree" and aims at a shorter insertion. The bank clock pins
+of row 3 are about 490 um from the root and a bank adds about 245 ps, so the mean arrival of
+``clk`` at SS can come down from 582 ps to about 450 ps. The port registers of each clock must
+lie within 5% of the period of their mean, 40 ps for ``clk`` and 80 ps for ``reg_clk``. Each
+clock-tree run records the insertion and skew at the port registers, the row taps and the bank
+clock pins.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure at SS
+     - Target
+     - Release 1.1
+     - Release 2.0
+   * - Mean arrival of ``clk``
+     - about 450 ps
+     - 582 ps
+     - not yet measured
+   * - Mean arrival of ``reg_clk``
+     - that of ``clk``
+     - 557 ps
+     - not yet measured
+   * - Port registers of ``clk`` about their mean
+     - within 40 ps
+     - 16.8 ps
+     - not yet measured
+   * - Port registers of ``reg_clk`` about their mean
+     - within 80 ps
+     - 1.2 ps
+     - not yet measured
+   * - Insertion inside a bank
+     - about 245 ps
+     - 245 ps
+     - not yet measured
+
+The port budgets count from the block's mean clock arrival, so a new insertion moves the edges at
+which the chip must launch and capture. The integration notes give each clock's mean arrival per
+corner for release 2.0, and a chip tree balanced to release 1.1 must be balanced again.
+
+Retiming
+^^^^^^^^
+
+No retiming is planned. Logic moves between existing stages only where a timing report of
+release 2.0 names a path that the other measures cannot close, and no stage is added to the hit
+path, whose latency is part of the interface. A state read that moves to an earlier stage must
+still see every write that lands by its old stage. For example, the miss buffer's page match
+started at E3 instead of E5 would miss the allocation that the lookup two ahead makes at E6,
+unless a bypass covers it. Any such move is restated in "Bank rules" with its bypass and run
+again through the pipeline model. No state read has moved, so the bank rules stand as written.
 
 Sizes and margins
 -----------------
@@ -1190,9 +1396,10 @@ trial height, and 103.572 um (1,918 sites) wide, so 103.572 x 105.3 um at 54.0%.
 114 x 105 um used before synthesis left room for 22,000 cells at an area per cell that the
 synthesis did not reach (about 0.16 um² per cell at N = 40).
 
-The outline was fixed at RTL freeze. The bank's synthesis in the flow gives 19,102 cells (5,519
-registers) and 3,045.8 um² of cells, 53.7% in that outline. The finished bank, with its port
-buffers, clock tree and hold cells, fills 62%.
+The outline was fixed at RTL freeze. In releases 1.0 and 1.1 the bank's synthesis in the flow
+gave 19,102 cells (5,519 registers) and 3,045.8 um² of cells, 53.7% in that outline, and the
+finished bank, with its port buffers, clock tree and hold cells, filled 62%. Release 2.0 keeps
+the outline whatever its utilization ("Threshold voltages").
 
 Die outline
 ^^^^^^^^^^^
@@ -1234,23 +1441,23 @@ The budget of the worst crossing, hub to the row tap of ``u_bank7``, is, as an e
    * - OCV, 5% of cells and wire
      - 20
    * - Skew between the hub and row 3 (5% of the period)
-     - 44
+     - 40
    * - Uncertainty
      - 27
-   * - Total against 889
-     - 496
+   * - Total against 800
+     - 492
 
 The return crossing adds the selection of the port's answer among the eight banks' results by
 their flags and the choice of the response register's input (about 100 ps) and stays near
-560 ps. Both leave more than 300 ps of slack in this estimate, so
-one cycle per crossing holds even if the wire costs twice the estimate. At the first clock-tree
+560 ps. Both leave more than 240 ps of slack in this estimate, so one cycle per crossing holds
+even if the wire costs nearly twice the estimate. At the first clock-tree
 trial the repair drove the 450 um with six ``BUFx2`` repeaters of about 90 ps each, twice this
 estimate, and E1 to E2 at row 3 kept only 6 ps. Once the row taps registered each bank's result
 as it is, E7 to E8 missed by 4.4 ps, until the egress landed a bypassed hit in a register of its
 own and the row taps registered each bank's release unmerged. In the sign-off run of ``rmc_top``
-at commit 0d5a641, extracted at SS, E1 to E2 at row 3 meets by 194 ps and E7 to E8 by at least
-113 ps (row 2 into the response queue's clock gate). The block's worst path is an input path
-(``rsp0_ready``, +42.1 ps).
+at commit 0d5a641, extracted at SS at 889 ps, E1 to E2 at row 3 met by 194 ps and E7 to E8 by at
+least 113 ps (row 2 into the response queue's clock gate). The block's worst path was an input
+path (``rsp0_ready``, +42.1 ps). "Paths that miss at 800 ps" gives what these become.
 
 About 1,170 signals run up the foot of the spine if the four rows' returns are merged at the hub
 (outbound lanes 112, fills 64, turns, mask and reset 53, returns 744, bank status 176, update
@@ -1283,7 +1490,7 @@ derate. As an estimate at SS:
      - 40
    * - Uncertainty
      - 27
-   * - Total against 889
+   * - Total against 800
      - 577
 
 This figure rests on the typical-only SRAM model and is an estimate. The page compare (an
@@ -1305,11 +1512,11 @@ kind. These paths grow with N, and in the first runs they, not the SRAM read, ar
 longest. Before repair the first synthesis at N = 32 missed by 123 ps on the allocation at E6
 (ideal clocks, wires by fan-out). After the first placement, still at N = 32, the worst setup
 path is the release choice, with 59 ps of slack at SS before the clock tree is built. It stays
-the worst in the finished bank at N = 40, which meets setup by 31.1 ps at SS (from the release
-port register to the choice of the candidate group) and hold by 12.5 ps at FF in the sign-off
-run of ``rmc_bank`` at commit 0d5a641, with a clock insertion of 245 ps and 34.5 ps of skew
-inside the bank. In the same run the SRAM read to E5 meets by 108 ps, an estimate that rests on
-the typical-only SRAM model.
+the worst in the finished bank at N = 40, which met setup by 31.1 ps at SS at 889 ps (from the
+release port register to the choice of the candidate group) and hold by 12.5 ps at FF in the
+sign-off run of ``rmc_bank`` at commit 0d5a641, with a clock insertion of 245 ps and 34.5 ps of
+skew inside the bank. In the same run the SRAM read to E5 met by 108 ps, an estimate that rests on
+the typical-only SRAM model. Both are in "Paths that miss at 800 ps".
 
 Top port budgets
 ^^^^^^^^^^^^^^^^
@@ -1327,19 +1534,19 @@ registers. What remains of the cycle, less the uncertainty, is the block's own.
    * - ``req*``, ``rsp*``
      - ``clk``
      - 355 ps
-     - 507 ps
+     - 418 ps
    * - ``upd_*``
      - ``clk``
      - 400 ps
-     - 462 ps
+     - 373 ps
    * - ``tbl_*``
      - ``clk``
      - 445 ps
-     - 417 ps
+     - 328 ps
    * - ``axi_*``
      - ``reg_clk``
      - 890 ps
-     - 861 ps
+     - 683 ps
    * - every port in ``shift``
      - both, 10 ns
      - 2.5 ns
@@ -1347,7 +1554,9 @@ registers. What remains of the cycle, less the uncertainty, is the block's own.
 
 Every input goes straight to a register (the request hash is two levels of XOR before the skid
 buffer) and every output comes from a register, apart from the reset gating, so each inside
-budget is far more than its path needs. The reset gating has bounds of its own, given in
+budget is more than a plain path needs. The exception is an input that steers the register it
+reaches. ``rsp0_ready`` selects the response register's next answer and is the top's worst path
+("Paths that miss at 800 ps"). The reset gating has bounds of its own, given in
 "Resets".
 
 Bank port budgets
@@ -1367,17 +1576,17 @@ at the bank's registers, as the top's balanced tree delivers it.
      - Input delay min
      - Output delay max
      - Output delay min
-   * - ``func`` (0.889 ns)
+   * - ``func`` (0.800 ns)
      - every input except ``clk``
-     - 0.400 ns
+     - 0.370 ns
      - 0.000 ns
      -
      -
-   * - ``func`` (0.889 ns)
+   * - ``func`` (0.800 ns)
      - every output
      -
      -
-     - 0.400 ns
+     - 0.340 ns
      - -0.020 ns
    * - ``shift`` (10 ns)
      - every input except ``clk``
@@ -1395,14 +1604,23 @@ at the bank's registers, as the top's balanced tree delivers it.
 Every input, ``clk`` included, is driven by ``BUFx2_ASAP7_75t_R``, as at the top's ports, and
 every output carries 13 fF (about 70 um of wire at 0.173 fF/um and one buffer input).
 
-In ``func`` an input's delay outside the bank is the row tap's clock to output (65 ps), the wire
-and its repeater (45 ps), the skew between the row tap and the bank's registers (44 ps) and OCV
-(8 ps), 162 ps in all. It is budgeted at 400 ps, which leaves the margin to the row tap's side,
-and the bank keeps 889 - 400 - 27 = 462 ps from its pin to its input register, far more than a
-buffer and a register at the pin need. An output's delay outside is the wire and repeater
-(45 ps), the row tap's flag gates (about 40 ps), the row tap register's setup (30 ps), the skew
-(44 ps) and OCV (10 ps), 169 ps in all. It is budgeted at 400 ps, and the bank keeps 462 ps
-from its output register to its pin. In ``shift`` a bank chain enters and leaves the bank
+In ``func`` an input's delay outside the bank is estimated as the row tap's clock to output
+(65 ps), the wire and its repeater (45 ps), the skew between the row tap and the bank's registers
+(40 ps, 5% of the period) and OCV (8 ps), 158 ps in all. An output's delay outside is estimated as
+the wire and repeater (45 ps), the row tap's flag gates (about 40 ps), the row tap register's
+setup (30 ps), the skew (40 ps) and OCV (10 ps), 165 ps in all. The routed top used more. At
+889 ps, with budgets of 400 ps, the top of release 1.1 used at most 362 ps on a functional input
+(``upd_page[20]`` of ``u_bank0``), 378 ps on the scan input ``scan_in[0]`` of ``u_bank4``, which
+is timed in ``func`` too, and 292 ps on an output (``treq_valid`` of ``u_bank7``).
+
+Release 2.0 budgets 370 ps for every input and 340 ps for every output. The bank then keeps
+773 - 370 = 403 ps from its pin to its input register and 773 - 340 = 433 ps from its output
+register to its pin, far more than a buffer and a register at the pin need. The output budget
+keeps 48 ps over what the top of release 1.1 used, and the input budget 8 ps over its worst
+functional input. The scan input of ``u_bank4`` needs 8 ps more than its budget on the layout of
+release 1.1, so the top of release 2.0 must take at least that much off the crossing from the
+chain's register of the top, which stands three fifths of the way from the scan pins to the
+bank's row ("Scan"). In ``shift`` a bank chain enters and leaves the bank
 through a register of the top on its side of the spine, so the crossing needs far less than the
 10 ns period, and half of it goes to each side. The minimum input delay of 0 leaves every
 input's hold to the bank, and the minimum output delay says that the row tap needs each output
@@ -1416,7 +1634,8 @@ balanced at SS only. The clock stage now holds back the banks' early pins with b
 own after the tree is built, and it balances each bank against its row taps from each corner's
 own arrival times. A bank whose row taps launch late into its input budget has its clock delayed
 by up to two buffers, and the early bank pins are padded to 20 ps. On the top at commit 0d5a641
-the least margins over the eight banks are +21.7 ps for setup and +4.8 ps for hold. The generated
-table "Bank port budgets" gives every bank's margins. It counts them against the bank's sign-off
+the least margins over the eight banks were +21.7 ps for setup and +4.8 ps for hold against
+budgets of 400 ps. The generated table "Bank port budgets" gives every bank's margins in the
+latest run of the top. It counts them against the bank's sign-off
 limits, which give 2.5 ns in ``shift`` and 0 as the output minimum where the constraints above
 give 5 ns and -20 ps.
