@@ -3,16 +3,20 @@ Karakol-RMC integration notes
 
 You integrate Karakol-RMC as one hard block, ``rmc_top``, with its eight bank partitions
 placed inside it. The block is an L about twice as tall as wide. Its lower-right corner is left
-free for the link layer's retry buffer, which you place there. The block is built in ASAP7 and
-runs its core at 1.125 GHz. Ports and registers are defined in the interface specification
-(Karakol-RMC interface). These notes give what you need to place, connect, clock, reset, power
-and test the block.
+free for the link layer's retry buffer, which you place there. The block is built in ASAP7, and
+release 2.0 runs its core at 1.25 GHz. Ports and registers are defined in the interface
+specification (Karakol-RMC interface). These notes give what you need to place, connect, clock,
+reset, power and test the block.
 
-Every measured figure below comes from the sign-off runs of release 1.0, ``rmc_top`` and
-``rmc_bank`` at commit 0d5a641, both SIGNOFF PASS, or from the project's own checks on the same
-layouts, unless the text names another run. Release 1.1 changes only how the register port behaves
-across a core reset, by an ECO on the routed top (Karakol-RMC design plan, section "Release 1.1
-ECO"). The bank is the same, and the figures of the top are those of release 1.0. The SRAM model
+Release 2.0 takes the place of release 1.1 in your floorplan. It has the same outline, pins and
+function, and new timing views (Karakol-RMC design plan, section "Release 2.0 speed grade"). Its
+clock insertion differs, so you must balance your clock tree to the arrivals of release 2.0
+("Clock arrival by corner"). Every measured figure below comes from the sign-off runs of release
+1.0, ``rmc_top`` and ``rmc_bank`` at commit 0d5a641, both SIGNOFF PASS, or from the project's own
+checks on the same layouts, unless the text names another run. Release 1.1 changed only how the
+register port behaves across a core reset, by an ECO on the routed top, so its figures are those
+of release 1.0. Figures that depend on the period are given for release 2.0 where its runs have
+measured them, and otherwise marked as those of release 1.1. The SRAM model
 (``fakeram_256x64``) has a typical view only, so every timing and power figure that involves the
 SRAMs is an estimate.
 
@@ -122,11 +126,11 @@ Clocks
      - ``shift``
      - Source
    * - ``clk``
-     - 1.125 GHz (0.889 ns)
+     - 1.25 GHz (0.800 ns)
      - 100 MHz (10 ns)
      - Core clock of the controller
    * - ``reg_clk``
-     - 562.5 MHz (1.778 ns)
+     - 625 MHz (1.600 ns)
      - 100 MHz (10 ns)
      - ``clk`` divided by two in the clock generator
 
@@ -136,30 +140,59 @@ between the two as synchronous paths and has no synchronizer between them. In ``
 clocks run at 10 ns in phase. Inside the block the ``clk`` tree is balanced over every register,
 including those of the banks, and ``reg_clk`` is balanced to ``clk``.
 
-.. list-table:: Insertion delay, the mean arrival at the registers
+The block is timed with 27 ps of setup and 8 ps of hold uncertainty on both clocks, at SS
+(0.63 V, 100 C) for setup and FF (0.77 V) for hold, with 5% OCV on cells and wires.
+
+Clock arrival by corner
+^^^^^^^^^^^^^^^^^^^^^^^
+
+The port budgets count from the mean clock arrival at the block's port registers, so your side
+launches and captures every port against that arrival. When the block's insertion changes, its
+port edges move with it. A block that captures 131 ps earlier than the one that your tree was
+balanced to leaves your inputs 131 ps short of setup and your outputs short of hold, and the
+block's own budgets cannot show it. Release 2.0 is built with a shorter tree than release 1.1
+(about 450 ps for ``clk`` at SS against 582 ps), so a chip tree balanced to release 1.1 must be
+balanced again to the arrivals of release 2.0.
+
+.. list-table:: Mean clock arrival at the registers
    :header-rows: 1
 
    * - Clock
-     - SS
-     - TT
-     - FF
+     - Corner
+     - Release 1.1
+     - Release 2.0
    * - ``clk``
+     - SS
      - 582 ps
+     - not yet measured
+   * - ``clk``
+     - TT
      - 421 ps
+     - not yet measured
+   * - ``clk``
+     - FF
      - 328 ps
+     - not yet measured
    * - ``reg_clk``
+     - SS
      - 557 ps
+     - not yet measured
+   * - ``reg_clk``
+     - TT
      - 392 ps
+     - not yet measured
+   * - ``reg_clk``
+     - FF
      - 296 ps
+     - not yet measured
 
-At SS the port registers lie within 16.8 ps (``clk``) and 1.2 ps (``reg_clk``) of their mean
-arrival, the clock skew that sign-off reports is 34.6 ps, and the worst clock-pin slew is
-34.4 ps at TT. Inside each
-bank the tree adds 245 ps at SS with 34.5 ps of skew. The Liberty views of the block carry the
-insertion delay, and the port budgets below count from the mean arrival.
-
-The block is timed with 27 ps of setup and 8 ps of hold uncertainty on both clocks, at SS
-(0.63 V, 100 C) for setup and FF (0.77 V) for hold, with 5% OCV on cells and wires.
+In release 1.1 the port registers lay within 16.8 ps (``clk``) and 1.2 ps (``reg_clk``) of their
+mean arrival at SS, the clock skew that sign-off reported was 34.6 ps, and the worst clock-pin
+slew was 34.4 ps at TT. Inside each bank the tree added 245 ps at SS with 34.5 ps of skew. The
+tree of release 2.0 must hold the port registers of each clock within 5% of the period of their
+mean (40 ps for ``clk``, 80 ps for ``reg_clk``). The Liberty views of each release carry its own insertion delay,
+and each hand-off SDC names, in its header, the register nearest the mean arrival of its corner
+and that register's arrivals ("Hand-off views").
 
 Resets
 ------
@@ -197,13 +230,13 @@ block would take such a fill as the answer to a new read of the same page.
 While ``rst_n`` is low, the readies and valids of the core ports are held at 0 through logic
 from the pin, and while ``reg_rst_n`` is low those of AXI4-Lite. In ``func`` each pin's paths,
 into its synchronizer and out to the outputs that it gates, are bounded by one period of its own
-domain's clock, 889 ps for ``rst_n`` and 1,778 ps for ``reg_rst_n``. Each bound includes the
+domain's clock, 800 ps for ``rst_n`` and 1,600 ps for ``reg_rst_n``. Each bound includes the
 port's output budget, so as long as your side of every port stays within its budget, no
 handshake completes on these ports at the second edge of the port's clock after the pin falls
 or later. The interface specification (Karakol-RMC interface, "Reset pin timing") gives the
-time within which each gated output falls at the pin. On the signed-off layout of release 1.0
-the tightest of these paths is ``rst_n`` to ``upd_ready``, with 67 ps to spare at SS, and the
-AXI4-Lite outputs have 665 ps. After ``rst_n`` rises the block writes its cache invalid
+time within which each gated output falls at the pin. On the signed-off layout of release 1.0,
+at 889 ps, the tightest of these paths was ``rst_n`` to ``upd_ready``, with 67 ps to spare at SS,
+and the AXI4-Lite outputs had 665 ps. After ``rst_n`` rises the block writes its cache invalid
 (256 cycles) and keeps the request ports closed until that is done and software has set
 ``CTRL.ENABLE``.
 
@@ -256,8 +289,9 @@ register and every output comes from one, except the reset gating above.
 The budgets assume a ``BUFx2_ASAP7_75t_R`` driving each input and 5 fF on each output, and every
 input's hold is met with no delay outside. ``scan_en`` and ``test_mode`` are static in
 ``func``. The reset pins take no input delay in ``func`` and are bounded instead, as "Resets"
-describes. With these budgets the block's worst setup slack is 42.1 ps at SS in ``func``
-(4.55 ns in ``shift``) and its worst hold slack 10.7 ps at FF in both modes.
+describes. The budgets are the same in every release, so at 800 ps the block keeps 89 ps less
+inside at each port. With these budgets the top of release 1.1 met setup by 42.1 ps at SS in
+``func`` at 889 ps (4.55 ns in ``shift``) and hold by 12.4 ps at FF.
 
 The eight banks are hardened partitions with budgets of their own, met in each of their eight
 placed contexts. The margins of every bank are listed in the generated table "Bank port budgets"
@@ -321,7 +355,7 @@ The block has full scan over 20 chains, which never mix the two clocks.
    * - ``func``
      - 0
      - 0
-     - 0.889 ns and 1.778 ns
+     - 0.800 ns and 1.600 ns
    * - ``shift``
      - 1
      - 1
@@ -438,11 +472,13 @@ bump and its strap is outside the block's share.
 
 The two levels together drop at most 2.1%, against the specification's 3%.
 
-The block draws 257.7 mW at TT in ``func``: 242.0 mW in the eight banks and 15.7 mW in the hub
+In release 1.1, at 1.125 GHz, the block draws 257.7 mW at TT in ``func``: 242.0 mW in the eight banks and 15.7 mW in the hub
 and spine. A bank draws 30.25 mW, of which its four SRAMs take 24.66 mW. The activity comes from
 the testbench's workload run (``+test=workload``), simulated without cell delays over the
 12,555 ns after reset, so glitch power is not included. Each SRAM counts its typical Liberty power
-with the specification's 3 mW added, so the SRAM share is an estimate.
+with the specification's 3 mW added, so the SRAM share is an estimate. At 1.25 GHz the dynamic
+power grows by the ratio of the clocks, 1.11, and the drops of the table above with it, to about
+0.45% in a bank and 1.80% at the top (estimates until release 2.0 is measured).
 
 Layers
 ------
