@@ -219,3 +219,89 @@ bound of 1,778 ps, ``reg_rst_n`` alone, both resets in either order of release, 
 detection across a core reset, reads and pending responses, the banks' reset through the row
 taps, scan shift, or the limit of twelve testbench runs, because the new cases fit an existing
 reset run.
+
+Review of the change for release 2.0
+------------------------------------
+
+Release 2.0 is a 1.25 GHz grade of the same block, with ``clk`` at 800 ps and ``reg_clk`` at
+1,600 ps (plan, "Release 2.0 speed grade"). The change was reviewed like the plan, against the
+requirements, by working the new budgets through it with the figures of the release 1.1 sign-off
+runs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - D1
+     - The locked limits give 0.889 ns and 1.778 ns as the longest periods and 1.778 ns as the longest bound, so constraints left at 0.889 ns pass them, and so does a ``reg_rst_n`` bound of 1,778 ps. Under that bound, ``reg_rst_n`` falling 100 ps before a ``reg_clk`` edge lets a gated AXI4-Lite output complete a handshake at the second edge, at 1,700 ps, which the interface forbids.
+     - serious
+     - The constraints set the periods of 0.800 ns and 1.600 ns, and each level's sign-off configuration holds them as goals on the run's period figures. The reset bounds are 800 ps and 1,600 ps, and the project's target check reads them from the constraints.
+     - The release 2.0 sign-off runs with the period goals, ``make check-targets``, and ``make check-reset-bounds-bad``, which must fail on a ``reg_rst_n`` bound of 1,778 ps
+   * - D2
+     - At 800 ps the bank's worst register path goes to about -58 ps, ``rsp0_ready`` into the response egress to about -47 ps, the core reset's lead gate to about -45 ps and flat timing to about -64 ps. A shorter clock tree saves about 13 ps on a spine crossing and 7 ps on a port path, and retiming cannot help an input path, which has no earlier stage, or the combinational reset gates.
+     - serious
+     - The plan names these paths, and restructuring and SLVT come first, the placement of the bank's pins, SRAMs and compare logic second, the clock tree third and retiming last (plan, "Paths that miss at 800 ps").
+     - Placed timing of both levels at 800 ps, before the clock tree, with each of these paths reported
+   * - D3
+     - The port budgets count from the block's mean clock arrival, 582 ps for ``clk`` at SS in release 1.1. Cutting it by 131 ps makes the block capture 131 ps earlier, so a chip tree balanced to release 1.1 leaves the inputs 131 ps short and the outputs short of hold. The block's own budgets, relative to its own arrival, cannot show it.
+     - serious
+     - Release 2.0 keeps the outline, pins and function with new timing views, and the integration notes give each clock's mean arrival per corner, against which the chip balances its tree.
+     - The hand-off SDCs and Liberty views of release 2.0, with the arrivals stated in the integration notes ("Clock arrival by corner")
+   * - D4
+     - The bank's synthesized netlist of release 1.1 already fills 53.7% of the bank's outline, so upsizing for speed takes it past the 54% that set the outline.
+     - minor
+     - The outline stands whatever the utilization of release 2.0 is, which is reported against 54%. SLVT keeps a cell's footprint in ASAP7 and costs no area.
+     - The bank's utilization at synthesis and in the finished layout, reported by ``make check-targets``
+   * - D5
+     - A state read moved to an earlier stage by retiming can miss a write. The miss buffer's page match started at E3 would miss the allocation that the lookup two ahead makes at E6.
+     - minor
+     - A read that moves earlier is restated in the plan's bank rules with its bypass and run again through the pipeline model. No retiming is planned, and no read has moved.
+     - The pipeline model (``make model``), run again with any such change
+
+The review found no fault in the budgets of 773, 418, 373, 328 and 683 ps, the paths between
+``clk`` and ``reg_clk`` at one ``clk`` period, the reset bounds of the request, response and table
+ports (about +172 ps and +86 ps at 800 ps) and of ``reg_rst_n`` to AXI4-Lite (about +487 ps), the
+reset lengths, which are counted in cycles, E1 to E2 (about +105 ps at 800 ps), the bank's port
+budgets, scan shift at 10 ns, hold, which does not depend on the period, static IR drop with the
+dynamic power scaled by 1.11 (about 0.45% in a bank and 1.80% at the top), the SLVT cap, the
+throughput or the locked outlines.
+
+Findings on release 1.1 closed in release 2.0
+---------------------------------------------
+
+Four weaknesses of release 1.1 were left open at its sign-off and are closed in release 2.0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - F1
+     - The RTL, testbench, reference model and constraints of release 1.1 were patches that make applied to a copy of the frozen release 1.0 sources, so the files in the source directories were not the design that was signed off.
+     - minor
+     - The patches are folded into the source directories, which are the sources of record of release 2.0. Releases 1.0 and 1.1 are built from their own commits, and the flow keeps its ECO stage for later changes.
+     - The sign-off configurations of release 2.0, which read the source directories directly
+   * - F2
+     - The testbench's release checks of the core ports accept the first handshake at the third rising edge after the reset pin rises, where the interface gives the fourth, or the fifth when the first synchronizer stage misses the rise. A design that opens its ports one edge early passes.
+     - minor
+     - A check of its own, beside the locked testbench, holds ``tbl_fill_ready`` and ``upd_ready`` after ``rst_n`` and ``axi_arready`` after ``reg_rst_n`` to exactly the edge that the interface gives.
+     - The reset edge bench in ``tests/reset_edges``, and its bad case with a core synchronizer that releases one edge early, which must fail
+   * - F3
+     - Bank control mutant 108 (group 3's entry clock gate not forced on in reset) is proved equal at every bank port only with ``scan_en`` held at 0. With ``scan_en`` free the proof's invariants fail with a trace at step 13, and whether a port can then differ is not settled.
+     - minor
+     - The mutant is settled with ``scan_en`` free, by a proof of equality at every bank port or by a test that tells it apart.
+     - ``make prove-mutants``
+   * - F4
+     - The release record of 1.1 ran neither ``make handoff`` in its clean checkout nor CI at the released commit, where CI had last passed at an earlier commit.
+     - minor
+     - The release record of 2.0 runs both on the released commit.
+     - The release 2.0 run record
