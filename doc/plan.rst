@@ -1116,8 +1116,8 @@ figures.
 Paths that miss at 800 ps
 ^^^^^^^^^^^^^^^^^^^^^^^^^
 
-Every path of release 1.1 with less than 89 ps of slack misses at 800 ps unless it is made
-faster. The table gives the paths nearest to that line in the runs of release 1.1 at 889 ps,
+Every core-clock path of release 1.1 with less than 89 ps of slack misses at 800 ps unless it
+is made faster. The table gives the paths nearest to that line in the runs of release 1.1 at 889 ps,
 whose bank and most of whose top are those of release 1.0, and in its flat timing across both
 levels.
 
