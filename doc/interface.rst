@@ -83,9 +83,10 @@ The following rules complete the list above.
   after the pin rises between two edges, or at the fifth when the first synchronizer stage
   misses the rise: two edges for the synchronizer, one at which the registers leave reset and
   load ``ready``, and the handshake itself. This holds for
-  ``tbl_fill_ready`` and ``upd_ready`` after ``rst_n``, and for ``axi_arready`` after
-  ``reg_rst_n`` (an AXI4-Lite write also needs the core out of reset). The request ports open
-  only after the init sweep and ``CTRL.ENABLE``.
+  ``tbl_fill_ready`` and ``upd_ready`` after ``rst_n``, and for ``axi_arready``, ``axi_awready``
+  and ``axi_wready`` after ``reg_rst_n`` while the core is out of reset. "AXI4-Lite across a core
+  reset" gives the write readies after ``rst_n``. The request ports open only after the init
+  sweep and ``CTRL.ENABLE``.
 
 Reset pin timing
 ^^^^^^^^^^^^^^^^
@@ -173,9 +174,11 @@ again after every core reset (see "Start-up"), a write answered SLVERR needs no 
 A read returns the register's value at the ``reg_clk`` edge of its address handshake, with an
 OKAY response. ``ID`` reads its constant throughout.
 
-Only the assertion of the core reset is held back. After ``rst_n`` rises, the core's registers
-leave reset and the write readies open at the edges given above for the first handshake after a
-reset.
+Only the assertion of the core reset is held back. After ``rst_n`` rises, the core ports open at
+the edges given above for the first handshake after a reset. The write readies follow the core's
+synchronizer, which counts ``clk`` edges, so the first write handshake completes at the third
+``reg_clk`` edge after the rise. It completes at the fourth when the first synchronizer stage
+misses a rise at a ``clk`` edge that is also a ``reg_clk`` edge.
 
 With ``test_mode`` at 1 both synchronizers are bypassed, so the core's registers take the reset
 at the same edge at which the register domain sees it. The write readies can then be 1 at an
