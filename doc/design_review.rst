@@ -274,7 +274,8 @@ throughput or the locked outlines.
 Findings on release 1.1 closed in release 2.0
 ---------------------------------------------
 
-Four weaknesses of release 1.1 were left open at its sign-off and are closed in release 2.0.
+Five weaknesses of release 1.1 are closed in release 2.0. The first four were left open at its
+sign-off, and the fifth was found by the check that closes the second.
 
 .. list-table::
    :header-rows: 1
@@ -294,7 +295,7 @@ Four weaknesses of release 1.1 were left open at its sign-off and are closed in 
      - The testbench's release checks of the core ports accept the first handshake at the third rising edge after the reset pin rises, where the interface gives the fourth, or the fifth when the first synchronizer stage misses the rise. A design that opens its ports one edge early passes.
      - minor
      - A check of its own, beside the locked testbench, holds ``tbl_fill_ready`` and ``upd_ready`` after ``rst_n`` and ``axi_arready`` after ``reg_rst_n`` to exactly the edge that the interface gives.
-     - The reset edge bench in ``tests/reset_edges``, and its bad case with a core synchronizer that releases one edge early, which must fail
+     - The reset edge bench (``make edges``, also in Verilator), and ``make edges-bad``, in which copies of the synchronizer that release one edge early or late must fail
    * - F3
      - Bank control mutant 108 (group 3's entry clock gate not forced on in reset) is proved equal at every bank port only with ``scan_en`` held at 0. With ``scan_en`` free the proof's invariants fail with a trace at step 13, and whether a port can then differ is not settled.
      - minor
@@ -305,3 +306,8 @@ Four weaknesses of release 1.1 were left open at its sign-off and are closed in 
      - minor
      - The release record of 2.0 runs both on the released commit.
      - The release 2.0 run record
+   * - F5
+     - The interface gave the opening of the write readies after ``rst_n`` rises by the rule of the core ports, the fourth ``reg_clk`` edge. The RTL of release 1.1 opens them one ``reg_clk`` edge earlier, because they follow the core's synchronizer, which counts ``clk`` edges.
+     - minor
+     - The interface gives the third ``reg_clk`` edge after the rise, and the fourth when the first synchronizer stage misses a rise at a ``clk`` edge that is also a ``reg_clk`` edge. The RTL stays as it is.
+     - ``make edges-write``
