@@ -3,7 +3,7 @@
 source /opt/signoff/sdc.tcl
 
 # core clock
-create_clock -name clk -period 889 [get_ports clk]
+create_clock -name clk -period 800 [get_ports clk]
 set_clock_uncertainty -setup 27 [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]
 
@@ -47,7 +47,7 @@ set_load 13 $outputs
 
 # row tap budgets, from the mean clock arrival at the bank's registers
 set outside [at_mean_arrival clk]
-set_input_delay {*}$outside -max 400 $inputs
+set_input_delay {*}$outside -max 370 $inputs
 set_input_delay {*}$outside -min 0 $inputs
-set_output_delay {*}$outside -max 400 $outputs
+set_output_delay {*}$outside -max 340 $outputs
 set_output_delay {*}$outside -min -20 $outputs

@@ -3,8 +3,8 @@
 # clocks
 # reg_clk is clk divided by two outside the block, so each reg_clk edge coincides with a clk
 # edge. Both are defined on their ports and timed as related clocks, with no group between them.
-create_clock -name clk -period 889 -waveform {0 444.5} [get_ports clk]
-create_clock -name reg_clk -period 1778 -waveform {0 889} [get_ports reg_clk]
+create_clock -name clk -period 800 -waveform {0 400} [get_ports clk]
+create_clock -name reg_clk -period 1600 -waveform {0 800} [get_ports reg_clk]
 set_clock_uncertainty -setup 27 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
 
@@ -94,10 +94,10 @@ set_output_delay {*}$register_clock -min 0 [get_ports {scan_out[19]}]
 # AXI4-Lite ones. Each pin's paths, into its synchronizer and out to the gated ports, are
 # bounded to one period of its own domain's clock without clock latency, and have no hold
 # check. The pins get no input delay, so the bound alone times them.
-# rst_n: the core domain (clk), one period of 889 ps.
-set_max_delay 889 -ignore_clock_latency -from [get_ports rst_n]
+# rst_n: the core domain (clk), one period of 800 ps.
+set_max_delay 800 -ignore_clock_latency -from [get_ports rst_n]
 # reg_rst_n: the register domain (reg_clk), whose AXI4-Lite outputs carry an 890 ps budget
-# on a 1778 ps period; one period of 1778 ps.
-set_max_delay 1778 -ignore_clock_latency -from [get_ports reg_rst_n]
+# on a 1600 ps period; one period of 1600 ps.
+set_max_delay 1600 -ignore_clock_latency -from [get_ports reg_rst_n]
 # no hold check on either reset pin: each asserts asynchronously
 set_false_path -hold -from [get_ports {rst_n reg_rst_n}]

@@ -3,7 +3,7 @@
   "files": [
     "rtl/rmc_pkg.sv",
     "rtl/rmc_clock_gate.sv",
-    "build/eco/rtl/rmc_reset_sync.sv",
+    "rtl/rmc_reset_sync.sv",
     "rtl/rmc_sram_256x64.sv",
     "rtl/rmc_service_queue.sv",
     "rtl/rmc_lookup.sv",
@@ -14,8 +14,8 @@
   "clocks": [
     {
       "port": "clk",
-      "period_ns": 0.889,
-      "target_ns": 0.889
+      "period_ns": 0.8,
+      "target_ns": 0.8
     }
   ],
   "reset": {
@@ -26,16 +26,16 @@
   "bench": {
     "top": "rmc_tb",
     "files": [
-      "build/eco/rtl/rmc_ingress.sv",
-      "build/eco/rtl/rmc_dispatch.sv",
-      "build/eco/rtl/rmc_spine_row.sv",
-      "build/eco/rtl/rmc_egress.sv",
-      "build/eco/rtl/rmc_regs.sv",
-      "build/eco/rtl/rmc_table_port.sv",
-      "build/eco/rtl/rmc_update_port.sv",
-      "build/eco/rtl/rmc_top.sv",
-      "build/eco/model/rmc_model_pkg.sv",
-      "build/eco/tb/rmc_tb.sv"
+      "rtl/rmc_ingress.sv",
+      "rtl/rmc_dispatch.sv",
+      "rtl/rmc_spine_row.sv",
+      "rtl/rmc_egress.sv",
+      "rtl/rmc_regs.sv",
+      "rtl/rmc_table_port.sv",
+      "rtl/rmc_update_port.sv",
+      "rtl/rmc_top.sv",
+      "model/rmc_model_pkg.sv",
+      "tb/rmc_tb.sv"
     ],
     "inc": [],
     "data": [],

@@ -1,34 +1,34 @@
 {
   "top": "rmc_top",
   "files": [
-    "build/eco/rtl/rmc_pkg.sv",
-    "build/eco/rtl/rmc_clock_gate.sv",
-    "build/eco/rtl/rmc_reset_sync.sv",
-    "build/eco/rtl/rmc_sram_256x64.sv",
-    "build/eco/rtl/rmc_service_queue.sv",
-    "build/eco/rtl/rmc_lookup.sv",
-    "build/eco/rtl/rmc_miss_buffer.sv",
-    "build/eco/rtl/rmc_bank.sv",
-    "build/eco/rtl/rmc_ingress.sv",
-    "build/eco/rtl/rmc_dispatch.sv",
-    "build/eco/rtl/rmc_spine_row.sv",
-    "build/eco/rtl/rmc_egress.sv",
-    "build/eco/rtl/rmc_regs.sv",
-    "build/eco/rtl/rmc_table_port.sv",
-    "build/eco/rtl/rmc_update_port.sv",
-    "build/eco/rtl/rmc_top.sv"
+    "rtl/rmc_pkg.sv",
+    "rtl/rmc_clock_gate.sv",
+    "rtl/rmc_reset_sync.sv",
+    "rtl/rmc_sram_256x64.sv",
+    "rtl/rmc_service_queue.sv",
+    "rtl/rmc_lookup.sv",
+    "rtl/rmc_miss_buffer.sv",
+    "rtl/rmc_bank.sv",
+    "rtl/rmc_ingress.sv",
+    "rtl/rmc_dispatch.sv",
+    "rtl/rmc_spine_row.sv",
+    "rtl/rmc_egress.sv",
+    "rtl/rmc_regs.sv",
+    "rtl/rmc_table_port.sv",
+    "rtl/rmc_update_port.sv",
+    "rtl/rmc_top.sv"
   ],
   "inc": [],
   "clocks": [
     {
       "port": "clk",
-      "period_ns": 0.889,
-      "target_ns": 0.889
+      "period_ns": 0.8,
+      "target_ns": 0.8
     },
     {
       "port": "reg_clk",
-      "period_ns": 1.778,
-      "target_ns": 1.778
+      "period_ns": 1.6,
+      "target_ns": 1.6
     }
   ],
   "reset": {
@@ -46,8 +46,8 @@
   "bench": {
     "top": "rmc_tb",
     "files": [
-      "build/eco/model/rmc_model_pkg.sv",
-      "build/eco/tb/rmc_tb.sv"
+      "model/rmc_model_pkg.sv",
+      "tb/rmc_tb.sv"
     ],
     "inc": [],
     "data": [],
@@ -69,7 +69,7 @@
     "timescale": "1ns/1ps"
   },
   "spec": "doc/plan.rst",
-  "model": "build/eco/model/rmc_model_pkg.sv",
+  "model": "model/rmc_model_pkg.sv",
   "macros": [
     "fakeram_256x64",
     "rmc_bank"
@@ -78,7 +78,7 @@
   "flow": {
     "config": "flow/flow.mk",
     "sdc": [
-      "build/eco/constraints/rmc_top.func.sdc"
+      "constraints/rmc_top.func.sdc"
     ]
   },
   "goal": {

@@ -7,21 +7,25 @@ FLOW_HOME ?= /opt/orfs/flow
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
 
-# cells of each threshold voltage, the first giving flops and clock buffers
-VT_TAGS := R L
+# cells of each threshold voltage, the first giving flops and clock buffers. Synthesis maps
+# to RVT and LVT; SLVT is given to the place-and-route stages only, whose timing repair swaps
+# cells on the critical paths to it, and check-die-vt holds its share under the cap.
+VT_TAGS := R L SL
+SYNTH_VT_TAGS := R L
 vt_lef = $(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(1)_1x_220121a.lef
 vt_libs = $(LIB_DIR)/asap7sc7p5t_AO_$(1)_$(2)_nldm_211120.lib.gz \
   $(LIB_DIR)/asap7sc7p5t_INVBUF_$(1)_$(2)_nldm_220122.lib.gz \
   $(LIB_DIR)/asap7sc7p5t_OA_$(1)_$(2)_nldm_211120.lib.gz \
   $(LIB_DIR)/asap7sc7p5t_SEQ_$(1)_$(2)_nldm_220123.lib \
   $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(1)_$(2)_nldm_211120.lib.gz
-vt_name = $(if $(filter L,$(1)),LVT,RVT)
+vt_name = $(if $(filter SL,$(1)),SLVT,$(if $(filter L,$(1)),LVT,RVT))
 
 TECH_LEF := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
 CELL_LEFS := $(foreach vt,$(VT_TAGS),$(call vt_lef,$(vt)))
 SLOW_LIBS := $(foreach vt,$(VT_TAGS),$(call vt_libs,$(call vt_name,$(vt)),SS))
 TYPICAL_LIBS := $(foreach vt,$(VT_TAGS),$(call vt_libs,$(call vt_name,$(vt)),TT))
 FAST_LIBS := $(foreach vt,$(VT_TAGS),$(call vt_libs,$(call vt_name,$(vt)),FF))
+SYNTH_SLOW_LIBS := $(foreach vt,$(SYNTH_VT_TAGS),$(call vt_libs,$(call vt_name,$(vt)),SS))
 CELL_GDS := $(foreach vt,$(VT_TAGS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 
 # Bar the platform's weak cells, and every flop that the scan swap can't
@@ -89,7 +93,7 @@ $(1).TREE_ENV = MACRO_SLOW_LIBS='$$($(1).TREE_SLOW_LIBS)' MACRO_FAST_LIBS='$$($(
 $(1).TREE_INPUTS = $$($(1).INPUTS) $$($(1).TREE_SLOW_LIBS) $$($(1).TREE_FAST_LIBS)
 
 $(1).SYNTH_ENV = THREADS=$(THREADS) SYNTH_TOP=$$($(1).TOP) SYNTH_OUT=$$($(1).BUILD) \
-  SYNTH_LIBS='$(SLOW_LIBS)' SYNTH_MACRO_LIBS='$$($(1).MACRO_SLOW_LIBS)' \
+  SYNTH_LIBS='$(SYNTH_SLOW_LIBS)' SYNTH_MACRO_LIBS='$$($(1).MACRO_SLOW_LIBS)' \
   SYNTH_DONT_USE='$(SYNTH_DONT_USE)' SYNTH_RTL='$$($(1).RTL)' SYNTH_SDC=$$($(1).SDC_FUNC) \
   SYNTH_BLACKBOXES='$$($(1).BLACKBOXES)' SYNTH_KEEP_MODULES='$$($(1).KEEP_MODULES)' \
   SYNTH_PARAMETERS='$$($(1).PARAMETERS)'
@@ -178,6 +182,12 @@ $$($(1).BUILD)/final.stamp: $$($(1).BUILD)/route.odb FORCE
 	@$(STAMP) $$@ "$$($(1).ENV) $(CORNER_ENV) $(FILL_CELLS) $$($(1).TREE_ENV)" $$< $(FLOW_COMMON) $(FLOW_DIR)/finish.tcl $$($(1).TREE_INPUTS)
 $$($(1).BUILD)/final.odb: $$($(1).BUILD)/final.stamp
 	$$(call $(1).pnr,finish,finish,$(CORNER_ENV) CLOCK_TREE_BUILT=1 FILL_CELLS='$(FILL_CELLS)' $$($(1).TREE_ENV))
+
+# run a script of your own on a level's stages, with both corners and the finished macros'
+# views: make LEVEL-run RUN=path/to/script.tcl
+$(1)-run:
+	@cd $(ROOT) && env $$($(1).ENV) $(CORNER_ENV) CLOCK_TREE_BUILT=1 $$($(1).TREE_ENV) \
+	  $(PNR) -log $$($(1).BUILD)/logs/run.log $$(RUN)
 
 # GDS of the finished level
 $(1)-gds: $$($(1).BUILD)/final.gds
@@ -268,9 +278,25 @@ ci-floorplan: rmc_bank-check-floorplan
 # levels: floorplan and scan targets, utilization, SLVT share of each level
 # and of the whole die, and the clock-path slew limit where an SDC sets one.
 SLVT_LIMIT := 0.35
-check-targets: check-die-vt check-clock-slew
-check-die-vt: rmc_bank-check-final rmc_top_eco-check-final
-	@scripts/check_die_vt.sh $(SLVT_LIMIT) $(BUILD)/rmc_top_eco/reports/vt.final.txt rmc_bank
+check-targets: check-die-vt check-clock-slew check-reset-bounds
+
+# Release 2.0 reset pin bounds: one period of each pin's own clock at the release's periods, so
+# that the interface's edge counts after a fall hold. The bad case bounds reg_rst_n to 1,778 ps,
+# the 1.125 GHz period, and must fail.
+RESET_BOUND_TARGETS := --target rst_n=clk:800 --target reg_rst_n=reg_clk:1600
+.PHONY: check-reset-bounds check-reset-bounds-bad
+check-reset-bounds:
+	@python3 scripts/check_reset_bounds.py constraints/rmc_top.func.sdc $(RESET_BOUND_TARGETS)
+check-reset-bounds-bad:
+	@mkdir -p $(BUILD)/cases
+	@sed 's/^set_max_delay 1600 /set_max_delay 1778 /' constraints/rmc_top.func.sdc > $(BUILD)/cases/reg_rst_n_1778.sdc
+	@if python3 scripts/check_reset_bounds.py $(BUILD)/cases/reg_rst_n_1778.sdc $(RESET_BOUND_TARGETS); then \
+	  echo "case reg_rst_n_1778: NOT CAUGHT"; exit 1; \
+	else \
+	  echo "case reg_rst_n_1778: failed as it should"; \
+	fi
+check-die-vt: rmc_bank-check-final rmc_top-check-final
+	@scripts/check_die_vt.sh $(SLVT_LIMIT) $(BUILD)/rmc_top/reports/vt.final.txt rmc_bank
 
 # No slew measurement of the clock tree is written yet, so a limit on it
 # in any constraint file fails here rather than pass unmeasured.

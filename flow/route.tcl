@@ -14,6 +14,10 @@ global_route -congestion_report_file $::build/reports/route.congestion.rpt
 estimate_parasitics -global_routing
 report_stage_timing route.global
 
+# repair slew and capacitance on the global routes, which show the long wires that placement
+# underestimated, with a margin for the detailed routes to come
+repair_design -slew_margin 10 -cap_margin 10
+
 # Repair on the global routes, then route the changes again. A level can keep a setup
 # margin for the extraction to come, which hold repair then leaves too.
 set margins {}

@@ -41,9 +41,6 @@ verdict() {
 
 mkdir -p build/ci
 
-# the release 1.1 sources: the frozen files with the ECO's patches
-step eco-sources make --no-print-directory eco-tree
-
 # sources, bench, coverage and mutants at both levels
 step top-function verdict build/ci/top-function signoff/rmc_top.toml --only lock,design,bench,coverage,mutants
 step bank-function verdict build/ci/bank-function signoff/rmc_bank.toml --only lock,design,bench,coverage,mutants
@@ -58,7 +55,7 @@ step floorplan make --no-print-directory ci-floorplan
 # constraints of both levels before routing
 step top-synthesis make --no-print-directory ci-top-synth
 step bank-early verdict build/ci/bank-early signoff/rmc_bank.toml --early build/rmc_bank/place.def
-step top-early verdict build/ci/top-early signoff/rmc_top.toml --early build/rmc_top_eco/synth.v
+step top-early verdict build/ci/top-early signoff/rmc_top.toml --early build/rmc_top/synth.v
 
 echo
 if [[ ${failed} -gt 0 ]]; then

@@ -13,11 +13,9 @@ signoff:
 HANDOFF_BUILD ?= $(BUILD)
 HANDOFF ?= $(HANDOFF_BUILD)/handoff
 
-# The top of release 1.1 is the ECO on the routed 1.0 top: its folder records the resynthesis and
-# the ECO stage, and its SDCs are the patched copies.
-HANDOFF_TOP_BUILD ?= $(HANDOFF_BUILD)/rmc_top_eco
-HANDOFF_TOP_SDC ?= $(HANDOFF_BUILD)/eco/constraints
-HANDOFF_TOP_STAGES ?= synth final
+HANDOFF_TOP_BUILD ?= $(HANDOFF_BUILD)/rmc_top
+HANDOFF_TOP_SDC ?= constraints
+HANDOFF_TOP_STAGES ?=
 
 # The top's abstract gives the L by its obstructions, which leave the notch free. It has no
 # OVERLAP, since the kit's technology LEF declares no such layer, so that check stays open.
@@ -30,12 +28,12 @@ STA ?= sta
 handoff:
 ifeq ($(HANDOFF_BUILD),$(BUILD))
 	@$(MAKE) --no-print-directory -o $(BUILD)/rmc_bank/final.odb rmc_bank-abstract
-ifeq ($(HANDOFF_TOP_BUILD),$(BUILD)/rmc_top_eco)
-	@$(MAKE) --no-print-directory -o $(BUILD)/rmc_top_eco/final.odb rmc_top_eco-abstract
+ifeq ($(HANDOFF_TOP_BUILD),$(BUILD)/rmc_top)
+	@$(MAKE) --no-print-directory -o $(BUILD)/rmc_top/final.odb rmc_top-abstract
 endif
 endif
 	@python3 scripts/handoff.py --build $(HANDOFF_BUILD) --top-build $(HANDOFF_TOP_BUILD) \
-	  --top-sdc-dir $(HANDOFF_TOP_SDC) --top-stages $(HANDOFF_TOP_STAGES) --out $(HANDOFF) --open '$(HANDOFF_OPEN)' \
+	  --top-sdc-dir $(HANDOFF_TOP_SDC) $(if $(HANDOFF_TOP_STAGES),--top-stages $(HANDOFF_TOP_STAGES)) --out $(HANDOFF) --open '$(HANDOFF_OPEN)' \
 	  --port-libs '$(SLOW_LIBS) $(LIB_DIR)/fakeram_256x64.lib' \
 	  --corner-libs 'SS=$(word 1,$(SLOW_LIBS)) TT=$(word 1,$(TYPICAL_LIBS)) FF=$(word 1,$(FAST_LIBS))' \
 	  --cell-libs SS '$(SLOW_LIBS)' --cell-libs TT '$(TYPICAL_LIBS)' --cell-libs FF '$(FAST_LIBS)' \
@@ -76,6 +74,6 @@ handoff-sdc-cases:
 # picture of the assembled top for the README: cell rows and SRAMs of every bank, from the merged GDS
 PYTHON ?= $(if $(PYTHON_EXE),$(PYTHON_EXE),python3)
 .PHONY: layout-picture
-layout-picture: $(BUILD)/rmc_top_eco/final.gds scripts/layout_image.py
-	$(PYTHON) scripts/layout_image.py $(BUILD)/rmc_top_eco/final.gds $(PLATFORM_DIR)/lef/fakeram_256x64.lef \
+layout-picture: $(BUILD)/rmc_top/final.gds scripts/layout_image.py
+	$(PYTHON) scripts/layout_image.py $(BUILD)/rmc_top/final.gds $(PLATFORM_DIR)/lef/fakeram_256x64.lef \
 	  doc/images/rmc_top.png 360

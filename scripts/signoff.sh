@@ -35,16 +35,12 @@ judge() {
   grep -q '^SIGNOFF PASS' "build/signoff/${name}.log"
 }
 
-# bank partition to GDS and its views, then its sign-off, whose testbench runs the release 1.1
-# sources of the top
-step bank-layout make --no-print-directory rmc_bank-gds rmc_bank-abstract eco-tree
+# bank partition to GDS and its views, then its sign-off
+step bank-layout make --no-print-directory rmc_bank-gds rmc_bank-abstract
 step bank-signoff judge signoff/rmc_bank.toml
 
-# the frozen 1.0 top to GDS over the bank's views, both equal to the release 1.0 build
-step release-base make --no-print-directory check-release-base
-
-# the ECO on the routed 1.0 top, then the top's sign-off
-step top-eco make --no-print-directory eco-tree rmc_top_eco-gds rmc_top_eco-abstract
+# top to GDS over the bank's views, then its sign-off
+step top-layout make --no-print-directory rmc_top-gds rmc_top-abstract
 step top-signoff judge signoff/rmc_top.toml
 
 # own checks of what the sign-off command does not measure
@@ -52,7 +48,8 @@ step scan-shift make --no-print-directory check-scan
 step four-state make --no-print-directory check-fourstate
 step check-faults make --no-print-directory check-dft-cases
 step flat-timing make --no-print-directory rmc_top-flat-timing
-step targets make --no-print-directory check-targets
+step targets make --no-print-directory check-targets check-reset-bounds-bad
+step mutant-proofs make --no-print-directory prove-mutants
 
 echo
 if [[ ${failed} -gt 0 ]]; then

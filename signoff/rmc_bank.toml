@@ -3,6 +3,11 @@ include = "signoff/rmc_bank.limits.toml"
 design = "designs/rmc_bank.json"
 patience = 3
 
+# release 2.0 period, shorter than the specification's bar
+[[goal]]
+figure = "period_clk_ns"
+max = 0.800
+
 [files]
 synth = "build/rmc_bank/synth.v"
 def = "build/rmc_bank/final.def"
@@ -25,8 +30,8 @@ sdc = ["constraints/rmc_bank.shift.sdc"]
 [[timing.port]]
 name = "*"
 modes = ["func"]
-input_ns = [0.0, 0.40]
-output_ns = [0.0, 0.40]
+input_ns = [0.0, 0.37]
+output_ns = [0.0, 0.34]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5.0
 

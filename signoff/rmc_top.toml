@@ -4,16 +4,23 @@ design = "designs/rmc_top.json"
 patience = 4
 related_clocks = [["clk", "reg_clk"]]
 
-# Release 1.1: the routed 1.0 top with the functional ECO. The design's sources are the 1.0
-# files with the patches in eco/, as make applies them in build/eco.
+# release 2.0 periods, shorter than the specification's bars
+[[goal]]
+figure = "period_clk_ns"
+max = 0.800
+
+[[goal]]
+figure = "period_reg_clk_ns"
+max = 1.600
+
 [files]
-synth = "build/rmc_top_eco/synth.v"
-def = "build/rmc_top_eco/final.def"
-gds = "build/rmc_top_eco/final.gds"
+synth = "build/rmc_top/synth.v"
+def = "build/rmc_top/final.def"
+gds = "build/rmc_top/final.gds"
 
 [[macro]]
 name = "fakeram_256x64"
-model = ["build/eco/tb/rmc_fault_pkg.sv", "build/eco/tb/fakeram_256x64.sv"]
+model = ["tb/rmc_fault_pkg.sv", "tb/fakeram_256x64.sv"]
 
 [[macro]]
 name = "rmc_bank"
@@ -23,11 +30,11 @@ lib = { slow = "build/rmc_bank/abstract/rmc_bank_SS.lib", typical = "build/rmc_b
 
 [[mode]]
 name = "func"
-sdc = ["build/eco/constraints/rmc_top.func.sdc"]
+sdc = ["constraints/rmc_top.func.sdc"]
 
 [[mode]]
 name = "shift"
-sdc = ["build/eco/constraints/rmc_top.shift.sdc"]
+sdc = ["constraints/rmc_top.shift.sdc"]
 
 # ports that the interface fixes or ignores
 [[allow]]
@@ -68,19 +75,9 @@ reason = "scan flops are swapped in and stitched by location after the first glo
 sources.VDD = [["M9", 29.200, 20.000], ["M9", 94.000, 20.000], ["M9", 50.800, 60.000], ["M9", 137.200, 60.000], ["M9", 29.200, 100.000], ["M9", 94.000, 100.000], ["M9", 180.400, 100.000], ["M9", 50.800, 140.000], ["M9", 137.200, 140.000], ["M9", 223.600, 140.000], ["M9", 29.200, 180.000], ["M9", 94.000, 180.000], ["M9", 180.400, 180.000], ["M9", 50.800, 220.000], ["M9", 137.200, 220.000], ["M9", 223.600, 220.000], ["M9", 29.200, 260.000], ["M9", 94.000, 260.000], ["M9", 180.400, 260.000], ["M9", 50.800, 300.000], ["M9", 137.200, 300.000], ["M9", 223.600, 300.000], ["M9", 29.200, 340.000], ["M9", 94.000, 340.000], ["M9", 180.400, 340.000], ["M9", 50.800, 380.000], ["M9", 137.200, 380.000], ["M9", 223.600, 380.000], ["M9", 29.200, 420.000], ["M9", 94.000, 420.000], ["M9", 180.400, 420.000], ["M9", 50.800, 460.000], ["M9", 137.200, 460.000], ["M9", 223.600, 460.000], ["M9", 29.200, 500.000], ["M9", 94.000, 500.000], ["M9", 180.400, 500.000]]
 sources.VSS = [["M9", 69.800, 20.000], ["M9", 134.600, 20.000], ["M9", 26.600, 60.000], ["M9", 91.400, 60.000], ["M9", 69.800, 100.000], ["M9", 134.600, 100.000], ["M9", 221.000, 100.000], ["M9", 26.600, 140.000], ["M9", 91.400, 140.000], ["M9", 177.800, 140.000], ["M9", 69.800, 180.000], ["M9", 134.600, 180.000], ["M9", 221.000, 180.000], ["M9", 26.600, 220.000], ["M9", 91.400, 220.000], ["M9", 177.800, 220.000], ["M9", 69.800, 260.000], ["M9", 134.600, 260.000], ["M9", 221.000, 260.000], ["M9", 26.600, 300.000], ["M9", 91.400, 300.000], ["M9", 177.800, 300.000], ["M9", 69.800, 340.000], ["M9", 134.600, 340.000], ["M9", 221.000, 340.000], ["M9", 26.600, 380.000], ["M9", 91.400, 380.000], ["M9", 177.800, 380.000], ["M9", 69.800, 420.000], ["M9", 134.600, 420.000], ["M9", 221.000, 420.000], ["M9", 26.600, 460.000], ["M9", 91.400, 460.000], ["M9", 177.800, 460.000], ["M9", 69.800, 500.000], ["M9", 134.600, 500.000], ["M9", 221.000, 500.000]]
 
-# The ECO changes the routed 1.0 top in place: its ports, pin shapes and order, outline, clock
-# tree and the placement of every cell it keeps stay as they were. The exceptions are the gates
-# of the old cones that the ECO deletes (the changed registers' and write readies' logic, with
-# its repair buffers), and the three registers that it adds to the clock tree's leaves (the core
-# reset synchronizer's third and fourth stages and the SLVERR register). flow/eco.tcl lists them
-# in build/rmc_top_eco/reports/eco.changes.rpt.
+# Release 2.0 takes the place of release 1.1 in the chip's floorplan, so its ports, pin shapes,
+# pin order and outline stay those of 1.1, read from a view of the 1.1 top's routed DEF.
 [frozen]
-start = "build/rmc_top/final.def"
-keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-except = [
-  "_14135_", "_15296_", "_20060_", "_20061_", "_20108_", "_20110_", "_20111_", "_20149_",
-  "hold16605", "hold17061", "hold20628", "rebuffer6934", "rebuffer6943", "rebuffer7990",
-  "u_core_reset.g_lead.stage3$_DFF_P_", "u_core_reset.g_lead.stage4$_DFF_P_",
-  "u_regs.slverr_q$_SDFFE_PP0P_"
-]
-reason = "release 1.1 is a functional ECO on the routed release 1.0 top: it deletes the old cones of the registers and outputs that it changes and adds three registers"
+start = "signoff/rmc_top-1.1.pins.def"
+keep = ["ports", "pins", "pin_order", "outline"]
+reason = "release 2.0 is a faster grade of release 1.1 and fits the chip's floorplan in its place"

@@ -48,8 +48,8 @@ if {$gap >= $tolerance} {
 # Each pin that misses the hold target at the fast corner gets dont_touch buffers of its own,
 # where its setup budget at the slow corner leaves room. The target stands 20 ps above the
 # budget because the estimate here reads these short wires up to 14 ps slower than extraction.
-set input_budget 400.0
-set output_budget 400.0
+set input_budget 370.0
+set output_budget 340.0
 set hold_uncertainty 8.0
 set setup_uncertainty 27.0
 set period [get_property [get_clocks clk] period]
@@ -215,17 +215,17 @@ foreach inst [$block getInsts] {
 # In shift mode test_mode bypasses the reset synchronizers, and the tester drives rst_n and
 # reg_rst_n as inputs in step with the clocks, with a hold check at each synchronizer's first
 # stage. The flow times the functional mode alone, where these pins have no hold check, so
-# give that path two dont_touch buffers (the miss was 9 ps at the slow corner without them).
+# give that path three dont_touch buffers (with two, reg_rst_n missed by 0.1 ps at FF).
 set stages [get_cells {u_core_reset.stage1* u_reg_reset.stage1*}]
 if {[llength $stages] != 2} {
   error "found [llength $stages] reset synchronizer first stages, expected 2"
 }
 foreach stage $stages {
   set pin [get_pins [get_full_name $stage]/D]
-  foreach step {1 2} {
+  foreach step {1 2 3} {
     set buffer [insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins [list [get_full_name $pin]] \
       -buffer_name reset_hold -net_name reset_hold]
     set_dont_touch [get_full_name $buffer]
   }
 }
-stage_log "reset synchronizers' first stages held back by two buffers each"
+stage_log "reset synchronizers' first stages held back by three buffers each"

@@ -1,12 +1,17 @@
-# Release 1.1 ECO on the routed top
+# Functional ECO on the routed top
 #
-# The frozen top (build/rmc_top) is rebuilt from the release 1.0 sources as they stand in rtl/,
-# tb/, model/ and constraints/. The ECO's sources are a copy of those with the patches in eco/
-# applied; the ECO's synthesis gives the netlist that the routed top is changed to match.
+# The ECO changes a routed top (ECO_BASE) to match a change of its sources. ECO_PATCHES are
+# patches (patch -p1) to rtl/ and constraints/; the ECO's sources are a copy of those with the
+# patches applied, and the ECO's synthesis gives the netlist that the routed top is changed to
+# match. ECO_POINTS names the registers and output ports whose fan-in cones the patch changes.
+# Give all three on make's command line, for example
+#   make rmc_top_eco-gds ECO_PATCHES=fix.patch ECO_POINTS="u_regs.slverr_q axi_bresp[1]"
+# Release 1.1 was built this way on the routed 1.0 top (its commit holds the patches).
 
 ECO_TREE := $(BUILD)/eco
-ECO_PATCHES := eco/rtl.patch eco/bench.patch eco/constraints.patch
-ECO_AREAS := rtl tb model constraints
+ECO_PATCHES ?=
+ECO_BASE ?= $(BUILD)/rmc_top/final.odb
+ECO_AREAS := rtl constraints
 ECO_FROZEN = $(shell find $(ECO_AREAS) -type f | sort)
 ECO_BUILD := $(BUILD)/rmc_top_eco
 
@@ -16,6 +21,7 @@ eco-tree: $(ECO_TREE)/applied
 $(ECO_TREE)/tree.stamp: FORCE
 	@$(STAMP) $@ "$(ECO_PATCHES)" $(ECO_PATCHES) $(ECO_FROZEN)
 $(ECO_TREE)/applied: $(ECO_TREE)/tree.stamp
+	@test -n "$(ECO_PATCHES)" || { echo "ECO_PATCHES names no patch"; exit 1; }
 	@rm -rf $(ECO_TREE)/next && mkdir -p $(ECO_TREE)/next
 	@cp -r $(ECO_AREAS) $(ECO_TREE)/next/
 	@for patch in $(ECO_PATCHES); do \
@@ -52,47 +58,31 @@ $(ECO_BUILD)/synth.v: $(ECO_BUILD)/synth.stamp
 	  || (tail -20 $(ECO_BUILD)/logs/synth.log; exit 1)
 	@grep -h "$(SYNTH_SUMMARY)" $(ECO_BUILD)/logs/synth.log || true
 
-# The bank and the frozen top, rebuilt from the 1.0 sources, must equal the release 1.0 build
-# byte for byte: the bank's netlists, layout and views, and the top's database that the ECO
-# starts from.
-RELEASE_SUMS := eco/release-1.0.sha256
-.PHONY: check-release-base
-check-release-base: rmc_bank-gds rmc_bank-abstract rmc_top-gds
-	@grep -v '^#' $(RELEASE_SUMS) > $(BUILD)/release-1.0.sha256
-	@set -o pipefail; cd $(BUILD) && if sha256sum -c release-1.0.sha256 | sed 's/^/check-release-base: /'; then \
-	  echo "PASS check-release-base: $$(grep -c . release-1.0.sha256) files equal the release 1.0 build"; \
-	else \
-	  echo "FAIL check-release-base: the build differs from release 1.0"; exit 1; \
-	fi
-
-# The ECO's points: the registers and output ports whose logic the patch changes or that read
-# the core reset's notice, and the reset synchronizer's cells that the patch adds or rewires.
-# Their fan-in cones are copied from the ECO's netlist into the routed top.
-ECO_POINTS := u_regs.wr_ready_q u_regs.cmd_req_q u_regs.bvalid_q u_regs.slverr_q \
-  u_core_reset.g_lead.stage3 u_core_reset.g_lead.stage4 u_core_reset.g_lead.u_lead_gate \
-  u_core_reset.g_lead.u_notice_merge u_core_reset.u_merge axi_awready axi_wready axi_bresp[1]
+# the ECO's points, whose fan-in cones are copied from the ECO's netlist into the routed top
+ECO_POINTS ?=
 ECO_LEFS := $(CELL_LEFS) $(rmc_top.MACRO_LEFS)
 
 $(ECO_BUILD)/eco_patch.tcl: $(ECO_BUILD)/synth.v $(FLOW_DIR)/eco_patch.py
+	@test -n "$(ECO_POINTS)" || { echo "ECO_POINTS names no register or port to change"; exit 1; }
 	@python3 $(FLOW_DIR)/eco_patch.py $< rmc_top $@ $(ECO_POINTS) -- $(ECO_LEFS)
 
-# New gates are sized until their paths keep the finished 1.0 top's setup slack in the flow's
-# view (44.2 ps), and the ECO's endpoints are padded to the flow's hold margin.
-ECO_SETUP_TARGET := 45
+# New gates are sized until their paths keep this setup slack in the flow's view, and the ECO's
+# endpoints are padded to the flow's hold margin.
+ECO_SETUP_TARGET ?= 45
 ECO_HOLD_BUFFER := BUFx2_ASAP7_75t_R
 
-# the ECO on the routed 1.0 top, with both corners loaded, as the finishing stage has them
+# the ECO on the routed top, with both corners loaded, as the finishing stage has them
 rmc_top_eco.ENV = $(subst LEVEL=rmc_top ,LEVEL=rmc_top_eco ,$(subst LEVEL_BUILD=$(rmc_top.BUILD) ,LEVEL_BUILD=$(ECO_BUILD) ,$(subst \
   SDC_FUNC=$(rmc_top.SDC_FUNC) SDC_SHIFT=$(rmc_top.SDC_SHIFT),SDC_FUNC=$(rmc_top_eco.SDC_FUNC) SDC_SHIFT=$(rmc_top_eco.SDC_SHIFT),$(rmc_top.ENV))))
 ECO_ENV = $(rmc_top_eco.ENV) $(CORNER_ENV) CLOCK_TREE_BUILT=1 FILL_CELLS='$(FILL_CELLS)' $(rmc_top.TREE_ENV) \
-  ECO_BASE=$(rmc_top.BUILD)/final.odb ECO_PATCH=$(ECO_BUILD)/eco_patch.tcl \
+  ECO_BASE=$(ECO_BASE) ECO_PATCH=$(ECO_BUILD)/eco_patch.tcl \
   ECO_SETUP_TARGET=$(ECO_SETUP_TARGET) ECO_HOLD_BUFFER=$(ECO_HOLD_BUFFER)
 
 .PHONY: rmc_top_eco rmc_top_eco-finish
 rmc_top_eco: rmc_top_eco-finish
 rmc_top_eco-finish: $(ECO_BUILD)/final.odb
-$(ECO_BUILD)/final.stamp: $(rmc_top.BUILD)/final.odb $(ECO_BUILD)/eco_patch.tcl FORCE
-	@$(STAMP) $@ "$(ECO_ENV)" $(rmc_top.BUILD)/final.odb $(ECO_BUILD)/eco_patch.tcl $(FLOW_DIR)/eco.tcl \
+$(ECO_BUILD)/final.stamp: $(ECO_BASE) $(ECO_BUILD)/eco_patch.tcl FORCE
+	@$(STAMP) $@ "$(ECO_ENV)" $(ECO_BASE) $(ECO_BUILD)/eco_patch.tcl $(FLOW_DIR)/eco.tcl \
 	  $(FLOW_COMMON) $(rmc_top_eco.SDC_FUNC) $(rmc_top.TREE_INPUTS)
 $(ECO_BUILD)/final.odb: $(ECO_BUILD)/final.stamp
 	@mkdir -p $(ECO_BUILD)/logs
@@ -107,7 +97,6 @@ rmc_top_eco-run:
 
 # GDS of the ECO's top
 .PHONY: rmc_top_eco-gds
-gds: rmc_top_eco-gds
 rmc_top_eco-gds: $(ECO_BUILD)/final.gds
 $(ECO_BUILD)/final.gds: $(ECO_BUILD)/final.odb $(FLOW_DIR)/gds_merge.py $(rmc_top.MACRO_GDS)
 	@echo "[rmc_top_eco] GDS merge"

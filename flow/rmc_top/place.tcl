@@ -19,3 +19,17 @@ foreach group [$block getGroups] {
   odb::dbRegion_destroy $region
 }
 stage_log "$held registers of the row taps and the update port held in place"
+
+# Each clock gate stands at the head of its gated branch and takes its edge up to 240 ps before
+# the registers' mean arrival, from which the port budgets count, so a port that reaches a gate's
+# enable (rsp0_ready, req1_valid) loses that much. The SLVT gate has the same footprint and
+# about 25 ps less setup, so swap every gate of the top to it.
+set swapped 0
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {[regexp {^(ICGx[0-9]+_ASAP7_75t)_R$} $master -> stem]} {
+    $inst swapMaster [[ord::get_db] findMaster ${stem}_SL]
+    incr swapped
+  }
+}
+stage_log "$swapped clock gates swapped to SLVT"
