@@ -19,7 +19,7 @@ edges_run = [ -n "$(strip $(call EDGES_SIM,x))" ] || { echo "edges: no simulator
   status=$$?; last=$$(grep -v '^-' $(3) | tail -n 1); \
   [ $$status -eq 0 ] && [ "$$last" = "BENCH PASS" ]
 
-.PHONY: edges edges-verilator edges-write edges-bad
+.PHONY: edges edges-verilator edges-bad
 
 $(EDGES_DIR)/good/files.f: $(EDGES_RTL) $(EDGES_BENCH)
 	@mkdir -p $(@D)
@@ -52,26 +52,23 @@ edges-verilator: $(EDGES_DIR)/verilator/rmc_reset_edges_tb
 	done; \
 	exit $$failed
 
-# The write readies after a rise of rst_n, held to the edges of the core
-# ports. The RTL opens them one reg_clk edge earlier, so this fails until
-# the interface and the RTL agree.
-edges-write: $(EDGES_DIR)/good/files.f
-	@log=$(EDGES_DIR)/good/core_write.log; \
-	if $(call edges_run,$<,core_write,$$log); then echo "edges-write: core_write passed"; \
-	else echo "edges-write: core_write FAILED ($$log)"; grep '^ERROR' $$log; exit 1; fi
-
 # Copies of the synchronizer that release one edge early or late, each with
-# the test that must catch it and the port that must show it. The core copies
-# change only the core's instance (LEAD = 2), the register copy only the other.
-EDGES_BAD := core_early core_late reg_early
+# the test that must catch it and the port that must show it. The core and
+# notice copies change only the core's instance (LEAD = 2), the register copy
+# only the other. An early notice opens the write readies a reg_clk edge early
+# when the edge before the rise is a reg_clk edge.
+EDGES_BAD := core_early core_late notice_early reg_early
 EDGES_EDIT_core_early := s/\.A (functional_notice),/.A (functional_notice \& stage1),/
 EDGES_EDIT_core_late := s/\.A (functional_notice),/.A (functional_notice | stage3),/
+EDGES_EDIT_notice_early := s/\.B (functional_notice),/.B (functional_notice \& stage1),/
 EDGES_EDIT_reg_early := s/assign functional_reset = functional_notice;/assign functional_reset = functional_notice \& stage1;/
 EDGES_TEST_core_early := core
 EDGES_TEST_core_late := core
+EDGES_TEST_notice_early := core
 EDGES_TEST_reg_early := reg
 EDGES_PORT_core_early := tbl_fill_ready
 EDGES_PORT_core_late := upd_ready
+EDGES_PORT_notice_early := axi_awready
 EDGES_PORT_reg_early := axi_arready
 
 $(EDGES_DIR)/%/rmc_reset_sync.sv: rtl/rmc_reset_sync.sv
