@@ -310,4 +310,4 @@ sign-off, and the fifth was found by the check that closes the second.
      - The interface gave the opening of the write readies after ``rst_n`` rises by the rule of the core ports, the fourth ``reg_clk`` edge. The RTL of release 1.1 opens them one ``reg_clk`` edge earlier, because they follow the core's synchronizer, which counts ``clk`` edges.
      - minor
      - The interface gives the third ``reg_clk`` edge after the rise, and the fourth when the first synchronizer stage misses a rise at a ``clk`` edge that is also a ``reg_clk`` edge. The RTL stays as it is.
-     - ``make edges-write``
+     - ``make edges`` (its test ``core``), and ``make edges-bad``, whose copy that releases ``rst_notice`` one edge early must fail on the write readies

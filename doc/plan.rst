@@ -1170,7 +1170,11 @@ Threshold voltages
 ^^^^^^^^^^^^^^^^^^
 
 Synthesis maps to RVT and LVT cells only. SLVT cells come in with the timing repair of the
-place-and-route stages, which swaps cells on the critical paths to SLVT. The share of SLVT is
+place-and-route stages, which swaps cells on the critical paths to SLVT, and with the top's clock
+gates, which placement swaps to SLVT. A clock gate stands at the head of its branch and takes its
+edge up to 240 ps before the mean arrival of the registers, from which the port budgets count, so
+a port that reaches a gate's enable (``rsp0_ready``, ``req1_valid``) loses that much. The SLVT
+gate has about 25 ps less setup. The share of SLVT is
 held to the specification's 35% of cells at each level by ``make check-targets`` and over the
 whole die, with each bank counted eight times, by ``make check-die-vt``. A change of threshold
 voltage keeps a cell's footprint in ASAP7, so SLVT costs no area. Releases 1.0 and 1.1 used no
