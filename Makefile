@@ -25,6 +25,9 @@ help:
 # formal proofs of the surviving mutants
 -include formal/formal.mk
 
+# reset release edges of the ports
+-include tests/reset_edges/edges.mk
+
 
 # sign-off and own checks
 -include scripts/signoff.mk

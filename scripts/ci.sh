@@ -45,6 +45,9 @@ mkdir -p build/ci
 step top-function verdict build/ci/top-function signoff/rmc_top.toml --only lock,design,bench,coverage,mutants
 step bank-function verdict build/ci/bank-function signoff/rmc_bank.toml --only lock,design,bench,coverage,mutants
 
+# reset release edges of the ports, and the synchronizer copies that must fail them
+step reset-edges make --no-print-directory edges edges-bad
+
 # bank through global placement, then its netlist against the RTL
 step bank-place make --no-print-directory ci-flow
 step bank-equivalence make --no-print-directory ci-equiv

@@ -50,6 +50,7 @@ step check-faults make --no-print-directory check-dft-cases
 step flat-timing make --no-print-directory rmc_top-flat-timing
 step targets make --no-print-directory check-targets check-reset-bounds-bad
 step mutant-proofs make --no-print-directory prove-mutants
+step reset-edges make --no-print-directory edges edges-verilator edges-bad
 
 echo
 if [[ ${failed} -gt 0 ]]; then

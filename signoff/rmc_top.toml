@@ -28,6 +28,14 @@ lef = "build/rmc_bank/abstract/rmc_bank.lef"
 gds = "build/rmc_bank/final.gds"
 lib = { slow = "build/rmc_bank/abstract/rmc_bank_SS.lib", typical = "build/rmc_bank/abstract/rmc_bank_TT.lib", fast = "build/rmc_bank/abstract/rmc_bank_FF.lib" }
 
+# Each port's first handshake after a reset pin rises, held to the edge that the interface
+# gives at several phases of the rise; make edges-bad shows it fails on a synchronizer that
+# releases one edge early or late.
+[[extra_bench]]
+top = "rmc_reset_edges_tb"
+files = ["tests/reset_edges/rmc_reset_edges_tb.sv"]
+plusargs = ["+test=core", "+test=reg"]
+
 [[mode]]
 name = "func"
 sdc = ["constraints/rmc_top.func.sdc"]
