@@ -23,11 +23,10 @@ prove-mutants-bad:
 	echo "prove-mutants-bad: bank109 fails with a counterexample, as it must"
 
 # Top mutant 94, proved at the dispatch's ports under an environment that is
-# proved on the release 1.1 top, whose sources eco-tree makes.
+# proved on the top of rtl/.
 .PHONY: prove-top94 prove-top94-bad
 prove-mutants: prove-top94
 prove-mutants-bad: prove-top94-bad
-prove-top94 prove-top94-bad: eco-tree
 prove-top94:
 	@formal/top94/prove.sh prove
 prove-top94-bad:

@@ -68,7 +68,7 @@ def window_lines(sweep_start, first, last):
 
 
 def build_dispatch(out, first, last, environment, mutant, sources):
-    # the draw is of the release 1.1 top, whose dispatch must be the frozen one
+    # the mutant is made from rtl/, so the modelled top must hold the same dispatch
     for name in ("rmc_pkg.sv", "rmc_dispatch.sv"):
         if (ROOT / "rtl" / name).read_bytes() != (sources / name).read_bytes():
             sys.exit(f"top94: {sources / name} differs from rtl/{name}")
@@ -234,7 +234,7 @@ def main():
     parser.add_argument("model", choices=["dispatch", "environment"])
     parser.add_argument("--out", required=True)
     parser.add_argument("--window", default="6:13", help="FIRST:LAST, cycles after sweep_start")
-    parser.add_argument("--sources", default=str(ROOT / "build" / "eco" / "rtl"),
+    parser.add_argument("--sources", default=str(ROOT / "rtl"),
                         help="RTL of the top for the environment model")
     parser.add_argument("--mutant", default="top94", help="mutant of formal/mutate.sh for the dispatch")
     parser.add_argument("--no-environment", action="store_true", help="leave bank_ready free in the miter")
