@@ -12,15 +12,24 @@ prove-mutants:
 	done; \
 	exit $$status
 
-# The same run on mutant 109, which reports a fill dropped when it meets its group:
-# it must fail with a counterexample.
+# The same run on mutants that a port must tell apart, each of which must fail
+# with a counterexample: 109 reports a fill dropped when it meets its group,
+# and bank108scan has group 3's entry clock gate deaf to scan_en, so that it
+# differs from the RTL only where scan_en is high.
+FAILING_MUTANTS ?= bank109 bank108scan
+
 prove-mutants-bad:
-	@if formal/prove.sh bank109; then \
-	  echo "prove-mutants-bad: bank109 passed, the proof cannot fail"; exit 1; \
-	fi; \
-	grep -q 'Status returned by engine: FAIL\|DONE (FAIL' $(BUILD)/formal/bank109/sby.log || \
-	  { echo "prove-mutants-bad: bank109 failed without a counterexample"; exit 1; }; \
-	echo "prove-mutants-bad: bank109 fails with a counterexample, as it must"
+	@status=0; \
+	for mutant in $(FAILING_MUTANTS); do \
+	  if formal/prove.sh $$mutant; then \
+	    echo "prove-mutants-bad: $$mutant passed, the proof cannot fail"; status=1; \
+	  elif grep -q 'Status returned by engine: FAIL\|DONE (FAIL' $(BUILD)/formal/$$mutant/sby.log; then \
+	    echo "prove-mutants-bad: $$mutant fails with a counterexample, as it must"; \
+	  else \
+	    echo "prove-mutants-bad: $$mutant failed without a counterexample"; status=1; \
+	  fi; \
+	done; \
+	exit $$status
 
 # Top mutant 94, proved at the dispatch's ports under an environment that is
 # proved on the top of rtl/.

@@ -1,9 +1,11 @@
   // The facts below are stated on the frozen copy. The register
   // correspondence makes the mutant's control registers equal to its own,
-  // so they hold in both. Each holds once a reset has reached the miss buffer.
+  // so they hold in both. Each holds once a reset has reached the miss buffer
+  // and until the next edge with scan_en high, which loads every gated page
+  // and payload register and so can give two open groups one page.
   reg settled = 1'b0;
   always @(posedge clk) begin
-    if (gold{rst_q[0:0]}) settled <= 1'b1;
+    settled <= gold{rst_q[0:0]} | (settled & ~scan_en);
   end
 
   wire [39:0] open_groups;
@@ -72,7 +74,8 @@
   end
 
   // Group 3's entry register differs only after a reset cycle that did not
-  // write it. Until it is written again no request of group 3 is ready, no
+  // write it, and an edge with scan_en high loads svc_entry into it in both
+  // copies. Until it is written again no request of group 3 is ready, no
   // release candidate is in group 3 and the group is neither filled nor
   // updated, so neither rel_entry nor svc_entry reads it.
   wire stale;
