@@ -51,3 +51,12 @@ set_input_delay {*}$outside -max 370 $inputs
 set_input_delay {*}$outside -min 0 $inputs
 set_output_delay {*}$outside -max 340 $outputs
 set_output_delay {*}$outside -min -20 $outputs
+
+# The update port stands at the north end of the spine and drives every bank's update inputs
+# from there, up to 400 um away, so these take a longer budget. The scan pins carry data only
+# in shift mode, so their functional budget is as long, and shift mode times them at 10 ns.
+# The table requests and the way mask also cross the spine to and from the hub.
+set_input_delay {*}$outside -max 480 [list {*}$update_in {*}$scan_in]
+set_output_delay {*}$outside -max 440 $scan_out
+set_output_delay {*}$outside -max 380 $table_out
+set_input_delay {*}$outside -max 400 [get_ports way_mask*]

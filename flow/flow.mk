@@ -47,8 +47,11 @@ PROGRESS = { grep -E '^\[[a-z_]+\] |ERROR|^Error' || true; }
 corner_libs = $(if $(filter SS,$(1)),$(SLOW_LIBS),$(if $(filter TT,$(1)),$(TYPICAL_LIBS),$(FAST_LIBS)))
 # stages from the clock tree on time hold at the fast corner too
 HOLD_MARGIN ?= 15
+# SLVT clock buffers: with RVT ones the top's tree reached 580 ps and clocked the port registers
+# at up to 80 ps from the mean arrival that the port budgets count from
+CTS_VT ?= SL
 CORNER_ENV = FAST_LIBS='$(FAST_LIBS)' HOLD_MARGIN=$(HOLD_MARGIN) \
-  CTS_ROOT_BUFFER=BUFx12_ASAP7_75t_R CTS_BUFFERS='BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R'
+  CTS_ROOT_BUFFER=BUFx12_ASAP7_75t_$(CTS_VT) CTS_BUFFERS='BUFx4_ASAP7_75t_$(CTS_VT) BUFx8_ASAP7_75t_$(CTS_VT) BUFx12_ASAP7_75t_$(CTS_VT)'
 
 FILL_CELLS := $(foreach vt,$(VT_TAGS),FILLERxp5_ASAP7_75t_$(vt) FILLER_ASAP7_75t_$(vt) \
   DECAPx1_ASAP7_75t_$(vt) DECAPx2_ASAP7_75t_$(vt) DECAPx4_ASAP7_75t_$(vt) DECAPx6_ASAP7_75t_$(vt) DECAPx10_ASAP7_75t_$(vt))
@@ -182,6 +185,26 @@ $$($(1).BUILD)/final.stamp: $$($(1).BUILD)/route.odb FORCE
 	@$(STAMP) $$@ "$$($(1).ENV) $(CORNER_ENV) $(FILL_CELLS) $$($(1).TREE_ENV)" $$< $(FLOW_COMMON) $(FLOW_DIR)/finish.tcl $$($(1).TREE_INPUTS)
 $$($(1).BUILD)/final.odb: $$($(1).BUILD)/final.stamp
 	$$(call $(1).pnr,finish,finish,$(CORNER_ENV) CLOCK_TREE_BUILT=1 FILL_CELLS='$(FILL_CELLS)' $$($(1).TREE_ENV))
+
+# slack of the paths that the plan names, on the placed or the finished level:
+# make LEVEL-named-paths NAMED_STAGE=place|final
+NAMED_STAGE ?= final
+$(1)-named-paths: $$($(1).BUILD)/$$(NAMED_STAGE).odb
+	@set -o pipefail && cd $(ROOT) && env $$($(1).ENV) NAMED_STAGE=$$(NAMED_STAGE) \
+	  $$(if $$(filter place,$$(NAMED_STAGE)),,$(CORNER_ENV) CLOCK_TREE_BUILT=1 $$($(1).TREE_ENV)) \
+	  $(PNR) -log $$($(1).BUILD)/logs/named_paths.$$(NAMED_STAGE).log scripts/named_paths.tcl | $(PROGRESS)
+	@cat $$($(1).BUILD)/reports/named_paths.$$(NAMED_STAGE).rpt
+
+# clock insertion and skew of the finished level at each corner, by group of clock pins
+$(1)-clock-report: $$($(1).BUILD)/final.odb
+	@set -o pipefail && for corner in SS FF; do \
+	  if [ $$$$corner = SS ]; then libs='$(SLOW_LIBS)'; macros='$$($(1).TREE_SLOW_LIBS)'; \
+	  else libs='$(FAST_LIBS)'; macros='$$($(1).TREE_FAST_LIBS)'; fi; \
+	  cd $(ROOT) && env $$($(1).ENV) CLOCK_CORNER=$$$$corner CLOCK_LIBS="$$$$libs" CLOCK_MACRO_LIBS="$$$$macros" \
+	    CLOCK_GROUPS='$$($(1).CLOCK_GROUPS)' \
+	    $(PNR) -log $$($(1).BUILD)/logs/clock_report.$$$$corner.log scripts/clock_report.tcl | $(PROGRESS) || exit 1; \
+	  echo "$$$$corner:"; cat $$($(1).BUILD)/reports/clock_tree.$$$$corner.rpt; \
+	done
 
 # run a script of your own on a level's stages, with both corners and the finished macros'
 # views: make LEVEL-run RUN=path/to/script.tcl

@@ -25,10 +25,133 @@ sdc = ["constraints/rmc_bank.func.sdc"]
 name = "shift"
 sdc = ["constraints/rmc_bank.shift.sdc"]
 
-# port budgets: every bank pin is registered, and the row tap's
-# register stands in the spine beside the bank
+# Port budgets: every bank pin is registered, and the row tap's register stands in the spine
+# beside the bank. The update inputs come from the update port at the north end of the spine
+# and the scan pins carry data in shift mode alone, so these keep the longer budget of "*",
+# which every other group tightens. The table requests and the way mask cross the spine to and
+# from the hub, and keep a little more than the lookups and results.
 [[timing.port]]
 name = "*"
+modes = ["func"]
+input_ns = [0.0, 0.48]
+output_ns = [0.0, 0.44]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5.0
+
+[[timing.port]]
+name = "lkp_*"
+modes = ["func"]
+input_ns = [0.0, 0.37]
+output_ns = [0.0, 0.34]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5.0
+
+[[timing.port]]
+name = "res_*"
+modes = ["func"]
+input_ns = [0.0, 0.37]
+output_ns = [0.0, 0.34]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5.0
+
+[[timing.port]]
+name = "rel_*"
+modes = ["func"]
+input_ns = [0.0, 0.37]
+output_ns = [0.0, 0.34]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5.0
+
+[[timing.port]]
+name = "treq_*"
+modes = ["func"]
+input_ns = [0.0, 0.37]
+output_ns = [0.0, 0.38]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5.0
+
+[[timing.port]]
+name = "fill_*"
+modes = ["func"]
+input_ns = [0.0, 0.37]
+output_ns = [0.0, 0.34]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5.0
+
+[[timing.port]]
+name = "upd_done"
+modes = ["func"]
+input_ns = [0.0, 0.37]
+output_ns = [0.0, 0.34]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5.0
+
+[[timing.port]]
+name = "upd_drop"
+modes = ["func"]
+input_ns = [0.0, 0.37]
+output_ns = [0.0, 0.34]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5.0
+
+[[timing.port]]
+name = "rst"
+modes = ["func"]
+input_ns = [0.0, 0.37]
+output_ns = [0.0, 0.34]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5.0
+
+[[timing.port]]
+name = "way_mask*"
+modes = ["func"]
+input_ns = [0.0, 0.40]
+output_ns = [0.0, 0.34]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5.0
+
+[[timing.port]]
+name = "sweep_start"
+modes = ["func"]
+input_ns = [0.0, 0.37]
+output_ns = [0.0, 0.34]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5.0
+
+[[timing.port]]
+name = "hold"
+modes = ["func"]
+input_ns = [0.0, 0.37]
+output_ns = [0.0, 0.34]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5.0
+
+[[timing.port]]
+name = "ready"
+modes = ["func"]
+input_ns = [0.0, 0.37]
+output_ns = [0.0, 0.34]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5.0
+
+[[timing.port]]
+name = "idle"
+modes = ["func"]
+input_ns = [0.0, 0.37]
+output_ns = [0.0, 0.34]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5.0
+
+[[timing.port]]
+name = "perr_*"
+modes = ["func"]
+input_ns = [0.0, 0.37]
+output_ns = [0.0, 0.34]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5.0
+
+[[timing.port]]
+name = "evt_*"
 modes = ["func"]
 input_ns = [0.0, 0.37]
 output_ns = [0.0, 0.34]

@@ -41,3 +41,6 @@ rmc_top.SUPPLY_PIN_LAYER := M9
 # extraction read the port paths up to 18 ps slower than the global routes did, and sign-off
 # another 6 ps, with 15 ps in hand tbl_fill_data[19] missed by 0.4 ps there.
 rmc_top.SETUP_MARGIN := 30
+
+# clock pins reported by group beside every register and the port registers
+rmc_top.CLOCK_GROUPS := "row taps" u_row*/*/CLK "bank clock pins" u_bank*/clk "update port" u_update_port/*/CLK

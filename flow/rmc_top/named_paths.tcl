@@ -1,0 +1,11 @@
+# Top level paths named in the plan's timing section
+
+set named_paths {
+  "rsp0_ready into the response egress" {-from [get_ports rsp0_ready]}
+  "rsp1_ready into the response egress" {-from [get_ports rsp1_ready]}
+  "core reset's lead gate" {-through [get_pins -of_objects [get_cells u_core_reset.g_lead.u_lead_gate] -filter "direction == output"]}
+  "rst_n to upd_ready" {-from [get_ports rst_n] -to [get_ports upd_ready]}
+  "E1 to E2 at row 3" {-to [get_cells u_row3/bank_lkp_*]}
+  "E7 to E8, the spine return" {-from [get_cells {u_row*/ret_answer* u_row*/ret_hit* u_row*/ret_rel_answer*}]}
+  "worst register to register" {-from [all_registers] -to [all_registers]}
+}
