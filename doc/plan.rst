@@ -581,8 +581,9 @@ period of its clock at 800 ps and 1,600 ps.
 The slack is that of the worst output of each row in the sign-off run of release 1.0
 (``rmc_top`` at commit 0d5a641), and the last column takes off the 89 ps (178 ps for
 ``reg_rst_n``) by which the bound shrinks. ``upd_ready`` has the least, because its path runs
-from the west edge of the hub up the spine to the north end, and it misses at 800 ps unless the
-gate moves to the output and the reset reaches it on upper metal ("Paths that miss at 800 ps").
+from the west edge of the hub up the spine to the north end. It would miss at 800 ps as laid out
+in release 1.0, and the placed top of release 2.0 meets it by 57.4 ps ("Paths that miss at
+800 ps").
 
 In ``shift`` the synchronizers are bypassed and the tester drives both pins in step with its
 clocks, so each pin is timed as an ordinary input against its own clock with the shift budget
@@ -810,7 +811,11 @@ The project's own checks cover what the sign-off command does not.
 The locked limits keep the specification's bars, the periods of 0.889 ns and 1.778 ns, which
 the release 2.0 constraints meet. The sign-off configuration of each level
 therefore also holds the release's own periods, 0.800 ns and 1.600 ns, as goals on the run's
-period figures, so that a run at the older periods fails. Release 2.0 has no sign-off run yet.
+period figures, so that a run at the older periods fails. On the working build of release 2.0
+at commit 4c0feab the sign-off timing gives the bank +43.3 ps of setup and +11.7 ps of hold, the
+top +25.1 ps and +12.5 ps, and flat timing +13.1 ps of setup in ``func`` at SS, and the bank
+budgets pass in all eight placed contexts. The sign-off of release 2.0 from a clean checkout is
+not yet recorded.
 
 Both levels pass the sign-off command whole, in the runs of release 1.1 (``make signoff`` from a
 clean checkout of commit aa7720e). The bank's figures are those of release 1.0, since its layout
@@ -1123,69 +1128,80 @@ Paths that miss at 800 ps
 ^^^^^^^^^^^^^^^^^^^^^^^^^
 
 Every core-clock path of release 1.1 with less than 89 ps of slack misses at 800 ps unless it
-is made faster. The table gives the paths nearest to that line in the runs of release 1.1 at 889 ps,
-whose bank and most of whose top are those of release 1.0, and in its flat timing across both
-levels.
+is made faster. The table gives the paths nearest to that line in the runs of release 1.1 at
+889 ps, whose bank and most of whose top are those of release 1.0, and what the placed levels of
+release 2.0 give for them at 800 ps (working build at commit 4c0feab, SS, ideal clocks, with the
+scan flops, clock gates, OCV and uncertainty in place).
 
 .. list-table::
    :header-rows: 1
 
    * - Path
-     - Slack at 889 ps
-     - Expected at 800 ps
+     - Release 1.1 at 889 ps
+     - Same path at 800 ps
+     - Release 2.0, placed
    * - Bank, from the release port register to the choice of the candidate group (the bank's worst)
      - +31.1 ps
      - about -58 ps
-   * - ``rsp0_ready`` into the response egress (the top's worst)
+     - +47.8 ps
+   * - ``rsp0_ready`` into the response egress
      - +42.1 ps
      - about -47 ps
+     - +44.8 ps
    * - Core reset's lead gate (``u_core_reset.g_lead.u_lead_gate``)
      - +43.8 ps
      - about -45 ps
+     - +83.4 ps
    * - ``rst_n`` to ``upd_ready``
      - +67 ps
      - about -22 ps
-   * - Flat timing across both levels
-     - +25.3 ps
-     - about -64 ps
+     - +57.4 ps
    * - E7 to E8, the spine return
      - +113 ps
      - about +24 ps
+     - +83.0 ps
    * - SRAM read to E5 (estimate, typical-only SRAM model)
      - +108 ps
      - about +19 ps
+     - +56.4 ps
    * - E1 to E2 at row 3
      - +194 ps
      - about +105 ps
+     - +159.7 ps
 
-The paths are closed with these measures, in this order:
+Flat timing across both levels had +25.3 ps at 889 ps, about -64 ps at 800 ps. In the placed top
+of release 2.0 the worst register path is ``u_regs.count_q`` with +24.4 ps and ``rsp1_ready``
+into its egress has +67.6 ps. The run record "Release 2.0 timing closure" gives the reports and
+each step.
+
+The paths were closed with these measures, in this order:
 
 #. Restructure and speed up the paths above. SLVT cells go on the critical paths within the
    cap, a port's ``ready`` is used only as the last select of its logic, and the reset gates of
    each output are placed at that output, with the reset routed to them on upper metal.
-#. Place the bank's pins, SRAMs and compare logic for the new paths.
+#. Place the bank's pins, SRAMs and compare logic for the new paths, and derive the bank's port
+   budgets again from the top's use ("Bank port budgets").
 #. Shorten the clock tree ("Clock tree of release 2.0").
 #. Retime the RTL ("Retiming").
 
 The order follows what each measure can reach. A shorter tree saves about 13 ps of OCV on a
 spine crossing and 7 ps on a port path, and nothing inside a bank. Retiming cannot help an input
-path, which has no earlier stage, or the combinational reset gates. Placed timing at 800 ps,
-before the clock tree, reports each path of the table for both levels.
+path, which has no earlier stage, or the combinational reset gates.
 
 Threshold voltages
 ^^^^^^^^^^^^^^^^^^
 
-Synthesis maps to RVT and LVT cells only. SLVT cells come in with the timing repair of the
-place-and-route stages, which swaps cells on the critical paths to SLVT, and with the top's clock
-gates, which placement swaps to SLVT. A clock gate stands at the head of its branch and takes its
-edge up to 240 ps before the mean arrival of the registers, from which the port budgets count, so
-a port that reaches a gate's enable (``rsp0_ready``, ``req1_valid``) loses that much. The SLVT
-gate has about 25 ps less setup. The share of SLVT is
-held to the specification's 35% of cells at each level by ``make check-targets`` and over the
-whole die, with each bank counted eight times, by ``make check-die-vt``. A change of threshold
-voltage keeps a cell's footprint in ASAP7, so SLVT costs no area. Releases 1.0 and 1.1 used no
-SLVT cell, and at the bank's first layout 11% of its cells were LVT, because RVT alone missed
-the clock by 31 ps.
+Synthesis maps to RVT and LVT cells only. SLVT cells come in at three places: the timing repair
+of the place-and-route stages, which swaps cells on the critical paths to SLVT, the clock buffers
+of both levels, and the top's 55 clock gates, which placement swaps to SLVT. A clock gate stands
+at the head of its branch and takes its edge up to 240 ps before the mean arrival of the
+registers, from which the port budgets count, so a port that reaches a gate's enable
+(``rsp0_ready``, ``req1_valid``) loses that much. The SLVT gate (``ICGx1``) needs about 35 ps of
+setup at SS, against about 60 ps for RVT. The share of SLVT is held to the specification's 35%
+of cells at each level by ``make check-targets`` and over the whole die, with each bank counted
+eight times, by ``make check-die-vt``. A change of threshold voltage keeps a cell's footprint in
+ASAP7, so SLVT costs no area. Releases 1.0 and 1.1 used no SLVT cell, and at the bank's first
+layout 11% of its cells were LVT, because RVT alone missed the clock by 31 ps.
 
 Upsizing is the costly measure. The bank's synthesized netlist of release 1.1 already fills 53.7%
 of the bank's outline ("Bank area"), and the outline, fixed at 54% at RTL freeze, does not change.
@@ -1194,12 +1210,14 @@ The utilization of release 2.0 is reported against the 54% that set the outline.
 Clock tree of release 2.0
 ^^^^^^^^^^^^^^^^^^^^^^^^^
 
-The tree keeps the structure of "Clock tree" and aims at a shorter insertion. The bank clock pins
-of row 3 are about 490 um from the root and a bank adds about 245 ps, so the mean arrival of
-``clk`` at SS can come down from 582 ps to about 450 ps. The port registers of each clock must
-lie within 5% of the period of their mean, 40 ps for ``clk`` and 80 ps for ``reg_clk``. Each
-clock-tree run records the insertion and skew at the port registers, the row taps and the bank
-clock pins.
+The tree keeps the structure of "Clock tree" and is built from SLVT buffers (``BUFx4``, ``BUFx8``
+and ``BUFx12``) at both levels. The bank clock pins of row 3 are about 490 um from the root and a
+bank added about 245 ps in release 1.1, so the target for the mean arrival of ``clk`` at SS was
+about 450 ps. The faster buffers took it further, to 397 ps, and the insertion inside a bank
+from 245 ps to 199 ps. The port registers of each clock must lie within 5% of the period of
+their mean, 40 ps for ``clk`` and 80 ps for ``reg_clk``. Each clock-tree run records the
+insertion and skew at the port registers, the row taps and the bank clock pins. The figures
+below are those of the working build at commit 4c0feab, extracted, at SS.
 
 .. list-table::
    :header-rows: 1
@@ -1208,26 +1226,38 @@ clock pins.
      - Target
      - Release 1.1
      - Release 2.0
-   * - Mean arrival of ``clk``
+   * - Mean arrival of ``clk`` at the registers
      - about 450 ps
      - 582 ps
-     - not yet measured
+     - 397.0 ps
+   * - Port registers of ``clk``
+     - within 40 ps of their mean
+     - within 16.8 ps
+     - 380.2 to 408.0 ps, mean 393.9 ps, skew 27.8 ps
+   * - Row taps
+     - with the port registers
+     - not recorded
+     - 389.9 to 402.5 ps, skew 12.6 ps
+   * - Update port at the north end
+     - with the port registers
+     - not recorded
+     - 394.9 to 398.9 ps
+   * - Bank clock pins
+     - earlier by the bank's own insertion
+     - not recorded
+     - 207.1 to 268.5 ps, mean 227.3 ps
+   * - Registers inside a bank
+     - no target
+     - 245 ps, skew 34.5 ps
+     - 198.6 ps (187.0 to 207.7 ps), skew 20.8 ps
    * - Mean arrival of ``reg_clk``
      - that of ``clk``
      - 557 ps
      - not yet measured
-   * - Port registers of ``clk`` about their mean
-     - within 40 ps
-     - 16.8 ps
-     - not yet measured
-   * - Port registers of ``reg_clk`` about their mean
-     - within 80 ps
-     - 1.2 ps
-     - not yet measured
-   * - Insertion inside a bank
-     - about 245 ps
-     - 245 ps
-     - not yet measured
+
+At FF the port registers of ``clk`` lie between 214.0 and 268.6 ps (mean 254.6 ps), the row taps
+at a mean of 261.6 ps with 16.9 ps of skew, and the bank clock pins at a mean of 153.3 ps. Inside
+a bank the registers see a mean of 119.9 ps with 14.9 ps of skew.
 
 The port budgets count from the block's mean clock arrival, so a new insertion moves the edges at
 which the chip must launch and capture. The integration notes give each clock's mean arrival per
@@ -1236,13 +1266,13 @@ corner for release 2.0, and a chip tree balanced to release 1.1 must be balanced
 Retiming
 ^^^^^^^^
 
-No retiming is planned. Logic moves between existing stages only where a timing report of
-release 2.0 names a path that the other measures cannot close, and no stage is added to the hit
-path, whose latency is part of the interface. A state read that moves to an earlier stage must
-still see every write that lands by its old stage. For example, the miss buffer's page match
-started at E3 instead of E5 would miss the allocation that the lookup two ahead makes at E6,
-unless a bypass covers it. Any such move is restated in "Bank rules" with its bypass and run
-again through the pipeline model. No state read has moved, so the bank rules stand as written.
+No RTL was retimed, because no path in the timing reports of release 2.0 needed it. The bank's
+rules and the pipeline model are therefore unchanged. Any later retiming moves logic only
+between existing stages and adds no stage to the hit path, whose latency is part of the
+interface. A state read that moves to an earlier stage must still see every write that lands by
+its old stage. For example, the miss buffer's page match started at E3 instead of E5 would miss
+the allocation that the lookup two ahead makes at E6, unless a bypass covers it. Such a move is
+restated in "Bank rules" with its bypass and run again through the pipeline model.
 
 Sizes and margins
 -----------------
@@ -1573,71 +1603,73 @@ Bank port budgets
 ^^^^^^^^^^^^^^^^^
 
 Every bank pin is registered on both sides, in the row tap and at the bank's pins, so the bank's
-budgets come from the short crossing between the row tap in the spine and the bank's pin, at
-most about 70 um of wire with one repeater. The delays below count from the mean clock arrival
-at the bank's registers, as the top's balanced tree delivers it.
+budgets come from the crossing between the row tap's register and the bank's pin. The delays
+below count from the mean clock arrival at the bank's registers, as the top's balanced tree
+delivers it. Every minimum input delay is 0 and every minimum output delay -20 ps.
 
 .. list-table::
    :header-rows: 1
 
-   * - Mode
-     - Ports
-     - Input delay max
-     - Input delay min
-     - Output delay max
-     - Output delay min
-   * - ``func`` (0.800 ns)
-     - every input except ``clk``
-     - 0.370 ns
-     - 0.000 ns
-     -
-     -
-   * - ``func`` (0.800 ns)
-     - every output
-     -
-     -
-     - 0.340 ns
-     - -0.020 ns
-   * - ``shift`` (10 ns)
-     - every input except ``clk``
-     - 5.000 ns
-     - 0.000 ns
-     -
-     -
-   * - ``shift`` (10 ns)
-     - every output
-     -
-     -
-     - 5.000 ns
-     - -0.020 ns
+   * - Pins in ``func`` (0.800 ns)
+     - Direction
+     - Delay outside, max
+     - Left inside the bank
+   * - ``lkp_*``, ``rel_grant``, ``rel_grant_port``, ``treq_grant``, ``fill_*``, ``rst``, ``sweep_start``
+     - in
+     - 370 ps
+     - 403 ps
+   * - ``way_mask``
+     - in
+     - 400 ps
+     - 373 ps
+   * - ``upd_valid``, ``upd_page``, ``upd_entry``, ``scan_en``, ``scan_in``
+     - in
+     - 480 ps
+     - 293 ps
+   * - ``res_*``, ``rel_*``, ``fill_done``, ``fill_drop``, ``upd_done``, ``upd_drop``, ``hold``, ``ready``, ``idle``, ``perr_*``, ``evt_*``
+     - out
+     - 340 ps
+     - 433 ps
+   * - ``treq_valid``, ``treq_page``, ``treq_pending``
+     - out
+     - 380 ps
+     - 393 ps
+   * - ``scan_out``
+     - out
+     - 440 ps
+     - 333 ps
 
-Every input, ``clk`` included, is driven by ``BUFx2_ASAP7_75t_R``, as at the top's ports, and
-every output carries 13 fF (about 70 um of wire at 0.173 fF/um and one buffer input).
+In ``shift`` (10 ns) every input and output has 5.000 ns outside. Every input, ``clk`` included,
+is driven by ``BUFx2_ASAP7_75t_R``, as at the top's ports, and every output carries 13 fF (about
+70 um of wire at 0.173 fF/um and one buffer input). What is left inside is 773 ps less the delay
+outside, far more than a buffer and a register at the pin need.
 
 In ``func`` an input's delay outside the bank is estimated as the row tap's clock to output
-(65 ps), the wire and its repeater (45 ps), the skew between the row tap and the bank's registers
-(40 ps, 5% of the period) and OCV (8 ps), 158 ps in all. An output's delay outside is estimated as
-the wire and repeater (45 ps), the row tap's flag gates (about 40 ps), the row tap register's
-setup (30 ps), the skew (40 ps) and OCV (10 ps), 165 ps in all. The routed top used more. At
-889 ps, with budgets of 400 ps, the top of release 1.1 used at most 362 ps on a functional input
-(``upd_page[20]`` of ``u_bank0``), 378 ps on the scan input ``scan_in[0]`` of ``u_bank4``, which
-is timed in ``func`` too, and 292 ps on an output (``treq_valid`` of ``u_bank7``).
+(65 ps), about 70 um of wire and its repeater (45 ps), the skew between the row tap and the bank's
+registers (40 ps, 5% of the period) and OCV (8 ps), 158 ps in all. An output's delay outside is
+estimated as the wire and repeater (45 ps), the row tap's flag gates (about 40 ps), the row tap
+register's setup (30 ps), the skew (40 ps) and OCV (10 ps), 165 ps in all. The routed top used
+more. At 889 ps, with budgets of 400 ps, the top of release 1.1 used at most 362 ps on a
+functional input (``upd_page[20]`` of ``u_bank0``), 378 ps on the scan input ``scan_in[0]`` of
+``u_bank4``, which is timed in ``func`` too, and 292 ps on an output (``treq_valid`` of
+``u_bank7``).
 
-Release 2.0 budgets 370 ps for every input and 340 ps for every output. The bank then keeps
-773 - 370 = 403 ps from its pin to its input register and 773 - 340 = 433 ps from its output
-register to its pin, far more than a buffer and a register at the pin need. The output budget
-keeps 48 ps over what the top of release 1.1 used, and the input budget 8 ps over its worst
-functional input. The scan input of ``u_bank4`` needs 8 ps more than its budget on the layout of
-release 1.1, so the top of release 2.0 must take at least that much off the crossing from the
-chain's register of the top, which stands three fifths of the way from the scan pins to the
-bank's row ("Scan"). In ``shift`` a bank chain enters and leaves the bank
-through a register of the top on its side of the spine, so the crossing needs far less than the
-10 ns period, and half of it goes to each side. The minimum input delay of 0 leaves every
-input's hold to the bank, and the minimum output delay says that the row tap needs each output
-held for 20 ps after the edge.
+Release 2.0 first gave every input 370 ps and every output 340 ps, 8 ps over the worst
+functional input of release 1.1 and 48 ps over its worst output. The placed contexts of release
+2.0 showed the top spending more on the groups whose wires run the length of the spine, and
+those were derived again from the top's use in all eight contexts. The update inputs come from
+the update port at the north end of the spine, the table requests and the way mask cross the
+spine to and from the hub, and the scan pins carry data only in ``shift``, where they are timed
+at 10 ns. The other groups keep 370 ps and 340 ps. On the working build at commit 4c0feab the
+budgets pass in all eight placed contexts.
+
+In ``shift`` a bank chain enters and leaves the bank through a register of the top on its side of
+the spine, so the crossing needs far less than the 10 ns period, and half of it goes to each
+side. The minimum input delay of 0 leaves every input's hold to the bank, and the minimum output
+delay says that the row tap needs each output held for 20 ps after the edge.
 
 The budgets are closed in all eight placed contexts, the mirrored ones included, in both modes
-at SS and FF. Three measures of the top's clock stage got them there, each after a routed run
+at SS and FF. In release 1.0 three measures of the top's clock stage got them there, each after a routed run
 that missed. Hold repair had put up to four buffers behind the result outputs, and the row taps'
 registers saw their edge 29 to 43 ps after the banks' registers at FF, because the tree was
 balanced at SS only. The clock stage now holds back the banks' early pins with buffers of their
