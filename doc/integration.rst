@@ -148,11 +148,12 @@ Clock arrival by corner
 
 The port budgets count from the mean clock arrival at the block's port registers, so your side
 launches and captures every port against that arrival. When the block's insertion changes, its
-port edges move with it. A block that captures 131 ps earlier than the one that your tree was
-balanced to leaves your inputs 131 ps short of setup and your outputs short of hold, and the
-block's own budgets cannot show it. Release 2.0 is built with a shorter tree than release 1.1
-(about 450 ps for ``clk`` at SS against 582 ps), so a chip tree balanced to release 1.1 must be
-balanced again to the arrivals of release 2.0.
+port edges move with it. A block that captures 185 ps earlier than the one that your tree was
+balanced to leaves your inputs 185 ps short of setup and your outputs short of hold, and the
+block's own budgets cannot show it. Release 2.0 is built with a shorter tree than release 1.1,
+which brings ``clk`` at SS from 582 ps to 397 ps, so a chip tree balanced to release 1.1 must be
+balanced again to the arrivals of release 2.0. The figures of release 2.0 below come from its
+working build at commit 4c0feab, and its sign-off from a clean checkout will replace them.
 
 .. list-table:: Mean clock arrival at the registers
    :header-rows: 1
@@ -164,7 +165,7 @@ balanced again to the arrivals of release 2.0.
    * - ``clk``
      - SS
      - 582 ps
-     - not yet measured
+     - 397 ps
    * - ``clk``
      - TT
      - 421 ps
@@ -190,7 +191,9 @@ In release 1.1 the port registers lay within 16.8 ps (``clk``) and 1.2 ps (``reg
 mean arrival at SS, the clock skew that sign-off reported was 34.6 ps, and the worst clock-pin
 slew was 34.4 ps at TT. Inside each bank the tree added 245 ps at SS with 34.5 ps of skew. The
 tree of release 2.0 must hold the port registers of each clock within 5% of the period of their
-mean (40 ps for ``clk``, 80 ps for ``reg_clk``). The Liberty views of each release carry its own insertion delay,
+mean (40 ps for ``clk``, 80 ps for ``reg_clk``). In the working build its port registers of
+``clk`` lie between 380.2 and 408.0 ps at SS, with 27.8 ps of skew, and inside each bank the
+tree adds 198.6 ps with 20.8 ps of skew. The Liberty views of each release carry its own insertion delay,
 and each hand-off SDC names, in its header, the register nearest the mean arrival of its corner
 and that register's arrivals ("Hand-off views").
 
