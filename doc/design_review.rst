@@ -246,7 +246,7 @@ runs.
      - At 800 ps the bank's worst register path goes to about -58 ps, ``rsp0_ready`` into the response egress to about -47 ps, the core reset's lead gate to about -45 ps and flat timing to about -64 ps. A shorter clock tree saves about 13 ps on a spine crossing and 7 ps on a port path, and retiming cannot help an input path, which has no earlier stage, or the combinational reset gates.
      - serious
      - The plan names these paths, and restructuring and SLVT come first, the placement of the bank's pins, SRAMs and compare logic second, the clock tree third and retiming last (plan, "Paths that miss at 800 ps").
-     - Placed timing of both levels at 800 ps, before the clock tree, with each of these paths reported
+     - Placed timing of both levels at 800 ps, before the clock tree, with each of these paths reported (run record "Release 2.0 timing closure"). In the working build every named path meets, the least being ``rsp0_ready`` at +44.8 ps and the bank's worst register path at +47.8 ps.
    * - D3
      - The port budgets count from the block's mean clock arrival, 582 ps for ``clk`` at SS in release 1.1. Cutting it by 131 ps makes the block capture 131 ps earlier, so a chip tree balanced to release 1.1 leaves the inputs 131 ps short and the outputs short of hold. The block's own budgets, relative to its own arrival, cannot show it.
      - serious
@@ -260,7 +260,7 @@ runs.
    * - D5
      - A state read moved to an earlier stage by retiming can miss a write. The miss buffer's page match started at E3 would miss the allocation that the lookup two ahead makes at E6.
      - minor
-     - A read that moves earlier is restated in the plan's bank rules with its bypass and run again through the pipeline model. No retiming is planned, and no read has moved.
+     - A read that moves earlier is restated in the plan's bank rules with its bypass and run again through the pipeline model. No path of release 2.0 needed retiming, so no read has moved.
      - The pipeline model (``make model``), run again with any such change
 
 The review found no fault in the budgets of 773, 418, 373, 328 and 683 ps, the paths between
@@ -299,8 +299,8 @@ sign-off, and the fifth was found by the check that closes the second.
    * - F3
      - Bank control mutant 108 (group 3's entry clock gate not forced on in reset) is proved equal at every bank port only with ``scan_en`` held at 0. With ``scan_en`` free the proof's invariants fail with a trace at step 13, and whether a port can then differ is not settled.
      - minor
-     - The mutant is settled with ``scan_en`` free, by a proof of equality at every bank port or by a test that tells it apart.
-     - ``make prove-mutants``
+     - The mutant is proved equal at every bank port with ``scan_en`` and ``scan_in`` free. The design's facts hold from a reset of the miss buffer up to the next edge with ``scan_en`` high, which loads group 3's entry register again in both copies.
+     - ``make prove-mutants`` (the formal guide, "Mutant 108"), and ``make prove-mutants-bad``, in which a copy whose entry clock gate of group 3 ignores ``scan_en`` must fail
    * - F4
      - The release record of 1.1 ran neither ``make handoff`` in its clean checkout nor CI at the released commit, where CI had last passed at an earlier commit.
      - minor
