@@ -1657,10 +1657,10 @@ functional input (``upd_page[20]`` of ``u_bank0``), 378 ps on the scan input ``s
 Release 2.0 first gave every input 370 ps and every output 340 ps, 8 ps over the worst
 functional input of release 1.1 and 48 ps over its worst output. The placed contexts of release
 2.0 showed the top spending more on the groups whose wires run the length of the spine, and
-those were derived again from the top's use in all eight contexts. The update inputs come from
-the update port at the north end of the spine, the table requests and the way mask cross the
-spine to and from the hub, and the scan pins carry data only in ``shift``, where they are timed
-at 10 ns. The other groups keep 370 ps and 340 ps. On the working build at commit 4c0feab the
+those were derived again from the top's use in all eight contexts. The row tap registers of the
+update inputs take their data from the update port at the north end of the spine, the table
+requests and the way mask cross the spine to and from the hub, and the scan pins carry data only
+in ``shift``, where they are timed at 10 ns. The other groups keep 370 ps and 340 ps. On the working build at commit 4c0feab the
 budgets pass in all eight placed contexts.
 
 In ``shift`` a bank chain enters and leaves the bank through a register of the top on its side of
