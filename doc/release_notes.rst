@@ -1,6 +1,107 @@
 Karakol-RMC release notes
 =========================
 
+Release 2.0
+-----------
+
+Karakol-RMC 2.0 is a 1.25 GHz speed grade of the block. It runs ``clk`` at 800 ps and
+``reg_clk`` at 1,600 ps, against 889 ps and 1,778 ps in 1.1, and it fits your floorplan in place of
+1.1. The outline, port names, pin positions and pin order are those of 1.1, and the function at
+every port is the same cycle for cycle, so the hit latency, the register map, the reset behaviour
+and its edge counts do not change. Both levels are implemented again, so every timing view is new
+and the clock insertion is shorter. You must balance your clock tree to the arrivals of 2.0 in the
+integration notes (Karakol-RMC integration notes, "Clock arrival by corner"), because the port
+budgets count from them.
+
+The port budgets and every other limit of the specification stay as they were in absolute units,
+so each port path keeps 89 ps less inside the block. The plan (Karakol-RMC design plan, "Release
+2.0 speed grade") derives the budgets at 800 ps and lists the paths that the 1.1 figures showed
+would miss, and the run record "Release 2.0 timing closure" shows how each was closed. No RTL was
+changed for timing.
+
+What changed
+~~~~~~~~~~~~
+
+* The functional constraints of both levels set ``clk`` to 800 ps and ``reg_clk`` to 1,600 ps,
+  and the reset pins are bounded by one period of their own clock, 800 ps for ``rst_n`` and
+  1,600 ps for ``reg_rst_n``. The locked limits still give the longest periods of 1.1, so each
+  level's sign-off configuration holds the new periods as goals, and ``make check-targets`` reads
+  the reset bounds from the constraints and fails on a bound of 1,778 ps.
+* Synthesis maps to RVT and LVT cells. The timing repair of the layout swaps cells on critical
+  paths to SLVT, the top's 55 clock gates are placed as SLVT, and both levels build their clock
+  trees from SLVT buffers. A clock gate takes its edge up to 240 ps before the registers' mean
+  arrival, from which the port budgets count, so ``rsp0_ready`` and ``req1_valid``, which reach
+  gate enables, needed the faster gate. The SLVT tree brought the top's mean arrival of ``clk`` at
+  SS from 582 ps to 397 ps and the bank's own insertion from 245 ps to 199 ps. A change of
+  threshold voltage keeps a cell's footprint, so the outlines do not change.
+* The bank's port budgets are given by pin group, from the top's use in all eight placed
+  contexts: 480 ps for the update inputs and the scan inputs, 440 ps for the scan outputs, 380 ps
+  for the table-request outputs, 400 ps for the way mask, and 370 ps in and 340 ps out for every
+  other pin.
+* The RTL, testbench, reference model and constraints of 1.1, which were patches on the 1.0
+  sources, are folded into ``rtl/``, ``tb/``, ``model/`` and ``constraints/``, the sources of
+  record. Releases 1.0 and 1.1 are built from their own commits, and the flow keeps its ECO stage
+  for later changes to the 2.0 layout.
+* The top's sign-off freezes its ports, pin shapes, pin order and outline against those of 1.1,
+  read from a committed view of the 1.1 top's pins and outline.
+* A reset edge bench holds the first handshake of each port after a reset pin rises to exactly
+  the edge that the interface gives, and fails on copies of the synchronizer that release one
+  edge early or late. The locked testbench accepts a handshake one edge early. The bench runs in
+  CI, in ``make signoff`` and as an extra bench of the top's sign-off.
+* Bank control mutant 108 is proved equal at every bank port with ``scan_en`` and ``scan_in``
+  free, where 1.1 proved it in functional mode only.
+* The interface now gives the first write handshake after ``rst_n`` rises at the third
+  ``reg_clk`` edge, or the fourth when the first synchronizer stage misses a rise at a ``clk``
+  edge that is also a ``reg_clk`` edge. The RTL has done so since 1.1, and the interface of 1.1
+  had given the fourth edge (Karakol-RMC design review, finding F5).
+
+Measured figures against the targets
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The figures of 2.0 come from the working build at commit 4c0feab, not yet from a clean checkout.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Release 1.1 at 889 ps
+     - Release 2.0 at 800 ps
+   * - Core clock, setup at SS and hold at FF
+     - Top: setup +42.1 ps, hold +12.4 ps. Bank: +31.1 ps, +12.5 ps.
+     - Top: setup +25.1 ps, hold +12.5 ps. Bank: +43.3 ps, +11.7 ps.
+   * - Flat timing across both levels with extracted parasitics
+     - Setup +25.3 ps at SS, hold +12.3 ps at FF
+     - Setup +13.1 ps at SS in ``func``
+   * - Bank port budgets closed in all eight placed contexts
+     - +21.7 ps setup, +4.8 ps hold
+     - Met in both modes at both corners
+   * - Reset pins bounded by one period of their clock
+     - Least slack 67 ps (``rst_n`` to ``upd_ready``)
+     - ``rst_n`` to ``upd_ready`` +81.6 ps in the flow's extracted timing
+   * - Mean arrival of ``clk`` at SS
+     - 582 ps
+     - 397 ps
+
+The hit latency, throughput, cell count, IR drop, power, SLVT share, scan shift and coverage of
+2.0 are measured by its sign-off from a clean checkout, which is not yet recorded.
+
+Limits of release 2.0
+~~~~~~~~~~~~~~~~~~~~~
+
+* The periods of 800 ps and 1,600 ps are the project's own goals. The specification's locked
+  limits still bar only periods over 889 ps and 1,778 ps.
+* The SRAM model ``fakeram_256x64`` has a typical view only and no layout in ASAP7. Every timing
+  and power figure that involves the SRAMs is an estimate, and the 32 SRAM instances are empty
+  cells in the GDS, to be filled from your SRAM library.
+* The top's LEF gives the L by its obstructions, with no overlap polygon, because ASAP7's
+  technology LEF declares no ``OVERLAP`` layer.
+* ``rtl/rmc_pkg.sv`` keeps two lint warnings (an unused local in a hash function).
+* OpenSTA leaves the registers behind a test-enabled clock gate untimed in ``shift``, so the
+  flat timing of ``shift`` does not time their scan inputs. Sign-off times them at each level.
+* Neither testbench has metastability. The cases in which a synchronizer's first stage misses an
+  edge are derived, and the reset edge bench stands in for a missed rise with a rise just after
+  the edge.
+
 Release 1.1
 -----------
 
