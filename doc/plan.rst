@@ -800,7 +800,7 @@ The project's own checks cover what the sign-off command does not.
      - The floorplan and scan targets on the finished levels, utilization, the SLVT share of each level and of the whole die, the bank budgets in all eight placed contexts, and the reset pins' bounds against one period of each pin's clock at the release's periods. No constraint limits the clock-path slew, and the check fails if one does, because the project has no measurement of it.
    * - Reset edges
      - ``make edges``
-     - Holds the first handshake after each reset pin rises to exactly the edge that the interface gives, for ``tbl_fill_ready``, ``upd_ready`` and the write readies after ``rst_n`` and the AXI4-Lite readies after ``reg_rst_n``, at several phases of the rise and with a missed rise. ``make edges-verilator`` runs the same tests in Verilator.
+     - Holds the first handshake after each reset pin rises to exactly the edge that the interface gives, for ``tbl_fill_ready``, ``upd_ready`` and the write readies after ``rst_n`` and the AXI4-Lite readies after ``reg_rst_n``, at several phases of the rise and with a missed rise. CI and ``make signoff`` run it, and the top's sign-off runs it as an extra bench in Verilator.
    * - Bad reset edges
      - ``make edges-bad``
      - Runs the reset edge bench on copies of the synchronizer that release one edge early or late, each of which must fail
