@@ -299,7 +299,7 @@ sign-off, and the fifth was found by the check that closes the second.
    * - F3
      - Bank control mutant 108 (group 3's entry clock gate not forced on in reset) is proved equal at every bank port only with ``scan_en`` held at 0. With ``scan_en`` free the proof's invariants fail with a trace at step 13, and whether a port can then differ is not settled.
      - minor
-     - The mutant is proved equal at every bank port with ``scan_en`` and ``scan_in`` free. The design's facts hold from a reset of the miss buffer up to the next edge with ``scan_en`` high, which loads group 3's entry register again in both copies.
+     - The mutant is proved equal at every bank port with ``scan_en`` and ``scan_in`` free. The design's facts hold from a reset of the miss buffer up to the next edge with ``scan_en`` high, which loads group 3's entry register again in both copies. The proof is on the RTL, which has no scan chains, so it says nothing of the netlist in scan shift, where a shift after a reset carries the value that the mutant kept to ``scan_out``.
      - ``make prove-mutants`` (Mutant proofs, section "Mutant 108"), and ``make prove-mutants-bad``, in which a copy whose entry clock gate of group 3 ignores ``scan_en`` must fail
    * - F4
      - The release record of 1.1 ran neither ``make handoff`` in its clean checkout nor CI at the released commit, where CI had last passed at an earlier commit.

@@ -48,8 +48,8 @@ What changed
   the edge that the interface gives, and fails on copies of the synchronizer that release one
   edge early or late. The locked testbench accepts a handshake one edge early. The bench runs in
   CI, in ``make signoff`` and as an extra bench of the top's sign-off.
-* Bank control mutant 108 is proved equal at every bank port with ``scan_en`` and ``scan_in``
-  free, where 1.1 proved it in functional mode only.
+* Bank control mutant 108 is proved equal at every bank port of the RTL with ``scan_en`` and
+  ``scan_in`` free, where 1.1 proved it in functional mode only.
 * The interface now gives the first write handshake after ``rst_n`` rises at the third
   ``reg_clk`` edge, or the fourth when the first synchronizer stage misses a rise at a ``clk``
   edge that is also a ``reg_clk`` edge. The RTL has done so since 1.1, and the interface of 1.1
@@ -96,6 +96,9 @@ Limits of release 2.0
 * The top's LEF gives the L by its obstructions, with no overlap polygon, because ASAP7's
   technology LEF declares no ``OVERLAP`` layer.
 * ``rtl/rmc_pkg.sv`` keeps two lint warnings (an unused local in a hash function).
+* The proof of bank mutant 108 is on the RTL, which has no scan chains. In the netlist a shift
+  after a reset would carry the value that the mutant kept in group 3's entry register to
+  ``scan_out``, so the proof says nothing of scan shift.
 * OpenSTA leaves the registers behind a test-enabled clock gate untimed in ``shift``, so the
   flat timing of ``shift`` does not time their scan inputs. Sign-off times them at each level.
 * Neither testbench has metastability. The cases in which a synchronizer's first stage misses an
