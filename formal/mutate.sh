@@ -49,7 +49,7 @@ case $mutant in
     # group 3's entry clock gate is not forced on in reset
     edit rmc_miss_buffer.sv 408 ".force_on (rst)," ".force_on (g == 3 ? 1'b0 : rst),"
     ;;
-  bank108scan)
+  bank108scan|bank108scan_late)
     # not of the draw: group 3's entry clock gate is deaf to scan_en
     edit rmc_miss_buffer.sv 409 ".scan_en  (scan_en)," ".scan_en  (g == 3 ? 1'b0 : scan_en),"
     ;;
