@@ -86,6 +86,10 @@ foreach item $entries {
   if {$section ne "timing.port" || ([dict exists $entry modes] && $mode ni [dict get $entry modes])} {
     continue
   }
+  # an entry that gives neither bound only names a pin's driver
+  if {![dict exists $entry input_ns] && ![dict exists $entry output_ns]} {
+    continue
+  }
   foreach key {name input_ns output_ns} {
     if {![dict exists $entry $key]} {
       puts "check_budgets: FAIL, a \[\[timing.port\]\] for $mode has no $key"

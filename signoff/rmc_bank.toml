@@ -26,18 +26,9 @@ name = "shift"
 sdc = ["constraints/rmc_bank.shift.sdc"]
 
 # Port budgets: every bank pin is registered, and the row tap's register stands in the spine
-# beside the bank. The update inputs come from the update port at the north end of the spine
-# and the scan pins carry data in shift mode alone, so these keep the longer budget of "*",
-# which every other group tightens. The table requests and the way mask cross the spine to and
-# from the hub, and keep a little more than the lookups and results.
-[[timing.port]]
-name = "*"
-modes = ["func"]
-input_ns = [0.0, 0.48]
-output_ns = [0.0, 0.44]
-driver = "BUFx2_ASAP7_75t_R"
-load_ff = 5.0
-
+# beside the bank. The update inputs come from the update port at the north end of the spine,
+# and the scan pins carry data in shift mode alone, so these take longer budgets; the table
+# requests and the way mask cross the spine to and from the hub. Each pin matches one group.
 [[timing.port]]
 name = "lkp_*"
 modes = ["func"]
@@ -79,6 +70,30 @@ driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5.0
 
 [[timing.port]]
+name = "upd_valid"
+modes = ["func"]
+input_ns = [0.0, 0.48]
+output_ns = [0.0, 0.34]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5.0
+
+[[timing.port]]
+name = "upd_page*"
+modes = ["func"]
+input_ns = [0.0, 0.48]
+output_ns = [0.0, 0.34]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5.0
+
+[[timing.port]]
+name = "upd_entry*"
+modes = ["func"]
+input_ns = [0.0, 0.48]
+output_ns = [0.0, 0.34]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5.0
+
+[[timing.port]]
 name = "upd_done"
 modes = ["func"]
 input_ns = [0.0, 0.37]
@@ -103,17 +118,17 @@ driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5.0
 
 [[timing.port]]
-name = "way_mask*"
+name = "sweep_start"
 modes = ["func"]
-input_ns = [0.0, 0.40]
+input_ns = [0.0, 0.37]
 output_ns = [0.0, 0.34]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5.0
 
 [[timing.port]]
-name = "sweep_start"
+name = "way_mask*"
 modes = ["func"]
-input_ns = [0.0, 0.37]
+input_ns = [0.0, 0.40]
 output_ns = [0.0, 0.34]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5.0
@@ -157,6 +172,20 @@ input_ns = [0.0, 0.37]
 output_ns = [0.0, 0.34]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5.0
+
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.48]
+output_ns = [0.0, 0.44]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5.0
+
+# the clock pin has a driver and no budget
+[[timing.port]]
+name = "clk"
+modes = ["func"]
+driver = "BUFx2_ASAP7_75t_R"
 
 [[timing.port]]
 name = "*"
