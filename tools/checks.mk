@@ -118,7 +118,7 @@ check-dft-cases: $(DFT_DIR)/cells/vt.stamp
 	  SCAN_BANK_NETLIST=$(DFT_CASES)/scan_si.v SCAN_BANK_OUT=$(DFT_CASES)/scan_si,scan loads after)
 	@python3 tests/cases/scan_broken_chain.py se $(BUILD)/rmc_bank/final.v $(DFT_CASES)/scan_se.v
 	$(call expect_failure,scan_se,$(MAKE) --no-print-directory check-scan-bank \
-	  SCAN_BANK_NETLIST=$(DFT_CASES)/scan_se.v SCAN_BANK_OUT=$(DFT_CASES)/scan_se,mismatched [1-9])
+	  SCAN_BANK_NETLIST=$(DFT_CASES)/scan_se.v SCAN_BANK_OUT=$(DFT_CASES)/scan_se,without SE held at 1)
 	@tests/cases/fourstate_no_reset.sh $(DFT_CASES)/fourstate_no_reset
 	$(call expect_failure,fourstate_no_reset,$(MAKE) --no-print-directory check-fourstate-rtl \
 	  FOURSTATE_RTL_DIR=$(DFT_CASES)/fourstate_no_reset/rtl \
