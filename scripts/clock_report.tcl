@@ -24,25 +24,29 @@ set data_inputs [lmap port [all_inputs -no_clocks] {
 set data_outputs [lmap port [all_outputs] {
   expr {[string match scan_out* [get_full_name $port]] ? [continue] : $port}}]
 set port_registers {}
-foreach pin [all_fanout -from $data_inputs -endpoints_only -only_cells] {
-  lappend port_registers $pin
+foreach pin [get_fanout -from $data_inputs -endpoints_only] {
+  if {![get_property $pin is_port]} {
+    lappend port_registers [get_cells -of_objects $pin]
+  }
 }
-foreach pin [all_fanin -to $data_outputs -startpoints_only -only_cells] {
-  lappend port_registers $pin
+foreach pin [get_fanin -to $data_outputs -startpoints_only] {
+  if {![get_property $pin is_port] && [get_property $pin is_register_clock]} {
+    lappend port_registers [get_cells -of_objects $pin]
+  }
 }
 
-proc clock_pins {cells} {
+proc clock_pins {names} {
   set pins {}
-  foreach cell $cells {
-    foreach pin [get_pins -quiet -of_objects $cell -filter "is_register_clock == 1"] {
+  foreach name $names {
+    foreach pin [get_pins -quiet -of_objects [get_cells $name] -filter "is_register_clock == 1"] {
       lappend pins $pin
     }
   }
   return $pins
 }
 
-set groups [list "every register" [all_registers -clock_pins]]
-lappend groups "port registers" [clock_pins [lsort -unique $port_registers]]
+set groups [list "registers and macros" [all_registers -clock_pins]]
+lappend groups "port registers" [clock_pins [lsort -unique [lmap cell $port_registers {get_full_name $cell}]]]
 foreach {name pattern} $::env(CLOCK_GROUPS) {
   lappend groups $name [get_pins -quiet $pattern]
 }
