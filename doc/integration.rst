@@ -148,12 +148,12 @@ Clock arrival by corner
 
 The port budgets count from the mean clock arrival at the block's port registers, so your side
 launches and captures every port against that arrival. When the block's insertion changes, its
-port edges move with it. A block that captures 185 ps earlier than the one that your tree was
-balanced to leaves your inputs 185 ps short of setup and your outputs short of hold, and the
+port edges move with it. A block that captures 197 ps earlier than the one that your tree was
+balanced to leaves your inputs 197 ps short of setup and your outputs short of hold, and the
 block's own budgets cannot show it. Release 2.0 is built with a shorter tree than release 1.1,
-which brings ``clk`` at SS from 582 ps to 397 ps, so a chip tree balanced to release 1.1 must be
-balanced again to the arrivals of release 2.0. The figures of release 2.0 below come from its
-working build at commit 4c0feab, and its sign-off from a clean checkout will replace them.
+which brings ``clk`` at SS from 582.4 ps to 385.1 ps, so a chip tree balanced to release 1.1 must
+be balanced again to the arrivals of release 2.0. The figures are those of the sign-off runs of
+each release (for release 2.0 its working build, on the layout of commit 4c0feab).
 
 .. list-table:: Mean clock arrival at the registers
    :header-rows: 1
@@ -164,36 +164,39 @@ working build at commit 4c0feab, and its sign-off from a clean checkout will rep
      - Release 2.0
    * - ``clk``
      - SS
-     - 582 ps
-     - 397 ps
+     - 582.4 ps
+     - 385.1 ps
    * - ``clk``
      - TT
-     - 421 ps
-     - not yet measured
+     - 421.3 ps
+     - 301.4 ps
    * - ``clk``
      - FF
-     - 328 ps
-     - not yet measured
+     - 327.8 ps
+     - 255.4 ps
    * - ``reg_clk``
      - SS
-     - 557 ps
-     - not yet measured
+     - 557.1 ps
+     - 359.6 ps
    * - ``reg_clk``
      - TT
-     - 392 ps
-     - not yet measured
+     - 391.6 ps
+     - 259.9 ps
    * - ``reg_clk``
      - FF
-     - 296 ps
-     - not yet measured
+     - 296.5 ps
+     - 203.1 ps
+
+Inside each bank the tree of release 2.0 adds 181.7 ps at SS, 135.6 ps at TT and 110.7 ps at FF,
+against 245.1 ps, 171.9 ps and 130.4 ps in release 1.1.
 
 In release 1.1 the port registers lay within 16.8 ps (``clk``) and 1.2 ps (``reg_clk``) of their
 mean arrival at SS, the clock skew that sign-off reported was 34.6 ps, and the worst clock-pin
 slew was 34.4 ps at TT. Inside each bank the tree added 245 ps at SS with 34.5 ps of skew. The
 tree of release 2.0 must hold the port registers of each clock within 5% of the period of their
-mean (40 ps for ``clk``, 80 ps for ``reg_clk``). In the working build its port registers of
-``clk`` lie between 380.2 and 408.0 ps at SS, with 27.8 ps of skew, and inside each bank the
-tree adds 198.6 ps with 20.8 ps of skew. The Liberty views of each release carry its own insertion delay,
+mean (40 ps for ``clk``, 80 ps for ``reg_clk``). In its working build the flow's clock report
+puts the port registers of ``clk`` between 380.2 and 408.0 ps at SS, with 27.8 ps of skew. The
+Liberty views of each release carry its own insertion delay,
 and each hand-off SDC names, in its header, the register nearest the mean arrival of its corner
 and that register's arrivals ("Hand-off views").
 
@@ -475,13 +478,15 @@ bump and its strap is outside the block's share.
 
 The two levels together drop at most 2.1%, against the specification's 3%.
 
-In release 1.1, at 1.125 GHz, the block draws 257.7 mW at TT in ``func``: 242.0 mW in the eight banks and 15.7 mW in the hub
-and spine. A bank draws 30.25 mW, of which its four SRAMs take 24.66 mW. The activity comes from
+In release 1.1, at 1.125 GHz, the block draws 257.7 mW at TT in ``func``: 242.0 mW in the eight
+banks and 15.7 mW in the hub and spine. A bank draws 30.25 mW, of which its four SRAMs take 24.66 mW. The activity comes from
 the testbench's workload run (``+test=workload``), simulated without cell delays over the
 12,555 ns after reset, so glitch power is not included. Each SRAM counts its typical Liberty power
-with the specification's 3 mW added, so the SRAM share is an estimate. At 1.25 GHz the dynamic
-power grows by the ratio of the clocks, 1.11, and the drops of the table above with it, to about
-0.45% in a bank and 1.80% at the top (estimates until release 2.0 is measured).
+with the specification's 3 mW added, so the SRAM share is an estimate. In the sign-off run of
+the working build of release 2.0 a bank draws 32.46 mW, of which its SRAMs take 26.0 mW, and its
+grid drops 0.39%. The top's power and drop of release 2.0 are not yet measured. Scaling the
+dynamic power of release 1.1 by the ratio of the clocks, 1.11, puts the top's drop at about
+1.80%, within its 2.0%.
 
 Layers
 ------
