@@ -814,7 +814,8 @@ therefore also holds the release's own periods, 0.800 ns and 1.600 ns, as goals 
 period figures, so that a run at the older periods fails. On the working build of release 2.0
 at commit 4c0feab the sign-off timing gives the bank +43.3 ps of setup and +11.7 ps of hold, the
 top +25.1 ps and +12.5 ps, and flat timing +13.1 ps of setup in ``func`` at SS, and the bank
-budgets pass in all eight placed contexts. The sign-off of release 2.0 from a clean checkout is
+budgets pass in all eight placed contexts. The latency run gives 9 cycles from every bank and the
+workload run 1,863 lookups per 1,000 cycles, as in release 1.1. The sign-off of release 2.0 from a clean checkout is
 not yet recorded.
 
 Both levels pass the sign-off command whole, in the runs of release 1.1 (``make signoff`` from a
@@ -1201,7 +1202,8 @@ registers, from which the port budgets count, so a port that reaches a gate's en
 (``rsp0_ready``, ``req1_valid``) loses that much. The SLVT gate (``ICGx1``) needs about 35 ps of
 setup at SS, against about 60 ps for RVT. The share of SLVT is held to the specification's 35%
 of cells at each level by ``make check-targets`` and over the whole die, with each bank counted
-eight times, by ``make check-die-vt``. A change of threshold voltage keeps a cell's footprint in
+eight times, by ``make check-die-vt``. In the working build 11,269 of the die's 215,938 cells
+(5.22%) are SLVT. A change of threshold voltage keeps a cell's footprint in
 ASAP7, so SLVT costs no area. Releases 1.0 and 1.1 used no SLVT cell, and at the bank's first
 layout 11% of its cells were LVT, because RVT alone missed the clock by 31 ps.
 
@@ -1215,11 +1217,13 @@ Clock tree of release 2.0
 The tree keeps the structure of "Clock tree" and is built from SLVT buffers (``BUFx4``, ``BUFx8``
 and ``BUFx12``) at both levels. The bank clock pins of row 3 are about 490 um from the root and a
 bank added about 245 ps in release 1.1, so the target for the mean arrival of ``clk`` at SS was
-about 450 ps. The faster buffers took it further, to 397 ps, and the insertion inside a bank
-from 245 ps to 199 ps. The port registers of each clock must lie within 5% of the period of
+about 450 ps. The faster buffers took it further, to 385.1 ps, and the insertion inside a bank
+from 245.1 ps to 181.7 ps. The port registers of each clock must lie within 5% of the period of
 their mean, 40 ps for ``clk`` and 80 ps for ``reg_clk``. Each clock-tree run records the
 insertion and skew at the port registers, the row taps and the bank clock pins. The figures
-below are those of the working build at commit 4c0feab, extracted, at SS.
+below are those of the working build, on the layout of commit 4c0feab, at SS. The means come from
+its sign-off runs, and the groups from the flow's clock report on the extracted levels, which
+puts the mean of the top's registers at 397.0 ps.
 
 .. list-table::
    :header-rows: 1
@@ -1230,8 +1234,8 @@ below are those of the working build at commit 4c0feab, extracted, at SS.
      - Release 2.0
    * - Mean arrival of ``clk`` at the registers
      - about 450 ps
-     - 582 ps
-     - 397.0 ps
+     - 582.4 ps
+     - 385.1 ps
    * - Port registers of ``clk``
      - within 40 ps of their mean
      - within 16.8 ps
@@ -1250,12 +1254,12 @@ below are those of the working build at commit 4c0feab, extracted, at SS.
      - 207.1 to 268.5 ps, mean 227.3 ps
    * - Registers inside a bank
      - no target
-     - 245 ps, skew 34.5 ps
-     - 198.6 ps (187.0 to 207.7 ps), skew 20.8 ps
+     - 245.1 ps, skew 34.5 ps
+     - 181.7 ps, 187.0 to 207.7 ps in the clock report, skew 20.8 ps
    * - Mean arrival of ``reg_clk``
      - that of ``clk``
-     - 557 ps
-     - not yet measured
+     - 557.1 ps
+     - 359.6 ps
 
 At FF the port registers of ``clk`` lie between 214.0 and 268.6 ps (mean 254.6 ps), the row taps
 at a mean of 261.6 ps with 16.9 ps of skew, and the bank clock pins at a mean of 153.3 ps. Inside

@@ -32,7 +32,7 @@ What changed
   trees from SLVT buffers. A clock gate takes its edge up to 240 ps before the registers' mean
   arrival, from which the port budgets count, so ``rsp0_ready`` and ``req1_valid``, which reach
   gate enables, needed the faster gate. The SLVT tree brought the top's mean arrival of ``clk`` at
-  SS from 582 ps to 397 ps and the bank's own insertion from 245 ps to 199 ps. A change of
+  SS from 582 ps to 385 ps and the bank's own insertion from 245 ps to 182 ps. A change of
   threshold voltage keeps a cell's footprint, so the outlines do not change.
 * The bank's port budgets are given by pin group, from the top's use in all eight placed
   contexts: 480 ps for the update inputs and the scan inputs, 440 ps for the scan outputs, 380 ps
@@ -58,7 +58,8 @@ What changed
 Measured figures against the targets
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The figures of 2.0 come from the working build at commit 4c0feab, not yet from a clean checkout.
+The figures of 2.0 come from the sign-off runs of the working build, on the layout of commit
+4c0feab, and not yet from a clean checkout.
 
 .. list-table::
    :header-rows: 1
@@ -78,12 +79,39 @@ The figures of 2.0 come from the working build at commit 4c0feab, not yet from a
    * - Reset pins bounded by one period of their clock
      - Least slack 67 ps (``rst_n`` to ``upd_ready``)
      - ``rst_n`` to ``upd_ready`` +81.6 ps in the flow's extracted timing
-   * - Mean arrival of ``clk`` at SS
-     - 582 ps
-     - 397 ps
+   * - Mean arrival of ``clk`` at SS, TT and FF
+     - 582.4, 421.3 and 327.8 ps
+     - 385.1, 301.4 and 255.4 ps
+   * - Mean arrival of ``reg_clk`` at SS, TT and FF
+     - 557.1, 391.6 and 296.5 ps
+     - 359.6, 259.9 and 203.1 ps
+   * - The same hit latency from every bank, at most 13 cycles
+     - 9 cycles, spread 0
+     - 9 cycles, spread 0
+   * - 1.8 lookups per cycle
+     - 1,863 per 1,000 cycles
+     - 1,863 per 1,000 cycles
+   * - SLVT at most 35% of cells
+     - 0%
+     - 5.22% of the die (11,269 of 215,938 cells)
+   * - Bank utilization against the 54% that set its outline
+     - 53.7% at synthesis, 62% finished
+     - 61.2% finished, 3,805.8 um² of cells
+   * - Static IR drop of a bank, 1.0%
+     - 0.42%
+     - 0.39%
+   * - Power of a bank on the workload run at TT (estimate)
+     - 30.25 mW, 24.66 mW of it in the SRAMs
+     - 32.46 mW, 26.0 mW of it in the SRAMs
+   * - Cells of the top at synthesis
+     - 17,848 (6,856 registers)
+     - 17,989 (6,856 registers)
+   * - Testbench coverage of the top
+     - 99.84% of lines, 99.76% of branches
+     - 99.84% of lines, 99.76% of branches
 
-The hit latency, throughput, cell count, IR drop, power, SLVT share, scan shift and coverage of
-2.0 are measured by its sign-off from a clean checkout, which is not yet recorded.
+The top's power and IR drop, the scan shift, the mutants and the sign-off of 2.0 from a clean
+checkout are not yet recorded.
 
 Limits of release 2.0
 ~~~~~~~~~~~~~~~~~~~~~
@@ -208,7 +236,8 @@ Limits of release 1.1
   for the mutants, whose state is this.
 * Bank control mutant 108 (group 3's entry clock gate not forced on during reset) is proved
   equal at the bank's ports in functional mode only (``scan_en`` at 0); with ``scan_en`` free the
-  proof's invariants fail and port equality is not settled (``formal/README.rst``). Top mutant 94
+  proof's invariants fail and port equality is not settled (``formal/README.rst``), which release
+  2.0 settles with a proof on the RTL with ``scan_en`` free. Top mutant 94
   is proved equal at the top's ports in two parts, from the first core reset on; bank mutants 101
   and 104 are proved and 105 is killed by the testbench.
 * The 1.0 top is rebuilt from the frozen sources. Sign-off of 1.0 in its own configuration is
