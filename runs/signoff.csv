@@ -2,18 +2,18 @@ name,figure,value
 rmc_bank,bench_hit_latency_max,9
 rmc_bank,bench_hit_latency_min,9
 rmc_bank,bench_lookups_per_kcycle,1863
-rmc_bank,cell_area_um2,3889.16
+rmc_bank,cell_area_um2,3805.8
 rmc_bank,core_area_um2,10906.1
 rmc_bank,die_area_um2,10906.1
 rmc_bank,excepted_endpoints,0
 rmc_bank,exceptions,2
-rmc_bank,hold_slack_ns,0.012532
-rmc_bank,period_ns,0.889
-rmc_bank,power_mw,30.2475
-rmc_bank,setup_slack_ns,0.031106
-rmc_bank,synth_cells,19098
+rmc_bank,hold_slack_ns,0.011665
+rmc_bank,period_ns,0.8
+rmc_bank,power_mw,32.4646
+rmc_bank,setup_slack_ns,0.043285
+rmc_bank,synth_cells,19168
 rmc_bank,timed_endpoints,23222
-rmc_bank,wire_length_um,180442
+rmc_bank,wire_length_um,169408
 rmc_top,bench_hit_latency_max,9
 rmc_top,bench_hit_latency_min,9
 rmc_top,bench_lookups_per_kcycle,1863
@@ -23,11 +23,11 @@ rmc_top,die_area_um2,128644
 rmc_top,excepted_endpoints,32
 rmc_top,exceptions,7
 rmc_top,hit_latency_spread,0
-rmc_top,hold_slack_ns,0.01244
-rmc_top,max_delays_ns,2.667
-rmc_top,period_ns,0.889
-rmc_top,power_mw,257.65
-rmc_top,setup_slack_ns,0.042127
-rmc_top,synth_cells,17886
+rmc_top,hold_slack_ns,0.012541
+rmc_top,max_delays_ns,2.4
+rmc_top,period_ns,0.8
+rmc_top,power_mw,277.284
+rmc_top,setup_slack_ns,0.025117
+rmc_top,synth_cells,17989
 rmc_top,timed_endpoints,30868
-rmc_top,wire_length_um,563147
+rmc_top,wire_length_um,582206
