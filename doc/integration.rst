@@ -484,9 +484,9 @@ the testbench's workload run (``+test=workload``), simulated without cell delays
 12,555 ns after reset, so glitch power is not included. Each SRAM counts its typical Liberty power
 with the specification's 3 mW added, so the SRAM share is an estimate. In the sign-off run of
 the working build of release 2.0 a bank draws 32.46 mW, of which its SRAMs take 26.0 mW, and its
-grid drops 0.39%. The top's power and drop of release 2.0 are not yet measured. Scaling the
-dynamic power of release 1.1 by the ratio of the clocks, 1.11, puts the top's drop at about
-1.80%, within its 2.0%.
+grid drops 0.39%. The whole block draws 277.3 mW, 259.7 mW of it in the eight banks, and the
+top's grid drops 1.80% on ``VSS`` (12.6 mV, at ``u_bank6``) and 1.66% on ``VDD``, against its
+2.0%. The two levels together drop at most 2.2%.
 
 Layers
 ------

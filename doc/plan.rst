@@ -1036,8 +1036,8 @@ of the specification's 3%.
 These are the figures of releases 1.0 and 1.1. At 1.25 GHz the dynamic power grows by the ratio of
 the clocks, 1.11, which puts the drops at about 0.45% in a bank and 1.80% at the top, still within
 their shares. In the sign-off run of the working build of release 2.0 a bank draws 32.46 mW, of
-which its SRAMs take 26.0 mW, and its grid drops 0.39%. The top's figures of release 2.0 are not
-yet measured.
+which its SRAMs take 26.0 mW, and its grid drops 0.39%. The block draws 277.3 mW, and the top's
+grid drops 1.80% on ``VSS`` and 1.66% on ``VDD``, so the two levels together stay within 2.2%.
 
 Release 1.1 ECO
 ---------------

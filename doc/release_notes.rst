@@ -97,21 +97,20 @@ The figures of 2.0 come from the sign-off runs of the working build, on the layo
    * - Bank utilization against the 54% that set its outline
      - 53.7% at synthesis, 62% finished
      - 61.2% finished, 3,805.8 um² of cells
-   * - Static IR drop of a bank, 1.0%
-     - 0.42%
-     - 0.39%
-   * - Power of a bank on the workload run at TT (estimate)
-     - 30.25 mW, 24.66 mW of it in the SRAMs
-     - 32.46 mW, 26.0 mW of it in the SRAMs
-   * - Cells of the top at synthesis
-     - 17,848 (6,856 registers)
+   * - Static IR drop, 2.0% at the top and 1.0% in a bank
+     - Top 1.68% (``VSS``) and 1.55% (``VDD``), bank 0.42%
+     - Top 1.80% (``VSS``) and 1.66% (``VDD``), bank 0.39%
+   * - Power on the workload run at TT (estimate)
+     - 257.65 mW, 30.25 mW in each bank, 24.66 mW of it in the SRAMs
+     - 277.3 mW, 32.46 mW in each bank, 26.0 mW of it in the SRAMs
+   * - Cells of the top at synthesis, as sign-off counts them
+     - 17,886
      - 17,989 (6,856 registers)
    * - Testbench coverage of the top
      - 99.84% of lines, 99.76% of branches
      - 99.84% of lines, 99.76% of branches
 
-The top's power and IR drop, the scan shift, the mutants and the sign-off of 2.0 from a clean
-checkout are not yet recorded.
+The scan shift, the mutants and the sign-off of 2.0 from a clean checkout are not yet recorded.
 
 Limits of release 2.0
 ~~~~~~~~~~~~~~~~~~~~~
