@@ -464,29 +464,30 @@ bump and its strap is outside the block's share.
    :header-rows: 1
 
    * - Level
-     - ``VDD`` drop
-     - ``VSS`` drop
+     - Release 1.1, ``VDD`` drop
+     - Release 1.1, ``VSS`` drop
+     - Release 2.0, ``VDD`` and ``VSS``
      - Limit
    * - Top, bumps to the banks' pins and the top's cells
      - 1.55% (10.8 mV, at ``u_bank1``)
      - 1.68% (11.7 mV, at ``u_bank6``)
+     - 1.66% and 1.80% (12.6 mV, at ``u_bank6``)
      - 2.0%
    * - Each bank, its M6 pins to its cells
      - 0.42% (2.94 mV)
      - 0.41% (2.83 mV)
+     - 0.39% on the worst rail
      - 1.0%
 
-The two levels together drop at most 2.1%, against the specification's 3%.
+The two levels together drop at most 2.1% in release 1.1 and 2.2% in release 2.0, against the
+specification's 3%.
 
-In release 1.1, at 1.125 GHz, the block draws 257.7 mW at TT in ``func``: 242.0 mW in the eight
-banks and 15.7 mW in the hub and spine. A bank draws 30.25 mW, of which its four SRAMs take 24.66 mW. The activity comes from
-the testbench's workload run (``+test=workload``), simulated without cell delays over the
-12,555 ns after reset, so glitch power is not included. Each SRAM counts its typical Liberty power
-with the specification's 3 mW added, so the SRAM share is an estimate. In the sign-off run of
-the working build of release 2.0 a bank draws 32.46 mW, of which its SRAMs take 26.0 mW, and its
-grid drops 0.39%. The whole block draws 277.3 mW, 259.7 mW of it in the eight banks, and the
-top's grid drops 1.80% on ``VSS`` (12.6 mV, at ``u_bank6``) and 1.66% on ``VDD``, against its
-2.0%. The two levels together drop at most 2.2%.
+In release 2.0, at 1.25 GHz, the block draws 277.3 mW at TT in ``func`` in the sign-off run of
+its working build, 259.7 mW of it in the eight banks. A bank draws 32.46 mW, of which its four
+SRAMs take 26.0 mW. Release 1.1, at 1.125 GHz, drew 257.7 mW, with 30.25 mW in each bank. The
+activity comes from the testbench's workload run (``+test=workload``), simulated without cell
+delays, so glitch power is not included. Each SRAM counts its typical Liberty power with the
+specification's 3 mW added, so the SRAM share is an estimate.
 
 Layers
 ------
