@@ -119,28 +119,36 @@ def main():
     lines = []
     for group in groups:
         for mode in MODES:
-            lines.append([group_names[group], f"``{mode}``", budget_range(rows, mode, group, "input"),
-                          budget_range(rows, mode, group, "output")])
+            bounds = [budget_range(rows, mode, group, "input"), budget_range(rows, mode, group, "output")]
+            if bounds != ["none timed to none timed"] * 2:
+                lines.append([group_names[group], f"``{mode}``", *bounds])
     text += list_table([20, 10, 20, 20], header, lines)
 
-    # tabulate the worst margin of each bank, one table a mode
+    # tabulate the worst margin of each bank over its groups, and of each group over the banks
+    columns = [(direction, corner, check) for direction in DIRECTIONS for corner, check in RUNS]
+    header_tail = [f"{direction} {check} ({corner})" for direction, corner, check in columns]
     for mode in MODES:
-        text += [f"Worst margin in ``{mode}`` mode, in ps:", ""]
-        header = ["Bank"]
-        for group in groups:
-            prefix = "" if len(groups) == 1 else f"{group_names[group]} "
-            for direction in DIRECTIONS:
-                for corner, check in RUNS:
-                    header.append(f"{prefix}{direction} {check} ({corner})")
+        def least(keys):
+            found = [rows[key] for key in keys if key in rows and rows[key]["margin_ps"] != ""]
+            return min(found, key=lambda row: float(row["margin_ps"])) if found else None
+
+        text += [f"Worst margin in ``{mode}`` mode by bank, over every pin group, in ps:", ""]
         lines = []
         for bank in BANKS:
-            line = [f"``{bank}``"]
-            for group in groups:
-                for direction in DIRECTIONS:
-                    for corner, check in RUNS:
-                        line.append(margin_text(rows.get((mode, group, direction, check, bank))))
-            lines.append(line)
-        text += list_table([12] + [10] * (len(header) - 1), header, lines)
+            lines.append([f"``{bank}``"] + [margin_text(least([(mode, group, direction, check, bank)
+                                                               for group in groups]))
+                                            for direction, corner, check in columns])
+        text += list_table([12] + [10] * len(columns), ["Bank"] + header_tail, lines)
+
+        text += [f"Worst margin in ``{mode}`` mode by pin group, over the eight banks, in ps:", ""]
+        lines = []
+        for group in groups:
+            line = [group_names[group]] + [margin_text(least([(mode, group, direction, check, bank)
+                                                               for bank in BANKS]))
+                                           for direction, corner, check in columns]
+            if any(cell != margin_text(None) for cell in line[1:]):
+                lines.append(line)
+        text += list_table([16] + [10] * len(columns), ["Pin group"] + header_tail, lines)
         setup = worst(rows, mode, "setup")
         hold = worst(rows, mode, "hold")
         sentence = (f"The least setup margin in ``{mode}`` is {float(setup['margin_ps']):+.1f} ps at "
