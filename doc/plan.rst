@@ -1666,8 +1666,10 @@ functional input of release 1.1 and 48 ps over its worst output. The placed cont
 those were derived again from the top's use in all eight contexts. The row tap registers of the
 update inputs take their data from the update port at the north end of the spine, the table
 requests and the way mask cross the spine to and from the hub, and the scan pins carry data only
-in ``shift``, where they are timed at 10 ns. The other groups keep 370 ps and 340 ps. On the working build at commit 4c0feab the
-budgets pass in all eight placed contexts.
+in ``shift``, where they are timed at 10 ns. The other groups keep 370 ps and 340 ps. In the clean checkout of commit 05bfb2c every bank
+meets its budgets in its placed context, with least margins of +17.3 ps for setup (the outputs of
+``u_bank7``) and +1.2 ps for hold (the result outputs of ``u_bank4``), as the generated table
+"Bank port budgets" lists by bank and by pin group.
 
 In ``shift`` a bank chain enters and leaves the bank through a register of the top on its side of
 the spine, so the crossing needs far less than the 10 ns period, and half of it goes to each
