@@ -75,7 +75,7 @@ The figures of 2.0 come from the sign-off runs of the working build, on the layo
      - Setup +13.1 ps at SS in ``func``
    * - Bank port budgets closed in all eight placed contexts
      - +21.7 ps setup, +4.8 ps hold
-     - Met in both modes at both corners
+     - +17.3 ps setup, +1.2 ps hold (clean checkout of 05bfb2c)
    * - Reset pins bounded by one period of their clock
      - Least slack 67 ps (``rst_n`` to ``upd_ready``)
      - ``rst_n`` to ``upd_ready`` +81.6 ps in the flow's extracted timing
