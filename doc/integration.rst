@@ -153,7 +153,7 @@ balanced to leaves your inputs 197 ps short of setup and your outputs short of h
 block's own budgets cannot show it. Release 2.0 is built with a shorter tree than release 1.1,
 which brings ``clk`` at SS from 582.4 ps to 385.1 ps, so a chip tree balanced to release 1.1 must
 be balanced again to the arrivals of release 2.0. The figures are those of the sign-off runs of
-each release (for release 2.0 its working build, on the layout of commit 4c0feab).
+each release (for release 2.0 ``make signoff`` from a clean checkout of commit 05bfb2c).
 
 .. list-table:: Mean clock arrival at the registers
    :header-rows: 1
@@ -482,8 +482,8 @@ bump and its strap is outside the block's share.
 The two levels together drop at most 2.1% in release 1.1 and 2.2% in release 2.0, against the
 specification's 3%.
 
-In release 2.0, at 1.25 GHz, the block draws 277.3 mW at TT in ``func`` in the sign-off run of
-its working build, 259.7 mW of it in the eight banks. A bank draws 32.46 mW, of which its four
+In release 2.0, at 1.25 GHz, the block draws 277.3 mW at TT in ``func`` in its sign-off run from
+a clean checkout, 259.7 mW of it in the eight banks. A bank draws 32.46 mW, of which its four
 SRAMs take 26.0 mW. Release 1.1, at 1.125 GHz, drew 257.7 mW, with 30.25 mW in each bank. The
 activity comes from the testbench's workload run (``+test=workload``), simulated without cell
 delays, so glitch power is not included. Each SRAM counts its typical Liberty power with the

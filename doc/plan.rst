@@ -811,12 +811,12 @@ The project's own checks cover what the sign-off command does not.
 The locked limits keep the specification's bars, the periods of 0.889 ns and 1.778 ns, which
 the release 2.0 constraints meet. The sign-off configuration of each level
 therefore also holds the release's own periods, 0.800 ns and 1.600 ns, as goals on the run's
-period figures, so that a run at the older periods fails. On the working build of release 2.0
-at commit 4c0feab the sign-off timing gives the bank +43.3 ps of setup and +11.7 ps of hold, the
+period figures, so that a run at the older periods fails. In ``make signoff`` from a clean
+checkout of release 2.0 at commit 05bfb2c the sign-off timing gives the bank +43.3 ps of setup and +11.7 ps of hold, the
 top +25.1 ps and +12.5 ps, and flat timing +13.1 ps of setup in ``func`` at SS, and the bank
 budgets pass in all eight placed contexts. The latency run gives 9 cycles from every bank and the
-workload run 1,863 lookups per 1,000 cycles, as in release 1.1. The sign-off of release 2.0 from a clean checkout is
-not yet recorded.
+workload run 1,863 lookups per 1,000 cycles, as in release 1.1. Both levels give SIGNOFF PASS
+in that run and in the release runs after it.
 
 Both levels pass the sign-off command whole, in the runs of release 1.1 (``make signoff`` from a
 clean checkout of commit aa7720e). The bank's figures are those of release 1.0, since its layout
@@ -1035,7 +1035,7 @@ of the specification's 3%.
 
 These are the figures of releases 1.0 and 1.1. At 1.25 GHz the dynamic power grows by the ratio of
 the clocks, 1.11, which puts the drops at about 0.45% in a bank and 1.80% at the top, still within
-their shares. In the sign-off run of the working build of release 2.0 a bank draws 32.46 mW, of
+their shares. In the sign-off run of release 2.0 from a clean checkout a bank draws 32.46 mW, of
 which its SRAMs take 26.0 mW, and its grid drops 0.39%. The block draws 277.3 mW, and the top's
 grid drops 1.80% on ``VSS`` and 1.66% on ``VDD``, so the two levels together stay within 2.2%.
 
@@ -1202,7 +1202,7 @@ registers, from which the port budgets count, so a port that reaches a gate's en
 (``rsp0_ready``, ``req1_valid``) loses that much. The SLVT gate (``ICGx1``) needs about 35 ps of
 setup at SS, against about 60 ps for RVT. The share of SLVT is held to the specification's 35%
 of cells at each level by ``make check-targets`` and over the whole die, with each bank counted
-eight times, by ``make check-die-vt``. In the working build 11,269 of the die's 215,938 cells
+eight times, by ``make check-die-vt``. In release 2.0 11,269 of the die's 215,938 cells
 (5.22%) are SLVT. A change of threshold voltage keeps a cell's footprint in
 ASAP7, so SLVT costs no area. Releases 1.0 and 1.1 used no SLVT cell, and at the bank's first
 layout 11% of its cells were LVT, because RVT alone missed the clock by 31 ps.
@@ -1221,8 +1221,8 @@ about 450 ps. The faster buffers took it further, to 385.1 ps, and the insertion
 from 245.1 ps to 181.7 ps. The port registers of each clock must lie within 5% of the period of
 their mean, 40 ps for ``clk`` and 80 ps for ``reg_clk``. Each clock-tree run records the
 insertion and skew at the port registers, the row taps and the bank clock pins. The figures
-below are those of the working build, on the layout of commit 4c0feab, at SS. The means come from
-its sign-off runs, and the groups from the flow's clock report on the extracted levels, which
+below are those of the working build, on the layout of commit 4c0feab, at SS, which the clean
+checkout of 05bfb2c rebuilt unchanged. The means come from its sign-off runs, and the groups from the flow's clock report on the extracted levels, which
 puts the mean of the top's registers at 397.0 ps.
 
 .. list-table::

@@ -58,8 +58,8 @@ What changed
 Measured figures against the targets
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The figures of 2.0 come from the sign-off runs of the working build, on the layout of commit
-4c0feab, and not yet from a clean checkout.
+The figures of 2.0 come from ``make signoff`` in a clean checkout of commit 05bfb2c and the
+release runs that followed it.
 
 .. list-table::
    :header-rows: 1
@@ -110,7 +110,10 @@ The figures of 2.0 come from the sign-off runs of the working build, on the layo
      - 99.84% of lines, 99.76% of branches
      - 99.84% of lines, 99.76% of branches
 
-The scan shift, the mutants and the sign-off of 2.0 from a clean checkout are not yet recorded.
+In the same run the scan shift passed through all 20 chains, the four-state check after reset and
+its bad inputs passed, the mutant proofs (101, 104, 108 and 94) passed, and the reset edge bench
+passed with its bad copies failing. ``make handoff`` in that checkout is OPEN only on the LEF's
+missing overlap layer.
 
 Limits of release 2.0
 ~~~~~~~~~~~~~~~~~~~~~
