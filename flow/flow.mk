@@ -229,9 +229,10 @@ $$($(1).BUILD)/reports/place.%.tns.rpt: $$($(1).BUILD)/place.odb $(FLOW_DIR)/tim
 	  $(PNR) -log $$($(1).BUILD)/logs/timing.$$*.log $(FLOW_DIR)/timing.tcl | $(PROGRESS)
 	@$(FLOW_DIR)/check_log.sh $$($(1).BUILD)/logs/timing.$$*.log
 
-# equivalence of the placed netlist with the RTL, scan held off
+# equivalence of the placed netlist with the RTL, scan held off, with every threshold voltage
+# that the layout's repair may use
 $(1)-equiv: $$($(1).BUILD)/equiv/in/place.v
-	@env $$($(1).SYNTH_ENV) SCAN_ENABLE=$$($(1).SCAN_ENABLE) SCAN_OUTPUTS='$$($(1).SCAN_OUTPUTS)' \
+	@env $$($(1).SYNTH_ENV) SYNTH_LIBS='$(SLOW_LIBS)' SCAN_ENABLE=$$($(1).SCAN_ENABLE) SCAN_OUTPUTS='$$($(1).SCAN_OUTPUTS)' \
 	  EQUIV_CLOCKS='$$($(1).CLOCKS)' EQUIV_RESET=$$($(1).RESET) EQUIV_RESET_CYCLES=$$($(1).RESET_CYCLES) \
 	  EQUIV_HINTS=$$($(1).BUILD)/stages EQUIV_BUDGET=$(EQUIV_BUDGET) $(EQUIV) $$($(1).BUILD)/equiv $$<
 $$($(1).BUILD)/equiv/in/place.v: $$($(1).BUILD)/place.odb $(FLOW_DIR)/equiv_netlist.tcl
