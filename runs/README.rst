@@ -274,3 +274,58 @@ cause, fix and report lines.
      - 0
      - 4,942.3 (top), 3,889 (bank)
      - release-1.1
+   * - both
+     - release 2.0, build 1: 800 ps, SLVT in the layout's repair, bank budgets 370/340 ps
+     - 0c6b975 (folded 1.1)
+     - GDS, sign-off slack
+     - -16.2 (top), +38.2 (bank)
+     - -16.2 (top)
+     - -0.1 (top, shift), +12.9 (bank)
+     - 0
+     - 0
+     - not read
+     - release-2.0-timing
+   * - rmc_top
+     - release 2.0, build 2: SLVT clock gates, slew repair on the global routes
+     - c44e649
+     - GDS, sign-off slack
+     - -19.9
+     - -38.7
+     - +1.1
+     - 0
+     - 0
+     - not read
+     - release-2.0-timing
+   * - both
+     - release 2.0, build 3: SLVT clock buffers at both levels
+     - c44e649 with CTS_VT=SL
+     - GDS, sign-off slack, flat timing
+     - +40.1 (top), +39.1 (bank)
+     - 0
+     - +6.9 (top), +10.8 (bank)
+     - 0
+     - 0
+     - not read
+     - release-2.0-timing
+   * - both
+     - release 2.0, build 5: bank budgets by pin group; full sign-off of both levels in the working tree
+     - 4c0feab
+     - sign-off
+     - +25.1 (top), +43.3 (bank)
+     - 0
+     - +12.5 (top), +11.7 (bank)
+     - 0
+     - 0
+     - 4,912.4 (top), 3,805.8 (bank)
+     - release-2.0-timing
+   * - both
+     - release 2.0: make signoff from a clean checkout, then the release runs and make handoff: SIGNOFF PASS at both levels
+     - 05bfb2c
+     - release
+     - +25.1 (top), +43.3 (bank)
+     - 0
+     - +12.5 (top), +11.7 (bank)
+     - 0
+     - 0
+     - 4,912.4 (top), 3,805.8 (bank)
+     - release-2.0
