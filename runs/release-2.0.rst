@@ -139,3 +139,12 @@ SLVT cells too. Commit 0250853 gives it the libraries of every threshold voltage
 
 The clone had no specification lock beside it, so CI's lock check was not applicable there; the
 lock check of ``make signoff`` above compared it and passed.
+
+CI then ran again in a clean clone of 23f6c41, with the lock beside it, an empty ``HOME`` and 4
+cores, alone on the machine::
+
+    PASS  lock         3 of 3 items passed, 0 s
+    === bank-equivalence: passed in 26 s
+    ci: 9 passed, 0 failed
+
+It took 1,202 s. The commit after 23f6c41 changes only this record and the README.
