@@ -10,7 +10,9 @@ memory-resident table. The migration engine changes entries through the update p
 software configures and observes the cache over AXI4-Lite.
 
 Release 2.0 builds the block in ASAP7 at 1.25 GHz as a top level, ``rmc_top``, and eight
-placed copies of one hardened partition, ``rmc_bank``. Releases 1.0 and 1.1 ran at 1.125 GHz and
+placed copies of one hardened partition, ``rmc_bank``. Release 2.1 is a new base of the same grade
+with spare cells, so that later fixes can be made in the metal layers alone ("Release 2.1 spare
+cells and metal-only changes"). Releases 1.0 and 1.1 ran at 1.125 GHz, and they and release 2.0
 are built from their own commits. What you see at the ports and registers is defined in
 the interface specification (Karakol-RMC interface). Figures that rest on the typical-only
 SRAM model are marked as estimates, and measured figures name the run that gave them.
@@ -1279,6 +1281,253 @@ interface. A state read that moves to an earlier stage must still see every writ
 its old stage. For example, the miss buffer's page match started at E3 instead of E5 would miss
 the allocation that the lookup two ahead makes at E6, unless a bypass covers it. Such a move is
 restated in "Bank rules" with its bypass and run again through the pipeline model.
+
+Release 2.1 spare cells and metal-only changes
+----------------------------------------------
+
+Release 2.0 has no spare cells, so any change to it, however small, needs every mask again.
+Release 2.1 is a new base of the same grade in which a later fix can be made in the metal and
+via layers alone. Both levels are implemented again at 800 ps and 1,600 ps with groups of spare
+cells where fixes are most likely to land, a revision field that metal alone can change, and a
+scripted stage that makes a metal-only change on the routed database of either level. Later
+fixes to release 2.1 are metal-only releases made with that stage.
+
+Everything else stays as in release 2.0. The function at every port is the same cycle for cycle,
+with the testbench and reference model unchanged and the same results, and ``ID`` still reads
+0x524D4301. The periods, the reset bounds and every other target are those of "Release 2.0 speed
+grade". The top keeps the outline, ports, pin positions and pin order of release 1.1, and the bank
+its outline of 103.572 x 105.3 um. The hit latency stays 9 from every bank, and the block must
+still sustain 1,800 lookups per 1,000 cycles.
+
+Spare groups
+^^^^^^^^^^^^
+
+A spare group is 13 RVT cells in two adjacent rows, 1.400 um² in all. Its masters are the gates
+that a small fix needs most often: one more term on an enable or a valid, a changed polarity, one
+more register, a bit of a compare, or a buffer for hold.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instances
+     - Master
+     - Use in a fix
+   * - ``spareNNN_flop``
+     - ``SDFHx1_ASAP7_75t_R``
+     - A new register or pipeline stage, with the scan flop that the rest of the design uses
+   * - ``spareNNN_tie``
+     - ``TIELOx1_ASAP7_75t_R``
+     - Holds the group's inputs low, and later the inputs of gates that a fix leaves dead
+   * - ``spareNNN_nand2_0``, ``spareNNN_nand2_1``
+     - ``NAND2x1_ASAP7_75t_R``
+     - Two-input AND terms in either polarity, and with the NOR gates any small function
+   * - ``spareNNN_nor2_0``, ``spareNNN_nor2_1``
+     - ``NOR2x1_ASAP7_75t_R``
+     - Two-input OR terms in either polarity
+   * - ``spareNNN_inv1``, ``spareNNN_inv3``
+     - ``INVx1_ASAP7_75t_R``, ``INVx3_ASAP7_75t_R``
+     - A changed polarity at a light and at a heavier load, and the true output of a spare flop, which has only ``QN``
+   * - ``spareNNN_buf2``, ``spareNNN_buf4``
+     - ``BUFx2_ASAP7_75t_R``, ``BUFx4_ASAP7_75t_R``
+     - Hold repair after a change, and a repeater on a net that the change makes longer
+   * - ``spareNNN_ao21``
+     - ``AO21x1_ASAP7_75t_R``
+     - A qualified term added to an OR, such as one more load condition of a register
+   * - ``spareNNN_oa21``
+     - ``OA21x2_ASAP7_75t_R``
+     - An OR of two conditions gated by a third, such as a qualified enable
+   * - ``spareNNN_xor2``
+     - ``XOR2x2_ASAP7_75t_R``
+     - A bit of a page or tag compare or of a parity tree. The x2 cell is used because it is smaller than the x1 in this library.
+
+``NNN`` is the group's number. Every gate input and the flop's ``D`` are on the group's tie net,
+``spareNNN_tie_lo``, and every gate output is left open, so an unused spare holds a constant and
+drives nothing. The gates, the tie cell and the tie net are dont_touch, so that the repair steps of
+the layout neither remove nor resize them. The flop is left free, for the reason that "Spare
+flip-flops" gives.
+
+Each level takes groups for 2% of the area of its function cells at the first global placement,
+rounded to whole groups, and more where the coverage rule below needs them. The bank's function
+cells take 3,464.6 um² there, so the bank holds 50 groups of 650 cells and 70.0 um², which is
+0.64 points of utilization in its outline of 10,906 um². Placeholder: the top's figures (its
+function cell area at the first global placement, its groups, cells and spare area) are not
+recorded yet and will be given here. Every figure of cells, area, utilization and power is given
+with the spares and without them, so that the function's own figures stay comparable with
+release 2.0.
+
+Placement of the groups
+^^^^^^^^^^^^^^^^^^^^^^^
+
+A fix most likely lands in the logic that carries the block's ordering rules and its critical
+paths, so most groups are placed there. The spare step runs right after the first global
+placement, before the scan chains are stitched. It finds the cells of each class below by query
+(the registers of a unit, with the gates of their data inputs a few levels deep), splits them into
+as many clusters as the class has groups by k-means of their places, and puts a group at the
+centre of each cluster. It then adds groups at the register farthest from any group until the
+level has its share of the area and every register lies within 20 um (Manhattan) of the centre of
+a group. The groups are held in place while the chains are stitched and the second global
+placement runs, and are then legalized with the other cells.
+
+.. list-table:: Spare groups of the bank
+   :header-rows: 1
+
+   * - Class
+     - Groups
+     - Why a fix lands there
+   * - Page match of the miss buffer (``u_miss_buffer``) against lookups, fills and updates
+     - 10
+     - The ordering rules between lookups, fills, updates and releases, and the bank's longest paths
+   * - Four-way compare and way select of the lookup (``u_lookup``, E4 to E6)
+     - 10
+     - The tag and parity compare after the SRAM read, the hit and the choice of the way
+   * - The two service queues, for fills and updates
+     - 6
+     - The service of fills and updates and its credits
+   * - Rows within 6 um of the spine-side (east) pin edge
+     - 8
+     - Every bank input and output is registered at its pin, so a fix of a port or of its timing lands there
+   * - Farthest registers
+     - 16
+     - The rest of the bank, covered to 20 um
+
+.. list-table:: Spare groups of the top
+   :header-rows: 1
+
+   * - Class
+     - Groups
+     - Why a fix lands there
+   * - Each row tap (``u_row0`` to ``u_row3``)
+     - 2 in each
+     - Lane select, return merge, the release, table-request, fill and update taps, and the reset register of each row
+   * - Ingress (``u_ingress0``, ``u_ingress1``)
+     - 2
+     - The skid buffers and the bank hash behind the request pins
+   * - Dispatch (``u_dispatch``)
+     - 2
+     - Arbitration, same-page order, credits and release turns
+   * - Egress (``u_egress0``, ``u_egress1``)
+     - 4
+     - The response and release queues and the response registers, the largest logic of the hub
+   * - Register block (``u_regs``)
+     - 3
+     - The AXI4-Lite slave, configuration, counters and commands
+   * - Table port (``u_table_port``)
+     - 3
+     - Table-request turns, the read queue and the routing of fills
+   * - North end of the update port (``u_update_port``)
+     - 2
+     - The update register, the update credits and the applied-sequence tracking, far from the hub
+   * - Farthest registers
+     - as the coverage needs
+     - The rest of the top, covered to 20 um
+
+The row taps and the update port are fenced regions of the top, so a group placed inside one of
+them joins that region.
+
+Every flip-flop of a level, the spare flops included, must lie within 25 um (Manhattan) of the
+centre of a spare group on the final layout, so that a fix anywhere finds spares beside the logic
+that it changes. The spare step aims at 20 um at global placement, which leaves 5 um for the
+moves of timing-driven placement, legalization and repair that follow. ``make check-spares``
+measures the rule on the final layout of both levels, and ``make check-spares-bad`` runs it on a
+broken layout, on which it must fail.
+
+Spare flip-flops
+^^^^^^^^^^^^^^^^
+
+The spare flops are inserted before the chains are stitched, so each stands on a chain of its own
+clock domain like every other scan flop, with ``SI`` from the flop before it, ``QN`` to the next
+``SI`` and ``SE`` on ``scan_en``. Its ``CLK`` is joined to the ungated clock net of its domain at
+the clock port before the clock tree is built, so the tree balances it with the other registers.
+The domain is that of the nearest register at placement. The bank has only ``clk``, and at the top a
+spare flop takes ``clk`` or ``reg_clk``. Only ``D`` is tied. A spare flop with its clock tied would
+be an unconstrained endpoint, which stops the placement stage's check, and one off the chains would
+fail the check that every scan flop is on a chain.
+
+The flop is not dont_touch, because the clock tree builder stops on a dont_touch flop when it
+joins the flop's clock pin to the tree. A fix that uses it rewires ``D`` and gives ``QN`` its new
+readers, and leaves ``SI``, ``SE`` and ``CLK`` as they are, so neither the chains nor the tree
+change. The chain coverage, constrained-endpoint, scan shift and clock checks therefore hold with
+the spares in. Each chain is longer than in release 2.0 by the spare flops that it passes, and the
+scan shift check ("Verification") traces the chains as they are.
+
+Revision field
+^^^^^^^^^^^^^^
+
+``ID[7:0]`` is the revision of the layout, 0x01 in release 2.1. It comes from ``rmc_revision``, a
+module in a file of its own with the parameter ``REVISION``, instantiated in ``rmc_regs`` as
+``u_regs.u_revision``, and ``ID`` reads ``{24'h524D43, revision}``. Left to itself, synthesis
+propagates the constant through the read mux, removes the bits of 0 and drives the bits of 1 from
+one tie cell through buffers, which leaves no pin that a change of metal could move. Synthesis
+therefore keeps the module with its ports, so the read mux keeps a pin for each bit.
+
+Right after the spare groups, the top's revision step of the layout removes the tie cell and
+buffers that synthesis put inside the wrapper. For each bit ``b`` it places a
+``TIEHIx1_ASAP7_75t_R`` named ``u_regs.u_revision/tie_hi_<b>`` and a ``TIELOx1_ASAP7_75t_R`` named
+``u_regs.u_revision/tie_lo_<b>``, sixteen cells side by side in one row at the centre of the read
+path's gates. Each bit's net is joined to the tie of its value, and the cells and the nets are
+dont_touch. A metal-only release changes a bit by moving its net from one tie to the other.
+
+The testbench and the reset edge bench check that ``ID`` reads 0x524D4301. The revision therefore
+moves only in the first metal-only release that changes function, together with its benches, and
+the qualification of the metal-only stage keeps 0x01.
+
+Metal-only change stage
+^^^^^^^^^^^^^^^^^^^^^^^
+
+The stage works on the routed database of either level of release 2.1. It reads a patch to
+``rtl/``, applies it to a copy of the sources and synthesizes the changed cones with every master
+set dont-use except those of the spare group, so that each new gate can find a spare of its own
+master. It maps each new gate onto the nearest unused spare of the same master and each new flop
+onto a spare flop of the same clock domain. When a cone needs a master that no group nearby
+provides, the stage stops with its reason before it changes anything.
+
+The stage changes connections and wires only. It rewires the pins of spare cells and of the gates
+that the change leaves dead, ties the inputs of each dead gate to the tie net of a nearby group,
+routes the touched nets again and repairs hold with spare buffers alone. It adds, removes, resizes,
+moves and swaps the threshold voltage of no instance, and it leaves fill and tap cells as they are.
+The ECO stage of release 1.1 ("Release 1.1 ECO") does each of these things, so it is not used for a
+metal-only change. The spare gates, the tie cells and the revision's ties are dont_touch, and the
+database refuses to connect a pin of a dont_touch instance, so the stage clears the flag on each
+cell that it rewires and sets it again afterwards.
+
+At the bank the stage writes the database, netlist, parasitics, GDS, LEF and Liberty at SS, TT and
+FF, and the top is then timed and signed off with those views. One GDS serves all eight banks, so a
+fix in the bank reaches every instance. The router also moves wires of neighbouring nets and clock
+trunks, so after a metal-only change at either level both levels are timed again, with the bank
+budgets in all eight placed contexts and flat timing.
+
+Each level has a sign-off configuration of its own for the stage, with the limits of its base,
+which keeps ``base_layers``, ``ports``, ``pins``, ``pin_order`` and ``outline`` frozen against
+that level's 2.1 base. ``base_layers`` holds every cell, fill included, to its master and place.
+
+The stage is qualified at each level on a patch of its own, kept in ``tests/cases/``, that keeps
+the function at every port cycle for cycle but that the stage must build from spares, with at
+least one spare flop and three spare gates. Each qualification run passes the frozen check and the
+sign-off command with the benches unchanged and is recorded in ``runs/``. No qualification
+database is released.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - What it must show
+   * - ``make metal-qualify-bank``
+     - The bank's patch built from spares and signed off, then the top signed off with the bank's new views, the bank budgets in all eight placed contexts and flat timing
+   * - ``make metal-qualify-top``
+     - The top's patch built from spares and signed off
+   * - A patch that needs a master that no group nearby provides
+     - The stage stops with its reason and changes nothing
+   * - A copy of the stage that moves one cell
+     - The frozen check of the level's metal sign-off fails
+
+Sign-off with spares
+^^^^^^^^^^^^^^^^^^^^
+
+The sign-off command needs no entry for spare cells, and its usual checks apply to them. The
+unused gates and ties hold constants and drive nothing, and the spare flops are on the chains and
+on the clock tree like every other register. Unused spare gates add leakage only. The spare flops
+also draw the internal power of their clock pins, because they sit on the ungated clock, and they
+load the tree. The power figures give the spares apart from the function.
 
 Sizes and margins
 -----------------
