@@ -538,7 +538,7 @@ Registers
      - ``ID``
      - RO
      - 0x524D4301
-     - Block identifier
+     - Bits 31:8 block identifier 0x524D43. Bits 7:0 revision, 0x01 in release 2.1.
    * - 0x004
      - ``CTRL``
      - RW
@@ -614,6 +614,10 @@ Registers
      - RO
      - 0
      - Updates applied
+
+``ID[7:0]`` is the revision of the layout. It reads 0x01 in release 2.1 and changes only with a
+later release, which can set it by a change of the metal layers alone. ``ID``
+reads 0x524D4301 in release 2.1, as in every release before it.
 
 Configuration registers (``CTRL.ENABLE``, ``TABLE_BASE``, ``WAY_MASK``) and counters are
 held in the core domain and reset by ``rst_n`` only. Reads return the core's copy. A write
