@@ -311,3 +311,66 @@ sign-off, and the fifth was found by the check that closes the second.
      - minor
      - The interface gives the third ``reg_clk`` edge after the rise, and the fourth when the first synchronizer stage misses a rise at a ``clk`` edge that is also a ``reg_clk`` edge. The RTL stays as it is.
      - ``make edges`` (its test ``core``), and ``make edges-bad``, whose copy that releases ``rst_notice`` one edge early must fail on the write readies
+
+Review of the change for release 2.1
+------------------------------------
+
+Release 2.1 is a new base of the release 2.0 grade with spare cells in both levels, a revision
+field that metal alone can change, and a stage that makes metal-only changes on the routed
+database of either level (plan, "Release 2.1 spare cells and metal-only changes"). The change was
+reviewed like the plan, against the requirements and the project as built at release 2.0, by
+working cases through it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - G1
+     - The testbench checks that ``ID`` reads 0x524D4301 after reset and on every read of address 0, and the reset edge bench does the same. A qualification run that sets the revision to 0x02 fails the sign-off command's runs of the testbench on the RTL and the netlists, and so would every later revision.
+     - serious
+     - Release 2.1 keeps the revision at 0x01, and the metal-only stage is qualified on patches that keep the function. The first metal-only release that changes function moves the revision and its benches together.
+     - The qualification runs of the metal-only stage at both levels (``make metal-qualify-bank`` and ``make metal-qualify-top``), with the benches unchanged
+   * - G2
+     - ``rmc_regs`` is flattened in synthesis and its constants are propagated, so a read bit of 0 at address 0 is removed and the bits of 1 share one tie cell through buffers. No pin is left to join again, and no tie of the other value exists.
+     - serious
+     - The revision comes from a wrapper, ``rmc_revision``, that synthesis keeps with its ports. The layout holds a tie-high and a tie-low cell side by side for each bit, sixteen cells found by query, and joins each bit to the one of its value.
+     - The netlist and layout of the top of release 2.1, in which the layout's revision step (``flow/rmc_top/revision.tcl``) finds the wrapper's bits and places the sixteen tie cells, and the equivalence check of the top
+   * - G3
+     - A spare flop with its clock tied is an unconstrained endpoint, which stops the placement stage's check of constrained endpoints, and a spare flop off the chains fails the floorplan's check that every scan flop is on a chain.
+     - serious
+     - The spare flops are inserted before the chains are stitched and stand on a chain of their own clock domain. Their clock pins are joined to the ungated clock of their domain before the tree is built, and they are left free, not dont_touch. Only ``D`` is tied.
+     - Chain coverage, constrained endpoints, scan shift (``make check-scan``) and the clock checks on the layouts of release 2.1 with the spares in (``make signoff``)
+   * - G4
+     - The metal-only stage was planned for the top alone. A fix in the miss buffer changes the one bank GDS under all eight instances, but nothing wrote the bank's LEF or Liberty again, so the top would be timed on stale views of the bank and the least hold margin of the bank budgets, +1.2 ps, would go unchecked.
+     - serious
+     - The stage runs at either level. At the bank it writes the database, netlist, parasitics, GDS, LEF and Liberty at every corner, and the top is timed and signed off with those views. The bank budgets in all eight placed contexts and flat timing are timed again.
+     - The bank's qualification run (``make metal-qualify-bank``), followed by the top's sign-off with the bank's new views, the bank budgets (``make check-budgets``) and flat timing (``make rmc_top-flat-timing``)
+   * - G5
+     - A changed cone synthesized with the flow's libraries maps ``valid & match`` to an AND2 and compare logic to XNOR2, AOI21 or NAND3, none of which a spare group holds, so the stage stops although NAND2 and INV spares sit beside the logic. A change of the revision maps no gate at all, so a qualification on it shows nothing of the mapping.
+     - serious
+     - The changed cones are synthesized with every master but those of the spare group set dont-use. Each level's qualification patch needs at least one spare flop and three spare gates.
+     - The qualification runs, and the bad input whose patch needs a master that no group nearby provides, on which the stage must stop with its reason
+   * - G6
+     - The ECO stage of release 1.1 resizes cells and swaps their threshold voltage, deletes dead cones, inserts hold buffers and removes and replaces fill. Each of these changes the base layers.
+     - minor
+     - The metal-only stage does none of these. It ties the inputs of dead gates and repairs hold with spare buffers alone, and its sign-off keeps ``base_layers``, ``ports``, ``pins``, ``pin_order`` and ``outline`` frozen against the level's 2.1 base.
+     - The frozen check of each qualification run, and the bad input, a copy of the stage that moves one cell, which must fail it
+   * - G7
+     - The router also moves wires of neighbouring nets and clock trunks, so a metal-only change can move the timing of paths that it does not touch, inside a level and across the bank's pins.
+     - minor
+     - After a metal-only change both levels are timed again, with the bank budgets in all eight placed contexts and flat timing.
+     - The qualification runs (``make metal-qualify-bank`` and ``make metal-qualify-top``)
+
+The review found no fault in the spare area (about 75 um² in a bank by its estimate, 70.0 um² as
+built, about 0.7 points of the bank's finished utilization of 61.2%), in about 50 groups in a bank
+as enough for the rule of 25 um, in the SLVT share, which RVT spares lower, in the top's pins and
+outline, which the base's own frozen check holds to release 1.1, or in ``base_layers``, ``ports``,
+``pins``, ``pin_order`` and ``outline`` as the frozen set of a metal-only change. It found no fault
+in IR drop and power either, counting leakage alone for unused spares. The spare flops also draw
+the internal power of their clock pins, because they sit on the ungated clock, so the power
+figures give the spares apart from the function.
