@@ -1514,7 +1514,7 @@ database is released.
    * - ``make metal-qualify-bank``
      - The bank's patch built from spares and signed off, then the top signed off with the bank's new views, the bank budgets in all eight placed contexts and flat timing
    * - ``make metal-qualify-top``
-     - The top's patch built from spares and signed off
+     - The top's patch built from spares and signed off, then the bank budgets in all eight placed contexts and flat timing
    * - A patch that needs a master that no group nearby provides
      - The stage stops with its reason and changes nothing
    * - A copy of the stage that moves one cell
