@@ -8,6 +8,12 @@ release 2.0 runs its core at 1.25 GHz. Ports and registers are defined in the in
 specification (Karakol-RMC interface). These notes give what you need to place, connect, clock,
 reset, power and test the block.
 
+Release 2.1 is a new base of the release 2.0 grade with spare cells in both levels, so that later
+fixes reach you as metal-only releases ("Spare cells and metal-only releases"). It keeps the
+outline, pins and function of release 2.0. Its layout is new, so its timing views and clock
+arrivals are its own, and the figures below stay those of the releases that they name until the
+runs of release 2.1 give them.
+
 Release 2.0 takes the place of release 1.1 in your floorplan. It has the same outline, pins and
 function, and new timing views (Karakol-RMC design plan, section "Release 2.0 speed grade"). Its
 clock insertion differs, so you must balance your clock tree to the arrivals of release 2.0
@@ -402,6 +408,9 @@ scan shift check of the project (``make check-scan``) on the routed netlists at 
 which traced every chain and shifted a random pattern through all 20 without a mismatch. The
 SRAM contents are not on the chains. Every ``scan_out`` reads 0 while ``scan_en`` is 0.
 
+From release 2.1 each chain also holds the spare flops along its path ("Spare cells and metal-only
+releases"), so it is longer than the table gives.
+
 Supply
 ------
 
@@ -546,3 +555,54 @@ their sources. Sign-off times those paths.
 
 The SRAM timing inside the views rests on the typical-only model of ``fakeram_256x64`` with a
 10% derate, so every SRAM-related figure in them is an estimate.
+
+Spare cells and metal-only releases
+-----------------------------------
+
+From release 2.1 both levels hold groups of spare cells, so that a later fix can be made in the
+metal and via layers alone. A group is 13 RVT cells and 1.400 um²: a scan flop, a tie-low cell,
+two NAND2, two NOR2, two inverters, two buffers, an AO21, an OA21 and an XOR2. Each bank holds 50
+groups (650 cells, 70.0 um²), 400 groups in the eight banks. Placeholder: the top's count is not
+recorded yet and will be given here. Every flip-flop of either level must lie within 25 um
+(Manhattan) of a group.
+The spare cells are named ``spareNNN_<kind>`` at both levels.
+
+The spare gates are dead logic. Their inputs are tied low and their outputs are open, so they add
+leakage and nothing else. The spare flops stand on the scan chains and on the ungated clock of
+their domain, so they shift with the chains, load the clock tree and draw the internal power of
+their clock pins in every cycle. The power figures of release 2.1 give the spares apart from the
+function.
+
+A metal-only release changes wires and vias only. Its sign-off holds the outline, pins and pin
+order frozen against the 2.1 base of each level, so your floorplan, your pin assignment and your
+wiring to the block stay as they are. You take the new views and time your chip again, because
+the router also moves wires of neighbouring nets and clock trunks, which can move the block's
+clock arrival.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Fix in the bank
+     - Fix in the top
+   * - GDS
+     - The bank's GDS, which serves all eight banks, and the assembled top with it
+     - The assembled top
+   * - Netlist
+     - The bank's netlist
+     - The top's netlist
+   * - SPEF
+     - The bank's parasitics
+     - The top's parasitics
+   * - Liberty at SS, TT and FF
+     - The bank's views, and the top's, which is timed again with them
+     - The top's views
+   * - LEF
+     - Written again, with the same size, pins and pin order
+     - Written again, with the same size, pins and pin order
+   * - SDC
+     - Written again from the new timing, with the same budgets
+     - Written again from the new timing, with the same budgets
+
+``ID[7:0]`` is the revision of the layout (Karakol-RMC interface, "Registers"). It reads 0x01 in
+release 2.1 and moves with the first metal-only release that changes function.
