@@ -14,7 +14,8 @@ USAGE = """usage: spare_bad_def.py KIND DEF OUT [--lef LEF ...]
   missing   remove the XOR of the first group
   master    put the first group's nand2_1 on the LVT NAND2x1
   nogroups  remove every spare cell
-  units     remove the UNITS line"""
+  units     remove the UNITS line
+  count     declare one component more than the section holds"""
 
 
 def far_groups(path, lefs):
@@ -66,7 +67,7 @@ def main():
         drop = {"spare000_xor2"}
     elif kind == "nogroups":
         drop = None
-    elif kind not in ("master", "units"):
+    elif kind not in ("master", "units", "count"):
         sys.exit(USAGE)
 
     kept = []
@@ -94,13 +95,16 @@ def main():
         if removed == 0:
             sys.exit(f"spare_bad_def: no spare cell of {path} matched")
         print(f"spare_bad_def: {removed} spare cells removed")
-    elif changed == 0:
+    elif changed == 0 and kind != "count":
         sys.exit(f"spare_bad_def: nothing in {path} to change for {kind}")
 
     # keep the section's declared count true, so that only the change itself is wrong
     text = "\n".join(kept)
+    extra = 1 if kind == "count" else 0
+    if extra:
+        print("spare_bad_def: the COMPONENTS line declares one component more than the section holds")
     text, count = re.subn(r"^COMPONENTS (\d+) ;",
-                          lambda match: f"COMPONENTS {int(match.group(1)) - removed} ;", text, count=1, flags=re.M)
+                          lambda match: f"COMPONENTS {int(match.group(1)) - removed + extra} ;", text, count=1, flags=re.M)
     if count != 1:
         sys.exit(f"spare_bad_def: no COMPONENTS line in {path}")
     with open(out, "w") as handle:
