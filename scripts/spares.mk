@@ -35,7 +35,7 @@ check-spares-bad:
 	$(call spare_case,master,spare000: nand2_1 on NAND2x1_ASAP7_75t_L)
 	$(call spare_case,nogroups,no spare group found)
 	$(call spare_case,units,no UNITS DISTANCE MICRONS line)
-	$(call spare_case,count,components read, the section declares)
+	$(call spare_case,count,the section declares)
 
 # Spare figures of each finished level, with the typical corner's cells and views beside the
 # slow one that the runner loads. The top's banks come in as their finished typical view.
