@@ -26,6 +26,14 @@ foreach pattern [setting SYNTH_DONT_USE] {
   set_dont_use -quiet $pattern
 }
 
+# For a change built from spare cells, bar every cell but the spare set. Cells that the
+# sources instantiate (clock gates, reset gates) stay as written.
+set only [setting SYNTH_ONLY_CELLS]
+if {$only ne ""} {
+  set_dont_use -quiet *
+  unset_dont_use $only
+}
+
 # read the sources
 foreach name [setting SYNTH_PARAMETERS] {
   read_rtl -parameter $name
