@@ -31,3 +31,7 @@ help:
 
 # sign-off and own checks
 -include scripts/signoff.mk
+-include scripts/spares.mk
+
+# metal-only change stage
+-include flow/metal/metal.mk

@@ -13,6 +13,7 @@
     "rtl/rmc_dispatch.sv",
     "rtl/rmc_spine_row.sv",
     "rtl/rmc_egress.sv",
+    "rtl/rmc_revision.sv",
     "rtl/rmc_regs.sv",
     "rtl/rmc_table_port.sv",
     "rtl/rmc_update_port.sv",

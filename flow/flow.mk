@@ -37,6 +37,11 @@ PNR_DONT_USE := $(SYNTH_DONT_USE) ICG*
 SCAN_TWINS := $(foreach vt,$(VT_TAGS),$(foreach drive,1 2 3,DFFHQNx$(drive)_ASAP7_75t_$(vt) SDFHx$(drive)_ASAP7_75t_$(vt)))
 
 TAP_DISTANCE := 25
+
+# Spare groups take this share of a level's cell area, and every register lies within the
+# cover distance of one at global placement, which leaves 5 um of the 25 um rule to legalization.
+SPARE_SHARE := 0.02
+SPARE_COVER_UM := 20
 MACRO_HALO_X := 2
 MACRO_HALO_Y := 2
 
@@ -80,7 +85,7 @@ $(1).ENV = LEVEL=$(1) LEVEL_BUILD=$$($(1).BUILD) LEVEL_DIR=$$($(1).DIR) FLOW_DIR
   SCAN_ENABLE=$$($(1).SCAN_ENABLE) SCAN_INPUTS='$$($(1).SCAN_INPUTS)' SCAN_OUTPUTS='$$($(1).SCAN_OUTPUTS)' \
   SCAN_TWINS='$(SCAN_TWINS)' SCAN_OUTPUT_GATE=AND2x2_ASAP7_75t_R PLACE_DENSITY=$$($(1).PLACE_DENSITY) \
   ROUTING_LAYERS=$$($(1).ROUTING_LAYERS) CLOCK_LAYERS=$$($(1).CLOCK_LAYERS) \
-  SUPPLY_PIN_LAYER=$$($(1).SUPPLY_PIN_LAYER)
+  SUPPLY_PIN_LAYER=$$($(1).SUPPLY_PIN_LAYER) SPARE_SHARE=$(SPARE_SHARE) SPARE_COVER_UM=$(SPARE_COVER_UM)
 
 # a stage's inputs besides the previous database: the level's own scripts
 # and settings, its constraints and its macro views
@@ -153,7 +158,7 @@ $$($(1).BUILD)/pdn.odb: $$($(1).BUILD)/pdn.stamp
 # global placement with scan stitching
 $(1)-gplace: $$($(1).BUILD)/gplace.odb
 $$($(1).BUILD)/gplace.stamp: $$($(1).BUILD)/pdn.odb FORCE
-	@$(STAMP) $$@ "$$($(1).ENV)" $$< $(FLOW_COMMON) $(FLOW_DIR)/gplace.tcl $(FLOW_DIR)/scan_stitch.tcl $$($(1).INPUTS)
+	@$(STAMP) $$@ "$$($(1).ENV)" $$< $(FLOW_COMMON) $(FLOW_DIR)/gplace.tcl $(FLOW_DIR)/scan_stitch.tcl $(FLOW_DIR)/spares.tcl $$($(1).INPUTS)
 $$($(1).BUILD)/gplace.odb: $$($(1).BUILD)/gplace.stamp
 	$$(call $(1).pnr,gplace,gplace)
 

@@ -2,6 +2,7 @@
 
 source $::env(FLOW_DIR)/common.tcl
 source $::env(FLOW_DIR)/scan_stitch.tcl
+source $::env(FLOW_DIR)/spares.tcl
 load_stage pdn
 tool_step gplace
 
@@ -12,6 +13,10 @@ level_step gplace
 # place once to learn where the scan flops sit
 global_placement -density $density
 stage_log "first global placement done"
+
+# put the spare groups and the level's fixed cells where the logic lies, before the chains
+level_step spares
+level_step revision
 
 # Stitch the chains by location, in bands of ten rows, unless the level
 # orders its chains itself.
@@ -24,6 +29,10 @@ if {[file exists $::level_dir/scan_chains.tcl]} {
 
 # place again with the chains and for timing
 global_placement -density $density -timing_driven -incremental
+
+# cover the registers that timing-driven placement moved away from the groups
+cover_spare_gaps $::env(SPARE_COVER_UM)
+release_spare_groups
 estimate_parasitics -placement
 report_stage_timing gplace
 

@@ -71,7 +71,7 @@ module rmc_regs (
   localparam logic [9:0] ADDR_PERR_LOG = 10'h008;
   localparam logic [9:0] ADDR_COUNT_FIRST = 10'h010;
 
-  localparam logic [31:0] BLOCK_ID = 32'h524D_4301;
+  localparam logic [23:0] ID_UPPER = 24'h524D_43;
   localparam int COUNTERS = 8;
   localparam int COUNT_LOOKUP = 0;
   localparam int COUNT_HIT = 1;
@@ -428,6 +428,13 @@ module rmc_regs (
     end
   end
 
+  // revision, from its own cells
+  logic [7:0] revision;
+
+  rmc_revision u_revision (
+    .revision(revision)
+  );
+
   // read back the core's values on reg_clk
 
   logic [9:0] read_addr;
@@ -440,7 +447,7 @@ module rmc_regs (
       read_word = count_q[read_addr[2:0]];
     end else begin
       case (read_addr)
-        ADDR_ID: read_word = BLOCK_ID;
+        ADDR_ID: read_word = {ID_UPPER, revision};
         ADDR_CTRL: read_word[0] = cfg_enable;
         ADDR_STATUS: read_word[2:0] = {stat_invalidating, stat_init_done, stat_open};
         ADDR_TABLE_BASE_LO: read_word = cfg_table_base[31:0];

@@ -3,7 +3,7 @@
 rmc_top.TOP := rmc_top
 rmc_top.RTL := rtl/rmc_pkg.sv rtl/rmc_clock_gate.sv rtl/rmc_reset_sync.sv \
   rtl/rmc_service_queue.sv rtl/rmc_ingress.sv rtl/rmc_dispatch.sv rtl/rmc_spine_row.sv \
-  rtl/rmc_egress.sv rtl/rmc_table_port.sv rtl/rmc_update_port.sv rtl/rmc_regs.sv rtl/rmc_bank.sv \
+  rtl/rmc_egress.sv rtl/rmc_table_port.sv rtl/rmc_update_port.sv rtl/rmc_revision.sv rtl/rmc_regs.sv rtl/rmc_bank.sv \
   rtl/rmc_top.sv
 rmc_top.CLOCKS := clk reg_clk
 rmc_top.SDC_FUNC := constraints/rmc_top.func.sdc
@@ -22,8 +22,9 @@ rmc_top.MACRO_GDS := $(BUILD)/rmc_bank/final.gds
 rmc_top.GDS_ALLOW_EMPTY := fakeram
 rmc_top.BLACKBOXES := rmc_bank
 
-# row taps and the update port keep their own cells, so that the floorplan can place them by region
-rmc_top.KEEP_MODULES := rmc_spine_row rmc_update_port
+# Row taps and the update port keep their own cells, so that the floorplan can place them by
+# region, and the revision field keeps its ports for the layout's tie cells.
+rmc_top.KEEP_MODULES := rmc_spine_row rmc_update_port rmc_revision
 
 # scan chains 16 to 18 on clk and 19 on reg_clk; 0 to 15 run through the banks
 rmc_top.SCAN_ENABLE := scan_en

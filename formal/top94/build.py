@@ -16,7 +16,7 @@ import miter  # noqa: E402
 
 TOP_FILES = ["rmc_pkg.sv", "rmc_clock_gate.sv", "rmc_reset_sync.sv", "rmc_sram_256x64.sv",
              "rmc_service_queue.sv", "rmc_lookup.sv", "rmc_miss_buffer.sv", "rmc_bank.sv",
-             "rmc_ingress.sv", "rmc_dispatch.sv", "rmc_spine_row.sv", "rmc_egress.sv", "rmc_regs.sv",
+             "rmc_ingress.sv", "rmc_dispatch.sv", "rmc_spine_row.sv", "rmc_egress.sv", "rmc_revision.sv", "rmc_regs.sv",
              "rmc_table_port.sv", "rmc_update_port.sv", "rmc_top.sv"]
 
 # The reset synchronizer's kit gates are read as black boxes too. The core
