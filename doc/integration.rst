@@ -562,8 +562,8 @@ Spare cells and metal-only releases
 From release 2.1 both levels hold groups of spare cells, so that a later fix can be made in the
 metal and via layers alone. A group is 13 RVT cells and 1.400 um²: a scan flop, a tie-low cell,
 two NAND2, two NOR2, two inverters, two buffers, an AO21, an OA21 and an XOR2. Each bank holds 50
-groups (650 cells, 70.0 um²), 400 groups in the eight banks. Placeholder: the top's count is not
-recorded yet and will be given here. Every flip-flop of either level must lie within 25 um
+groups (650 cells, 70.0 um²), 400 groups in the eight banks, and the top holds 71 groups (923
+cells, 99.4 um²) in the working build of release 2.1. Every flip-flop of either level must lie within 25 um
 (Manhattan) of a group.
 The spare cells are named ``spareNNN_<kind>`` at both levels.
 

@@ -1349,9 +1349,10 @@ flip-flops" gives.
 Each level takes groups for 2% of the area of its function cells at the first global placement,
 rounded to whole groups, and more where the coverage rule below needs them. The bank's function
 cells take 3,464.6 um² there, so the bank holds 50 groups of 650 cells and 70.0 um², which is
-0.64 points of utilization in its outline of 10,906 um². Placeholder: the top's figures (its
-function cell area at the first global placement, its groups, cells and spare area) are not
-recorded yet and will be given here. Every figure of cells, area, utilization and power is given
+0.64 points of utilization in its outline of 10,906 um². The top's function cells take
+3,514.5 um², which gives 50 groups for the share, but at the top the coverage sets the count,
+because its registers spread along the whole spine and across the hub. The working build at commit
+2b3232e holds 71 groups there, 923 cells and 99.4 um², 2.8% of the function's area. Every figure of cells, area, utilization and power is given
 with the spares and without them, so that the function's own figures stay comparable with
 release 2.0.
 
@@ -1365,8 +1366,11 @@ placement, before the scan chains are stitched. It finds the cells of each class
 as many clusters as the class has groups by k-means of their places, and puts a group at the
 centre of each cluster. It then adds groups at the register farthest from any group until the
 level has its share of the area and every register lies within 20 um (Manhattan) of the centre of
-a group. The groups are held in place while the chains are stitched and the second global
-placement runs, and are then legalized with the other cells.
+a group. The groups are held in place while the chains are stitched and the timing-driven global
+placement runs. That placement moves some registers away from every group, so a second pass then
+adds a group at each register that lies more than 20 um from all of them, before the groups are
+legalized with the other cells. In the working build at commit 2b3232e the second pass added no
+group in the bank and 8 at the top.
 
 .. list-table:: Spare groups of the bank
    :header-rows: 1
@@ -1418,7 +1422,7 @@ placement runs, and are then legalized with the other cells.
      - 2
      - The update register, the update credits and the applied-sequence tracking, far from the hub
    * - Farthest registers
-     - as the coverage needs
+     - 39, and 8 after the timing-driven placement (working build at commit 2b3232e)
      - The rest of the top, covered to 20 um
 
 The row taps and the update port are fenced regions of the top, so a group placed inside one of
@@ -1427,16 +1431,20 @@ them joins that region.
 Every flip-flop of a level, the spare flops included, must lie within 25 um (Manhattan) of the
 centre of a spare group on the final layout, so that a fix anywhere finds spares beside the logic
 that it changes. The spare step aims at 20 um at global placement, which leaves 5 um for the
-moves of timing-driven placement, legalization and repair that follow. ``make check-spares``
-measures the rule on the final layout of both levels, and ``make check-spares-bad`` runs it on a
-broken layout, on which it must fail.
+moves of legalization, detailed placement and repair that follow. ``make check-spares`` measures
+the rule on the final layout of both levels. ``make check-spares-bad`` runs it on six broken copies
+of the bank's layout, each of which it must fail for its own reason: the groups near one flip-flop
+removed, a group short of a cell, a spare on a master of another threshold voltage, no groups at
+all, a file without its units, and a wrong count of components.
 
 Spare flip-flops
 ^^^^^^^^^^^^^^^^
 
-The spare flops are inserted before the chains are stitched, so each stands on a chain of its own
-clock domain like every other scan flop, with ``SI`` from the flop before it, ``QN`` to the next
-``SI`` and ``SE`` on ``scan_en``. Its ``CLK`` is joined to the ungated clock net of its domain at
+The spare flops of the first pass are inserted before the chains are stitched, so each stands on a
+chain of its own clock domain like every other scan flop, with ``SI`` from the flop before it,
+``QN`` to the next ``SI`` and ``SE`` on ``scan_en``. A group that the second pass adds puts its flop
+into the chain just ahead of the nearest chained register of its domain, so that the ends and the
+order of the chains elsewhere stay as stitched. Its ``CLK`` is joined to the ungated clock net of its domain at
 the clock port before the clock tree is built, so the tree balances it with the other registers.
 The domain is that of the nearest register at placement. The bank has only ``clk``, and at the top a
 spare flop takes ``clk`` or ``reg_clk``. Only ``D`` is tied. A spare flop with its clock tied would
