@@ -58,5 +58,5 @@ set_output_delay {*}$outside -min -20 $outputs
 # The table requests and the way mask also cross the spine to and from the hub.
 set_input_delay {*}$outside -max 480 [list {*}$update_in {*}$scan_in]
 set_output_delay {*}$outside -max 440 $scan_out
-set_output_delay {*}$outside -max 380 $table_out
+set_output_delay {*}$outside -max 440 $table_out
 set_input_delay {*}$outside -max 400 [get_ports way_mask*]

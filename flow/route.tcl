@@ -13,6 +13,7 @@ set_global_routing_layer_adjustment $::env(ROUTING_LAYERS) 0.25
 global_route -congestion_report_file $::build/reports/route.congestion.rpt
 estimate_parasitics -global_routing
 report_stage_timing route.global
+level_step route_global
 
 # repair slew and capacitance on the global routes, which show the long wires that placement
 # underestimated, with a margin for the detailed routes to come

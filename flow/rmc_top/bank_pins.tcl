@@ -1,0 +1,154 @@
+# Bank pin margins
+
+# A bank's outputs may change at its own clock edge (the output budget's minimum is 0), and
+# the row taps register most of them with nothing between, while its inputs must not change
+# before that edge. The tree places the row taps' registers some ps after the banks' own edge.
+# Each pin that misses the hold target at the fast corner gets dont_touch buffers of its own,
+# where its setup budget at the slow corner leaves room. The target stands 20 ps above the
+# budget because the estimate here reads these short wires up to 14 ps slower than extraction.
+set input_budget 370.0
+set output_budget 340.0
+set hold_uncertainty 8.0
+set setup_uncertainty 27.0
+set period [get_property [get_clocks clk] period]
+
+proc view_insertion {view} {
+  set file [open $view]
+  set text [read $file]
+  close $file
+  set sum 0.0
+  foreach side {min max} {
+    if {![regexp "${side}_clock_tree_path;\[^\}\]*values\\(\"(\[-0-9.\]+)" $text -> value]} {
+      error "no ${side}_clock_tree_path in $view"
+    }
+    set sum [expr {$sum + $value}]
+  }
+  return [expr {$sum / 2}]
+}
+set fast_insertion [view_insertion [lindex $::env(MACRO_FAST_LIBS) 0]]
+set slow_insertion [view_insertion [lindex $::env(MACRO_SLOW_LIBS) 0]]
+
+proc bank_edge {bank scene insertion} {
+  with_output_to_variable text {report_arrival -scene $scene [get_pins $bank/clk]}
+  if {![regexp {\(clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+    error "no clk edge at $bank/clk"
+  }
+  return [expr {($early + $late) / 2 + $insertion}]
+}
+
+# Times at a pin in one scene, as {early late} for arrivals or required times. A pin's timing
+# properties take the worst over every scene, which mixes the slow corner into the fast one's
+# hold margins, so read each scene's own report.
+proc scene_times {command scene pin} {
+  with_output_to_variable text {$command -scene $scene $pin}
+  set early {}
+  set late {}
+  foreach {-> min max} [regexp -all -inline {[rf] (-?[0-9][0-9.]*):(-?[0-9][0-9.]*)} $text] {
+    lappend early $min
+    lappend late $max
+  }
+  if {[llength $early] == 0} {
+    return {}
+  }
+  return [list $early $late]
+}
+
+# Margins of each timed pin of a bank to its budgets, as {pin direction hold setup ...}: hold at
+# the fast corner against the bank's edge, setup at the slow one.
+proc bank_margins {bank} {
+  set fast_edge [bank_edge $bank fast $::fast_insertion]
+  set slow_edge [bank_edge $bank slow $::slow_insertion]
+  set margins {}
+  foreach pin [get_pins $bank/*] {
+    set name [get_full_name $pin]
+    if {[string match */clk $name]} {
+      continue
+    }
+    set direction [get_property $pin direction]
+    if {$direction eq "output"} {
+      set fast [scene_times report_required fast $name]
+      set slow [scene_times report_required slow $name]
+      if {$fast eq {} || $slow eq {}} {
+        continue
+      }
+      set needed [expr {[tcl::mathfunc::max {*}[lindex $fast 0]] - $::hold_uncertainty}]
+      set required [expr {[tcl::mathfunc::min {*}[lindex $slow 1]] + $::setup_uncertainty}]
+      set hold [expr {$fast_edge - $needed}]
+      set setup [expr {$::output_budget - ($slow_edge + $::period - $required)}]
+    } else {
+      set fast [scene_times report_arrival fast $name]
+      set slow [scene_times report_arrival slow $name]
+      if {$fast eq {} || $slow eq {}} {
+        continue
+      }
+      set hold [expr {[tcl::mathfunc::min {*}[lindex $fast 0]] - $fast_edge}]
+      set setup [expr {$::input_budget - ([tcl::mathfunc::max {*}[lindex $slow 1]] - $slow_edge)}]
+    }
+    lappend margins $name $direction $hold $setup
+  }
+  return $margins
+}
+
+proc least {margins direction} {
+  set least 1e9
+  foreach {pin kind hold setup} $margins {
+    if {$kind eq $direction} {
+      set least [expr {min($least, $hold)}]
+    }
+  }
+  return $least
+}
+
+proc least_setup {margins direction} {
+  set least 1e9
+  foreach {pin kind hold setup} $margins {
+    if {$kind eq $direction} {
+      set least [expr {min($least, $setup)}]
+    }
+  }
+  return $least
+}
+
+set hold_target 20.0
+set setup_room 30.0
+
+# Hold back the pins of a bank that change too early, three buffers at most, outside the bank
+# beside each pin, with the given parasitics estimate.
+proc hold_back_pins {bank parasitics} {
+  set block [ord::get_db_block]
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set inst [$block findInst $bank]
+  set bank_box [$inst getBBox]
+  set pin_box [[$inst findITerm clk] getBBox]
+  set outside [expr {[$pin_box xMax] > [$bank_box xCenter] ? [$bank_box xMax] + 4 * $dbu : [$bank_box xMin] - 4 * $dbu}]
+  set padded {output 0 input 0}
+  set margins [bank_margins $bank]
+  for {set round 0} {$round < 3} {incr round} {
+    set early {}
+    foreach {pin direction hold setup} $margins {
+      if {$hold < $::hold_target && $setup > $::setup_room} {
+        lappend early $pin $direction
+      }
+    }
+    if {[llength $early] == 0} {
+      break
+    }
+    foreach {pin direction} $early {
+      set box [[$block findITerm $pin] getBBox]
+      set location [list [expr {double($outside) / $dbu}] [expr {double([$box yMin]) / $dbu}]]
+      if {$direction eq "output"} {
+        set buffer [insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -net [get_full_name [get_nets -of_objects [get_pins $pin]]] \
+          -location $location -buffer_name bank_output_hold -net_name bank_output_hold]
+      } else {
+        set buffer [insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins [list $pin] \
+          -location $location -buffer_name bank_input_hold -net_name bank_input_hold]
+      }
+      set_dont_touch [get_full_name $buffer]
+      dict incr padded $direction
+    }
+    estimate_parasitics -$parasitics
+    set margins [bank_margins $bank]
+  }
+  stage_log [format "%s: %d output and %d input hold buffers; hold margins %.1f ps (outputs) and %.1f ps (inputs) at the fast corner" \
+    $bank [dict get $padded output] [dict get $padded input] [least $margins output] [least $margins input]]
+}
