@@ -1,0 +1,196 @@
+# Metal-only change stage on the routed 2.1 base of each level
+
+METAL_BUILD := $(BUILD)/metal
+METAL_BASE_ROOT ?= $(BUILD)/base21
+METAL_SIGNOFF := $(METAL_BUILD)/signoff
+METAL_SCRIPT := $(FLOW_DIR)/metal/metal.tcl
+
+# A new cell takes a spare within this Manhattan distance of the pins it joins. Every register
+# lies within 25 um of a spare group's centre, so the groups around a point hold a few of each
+# cell, and 30 um of M2 to M4 cost the path a few picoseconds.
+METAL_RADIUS ?= 30
+
+# a hold buffer goes only where the endpoint keeps this much setup slack (ps)
+METAL_SETUP_KEEP ?= 40
+METAL_HOLD_ROUNDS ?= 2
+
+# Synthesis of a change may use the spare set alone: the gates of a spare group, and the flop
+# that the scan swap turns into the group's SDFHx1. Its tie cells give constants, which the
+# stage takes from a group's tie net or a free inverter.
+SPARE_SET := NAND2x1 NOR2x1 INVx1 INVx3 BUFx2 BUFx4 AO21x1 OA21x2 XOR2x2
+METAL_SYNTH_CELLS := $(foreach cell,$(SPARE_SET) DFFHQNx1 TIELOx1 TIEHIx1,$(cell)_ASAP7_75t_R)
+
+# the points of a patch, from its line "Points:"
+patch_points = $(shell sed -n 's/^Points: //p' $(1))
+
+# Rules of one change: level, folder under build/metal, patches carried from the other level,
+# the change's own patches (patch -p1, all applied in order to a copy of rtl/), and the stage
+# script. The points are those of the change's own patches.
+define metal_stage
+metal.$(2).LEVEL := $(1)
+metal.$(2).DIR := $(METAL_BUILD)/$(2)
+metal.$(2).BASE := $(METAL_BASE_ROOT)/$(1)
+metal.$(2).PATCHES := $(3) $(4)
+metal.$(2).POINTS = $$(or $$(METAL_POINTS),$$(foreach patch,$(4),$$(call patch_points,$$(patch))))
+metal.$(2).SCRIPT := $(5)
+metal.$(2).RTL := $$(addprefix $$(metal.$(2).DIR)/src/,$$($(1).RTL))
+
+# the patched sources
+$$(metal.$(2).DIR)/src.stamp: FORCE
+	@$(STAMP) $$@ "$$(metal.$(2).PATCHES)" $$(metal.$(2).PATCHES) $$(sort $$(wildcard rtl/*))
+$$(metal.$(2).DIR)/src/applied: $$(metal.$(2).DIR)/src.stamp
+	@rm -rf $$(metal.$(2).DIR)/src && mkdir -p $$(metal.$(2).DIR)/src && cp -r rtl $$(metal.$(2).DIR)/src/
+	@for patch in $$(metal.$(2).PATCHES); do \
+	  patch -p1 -s -d $$(metal.$(2).DIR)/src < $$$$patch || exit 1; \
+	  echo "[$(2)] applied $$$$patch"; \
+	done
+	@touch $$@
+$$(metal.$(2).RTL): $$(metal.$(2).DIR)/src/applied
+
+# synthesis of the patched level from the spare set
+metal.$(2).SYNTH_ENV = $$($(1).SYNTH_ENV) SYNTH_OUT=$$(metal.$(2).DIR)/synth SYNTH_RTL='$$(metal.$(2).RTL)' \
+  SYNTH_ONLY_CELLS='$(METAL_SYNTH_CELLS)' $$($(1).METAL_SYNTH_ENV)
+$$(metal.$(2).DIR)/synth.stamp: $$(metal.$(2).DIR)/src/applied FORCE
+	@$(STAMP) $$@ "$$(metal.$(2).SYNTH_ENV)" $$(metal.$(2).RTL) $$($(1).SDC_FUNC) $(SYNTH_SCRIPT) tools/tools.mk
+$$(metal.$(2).DIR)/synth/synth.v: $$(metal.$(2).DIR)/synth.stamp
+	@mkdir -p $$(metal.$(2).DIR)/logs
+	@echo "[$(2)] synthesis from the spare set"
+	@cd $(ROOT) && env $$(metal.$(2).SYNTH_ENV) $(SYNTH) > $$(metal.$(2).DIR)/logs/synth.log 2>&1 \
+	  || (tail -20 $$(metal.$(2).DIR)/logs/synth.log; exit 1)
+	@grep -h "$(SYNTH_SUMMARY)" $$(metal.$(2).DIR)/logs/synth.log || true
+
+# the cones of the points
+$$(metal.$(2).DIR)/cone.stamp: $$(metal.$(2).DIR)/synth/synth.v FORCE
+	@$(STAMP) $$@ "$$(metal.$(2).POINTS)" $$< $$(metal.$(2).BASE)/final.v $(FLOW_DIR)/metal/cone.py
+$$(metal.$(2).DIR)/cone.tcl: $$(metal.$(2).DIR)/cone.stamp
+	@test -n "$$(metal.$(2).POINTS)" || { echo "[$(2)] the patches name no points"; exit 1; }
+	@python3 $(FLOW_DIR)/metal/cone.py $$(metal.$(2).DIR)/synth/synth.v $$($(1).TOP) $$@ --base $$(metal.$(2).BASE)/final.v \
+	  --points "$$(metal.$(2).POINTS)" $$(foreach lef,$(CELL_LEFS) $$($(1).METAL_MACRO_LEFS),--lef $$(lef))
+
+# the change on the routed base
+metal.$(2).ENV = $$($(1).ENV) $(CORNER_ENV) $$($(1).TREE_ENV) $$($(1).METAL_ENV) CLOCK_TREE_BUILT=1 \
+  FILL_CELLS='$(FILL_CELLS)' LEVEL_BUILD=$$(metal.$(2).DIR) METAL_BASE_ODB=$$(metal.$(2).BASE)/final.odb \
+  METAL_CONE=$$(metal.$(2).DIR)/cone.tcl METAL_RADIUS=$(METAL_RADIUS) METAL_SETUP_KEEP=$(METAL_SETUP_KEEP) \
+  METAL_HOLD_ROUNDS=$(METAL_HOLD_ROUNDS)
+metal.$(2).stage = set -o pipefail && cd $(ROOT) && env $$(metal.$(2).ENV) $(PNR) -log $$(metal.$(2).DIR)/logs/stage.log \
+  $$(metal.$(2).SCRIPT) | $(PROGRESS)
+$$(metal.$(2).DIR)/final.stamp: $$(metal.$(2).DIR)/cone.tcl $$(metal.$(2).SCRIPT) FORCE
+	@$(STAMP) $$@ "$$(metal.$(2).ENV)" $$< $$(metal.$(2).BASE)/final.odb $$(metal.$(2).SCRIPT) $(FLOW_COMMON) $$($(1).SDC_FUNC) \
+	  $$($(1).METAL_INPUTS)
+$$(metal.$(2).DIR)/final.odb: $$(metal.$(2).DIR)/final.stamp
+	@mkdir -p $$(metal.$(2).DIR)/logs
+	@echo "[$(2)] metal-only change on $$(metal.$(2).BASE)"
+	@$$(metal.$(2).stage)
+
+# cells against the base: none added, removed, resized or moved
+metal-$(2)-cells: $$(metal.$(2).DIR)/final.odb
+	@python3 $(FLOW_DIR)/metal/compare_cells.py $$(metal.$(2).BASE)/final.def $$(metal.$(2).DIR)/final.def \
+	  --report $$(metal.$(2).DIR)/reports/cells.rpt
+
+# GDS, as the level's own rule merges it
+$$(metal.$(2).DIR)/final.gds: $$(metal.$(2).DIR)/final.odb $(FLOW_DIR)/gds_merge.py
+	@echo "[$(2)] GDS merge"
+	@cd $(ROOT) && env $$(metal.$(2).ENV) CELL_GDS='$(CELL_GDS)' MACRO_GDS='$$(or $$($(1).METAL_MACRO_GDS),$$($(1).MACRO_GDS))' \
+	  GDS_ALLOW_EMPTY='$$($(1).GDS_ALLOW_EMPTY)' MERGE_DEF=$$(metal.$(2).DIR)/final.def MERGE_GDS=$$@ \
+	  $(KLAYOUT) -b -r $(FLOW_DIR)/gds_merge.py > $$(metal.$(2).DIR)/logs/gds.log 2>&1 \
+	  || (tail -5 $$(metal.$(2).DIR)/logs/gds.log; exit 1)
+	@tail -1 $$(metal.$(2).DIR)/logs/gds.log
+
+# abstract and timing views, one session a corner, as the level's own rule writes them
+$$(metal.$(2).DIR)/abstract/views.sdc: $$($(1).SDC_FUNC)
+	@mkdir -p $$(@D)
+	@grep -v -e '^set_driving_cell' -e '^set_case_analysis .*scan_en' $$< > $$@
+$$(metal.$(2).DIR)/abstract/$$($(1).TOP)_%.lib: $$(metal.$(2).DIR)/final.odb $$(metal.$(2).DIR)/abstract/views.sdc
+	@set -o pipefail && cd $(ROOT) && env $$(metal.$(2).ENV) ABSTRACT_STAGE=final VIEW_CORNER=$$* \
+	  VIEW_FOLDER=$$(metal.$(2).DIR)/abstract VIEW_LIBS='$$(call corner_libs,$$*)' VIEW_SDC=$$(metal.$(2).DIR)/abstract/views.sdc \
+	  $(PNR) -log $$(metal.$(2).DIR)/logs/abstract.$$*.log $(FLOW_DIR)/abstract.tcl | $(PROGRESS)
+$$(metal.$(2).DIR)/abstract/$$($(1).TOP).lef: $$(metal.$(2).DIR)/abstract/$$($(1).TOP)_SS.lib
+
+# the design description that sign-off reads
+$$(metal.$(2).DIR)/design.json: designs/$(1).json $$(metal.$(2).DIR)/src/applied $(FLOW_DIR)/metal/design.py
+	@python3 $(FLOW_DIR)/metal/design.py $$< $$(metal.$(2).DIR)/src $$@
+
+.PHONY: metal-$(2) metal-$(2)-cells
+metal-$(2): $$(metal.$(2).DIR)/final.gds $$(metal.$(2).DIR)/design.json $$(if $$(filter rmc_bank,$(1)),$$(foreach corner,SS TT FF,$$(metal.$(2).DIR)/abstract/rmc_bank_$$(corner).lib))
+endef
+
+# The bank's change writes every view of the bank. The top's change then times and merges the
+# top with those views, and its sources carry the bank's patches too.
+METAL_BANK_DIR := $(METAL_BUILD)/rmc_bank
+rmc_bank.METAL_MACRO_LEFS := $(rmc_bank.MACRO_LEFS)
+rmc_top.METAL_MACRO_LEFS := $(METAL_BANK_DIR)/abstract/rmc_bank.lef
+rmc_top.METAL_SYNTH_ENV := SYNTH_MACRO_LIBS=$(METAL_BANK_DIR)/abstract/rmc_bank_SS.lib
+rmc_top.METAL_ENV := MACRO_LEFS=$(METAL_BANK_DIR)/abstract/rmc_bank.lef \
+  MACRO_SLOW_LIBS=$(METAL_BANK_DIR)/abstract/rmc_bank_SS.lib MACRO_FAST_LIBS=$(METAL_BANK_DIR)/abstract/rmc_bank_FF.lib
+rmc_top.METAL_INPUTS := $(METAL_BANK_DIR)/abstract/rmc_bank.lef $(METAL_BANK_DIR)/abstract/rmc_bank_SS.lib \
+  $(METAL_BANK_DIR)/abstract/rmc_bank_FF.lib
+rmc_top.METAL_MACRO_GDS := $(METAL_BANK_DIR)/final.gds
+
+METAL_BANK_PATCHES := tests/cases/metal_bank.patch
+METAL_TOP_PATCHES := tests/cases/metal_top.patch
+$(eval $(call metal_stage,rmc_bank,rmc_bank,,$(METAL_BANK_PATCHES),$(METAL_SCRIPT)))
+$(eval $(call metal_stage,rmc_top,rmc_top,$(METAL_BANK_PATCHES),$(METAL_TOP_PATCHES),$(METAL_SCRIPT)))
+$(METAL_BUILD)/rmc_top/synth.stamp $(METAL_BUILD)/rmc_top/cone.stamp: $(METAL_BANK_DIR)/abstract/rmc_bank_SS.lib
+$(METAL_BUILD)/rmc_top/final.gds: $(METAL_BANK_DIR)/final.gds
+
+# Qualification: the change, its own cell check, then the sign-off command on the level's
+# metal configuration into a folder of its own. Only SIGNOFF PASS passes.
+SIGNOFF_JOBS ?= 4
+metal_signoff = mkdir -p $(METAL_SIGNOFF) && signoff run signoff/$(1).metal.toml -j $(SIGNOFF_JOBS) \
+  -D base=$(METAL_BASE_ROOT)/$(1) --out $(METAL_SIGNOFF)/$(1) 2>&1 | tee $(METAL_SIGNOFF)/$(1).log; \
+  grep -q '^SIGNOFF PASS' $(METAL_SIGNOFF)/$(1).log
+
+.PHONY: metal-qualify-bank metal-qualify-top metal-bad-master metal-bad-move
+metal-qualify-bank: metal-rmc_bank metal-rmc_bank-cells
+	@$(call metal_signoff,rmc_bank)
+
+metal-qualify-top: metal-rmc_top metal-rmc_top-cells
+	@$(call metal_signoff,rmc_top)
+
+# A patch that needs a cell that no spare group nearby holds must stop the stage with its reason,
+# before anything is changed and before a database is written: a cell that the sources
+# instantiate, and more XOR gates than the groups around the point hold.
+$(eval $(call metal_stage,rmc_bank,bad_cell,,tests/cases/metal_bad_cell.patch,$(METAL_SCRIPT)))
+$(eval $(call metal_stage,rmc_bank,bad_xor,,tests/cases/metal_bad_xor.patch,$(METAL_SCRIPT)))
+
+define metal_stop_case
+	@echo "case $(1): expecting the stage to stop"
+	@rm -f $(METAL_BUILD)/$(1)/final.odb $(METAL_BUILD)/$(1)/reports/metal.stop.rpt
+	@if $(MAKE) --no-print-directory $(METAL_BUILD)/$(1)/final.odb > $(METAL_BUILD)/$(1).log 2>&1; then \
+	  echo "case $(1): NOT CAUGHT, the stage ran to its end"; exit 1; \
+	fi
+	@grep -h 'STOP' $(METAL_BUILD)/$(1).log | cut -c1-200 | head -n 3
+	@if grep -q '$(2)' $(METAL_BUILD)/$(1)/reports/metal.stop.rpt 2>/dev/null && [ ! -e $(METAL_BUILD)/$(1)/final.odb ]; then \
+	  echo "case $(1): stopped as it should"; \
+	else \
+	  echo "case $(1): NOT CAUGHT (no line '$(2)' in its stop report, or a database was written)"; exit 1; \
+	fi
+endef
+
+metal-bad-master:
+	$(call metal_stop_case,bad_cell,needs AND3x1_ASAP7_75t_R and no spare group has a free one)
+	$(call metal_stop_case,bad_xor,needs XOR2x2_ASAP7_75t_R; the nearest free one)
+
+# A copy of the stage that moves one cell must fail the sign-off command's frozen check, and
+# the stage's own cell check too.
+METAL_MOVE_SCRIPT := $(METAL_BUILD)/bad_move/metal_move.tcl
+$(eval $(call metal_stage,rmc_bank,bad_move,,$(METAL_BANK_PATCHES),$(METAL_MOVE_SCRIPT)))
+$(METAL_MOVE_SCRIPT): $(METAL_SCRIPT) tests/cases/metal_bad_move.tcl
+	@mkdir -p $(@D)
+	@sed '/dead gates tied"$$/r tests/cases/metal_bad_move.tcl' $< > $@
+	@grep -q 'metal-bad-move: moved one cell' $@ || { echo "case bad_move: the copy of the stage moves nothing"; exit 1; }
+
+metal-bad-move: $(METAL_BUILD)/bad_move/final.gds $(METAL_BUILD)/bad_move/design.json
+	@echo "case bad_move: expecting the cell check and the frozen check to fail"
+	@if python3 $(FLOW_DIR)/metal/compare_cells.py $(METAL_BASE_ROOT)/rmc_bank/final.def $(METAL_BUILD)/bad_move/final.def; then \
+	  echo "case bad_move: NOT CAUGHT by the cell check"; exit 1; \
+	fi
+	@mkdir -p $(METAL_SIGNOFF)
+	@signoff run signoff/rmc_bank.metal.toml -D folder=$(METAL_BUILD)/bad_move -D base=$(METAL_BASE_ROOT)/rmc_bank \
+	  --only frozen --out $(METAL_SIGNOFF)/bad_move > $(METAL_SIGNOFF)/bad_move.log 2>&1; status=$$?; \
+	grep -E '^(PASS|FAIL)|base_layers|^SIGNOFF' $(METAL_SIGNOFF)/bad_move.log; \
+	if [ $$status -ne 0 ] && grep -q '^SIGNOFF FAIL' $(METAL_SIGNOFF)/bad_move.log; then \
+	  echo "case bad_move: failed as it should"; \
+	else \
+	  echo "case bad_move: NOT CAUGHT by the frozen check (exit $$status)"; exit 1; \
+	fi
