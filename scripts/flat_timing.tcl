@@ -1,10 +1,6 @@
 # Flat timing of the top and its banks
 
-# Reads the top's netlist with the banks' own netlist in place of their timing views, the
-# extracted wires of both levels (one SPEF of the bank for every copy) and one mode's
-# constraints at one corner, and fails on any negative setup or hold slack.
-# Settings come from the environment: FLAT_MODE, FLAT_CORNER, FLAT_LIBS, FLAT_TOP_NETLIST,
-# FLAT_BANK_NETLIST, FLAT_TOP_SPEF, FLAT_BANK_SPEF, FLAT_SDC and FLAT_REPORT.
+source [file join [file dirname [info script]] untimed_endpoints.tcl]
 
 proc setting {name} {
   if {![info exists ::env($name)] || $::env($name) eq ""} {
@@ -58,7 +54,7 @@ set ::clock_tree_built 1
 read_sdc [need_file [setting FLAT_SDC]]
 set_propagated_clock [all_clocks]
 
-# report and judge
+# judge the slacks
 set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
 set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
 report_checks -path_delay max -group_path_count 20 -format full_clock_expanded -digits 1 > $report
@@ -66,7 +62,30 @@ report_checks -path_delay min -group_path_count 20 -format full_clock_expanded -
 report_tns -digits 1 >> $report
 report_check_types -max_slew -max_capacitance -violators >> $report
 puts [format "flat_timing: worst setup %.1f ps, worst hold %.1f ps (%s)" $setup $hold $report]
-if {$setup < 0 || $hold < 0} {
+
+# count the endpoints that no check reaches
+if {[catch {untimed_endpoints} result]} {
+  puts "flat_timing: FAIL, $result"
+  exit 1
+}
+lassign $result unconstrained untimed bounded endpoints
+set file [open $report a]
+foreach {title names} [list "unconstrained endpoints" $unconstrained \
+    "of $endpoints endpoints without a setup or hold check" $untimed \
+    "asynchronous inputs bounded for setup, without a hold check" $bounded] {
+  puts $file "\n[llength $names] $title"
+  foreach name $names {
+    puts $file "  $name"
+  }
+}
+close $file
+puts "flat_timing: [llength $unconstrained] unconstrained endpoints, [llength $untimed] of $endpoints endpoints\
+  without a setup or hold check, [llength $bounded] asynchronous inputs bounded for setup alone"
+foreach name [lrange [concat $unconstrained $untimed] 0 4] {
+  puts "flat_timing:   $name"
+}
+
+if {$setup < 0 || $hold < 0 || [llength $unconstrained] > 0 || [llength $untimed] > 0} {
   puts "flat_timing: FAIL, $mode at $corner"
   exit 1
 }

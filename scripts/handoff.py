@@ -512,6 +512,10 @@ def write_manifest(out, items, describe, dirty_inputs, runs, findings, layout, b
     lines.append("The SDCs stand alone. The port budgets that the source constraints take from the mean clock "
                  "arrival are plain numbers, resolved at each corner from the routed level, as each file's header "
                  "says. Each SDC was read and timed with these views alone and gave the port slacks of its source.")
+    lines.append("Those sessions read the kit's cell libraries, with the sequential ones copied so that the clock "
+                 "gates' CLK to GCLK falling arc has no when condition, and left no endpoint untimed. With the "
+                 "kit's own sequential libraries the timer leaves every register behind a clock gate untimed in "
+                 "shift mode.")
     if SRAM in layout["empty"]:
         lines.append(f"{SRAM} has no layout in the kit, so its {BANK_COUNT * SRAMS_PER_BANK} instances are "
                      "empty cells in both GDS files and must be replaced by the memory's own layout.")

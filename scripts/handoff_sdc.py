@@ -67,7 +67,8 @@ def run_session(sta, role, prefix, libs, netlist, top, spef, sdc):
 
 def read_timing(path):
     """clocks, port slacks, worst and total slacks, and the open endpoints of a session"""
-    timing = {"clock": {}, "port": {}, "worst": {}, "tns": {}, "unconstrained": set(), "nodelay": set()}
+    timing = {"clock": {}, "port": {}, "worst": {}, "tns": {}, "unconstrained": set(), "untimed": set(),
+              "bounded": set(), "nodelay": set(), "endpoints": None}
     for number, line in enumerate(Path(path).read_text().splitlines(), 1):
         fields = line.split("\t")
         kind = fields[0]
@@ -77,8 +78,10 @@ def read_timing(path):
             timing["port"][fields[1]] = (float(fields[2]), float(fields[3]))
         elif kind in ("worst", "tns") and len(fields) == 3:
             timing[kind][fields[1]] = float(fields[2])
-        elif kind in ("unconstrained", "nodelay") and len(fields) == 2:
+        elif kind in ("unconstrained", "untimed", "bounded", "nodelay") and len(fields) == 2:
             timing[kind].add(fields[1])
+        elif kind == "endpoints" and len(fields) == 2 and fields[1].isdigit():
+            timing["endpoints"] = int(fields[1])
         else:
             raise ValueError(f"{path} line {number} is not understood: {line}")
     for kind in ("worst", "tns"):
@@ -86,6 +89,8 @@ def read_timing(path):
             raise ValueError(f"{path} lacks the {kind} slack of setup or hold")
     if not timing["clock"] or not timing["port"]:
         raise ValueError(f"{path} lists no clock or no port")
+    if not timing["endpoints"]:
+        raise ValueError(f"{path} gives no count of endpoints, so its untimed endpoints are unknown")
     return timing
 
 
@@ -98,13 +103,18 @@ def differ(first, second):
 def compare(source, handoff, name):
     """Problems of the hand-off SDC's timing against the source SDC's"""
     problems = []
+    # Every endpoint must be timed, in shift too, whatever the source SDC left.
+    if handoff["unconstrained"] or handoff["untimed"]:
+        untimed = sorted(handoff["unconstrained"] | handoff["untimed"])
+        problems.append(f"{name} leaves {len(handoff['unconstrained'])} unconstrained endpoints and "
+                        f"{len(handoff['untimed'])} of {handoff['endpoints']} endpoints without a setup or "
+                        f"hold check: {', '.join(untimed[:5])}")
     if source["clock"] != handoff["clock"]:
         problems.append(f"{name} gives the clocks {handoff['clock']}, the source SDC {source['clock']}")
-    for kind, text in (("unconstrained", "an unconstrained endpoint"), ("nodelay", "a port without a delay")):
-        extra = sorted(handoff[kind] - source[kind])
-        if extra:
-            problems.append(f"{name} leaves {len(extra)} more than the source SDC as {text}: "
-                            f"{', '.join(extra[:5])}")
+    extra = sorted(handoff["nodelay"] - source["nodelay"])
+    if extra:
+        problems.append(f"{name} leaves {len(extra)} more than the source SDC as a port without a delay: "
+                        f"{', '.join(extra[:5])}")
     changed = []
     for port, slacks in sorted(source["port"].items()):
         other = handoff["port"].get(port)
@@ -360,6 +370,10 @@ def header(job, corners, references, units, moved, describe, per_corner):
         f"The timing tool (sta) read {job['netlist']} and {job['spef']}, the routed level, with the "
         f"Liberty of the corner, then {job['sdc']} at {describe} with the clock tree built, and "
         "wrote the constraints back with write_sdc. The source SDC gives the reasons for its exceptions.",
+        "The sequential cells were read from copies of the kit's libraries in which the clock gates' CLK to "
+        "GCLK falling arc has no when condition (scripts/icg_liberty.py). With scan_en held at 1 the timer "
+        "drops the rising arc of a gate whose library keeps that condition, and leaves every register "
+        "behind the gate untimed in shift mode.",
         "The source SDC sets every port budget against the mean clock arrival at the registers, by a "
         "-reference_pin on the register nearest that mean. Here each such delay is a plain number against "
         "the clock at the port: an input delay adds the clock arrival at that register, early for -min "

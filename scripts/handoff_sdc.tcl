@@ -1,5 +1,7 @@
 # Timing session of a hand-off SDC
 
+source [file join [file dirname [info script]] untimed_endpoints.tcl]
+
 set role $::env(HANDOFF_ROLE)
 set prefix $::env(HANDOFF_PREFIX)
 
@@ -88,14 +90,24 @@ foreach side {max min} {
   with_output_to_variable text [list report_tns -$side -digits 4]
   puts $report "tns\t$side\t[lindex $text end]"
 }
-with_output_to_variable text {check_setup -verbose -unconstrained_endpoints -no_input_delay -no_output_delay}
-set kind ""
+with_output_to_variable text {check_setup -verbose -no_input_delay -no_output_delay}
 foreach line [split $text "\n"] {
-  if {[string match "Warning:*" $line]} {
-    set kind [expr {[string match "*unconstrained*" $line] ? "unconstrained" : "nodelay"}]
-  } elseif {[string trim $line] ne ""} {
-    puts $report "$kind\t[string trim $line]"
+  if {![string match "Warning:*" $line] && [string trim $line] ne ""} {
+    puts $report "nodelay\t[string trim $line]"
   }
 }
+if {[catch {untimed_endpoints} result]} {
+  progress "untimed endpoints: $result"
+  exit 1
+}
+lassign $result unconstrained untimed bounded count
+foreach {kind names} [list unconstrained $unconstrained untimed $untimed bounded $bounded] {
+  foreach name $names {
+    puts $report "$kind\t$name"
+  }
+}
+puts $report "endpoints\t$count"
 close $report
+progress "[llength $unconstrained] unconstrained endpoints, [llength $untimed] of $count endpoints without a setup\
+  or hold check, [llength $bounded] asynchronous inputs bounded for setup alone"
 progress "wrote $prefix.timing.tsv"

@@ -24,8 +24,10 @@ HANDOFF_OPEN ?= lef-overlap
 # timing tool of the SDC sessions, each on one thread
 STA ?= sta
 
+# The SDC sessions read the sequential libraries with the clock gates' falling arc made
+# unconditional, as flat timing does, so that shift times the registers behind the gates.
 .PHONY: handoff
-handoff:
+handoff: $(ICG_LIBS)
 ifeq ($(HANDOFF_BUILD),$(BUILD))
 	@$(MAKE) --no-print-directory -o $(BUILD)/rmc_bank/final.odb rmc_bank-abstract
 ifeq ($(HANDOFF_TOP_BUILD),$(BUILD)/rmc_top)
@@ -36,14 +38,16 @@ endif
 	  --top-sdc-dir $(HANDOFF_TOP_SDC) $(if $(HANDOFF_TOP_STAGES),--top-stages $(HANDOFF_TOP_STAGES)) --out $(HANDOFF) --open '$(HANDOFF_OPEN)' \
 	  --port-libs '$(SLOW_LIBS) $(LIB_DIR)/fakeram_256x64.lib' \
 	  --corner-libs 'SS=$(word 1,$(SLOW_LIBS)) TT=$(word 1,$(TYPICAL_LIBS)) FF=$(word 1,$(FAST_LIBS))' \
-	  --cell-libs SS '$(SLOW_LIBS)' --cell-libs TT '$(TYPICAL_LIBS)' --cell-libs FF '$(FAST_LIBS)' \
+	  --cell-libs SS '$(call icg_libs,$(SLOW_LIBS))' --cell-libs TT '$(call icg_libs,$(TYPICAL_LIBS))' \
+	  --cell-libs FF '$(call icg_libs,$(FAST_LIBS))' \
 	  --sram-lib $(LIB_DIR)/fakeram_256x64.lib --sta $(STA) --jobs $(THREADS)
 
 # The hand-off's SDC check must pass a delivered SDC and fail each bad copy for the reason
 # given: a failing exit and the quoted text in its log. It reads the sessions of the last
 # make handoff.
 HANDOFF_CASES := $(HANDOFF).cases
-handoff_sdc_check = python3 scripts/handoff_sdc.py $(HANDOFF).work/$(1).job.json --sdc $(2) \
+handoff_job = $(HANDOFF).work/$(1).job.json
+handoff_sdc_check = python3 scripts/handoff_sdc.py $(1) --sdc $(2) \
   --views $(3) --work $(HANDOFF_CASES)/$(4) --sta $(STA) > $(HANDOFF_CASES)/$(4).log 2>&1
 define handoff_sdc_case
 	@echo "case $(4): expecting a failure"
@@ -60,16 +64,43 @@ endef
 handoff-sdc-cases:
 	@rm -rf $(HANDOFF_CASES) && mkdir -p $(HANDOFF_CASES)
 	@echo "case delivered: expecting a pass"
-	@$(call handoff_sdc_check,rmc_bank.func.SS,$(HANDOFF)/rmc_bank.func.SS.sdc,$(HANDOFF),delivered) \
+	@$(call handoff_sdc_check,$(call handoff_job,rmc_bank.func.SS),$(HANDOFF)/rmc_bank.func.SS.sdc,$(HANDOFF),delivered) \
 	  && echo "case delivered: passed as it should" || (tail -n 3 $(HANDOFF_CASES)/delivered.log; exit 1)
-	$(call handoff_sdc_case,rmc_bank.func.SS,constraints/rmc_bank.func.sdc,$(HANDOFF),sourced,does not stand alone)
+	$(call handoff_sdc_case,$(call handoff_job,rmc_bank.func.SS),constraints/rmc_bank.func.sdc,$(HANDOFF),sourced,does not stand alone)
 	@sed 's/{lkp_valid}/{lkp_vaild}/' $(HANDOFF)/rmc_bank.func.SS.sdc > $(HANDOFF_CASES)/wrong_port.sdc
-	$(call handoff_sdc_case,rmc_bank.func.SS,$(HANDOFF_CASES)/wrong_port.sdc,$(HANDOFF),wrong_port,port .lkp_vaild. not found)
+	$(call handoff_sdc_case,$(call handoff_job,rmc_bank.func.SS),$(HANDOFF_CASES)/wrong_port.sdc,$(HANDOFF),wrong_port,port .lkp_vaild. not found)
 	@sed '/set_output_delay.*{res_valid}/d' $(HANDOFF)/rmc_bank.func.SS.sdc > $(HANDOFF_CASES)/no_output_delay.sdc
-	$(call handoff_sdc_case,rmc_bank.func.SS,$(HANDOFF_CASES)/no_output_delay.sdc,$(HANDOFF),no_output_delay,unconstrained)
+	$(call handoff_sdc_case,$(call handoff_job,rmc_bank.func.SS),$(HANDOFF_CASES)/no_output_delay.sdc,$(HANDOFF),no_output_delay,unconstrained)
 	@sed '/set_max_delay.*{rst_n}.*-to/d' $(HANDOFF)/rmc_top.func.SS.sdc > $(HANDOFF_CASES)/unmoved_bound.sdc
-	$(call handoff_sdc_case,rmc_top.func.SS,$(HANDOFF_CASES)/unmoved_bound.sdc,$(HANDOFF),unmoved_bound,port slacks differ)
-	$(call handoff_sdc_case,rmc_bank.func.SS,$(HANDOFF)/rmc_bank.func.SS.sdc,$(HANDOFF_CASES),no_views,is missing)
+	$(call handoff_sdc_case,$(call handoff_job,rmc_top.func.SS),$(HANDOFF_CASES)/unmoved_bound.sdc,$(HANDOFF),unmoved_bound,port slacks differ)
+	$(call handoff_sdc_case,$(call handoff_job,rmc_bank.func.SS),$(HANDOFF)/rmc_bank.func.SS.sdc,$(HANDOFF_CASES),no_views,is missing)
+	@sed 's|$(ICG_LIB_DIR)/|$(LIB_DIR)/|g' $(call handoff_job,rmc_bank.shift.SS) > $(HANDOFF_CASES)/kit_libraries.job.json
+	$(call handoff_sdc_case,$(HANDOFF_CASES)/kit_libraries.job.json,$(HANDOFF)/rmc_bank.shift.SS.sdc,$(HANDOFF),kit_libraries,unconstrained endpoints)
+
+# A few registers behind one clock gate, timed with scan_en held at 1: every endpoint is timed
+# with the generated sequential library, and the kit's must leave some unconstrained.
+ICG_SHIFT_KIT_LIB := $(LIB_DIR)/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib
+icg_shift_run = env ICG_SHIFT_LIB=$(1) ICG_SHIFT_SCAN_EN=1 $(STA) -no_init -exit -threads 1 tests/icg_shift/icg_shift.tcl \
+  > $(BUILD)/icg_shift/$(2).log 2>&1
+
+.PHONY: check-icg-shift check-icg-shift-bad
+check-icg-shift: $(call icg_libs,$(ICG_SHIFT_KIT_LIB))
+	@mkdir -p $(BUILD)/icg_shift
+	@$(call icg_shift_run,$<,generated); status=$$?; grep '^icg_shift:' $(BUILD)/icg_shift/generated.log; \
+	if [ $$status -eq 0 ] && grep -q '^icg_shift: PASS' $(BUILD)/icg_shift/generated.log; then \
+	  echo "case generated library: passed as it should"; \
+	else \
+	  echo "case generated library: FAILED (exit $$status)"; exit 1; \
+	fi
+
+check-icg-shift-bad:
+	@mkdir -p $(BUILD)/icg_shift
+	@$(call icg_shift_run,$(ICG_SHIFT_KIT_LIB),kit); status=$$?; grep '^icg_shift:' $(BUILD)/icg_shift/kit.log; \
+	if [ $$status -ne 0 ] && grep -qE '^icg_shift: [1-9][0-9]* unconstrained endpoints' $(BUILD)/icg_shift/kit.log; then \
+	  echo "case kit library: failed as it should"; \
+	else \
+	  echo "case kit library: NOT CAUGHT (exit $$status)"; exit 1; \
+	fi
 
 # picture of the assembled top for the README: cell rows and SRAMs of every bank, from the merged GDS
 PYTHON ?= $(if $(PYTHON_EXE),$(PYTHON_EXE),python3)

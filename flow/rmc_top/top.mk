@@ -47,17 +47,51 @@ budget-table:
 
 # Flat timing of the routed top over the routed banks' netlists, each mode at the slow and
 # the fast corner. ASAP7 has one set of extraction rules, so one SPEF of each level serves both.
+# A metal-only change times its own views by setting the three folders.
 FLAT_RUNS := func.SS func.FF shift.SS shift.FF
-flat_libs = $(if $(filter SS,$(1)),$(SLOW_LIBS),$(FAST_LIBS)) $(LIB_DIR)/fakeram_256x64.lib
+FLAT_TOP_BUILD ?= $(BUILD)/rmc_top
+FLAT_BANK_BUILD ?= $(BUILD)/rmc_bank
+FLAT_OUT ?= $(BUILD)/rmc_top/reports
+
+# Time with copies of the sequential libraries. With scan_en held at 1 the kit's clock gates
+# pass no rising clock edge in the timer, which leaves every gated register of shift untimed.
+ICG_LIB_DIR ?= $(BUILD)/liberty
+icg_libs = $(foreach lib,$(1),$(if $(findstring _SEQ_,$(notdir $(lib))),$(ICG_LIB_DIR)/$(notdir $(lib)),$(lib)))
+ICG_LIBS := $(filter $(ICG_LIB_DIR)/%,$(call icg_libs,$(SLOW_LIBS) $(TYPICAL_LIBS) $(FAST_LIBS)))
+$(ICG_LIB_DIR)/%.lib: $(LIB_DIR)/%.lib scripts/icg_liberty.py
+	python3 scripts/icg_liberty.py $< $@
+
+.PHONY: icg-libs
+icg-libs: $(ICG_LIBS)
+
+kit_flat_libs = $(if $(filter SS,$(1)),$(SLOW_LIBS),$(FAST_LIBS)) $(LIB_DIR)/fakeram_256x64.lib
+flat_libs = $(call icg_libs,$(call kit_flat_libs,$(1)))
+
+# one run: mode, corner, libraries, report
+flat_run = env FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_LIBS='$(3)' \
+  FLAT_TOP_NETLIST=$(FLAT_TOP_BUILD)/final.v FLAT_TOP_SPEF=$(FLAT_TOP_BUILD)/final.spef \
+  FLAT_BANK_NETLIST=$(FLAT_BANK_BUILD)/final.v FLAT_BANK_SPEF=$(FLAT_BANK_BUILD)/final.spef \
+  FLAT_SDC=constraints/rmc_top.$(1).sdc FLAT_REPORT=$(4) \
+  sta -no_init -exit -threads $(THREADS) scripts/flat_timing.tcl
 
 .PHONY: rmc_top-flat-timing
-rmc_top-flat-timing: $(foreach run,$(FLAT_RUNS),$(BUILD)/rmc_top/reports/flat.$(run).rpt)
-$(BUILD)/rmc_top/reports/flat.%.rpt: scripts/flat_timing.tcl $(BUILD)/rmc_top/final.odb \
-    $(BUILD)/rmc_bank/final.odb constraints/rmc_top.func.sdc constraints/rmc_top.shift.sdc
-	env FLAT_MODE=$(word 1,$(subst ., ,$*)) FLAT_CORNER=$(word 2,$(subst ., ,$*)) \
-	  FLAT_LIBS='$(call flat_libs,$(word 2,$(subst ., ,$*)))' \
-	  FLAT_TOP_NETLIST=$(BUILD)/rmc_top/final.v FLAT_TOP_SPEF=$(BUILD)/rmc_top/final.spef \
-	  FLAT_BANK_NETLIST=$(BUILD)/rmc_bank/final.v FLAT_BANK_SPEF=$(BUILD)/rmc_bank/final.spef \
-	  FLAT_SDC=constraints/rmc_top.$(word 1,$(subst ., ,$*)).sdc FLAT_REPORT=$@.next \
-	  sta -no_init -exit -threads $(THREADS) scripts/flat_timing.tcl
+rmc_top-flat-timing: $(foreach run,$(FLAT_RUNS),$(FLAT_OUT)/flat.$(run).rpt)
+$(FLAT_OUT)/flat.%.rpt: scripts/flat_timing.tcl $(FLAT_TOP_BUILD)/final.odb $(FLAT_BANK_BUILD)/final.odb \
+    constraints/rmc_top.func.sdc constraints/rmc_top.shift.sdc $(filter $(ICG_LIB_DIR)/%,$(call flat_libs,SS) $(call flat_libs,FF))
+	$(call flat_run,$(word 1,$(subst ., ,$*)),$(word 2,$(subst ., ,$*)),$(call flat_libs,$(word 2,$(subst ., ,$*))),$@.next)
 	mv $@.next $@
+
+# The same timing of shift with the kit's sequential libraries must fail on its untimed endpoints.
+.PHONY: rmc_top-flat-timing-bad
+rmc_top-flat-timing-bad: scripts/flat_timing.tcl
+	@mkdir -p $(FLAT_OUT)/bad
+	@echo "case kit libraries: expecting a failure on unconstrained endpoints"
+	@$(call flat_run,shift,SS,$(call kit_flat_libs,SS),$(FLAT_OUT)/bad/flat.shift.SS.rpt) \
+	  > $(FLAT_OUT)/bad/flat.shift.SS.log 2>&1; status=$$?; \
+	grep -E '^flat_timing: ([0-9]+ unconstrained|worst|FAIL|PASS)' $(FLAT_OUT)/bad/flat.shift.SS.log; \
+	if [ $$status -ne 0 ] && grep -qE '^flat_timing: ([1-9][0-9]* unconstrained|[0-9]+ unconstrained endpoints, [1-9])' \
+	    $(FLAT_OUT)/bad/flat.shift.SS.log; then \
+	  echo "case kit libraries: failed as it should"; \
+	else \
+	  echo "case kit libraries: NOT CAUGHT (exit $$status)"; exit 1; \
+	fi
