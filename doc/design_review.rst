@@ -349,22 +349,22 @@ working cases through it.
      - The metal-only stage was planned for the top alone. A fix in the miss buffer changes the one bank GDS under all eight instances, but nothing wrote the bank's LEF or Liberty again, so the top would be timed on stale views of the bank and the least hold margin of the bank budgets, +1.2 ps, would go unchecked.
      - serious
      - The stage runs at either level. At the bank it writes the database, netlist, parasitics, GDS, LEF and Liberty at every corner, and the top is timed and signed off with those views. The bank budgets in all eight placed contexts and flat timing are timed again.
-     - The bank's qualification run (``make metal-qualify-bank``), followed by the top's sign-off with the bank's new views, the bank budgets (``make check-budgets``) and flat timing (``make rmc_top-flat-timing``)
+     - The bank's qualification run (``make metal-qualify-bank``), then the top's (``make metal-qualify-top``), whose sign-off reads the bank's new views, and the bank budgets (``make check-budgets``) and flat timing (``make rmc_top-flat-timing``) on the views of the change
    * - G5
      - A changed cone synthesized with the flow's libraries maps ``valid & match`` to an AND2 and compare logic to XNOR2, AOI21 or NAND3, none of which a spare group holds, so the stage stops although NAND2 and INV spares sit beside the logic. A change of the revision maps no gate at all, so a qualification on it shows nothing of the mapping.
      - serious
      - The changed cones are synthesized with every master but those of the spare group set dont-use. Each level's qualification patch needs at least one spare flop and three spare gates.
-     - The qualification runs, and the bad input whose patch needs a master that no group nearby provides, on which the stage must stop with its reason
+     - The qualification runs, and ``make metal-bad-master``, whose two patches need a cell that no group holds and more XOR gates than the groups nearby hold, on each of which the stage must stop with its reason
    * - G6
      - The ECO stage of release 1.1 resizes cells and swaps their threshold voltage, deletes dead cones, inserts hold buffers and removes and replaces fill. Each of these changes the base layers.
      - minor
      - The metal-only stage does none of these. It ties the inputs of dead gates and repairs hold with spare buffers alone, and its sign-off keeps ``base_layers``, ``ports``, ``pins``, ``pin_order`` and ``outline`` frozen against the level's 2.1 base.
-     - The frozen check of each qualification run, and the bad input, a copy of the stage that moves one cell, which must fail it
+     - The stage's cell check and the frozen check of each qualification run, and ``make metal-bad-move``, a copy of the stage that moves one cell, which must fail both
    * - G7
      - The router also moves wires of neighbouring nets and clock trunks, so a metal-only change can move the timing of paths that it does not touch, inside a level and across the bank's pins.
      - minor
      - After a metal-only change both levels are timed again, with the bank budgets in all eight placed contexts and flat timing.
-     - The qualification runs (``make metal-qualify-bank`` and ``make metal-qualify-top``)
+     - The qualification runs (``make metal-qualify-bank`` and ``make metal-qualify-top``), and the bank budgets and flat timing on the views of the change
 
 The review found no fault in the spare area (about 75 um² in a bank by its estimate, 70.0 um² as
 built, about 0.7 points of the bank's finished utilization of 61.2%), in about 50 groups in a bank

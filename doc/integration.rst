@@ -562,10 +562,10 @@ Spare cells and metal-only releases
 From release 2.1 both levels hold groups of spare cells, so that a later fix can be made in the
 metal and via layers alone. A group is 13 RVT cells and 1.400 um²: a scan flop, a tie-low cell,
 two NAND2, two NOR2, two inverters, two buffers, an AO21, an OA21 and an XOR2. Each bank holds 50
-groups (650 cells, 70.0 um²), 400 groups in the eight banks, and the top holds 71 groups (923
-cells, 99.4 um²) in the working build of release 2.1. Every flip-flop of either level must lie within 25 um
-(Manhattan) of a group.
-The spare cells are named ``spareNNN_<kind>`` at both levels.
+groups (650 cells, 70.0 um²), 400 groups in the eight banks. Every flip-flop of either level must
+lie within 25 um (Manhattan) of a group, so the top holds more than its share of about 2% of the
+function cells, because there this rule sets the count. The spare cells are named
+``spareNNN_<kind>`` at both levels.
 
 The spare gates are dead logic. Their inputs are tied low and their outputs are open, so they add
 leakage and nothing else. The spare flops stand on the scan chains and on the ungated clock of

@@ -1349,10 +1349,9 @@ flip-flops" gives.
 Each level takes groups for 2% of the area of its function cells at the first global placement,
 rounded to whole groups, and more where the coverage rule below needs them. The bank's function
 cells take 3,464.6 um² there, so the bank holds 50 groups of 650 cells and 70.0 um², which is
-0.64 points of utilization in its outline of 10,906 um². The top's function cells take
-3,514.5 um², which gives 50 groups for the share, but at the top the coverage sets the count,
-because its registers spread along the whole spine and across the hub. The working build at commit
-2b3232e holds 71 groups there, 923 cells and 99.4 um², 2.8% of the function's area. Every figure of cells, area, utilization and power is given
+0.64 points of utilization in its outline of 10,906 um². The top holds more than its share of
+about 2%, because its registers spread along the whole spine and across the hub, so there the
+coverage rule sets the count. Every figure of cells, area, utilization and power is given
 with the spares and without them, so that the function's own figures stay comparable with
 release 2.0.
 
@@ -1369,8 +1368,7 @@ level has its share of the area and every register lies within 20 um (Manhattan)
 a group. The groups are held in place while the chains are stitched and the timing-driven global
 placement runs. That placement moves some registers away from every group, so a second pass then
 adds a group at each register that lies more than 20 um from all of them, before the groups are
-legalized with the other cells. In the working build at commit 2b3232e the second pass added no
-group in the bank and 8 at the top.
+legalized with the other cells.
 
 .. list-table:: Spare groups of the bank
    :header-rows: 1
@@ -1422,7 +1420,7 @@ group in the bank and 8 at the top.
      - 2
      - The update register, the update credits and the applied-sequence tracking, far from the hub
    * - Farthest registers
-     - 39, and 8 after the timing-driven placement (working build at commit 2b3232e)
+     - as the coverage needs
      - The rest of the top, covered to 20 um
 
 The row taps and the update port are fenced regions of the top, so a group placed inside one of
@@ -1485,9 +1483,13 @@ Metal-only change stage
 The stage works on the routed database of either level of release 2.1. It reads a patch to
 ``rtl/``, applies it to a copy of the sources and synthesizes the changed cones with every master
 set dont-use except those of the spare group, so that each new gate can find a spare of its own
-master. It maps each new gate onto the nearest unused spare of the same master and each new flop
-onto a spare flop of the same clock domain. When a cone needs a master that no group nearby
-provides, the stage stops with its reason before it changes anything.
+master. It maps each new flop onto the nearest unused spare flop of the same clock domain and each
+new gate onto the nearest unused spare of the same master, within 30 um (Manhattan) of the pins
+that it joins. Every register lies within 25 um of a group, so the groups around a point hold a few
+spares of each master, and 30 um of wire on the lower layers costs a path a few picoseconds. When
+a cone needs a master that no group within that distance provides, the stage stops with its
+reason, the point, the master and the nearest free spare with its distance, before it changes
+anything.
 
 The stage changes connections and wires only. It rewires the pins of spare cells and of the gates
 that the change leaves dead, ties the inputs of each dead gate to the tie net of a nearby group,
@@ -1512,7 +1514,8 @@ The stage is qualified at each level on a patch of its own, kept in ``tests/case
 the function at every port cycle for cycle but that the stage must build from spares, with at
 least one spare flop and three spare gates. Each qualification run passes the frozen check and the
 sign-off command with the benches unchanged and is recorded in ``runs/``. No qualification
-database is released.
+database is released. After them, the bank budgets in all eight placed contexts and flat timing
+are run on the views of the change, because neither qualification run includes them.
 
 .. list-table::
    :header-rows: 1
@@ -1520,13 +1523,13 @@ database is released.
    * - Run
      - What it must show
    * - ``make metal-qualify-bank``
-     - The bank's patch built from spares and signed off, then the top signed off with the bank's new views, the bank budgets in all eight placed contexts and flat timing
+     - The bank's patch built from spares, the stage's own check that no cell was added, removed, resized or moved, and the bank's metal sign-off
    * - ``make metal-qualify-top``
-     - The top's patch built from spares and signed off, then the bank budgets in all eight placed contexts and flat timing
-   * - A patch that needs a master that no group nearby provides
-     - The stage stops with its reason and changes nothing
-   * - A copy of the stage that moves one cell
-     - The frozen check of the level's metal sign-off fails
+     - The bank's patch carried over, the top's patch built from spares, the same cell check, and the top's metal sign-off with the bank's new views
+   * - ``make metal-bad-master``
+     - Two patches, one with a cell that the sources instantiate and that no group holds, one with more XOR gates than the groups nearby hold. The stage must stop on each with its reason and write no database.
+   * - ``make metal-bad-move``
+     - A copy of the stage that moves one cell. The stage's cell check and the frozen check of the bank's metal sign-off must both fail.
 
 Sign-off with spares
 ^^^^^^^^^^^^^^^^^^^^
