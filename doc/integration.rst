@@ -563,8 +563,8 @@ From release 2.1 both levels hold groups of spare cells, so that a later fix can
 metal and via layers alone. A group is 13 RVT cells and 1.400 um²: a scan flop, a tie-low cell,
 two NAND2, two NOR2, two inverters, two buffers, an AO21, an OA21 and an XOR2. Each bank holds 50
 groups (650 cells, 70.0 um²), 400 groups in the eight banks. Every flip-flop of either level must
-lie within 25 um (Manhattan) of a group, so the top holds more than its share of about 2% of the
-function cells, because there this rule sets the count. The spare cells are named
+lie within 25 um (Manhattan) of a group. At the top this rule sets the count, which is more than
+the share of about 2% of the function cells. The spare cells are named
 ``spareNNN_<kind>`` at both levels.
 
 The spare gates are dead logic. Their inputs are tied low and their outputs are open, so they add
