@@ -64,7 +64,7 @@ load_ff = 5.0
 name = "treq_*"
 modes = ["func"]
 input_ns = [0.0, 0.37]
-output_ns = [0.0, 0.38]
+output_ns = [0.0, 0.44]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5.0
 

@@ -133,19 +133,29 @@ $(eval $(call metal_stage,rmc_top,rmc_top,$(METAL_BANK_PATCHES),$(METAL_TOP_PATC
 $(METAL_BUILD)/rmc_top/synth.stamp $(METAL_BUILD)/rmc_top/cone.stamp: $(METAL_BANK_DIR)/abstract/rmc_bank_SS.lib
 $(METAL_BUILD)/rmc_top/final.gds: $(METAL_BANK_DIR)/final.gds
 
-# Qualification: the change, its own cell check, then the sign-off command on the level's
-# metal configuration into a folder of its own. Only SIGNOFF PASS passes.
+# Qualification: the change and its own cell check, then the sign-off command on the level's
+# metal configuration, whose settings must be the level's own, into a folder of its own. The
+# run records its figures in runs/signoff.csv under the configuration's name. Only SIGNOFF PASS
+# passes.
 SIGNOFF_JOBS ?= 4
-metal_signoff = mkdir -p $(METAL_SIGNOFF) && signoff run signoff/$(1).metal.toml -j $(SIGNOFF_JOBS) \
+metal_signoff = python3 $(FLOW_DIR)/metal/same_settings.py signoff/$(1).toml signoff/$(1).metal.toml && \
+  mkdir -p $(METAL_SIGNOFF) && signoff run signoff/$(1).metal.toml -j $(SIGNOFF_JOBS) --record \
   -D base=$(METAL_BASE_ROOT)/$(1) --out $(METAL_SIGNOFF)/$(1) 2>&1 | tee $(METAL_SIGNOFF)/$(1).log; \
   grep -q '^SIGNOFF PASS' $(METAL_SIGNOFF)/$(1).log
 
-.PHONY: metal-qualify-bank metal-qualify-top metal-bad-master metal-bad-move
+.PHONY: metal-qualify-bank metal-qualify-top metal-flat-timing metal-bad-master metal-bad-move
 metal-qualify-bank: metal-rmc_bank metal-rmc_bank-cells
 	@$(call metal_signoff,rmc_bank)
 
+# The top's run follows the bank's: it reads the bank's changed views and the report of the
+# bank's sign-off run. Flat timing across both changed levels comes after it.
 metal-qualify-top: metal-rmc_top metal-rmc_top-cells
 	@$(call metal_signoff,rmc_top)
+	@$(MAKE) --no-print-directory metal-flat-timing
+
+metal-flat-timing: $(METAL_BUILD)/rmc_top/final.odb $(METAL_BANK_DIR)/final.odb
+	@$(MAKE) --no-print-directory rmc_top-flat-timing FLAT_TOP_BUILD=$(METAL_BUILD)/rmc_top \
+	  FLAT_BANK_BUILD=$(METAL_BANK_DIR) FLAT_OUT=$(METAL_BUILD)/rmc_top/reports
 
 # A patch that needs a cell that no spare group nearby holds must stop the stage with its reason,
 # before anything is changed and before a database is written: a cell that the sources

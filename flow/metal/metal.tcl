@@ -210,8 +210,8 @@ proc nearest_tie {place} {
 
 # The flop that synthesis maps to is the scan swap's twin of the spare flop.
 set flop_twins [dict create]
-foreach {plain scan} $::env(SCAN_TWINS) {
-  dict set flop_twins $plain $scan
+foreach {flop twin} $::env(SCAN_TWINS) {
+  dict set flop_twins $flop $twin
 }
 
 # items of the change: the new registers and gates, each with its cell and inputs
@@ -228,29 +228,23 @@ foreach gate $metal_gates {
   dict set items "gate $name" [dict create master $master inputs {}]
 }
 
-# a constant 1 comes from a free inverter, whose input stays on its tie net
-set high 0
 proc source_item {source} {
   switch [lindex $source 0] {
     gate { return "gate [lindex $source 1]" }
     new_register { return "flop [lindex $source 1]" }
-    constant {
-      if {[lindex $source 1] eq "1"} {
-        set name "tie_high_[incr ::high]"
-        dict set ::items "gate $name" [dict create master INVx1_ASAP7_75t_R inputs {{A {constant 0}}}]
-        return "gate $name"
-      }
-    }
   }
   return ""
 }
 
-proc fix_source {source} {
-  set item [source_item $source]
-  if {$item ne "" && [lindex $item 0] eq "gate" && [string match tie_high_* [lindex $item 1]]} {
-    return [list gate [lindex $item 1] Y]
+# A constant 1 comes from a free inverter, whose input stays on its group's tie net.
+set high 0
+proc read_source {source} {
+  if {$source ne {constant 1}} {
+    return $source
   }
-  return $source
+  set name "tie_high_[incr ::high]"
+  dict set ::items "gate $name" [dict create master INVx1_ASAP7_75t_R inputs {{A {constant 0}}}]
+  return [list gate $name Y]
 }
 
 proc add_input {key pin source} {
@@ -258,12 +252,12 @@ proc add_input {key pin source} {
 }
 
 foreach connection $metal_connections {
-  add_input "gate [lindex $connection 0]" [lindex $connection 1] [fix_source [lrange $connection 2 end]]
+  add_input "gate [lindex $connection 0]" [lindex $connection 1] [read_source [lrange $connection 2 end]]
 }
 set sinks {}
 foreach sink $metal_sinks {
   lassign $sink kind name pin
-  lappend sinks [list $kind $name $pin [fix_source [lrange $sink 3 end]]]
+  lappend sinks [list $kind $name $pin [read_source [lrange $sink 3 end]]]
 }
 
 # the base object that a source names, and the net behind it
