@@ -548,10 +548,21 @@ The reset bounds with ``-ignore_clock_latency`` move by the same amount where th
 an output. The header of each file names that register and its arrivals. Read an SDC with the
 netlist and SPEF of its level and the cell Liberty of its corner, and for ``rmc_top`` the bank's
 Liberty of the same corner. ``make handoff`` checks that each file loads without a warning in
-such a session and gives every port the slack of its source to within 0.01 ps. In ``shift``,
-OpenSTA clocks no register behind a clock gate whose test enable is held at 1, so it leaves
-about 3,400 endpoints of the bank and 3,100 of the top unconstrained with these files as with
-their sources. Sign-off times those paths.
+such a session and gives every port the slack of its source to within 0.01 ps.
+
+The delivered SDCs time every endpoint of both levels in both modes when you read them with a
+copy of the kit's sequential libraries (``asap7sc7p5t_SEQ_*_nldm_220123.lib``) in which the clock
+gates' ``CLK`` to ``GCLK`` falling arc has no ``when`` condition. The kit's libraries give that arc
+the condition ``(ENA) + (!ENA * SE)`` and keep the rising arc unconditional. With ``scan_en`` held
+at 1 the timer finds the condition always true and then disables the unconditional arcs, the rising
+one among them, so no register behind a clock gate is clocked in ``shift``. ``make handoff`` times
+each SDC with such copies, which ``scripts/icg_liberty.py`` writes, and fails on any untimed
+endpoint. If you time ``shift`` with the kit's libraries as they are, expect 3,440 unconstrained
+endpoints in the bank and 3,078 in the top at SS, TT and FF alike, and 30,598 when the two levels
+are timed flat (measured on the layouts of release 2.0). 7,116 of the bank's 11,616 endpoints and
+6,411 of the top's 15,447 then have no setup or hold check. In ``func`` the timer lists the first
+stage of each reset synchronizer as unconstrained with either library, because ``rst_n`` and
+``reg_rst_n`` are bounded by ``set_max_delay`` without a hold check. Both are timed for setup.
 
 The SRAM timing inside the views rests on the typical-only model of ``fakeram_256x64`` with a
 10% derate, so every SRAM-related figure in them is an estimate.

@@ -796,7 +796,13 @@ The project's own checks cover what the sign-off command does not.
      - Runs both checks above on broken inputs (a reconnected scan input, a flop whose scan enable is tied off, ``CTRL.ENABLE`` without a reset), each of which must fail
    * - Flat timing
      - ``make rmc_top-flat-timing``
-     - Times both levels as one netlist with extracted parasitics, in both modes at SS and FF
+     - Times both levels as one netlist with extracted parasitics, in both modes at SS and FF. It reads copies of the sequential libraries in which the clock gates' falling ``CLK`` to ``GCLK`` arc has no ``when`` condition, because with the kit's condition and ``scan_en`` at 1 the timer clocks no register behind a clock gate in ``shift``. It fails on any endpoint that is unconstrained or has no setup or hold check, where a reset pin bounded by ``set_max_delay`` without a hold check counts as timed.
+   * - Bad flat timing
+     - ``make rmc_top-flat-timing-bad``
+     - Runs flat timing in ``shift`` at SS with the kit's sequential libraries, which must fail on the untimed endpoints
+   * - Clock gates in ``shift``
+     - ``make check-icg-shift``, ``make check-icg-shift-bad``
+     - Times five registers, two of them behind one clock gate, in ``shift``. It must pass with the copies of the libraries and fail with the kit's.
    * - Targets
      - ``make check-targets``
      - The floorplan and scan targets on the finished levels, utilization, the SLVT share of each level and of the whole die, the bank budgets in all eight placed contexts, and the reset pins' bounds against one period of each pin's clock at the release's periods. No constraint limits the clock-path slew, and the check fails if one does, because the project has no measurement of it.
@@ -819,6 +825,11 @@ top +25.1 ps and +12.5 ps, and flat timing +13.1 ps of setup in ``func`` at SS, 
 budgets pass in all eight placed contexts. The latency run gives 9 cycles from every bank and the
 workload run 1,863 lookups per 1,000 cycles, as in release 1.1. Both levels give SIGNOFF PASS
 in that run and in the release runs after it.
+
+Flat timing with the copies of the sequential libraries (scripts of commit dd82cb1) times every
+endpoint of the release 2.0 layouts in both modes. In ``shift`` it gives +4,654.7 ps of setup and
++32.4 ps of hold at SS and +12.4 ps of hold at FF, where the kit's libraries, which left the
+registers behind clock gates untimed, gave +40.9 ps and +13.7 ps of hold. ``func`` is unchanged.
 
 Both levels pass the sign-off command whole, in the runs of release 1.1 (``make signoff`` from a
 clean checkout of commit aa7720e). The bank's figures are those of release 1.0, since its layout
