@@ -829,7 +829,8 @@ in that run and in the release runs after it.
 Flat timing with the copies of the sequential libraries (scripts of commit dd82cb1) times every
 endpoint of the release 2.0 layouts in both modes. In ``shift`` it gives +4,654.7 ps of setup and
 +32.4 ps of hold at SS and +12.4 ps of hold at FF, where the kit's libraries, which left the
-registers behind clock gates untimed, gave +40.9 ps and +13.7 ps of hold. ``func`` is unchanged.
+registers behind clock gates untimed, gave +40.9 ps and +13.7 ps of hold. In ``func`` the copies
+change nothing.
 
 Both levels pass the sign-off command whole, in the runs of release 1.1 (``make signoff`` from a
 clean checkout of commit aa7720e). The bank's figures are those of release 1.0, since its layout
@@ -1525,8 +1526,12 @@ The stage is qualified at each level on a patch of its own, kept in ``tests/case
 the function at every port cycle for cycle but that the stage must build from spares, with at
 least one spare flop and three spare gates. Each qualification run passes the frozen check and the
 sign-off command with the benches unchanged and is recorded in ``runs/``. No qualification
-database is released. After them, the bank budgets in all eight placed contexts and flat timing
-are run on the views of the change, because neither qualification run includes them.
+database is released. A qualification run first checks that the level's metal configuration
+shares every setting of the level's own configuration apart from its files, views and frozen base,
+and it records its figures with the other sign-off runs. The stage itself fails where the change
+leaves negative slack at a corner at which the base had none. The top's run ends with flat timing
+across both changed levels. The bank budgets in all eight placed contexts must also be checked
+again on the views of the change, which neither run does yet.
 
 .. list-table::
    :header-rows: 1
@@ -1536,7 +1541,7 @@ are run on the views of the change, because neither qualification run includes t
    * - ``make metal-qualify-bank``
      - The bank's patch built from spares, the stage's own check that no cell was added, removed, resized or moved, and the bank's metal sign-off
    * - ``make metal-qualify-top``
-     - The bank's patch carried over, the top's patch built from spares, the same cell check, and the top's metal sign-off with the bank's new views
+     - The bank's patch carried over, the top's patch built from spares, the same cell check, the top's metal sign-off with the bank's new views, and flat timing across both changed levels (``make metal-flat-timing``)
    * - ``make metal-bad-master``
      - Two patches, one with a cell that the sources instantiate and that no group holds, one with more XOR gates than the groups nearby hold. The stage must stop on each with its reason and write no database.
    * - ``make metal-bad-move``
