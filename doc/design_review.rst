@@ -374,3 +374,23 @@ outline, which the base's own frozen check holds to release 1.1, or in ``base_la
 in IR drop and power either, counting leakage alone for unused spares. The spare flops also draw
 the internal power of their clock pins, because they sit on the ungated clock, so the power
 figures give the spares apart from the function.
+
+Findings on release 2.0 closed in release 2.1
+---------------------------------------------
+
+One weakness left open at the sign-off of release 2.0 is closed in release 2.1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - H1
+     - The project's flat timing and the check of the hand-off SDCs left 3,440 endpoints of the bank and 3,078 of the top untimed in ``shift``. With ``scan_en`` at 1 the timer finds the kit's condition on the clock gates' falling ``CLK`` to ``GCLK`` arc always true and disables the unconditional rising arc, so no register behind a clock gate is clocked. An integrator who timed scan shift with the delivered files timed none of those registers.
+     - minor
+     - Both checks read copies of the sequential libraries in which that arc has no ``when`` condition, and fail on any endpoint that is unconstrained or has no setup or hold check. The integration notes say how to time ``shift`` with the delivered files.
+     - ``make rmc_top-flat-timing`` and ``make handoff``, with ``make rmc_top-flat-timing-bad``, the case ``kit_libraries`` of ``make handoff-sdc-cases`` and ``make check-icg-shift-bad``, each of which must fail with the kit's libraries
