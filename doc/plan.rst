@@ -1454,10 +1454,11 @@ The spare flops of the first pass are inserted before the chains are stitched, s
 chain of its own clock domain like every other scan flop, with ``SI`` from the flop before it,
 ``QN`` to the next ``SI`` and ``SE`` on ``scan_en``. A group that the second pass adds puts its flop
 into the chain just ahead of the nearest chained register of its domain, so that the ends and the
-order of the chains elsewhere stay as stitched. Its ``CLK`` is joined to the ungated clock net of its domain at
-the clock port before the clock tree is built, so the tree balances it with the other registers.
-The domain is that of the nearest register at placement. The bank has only ``clk``, and at the top a
-spare flop takes ``clk`` or ``reg_clk``. Only ``D`` is tied. A spare flop with its clock tied would
+order of the chains elsewhere stay as stitched. Every spare flop has its ``CLK`` joined to the
+ungated clock net of its domain at the clock port before the clock tree is built, so the tree
+balances it with the other registers. The domain is that of the nearest register at placement.
+The bank has only ``clk``, and at the top a spare flop takes ``clk`` or ``reg_clk``. Only ``D`` is
+tied. A spare flop with its clock tied would
 be an unconstrained endpoint, which stops the placement stage's check, and one off the chains would
 fail the check that every scan flop is on a chain.
 
@@ -1524,8 +1525,8 @@ that level's 2.1 base. ``base_layers`` holds every cell, fill included, to its m
 
 The stage is qualified at each level on a patch of its own, kept in ``tests/cases/``, that keeps
 the function at every port cycle for cycle but that the stage must build from spares, with at
-least one spare flop and three spare gates. Each qualification run passes the frozen check and the
-sign-off command with the benches unchanged and is recorded in ``runs/``. No qualification
+least one spare flop and three spare gates. Each qualification run must pass the frozen check and
+the sign-off command with the benches unchanged, and it is recorded in ``runs/``. No qualification
 database is released. A qualification run first checks that the level's metal configuration
 shares every setting of the level's own configuration apart from its files, views and frozen base,
 and it records its figures with the other sign-off runs. The stage itself fails where the change
