@@ -575,8 +575,8 @@ metal and via layers alone. A group is 13 RVT cells and 1.400 um²: a scan flop,
 two NAND2, two NOR2, two inverters, two buffers, an AO21, an OA21 and an XOR2. Each bank holds 50
 groups (650 cells, 70.0 um²), 400 groups in the eight banks. Every flip-flop of either level must
 lie within 25 um (Manhattan) of a group. At the top this rule sets the count, which is more than
-the share of about 2% of the function cells. The spare cells are named
-``spareNNN_<kind>`` at both levels.
+the share of about 2% of the function cells. The spare cells are named ``spareNNN_<kind>`` at
+both levels.
 
 The spare gates are dead logic. Their inputs are tied low and their outputs are open, so they add
 leakage and nothing else. The spare flops stand on the scan chains and on the ungated clock of
