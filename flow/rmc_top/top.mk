@@ -24,19 +24,21 @@ ci-floorplan: rmc_top-check-floorplan
 # corner for setup and the fast one for hold. Each run also writes the worst margin of every port
 # group in reports/budgets.MODE.CORNER.csv.
 BUDGET_STAGE := final
-budget_view = $(BUILD)/rmc_bank/abstract/rmc_bank_$(1).lib
+BUDGET_TOP_BUILD ?= $(BUILD)/rmc_top
+BUDGET_BANK_VIEWS ?= $(BUILD)/rmc_bank/abstract
+budget_view = $(BUDGET_BANK_VIEWS)/rmc_bank_$(1).lib
 BUDGET_RUNS := func.SS func.FF shift.SS shift.FF
 
 .PHONY: check-budgets
 check-targets: check-budgets
-check-budgets: $(BUILD)/rmc_top/final.odb
+check-budgets: $(BUDGET_TOP_BUILD)/$(BUDGET_STAGE).odb
 	@set -o pipefail; status=0; commit=$$(git describe --always --dirty); for run in $(BUDGET_RUNS); do \
 	  mode=$${run%.*}; corner=$${run#*.}; \
 	  if [ $$corner = SS ]; then libs='$(SLOW_LIBS)'; else libs='$(FAST_LIBS)'; fi; \
-	  env $(rmc_top.ENV) BUDGET_MODE=$$mode BUDGET_CORNER=$$corner BUDGET_STAGE=$(BUDGET_STAGE) BUDGET_COMMIT=$$commit \
+	  env $(rmc_top.ENV) LEVEL_BUILD=$(BUDGET_TOP_BUILD) BUDGET_MODE=$$mode BUDGET_CORNER=$$corner BUDGET_STAGE=$(BUDGET_STAGE) BUDGET_COMMIT=$$commit \
 	    BUDGET_LIMITS="signoff/rmc_bank.limits.toml signoff/rmc_bank.toml" BUDGET_LIBS="$$libs" \
 	    BUDGET_BANK_LIB=$(call budget_view,$$corner) BUDGET_SDC=constraints/rmc_top.$$mode.sdc \
-	    $(PNR) -log $(BUILD)/rmc_top/logs/budgets.$$run.log scripts/check_budgets.tcl \
+	    $(PNR) -log $(BUDGET_TOP_BUILD)/logs/budgets.$$run.log scripts/check_budgets.tcl \
 	    | grep -E '^(PASS|FAIL|check_budgets)' || status=1; \
 	done; exit $$status
 
