@@ -48,6 +48,9 @@ step bank-function verdict build/ci/bank-function signoff/rmc_bank.toml --only l
 # reset release edges of the ports, and the synchronizer copies that must fail them
 step reset-edges make --no-print-directory edges edges-bad
 
+# scan shift through a clock gate with its test enable held, on the generated sequential library
+step icg-shift make --no-print-directory check-icg-shift check-icg-shift-bad
+
 # bank through global placement, then its netlist against the RTL
 step bank-place make --no-print-directory ci-flow
 step bank-equivalence make --no-print-directory ci-equiv

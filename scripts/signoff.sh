@@ -47,7 +47,8 @@ step top-signoff judge signoff/rmc_top.toml
 step scan-shift make --no-print-directory check-scan
 step four-state make --no-print-directory check-fourstate
 step check-faults make --no-print-directory check-dft-cases
-step flat-timing make --no-print-directory rmc_top-flat-timing
+step flat-timing make --no-print-directory rmc_top-flat-timing rmc_top-flat-timing-bad check-icg-shift check-icg-shift-bad
+step spare-cover make --no-print-directory check-spares check-spares-bad spare-report
 step targets make --no-print-directory check-targets check-reset-bounds-bad
 step mutant-proofs make --no-print-directory prove-mutants
 step reset-edges make --no-print-directory edges edges-verilator edges-bad
