@@ -1532,7 +1532,9 @@ shares every setting of the level's own configuration apart from its files, view
 and it records its figures with the other sign-off runs. The stage itself fails where the change
 leaves negative slack at a corner at which the base had none. The top's run ends with flat timing
 across both changed levels. The bank budgets in all eight placed contexts must also be checked
-again on the views of the change, which neither run does yet.
+again on the views of the change, by ``make check-budgets`` with ``BUDGET_TOP_BUILD`` and
+``BUDGET_BANK_VIEWS`` set to the change's top and bank views. Neither qualification run calls it
+yet.
 
 .. list-table::
    :header-rows: 1
@@ -1556,6 +1558,12 @@ unused gates and ties hold constants and drive nothing, and the spare flops are 
 on the clock tree like every other register. Unused spare gates add leakage only. The spare flops
 also draw the internal power of their clock pins, because they sit on the ungated clock, and they
 load the tree. The power figures give the spares apart from the function.
+
+The project's own equivalence check of the placed netlist, which CI runs, takes the spare groups
+out first and joins each spare flop's chain neighbours. Nothing reads the spares while
+``scan_en`` is held at 0, and with them in the checker found no partner for the spare flops and
+gave no answer within its time limit. The sign-off command's equivalence checks read the netlist
+with the spares in.
 
 Sizes and margins
 -----------------
