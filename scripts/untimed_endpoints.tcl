@@ -17,6 +17,38 @@ proc constant_outputs {pin} {
   return 1
 }
 
+# Arcs that a constant on another input of their cell switches off, such as the read path's
+# gates beside the revision field's tie cells: {instance pin output} of each unconditional one.
+proc constant_arcs {} {
+  with_output_to_variable text {report_disabled_edges}
+  set arcs {}
+  foreach line [split $text \n] {
+    if {[regexp {^(\S+) (\S+) (\S+) constant } $line -> instance from to]} {
+      dict set arcs [list $instance $from $to] 1
+    }
+  }
+  return $arcs
+}
+
+# whether a constant switches off every arc from an input to its cell's outputs
+proc switched_off {pin arcs} {
+  if {[$pin is_top_level_port]} {
+    return 0
+  }
+  set instance [get_full_name [$pin instance]]
+  set name [get_property $pin lib_pin_name]
+  set outputs [get_pins -quiet -of_objects [$pin instance] -filter "direction == output"]
+  if {$outputs eq ""} {
+    return 0
+  }
+  foreach output $outputs {
+    if {![dict exists $arcs [list $instance $name [get_property $output lib_pin_name]]]} {
+      return 0
+    }
+  }
+  return 1
+}
+
 # whether the pin's worst setup path ends at a path delay bound
 proc asynchronous_bound {pin} {
   set ends [find_timing_paths -to $pin -path_delay max]
@@ -31,8 +63,9 @@ proc asynchronous_bound {pin} {
 # third the asynchronous inputs, each bounded for setup by a path delay alone with its hold check
 # removed, which the timer lists too but which are timed. The timer lists only endpoints that a
 # timed path reaches, so a register whose own clock never rises is found only by the second
-# list. That list passes over pins held constant, outputs that drive nothing and inputs of
-# cells whose outputs are all held constant, none of which carries a path. Raises an error on
+# list. That list passes over pins held constant, outputs that drive nothing, inputs of cells
+# whose outputs are all held constant and inputs whose arcs a constant switches off, none of
+# which carries a path. Raises an error on
 # a report it cannot read.
 proc untimed_endpoints {} {
   set listed {}
@@ -51,6 +84,7 @@ proc untimed_endpoints {} {
   set untimed {}
   set bounded {}
   set count 0
+  set arcs [constant_arcs]
   foreach pin [sta::endpoints] {
     incr count
     if {[sta::pin_sim_logic_value $pin] in {0 1}} {
@@ -61,7 +95,7 @@ proc untimed_endpoints {} {
     if {$setup ne "INF" && $hold ne "INF"} {
       continue
     }
-    if {[$pin is_driver] || [constant_outputs $pin]} {
+    if {[$pin is_driver] || [constant_outputs $pin] || [switched_off $pin $arcs]} {
       continue
     }
     if {$setup ne "INF" && [asynchronous_bound $pin]} {
