@@ -143,17 +143,20 @@ metal_signoff = python3 $(FLOW_DIR)/metal/same_settings.py signoff/$(1).toml sig
   -D base=$(METAL_BASE_ROOT)/$(1) --out $(METAL_SIGNOFF)/$(1) 2>&1 | tee $(METAL_SIGNOFF)/$(1).log; \
   grep -q '^SIGNOFF PASS' $(METAL_SIGNOFF)/$(1).log
 
-.PHONY: metal-qualify-bank metal-qualify-top metal-flat-timing metal-bad-master metal-bad-move
+.PHONY: metal-qualify-bank metal-qualify-top metal-timing metal-bad-master metal-bad-move
 metal-qualify-bank: metal-rmc_bank metal-rmc_bank-cells
 	@$(call metal_signoff,rmc_bank)
 
 # The top's run follows the bank's: it reads the bank's changed views and the report of the
-# bank's sign-off run. Flat timing across both changed levels comes after it.
+# bank's sign-off run. The bank budgets in all eight places and flat timing across both
+# changed levels come after it, since the router moves wires beside the banks' pins too.
 metal-qualify-top: metal-rmc_top metal-rmc_top-cells
 	@$(call metal_signoff,rmc_top)
-	@$(MAKE) --no-print-directory metal-flat-timing
+	@$(MAKE) --no-print-directory metal-timing
 
-metal-flat-timing: $(METAL_BUILD)/rmc_top/final.odb $(METAL_BANK_DIR)/final.odb
+metal-timing: $(METAL_BUILD)/rmc_top/final.odb $(METAL_BANK_DIR)/abstract/rmc_bank_SS.lib
+	@$(MAKE) --no-print-directory check-budgets BUDGET_TOP_BUILD=$(METAL_BUILD)/rmc_top \
+	  BUDGET_BANK_VIEWS=$(METAL_BANK_DIR)/abstract
 	@$(MAKE) --no-print-directory rmc_top-flat-timing FLAT_TOP_BUILD=$(METAL_BUILD)/rmc_top \
 	  FLAT_BANK_BUILD=$(METAL_BANK_DIR) FLAT_OUT=$(METAL_BUILD)/rmc_top/reports
 

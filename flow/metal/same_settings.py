@@ -11,9 +11,25 @@ OWN_KEYS = {"name", "design", "vars", "files", "frozen"}
 VIEW_KEYS = {"lef", "gds", "lib", "report"}
 
 
-def settings(path):
+def merged(path):
+    """A configuration with its included files, whose tables add up and whose lists join."""
     with open(path, "rb") as file:
-        data = tomllib.load(file)
+        own = tomllib.load(file)
+    includes = own.pop("include", [])
+    data = {}
+    for part in [merged(included) for included in ([includes] if isinstance(includes, str) else includes)] + [own]:
+        for key, value in part.items():
+            if key not in data:
+                data[key] = value
+            elif isinstance(value, list):
+                data[key] = data[key] + value
+            elif isinstance(value, dict):
+                data[key] = {**data[key], **value}
+    return data
+
+
+def settings(path):
+    data = merged(path)
     kept = {key: value for key, value in data.items() if key not in OWN_KEYS}
     kept["macro"] = [{key: value for key, value in macro.items() if key not in VIEW_KEYS}
                      for macro in data.get("macro", [])]
