@@ -2,17 +2,19 @@
 # Design description of a patched source tree
 
 import argparse
+import filecmp
 import json
+import sys
 
 
-def moved(value, tree):
-    """The same description with every file of rtl/ taken from the patched tree."""
+def moved(value, place):
+    """The same description with every file of rtl/ taken from where place() puts it."""
     if isinstance(value, str) and value.startswith("rtl/"):
-        return f"{tree}/{value}"
+        return place(value)
     if isinstance(value, list):
-        return [moved(item, tree) for item in value]
+        return [moved(item, place) for item in value]
     if isinstance(value, dict):
-        return {key: moved(item, tree) for key, item in value.items()}
+        return {key: moved(item, place) for key, item in value.items()}
     return value
 
 
@@ -21,14 +23,27 @@ def main():
     parser.add_argument("design", help="the level's design description")
     parser.add_argument("tree", help="folder that holds the patched rtl/")
     parser.add_argument("out")
+    parser.add_argument("--block", help="folder of a hardened block's patched rtl/, whose files are read from there")
+    parser.add_argument("--block-files", nargs="*", default=[], help="the block's files under rtl/")
     args = parser.parse_args()
+
+    # The block's files come from the tree that its own sign-off run read, and must be the
+    # same as in this tree: a change to them goes through the block's own stage.
+    for name in args.block_files:
+        if not filecmp.cmp(f"{args.tree}/{name}", f"{args.block}/{name}", shallow=False):
+            print(f"design: {name} differs between {args.tree} and {args.block}")
+            sys.exit(1)
+
+    def place(name):
+        return f"{args.block}/{name}" if name in args.block_files else f"{args.tree}/{name}"
 
     with open(args.design) as source:
         design = json.load(source)
     with open(args.out, "w") as out:
-        json.dump(moved(design, args.tree), out, indent=2)
+        json.dump(moved(design, place), out, indent=2)
         out.write("\n")
-    print(f"design: {args.out} reads the sources of {args.tree}/rtl")
+    print(f"design: {args.out} reads the sources of {args.tree}/rtl"
+          + (f", and the block's of {args.block}/rtl" if args.block_files else ""))
 
 
 if __name__ == "__main__":

@@ -5,9 +5,10 @@ METAL_BASE_ROOT ?= $(BUILD)/base21
 METAL_SIGNOFF := $(METAL_BUILD)/signoff
 METAL_SCRIPT := $(FLOW_DIR)/metal/metal.tcl
 
-# A new cell takes a spare within this Manhattan distance of the pins it joins. Every register
-# lies within 25 um of a spare group's centre, so the groups around a point hold a few of each
-# cell, and 30 um of M2 to M4 cost the path a few picoseconds.
+# A new cell takes a spare within this Manhattan distance (um) of the centre of the pins it
+# joins. Every register lies within 25 um of a spare group's centre, so a point has a group or
+# two within reach and mostly a few more. A wire of 30 um (about 5 fF) slows a x1 spare by some
+# 35 ps at SS, which the timing after the reroute must show that the paths can afford.
 METAL_RADIUS ?= 30
 
 # a hold buffer goes only where the endpoint keeps this much setup slack (ps)
@@ -107,8 +108,9 @@ $$(metal.$(2).DIR)/abstract/$$($(1).TOP)_%.lib: $$(metal.$(2).DIR)/final.odb $$(
 $$(metal.$(2).DIR)/abstract/$$($(1).TOP).lef: $$(metal.$(2).DIR)/abstract/$$($(1).TOP)_SS.lib
 
 # the design description that sign-off reads
-$$(metal.$(2).DIR)/design.json: designs/$(1).json $$(metal.$(2).DIR)/src/applied $(FLOW_DIR)/metal/design.py
-	@python3 $(FLOW_DIR)/metal/design.py $$< $$(metal.$(2).DIR)/src $$@
+$$(metal.$(2).DIR)/design.json: designs/$(1).json $$(metal.$(2).DIR)/src/applied $(FLOW_DIR)/metal/design.py $$($(1).METAL_BLOCK_TREE)
+	@python3 $(FLOW_DIR)/metal/design.py $$< $$(metal.$(2).DIR)/src $$@ \
+	  $$(if $$($(1).METAL_BLOCK_TREE),--block $$(patsubst %/,%,$$(dir $$($(1).METAL_BLOCK_TREE))) --block-files $$(rmc_bank.RTL))
 
 .PHONY: metal-$(2) metal-$(2)-cells
 metal-$(2): $$(metal.$(2).DIR)/final.gds $$(metal.$(2).DIR)/design.json $$(if $$(filter rmc_bank,$(1)),$$(foreach corner,SS TT FF,$$(metal.$(2).DIR)/abstract/rmc_bank_$$(corner).lib))
@@ -125,6 +127,9 @@ rmc_top.METAL_ENV := MACRO_LEFS=$(METAL_BANK_DIR)/abstract/rmc_bank.lef \
 rmc_top.METAL_INPUTS := $(METAL_BANK_DIR)/abstract/rmc_bank.lef $(METAL_BANK_DIR)/abstract/rmc_bank_SS.lib \
   $(METAL_BANK_DIR)/abstract/rmc_bank_FF.lib
 rmc_top.METAL_MACRO_GDS := $(METAL_BANK_DIR)/final.gds
+
+# The top's sign-off reads the bank's sources where the bank's own run read them.
+rmc_top.METAL_BLOCK_TREE := $(METAL_BANK_DIR)/src/applied
 
 METAL_BANK_PATCHES := tests/cases/metal_bank.patch
 METAL_TOP_PATCHES := tests/cases/metal_top.patch
