@@ -2,22 +2,37 @@ name,figure,value
 rmc_bank,bench_hit_latency_max,9
 rmc_bank,bench_hit_latency_min,9
 rmc_bank,bench_lookups_per_kcycle,1863
-rmc_bank,cell_area_um2,3805.8
+rmc_bank,cell_area_um2,3841.52
 rmc_bank,core_area_um2,10906.1
 rmc_bank,die_area_um2,10906.1
 rmc_bank,excepted_endpoints,0
 rmc_bank,exceptions,2
-rmc_bank,hold_slack_ns,0.011665
+rmc_bank,hold_slack_ns,0.01301
 rmc_bank,period_ns,0.8
-rmc_bank,power_mw,32.4646
-rmc_bank,setup_slack_ns,0.043285
-rmc_bank,synth_cells,19168
-rmc_bank,timed_endpoints,23222
-rmc_bank,wire_length_um,169408
+rmc_bank,power_mw,32.4272
+rmc_bank,setup_slack_ns,0.034838
+rmc_bank,synth_cells,19090
+rmc_bank,timed_endpoints,23322
+rmc_bank,wire_length_um,175611
+rmc_bank-metal,bench_hit_latency_max,9
+rmc_bank-metal,bench_hit_latency_min,9
+rmc_bank-metal,bench_lookups_per_kcycle,1863
+rmc_bank-metal,cell_area_um2,3841.52
+rmc_bank-metal,core_area_um2,10906.1
+rmc_bank-metal,die_area_um2,10906.1
+rmc_bank-metal,excepted_endpoints,0
+rmc_bank-metal,exceptions,2
+rmc_bank-metal,hold_slack_ns,0.01301
+rmc_bank-metal,period_ns,0.8
+rmc_bank-metal,power_mw,32.4273
+rmc_bank-metal,setup_slack_ns,0.034838
+rmc_bank-metal,synth_cells,30313
+rmc_bank-metal,timed_endpoints,23324
+rmc_bank-metal,wire_length_um,175666
 rmc_top,bench_hit_latency_max,9
 rmc_top,bench_hit_latency_min,9
 rmc_top,bench_lookups_per_kcycle,1863
-rmc_top,cell_area_um2,4942.27
+rmc_top,cell_area_um2,5241.39
 rmc_top,core_area_um2,77175.1
 rmc_top,die_area_um2,128644
 rmc_top,excepted_endpoints,32
@@ -28,6 +43,6 @@ rmc_top,max_delays_ns,2.4
 rmc_top,period_ns,0.8
 rmc_top,power_mw,277.284
 rmc_top,setup_slack_ns,0.025117
-rmc_top,synth_cells,17989
+rmc_top,synth_cells,18011
 rmc_top,timed_endpoints,30868
-rmc_top,wire_length_um,582206
+rmc_top,wire_length_um,601812
