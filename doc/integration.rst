@@ -161,40 +161,51 @@ which brings ``clk`` at SS from 582.4 ps to 385.1 ps, so a chip tree balanced to
 be balanced again to the arrivals of release 2.0. The figures are those of the sign-off runs of
 each release (for release 2.0 ``make signoff`` from a clean checkout of commit 05bfb2c).
 
-.. list-table:: Mean clock arrival at the registers
+.. list-table:: Mean clock arrival at the port registers
    :header-rows: 1
 
    * - Clock
      - Corner
      - Release 1.1
      - Release 2.0
+     - Release 2.1
    * - ``clk``
      - SS
      - 582.4 ps
      - 385.1 ps
+     - 382.9 ps
    * - ``clk``
      - TT
      - 421.3 ps
      - 301.4 ps
+     - 299.3 ps
    * - ``clk``
      - FF
      - 327.8 ps
      - 255.4 ps
+     - 253.4 ps
    * - ``reg_clk``
      - SS
      - 557.1 ps
      - 359.6 ps
+     - 357.2 ps
    * - ``reg_clk``
      - TT
      - 391.6 ps
      - 259.9 ps
+     - 257.3 ps
    * - ``reg_clk``
      - FF
      - 296.5 ps
      - 203.1 ps
+     - 200.6 ps
 
 Inside each bank the tree of release 2.0 adds 181.7 ps at SS, 135.6 ps at TT and 110.7 ps at FF,
-against 245.1 ps, 171.9 ps and 130.4 ps in release 1.1.
+against 245.1 ps, 171.9 ps and 130.4 ps in release 1.1. The tree of release 2.1, built again
+with the spare flops on it, brings a bank's port registers to 175.2 ps at SS, 130.1 ps at TT and
+105.5 ps at FF. Its arrivals at the top differ from those of release 2.0 by less than 3 ps, so a
+chip tree balanced to release 2.0 serves release 2.1. The release 2.1 figures are those of the
+sign-off runs of ``make signoff`` from a clean checkout (named in the release notes).
 
 In release 1.1 the port registers lay within 16.8 ps (``clk``) and 1.2 ps (``reg_clk``) of their
 mean arrival at SS, the clock skew that sign-off reported was 34.6 ps, and the worst clock-pin
