@@ -303,6 +303,16 @@ proc create_spare_group {index point anchor} {
   return $cells
 }
 
+# each register's distance to its nearest group, with a new group at a point
+proc nearer {distances flops point} {
+  set index 0
+  foreach flop $flops {
+    lset distances $index [expr {min([lindex $distances $index], [manhattan [inst_center $flop] $point])}]
+    incr index
+  }
+  return $distances
+}
+
 # Insert the groups: first where the level's named logic lies (each class: name, group count,
 # cells), then at the register farthest from any group until the level has its share of the
 # area and every register lies within the cover distance of a group.
@@ -356,11 +366,7 @@ proc insert_spare_groups {classes share cover_um} {
     set point [inst_center $flop]
     lappend centers [list $point $flop cover]
     incr added
-    set index 0
-    foreach other $flops {
-      lset distances $index [expr {min([lindex $distances $index], [manhattan [inst_center $other] $point])}]
-      incr index
-    }
+    set distances [nearer $distances $flops $point]
   }
   stage_log [format "spares: %d groups to cover the registers, farthest then %.1f um" $added \
     [expr {double([tcl::mathfunc::max {*}$distances]) / $dbu}]]
@@ -454,11 +460,7 @@ proc cover_spare_gaps {cover_um} {
     [$spare findITerm QN] connect $link
     $scan_in connect $link
 
-    set index_flop 0
-    foreach other $flops {
-      lset distances $index_flop [expr {min([lindex $distances $index_flop], [manhattan [inst_center $other] $point])}]
-      incr index_flop
-    }
+    set distances [nearer $distances $flops $point]
   }
   stage_log [format "spares: %d groups added after placement, every register then within %.1f um" $added \
     [expr {double([tcl::mathfunc::max {*}$distances]) / $dbu}]]

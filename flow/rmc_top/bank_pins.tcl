@@ -89,21 +89,12 @@ proc bank_margins {bank} {
   return $margins
 }
 
-proc least {margins direction} {
+# least hold (or setup) margin of a bank's pins of one direction
+proc least {margins direction {kind_of hold}} {
   set least 1e9
   foreach {pin kind hold setup} $margins {
     if {$kind eq $direction} {
-      set least [expr {min($least, $hold)}]
-    }
-  }
-  return $least
-}
-
-proc least_setup {margins direction} {
-  set least 1e9
-  foreach {pin kind hold setup} $margins {
-    if {$kind eq $direction} {
-      set least [expr {min($least, $setup)}]
+      set least [expr {min($least, [set $kind_of])}]
     }
   }
   return $least

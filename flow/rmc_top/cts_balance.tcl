@@ -56,7 +56,7 @@ foreach inst [$block getInsts] {
   # clock by a buffer or two where it does, since its outputs and input hold have room.
   set delayed 0
   set margins [bank_margins $bank]
-  while {$delayed < 2 && [least_setup $margins input] < $setup_target && [least $margins input] > $hold_target + 10.0} {
+  while {$delayed < 2 && [least $margins input setup] < $setup_target && [least $margins input] > $hold_target + 10.0} {
     set buffer [insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -load_pins [list $bank/clk] \
       -buffer_name bank_clock_delay -net_name bank_clock_delay]
     set_dont_touch [get_full_name $buffer]
@@ -65,7 +65,7 @@ foreach inst [$block getInsts] {
     set margins [bank_margins $bank]
   }
   stage_log [format "%s: clock delayed by %d buffers; least input setup margin %.1f ps at the slow corner" \
-    $bank $delayed [least_setup $margins input]]
+    $bank $delayed [least $margins input setup]]
 
   hold_back_pins $bank placement
 }
