@@ -36,7 +36,7 @@ check-budgets: $(BUDGET_TOP_BUILD)/$(BUDGET_STAGE).odb
 	  mode=$${run%.*}; corner=$${run#*.}; \
 	  if [ $$corner = SS ]; then libs='$(SLOW_LIBS)'; else libs='$(FAST_LIBS)'; fi; \
 	  env $(rmc_top.ENV) LEVEL_BUILD=$(BUDGET_TOP_BUILD) BUDGET_MODE=$$mode BUDGET_CORNER=$$corner BUDGET_STAGE=$(BUDGET_STAGE) BUDGET_COMMIT=$$commit \
-	    BUDGET_LIMITS="signoff/rmc_bank.limits.toml signoff/rmc_bank.toml" BUDGET_LIBS="$$libs" \
+	    BUDGET_LIMITS="signoff/rmc_bank.limits.toml signoff/rmc_bank.common.toml" BUDGET_LIBS="$$libs" \
 	    BUDGET_BANK_LIB=$(call budget_view,$$corner) BUDGET_SDC=constraints/rmc_top.$$mode.sdc \
 	    $(PNR) -log $(BUDGET_TOP_BUILD)/logs/budgets.$$run.log scripts/check_budgets.tcl \
 	    | grep -E '^(PASS|FAIL|check_budgets)' || status=1; \
