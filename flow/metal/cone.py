@@ -95,6 +95,7 @@ def main():
     parser.add_argument("--base", required=True, help="netlist of the routed base")
     parser.add_argument("--points", required=True, help="registers by RTL name and output ports")
     parser.add_argument("--lef", action="append", default=[])
+    parser.add_argument("--revision", help="kept module whose outputs the layout joins to tie cells")
     args = parser.parse_args()
 
     directions = read_directions(args.lef)
@@ -148,6 +149,7 @@ def main():
     for name, (master, _) in instances.items():
         if master in modules:
             kept_registers |= inner_registers(master, f"{name}/")
+
     points = args.points.split()
     register_points = set()
     port_points = []
@@ -249,6 +251,30 @@ def main():
     for point in port_points:
         sinks.append(f"{{port {{{point}}} - {source(point)}}}")
 
+    # the value of each revision bit, from the tie cell behind it
+    revision = []
+    if args.revision:
+        holders = [name for name, (master, _) in instances.items() if master == args.revision]
+        if len(holders) != 1:
+            fail(f"{len(holders)} instances of {args.revision} in {args.netlist}")
+        inner_ports, inner = modules[args.revision]
+        inner_drivers = {}
+        for name, (master, pins) in inner.items():
+            for pin, net in pins.items():
+                if bus_outputs(master, pin):
+                    inner_drivers[net] = (master, pins)
+        values = {}
+        for port in inner_ports:
+            net = port
+            while net in inner_drivers and inner_drivers[net][0].startswith("BUF"):
+                net = inner_drivers[net][1]["A"]
+            master = inner_drivers.get(net, ("", {}))[0]
+            if not master.startswith(("TIEHI", "TIELO")):
+                fail(f"{args.revision} drives {port} from no tie cell")
+            bit = int(re.search(r"(\d+)\]$", port).group(1))
+            values[bit] = 1 if master.startswith("TIEHI") else 0
+        revision = [f"{{{holders[0]}}}"] + [f"{bit} {values[bit]}" for bit in sorted(values)]
+
     with open(args.out, "w") as tcl:
         tcl.write(f"# cones of {' '.join(points)}, written by flow/metal/cone.py from {args.netlist}\n")
         tcl.write("# new registers: RTL name, cell, clock port\n")
@@ -260,6 +286,8 @@ def main():
         tcl.write("set metal_connections {\n  %s\n}\n" % "\n  ".join(connections))
         tcl.write("# point inputs and their sources\n")
         tcl.write("set metal_sinks {\n  %s\n}\n" % "\n  ".join(sinks))
+        tcl.write("# the revision's cells and each bit's value: instance, then bit and value\n")
+        tcl.write("set metal_revision {%s}\n" % " ".join(revision))
     print(f"cone: {len(points)} points, {len(new_flops)} new registers, {len(gates)} gates, {len(sinks)} inputs")
 
 

@@ -64,9 +64,9 @@ $$(metal.$(2).DIR)/synth/synth.v: $$(metal.$(2).DIR)/synth.stamp
 $$(metal.$(2).DIR)/cone.stamp: $$(metal.$(2).DIR)/synth/synth.v FORCE
 	@$(STAMP) $$@ "$$(metal.$(2).POINTS)" $$< $$(metal.$(2).BASE)/final.v $(FLOW_DIR)/metal/cone.py
 $$(metal.$(2).DIR)/cone.tcl: $$(metal.$(2).DIR)/cone.stamp
-	@test -n "$$(metal.$(2).POINTS)" || { echo "[$(2)] the patches name no points"; exit 1; }
 	@python3 $(FLOW_DIR)/metal/cone.py $$(metal.$(2).DIR)/synth/synth.v $$($(1).TOP) $$@ --base $$(metal.$(2).BASE)/final.v \
-	  --points "$$(metal.$(2).POINTS)" $$(foreach lef,$(CELL_LEFS) $$($(1).METAL_MACRO_LEFS),--lef $$(lef))
+	  --points "$$(metal.$(2).POINTS)" $$(foreach lef,$(CELL_LEFS) $$($(1).METAL_MACRO_LEFS),--lef $$(lef)) \
+	  $$($(1).METAL_CONE_ARGS)
 
 # the change on the routed base
 metal.$(2).ENV = $$($(1).ENV) $(CORNER_ENV) $$($(1).TREE_ENV) $$($(1).METAL_ENV) CLOCK_TREE_BUILT=1 \
@@ -127,6 +127,9 @@ rmc_top.METAL_ENV := MACRO_LEFS=$(METAL_BANK_DIR)/abstract/rmc_bank.lef \
 rmc_top.METAL_INPUTS := $(METAL_BANK_DIR)/abstract/rmc_bank.lef $(METAL_BANK_DIR)/abstract/rmc_bank_SS.lib \
   $(METAL_BANK_DIR)/abstract/rmc_bank_FF.lib
 rmc_top.METAL_MACRO_GDS := $(METAL_BANK_DIR)/final.gds
+
+# The top's revision bits, which a change moves between the tie cells of each pair
+rmc_top.METAL_CONE_ARGS := --revision rmc_revision
 
 # The top's sign-off reads the bank's sources where the bank's own run read them.
 rmc_top.METAL_BLOCK_TREE := $(METAL_BANK_DIR)/src/applied
@@ -211,4 +214,23 @@ metal-bad-move: $(METAL_BUILD)/bad_move/final.gds $(METAL_BUILD)/bad_move/design
 	  echo "case bad_move: failed as it should"; \
 	else \
 	  echo "case bad_move: NOT CAUGHT by the frozen check (exit $$status)"; exit 1; \
+	fi
+
+# A change of the revision alone (0x01 to 0x02) must move bits 0 and 1 each to the other tie of
+# its pair and change nothing else. It changes what ID reads, so it is not signed off here.
+$(eval $(call metal_stage,rmc_top,revision,$(METAL_BANK_PATCHES),tests/cases/metal_revision.patch,$(METAL_SCRIPT)))
+
+.PHONY: metal-revision-case
+metal-revision-case: $(METAL_BUILD)/revision/final.odb
+	@echo "case revision: expecting bits 0 and 1 to move and nothing else"
+	@grep '^revision bit' $(METAL_BUILD)/revision/reports/metal.changes.rpt || true
+	@python3 $(FLOW_DIR)/metal/compare_cells.py $(METAL_BASE_ROOT)/rmc_top/final.def $(METAL_BUILD)/revision/final.def
+	@joined=$$(grep -o -E 'u_regs.u_revision/tie_(hi|lo)_[0-7] [HL]' $(METAL_BUILD)/revision/final.def | sort | tr '\n' ' '); \
+	echo "joined ties: $$joined"; \
+	expected="u_regs.u_revision/tie_hi_1 H u_regs.u_revision/tie_lo_0 L u_regs.u_revision/tie_lo_2 L u_regs.u_revision/tie_lo_3 L "; \
+	expected="$$expected""u_regs.u_revision/tie_lo_4 L u_regs.u_revision/tie_lo_5 L u_regs.u_revision/tie_lo_6 L u_regs.u_revision/tie_lo_7 L "; \
+	if [ "$$joined" = "$$expected" ] && [ "$$(grep -c '^revision bit' $(METAL_BUILD)/revision/reports/metal.changes.rpt)" = 2 ]; then \
+	  echo "case revision: 0x02 joined as it should"; \
+	else \
+	  echo "case revision: WRONG (expected $$expected)"; exit 1; \
 	fi

@@ -383,7 +383,7 @@ dict for {key item} $items {
     }
   }
 }
-if {[llength $everything] == 0} {
+if {[dict size $items] > 0 && [llength $everything] == 0} {
   error "the change joins no pin of the base"
 }
 dict for {key item} $items {
@@ -508,6 +508,32 @@ foreach key $order {
   lappend used [list $key $spare $distance]
 }
 
+# Each revision bit's net sits on the tie-high or the tie-low of its pair; a new value moves it
+# to the other one.
+set revision_moves {}
+if {[llength $metal_revision] > 0} {
+  set holder [lindex $metal_revision 0]
+  foreach {bit value} [lrange $metal_revision 1 end] {
+    set high [find_inst "$holder/tie_hi_$bit"]
+    set low [find_inst "$holder/tie_lo_$bit"]
+    if {$high eq "NULL" || $low eq "NULL"} {
+      lappend reasons "revision bit $bit: no tie pair $holder/tie_hi_$bit and tie_lo_$bit in the base"
+      continue
+    }
+    set joined [expr {[[$high findITerm H] getNet] ne "NULL"}]
+    if {$joined == ([[$low findITerm L] getNet] ne "NULL")} {
+      lappend reasons "revision bit $bit: its net is joined to both or neither of its ties"
+      continue
+    }
+    if {$joined != $value} {
+      lappend revision_moves [list $bit $value $high $low]
+    }
+  }
+}
+if {[dict size $items] == 0 && [llength $sinks] == 0 && [llength $revision_moves] == 0 && [llength $reasons] == 0} {
+  error "the patches change no point and no revision bit"
+}
+
 if {[llength $reasons] > 0} {
   set report [open $::build/reports/metal.stop.rpt w]
   foreach text $reasons {
@@ -515,7 +541,7 @@ if {[llength $reasons] > 0} {
     stage_log "STOP $text"
   }
   close $report
-  error "metal-only change stopped: [llength $reasons] of [dict size $items] cells have no free spare within $radius um, nothing was changed"
+  error "metal-only change stopped on [llength $reasons] reasons, listed in $::build/reports/metal.stop.rpt; nothing was changed"
 }
 stage_log "every new cell has a spare: [llength $used] spares within $radius um"
 
@@ -653,6 +679,20 @@ foreach sink $sinks {
     lappend old_nets [$old getName]
   }
   stage_log "$name/$pin moves to [$net getName]"
+}
+
+# move the revision bits that change
+foreach move $revision_moves {
+  lassign $move bit value high low
+  if {$value} {
+    set net [rewire [$low findITerm L] NULL]
+    rewire [$high findITerm H] $net
+  } else {
+    set net [rewire [$high findITerm H] NULL]
+    rewire [$low findITerm L] $net
+  }
+  puts $changes "revision bit $bit to $value on [$net getName]"
+  stage_log "revision bit $bit to $value"
 }
 
 # Tie the inputs of gates that drive nothing any more to the nearest spare group's tie net,
