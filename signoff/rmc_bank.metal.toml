@@ -3,7 +3,8 @@ include = ["signoff/rmc_bank.limits.toml", "signoff/rmc_bank.common.toml"]
 name = "rmc_bank-metal"
 design = "$folder/design.json"
 
-# The qualification change is the default; make metal-bad-move points the frozen check at its copy.
+# The qualification change is the default, and make metal-bad-move points the frozen check at
+# its copy.
 [vars]
 folder = "build/metal/rmc_bank"
 base = "build/base21/rmc_bank"

@@ -3,7 +3,8 @@ include = ["signoff/rmc_top.limits.toml", "signoff/rmc_top.common.toml"]
 name = "rmc_top-metal"
 design = "$folder/design.json"
 
-# The qualification change is the default; make metal-bad-move points the frozen check at its copy.
+# The qualification change is the default, and make metal-bad-move points the frozen check at
+# its copy.
 [vars]
 folder = "build/metal/rmc_top"
 base = "build/base21/rmc_top"

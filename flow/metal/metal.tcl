@@ -158,7 +158,7 @@ foreach inst [$block getInsts] {
 }
 
 # Spare groups and their free cells. A gate is free while every input is on its group's tie
-# net and its output is open; a flop while its D is on the tie net.
+# net and its output is open, and a flop while its D is on the tie net.
 set group_ties [dict create]
 set free [dict create]
 foreach inst [$block getInsts] {
@@ -508,8 +508,8 @@ foreach key $order {
   lappend used [list $key $spare $distance]
 }
 
-# Each revision bit's net sits on the tie-high or the tie-low of its pair; a new value moves it
-# to the other one.
+# Each revision bit's net sits on the tie-high or the tie-low of its pair, and a new value moves
+# it to the other one.
 set revision_moves {}
 if {[llength $metal_revision] > 0} {
   set holder [lindex $metal_revision 0]
@@ -617,7 +617,7 @@ set_routing_layers -signal $::env(ROUTING_LAYERS) -clock $::env(CLOCK_LAYERS)
 set_global_routing_layer_adjustment $::env(ROUTING_LAYERS) 0.25
 global_route -start_incremental
 
-# give each used gate's output a net of its own; a flop keeps its output on its scan chain
+# give each used gate's output a net of its own, while a flop keeps its output on its chain
 foreach entry $used {
   lassign $entry key spare
   if {[lindex $key 0] eq "gate"} {
