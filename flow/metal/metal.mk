@@ -51,7 +51,7 @@ $$(metal.$(2).RTL): $$(metal.$(2).DIR)/src/applied
 # synthesis of the patched level from the spare set
 metal.$(2).SYNTH_ENV = $$($(1).SYNTH_ENV) SYNTH_OUT=$$(metal.$(2).DIR)/synth SYNTH_RTL='$$(metal.$(2).RTL)' \
   SYNTH_ONLY_CELLS='$(METAL_SYNTH_CELLS)' $$($(1).METAL_SYNTH_ENV)
-$$(metal.$(2).DIR)/synth.stamp: $$(metal.$(2).DIR)/src/applied FORCE
+$$(metal.$(2).DIR)/synth.stamp: $$(metal.$(2).DIR)/src/applied $$($(1).METAL_INPUTS) FORCE
 	@$(STAMP) $$@ "$$(metal.$(2).SYNTH_ENV)" $$(metal.$(2).RTL) $$($(1).SDC_FUNC) $(SYNTH_SCRIPT) tools/tools.mk
 $$(metal.$(2).DIR)/synth/synth.v: $$(metal.$(2).DIR)/synth.stamp
 	@mkdir -p $$(metal.$(2).DIR)/logs
@@ -75,7 +75,7 @@ metal.$(2).ENV = $$($(1).ENV) $(CORNER_ENV) $$($(1).TREE_ENV) $$($(1).METAL_ENV)
   METAL_HOLD_ROUNDS=$(METAL_HOLD_ROUNDS)
 metal.$(2).stage = set -o pipefail && cd $(ROOT) && env $$(metal.$(2).ENV) $(PNR) -log $$(metal.$(2).DIR)/logs/stage.log \
   $$(metal.$(2).SCRIPT) | $(PROGRESS)
-$$(metal.$(2).DIR)/final.stamp: $$(metal.$(2).DIR)/cone.tcl $$(metal.$(2).SCRIPT) FORCE
+$$(metal.$(2).DIR)/final.stamp: $$(metal.$(2).DIR)/cone.tcl $$(metal.$(2).SCRIPT) $$($(1).METAL_INPUTS) FORCE
 	@$(STAMP) $$@ "$$(metal.$(2).ENV)" $$< $$(metal.$(2).BASE)/final.odb $$(metal.$(2).SCRIPT) $(FLOW_COMMON) $$($(1).SDC_FUNC) \
 	  $$($(1).METAL_INPUTS)
 $$(metal.$(2).DIR)/final.odb: $$(metal.$(2).DIR)/final.stamp
@@ -89,7 +89,7 @@ metal-$(2)-cells: $$(metal.$(2).DIR)/final.odb
 	  --report $$(metal.$(2).DIR)/reports/cells.rpt
 
 # GDS, as the level's own rule merges it
-$$(metal.$(2).DIR)/final.gds: $$(metal.$(2).DIR)/final.odb $(FLOW_DIR)/gds_merge.py
+$$(metal.$(2).DIR)/final.gds: $$(metal.$(2).DIR)/final.odb $(FLOW_DIR)/gds_merge.py $$($(1).METAL_MACRO_GDS)
 	@echo "[$(2)] GDS merge"
 	@cd $(ROOT) && env $$(metal.$(2).ENV) CELL_GDS='$(CELL_GDS)' MACRO_GDS='$$(or $$($(1).METAL_MACRO_GDS),$$($(1).MACRO_GDS))' \
 	  GDS_ALLOW_EMPTY='$$($(1).GDS_ALLOW_EMPTY)' MERGE_DEF=$$(metal.$(2).DIR)/final.def MERGE_GDS=$$@ \
@@ -138,8 +138,6 @@ METAL_BANK_PATCHES := tests/cases/metal_bank.patch
 METAL_TOP_PATCHES := tests/cases/metal_top.patch
 $(eval $(call metal_stage,rmc_bank,rmc_bank,,$(METAL_BANK_PATCHES),$(METAL_SCRIPT)))
 $(eval $(call metal_stage,rmc_top,rmc_top,$(METAL_BANK_PATCHES),$(METAL_TOP_PATCHES),$(METAL_SCRIPT)))
-$(METAL_BUILD)/rmc_top/synth.stamp $(METAL_BUILD)/rmc_top/cone.stamp: $(METAL_BANK_DIR)/abstract/rmc_bank_SS.lib
-$(METAL_BUILD)/rmc_top/final.gds: $(METAL_BANK_DIR)/final.gds
 
 # Qualification: the change and its own cell check, then the sign-off command on the level's
 # metal configuration, whose settings must be the level's own, into a folder of its own. The
@@ -215,6 +213,11 @@ metal-bad-move: $(METAL_BUILD)/bad_move/final.gds $(METAL_BUILD)/bad_move/design
 	else \
 	  echo "case bad_move: NOT CAUGHT by the frozen check (exit $$status)"; exit 1; \
 	fi
+
+# The top over a change of the bank alone: the top's base, timed and merged with the bank's
+# changed views. Its sign-off is that of signoff/rmc_top.metal.toml with
+# -D folder=build/metal/rmc_top_over_bank.
+$(eval $(call metal_stage,rmc_top,rmc_top_over_bank,$(METAL_BANK_PATCHES),,$(METAL_SCRIPT)))
 
 # A change of the revision alone (0x01 to 0x02) must move bits 0 and 1 each to the other tie of
 # its pair and change nothing else. It changes what ID reads, so it is not signed off here.

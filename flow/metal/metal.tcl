@@ -530,8 +530,10 @@ if {[llength $metal_revision] > 0} {
     }
   }
 }
+# A level whose own sources do not change is still timed and written again, so that the top
+# takes a bank's changed views with nothing of its own changed.
 if {[dict size $items] == 0 && [llength $sinks] == 0 && [llength $revision_moves] == 0 && [llength $reasons] == 0} {
-  error "the patches change no point and no revision bit"
+  stage_log "no point and no revision bit change at this level"
 }
 
 if {[llength $reasons] > 0} {
