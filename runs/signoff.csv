@@ -46,3 +46,20 @@ rmc_top,setup_slack_ns,0.025117
 rmc_top,synth_cells,18011
 rmc_top,timed_endpoints,30868
 rmc_top,wire_length_um,601812
+rmc_top-metal,bench_hit_latency_max,9
+rmc_top-metal,bench_hit_latency_min,9
+rmc_top-metal,bench_lookups_per_kcycle,1863
+rmc_top-metal,cell_area_um2,5241.39
+rmc_top-metal,core_area_um2,77175.1
+rmc_top-metal,die_area_um2,128644
+rmc_top-metal,excepted_endpoints,32
+rmc_top-metal,exceptions,7
+rmc_top-metal,hit_latency_spread,0
+rmc_top-metal,hold_slack_ns,0.011459
+rmc_top-metal,max_delays_ns,2.4
+rmc_top-metal,period_ns,0.8
+rmc_top-metal,power_mw,277.722
+rmc_top-metal,setup_slack_ns,0.027738
+rmc_top-metal,synth_cells,26614
+rmc_top-metal,timed_endpoints,31016
+rmc_top-metal,wire_length_um,601919
