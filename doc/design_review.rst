@@ -349,7 +349,7 @@ working cases through it.
      - The metal-only stage was planned for the top alone. A fix in the miss buffer changes the one bank GDS under all eight instances, but nothing wrote the bank's LEF or Liberty again, so the top would be timed on stale views of the bank and the least hold margin of the bank budgets, +1.2 ps, would go unchecked.
      - serious
      - The stage runs at either level. At the bank it writes the database, netlist, parasitics, GDS, LEF and Liberty at every corner, and the top is timed and signed off with those views. The bank budgets in all eight placed contexts and flat timing are timed again.
-     - The bank's qualification run (``make metal-qualify-bank``), then the top's (``make metal-qualify-top``), whose sign-off reads the bank's new views and which ends with flat timing across both changed levels, and ``make check-budgets`` on the views of the change (``BUDGET_TOP_BUILD``, ``BUDGET_BANK_VIEWS``), which neither qualification run calls yet
+     - The bank's qualification run (``make metal-qualify-bank``), then the top's (``make metal-qualify-top``), whose sign-off reads the bank's new views and which ends with the bank budgets in all eight contexts and flat timing across both changed levels (``make metal-timing``). All passed on the qualification changes (run record "Metal-only change stage: qualification on release 2.1").
    * - G5
      - A changed cone synthesized with the flow's libraries maps ``valid & match`` to an AND2 and compare logic to XNOR2, AOI21 or NAND3, none of which a spare group holds, so the stage stops although NAND2 and INV spares sit beside the logic. A change of the revision maps no gate at all, so a qualification on it shows nothing of the mapping.
      - serious
@@ -364,7 +364,7 @@ working cases through it.
      - The router also moves wires of neighbouring nets and clock trunks, so a metal-only change can move the timing of paths that it does not touch, inside a level and across the bank's pins.
      - minor
      - After a metal-only change both levels are timed again, with the bank budgets in all eight placed contexts and flat timing.
-     - The qualification runs (``make metal-qualify-bank`` and ``make metal-qualify-top``, the latter with flat timing), and ``make check-budgets`` on the views of the change, which neither qualification run calls yet
+     - The qualification runs (``make metal-qualify-bank`` and ``make metal-qualify-top``, the latter followed by the bank budgets in all eight contexts and flat timing on the changed views), which passed
 
 The review found no fault in the spare area (about 75 um² in a bank by its estimate, 70.0 um² as
 built, about 0.7 points of the bank's finished utilization of 61.2%), in about 50 groups in a bank

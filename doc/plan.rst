@@ -1530,11 +1530,10 @@ the sign-off command with the benches unchanged, and it is recorded in ``runs/``
 database is released. A qualification run first checks that the level's metal configuration
 shares every setting of the level's own configuration apart from its files, views and frozen base,
 and it records its figures with the other sign-off runs. The stage itself fails where the change
-leaves negative slack at a corner at which the base had none. The top's run ends with flat timing
-across both changed levels. The bank budgets in all eight placed contexts must also be checked
-again on the views of the change, by ``make check-budgets`` with ``BUDGET_TOP_BUILD`` and
-``BUDGET_BANK_VIEWS`` set to the change's top and bank views. Neither qualification run calls it
-yet.
+leaves negative slack at a corner at which the base had none. The top's run ends with
+``make metal-timing``: the bank budgets in all eight placed contexts (``make check-budgets`` with
+``BUDGET_TOP_BUILD`` and ``BUDGET_BANK_VIEWS`` set to the change's top and bank views) and flat
+timing across both changed levels.
 
 .. list-table::
    :header-rows: 1
@@ -1544,7 +1543,7 @@ yet.
    * - ``make metal-qualify-bank``
      - The bank's patch built from spares, the stage's own check that no cell was added, removed, resized or moved, and the bank's metal sign-off
    * - ``make metal-qualify-top``
-     - The bank's patch carried over, the top's patch built from spares, the same cell check, the top's metal sign-off with the bank's new views, and flat timing across both changed levels (``make metal-flat-timing``)
+     - The bank's patch carried over, the top's patch built from spares, the same cell check, the top's metal sign-off with the bank's new views, then the bank budgets in all eight contexts and flat timing across both changed levels (``make metal-timing``)
    * - ``make metal-bad-master``
      - Two patches, one with a cell that the sources instantiate and that no group holds, one with more XOR gates than the groups nearby hold. The stage must stop on each with its reason and write no database.
    * - ``make metal-bad-move``

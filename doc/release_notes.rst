@@ -1,6 +1,95 @@
 Karakol-RMC release notes
 =========================
 
+Release 2.1
+-----------
+
+Karakol-RMC 2.1 is a new base of the 1.25 GHz grade. It keeps the function of 2.0 at every port
+cycle for cycle, its periods, budgets at the block's ports, outline, pins and pin order, so it
+fits your floorplan in place of 2.0, and a chip tree balanced to 2.0 serves it (Karakol-RMC
+integration notes, "Clock arrival by corner"). ``ID`` still reads 0x524D4301. What is new is in
+the layout: both levels carry spare cells, the revision byte of ``ID`` can be changed in the metal
+layers alone, and a scripted metal-only change stage lets a later fix reach the chip with new metal
+and via masks only (Karakol-RMC design plan, "Release 2.1 spare cells and metal-only changes").
+
+What changed
+~~~~~~~~~~~~
+
+* Spare groups of 13 RVT cells (two NAND2, two NOR2, two inverters, two buffers, AO21, OA21, XOR2,
+  a scan flip-flop and a tie-low cell) stand in both levels: 50 groups in each bank and 73 at the
+  top, 70.0 um² and 102.2 um², about 2% of each level's function cells. A script places them
+  where a fix most likely lands and then wherever a register would be more than 20 um from one.
+  Every flip-flop lies within 25 um of a group on the final layouts, which ``make check-spares``
+  measures. Spare flops stand on the scan chains and the ungated clock of their domain, so each
+  chain is longer by the spare flops it passes.
+* ``ID[7:0]`` comes from the wrapper ``rmc_revision``, which synthesis keeps with its ports. The
+  top's layout joins each bit to one of a tie-high and tie-low pair beside the read path.
+* The metal-only change stage (``flow/metal``) maps a change of the RTL onto spares of the routed
+  database of either level, ties the inputs of the gates it leaves dead, and routes the touched
+  nets again, with no cell added, removed, resized or moved. It was qualified on one change at
+  each level (``runs/metal-only-qualification.rst``). The release 1.1 ECO stage stays for changes
+  that may add cells.
+* The table request outputs of a bank take 440 ps of the cycle outside the bank, as the scan
+  outputs do, and the top holds back the banks' early pins a second time on the global routes.
+* The project's flat timing and the hand-off SDC check now time every endpoint of ``shift``. They
+  read copies of the sequential libraries in which the clock gate's falling arc has no ``when``
+  condition, and fail on any untimed endpoint (the integration notes, "Hand-off views", say what
+  to expect with the kit's libraries).
+
+Measured figures against the targets
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The figures of 2.1 come from ``make signoff`` in a clean checkout of commit 927d1fb and the
+release runs that followed it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Release 2.0
+     - Release 2.1
+   * - Core clock 800 ps, setup at SS and hold at FF
+     - Top: +25.1 / +12.5 ps. Bank: +43.3 / +11.7 ps.
+     - Top: +27.7 / +11.5 ps. Bank: +34.8 / +13.0 ps.
+   * - Flat timing across both levels, ``func`` setup at SS and hold at FF
+     - +13.1 / +12.4 ps
+     - +15.8 / +11.8 ps, every endpoint of both modes timed
+   * - Bank port budgets closed in all eight placed contexts
+     - +17.3 ps setup, +1.2 ps hold
+     - least margin +15.1 ps (hold)
+   * - The same hit latency from every bank
+     - 9 cycles, spread 0
+     - 9 cycles, spread 0
+   * - 1.8 lookups per cycle
+     - 1,863 per 1,000 cycles
+     - 1,863 per 1,000 cycles
+   * - SLVT at most 35% of cells
+     - 5.22% of the die
+     - 6.13% of the die (13,724 of 223,702 cells)
+   * - Static IR drop, 2.0% at the top and 1.0% in a bank
+     - Top 1.80% / 1.66%, bank 0.39%
+     - Top 1.80% (``VSS``) / 1.66% (``VDD``), bank 0.47% (``VDD``)
+   * - Power on the workload run at TT (estimate)
+     - 277.3 mW
+     - 277.7 mW, of which about 0.71 mW in the spares (mostly the spare flops' clock pins)
+   * - Spare cover, every flip-flop within 25 um of a group
+     - (no spares)
+     - bank worst 18.7 um, top worst 19.8 um
+   * - Bank utilization as the flow counts it
+     - 61.2%
+     - 61.5% with the spares, 60.8% without
+
+Limits of release 2.1
+~~~~~~~~~~~~~~~~~~~~~
+
+* Every limit of release 2.0 below stands, except the untimed ``shift`` endpoints, now timed.
+* The spare flops are clocked every cycle, so the spares draw clock-pin power (about 0.08 mW in a
+  bank and 0.11 mW at the top at TT) as well as leakage.
+* A fix needs spares of its masters within 30 um of the logic it changes. A fix larger than a few
+  groups hold there needs the ECO stage and new base layers.
+* The placed bank's equivalence check in CI reads the netlist without the spare groups, which
+  nothing reads while the scan enable is 0. The sign-off command's checks read them.
+
 Release 2.0
 -----------
 

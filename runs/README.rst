@@ -329,3 +329,47 @@ cause, fix and report lines.
      - 0
      - 4,912.4 (top), 3,805.8 (bank)
      - release-2.0
+   * - both
+     - release 2.1, build 1: spare groups and revision ties, flow's final timing, spare cover and budgets
+     - 2b3232e
+     - GDS, own checks
+     - +41.8 (top), +33.4 (bank)
+     - 0
+     - +9.5 (top), +10.3 (bank)
+     - 0
+     - 0
+     - not read
+     - release-2.1-base
+   * - both
+     - release 2.1, build 2: table request budget 440 ps, second padding of the banks' pins; full sign-off of both levels in the working tree
+     - 28ef2d7
+     - sign-off
+     - +27.7 (top), +34.8 (bank)
+     - 0
+     - +11.5 (top), +13.0 (bank)
+     - 0
+     - 0
+     - 5,241.4 (top), 3,841.5 (bank)
+     - release-2.1-base
+   * - both
+     - metal-only stage qualified on the 2.1 base: one change a level from spares, SIGNOFF PASS with base layers frozen
+     - 28ef2d7 with tests/cases/metal_*.patch
+     - metal-only change, sign-off
+     - +27.7 (top), +34.8 (bank)
+     - 0
+     - +11.5 (top), +13.0 (bank)
+     - 0
+     - 0
+     - 5,241.4 (top), 3,841.5 (bank)
+     - metal-only-qualification
+   * - both
+     - release 2.1: make signoff from a clean checkout, then the release runs and make handoff: SIGNOFF PASS at both levels
+     - 927d1fb
+     - release
+     - +27.7 (top), +34.8 (bank)
+     - 0
+     - +11.5 (top), +13.0 (bank)
+     - 0
+     - 0
+     - 5,241.4 (top), 3,841.5 (bank)
+     - release-2.1

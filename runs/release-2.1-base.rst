@@ -73,3 +73,30 @@ check". They are the read path's gates beside the revision field's tie-low cells
 tied to 0, the timer switches off the arcs of the gate's other inputs, as it should. The count of
 untimed endpoints now passes over an input whose every arc a constant switches off. A weakness
 remains: such a pin is taken as carrying no path without a case of its own in the small test.
+
+Clock trees of build 2
+----------------------
+
+``make LEVEL-clock-report`` on the finished levels of build 2, the same layouts as the release's,
+gives the insertion by group of clock pins (spare flops included among the registers)::
+
+    rmc_bank SS: group                      pins    min ps   mean ps    max ps   skew ps
+                 registers and macros       5573     179.8     190.8     200.3      20.5
+                 port registers              340     181.8     186.0     195.5      13.7
+    rmc_bank FF: registers and macros       5573     105.7     113.9     123.2      17.5
+                 port registers              340     109.8     113.7     121.6      11.8
+    rmc_top SS:  registers and macros       6937     206.9     393.5     427.4     220.6
+                 port registers              821     379.8     392.9     418.7      38.9
+                 row taps                   2108     386.0     393.3     399.5      13.5
+                 bank clock pins               8     206.9     227.3     268.5      61.6
+                 update port                 472     391.4     396.5     398.4       7.0
+    rmc_top FF:  registers and macros       6937     137.9     256.9     277.3     139.5
+                 port registers              821     212.9     253.0     270.5      57.6
+                 row taps                   2108     250.1     259.3     269.7      19.6
+                 bank clock pins               8     137.9     153.3     180.9      43.1
+                 update port                 472     262.6     267.3     269.2       6.7
+
+The top's spread over all registers comes from the bank clock pins, which the tree drives early
+by the banks' own insertion. The sign-off's port skew, measured per clock against the mean
+arrival of the port registers, is 23.0 ps for ``clk`` and 0.5 ps for ``reg_clk`` at SS, within
+their limits of 40 and 80 ps.
