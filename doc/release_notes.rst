@@ -27,8 +27,8 @@ What changed
 * The metal-only change stage (``flow/metal``) maps a change of the RTL onto spares of the routed
   database of either level, ties the inputs of the gates it leaves dead, and routes the touched
   nets again, with no cell added, removed, resized or moved. It was qualified on one change at
-  each level (``runs/metal-only-qualification.rst``). The release 1.1 ECO stage stays for changes
-  that may add cells.
+  each level (run record "Metal-only change stage: qualification on release 2.1"). The release
+  1.1 ECO stage stays for changes that may add cells.
 * The table request outputs of a bank take 440 ps of the cycle outside the bank, as the scan
   outputs do, and the top holds back the banks' early pins a second time on the global routes.
 * The project's flat timing and the hand-off SDC check now time every endpoint of ``shift``. They
