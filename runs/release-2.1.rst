@@ -157,3 +157,12 @@ beside it, an empty ``HOME`` and 4 cores::
     ci: 10 passed, 0 failed
 
 The ten steps took 1,173 s in all, the testbench, coverage and mutants of the top 678 s of it.
+
+CI then ran again in a clean clone of 430e8b4, which holds this record and the README but for
+this paragraph, in the same way::
+
+    PASS  lock         3 of 3 items passed, 0 s
+    === bank-equivalence: passed in 29 s
+    ci: 10 passed, 0 failed
+
+It took 1,177 s. The commit after 430e8b4 changes only this record and the README.
