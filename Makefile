@@ -35,3 +35,6 @@ help:
 
 # metal-only change stage
 -include flow/metal/metal.mk
+
+# release 2.2 on the 2.1 base
+-include eco/release.mk
