@@ -78,28 +78,37 @@ handoff-sdc-cases:
 	$(call handoff_sdc_case,$(HANDOFF_CASES)/kit_libraries.job.json,$(HANDOFF)/rmc_bank.shift.SS.sdc,$(HANDOFF),kit_libraries,unconstrained endpoints)
 
 # A few registers behind one clock gate, timed with scan_en held at 1: every endpoint is timed
-# with the generated sequential library, and the kit's must leave some unconstrained.
+# with the generated sequential library, and the kit's must leave some unconstrained. A read mux
+# beside a tie cell must pass with either, and a register behind an open input must fail.
 ICG_SHIFT_KIT_LIB := $(LIB_DIR)/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib
-icg_shift_run = env ICG_SHIFT_LIB=$(1) ICG_SHIFT_SCAN_EN=1 $(STA) -no_init -exit -threads 1 tests/icg_shift/icg_shift.tcl \
-  > $(BUILD)/icg_shift/$(2).log 2>&1
+ICG_SHIFT_CELL_LIBS := $(filter-out $(ICG_SHIFT_KIT_LIB),$(foreach lib,$(SLOW_LIBS),$(if $(findstring _RVT_,$(lib)),$(lib))))
+icg_shift_run = env ICG_SHIFT_LIB=$(1) ICG_SHIFT_TOP=$(2) ICG_SHIFT_CELL_LIBS='$(ICG_SHIFT_CELL_LIBS)' ICG_SHIFT_SCAN_EN=1 \
+  $(STA) -no_init -exit -threads 1 tests/icg_shift/icg_shift.tcl > $(BUILD)/icg_shift/$(3).log 2>&1
 
 .PHONY: check-icg-shift check-icg-shift-bad
 check-icg-shift: $(call icg_libs,$(ICG_SHIFT_KIT_LIB))
 	@mkdir -p $(BUILD)/icg_shift
-	@$(call icg_shift_run,$<,generated); status=$$?; grep '^icg_shift:' $(BUILD)/icg_shift/generated.log; \
-	if [ $$status -eq 0 ] && grep -q '^icg_shift: PASS' $(BUILD)/icg_shift/generated.log; then \
-	  echo "case generated library: passed as it should"; \
+	@$(call icg_shift_run,$<,icg_shift,generated); status=$$?; grep '^icg_shift:' $(BUILD)/icg_shift/generated.log; \
+	if [ $$status -eq 0 ] && grep -q '^icg_shift: PASS' $(BUILD)/icg_shift/generated.log \
+	  && grep -q '^read_mux A2 Y constant' $(BUILD)/icg_shift/generated.log; then \
+	  echo "case generated library: passed as it should, with read_mux/A2 switched off by the tie"; \
 	else \
 	  echo "case generated library: FAILED (exit $$status)"; exit 1; \
 	fi
 
-check-icg-shift-bad:
+check-icg-shift-bad: $(call icg_libs,$(ICG_SHIFT_KIT_LIB))
 	@mkdir -p $(BUILD)/icg_shift
-	@$(call icg_shift_run,$(ICG_SHIFT_KIT_LIB),kit); status=$$?; grep '^icg_shift:' $(BUILD)/icg_shift/kit.log; \
+	@$(call icg_shift_run,$(ICG_SHIFT_KIT_LIB),icg_shift,kit); status=$$?; grep '^icg_shift:' $(BUILD)/icg_shift/kit.log; \
 	if [ $$status -ne 0 ] && grep -qE '^icg_shift: [1-9][0-9]* unconstrained endpoints' $(BUILD)/icg_shift/kit.log; then \
 	  echo "case kit library: failed as it should"; \
 	else \
 	  echo "case kit library: NOT CAUGHT (exit $$status)"; exit 1; \
+	fi
+	@$(call icg_shift_run,$<,icg_shift_open,open_input); status=$$?; grep '^icg_shift:' $(BUILD)/icg_shift/open_input.log; \
+	if [ $$status -ne 0 ] && grep -qE '^icg_shift: .* endpoints without a setup or hold check \([^)]*open_stage/D' $(BUILD)/icg_shift/open_input.log; then \
+	  echo "case open input: failed as it should"; \
+	else \
+	  echo "case open input: NOT CAUGHT (exit $$status, open_stage/D not reported)"; exit 1; \
 	fi
 
 # picture of the assembled top for the README: cell rows and SRAMs of every bank, from the merged GDS

@@ -4,11 +4,15 @@ source [file join [file dirname [info script]] .. .. scripts untimed_endpoints.t
 
 set library $::env(ICG_SHIFT_LIB)
 set scan_enable $::env(ICG_SHIFT_SCAN_EN)
-puts "icg_shift: $library, scan_en at $scan_enable"
+set design $::env(ICG_SHIFT_TOP)
+puts "icg_shift: $design on $library, scan_en at $scan_enable"
 
 read_liberty $library
+foreach cell_library $::env(ICG_SHIFT_CELL_LIBS) {
+  read_liberty $cell_library
+}
 read_verilog [file join [file dirname [info script]] icg_shift.v]
-link_design icg_shift
+link_design $design
 
 # shift clock and ports
 create_clock -name clk -period 10000 [get_ports clk]
@@ -21,8 +25,11 @@ set_max_delay 800 -ignore_clock_latency -from [get_ports reset_pin]
 set_false_path -hold -from [get_ports reset_pin]
 
 # show the gate's arcs and what reaches the gated registers
-report_edges -from [get_pins gate/CLK] -to [get_pins gate/GCLK]
-report_checks -path_delay max -to [get_pins gated0/D] -format full_clock_expanded
+report_edges -from [get_pins -hierarchical gate/CLK] -to [get_pins -hierarchical gate/GCLK]
+report_checks -path_delay max -to [get_pins -hierarchical gated0/D] -format full_clock_expanded
+
+# show the arcs that the revision tie switches off
+report_disabled_edges
 
 if {[catch {untimed_endpoints} result]} {
   puts "icg_shift: FAIL, $result"
