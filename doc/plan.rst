@@ -12,8 +12,10 @@ software configures and observes the cache over AXI4-Lite.
 Release 2.0 builds the block in ASAP7 at 1.25 GHz as a top level, ``rmc_top``, and eight
 placed copies of one hardened partition, ``rmc_bank``. Release 2.1 is a new base of the same grade
 with spare cells, so that later fixes can be made in the metal layers alone ("Release 2.1 spare
-cells and metal-only changes"). Releases 1.0 and 1.1 ran at 1.125 GHz, and they and release 2.0
-are built from their own commits. What you see at the ports and registers is defined in
+cells and metal-only changes"). Release 2.2 is the first metal-only release on that base. It
+holds the update port while invalidate-all drains ("Release 2.2 update hold during
+invalidate-all"). Releases 1.0 and 1.1 ran at 1.125 GHz, and they and release 2.0 are built from
+their own commits. What you see at the ports and registers is defined in
 the interface specification (Karakol-RMC interface). Figures that rest on the typical-only
 SRAM model are marked as estimates, and measured figures name the run that gave them.
 
@@ -46,7 +48,7 @@ row 3 at the top edge) on side ``b % 2`` (0 is left, 1 is right).
      - Table-request turns, table read queue (8), address from ``TABLE_BASE``, fill routing by the fill's page, per-bank fill credits
    * - ``rmc_update_port``
      - top, north end
-     - Update register, hash, per-bank update credits, applied-sequence tracking
+     - Update register, hash, per-bank update credits, applied-sequence tracking, the hold during the invalidate-all drain
    * - ``rmc_regs``
      - top, hub
      - AXI4-Lite slave, core-domain configuration, counters, parity-error log, commands
@@ -408,13 +410,18 @@ Invalidate-all and the way mask
 
 The invalidate-all command closes the request ports at once. The dispatch still sends the
 requests already in the skid buffers, waits 15 cycles for the lookups on the spine, and then
-waits until every bank shows ``idle`` and ``ready`` in the same cycle. Fills and updates are
-accepted all the while, so parked misses drain. It then sends ``sweep_start``, every bank writes
-its 256 sets invalid in cycles without a lookup, and the ports reopen when every bank shows
-``ready`` again and ``CTRL.ENABLE`` is 1. The drain lasts about as long as the longest table
-read outstanding, and the sweep 256 cycles. An update that reaches a bank between its
-``idle`` and its ``sweep_start`` can write its page after the sweep. That entry is the newest
-one for the page, so no old translation survives.
+waits until every bank shows ``idle`` and ``ready`` in the same cycle. Fills are accepted all the
+while, so parked misses drain. The update port takes no update while the dispatch waits in this
+drain, so that a stream of updates cannot keep a bank busy in every cycle ("Release 2.2 update
+hold during invalidate-all"). The dispatch then sends ``sweep_start``, every bank writes its 256
+sets invalid in cycles without a lookup, and the ports reopen when every bank shows ``ready``
+again and ``CTRL.ENABLE`` is 1. The update port opens again shortly after the sweep starts. The
+drain lasts about as long as the longest table read outstanding, and the sweep 256 cycles.
+
+In release 2.1 updates were accepted during the drain as well, and an update that reached a bank
+between its ``idle`` and its ``sweep_start`` could write its page after the sweep. That entry is
+the newest one for the page, so no old translation survives. In release 2.2 an update accepted
+after the hold ends reaches its bank after the bank's sweep has begun.
 
 A way whose ``way_mask`` bit is set takes no lookup, probe or fill in its bank from the cycle
 the mask reaches the bank's input register. Clearing the bit does not enable the way at once.
@@ -687,9 +694,16 @@ enough for the following.
      - ``rst``
      - The pin gating holds these ports closed until their registered readies and valids take the reset, at the fifth or sixth ``clk`` edge after the fall, so the pin must still be low at the sixth edge.
      - 6
+   * - Update hold stages (release 2.2)
+     - ``rst``
+     - 5: one edge at which the dispatch returns to its run state, and one for each of the four stages, which have no reset ("Four stages without reset").
+     - 8
 
-The longest need is a pin low for 6 cycles. 8 cycles leave a margin of 2 for a reset source whose
-low time is not an exact number of cycles. Nothing can reach a bank before it leaves reset, because
+Up to release 2.1 the longest need is a pin low for 6 cycles, and 8 cycles leave a margin of 2
+for a reset source whose low time is not an exact number of cycles. The update hold stages of
+release 2.2 need the whole 8 cycles and leave no margin. A pin low for less than 8 cycles while
+the hold stands can leave stage 4 set at the first edge after the reset, and ``upd_ready`` then
+opens later than the interface gives. Nothing can reach a bank before it leaves reset, because
 the first fill or update that the ports can accept after the hub leaves reset reaches a bank's input
 registers four cycles later, two cycles after the bank itself left reset.
 
@@ -776,6 +790,8 @@ measures coverage and kills mutants with them.
      - both ports offered a request every cycle at a 90% hit rate and a 450-cycle table (``FIGURE lookups_per_kcycle``), and the activity for power
    * - ``mixed``
      - random traffic, back-pressure, updates and commands
+   * - the update stream run (release 2.2)
+     - updates to the eight banks in turn at the port's full rate with invalidate-all issued into them, the hold's edges and bound, and resets, a ``WAY_MASK`` write and a second invalidate-all while the hold stands
 
 The project's own checks cover what the sign-off command does not.
 
@@ -1472,12 +1488,13 @@ scan shift check ("Verification") traces the chains as they are.
 Revision field
 ^^^^^^^^^^^^^^
 
-``ID[7:0]`` is the revision of the layout, 0x01 in release 2.1. It comes from ``rmc_revision``, a
-module in a file of its own with the parameter ``REVISION``, instantiated in ``rmc_regs`` as
-``u_regs.u_revision``, and ``ID`` reads ``{24'h524D43, revision}``. Left to itself, synthesis
-propagates the constant through the read mux, removes the bits of 0 and drives the bits of 1 from
-one tie cell through buffers, which leaves no pin that a change of metal could move. Synthesis
-therefore keeps the module with its ports, so the read mux keeps a pin for each bit.
+``ID[7:0]`` is the revision of the layout, 0x01 in release 2.1 and 0x02 in release 2.2. It comes
+from ``rmc_revision``, a module in a file of its own with the parameter ``REVISION``, instantiated
+in ``rmc_regs`` as ``u_regs.u_revision``, and ``ID`` reads ``{24'h524D43, revision}``. Left to
+itself, synthesis propagates the constant through the read mux, removes the bits of 0 and drives
+the bits of 1 from one tie cell through buffers, which leaves no pin that a change of metal could
+move. Synthesis therefore keeps the module with its ports, so the read mux keeps a pin for each
+bit.
 
 Right after the spare groups, the top's revision step of the layout removes the tie cell and
 buffers that synthesis put inside the wrapper. For each bit ``b`` it places a
@@ -1486,9 +1503,11 @@ buffers that synthesis put inside the wrapper. For each bit ``b`` it places a
 path's gates. Each bit's net is joined to the tie of its value, and the cells and the nets are
 dont_touch. A metal-only release changes a bit by moving its net from one tie to the other.
 
-The testbench and the reset edge bench check that ``ID`` reads 0x524D4301. The revision therefore
-moves only in the first metal-only release that changes function, together with its benches, and
-the qualification of the metal-only stage keeps 0x01.
+The testbench and the reset edge bench of release 2.1 check that ``ID`` reads 0x524D4301. The
+revision therefore moves only in a metal-only release that changes function, together with its
+benches, and the qualification of the metal-only stage keeps 0x01. Release 2.2 is the first such
+release. Its change moves bits 0 and 1 to their other ties, and its bench patch moves both benches
+to 0x524D4302.
 
 Metal-only change stage
 ^^^^^^^^^^^^^^^^^^^^^^^
@@ -1496,9 +1515,12 @@ Metal-only change stage
 The stage works on the routed database of either level of release 2.1. It reads a patch to
 ``rtl/``, applies it to a copy of the sources and synthesizes the changed cones with every master
 set dont-use except those of the spare group, so that each new gate can find a spare of its own
-master. It maps each new flop onto the nearest unused spare flop of the same clock domain and each
-new gate onto the nearest unused spare of the same master, within 30 um (Manhattan) of the pins
-that it joins. Every register lies within 25 um of a group, so the groups around a point hold a few
+master. The patch names the change's points, the registers of the level's top module and the
+output ports whose cones it changes, on its ``Points:`` line. From release 2.2 it can also name a
+register inside a kept unit on its ``Splices:`` line ("New edits of the metal-only stage"). The
+stage maps each new flop onto the nearest unused spare flop of the same clock domain and each new
+gate onto the nearest unused spare of the same master, within 30 um (Manhattan) of the pins that
+it joins. Every register lies within 25 um of a group, so the groups around a point hold a few
 spares of each master, and 30 um of wire on the lower layers costs a path a few picoseconds. When
 a cone needs a master that no group within that distance provides, the stage stops with its
 reason, the point, the master and the nearest free spare with its distance, before it changes
@@ -1506,8 +1528,9 @@ anything.
 
 The stage changes connections and wires only. It rewires the pins of spare cells and of the gates
 that the change leaves dead, ties the inputs of each dead gate to the tie net of a nearby group,
-routes the touched nets again and repairs hold with spare buffers alone. It adds, removes, resizes,
-moves and swaps the threshold voltage of no instance, and it leaves fill and tap cells as they are.
+routes the touched nets again and repairs hold with spare buffers alone, and from release 2.2
+setup and slew as well. It adds, removes, resizes, moves and swaps the threshold voltage of no
+instance, and it leaves fill and tap cells as they are.
 The ECO stage of release 1.1 ("Release 1.1 ECO") does each of these things, so it is not used for a
 metal-only change. The spare gates, the tie cells and the revision's ties are dont_touch, and the
 database refuses to connect a pin of a dont_touch instance, so the stage clears the flag on each
@@ -1563,6 +1586,200 @@ out first and joins each spare flop's chain neighbours. Nothing reads the spares
 ``scan_en`` is held at 0, and with them in the checker found no partner for the spare flops and
 gave no answer within its time limit. The sign-off command's equivalence checks read the netlist
 with the spares in.
+
+Release 2.2 update hold during invalidate-all
+---------------------------------------------
+
+Release 2.2 is the first functional change on the 2.1 base, made in the metal and via layers alone
+with the metal-only stage. While the dispatch waits in its drain state before the invalidate
+sweep, the update port holds ``upd_ready`` at 0, and from the start of the sweep it takes updates
+again. ``ID`` reads 0x524D4302. Every other rule of the interface stands cycle for cycle, the hit
+latency stays 9 from every bank, and the block must still sustain 1,800 lookups per 1,000 cycles.
+The bank, its GDS and its views are those of release 2.1. The top keeps its outline, ports, pin
+positions and pin order, the periods of release 2.0 and the spare groups that the change does not
+use.
+
+The fault
+^^^^^^^^^
+
+In release 2.1 invalidate-all closes the request ports, and the dispatch starts the sweep only in
+a cycle in which every bank shows ``idle`` and ``ready`` ("Invalidate-all and the way mask"). The
+update port takes an update every second cycle at most, and each update keeps its bank busy for
+about ten cycles, through its probe, its write and the two cycles after it. Updates sent to the
+eight banks in turn reach each bank every 16 cycles and keep some bank busy in every cycle, as
+does any stream of more than about one update per ten cycles. The sweep then never
+starts, ``STATUS.INVALIDATING`` never falls, and the request ports stay closed while the
+migration engine goes on sending. The transaction layer has no other path to the cache, so it
+stalls. The interface of release 2.1 bounded the invalidate-all only while no update arrived.
+
+The change
+^^^^^^^^^^
+
+The change lies at the top alone. The dispatch decodes ``upd_hold`` as ``state_q`` equal to
+``PORTS_DRAIN``, four registers without reset carry it up the spine, and the last of them enters
+the next state of the update port's ready register as one more term, so that
+``u_update_port/ready_q`` loads its next state of release 2.1 and not the hold. Updates already accepted
+finish, the banks go idle, the sweep starts, and the port opens again a few cycles later. No
+accepted update is dropped. The order of updates, fills and answers, ``UPD_SEQ``, the barrier of
+"Applied updates" and the limit of 15 unapplied updates are unchanged.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Cells
+     - Place
+   * - Decode of ``state_q``
+     - Spare gates
+     - Hub, beside the dispatch
+   * - Driver of the flag out of the hub
+     - A spare buffer, so that no existing net takes the load of the long wire
+     - Hub
+   * - ``upd_hold_stage1_n_q`` to ``upd_hold_stage4_q``
+     - Spare flip-flops, on ``clk``
+     - Spare groups along the spine between the hub and the north end, about 430 um
+   * - ``D`` and not hold in front of ``u_update_port/ready_q``
+     - One spare ``AO21x1`` spliced in front of the ``D`` pin, its ``B`` input tied low
+     - North end
+
+A spare flip-flop has only the ``QN`` output, so the stages hold the flag in turn inverted and
+true. Stages 1 and 3 hold it inverted, each stage loads the inverted output of the one before it,
+and the splice takes the inverted output of stage 4. The splice keeps the register's existing
+cone, with the bank hash of the held page and the pointer compare against 15, instead of building
+it again from spares. It acts on ``D`` alone, so the output path from the core reset through the
+pin gating to ``upd_ready`` is not loaded. That path runs from the west edge of the hub to the
+north end and has the least slack of the reset bounds ("Reset pin timing").
+
+Four stages without reset
+^^^^^^^^^^^^^^^^^^^^^^^^^
+
+A flag driven over 430 um in one cycle would rest on the x2 and x4 spare buffers where the groups
+stand, not where a repeater is wanted. The first clock-tree trial drove the 450 um spine crossing
+with six ``BUFx2`` repeaters and kept only 6 ps at 889 ps ("Spine crossings"), so one cycle on
+spares is uncertain at 800 ps. The flag therefore travels through spare flip-flops as pipeline
+stages, and the interface gives the cycles that they add.
+
+Spare flip-flops have no reset, so the core reset must clear the stages by itself. While ``rst``
+is high the dispatch is held in its run state, so the decode is 0 from the first edge of the
+reset, and each stage takes the 0 one edge after the stage before it. ``rst`` lasts at least five
+edges at the minimum length of ``rst_n`` ("Minimum lengths"), one for the decode and one for each
+stage. Four stages is therefore the most that the reset clears before the first edge after it,
+and ``upd_ready`` then opens after a reset exactly as in release 2.1, whether or not the hold
+stood when ``rst_n`` fell.
+
+The flag passes the decode, four stages and the ready register, so ``upd_ready`` falls six edges
+after the dispatch enters the drain and rises six edges after the sweep starts, four edges later
+each way than a decode straight into the ready register. Updates accepted in the cycles before
+the fall still reach their banks, and the dispatch's wait after the skid buffers empty covers
+their arrival in the banks' ``idle``. An update accepted after the rise reaches its bank after
+the bank's sweep has begun. The interface specification (Karakol-RMC interface,
+"Updates during invalidate-all") gives the edges of the fall and the rise.
+
+Bound of invalidate-all
+^^^^^^^^^^^^^^^^^^^^^^^
+
+In release 2.1 ``STATUS.INVALIDATING`` falls within L + 2P + 500 core cycles of the write
+response, where L is the longest time that the table side takes to answer a read and P the number
+of requests accepted and not yet answered at the command. The bound holds only while no update
+arrives. Release 2.2 adds a term for the updates, 16 (U + 5), which holds whatever the update port
+is offered.
+
+U is the number of updates accepted and not yet applied at the write handshake, at most 15. The
+hold takes effect at the tenth edge after the handshake, and the port takes at most one update
+every second cycle, so at most five more updates can be accepted before it. With the request
+ports closed, an update keeps its bank busy for at most 16 cycles. In the worst case all U + 5
+updates go to one bank and are served one after the other, which delays the cycle in which every
+bank is idle by at most 16 (U + 5) cycles, and from the fall no update is accepted until the
+sweep has started.
+
+A ``WAY_MASK`` write whose handshake comes during the drain adds 300 cycles, because the bank then
+sweeps the way through its 256 sets before it can take the invalidate sweep. The conditions are
+those of release 2.1, the response ports taking every answer at once and ``tbl_req_ready``
+staying 1.
+The drain waits on the table side's answers, on ``tbl_req_ready`` and on the response ports
+taking releases, and the update port waits on the drain. None of the three may wait on the update
+port, or the block and its neighbours deadlock (Karakol-RMC integration notes, "Invalidate-all and
+the update port").
+
+Sources and patches
+^^^^^^^^^^^^^^^^^^^
+
+Release 2.2 is an ECO on the frozen 2.1 base, as release 1.1 was on release 1.0. ``rtl/``,
+``constraints/``, ``tb/``, ``model/rmc_model_pkg.sv``, ``tests/reset_edges/`` and the scripts that
+build the base stay exactly at release 2.1, and ``make`` rebuilds the 2.1 base from them to the
+same DEF. Made in ``rtl/``, the change would give a new layout with new base layers, and the
+stage's patch would no longer apply to its sources.
+
+The change is two patches. ``eco/upd_hold.patch`` changes the RTL, and its ``Points:`` and
+``Splices:`` lines name the four stages and the splice at ``u_update_port/ready_q``.
+``eco/upd_hold.bench.patch`` changes the benches. It adds the new run of the testbench to the
+testbench and to the top's list of runs in ``designs/``, and it moves ``ID`` to 0x524D4302 in the
+testbench and the reset edge bench. ``make r22-src`` copies ``rtl/``, ``tb/``,
+``model/``, ``designs/`` and ``tests/reset_edges/`` to ``build/r22/src`` and applies both patches
+there. The 2.2 benches, the metal-only stage and the 2.2 sign-off read that copy.
+
+New edits of the metal-only stage
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+In release 2.1 the stage took its points on registers of the level's top module and on output
+ports, and it repaired hold alone. A change at ``u_update_port/ready_q`` needs four more
+edits:
+
+* Register inside a kept unit. The stage reaches such a register by its layout name
+  (``u_update_port/ready_q``), which a patch names on its ``Splices:`` line. A new register
+  inside a kept unit still stops the stage.
+* Splice. One spare gate goes in front of an existing pin and takes the pin's existing net and
+  the new term. For the hold it is an ``AO21x1`` whose ``B`` input is tied low, fed by the last
+  stage's inverted output, so that the pin sees ``D`` and not hold. The existing cone stays in
+  place.
+* Pipeline along a route. New registers of a change that form a pipeline are placed along the
+  straight route between their source and their load, each on the nearest free spare flip-flop of
+  its clock within the stage's reach, and each stage then drives the next.
+* Setup and slew repair. After the reroute, a changed net that misses setup, or its slew or
+  capacitance limit, gets a free spare ``BUFx4`` or ``BUFx2`` spliced in near its driver, or near
+  the middle of the remaining wire when its driver is already a spare buffer. The touched nets are
+  then routed again, for a few rounds.
+
+Each edit is qualified on a case of its own in ``tests/cases/`` that keeps the function at every
+port, as the 2.1 edits were.
+
+Sign-off of release 2.2
+^^^^^^^^^^^^^^^^^^^^^^^
+
+``make signoff`` in a clean checkout rebuilds both 2.1 levels, applies the change and signs off
+each level:
+
+* ``rmc_bank`` as in release 2.1, since the bank does not change.
+* ``rmc_top`` in a sign-off configuration of its own, with the locked limits, the goals of
+  0.8 ns for ``clk`` and 1.6 ns for ``reg_clk``, and ``base_layers``, ``ports``, ``pins``,
+  ``pin_order`` and ``outline`` frozen against the 2.1 top. The top's change is timed over the
+  base bank's views, not over those of the bank's qualification change.
+
+On the 2.2 views the bank budgets are checked in all eight placed contexts, and flat timing runs
+across both levels in both modes with every endpoint timed. The merged GDS of the 2.2 top is
+compared with that of the 2.1 top layer by layer, and the list of layers that differ must name
+metal and via layers only. The release notes give that list.
+
+Verification of release 2.2
+^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - What it must show
+   * - The update stream run of the testbench, ``make r22-bench`` and ``make r22-bench-verilator``
+     - Every run of the 2.2 testbench passes on the 2.2 sources. The new run offers updates to the eight banks in turn at the port's full rate with invalidate-all issued into them, and checks the bound, the fall and the rise of ``upd_ready`` at their edges, that every accepted update is applied, a ``WAY_MASK`` write and a second invalidate-all during the drain, and each reset alone and both together at their minimum lengths while the hold stands.
+   * - ``make r22-bench-on-21``
+     - The new run fails on the 2.1 RTL, because the sweep does not start within the bound. Its log lines are kept in the run record.
+   * - ``make r22-mutants``
+     - The new run fails on a copy whose update port ignores the hold and on one whose hold lasts through the whole invalidate-all.
+   * - ``make model``
+     - The message model of the bank with the drain rule, and its mutations, each failing with its own error ("Protocol models")
+   * - The qualification cases of the new edits in ``tests/cases/``
+     - Each edit built on the base of its level, with the function kept at every port
+   * - ``make signoff``
+     - Both levels SIGNOFF PASS as above, with the 2.2 benches on the RTL and the netlists, the budgets and flat timing on the 2.2 views, and the list of differing layers
 
 Sizes and margins
 -----------------
