@@ -401,7 +401,8 @@ port. The update data has the format of a table entry with the sequence number i
 The engine writes the table before it sends the update. An update changes the cached entry of
 its page, if any, and the entry that every parked request for its page will be answered with.
 An update for a page that is neither cached nor parked is dropped and counted.
-The port accepts no update while 15 accepted updates are not yet applied.
+The port accepts no update while 15 accepted updates are not yet applied, or while invalidate-all
+drains the block ("Updates during invalidate-all").
 
 .. list-table::
    :header-rows: 1
@@ -417,7 +418,7 @@ The port accepts no update while 15 accepted updates are not yet applied.
    * - ``upd_ready``
      - out
      - 1
-     - Update taken when 1 with ``valid``
+     - Update taken when 1 with ``valid``. Held at 0 while invalidate-all drains the block.
    * - ``upd_data``
      - in
      - 64
@@ -434,6 +435,48 @@ the block's response and release queues at that time has been taken at its respo
 Once ``UPD_SEQ`` covers an update for page P, no answer that leaves a response port after that
 ``UPD_SEQ`` read carries an entry of P older than that update. A response port held not ready
 therefore holds ``UPD_SEQ`` back, and after 15 unapplied updates it holds ``upd_ready`` low.
+
+Updates during invalidate-all
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+From release 2.2 the update port takes no update while invalidate-all drains the block, so that a
+stream of updates cannot keep the sweep from starting. Edges here are rising edges of ``clk``. H
+is the edge at which the write handshake of the ``CTRL`` write with ``INVALIDATE`` completes, a
+``reg_clk`` edge and so also a ``clk`` edge. The fall is counted from the handshake, not from the
+write response, because it can come before the response. S is the edge at which the sweep starts.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - ``upd_ready``
+   * - H + 1 to H + 9
+     - As in release 2.1. An update handshake can still complete, at most five of them, because the port takes at most one update every second cycle.
+   * - H + 10 to S + 5
+     - 0 at every edge, so no update handshake completes
+   * - S + 6 on
+     - As in release 2.1, so 1 at S + 6 unless 15 updates are unapplied then
+
+S is not visible at the ports, but the request ports show it. ``STATUS.INVALIDATING`` falls at
+edge S + 264, and with ``CTRL.ENABLE`` at 1 ``req0_ready`` and ``req1_ready`` are first 1 again
+at S + 265. When the update port is otherwise free, the first edge after the hold at which
+``upd_ready`` is 1 therefore comes 259 edges before the first edge after the command at which
+``reqN_ready`` is 1. No update that the port accepted is dropped, and the rules of ``UPD_SEQ``
+and of the limit of 15 hold as before.
+
+While the hold stands:
+
+* A core reset ends the invalidate-all and the hold. ``upd_ready`` is 0 through
+  the reset as always, and after ``rst_n`` rises the first update handshake completes at the
+  edges that "Clocks and resets" gives for every core reset, when ``rst_n`` was low for at least
+  its minimum length.
+* A register-domain reset alone leaves the drain, the hold and its release unchanged.
+* A second write of ``INVALIDATE`` is ignored, as at any time while ``STATUS.INVALIDATING`` is 1,
+  and the hold and its release are unchanged.
+* A ``WAY_MASK`` write keeps the hold until the invalidate sweep starts, and the way sweep of a
+  way that the write enables runs first. "Register rules" gives what it adds to the bound.
+
+In release 2.1 and before, the port took updates during the drain as at any other time.
 
 Where requests meet
 -------------------
@@ -472,6 +515,8 @@ port or SRAM cycle. "Free" means that either order can be seen, and both are cor
      - Dropped and counted. A later miss reads the new entry from the table.
    * - Invalidate-all and traffic
      - Requests accepted before the command's write response can hit old entries. Requests accepted after the ports reopen never hit an entry cached before the command.
+   * - Invalidate-all and updates
+     - An update accepted before the hold is written in its bank before the sweep. One accepted after the hold reaches its bank after the bank's sweep has begun. Neither is lost, and ``UPD_SEQ`` covers both as usual.
    * - A ``WAY_MASK`` write and lookups
      - Requests accepted after the write response never hit a way that the write disabled. A way that the write enables is used once the bank has swept it invalid (256 cycles or more).
    * - An AXI4-Lite write and a read of one register
@@ -537,8 +582,8 @@ Registers
    * - 0x000
      - ``ID``
      - RO
-     - 0x524D4301
-     - Bits 31:8 block identifier 0x524D43. Bits 7:0 revision, 0x01 in release 2.1.
+     - 0x524D4302
+     - Bits 31:8 block identifier 0x524D43. Bits 7:0 revision, 0x02 in release 2.2.
    * - 0x004
      - ``CTRL``
      - RW
@@ -615,9 +660,9 @@ Registers
      - 0
      - Updates applied
 
-``ID[7:0]`` is the revision of the layout. It reads 0x01 in release 2.1 and changes only with a
-later release, which can set it by a change of the metal layers alone. ``ID``
-reads 0x524D4301 in release 2.1, as in every release before it.
+``ID[7:0]`` is the revision of the layout, which a later release can set by a change of the metal
+layers alone. ``ID`` reads 0x524D4302 in release 2.2 and 0x524D4301 in release 2.1 and every
+release before it.
 
 Configuration registers (``CTRL.ENABLE``, ``TABLE_BASE``, ``WAY_MASK``) and counters are
 held in the core domain and reset by ``rst_n`` only. Reads return the core's copy. A write
@@ -650,13 +695,17 @@ Register rules
   invalidate-all. ``STATUS.OPEN`` follows ``ENABLE``, ``INIT_DONE`` and ``INVALIDATING`` within
   two core cycles.
 * Invalidate-all closes the request ports before its write response, lets every accepted
-  request be answered (fills and updates are accepted meanwhile), writes every set of every
-  bank invalid, and reopens the ports. ``STATUS.INVALIDATING`` is 1 until the ports may reopen.
-  It falls within L + 2P + 500 core cycles of the write response, where L is the longest time
-  the table side takes to answer a read and P the number of requests accepted and not yet
-  answered at the command, provided the response ports take every answer at once,
-  ``tbl_req_ready`` stays 1 and no update arrives meanwhile. The sweep starts only in a cycle in
-  which no bank has any work, so updates that keep arriving can delay it.
+  request be answered (fills are accepted meanwhile), holds the update port while it drains the
+  block ("Updates during invalidate-all"), writes every set of every bank invalid, and reopens
+  the ports. ``STATUS.INVALIDATING`` is 1 until the ports may reopen. It falls within
+  L + 2P + 16 (U + 5) + 500 core cycles of the write response, whatever the update port is
+  offered, provided the response ports take every answer at once and ``tbl_req_ready`` stays 1.
+  L is the longest time that the table side takes to answer a read, P the number of requests
+  accepted and not yet answered at the command, and U the number of updates accepted up to the
+  write handshake and not yet applied at it (at most 15). A ``WAY_MASK`` write whose handshake
+  comes during the drain adds 300 cycles, for its way sweep of 256 sets before the invalidate
+  sweep. In release 2.1 the bound was L + 2P + 500 and held only while no update arrived,
+  because the sweep started only in a cycle in which no bank had any work.
 * A disabled way takes no lookup, probe or fill in its bank. When you clear a ``WAY_MASK``
   bit, the bank first writes that way invalid in every set (256 cycles) and uses it after that,
   so a stale translation never comes back.
