@@ -14,6 +14,12 @@ outline, pins and function of release 2.0. Its layout is new, so its timing view
 arrivals are its own, and the figures below stay those of the releases that they name until the
 runs of release 2.1 give them.
 
+Release 2.2 is the first metal-only release on that base. It changes the top in its metal and via
+layers alone, so that the update port takes no update while invalidate-all drains the block, and
+its ``ID`` reads 0x524D4302. It takes the place of release 2.1 in your floorplan as it stands
+("Taking release 2.2"), and your chip must keep one rule of its own for it
+("Invalidate-all and the update port").
+
 Release 2.0 takes the place of release 1.1 in your floorplan. It has the same outline, pins and
 function, and new timing views (Karakol-RMC design plan, section "Release 2.0 speed grade"). Its
 clock insertion differs, so you must balance your clock tree to the arrivals of release 2.0
@@ -578,6 +584,26 @@ stage of each reset synchronizer as unconstrained with either library, because `
 The SRAM timing inside the views rests on the typical-only model of ``fakeram_256x64`` with a
 10% derate, so every SRAM-related figure in them is an estimate.
 
+Invalidate-all and the update port
+----------------------------------
+
+An invalidate-all drains the block before it sweeps the cache. The drain waits for the table side
+to answer every read that the block has issued, for ``tbl_req_ready`` to take the reads that are
+still to go, and for the response ports to take every release. From release 2.2 the update port
+holds ``upd_ready`` at 0 while the drain lasts, so that a stream of updates cannot keep the sweep
+from starting.
+
+None of the three may wait on the update port in your chip. If your table side, ``tbl_req_ready``
+or a consumer of a response port waits until the migration engine gets an update accepted, the
+drain never ends and the chip deadlocks. A response port held not ready also holds the update port
+during an invalidate-all, because the drain waits for that port's releases, so the migration
+engine then waits as long as the port is held. The bound on the end of an invalidate-all
+(Karakol-RMC interface, "Register rules") holds only while the response ports take every answer
+at once and ``tbl_req_ready`` stays 1.
+
+In release 2.1 the update port took updates during the drain, and a stream of updates, such as
+one sent to the eight banks in turn, could keep the sweep from ever starting.
+
 Spare cells and metal-only releases
 -----------------------------------
 
@@ -627,4 +653,25 @@ clock arrival.
      - Written again from the new timing, with the same budgets
 
 ``ID[7:0]`` is the revision of the layout (Karakol-RMC interface, "Registers"). It reads 0x01 in
-release 2.1 and moves with the first metal-only release that changes function.
+release 2.1 and 0x02 in release 2.2, the first metal-only release that changes function.
+
+Taking release 2.2
+^^^^^^^^^^^^^^^^^^
+
+Release 2.2 changes the top alone. Its bank is that of release 2.1, with the same GDS and views.
+The top's LEF has the same size, obstructions, pins and pin order, and its outline and keep-out
+are those above, so your floorplan and your wiring to the block stay as they are. The top's
+Liberty has arcs of the same kinds at every port, with new values from the changed wiring.
+``upd_ready`` still comes from a register and is gated by ``rst_n``, and no port gains or loses an
+arc. You take the top's new views and time your chip again with them, as the table above gives.
+
+The change uses four spare flip-flops and a few spare gates and buffers of the top. The spare
+flops keep their place on the scan chains, so every chain keeps its length, order and inversion,
+but the changed logic captures other values, so you generate the test patterns again from the
+netlist of release 2.2.
+
+Software and the migration engine see two changes. ``ID`` reads 0x524D4302, and ``upd_ready`` is
+0 from the tenth ``clk`` edge after the write handshake of an invalidate-all and opens again six
+edges after its sweep starts, 259 edges before the request ports reopen (Karakol-RMC interface,
+"Updates during invalidate-all"). In exchange an invalidate-all ends within its bound whatever
+the engine sends. Every other rule at the ports is that of release 2.1, cycle for cycle.
