@@ -96,6 +96,9 @@ def main():
     parser.add_argument("--points", required=True, help="registers by RTL name and output ports")
     parser.add_argument("--lef", action="append", default=[])
     parser.add_argument("--revision", help="kept module whose outputs the layout joins to tie cells")
+    parser.add_argument("--splices", default="",
+                        help="groups of four: register inside a kept module by its layout name, its pin, "
+                             "and_not, and or or, and the module's input that gives the new term")
     args = parser.parse_args()
 
     directions = read_directions(args.lef)
@@ -250,6 +253,62 @@ def main():
             sinks.append(f"{{register {{{point}}} {pin} {source(net)}}}")
     for point in port_points:
         sinks.append(f"{{port {{{point}}} - {source(point)}}}")
+
+    # Splices: one spare gate in front of a pin of a register inside a kept module, which takes
+    # the pin's existing net and a new term from the top, so that the register's cone stays.
+    words = args.splices.split()
+    if len(words) % 4:
+        fail(f"splices come in groups of four words, not {len(words)}")
+    splice_count = 0
+    for target, pin, function, port in zip(*[iter(words)] * 4):
+        if function not in ("and_not", "and", "or"):
+            fail(f"splice {target}/{pin}: function {function} is none of and_not, and, or")
+        if "/" not in target:
+            fail(f"splice {target}: not a register inside a kept module")
+        holder = target.split("/")[0]
+        if holder not in instances or instances[holder][0] not in modules:
+            fail(f"splice {target}: {holder} is not a kept module of {args.top}")
+        if target not in kept_registers:
+            fail(f"splice {target}: no such register in the patched netlist")
+        if target not in base_registers:
+            fail(f"splice {target}: no such register in the base")
+        if target in register_points:
+            fail(f"splice {target}: also a point")
+        module_ports, _ = modules[instances[holder][0]]
+        if module_ports.get(port) != "input":
+            fail(f"splice {target}: {port} is not an input of {instances[holder][0]}")
+        term_net = instances[holder][1].get(port)
+        if not term_net:
+            fail(f"splice {target}: input {port} of {holder} is not connected")
+
+        # Take the term through one inverter at most, since the spare flop gives QN alone.
+        inverted = False
+        if term_net in drivers and instances[drivers[term_net][0]][0].startswith("INV"):
+            term = source(instances[drivers[term_net][0]][1]["A"])
+            inverted = True
+        else:
+            term = source(term_net)
+        splice_count += 1
+        name = f"splice{splice_count}"
+        # the term's sense that the gate needs: inverted for and_not, true for and and or
+        wanted_inverted = function == "and_not"
+        if inverted != wanted_inverted:
+            gates[f"{name}_inv"] = "INVx1_ASAP7_75t_R"
+            connections.append(f"{{{{{name}_inv}} A {term}}}")
+            term = f"gate {{{name}_inv}} Y"
+        if function == "or":
+            gates[name] = "OA21x2_ASAP7_75t_R"
+            connections.append(f"{{{{{name}}} A1 before {{{target}}} {pin}}}")
+            connections.append(f"{{{{{name}}} A2 {term}}}")
+            connections.append(f"{{{{{name}}} B constant 1}}")
+        else:
+            gates[name] = "AO21x1_ASAP7_75t_R"
+            connections.append(f"{{{{{name}}} A1 before {{{target}}} {pin}}}")
+            connections.append(f"{{{{{name}}} A2 {term}}}")
+            connections.append(f"{{{{{name}}} B constant 0}}")
+        sinks.append(f"{{register {{{target}}} {pin} gate {{{name}}} Y}}")
+        print(f"cone: splice {name} in front of {target}/{pin}: {function} of {port}"
+              f" ({'inverted' if inverted else 'true'} term)")
 
     # the value of each revision bit, from the tie cell behind it
     revision = []

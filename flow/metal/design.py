@@ -7,14 +7,14 @@ import json
 import sys
 
 
-def moved(value, place):
-    """The same description with every file of rtl/ taken from where place() puts it."""
-    if isinstance(value, str) and value.startswith("rtl/"):
+def moved(value, place, prefixes):
+    """The same description with every file under the prefixes taken from where place() puts it."""
+    if isinstance(value, str) and value.startswith(tuple(prefixes)):
         return place(value)
     if isinstance(value, list):
-        return [moved(item, place) for item in value]
+        return [moved(item, place, prefixes) for item in value]
     if isinstance(value, dict):
-        return {key: moved(item, place) for key, item in value.items()}
+        return {key: moved(item, place, prefixes) for key, item in value.items()}
     return value
 
 
@@ -25,6 +25,7 @@ def main():
     parser.add_argument("out")
     parser.add_argument("--block", help="folder of a hardened block's patched rtl/, whose files are read from there")
     parser.add_argument("--block-files", nargs="*", default=[], help="the block's files under rtl/")
+    parser.add_argument("--prefixes", nargs="*", default=["rtl/"], help="folders whose files the tree holds")
     args = parser.parse_args()
 
     # The block's files come from the tree that its own sign-off run read, and must be the
@@ -40,9 +41,9 @@ def main():
     with open(args.design) as source:
         design = json.load(source)
     with open(args.out, "w") as out:
-        json.dump(moved(design, place), out, indent=2)
+        json.dump(moved(design, place, args.prefixes), out, indent=2)
         out.write("\n")
-    print(f"design: {args.out} reads the sources of {args.tree}/rtl"
+    print(f"design: {args.out} reads {', '.join(args.prefixes)} of {args.tree}"
           + (f", and the block's of {args.block}/rtl" if args.block_files else ""))
 
 

@@ -1,7 +1,7 @@
 # Metal-only change stage on the routed 2.1 base of each level
 
 METAL_BUILD := $(BUILD)/metal
-METAL_BASE_ROOT ?= $(BUILD)/base21
+METAL_BASE_ROOT ?= $(BUILD)
 METAL_SIGNOFF := $(METAL_BUILD)/signoff
 METAL_SCRIPT := $(FLOW_DIR)/metal/metal.tcl
 
@@ -15,24 +15,39 @@ METAL_RADIUS ?= 30
 METAL_SETUP_KEEP ?= 40
 METAL_HOLD_ROUNDS ?= 2
 
+# Setup and slew repair of the change's own nets with spare buffers, for at most this many
+# rounds: a pin of a changed net above this slew (ps) gets a buffer on that net, and an endpoint
+# of the change below this setup slack (ps) one on the changed net of its path whose farthest
+# load lies farthest from its driver, beyond this span (um). The slew target stays well under
+# the kit's limit, since a spare x1 cell at the end of a long wire slows the next stage too.
+METAL_REPAIR_ROUNDS ?= 4
+METAL_MAX_SLEW ?= 120
+METAL_SETUP_MARGIN ?= 20
+METAL_BUFFER_SPAN ?= 30
+
 # Synthesis of a change may use the spare set alone: the gates of a spare group, and the flop
 # that the scan swap turns into the group's SDFHx1. Its tie cells give constants, which the
 # stage takes from a group's tie net or a free inverter.
 SPARE_SET := NAND2x1 NOR2x1 INVx1 INVx3 BUFx2 BUFx4 AO21x1 OA21x2 XOR2x2
 METAL_SYNTH_CELLS := $(foreach cell,$(SPARE_SET) DFFHQNx1 TIELOx1 TIEHIx1,$(cell)_ASAP7_75t_R)
 
-# the points of a patch, from its line "Points:"
+# the points of a patch, from its line "Points:", and its splices, from "Splices:"
 patch_points = $(shell sed -n 's/^Points: //p' $(1))
+patch_splices = $(shell sed -n 's/^Splices: //p' $(1))
 
 # Rules of one change: level, folder under build/metal, patches carried from the other level,
 # the change's own patches (patch -p1, all applied in order to a copy of rtl/), and the stage
-# script. The points are those of the change's own patches.
+# script. The points and splices are those of the change's own patches. A change may set
+# metal.NAME.BASE_ROOT (the folder that holds the routed base of each level) and, at the top,
+# metal.NAME.BANK_DIR (the bank whose views it is timed and merged with) before its rules.
 define metal_stage
 metal.$(2).LEVEL := $(1)
 metal.$(2).DIR := $(METAL_BUILD)/$(2)
-metal.$(2).BASE := $(METAL_BASE_ROOT)/$(1)
+metal.$(2).BASE := $(or $(metal.$(2).BASE_ROOT),$(METAL_BASE_ROOT))/$(1)
+metal.$(2).BANK := $(or $(metal.$(2).BANK_DIR),$(METAL_BANK_DIR))
 metal.$(2).PATCHES := $(3) $(4)
 metal.$(2).POINTS = $$(or $$(METAL_POINTS),$$(foreach patch,$(4),$$(call patch_points,$$(patch))))
+metal.$(2).SPLICES = $$(foreach patch,$(4),$$(call patch_splices,$$(patch)))
 metal.$(2).SCRIPT := $(5)
 metal.$(2).RTL := $$(addprefix $$(metal.$(2).DIR)/src/,$$($(1).RTL))
 
@@ -50,8 +65,8 @@ $$(metal.$(2).RTL): $$(metal.$(2).DIR)/src/applied
 
 # synthesis of the patched level from the spare set
 metal.$(2).SYNTH_ENV = $$($(1).SYNTH_ENV) SYNTH_OUT=$$(metal.$(2).DIR)/synth SYNTH_RTL='$$(metal.$(2).RTL)' \
-  SYNTH_ONLY_CELLS='$(METAL_SYNTH_CELLS)' $$($(1).METAL_SYNTH_ENV)
-$$(metal.$(2).DIR)/synth.stamp: $$(metal.$(2).DIR)/src/applied $$($(1).METAL_INPUTS) FORCE
+  SYNTH_ONLY_CELLS='$(METAL_SYNTH_CELLS)' $$(call $(1).METAL_SYNTH_ENV,$$(metal.$(2).BANK))
+$$(metal.$(2).DIR)/synth.stamp: $$(metal.$(2).DIR)/src/applied $$(call $(1).METAL_INPUTS,$$(metal.$(2).BANK)) FORCE
 	@$(STAMP) $$@ "$$(metal.$(2).SYNTH_ENV)" $$(metal.$(2).RTL) $$($(1).SDC_FUNC) $(SYNTH_SCRIPT) tools/tools.mk
 $$(metal.$(2).DIR)/synth/synth.v: $$(metal.$(2).DIR)/synth.stamp
 	@mkdir -p $$(metal.$(2).DIR)/logs
@@ -62,22 +77,24 @@ $$(metal.$(2).DIR)/synth/synth.v: $$(metal.$(2).DIR)/synth.stamp
 
 # the cones of the points
 $$(metal.$(2).DIR)/cone.stamp: $$(metal.$(2).DIR)/synth/synth.v FORCE
-	@$(STAMP) $$@ "$$(metal.$(2).POINTS)" $$< $$(metal.$(2).BASE)/final.v $(FLOW_DIR)/metal/cone.py
+	@$(STAMP) $$@ "$$(metal.$(2).POINTS) $$(metal.$(2).SPLICES)" $$< $$(metal.$(2).BASE)/final.v $(FLOW_DIR)/metal/cone.py
 $$(metal.$(2).DIR)/cone.tcl: $$(metal.$(2).DIR)/cone.stamp
 	@python3 $(FLOW_DIR)/metal/cone.py $$(metal.$(2).DIR)/synth/synth.v $$($(1).TOP) $$@ --base $$(metal.$(2).BASE)/final.v \
-	  --points "$$(metal.$(2).POINTS)" $$(foreach lef,$(CELL_LEFS) $$($(1).METAL_MACRO_LEFS),--lef $$(lef)) \
+	  --points "$$(metal.$(2).POINTS)" --splices "$$(metal.$(2).SPLICES)" \
+	  $$(foreach lef,$(CELL_LEFS) $$(call $(1).METAL_MACRO_LEFS,$$(metal.$(2).BANK)),--lef $$(lef)) \
 	  $$($(1).METAL_CONE_ARGS)
 
 # the change on the routed base
-metal.$(2).ENV = $$($(1).ENV) $(CORNER_ENV) $$($(1).TREE_ENV) $$($(1).METAL_ENV) CLOCK_TREE_BUILT=1 \
+metal.$(2).ENV = $$($(1).ENV) $(CORNER_ENV) $$($(1).TREE_ENV) $$(call $(1).METAL_ENV,$$(metal.$(2).BANK)) CLOCK_TREE_BUILT=1 \
   FILL_CELLS='$(FILL_CELLS)' LEVEL_BUILD=$$(metal.$(2).DIR) METAL_BASE_ODB=$$(metal.$(2).BASE)/final.odb \
   METAL_CONE=$$(metal.$(2).DIR)/cone.tcl METAL_RADIUS=$(METAL_RADIUS) METAL_SETUP_KEEP=$(METAL_SETUP_KEEP) \
-  METAL_HOLD_ROUNDS=$(METAL_HOLD_ROUNDS)
+  METAL_HOLD_ROUNDS=$(METAL_HOLD_ROUNDS) METAL_REPAIR_ROUNDS=$(METAL_REPAIR_ROUNDS) METAL_SETUP_MARGIN=$(METAL_SETUP_MARGIN) \
+  METAL_MAX_SLEW=$$(or $$(metal.$(2).MAX_SLEW),$(METAL_MAX_SLEW)) METAL_BUFFER_SPAN=$(METAL_BUFFER_SPAN)
 metal.$(2).stage = set -o pipefail && cd $(ROOT) && env $$(metal.$(2).ENV) $(PNR) -log $$(metal.$(2).DIR)/logs/stage.log \
   $$(metal.$(2).SCRIPT) | $(PROGRESS)
-$$(metal.$(2).DIR)/final.stamp: $$(metal.$(2).DIR)/cone.tcl $$(metal.$(2).SCRIPT) $$($(1).METAL_INPUTS) FORCE
+$$(metal.$(2).DIR)/final.stamp: $$(metal.$(2).DIR)/cone.tcl $$(metal.$(2).SCRIPT) $$(call $(1).METAL_INPUTS,$$(metal.$(2).BANK)) FORCE
 	@$(STAMP) $$@ "$$(metal.$(2).ENV)" $$< $$(metal.$(2).BASE)/final.odb $$(metal.$(2).SCRIPT) $(FLOW_COMMON) $$($(1).SDC_FUNC) \
-	  $$($(1).METAL_INPUTS)
+	  $$(call $(1).METAL_INPUTS,$$(metal.$(2).BANK))
 $$(metal.$(2).DIR)/final.odb: $$(metal.$(2).DIR)/final.stamp
 	@mkdir -p $$(metal.$(2).DIR)/logs
 	@echo "[$(2)] metal-only change on $$(metal.$(2).BASE)"
@@ -89,9 +106,9 @@ metal-$(2)-cells: $$(metal.$(2).DIR)/final.odb
 	  --report $$(metal.$(2).DIR)/reports/cells.rpt
 
 # GDS, as the level's own rule merges it
-$$(metal.$(2).DIR)/final.gds: $$(metal.$(2).DIR)/final.odb $(FLOW_DIR)/gds_merge.py $$($(1).METAL_MACRO_GDS)
+$$(metal.$(2).DIR)/final.gds: $$(metal.$(2).DIR)/final.odb $(FLOW_DIR)/gds_merge.py $$(call $(1).METAL_MACRO_GDS,$$(metal.$(2).BANK))
 	@echo "[$(2)] GDS merge"
-	@cd $(ROOT) && env $$(metal.$(2).ENV) CELL_GDS='$(CELL_GDS)' MACRO_GDS='$$(or $$($(1).METAL_MACRO_GDS),$$($(1).MACRO_GDS))' \
+	@cd $(ROOT) && env $$(metal.$(2).ENV) CELL_GDS='$(CELL_GDS)' MACRO_GDS='$$(or $$(call $(1).METAL_MACRO_GDS,$$(metal.$(2).BANK)),$$($(1).MACRO_GDS))' \
 	  GDS_ALLOW_EMPTY='$$($(1).GDS_ALLOW_EMPTY)' MERGE_DEF=$$(metal.$(2).DIR)/final.def MERGE_GDS=$$@ \
 	  $(KLAYOUT) -b -r $(FLOW_DIR)/gds_merge.py > $$(metal.$(2).DIR)/logs/gds.log 2>&1 \
 	  || (tail -5 $$(metal.$(2).DIR)/logs/gds.log; exit 1)
@@ -108,31 +125,33 @@ $$(metal.$(2).DIR)/abstract/$$($(1).TOP)_%.lib: $$(metal.$(2).DIR)/final.odb $$(
 $$(metal.$(2).DIR)/abstract/$$($(1).TOP).lef: $$(metal.$(2).DIR)/abstract/$$($(1).TOP)_SS.lib
 
 # the design description that sign-off reads
-$$(metal.$(2).DIR)/design.json: designs/$(1).json $$(metal.$(2).DIR)/src/applied $(FLOW_DIR)/metal/design.py $$($(1).METAL_BLOCK_TREE)
+$$(metal.$(2).DIR)/design.json: designs/$(1).json $$(metal.$(2).DIR)/src/applied $(FLOW_DIR)/metal/design.py $$(call $(1).METAL_BLOCK_TREE,$$(metal.$(2).BANK))
 	@python3 $(FLOW_DIR)/metal/design.py $$< $$(metal.$(2).DIR)/src $$@ \
-	  $$(if $$($(1).METAL_BLOCK_TREE),--block $$(patsubst %/,%,$$(dir $$($(1).METAL_BLOCK_TREE))) --block-files $$(rmc_bank.RTL))
+	  $$(if $$(call $(1).METAL_BLOCK_TREE,$$(metal.$(2).BANK)),--block $$(call $(1).METAL_BLOCK_ROOT,$$(metal.$(2).BANK)) --block-files $$(rmc_bank.RTL))
 
 .PHONY: metal-$(2) metal-$(2)-cells
 metal-$(2): $$(metal.$(2).DIR)/final.gds $$(metal.$(2).DIR)/design.json $$(if $$(filter rmc_bank,$(1)),$$(foreach corner,SS TT FF,$$(metal.$(2).DIR)/abstract/rmc_bank_$$(corner).lib))
 endef
 
 # The bank's change writes every view of the bank. The top's change then times and merges the
-# top with those views, and its sources carry the bank's patches too.
+# top with those views, and its sources carry the bank's patches too. Each of these takes the
+# bank's folder, that of the bank's change unless the top's change names another.
 METAL_BANK_DIR := $(METAL_BUILD)/rmc_bank
-rmc_bank.METAL_MACRO_LEFS := $(rmc_bank.MACRO_LEFS)
-rmc_top.METAL_MACRO_LEFS := $(METAL_BANK_DIR)/abstract/rmc_bank.lef
-rmc_top.METAL_SYNTH_ENV := SYNTH_MACRO_LIBS=$(METAL_BANK_DIR)/abstract/rmc_bank_SS.lib
-rmc_top.METAL_ENV := MACRO_LEFS=$(METAL_BANK_DIR)/abstract/rmc_bank.lef \
-  MACRO_SLOW_LIBS=$(METAL_BANK_DIR)/abstract/rmc_bank_SS.lib MACRO_FAST_LIBS=$(METAL_BANK_DIR)/abstract/rmc_bank_FF.lib
-rmc_top.METAL_INPUTS := $(METAL_BANK_DIR)/abstract/rmc_bank.lef $(METAL_BANK_DIR)/abstract/rmc_bank_SS.lib \
-  $(METAL_BANK_DIR)/abstract/rmc_bank_FF.lib
-rmc_top.METAL_MACRO_GDS := $(METAL_BANK_DIR)/final.gds
+rmc_bank.METAL_MACRO_LEFS = $(rmc_bank.MACRO_LEFS)
+rmc_top.METAL_MACRO_LEFS = $(1)/abstract/rmc_bank.lef
+rmc_top.METAL_SYNTH_ENV = SYNTH_MACRO_LIBS=$(1)/abstract/rmc_bank_SS.lib
+rmc_top.METAL_ENV = MACRO_LEFS=$(1)/abstract/rmc_bank.lef \
+  MACRO_SLOW_LIBS=$(1)/abstract/rmc_bank_SS.lib MACRO_FAST_LIBS=$(1)/abstract/rmc_bank_FF.lib
+rmc_top.METAL_INPUTS = $(1)/abstract/rmc_bank.lef $(1)/abstract/rmc_bank_SS.lib $(1)/abstract/rmc_bank_FF.lib
+rmc_top.METAL_MACRO_GDS = $(1)/final.gds
 
 # The top's revision bits, which a change moves between the tie cells of each pair
 rmc_top.METAL_CONE_ARGS := --revision rmc_revision
 
-# The top's sign-off reads the bank's sources where the bank's own run read them.
-rmc_top.METAL_BLOCK_TREE := $(METAL_BANK_DIR)/src/applied
+# The top's sign-off reads the bank's sources where the bank's own run read them: the copy of
+# the bank's change, or the checkout for the base bank.
+rmc_top.METAL_BLOCK_TREE = $(if $(filter $(METAL_BANK_DIR),$(1)),$(1)/src/applied,rtl/rmc_bank.sv)
+rmc_top.METAL_BLOCK_ROOT = $(if $(filter $(METAL_BANK_DIR),$(1)),$(1)/src,.)
 
 METAL_BANK_PATCHES := tests/cases/metal_bank.patch
 METAL_TOP_PATCHES := tests/cases/metal_top.patch
@@ -165,6 +184,32 @@ metal-timing: $(METAL_BUILD)/rmc_top/final.odb $(METAL_BANK_DIR)/abstract/rmc_ba
 	  BUDGET_BANK_VIEWS=$(METAL_BANK_DIR)/abstract
 	@$(MAKE) --no-print-directory rmc_top-flat-timing FLAT_TOP_BUILD=$(METAL_BUILD)/rmc_top \
 	  FLAT_BANK_BUILD=$(METAL_BANK_DIR) FLAT_OUT=$(METAL_BUILD)/rmc_top/reports
+
+# The splice, the pipeline along the spine and the repair, qualified on a change of the top over
+# the base bank whose new term is never 1, so that the benches and the bank's sign-off stand as
+# they are. The same change with one stage in place of four, and the slew target lifted, must be
+# mended by setup repair alone.
+metal.route.BANK_DIR := $(BUILD)/rmc_bank
+$(eval $(call metal_stage,rmc_top,route,,tests/cases/metal_route.patch,$(METAL_SCRIPT)))
+metal.route_setup.BANK_DIR := $(BUILD)/rmc_bank
+metal.route_setup.MAX_SLEW := 100000
+$(eval $(call metal_stage,rmc_top,route_setup,,tests/cases/metal_route_long.patch,$(METAL_SCRIPT)))
+
+.PHONY: metal-qualify-route metal-qualify-route-setup
+metal-qualify-route: metal-route metal-route-cells
+	@mkdir -p $(METAL_SIGNOFF)
+	@python3 $(FLOW_DIR)/metal/same_settings.py signoff/rmc_top.toml signoff/rmc_top.metal.toml
+	@signoff run signoff/rmc_top.metal.toml -j $(SIGNOFF_JOBS) -D folder=$(METAL_BUILD)/route -D bank=$(BUILD)/rmc_bank \
+	  -D bank_report=$(BUILD)/signoff/rmc_bank/report.json --out $(METAL_SIGNOFF)/route 2>&1 | tee $(METAL_SIGNOFF)/route.log; \
+	grep -q '^SIGNOFF PASS' $(METAL_SIGNOFF)/route.log
+
+metal-qualify-route-setup: metal-route_setup metal-route_setup-cells
+	@grep -E '^spare.* setup -?[0-9.]+ ps at ' $(METAL_BUILD)/route_setup/reports/metal.changes.rpt \
+	  || { echo "case route_setup: setup repair placed no buffer"; exit 1; }
+	@if grep -qE '^spare.* slew [0-9.]+ ps' $(METAL_BUILD)/route_setup/reports/metal.changes.rpt; then \
+	  echo "case route_setup: a slew buffer was placed with the slew target lifted"; exit 1; fi
+	@cat $(METAL_BUILD)/route_setup/reports/metal.timing.rpt
+	@echo "case route_setup: setup repair alone buffered the change, which meets timing"
 
 # A patch that needs a cell that no spare group nearby holds must stop the stage with its reason,
 # before anything is changed and before a database is written: a cell that the sources

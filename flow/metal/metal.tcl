@@ -283,6 +283,22 @@ proc base_net {source} {
       }
       return [[[dict get $::registers $name] findITerm D] getNet]
     }
+    before {
+      # The net of a register's pin from ahead of the buffers that serve that pin alone, such
+      # as a hold buffer, so that a gate spliced there takes their delay's place.
+      if {![dict exists $::registers $name]} {
+        error "no register $name in the base"
+      }
+      set net [[[dict get $::registers $name] findITerm $pin] getNet]
+      while {[llength [loads_of $net]] == 1 && [llength [$net getBTerms]] == 0} {
+        set driver [driver_of $net]
+        if {$driver eq "NULL" || ![is_buffer [$driver getInst]] || [regexp {^spare} [[$driver getInst] getName]]} {
+          break
+        }
+        set net [[[$driver getInst] findITerm A] getNet]
+      }
+      return $net
+    }
     cell {
       set inst [find_inst $name]
       if {$inst eq "NULL"} {
@@ -328,24 +344,43 @@ proc source_place {source} {
   return [net_place [base_net $source]]
 }
 
+# A gate is drawn to the gates and pins of the base that it joins, not to new flip-flops, so
+# that the logic of a change stays beside the nets it reads and only the wires between the
+# stages of a pipeline run long. The flip-flops then spread along the route between their ends.
 proc item_anchors {key} {
   set anchors {}
+  set staged {}
   foreach input [dict get $::items $key inputs] {
-    lappend anchors [source_place [lindex $input 1]]
+    set item [source_item [lindex $input 1]]
+    if {[lindex $item 0] eq "flop"} {
+      lappend staged [source_place [lindex $input 1]]
+    } else {
+      lappend anchors [source_place [lindex $input 1]]
+    }
   }
   dict for {other item} $::items {
     foreach input [dict get $item inputs] {
       if {[source_item [lindex $input 1]] eq $key && [dict exists $item place]} {
-        lappend anchors [dict get $item place]
+        if {[lindex $other 0] eq "flop"} {
+          lappend staged [dict get $item place]
+        } else {
+          lappend anchors [dict get $item place]
+        }
       }
     }
   }
+  # a new register's input is counted above, among the items' inputs
   foreach sink $::sinks {
-    if {[source_item [lindex $sink 3]] eq $key} {
+    if {[source_item [lindex $sink 3]] eq $key
+        && !([lindex $sink 0] eq "register" && [dict exists $::items "flop [lindex $sink 1]"])} {
       lappend anchors [sink_place $sink]
     }
   }
-  return [lsearch -all -inline -not -exact $anchors {}]
+  set anchors [lsearch -all -inline -not -exact $anchors {}]
+  if {[lindex $key 0] eq "flop" || [llength $anchors] == 0} {
+    set anchors [concat $anchors [lsearch -all -inline -not -exact $staged {}]]
+  }
+  return $anchors
 }
 
 proc mean {places} {
@@ -389,7 +424,7 @@ if {[dict size $items] > 0 && [llength $everything] == 0} {
 dict for {key item} $items {
   dict set items $key place [mean $everything]
 }
-for {set round 0} {$round < 20} {incr round} {
+for {set round 0} {$round < 200} {incr round} {
   dict for {key item} $items {
     set anchors [item_anchors $key]
     if {[llength $anchors] > 0} {
@@ -602,6 +637,9 @@ proc source_net {source place tie} {
   if {[lindex $source 0] eq "constant"} {
     return [expr {$tie ne "NULL" ? $tie : [nearest_tie $place]}]
   }
+  if {[lindex $source 0] eq "before"} {
+    return [base_net $source]
+  }
   set best NULL
   set best_distance 1e18
   foreach net [copies_of [base_net $source]] {
@@ -783,8 +821,7 @@ foreach name [dict keys $touched] {
 }
 reroute metal.routed
 
-# Repair hold with free spare buffers alone, spliced in front of each endpoint that misses:
-# the change's own endpoints by the flow's hold margin, every other one below zero.
+# register pins that the rerouted nets reach
 proc change_endpoints {} {
   set pins [dict create]
   foreach net_name [dict keys $::rerouted] {
@@ -801,6 +838,152 @@ proc change_endpoints {} {
   return $pins
 }
 
+# nets that a spare of the change drives
+proc changed_nets {} {
+  set nets {}
+  foreach name [dict keys $::rerouted] {
+    set net [$::block findNet $name]
+    if {$net eq "NULL" || [regexp {^spare\d+_tie_lo$} $name]} {
+      continue
+    }
+    set driver [driver_of $net]
+    if {$driver ne "NULL" && [regexp {^spare} [[$driver getInst] getName]]} {
+      lappend nets $net
+    }
+  }
+  return $nets
+}
+
+# distance from a net's driver to its farthest load
+proc net_span {net} {
+  set driver [driver_of $net]
+  set span 0
+  foreach iterm [loads_of $net] {
+    set span [expr {max($span, [distance_um [centre [$driver getInst]] [centre [$iterm getInst]]])}]
+  }
+  return $span
+}
+
+proc worst_load_slew {net} {
+  set worst 0
+  foreach iterm [loads_of $net] {
+    set worst [expr {max($worst, [get_property [sta::db_to_sta_pin $iterm] slew_max])}]
+  }
+  return $worst
+}
+
+# Put the nearest free spare buffer to a place in front of the loads of a net that lie farther
+# from its driver than the buffer, and return the buffer.
+proc splice_buffer {net place} {
+  lassign [nearest_free BUFx4_ASAP7_75t_R $place] spare distance
+  if {$spare eq "NULL" || $distance > $::radius} {
+    lassign [nearest_free BUFx2_ASAP7_75t_R $place] spare distance
+  }
+  if {$spare eq "NULL" || $distance > $::radius} {
+    return NULL
+  }
+  take_free [[$spare getMaster] getName] $spare
+  set driver [centre [[driver_of $net] getInst]]
+  set reach [distance_um $driver [centre $spare]]
+  set output [odb::dbNet_create $::block "[$spare getName]_Y"]
+  $spare setDoNotTouch 0
+  [$spare findITerm Y] connect $output
+  $spare setDoNotTouch 1
+  dict set ::touched [$output getName] 1
+  foreach iterm [loads_of $net] {
+    if {[distance_um $driver [centre [$iterm getInst]]] > $reach} {
+      rewire $iterm $output
+    }
+  }
+  rewire [$spare findITerm A] $net
+  return $spare
+}
+
+# Repair setup and slew of the change with free spare buffers. A changed net whose loads see
+# more slew than the target, or that carries the longest wire of a path of the change below
+# the setup margin, gets a buffer in front of its distant loads: beside its driver, or halfway
+# to its farthest load when a repair buffer drives it already. The touched nets are routed
+# again after each round.
+set setup_margin $::env(METAL_SETUP_MARGIN)
+set max_slew $::env(METAL_MAX_SLEW)
+set repair_buffers {}
+puts $changes "\nsetup and slew buffers"
+for {set round 1} {$round <= $::env(METAL_REPAIR_ROUNDS)} {incr round} {
+  set wanted [dict create]
+  foreach net [changed_nets] {
+    set slew [worst_load_slew $net]
+    if {$slew > $max_slew} {
+      dict set wanted [$net getName] [format "slew %.1f ps" $slew]
+    }
+  }
+  dict for {pin iterm} [change_endpoints] {
+    set paths [find_timing_paths -to [sta::db_to_sta_pin $iterm] -path_delay max]
+    if {[llength $paths] == 0} {
+      continue
+    }
+    set slack [get_property [lindex $paths 0] slack]
+    if {$slack >= $setup_margin} {
+      continue
+    }
+    set longest ""
+    set longest_span 0
+    foreach point [get_property [lindex $paths 0] points] {
+      set object [sta::sta_to_db_pin [get_property $point pin]]
+      if {$object eq "NULL" || ![$object isOutputSignal] || [$object getNet] eq "NULL"} {
+        continue
+      }
+      set net [$object getNet]
+      if {[lsearch -exact [changed_nets] $net] >= 0 && [net_span $net] > max($longest_span, $::env(METAL_BUFFER_SPAN))} {
+        set longest $net
+        set longest_span [net_span $net]
+      }
+    }
+    if {$longest eq ""} {
+      stage_log [format "no changed net over %s um on the path to %s, whose setup slack is %.1f ps" $::env(METAL_BUFFER_SPAN) $pin $slack]
+      continue
+    }
+    if {![dict exists $wanted [$longest getName]]} {
+      dict set wanted [$longest getName] [format "setup %.1f ps at %s" $slack $pin]
+    }
+  }
+  if {[dict size $wanted] == 0} {
+    break
+  }
+  set ::touched [dict create]
+  global_route -start_incremental
+  dict for {name reason} $wanted {
+    set net [$block findNet $name]
+    set span [net_span $net]
+    set driver [[driver_of $net] getInst]
+    set place [centre $driver]
+    if {[lsearch -exact $repair_buffers [$driver getName]] >= 0} {
+      set far $place
+      foreach iterm [loads_of $net] {
+        if {[distance_um $place [centre [$iterm getInst]]] > [distance_um $place $far]} {
+          set far [centre [$iterm getInst]]
+        }
+      }
+      set place [mean [list $place $far]]
+    }
+    set spare [splice_buffer $net $place]
+    if {$spare eq "NULL"} {
+      error [format "no free spare buffer within %s um of the driver of %s (%s)" $radius $name $reason]
+    }
+    lappend repair_buffers [$spare getName]
+    puts $changes [format "%s %s %s %s, %.1f um span" [$spare getName] [[$spare getMaster] getName] $name $reason $span]
+    stage_log [format "%s on %s: %s" [$spare getName] $name $reason]
+  }
+  foreach name [dict keys $touched] {
+    dict set rerouted $name 1
+  }
+  reroute metal.repair$round
+}
+if {[dict size $wanted] > 0} {
+  stage_log "setup and slew repair left [dict size $wanted] nets after $::env(METAL_REPAIR_ROUNDS) rounds"
+}
+
+# Repair hold with free spare buffers alone, spliced in front of each endpoint that misses:
+# the change's own endpoints by the flow's hold margin, every other one below zero.
 set hold_margin $::env(HOLD_MARGIN)
 set setup_keep $::env(METAL_SETUP_KEEP)
 puts $changes "\nhold buffers"
@@ -899,7 +1082,7 @@ dict for {pin iterm} [change_endpoints] {
   }
 }
 close $report
-stage_log "metal-only change: [llength $used] spares used, $hold_buffers hold buffers, [llength $dead] dead gates tied, [dict size $rerouted] nets rerouted"
+stage_log "metal-only change: [llength $used] spares used, [llength $repair_buffers] setup and slew buffers, $hold_buffers hold buffers, [llength $dead] dead gates tied, [dict size $rerouted] nets rerouted"
 
 # A change may not leave a corner with negative slack that the base did not have.
 foreach {corner setup hold} $before {corner_after setup_after hold_after} $after {
