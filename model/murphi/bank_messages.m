@@ -19,7 +19,9 @@ const
   -- entry, 3 probes match only hits, 4 fills of cancelled reads survive a
   -- core reset, 5 a group closes to updates at its last release although
   -- its SRAM write waits, 6 updates skip groups whose fill has arrived,
-  -- 7 a fill for an updated group is dropped.
+  -- 7 a fill for an updated group is dropped, 8 updates are taken during
+  -- the drain (release 2.1), 9 the drain loses an update taken before the
+  -- hold and still counts it applied.
   FAULT : 0;
 
 type
@@ -77,6 +79,10 @@ type
   end;
 
   Phase : enum { Running, Draining };
+
+  -- Work is the most steps that the bank and its environment can still
+  -- take before the bank is idle, with the ports closed and no new update.
+  Work : 0..6 * SLOTS + 4 * GROUPS + 2 * READS + FILLS + 1 + ERRORS + STRAYS;
 
 var
   requests : array [Slot] of Request;
@@ -147,6 +153,49 @@ end;
 function open_group(p : Page) : boolean;
 begin
   return exists g : Group do groups[g].open & groups[g].page = p endexists;
+end;
+
+-- the dispatch's idle: no request, group or update left in the bank
+function bank_idle() : boolean;
+begin
+  return live_count() = 0
+         & !(exists g : Group do groups[g].open endexists)
+         & !update.valid;
+end;
+
+-- A request still to be looked up can lead a group, so it counts its
+-- lookup, the group's read, table read, fill and write, and its release.
+function drain_work() : Work;
+var n : Work;
+begin
+  n := 0;
+  for s : Slot do
+    if requests[s].state = Waiting then n := n + 6; end;
+    if requests[s].state = Parked then n := n + 1; end;
+  end;
+  for g : Group do
+    if groups[g].open & !groups[g].read_sent then n := n + 3; end;
+    if groups[g].open & (!groups[g].filled | groups[g].write_pending) then n := n + 1; end;
+  end;
+  for r : ReadIndex do
+    if reads[r].valid then n := n + 2; end;
+  end;
+  for f : FillIndex do
+    if fills[f].valid then n := n + 1; end;
+  end;
+  if update.valid then n := n + 1; end;
+  n := n + (ERRORS - errors_done) + (STRAYS - strays_done);
+  return n;
+end;
+
+-- Check that a step taken during the drain lowers the work left. The drain
+-- then ends within the work that was left at the command, however many
+-- updates the update source offers.
+procedure drain_step(before : Work);
+begin
+  if phase = Draining then
+    assert drain_work() < before "drain outlasts its bound";
+  end;
 end;
 
 procedure clear_request(s : Slot);
@@ -232,7 +281,9 @@ ruleset q : Port; p : Page do
   ==>
   var n : 0..SLOTS;
   var done : boolean;
+  var work : Work;
   begin
+    work := drain_work();
     n := live_count();
     done := false;
     for s : Slot do
@@ -244,6 +295,7 @@ ruleset q : Port; p : Page do
         done := true;
       end;
     end;
+    drain_step(work);
   end;
 end;
 
@@ -260,7 +312,9 @@ ruleset s : Slot do
   ==>
   var p : Page;
   var done : boolean;
+  var work : Work;
   begin
+    work := drain_work();
     p := requests[s].page;
     assert !(exists t : Slot do
                requests[t].state = Waiting & requests[t].page = p
@@ -300,6 +354,7 @@ ruleset s : Slot do
       end;
     end;
     assert done "no free group";
+    drain_step(work);
   end;
 end;
 
@@ -310,7 +365,9 @@ ruleset g : Group do
     & (exists r : ReadIndex do !reads[r].valid endexists)
   ==>
   var done : boolean;
+  var work : Work;
   begin
+    work := drain_work();
     done := false;
     for r : ReadIndex do
       if !done & !reads[r].valid then
@@ -320,6 +377,7 @@ ruleset g : Group do
       end;
     end;
     groups[g].read_sent := true;
+    drain_step(work);
   end;
 end;
 
@@ -328,12 +386,15 @@ ruleset r : ReadIndex; f : FillIndex do
   rule "table read"
     reads[r].valid & !fills[f].valid
   ==>
+  var work : Work;
   begin
+    work := drain_work();
     fills[f].valid := true;
     fills[f].page := reads[r].page;
     fills[f].version := table[reads[r].page];
     undefine reads[r];
     reads[r].valid := false;
+    drain_step(work);
   end;
 end;
 
@@ -356,7 +417,9 @@ ruleset f : FillIndex do
   rule "fill"
     fills[f].valid
   ==>
+  var work : Work;
   begin
+    work := drain_work();
     assert FAULT = 4
       | exists g : Group do
           groups[g].open & groups[g].page = fills[f].page & !groups[g].filled
@@ -364,6 +427,7 @@ ruleset f : FillIndex do
     take_fill(fills[f].page, fills[f].version);
     undefine fills[f];
     fills[f].valid := false;
+    drain_step(work);
   end;
 end;
 
@@ -374,9 +438,12 @@ ruleset p : Page; v : Version do
     strays_done < STRAYS & v <= table[p]
     & !(exists g : Group do groups[g].open & groups[g].page = p & !groups[g].filled endexists)
   ==>
+  var work : Work;
   begin
+    work := drain_work();
     strays_done := strays_done + 1;
     take_fill(p, v);
+    drain_step(work);
   end;
 end;
 
@@ -388,7 +455,9 @@ ruleset g : Group; w : Way do
        | (!cached(groups[g].page)
           & (spare_line(w) | !(exists x : Way do spare_line(x) endexists))))
   ==>
+  var work : Work;
   begin
+    work := drain_work();
     lines[w].valid := true;
     lines[w].page := groups[g].page;
     lines[w].version := groups[g].entry;
@@ -396,20 +465,26 @@ ruleset g : Group; w : Way do
     lines[w].entry_error := false;
     groups[g].write_pending := false;
     if groups[g].count = 0 then close_group(g); end;
+    drain_step(work);
   end;
 end;
 
--- write the table, then send the update
+-- Write the table, then send the update. The update port takes none while
+-- invalidate-all drains, and updates taken before the hold still arrive.
 ruleset p : Page do
   rule "send update"
     updates_sent < UPDATES & !update.valid
+    & (phase = Running | FAULT = 8)
   ==>
+  var work : Work;
   begin
+    work := drain_work();
     table[p] := table[p] + 1;
     update.valid := true;
     update.page := p;
     update.version := table[p];
     updates_sent := updates_sent + 1;
+    drain_step(work);
   end;
 end;
 
@@ -417,10 +492,14 @@ rule "apply update"
   update.valid
 ==>
 var p : Page;
+var lost : boolean;
+var work : Work;
 begin
+  work := drain_work();
   p := update.page;
+  lost := FAULT = 9 & phase = Draining;
   for g : Group do
-    if groups[g].open & groups[g].page = p
+    if !lost & groups[g].open & groups[g].page = p
        & !(FAULT = 5 & groups[g].count = 0)
        & !(FAULT = 6 & groups[g].filled) then
       groups[g].entry := update.version;
@@ -428,7 +507,7 @@ begin
     end;
   end;
   for w : Way do
-    if holds_page(w, p) then
+    if !lost & holds_page(w, p) then
       lines[w].version := update.version;
       lines[w].entry_error := false;
     end;
@@ -437,6 +516,7 @@ begin
   applied[p] := update.version;
   undefine update;
   update.valid := false;
+  drain_step(work);
 end;
 
 -- release the oldest request of a filled group
@@ -445,7 +525,9 @@ ruleset g : Group do
     groups[g].open & groups[g].filled & groups[g].count > 0
   ==>
   var s : Slot;
+  var work : Work;
   begin
+    work := drain_work();
     s := groups[g].members[0];
     assert !(exists t : Slot do
                requests[t].state != Free & t != s & requests[t].page = requests[s].page
@@ -460,6 +542,7 @@ ruleset g : Group do
     groups[g].count := groups[g].count - 1;
     undefine groups[g].members[groups[g].count];
     if groups[g].count = 0 & !groups[g].write_pending then close_group(g); end;
+    drain_step(work);
   end;
 end;
 
@@ -501,9 +584,7 @@ begin
 end;
 
 rule "sweep"
-  phase = Draining
-  & live_count() = 0
-  & !(exists g : Group do groups[g].open endexists)
+  phase = Draining & bank_idle()
 ==>
 begin
   for w : Way do clear_line(w); end;
@@ -514,13 +595,16 @@ ruleset w : Way; tag : boolean do
   rule "parity error"
     errors_done < ERRORS & lines[w].valid
   ==>
+  var work : Work;
   begin
+    work := drain_work();
     errors_done := errors_done + 1;
     if tag then
       lines[w].tag_error := true;
     else
       lines[w].entry_error := true;
     end;
+    drain_step(work);
   end;
 end;
 

@@ -1,7 +1,8 @@
 # Protocol models
 
 MODEL_DIR := model/murphi
-MODEL_RUN := MODEL_BUILD=$(BUILD)/model MODEL_THREADS=$(THREADS) bash $(MODEL_DIR)/check.sh
+MODEL_OUT ?= $(BUILD)/model
+MODEL_RUN := MODEL_BUILD=$(MODEL_OUT) MODEL_THREADS=$(THREADS) bash $(MODEL_DIR)/check.sh
 MODEL_MESSAGES := $(MODEL_DIR)/bank_messages.m
 MODEL_PIPELINE := $(MODEL_DIR)/bank_pipeline.m
 
@@ -21,6 +22,8 @@ model:
 	$(MODEL_RUN) $(MODEL_MESSAGES) messages_fault5 "older than an applied update" FAULT=5 || failed=1; \
 	$(MODEL_RUN) $(MODEL_MESSAGES) messages_fault6 "older than an applied update" FAULT=6 || failed=1; \
 	$(MODEL_RUN) $(MODEL_MESSAGES) messages_fault7 "deadlock" FAULT=7 || failed=1; \
+	$(MODEL_RUN) $(MODEL_MESSAGES) messages_fault8 "drain outlasts its bound" FAULT=8 || failed=1; \
+	$(MODEL_RUN) $(MODEL_MESSAGES) messages_fault9 "older than an applied update" FAULT=9 || failed=1; \
 	$(MODEL_RUN) $(MODEL_PIPELINE) pipeline_fault1 "two groups for one page" FAULT=1 || failed=1; \
 	$(MODEL_RUN) $(MODEL_PIPELINE) pipeline_fault2 "older than an applied update" FAULT=2 || failed=1; \
 	$(MODEL_RUN) $(MODEL_PIPELINE) pipeline_fault3 "older than an applied update" FAULT=3 || failed=1; \
