@@ -448,9 +448,9 @@ own guide (Protocol models, in the model directory) gives every check, mutation 
      - Size
      - Result
    * - Messages (``bank_messages.m``)
-     - One message at a time: requests on two ports with the same-page hold, lookup, park and merge, table reads answered in any order, fills, a stray fill, an update, releases, a core reset, an invalidate-all and a parity error
+     - One message at a time: requests on two ports with the same-page hold, lookup, park and merge, table reads answered in any order, fills, a stray fill, an update, releases, a core reset, an invalidate-all with the update hold of release 2.2, and a parity error
      - 2 pages, 2 ways, 2 parked entries and 2 skid entries, 2 groups, 2 reads, 2 fills, 1 update
-     - pass, 2,269,419 states, about 2 minutes
+     - pass, 2,200,527 states, about 2 minutes
    * - Pipeline (``bank_pipeline.m``)
      - One clock edge per step from E3 to E6, with only the stalls and bypasses of "Bank rules": SRAM arbiter, page match, allocation bypass, group entry registers, fill and update service, release, ``upd_done`` timing and ``hold``
      - 2 pages, 2 ways, 3 parked entries, 2 groups, 2 reads, 2 updates
@@ -467,6 +467,15 @@ never go back in version. In the pipeline that last check does not hold and is n
 an update's ``upd_done``, a release can read the updated entry register one edge before a hit
 that read the SRAM ahead of the update's write leaves with the older entry, which the plan
 allows because both leave before the update counts as applied.
+
+From release 2.2 the message model sends no update from the invalidate-all command until the
+sweep, and an update taken before the command still reaches the bank and is applied. The sweep
+waits for the bank's ``idle``. The model checks that the drain ends within the work that was left
+at the command, whatever the update source offers: every step taken during the drain must lower a
+count of the steps left with the ports closed and no new update. Its mutation 8 takes updates
+during the drain, as release 2.1 did, and must fail with "drain outlasts its bound". Mutation 9
+loses an update taken before the hold and still counts it applied, and must fail with "older than
+an applied update".
 
 The models found three rules that the first draft of this plan lacked, and each counterexample
 is now a testbench case:
@@ -488,12 +497,14 @@ is now a testbench case:
      - ``+test=reset_core``, fills of reads left open across the reset
 
 The models leave out the other banks and sets, the way mask and its sweep, traffic that never
-stops (so release starvation under a hit stream and invalidate-all under continuous updates are
-not shown), the response slots, credits and release turns, and the update port's sequence
-numbers, its limit of 15 and its drain rule. The message model has two parked entries because it
-ran past five minutes with three. The pipeline model has no core reset, parity error or stray
-fill, which the message model covers. The drain rule of "Applied updates" is checked by the
-update port's unit bench, with the answer flow delayed by 0 to 3 cycles, and by
+stops (so release starvation under a hit stream and invalidate-all under a running stream of
+updates are not shown), the response slots, credits and release turns, and the update port's
+sequence numbers, its limit of 15 and its barrier of applied updates. The message model checks the
+drain with one update, because it ran past five minutes with two, and the pipeline model keeps the
+drain of release 2.1, with updates arriving during it and no bound. The message model has two
+parked entries because it ran past five minutes with three. The pipeline model has no core reset,
+parity error or stray fill, which the message model covers. The barrier of "Applied updates" is
+checked by the update port's unit bench, with the answer flow delayed by 0 to 3 cycles, and by
 ``+test=update_burst``.
 
 Resets
@@ -790,8 +801,8 @@ measures coverage and kills mutants with them.
      - both ports offered a request every cycle at a 90% hit rate and a 450-cycle table (``FIGURE lookups_per_kcycle``), and the activity for power
    * - ``mixed``
      - random traffic, back-pressure, updates and commands
-   * - the update stream run (release 2.2)
-     - updates to the eight banks in turn at the port's full rate with invalidate-all issued into them, the hold's edges and bound, and resets, a ``WAY_MASK`` write and a second invalidate-all while the hold stands
+   * - ``update_stream`` (release 2.2)
+     - the ``invalidate_all`` case, then updates to the eight banks in turn at the port's full rate with invalidate-all issued into them, the hold's edges and bound, and resets, a ``WAY_MASK`` write and a second invalidate-all while the hold stands. The runs of release 2.2 list it in place of ``invalidate_all``, which it contains.
 
 The project's own checks cover what the sign-off command does not.
 
@@ -818,7 +829,7 @@ The project's own checks cover what the sign-off command does not.
      - Runs flat timing in ``shift`` at SS with the kit's sequential libraries, which must fail on the untimed endpoints
    * - Clock gates in ``shift``
      - ``make check-icg-shift``, ``make check-icg-shift-bad``
-     - Times five registers, two of them behind one clock gate, in ``shift``. It must pass with the copies of the libraries and fail with the kit's.
+     - Times five registers, two of them behind one clock gate, in ``shift``, and a read mux beside a tie cell that switches off one of its inputs. It must pass with the copies of the libraries and fail with the kit's. A copy with a register behind an open input must fail too (from release 2.2).
    * - Targets
      - ``make check-targets``
      - The floorplan and scan targets on the finished levels, utilization, the SLVT share of each level and of the whole die, the bank budgets in all eight placed contexts, and the reset pins' bounds against one period of each pin's clock at the release's periods. No constraint limits the clock-path slew, and the check fails if one does, because the project has no measurement of it.
@@ -1731,34 +1742,59 @@ edits:
 * Splice. One spare gate goes in front of an existing pin and takes the pin's existing net and
   the new term. For the hold it is an ``AO21x1`` whose ``B`` input is tied low, fed by the last
   stage's inverted output, so that the pin sees ``D`` and not hold. The existing cone stays in
-  place.
+  place. The gate takes the net from ahead of any buffer that serves the pin alone, so that its
+  delay takes that buffer's place. At ``u_update_port/ready_q`` this is a hold buffer of the base,
+  which is then left without a load and tied like any other dead gate.
 * Pipeline along a route. New registers of a change that form a pipeline are placed along the
   straight route between their source and their load, each on the nearest free spare flip-flop of
   its clock within the stage's reach, and each stage then drives the next.
-* Setup and slew repair. After the reroute, a changed net that misses setup, or its slew or
-  capacitance limit, gets a free spare ``BUFx4`` or ``BUFx2`` spliced in near its driver, or near
-  the middle of the remaining wire when its driver is already a spare buffer. The touched nets are
-  then routed again, for a few rounds.
+* Setup and slew repair. After the reroute, a changed net whose loads see more than 120 ps of
+  slew gets free spare ``BUFx4`` or ``BUFx2`` cells in front of its distant loads, beside its
+  driver and along a long wire, or one halfway to its farthest load when a repair buffer drives
+  it already. A path of the change with less than 20 ps of setup slack gets them on its changed
+  net whose farthest load lies farthest from the driver, if that load is more than 30 um away.
+  The touched nets are then routed again, for up to four rounds.
 
-Each edit is qualified on a case of its own in ``tests/cases/`` that keeps the function at every
-port, as the 2.1 edits were.
+The edits are qualified on cases in ``tests/cases/`` that keep the function at every port, as the
+2.1 edits were. Each decodes the dispatch's unused state encoding, which is 0 at every edge after
+the first reset edge, so that the change is real in the layout and invisible at the ports.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Case
+     - What it must show
+   * - ``make metal-qualify-route``
+     - ``metal_route.patch``
+     - The decode carried up the spine through four spare flip-flops into a splice at ``u_update_port/ready_q``, reached by its layout name, with slew repair on the wires between the stages, and the top's metal sign-off over the base bank
+   * - ``make metal-qualify-route-setup``
+     - ``metal_route_direct.patch``
+     - The same kind of term spliced in one cycle at ``u_row2/bank_rst``, about 345 um up the spine, with the slew target lifted, so that setup repair alone must buffer the wire
+   * - ``make metal-bad-kept``
+     - ``metal_bad_kept.patch``
+     - A new register inside the update port, which must stop the stage with its name before it changes anything
 
 Sign-off of release 2.2
 ^^^^^^^^^^^^^^^^^^^^^^^
 
-``make signoff`` in a clean checkout rebuilds both 2.1 levels, applies the change and signs off
-each level:
+``make signoff`` in a clean checkout builds the bank and signs it off as in release 2.1, since the
+bank does not change. It then builds the 2.1 top, makes the change on it (``make r22-layout``) and
+signs off the 2.2 top in a configuration of its own, ``signoff/rmc_top-2.2.toml``. That
+configuration holds the locked limits and the goals of 0.8 ns for ``clk`` and 1.6 ns for
+``reg_clk``, and it keeps ``base_layers``, ``ports``, ``pins``, ``pin_order`` and ``outline``
+frozen against the 2.1 top. The top's change is timed and merged over the base bank's views and
+read with the base bank's sign-off report, not over the views of the bank's qualification change.
 
-* ``rmc_bank`` as in release 2.1, since the bank does not change.
-* ``rmc_top`` in a sign-off configuration of its own, with the locked limits, the goals of
-  0.8 ns for ``clk`` and 1.6 ns for ``reg_clk``, and ``base_layers``, ``ports``, ``pins``,
-  ``pin_order`` and ``outline`` frozen against the 2.1 top. The top's change is timed over the
-  base bank's views, not over those of the bank's qualification change.
-
-On the 2.2 views the bank budgets are checked in all eight placed contexts, and flat timing runs
-across both levels in both modes with every endpoint timed. The merged GDS of the 2.2 top is
-compared with that of the 2.1 top layer by layer, and the list of layers that differ must name
-metal and via layers only. The release notes give that list.
+The project's own checks then run on the 2.2 layouts: scan shift, the four-state check of the 2.2
+sources and netlist, flat timing across both levels in both modes with every endpoint timed, the
+spare cover, the targets with the bank budgets in all eight placed contexts, the mutant proofs and
+the reset edge bench on the patched copy, with the bad cases of the scan, four-state and flat
+timing checks. ``make r22-masks`` compares
+the merged GDS of the 2.2 top with that of the 2.1 top layer by layer. The list of layers that
+differ must name metal and via layers only, and the release notes give it. ``make mask-list-bad``
+runs the comparison on a layout from a copy of the stage that moves one cell, in which it must
+fail and name a base layer.
 
 Verification of release 2.2
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^
@@ -1768,18 +1804,18 @@ Verification of release 2.2
 
    * - Run
      - What it must show
-   * - The update stream run of the testbench, ``make r22-bench`` and ``make r22-bench-verilator``
-     - Every run of the 2.2 testbench passes on the 2.2 sources. The new run offers updates to the eight banks in turn at the port's full rate with invalidate-all issued into them, and checks the bound, the fall and the rise of ``upd_ready`` at their edges, that every accepted update is applied, a ``WAY_MASK`` write and a second invalidate-all during the drain, and each reset alone and both together at their minimum lengths while the hold stands.
+   * - ``+test=update_stream``, ``make r22-bench`` and ``make r22-bench-verilator``
+     - Every run of the 2.2 testbench passes on the 2.2 sources, in the simulator and in Verilator. The new run offers updates to the eight banks in turn at the port's full rate with invalidate-all issued into them, and checks the bound, the fall and the rise of ``upd_ready`` at their edges, that every accepted update is applied, a ``WAY_MASK`` write and a second invalidate-all during the drain, and each reset alone and both together at their minimum lengths while the hold stands.
    * - ``make r22-bench-on-21``
      - The new run fails on the 2.1 RTL, because the sweep does not start within the bound. Its log lines are kept in the run record.
    * - ``make r22-mutants``
      - The new run fails on a copy whose update port ignores the hold and on one whose hold lasts through the whole invalidate-all.
    * - ``make model``
      - The message model of the bank with the drain rule, and its mutations, each failing with its own error ("Protocol models")
-   * - The qualification cases of the new edits in ``tests/cases/``
-     - Each edit built on the base of its level, with the function kept at every port
+   * - ``make metal-qualify-route``, ``make metal-qualify-route-setup``, ``make metal-bad-kept``
+     - The new edits of the stage on their qualification cases ("New edits of the metal-only stage")
    * - ``make signoff``
-     - Both levels SIGNOFF PASS as above, with the 2.2 benches on the RTL and the netlists, the budgets and flat timing on the 2.2 views, and the list of differing layers
+     - Both levels SIGNOFF PASS as above, with the 2.2 testbench on the RTL and the netlists, the project's checks on the 2.2 layouts, the list of differing layers, and ``make r22-bench-on-21`` and ``make r22-mutants``
 
 Sizes and margins
 -----------------
