@@ -416,7 +416,7 @@ working cases through it.
      - ``rmc_update_port`` is kept through synthesis, and the metal-only stage took a point only on a register of the level's top module or on an output port, so the point ``u_update_port/ready_q`` stops it. Taking ``upd_ready`` as the point gives an empty cone. Gating the pin outside the unit would let ``accept = upd_valid & ready_q`` take an update that the master saw refused, and would load the core reset's path to ``upd_ready``. Even inside the unit the stage builds a point's whole cone from spares, for ``ready_q`` the bank hash of the held page and the pointer compare against 15, about a dozen XOR2 at the north end against one in each group within 30 um. The stage's XOR bad input already stops on that shortage.
      - serious
      - The stage reaches a register inside a kept unit by its layout name and splices one spare gate in front of its ``D`` pin (``D`` and not hold), which keeps the existing cone. New registers inside kept units still stop the stage.
-     - The qualification case of the splice in ``tests/cases/``, and the change of release 2.2 at the top in ``make signoff``
+     - ``make metal-qualify-route`` (a splice at ``u_update_port/ready_q`` reached by its layout name), ``make metal-bad-kept``, in which a new register inside the update port must stop the stage, and the change of release 2.2 at the top in ``make signoff``
    * - K2
      - ``make signoff`` builds both levels from ``rtl/``. With ``rtl/`` at release 2.2 it would make a new layout with new base layers, and nothing would rebuild the 2.1 base. The stage copies ``rtl/`` and applies its patch, which fails on sources that already hold it, and without a patch the stage has no points, leaves the function of release 2.1 in the layout and fails equivalence against the RTL of release 2.2. The qualification patches would no longer apply either.
      - serious
@@ -426,12 +426,12 @@ working cases through it.
      - Spare flip-flops have no reset. A hold flag left in a stage across a core reset would keep ``upd_ready`` low after the reset, and at power-up the stages start unknown.
      - minor
      - The flag has no more stages than the minimum length of ``rst_n`` clears. ``rst`` lasts at least five edges, one for the decode and one for each of four stages, so the flag is 0 at the first edge after the reset. This takes the whole of the minimum length ("Minimum lengths" in the plan).
-     - The core resets of the update stream run while the hold stands, at the minimum length, which hold ``upd_ready`` to the first-handshake rule (``make r22-bench``, and on the netlists in ``make signoff``)
+     - The core resets of ``+test=update_stream`` while the hold stands, at the minimum length, which hold ``upd_ready`` to the first-handshake rule (``make r22-bench``, and on the netlists in ``make signoff``), and the four-state check of the 2.2 sources and netlist in ``make signoff``. No run resets for less than the minimum length.
    * - K4
      - The flag crosses about 430 um from the hub to the north end. Driven in one cycle it would rest on spare buffers where the groups stand, and the first clock-tree trial kept only 6 ps on a 450 um spine crossing with six ``BUFx2`` at 889 ps, so one cycle is uncertain at 800 ps.
      - minor
      - The flag travels through four spare flip-flops as pipeline stages, and the interface gives the cycles that they add.
-     - The timing of the 2.2 top, the bank budgets in all eight contexts and flat timing on the 2.2 views in ``make signoff``, and the edges checked by the update stream run
+     - The timing of the 2.2 top, the bank budgets in all eight contexts and flat timing on the 2.2 views in ``make signoff``, and the edges checked by ``+test=update_stream``
    * - K5
      - The drain waits on the table side's answers, on ``tbl_req_ready`` and on the response ports taking releases. A chip that makes any of them wait on the update port deadlocks once the update port is held, and a response port held not ready holds the update port for as long.
      - minor
@@ -441,27 +441,27 @@ working cases through it.
      - A bench that checks only that the sweep starts within the bound passes a copy that holds ``upd_ready`` through the whole invalidate-all.
      - minor
      - The benches check the edges of the fall and the rise of ``upd_ready``.
-     - ``make r22-mutants``, whose copies that drop the hold and that keep it through the whole invalidate-all must each fail the update stream run
+     - ``make r22-mutants``, whose copies that drop the hold and that keep it through the whole invalidate-all must each fail ``+test=update_stream``
    * - K7
      - A master that holds ``axi_bready`` low takes the write response of the invalidate-all after ``upd_ready`` has fallen, so a fall counted from the write response cannot be checked.
      - minor
      - The interface counts the fall from the write handshake of the command.
-     - The update stream run, which counts the fall from the write handshake
+     - ``+test=update_stream``, which counts the fall from the write handshake
    * - K8
      - A ``WAY_MASK`` write during the drain makes the bank sweep the enabled way through its 256 sets before the invalidate sweep, which the bound did not count.
      - minor
      - The bound adds 300 cycles for a ``WAY_MASK`` write whose handshake comes during the drain.
-     - The ``WAY_MASK`` case of the update stream run, against the bound with the 300 cycles
+     - The ``WAY_MASK`` case of ``+test=update_stream``, against the bound with the 300 cycles
    * - K9
      - The protocol model of the bank's messages has no rule for updates during the drain.
      - minor
-     - The message model gains the rule that no update is sent during the drain, with mutations that must fail.
-     - ``make model``
+     - The message model gains the rule that no update is sent during the drain, and a check that every step of the drain lowers the work left at the command, so that the sweep starts within a bound whatever the update source offers.
+     - ``make model``, whose mutations 8 (updates taken during the drain, as in release 2.1) and 9 (an update taken before the hold lost) must fail with "drain outlasts its bound" and "older than an applied update"
    * - K10
      - The stage's top rules took the bank's views from the bank's qualification change, so the 2.2 top would be timed and merged over a bank that is not released.
      - minor
      - The top's change is timed and signed off over the base bank's views.
-     - The top's sign-off of release 2.2 in ``make signoff``
+     - The top's sign-off of release 2.2 in ``make signoff`` (``signoff/rmc_top-2.2.toml``), which reads the base bank's views and sign-off report
 
 The review found no fault in the following. Release 2.1 does starve the sweep: an update keeps its
 bank busy for about ten cycles, so eight banks reached in turn every 16 cycles cover every cycle,
@@ -493,9 +493,9 @@ Two weaknesses left open at the sign-off of release 2.1 are closed in release 2.
      - The metal-only stage repaired hold with spare buffers but had no setup repair. A first top change of its qualification, a copy of ``wr_held_q`` feeding ``cmd_req_q``, took a path from ``reg_clk`` to ``clk`` from +15.8 ps to -17.1 ps of setup, and the stage could only fail it.
      - minor
      - After the reroute, a changed net that misses setup, or its slew or capacitance limit, gets a free spare ``BUFx4`` or ``BUFx2`` spliced in, and the touched nets are routed again, for a few rounds (plan, "New edits of the metal-only stage").
-     - The qualification case of the repair in ``tests/cases/``, and the change of release 2.2 in ``make signoff``
+     - ``make metal-qualify-route-setup``, whose term in one cycle about 345 um up the spine setup repair alone must buffer, the slew repair of ``make metal-qualify-route``, and the change of release 2.2 in ``make signoff``
    * - L2
      - The count of untimed endpoints passes over an input whose every arc a constant switches off, as at the read path's gates beside the revision's tie-low cells. The small clock-gate test had no case of that kind, so a count that passed over an input left without a path for another reason would not have been seen to fail.
      - minor
-     - ``tests/icg_shift`` gains a case that must pass, an input disabled by a tie cell, and one that must fail, an input left without a path for another reason.
-     - ``make check-icg-shift`` and ``make check-icg-shift-bad``
+     - ``tests/icg_shift`` gains a case that must pass, a read mux whose input a tie cell switches off, and one that must fail, a register behind an open input.
+     - ``make check-icg-shift``, which must pass with ``read_mux/A2`` switched off by the tie and which reports that pin without the rule, and ``make check-icg-shift-bad``, which must report ``open_stage/D`` as an endpoint without a setup or hold check
