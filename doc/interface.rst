@@ -466,10 +466,10 @@ and of the limit of 15 hold as before.
 
 While the hold stands:
 
-* A core reset ends the invalidate-all and the hold. ``upd_ready`` is 0 through
-  the reset as always, and after ``rst_n`` rises the first update handshake completes at the
-  edges that "Clocks and resets" gives for every core reset, when ``rst_n`` was low for at least
-  its minimum length.
+* A core reset ends the invalidate-all and the hold. ``upd_ready`` is 0 through the reset as
+  always, and after ``rst_n`` rises the first update handshake completes at the edges that
+  "Clocks and resets" gives for every core reset, when ``rst_n`` was low for at least its
+  minimum length.
 * A register-domain reset alone leaves the drain, the hold and its release unchanged.
 * A second write of ``INVALIDATE`` is ignored, as at any time while ``STATUS.INVALIDATING`` is 1,
   and the hold and its release are unchanged.
