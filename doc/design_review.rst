@@ -463,9 +463,9 @@ working cases through it.
      - The top's change is timed and signed off over the base bank's views.
      - The top's sign-off of release 2.2 in ``make signoff`` (``signoff/rmc_top-2.2.toml``), which reads the base bank's views and sign-off report
 
-The review found no fault in the following. Release 2.1 does starve the sweep: an update keeps its
-bank busy for about ten cycles, so eight banks reached in turn every 16 cycles cover every cycle,
-and the hold removes the fault. The dispatch's wait after the skid buffers empty covers the arrival
+The review confirmed that release 2.1 starves the sweep, because an update keeps its bank busy for
+about ten cycles and eight banks reached in turn every 16 cycles cover every cycle, and that the
+hold removes the fault. It found no fault in the following. The dispatch's wait after the skid buffers empty covers the arrival
 of the last update accepted before the hold in the banks' ``idle``, and an update accepted after
 the sweep starts reaches its bank after the bank's sweep has begun. The order of updates, fills
 and answers, ``UPD_SEQ``, the barrier of applied updates and the limit of 15 unapplied updates are
@@ -492,10 +492,10 @@ Two weaknesses left open at the sign-off of release 2.1 are closed in release 2.
    * - L1
      - The metal-only stage repaired hold with spare buffers but had no setup repair. A first top change of its qualification, a copy of ``wr_held_q`` feeding ``cmd_req_q``, took a path from ``reg_clk`` to ``clk`` from +15.8 ps to -17.1 ps of setup, and the stage could only fail it.
      - minor
-     - After the reroute, a changed net that misses setup, or its slew or capacitance limit, gets a free spare ``BUFx4`` or ``BUFx2`` spliced in, and the touched nets are routed again, for a few rounds (plan, "New edits of the metal-only stage").
+     - After the reroute, a changed net that misses the stage's slew target, or carries the longest wire of a path of the change short of its setup margin, gets free spare ``BUFx4`` or ``BUFx2`` cells spliced in, and the touched nets are routed again, for a few rounds (plan, "New edits of the metal-only stage").
      - ``make metal-qualify-route-setup``, whose term in one cycle about 345 um up the spine setup repair alone must buffer, the slew repair of ``make metal-qualify-route``, and the change of release 2.2 in ``make signoff``
    * - L2
      - The count of untimed endpoints passes over an input whose every arc a constant switches off, as at the read path's gates beside the revision's tie-low cells. The small clock-gate test had no case of that kind, so a count that passed over an input left without a path for another reason would not have been seen to fail.
      - minor
      - ``tests/icg_shift`` gains a case that must pass, a read mux whose input a tie cell switches off, and one that must fail, a register behind an open input.
-     - ``make check-icg-shift``, which must pass with ``read_mux/A2`` switched off by the tie and which reports that pin without the rule, and ``make check-icg-shift-bad``, which must report ``open_stage/D`` as an endpoint without a setup or hold check
+     - ``make check-icg-shift``, which must pass with ``read_mux/A2`` switched off by the tie (a count without the rule for switched-off inputs reports that pin), and ``make check-icg-shift-bad``, which must report ``open_stage/D`` as an endpoint without a setup or hold check
