@@ -25,6 +25,10 @@ METAL_MAX_SLEW ?= 120
 METAL_SETUP_MARGIN ?= 20
 METAL_BUFFER_SPAN ?= 30
 
+# A repaired net gets a buffer beside its driver and one every this many um towards its
+# farthest load; about 25 fF of wire, which a spare BUFx4 drives in some 60 ps at SS.
+METAL_REPEATER_UM ?= 100
+
 # Synthesis of a change may use the spare set alone: the gates of a spare group, and the flop
 # that the scan swap turns into the group's SDFHx1. Its tie cells give constants, which the
 # stage takes from a group's tie net or a free inverter.
@@ -89,7 +93,8 @@ metal.$(2).ENV = $$($(1).ENV) $(CORNER_ENV) $$($(1).TREE_ENV) $$(call $(1).METAL
   FILL_CELLS='$(FILL_CELLS)' LEVEL_BUILD=$$(metal.$(2).DIR) METAL_BASE_ODB=$$(metal.$(2).BASE)/final.odb \
   METAL_CONE=$$(metal.$(2).DIR)/cone.tcl METAL_RADIUS=$(METAL_RADIUS) METAL_SETUP_KEEP=$(METAL_SETUP_KEEP) \
   METAL_HOLD_ROUNDS=$(METAL_HOLD_ROUNDS) METAL_REPAIR_ROUNDS=$(METAL_REPAIR_ROUNDS) METAL_SETUP_MARGIN=$(METAL_SETUP_MARGIN) \
-  METAL_MAX_SLEW=$$(or $$(metal.$(2).MAX_SLEW),$(METAL_MAX_SLEW)) METAL_BUFFER_SPAN=$(METAL_BUFFER_SPAN)
+  METAL_MAX_SLEW=$$(or $$(metal.$(2).MAX_SLEW),$(METAL_MAX_SLEW)) METAL_BUFFER_SPAN=$(METAL_BUFFER_SPAN) \
+  METAL_REPEATER_UM=$(METAL_REPEATER_UM)
 metal.$(2).stage = set -o pipefail && cd $(ROOT) && env $$(metal.$(2).ENV) $(PNR) -log $$(metal.$(2).DIR)/logs/stage.log \
   $$(metal.$(2).SCRIPT) | $(PROGRESS)
 $$(metal.$(2).DIR)/final.stamp: $$(metal.$(2).DIR)/cone.tcl $$(metal.$(2).SCRIPT) $$(call $(1).METAL_INPUTS,$$(metal.$(2).BANK)) FORCE
@@ -187,21 +192,24 @@ metal-timing: $(METAL_BUILD)/rmc_top/final.odb $(METAL_BANK_DIR)/abstract/rmc_ba
 
 # The splice, the pipeline along the spine and the repair, qualified on a change of the top over
 # the base bank whose new term is never 1, so that the benches and the bank's sign-off stand as
-# they are. The same change with one stage in place of four, and the slew target lifted, must be
-# mended by setup repair alone.
+# they are. The same term spliced in front of a register of the third row tap, across the spine
+# in one cycle and with the slew target lifted, must be mended by setup repair alone.
 metal.route.BANK_DIR := $(BUILD)/rmc_bank
 $(eval $(call metal_stage,rmc_top,route,,tests/cases/metal_route.patch,$(METAL_SCRIPT)))
 metal.route_setup.BANK_DIR := $(BUILD)/rmc_bank
 metal.route_setup.MAX_SLEW := 100000
-$(eval $(call metal_stage,rmc_top,route_setup,,tests/cases/metal_route_long.patch,$(METAL_SCRIPT)))
+$(eval $(call metal_stage,rmc_top,route_setup,,tests/cases/metal_route_direct.patch,$(METAL_SCRIPT)))
+
+# the sign-off command on a change of the top over the base bank, into a folder of its own
+metal_top_signoff = mkdir -p $(METAL_SIGNOFF) && \
+  python3 $(FLOW_DIR)/metal/same_settings.py signoff/rmc_top.toml signoff/rmc_top.metal.toml && \
+  signoff run signoff/rmc_top.metal.toml -j $(SIGNOFF_JOBS) -D folder=$(METAL_BUILD)/$(1) -D bank=$(BUILD)/rmc_bank \
+  -D bank_report=$(BUILD)/signoff/rmc_bank/report.json --out $(METAL_SIGNOFF)/$(1) 2>&1 | tee $(METAL_SIGNOFF)/$(1).log; \
+  grep -q '^SIGNOFF PASS' $(METAL_SIGNOFF)/$(1).log
 
 .PHONY: metal-qualify-route metal-qualify-route-setup
 metal-qualify-route: metal-route metal-route-cells
-	@mkdir -p $(METAL_SIGNOFF)
-	@python3 $(FLOW_DIR)/metal/same_settings.py signoff/rmc_top.toml signoff/rmc_top.metal.toml
-	@signoff run signoff/rmc_top.metal.toml -j $(SIGNOFF_JOBS) -D folder=$(METAL_BUILD)/route -D bank=$(BUILD)/rmc_bank \
-	  -D bank_report=$(BUILD)/signoff/rmc_bank/report.json --out $(METAL_SIGNOFF)/route 2>&1 | tee $(METAL_SIGNOFF)/route.log; \
-	grep -q '^SIGNOFF PASS' $(METAL_SIGNOFF)/route.log
+	@$(call metal_top_signoff,route)
 
 metal-qualify-route-setup: metal-route_setup metal-route_setup-cells
 	@grep -E '^spare.* setup -?[0-9.]+ ps at ' $(METAL_BUILD)/route_setup/reports/metal.changes.rpt \
@@ -210,6 +218,7 @@ metal-qualify-route-setup: metal-route_setup metal-route_setup-cells
 	  echo "case route_setup: a slew buffer was placed with the slew target lifted"; exit 1; fi
 	@cat $(METAL_BUILD)/route_setup/reports/metal.timing.rpt
 	@echo "case route_setup: setup repair alone buffered the change, which meets timing"
+	@$(call metal_top_signoff,route_setup)
 
 # A patch that needs a cell that no spare group nearby holds must stop the stage with its reason,
 # before anything is changed and before a database is written: a cell that the sources
@@ -234,6 +243,23 @@ endef
 metal-bad-master:
 	$(call metal_stop_case,bad_cell,needs AND3x1_ASAP7_75t_R and no spare group has a free one)
 	$(call metal_stop_case,bad_xor,needs XOR2x2_ASAP7_75t_R; the nearest free one)
+
+# A new register inside a kept unit must stop the stage at its cones, before anything is changed.
+metal.bad_kept.BANK_DIR := $(BUILD)/rmc_bank
+$(eval $(call metal_stage,rmc_top,bad_kept,,tests/cases/metal_bad_kept.patch,$(METAL_SCRIPT)))
+
+.PHONY: metal-bad-kept
+metal-bad-kept:
+	@echo "case bad_kept: expecting the stage to stop at its cones"
+	@rm -f $(METAL_BUILD)/bad_kept/cone.tcl $(METAL_BUILD)/bad_kept/final.odb
+	@if $(MAKE) --no-print-directory $(METAL_BUILD)/bad_kept/final.odb > $(METAL_BUILD)/bad_kept.log 2>&1; then \
+	  echo "case bad_kept: NOT CAUGHT, the stage ran to its end"; exit 1; \
+	fi
+	@if grep 'cone: new registers inside kept modules' $(METAL_BUILD)/bad_kept.log && [ ! -e $(METAL_BUILD)/bad_kept/final.odb ]; then \
+	  echo "case bad_kept: stopped as it should"; \
+	else \
+	  echo "case bad_kept: NOT CAUGHT (no line on the new register, or a database was written)"; exit 1; \
+	fi
 
 # A copy of the stage that moves one cell must fail the sign-off command's frozen check, and
 # the stage's own cell check too.

@@ -344,43 +344,47 @@ proc source_place {source} {
   return [net_place [base_net $source]]
 }
 
-# A gate is drawn to the gates and pins of the base that it joins, not to new flip-flops, so
-# that the logic of a change stays beside the nets it reads and only the wires between the
-# stages of a pipeline run long. The flip-flops then spread along the route between their ends.
+# A gate stands beside the nets it reads, so that the logic of a change takes no long wire from
+# the base, and a long wire runs from the change's own output, where the repair can buffer it.
+# A gate that reads nothing of the base, and a spliced gate, stand at what they drive. New
+# flip-flops spread along the route between their ends.
 proc item_anchors {key} {
-  set anchors {}
-  set staged {}
+  set inputs {}
   foreach input [dict get $::items $key inputs] {
-    set item [source_item [lindex $input 1]]
-    if {[lindex $item 0] eq "flop"} {
-      lappend staged [source_place [lindex $input 1]]
-    } else {
-      lappend anchors [source_place [lindex $input 1]]
+    if {[lindex $input 1 0] ne "constant"} {
+      lappend inputs [source_place [lindex $input 1]]
     }
   }
+  set loads {}
   dict for {other item} $::items {
     foreach input [dict get $item inputs] {
       if {[source_item [lindex $input 1]] eq $key && [dict exists $item place]} {
-        if {[lindex $other 0] eq "flop"} {
-          lappend staged [dict get $item place]
-        } else {
-          lappend anchors [dict get $item place]
-        }
+        lappend loads [dict get $item place]
       }
     }
   }
   # a new register's input is counted above, among the items' inputs
+  set base_loads {}
   foreach sink $::sinks {
     if {[source_item [lindex $sink 3]] eq $key
         && !([lindex $sink 0] eq "register" && [dict exists $::items "flop [lindex $sink 1]"])} {
-      lappend anchors [sink_place $sink]
+      lappend base_loads [sink_place $sink]
     }
   }
-  set anchors [lsearch -all -inline -not -exact $anchors {}]
-  if {[lindex $key 0] eq "flop" || [llength $anchors] == 0} {
-    set anchors [concat $anchors [lsearch -all -inline -not -exact $staged {}]]
+  set inputs [lsearch -all -inline -not -exact $inputs {}]
+  set loads [lsearch -all -inline -not -exact [concat $loads $base_loads] {}]
+  set base_loads [lsearch -all -inline -not -exact $base_loads {}]
+
+  if {[lindex $key 0] eq "flop"} {
+    return [concat $inputs $loads]
   }
-  return $anchors
+  if {[regexp {^gate splice\d+$} $key]} {
+    return $base_loads
+  }
+  if {[llength $inputs] > 0} {
+    return $inputs
+  }
+  return $loads
 }
 
 proc mean {places} {
@@ -955,23 +959,38 @@ for {set round 1} {$round <= $::env(METAL_REPAIR_ROUNDS)} {incr round} {
     set net [$block findNet $name]
     set span [net_span $net]
     set driver [[driver_of $net] getInst]
-    set place [centre $driver]
-    if {[lsearch -exact $repair_buffers [$driver getName]] >= 0} {
-      set far $place
-      foreach iterm [loads_of $net] {
-        if {[distance_um $place [centre [$iterm getInst]]] > [distance_um $place $far]} {
-          set far [centre [$iterm getInst]]
-        }
+    set from [centre $driver]
+    set far $from
+    foreach iterm [loads_of $net] {
+      if {[distance_um $from [centre [$iterm getInst]]] > [distance_um $from $far]} {
+        set far [centre [$iterm getInst]]
       }
-      set place [mean [list $place $far]]
     }
-    set spare [splice_buffer $net $place]
-    if {$spare eq "NULL"} {
-      error [format "no free spare buffer within %s um of the driver of %s (%s)" $radius $name $reason]
+
+    # A net that a repair buffer drives already gets one more halfway to its farthest load.
+    # Any other gets one beside its driver and one every repeater distance on the way there.
+    if {[lsearch -exact $repair_buffers [$driver getName]] >= 0} {
+      set places [list [mean [list $from $far]]]
+    } else {
+      set count [expr {max(1, int(ceil($span / $::env(METAL_REPEATER_UM))))}]
+      set places {}
+      for {set index 0} {$index < $count} {incr index} {
+        set share [expr {double($index) / $count}]
+        lappend places [list [expr {round([lindex $from 0] + $share * ([lindex $far 0] - [lindex $from 0]))}] \
+          [expr {round([lindex $from 1] + $share * ([lindex $far 1] - [lindex $from 1]))}]]
+      }
     }
-    lappend repair_buffers [$spare getName]
-    puts $changes [format "%s %s %s %s, %.1f um span" [$spare getName] [[$spare getMaster] getName] $name $reason $span]
-    stage_log [format "%s on %s: %s" [$spare getName] $name $reason]
+    set current $net
+    foreach place $places {
+      set spare [splice_buffer $current $place]
+      if {$spare eq "NULL"} {
+        error [format "no free spare buffer within %s um of a point on %s (%s)" $radius $name $reason]
+      }
+      lappend repair_buffers [$spare getName]
+      puts $changes [format "%s %s %s %s, %.1f um span" [$spare getName] [[$spare getMaster] getName] $name $reason $span]
+      stage_log [format "%s on %s: %s" [$spare getName] $name $reason]
+      set current [[$spare findITerm Y] getNet]
+    }
   }
   foreach name [dict keys $touched] {
     dict set rerouted $name 1
