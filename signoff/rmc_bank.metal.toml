@@ -7,7 +7,7 @@ design = "$folder/design.json"
 # its copy.
 [vars]
 folder = "build/metal/rmc_bank"
-base = "build/base21/rmc_bank"
+base = "build/rmc_bank"
 
 # the stage's synthesis of the patched sources, and the changed layout
 [files]

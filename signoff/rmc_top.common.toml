@@ -17,10 +17,10 @@ model = ["tb/rmc_fault_pkg.sv", "tb/fakeram_256x64.sv"]
 
 # Each port's first handshake after a reset pin rises, held to the edge that the interface
 # gives at several phases of the rise; make edges-bad shows it fails on a synchronizer that
-# releases one edge early or late.
+# releases one edge early or late. Each configuration names the tree that holds its benches.
 [[extra_bench]]
 top = "rmc_reset_edges_tb"
-files = ["tests/reset_edges/rmc_reset_edges_tb.sv"]
+files = ["$bench/tests/reset_edges/rmc_reset_edges_tb.sv"]
 plusargs = ["+test=core", "+test=reg"]
 
 [[mode]]

@@ -7,9 +7,10 @@ design = "$folder/design.json"
 # its copy.
 [vars]
 folder = "build/metal/rmc_top"
-base = "build/base21/rmc_top"
+base = "build/rmc_top"
 bank = "build/metal/rmc_bank"
 bank_report = "build/metal/signoff/rmc_bank/report.json"
+bench = "."
 
 # the stage's synthesis of the patched sources, and the changed layout
 [files]

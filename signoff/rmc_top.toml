@@ -2,6 +2,9 @@
 include = ["signoff/rmc_top.limits.toml", "signoff/rmc_top.common.toml"]
 design = "designs/rmc_top.json"
 
+[vars]
+bench = "."
+
 [files]
 synth = "build/rmc_top/synth.v"
 def = "build/rmc_top/final.def"
