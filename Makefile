@@ -32,6 +32,7 @@ help:
 # sign-off and own checks
 -include scripts/signoff.mk
 -include scripts/spares.mk
+-include scripts/masks.mk
 
 # metal-only change stage
 -include flow/metal/metal.mk

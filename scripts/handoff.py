@@ -158,10 +158,14 @@ def check_build(build, folders, stages, findings):
     return stamped
 
 
+# the folder under BUILD/signoff of each level's sign-off run
+SIGNOFF_NAMES = {level: level for level in LEVELS}
+
+
 def judged_together(build, folders, level):
     # A stage that is run again can write the same DEF. Its GDS, merged from that DEF and the
     # bank's GDS, still holds where the level's sign-off run read exactly these files together.
-    path = build / "signoff" / level / "report.json"
+    path = build / "signoff" / SIGNOFF_NAMES[level] / "report.json"
     if not path.is_file():
         return False
     inputs = json.loads(path.read_text()).get("inputs", {})
@@ -434,7 +438,7 @@ def check_signoff(build, stamped, findings):
     """Each level's last sign-off run: its verdict, and whether it read the files of this build"""
     runs = {}
     for level in LEVELS:
-        path = build / "signoff" / level / "report.json"
+        path = build / "signoff" / SIGNOFF_NAMES[level] / "report.json"
         if not path.is_file():
             findings.fail("signoff-current", f"{path} is missing, so no sign-off run of {level} is known")
             continue
@@ -568,6 +572,7 @@ def main():
     parser.add_argument("--top-stages", nargs="+", default=list(STAGES),
                         help="the stages that the top's folder records; an ECO's has synth and final")
     parser.add_argument("--top-sdc-dir", type=Path, default=Path("constraints"), help="folder of the top's SDCs")
+    parser.add_argument("--top-signoff", default="rmc_top", help="name of the top's sign-off run under BUILD/signoff")
     parser.add_argument("--out", required=True, type=Path)
     parser.add_argument("--work", type=Path, help="folder of the SDC sessions; default OUT.work")
     parser.add_argument("--port-libs", required=True, help="Liberty files that the RTL instantiates")
@@ -580,6 +585,7 @@ def main():
     parser.add_argument("--open", default="", help="checks that stand as open items")
     args = parser.parse_args()
     folders = {"rmc_bank": args.build / "rmc_bank", "rmc_top": args.top_build or args.build / "rmc_top"}
+    SIGNOFF_NAMES["rmc_top"] = args.top_signoff
     sdc_folders = {"rmc_bank": Path("constraints"), "rmc_top": args.top_sdc_dir}
     cell_libs = {corner: files.split() for corner, files in args.cell_libs}
     if sorted(cell_libs) != sorted(CORNERS):

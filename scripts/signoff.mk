@@ -16,6 +16,7 @@ HANDOFF ?= $(HANDOFF_BUILD)/handoff
 HANDOFF_TOP_BUILD ?= $(HANDOFF_BUILD)/rmc_top
 HANDOFF_TOP_SDC ?= constraints
 HANDOFF_TOP_STAGES ?=
+HANDOFF_TOP_SIGNOFF ?= rmc_top
 
 # The top's abstract gives the L by its obstructions, which leave the notch free. It has no
 # OVERLAP, since the kit's technology LEF declares no such layer, so that check stays open.
@@ -35,7 +36,8 @@ ifeq ($(HANDOFF_TOP_BUILD),$(BUILD)/rmc_top)
 endif
 endif
 	@python3 scripts/handoff.py --build $(HANDOFF_BUILD) --top-build $(HANDOFF_TOP_BUILD) \
-	  --top-sdc-dir $(HANDOFF_TOP_SDC) $(if $(HANDOFF_TOP_STAGES),--top-stages $(HANDOFF_TOP_STAGES)) --out $(HANDOFF) --open '$(HANDOFF_OPEN)' \
+	  --top-sdc-dir $(HANDOFF_TOP_SDC) $(if $(HANDOFF_TOP_STAGES),--top-stages $(HANDOFF_TOP_STAGES)) \
+	  --top-signoff $(HANDOFF_TOP_SIGNOFF) --out $(HANDOFF) --open '$(HANDOFF_OPEN)' \
 	  --port-libs '$(SLOW_LIBS) $(LIB_DIR)/fakeram_256x64.lib' \
 	  --corner-libs 'SS=$(word 1,$(SLOW_LIBS)) TT=$(word 1,$(TYPICAL_LIBS)) FF=$(word 1,$(FAST_LIBS))' \
 	  --cell-libs SS '$(call icg_libs,$(SLOW_LIBS))' --cell-libs TT '$(call icg_libs,$(TYPICAL_LIBS))' \

@@ -10,9 +10,11 @@ SPARE_CASES := $(BUILD)/spares/cases
 .PHONY: check-spares check-spares-bad spare-report
 check-targets: check-spares
 
+# the finished layouts, or those of a later change with SPARE_DEFS
+SPARE_DEFS ?= $(foreach level,$(SPARE_LEVELS),$(BUILD)/$(level)/final.def)
 check-spares:
-	@status=0; for level in $(SPARE_LEVELS); do \
-	  $(SPARE_CHECK) $(BUILD)/$$level/final.def || status=1; \
+	@status=0; for def in $(SPARE_DEFS); do \
+	  $(SPARE_CHECK) $$def || status=1; \
 	done; exit $$status
 
 # A bad copy of the bank's DEF must fail the check, with the reason given.

@@ -1,14 +1,16 @@
 # Reset release edges of the core and register ports
 
-EDGES_DIR := $(BUILD)/edges
+EDGES_DIR ?= $(BUILD)/edges
 EDGES_PERIOD := +period_ns=0.8
 EDGES_RUNS := core reg
 VERILATOR ?= verilator
 FLOW_HOME ?= /opt/orfs/flow
 
 # sources in compile order; the reset-select and clock gate cells come from the kit
-EDGES_RTL := rtl/rmc_pkg.sv $(filter-out %/rmc_pkg.sv,$(sort $(wildcard rtl/*.sv)))
-EDGES_BENCH := tb/rmc_fault_pkg.sv tb/fakeram_256x64.sv tests/reset_edges/rmc_reset_edges_tb.sv
+# sources and bench of another tree (a patched copy) with EDGES_TREE
+EDGES_TREE ?= .
+EDGES_RTL := $(EDGES_TREE)/rtl/rmc_pkg.sv $(filter-out %/rmc_pkg.sv,$(sort $(wildcard $(EDGES_TREE)/rtl/*.sv)))
+EDGES_BENCH := tb/rmc_fault_pkg.sv tb/fakeram_256x64.sv $(EDGES_TREE)/tests/reset_edges/rmc_reset_edges_tb.sv
 EDGES_CELLS := $(addprefix $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_,SEQ_RVT_TT_220101.v \
   SIMPLE_RVT_TT_201020.v INVBUF_RVT_TT_201020.v)
 
@@ -71,13 +73,13 @@ EDGES_PORT_core_late := upd_ready
 EDGES_PORT_notice_early := axi_awready
 EDGES_PORT_reg_early := axi_arready
 
-$(EDGES_DIR)/%/rmc_reset_sync.sv: rtl/rmc_reset_sync.sv
+$(EDGES_DIR)/%/rmc_reset_sync.sv: $(EDGES_TREE)/rtl/rmc_reset_sync.sv
 	@mkdir -p $(@D)
 	@sed '$(EDGES_EDIT_$*)' $< > $@
 	@if cmp -s $< $@; then echo "edges-bad: the edit for $* changed nothing"; rm -f $@; exit 1; fi
 
 $(EDGES_DIR)/%/files.f: $(EDGES_DIR)/%/rmc_reset_sync.sv $(EDGES_RTL) $(EDGES_BENCH)
-	@printf '%s\n' $(patsubst rtl/rmc_reset_sync.sv,$(EDGES_DIR)/$*/rmc_reset_sync.sv,$(EDGES_RTL)) \
+	@printf '%s\n' $(patsubst $(EDGES_TREE)/rtl/rmc_reset_sync.sv,$(EDGES_DIR)/$*/rmc_reset_sync.sv,$(EDGES_RTL)) \
 	  $(EDGES_BENCH) $(EDGES_CELLS) > $@
 
 # every copy must fail, on its port
