@@ -1,12 +1,13 @@
 # Simulator commands for the testbench of a patched source tree
 
 # The RTL comes from one tree and the benches from another, so that the 2.2
-# bench can also run on the frozen 2.1 RTL.
+# bench can also run on the frozen 2.1 RTL. The list is written again only
+# when it changes, so that a build that reads it is not redone.
 # $(call sim22_files,RTL_TREE,BENCH_TREE,LIST)
 sim22_files = mkdir -p $(dir $(3)) && printf '%s\n' $(1)/rtl/rmc_pkg.sv \
   $(filter-out %/rmc_pkg.sv,$(sort $(wildcard $(1)/rtl/*.sv))) \
   $(addprefix $(2)/,model/rmc_model_pkg.sv tb/rmc_fault_pkg.sv tb/fakeram_256x64.sv tb/rmc_tb.sv) \
-  $(SIM_CELLS) > $(3)
+  $(SIM_CELLS) > $(3).new && { cmp -s $(3).new $(3) && rm $(3).new || mv $(3).new $(3); }
 
 # Read the runs of a design description, one plusargs entry a line. An
 # empty list stops the caller.
