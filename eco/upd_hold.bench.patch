@@ -109,7 +109,7 @@ alone, from start-up.
      wait_status(32'h2, 32'h2, 2 * SWEEP_CYCLES + 200, "initial sweep");
      expect_register(REG_STATUS, 32'h2, "STATUS before enable");
      configure();
-@@ -2078,6 +2138,229 @@
+@@ -2078,6 +2138,235 @@
      check_counters("after invalidate-all", 0, -1);
    endtask
  
@@ -185,6 +185,8 @@ alone, from start-up.
 +    // act while the hold stands
 +    action = -1;
 +    if (variant == "second command") begin
++
++      // start late enough that the handshake comes after H+10
 +      wait_cycles(4);
 +      axi_write(REG_CTRL, 32'h3);
 +      action = write_taken;
@@ -206,7 +208,7 @@ alone, from start-up.
 +      keep_inputs_in_reset = 1'b0;
 +    end
 +    if (action >= 0) begin
-+      note($sformatf("%s: %s at edge H+%0d", what, core || registers ? "reset pin fell after" : "write taken", action - handshake));
++      note($sformatf("%s: %s edge H+%0d", what, core || registers ? "reset fell after" : "write taken at", action - handshake));
 +    end
 +
 +    if (core) begin
@@ -314,47 +316,53 @@ alone, from start-up.
 +    check_counters(what, count_fill_strays, -1);
 +  endtask
 +
-+  // test invalidate-all under a stream of updates, alone and with a second
-+  // command, a WAY_MASK write or a reset while the hold stands
++  // Test invalidate-all under a stream of updates, alone and with a second
++  // command, a WAY_MASK write or a reset while the hold stands. The rounds
++  // share one call, which keeps the bench's Verilator build small.
 +  task automatic check_update_stream();
++    string variants [6];
++    variants = '{"plain", "second command", "way mask", "register reset", "core reset", "both resets"};
 +    pick_hot(2, stream_pages);
 +    stream_next = 0;
 +    warm(stream_pages, "warm the stream's pages");
-+    invalidate_under_stream("plain");
++    foreach (variants[index]) begin
 +
-+    // stop a failing run here, since each round below would wait out its bound
-+    if (errors > 0) begin
-+      note("stopping after the errors above");
-+      return;
++      // disable way 1 of bank 3, which the round enables during the drain
++      if (variants[index] == "way mask") begin
++        way_mask_written(32'h0000_2000, cycle);
++        axi_write(REG_WAY_MASK, 32'h0000_2000);
++      end
++      invalidate_under_stream(variants[index]);
++
++      // stop a failing run here, since each round below would wait out its bound
++      if (errors > 0) begin
++        note("stopping after the errors above");
++        return;
++      end
 +    end
-+    invalidate_under_stream("second command");
-+    way_mask_written(32'h0000_2000, cycle);
-+    axi_write(REG_WAY_MASK, 32'h0000_2000);
-+    invalidate_under_stream("way mask");
-+    invalidate_under_stream("register reset");
-+    invalidate_under_stream("core reset");
-+    invalidate_under_stream("both resets");
 +  endtask
 +
    // measure the parked-entry capacity of every bank: send misses, about a
    // third of them joining the group of a page sent six pairs earlier, with
    // the fills held until the ports stop accepting
-@@ -3233,7 +3516,14 @@
-       "basic": test_basic();
+@@ -3234,6 +3523,7 @@
        "update_race": test_update_race();
        "release_starve": test_release_starve();
--      "invalidate_all": test_invalidate_all();
-+      "invalidate_all": begin
-+        test_invalidate_all();
-+        check_update_stream();
-+      end
-+      "update_stream": begin
-+        start_up();
-+        check_update_stream();
-+      end
+       "invalidate_all": test_invalidate_all();
++      "update_stream": start_up();
        "reset_core": test_reset_core();
        "reset_reg": test_reset_reg();
        "reset_both": test_reset_both();
+@@ -3244,6 +3534,9 @@
+       "mixed": test_mixed();
+       default: fail($sformatf("unknown test %s", test_name));
+     endcase
++    if (test_name == "invalidate_all" || test_name == "update_stream") begin
++      check_update_stream();
++    end
+     if (test_name != "workload" && test_name != "latency") begin
+       stop_traffic();
+       ready_mode[0] = 0;
 --- a/tests/reset_edges/rmc_reset_edges_tb.sv
 +++ b/tests/reset_edges/rmc_reset_edges_tb.sv
 @@ -58,7 +58,7 @@
