@@ -109,7 +109,7 @@ alone, from start-up.
      wait_status(32'h2, 32'h2, 2 * SWEEP_CYCLES + 200, "initial sweep");
      expect_register(REG_STATUS, 32'h2, "STATUS before enable");
      configure();
-@@ -2078,6 +2138,235 @@
+@@ -2078,6 +2138,239 @@
      check_counters("after invalidate-all", 0, -1);
    endtask
  
@@ -141,6 +141,7 @@ alone, from start-up.
 +    longint release_edge;
 +    longint reopen;
 +    longint expected;
++    string acted;
 +    what = {"update stream, ", variant};
 +    core = variant == "core reset" || variant == "both resets";
 +    registers = variant == "register reset" || variant == "both resets";
@@ -190,6 +191,7 @@ alone, from start-up.
 +      wait_cycles(4);
 +      axi_write(REG_CTRL, 32'h3);
 +      action = write_taken;
++      acted = "second INVALIDATE write taken at";
 +      if (write_response !== 2'b00) begin
 +        fail($sformatf("%s: second INVALIDATE write answered %b", what, write_response));
 +      end
@@ -197,6 +199,7 @@ alone, from start-up.
 +      way_mask_written(32'h0, cycle);
 +      axi_write(REG_WAY_MASK, 32'h0);
 +      action = write_taken;
++      acted = "WAY_MASK write taken at";
 +      bound = bound + 300;
 +    end else if (core || registers) begin
 +      while (cycle < handshake + 30) begin
@@ -204,11 +207,12 @@ alone, from start-up.
 +      end
 +      keep_inputs_in_reset = core;
 +      action = cycle + 1;
++      acted = "reset fell after";
 +      pulse_reset(core, registers, core ? RST_CYCLES : 2 * REG_RST_CYCLES, 0.4);
 +      keep_inputs_in_reset = 1'b0;
 +    end
 +    if (action >= 0) begin
-+      note($sformatf("%s: %s edge H+%0d", what, core || registers ? "reset fell after" : "write taken at", action - handshake));
++      note($sformatf("%s: %s edge H+%0d", what, acted, action - handshake));
 +    end
 +
 +    if (core) begin
@@ -345,7 +349,7 @@ alone, from start-up.
    // measure the parked-entry capacity of every bank: send misses, about a
    // third of them joining the group of a page sent six pairs earlier, with
    // the fills held until the ports stop accepting
-@@ -3234,6 +3523,7 @@
+@@ -3234,6 +3527,7 @@
        "update_race": test_update_race();
        "release_starve": test_release_starve();
        "invalidate_all": test_invalidate_all();
@@ -353,7 +357,7 @@ alone, from start-up.
        "reset_core": test_reset_core();
        "reset_reg": test_reset_reg();
        "reset_both": test_reset_both();
-@@ -3244,6 +3534,9 @@
+@@ -3244,6 +3538,9 @@
        "mixed": test_mixed();
        default: fail($sformatf("unknown test %s", test_name));
      endcase
