@@ -46,6 +46,23 @@ rmc_top,setup_slack_ns,0.025117
 rmc_top,synth_cells,18011
 rmc_top,timed_endpoints,30868
 rmc_top,wire_length_um,601812
+rmc_top-2.2,bench_hit_latency_max,9
+rmc_top-2.2,bench_hit_latency_min,9
+rmc_top-2.2,bench_lookups_per_kcycle,1863
+rmc_top-2.2,cell_area_um2,5241.39
+rmc_top-2.2,core_area_um2,77175.1
+rmc_top-2.2,die_area_um2,128644
+rmc_top-2.2,excepted_endpoints,32
+rmc_top-2.2,exceptions,7
+rmc_top-2.2,hit_latency_spread,0
+rmc_top-2.2,hold_slack_ns,0.011459
+rmc_top-2.2,max_delays_ns,2.4
+rmc_top-2.2,period_ns,0.8
+rmc_top-2.2,power_mw,277.722
+rmc_top-2.2,setup_slack_ns,0.027224
+rmc_top-2.2,synth_cells,26598
+rmc_top-2.2,timed_endpoints,31022
+rmc_top-2.2,wire_length_um,602366
 rmc_top-metal,bench_hit_latency_max,9
 rmc_top-metal,bench_hit_latency_min,9
 rmc_top-metal,bench_lookups_per_kcycle,1863
