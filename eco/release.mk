@@ -52,3 +52,9 @@ r22-masks: $(R22_LAYOUT)/final.gds
 
 # the 2.2 benches on the patched copy, on the 2.1 sources, and their mutants
 -include eco/bench.mk
+
+# Hand-off views of the bank as in 2.1 and of the 2.2 top, checked against the 2.2 top's sign-off.
+.PHONY: r22-handoff
+r22-handoff: metal-r22-abstract
+	@$(MAKE) --no-print-directory handoff HANDOFF_TOP_BUILD=$(R22_LAYOUT) HANDOFF_TOP_SIGNOFF=rmc_top-2.2 \
+	  HANDOFF_TOP_STAGES="synth final" HANDOFF=$(BUILD)/handoff22

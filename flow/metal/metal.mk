@@ -123,7 +123,9 @@ $$(metal.$(2).DIR)/final.gds: $$(metal.$(2).DIR)/final.odb $(FLOW_DIR)/gds_merge
 $$(metal.$(2).DIR)/abstract/views.sdc: $$($(1).SDC_FUNC)
 	@mkdir -p $$(@D)
 	@grep -v -e '^set_driving_cell' -e '^set_case_analysis .*scan_en' $$< > $$@
-$$(metal.$(2).DIR)/abstract/$$($(1).TOP)_%.lib: $$(metal.$(2).DIR)/final.odb $$(metal.$(2).DIR)/abstract/views.sdc
+$$(metal.$(2).DIR)/abstract/views.stamp: $$(metal.$(2).DIR)/final.odb $$(metal.$(2).DIR)/abstract/views.sdc FORCE
+	@$(STAMP) $$@ "$$(metal.$(2).ENV)" $$< $$(metal.$(2).DIR)/abstract/views.sdc $(FLOW_DIR)/abstract.tcl $(FLOW_COMMON)
+$$(metal.$(2).DIR)/abstract/$$($(1).TOP)_%.lib: $$(metal.$(2).DIR)/abstract/views.stamp
 	@set -o pipefail && cd $(ROOT) && env $$(metal.$(2).ENV) ABSTRACT_STAGE=final VIEW_CORNER=$$* \
 	  VIEW_FOLDER=$$(metal.$(2).DIR)/abstract VIEW_LIBS='$$(call corner_libs,$$*)' VIEW_SDC=$$(metal.$(2).DIR)/abstract/views.sdc \
 	  $(PNR) -log $$(metal.$(2).DIR)/logs/abstract.$$*.log $(FLOW_DIR)/abstract.tcl | $(PROGRESS)
@@ -134,7 +136,8 @@ $$(metal.$(2).DIR)/design.json: designs/$(1).json $$(metal.$(2).DIR)/src/applied
 	@python3 $(FLOW_DIR)/metal/design.py $$< $$(metal.$(2).DIR)/src $$@ \
 	  $$(if $$(call $(1).METAL_BLOCK_TREE,$$(metal.$(2).BANK)),--block $$(call $(1).METAL_BLOCK_ROOT,$$(metal.$(2).BANK)) --block-files $$(rmc_bank.RTL))
 
-.PHONY: metal-$(2) metal-$(2)-cells
+.PHONY: metal-$(2) metal-$(2)-cells metal-$(2)-abstract
+metal-$(2)-abstract: $$(foreach corner,SS TT FF,$$(metal.$(2).DIR)/abstract/$$($(1).TOP)_$$(corner).lib)
 metal-$(2): $$(metal.$(2).DIR)/final.gds $$(metal.$(2).DIR)/design.json $$(if $$(filter rmc_bank,$(1)),$$(foreach corner,SS TT FF,$$(metal.$(2).DIR)/abstract/rmc_bank_$$(corner).lib))
 endef
 
