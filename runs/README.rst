@@ -373,3 +373,47 @@ cause, fix and report lines.
      - 0
      - 5,241.4 (top), 3,841.5 (bank)
      - release-2.1
+   * - rmc_top
+     - release 2.2, first runs of the update hold on the 2.1 top: spliced behind the hold buffer, gates spread along the spine
+     - 45028c5 with eco/upd_hold.patch
+     - metal-only change (stopped)
+     - -29.1
+     - not read
+     - +12.0
+     - 0
+     - 0
+     - 5,241.4
+     - release-2.2-change
+   * - rmc_top
+     - release 2.2 change: splice ahead of the pin's own buffer, logic beside its inputs, repeaters; working build, SIGNOFF PASS rmc_top-2.2 with base layers frozen
+     - 1235804 with eco/upd_hold.patch
+     - metal-only change, sign-off
+     - +27.2
+     - 0
+     - +11.5
+     - 0
+     - 0
+     - 5,241.4
+     - release-2.2-change
+   * - rmc_top
+     - metal-only stage's splice, pipeline and repair qualified (metal_route, metal_route_direct): SIGNOFF PASS rmc_top-metal with base layers frozen
+     - 1235804 with tests/cases/metal_route*.patch
+     - metal-only change, sign-off
+     - +27.7 (route), +26.2 (direct)
+     - 0
+     - +11.5
+     - 0
+     - 0
+     - 5,241.4
+     - release-2.2-change
+   * - both
+     - release 2.2: make signoff from a clean checkout (the 2.1 base rebuilt, the change applied), then the release runs, make r22-handoff and CI: SIGNOFF PASS rmc_bank and rmc_top-2.2
+     - 5c3e780
+     - release
+     - +27.2 (top), +34.8 (bank)
+     - 0
+     - +11.5 (top), +13.0 (bank)
+     - 0
+     - 0
+     - 5,241.4 (top), 3,841.5 (bank)
+     - release-2.2
