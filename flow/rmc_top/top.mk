@@ -45,7 +45,7 @@ check-budgets: $(BUDGET_TOP_BUILD)/$(BUDGET_STAGE).odb
 # the documents' table of the bank budgets, from the last check-budgets run
 .PHONY: budget-table
 budget-table:
-	@python3 scripts/budget_table.py --reports $(BUILD)/rmc_top/reports --out doc/budgets.rst
+	@python3 scripts/budget_table.py --reports $(BUDGET_TOP_BUILD)/reports --out doc/budgets.rst
 
 # Flat timing of the routed top over the routed banks' netlists, each mode at the slow and
 # the fast corner. ASAP7 has one set of extraction rules, so one SPEF of each level serves both.
