@@ -1,6 +1,167 @@
 Karakol-RMC release notes
 =========================
 
+Release 2.2
+-----------
+
+Karakol-RMC 2.2 is a metal-only stepping of 2.1. It fixes invalidate-all under a stream of
+updates, and it is made in the metal and via layers alone, so it reuses every base mask of 2.1,
+its outline, pins and pin order, and the bank as released in 2.1 (Karakol-RMC design plan,
+"Release 2.2 update hold during invalidate-all"). ``ID`` reads 0x524D4302.
+
+The fault in 2.1
+~~~~~~~~~~~~~~~~
+
+Invalidate-all starts its sweep only in a cycle in which every bank is idle. The update port
+takes an update every second cycle at most, and each keeps its bank busy for about ten cycles, so
+updates sent to the eight banks in turn, or any stream faster than about one update every ten
+cycles, left some bank busy in every cycle. The sweep never started, ``STATUS.INVALIDATING`` stayed
+1 and the request ports stayed closed. The 2.1 interface said only that updates could delay the
+sweep.
+
+What changed
+~~~~~~~~~~~~
+
+* While the dispatch waits for the banks before the sweep, ``upd_ready`` is 0: from the tenth
+  ``clk`` edge after the command's write handshake until the sixth edge after the sweep starts.
+  Up to five updates can still be accepted in the nine edges after the handshake, and every
+  accepted update is applied. ``STATUS.INVALIDATING`` now falls within L + 2P + 16(U + 5) + 500
+  core cycles of the write response whatever the update port is offered, with 300 more for a
+  ``WAY_MASK`` write during the drain (Karakol-RMC interface specification, "Updates during
+  invalidate-all").
+* The drain waits on the table side's answers, on ``tbl_req_ready`` and on the response ports
+  taking releases, so none of them may wait on the update port, and a response port held not
+  ready also holds the update port during an invalidate-all (Karakol-RMC integration notes,
+  "Invalidate-all and the update port").
+* In the layout, a decode in the hub drives four spare flip-flops up the spine, and one spare
+  AO21 spliced in front of the D pin of ``u_update_port/ready_q`` gates the ready register's next
+  state. Seven spares and eight spare buffers are used, 15 of the top's 949 spare cells. Two
+  revision ties are joined again for 0x02.
+
+Measured figures against the targets
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The figures of 2.2 come from ``make signoff`` in a clean checkout of commit 5c3e780 and the
+release runs that followed it (run record "Release 2.2: sign-off and release"). The bank is that
+of 2.1.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Release 2.1
+     - Release 2.2
+   * - Core clock 800 ps, setup at SS and hold at FF
+     - Top: +27.7 / +11.5 ps. Bank: +34.8 / +13.0 ps.
+     - Top: +27.2 / +11.5 ps. Bank: as 2.1.
+   * - Flat timing across both levels, ``func`` setup at SS and hold at FF
+     - +15.8 / +11.8 ps, every endpoint timed
+     - +14.8 / +12.0 ps, every endpoint timed
+   * - Bank port budgets closed in all eight placed contexts
+     - least margin +60.7 ps setup, +15.1 ps hold
+     - least margin +59.7 ps setup, +15.1 ps hold
+   * - Invalidate-all under a stream of updates to the eight banks in turn
+     - the sweep does not start within the bound
+     - ``STATUS.INVALIDATING`` 0 at 414 cycles against a bound of 932
+   * - Base layers, ports, pins, pin order and outline of the 2.1 top
+     - (base)
+     - equal (the sign-off command's frozen check); no cell added, removed, resized or moved
+   * - Mask layers that differ from 2.1
+     - (base)
+     - 12 metal and via layers (M2 to M7, V1 to V6), no base layer
+   * - The same hit latency from every bank
+     - 9 cycles, spread 0
+     - 9 cycles, spread 0
+   * - 1.8 lookups per cycle
+     - 1,863 per 1,000 cycles
+     - 1,863 per 1,000 cycles
+   * - SLVT at most 35% of cells
+     - 6.13% of the die
+     - 6.13% of the die
+   * - Static IR drop, 2.0% at the top and 1.0% in a bank
+     - Top 1.80% / 1.66%, bank 0.47%
+     - Top 1.80%, bank 0.47%
+   * - Power on the workload run at TT (estimate)
+     - 277.7 mW
+     - 277.7 mW
+
+Masks to re-make
+~~~~~~~~~~~~~~~~
+
+A layer-by-layer comparison of the merged GDS files of the 2.1 and the 2.2 top (``make
+r22-masks``, an XOR of each layer of the flattened tops) finds these layers different, and every
+other layer equal, base layers included. The bank's GDS is that of 2.1.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Polygons in 2.1
+     - Polygons in 2.2
+     - XOR area (um²)
+   * - M2 (20/0)
+     - 3,281,302
+     - 3,281,357
+     - 0.77
+   * - V1 (21/0)
+     - 10,415,115
+     - 10,415,125
+     - 0.03
+   * - V2 (25/0)
+     - 1,189,783
+     - 1,189,808
+     - 0.04
+   * - M3 (30/0)
+     - 2,430,901
+     - 2,430,988
+     - 2.83
+   * - V3 (35/0)
+     - 514,246
+     - 514,279
+     - 0.02
+   * - M4 (40/0)
+     - 1,057,240
+     - 1,057,344
+     - 0.77
+   * - V4 (45/0)
+     - 313,301
+     - 313,332
+     - 0.02
+   * - M5 (50/0)
+     - 560,229
+     - 560,355
+     - 3.24
+   * - V5 (55/0)
+     - 100,969
+     - 101,001
+     - 0.02
+   * - M6 (60/0)
+     - 165,685
+     - 165,801
+     - 0.92
+   * - V6 (65/0)
+     - 132,426
+     - 132,468
+     - 0.04
+   * - M7 (70/0)
+     - 27,706
+     - 27,769
+     - 8.40
+
+M1, V0, the pin and label layers and M8 to M9 are unchanged, since the change routes on M2 to
+M7 and joins cell pins where they stand.
+
+Limits of release 2.2
+~~~~~~~~~~~~~~~~~~~~~
+
+* Every limit of release 2.1 below stands.
+* The hold's four stages need the five reset edges that the minimum ``rst_n`` length gives when
+  the first synchronizer stage misses the fall, so a core reset shorter than 8 ``clk`` cycles
+  during the hold can open ``upd_ready`` one edge late.
+* An update that keeps its bank busy adds to the drain, so the bound grows with the updates not
+  yet applied at the command (at most 15, and five more accepted before the hold).
+
+
 Release 2.1
 -----------
 
