@@ -802,7 +802,7 @@ measures coverage and kills mutants with them.
    * - ``mixed``
      - random traffic, back-pressure, updates and commands
    * - ``update_stream`` (release 2.2)
-     - the ``invalidate_all`` case, then updates to the eight banks in turn at the port's full rate with invalidate-all issued into them, the hold's edges and bound, and resets, a ``WAY_MASK`` write and a second invalidate-all while the hold stands. The runs of release 2.2 list it in place of ``invalidate_all``, which it contains.
+     - updates to the eight banks in turn at the port's full rate with invalidate-all issued into them, the hold's edges and bound, and resets, a ``WAY_MASK`` write and a second invalidate-all while the hold stands. The sign-off takes twelve runs at most, so in release 2.2 ``invalidate_all`` makes these rounds after its own checks, and ``update_stream`` makes them alone for ``make r22-bench-on-21`` and ``make r22-mutants``.
 
 The project's own checks cover what the sign-off command does not.
 
@@ -1723,9 +1723,10 @@ stage's patch would no longer apply to its sources.
 
 The change is two patches. ``eco/upd_hold.patch`` changes the RTL, and its ``Points:`` and
 ``Splices:`` lines name the four stages and the splice at ``u_update_port/ready_q``.
-``eco/upd_hold.bench.patch`` changes the benches. It adds the new run of the testbench to the
-testbench and to the top's list of runs in ``designs/``, and it moves ``ID`` to 0x524D4302 in the
-testbench and the reset edge bench. ``make r22-src`` copies ``rtl/``, ``tb/``,
+``eco/upd_hold.bench.patch`` changes the benches. It adds the update-stream rounds to the
+testbench, at the end of ``invalidate_all`` and as the run ``update_stream`` of their own, and it
+moves ``ID`` to 0x524D4302 in the testbench and the reset edge bench. The top's list of runs in
+``designs/`` stays as it is, since the sign-off takes twelve runs at most. ``make r22-src`` copies ``rtl/``, ``tb/``,
 ``model/``, ``designs/`` and ``tests/reset_edges/`` to ``build/r22/src`` and applies both patches
 there. The 2.2 benches, the metal-only stage and the 2.2 sign-off read that copy.
 
