@@ -123,5 +123,19 @@ and on the XOR shortage with their reasons, and ``make metal-bad-move`` failed t
     fail base_layers: 2 changes: spare020_flop (SDFHx1_ASAP7_75t_R gone from 94.608 8.91 MX), spare020_flop (SDFHx1_ASAP7_75t_R new at 94.662 8.91 MX)
     case bad_move: failed as it should
 
-Not run: the 2.1 qualifications of the bank and the top (``metal-qualify-bank``,
-``metal-qualify-top``) were not repeated with the final stage.
+The 2.1 qualifications ran again on the final stage at 0a3f41a, over the 2.1 base that ``make``
+rebuilds. The bank's change took four spares (``spare037`` flop, NOR2, NAND2 and INV) and the
+top's five (``spare024`` flop, OA21, NAND2 and INV, ``spare028`` NOR2), with no buffer, no cell
+added, removed, resized or moved, and SIGNOFF PASS at both levels with the base layers frozen.
+The bank budgets in all eight contexts and flat timing on the changed views of both levels
+passed::
+
+    SIGNOFF PASS rmc_bank-metal: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS rmc_top-metal: 30 passed; not applicable: antenna, rebuilt, faults, record
+    PASS u_bank1: worst setup margin 59.7 ps at u_bank1/upd_entry[6] (mean edge 354.5 ps, 344 pins)
+    PASS u_bank7: worst hold margin 15.1 ps at u_bank7/upd_page[6] (mean edge 268.3 ps, 344 pins)
+    flat_timing: worst setup 17.7 ps, worst hold 38.3 ps (build/metal/rmc_top/reports/flat.func.SS.rpt.next)
+    flat_timing: worst setup 138.7 ps, worst hold 12.0 ps (build/metal/rmc_top/reports/flat.func.FF.rpt.next)
+
+The gates now stand beside the nets they read, so the top's NOR2 and OA21 moved to other groups
+than in 2.1; the bank's NOR2 moved from group 017 to group 037.

@@ -134,6 +134,15 @@ CI (``.ci/run`` with ``CI_CORES=4`` and an empty ``HOME``) in a clean clone of 5
     === change-bench: passed in 108 s
     ci: 12 passed, 0 failed
 
+and again in a clean clone of 0a3f41a, the commit before these records, in about 1,200 s::
+
+    === top-function: passed in 637 s
+    === bank-function: passed in 267 s
+    === change-bench: passed in 103 s
+    ci: 12 passed, 0 failed
+
+The commits after 0a3f41a change only the README and the run records.
+
 
 What was not run or stays open
 ------------------------------
@@ -146,6 +155,5 @@ What was not run or stays open
 * CI runs no equivalence check of the 2.2 netlist: the checker gives no verdict on the top's
   synthesized netlist (INCONCLUSIVE, several clocks). The sign-off command's equivalence check of
   the 2.2 top passed on its synthesized and routed netlists against the patched sources.
-* The 2.1 qualifications of the stage at the bank and the top were not repeated on the 2.2 stage.
 * The new run's bench weaknesses (a loose bound, one phase of the last update before the hold,
   one reset phase) are listed in the README.

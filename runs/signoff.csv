@@ -22,13 +22,13 @@ rmc_bank-metal,core_area_um2,10906.1
 rmc_bank-metal,die_area_um2,10906.1
 rmc_bank-metal,excepted_endpoints,0
 rmc_bank-metal,exceptions,2
-rmc_bank-metal,hold_slack_ns,0.01301
+rmc_bank-metal,hold_slack_ns,0.013009
 rmc_bank-metal,period_ns,0.8
 rmc_bank-metal,power_mw,32.4273
 rmc_bank-metal,setup_slack_ns,0.034838
 rmc_bank-metal,synth_cells,30313
 rmc_bank-metal,timed_endpoints,23324
-rmc_bank-metal,wire_length_um,175666
+rmc_bank-metal,wire_length_um,175656
 rmc_top,bench_hit_latency_max,9
 rmc_top,bench_hit_latency_min,9
 rmc_top,bench_lookups_per_kcycle,1863
@@ -75,8 +75,8 @@ rmc_top-metal,hit_latency_spread,0
 rmc_top-metal,hold_slack_ns,0.011459
 rmc_top-metal,max_delays_ns,2.4
 rmc_top-metal,period_ns,0.8
-rmc_top-metal,power_mw,277.722
+rmc_top-metal,power_mw,277.721
 rmc_top-metal,setup_slack_ns,0.027738
 rmc_top-metal,synth_cells,26614
 rmc_top-metal,timed_endpoints,31016
-rmc_top-metal,wire_length_um,601919
+rmc_top-metal,wire_length_um,601903
