@@ -134,7 +134,7 @@ CI (``.ci/run`` with ``CI_CORES=4`` and an empty ``HOME``) in a clean clone of 5
     === change-bench: passed in 108 s
     ci: 12 passed, 0 failed
 
-and again in a clean clone of 0a3f41a, the commit before these records, in about 1,200 s::
+and again in a clean clone of 0a3f41a, in about 1,200 s::
 
     === top-function: passed in 637 s
     === bank-function: passed in 267 s
