@@ -48,6 +48,7 @@ module rmc_dispatch
   output logic                              stat_open,
   output logic                              stat_init_done,
   output logic                              stat_invalidating,
+  output logic                              upd_hold,
   output logic [1:0]                        evt_lookup
 );
 
@@ -388,5 +389,10 @@ module rmc_dispatch
 
   assign stat_init_done = all_ready;
   assign stat_invalidating = state_q != PORTS_RUN;
+
+  // Hold the update port while the drain waits for every bank to go
+  // idle, since a stream of updates would otherwise keep some bank busy
+  // in every cycle and the sweep would never start.
+  assign upd_hold = state_q == PORTS_DRAIN;
 
 endmodule

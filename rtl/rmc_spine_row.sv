@@ -9,6 +9,10 @@ module rmc_spine_row
   input  logic                          clk,
   input  logic                          rst,
 
+  // update hold, one stage a row on its way up the spine to the update port
+  input  logic                          upd_hold_in,
+  output logic                          upd_hold_out,
+
   // outbound lanes, two bits each for the banks of this row
   input  logic [1:0][1:0]               lane_valid,
   input  logic [1:0][PAGE_W-1:0]        lane_page,
@@ -108,6 +112,17 @@ module rmc_spine_row
   input  logic [1:0]                    bank_evt_miss,
   input  logic [1:0]                    bank_evt_merge
 );
+
+  // One stage of the update hold from the dispatch to the update port, so
+  // that the flag crosses the spine in four short legs. Reset clears it,
+  // so upd_ready is free in the first cycle after any core reset.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      upd_hold_out <= 1'b0;
+    end else begin
+      upd_hold_out <= upd_hold_in;
+    end
+  end
 
   // Release both banks from reset on the same edge.
   always_ff @(posedge clk) begin

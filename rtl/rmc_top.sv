@@ -111,6 +111,8 @@ module rmc_top
   logic                           stat_open;
   logic                           stat_init_done;
   logic                           stat_invalidating;
+  logic                           upd_hold;
+  logic [3:0]                     upd_hold_row;
   logic [1:0]                     evt_lookup;
   logic [SEQ_W-1:0]               upd_seq;
   logic                           upd_seq_valid;
@@ -316,6 +318,7 @@ module rmc_top
     .stat_open         (stat_open),
     .stat_init_done    (stat_init_done),
     .stat_invalidating (stat_invalidating),
+    .upd_hold          (upd_hold),
     .evt_lookup        (evt_lookup)
   );
 
@@ -327,6 +330,8 @@ module rmc_top
   ) u_row0 (
     .clk                 (clk),
     .rst                 (rst),
+    .upd_hold_in         (upd_hold),
+    .upd_hold_out        (upd_hold_row[0]),
     .lane_valid          ({lane_valid[1][1:0], lane_valid[0][1:0]}),
     .lane_page           (lane_page),
     .lane_tag            (lane_tag),
@@ -419,6 +424,8 @@ module rmc_top
   ) u_row1 (
     .clk                 (clk),
     .rst                 (rst),
+    .upd_hold_in         (upd_hold_row[0]),
+    .upd_hold_out        (upd_hold_row[1]),
     .lane_valid          ({lane_valid[1][3:2], lane_valid[0][3:2]}),
     .lane_page           (lane_page),
     .lane_tag            (lane_tag),
@@ -511,6 +518,8 @@ module rmc_top
   ) u_row2 (
     .clk                 (clk),
     .rst                 (rst),
+    .upd_hold_in         (upd_hold_row[1]),
+    .upd_hold_out        (upd_hold_row[2]),
     .lane_valid          ({lane_valid[1][5:4], lane_valid[0][5:4]}),
     .lane_page           (lane_page),
     .lane_tag            (lane_tag),
@@ -603,6 +612,8 @@ module rmc_top
   ) u_row3 (
     .clk                 (clk),
     .rst                 (rst),
+    .upd_hold_in         (upd_hold_row[2]),
+    .upd_hold_out        (upd_hold_row[3]),
     .lane_valid          ({lane_valid[1][7:6], lane_valid[0][7:6]}),
     .lane_page           (lane_page),
     .lane_tag            (lane_tag),
@@ -1240,6 +1251,7 @@ module rmc_top
     .upd_valid       (upd_valid),
     .upd_ready       (upd_ready),
     .upd_data        (upd_data),
+    .upd_hold        (upd_hold_row[3]),
     .upd_out_valid   (upd_out_valid),
     .upd_out_bank    (upd_out_bank),
     .upd_out_page    (upd_out_page),

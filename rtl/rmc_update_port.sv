@@ -9,6 +9,7 @@ module rmc_update_port (
   input  logic        upd_valid,
   output logic        upd_ready,
   input  logic [63:0] upd_data,
+  input  logic        upd_hold,
 
   // updates to the row taps
   output logic        upd_out_valid,
@@ -253,7 +254,8 @@ module rmc_update_port (
   end
 
   // Take a new update only into an empty register and below the limit
-  // of unapplied updates, so upd_ready comes straight from a register.
+  // of unapplied updates, and never while invalidate-all drains, so
+  // upd_ready comes straight from a register.
   // A taken update fills the register, so upd_valid only clears the
   // ready. The limit is checked on the registered pointers, which keeps
   // the ready low for one more cycle after a barrier ends.
@@ -267,7 +269,7 @@ module rmc_update_port (
       ready_q <= 1'b0;
     end else begin
       hold_valid_q <= hold_valid_next;
-      ready_q <= ~accept & ~(hold_valid_q & ~issue) & below_limit;
+      ready_q <= ~accept & ~(hold_valid_q & ~issue) & below_limit & ~upd_hold;
     end
   end
 
