@@ -28,14 +28,18 @@ help:
 # reset release edges of the ports
 -include tests/reset_edges/edges.mk
 
+# update hold cases and their mutants
+-include tests/hold/hold.mk
+
 
 # sign-off and own checks
 -include scripts/signoff.mk
 -include scripts/spares.mk
 -include scripts/masks.mk
 
+# power breakdown and timing baselines of a built release
+-include scripts/power.mk
+-include scripts/baseline.mk
+
 # metal-only change stage
 -include flow/metal/metal.mk
-
-# release 2.2 on the 2.1 base
--include eco/release.mk

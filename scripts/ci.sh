@@ -41,17 +41,15 @@ verdict() {
 
 mkdir -p build/ci
 
-# sources, bench, coverage and mutants at both levels; the top's are those of release 2.2, the
-# frozen sources and benches with the 2.2 patches applied
-step change-sources make --no-print-directory build/r22/design.json
-step top-function verdict build/ci/top-function signoff/rmc_top-2.2.toml --only lock,design,bench,coverage,mutants
+# bench, coverage and mutants at both levels
+step top-function verdict build/ci/top-function signoff/rmc_top.toml --only lock,design,bench,coverage,mutants
 step bank-function verdict build/ci/bank-function signoff/rmc_bank.toml --only lock,design,bench,coverage,mutants
 
 # reset release edges of the ports, and the synchronizer copies that must fail them
-step reset-edges make --no-print-directory edges edges-bad EDGES_TREE=build/r22/src EDGES_DIR=build/r22/edges
+step reset-edges make --no-print-directory edges edges-bad
 
-# the 2.2 bench's new run on the 2.1 sources, which must fail, and its mutants of the update hold
-step change-bench make --no-print-directory r22-bench-on-21 r22-mutants
+# invalidate-all under a stream of updates, and the mutants of the update hold that must fail it
+step update-hold make --no-print-directory hold-bench hold-mutants
 
 # scan shift through a clock gate with its test enable held, on the generated sequential library
 step icg-shift make --no-print-directory check-icg-shift check-icg-shift-bad

@@ -113,11 +113,11 @@ check-icg-shift-bad: $(call icg_libs,$(ICG_SHIFT_KIT_LIB))
 	  echo "case open input: NOT CAUGHT (exit $$status, open_stage/D not reported)"; exit 1; \
 	fi
 
-# picture of the assembled top for the README, the 2.2 top by default: cell rows and SRAMs of every
-# bank, from the merged GDS
+# picture of the assembled top for the README: cell rows and SRAMs of every bank, from the merged GDS
 PYTHON ?= $(if $(PYTHON_EXE),$(PYTHON_EXE),python3)
 .PHONY: layout-picture
-LAYOUT_GDS ?= $(BUILD)/metal/r22/final.gds
+LAYOUT_GDS ?= $(BUILD)/rmc_top/final.gds
+LAYOUT_PNG ?= doc/images/rmc_top.png
 layout-picture: $(LAYOUT_GDS) scripts/layout_image.py
 	$(PYTHON) scripts/layout_image.py $(LAYOUT_GDS) $(PLATFORM_DIR)/lef/fakeram_256x64.lef \
-	  doc/images/rmc_top.png 360
+	  $(LAYOUT_PNG) 360

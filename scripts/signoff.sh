@@ -39,30 +39,21 @@ judge() {
 step bank-layout make --no-print-directory rmc_bank-gds rmc_bank-abstract
 step bank-signoff judge signoff/rmc_bank.toml
 
-# the 2.1 top to GDS over the bank's views, the base of release 2.2
+# top to GDS over the bank's views, then its sign-off
 step top-layout make --no-print-directory rmc_top-gds rmc_top-abstract
+step top-signoff judge signoff/rmc_top.toml
 
-# release 2.2: the change on the routed 2.1 top, then its sign-off
-step change-layout make --no-print-directory r22-layout
-step change-signoff judge signoff/rmc_top-2.2.toml
-
-# own checks of what the sign-off command does not measure, on the 2.2 layouts
-r22=build/metal/r22
-step scan-shift make --no-print-directory check-scan SCAN_TOP_NETLIST=${r22}/final.v
-step four-state make --no-print-directory check-fourstate FOURSTATE_RTL_DIR=build/r22/src/rtl \
-  FOURSTATE_TOP_NETLIST=${r22}/final.v
+# own checks of what the sign-off command does not measure
+step scan-shift make --no-print-directory check-scan
+step four-state make --no-print-directory check-fourstate
 step check-faults make --no-print-directory check-dft-cases
-step flat-timing make --no-print-directory rmc_top-flat-timing FLAT_TOP_BUILD=${r22} FLAT_OUT=${r22}/reports
+step flat-timing make --no-print-directory rmc_top-flat-timing
 step flat-timing-cases make --no-print-directory rmc_top-flat-timing-bad check-icg-shift check-icg-shift-bad
-step spare-cover make --no-print-directory check-spares check-spares-bad \
-  SPARE_DEFS="build/rmc_bank/final.def ${r22}/final.def"
-step targets make --no-print-directory check-targets check-reset-bounds-bad BUDGET_TOP_BUILD=${r22} \
-  SPARE_DEFS="build/rmc_bank/final.def ${r22}/final.def"
-step mask-list make --no-print-directory r22-masks
+step spare-cover make --no-print-directory check-spares check-spares-bad
+step targets make --no-print-directory check-targets check-reset-bounds-bad
 step mutant-proofs make --no-print-directory prove-mutants
-step reset-edges make --no-print-directory edges edges-verilator edges-bad EDGES_TREE=build/r22/src \
-  EDGES_DIR=build/r22/edges
-step change-bench make --no-print-directory r22-bench-on-21 r22-mutants
+step reset-edges make --no-print-directory edges edges-verilator edges-bad
+step update-hold make --no-print-directory hold-bench hold-mutants
 
 echo
 if [[ ${failed} -gt 0 ]]; then

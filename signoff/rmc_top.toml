@@ -16,9 +16,9 @@ lef = "build/rmc_bank/abstract/rmc_bank.lef"
 gds = "build/rmc_bank/final.gds"
 lib = { slow = "build/rmc_bank/abstract/rmc_bank_SS.lib", typical = "build/rmc_bank/abstract/rmc_bank_TT.lib", fast = "build/rmc_bank/abstract/rmc_bank_FF.lib" }
 
-# Release 2.0 takes the place of release 1.1 in the chip's floorplan, so its ports, pin shapes,
-# pin order and outline stay those of 1.1, read from a view of the 1.1 top's routed DEF.
+# Release 3.0 takes the place of release 2.2 in the chip's floorplan, so its ports, pin shapes,
+# pin order and outline stay those of 2.2, read from a view of the 2.2 top's routed DEF.
 [frozen]
-start = "signoff/rmc_top-1.1.pins.def"
+start = "signoff/rmc_top-2.2.pins.def"
 keep = ["ports", "pins", "pin_order", "outline"]
-reason = "release 2.0 is a faster grade of release 1.1 and fits the chip's floorplan in its place"
+reason = "release 3.0 is a new base of release 2.2's function and fits the chip's floorplan in its place"

@@ -6,6 +6,8 @@ set named_paths {
   "core reset's lead gate" {-through [get_pins -of_objects [get_cells u_core_reset.g_lead.u_lead_gate] -filter "direction == output"]}
   "rst_n to upd_ready" {-from [get_ports rst_n] -to [get_ports upd_ready]}
   "E1 to E2 at row 3" {-to [get_cells u_row3/bank_lkp_*]}
+  "update hold up the spine" {-to [get_cells u_row*/upd_hold_out*]}
+  "update hold into upd_ready" {-from [get_cells u_row3/upd_hold_out*]}
   "E7 to E8, the spine return" {-from [get_cells {u_row*/ret_answer* u_row*/ret_hit* u_row*/ret_rel_answer*}]}
   "worst register to register" {-from [all_registers] -to [all_registers]}
 }
