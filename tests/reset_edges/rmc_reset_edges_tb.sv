@@ -58,7 +58,7 @@ module rmc_reset_edges_tb;
 
   rmc_top dut (.*);
 
-  localparam logic [31:0] BLOCK_ID = 32'h524D_4301;
+  localparam logic [31:0] BLOCK_ID = 32'h524D_4303;
   localparam int EDGES_WATCHED = 12;
 
   string test_name = "core";
