@@ -320,6 +320,26 @@ module rmc_tb;
   bit [28:0] stream_pages [$];
   int stream_next = 0;
 
+  // Offer a new update only for an edge of one parity (0 even, 1 odd) when
+  // stream_parity is set, so that the stream takes one every second edge at
+  // a known phase. Stream to the target pages instead while there are any.
+  int stream_parity = -1;
+  bit [28:0] stream_targets [$];
+
+  // Stream to pages that are never looked up in the swept resets, so that
+  // every update there is a probe alone and each drain lasts the same.
+  bit [28:0] sweep_pages [$];
+
+  // log the update and request ports for the edges of the update hold; the
+  // edge process logs each update taken with its page and version
+  bit port_log_on = 1'b0;
+  longint update_taken_edges [$];
+  bit [28:0] update_taken_pages [$];
+  int update_taken_versions [$];
+  longint update_ready_edges [$];
+  longint request_ready_edges [$];
+  longint write_handshake_edges [$];
+
   // track the register port
   bit write_lock = 1'b0;
   bit read_lock = 1'b0;
@@ -497,6 +517,11 @@ module rmc_tb;
         update_accepted(upd_current.page, upd_current_version, cycle);
         upd_handshakes = upd_handshakes + 1;
         upd_busy = 1'b0;
+        if (port_log_on) begin
+          update_taken_edges.push_back(cycle);
+          update_taken_pages.push_back(upd_current.page);
+          update_taken_versions.push_back(upd_current_version);
+        end
       end
 
       // withdraw a waiting request now and then, which the ports allow
@@ -550,10 +575,14 @@ module rmc_tb;
         next_fill();
       end
       if (stream_on && update_queue.size() == 0) begin
-        push_update(stream_pages[stream_next % stream_pages.size()]);
+        if (stream_targets.size() > 0) begin
+          push_update(stream_targets[stream_next % stream_targets.size()]);
+        end else begin
+          push_update(stream_pages[stream_next % stream_pages.size()]);
+        end
         stream_next = stream_next + 1;
       end
-      if (!upd_busy) begin
+      if (!upd_busy && (stream_parity < 0 || (cycle + 1) % 2 == stream_parity)) begin
         next_update();
       end
     end
@@ -616,17 +645,9 @@ module rmc_tb;
     update_taken_last = upd_valid === 1'b1 && s_upd_ready === 1'b1;
   end
 
-  // log the update and request ports for the edges of the update hold
-  bit port_log_on = 1'b0;
-  longint update_taken_edges [$];
-  longint update_ready_edges [$];
-  longint request_ready_edges [$];
-
+  // log upd_ready and the request ports' readies for the edges of the hold
   always @(posedge clk) begin
     if (port_log_on) begin
-      if (upd_valid === 1'b1 && s_upd_ready === 1'b1) begin
-        update_taken_edges.push_back(cycle);
-      end
       if (s_upd_ready === 1'b1) begin
         update_ready_edges.push_back(cycle);
       end
@@ -1070,6 +1091,9 @@ module rmc_tb;
       write.response = 2'bxx;
       port_writes_open.push_back(write);
       port_writes = port_writes + 1;
+      if (port_log_on) begin
+        write_handshake_edges.push_back(cycle);
+      end
     end else if ((axi_awvalid === 1'b1 && s_axi_awready === 1'b1) || (axi_wvalid === 1'b1 && s_axi_wready === 1'b1)) begin
       fail("write address and data taken at different reg_clk edges");
     end
@@ -2138,19 +2162,67 @@ module rmc_tb;
     check_counters("after invalidate-all", 0, -1);
   endtask
 
+  // Judge the fall of the hold two edges after it. The last update before
+  // it is taken at the last edge of the stream's phase before H+10, or at
+  // H+8 or H+9 when the stream takes whichever edge it can, and upd_ready
+  // is 0 at H+10 and H+11 whatever the phase.
+  function automatic void judge_fall(input string what, input longint handshake, input int parity);
+    longint last_before;
+    longint expected;
+    longint early_ready;
+    last_before = last_edge(update_taken_edges, handshake + 10);
+    note($sformatf("%s: last update before the hold taken at edge H+%0d", what, last_before - handshake));
+    if (parity >= 0) begin
+      expected = (handshake + 9) % 2 == parity ? handshake + 9 : handshake + 8;
+      if (last_before != expected) begin
+        fail($sformatf("%s: last update before the hold taken at edge H+%0d, expected H+%0d with one offered at every edge of its phase",
+                       what, last_before - handshake, expected - handshake));
+      end
+    end else if (last_before < handshake + 8) begin
+      fail($sformatf("%s: last update before the hold taken at edge H+%0d, expected H+8 or H+9 with one offered in every cycle",
+                     what, last_before - handshake));
+    end
+    early_ready = first_edge(update_ready_edges, handshake + 10);
+    if (early_ready >= 0 && early_ready <= handshake + 11) begin
+      fail($sformatf("%s: upd_ready 1 at edge H+%0d, after the hold must have fallen at H+10", what, early_ready - handshake));
+    end
+  endfunction
+
+  // find the version of the last update of a page taken before an edge, or -1
+  function automatic int version_before(bit [28:0] page, longint end_edge, output longint edge_taken);
+    int version;
+    version = -1;
+    edge_taken = -1;
+    foreach (update_taken_edges[index]) begin
+      if (update_taken_edges[index] < end_edge && update_taken_pages[index] == page) begin
+        version = update_taken_versions[index];
+        edge_taken = update_taken_edges[index];
+      end
+    end
+    return version;
+  endfunction
+
   // Issue invalidate-all into a stream of updates, with misses parked, and
   // check the update hold at the ports. No update is taken from the tenth
   // edge after the command's write handshake until six edges after the
   // sweep starts, which is 259 edges before the request ports reopen, and
   // INVALIDATING falls within L + 2P + 16 (U + 5) + 500 cycles of the write
-  // response. A variant adds a second command, a WAY_MASK write that
-  // enables a way, or a reset while the hold stands.
+  // response. Two variants pin the last update before the hold to H+8 or
+  // H+9 and stream to pages with a miss parked, whose answers must carry
+  // the last update of each. Others add a second command, a WAY_MASK write
+  // or a reset while the hold stands, start the command while a way sweep
+  // runs, or hold the most updates unapplied that the port allows.
   task automatic invalidate_under_stream(input string variant);
     string what;
     bit core;
     bit registers;
+    bit targeted;
+    bit most_unapplied;
+    bit way_running;
+    int parity;
     bit [31:0] value;
     bit [31:0] status;
+    bit [28:0] targets [$];
     int latency;
     int parked;
     int unapplied;
@@ -2158,34 +2230,92 @@ module rmc_tb;
     int accepted_before;
     int applied_before;
     int taken_after_release;
+    int first_mark;
+    int version;
     longint handshake;
     longint response;
     longint action;
-    longint last_before;
+    longint mask_taken;
+    longint last_taken;
     longint first_taken;
     longint release_edge;
     longint reopen;
     longint expected;
+    longint edge_taken;
     string acted;
     what = {"update stream, ", variant};
     core = variant == "core reset" || variant == "both resets";
     registers = variant == "register reset" || variant == "both resets";
+    targeted = variant == "last update at H+9" || variant == "last update at H+8";
+    most_unapplied = variant == "15 updates unapplied";
+    way_running = variant == "way sweep running";
+    parity = -1;
+    if (variant == "last update at H+9") begin
+      parity = 0;
+    end else if (variant == "last update at H+8") begin
+      parity = 1;
+    end
     note($sformatf("invalidate-all under a stream of updates: %s", variant));
     latency = 120;
     table_latency = latency;
     table_jitter = 0;
     fill_shuffle = 1'b0;
     update_taken_edges.delete();
+    update_taken_pages.delete();
+    update_taken_versions.delete();
     update_ready_edges.delete();
     request_ready_edges.delete();
     port_log_on = 1'b1;
+    stream_parity = parity;
     stream_on = 1'b1;
     wait_cycles(40);
 
-    // park misses for the drain to wait on, and learn which updates are
-    // applied just before the command
-    for (int index = 0; index < 4; index++) begin
-      send(index % 2, fresh_page_anywhere());
+    // disable way 1 of bank 3 and enable it again, so that its way sweep
+    // still runs when the command comes
+    mask_taken = -1;
+    if (way_running) begin
+      way_mask_written(32'h0000_2000, cycle);
+      axi_write(REG_WAY_MASK, 32'h0000_2000);
+      wait_cycles(20);
+      way_mask_written(32'h0, cycle);
+      axi_write(REG_WAY_MASK, 32'h0);
+      mask_taken = write_taken;
+    end
+
+    // Hold an answer at response port 0, which keeps every update from
+    // counting as applied, and stream to the pages of bank 3 until the port
+    // stops at its limit.
+    if (most_unapplied) begin
+      ready_mode[0] = 2;
+      send(0, stream_pages[0]);
+      last_taken = cycle;
+      while (s_rsp0_valid !== 1'b1 && cycle - last_taken < 600) begin
+        @(posedge clk);
+      end
+      stream_targets = '{stream_pages[3], stream_pages[11]};
+      last_taken = cycle;
+      while (cycle - last_taken < 40 && cycle - first_edge(update_taken_edges, 0) < 1000) begin
+        @(posedge clk);
+        if (update_taken_edges.size() > 0 && update_taken_edges[update_taken_edges.size() - 1] == cycle) begin
+          last_taken = cycle;
+        end
+      end
+    end
+
+    // park misses for the drain to wait on, one in each bank whose page the
+    // stream then updates, and learn which updates are applied just before
+    // the command
+    first_mark = mark_next + 1;
+    if (targeted) begin
+      for (int bank = 0; bank < 8; bank++) begin
+        targets.push_back(fresh_page(bank, 60 + bank));
+        send(bank % 2, targets[bank], new_mark());
+      end
+      stream_targets = targets;
+    end else begin
+      for (int index = 0; index < 4; index++) begin
+        send(most_unapplied ? 1 : index % 2, fresh_page_anywhere());
+      end
     end
     wait_cycles(8);
     accepted_before = updates_accepted;
@@ -2194,26 +2324,55 @@ module rmc_tb;
     applied_before = updates_applied;
     parked = waiting.num() + send_queue[0].size() + send_queue[1].size() + int'(req_busy[0]) + int'(req_busy[1]);
 
+    // let port 0 take its answers from the handshake on, and stream to
+    // every bank again from the hold
     invalidate_started();
-    axi_write(REG_CTRL, 32'h3);
+    write_taken = -1;
+    fork
+      begin
+        axi_write(REG_CTRL, 32'h3);
+        response = cycle;
+      end
+      begin
+        wait (write_taken >= 0);
+        ready_mode[0] = 0;
+        while (cycle < write_taken + 10) begin
+          @(posedge clk);
+        end
+        stream_targets.delete();
+      end
+    join
     forget_cache();
-    closed_until = cycle + SWEEP_CYCLES;
-    response = cycle;
+    closed_until = response + SWEEP_CYCLES;
     handshake = write_taken;
+    while (cycle < handshake + 12) begin
+      @(posedge clk);
+    end
+    judge_fall(what, handshake, parity);
 
     // bound the drain with the bench's own counts, which can only be high
     unapplied = updates_accepted - count_edges(update_taken_edges, handshake + 1, cycle + 1) - applied_before;
+    if (most_unapplied && unapplied != 15) begin
+      fail($sformatf("%s: %0d updates accepted and not applied at the command, expected the port's limit of 15", what, unapplied));
+    end
     unapplied = unapplied > 15 ? 15 : unapplied;
     bound = latency + 2 * parked + 16 * (unapplied + 5) + 500;
+
+    // A way sweep that still runs at the command delays the invalidate
+    // sweep as one started in the drain does, so the bound takes the same
+    // 300 cycles for it.
+    if (way_running || variant == "way mask") begin
+      bound = bound + 300;
+    end
     note($sformatf("%s: write handshake at edge %0d, response at %0d, L %0d, P %0d, U %0d", what, handshake, response, latency,
                    parked, unapplied));
+    if (way_running) begin
+      note($sformatf("%s: WAY_MASK write that enables way 1 of bank 3 taken at edge H-%0d", what, handshake - mask_taken));
+    end
 
     // act while the hold stands
     action = -1;
     if (variant == "second command") begin
-
-      // start late enough that the handshake comes after H+10
-      wait_cycles(4);
       axi_write(REG_CTRL, 32'h3);
       action = write_taken;
       acted = "second INVALIDATE write taken at";
@@ -2225,7 +2384,6 @@ module rmc_tb;
       axi_write(REG_WAY_MASK, 32'h0);
       action = write_taken;
       acted = "WAY_MASK write taken at";
-      bound = bound + 300;
     end else if (core || registers) begin
       while (cycle < handshake + 30) begin
         @(posedge clk);
@@ -2250,9 +2408,9 @@ module rmc_tb;
         fail($sformatf("%s: no update offered at the rise of rst_n", what));
       end
       wait_cycles(8);
-      first_taken = first_edge(update_taken_edges, handshake + 10);
+      first_taken = first_edge(update_taken_edges, handshake + 12);
       if (first_taken >= 0 && first_taken <= rise_cycle) begin
-        fail($sformatf("%s: update taken at edge H+%0d while the hold stood, before rst_n rose after H+%0d", what,
+        fail($sformatf("%s: update taken at edge H+%0d, while the hold stands, before rst_n rose after H+%0d", what,
                        first_taken - handshake, rise_cycle - handshake));
       end
       note($sformatf("%s: rst_n fell after H+%0d and rose after H+%0d, first update taken at edge %0d after the rise", what,
@@ -2293,8 +2451,8 @@ module rmc_tb;
       // judge the release from the ports
       reopen = first_edge(request_ready_edges, response + 1);
       expected = reopen - 259;
-      release_edge = first_edge(update_ready_edges, handshake + 10);
-      first_taken = first_edge(update_taken_edges, handshake + 10);
+      release_edge = first_edge(update_ready_edges, handshake + 12);
+      first_taken = first_edge(update_taken_edges, handshake + 12);
       if (reopen < 0) begin
         fail($sformatf("%s: request ports not open again", what));
       end else begin
@@ -2320,24 +2478,48 @@ module rmc_tb;
           fail($sformatf("%s: action at edge H+%0d, outside the drain with the hold standing (H+10 to H+%0d)", what,
                          action - handshake, expected - 6 - handshake));
         end
-      end
-    end
 
-    // every update before the hold was taken at full rate, up to H+8 or H+9
-    last_before = last_edge(update_taken_edges, handshake + 10);
-    note($sformatf("%s: last update before the hold taken at edge H+%0d", what, last_before - handshake));
-    if (last_before < handshake + 8) begin
-      fail($sformatf("%s: last update before the hold taken at edge H+%0d, expected H+8 or H+9 with one offered in every cycle",
-                     what, last_before - handshake));
+        // The sweep starts six edges before the release, and INVALIDATING
+        // falls at S + 264, which the reads above see only to a few cycles.
+        if (most_unapplied || way_running) begin
+          note($sformatf("%s: the sweep started at H+%0d, INVALIDATING fell at edge %0d after the write response, %0d%% of the bound %0d",
+                         what, expected - 6 - handshake, expected - 6 + 264 - response,
+                         100 * (expected - 6 + 264 - response) / bound, bound));
+        end
+        if (way_running) begin
+          note($sformatf("%s: the sweep started %0d edges after the WAY_MASK write", what, expected - 6 - mask_taken));
+        end
+      end
     end
 
     // every accepted update is applied, and each page answers with its last
     stream_on = 1'b0;
+    stream_parity = -1;
     wait_quiet(3000, what);
     port_log_on = 1'b0;
     wait_updates_applied(2000, what);
     expect_register(REG_UPD_SEQ, {23'h0, 1'b1, 4'h0, 4'(updates_accepted - updates_base - 1 + sequence_offset)},
                     {what, ": UPD_SEQ"});
+
+    // Each parked miss is answered with the last update of its page taken
+    // before the hold, since none is taken during it and the answers leave
+    // before the sweep.
+    if (targeted) begin
+      foreach (targets[index]) begin
+        version = version_before(targets[index], handshake + 10, edge_taken);
+        if (version < 0) begin
+          fail($sformatf("%s: no update of page %07h taken before the hold", what, targets[index]));
+        end else if (!mark_answer.exists(first_mark + index)) begin
+          fail($sformatf("%s: parked request for page %07h not answered", what, targets[index]));
+        end else if (mark_version[first_mark + index] != version) begin
+          fail($sformatf("%s: parked request for page %07h answered with version %0d, expected %0d of the update taken at edge H+%0d",
+                         what, targets[index], mark_version[first_mark + index], version, edge_taken - handshake));
+        end else if (edge_taken >= handshake + 8) begin
+          note($sformatf("%s: update of page %07h taken at edge H+%0d is applied: its parked request answered with its version %0d",
+                         what, targets[index], edge_taken - handshake, version));
+        end
+      end
+    end
     foreach (stream_pages[index]) begin
       send(index % 2, stream_pages[index]);
     end
@@ -2345,12 +2527,252 @@ module rmc_tb;
     check_counters(what, count_fill_strays, -1);
   endtask
 
-  // Test invalidate-all under a stream of updates, alone and with a second
-  // command, a WAY_MASK write or a reset while the hold stands. The rounds
-  // share one call, which keeps the bench's Verilator build small.
+  // One invalidate-all under a stream of updates, with a reset pin low for
+  // its minimum length from the cycle after edge H + offset: kind 1 is
+  // reg_rst_n alone, 2 rst_n alone and 3 both. Kind 0 has no reset and
+  // gives the sweep's start S, which sets the offsets of the other kinds
+  // and the release that a core reset after S + 6 must find. A reset of
+  // the register domain alone leaves the hold and its release as they
+  // were, and a read offered through it is taken at the fourth reg_clk
+  // edge after the rise. A core reset ends the hold, and the updates
+  // offered through it are taken at the fourth edge after the rise and
+  // at every second edge after that. Kind 4 holds rst_n low for 3 + offset
+  // cycles from H+12, below the minimum, which must clear the hold as well;
+  // only upd_ready is judged there, and a reset of minimum length follows.
+  task automatic reset_trial(input int kind, input int offset, inout longint sweep_offset);
+    string kinds [5];
+    string what;
+    bit core;
+    bit registers;
+    int length;
+    real fraction;
+    bit [31:0] status;
+    longint handshake;
+    longint fall;
+    longint rise;
+    longint read_edge;
+    longint first_reg_edge;
+    longint expected;
+    longint found;
+    longint reopen;
+    longint release_edge;
+    bit [31:0] read_status;
+    kinds = '{"no reset", "register reset", "core reset", "both resets", "short core reset"};
+    core = kind >= 2;
+    registers = kind == 1 || kind == 3;
+    length = registers && 2 * REG_RST_CYCLES > RST_CYCLES ? 2 * REG_RST_CYCLES : RST_CYCLES;
+    if (kind == 4) begin
+      length = 3 + offset;
+      offset = 12;
+      what = $sformatf("core reset of %0d cycles from H+12", length);
+    end else begin
+      what = $sformatf("%s from H+%0d", kinds[kind], offset);
+    end
+    fraction = 0.15 + 0.3 * (offset % 3);
+    update_taken_edges.delete();
+    update_taken_pages.delete();
+    update_taken_versions.delete();
+    update_ready_edges.delete();
+    request_ready_edges.delete();
+    write_handshake_edges.delete();
+    port_log_on = 1'b1;
+    stream_parity = 1;
+    stream_targets = sweep_pages;
+    stream_next = 0;
+    @(posedge reg_clk);
+    stream_on = 1'b1;
+    wait_cycles(24);
+
+    invalidate_started();
+    write_taken = -1;
+    fall = -1;
+    rise = -1;
+    status = 32'hFFFF_FFFF;
+    fork
+      axi_write(REG_CTRL, 32'h3);
+      begin
+        wait (write_taken >= 0);
+        handshake = write_taken;
+        if (kind > 0) begin
+          while (cycle < handshake + offset) begin
+            @(posedge clk);
+          end
+          #(period_ns * fraction);
+          keep_inputs_in_reset = core;
+          if (core) begin
+            rst_n = 1'b0;
+            stream_parity = -1;
+          end
+          if (registers) begin
+            reg_rst_n = 1'b0;
+            reg_resets = reg_resets + 1;
+          end
+          fall = cycle;
+          wait_cycles(length);
+          #(period_ns * fraction);
+          rst_n = 1'b1;
+          reg_rst_n = 1'b1;
+          rise = cycle;
+          keep_inputs_in_reset = 1'b0;
+        end
+      end
+
+      // offer a STATUS read from the fall of reg_rst_n
+      begin
+        if (registers) begin
+          wait (reg_rst_n === 1'b0);
+          axi_read(REG_STATUS, status);
+        end
+      end
+    join
+    read_edge = read_taken;
+    read_status = status;
+    forget_cache();
+    if (registers) begin
+      first_reg_edge = (rise + 1) % 2 == 1 ? rise + 1 : rise + 2;
+      if (read_edge != first_reg_edge + 6) begin
+        fail($sformatf("%s: STATUS read offered through the reset taken at edge %0d after reg_rst_n rose, expected the fourth reg_clk edge, %0d",
+                       what, read_edge - rise, first_reg_edge + 6 - rise));
+      end
+    end
+
+    if (core) begin
+
+      // up to the fall, the hold as without a reset
+      while (cycle < rise + 12) begin
+        @(posedge clk);
+      end
+      stream_on = 1'b0;
+      if (fall >= handshake + 9) begin
+        judge_fall(what, handshake, 1);
+      end
+      expected = handshake + sweep_offset + 6;
+      found = first_edge(update_taken_edges, handshake + 12);
+      if (found >= 0 && found <= fall && found != expected) begin
+        fail($sformatf("%s: update taken at edge H+%0d, while the hold stands until H+%0d", what, found - handshake,
+                       expected - handshake));
+      end else if (fall >= expected && found != expected) begin
+        fail($sformatf("%s: first update after the hold taken at edge H+%0d, expected H+%0d as without a reset", what,
+                       found - handshake, expected - handshake));
+      end
+
+      // after the rise, no hold: the first update at the fourth edge
+      found = rise;
+      for (int index = 0; index < 4; index++) begin
+        found = first_edge(update_taken_edges, found + 1);
+        if (found != rise + 4 + 2 * index) begin
+          fail($sformatf("%s: update %0d after the reset taken at edge %0d after rst_n rose, expected %0d with one offered in every cycle",
+                         what, index + 1, found - rise, 4 + 2 * index));
+          break;
+        end
+      end
+
+      // the reset ends the invalidate-all
+      if (kind != 4 && !registers) begin
+        axi_read(REG_STATUS, status);
+      end
+      if (kind != 4 && status[2] !== 1'b0) begin
+        fail($sformatf("%s: STATUS reads %08h after the core reset, INVALIDATING still 1", what, status));
+      end
+      note($sformatf("%s: pin low after H+%0d to after H+%0d, first updates after the rise taken at its edges 4, 6, 8 and 10",
+                     what, fall - handshake, rise - handshake));
+
+      // The interface promises nothing else after a reset below the
+      // minimum, so reset the core again at its minimum length.
+      if (kind == 4) begin
+        pulse_reset(1'b1, 1'b0, RST_CYCLES, 0.4);
+      end
+
+      // bring the ports up again, after the invalidate-all of a command
+      // repeated after the register domain's reset, if any
+      wait_status(32'h6, 32'h2, 2 * SWEEP_CYCLES + 200, {what, ": sweep after the reset"});
+      axi_write(REG_CTRL, 32'h1);
+      wait_status(32'h1, 32'h1, 100, {what, ": ports open after enable"});
+    end else begin
+
+      // read STATUS until INVALIDATING falls, and judge the hold
+      status = 32'h4;
+      while (status[2] && cycle - handshake < 2000) begin
+        axi_read(REG_STATUS, status);
+      end
+      stream_on = 1'b0;
+      wait_cycles(8);
+      invalidate_done(cycle);
+
+      // A write that meets reg_rst_n before its response may not be
+      // applied, and the bench repeats it; the repeat is then the command.
+      if (registers && write_handshake_edges.size() > 1) begin
+        found = first_edge(update_taken_edges, handshake + 10);
+        if (found >= 0 && found <= handshake + 11) begin
+          note($sformatf("%s: the command met the reset before its response and was not applied, its repeat at H+%0d was",
+                         what, write_handshake_edges[1] - handshake));
+          handshake = write_handshake_edges[1];
+        end
+      end
+      judge_fall(what, handshake, 1);
+      reopen = first_edge(request_ready_edges, handshake + 8);
+      release_edge = first_edge(update_ready_edges, handshake + 12);
+      found = first_edge(update_taken_edges, handshake + 12);
+      expected = reopen - 259;
+      if (reopen < 0) begin
+        fail($sformatf("%s: request ports not open again", what));
+      end else if (found >= 0 && found < expected) begin
+        fail($sformatf("%s: update taken at edge H+%0d, while the hold stands until H+%0d", what, found - handshake,
+                       expected - handshake));
+      end else if (release_edge != expected) begin
+        fail($sformatf("%s: upd_ready first 1 after the hold at edge H+%0d, expected H+%0d, 259 edges before the request ports reopen",
+                       what, release_edge - handshake, expected - handshake));
+      end else if (found != expected) begin
+        fail($sformatf("%s: first update after the hold taken at edge H+%0d, expected at the release, H+%0d", what,
+                       found - handshake, expected - handshake));
+      end else if (kind == 0) begin
+        sweep_offset = expected - 6 - handshake;
+        note($sformatf("%s: the sweep starts at H+%0d, so resets start from H+0 to H+%0d", what, sweep_offset,
+                       sweep_offset + 6));
+      end else if (expected - 6 - handshake != sweep_offset) begin
+        fail($sformatf("%s: the sweep started at H+%0d, at H+%0d without the reset", what, expected - 6 - handshake,
+                       sweep_offset));
+      end
+      if (registers && read_status[2] !== 1'b1) begin
+        fail($sformatf("%s: STATUS read through the reset at edge H+%0d reads %08h, INVALIDATING 0 during the drain", what,
+                       read_edge - handshake, read_status));
+      end
+    end
+    stream_parity = -1;
+    stream_targets.delete();
+    wait_updates_applied(2000, what);
+    port_log_on = 1'b0;
+  endtask
+
+  // Start each reset at its minimum length in every cycle from the
+  // command's write handshake to the sixth edge after the sweep starts,
+  // each in an invalidate-all of its own under a stream of updates, and
+  // stop at the first trial that fails. The trials share one call, which
+  // keeps the bench's Verilator build small.
+  task automatic check_reset_sweep();
+    longint sweep_offset;
+    note("resets swept across invalidate-all under a stream of updates");
+    pick_hot(2, sweep_pages);
+    sweep_offset = 0;
+    for (int kind = 0; kind < 5 && errors == 0; kind++) begin
+      for (int offset = 0; offset <= (kind == 0 ? 0 : kind == 4 ? 4 : sweep_offset + 6) && errors == 0; offset++) begin
+        reset_trial(kind, offset, sweep_offset);
+      end
+    end
+    configure();
+    wait_status(32'h1, 32'h1, 100, "ports open after the swept resets");
+    check_counters("after the swept resets", count_fill_strays, -1);
+  endtask
+
+  // Test invalidate-all under a stream of updates: with the last update
+  // before the hold at H+9 and at H+8, a second command, a WAY_MASK write
+  // or a reset while the hold stands, a way sweep running at the command,
+  // and the most updates unapplied; then each reset swept across it. The
+  // rounds share one call, which keeps the bench's Verilator build small.
   task automatic check_update_stream();
-    string variants [6];
-    variants = '{"plain", "second command", "way mask", "register reset", "core reset", "both resets"};
+    string variants [9];
+    variants = '{"last update at H+9", "last update at H+8", "second command", "way mask", "way sweep running",
+                 "15 updates unapplied", "register reset", "core reset", "both resets"};
     pick_hot(2, stream_pages);
     stream_next = 0;
     warm(stream_pages, "warm the stream's pages");
@@ -2363,12 +2785,14 @@ module rmc_tb;
       end
       invalidate_under_stream(variants[index]);
 
-      // stop a failing run here, since each round below would wait out its bound
-      if (errors > 0) begin
+      // Stop a failing run after the two rounds that judge both phases of
+      // the fall, since each round below would wait out its bound.
+      if (errors > 0 && index > 0) begin
         note("stopping after the errors above");
         return;
       end
     end
+    check_reset_sweep();
   endtask
 
   // measure the parked-entry capacity of every bank: send misses, about a
