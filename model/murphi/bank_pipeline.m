@@ -18,7 +18,9 @@ const
   -- 1 no allocation bypass, 2 no upd_done delay after a write, 3 the fill
   -- write takes the entry seen at the fill, 4 updates skip a group whose
   -- last request has left while its SRAM write waits, 5 lookups do not get
-  -- the SRAM first, 6 a fill for an updated group is dropped, 7 no hold.
+  -- the SRAM first, 6 a fill for an updated group is dropped, 7 no hold,
+  -- 8 updates are taken during the drain (release 2.1), 9 the bank leaves
+  -- an update in its input register while the drain lasts.
   FAULT : 0;
 
 type
@@ -70,6 +72,10 @@ type
 
   Operation : enum { Idle, FillWrite, UpdateWrite };
   Phase : enum { Running, Draining };
+
+  -- Work is the most steps that the bank and its environment can still
+  -- take before the bank is idle, with the ports closed and no new update.
+  Work : 0..24 + GROUPS * (2 + PARKED) + 3 * READS + 5;
 
 var
   e3 : Stage;
@@ -157,6 +163,58 @@ begin
          & operation = Idle & !done_pending & !update.valid & !fill.valid;
 end;
 
+-- A lookup in flight counts its edges to E6 and, as leader of a new group,
+-- the group's table read, fill, fill capture, probe, write and release.
+function drain_work() : Work;
+var n : Work;
+begin
+  n := 0;
+  if e3.valid then n := n + 9; end;
+  if e4.valid then n := n + 8; end;
+  if e5.valid then n := n + 7; end;
+  for r : ReadIndex do
+    if reads[r].valid & !reads[r].served then n := n + 3; end;
+    if reads[r].valid & reads[r].served then n := n + 2; end;
+  end;
+  if fill.valid then n := n + 1; end;
+  for g : Group do
+    if groups[g].open then
+      if operation = FillWrite & target_group = g then
+        n := n + 1;
+      elsif !groups[g].filled | groups[g].write_pending then
+        n := n + 2;
+      end;
+      n := n + groups[g].count;
+    end;
+  end;
+  if update.valid & operation = UpdateWrite then n := n + 2; end;
+  if update.valid & operation != UpdateWrite then n := n + 3; end;
+  if done_pending then n := n + 1; end;
+  return n;
+end;
+
+-- The bank has a step of its own at the next edge unless it waits for the
+-- table or for the grant of a release.
+function bank_busy() : boolean;
+begin
+  return in_flight() > 0 | fill.valid | operation != Idle | done_pending
+         | update.valid
+         | (exists g : Group do groups[g].open & groups[g].write_pending endexists)
+         | (grant & exists g : Group do releasable(g) endexists);
+end;
+
+-- Check that a step taken during the drain lowers the work left. An edge
+-- at which the bank only waits may leave it as it is. The drain then ends
+-- within the work left at the command, plus the waits for the table and
+-- the grants, however many updates the update source offers.
+procedure drain_step(before : Work; waiting : boolean);
+begin
+  if phase = Draining then
+    assert drain_work() < before | (waiting & drain_work() = before)
+      "drain outlasts its bound";
+  end;
+end;
+
 procedure check_answer(p : Page; v : Version);
 begin
   assert v >= applied[p] "answer older than an applied update";
@@ -200,16 +258,23 @@ end;
 
 -- environment between clock edges
 
+-- Write the table, then send the update. The update port takes none from
+-- the invalidate-all command until the sweep starts, and an update taken
+-- before the command still reaches the bank.
 ruleset p : Page do
   rule "send update"
     updates_sent < UPDATES & !update.valid
+    & (phase = Running | FAULT = 8)
   ==>
+  var work : Work;
   begin
+    work := drain_work();
     table[p] := table[p] + 1;
     update.valid := true;
     update.page := p;
     update.version := table[p];
     updates_sent := updates_sent + 1;
+    drain_step(work, false);
   end;
 end;
 
@@ -217,21 +282,27 @@ ruleset r : ReadIndex do
   rule "table read"
     reads[r].valid & !reads[r].served
   ==>
+  var work : Work;
   begin
+    work := drain_work();
     reads[r].served := true;
     reads[r].version := table[reads[r].page];
+    drain_step(work, false);
   end;
 
   rule "fill arrives"
     reads[r].valid & reads[r].served & !fill.valid
   ==>
+  var work : Work;
   begin
+    work := drain_work();
     fill.valid := true;
     fill.page := reads[r].page;
     fill.version := reads[r].version;
     undefine reads[r];
     reads[r].valid := false;
     reads[r].served := false;
+    drain_step(work, false);
   end;
 end;
 
@@ -261,7 +332,11 @@ ruleset take : boolean; lookup_page : Page; give : boolean; chosen : Group; fill
   var w : Way;
   var held : boolean;
   var done_due : boolean;
+  var work : Work;
+  var waiting : boolean;
   begin
+    work := drain_work();
+    waiting := !bank_busy();
     done_due := done_pending;
     clear_stage(next3);
     clear_stage(next4);
@@ -434,7 +509,7 @@ ruleset take : boolean; lookup_page : Page; give : boolean; chosen : Group; fill
           operation := FillWrite;
           target_group := g;
           target_way := w;
-        elsif update.valid then
+        elsif update.valid & !(FAULT = 9 & phase = Draining) then
           -- probe for an update, setting the group entry now and the way
           -- in a later cycle
           for h : Group do
@@ -490,6 +565,7 @@ ruleset take : boolean; lookup_page : Page; give : boolean; chosen : Group; fill
     else
       undefine allocated_group;
     end;
+    drain_step(work, waiting);
   end;
 end;
 

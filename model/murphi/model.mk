@@ -31,5 +31,7 @@ model:
 	$(MODEL_RUN) $(MODEL_PIPELINE) pipeline_fault5 "older than an applied update" FAULT=5 || failed=1; \
 	$(MODEL_RUN) $(MODEL_PIPELINE) pipeline_fault6 "every request answered" FAULT=6 UPDATES=1 || failed=1; \
 	$(MODEL_RUN) $(MODEL_PIPELINE) pipeline_fault7 "overflow" FAULT=7 || failed=1; \
+	$(MODEL_RUN) $(MODEL_PIPELINE) pipeline_fault8 "drain outlasts its bound" FAULT=8 || failed=1; \
+	$(MODEL_RUN) $(MODEL_PIPELINE) pipeline_fault9 "drain outlasts its bound" FAULT=9 || failed=1; \
 	if [ $$failed -ne 0 ]; then echo "model: FAIL"; exit 1; fi; \
 	echo "model: PASS"
