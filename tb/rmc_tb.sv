@@ -2236,6 +2236,7 @@ module rmc_tb;
     longint response;
     longint action;
     longint mask_taken;
+    longint started_at;
     longint last_taken;
     longint first_taken;
     longint release_edge;
@@ -2288,13 +2289,17 @@ module rmc_tb;
     if (most_unapplied) begin
       ready_mode[0] = 2;
       send(0, stream_pages[0]);
-      last_taken = cycle;
-      while (s_rsp0_valid !== 1'b1 && cycle - last_taken < 600) begin
+      started_at = cycle;
+      while (s_rsp0_valid !== 1'b1 && cycle - started_at < 600) begin
         @(posedge clk);
       end
+      if (s_rsp0_valid !== 1'b1) begin
+        fail($sformatf("%s: no answer waiting at response port 0", what));
+      end
       stream_targets = '{stream_pages[3], stream_pages[11]};
+      started_at = cycle;
       last_taken = cycle;
-      while (cycle - last_taken < 40 && cycle - first_edge(update_taken_edges, 0) < 1000) begin
+      while (cycle - last_taken < 40 && cycle - started_at < 1000) begin
         @(posedge clk);
         if (update_taken_edges.size() > 0 && update_taken_edges[update_taken_edges.size() - 1] == cycle) begin
           last_taken = cycle;
@@ -2486,6 +2491,10 @@ module rmc_tb;
                          what, expected - 6 - handshake, expected - 6 + 264 - response,
                          100 * (expected - 6 + 264 - response) / bound, bound));
         end
+        if (most_unapplied) begin
+          note($sformatf("%s: %0d more updates taken from H+1 to H+9, all of them and the 15 unapplied at the command in bank 3",
+                         what, count_edges(update_taken_edges, handshake + 1, handshake + 10)));
+        end
         if (way_running) begin
           note($sformatf("%s: the sweep started %0d edges after the WAY_MASK write", what, expected - 6 - mask_taken));
         end
@@ -2565,6 +2574,8 @@ module rmc_tb;
       length = 3 + offset;
       offset = 12;
       what = $sformatf("core reset of %0d cycles from H+12", length);
+    end else if (kind == 0) begin
+      what = kinds[kind];
     end else begin
       what = $sformatf("%s from H+%0d", kinds[kind], offset);
     end
@@ -2628,6 +2639,7 @@ module rmc_tb;
     read_edge = read_taken;
     read_status = status;
     forget_cache();
+    // reg_clk rises at the odd edges of clk
     if (registers) begin
       first_reg_edge = (rise + 1) % 2 == 1 ? rise + 1 : rise + 2;
       if (read_edge != first_reg_edge + 6) begin
