@@ -14,9 +14,11 @@ placed copies of one hardened partition, ``rmc_bank``. Release 2.1 is a new base
 with spare cells, so that later fixes can be made in the metal layers alone ("Release 2.1 spare
 cells and metal-only changes"). Release 2.2 is the first metal-only release on that base. It
 holds the update port while invalidate-all drains ("Release 2.2 update hold during
-invalidate-all"). Releases 1.0 and 1.1 ran at 1.125 GHz, and they and release 2.0 are built from
-their own commits. What you see at the ports and registers is defined in
-the interface specification (Karakol-RMC interface). Figures that rest on the typical-only
+invalidate-all"), and it is the current release. Release 3.0 is the next base, with the function
+of release 2.2 at every port and less power and area ("Release 3.0 new base"). Its sources are
+the ones in this tree, and none of it is released yet. Releases 1.0 and 1.1 ran at 1.125 GHz, and
+they and releases 2.0 to 2.2 are built from their own commits. What you see at the ports and
+registers is defined in the interface specification (Karakol-RMC interface). Figures that rest on the typical-only
 SRAM model are marked as estimates, and measured figures name the run that gave them.
 
 Levels and units
@@ -39,7 +41,7 @@ row 3 at the top edge) on side ``b % 2`` (0 is left, 1 is right).
      - 2x8 arbitration, same-page order across ports, bank hold, response credits, release turns, two outbound lanes, port opening and invalidate-all
    * - ``rmc_spine_row`` (x4)
      - top, spine
-     - Row tap: lane-to-bank select, return merge per response port, release, table-request, fill and update taps, status taps, reset register
+     - Row tap: lane-to-bank select, return merge per response port, release, table-request, fill and update taps, status taps, reset register, one stage of the update hold
    * - ``rmc_egress`` (x2)
      - top, hub
      - Response queue (16), release queue (8), response register, starvation count
@@ -420,7 +422,7 @@ drain lasts about as long as the longest table read outstanding, and the sweep 2
 
 In release 2.1 updates were accepted during the drain as well, and an update that reached a bank
 between its ``idle`` and its ``sweep_start`` could write its page after the sweep. That entry is
-the newest one for the page, so no old translation survives. In release 2.2 an update accepted
+the newest one for the page, so no old translation survives. From release 2.2 an update accepted
 after the hold ends reaches its bank after the bank's sweep has begun.
 
 A way whose ``way_mask`` bit is set takes no lookup, probe or fill in its bank from the cycle
@@ -428,14 +430,22 @@ the mask reaches the bank's input register. Clearing the bit does not enable the
 The bank first writes every set of that way invalid, one set per cycle (256 cycles, using the
 way's idle SRAM, so lookups are not delayed), and then enables it. A way whose bit is set again
 during that sweep leaves the sweep and stays disabled, and clearing its bit later starts a new
-full sweep. Ways whose bits clear during a sweep are swept after it.
+full sweep. Ways whose bits clear during a sweep are swept after it, starting one cycle after it
+ends.
+
+A bank is not ``idle`` while a way sweep runs, so invalidate-all waits for it. The way sweep
+takes every cycle of its own way's SRAM, which nothing else uses while the way is disabled, so it
+neither waits for the drain nor delays it. Between two way sweeps the bank shows ``idle`` for one
+cycle, and the drain can end in that cycle when every other bank is idle too. The invalidate
+sweep then runs beside the second way sweep. The way sweep writes its own way, which stays
+disabled until that sweep ends, six cycles before the invalidate sweep ends.
 
 Protocol models
 ---------------
 
 The ordering rules are a main job of the block, so two Murphi models of one bank were checked
-before the miss-buffer RTL was frozen. ``make model`` runs them outside CI, in about 7 minutes
-with all mutations. Each model is also run with one rule of this plan broken on purpose, and
+before the miss-buffer RTL was frozen. ``make model`` runs them outside CI with all their
+mutations. Each model is also run with one rule of this plan broken on purpose, and
 each such run must fail with the error that the broken rule causes, so every check is seen to
 fail. Both pages of a model hash to one bank and one set, so every request collides. The models'
 own guide (Protocol models, in the model directory) gives every check, mutation and trace.
@@ -452,7 +462,7 @@ own guide (Protocol models, in the model directory) gives every check, mutation 
      - 2 pages, 2 ways, 2 parked entries and 2 skid entries, 2 groups, 2 reads, 2 fills, 1 update
      - pass, 2,200,527 states, about 2 minutes
    * - Pipeline (``bank_pipeline.m``)
-     - One clock edge per step from E3 to E6, with only the stalls and bypasses of "Bank rules": SRAM arbiter, page match, allocation bypass, group entry registers, fill and update service, release, ``upd_done`` timing and ``hold``
+     - One clock edge per step from E3 to E6, with only the stalls and bypasses of "Bank rules": SRAM arbiter, page match, allocation bypass, group entry registers, fill and update service, release, ``upd_done`` timing, ``hold``, and an invalidate-all with the update hold
      - 2 pages, 2 ways, 3 parked entries, 2 groups, 2 reads, 2 updates
      - pass, 954,174 states, about 2 minutes
 
@@ -477,6 +487,13 @@ during the drain, as release 2.1 did, and must fail with "drain outlasts its bou
 loses an update taken before the hold and still counts it applied, and must fail with "older than
 an applied update".
 
+The pipeline model holds the update source in the same way and checks the drain on every clock
+edge. An edge at which the bank only waits for the table or the response port may keep the count
+of steps left, and every other edge must lower it. The hold leaves its reachable states as they
+were. Its mutation 8 takes updates during the drain and its mutation 9 leaves an update taken
+before the hold unserved in the bank's input register, and both must fail with "drain outlasts its
+bound".
+
 The models found three rules that the first draft of this plan lacked, and each counterexample
 is now a testbench case:
 
@@ -500,8 +517,7 @@ The models leave out the other banks and sets, the way mask and its sweep, traff
 stops (so release starvation under a hit stream and invalidate-all under a running stream of
 updates are not shown), the response slots, credits and release turns, and the update port's
 sequence numbers, its limit of 15 and its barrier of applied updates. The message model checks the
-drain with one update, because it ran past five minutes with two, and the pipeline model keeps the
-drain of release 2.1, with updates arriving during it and no bound. The message model has two
+drain with one update, because it ran past five minutes with two. The message model has two
 parked entries because it ran past five minutes with three. The pipeline model has no core reset,
 parity error or stray fill, which the message model covers. The barrier of "Applied updates" is
 checked by the update port's unit bench, with the answer flow delayed by 0 to 3 cycles, and by
@@ -705,16 +721,16 @@ enough for the following.
      - ``rst``
      - The pin gating holds these ports closed until their registered readies and valids take the reset, at the fifth or sixth ``clk`` edge after the fall, so the pin must still be low at the sixth edge.
      - 6
-   * - Update hold stages (release 2.2)
+   * - Update hold stages
      - ``rst``
-     - 5: one edge at which the dispatch returns to its run state, and one for each of the four stages, which have no reset ("Four stages without reset").
-     - 8
+     - 1: the dispatch's state and the four stages in the row taps take the reset on its first edge.
+     - 4
 
-Up to release 2.1 the longest need is a pin low for 6 cycles, and 8 cycles leave a margin of 2
-for a reset source whose low time is not an exact number of cycles. The update hold stages of
-release 2.2 need the whole 8 cycles and leave no margin. A pin low for less than 8 cycles while
-the hold stands can leave stage 4 set at the first edge after the reset, and ``upd_ready`` then
-opens later than the interface gives. Nothing can reach a bank before it leaves reset, because
+The longest need is a pin low for 6 cycles, and 8 cycles leave a margin of 2 for a reset source
+whose low time is not an exact number of cycles. In release 2.2 the four stages of the update hold
+stand on spare flip-flops without reset, which needed 5 edges of ``rst`` and so the whole
+8 cycles, with no margin ("Four stages without reset"). From release 3.0 they are ordinary
+registers on ``rst``, and the margin of 2 holds again. Nothing can reach a bank before it leaves reset, because
 the first fill or update that the ports can accept after the hub leaves reset reaches a bank's input
 registers four cycles later, two cycles after the bank itself left reset.
 
@@ -801,8 +817,8 @@ measures coverage and kills mutants with them.
      - both ports offered a request every cycle at a 90% hit rate and a 450-cycle table (``FIGURE lookups_per_kcycle``), and the activity for power
    * - ``mixed``
      - random traffic, back-pressure, updates and commands
-   * - ``update_stream`` (release 2.2)
-     - updates to the eight banks in turn at the port's full rate with invalidate-all issued into them, the hold's edges and bound, and resets, a ``WAY_MASK`` write and a second invalidate-all while the hold stands. The sign-off takes twelve runs at most, so in release 2.2 ``invalidate_all`` makes these rounds after its own checks, and ``update_stream`` makes them alone for ``make r22-bench-on-21`` and ``make r22-mutants``.
+   * - ``update_stream``
+     - updates to the eight banks in turn at the port's full rate with invalidate-all issued into them: the hold's edges and bound, the last update before the hold at H + 8 and at H + 9, a way sweep running at the command, 15 updates unapplied at the command, a ``WAY_MASK`` write and a second invalidate-all during the drain, each reset alone and both together at their minimum lengths started in every cycle from H to S + 6, and core resets shorter than the minimum. The sign-off takes twelve runs at most, so ``invalidate_all`` makes these rounds after its own checks, and ``update_stream`` makes them alone for ``make hold-bench`` and ``make hold-mutants``.
 
 The project's own checks cover what the sign-off command does not.
 
@@ -842,6 +858,12 @@ The project's own checks cover what the sign-off command does not.
    * - Bad reset bound
      - ``make check-reset-bounds-bad``
      - Runs the bound check on a copy of the functional constraints with ``reg_rst_n`` bounded at 1,778 ps, which must fail
+   * - Update hold
+     - ``make hold-bench``
+     - Runs ``update_stream`` on the sources, which must pass
+   * - Update hold mutants
+     - ``make hold-mutants``
+     - Runs ``update_stream`` on five copies of the RTL, each of which must fail with its own error: the hold dropped, the hold kept through the whole invalidate-all, one stage fewer, one stage more, and the row stages without reset, which only a core reset shorter than the minimum shows
 
 The locked limits keep the specification's bars, the periods of 0.889 ns and 1.778 ns, which
 the release 2.0 constraints meet. The sign-off configuration of each level
@@ -1499,7 +1521,8 @@ scan shift check ("Verification") traces the chains as they are.
 Revision field
 ^^^^^^^^^^^^^^
 
-``ID[7:0]`` is the revision of the layout, 0x01 in release 2.1 and 0x02 in release 2.2. It comes
+``ID[7:0]`` is the revision of the layout, 0x01 in release 2.1, 0x02 in release 2.2 and 0x03 in
+release 3.0. It comes
 from ``rmc_revision``, a module in a file of its own with the parameter ``REVISION``, instantiated
 in ``rmc_regs`` as ``u_regs.u_revision``, and ``ID`` reads ``{24'h524D43, revision}``. Left to
 itself, synthesis propagates the constant through the read mux, removes the bits of 0 and drives
@@ -1518,7 +1541,8 @@ The testbench and the reset edge bench of release 2.1 check that ``ID`` reads 0x
 revision therefore moves only in a metal-only release that changes function, together with its
 benches, and the qualification of the metal-only stage keeps 0x01. Release 2.2 is the first such
 release. Its change moves bits 0 and 1 to their other ties, and its bench patch moves both benches
-to 0x524D4302.
+to 0x524D4302. Release 3.0 sets ``REVISION`` to 0x03 in the sources, and its layout builds the
+sixteen ties again in the same way.
 
 Metal-only change stage
 ^^^^^^^^^^^^^^^^^^^^^^^
@@ -1608,7 +1632,8 @@ again. ``ID`` reads 0x524D4302. Every other rule of the interface stands cycle f
 latency stays 9 from every bank, and the block must still sustain 1,800 lookups per 1,000 cycles.
 The bank, its GDS and its views are those of release 2.1. The top keeps its outline, ports, pin
 positions and pin order, the periods of release 2.0 and the spare groups that the change does not
-use.
+use. This section describes release 2.2 as released. Release 3.0 carries the same function in its
+sources ("Release 3.0 new base").
 
 The fault
 ^^^^^^^^^
@@ -1676,7 +1701,8 @@ reset, and each stage takes the 0 one edge after the stage before it. ``rst`` la
 edges at the minimum length of ``rst_n`` ("Minimum lengths"), one for the decode and one for each
 stage. Four stages is therefore the most that the reset clears before the first edge after it,
 and ``upd_ready`` then opens after a reset exactly as in release 2.1, whether or not the hold
-stood when ``rst_n`` fell.
+stood when ``rst_n`` fell. This takes the whole minimum length of ``rst_n``, which is why release
+3.0 gives each stage a reset.
 
 The flag passes the decode, four stages and the ready register, so ``upd_ready`` falls six edges
 after the dispatch enters the drain and rises six edges after the sweep starts, four edges later
@@ -1707,6 +1733,21 @@ A ``WAY_MASK`` write whose handshake comes during the drain adds 300 cycles, bec
 sweeps the way through its 256 sets before it can take the invalidate sweep. The conditions are
 those of release 2.1, the response ports taking every answer at once and ``tbl_req_ready``
 staying 1.
+
+A way sweep that is already running at the command's write handshake H adds nothing. The register
+port handles one write at a time and takes the next write at least 10 edges after the last one,
+and a cleared ``WAY_MASK`` bit starts its sweep 7 edges after its handshake (``cfg_way_mask`` at
++4, the row tap at +5, the bank's input register at +6). The sweep therefore began by H - 3. It
+takes every cycle of its own way's SRAM and waits for nothing ("Invalidate-all and the way mask"),
+so it ends by H + 253. The bank shows ``idle`` at H + 254, the dispatch sees it at H + 256 and
+starts the sweep by H + 257, and ``STATUS.INVALIDATING`` reads 0 from H + 521. That is 515 cycles
+after the earliest write response at H + 6, inside the 580 cycles that the bound gives with L, P
+and U at 0. The drain's other work neither waits for the way sweep nor delays it, so the drain
+ends at the later of the two, and the bound stands as it is. A second way sweep that waits in the
+same bank behind the running one, for a bit cleared while that one ran, starts one edge after it
+ends and takes 256 cycles more. It adds 300 cycles, like a write during the drain. The round
+"way sweep running" of ``update_stream`` checks the first case against the bound.
+
 The drain waits on the table side's answers, on ``tbl_req_ready`` and on the response ports
 taking releases, and the update port waits on the drain. None of the three may wait on the update
 port, or the block and its neighbours deadlock (Karakol-RMC integration notes, "Invalidate-all and
@@ -1715,20 +1756,19 @@ the update port").
 Sources and patches
 ^^^^^^^^^^^^^^^^^^^
 
-Release 2.2 is an ECO on the frozen 2.1 base, as release 1.1 was on release 1.0. ``rtl/``,
-``constraints/``, ``tb/``, ``model/rmc_model_pkg.sv``, ``tests/reset_edges/`` and the scripts that
-build the base stay exactly at release 2.1, and ``make`` rebuilds the 2.1 base from them to the
-same DEF. Made in ``rtl/``, the change would give a new layout with new base layers, and the
-stage's patch would no longer apply to its sources.
+Release 2.2 is an ECO on the frozen 2.1 base, as release 1.1 was on release 1.0. At its commits
+``rtl/``, ``constraints/``, ``tb/``, ``model/rmc_model_pkg.sv``, ``tests/reset_edges/`` and the
+scripts that build the base stay exactly at release 2.1, and ``make`` rebuilds the 2.1 base from
+them to the same DEF. The change is two patches in ``eco/``: ``upd_hold.patch`` changes the RTL,
+and its ``Points:`` and ``Splices:`` lines name the four stages and the splice at
+``u_update_port/ready_q``. ``upd_hold.bench.patch`` adds the update-stream rounds to the
+testbench and moves ``ID`` to 0x524D4302 in both benches. ``make r22-src`` copies the sources to
+``build/r22/src`` and applies both patches there, and the 2.2 benches, the metal-only stage and
+the 2.2 sign-off read that copy.
 
-The change is two patches. ``eco/upd_hold.patch`` changes the RTL, and its ``Points:`` and
-``Splices:`` lines name the four stages and the splice at ``u_update_port/ready_q``.
-``eco/upd_hold.bench.patch`` changes the benches. It adds the update-stream rounds to the
-testbench, at the end of ``invalidate_all`` and as the run ``update_stream`` of their own, and it
-moves ``ID`` to 0x524D4302 in the testbench and the reset edge bench. The top's list of runs in
-``designs/`` stays as it is, since the sign-off takes twelve runs at most. ``make r22-src`` copies ``rtl/``, ``tb/``,
-``model/``, ``designs/`` and ``tests/reset_edges/`` to ``build/r22/src`` and applies both patches
-there. The 2.2 benches, the metal-only stage and the 2.2 sign-off read that copy.
+You rebuild release 2.2 from a clean checkout of commit 0cf3ca0, its last commit. Release 3.0 holds
+the change in its sources, so ``eco/`` no longer holds either patch, and the targets of this
+section are not in the tree at release 3.0.
 
 New edits of the metal-only stage
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
@@ -1779,8 +1819,8 @@ the first reset edge, so that the change is real in the layout and invisible at 
 Sign-off of release 2.2
 ^^^^^^^^^^^^^^^^^^^^^^^
 
-``make signoff`` in a clean checkout builds the bank and signs it off as in release 2.1, since the
-bank does not change. It then builds the 2.1 top, makes the change on it (``make r22-layout``) and
+At commit 0cf3ca0, ``make signoff`` in a clean checkout builds the bank and signs it off as in
+release 2.1, since the bank does not change. It then builds the 2.1 top, makes the change on it (``make r22-layout``) and
 signs off the 2.2 top in a configuration of its own, ``signoff/rmc_top-2.2.toml``. That
 configuration holds the locked limits and the goals of 0.8 ns for ``clk`` and 1.6 ns for
 ``reg_clk``, and it keeps ``base_layers``, ``ports``, ``pins``, ``pin_order`` and ``outline``
@@ -1800,6 +1840,9 @@ fail and name a base layer.
 Verification of release 2.2
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^
 
+These are the runs of release 2.2 at commit 0cf3ca0. Release 3.0 keeps the testbench's checks of
+the hold in its own sources ("Release 3.0 new base").
+
 .. list-table::
    :header-rows: 1
 
@@ -1817,6 +1860,123 @@ Verification of release 2.2
      - The new edits of the stage on their qualification cases ("New edits of the metal-only stage")
    * - ``make signoff``
      - Both levels SIGNOFF PASS as above, with the 2.2 testbench on the RTL and the netlists, the project's checks on the 2.2 layouts, the list of differing layers, and ``make r22-bench-on-21`` and ``make r22-mutants``
+
+Release 3.0 new base
+--------------------
+
+Release 3.0 is the next base after release 2.2. Every layer is new, the function at every port is
+that of release 2.2 cycle for cycle, and the block is to draw less power and the top to take less
+cell area. The top keeps the outline, ports, pins and pin order of release 2.2, and the bank those
+of release 2.1, so chip integration and the top's floorplan stay as they are. ``ID`` reads
+0x524D4303. The release is made in two steps. Step 1 puts the change of release 2.2 into the
+sources and measures where the power of the 2.2 layouts goes. Step 2 recovers power and area
+against those baselines. Nothing of step 1 is released, and release 2.2 stays the release.
+
+Update hold in the sources
+^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The hold keeps the route and the cycles of release 2.2. Its four stages stand where the spine's
+pipeline already stands, one in each row tap, and they are ordinary registers on the core reset.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Unit and place
+     - Logic
+   * - Decode ``upd_hold``
+     - ``u_dispatch``, hub
+     - ``state_q`` equal to ``PORTS_DRAIN``
+   * - Stages ``upd_hold_out``
+     - ``u_row0`` to ``u_row3``, beside the row taps, hub side first
+     - One register on ``clk`` in each row, reset to 0 by ``rst``, loading the stage below it
+   * - Term in the ready register
+     - ``u_update_port``, north end
+     - ``ready_q`` loads its next state and not ``upd_hold`` from ``u_row3``
+
+The dispatch enters its drain at H + 4, where H is the edge of the command's write handshake. The
+rows load the flag at H + 5 to H + 8 and ``ready_q`` loads 0 at H + 9, so ``upd_ready`` is 0 from
+the tenth edge. The dispatch leaves the drain at S, the edge at which the sweep starts, and
+``upd_ready`` is 1 again at S + 6. These are the edges of release 2.2.
+
+Every stage takes the reset at the first edge of ``rst``, so after any core reset the flag is 0
+whatever the synchronizer saw, and the item of release 2.2 without margin is closed ("Minimum
+lengths"). A register-domain reset alone does not reach the stages. The top's named paths gain the
+two legs of the flag, up the spine from the dispatch through the rows and from ``u_row3`` into
+``ready_q``, so that placed timing reports them.
+
+Sources and sign-off
+^^^^^^^^^^^^^^^^^^^^
+
+``rtl/``, ``tb/`` and ``model/`` hold the function of release 3.0, and ``eco/`` holds no patch of
+release 2.2, which would apply to sources that already hold the change. ``make signoff`` in a
+clean checkout builds both levels from the sources and signs off ``rmc_bank`` and ``rmc_top``.
+The top's configuration keeps ``ports``, ``pins``, ``pin_order`` and ``outline`` frozen against a
+view of the routed 2.2 top, and the bank's against a view of the routed 2.1 bank. The base
+layers are new, so they are not frozen and no list of differing mask layers is made. The
+project's own checks then run on the 3.0 layouts as listed in "Verification", with
+``make hold-bench`` and ``make hold-mutants`` in place of the runs of release 2.2 on a patched
+copy. Until step 2 the configurations carry the periods of release 2.0 as goals, as before.
+
+The ECO stage of release 1.1 and the metal-only stage stay in the flow for later changes of
+release 3.0. Their qualification runs were made on the 2.1 base, so step 2 qualifies the
+metal-only stage again on the 3.0 base at both levels before any change of release 3.0 uses it.
+
+Step 1 baselines
+^^^^^^^^^^^^^^^^
+
+Step 1 reads the signed-off layouts of release 2.2 (``make signoff`` in a clean checkout of commit
+5c3e780) and records what step 2 must hold or improve:
+
+* The frozen check of the 2.2 top reads 2 cells added and 2 removed while every frozen item
+  reads 0 changes. The four cells are the revision's tie cells of bits 0 and 1, whose connected
+  cell of each pair swaps when the revision moves, and no cell was added, removed, resized or
+  moved (run record "Release 2.2: the frozen check's cell figures").
+* The power of the 2.2 layouts on the workload run at TT, at both levels, by group and by unit
+  (``make power-breakdown``, run record "Release 2.2: where the power goes"). The block draws
+  277.72 mW, of which the SRAMs' clock pins take 107.6 mW and the clock network 49.6 mW. The top
+  holds 3,406 hold buffers on the banks' pins, 3,387 of them on the banks' outputs.
+* The timing baselines (``make baseline-22``): each level's SLVT share, the setup margin at SS and
+  the hold margin at FF of the paths into the SRAM pins (E3 to E4) and from the SRAM clock pin
+  to the E5 registers (E4 to E5), the hold slack at FF of the bank's inputs and of its outputs
+  at the row taps in all eight contexts, and each clock's mean arrival at the port registers at
+  SS and FF.
+* The 3.0 sources through placement at 800 ps, with the named paths of both levels reported, so
+  that the timing of the fold-in is known before step 2.
+
+Step 2 recovery
+^^^^^^^^^^^^^^^
+
+Step 2 sets its goals from the step 1 baselines on the sign-off's ``power_mw`` at each level and
+the top's ``cell_area_um2``, with the 3.0 testbench locked.
+
+* Each SRAM gets a clock gate of its own behind ``rmc_clock_gate``, enabled in the cycles in
+  which the SRAM is read or written, because the kit's model charges every edge of the SRAM's
+  clock pin whatever ``ce`` is. In ``shift`` the gate's test enable keeps the SRAM clocked. Three
+  paths meet at the gate: the enable into the gate, the paths into the SRAM pins (E3 to E4, with
+  the model's 50 ps of setup and hold), and the SRAM's clock pin to the E5 registers (E4 to E5).
+  The clock tree gives each SRAM's clock pin the arrival that it has in release 2.2, so that each
+  of the three keeps its 2.2 setup margin at SS and hold margin at FF without added hold cells.
+  An enable that misses at the gate is made one stage earlier. The saving is that of the kit's
+  model, and a compiled SRAM that gates its own clock saves less, which the release notes say.
+* The hold buffers on the banks' pins are removed at their cause, the clock arrival at the bank's
+  registers against the top's row-tap registers at FF, and not moved into the banks. The bank's
+  inputs and outputs are the same short path in opposite directions, so skew taken from one is
+  given to the other. The fix lies inside the bank (an earlier branch of its tree for the
+  registers concerned, which adds no cells) or in a row-register branch of the top that tracks the
+  bank's tree across SS and FF. The clock-tree run reports the hold slack in both directions in
+  all eight contexts.
+* Registers with an enable and a low duty on the ungated clock get clock gates where the
+  breakdown shows a saving.
+* Each clock's mean arrival at the port registers stays within 10 ps of release 2.2 at SS and at
+  FF, because the chip balances its neighbours against it. A figure that moves further is
+  published again in the integration notes and the release notes.
+* Each level's SLVT share is reported and stays within the specification's 35%. Removing hold
+  buffers that are not SLVT cells raises the share of the level that held them.
+* Everything else stands: the periods of release 2.0 at SS with hold at FF in both modes, the
+  bank budgets in all eight contexts, flat timing with every endpoint timed, a hit latency of 9
+  from every bank, at least 1,800 lookups per 1,000 cycles, IR drop with each SRAM at 3 mW, the
+  layers, the channels, the spare groups at both levels and the revision's ties.
 
 Sizes and margins
 -----------------
