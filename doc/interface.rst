@@ -7,7 +7,8 @@ its request. A page that the cache holds is answered at a fixed latency. A page 
 not hold is read from the memory-resident table through the table port and answered when the
 table's entry arrives. The migration engine changes entries through the update port, and
 software configures the block and reads its counters over AXI4-Lite. This page defines what is
-visible at the ports and registers of ``rmc_top``.
+visible at the ports and registers of ``rmc_top``. It holds for release 2.2 and for release 3.0,
+which differ at the ports only in the value of ``ID``.
 
 Clocks and resets
 -----------------
@@ -464,13 +465,33 @@ at S + 265. When the update port is otherwise free, the first edge after the hol
 ``reqN_ready`` is 1. No update that the port accepted is dropped, and the rules of ``UPD_SEQ``
 and of the limit of 15 hold as before.
 
+A reset that falls in any cycle from H to S + 6 does the following, with each pin low for at
+least its minimum length. The outcome is the same in every one of these cycles, except that the
+command's write response is lost only to a register-domain reset that falls before its
+handshake.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - The command
+     - Drain, hold and sweep
+     - First access after the reset
+   * - ``rst_n`` alone
+     - Applied, because its handshake completed before the fall, and answered OKAY (a pending response is still given)
+     - Ended: the dispatch returns to its run state and every stage of the hold clears at the first edge at which the core takes the reset. ``upd_ready`` is 0 from the fall as at every core reset. Updates accepted and not applied are never reported in ``UPD_SEQ``. After the rise every bank sweeps its sets as after any core reset, so nothing cached before the command survives.
+     - An update or fill at the fourth ``clk`` edge after ``rst_n`` rises (fifth when the synchronizer misses the rise), an AXI4-Lite write at the third ``reg_clk`` edge (fourth), a read at any edge, and a request once the sweep is done and you have loaded the configuration again and set ``CTRL.ENABLE``
+   * - ``reg_rst_n`` alone
+     - Applied. The core takes it at H + 3, and the register domain takes its reset at H + 6 at the earliest. Its write response is lost when the fall comes before the response handshake, so do not wait for it. A repeat while ``STATUS.INVALIDATING`` is 1 is ignored, and one after it falls starts another invalidate-all.
+     - Unchanged: ``upd_ready`` falls at H + 10 and rises at S + 6, and ``STATUS.INVALIDATING`` falls as without the reset
+     - An AXI4-Lite handshake at the fourth ``reg_clk`` edge after ``reg_rst_n`` rises (fifth). The other ports follow the hold.
+   * - both
+     - Applied, as for ``rst_n`` alone. Its write response is lost when ``reg_rst_n`` falls before the response handshake.
+     - Ended, as for ``rst_n`` alone
+     - Each port as after the reset of its own domain, and AXI4-Lite writes no earlier than the third ``reg_clk`` edge after ``rst_n`` rises
+
 While the hold stands:
 
-* A core reset ends the invalidate-all and the hold. ``upd_ready`` is 0 through the reset as
-  always, and after ``rst_n`` rises the first update handshake completes at the edges that
-  "Clocks and resets" gives for every core reset, when ``rst_n`` was low for at least its
-  minimum length.
-* A register-domain reset alone leaves the drain, the hold and its release unchanged.
 * A second write of ``INVALIDATE`` is ignored, as at any time while ``STATUS.INVALIDATING`` is 1,
   and the hold and its release are unchanged.
 * A ``WAY_MASK`` write keeps the hold until the invalidate sweep starts, and the way sweep of a
@@ -582,8 +603,8 @@ Registers
    * - 0x000
      - ``ID``
      - RO
-     - 0x524D4302
-     - Bits 31:8 block identifier 0x524D43. Bits 7:0 revision, 0x02 in release 2.2.
+     - 0x524D4303
+     - Bits 31:8 block identifier 0x524D43. Bits 7:0 revision, 0x03 in release 3.0.
    * - 0x004
      - ``CTRL``
      - RW
@@ -661,8 +682,8 @@ Registers
      - Updates applied
 
 ``ID[7:0]`` is the revision of the layout, which a later release can set by a change of the metal
-layers alone. ``ID`` reads 0x524D4302 in release 2.2 and 0x524D4301 in release 2.1 and every
-release before it.
+layers alone. ``ID`` reads 0x524D4303 in release 3.0, 0x524D4302 in release 2.2 and 0x524D4301
+in release 2.1 and every release before it.
 
 Configuration registers (``CTRL.ENABLE``, ``TABLE_BASE``, ``WAY_MASK``) and counters are
 held in the core domain and reset by ``rst_n`` only. Reads return the core's copy. A write
@@ -704,7 +725,10 @@ Register rules
   accepted and not yet answered at the command, and U the number of updates accepted up to the
   write handshake and not yet applied at it (at most 15). A ``WAY_MASK`` write whose handshake
   comes during the drain adds 300 cycles, for its way sweep of 256 sets before the invalidate
-  sweep. In release 2.1 the bound was L + 2P + 500 and held only while no update arrived,
+  sweep. A way sweep that is already running at the command's write handshake adds nothing,
+  because it ends within 256 cycles of the handshake whatever the traffic. A second way sweep
+  that waits in the same bank behind the running one, for a bit that you cleared while that one
+  ran, adds 300 cycles. In release 2.1 the bound was L + 2P + 500 and held only while no update arrived,
   because the sweep started only in a cycle in which no bank had any work.
 * A disabled way takes no lookup, probe or fill in its bank. When you clear a ``WAY_MASK``
   bit, the bank first writes that way invalid in every set (256 cycles) and uses it after that,
