@@ -490,6 +490,13 @@ handshake.
      - Ended, as for ``rst_n`` alone
      - Each port as after the reset of its own domain, and AXI4-Lite writes no earlier than the third ``reg_clk`` edge after ``rst_n`` rises
 
+From release 3.0 a shorter core reset also ends the invalidate-all and the hold, provided the
+core's registers take it at one edge at least, which ``rst_n`` low for 4 ``clk`` cycles always
+gives. Unless you write a new command, ``upd_ready`` then returns at the same edge after ``rst_n``
+rises as after a reset of the minimum length. Nothing else is specified at any port for a reset
+below the minimum length. In release 2.2 the stages have no reset, and only a reset of the
+minimum length clears them.
+
 While the hold stands:
 
 * A second write of ``INVALIDATE`` is ignored, as at any time while ``STATUS.INVALIDATING`` is 1,

@@ -1901,7 +1901,9 @@ the tenth edge. The dispatch leaves the drain at S, the edge at which the sweep 
 
 Every stage takes the reset at the first edge of ``rst``, so after any core reset the flag is 0
 whatever the synchronizer saw, and the item of release 2.2 without margin is closed ("Minimum
-lengths"). A register-domain reset alone does not reach the stages. The top's named paths gain the
+lengths"). This holds for a reset shorter than the minimum too, as long as ``rst`` is asserted at
+one edge, which ``rst_n`` low for 4 cycles always gives, so that ``upd_ready`` comes back at the
+same edge after the rise as after a reset of the minimum length. A register-domain reset alone does not reach the stages. The top's named paths gain the
 two legs of the flag, up the spine from the dispatch through the rows and from ``u_row3`` into
 ``ready_q``, so that placed timing reports them.
 
@@ -2241,8 +2243,10 @@ This figure rests on the typical-only SRAM model and is an estimate. The page co
 XNOR and a 29-input AND tree) is shorter than the parity tree. The SRAM needs 50 ps of setup and
 50 ps of hold on every input at every corner, because its one view is used at each corner. At FF
 a register's clock to output is about 31 ps, so each of the 74 inputs of each SRAM (address,
-enables, write data) needs about 30 to 40 ps of added delay for hold, about 300 hold buffers per
-bank (estimate). E3 to E4 (the bank input register, the set hash and the address select to the
+enables, write data) was estimated to need 30 to 40 ps of added delay for hold, about 300 hold
+buffers per bank. The routed bank needs far fewer. The bank of release 2.2 has 2 hold buffers on SRAM pins, and 1,413 others between
+its registers and on paths from its input ports (run record "Release 2.2: where the power goes").
+E3 to E4 (the bank input register, the set hash and the address select to the
 SRAM pins) is about 340 ps including the SRAM's setup.
 
 Miss-buffer paths
