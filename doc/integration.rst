@@ -18,7 +18,11 @@ Release 2.2 is the first metal-only release on that base. It changes the top in 
 layers alone, so that the update port takes no update while invalidate-all drains the block, and
 its ``ID`` reads 0x524D4302. It takes the place of release 2.1 in your floorplan as it stands
 ("Taking release 2.2"), and your chip must keep one rule of its own for it
-("Invalidate-all and the update port").
+("Invalidate-all and the update port"). Release 2.2 is the current release.
+
+Release 3.0 is the next base and is not released yet. It has the function of release 2.2 at every
+port, cycle for cycle, and ``ID`` reads 0x524D4303. Every layer is new, while the outline, pins
+and pin order stay those of release 2.2 ("Taking release 3.0").
 
 Release 2.0 takes the place of release 1.1 in your floorplan. It has the same outline, pins and
 function, and new timing views (Karakol-RMC design plan, section "Release 2.0 speed grade"). Its
@@ -222,6 +226,11 @@ puts the port registers of ``clk`` between 380.2 and 408.0 ps at SS, with 27.8 p
 Liberty views of each release carry its own insertion delay,
 and each hand-off SDC names, in its header, the register nearest the mean arrival of its corner
 and that register's arrivals ("Hand-off views").
+
+Release 3.0 builds a new clock tree. Each clock's mean arrival at the port registers must stay
+within 10 ps of that of release 2.2 at SS and at FF, so that a chip tree balanced to release 2.2
+serves it. A figure that moves further is published here and in the release notes before the
+release.
 
 Resets
 ------
@@ -602,7 +611,8 @@ engine then waits as long as the port is held. The bound on the end of an invali
 at once and ``tbl_req_ready`` stays 1.
 
 In release 2.1 the update port took updates during the drain, and a stream of updates, such as
-one sent to the eight banks in turn, could keep the sweep from ever starting.
+one sent to the eight banks in turn, could keep the sweep from ever starting. Release 3.0 keeps
+the hold and this rule.
 
 Spare cells and metal-only releases
 -----------------------------------
@@ -653,7 +663,9 @@ clock arrival.
      - Written again from the new timing, with the same budgets
 
 ``ID[7:0]`` is the revision of the layout (Karakol-RMC interface, "Registers"). It reads 0x01 in
-release 2.1 and 0x02 in release 2.2, the first metal-only release that changes function.
+release 2.1 and 0x02 in release 2.2, the first metal-only release that changes function. Release
+3.0 is a new base with its own spare groups and reads 0x03. Its metal-only stage is qualified
+again on the 3.0 layouts before any metal-only release of 3.0 reaches you.
 
 Taking release 2.2
 ^^^^^^^^^^^^^^^^^^
@@ -675,3 +687,20 @@ Software and the migration engine see two changes. ``ID`` reads 0x524D4302, and 
 edges after its sweep starts, 259 edges before the request ports reopen (Karakol-RMC interface,
 "Updates during invalidate-all"). In exchange an invalidate-all ends within its bound whatever
 the engine sends. Every other rule at the ports is that of release 2.1, cycle for cycle.
+
+Taking release 3.0
+^^^^^^^^^^^^^^^^^^
+
+Release 3.0 is built again on every layer from sources that hold the function of release 2.2, so
+your software and your migration engine see release 2.2 in every cycle at every port, except
+that ``ID`` reads 0x524D4303. The update hold keeps its edges: ``upd_ready`` is 0 from the tenth
+``clk`` edge after the write handshake of an invalidate-all and opens again six edges after its
+sweep starts. Its four stages are now ordinary registers on the core reset, so a core reset
+clears them whatever its phase, and the minimum length of ``rst_n`` (8 cycles) again has a margin
+of 2 cycles over what the block needs.
+
+The top's outline, pins and pin order are those of release 2.2, and the bank's those of release
+2.1, so your floorplan and your wiring to the block stay as they are. Every view is new: GDS,
+LEF, Liberty, netlist, parasitics and SDC, with the clock arrivals of the new tree ("Clock arrival
+by corner"). The scan chains are stitched again, so you generate the test patterns again from the
+netlist of release 3.0. The power and cell figures of release 3.0 are given with the release.
