@@ -499,3 +499,62 @@ Two weaknesses left open at the sign-off of release 2.1 are closed in release 2.
      - minor
      - ``tests/icg_shift`` gains a case that must pass, a read mux whose input a tie cell switches off, and one that must fail, a register behind an open input.
      - ``make check-icg-shift``, which must pass with ``read_mux/A2`` switched off by the tie (a count without the rule for switched-off inputs reports that pin), and ``make check-icg-shift-bad``, which must report ``open_stage/D`` as an endpoint without a setup or hold check
+
+Review of the change for release 3.0
+------------------------------------
+
+Release 3.0 is a new base with the function of release 2.2 in its sources, and power and area
+recovered against the 2.2 layouts (plan, "Release 3.0 new base"). The change was reviewed like
+the plan, against the requirements and the plan, by working cases through it with the kit's SRAM
+model for the figures. No serious fault was shown. The step 1 baselines are recorded from the
+signed-off 2.2 layouts (``make baseline-22`` and ``make power-breakdown``), and the step 2 runs
+hold the 3.0 layouts to them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - M1
+     - Release 3.0 builds a new clock tree, adds register clock gates and changes the clock plan between the levels. The hub's mean ``clk`` arrival at the port registers moves, and every path of the chip to the block's neighbours, balanced against the figure of release 2.2, moves with it. Nothing held the published arrival.
+     - minor
+     - Each clock's mean arrival at the port registers stays within 10 ps of release 2.2 at SS and at FF, or it is published again in the integration notes and the release notes.
+     - The clock report of the 3.0 layouts against the arrivals of the 2.2 layouts in the step 1 record (``make baseline-22``)
+   * - M2
+     - Taking about 982 hold buffers that are not SLVT cells out of about 17,000 top cells multiplies the top's SLVT share by about 1.06, so a share near 35% would cross the limit.
+     - minor
+     - Each level's SLVT share is part of the step 1 baseline, and the share is reported and held within 35% at each level of release 3.0.
+     - The SLVT share of each 2.2 level in the step 1 record (``make baseline-22``), and the share of each 3.0 level in the step 2 sign-off and ``make check-targets``
+   * - M3
+     - A clock gate in front of each SRAM whose delay is absorbed by a later SRAM clock keeps the margin of the path to E5, but every SRAM input (8 address bits, ``ce``, ``we`` and 64 data bits) loses that delay against the model's 50 ps of hold at FF, about 296 hold cells a bank.
+     - minor
+     - The enable into the gate, the paths into the SRAM pins (E3 to E4) and the path from the SRAM clock pin to the E5 registers (E4 to E5) each keep their 2.2 setup margin at SS and hold margin at FF without added hold cells.
+     - The margins of E3 to E4 and E4 to E5 of the 2.2 bank in the step 1 record (``make baseline-22``), and the named paths of the 3.0 bank in step 2
+   * - M4
+     - With the change in ``rtl/``, applying ``eco/upd_hold.patch`` fails or applies twice, so the 3.0 build breaks.
+     - minor
+     - ``eco/`` holds no patch of release 2.2 at release 3.0, and release 2.2 is rebuilt from its own commit (0cf3ca0).
+     - The removal of both 2.2 patches from ``eco/`` with the change folded into ``rtl/`` and ``tb/``, and ``make signoff`` from a clean checkout at release 3.0, which builds both levels from the sources
+   * - M5
+     - The bank's inputs (row tap to bank) and outputs (bank to the row tap's return registers) are the same short path in opposite directions. Skew that the top's tree takes from the input hold paths is given to the output hold paths, so hold buffers come back on the return side at the top.
+     - minor
+     - The cause is fixed inside the bank (an earlier branch of its tree for the registers concerned) or by a row-register branch of the top that tracks the bank's tree across SS and FF. The clock-tree run reports the hold slack in both directions in all eight contexts.
+     - The hold slack at FF of the bank's inputs and outputs at the row taps in all eight contexts in the step 1 record (``make baseline-22``), and the clock-tree and budget runs of step 2. The step 1 power record (run record "Release 2.2: where the power goes") finds 3,387 of the 3,406 hold buffers on the banks' pins on their outputs and 19 on their inputs, so in the 2.2 layouts the case runs the other way, and the fix must take the skew off the output side without giving it to the inputs.
+
+The review found no fault in the following. The kit's SRAM model charges 1.345 pJ on each edge of
+the SRAM's clock pin whatever ``ce`` is, 3.36 mW an SRAM at 1.25 GHz and 107.6 mW for the 32. A
+bank sees about 0.23 lookups a cycle on the workload run, so each SRAM's enable is high about a
+quarter of the cycles. The function holds with gated SRAM clocks, because read data is used only
+at the next edge and an enable made a stage early only adds edges with ``ce`` at 0, and ``shift``
+keeps the SRAMs clocked as in release 2.2. In the folded hold a minimum ``rst_n`` clears the four
+stages and the decode, the fall at H + 10 and the rise at S + 6 are those of release 2.2, and a
+register-domain reset alone does not touch the stages. The port budgets at 800 ps, the IR split
+with each SRAM still counted at 3 mW, and the frozen outlines and pins were checked as well.
+
+Case K3 of release 2.2 is closed in release 3.0, since each stage of the hold is a register on the
+core reset and the minimum length of ``rst_n`` again leaves a margin of 2 cycles.
+
