@@ -1903,9 +1903,10 @@ Every stage takes the reset at the first edge of ``rst``, so after any core rese
 whatever the synchronizer saw, and the item of release 2.2 without margin is closed ("Minimum
 lengths"). This holds for a reset shorter than the minimum too, as long as ``rst`` is asserted at
 one edge, which ``rst_n`` low for 4 cycles always gives, so that ``upd_ready`` comes back at the
-same edge after the rise as after a reset of the minimum length. A register-domain reset alone does not reach the stages. The top's named paths gain the
-two legs of the flag, up the spine from the dispatch through the rows and from ``u_row3`` into
-``ready_q``, so that placed timing reports them.
+same edge after the rise as after a reset of the minimum length. A register-domain reset alone
+does not reach the stages. The top's named paths gain the two legs of the flag, up the spine from
+the dispatch through the rows and from ``u_row3`` into ``ready_q``, so that placed timing reports
+them.
 
 Sources and sign-off
 ^^^^^^^^^^^^^^^^^^^^
@@ -1931,9 +1932,10 @@ Step 1 reads the signed-off layouts of release 2.2 (``make signoff`` in a clean 
 5c3e780) and records what step 2 must hold or improve:
 
 * The frozen check of the 2.2 top reads 2 cells added and 2 removed while every frozen item
-  reads 0 changes. The four cells are the revision's tie cells of bits 0 and 1, whose connected
-  cell of each pair swaps when the revision moves, and no cell was added, removed, resized or
-  moved (run record "Release 2.2: the frozen check's cell figures").
+  reads 0 changes. The change moved revision bits 0 and 1 from one tie cell of each pair to the
+  other, and the figures count a tie that gained its connection as added and one that lost it as
+  removed. No cell was added, removed, resized or moved (run record "Release 2.2: the frozen
+  check's cell figures").
 * The power of the 2.2 layouts on the workload run at TT, at both levels, by group and by unit
   (``make power-breakdown``, run record "Release 2.2: where the power goes"). The block draws
   277.72 mW, of which the SRAMs' clock pins take 107.6 mW and the clock network 49.6 mW. The top
