@@ -1897,7 +1897,8 @@ pipeline already stands, one in each row tap, and they are ordinary registers on
 The dispatch enters its drain at H + 4, where H is the edge of the command's write handshake. The
 rows load the flag at H + 5 to H + 8 and ``ready_q`` loads 0 at H + 9, so ``upd_ready`` is 0 from
 the tenth edge. The dispatch leaves the drain at S, the edge at which the sweep starts, and
-``upd_ready`` is 1 again at S + 6. These are the edges of release 2.2.
+``upd_ready`` is 1 again at S + 6. These are the edges of release 2.2, and the bound of
+invalidate-all is that of release 2.2 too ("Bound of invalidate-all").
 
 Every stage takes the reset at the first edge of ``rst``, so after any core reset the flag is 0
 whatever the synchronizer saw, and the item of release 2.2 without margin is closed ("Minimum
