@@ -2247,8 +2247,9 @@ XNOR and a 29-input AND tree) is shorter than the parity tree. The SRAM needs 50
 50 ps of hold on every input at every corner, because its one view is used at each corner. At FF
 a register's clock to output is about 31 ps, so each of the 74 inputs of each SRAM (address,
 enables, write data) was estimated to need 30 to 40 ps of added delay for hold, about 300 hold
-buffers per bank. The routed bank needs far fewer. The bank of release 2.2 has 2 hold buffers on SRAM pins, and 1,413 others between
-its registers and on paths from its input ports (run record "Release 2.2: where the power goes").
+buffers per bank. The routed bank needs far fewer. The bank of release 2.2 has 2 hold buffers on
+SRAM pins, and most of its other hold buffers join its own registers or follow its input ports
+(run record "Release 2.2: where the power goes").
 E3 to E4 (the bank input register, the set hash and the address select to the
 SRAM pins) is about 340 ps including the SRAM's setup.
 
