@@ -756,8 +756,10 @@ stand on the banks' outputs, not on their inputs. Together they take 248.3 um²,
 the top's cell area, and draw 0.39 mW. The top's other 2,745 hold buffers (2,739 of the repair's
 and 6 at the reset synchronizers) join registers of the hub and spine: 1,708 from a register to a
 register, 652 from logic to a register, 133 from input ports (the table's fill data and the
-request fields among them) and 124 from a register to logic. Inside each bank, 431 of its 1,415
-``hold*`` buffers stand on paths from the bank's input ports to its registers, and 2 on SRAM pins (``ce_in`` and one ``wd_in`` bit of ``g_way[3]``).
+request fields among them) and 124 from a register to logic. Inside each bank, of its 1,417
+``hold*`` buffers, 964 stand between registers, 431 on paths from the bank's input ports to its
+registers, 20 on other paths through logic, and 2 on SRAM pins (``ce_in`` and one ``wd_in`` bit of
+``g_way[3]``).
 
 The bad cases
 -------------
