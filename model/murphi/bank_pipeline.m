@@ -268,7 +268,7 @@ ruleset p : Page do
   ==>
   var work : Work;
   begin
-    work := drain_work();
+    if phase = Draining then work := drain_work(); end;
     table[p] := table[p] + 1;
     update.valid := true;
     update.page := p;
@@ -284,7 +284,7 @@ ruleset r : ReadIndex do
   ==>
   var work : Work;
   begin
-    work := drain_work();
+    if phase = Draining then work := drain_work(); end;
     reads[r].served := true;
     reads[r].version := table[reads[r].page];
     drain_step(work, false);
@@ -295,7 +295,7 @@ ruleset r : ReadIndex do
   ==>
   var work : Work;
   begin
-    work := drain_work();
+    if phase = Draining then work := drain_work(); end;
     fill.valid := true;
     fill.page := reads[r].page;
     fill.version := reads[r].version;
@@ -335,8 +335,10 @@ ruleset take : boolean; lookup_page : Page; give : boolean; chosen : Group; fill
   var work : Work;
   var waiting : boolean;
   begin
-    work := drain_work();
-    waiting := !bank_busy();
+    if phase = Draining then
+      work := drain_work();
+      waiting := !bank_busy();
+    end;
     done_due := done_pending;
     clear_stage(next3);
     clear_stage(next4);
