@@ -2363,10 +2363,9 @@ module rmc_tb;
     unapplied = unapplied > 15 ? 15 : unapplied;
     bound = latency + 2 * parked + 16 * (unapplied + 5) + 500;
 
-    // A way sweep that still runs at the command delays the invalidate
-    // sweep as one started in the drain does, so the bound takes the same
-    // 300 cycles for it.
-    if (way_running || variant == "way mask") begin
+    // A WAY_MASK write in the drain adds its way sweep, but one that already
+    // runs at the command ends within 256 cycles and adds nothing.
+    if (variant == "way mask") begin
       bound = bound + 300;
     end
     note($sformatf("%s: write handshake at edge %0d, response at %0d, L %0d, P %0d, U %0d", what, handshake, response, latency,
@@ -2545,12 +2544,14 @@ module rmc_tb;
   // were, and a read offered through it is taken at the fourth reg_clk
   // edge after the rise. A core reset ends the hold, and the updates
   // offered through it are taken at the fourth edge after the rise and
-  // at every second edge after that. Kind 4 holds rst_n low for 3 + offset
-  // cycles from H+12, below the minimum, which must clear the hold as well;
-  // only upd_ready is judged there, and a reset of minimum length follows.
+  // at every second edge after that, a fill there too, and a write at the
+  // third reg_clk edge. Kind 4 holds rst_n low for 4 + offset cycles from
+  // H+12, below the minimum, which must clear the hold as well; only
+  // upd_ready is judged there, and a reset of minimum length follows.
   task automatic reset_trial(input int kind, input int offset, inout longint sweep_offset);
     string kinds [5];
     string what;
+    string accesses;
     bit core;
     bit registers;
     int length;
@@ -2566,12 +2567,15 @@ module rmc_tb;
     longint reopen;
     longint release_edge;
     bit [31:0] read_status;
+    bit [28:0] stray_page;
+    read_t stray;
+    longint write_edge;
     kinds = '{"no reset", "register reset", "core reset", "both resets", "short core reset"};
     core = kind >= 2;
     registers = kind == 1 || kind == 3;
     length = registers && 2 * REG_RST_CYCLES > RST_CYCLES ? 2 * REG_RST_CYCLES : RST_CYCLES;
     if (kind == 4) begin
-      length = 3 + offset;
+      length = 4 + offset;
       offset = 12;
       what = $sformatf("core reset of %0d cycles from H+12", length);
     end else if (kind == 0) begin
@@ -2599,6 +2603,7 @@ module rmc_tb;
     fall = -1;
     rise = -1;
     status = 32'hFFFF_FFFF;
+    stray_page = fresh_page_anywhere();
     fork
       axi_write(REG_CTRL, 32'h3);
       begin
@@ -2613,6 +2618,12 @@ module rmc_tb;
           if (core) begin
             rst_n = 1'b0;
             stream_parity = -1;
+            if (kind != 4) begin
+              stray.page = stray_page;
+              stray.entry = table_entry(stray.page);
+              stray.due = 0;
+              fills_forced.push_back(stray);
+            end
           end
           if (registers) begin
             reg_rst_n = 1'b0;
@@ -2628,16 +2639,28 @@ module rmc_tb;
         end
       end
 
-      // offer a STATUS read from the fall of reg_rst_n
+      // offer a STATUS read from the fall of reg_rst_n, and a write once the
+      // core's registers are in reset and the write readies are held
       begin
         if (registers) begin
           wait (reg_rst_n === 1'b0);
           axi_read(REG_STATUS, status);
         end
       end
+      begin
+        if (kind == 2) begin
+          wait (rst_n === 1'b0);
+          wait_cycles(6);
+          axi_write(REG_CTRL, 32'h1);
+          if (write_response !== 2'b00) begin
+            fail($sformatf("%s: CTRL write offered through the reset answered %b", what, write_response));
+          end
+        end
+      end
     join
     read_edge = read_taken;
     read_status = status;
+    write_edge = write_handshake_edges.size() > 0 ? write_handshake_edges[write_handshake_edges.size() - 1] : -1;
     forget_cache();
     // reg_clk rises at the odd edges of clk
     if (registers) begin
@@ -2668,7 +2691,17 @@ module rmc_tb;
                        found - handshake, expected - handshake));
       end
 
-      // after the rise, no hold: the first update at the fourth edge
+      // after the rise, a fill at the fourth edge, a write at the third
+      // reg_clk edge, and no hold: the first update at the fourth edge
+      if (kind != 4 && (!fill_done_cycle.exists(stray_page) || fill_done_cycle[stray_page] != rise + 4)) begin
+        fail($sformatf("%s: fill offered through the reset taken at edge %0d after rst_n rose, expected 4", what,
+                       fill_done_cycle.exists(stray_page) ? fill_done_cycle[stray_page] - rise : -1));
+      end
+      first_reg_edge = (rise + 1) % 2 == 1 ? rise + 1 : rise + 2;
+      if (kind == 2 && write_edge != first_reg_edge + 4) begin
+        fail($sformatf("%s: CTRL write offered through the reset taken at edge %0d after rst_n rose, expected the third reg_clk edge, %0d",
+                       what, write_edge - rise, first_reg_edge + 4 - rise));
+      end
       found = rise;
       for (int index = 0; index < 4; index++) begin
         found = first_edge(update_taken_edges, found + 1);
@@ -2686,8 +2719,14 @@ module rmc_tb;
       if (kind != 4 && status[2] !== 1'b0) begin
         fail($sformatf("%s: STATUS reads %08h after the core reset, INVALIDATING still 1", what, status));
       end
-      note($sformatf("%s: pin low after H+%0d to after H+%0d, first updates after the rise taken at its edges 4, 6, 8 and 10",
-                     what, fall - handshake, rise - handshake));
+      accesses = "";
+      if (kind == 2) begin
+        accesses = ", the fill at 4 and the CTRL write at the third reg_clk edge";
+      end else if (kind == 3) begin
+        accesses = ", the fill at 4 and the STATUS read at the fourth reg_clk edge";
+      end
+      note($sformatf("%s: pin low after H+%0d to after H+%0d, updates after the rise taken at its edges 4, 6, 8 and 10%s",
+                     what, fall - handshake, rise - handshake, accesses));
 
       // The interface promises nothing else after a reset below the
       // minimum, so reset the core again at its minimum length.
@@ -2711,16 +2750,8 @@ module rmc_tb;
       wait_cycles(8);
       invalidate_done(cycle);
 
-      // A write that meets reg_rst_n before its response may not be
-      // applied, and the bench repeats it; the repeat is then the command.
-      if (registers && write_handshake_edges.size() > 1) begin
-        found = first_edge(update_taken_edges, handshake + 10);
-        if (found >= 0 && found <= handshake + 11) begin
-          note($sformatf("%s: the command met the reset before its response and was not applied, its repeat at H+%0d was",
-                         what, write_handshake_edges[1] - handshake));
-          handshake = write_handshake_edges[1];
-        end
-      end
+      // The command is applied whatever the register domain's reset does to
+      // its response, and the bench's repeat of a lost write is ignored.
       judge_fall(what, handshake, 1);
       reopen = first_edge(request_ready_edges, handshake + 8);
       release_edge = first_edge(update_ready_edges, handshake + 12);
@@ -2767,7 +2798,7 @@ module rmc_tb;
     pick_hot(2, sweep_pages);
     sweep_offset = 0;
     for (int kind = 0; kind < 5 && errors == 0; kind++) begin
-      for (int offset = 0; offset <= (kind == 0 ? 0 : kind == 4 ? 4 : sweep_offset + 6) && errors == 0; offset++) begin
+      for (int offset = 0; offset <= (kind == 0 ? 0 : kind == 4 ? 3 : sweep_offset + 6) && errors == 0; offset++) begin
         reset_trial(kind, offset, sweep_offset);
       end
     end

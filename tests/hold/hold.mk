@@ -21,7 +21,7 @@ HOLD_REASON_hold_dropped := update taken at edge H\+[0-9]+, while the hold stand
 HOLD_REASON_hold_kept := upd_ready first 1 after the hold at edge
 HOLD_REASON_hold_early := last update before the hold taken at edge H\+7, expected H\+9
 HOLD_REASON_hold_late := upd_ready 1 at edge H\+10, after the hold must have fallen
-HOLD_REASON_hold_stage_reset := core reset of [0-9]+ cycles from H\+12: update 1 after the reset taken at edge
+HOLD_REASON_hold_stage_reset := core reset of [4-7] cycles from H\+12: update 1 after the reset taken at edge
 HOLD_MUTANT_DIR := $(HOLD_DIR)/mutants
 
 .PRECIOUS: $(HOLD_MUTANT_DIR)/%/rtl/applied
