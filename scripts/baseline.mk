@@ -1,0 +1,117 @@
+# Timing baselines of release 2.2
+
+BASELINE_BUILD ?= /var/cache/karakol/so22/repo/build
+BASELINE_DIR ?= $(BUILD)/baseline22
+BASELINE_BANK_SIGNOFF ?= $(BASELINE_BUILD)/signoff/rmc_bank
+BASELINE_TOP_SIGNOFF ?= $(BASELINE_BUILD)/signoff/rmc_top-2.2
+BASELINE_BANK_VIEWS ?= $(BASELINE_BUILD)/rmc_bank/abstract
+BASELINE_TOP_LAYOUT ?= $(BASELINE_BUILD)/metal/r22
+BASELINE_TOP_STAGE ?= $(BASELINE_BUILD)/rmc_top/cts.odb
+
+# Levels are timed in the sign-off's own timer, whose slacks and arrivals they must reproduce to
+# 0.05 ps (the place-and-route tool's timer read the bank 0.5 ps apart), and both levels flat in
+# the timer that the project's flat timing uses.
+BASELINE_TIMER = openroad -no_init -no_splash -exit -threads $(THREADS)
+BASELINE_FLAT_TIMER = sta -no_init -exit -threads $(THREADS)
+BASELINE_LIBS = $(filter $(ICG_LIB_DIR)/%,$(call flat_libs,SS) $(call flat_libs,FF))
+BASELINE_SHOW = { grep -E '^(baseline|flat_timing):' || true; }
+
+.PHONY: baseline-22 baseline-22-bad
+
+baseline-22: $(BASELINE_DIR)/baseline.rpt
+
+# time one level at one corner: scope, corner, sign-off folder, macro views, level, output folder
+baseline_level = env BASELINE_SCOPE=$(1) BASELINE_CORNER=$(2) BASELINE_OUT=$(6)/$(1).$(2).tsv \
+  BASELINE_DETAILS=$(6)/$(1).$(2).paths.rpt BASELINE_LIBS='$(call flat_libs,$(2)) $(4)' \
+  BASELINE_ODB=$(3)/layout/final.odb BASELINE_SPEF=$(3)/parasitics/$(2).spef \
+  BASELINE_SDC=constraints/$(5).func.sdc BASELINE_VT_FILE=$(6)/levels/$(5)/reports/vt.final.$(2).txt \
+  BASELINE_BANK_VIEW=$(BASELINE_BANK_VIEWS)/rmc_bank_$(2).lib \
+  $(BASELINE_TIMER) scripts/baseline.tcl
+
+$(BASELINE_DIR)/bank.%.tsv: scripts/baseline.tcl constraints/rmc_bank.func.sdc $(BASELINE_LIBS)
+	@mkdir -p $(BASELINE_DIR)/logs
+	@set -o pipefail && $(call baseline_level,bank,$*,$(BASELINE_BANK_SIGNOFF),,rmc_bank,$(BASELINE_DIR)) \
+	  > $(BASELINE_DIR)/logs/bank.$*.log 2>&1 || { tail -3 $(BASELINE_DIR)/logs/bank.$*.log; exit 1; }
+	@$(BASELINE_SHOW) < $(BASELINE_DIR)/logs/bank.$*.log
+
+$(BASELINE_DIR)/top.%.tsv: scripts/baseline.tcl constraints/rmc_top.func.sdc $(BASELINE_LIBS)
+	@mkdir -p $(BASELINE_DIR)/logs
+	@set -o pipefail && $(call baseline_level,top,$*,$(BASELINE_TOP_SIGNOFF),$(BASELINE_BANK_VIEWS)/rmc_bank_$*.lib,rmc_top,$(BASELINE_DIR)) \
+	  > $(BASELINE_DIR)/logs/top.$*.log 2>&1 || { tail -3 $(BASELINE_DIR)/logs/top.$*.log; exit 1; }
+	@$(BASELINE_SHOW) < $(BASELINE_DIR)/logs/top.$*.log
+
+# time both levels flat from the netlists and parasitics of the two sign-off runs
+$(BASELINE_DIR)/flat.%.tsv: scripts/baseline.tcl scripts/flat_timing.tcl constraints/rmc_top.func.sdc $(BASELINE_LIBS)
+	@mkdir -p $(BASELINE_DIR)/logs
+	@set -o pipefail && env BASELINE_SCOPE=flat BASELINE_CORNER=$* BASELINE_OUT=$@ \
+	  FLAT_MODE=func FLAT_CORNER=$* FLAT_LIBS='$(call flat_libs,$*)' \
+	  FLAT_TOP_NETLIST=$(BASELINE_TOP_SIGNOFF)/layout/final.v FLAT_TOP_SPEF=$(BASELINE_TOP_SIGNOFF)/parasitics/$*.spef \
+	  FLAT_BANK_NETLIST=$(BASELINE_BANK_SIGNOFF)/layout/final.v FLAT_BANK_SPEF=$(BASELINE_BANK_SIGNOFF)/parasitics/$*.spef \
+	  FLAT_SDC=constraints/rmc_top.func.sdc FLAT_REPORT=$(BASELINE_DIR)/flat.func.$*.rpt \
+	  $(BASELINE_FLAT_TIMER) scripts/baseline.tcl > $(BASELINE_DIR)/logs/flat.$*.log 2>&1 \
+	  || { tail -3 $(BASELINE_DIR)/logs/flat.$*.log; exit 1; }
+	@$(BASELINE_SHOW) < $(BASELINE_DIR)/logs/flat.$*.log
+
+# list the bank pin padding's buffers as the top's clock tree stage left them
+$(BASELINE_DIR)/names.tsv: scripts/baseline.tcl
+	@mkdir -p $(BASELINE_DIR)/logs
+	@set -o pipefail && env BASELINE_SCOPE=names BASELINE_CORNER=SS BASELINE_OUT=$@ BASELINE_ODB=$(BASELINE_TOP_STAGE) \
+	  $(PNR) -log $(BASELINE_DIR)/logs/names.log scripts/baseline.tcl | $(BASELINE_SHOW)
+
+# Run the flow's clock report on the 2.2 top, for its port register group beside the sign-off's
+# mean arrival. It reads the flow's own extraction and writes into the level folder here.
+$(BASELINE_DIR)/levels/rmc_top/reports/clock_tree.%.rpt: scripts/clock_report.tcl
+	@mkdir -p $(BASELINE_DIR)/levels/rmc_top/reports $(BASELINE_DIR)/logs
+	@ln -sf $(abspath $(BASELINE_TOP_LAYOUT))/final.odb $(BASELINE_DIR)/levels/rmc_top/final.odb
+	@ln -sf $(abspath $(BASELINE_TOP_LAYOUT))/final.spef $(BASELINE_DIR)/levels/rmc_top/final.spef
+	@set -o pipefail && env $(rmc_top.ENV) LEVEL_BUILD=$(BASELINE_DIR)/levels/rmc_top \
+	  MACRO_LEFS=$(BASELINE_BANK_VIEWS)/rmc_bank.lef CLOCK_CORNER=$* CLOCK_LIBS='$(call corner_libs,$*)' \
+	  CLOCK_MACRO_LIBS=$(BASELINE_BANK_VIEWS)/rmc_bank_$*.lib CLOCK_GROUPS='$(rmc_top.CLOCK_GROUPS)' \
+	  $(PNR) -log $(BASELINE_DIR)/logs/clock_report.$*.log scripts/clock_report.tcl | $(PROGRESS)
+
+# take the die's SLVT share from the two levels' counts, as check-die-vt does
+$(BASELINE_DIR)/die_vt.txt: $(BASELINE_DIR)/bank.SS.tsv $(BASELINE_DIR)/top.SS.tsv scripts/check_die_vt.sh
+	@cp $(BASELINE_DIR)/levels/rmc_top/reports/vt.final.SS.txt $(BASELINE_DIR)/levels/rmc_top/reports/vt.final.txt
+	@cp $(BASELINE_DIR)/levels/rmc_bank/reports/vt.final.SS.txt $(BASELINE_DIR)/levels/rmc_bank/reports/vt.final.txt
+	@scripts/check_die_vt.sh $(SLVT_LIMIT) $(BASELINE_DIR)/levels/rmc_top/reports/vt.final.txt rmc_bank > $@.next
+	@mv $@.next $@
+	@cat $@
+
+BASELINE_RECORDS = $(foreach scope,bank top flat,$(foreach corner,SS FF,$(BASELINE_DIR)/$(scope).$(corner).tsv)) \
+  $(BASELINE_DIR)/names.tsv $(BASELINE_DIR)/die_vt.txt \
+  $(foreach corner,SS FF,$(BASELINE_DIR)/levels/rmc_top/reports/clock_tree.$(corner).rpt)
+baseline_summary = python3 scripts/baseline.py --dir $(1) --bank-signoff $(BASELINE_BANK_SIGNOFF)/report.json \
+  --top-signoff $(BASELINE_TOP_SIGNOFF)/report.json --out $(1)/baseline.rpt --json $(1)/baseline.json
+
+# make the tables, holding each session to the sign-off's own figures
+$(BASELINE_DIR)/baseline.rpt: $(BASELINE_RECORDS) scripts/baseline.py
+	@$(call baseline_summary,$(BASELINE_DIR))
+
+# Check that bad inputs fail, each for its own reason: a session's records with a section taken
+# out and with a line that no record type fits, edited from the good run by the committed
+# scripts, and a session whose parasitics are missing.
+BASELINE_CASES = $(BASELINE_DIR)/cases
+baseline_case = rm -rf $(BASELINE_CASES)/$(1) && mkdir -p $(BASELINE_CASES)/$(1)/levels/rmc_top/reports && \
+  cp $(BASELINE_RECORDS) $(BASELINE_CASES)/$(1)/ && \
+  cp $(BASELINE_DIR)/levels/rmc_top/reports/clock_tree.*.rpt $(BASELINE_CASES)/$(1)/levels/rmc_top/reports/ && \
+  sed -i -f tests/cases/baseline_$(1).sed $(BASELINE_CASES)/$(1)/$(2) && \
+  if $(call baseline_summary,$(BASELINE_CASES)/$(1)) > $(BASELINE_CASES)/$(1).log 2>&1; then \
+    echo "case $(1): NOT CAUGHT"; exit 1; \
+  elif grep -q "$(3)" $(BASELINE_CASES)/$(1).log; then \
+    echo "case $(1): failed as it should"; grep 'FAIL' $(BASELINE_CASES)/$(1).log; \
+  else \
+    echo "case $(1): failed for another reason"; tail -3 $(BASELINE_CASES)/$(1).log; exit 1; \
+  fi
+
+baseline-22-bad: $(BASELINE_RECORDS)
+	@$(call baseline_case,missing_section,bank.SS.tsv,bank.SS.tsv: has no sram_in records)
+	@$(call baseline_case,unparsed_line,top.FF.tsv,top.FF.tsv: unparsed line)
+	@rm -rf $(BASELINE_CASES)/missing_file && mkdir -p $(BASELINE_CASES)/missing_file
+	@if $(call baseline_level,bank,FF,$(BASELINE_CASES)/no_signoff,,rmc_bank,$(BASELINE_CASES)/missing_file) \
+	    > $(BASELINE_CASES)/missing_file.log 2>&1; then \
+	  echo "case missing_file: NOT CAUGHT"; exit 1; \
+	elif grep -q '^baseline: FAIL, .*/no_signoff/.* is missing' $(BASELINE_CASES)/missing_file.log; then \
+	  echo "case missing_file: failed as it should"; grep '^baseline: FAIL' $(BASELINE_CASES)/missing_file.log; \
+	else \
+	  echo "case missing_file: failed for another reason"; tail -3 $(BASELINE_CASES)/missing_file.log; exit 1; \
+	fi

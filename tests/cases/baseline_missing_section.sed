@@ -1,0 +1,2 @@
+# take out every SRAM input pin of the bank at SS
+/^sram_in\t/d
