@@ -43,7 +43,7 @@ $(BASELINE_DIR)/top.%.tsv: scripts/baseline.tcl constraints/rmc_top.func.sdc $(B
 # time both levels flat from the netlists and parasitics of the two sign-off runs
 $(BASELINE_DIR)/flat.%.tsv: scripts/baseline.tcl scripts/flat_timing.tcl constraints/rmc_top.func.sdc $(BASELINE_LIBS)
 	@mkdir -p $(BASELINE_DIR)/logs
-	@set -o pipefail && env BASELINE_SCOPE=flat BASELINE_CORNER=$* BASELINE_OUT=$@ \
+	@set -o pipefail && env BASELINE_SCOPE=flat BASELINE_CORNER=$* BASELINE_OUT=$@ BASELINE_DETAILS=$(BASELINE_DIR)/flat.$*.paths.rpt \
 	  FLAT_MODE=func FLAT_CORNER=$* FLAT_LIBS='$(call flat_libs,$*)' \
 	  FLAT_TOP_NETLIST=$(BASELINE_TOP_SIGNOFF)/layout/final.v FLAT_TOP_SPEF=$(BASELINE_TOP_SIGNOFF)/parasitics/$*.spef \
 	  FLAT_BANK_NETLIST=$(BASELINE_BANK_SIGNOFF)/layout/final.v FLAT_BANK_SPEF=$(BASELINE_BANK_SIGNOFF)/parasitics/$*.spef \

@@ -13,13 +13,13 @@ from pathlib import Path
 # fields of each record after its type
 FIELDS = {
     "scope": 2, "worst": 2, "period": 2, "arrival": 2, "cells": 5, "block": 2,
-    "sram_in": 4, "sram_out": 4, "worst_path": 4, "gate": 3, "insertion": 3,
+    "sram_in": 4, "sram_out": 4, "sram_clock": 3, "worst_path": 4, "gate": 3, "insertion": 3,
     "bank_clock": 3, "pin": 5, "buffer": 8, "path": 16, "stage_buffer": 2, "end": 1,
 }
 
 # what each session must hold
 SECTIONS = {
-    "bank": ["worst", "period", "arrival", "cells", "block", "sram_in", "sram_out", "worst_path", "gate"],
+    "bank": ["worst", "period", "arrival", "cells", "block", "sram_in", "sram_out", "sram_clock", "worst_path", "gate"],
     "top": ["worst", "period", "arrival", "cells", "block", "insertion", "bank_clock", "pin", "buffer",
             "gate", "worst_path"],
     "flat": ["worst", "period", "arrival", "bank_clock", "pin", "path"],
@@ -200,6 +200,13 @@ def bank_section(sessions):
         text += f"Pins held constant: {', '.join(held) if held else 'none'}\n\n"
         rows = [[group, fmt(slack), start, end] for group, (slack, start, end) in sorted(worst_paths.items())]
         text += table(f"Bank worst {check} paths at {corner}", ["group", "slack ps", "from", "to"], rows) + "\n"
+        clocks = sorted(session["sram_clock"])
+        if len(clocks) != 4:
+            raise BaselineError(f"bank at {corner}: {len(clocks)} SRAM clock pins, expected 4")
+        for way, early, late in clocks:
+            data[corner, f"SRAM clock pin of way {way}"] = {"early": number(early, way), "late": number(late, way)}
+        text += table(f"SRAM clock pin arrival at {corner} (ps)", ["way", "early", "late"],
+                      [[way, early, late] for way, early, late in clocks]) + "\n"
     return text, {f"{corner} {group}": values for (corner, group), values in data.items()}
 
 

@@ -254,7 +254,10 @@ proc sram_paths {} {
       set port [port_name $pin]
       set kind [regsub {\[[0-9]+\]$} $port ""]
       switch $kind {
-        clk - VDD - VSS {}
+        clk {
+          record sram_clock $way [ps [get_property $pin arrival_min_rise]] [ps [get_property $pin arrival_max_rise]]
+        }
+        VDD - VSS {}
         addr_in - wd_in - ce_in - we_in {
           record sram_in $way $kind $port [pin_slack $pin]
           dict lappend inputs $kind $pin
@@ -552,6 +555,8 @@ switch $scope {
   }
   flat {
     # load and judge both levels flat as the project's flat timing does
+    set details [setting BASELINE_DETAILS]
+    close [open $details w]
     source [file join [file dirname [info script]] flat_timing.tcl]
     level_summary
     foreach bank $banks {
@@ -575,8 +580,13 @@ switch $scope {
         dict lappend sides $direction $pin
       }
       foreach direction {input output} {
-        set count [bank_paths $name $direction [dict get $sides $direction]]
+        set pins [dict get $sides $direction]
+        set count [bank_paths $name $direction $pins]
         puts "baseline: $name, $count endpoints through its $direction pins"
+        set file [open $details a]
+        puts $file "### $name $direction"
+        close $file
+        report_checks -through $pins -path_delay $side -format full_clock_expanded -digits 1 >> $details
       }
     }
   }
