@@ -210,6 +210,13 @@ each release (for release 2.0 ``make signoff`` from a clean checkout of commit 0
      - 203.1 ps
      - 200.6 ps
 
+Each figure is the sign-off's clock arrival of its clock: the mean, midway between the early and
+the late arrival, over the registers that the clock reaches at the top, with the banks and the
+clock gates aside. It stands for the arrival at the port registers, which the flow's clock report
+groups apart and puts about 10 ps later (393.0 ps for ``clk`` at SS in release 2.2), so compare
+releases by the sign-off's figure. Release 2.2 keeps the tree of release 2.1, and its sign-off
+reads the figures of release 2.1 to 0.1 ps (run record "Baselines of release 2.2").
+
 Inside each bank the tree of release 2.0 adds 181.7 ps at SS, 135.6 ps at TT and 110.7 ps at FF,
 against 245.1 ps, 171.9 ps and 130.4 ps in release 1.1. The tree of release 2.1, built again
 with the spare flops on it, brings a bank's port registers to 175.2 ps at SS, 130.1 ps at TT and
