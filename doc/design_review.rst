@@ -523,17 +523,17 @@ hold the 3.0 layouts to them.
      - Release 3.0 builds a new clock tree, adds register clock gates and changes the clock plan between the levels. The hub's mean ``clk`` arrival at the port registers moves, and every path of the chip to the block's neighbours, balanced against the figure of release 2.2, moves with it. Nothing held the published arrival.
      - minor
      - Each clock's mean arrival at the port registers stays within 10 ps of release 2.2 at SS and at FF, or it is published again in the integration notes and the release notes.
-     - The clock report of the 3.0 layouts against the arrivals of the 2.2 layouts in the step 1 record (``make baseline-22``)
+     - The clock report of the 3.0 layouts against the arrivals of the 2.2 layouts in the step 1 record (``make baseline-22``: ``clk`` 382.9 ps at SS and 253.4 ps at FF, ``reg_clk`` 357.2 ps and 200.6 ps, as the sign-off measures them)
    * - M2
      - Taking about 982 hold buffers that are not SLVT cells out of about 17,000 top cells multiplies the top's SLVT share by about 1.06, so a share near 35% would cross the limit.
      - minor
      - Each level's SLVT share is part of the step 1 baseline, and the share is reported and held within 35% at each level of release 3.0.
-     - The SLVT share of each 2.2 level in the step 1 record (``make baseline-22``), and the share of each 3.0 level in the step 2 sign-off and ``make check-targets``
+     - The SLVT share of each 2.2 level in the step 1 record (``make baseline-22``: 3.78% of the bank's cells, 17.82% of the top's, 6.13% of the die), and the share of each 3.0 level in the step 2 sign-off and ``make check-targets``. The 2.2 top has 37,470 cells, so taking out 982 buffers raises its share by a factor of 1.027 and taking out all 3,406 on the banks' pins by 1.100 (19.60%).
    * - M3
      - A clock gate in front of each SRAM whose delay is absorbed by a later SRAM clock keeps the margin of the path to E5, but every SRAM input (8 address bits, ``ce``, ``we`` and 64 data bits) loses that delay against the model's 50 ps of hold at FF, about 296 hold cells a bank.
      - minor
      - The enable into the gate, the paths into the SRAM pins (E3 to E4) and the path from the SRAM clock pin to the E5 registers (E4 to E5) each keep their 2.2 setup margin at SS and hold margin at FF without added hold cells.
-     - The margins of E3 to E4 and E4 to E5 of the 2.2 bank in the step 1 record (``make baseline-22``), and the named paths of the 3.0 bank in step 2
+     - The margins of E3 to E4 and E4 to E5 of the 2.2 bank in the step 1 record (``make baseline-22``: E3 to E4 +93.9 ps setup at SS and +22.7 ps hold at FF, E4 to E5 +112.3 ps and +176.9 ps, the clock gates' enables +77.0 ps and +101.7 ps), and the named paths of the 3.0 bank in step 2
    * - M4
      - With the change in ``rtl/``, applying ``eco/upd_hold.patch`` fails or applies twice, so the 3.0 build breaks.
      - minor
@@ -543,7 +543,7 @@ hold the 3.0 layouts to them.
      - The bank's inputs (row tap to bank) and outputs (bank to the row tap's return registers) are the same short path in opposite directions. Skew that the top's tree takes from the input hold paths is given to the output hold paths, so hold buffers come back on the return side at the top.
      - minor
      - The cause is fixed inside the bank (an earlier branch of its tree for the registers concerned) or by a row-register branch of the top that tracks the bank's tree across SS and FF. The clock-tree run reports the hold slack in both directions in all eight contexts.
-     - The hold slack at FF of the bank's inputs and outputs at the row taps in all eight contexts in the step 1 record (``make baseline-22``), and the clock-tree and budget runs of step 2. The step 1 power record (run record "Release 2.2: where the power goes") finds 3,387 of the 3,406 hold buffers on the banks' pins on their outputs and 19 on their inputs, so in the 2.2 layouts the case runs the other way, and the fix must take the skew off the output side without giving it to the inputs.
+     - The hold slack at FF of the bank's inputs and outputs at the row taps in all eight contexts in the step 1 record (``make baseline-22``), and the clock-tree and budget runs of step 2. The step 1 power record (run record "Release 2.2: where the power goes") finds 3,387 of the 3,406 hold buffers on the banks' pins on their outputs and 19 on their inputs, so in the 2.2 layouts the case runs the other way, and the fix must take the skew off the output side without giving it to the inputs. Flat hold at FF through the bank inputs is +45.0 to +77.9 ps and through the outputs +54.2 to +66.5 ps in the eight contexts, with the buffers in.
 
 The review found no fault in the following. The kit's SRAM model charges 1.345 pJ on each edge of
 the SRAM's clock pin whatever ``ce`` is, 3.36 mW an SRAM at 1.25 GHz and 107.6 mW for the 32. A
