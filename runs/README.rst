@@ -417,3 +417,25 @@ cause, fix and report lines.
      - 0
      - 5,241.4 (top), 3,841.5 (bank)
      - release-2.2
+   * - rmc_top
+     - release 3.0 step 1 trial: the 3.0 sources (hold stages in the spine rows) through placement, unchanged flow
+     - 2f06730
+     - placement
+     - +25.2
+     - 0
+     - +35.0
+     - not run
+     - not run
+     - not read
+     - release-3.0-trial
+   * - both
+     - release 3.0 step 1 trial: make signoff from a clean clone, SIGNOFF PASS rmc_bank, SIGNOFF FAIL rmc_top (setup -1.3 ps on tbl_req_ready, record), flat timing -7.1 ps
+     - ebc1d3f
+     - sign-off
+     - -1.3 (top), +34.8 (bank)
+     - -1.3 (top)
+     - +8.7 (top), +13.0 (bank)
+     - 0
+     - 0
+     - 5,226.4 (top), 3,841.5 (bank)
+     - release-3.0-trial
