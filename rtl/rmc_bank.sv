@@ -253,12 +253,13 @@ module rmc_bank
   // give each way its SRAM
   for (genvar w = 0; w < WAYS; w++) begin : g_way
     rmc_sram_256x64 u_sram (
-      .clk   (clk),
-      .ce    (sram_ce[w]),
-      .we    (sram_we[w]),
-      .addr  (sram_addr[w]),
-      .wdata (sram_wdata[w]),
-      .rdata (sram_rdata[w])
+      .clk     (clk),
+      .scan_en (scan_en),
+      .ce      (sram_ce[w]),
+      .we      (sram_we[w]),
+      .addr    (sram_addr[w]),
+      .wdata   (sram_wdata[w]),
+      .rdata   (sram_rdata[w])
     );
   end
 
