@@ -1,6 +1,7 @@
 # Bank partition, functional mode
 
 source /opt/signoff/sdc.tcl
+source constraints/port_reference.tcl
 
 # core clock
 create_clock -name clk -period 800 [get_ports clk]
@@ -45,18 +46,20 @@ set outputs [list {*}$result_out {*}$release_out {*}$table_out {*}$fill_out {*}$
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [list [get_ports clk] {*}$inputs]
 set_load 13 $outputs
 
-# row tap budgets, from the mean clock arrival at the bank's registers
-set outside [at_mean_arrival clk]
-set_input_delay {*}$outside -max 370 $inputs
-set_input_delay {*}$outside -min 0 $inputs
-set_output_delay {*}$outside -max 340 $outputs
-set_output_delay {*}$outside -min -20 $outputs
+# Row tap budgets, from the mean clock arrival at the bank's registers. No output changes
+# sooner than 45 ps after that edge at FF, which the top counts on at its return registers.
+set outside_late [port_clock clk max]
+set outside_early [port_clock clk min]
+set_input_delay {*}$outside_late -max 370 $inputs
+set_input_delay {*}$outside_early -min 0 $inputs
+set_output_delay {*}$outside_late -max 340 $outputs
+set_output_delay {*}$outside_early -min -45 $outputs
 
 # The update port stands at the north end of the spine and drives every bank's update inputs
 # from there, up to 400 um away, so these take a longer budget. The scan pins carry data only
 # in shift mode, so their functional budget is as long, and shift mode times them at 10 ns.
 # The table requests and the way mask also cross the spine to and from the hub.
-set_input_delay {*}$outside -max 480 [list {*}$update_in {*}$scan_in]
-set_output_delay {*}$outside -max 440 $scan_out
-set_output_delay {*}$outside -max 440 $table_out
-set_input_delay {*}$outside -max 400 [get_ports way_mask*]
+set_input_delay {*}$outside_late -max 480 [list {*}$update_in {*}$scan_in]
+set_output_delay {*}$outside_late -max 440 $scan_out
+set_output_delay {*}$outside_late -max 440 $table_out
+set_input_delay {*}$outside_late -max 400 [get_ports way_mask*]

@@ -1,6 +1,7 @@
 # Bank partition, scan shift mode
 
 source /opt/signoff/sdc.tcl
+source constraints/port_reference.tcl
 
 # shift clock
 create_clock -name clk -period 10000 [get_ports clk]
@@ -45,9 +46,11 @@ set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [list [get_ports clk] {*}$in
 set_load 13 $outputs
 
 # Give the top and the bank half of the shift period each, from the mean
-# clock arrival at the bank's registers.
-set outside [at_mean_arrival clk]
-set_input_delay {*}$outside -max 5000 $inputs
-set_input_delay {*}$outside -min 0 $inputs
-set_output_delay {*}$outside -max 5000 $outputs
-set_output_delay {*}$outside -min -20 $outputs
+# clock arrival at the bank's registers. Outputs hold 45 ps after that edge, as in
+# functional mode.
+set outside_late [port_clock clk max]
+set outside_early [port_clock clk min]
+set_input_delay {*}$outside_late -max 5000 $inputs
+set_input_delay {*}$outside_early -min 0 $inputs
+set_output_delay {*}$outside_late -max 5000 $outputs
+set_output_delay {*}$outside_early -min -45 $outputs

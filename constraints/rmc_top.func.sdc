@@ -33,60 +33,63 @@ set_load 5 [all_outputs]
 
 # port budgets from the mean clock arrival
 source /opt/signoff/sdc.tcl
-set core_clock [at_mean_arrival clk]
-set register_clock [at_mean_arrival reg_clk]
+source constraints/port_reference.tcl
+set core_clock_late [port_clock clk max]
+set core_clock_early [port_clock clk min]
+set register_clock_late [port_clock reg_clk max]
+set register_clock_early [port_clock reg_clk min]
 
 # request ports
 set request_inputs [get_ports {req0_valid req0_page* req0_tag* req0_opcode* req1_valid req1_page* req1_tag* req1_opcode*}]
 set request_outputs [get_ports {req0_ready req1_ready}]
-set_input_delay {*}$core_clock -max 355 $request_inputs
-set_input_delay {*}$core_clock -min 0 $request_inputs
-set_output_delay {*}$core_clock -max 355 $request_outputs
-set_output_delay {*}$core_clock -min 0 $request_outputs
+set_input_delay {*}$core_clock_late -max 355 $request_inputs
+set_input_delay {*}$core_clock_early -min 0 $request_inputs
+set_output_delay {*}$core_clock_late -max 355 $request_outputs
+set_output_delay {*}$core_clock_early -min 0 $request_outputs
 
 # response ports
 set response_inputs [get_ports {rsp0_ready rsp1_ready}]
 set response_outputs [get_ports {rsp0_valid rsp0_data* rsp1_valid rsp1_data*}]
-set_input_delay {*}$core_clock -max 355 $response_inputs
-set_input_delay {*}$core_clock -min 0 $response_inputs
-set_output_delay {*}$core_clock -max 355 $response_outputs
-set_output_delay {*}$core_clock -min 0 $response_outputs
+set_input_delay {*}$core_clock_late -max 355 $response_inputs
+set_input_delay {*}$core_clock_early -min 0 $response_inputs
+set_output_delay {*}$core_clock_late -max 355 $response_outputs
+set_output_delay {*}$core_clock_early -min 0 $response_outputs
 
 # update port
 set update_inputs [get_ports {upd_valid upd_data*}]
 set update_outputs [get_ports upd_ready]
-set_input_delay {*}$core_clock -max 400 $update_inputs
-set_input_delay {*}$core_clock -min 0 $update_inputs
-set_output_delay {*}$core_clock -max 400 $update_outputs
-set_output_delay {*}$core_clock -min 0 $update_outputs
+set_input_delay {*}$core_clock_late -max 400 $update_inputs
+set_input_delay {*}$core_clock_early -min 0 $update_inputs
+set_output_delay {*}$core_clock_late -max 400 $update_outputs
+set_output_delay {*}$core_clock_early -min 0 $update_outputs
 
 # table port
 set table_inputs [get_ports {tbl_req_ready tbl_fill_valid tbl_fill_data*}]
 set table_outputs [get_ports {tbl_req_valid tbl_req_addr* tbl_fill_ready}]
-set_input_delay {*}$core_clock -max 445 $table_inputs
-set_input_delay {*}$core_clock -min 0 $table_inputs
-set_output_delay {*}$core_clock -max 445 $table_outputs
-set_output_delay {*}$core_clock -min 0 $table_outputs
+set_input_delay {*}$core_clock_late -max 445 $table_inputs
+set_input_delay {*}$core_clock_early -min 0 $table_inputs
+set_output_delay {*}$core_clock_late -max 445 $table_outputs
+set_output_delay {*}$core_clock_early -min 0 $table_outputs
 
 # AXI4-Lite on reg_clk
 set register_inputs [get_ports {axi_awvalid axi_awaddr* axi_wvalid axi_wdata* axi_wstrb* axi_bready axi_arvalid axi_araddr* axi_rready}]
 set register_outputs [get_ports {axi_awready axi_wready axi_bvalid axi_bresp* axi_arready axi_rvalid axi_rdata* axi_rresp*}]
-set_input_delay {*}$register_clock -max 890 $register_inputs
-set_input_delay {*}$register_clock -min 0 $register_inputs
-set_output_delay {*}$register_clock -max 890 $register_outputs
-set_output_delay {*}$register_clock -min 0 $register_outputs
+set_input_delay {*}$register_clock_late -max 890 $register_inputs
+set_input_delay {*}$register_clock_early -min 0 $register_inputs
+set_output_delay {*}$register_clock_late -max 890 $register_outputs
+set_output_delay {*}$register_clock_early -min 0 $register_outputs
 
 # scan and test pins, chain 19 in the register domain
 set core_test_inputs [get_ports {scan_en test_mode scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14] scan_in[15] scan_in[16] scan_in[17] scan_in[18]}]
 set core_test_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10] scan_out[11] scan_out[12] scan_out[13] scan_out[14] scan_out[15] scan_out[16] scan_out[17] scan_out[18]}]
-set_input_delay {*}$core_clock -max 355 $core_test_inputs
-set_input_delay {*}$core_clock -min 0 $core_test_inputs
-set_output_delay {*}$core_clock -max 355 $core_test_outputs
-set_output_delay {*}$core_clock -min 0 $core_test_outputs
-set_input_delay {*}$register_clock -max 355 [get_ports {scan_in[19]}]
-set_input_delay {*}$register_clock -min 0 [get_ports {scan_in[19]}]
-set_output_delay {*}$register_clock -max 355 [get_ports {scan_out[19]}]
-set_output_delay {*}$register_clock -min 0 [get_ports {scan_out[19]}]
+set_input_delay {*}$core_clock_late -max 355 $core_test_inputs
+set_input_delay {*}$core_clock_early -min 0 $core_test_inputs
+set_output_delay {*}$core_clock_late -max 355 $core_test_outputs
+set_output_delay {*}$core_clock_early -min 0 $core_test_outputs
+set_input_delay {*}$register_clock_late -max 355 [get_ports {scan_in[19]}]
+set_input_delay {*}$register_clock_early -min 0 [get_ports {scan_in[19]}]
+set_output_delay {*}$register_clock_late -max 355 [get_ports {scan_out[19]}]
+set_output_delay {*}$register_clock_early -min 0 [get_ports {scan_out[19]}]
 
 # asynchronous resets
 # rst_n and reg_rst_n assert asynchronously and are released through two-stage synchronizers.
