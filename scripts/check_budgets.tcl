@@ -243,8 +243,9 @@ for {set index 0} {$index < 8} {incr index} {
           [expr {[dict get $figures arrival_min_rise] - [dict get $figures slack_min_rise]}] \
           [expr {[dict get $figures arrival_min_fall] - [dict get $figures slack_min_fall]}]]
         set needed [expr {$needed - $hold_uncertainty * $scale}]
+        # an output minimum of -X ns lets the output change X ns after the edge at the earliest
         set bound [dict get $budget output_min]
-        lappend margins [list [expr {$bound * $scale - ($needed - $edge)}] $name hold $side $bound]
+        lappend margins [list [expr {-$bound * $scale - ($needed - $edge)}] $name hold $side $bound]
       }
     }
   }

@@ -22,11 +22,13 @@ sdc = ["constraints/rmc_bank.shift.sdc"]
 # beside the bank. The update inputs come from the update port at the north end of the spine,
 # and the scan pins carry data in shift mode alone, so these take longer budgets; the table
 # requests and the way mask cross the spine to and from the hub. Each pin matches one group.
+# Every output changes no sooner than 45 ps after the bank's clock edge at its registers (its
+# least clock-to-output at FF), and the top's return paths are timed with that figure.
 [[timing.port]]
 name = "lkp_*"
 modes = ["func"]
 input_ns = [0.0, 0.37]
-output_ns = [0.0, 0.34]
+output_ns = [-0.045, 0.34]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5.0
 
@@ -34,7 +36,7 @@ load_ff = 5.0
 name = "res_*"
 modes = ["func"]
 input_ns = [0.0, 0.37]
-output_ns = [0.0, 0.34]
+output_ns = [-0.045, 0.34]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5.0
 
@@ -42,7 +44,7 @@ load_ff = 5.0
 name = "rel_*"
 modes = ["func"]
 input_ns = [0.0, 0.37]
-output_ns = [0.0, 0.34]
+output_ns = [-0.045, 0.34]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5.0
 
@@ -50,7 +52,7 @@ load_ff = 5.0
 name = "treq_*"
 modes = ["func"]
 input_ns = [0.0, 0.37]
-output_ns = [0.0, 0.44]
+output_ns = [-0.045, 0.44]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5.0
 
@@ -58,7 +60,7 @@ load_ff = 5.0
 name = "fill_*"
 modes = ["func"]
 input_ns = [0.0, 0.37]
-output_ns = [0.0, 0.34]
+output_ns = [-0.045, 0.34]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5.0
 
@@ -66,7 +68,7 @@ load_ff = 5.0
 name = "upd_valid"
 modes = ["func"]
 input_ns = [0.0, 0.48]
-output_ns = [0.0, 0.34]
+output_ns = [-0.045, 0.34]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5.0
 
@@ -74,7 +76,7 @@ load_ff = 5.0
 name = "upd_page*"
 modes = ["func"]
 input_ns = [0.0, 0.48]
-output_ns = [0.0, 0.34]
+output_ns = [-0.045, 0.34]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5.0
 
@@ -82,7 +84,7 @@ load_ff = 5.0
 name = "upd_entry*"
 modes = ["func"]
 input_ns = [0.0, 0.48]
-output_ns = [0.0, 0.34]
+output_ns = [-0.045, 0.34]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5.0
 
@@ -90,7 +92,7 @@ load_ff = 5.0
 name = "upd_done"
 modes = ["func"]
 input_ns = [0.0, 0.37]
-output_ns = [0.0, 0.34]
+output_ns = [-0.045, 0.34]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5.0
 
@@ -98,7 +100,7 @@ load_ff = 5.0
 name = "upd_drop"
 modes = ["func"]
 input_ns = [0.0, 0.37]
-output_ns = [0.0, 0.34]
+output_ns = [-0.045, 0.34]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5.0
 
@@ -106,7 +108,7 @@ load_ff = 5.0
 name = "rst"
 modes = ["func"]
 input_ns = [0.0, 0.37]
-output_ns = [0.0, 0.34]
+output_ns = [-0.045, 0.34]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5.0
 
@@ -114,7 +116,7 @@ load_ff = 5.0
 name = "sweep_start"
 modes = ["func"]
 input_ns = [0.0, 0.37]
-output_ns = [0.0, 0.34]
+output_ns = [-0.045, 0.34]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5.0
 
@@ -122,7 +124,7 @@ load_ff = 5.0
 name = "way_mask*"
 modes = ["func"]
 input_ns = [0.0, 0.40]
-output_ns = [0.0, 0.34]
+output_ns = [-0.045, 0.34]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5.0
 
@@ -130,7 +132,7 @@ load_ff = 5.0
 name = "hold"
 modes = ["func"]
 input_ns = [0.0, 0.37]
-output_ns = [0.0, 0.34]
+output_ns = [-0.045, 0.34]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5.0
 
@@ -138,7 +140,7 @@ load_ff = 5.0
 name = "ready"
 modes = ["func"]
 input_ns = [0.0, 0.37]
-output_ns = [0.0, 0.34]
+output_ns = [-0.045, 0.34]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5.0
 
@@ -146,7 +148,7 @@ load_ff = 5.0
 name = "idle"
 modes = ["func"]
 input_ns = [0.0, 0.37]
-output_ns = [0.0, 0.34]
+output_ns = [-0.045, 0.34]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5.0
 
@@ -154,7 +156,7 @@ load_ff = 5.0
 name = "perr_*"
 modes = ["func"]
 input_ns = [0.0, 0.37]
-output_ns = [0.0, 0.34]
+output_ns = [-0.045, 0.34]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5.0
 
@@ -162,7 +164,7 @@ load_ff = 5.0
 name = "evt_*"
 modes = ["func"]
 input_ns = [0.0, 0.37]
-output_ns = [0.0, 0.34]
+output_ns = [-0.045, 0.34]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5.0
 
@@ -170,7 +172,7 @@ load_ff = 5.0
 name = "scan_*"
 modes = ["func"]
 input_ns = [0.0, 0.48]
-output_ns = [0.0, 0.44]
+output_ns = [-0.045, 0.44]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5.0
 
@@ -184,7 +186,7 @@ driver = "BUFx2_ASAP7_75t_R"
 name = "*"
 modes = ["shift"]
 input_ns = [0.0, 2.5]
-output_ns = [0.0, 2.5]
+output_ns = [-0.045, 2.5]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5.0
 

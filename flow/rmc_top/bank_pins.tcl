@@ -1,13 +1,14 @@
 # Bank pin margins
 
-# A bank's outputs may change at its own clock edge (the output budget's minimum is 0), and
-# the row taps register most of them with nothing between, while its inputs must not change
-# before that edge. The tree places the row taps' registers some ps after the banks' own edge.
+# A bank's outputs change no sooner than its least clock-to-output after its own clock edge
+# (the output budget's minimum of -45 ps), and the row taps register most of them with nothing
+# between, while its inputs must not change before that edge. The tree places the row taps' registers some ps after the banks' own edge.
 # Each pin that misses the hold target at the fast corner gets dont_touch buffers of its own,
 # where its setup budget at the slow corner leaves room. The target stands 20 ps above the
 # budget because the estimate here reads these short wires up to 14 ps slower than extraction.
 set input_budget 370.0
 set output_budget 340.0
+set output_hold_budget 45.0
 set hold_uncertainty 8.0
 set setup_uncertainty 27.0
 set period [get_property [get_clocks clk] period]
@@ -73,7 +74,7 @@ proc bank_margins {bank} {
       }
       set needed [expr {[tcl::mathfunc::max {*}[lindex $fast 0]] - $::hold_uncertainty}]
       set required [expr {[tcl::mathfunc::min {*}[lindex $slow 1]] + $::setup_uncertainty}]
-      set hold [expr {$fast_edge - $needed}]
+      set hold [expr {$fast_edge + $::output_hold_budget - $needed}]
       set setup [expr {$::output_budget - ($slow_edge + $::period - $required)}]
     } else {
       set fast [scene_times report_arrival fast $name]
