@@ -6,6 +6,16 @@ patience = 3
 figure = "period_clk_ns"
 max = 0.800
 
+# release 3.0 power and area goals: 2.2's figure less 85% of the saving that the 2.2 power
+# breakdown models for the SRAM clock gates and the miss buffer's register clock gates
+[[goal]]
+figure = "power_mw"
+max = 22.3
+
+[[goal]]
+figure = "cell_area_um2"
+max = 3841.5
+
 [[macro]]
 name = "fakeram_256x64"
 model = ["tb/rmc_fault_pkg.sv", "tb/fakeram_256x64.sv"]

@@ -11,6 +11,17 @@ max = 0.800
 figure = "period_reg_clk_ns"
 max = 1.600
 
+# release 3.0 power and area goals: 2.2's figure less 85% of the saving that the 2.2 power
+# breakdown models for the banks' clock gates, the top's register clock gates and the padding
+# buffers on the banks' pins
+[[goal]]
+figure = "power_mw"
+max = 195.5
+
+[[goal]]
+figure = "cell_area_um2"
+max = 5050.0
+
 [[macro]]
 name = "fakeram_256x64"
 model = ["tb/rmc_fault_pkg.sv", "tb/fakeram_256x64.sv"]
