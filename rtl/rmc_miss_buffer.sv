@@ -264,14 +264,35 @@ module rmc_miss_buffer
   assign svc_hit_index = encode(svc_match);
   assign write_finish = (svc_state == SVC_JOB) & ~svc_update & job_done;
 
-  // update request flags and links
-  always_ff @(posedge clk) begin
+  // A merge links the tail of its group to the joining request. A linked
+  // slot is valid, so it is never the one that the lookup allocates.
+  logic [ENTRIES-1:0] link;
+
+  always_comb begin
+    for (int i = 0; i < ENTRIES; i++) begin
+      link[i] = park_merge & req_valid[i] & req_tail[i] & (req_group[i] == merge_index);
+    end
+  end
+
+  // The request flags change only in a cycle with a lookup in E5, a
+  // release turn or a service apply, so their clock runs only then.
+  logic request_flag_clock;
+
+  rmc_clock_gate u_request_flag_gate (
+    .clk      (clk),
+    .enable   (e5_lookup | rel_grant | (svc_state == SVC_APPLY)),
+    .force_on (rst),
+    .scan_en  (scan_en),
+    .gclk     (request_flag_clock)
+  );
+
+  // update request flags
+  always_ff @(posedge request_flag_clock) begin
     if (rst) begin
       req_valid <= '0;
       req_head <= '0;
       req_tail <= '0;
       req_ready <= '0;
-      req_next <= '0;
     end else begin
       for (int i = 0; i < ENTRIES; i++) begin
         if (alloc[i]) begin
@@ -286,9 +307,8 @@ module rmc_miss_buffer
           end else if (rel_fire && !rel_last && rel_next == INDEX_W'(i)) begin
             req_head[i] <= 1'b1;
           end
-          if (park_merge && req_valid[i] && req_tail[i] && req_group[i] == merge_index) begin
+          if (link[i]) begin
             req_tail[i] <= 1'b0;
-            req_next[i] <= slot_index;
           end
           if (|fill_apply && req_group[i] == svc_hit_index) begin
             req_ready[i] <= 1'b1;
@@ -296,6 +316,31 @@ module rmc_miss_buffer
         end
       end
     end
+  end
+
+  // store the links
+  for (genvar i = 0; i < ENTRIES; i++) begin : g_link
+    logic link_clock;
+
+    rmc_clock_gate u_link_gate (
+      .clk      (clk),
+      .enable   (link[i]),
+      .force_on (rst),
+      .scan_en  (scan_en),
+      .gclk     (link_clock)
+    );
+
+    logic [INDEX_W-1:0] next_q;
+
+    always_ff @(posedge link_clock) begin
+      if (rst) begin
+        next_q <= '0;
+      end else begin
+        next_q <= slot_index;
+      end
+    end
+
+    assign req_next[i] = next_q;
   end
 
   // The payload and page of a free slot are never read, so the first free
@@ -345,7 +390,19 @@ module rmc_miss_buffer
   // stays open for one more cycle.
   assign group_close = grp_open & grp_filled & ~grp_writing & ~grp_members & ~(e5_lookup ? lookup_match : '0);
 
-  always_ff @(posedge clk) begin
+  // A group flag changes only with a lookup in E5, a release or table
+  // turn, a service apply or write, or a group that closes.
+  logic group_flag_clock;
+
+  rmc_clock_gate u_group_flag_gate (
+    .clk      (clk),
+    .enable   (e5_lookup | rel_grant | treq_grant | (svc_state == SVC_APPLY) | write_finish | |group_close),
+    .force_on (rst),
+    .scan_en  (scan_en),
+    .gclk     (group_flag_clock)
+  );
+
+  always_ff @(posedge group_flag_clock) begin
     if (rst) begin
       grp_open <= '0;
       grp_filled <= '0;
@@ -509,11 +566,31 @@ module rmc_miss_buffer
   assign take_update = (svc_state == SVC_IDLE) & upd_waiting & (~fill_waiting | ~last_update);
   assign take_fill = (svc_state == SVC_IDLE) & fill_waiting & ~take_update;
 
+  // clock each queue on its pushes and pops
+  logic fill_queue_clock;
+  logic update_queue_clock;
+
+  rmc_clock_gate u_fill_queue_gate (
+    .clk      (clk),
+    .enable   (fill_valid | take_fill),
+    .force_on (rst),
+    .scan_en  (scan_en),
+    .gclk     (fill_queue_clock)
+  );
+
+  rmc_clock_gate u_update_queue_gate (
+    .clk      (clk),
+    .enable   (upd_valid | take_update),
+    .force_on (rst),
+    .scan_en  (scan_en),
+    .gclk     (update_queue_clock)
+  );
+
   rmc_service_queue #(
     .WIDTH (PAGE_W + ENTRY_W),
     .DEPTH (FILL_DEPTH)
   ) u_fill_queue (
-    .clk       (clk),
+    .clk       (fill_queue_clock),
     .rst       (rst),
     .push      (fill_valid),
     .push_data ({fill_page, fill_entry}),
@@ -526,7 +603,7 @@ module rmc_miss_buffer
     .WIDTH (PAGE_W + ENTRY_W),
     .DEPTH (UPD_DEPTH)
   ) u_update_queue (
-    .clk       (clk),
+    .clk       (update_queue_clock),
     .rst       (rst),
     .push      (upd_valid),
     .push_data ({upd_page, upd_entry}),
@@ -567,9 +644,6 @@ module rmc_miss_buffer
     if (rst) begin
       svc_state <= SVC_IDLE;
       svc_update <= 1'b0;
-      svc_match <= '0;
-      svc_index <= '0;
-      svc_matched <= 1'b0;
       last_update <= 1'b0;
     end else begin
       case (svc_state)
@@ -585,12 +659,9 @@ module rmc_miss_buffer
           end
         end
         SVC_MATCH: begin
-          svc_match <= svc_page_match;
           svc_state <= SVC_APPLY;
         end
         SVC_APPLY: begin
-          svc_index <= svc_hit_index;
-          svc_matched <= |svc_hits;
           svc_state <= job_start ? SVC_JOB : SVC_IDLE;
         end
         SVC_JOB: begin
@@ -605,13 +676,79 @@ module rmc_miss_buffer
     end
   end
 
+  // register the match and its result
+  logic match_clock;
+  logic result_clock;
+
+  rmc_clock_gate u_match_gate (
+    .clk      (clk),
+    .enable   (svc_state == SVC_MATCH),
+    .force_on (rst),
+    .scan_en  (scan_en),
+    .gclk     (match_clock)
+  );
+
+  rmc_clock_gate u_result_gate (
+    .clk      (clk),
+    .enable   (svc_state == SVC_APPLY),
+    .force_on (rst),
+    .scan_en  (scan_en),
+    .gclk     (result_clock)
+  );
+
+  always_ff @(posedge match_clock) begin
+    if (rst) begin
+      svc_match <= '0;
+    end else begin
+      svc_match <= svc_page_match;
+    end
+  end
+
+  always_ff @(posedge result_clock) begin
+    if (rst) begin
+      svc_index <= '0;
+      svc_matched <= 1'b0;
+    end else begin
+      svc_index <= svc_hit_index;
+      svc_matched <= |svc_hits;
+    end
+  end
+
+  // The page and entry in service have no reset, so their gates are not
+  // forced on in reset: a load there would change what they hold.
+  logic service_take;
+  logic service_page_clock;
+  logic service_entry_clock;
+
+  assign service_take = take_update | take_fill;
+
+  rmc_clock_gate u_service_page_gate (
+    .clk      (clk),
+    .enable   (service_take),
+    .force_on (1'b0),
+    .scan_en  (scan_en),
+    .gclk     (service_page_clock)
+  );
+
+  rmc_clock_gate u_service_entry_gate (
+    .clk      (clk),
+    .enable   (service_take | ((svc_state == SVC_APPLY) & fill_of_updated)),
+    .force_on (1'b0),
+    .scan_en  (scan_en),
+    .gclk     (service_entry_clock)
+  );
+
   // hold the page and entry in service
-  always_ff @(posedge clk) begin
+  always_ff @(posedge service_page_clock) begin
+    svc_page <= take_update ? upd_head[ENTRY_W +: PAGE_W] : fill_head[ENTRY_W +: PAGE_W];
+  end
+
+  always_ff @(posedge service_entry_clock) begin
     if (take_update) begin
-      {svc_page, svc_entry} <= upd_head;
+      svc_entry <= upd_head[ENTRY_W-1:0];
     end else if (take_fill) begin
-      {svc_page, svc_entry} <= fill_head;
-    end else if (svc_state == SVC_APPLY && fill_of_updated) begin
+      svc_entry <= fill_head[ENTRY_W-1:0];
+    end else begin
       svc_entry <= updated_entry;
     end
   end
