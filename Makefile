@@ -31,6 +31,9 @@ help:
 # update hold cases and their mutants
 -include tests/hold/hold.mk
 
+# register clock gates against their ungated sources
+-include tests/gating/gating.mk
+
 
 # sign-off and own checks
 -include scripts/signoff.mk
