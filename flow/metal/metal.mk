@@ -1,7 +1,13 @@
-# Metal-only change stage on the routed 2.1 base of each level
+# Metal-only change stage on the routed base of each level
 
-METAL_BUILD := $(BUILD)/metal
+# The base is the routed layout of each level (METAL_BASE_ROOT/rmc_bank and rmc_top) with the
+# sign-off reports of its bank (METAL_BASE_SIGNOFF). The stage patches a copy of the rtl/ in
+# METAL_SOURCE, which must hold the sources that the base was built from, or the sign-off's
+# equivalence check compares the layout with other logic.
+METAL_BUILD ?= $(BUILD)/metal
 METAL_BASE_ROOT ?= $(BUILD)
+METAL_BASE_SIGNOFF ?= $(METAL_BASE_ROOT)/signoff
+METAL_SOURCE ?= .
 METAL_SIGNOFF := $(METAL_BUILD)/signoff
 METAL_SCRIPT := $(FLOW_DIR)/metal/metal.tcl
 
@@ -57,9 +63,9 @@ metal.$(2).RTL := $$(addprefix $$(metal.$(2).DIR)/src/,$$($(1).RTL))
 
 # the patched sources
 $$(metal.$(2).DIR)/src.stamp: FORCE
-	@$(STAMP) $$@ "$$(metal.$(2).PATCHES)" $$(metal.$(2).PATCHES) $$(sort $$(wildcard rtl/*))
+	@$(STAMP) $$@ "$$(metal.$(2).PATCHES)" $$(metal.$(2).PATCHES) $$(sort $$(wildcard $(METAL_SOURCE)/rtl/*))
 $$(metal.$(2).DIR)/src/applied: $$(metal.$(2).DIR)/src.stamp
-	@rm -rf $$(metal.$(2).DIR)/src && mkdir -p $$(metal.$(2).DIR)/src && cp -r rtl $$(metal.$(2).DIR)/src/
+	@rm -rf $$(metal.$(2).DIR)/src && mkdir -p $$(metal.$(2).DIR)/src && cp -r $(METAL_SOURCE)/rtl $$(metal.$(2).DIR)/src/
 	@for patch in $$(metal.$(2).PATCHES); do \
 	  patch -p1 -s -d $$(metal.$(2).DIR)/src < $$$$patch || exit 1; \
 	  echo "[$(2)] applied $$$$patch"; \
@@ -157,9 +163,9 @@ rmc_top.METAL_MACRO_GDS = $(1)/final.gds
 rmc_top.METAL_CONE_ARGS := --revision rmc_revision
 
 # The top's sign-off reads the bank's sources where the bank's own run read them: the copy of
-# the bank's change, or the checkout for the base bank.
-rmc_top.METAL_BLOCK_TREE = $(if $(filter $(METAL_BANK_DIR),$(1)),$(1)/src/applied,rtl/rmc_bank.sv)
-rmc_top.METAL_BLOCK_ROOT = $(if $(filter $(METAL_BANK_DIR),$(1)),$(1)/src,.)
+# the bank's change, or the base's sources for the base bank.
+rmc_top.METAL_BLOCK_TREE = $(if $(filter $(METAL_BANK_DIR),$(1)),$(1)/src/applied,$(METAL_SOURCE)/rtl/rmc_bank.sv)
+rmc_top.METAL_BLOCK_ROOT = $(if $(filter $(METAL_BANK_DIR),$(1)),$(1)/src,$(METAL_SOURCE))
 
 METAL_BANK_PATCHES := tests/cases/metal_bank.patch
 METAL_TOP_PATCHES := tests/cases/metal_top.patch
@@ -168,12 +174,16 @@ $(eval $(call metal_stage,rmc_top,rmc_top,$(METAL_BANK_PATCHES),$(METAL_TOP_PATC
 
 # Qualification: the change and its own cell check, then the sign-off command on the level's
 # metal configuration, whose settings must be the level's own, into a folder of its own. The
-# run records its figures in runs/signoff.csv under the configuration's name. Only SIGNOFF PASS
-# passes.
+# run records its figures in runs/signoff.csv under the configuration's name, unless
+# METAL_RECORD is set empty for a trial on another base. Only SIGNOFF PASS passes.
 SIGNOFF_JOBS ?= 4
+METAL_RECORD ?= --record
+metal_signoff_vars.rmc_bank =
+metal_signoff_vars.rmc_top = -D bank=$(METAL_BANK_DIR) -D bank_report=$(METAL_SIGNOFF)/rmc_bank/report.json
 metal_signoff = python3 $(FLOW_DIR)/metal/same_settings.py signoff/$(1).toml signoff/$(1).metal.toml && \
-  mkdir -p $(METAL_SIGNOFF) && signoff run signoff/$(1).metal.toml -j $(SIGNOFF_JOBS) --record \
-  -D base=$(METAL_BASE_ROOT)/$(1) --out $(METAL_SIGNOFF)/$(1) 2>&1 | tee $(METAL_SIGNOFF)/$(1).log; \
+  mkdir -p $(METAL_SIGNOFF) && signoff run signoff/$(1).metal.toml -j $(SIGNOFF_JOBS) $(METAL_RECORD) \
+  -D folder=$(METAL_BUILD)/$(1) -D base=$(METAL_BASE_ROOT)/$(1) $(metal_signoff_vars.$(1)) \
+  --out $(METAL_SIGNOFF)/$(1) 2>&1 | tee $(METAL_SIGNOFF)/$(1).log; \
   grep -q '^SIGNOFF PASS' $(METAL_SIGNOFF)/$(1).log
 
 .PHONY: metal-qualify-bank metal-qualify-top metal-timing metal-bad-master metal-bad-move
@@ -197,17 +207,18 @@ metal-timing: $(METAL_BUILD)/rmc_top/final.odb $(METAL_BANK_DIR)/abstract/rmc_ba
 # the base bank whose new term is never 1, so that the benches and the bank's sign-off stand as
 # they are. The same term spliced in front of a register of the third row tap, across the spine
 # in one cycle and with the slew target lifted, must be mended by setup repair alone.
-metal.route.BANK_DIR := $(BUILD)/rmc_bank
+metal.route.BANK_DIR := $(METAL_BASE_ROOT)/rmc_bank
 $(eval $(call metal_stage,rmc_top,route,,tests/cases/metal_route.patch,$(METAL_SCRIPT)))
-metal.route_setup.BANK_DIR := $(BUILD)/rmc_bank
+metal.route_setup.BANK_DIR := $(METAL_BASE_ROOT)/rmc_bank
 metal.route_setup.MAX_SLEW := 100000
 $(eval $(call metal_stage,rmc_top,route_setup,,tests/cases/metal_route_direct.patch,$(METAL_SCRIPT)))
 
 # the sign-off command on a change of the top over the base bank, into a folder of its own
 metal_top_signoff = mkdir -p $(METAL_SIGNOFF) && \
   python3 $(FLOW_DIR)/metal/same_settings.py signoff/rmc_top.toml signoff/rmc_top.metal.toml && \
-  signoff run signoff/rmc_top.metal.toml -j $(SIGNOFF_JOBS) -D folder=$(METAL_BUILD)/$(1) -D bank=$(BUILD)/rmc_bank \
-  -D bank_report=$(BUILD)/signoff/rmc_bank/report.json --out $(METAL_SIGNOFF)/$(1) 2>&1 | tee $(METAL_SIGNOFF)/$(1).log; \
+  signoff run signoff/rmc_top.metal.toml -j $(SIGNOFF_JOBS) -D folder=$(METAL_BUILD)/$(1) -D base=$(METAL_BASE_ROOT)/rmc_top \
+  -D bank=$(METAL_BASE_ROOT)/rmc_bank -D bank_report=$(METAL_BASE_SIGNOFF)/rmc_bank/report.json \
+  --out $(METAL_SIGNOFF)/$(1) 2>&1 | tee $(METAL_SIGNOFF)/$(1).log; \
   grep -q '^SIGNOFF PASS' $(METAL_SIGNOFF)/$(1).log
 
 .PHONY: metal-qualify-route metal-qualify-route-setup
@@ -248,7 +259,7 @@ metal-bad-master:
 	$(call metal_stop_case,bad_xor,needs XOR2x2_ASAP7_75t_R; the nearest free one)
 
 # A new register inside a kept unit must stop the stage at its cones, before anything is changed.
-metal.bad_kept.BANK_DIR := $(BUILD)/rmc_bank
+metal.bad_kept.BANK_DIR := $(METAL_BASE_ROOT)/rmc_bank
 $(eval $(call metal_stage,rmc_top,bad_kept,,tests/cases/metal_bad_kept.patch,$(METAL_SCRIPT)))
 
 .PHONY: metal-bad-kept
@@ -293,21 +304,37 @@ metal-bad-move: $(METAL_BUILD)/bad_move/final.gds $(METAL_BUILD)/bad_move/design
 # -D folder=build/metal/rmc_top_over_bank.
 $(eval $(call metal_stage,rmc_top,rmc_top_over_bank,$(METAL_BANK_PATCHES),,$(METAL_SCRIPT)))
 
-# A change of the revision alone (0x01 to 0x02) must move bits 0 and 1 each to the other tie of
-# its pair and change nothing else. It changes what ID reads, so it is not signed off here.
+# A change of the revision alone (0x03 to 0x04) must move bits 0, 1 and 2 each to the other tie
+# of its pair and change nothing else. The joined ties of the base must read 0x03 and those of
+# the change 0x04. It changes what ID reads, so it is not signed off here.
+METAL_REVISION_BASE := 0x03
+METAL_REVISION_NEW := 0x04
 $(eval $(call metal_stage,rmc_top,revision,$(METAL_BANK_PATCHES),tests/cases/metal_revision.patch,$(METAL_SCRIPT)))
+
+# the revision ties that a value joins, and those that a DEF joins, sorted on one line
+revision_ties = for bit in 0 1 2 3 4 5 6 7; do \
+  if [ $$(( ($(1) >> bit) & 1 )) = 1 ]; then echo "u_regs.u_revision/tie_hi_$$bit H"; \
+  else echo "u_regs.u_revision/tie_lo_$$bit L"; fi; done | sort | tr '\n' ' '
+joined_ties = grep -o -E 'u_regs.u_revision/tie_(hi|lo)_[0-7] [HL]' $(1) | sort | tr '\n' ' '
 
 .PHONY: metal-revision-case
 metal-revision-case: $(METAL_BUILD)/revision/final.odb
-	@echo "case revision: expecting bits 0 and 1 to move and nothing else"
+	@echo "case revision: expecting the bits of $(METAL_REVISION_BASE) xor $(METAL_REVISION_NEW) to move and nothing else"
 	@grep '^revision bit' $(METAL_BUILD)/revision/reports/metal.changes.rpt || true
 	@python3 $(FLOW_DIR)/metal/compare_cells.py $(METAL_BASE_ROOT)/rmc_top/final.def $(METAL_BUILD)/revision/final.def
-	@joined=$$(grep -o -E 'u_regs.u_revision/tie_(hi|lo)_[0-7] [HL]' $(METAL_BUILD)/revision/final.def | sort | tr '\n' ' '); \
+	@base=$$($(call joined_ties,$(METAL_BASE_ROOT)/rmc_top/final.def)); \
+	joined=$$($(call joined_ties,$(METAL_BUILD)/revision/final.def)); \
+	base_expected=$$($(call revision_ties,$(METAL_REVISION_BASE))); \
+	expected=$$($(call revision_ties,$(METAL_REVISION_NEW))); \
+	moves=$$(grep -c '^revision bit' $(METAL_BUILD)/revision/reports/metal.changes.rpt); \
+	flips=0; for bit in 0 1 2 3 4 5 6 7; do flips=$$(( flips + ((($(METAL_REVISION_BASE) ^ $(METAL_REVISION_NEW)) >> bit) & 1) )); done; \
+	echo "base ties: $$base"; \
 	echo "joined ties: $$joined"; \
-	expected="u_regs.u_revision/tie_hi_1 H u_regs.u_revision/tie_lo_0 L u_regs.u_revision/tie_lo_2 L u_regs.u_revision/tie_lo_3 L "; \
-	expected="$$expected""u_regs.u_revision/tie_lo_4 L u_regs.u_revision/tie_lo_5 L u_regs.u_revision/tie_lo_6 L u_regs.u_revision/tie_lo_7 L "; \
-	if [ "$$joined" = "$$expected" ] && [ "$$(grep -c '^revision bit' $(METAL_BUILD)/revision/reports/metal.changes.rpt)" = 2 ]; then \
-	  echo "case revision: 0x02 joined as it should"; \
+	echo "revision bits moved: $$moves, expected $$flips"; \
+	if [ "$$base" != "$$base_expected" ]; then \
+	  echo "case revision: WRONG base (expected $$base_expected)"; exit 1; \
+	elif [ "$$joined" = "$$expected" ] && [ "$$moves" = "$$flips" ]; then \
+	  echo "case revision: $(METAL_REVISION_NEW) joined as it should"; \
 	else \
 	  echo "case revision: WRONG (expected $$expected)"; exit 1; \
 	fi
