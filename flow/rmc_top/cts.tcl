@@ -2,7 +2,9 @@
 
 # Keep a buffer between every switching port and its logic, as the electrical sign-off check
 # asks. Setup repair takes out a port's buffer where it gains nothing (axi_bready lost its
-# buffer that way), so put back any that is missing and mark them all dont_touch.
+# buffer that way), so put back any that is missing and mark them all dont_touch. A buffer put
+# back can no longer be sized, so it takes the strong SLVT buffer that the repair gives the input
+# ports on setup paths: an RVT BUFx2 put back on tbl_req_ready cost that path 27 ps.
 set block [ord::get_db_block]
 
 proc is_buffer {iterm} {
@@ -40,7 +42,7 @@ foreach port [$block getBTerms] {
     incr kept
     continue
   }
-  set buffer [insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -net [$net getName] \
+  set buffer [insert_buffer -buffer_cell BUFx6f_ASAP7_75t_SL -net [$net getName] \
     -buffer_name port_buffer -net_name port_buffer_net]
   set_dont_touch [get_full_name $buffer]
   lappend added $name
