@@ -109,12 +109,23 @@ module rmc_regs (
     end
   end
 
-  always_ff @(posedge reg_clk) begin
-    if (wr_accept) begin
-      cmd_addr_q <= axi_awaddr[11:2];
-      cmd_data_q <= axi_wdata;
-      cmd_strb_q <= axi_wstrb;
-    end
+  // The command, read data and parity log registers have no reset, so
+  // their gates are not forced on in reset, where a load would change what
+  // they hold.
+  logic write_clock;
+
+  rmc_clock_gate u_write_gate (
+    .clk      (reg_clk),
+    .enable   (wr_accept),
+    .force_on (1'b0),
+    .scan_en  (scan_en),
+    .gclk     (write_clock)
+  );
+
+  always_ff @(posedge write_clock) begin
+    cmd_addr_q <= axi_awaddr[11:2];
+    cmd_data_q <= axi_wdata;
+    cmd_strb_q <= axi_wstrb;
   end
 
   // A write held while the core reset is notified is answered SLVERR and
@@ -174,10 +185,18 @@ module rmc_regs (
     end
   end
 
-  always_ff @(posedge reg_clk) begin
-    if (rd_accept) begin
-      axi_rdata <= read_word;
-    end
+  logic read_clock;
+
+  rmc_clock_gate u_read_gate (
+    .clk      (reg_clk),
+    .enable   (rd_accept),
+    .force_on (1'b0),
+    .scan_en  (scan_en),
+    .gclk     (read_clock)
+  );
+
+  always_ff @(posedge read_clock) begin
+    axi_rdata <= read_word;
   end
 
   assign axi_arready = rd_ready_q & reg_rst_n;
@@ -420,12 +439,20 @@ module rmc_regs (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (perr_capture) begin
-      perr_log_bank_q <= perr_bank;
-      perr_log_set_q <= perr_set_q[perr_bank];
-      perr_log_way_q <= perr_way_q[perr_bank];
-    end
+  logic capture_clock;
+
+  rmc_clock_gate u_capture_gate (
+    .clk      (clk),
+    .enable   (perr_capture),
+    .force_on (1'b0),
+    .scan_en  (scan_en),
+    .gclk     (capture_clock)
+  );
+
+  always_ff @(posedge capture_clock) begin
+    perr_log_bank_q <= perr_bank;
+    perr_log_set_q <= perr_set_q[perr_bank];
+    perr_log_way_q <= perr_way_q[perr_bank];
   end
 
   // revision, from its own cells

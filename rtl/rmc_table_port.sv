@@ -4,6 +4,7 @@ module rmc_table_port (
   input  logic        clk,
   input  logic        rst,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   // use bits 39:3 of the base
   // verilator lint_off UNUSEDSIGNAL
@@ -98,23 +99,36 @@ module rmc_table_port (
   always_ff @(posedge clk) begin
     if (rst) begin
       queue_wr_ptr <= '0;
-      queue_rd_ptr <= '0;
       queue_pop_q <= 1'b0;
     end else begin
       if (queue_push) begin
         queue_wr_ptr <= queue_wr_ptr + 1'b1;
       end
-      if (queue_pop) begin
-        queue_rd_ptr <= queue_rd_ptr + 1'b1;
-      end
       queue_pop_q <= queue_pop;
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (queue_push) begin
-      queue_page[queue_wr_ptr[QUEUE_PTR_W-1:0]] <= ret_page_q;
+  // Queue slots have no reset, so their gates are not forced on in reset,
+  // where a load would change what they hold. The same holds for the fill
+  // registers below.
+  for (genvar slot = 0; slot < QUEUE_DEPTH; slot++) begin : g_slot
+    logic slot_clock;
+
+    rmc_clock_gate u_slot_gate (
+      .clk      (clk),
+      .enable   (queue_push & (queue_wr_ptr[QUEUE_PTR_W-1:0] == QUEUE_PTR_W'(slot))),
+      .force_on (1'b0),
+      .scan_en  (scan_en),
+      .gclk     (slot_clock)
+    );
+
+    logic [PAGE_W-1:0] page_q;
+
+    always_ff @(posedge slot_clock) begin
+      page_q <= ret_page_q;
     end
+
+    assign queue_page[slot] = page_q;
   end
 
   // Reserve a queue slot for every turn in flight, because a turn may
@@ -180,6 +194,27 @@ module rmc_table_port (
   assign head_free = ~head_valid_q | out_load;
   assign queue_pop = head_free & queue_filled;
 
+  // The head, the address and the read pointer load only while the queue
+  // or the head holds a page. Their loads stay selected by tbl_req_ready
+  // behind the gate, which keeps that port off the gate's enable.
+  logic head_clock;
+
+  rmc_clock_gate u_head_gate (
+    .clk      (clk),
+    .enable   (queue_filled | head_valid_q),
+    .force_on (rst),
+    .scan_en  (scan_en),
+    .gclk     (head_clock)
+  );
+
+  always_ff @(posedge head_clock) begin
+    if (rst) begin
+      queue_rd_ptr <= '0;
+    end else if (queue_pop) begin
+      queue_rd_ptr <= queue_rd_ptr + 1'b1;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (rst) begin
       head_valid_q <= 1'b0;
@@ -188,7 +223,7 @@ module rmc_table_port (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge head_clock) begin
     if (queue_pop) begin
       head_page_q <= queue_page[queue_rd_ptr[QUEUE_PTR_W-1:0]];
     end
@@ -205,7 +240,7 @@ module rmc_table_port (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge head_clock) begin
     if (out_load && head_valid_q) begin
       req_word_q <= cfg_table_base[ADDR_W-1:3] + (ADDR_W-3)'(head_page_q);
     end
@@ -225,14 +260,22 @@ module rmc_table_port (
   logic              fill_issue;
   logic              hold_valid_next;
 
+  logic              accept_clock;
+
   assign fill_accept = tbl_fill_valid & fill_ready_q;
   assign hold_bank = page_bank(hold_page_q);
 
-  always_ff @(posedge clk) begin
-    if (fill_accept) begin
-      hold_page_q <= tbl_fill_data[ENTRY_W +: PAGE_W];
-      hold_entry_q <= tbl_fill_data[ENTRY_W-1:0];
-    end
+  rmc_clock_gate u_accept_gate (
+    .clk      (clk),
+    .enable   (fill_accept),
+    .force_on (1'b0),
+    .scan_en  (scan_en),
+    .gclk     (accept_clock)
+  );
+
+  always_ff @(posedge accept_clock) begin
+    hold_page_q <= tbl_fill_data[ENTRY_W +: PAGE_W];
+    hold_entry_q <= tbl_fill_data[ENTRY_W-1:0];
   end
 
   // count fill credits per bank
@@ -265,12 +308,21 @@ module rmc_table_port (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (fill_issue) begin
-      fill_bank <= hold_bank;
-      fill_page <= hold_page_q;
-      fill_entry <= hold_entry_q;
-    end
+  // send the fill to its bank
+  logic issue_clock;
+
+  rmc_clock_gate u_issue_gate (
+    .clk      (clk),
+    .enable   (fill_issue),
+    .force_on (1'b0),
+    .scan_en  (scan_en),
+    .gclk     (issue_clock)
+  );
+
+  always_ff @(posedge issue_clock) begin
+    fill_bank <= hold_bank;
+    fill_page <= hold_page_q;
+    fill_entry <= hold_entry_q;
   end
 
   assign tbl_fill_ready = fill_ready_q & rst_n;

@@ -4,6 +4,7 @@ module rmc_update_port (
   input  logic        clk,
   input  logic        rst,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   // update port pins
   input  logic        upd_valid,
@@ -79,13 +80,24 @@ module rmc_update_port (
   assign accept = upd_valid & ready_q;
   assign hold_bank = page_bank(hold_page_q);
 
-  always_ff @(posedge clk) begin
-    if (accept) begin
-      hold_page_q <= upd_data[ENTRY_W +: PAGE_W];
-      hold_entry_q <= upd_data[ENTRY_W-1:0];
-      hold_index_q <= accept_ptr_q;
-      sequence_q[accept_ptr_q] <= upd_data[63 -: SEQ_W];
-    end
+  // These registers have no reset, so the gate is not forced on in reset,
+  // where a load would change what they hold. The same holds for the
+  // issue gate below.
+  logic accept_clock;
+
+  rmc_clock_gate u_accept_gate (
+    .clk      (clk),
+    .enable   (accept),
+    .force_on (1'b0),
+    .scan_en  (scan_en),
+    .gclk     (accept_clock)
+  );
+
+  always_ff @(posedge accept_clock) begin
+    hold_page_q <= upd_data[ENTRY_W +: PAGE_W];
+    hold_entry_q <= upd_data[ENTRY_W-1:0];
+    hold_index_q <= accept_ptr_q;
+    sequence_q[accept_ptr_q] <= upd_data[63 -: SEQ_W];
   end
 
   // queue ring indices per bank, whose free slots are the update credits
@@ -98,16 +110,42 @@ module rmc_update_port (
   assign issue = hold_valid_q & (fifo_count_q[hold_bank] != FIFO_COUNT_W'(UPD_DEPTH));
   assign hold_valid_next = accept | (hold_valid_q & ~issue);
 
-  always_ff @(posedge clk) begin
+  // clock the issue registers only when an update goes out
+  logic issue_clock;
+  logic pointer_clock;
+
+  rmc_clock_gate u_issue_gate (
+    .clk      (clk),
+    .enable   (issue),
+    .force_on (1'b0),
+    .scan_en  (scan_en),
+    .gclk     (issue_clock)
+  );
+
+  rmc_clock_gate u_pointer_gate (
+    .clk      (clk),
+    .enable   (issue),
+    .force_on (rst),
+    .scan_en  (scan_en),
+    .gclk     (pointer_clock)
+  );
+
+  always_ff @(posedge pointer_clock) begin
     for (int bank = 0; bank < BANKS; bank++) begin
       if (rst) begin
         fifo_wr_q[bank] <= '0;
+      end else if (hold_bank == BANK_W'(bank)) begin
+        fifo_wr_q[bank] <= fifo_wr_q[bank] + 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int bank = 0; bank < BANKS; bank++) begin
+      if (rst) begin
         fifo_rd_q[bank] <= '0;
         fifo_count_q[bank] <= '0;
       end else begin
-        if (issue && hold_bank == BANK_W'(bank)) begin
-          fifo_wr_q[bank] <= fifo_wr_q[bank] + 1'b1;
-        end
         if (done_q[bank]) begin
           fifo_rd_q[bank] <= fifo_rd_q[bank] + 1'b1;
         end
@@ -118,10 +156,8 @@ module rmc_update_port (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (issue) begin
-      fifo_index_q[hold_bank][fifo_wr_q[hold_bank]] <= hold_index_q;
-    end
+  always_ff @(posedge issue_clock) begin
+    fifo_index_q[hold_bank][fifo_wr_q[hold_bank]] <= hold_index_q;
   end
 
   always_comb begin
@@ -284,12 +320,10 @@ module rmc_update_port (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (issue) begin
-      upd_out_bank <= hold_bank;
-      upd_out_page <= hold_page_q;
-      upd_out_entry <= hold_entry_q;
-    end
+  always_ff @(posedge issue_clock) begin
+    upd_out_bank <= hold_bank;
+    upd_out_page <= hold_page_q;
+    upd_out_entry <= hold_entry_q;
   end
 
 endmodule
