@@ -192,7 +192,7 @@ $$($(1).BUILD)/final.odb: $$($(1).BUILD)/final.stamp
 	$$(call $(1).pnr,finish,finish,$(CORNER_ENV) CLOCK_TREE_BUILT=1 FILL_CELLS='$(FILL_CELLS)' $$($(1).TREE_ENV))
 
 # slack of the paths that the plan names, on the placed or the finished level:
-# make LEVEL-named-paths NAMED_STAGE=place|final
+# make LEVEL-named-paths NAMED_STAGE=place|cts|final
 NAMED_STAGE ?= final
 $(1)-named-paths: $$($(1).BUILD)/$$(NAMED_STAGE).odb
 	@set -o pipefail && cd $(ROOT) && env $$($(1).ENV) NAMED_STAGE=$$(NAMED_STAGE) \

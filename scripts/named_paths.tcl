@@ -2,8 +2,8 @@
 
 source $::env(FLOW_DIR)/common.tcl
 set stage $::env(NAMED_STAGE)
-if {$stage eq "place"} {
-  load_stage place placement
+if {$stage in {place cts}} {
+  load_stage $stage placement
 } else {
   load_stage $stage extracted
 }
