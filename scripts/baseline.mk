@@ -1,4 +1,4 @@
-# Timing baselines of release 2.2
+# Timing baselines of a built release, 2.2 unless the 3.0 targets below set the folders
 
 BASELINE_BUILD ?= /var/cache/karakol/so22/repo/build
 BASELINE_DIR ?= $(BUILD)/baseline22
@@ -7,6 +7,10 @@ BASELINE_TOP_SIGNOFF ?= $(BASELINE_BUILD)/signoff/rmc_top-2.2
 BASELINE_BANK_VIEWS ?= $(BASELINE_BUILD)/rmc_bank/abstract
 BASELINE_TOP_LAYOUT ?= $(BASELINE_BUILD)/metal/r22
 BASELINE_TOP_STAGE ?= $(BASELINE_BUILD)/rmc_top/cts.odb
+# figures of an earlier release to put beside these, and options of the tables
+BASELINE_REFERENCE ?=
+BASELINE_REFERENCE_LABEL ?= 2.2
+BASELINE_OPTIONS ?=
 
 # Levels are timed in the sign-off's own timer, whose slacks and arrivals they must reproduce to
 # 0.05 ps (the place-and-route tool's timer read the bank 0.5 ps apart), and both levels flat in
@@ -16,7 +20,7 @@ BASELINE_FLAT_TIMER = sta -no_init -exit -threads $(THREADS)
 BASELINE_LIBS = $(filter $(ICG_LIB_DIR)/%,$(call flat_libs,SS) $(call flat_libs,FF))
 BASELINE_SHOW = { grep -E '^(baseline|flat_timing):' || true; }
 
-.PHONY: baseline-22 baseline-22-bad
+.PHONY: baseline-22 baseline-22-bad baseline-30 baseline-30-bad
 
 baseline-22: $(BASELINE_DIR)/baseline.rpt
 
@@ -40,14 +44,15 @@ $(BASELINE_DIR)/top.%.tsv: scripts/baseline.tcl constraints/rmc_top.func.sdc $(B
 	  > $(BASELINE_DIR)/logs/top.$*.log 2>&1 || { tail -3 $(BASELINE_DIR)/logs/top.$*.log; exit 1; }
 	@$(BASELINE_SHOW) < $(BASELINE_DIR)/logs/top.$*.log
 
-# time both levels flat from the netlists and parasitics of the two sign-off runs
-$(BASELINE_DIR)/flat.%.tsv: scripts/baseline.tcl scripts/flat_timing.tcl constraints/rmc_top.func.sdc $(BASELINE_LIBS)
+# Time both levels flat from the netlists and parasitics of the two sign-off runs, loaded as the
+# project's flat timing loads them, and count its untimed endpoints the same way.
+$(BASELINE_DIR)/flat.%.tsv: scripts/baseline.tcl scripts/untimed_endpoints.tcl constraints/rmc_top.func.sdc $(BASELINE_LIBS)
 	@mkdir -p $(BASELINE_DIR)/logs
 	@set -o pipefail && env BASELINE_SCOPE=flat BASELINE_CORNER=$* BASELINE_OUT=$@ BASELINE_DETAILS=$(BASELINE_DIR)/flat.$*.paths.rpt \
-	  FLAT_MODE=func FLAT_CORNER=$* FLAT_LIBS='$(call flat_libs,$*)' \
+	  FLAT_LIBS='$(call flat_libs,$*)' \
 	  FLAT_TOP_NETLIST=$(BASELINE_TOP_SIGNOFF)/layout/final.v FLAT_TOP_SPEF=$(BASELINE_TOP_SIGNOFF)/parasitics/$*.spef \
 	  FLAT_BANK_NETLIST=$(BASELINE_BANK_SIGNOFF)/layout/final.v FLAT_BANK_SPEF=$(BASELINE_BANK_SIGNOFF)/parasitics/$*.spef \
-	  FLAT_SDC=constraints/rmc_top.func.sdc FLAT_REPORT=$(BASELINE_DIR)/flat.func.$*.rpt \
+	  FLAT_SDC=constraints/rmc_top.func.sdc \
 	  $(BASELINE_FLAT_TIMER) scripts/baseline.tcl > $(BASELINE_DIR)/logs/flat.$*.log 2>&1 \
 	  || { tail -3 $(BASELINE_DIR)/logs/flat.$*.log; exit 1; }
 	@$(BASELINE_SHOW) < $(BASELINE_DIR)/logs/flat.$*.log
@@ -80,22 +85,26 @@ $(BASELINE_DIR)/die_vt.txt: $(BASELINE_DIR)/bank.SS.tsv $(BASELINE_DIR)/top.SS.t
 BASELINE_RECORDS = $(foreach scope,bank top flat,$(foreach corner,SS FF,$(BASELINE_DIR)/$(scope).$(corner).tsv)) \
   $(BASELINE_DIR)/names.tsv $(BASELINE_DIR)/die_vt.txt \
   $(foreach corner,SS FF,$(BASELINE_DIR)/levels/rmc_top/reports/clock_tree.$(corner).rpt)
+# records folder, and the reference's figures if not the usual
 baseline_summary = python3 scripts/baseline.py --dir $(1) --bank-signoff $(BASELINE_BANK_SIGNOFF)/report.json \
-  --top-signoff $(BASELINE_TOP_SIGNOFF)/report.json --out $(1)/baseline.rpt --json $(1)/baseline.json
+  --top-signoff $(BASELINE_TOP_SIGNOFF)/report.json --out $(1)/baseline.rpt --json $(1)/baseline.json \
+  $(if $(or $(2),$(BASELINE_REFERENCE)),--reference $(or $(2),$(BASELINE_REFERENCE)) --label $(BASELINE_REFERENCE_LABEL)) \
+  $(BASELINE_OPTIONS)
 
 # make the tables, holding each session to the sign-off's own figures
-$(BASELINE_DIR)/baseline.rpt: $(BASELINE_RECORDS) scripts/baseline.py
+$(BASELINE_DIR)/baseline.rpt: $(BASELINE_RECORDS) scripts/baseline.py $(BASELINE_REFERENCE)
 	@$(call baseline_summary,$(BASELINE_DIR))
 
 # Check that bad inputs fail, each for its own reason: a session's records with a section taken
 # out and with a line that no record type fits, edited from the good run by the committed
-# scripts, and a session whose parasitics are missing.
+# scripts, and a session whose parasitics are missing. Case, edited file, expected line, and the
+# reference and options where the case has its own.
 BASELINE_CASES = $(BASELINE_DIR)/cases
 baseline_case = rm -rf $(BASELINE_CASES)/$(1) && mkdir -p $(BASELINE_CASES)/$(1)/levels/rmc_top/reports && \
   cp $(BASELINE_RECORDS) $(BASELINE_CASES)/$(1)/ && \
   cp $(BASELINE_DIR)/levels/rmc_top/reports/clock_tree.*.rpt $(BASELINE_CASES)/$(1)/levels/rmc_top/reports/ && \
-  sed -i -f tests/cases/baseline_$(1).sed $(BASELINE_CASES)/$(1)/$(2) && \
-  if $(call baseline_summary,$(BASELINE_CASES)/$(1)) > $(BASELINE_CASES)/$(1).log 2>&1; then \
+  if [ -f tests/cases/baseline_$(1).sed ]; then sed -i -f tests/cases/baseline_$(1).sed $(BASELINE_CASES)/$(1)/$(2); fi && \
+  if $(call baseline_summary,$(BASELINE_CASES)/$(1),$(4)) $(5) > $(BASELINE_CASES)/$(1).log 2>&1; then \
     echo "case $(1): NOT CAUGHT"; exit 1; \
   elif grep -q "$(3)" $(BASELINE_CASES)/$(1).log; then \
     echo "case $(1): failed as it should"; grep 'FAIL' $(BASELINE_CASES)/$(1).log; \
@@ -103,7 +112,7 @@ baseline_case = rm -rf $(BASELINE_CASES)/$(1) && mkdir -p $(BASELINE_CASES)/$(1)
     echo "case $(1): failed for another reason"; tail -3 $(BASELINE_CASES)/$(1).log; exit 1; \
   fi
 
-baseline-22-bad: $(BASELINE_RECORDS)
+baseline-22-bad baseline-cases: $(BASELINE_RECORDS)
 	@$(call baseline_case,missing_section,bank.SS.tsv,bank.SS.tsv: has no sram_in records)
 	@$(call baseline_case,unparsed_line,top.FF.tsv,top.FF.tsv: unparsed line)
 	@rm -rf $(BASELINE_CASES)/missing_file && mkdir -p $(BASELINE_CASES)/missing_file
@@ -115,3 +124,28 @@ baseline-22-bad: $(BASELINE_RECORDS)
 	else \
 	  echo "case missing_file: failed for another reason"; tail -3 $(BASELINE_CASES)/missing_file.log; exit 1; \
 	fi
+
+# Release 3.0: the sign-off runs and layouts of this checkout's build, timed with the same
+# sessions and put beside the 2.2 figures above. Each SRAM must be clocked through a gate.
+BASELINE30_BUILD ?= $(BUILD)
+BASELINE30_DIR ?= $(BUILD)/baseline30
+BASELINE30_SRAM_GATES ?= --sram-gates
+baseline30_make = $(MAKE) --no-print-directory BASELINE_BUILD=$(BASELINE30_BUILD) BASELINE_DIR=$(BASELINE30_DIR) \
+  BASELINE_TOP_SIGNOFF=$(BASELINE30_BUILD)/signoff/rmc_top BASELINE_TOP_LAYOUT=$(BASELINE30_BUILD)/rmc_top \
+  BASELINE_REFERENCE=$(BASELINE_DIR)/baseline.json BASELINE_OPTIONS='$(BASELINE30_SRAM_GATES)'
+
+baseline-30: $(BASELINE_DIR)/baseline.rpt
+	@$(baseline30_make) $(BASELINE30_DIR)/baseline.rpt
+
+# The 3.0 cases add an SRAM clocked beside its gate, a bank copy with an untimed SRAM pin in the
+# flat session, and 2.2 figures without the clock gates' enables.
+baseline-30-bad: $(BASELINE_DIR)/baseline.rpt
+	@$(baseline30_make) baseline-cases baseline-cases-30
+
+.PHONY: baseline-cases baseline-cases-30
+baseline-cases-30: $(BASELINE_RECORDS) $(BASELINE_REFERENCE)
+	@$(call baseline_case,ungated_sram,bank.SS.tsv,bank at SS: the SRAM clock pin of way 0 is behind no clock gate,,--sram-gates)
+	@$(call baseline_case,untimed_bank_pin,flat.SS.tsv,pins of E3-E4 ce_in in u_bank5 are untimed)
+	@mkdir -p $(BASELINE_CASES) && python3 tests/cases/baseline_missing_figure.py $(BASELINE_REFERENCE) gates \
+	  $(BASELINE_CASES)/no_gates.json
+	@$(call baseline_case,missing_figure,,the reference has no figure gates,$(BASELINE_CASES)/no_gates.json)

@@ -13,18 +13,22 @@ from pathlib import Path
 # fields of each record after its type
 FIELDS = {
     "scope": 2, "worst": 2, "period": 2, "arrival": 2, "cells": 5, "block": 2,
-    "sram_in": 4, "sram_out": 4, "sram_clock": 3, "worst_path": 4, "gate": 3, "insertion": 3,
-    "bank_clock": 3, "pin": 5, "buffer": 8, "path": 16, "stage_buffer": 2, "end": 1,
+    "sram_in": 4, "sram_out": 4, "sram_clock": 4, "worst_path": 4, "gate": 3, "insertion": 3,
+    "bank_clock": 3, "pin": 5, "buffer": 8, "buffers": 1, "path": 16, "stage": 2, "stage_buffer": 2,
+    "endpoints": 4, "bank_group": 5, "end": 1,
 }
 
 # what each session must hold
 SECTIONS = {
     "bank": ["worst", "period", "arrival", "cells", "block", "sram_in", "sram_out", "sram_clock", "worst_path", "gate"],
-    "top": ["worst", "period", "arrival", "cells", "block", "insertion", "bank_clock", "pin", "buffer",
+    "top": ["worst", "period", "arrival", "cells", "block", "insertion", "bank_clock", "pin", "buffers",
             "gate", "worst_path"],
-    "flat": ["worst", "period", "arrival", "bank_clock", "pin", "path"],
-    "names": ["stage_buffer"],
+    "flat": ["worst", "period", "arrival", "endpoints", "bank_clock", "pin", "path", "bank_group"],
+    "names": ["stage"],
 }
+
+# a clock's mean arrival may move this far from the reference release before it is published again
+ARRIVAL_MOVE_PS = 10.0
 
 # arrival and slack figures must agree with the sign-off's own to this many ps
 TOLERANCE_PS = 0.05
@@ -156,7 +160,7 @@ def slvt_section(sessions, die_text):
                                             "area_um2": die_area, "slvt_area_um2": die_slvt_area, "verdict": verdict}}
 
 
-def bank_section(sessions):
+def bank_section(sessions, sram_gates):
     text = ""
     data = {}
     for corner, check in (("SS", "setup"), ("FF", "hold")):
@@ -187,7 +191,9 @@ def bank_section(sessions):
             groups[f"enable {kind}"].append(value)
         if untimed:
             raise BaselineError(f"bank at {corner}: {len(untimed)} SRAM or clock gate pins untimed, such as {untimed[0]}")
-        worst_paths = {group: (float(slack), start, end) for group, slack, start, end in session["worst_path"]}
+        worst_paths = {group: (number(slack, group), start, end) for group, slack, start, end in session["worst_path"]}
+        for group, (slack, start, end) in worst_paths.items():
+            data[corner, f"path {group}"] = {"worst": slack, "from": start, "to": end}
         rows = []
         for group in sorted(groups):
             numbers = spread(groups[group])
@@ -203,10 +209,14 @@ def bank_section(sessions):
         clocks = sorted(session["sram_clock"])
         if len(clocks) != 4:
             raise BaselineError(f"bank at {corner}: {len(clocks)} SRAM clock pins, expected 4")
-        for way, early, late in clocks:
-            data[corner, f"SRAM clock pin of way {way}"] = {"early": number(early, way), "late": number(late, way)}
-        text += table(f"SRAM clock pin arrival at {corner} (ps)", ["way", "early", "late"],
-                      [[way, early, late] for way, early, late in clocks]) + "\n"
+        for way, early, late, gate in clocks:
+            data[corner, f"SRAM clock pin of way {way}"] = {"early": number(early, way), "late": number(late, way),
+                                                           "gate": gate}
+            if sram_gates and gate == "-":
+                raise BaselineError(f"bank at {corner}: the SRAM clock pin of way {way} is behind no clock gate")
+        text += table(f"SRAM clock pin arrival at {corner} (ps)", ["way", "early", "late", "clock gate"],
+                      [[way, fmt(number(early, way)), fmt(number(late, way)), gate]
+                       for way, early, late, gate in clocks]) + "\n"
     return text, {f"{corner} {group}": values for (corner, group), values in data.items()}
 
 
@@ -292,11 +302,16 @@ def read_clock_report(path):
 
 
 def buffer_section(sessions):
-    buffers = sessions["top", "SS"]["buffer"]
-    if sorted(buffers) != sorted(sessions["top", "FF"]["buffer"]):
+    buffers = sessions["top", "SS"].get("buffer", [])
+    if sorted(buffers) != sorted(sessions["top", "FF"].get("buffer", [])):
         raise BaselineError("the two corners list different hold buffers")
-    earlier = {name for _, name in sessions["names", "SS"]["stage_buffer"]}
-    stage = sessions["names", "SS"]["stage_buffer"][0][0]
+    if int(sessions["top", "SS"]["buffers"][0][0]) != len(buffers):
+        raise BaselineError(f"the top session counts {sessions['top', 'SS']['buffers'][0][0]} hold buffers and lists "
+                            f"{len(buffers)}")
+    stage, listed = sessions["names", "SS"]["stage"][0]
+    earlier = {name for _, name in sessions["names", "SS"].get("stage_buffer", [])}
+    if int(listed) != len(earlier):
+        raise BaselineError(f"the {stage} stage counts {listed} padding buffers and lists {len(earlier)}")
     counts = defaultdict(int)
     area = defaultdict(float)
     masters = defaultdict(int)
@@ -327,6 +342,18 @@ def buffer_section(sessions):
     text += "Masters: " + ", ".join(f"{count} {master} ({origin})" for (origin, master), count in sorted(masters.items())) + "\n"
     text += f"Padding buffers of {stage} missing from the finished top: {len(missing)}\n\n"
     data = {f"{r} {b} {g}": {"count": c, "area_um2": round(area[r, b, g], 5)} for (r, b, g), c in counts.items()}
+
+    # the padding of both stages by bank and pin group
+    padding = {"all all": {"count": 0, "area_um2": 0.0}}
+    for name, master, size, origin, bank, port, direction, group in buffers:
+        if origin != "padding":
+            continue
+        for key in (f"{bank} {group} {direction}", f"{bank} all", f"all {group} {direction}", "all all"):
+            entry = padding.setdefault(key, {"count": 0, "area_um2": 0.0})
+            entry["count"] += 1
+            entry["area_um2"] += float(size)
+    data["padding"] = {key: {"count": value["count"], "area_um2": round(value["area_um2"], 5)}
+                       for key, value in padding.items()}
     return text, data, counts
 
 
@@ -419,6 +446,189 @@ def cause_section(sessions):
                           path_rows[direction]) + "\n"
     return text, data
 
+def short(name):
+    """a register's name without its cell type and pin"""
+    return re.sub(r"\$_\w+_(/\w+)?$", "", name)
+
+
+def gate_section(sessions):
+    """every clock gate enable of both levels by kind: setup at SS and hold at FF"""
+    data = {}
+    text = ""
+    for scope, level in (("bank", "rmc_bank"), ("top", "rmc_top")):
+        kinds = {}
+        for corner in ("SS", "FF"):
+            session = sessions[scope, corner]
+            paths = {group[len("enable "):]: (start, end) for group, _, start, end in session["worst_path"]
+                     if group.startswith("enable ")}
+            for kind, name, slack in session["gate"]:
+                entry = kinds.setdefault(kind, {}).setdefault(corner, {"count": 0, "slacks": [], "held": 0})
+                entry["count"] += 1
+                if slack in NO_PATH:
+                    entry["held"] += 1
+                    continue
+                value = number(slack, name)
+                if value is None:
+                    raise BaselineError(f"{level} at {corner}: clock gate {name} has no timed enable")
+                entry["slacks"].append(value)
+            for kind in kinds:
+                if corner in kinds[kind] and kinds[kind][corner]["slacks"] and kind not in paths:
+                    raise BaselineError(f"{level} at {corner}: no worst path to the enables of {kind}")
+                if corner in kinds[kind]:
+                    kinds[kind][corner]["from"] = short(paths.get(kind, ("-",))[0])
+        rows = []
+        data[level] = {}
+        for kind in sorted(kinds):
+            corners = kinds[kind]
+            if set(corners) != {"SS", "FF"} or corners["SS"]["count"] != corners["FF"]["count"]:
+                raise BaselineError(f"{level}: the two corners count different {kind} clock gates")
+            figures = {"count": corners["SS"]["count"], "held": corners["SS"]["held"]}
+            for corner in ("SS", "FF"):
+                slacks = corners[corner]["slacks"]
+                figures[corner] = min(slacks) if slacks else None
+                figures[f"{corner} from"] = corners[corner]["from"]
+            data[level][kind] = figures
+            rows.append([kind, figures["count"], fmt(figures["SS"]), figures["SS from"], fmt(figures["FF"]),
+                         figures["FF from"]])
+        text += table(f"{level}: clock gate enables, the clock gating check (ps)",
+                      ["gate", "gates", "setup at SS", "worst from", "hold at FF", "worst from"], rows) + "\n"
+    return text, data
+
+
+def flat_internal_section(sessions):
+    """the SRAM pins and clock gate enables of every bank copy in the flat sessions"""
+    text = ""
+    data = {}
+    for corner, check in (("SS", "setup"), ("FF", "hold")):
+        worst = {}
+        counts = defaultdict(set)
+        for bank, group, pins, untimed, least in sessions["flat", corner]["bank_group"]:
+            if int(untimed):
+                raise BaselineError(f"flat at {corner}: {untimed} of the {pins} pins of {group} in {bank} are untimed")
+            worst[bank, group] = number(least, group)
+            counts[group].add(int(pins))
+        banks = sorted({bank for bank, _ in worst})
+        if len(banks) != 8:
+            raise BaselineError(f"flat at {corner}: SRAM pins and clock gates of {len(banks)} banks, expected 8")
+        for group, sizes in counts.items():
+            if len(sizes) != 1:
+                raise BaselineError(f"flat at {corner}: the banks hold {sorted(sizes)} pins of {group}")
+        rows = []
+        for group in sorted(counts):
+            values = [worst.get((bank, group)) for bank in banks]
+            data[f"{corner} {group}"] = dict(zip(banks, values))
+            timed = [value for value in values if value is not None]
+            rows.append([group, next(iter(counts[group]))] + [fmt(value) for value in values]
+                        + [fmt(max(timed) - min(timed)) if timed else "-"])
+        text += table(f"Worst {check} slack at {corner} inside each bank, flat (ps)",
+                      ["group", "pins"] + [bank.removeprefix("u_") for bank in banks] + ["spread"], rows) + "\n"
+    for corner in ("SS", "FF"):
+        total, unconstrained, untimed, bounded = (int(value) for value in sessions["flat", corner]["endpoints"][0])
+        data[f"{corner} endpoints"] = {"endpoints": total, "unconstrained": unconstrained, "untimed": untimed,
+                                       "bounded": bounded}
+        text += (f"Flat at {corner}: worst {'setup' if corner == 'SS' else 'hold'} "
+                 f"{fmt(number(sessions['flat', corner]['worst'][0][1], 'worst'))} ps, {unconstrained} unconstrained "
+                 f"endpoints, {untimed} of {total} endpoints without a setup or hold check, {bounded} asynchronous "
+                 f"inputs bounded for setup alone\n")
+    return text + "\n", data
+
+
+def need(figures, *keys):
+    """a figure of the reference release, which must be there"""
+    value = figures
+    for key in keys:
+        if not isinstance(value, dict) or key not in value:
+            raise BaselineError(f"the reference has no figure {' / '.join(keys)}")
+        value = value[key]
+    return value
+
+
+def difference(now, before):
+    return "-" if now is None or before is None else f"{now - before:+.1f}"
+
+
+def compare_section(now, before, label):
+    """this release's figures beside the reference's"""
+    text = ""
+    rows = []
+    for level in ("rmc_bank", "rmc_top"):
+        counted, slvt, area, _ = now["slvt"]["levels"][level]
+        old_counted, old_slvt, old_area, _ = need(before, "slvt", "levels", level)
+        rows.append([level, old_counted, counted, f"{100 * old_slvt / old_counted:.2f}", f"{100 * slvt / counted:.2f}",
+                     f"{old_area:.1f}", f"{area:.1f}"])
+    die, old_die = now["slvt"]["die"], need(before, "slvt", "die")
+    rows.append(["block", old_die["cells"], die["cells"], f"{old_die['share_pct']:.2f}", f"{die['share_pct']:.2f}",
+                 f"{old_die['area_um2']:.1f}", f"{die['area_um2']:.1f}"])
+    text += table(f"Cells and SLVT share, {label} and this build",
+                  ["level", f"cells {label}", "cells", f"SLVT % {label}", "SLVT %", f"um2 {label}", "um2"], rows) + "\n"
+
+    for corner, check in (("SS", "setup"), ("FF", "hold")):
+        rows = []
+        groups = sorted(key[len(corner) + 1:] for key in now["bank"] if key.startswith(f"{corner} ")
+                        and "SRAM clock pin" not in key and (" path " not in f" {key} " or "lkp_" in key))
+        for group in groups:
+            figures = now["bank"][f"{corner} {group}"]
+            old = before.get("bank", {}).get(f"{corner} {group}")
+            if old is None and not group.startswith(("enable", "path enable")):
+                raise BaselineError(f"the reference has no figure bank / {corner} {group}")
+            rows.append([group, fmt(old["worst"]) if old else "new", fmt(figures["worst"]),
+                         difference(figures["worst"], old["worst"] if old else None)])
+        text += table(f"Bank {check} at {corner}, worst slack (ps), {label} and this build",
+                      ["group", label, "this build", "change"], rows) + "\n"
+        rows = []
+        for way in "0123":
+            figures = now["bank"][f"{corner} SRAM clock pin of way {way}"]
+            old = need(before, "bank", f"{corner} SRAM clock pin of way {way}")
+            rows.append([way, f"{fmt(old['early'])}, {fmt(old['late'])}", f"{fmt(figures['early'])}, {fmt(figures['late'])}",
+                         difference(figures["early"], old["early"]), difference(figures["late"], old["late"]),
+                         figures["gate"]])
+        text += table(f"SRAM clock pin arrival at {corner}, early and late (ps)",
+                      ["way", label, "this build", "early change", "late change", "clock gate"], rows) + "\n"
+
+    rows = []
+    for key in sorted(now["io"]):
+        corner, bank, direction = key.split()
+        old = need(before, "io", key)
+        rows.append([bank, direction, corner, fmt(old), fmt(now["io"][key]), difference(now["io"][key], old)])
+    text += table(f"Worst slack through the bank pins, flat (ps; setup at SS, hold at FF), {label} and this build",
+                  ["bank", "pins", "corner", label, "this build", "change"], rows) + "\n"
+
+    rows = []
+    for key in sorted(now["arrivals"]):
+        old = need(before, "arrivals", key)
+        move = now["arrivals"][key] - old
+        rows.append([key, fmt(old), fmt(now["arrivals"][key]), f"{move:+.1f}",
+                     "yes" if abs(move) <= ARRIVAL_MOVE_PS else "no, publish again"])
+    text += table(f"Mean clock arrival (ps), {label} and this build",
+                  ["level, clock, corner", label, "this build", "move", f"within {ARRIVAL_MOVE_PS:.0f} ps"], rows) + "\n"
+
+    rows = []
+    old_padding = need(before, "buffers", "padding")
+    for key in sorted(set(now["buffers"]["padding"]) | set(old_padding)):
+        if not key.endswith(" all") or key == "all all":
+            continue
+        old = old_padding.get(key, {"count": 0, "area_um2": 0.0})
+        new = now["buffers"]["padding"].get(key, {"count": 0, "area_um2": 0.0})
+        rows.append([key.split()[0], old["count"], new["count"], f"{old['area_um2']:.2f}", f"{new['area_um2']:.2f}"])
+    old, new = old_padding["all all"], now["buffers"]["padding"]["all all"]
+    rows.append(["all", old["count"], new["count"], f"{old['area_um2']:.2f}", f"{new['area_um2']:.2f}"])
+    text += table(f"Padding buffers on the bank pins, {label} and this build",
+                  ["bank", label, "this build", f"um2 {label}", "um2"], rows) + "\n"
+
+    for level in ("rmc_bank", "rmc_top"):
+        old_gates = need(before, "gates", level)
+        rows = []
+        for kind, figures in sorted(now["gates"][level].items()):
+            old = old_gates.get(kind)
+            rows.append([kind, old["count"] if old else "new", figures["count"],
+                         fmt(old["SS"]) if old else "-", fmt(figures["SS"]),
+                         fmt(old["FF"]) if old else "-", fmt(figures["FF"])])
+        gone = sorted(set(old_gates) - set(now["gates"][level]))
+        text += table(f"{level}: clock gate enables (ps), {label} and this build",
+                      ["gate", label, "gates", f"setup SS {label}", "setup SS", f"hold FF {label}", "hold FF"], rows)
+        text += f"Kinds of {label} without a gate here: {', '.join(gone) if gone else 'none'}\n\n"
+    return text
+
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
@@ -427,6 +637,9 @@ def main():
     parser.add_argument("--top-signoff", required=True, type=Path, help="the top's sign-off report.json")
     parser.add_argument("--out", required=True, type=Path, help="tables, as text")
     parser.add_argument("--json", required=True, type=Path, help="figures, for later comparison")
+    parser.add_argument("--reference", type=Path, help="the figures of an earlier release, to put beside these")
+    parser.add_argument("--label", default="reference", help="the earlier release's name in the tables")
+    parser.add_argument("--sram-gates", action="store_true", help="fail where an SRAM's clock is not gated")
     args = parser.parse_args()
 
     try:
@@ -451,11 +664,21 @@ def main():
                          for corner in ("SS", "FF")}
 
         slvt_text, slvt = slvt_section(sessions, die_path.read_text())
-        bank_text, bank = bank_section(sessions)
+        bank_text, bank = bank_section(sessions, args.sram_gates)
         io_text, io = io_section(sessions)
         arrival_text, arrivals = arrival_section(sessions, reports, clock_reports)
         buffer_text, buffers, counts = buffer_section(sessions)
         cause_text, cause = cause_section(sessions)
+        gate_text, gates = gate_section(sessions)
+        flat_text, flat_internal = flat_internal_section(sessions)
+        figures = {"slvt": slvt, "bank": bank, "io": io, "arrivals": arrivals, "buffers": buffers, "cause": cause,
+                   "gates": gates, "flat_internal": flat_internal}
+        compare_text = ""
+        if args.reference:
+            if not args.reference.is_file():
+                raise BaselineError(f"{args.reference} is missing")
+            compare_text = compare_section(figures, json.loads(args.reference.read_text()), args.label)
+            print(f"baseline: compared with {args.label} ({args.reference})")
     except BaselineError as error:
         print(f"baseline: FAIL, {error}")
         return 1
@@ -472,10 +695,10 @@ def main():
     slvt_text += "\n" + table("Top SLVT share without its bank pin hold buffers", ["taken out", "buffers", "share %",
                                                                                    "factor"], rows)
 
-    report = "\n".join([slvt_text, bank_text, io_text, arrival_text, buffer_text, cause_text])
+    report = "\n".join([slvt_text, bank_text, gate_text, io_text, flat_text, arrival_text, buffer_text, cause_text,
+                        compare_text])
     args.out.write_text(report)
-    args.json.write_text(json.dumps({"slvt": slvt, "bank": bank, "io": io, "arrivals": arrivals,
-                                     "buffers": buffers, "cause": cause}, indent=1, sort_keys=True))
+    args.json.write_text(json.dumps(figures, indent=1, sort_keys=True))
     print(report)
     print(f"baseline: PASS, tables in {args.out}")
     return 0

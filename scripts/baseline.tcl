@@ -21,6 +21,7 @@ proc fail {text} {
   exit 1
 }
 
+set script_folder [file dirname [file normalize [info script]]]
 set scope [setting BASELINE_SCOPE]
 set corner [setting BASELINE_CORNER]
 set output [setting BASELINE_OUT]
@@ -238,6 +239,33 @@ proc clock_gates {} {
   return [dict size $enables]
 }
 
+# find the clock gate ahead of a clock pin through the tree's buffers and inverters, or - for none
+proc clock_gate_of {pin} {
+  for {set depth 0} {$depth < 40} {incr depth} {
+    set driver ""
+    foreach net [get_nets -quiet -of_objects $pin] {
+      foreach other [get_pins -quiet -of_objects $net -filter "direction == output"] {
+        if {![get_property $other is_hierarchical]} {
+          set driver $other
+        }
+      }
+    }
+    if {$driver eq ""} {
+      return -
+    }
+    set cell [get_cells -of_objects $driver]
+    set master [get_property $cell ref_name]
+    if {[string match ICG* $master]} {
+      return [get_full_name $cell]
+    }
+    if {![regexp {^(BUF|INV|HB)} $master]} {
+      return -
+    }
+    set pin [lindex [get_pins -of_objects $cell -filter "direction == input"] 0]
+  }
+  fail "no end to the clock tree ahead of [get_full_name $pin]"
+}
+
 # time the paths into each SRAM's pins (E3 to E4) and from its clock pin to E5 (E4 to E5)
 proc sram_paths {} {
   set srams [get_cells -filter "ref_name == fakeram_256x64" *]
@@ -255,7 +283,8 @@ proc sram_paths {} {
       set kind [regsub {\[[0-9]+\]$} $port ""]
       switch $kind {
         clk {
-          record sram_clock $way [ps [get_property $pin arrival_min_rise]] [ps [get_property $pin arrival_max_rise]]
+          record sram_clock $way [ps [get_property $pin arrival_min_rise]] [ps [get_property $pin arrival_max_rise]] \
+            [clock_gate_of $pin]
         }
         VDD - VSS {}
         addr_in - wd_in - ce_in - we_in {
@@ -367,6 +396,7 @@ proc hold_buffers {} {
     record buffer $name [$master getName] $size $origin $bank $port $direction $group
     incr found
   }
+  record buffers $found
   puts "baseline: $found hold buffers at the top"
 }
 
@@ -507,6 +537,77 @@ proc leaf_pin_slack {pin direction} {
   return [pin_slack $pin]
 }
 
+# Link the top over the banks' netlist and read the wires of both levels as the project's flat
+# timing does. Its verdict is left out, so that a layout that misses timing is still measured.
+proc load_flat {} {
+  foreach lib [setting FLAT_LIBS] {
+    read_liberty [need_file $lib]
+  }
+  read_verilog [need_file [setting FLAT_BANK_NETLIST]]
+  read_verilog [need_file [setting FLAT_TOP_NETLIST]]
+  link_design rmc_top
+  set banks [get_cells -filter "ref_name == rmc_bank" *]
+  if {[llength $banks] != 8} {
+    fail "[llength $banks] banks linked, expected 8"
+  }
+  read_spef [need_file [setting FLAT_TOP_SPEF]]
+  set bank_spef [need_file [setting FLAT_BANK_SPEF]]
+  foreach bank $banks {
+    read_spef -path [get_full_name $bank] $bank_spef
+  }
+  set ::clock_tree_built 1
+  read_sdc [need_file [setting FLAT_SDC]]
+  set_propagated_clock [all_clocks]
+  puts "baseline: linked [llength [get_cells -hierarchical *]] instances, wires of the top and 8 banks read"
+  return $banks
+}
+
+# count the endpoints that no check reaches, as the project's flat timing does
+proc flat_endpoints {} {
+  source [file join $::script_folder untimed_endpoints.tcl]
+  if {[catch {untimed_endpoints} result]} {
+    fail "untimed endpoints: $result"
+  }
+  lassign $result unconstrained untimed bounded endpoints
+  record endpoints $endpoints [llength $unconstrained] [llength $untimed] [llength $bounded]
+  puts "baseline: [llength $unconstrained] unconstrained endpoints, [llength $untimed] of $endpoints endpoints\
+    without a setup or hold check, [llength $bounded] asynchronous inputs bounded for setup alone"
+}
+
+# the worst slack at each SRAM pin group and clock gate enable inside one bank copy
+proc bank_internal {bank} {
+  set worst {}
+  foreach sram [get_cells -filter "ref_name == fakeram_256x64" $bank/*] {
+    foreach pin [get_pins -of_objects $sram] {
+      set kind [regsub {\[[0-9]+\]$} [port_name $pin] ""]
+      switch $kind {
+        addr_in - wd_in - ce_in - we_in {
+          dict lappend worst "E3-E4 $kind" [pin_slack $pin]
+        }
+        rd_out {
+          dict lappend worst "E4-E5 rd_out" [leaf_pin_slack $pin output]
+        }
+      }
+    }
+  }
+  foreach gate [get_cells -filter "ref_name =~ ICG*" $bank/*] {
+    set kind [regsub -all {\[[0-9]+\]} [string range [get_full_name $gate] [string length $bank/] end] {[]}]
+    foreach pin [get_pins -of_objects $gate] {
+      if {[port_name $pin] eq "ENA"} {
+        dict lappend worst "enable $kind" [pin_slack $pin]
+      }
+    }
+  }
+  if {[dict size $worst] == 0} {
+    fail "no SRAM pin or clock gate inside $bank"
+  }
+  dict for {group slacks} $worst {
+    set timed [lsearch -all -inline -not -regexp $slacks {^[a-z]}]
+    set least [expr {[llength $timed] ? [ps [tcl::mathfunc::min {*}$timed]] : "none"}]
+    record bank_group $bank $group [llength $slacks] [llength [lsearch -all -exact $slacks none]] $least
+  }
+}
+
 switch $scope {
   names {
     # list the bank pin padding's buffers of an earlier stage of the top
@@ -519,6 +620,7 @@ switch $scope {
         incr found
       }
     }
+    record stage $stage $found
     puts "baseline: $found pin padding buffers in $stage"
   }
   bank {
@@ -554,11 +656,11 @@ switch $scope {
     puts "baseline: [clock_gates] kinds of clock gate"
   }
   flat {
-    # load and judge both levels flat as the project's flat timing does
     set details [setting BASELINE_DETAILS]
     close [open $details w]
-    source [file join [file dirname [info script]] flat_timing.tcl]
+    set banks [load_flat]
     level_summary
+    flat_endpoints
     foreach bank $banks {
       set name [get_full_name $bank]
       set early {}
@@ -588,6 +690,7 @@ switch $scope {
         close $file
         report_checks -through $pins -path_delay $side -format full_clock_expanded -digits 1 >> $details
       }
+      bank_internal $name
     }
   }
 }

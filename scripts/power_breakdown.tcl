@@ -174,7 +174,7 @@ while {[llength $queue] > 0} {
       set kind other
     }
     if {$kind in {tree gate}} {
-      dict set clock_cells [plain $inst] [list $kind $clock]
+      dict set clock_cells [plain $inst] [list $kind $clock $gate]
       set behind [expr {$kind eq "gate" ? [plain $inst] : $gate}]
       foreach out [get_pins -quiet -of_objects $inst -filter "direction==output"] {
         set next [$out net]
@@ -345,7 +345,7 @@ foreach inst $leaves {
 }
 
 puts $out "\[clock_cells\]"
-puts $out "instance\trole\tclock"
+puts $out "instance\trole\tclock\tgate"
 dict for {name entry} $clock_cells {
   puts $out [join [list $name {*}$entry] \t]
 }
