@@ -12,6 +12,12 @@ hand-off run, which left the layouts and sign-off runs as they were. The command
     make baseline-22 BASELINE_BUILD=/var/cache/karakol/so22/repo/build
     make baseline-22-bad BASELINE_BUILD=/var/cache/karakol/so22/repo/build
 
+``make baseline-22-json`` copies the figures of that run (``build/baseline22/baseline.json``) to
+``runs/baseline-2.2.json``, a generated file that the 3.0 baselines read as their reference
+(run record "Baselines of release 3.0"). The scripts that wrote it also give the clock-gating check
+of every clock gate kind at both levels, the SRAM pins and clock gate enables of each of the eight
+bank copies flat, and the hold buffers on SRAM pins, and their figures here are unchanged.
+
 How the figures were taken
 --------------------------
 
@@ -19,7 +25,7 @@ How the figures were taken
 FF, on 4 threads. The level sessions read each sign-off run's own layout database and extraction
 with the project's functional constraints, in the timer that the sign-off uses. The place-and-route
 tool's timer read the bank's worst setup 0.5 ps apart (34.34 ps against 34.84 ps), so it was not
-used for them. The flat sessions load both levels through ``scripts/flat_timing.tcl``, with the
+used for them. The flat sessions load both levels as ``scripts/flat_timing.tcl`` does, with the
 netlists and extractions of the two sign-off runs, and then time every bank pin of the eight
 copies. ``scripts/baseline.py`` makes the tables. It fails unless each level session gives its
 sign-off's worst slack and mean clock arrival to within 0.05 ps and the same cell count and cell

@@ -18,6 +18,10 @@ tables with::
    make power-breakdown POWER_BUILD=/var/cache/karakol/so22/repo/build
    make power-breakdown-bad POWER_BUILD=/var/cache/karakol/so22/repo/build
 
+``make power-breakdown-json`` copies the figures of that run (``build/power22/breakdown.json``) to
+``runs/power-2.2.json``, a generated file that the 3.0 comparison reads (run record "Release 3.0:
+where the power goes").
+
 ``scripts/power_breakdown.tcl`` loads each run's own database, TT parasitics, ``power/ports.sdc``,
 macro views and activity table in the same timer, with the typical cell libraries, and writes the
 power of every instance. It then stops the activity of every pin off the clock nets, keeping its

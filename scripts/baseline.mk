@@ -126,20 +126,22 @@ baseline-22-bad baseline-cases: $(BASELINE_RECORDS)
 	fi
 
 # Release 3.0: the sign-off runs and layouts of this checkout's build, timed with the same
-# sessions and put beside the 2.2 figures above. Each SRAM must be clocked through a gate.
+# sessions and put beside the 2.2 figures, which runs/baseline-2.2.json holds as make baseline-22
+# wrote them. Each SRAM must be clocked through a gate.
 BASELINE30_BUILD ?= $(BUILD)
 BASELINE30_DIR ?= $(BUILD)/baseline30
+BASELINE30_REFERENCE ?= runs/baseline-2.2.json
 BASELINE30_SRAM_GATES ?= --sram-gates
 baseline30_make = $(MAKE) --no-print-directory BASELINE_BUILD=$(BASELINE30_BUILD) BASELINE_DIR=$(BASELINE30_DIR) \
   BASELINE_TOP_SIGNOFF=$(BASELINE30_BUILD)/signoff/rmc_top BASELINE_TOP_LAYOUT=$(BASELINE30_BUILD)/rmc_top \
-  BASELINE_REFERENCE=$(BASELINE_DIR)/baseline.json BASELINE_OPTIONS='$(BASELINE30_SRAM_GATES)'
+  BASELINE_REFERENCE=$(BASELINE30_REFERENCE) BASELINE_OPTIONS='$(BASELINE30_SRAM_GATES)'
 
-baseline-30: $(BASELINE_DIR)/baseline.rpt
+baseline-30:
 	@$(baseline30_make) $(BASELINE30_DIR)/baseline.rpt
 
 # The 3.0 cases add an SRAM clocked beside its gate, a bank copy with an untimed SRAM pin in the
 # flat session, and 2.2 figures without the clock gates' enables.
-baseline-30-bad: $(BASELINE_DIR)/baseline.rpt
+baseline-30-bad:
 	@$(baseline30_make) baseline-cases baseline-cases-30
 
 .PHONY: baseline-cases baseline-cases-30
@@ -149,3 +151,9 @@ baseline-cases-30: $(BASELINE_RECORDS) $(BASELINE_REFERENCE)
 	@mkdir -p $(BASELINE_CASES) && python3 tests/cases/baseline_missing_figure.py $(BASELINE_REFERENCE) gates \
 	  $(BASELINE_CASES)/no_gates.json
 	@$(call baseline_case,missing_figure,,the reference has no figure gates,$(BASELINE_CASES)/no_gates.json)
+
+# Copy the 2.2 figures to the committed reference of the 3.0 tables.
+.PHONY: baseline-22-json
+baseline-22-json: $(BASELINE_DIR)/baseline.rpt
+	@cp $(BASELINE_DIR)/baseline.json runs/baseline-2.2.json
+	@echo "baseline: runs/baseline-2.2.json written from $(BASELINE_DIR)/baseline.json"

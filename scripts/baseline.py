@@ -15,12 +15,13 @@ FIELDS = {
     "scope": 2, "worst": 2, "period": 2, "arrival": 2, "cells": 5, "block": 2,
     "sram_in": 4, "sram_out": 4, "sram_clock": 4, "worst_path": 4, "gate": 3, "insertion": 3,
     "bank_clock": 3, "pin": 5, "buffer": 8, "buffers": 1, "path": 16, "stage": 2, "stage_buffer": 2,
-    "endpoints": 4, "bank_group": 5, "end": 1,
+    "endpoints": 4, "bank_group": 5, "sram_hold": 4, "sram_holds": 2, "end": 1,
 }
 
 # what each session must hold
 SECTIONS = {
-    "bank": ["worst", "period", "arrival", "cells", "block", "sram_in", "sram_out", "sram_clock", "worst_path", "gate"],
+    "bank": ["worst", "period", "arrival", "cells", "block", "sram_in", "sram_out", "sram_clock", "worst_path", "gate",
+             "sram_holds"],
     "top": ["worst", "period", "arrival", "cells", "block", "insertion", "bank_clock", "pin", "buffers",
             "gate", "worst_path"],
     "flat": ["worst", "period", "arrival", "endpoints", "bank_clock", "pin", "path", "bank_group"],
@@ -217,7 +218,26 @@ def bank_section(sessions, sram_gates):
         text += table(f"SRAM clock pin arrival at {corner} (ps)", ["way", "early", "late", "clock gate"],
                       [[way, fmt(number(early, way)), fmt(number(late, way)), gate]
                        for way, early, late, gate in clocks]) + "\n"
-    return text, {f"{corner} {group}": values for (corner, group), values in data.items()}
+    figures = {f"{corner} {group}": values for (corner, group), values in data.items()}
+
+    # the repair's hold buffers on SRAM pins, found by their chains in each corner's session
+    holds = {corner: sorted(sessions["bank", corner].get("sram_hold", [])) for corner in ("SS", "FF")}
+    if holds["SS"] != holds["FF"]:
+        raise BaselineError("the two corners find different hold buffers on SRAM pins")
+    found, total = (int(value) for value in sessions["bank", "SS"]["sram_holds"][0])
+    if found != len(holds["SS"]):
+        raise BaselineError(f"the bank session counts {found} hold buffers on SRAM pins and lists {len(holds['SS'])}")
+    by_pin = defaultdict(int)
+    for name, master, sram, pin in holds["SS"]:
+        sram = sram.replace("\\", "")
+        way = re.search(r"g_way\[(\d+)\]", sram)
+        by_pin[f"way {way[1] if way else sram} {pin}"] += 1
+    figures["sram_pin_hold_cells"] = found
+    figures["sram_pin_hold_cells_by_pin"] = dict(by_pin)
+    text += (f"Hold buffers of the repair on SRAM pins: {found} of {total}"
+             + (f" ({', '.join(f'{count} on {pin}' for pin, count in sorted(by_pin.items()))})" if by_pin else "")
+             + "\n\n")
+    return text, figures
 
 
 def io_section(sessions):
@@ -584,6 +604,11 @@ def compare_section(now, before, label):
                          figures["gate"]])
         text += table(f"SRAM clock pin arrival at {corner}, early and late (ps)",
                       ["way", label, "this build", "early change", "late change", "clock gate"], rows) + "\n"
+    old_holds = need(before, "bank", "sram_pin_hold_cells")
+    text += (f"Hold buffers on SRAM pins: {old_holds} in {label} "
+             f"({', '.join(sorted(need(before, 'bank', 'sram_pin_hold_cells_by_pin'))) or 'none'}), "
+             f"{now['bank']['sram_pin_hold_cells']} here "
+             f"({', '.join(sorted(now['bank']['sram_pin_hold_cells_by_pin'])) or 'none'})\n\n")
 
     rows = []
     for key in sorted(now["io"]):

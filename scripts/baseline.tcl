@@ -367,6 +367,26 @@ proc pin_ahead {inst depth} {
   return {}
 }
 
+# find the repair's hold buffers whose chain ends at an SRAM pin
+proc sram_hold_buffers {} {
+  set total 0
+  set found 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![regexp {^hold[0-9]+$} [$inst getName]]} {
+      continue
+    }
+    incr total
+    set served [pin_ahead $inst 0]
+    if {$served ne {}} {
+      lassign $served sram pin
+      record sram_hold [$inst getName] [[$inst getMaster] getName] $sram $pin
+      incr found
+    }
+  }
+  record sram_holds $found $total
+  puts "baseline: $found of $total hold buffers on SRAM pins"
+}
+
 # find the top's hold buffers, the bank pin padding's and the repair's, and the pin each serves
 proc hold_buffers {} {
   set block [ord::get_db_block]
@@ -630,6 +650,7 @@ switch $scope {
     level_summary
     count_cells
     sram_paths
+    sram_hold_buffers
     puts "baseline: [clock_gates] kinds of clock gate"
   }
   top {

@@ -6,12 +6,14 @@ POWER_BANK_RUN ?= $(POWER_BUILD)/signoff/rmc_bank
 POWER_TOP_RUN ?= $(POWER_BUILD)/signoff/rmc_top-2.2
 POWER_OUT ?= $(BUILD)/power22
 
-# Release 3.0: the sign-off runs of this checkout's build, each SRAM behind a clock gate of its own.
+# Release 3.0: the sign-off runs of this checkout's build, each SRAM behind a clock gate of its
+# own, put beside the 2.2 figures that runs/power-2.2.json holds as make power-breakdown wrote them.
 POWER30_BUILD ?= $(BUILD)
 POWER30_BANK_RUN ?= $(POWER30_BUILD)/signoff/rmc_bank
 POWER30_TOP_RUN ?= $(POWER30_BUILD)/signoff/rmc_top
 POWER30_OUT ?= $(BUILD)/power30
 POWER30_SRAM_GATES ?= --sram-gates
+POWER30_REFERENCE ?= runs/power-2.2.json
 
 POWER_LIMITS := signoff/rmc_bank.limits.toml
 POWER_GOALS := signoff/rmc_bank.common.toml signoff/rmc_top.common.toml
@@ -54,14 +56,14 @@ $(POWER_OUT)/breakdown.json: $(POWER_REPORTS) scripts/power_breakdown.py $(POWER
 
 power-breakdown: $(POWER_OUT)/breakdown.json
 
-# The 3.0 breakdown, then its comparison with the 2.2 breakdown above.
+# The 3.0 breakdown, then its comparison with 2.2.
 $(POWER30_OUT)/breakdown.json: $(POWER30_REPORTS) scripts/power_breakdown.py $(POWER_LIMITS)
 	@set -o pipefail; $(call power_breakdown,$(POWER30_OUT)/rmc_bank.power.txt,$(POWER30_BANK_RUN),\
 	  $(POWER30_OUT)/rmc_top.power.txt,$(POWER30_TOP_RUN),$(POWER30_OUT),3.0,$(POWER30_SRAM_GATES)) \
 	  | tee $(POWER30_OUT)/breakdown.log
 
-$(POWER30_OUT)/compare.txt: $(POWER_OUT)/breakdown.json $(POWER30_OUT)/breakdown.json $(POWER_GOALS)
-	@set -o pipefail; $(call power_compare,$(POWER_OUT)/breakdown.json,$(POWER30_OUT)/breakdown.json,$@.next) \
+$(POWER30_OUT)/compare.txt: $(POWER30_REFERENCE) $(POWER30_OUT)/breakdown.json $(POWER_GOALS)
+	@set -o pipefail; $(call power_compare,$(POWER30_REFERENCE),$(POWER30_OUT)/breakdown.json,$@.next) \
 	  | tee $(POWER30_OUT)/compare.log
 	@mv $@.next $@
 
@@ -99,7 +101,7 @@ power-breakdown-bad: $(POWER_REPORTS)
 # The 3.0 cases add an SRAM whose clock pin the walk finds on the ungated clock, and comparisons
 # whose 2.2 figures lack the SRAMs or model another saving than the goals rest on.
 POWER30_CASES = $(POWER30_OUT)/cases
-power-breakdown-30-bad: $(POWER30_REPORTS) $(POWER_OUT)/breakdown.json $(POWER30_OUT)/breakdown.json
+power-breakdown-30-bad: $(POWER30_REPORTS) $(POWER30_REFERENCE) $(POWER30_OUT)/breakdown.json
 	@rm -rf $(POWER30_CASES) && mkdir -p $(POWER30_CASES)
 	$(call power_bad_cases,$(POWER30_OUT)/rmc_bank.power.txt,$(POWER30_BANK_RUN),$(POWER30_OUT)/rmc_top.power.txt,\
 	  $(POWER30_TOP_RUN),$(POWER30_CASES))
@@ -108,11 +110,17 @@ power-breakdown-30-bad: $(POWER30_REPORTS) $(POWER_OUT)/breakdown.json $(POWER30
 	$(call power_case,ungated_sram,$(call power_breakdown,$(POWER30_CASES)/ungated_sram.power.txt,$(POWER30_BANK_RUN),\
 	  $(POWER30_OUT)/rmc_top.power.txt,$(POWER30_TOP_RUN),$(POWER30_CASES)/ungated_sram,bad,--sram-gates),\
 	  the clock pin of SRAM .* is behind no clock gate,$(POWER30_CASES))
-	@$(POWER_PYTHON) tests/cases/power_bad_report.py missing-figure $(POWER_OUT)/breakdown.json \
+	@$(POWER_PYTHON) tests/cases/power_bad_report.py missing-figure $(POWER30_REFERENCE) \
 	  $(POWER30_CASES)/no_srams.json --figure levels.rmc_bank.srams
 	$(call power_case,missing_figure,$(call power_compare,$(POWER30_CASES)/no_srams.json,$(POWER30_OUT)/breakdown.json,\
 	  $(POWER30_CASES)/missing_figure.txt),breakdown has no figure levels / rmc_bank / srams,$(POWER30_CASES))
-	@$(POWER_PYTHON) tests/cases/power_bad_report.py other-model $(POWER_OUT)/breakdown.json \
+	@$(POWER_PYTHON) tests/cases/power_bad_report.py other-model $(POWER30_REFERENCE) \
 	  $(POWER30_CASES)/other_model.json
 	$(call power_case,other_model,$(call power_compare,$(POWER30_CASES)/other_model.json,$(POWER30_OUT)/breakdown.json,\
 	  $(POWER30_CASES)/other_model.txt),models [0-9.]+ mW for padding. where the goals rest on 0.4 mW,$(POWER30_CASES))
+
+# Copy the 2.2 figures to the committed reference of the 3.0 comparison.
+.PHONY: power-breakdown-json
+power-breakdown-json: $(POWER_OUT)/breakdown.json
+	@cp $(POWER_OUT)/breakdown.json runs/power-2.2.json
+	@echo "power: runs/power-2.2.json written from $(POWER_OUT)/breakdown.json"
