@@ -2,6 +2,7 @@
 
 FLOW_DIR := flow
 VIEWER ?= openroad
+OPEN_PNR ?= openroad -no_init -no_splash -exit -threads $(THREADS)
 KLAYOUT ?= klayout
 FLOW_HOME ?= /opt/orfs/flow
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
@@ -115,7 +116,7 @@ $(1).views = @set -o pipefail && cd $(ROOT) && env $$($(1).ENV) ABSTRACT_STAGE=$
   VIEW_FOLDER=$$(3) VIEW_LIBS='$$(call corner_libs,$$(2))' VIEW_SDC=$$($(1).BUILD)/abstract/views.sdc \
   $(PNR) -log $$($(1).BUILD)/logs/abstract.$$(1).$$(2).log $(FLOW_DIR)/abstract.tcl | $(PROGRESS)
 
-.PHONY: $(1)-synth $(1)-floorplan $(1)-scan $(1)-pdn $(1)-gplace $(1)-place $(1)-image $(1)-timing $(1)-equiv $(1)-check-floorplan $(1)-check-final $(1)-ci $(1)-abstract $(1)-abstract-placed $(1)-cts $(1)-route $(1)-finish $(1)-gds $(1)-image-final
+.PHONY: $(1)-final-timing $(1)-synth $(1)-floorplan $(1)-scan $(1)-pdn $(1)-gplace $(1)-place $(1)-image $(1)-timing $(1)-equiv $(1)-check-floorplan $(1)-check-final $(1)-ci $(1)-abstract $(1)-abstract-placed $(1)-cts $(1)-route $(1)-finish $(1)-gds $(1)-image-final
 synth: $(1)-synth
 place: $(1)-place
 cts: $(1)-cts
@@ -190,6 +191,27 @@ $$($(1).BUILD)/final.stamp: $$($(1).BUILD)/route.odb FORCE
 	@$(STAMP) $$@ "$$($(1).ENV) $(CORNER_ENV) $(FILL_CELLS) $$($(1).TREE_ENV)" $$< $(FLOW_COMMON) $(FLOW_DIR)/finish.tcl $$($(1).TREE_INPUTS)
 $$($(1).BUILD)/final.odb: $$($(1).BUILD)/final.stamp
 	$$(call $(1).pnr,finish,finish,$(CORNER_ENV) CLOCK_TREE_BUILT=1 FILL_CELLS='$(FILL_CELLS)' $$($(1).TREE_ENV))
+
+# Extraction and worst slack of the finished level in OpenROAD's own extraction and timer, which
+# the sign-off uses too; one session a corner.
+$(1)-final-timing: $$($(1).BUILD)/reports/final.sta.txt
+$$($(1).BUILD)/final.rcx.spef: $$($(1).BUILD)/final.odb $(FLOW_DIR)/final_extract.tcl
+	@echo "[$(1)] final extraction"
+	@set -o pipefail && cd $(ROOT) && env $$($(1).ENV) FINAL_DEF=$$($(1).BUILD)/final.def FINAL_ODB=$$($(1).BUILD)/final.open.odb FINAL_SPEF=$$@.next \
+	  $(OPEN_PNR) $(FLOW_DIR)/final_extract.tcl > $$($(1).BUILD)/logs/final_extract.log 2>&1 \
+	  || { tail -5 $$($(1).BUILD)/logs/final_extract.log; exit 1; }
+	@mv $$@.next $$@
+$$($(1).BUILD)/reports/final.sta.%.txt: $$($(1).BUILD)/final.rcx.spef $(FLOW_DIR)/final_timing.tcl $$($(1).SDC_FUNC)
+	@mkdir -p $$(@D)
+	@set -o pipefail && cd $(ROOT) && env $$($(1).ENV) FINAL_CORNER=$$* FINAL_ODB=$$($(1).BUILD)/final.open.odb \
+	  FINAL_SPEF=$$< FINAL_SDC=$$($(1).SDC_FUNC) FINAL_REPORT=$$($(1).BUILD)/reports/final.sta.$$*.rpt FINAL_SUMMARY=$$@.next \
+	  FINAL_LIBS='$$(call corner_libs,$$*) $$(if $$(filter SS,$$*),$$($(1).TREE_SLOW_LIBS),$$($(1).TREE_FAST_LIBS))' \
+	  $(OPEN_PNR) $(FLOW_DIR)/final_timing.tcl > $$($(1).BUILD)/logs/final_timing.$$*.log 2>&1 \
+	  || { tail -5 $$($(1).BUILD)/logs/final_timing.$$*.log; exit 1; }
+	@mv $$@.next $$@
+$$($(1).BUILD)/reports/final.sta.txt: $$($(1).BUILD)/reports/final.sta.SS.txt $$($(1).BUILD)/reports/final.sta.FF.txt
+	@cat $$^ > $$@
+	@echo "[$(1)] final timing in the open timer: $$$$(tr '\n' ' ' < $$@)ps"
 
 # slack of the paths that the plan names, on the placed or the finished level:
 # make LEVEL-named-paths NAMED_STAGE=place|cts|final
