@@ -4,10 +4,15 @@
 # clock's mean arrival at that corner. A layout session holds the slow and the fast corner, where
 # at_mean_arrival picks one register for both, up to 10 ps from either mean. Pick the sign-off's
 # register of the latest corner for the -max delays and that of the earliest for the -min ones,
-# so that the layout times its port paths as the sign-off does.
+# so that the layout times its port paths as the sign-off does. A session that holds the banks'
+# registers flat sets ::port_reference_skip to leave them out, as the top's sign-off does.
 proc port_clock {clock side} {
   set found [register_latencies $clock]
-  if {[dict size $found] < 2} {
+  if {[info exists ::port_reference_skip]} {
+    set found [dict map {corner pins} $found {
+      dict filter $pins script {pin time} {expr {![string match $::port_reference_skip [get_full_name $pin]]}}
+    }]
+  } elseif {[dict size $found] < 2} {
     return [at_mean_arrival $clock]
   }
   set means {}

@@ -40,17 +40,43 @@ if {[llength $banks] != 8} {
 }
 puts "flat_timing: linked [llength [get_cells -hierarchical *]] instances"
 
+# A flat level whose names hold a slash (u_row1/tap_rel_pending[3]) writes its parasitics with
+# another divider, which the timer must take while it reads them.
+proc spef_divider {path} {
+  set file [open $path]
+  while {[gets $file line] >= 0} {
+    if {[regexp {^\*DIVIDER\s+(\S)} $line -> divider]} {
+      close $file
+      return $divider
+    }
+  }
+  close $file
+  puts "flat_timing: FAIL, no *DIVIDER in the head of $path"
+  exit 1
+}
+
 # Annotate the top's wires, then each bank copy with the bank's own extraction.
-read_spef [need_file [setting FLAT_TOP_SPEF]]
+set top_spef [need_file [setting FLAT_TOP_SPEF]]
+sta::set_path_divider [spef_divider $top_spef]
+read_spef $top_spef
+sta::set_path_divider /
 set bank_spef [need_file [setting FLAT_BANK_SPEF]]
+if {[spef_divider $bank_spef] ne "/"} {
+  puts "flat_timing: FAIL, $bank_spef has another divider than /, which read_spef -path cannot take"
+  exit 1
+}
 foreach bank $banks {
   read_spef -path [get_full_name $bank] $bank_spef
 }
 puts "flat_timing: wires of the top and of 8 banks read"
 
 # Read the constraints as sign-off does behind the tree, so that port budgets count from the
-# registers' mean clock arrival, which here takes in the registers inside the banks too.
+# registers' mean clock arrival. The integration notes publish that arrival over the top's own
+# registers with the banks aside, as the top's sign-off reads it. Here the banks' registers are
+# flat and clocked up to 40 ps later, which would move the reference off the published edge,
+# so leave them out of it.
 set ::clock_tree_built 1
+set ::port_reference_skip u_bank*
 read_sdc [need_file [setting FLAT_SDC]]
 set_propagated_clock [all_clocks]
 

@@ -54,6 +54,8 @@ FLAT_RUNS := func.SS func.FF shift.SS shift.FF
 FLAT_TOP_BUILD ?= $(BUILD)/rmc_top
 FLAT_BANK_BUILD ?= $(BUILD)/rmc_bank
 FLAT_OUT ?= $(BUILD)/rmc_top/reports
+# the levels' parasitics from OpenROAD's extraction, as the sign-off extracts them
+FLAT_SPEF ?= final.rcx.spef
 
 # Time with copies of the sequential libraries. With scan_en held at 1 the kit's clock gates
 # pass no rising clock edge in the timer, which leaves every gated register of shift untimed.
@@ -71,14 +73,14 @@ flat_libs = $(call icg_libs,$(call kit_flat_libs,$(1)))
 
 # one run: mode, corner, libraries, report
 flat_run = env FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_LIBS='$(3)' \
-  FLAT_TOP_NETLIST=$(FLAT_TOP_BUILD)/final.v FLAT_TOP_SPEF=$(FLAT_TOP_BUILD)/final.spef \
-  FLAT_BANK_NETLIST=$(FLAT_BANK_BUILD)/final.v FLAT_BANK_SPEF=$(FLAT_BANK_BUILD)/final.spef \
+  FLAT_TOP_NETLIST=$(FLAT_TOP_BUILD)/final.v FLAT_TOP_SPEF=$(FLAT_TOP_BUILD)/$(FLAT_SPEF) \
+  FLAT_BANK_NETLIST=$(FLAT_BANK_BUILD)/final.v FLAT_BANK_SPEF=$(FLAT_BANK_BUILD)/$(FLAT_SPEF) \
   FLAT_SDC=constraints/rmc_top.$(1).sdc FLAT_REPORT=$(4) \
   sta -no_init -exit -threads $(THREADS) scripts/flat_timing.tcl
 
 .PHONY: rmc_top-flat-timing
 rmc_top-flat-timing: $(foreach run,$(FLAT_RUNS),$(FLAT_OUT)/flat.$(run).rpt)
-$(FLAT_OUT)/flat.%.rpt: scripts/flat_timing.tcl $(FLAT_TOP_BUILD)/final.odb $(FLAT_BANK_BUILD)/final.odb \
+$(FLAT_OUT)/flat.%.rpt: scripts/flat_timing.tcl $(FLAT_TOP_BUILD)/$(FLAT_SPEF) $(FLAT_BANK_BUILD)/$(FLAT_SPEF) \
     constraints/rmc_top.func.sdc constraints/rmc_top.shift.sdc $(filter $(ICG_LIB_DIR)/%,$(call flat_libs,SS) $(call flat_libs,FF))
 	$(call flat_run,$(word 1,$(subst ., ,$*)),$(word 2,$(subst ., ,$*)),$(call flat_libs,$(word 2,$(subst ., ,$*))),$@.next)
 	mv $@.next $@
