@@ -8,7 +8,7 @@ GATING_LIMITS_BANK := u_miss_buffer=4
 GATING_LIMITS_TOP := u_table_port=9 u_update_port=48 u_regs=4
 GATING_GOLD_FILES := rmc_miss_buffer.sv rmc_table_port.sv rmc_update_port.sv rmc_regs.sv
 
-.PHONY: gating-prove gating-prove-bad gating-registers gating-registers-bad gating-depth
+.PHONY: gating-prove gating-prove-bad gating-registers gating-registers-bad gating-depth gating-duty
 
 # every gated unit equal to its sources before gating, with scan_en at 0
 gating-prove:
@@ -60,3 +60,19 @@ gating-depth: $(BUILD)/rmc_bank/synth.v $(BUILD)/rmc_top/synth.v
 	@python3 tests/gating/enable_depth.py $(BUILD)/rmc_bank/synth.v --module rmc_bank --gate 'u_miss_buffer'
 	@python3 tests/gating/enable_depth.py $(BUILD)/rmc_top/synth.v --module rmc_top --gate 'u_table_port|u_regs'
 	@python3 tests/gating/enable_depth.py $(BUILD)/rmc_top/synth.v --module rmc_update_port
+
+# enable duty of every clock gate on the workload run, by group
+$(GATING_DIR)/duty/files.f: FORCE
+	@mkdir -p $(dir $@)
+	@printf '%s\n' $(SIM_RTL) $(SIM_BENCH) $(SIM_CELLS) tests/gating/gate_duty.sv > $@
+
+# The probes print after the bench's verdict, so the verdict is looked for
+# anywhere in the log.
+gating-duty: $(GATING_DIR)/duty/files.f
+	@echo "gating-duty: workload run with a probe in every clock gate"
+	@$(call hold_sim,$<,workload) > $(GATING_DIR)/duty/workload.log 2>&1; status=$$?; \
+	if [ $$status -ne 0 ] || ! grep -qx 'BENCH PASS' $(GATING_DIR)/duty/workload.log || \
+	   grep -q 'BENCH FAIL' $(GATING_DIR)/duty/workload.log; then \
+	  echo "gating-duty: the workload run failed, exit $$status ($(GATING_DIR)/duty/workload.log)"; exit 1; \
+	fi
+	@python3 tests/gating/gate_duty.py $(GATING_DIR)/duty/workload.log

@@ -55,14 +55,16 @@ def run_yosys(script, logfile):
     return result.returncode
 
 
-def write_trees(base, gate_rtl, work):
-    """Gold: the gate tree with the gated files as they were at the base commit."""
+def write_trees(base, gold_rtl, gate_rtl, work):
+    """Gold: the gate tree with the gated files as they were at the base commit, or a tree of its own."""
     gold = work / "gold_rtl"
     gate = work / "gate_rtl"
-    for tree in (gold, gate):
+    for tree, source in ((gold, gold_rtl or gate_rtl), (gate, gate_rtl)):
         if tree.exists():
             shutil.rmtree(tree)
-        shutil.copytree(gate_rtl, tree)
+        shutil.copytree(source, tree)
+    if gold_rtl:
+        return gold, gate
     for name in GATED_FILES:
         result = subprocess.run(["git", "-C", str(ROOT), "show", f"{base}:rtl/{name}"],
                                 capture_output=True, text=True)
@@ -149,7 +151,7 @@ def register_clocks(module):
     return table
 
 
-def prove(unit, gold_tree, gate_tree, work):
+def prove(unit, gold_tree, gate_tree, work, unmatched):
     work.mkdir(parents=True, exist_ok=True)
     log(f"{unit}: elaborating the sources before and after gating")
     designs = {}
@@ -179,20 +181,28 @@ def prove(unit, gold_tree, gate_tree, work):
     # every register keeps its clock
     gold_clocks = register_clocks(designs["gold"]["modules"][unit])
     gate_clocks = register_clocks(designs["gate"]["modules"][unit])
-    shared = [name for name in gold_clocks if name in gate_clocks]
-    moved = [name for name in shared if gold_clocks[name] != gate_clocks[name]]
+    common = [name for name in gold_clocks if name in gate_clocks]
+    moved = [name for name in common if gold_clocks[name] != gate_clocks[name]]
     if moved:
         fail(f"{unit}: registers on another clock: {moved[:5]}")
-    log(f"{unit}: {len(shared)} of {len(gold_clocks)} register nets of the gold found by name, each on its own clock")
+    log(f"{unit}: {len(common)} of {len(gold_clocks)} register nets of the gold found by name, each on its own clock")
 
     for name in ("gold", "gate"):
         netlist = designs[name]
         netlist["modules"] = {name: netlist["modules"][unit]}
         (work / f"{name}.json").write_text(json.dumps(netlist))
 
+    # nets that may differ between the two, left out of the matching
+    blacklist = work / "unmatched.txt"
+    blacklist.write_text("".join(f"{name}\n" for name in unmatched))
+    for name in unmatched:
+        if name not in designs["gold"]["modules"]["gold"]["netnames"]:
+            fail(f"{unit}: no net {name} to leave unmatched")
+        log(f"{unit}: {name} is left out of the matching")
+
     log(f"{unit}: proving every matched signal equal by induction")
     script = (f"read_json {work / 'gold.json'}; read_json {work / 'gate.json'}; "
-              "dffunmap; equiv_make gold gate equiv; hierarchy -top equiv; "
+              f"dffunmap; equiv_make -blacklist {blacklist} gold gate equiv; hierarchy -top equiv; "
               "equiv_simple -seq 2; equiv_induct -seq 2; equiv_status -assert")
     logfile = work / "equiv.log"
     code = run_yosys(script, logfile)
@@ -210,18 +220,23 @@ def prove(unit, gold_tree, gate_tree, work):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--base", required=True, help="commit whose gated files are the gold")
+    parser.add_argument("--base", help="commit whose gated files are the gold")
     parser.add_argument("--rtl", default=str(ROOT / "rtl"), help="tree of the gated sources")
+    parser.add_argument("--gold-rtl", help="tree of the gold, in place of the base commit's gated files")
+    parser.add_argument("--unmatched", action="append", default=[], help="net that may differ")
     parser.add_argument("--out", required=True)
     parser.add_argument("--unit", action="append", choices=sorted(UNITS))
     args = parser.parse_args()
 
+    if not args.base and not args.gold_rtl:
+        fail("give --base or --gold-rtl")
     work = Path(args.out).resolve()
     work.mkdir(parents=True, exist_ok=True)
-    gold_tree, gate_tree = write_trees(args.base, Path(args.rtl).resolve(), work)
+    gold_rtl = Path(args.gold_rtl).resolve() if args.gold_rtl else None
+    gold_tree, gate_tree = write_trees(args.base, gold_rtl, Path(args.rtl).resolve(), work)
     failed = []
     for unit in args.unit or sorted(UNITS):
-        if prove(unit, gold_tree, gate_tree, work / unit):
+        if prove(unit, gold_tree, gate_tree, work / unit, args.unmatched):
             log(f"{unit}: PASS")
         else:
             log(f"{unit}: FAIL, see {work / unit / 'equiv.log.full'}")
