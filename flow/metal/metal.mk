@@ -45,7 +45,7 @@ METAL_SYNTH_CELLS := $(foreach cell,$(SPARE_SET) DFFHQNx1 TIELOx1 TIEHIx1,$(cell
 patch_points = $(shell sed -n 's/^Points: //p' $(1))
 patch_splices = $(shell sed -n 's/^Splices: //p' $(1))
 
-# Rules of one change: level, folder under build/metal, patches carried from the other level,
+# Rules of one change: level, folder under METAL_BUILD, patches carried from the other level,
 # the change's own patches (patch -p1, all applied in order to a copy of rtl/), and the stage
 # script. The points and splices are those of the change's own patches. A change may set
 # metal.NAME.BASE_ROOT (the folder that holds the routed base of each level) and, at the top,
@@ -125,6 +125,15 @@ $$(metal.$(2).DIR)/final.gds: $$(metal.$(2).DIR)/final.odb $(FLOW_DIR)/gds_merge
 	  || (tail -5 $$(metal.$(2).DIR)/logs/gds.log; exit 1)
 	@tail -1 $$(metal.$(2).DIR)/logs/gds.log
 
+# OpenROAD's extraction of the changed layout, which flat timing reads as for the level's own
+$$(metal.$(2).DIR)/final.rcx.spef: $$(metal.$(2).DIR)/final.odb $(FLOW_DIR)/final_extract.tcl
+	@echo "[$(2)] final extraction"
+	@cd $(ROOT) && env $$(metal.$(2).ENV) FINAL_DEF=$$(metal.$(2).DIR)/final.def FINAL_ODB=$$(metal.$(2).DIR)/final.open.odb \
+	  FINAL_SPEF=$$@.next $(OPEN_PNR) $(FLOW_DIR)/final_extract.tcl > $$(metal.$(2).DIR)/logs/final_extract.log 2>&1 \
+	  || { tail -5 $$(metal.$(2).DIR)/logs/final_extract.log; exit 1; }
+	@mv $$@.next $$@
+	@tail -1 $$(metal.$(2).DIR)/logs/final_extract.log
+
 # abstract and timing views, one session a corner, as the level's own rule writes them
 $$(metal.$(2).DIR)/abstract/views.sdc: $$($(1).SDC_FUNC)
 	@mkdir -p $$(@D)
@@ -197,7 +206,7 @@ metal-qualify-top: metal-rmc_top metal-rmc_top-cells
 	@$(call metal_signoff,rmc_top)
 	@$(MAKE) --no-print-directory metal-timing
 
-metal-timing: $(METAL_BUILD)/rmc_top/final.odb $(METAL_BANK_DIR)/abstract/rmc_bank_SS.lib
+metal-timing: $(METAL_BUILD)/rmc_top/final.rcx.spef $(METAL_BANK_DIR)/final.rcx.spef $(METAL_BANK_DIR)/abstract/rmc_bank_SS.lib
 	@$(MAKE) --no-print-directory check-budgets BUDGET_TOP_BUILD=$(METAL_BUILD)/rmc_top \
 	  BUDGET_BANK_VIEWS=$(METAL_BANK_DIR)/abstract
 	@$(MAKE) --no-print-directory rmc_top-flat-timing FLAT_TOP_BUILD=$(METAL_BUILD)/rmc_top \
@@ -300,8 +309,8 @@ metal-bad-move: $(METAL_BUILD)/bad_move/final.gds $(METAL_BUILD)/bad_move/design
 	fi
 
 # The top over a change of the bank alone: the top's base, timed and merged with the bank's
-# changed views. Its sign-off is that of signoff/rmc_top.metal.toml with
-# -D folder=build/metal/rmc_top_over_bank.
+# changed views. Its sign-off is that of signoff/rmc_top.metal.toml with -D folder set to
+# METAL_BUILD/rmc_top_over_bank and the base, bank and bank report of metal-qualify-top.
 $(eval $(call metal_stage,rmc_top,rmc_top_over_bank,$(METAL_BANK_PATCHES),,$(METAL_SCRIPT)))
 
 # A change of the revision alone (0x03 to 0x04) must move bits 0, 1 and 2 each to the other tie
