@@ -40,8 +40,9 @@ if {[llength $banks] != 8} {
 }
 puts "flat_timing: linked [llength [get_cells -hierarchical *]] instances"
 
-# A flat level whose names hold a slash (u_row1/tap_rel_pending[3]) writes its parasitics with
-# another divider, which the timer must take while it reads them.
+# A flat level whose names hold a slash (u_row1/tap_rel_pending[3]) writes its parasitics under
+# another divider. The netlist gives those names as escaped identifiers, which the timer keeps
+# with the slash escaped, so escape it in the names of a copy and read that under the slash.
 proc spef_divider {path} {
   set file [open $path]
   while {[gets $file line] >= 0} {
@@ -55,11 +56,41 @@ proc spef_divider {path} {
   exit 1
 }
 
+proc flat_spef {path copy} {
+  set divider [spef_divider $path]
+  if {$divider eq "/"} {
+    return $path
+  }
+  set file [open $path]
+  set text [read $file]
+  close $file
+  set split [string first "\n*D_NET" $text]
+  set head [string range $text 0 $split]
+  set escaped 0
+  set lines {}
+  foreach line [split $head "\n"] {
+    if {[regexp {^(\*[0-9]+ )(.*)$} $line -> index name]} {
+      incr escaped [regsub -all {([^\\])/} $name {\1\\/} name]
+      set line $index$name
+    } elseif {[regexp {^\*DIVIDER} $line]} {
+      set line "*DIVIDER /"
+    }
+    lappend lines $line
+  }
+  set file [open $copy w]
+  puts -nonewline $file [join $lines "\n"]
+  puts -nonewline $file [string range $text [expr {$split + 1}] end]
+  close $file
+  puts "flat_timing: $escaped slashes in the names of $path escaped in $copy"
+  return $copy
+}
+
 # Annotate the top's wires, then each bank copy with the bank's own extraction.
-set top_spef [need_file [setting FLAT_TOP_SPEF]]
-sta::set_path_divider [spef_divider $top_spef]
+set top_spef [flat_spef [need_file [setting FLAT_TOP_SPEF]] $report.spef]
 read_spef $top_spef
-sta::set_path_divider /
+if {$top_spef eq "$report.spef"} {
+  file delete $top_spef
+}
 set bank_spef [need_file [setting FLAT_BANK_SPEF]]
 if {[spef_divider $bank_spef] ne "/"} {
   puts "flat_timing: FAIL, $bank_spef has another divider than /, which read_spef -path cannot take"
@@ -69,6 +100,34 @@ foreach bank $banks {
   read_spef -path [get_full_name $bank] $bank_spef
 }
 puts "flat_timing: wires of the top and of 8 banks read"
+
+# Every net that a driver and a load share must carry its extracted wires. The timer lists as
+# unannotated also the outputs that drive nothing, such as an adder's unused carry.
+with_output_to_variable text {report_parasitic_annotation -report_unannotated}
+set missing {}
+foreach line [lrange [split $text "\n"] 1 end] {
+  set name [string trim $line]
+  if {$name eq "" || [string match "Found *" $name]} {
+    continue
+  }
+  set pin [get_pins -quiet $name]
+  if {$pin ne ""} {
+    set net [get_nets -quiet -of_objects $pin]
+  } elseif {[get_ports -quiet $name] ne ""} {
+    set net [get_nets -quiet $name]
+  } else {
+    lappend missing $name
+    continue
+  }
+  if {$net ne "" && [llength [get_pins -quiet -of_objects $net -filter "direction == input"]] > 0} {
+    lappend missing $name
+  }
+}
+if {[llength $missing] > 0} {
+  puts "flat_timing: FAIL, [llength $missing] driven nets without parasitics, such as [lrange $missing 0 2]"
+  exit 1
+}
+puts "flat_timing: every driven net with a load carries parasitics"
 
 # Read the constraints as sign-off does behind the tree, so that port budgets count from the
 # registers' mean clock arrival. The integration notes publish that arrival over the top's own

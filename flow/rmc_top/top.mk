@@ -85,7 +85,9 @@ $(FLAT_OUT)/flat.%.rpt: scripts/flat_timing.tcl $(FLAT_TOP_BUILD)/$(FLAT_SPEF) $
 	$(call flat_run,$(word 1,$(subst ., ,$*)),$(word 2,$(subst ., ,$*)),$(call flat_libs,$(word 2,$(subst ., ,$*))),$@.next)
 	mv $@.next $@
 
-# The same timing of shift with the kit's sequential libraries must fail on its untimed endpoints.
+# The same timing of shift with the kit's sequential libraries must fail on its untimed endpoints,
+# and timing on the router's own parasitics of the top, whose flat names hold a slash under the
+# divider /, must fail on the nets that it leaves without wires.
 .PHONY: rmc_top-flat-timing-bad
 rmc_top-flat-timing-bad: scripts/flat_timing.tcl
 	@mkdir -p $(FLAT_OUT)/bad
@@ -98,4 +100,13 @@ rmc_top-flat-timing-bad: scripts/flat_timing.tcl
 	  echo "case kit libraries: failed as it should"; \
 	else \
 	  echo "case kit libraries: NOT CAUGHT (exit $$status)"; exit 1; \
+	fi
+	@echo "case router's parasitics: expecting a failure on nets that the timer cannot find"
+	@$(MAKE) --no-print-directory FLAT_SPEF=final.spef FLAT_OUT=$(FLAT_OUT)/bad/spef $(FLAT_OUT)/bad/spef/flat.func.FF.rpt \
+	  > $(FLAT_OUT)/bad/spef.log 2>&1; status=$$?; \
+	grep -E '^flat_timing: (FAIL|every)' $(FLAT_OUT)/bad/spef.log; \
+	if [ $$status -ne 0 ] && grep -q '^flat_timing: FAIL, [0-9]* driven nets without parasitics' $(FLAT_OUT)/bad/spef.log; then \
+	  echo "case router's parasitics: failed as it should"; \
+	else \
+	  echo "case router's parasitics: NOT CAUGHT (exit $$status)"; exit 1; \
 	fi
