@@ -121,3 +121,36 @@ LAYOUT_PNG ?= doc/images/rmc_top.png
 layout-picture: $(LAYOUT_GDS) scripts/layout_image.py
 	$(PYTHON) scripts/layout_image.py $(LAYOUT_GDS) $(PLATFORM_DIR)/lef/fakeram_256x64.lef \
 	  $(LAYOUT_PNG) 360
+
+# Release 3.0 recovery targets: padding buffers on the banks' pins, SLVT shares, clock arrivals
+# against 2.2 or the published figure, the SRAM paths against 2.2, and the flow's final slacks
+# against the sign-off's. It reads make baseline-30 and both levels' open-timer final timing.
+RECOVERY_BASELINE ?= $(BUILD)/baseline30/baseline.json
+recovery_check = python3 scripts/check_recovery.py --baseline-old runs/baseline-2.2.json --baseline-new $(1) \
+  --top-def $(BUILD)/rmc_top/final.def --bank-report $(BUILD)/signoff/rmc_bank/report.json --top-report $(2) \
+  --bank-flow $(BUILD)/rmc_bank/reports/final.sta.txt --top-flow $(BUILD)/rmc_top/reports/final.sta.txt \
+  --integration doc/integration.rst
+
+.PHONY: check-recovery check-recovery-bad
+check-recovery: rmc_bank-final-timing rmc_top-final-timing
+	@$(call recovery_check,$(RECOVERY_BASELINE),$(BUILD)/signoff/rmc_top/report.json)
+
+# A top whose clk arrives 11 ps later than in 2.2 at SS, with no figure published, and a baseline
+# without the SRAM clock gates' row must each fail for their own reason.
+RECOVERY_CASES := $(BUILD)/recovery_cases
+check-recovery-bad: rmc_bank-final-timing rmc_top-final-timing
+	@mkdir -p $(RECOVERY_CASES)
+	@python3 -c "import json,sys; r=json.load(open(sys.argv[1])); f=r['figures']; \
+	  f['clock_arrival_clk_func_SS_ns'] = json.load(open(sys.argv[2]))['arrivals']['rmc_top clk SS'] / 1000 + 0.011; \
+	  json.dump(r, open(sys.argv[3], 'w'))" $(BUILD)/signoff/rmc_top/report.json runs/baseline-2.2.json $(RECOVERY_CASES)/late_clock.json
+	@python3 -c "import json,sys; b=json.load(open(sys.argv[1])); \
+	  b['gates']['rmc_bank'] = {k: v for k, v in b['gates']['rmc_bank'].items() if 'u_sram' not in k}; \
+	  json.dump(b, open(sys.argv[2], 'w'))" $(RECOVERY_BASELINE) $(RECOVERY_CASES)/no_sram_gates.json
+	@if $(call recovery_check,$(RECOVERY_BASELINE),$(RECOVERY_CASES)/late_clock.json) > $(RECOVERY_CASES)/late_clock.log 2>&1; then \
+	  echo "case late_clock: NOT CAUGHT"; exit 1; fi
+	@grep -q '^FAIL  clk mean arrival at SS' $(RECOVERY_CASES)/late_clock.log \
+	  && echo "case late_clock: failed as it should" || { echo "case late_clock: failed for another reason"; tail -3 $(RECOVERY_CASES)/late_clock.log; exit 1; }
+	@if $(call recovery_check,$(RECOVERY_CASES)/no_sram_gates.json,$(BUILD)/signoff/rmc_top/report.json) > $(RECOVERY_CASES)/no_sram_gates.log 2>&1; then \
+	  echo "case no_sram_gates: NOT CAUGHT"; exit 1; fi
+	@grep -q 'no SRAM clock gate under gates' $(RECOVERY_CASES)/no_sram_gates.log \
+	  && echo "case no_sram_gates: failed as it should" || { echo "case no_sram_gates: failed for another reason"; tail -3 $(RECOVERY_CASES)/no_sram_gates.log; exit 1; }

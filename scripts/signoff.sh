@@ -36,11 +36,11 @@ judge() {
 }
 
 # bank partition to GDS and its views, then its sign-off
-step bank-layout make --no-print-directory rmc_bank-gds rmc_bank-abstract
+step bank-layout make --no-print-directory rmc_bank-gds rmc_bank-abstract rmc_bank-final-timing
 step bank-signoff judge signoff/rmc_bank.toml
 
 # top to GDS over the bank's views, then its sign-off
-step top-layout make --no-print-directory rmc_top-gds rmc_top-abstract
+step top-layout make --no-print-directory rmc_top-gds rmc_top-abstract rmc_top-final-timing
 step top-signoff judge signoff/rmc_top.toml
 
 # own checks of what the sign-off command does not measure
@@ -54,6 +54,12 @@ step targets make --no-print-directory check-targets check-reset-bounds-bad
 step mutant-proofs make --no-print-directory prove-mutants
 step reset-edges make --no-print-directory edges edges-verilator edges-bad
 step update-hold make --no-print-directory hold-bench hold-mutants
+step clock-gating make --no-print-directory gating-prove gating-prove-bad gating-registers gating-registers-bad
+
+# the 3.0 power breakdown and timing baselines against 2.2, then the recovery targets
+step power-breakdown make --no-print-directory power-breakdown-30 power-breakdown-30-bad
+step baselines make --no-print-directory baseline-30 baseline-30-bad
+step recovery make --no-print-directory check-recovery check-recovery-bad
 
 echo
 if [[ ${failed} -gt 0 ]]; then
