@@ -5,6 +5,8 @@ set -uo pipefail
 cd "$(dirname "$0")/.."
 
 jobs=${SIGNOFF_JOBS:-8}
+# SIGNOFF_RELEASE=1 judges both levels against the release bars, with nothing open
+release=${SIGNOFF_RELEASE:-}
 passed=0
 failed=0
 failures=()
@@ -31,7 +33,7 @@ judge() {
   local name
   name=$(basename "${config}" .toml)
   mkdir -p build/signoff
-  signoff run "${config}" -j "${jobs}" 2>&1 | tee "build/signoff/${name}.log"
+  signoff run "${config}" -j "${jobs}" ${release:+--release} 2>&1 | tee "build/signoff/${name}.log"
   grep -q '^SIGNOFF PASS' "build/signoff/${name}.log"
 }
 
