@@ -90,6 +90,10 @@ def transform(netlist, top, new_name, cut_srams, probes):
             uses = [port for port, conn in other["connections"].items() if gclk[0] in conn]
             if not uses:
                 continue
+            # An SRAM's own gate clocks only the SRAM, which is cut below with
+            # every pin but its clock compared, the gate's enable among them.
+            if other["type"] == "fakeram_256x64" and uses == ["clk"] and cut_srams:
+                continue
             if other["type"] != "$dff" or uses != ["CLK"]:
                 sys.exit(f"miter: gated clock of {name} reaches {other_name} ({other['type']}, {uses})")
             other["type"] = "$dffe"

@@ -33,31 +33,35 @@ case $mutant in
   none)
     echo "mutate none: frozen RTL"
     ;;
-  bank101)
-    # way 3's SRAM enable of a write ignores way_usable
-    edit rmc_lookup.sv 351 "job_way[w] & way_usable[w]" "job_way[w] & (w == 3 ? 1'b1 : way_usable[w])"
+  bank1)
+    # link 37's clock gate takes the inverted clock (the sign-off's mutant 1). The
+    # gate then opens in the high phase and the link register loads at the
+    # falling edge, half a cycle early, so every edge-triggered reader sees the
+    # new link one edge early: the read of slot 37 bypasses the register while
+    # the gate is open. The reset loads 0 the same way.
+    edit rmc_miss_buffer.sv 343 "assign req_next[i] = next_q;" "assign req_next[i] = (i == 37 && (rst || link[i])) ? (rst ? '0 : slot_index) : next_q;"
+    ;;
+  bank1bad)
+    # not of the draw: slot 37's link read bypasses the register in every cycle
+    edit rmc_miss_buffer.sv 343 "assign req_next[i] = next_q;" "assign req_next[i] = (i == 37) ? slot_index : next_q;"
+    ;;
+  bank102)
+    # way 0's SRAM enable of a write ignores way_usable
+    edit rmc_lookup.sv 351 "job_way[w] & way_usable[w]" "job_way[w] & (w == 0 ? 1'b1 : way_usable[w])"
     ;;
   bank104)
     # e5_lookup loses its reset and loads e4_lookup in reset too
     edit rmc_lookup.sv 381 "e5_lookup <= 1'b0;" "e5_lookup <= e4_lookup;"
     ;;
-  bank105)
-    # svc_matched loads |svc_hits in every state, as if SVC_APPLY always matched
-    edit rmc_miss_buffer.sv 575 "case (svc_state)" "svc_matched <= |svc_hits; case (svc_state)"
-    ;;
-  bank108)
-    # group 3's entry clock gate is not forced on in reset
-    edit rmc_miss_buffer.sv 408 ".force_on (rst)," ".force_on (g == 3 ? 1'b0 : rst),"
+  bank107)
+    # a fill is reported dropped even when it meets its group
+    edit rmc_miss_buffer.sv 771 "~svc_update & ~|svc_hits;" "~svc_update & 1'b1;"
     ;;
   bank108scan|bank108scan_late)
     # not of the draw: group 3's entry clock gate is deaf to scan_en
-    edit rmc_miss_buffer.sv 409 ".scan_en  (scan_en)," ".scan_en  (g == 3 ? 1'b0 : scan_en),"
+    edit rmc_miss_buffer.sv 466 ".scan_en  (scan_en)," ".scan_en  (g == 3 ? 1'b0 : scan_en),"
     ;;
-  bank109)
-    # a fill is reported dropped even when it meets its group
-    edit rmc_miss_buffer.sv 634 "~svc_update & ~|svc_hits;" "~svc_update & 1'b1;"
-    ;;
-  top94)
+  top93)
     # bit 3 of the sweep wait count inverted at the adder's input
     edit rmc_dispatch.sv 371 "wait_q <= wait_q + 1'b1;" "wait_q <= (wait_q ^ 4'b1000) + 1'b1;"
     ;;

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-# Models for top mutant 94
+# Models for top mutant 93
 
 import argparse
 import json
@@ -50,7 +50,7 @@ OBSERVED = ["u_dispatch.sweep_start", "u_dispatch.bank_ready"]
 
 
 def log(message):
-    print(f"top94: {message}", flush=True)
+    print(f"top93: {message}", flush=True)
 
 
 def safe(name):
@@ -71,7 +71,7 @@ def build_dispatch(out, first, last, environment, mutant, sources):
     # the mutant is made from rtl/, so the modelled top must hold the same dispatch
     for name in ("rmc_pkg.sv", "rmc_dispatch.sv"):
         if (ROOT / "rtl" / name).read_bytes() != (sources / name).read_bytes():
-            sys.exit(f"top94: {sources / name} differs from rtl/{name}")
+            sys.exit(f"top93: {sources / name} differs from rtl/{name}")
 
     # write the two source trees
     for name, edit in (("gold", "none"), ("gate", mutant)):
@@ -79,7 +79,7 @@ def build_dispatch(out, first, last, environment, mutant, sources):
                                 capture_output=True, text=True)
         sys.stdout.write(result.stdout)
         if result.returncode != 0:
-            sys.exit(f"top94: {result.stderr.strip()}")
+            sys.exit(f"top93: {result.stderr.strip()}")
 
     # elaborate each with the bank flow's steps
     miter.BANK_FILES = ["rmc_pkg.sv", "rmc_dispatch.sv"]
@@ -89,11 +89,11 @@ def build_dispatch(out, first, last, environment, mutant, sources):
         netlist = miter.elaborate(out / f"{name}_rtl", "rmc_dispatch", name, out)
         gates, _, cut, these_registers = miter.transform(netlist, "rmc_dispatch", f"design_{name}", True, [])
         if gates or cut:
-            sys.exit(f"top94: the dispatch holds {gates} clock gates and {len(cut)} SRAMs")
+            sys.exit(f"top93: the dispatch holds {gates} clock gates and {len(cut)} SRAMs")
         (out / f"{name}.json").write_text(json.dumps(netlist))
         these = miter.port_list(netlist["modules"][f"design_{name}"])
         if ports is not None and (these != ports or these_registers != registers):
-            sys.exit("top94: gold and gate differ in their ports or registers")
+            sys.exit("top93: gold and gate differ in their ports or registers")
         ports, registers = these, these_registers
     log(f"dispatch: {len(registers)} registers, {len(ports)} ports")
 
@@ -166,7 +166,7 @@ def build_environment(out, sources, first, last):
                         fresh += 1
                         moved += 1
         if moved != len(bits):
-            sys.exit(f"top94: cut {name} has {moved} driven bits of {len(bits)}")
+            sys.exit(f"top93: cut {name} has {moved} driven bits of {len(bits)}")
         module["ports"][safe(name)] = {"direction": "input", "bits": bits}
 
     # keep only what drives the observed signals
@@ -183,12 +183,12 @@ def build_environment(out, sources, first, last):
     log(f"environment: {len(keep)} of {before} cells drive sweep_start and bank_ready")
     for name in CUTS:
         if safe(name) not in module["ports"]:
-            sys.exit(f"top94: cut {name} drives neither, so the cut list is stale")
+            sys.exit(f"top93: cut {name} drives neither, so the cut list is stale")
     log("environment: inputs " + ", ".join(module["ports"]))
 
     gates, folded, cut, registers = miter.transform(netlist, "rmc_top", "design_top", True, [])
     if cut:
-        sys.exit(f"top94: SRAMs {cut} in the environment model")
+        sys.exit(f"top93: SRAMs {cut} in the environment model")
     log(f"environment: {gates} clock gates folded into {folded} register enables, {len(registers)} registers")
     (out / "top.json").write_text(json.dumps(netlist))
     (out / "registers.txt").write_text("".join(f"register_{i} {k}\n" for i, k in enumerate(registers)))
@@ -236,20 +236,20 @@ def main():
     parser.add_argument("--window", default="6:13", help="FIRST:LAST, cycles after sweep_start")
     parser.add_argument("--sources", default=str(ROOT / "rtl"),
                         help="RTL of the top for the environment model")
-    parser.add_argument("--mutant", default="top94", help="mutant of formal/mutate.sh for the dispatch")
+    parser.add_argument("--mutant", default="top93", help="mutant of formal/mutate.sh for the dispatch")
     parser.add_argument("--no-environment", action="store_true", help="leave bank_ready free in the miter")
     args = parser.parse_args()
 
     first, last = (int(part) for part in args.window.split(":"))
     if not 1 <= first <= last or last < 2:
-        sys.exit(f"top94: bad window {args.window}")
+        sys.exit(f"top93: bad window {args.window}")
     out = Path(args.out).resolve()
     if out.exists():
         shutil.rmtree(out)
     out.mkdir(parents=True)
     sources = Path(args.sources).resolve()
     if not (sources / "rmc_top.sv").is_file():
-        sys.exit(f"top94: no {sources / 'rmc_top.sv'}")
+        sys.exit(f"top93: no {sources / 'rmc_top.sv'}")
     if args.model == "dispatch":
         build_dispatch(out, first, last, not args.no_environment, args.mutant, sources)
     else:

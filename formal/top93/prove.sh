@@ -1,10 +1,10 @@
 #!/bin/sh
-# Proof of top mutant 94
+# Proof of top mutant 93
 set -u
 
 here=$(cd "$(dirname "$0")" && pwd)
 root=$(cd "$here/../.." && pwd)
-work=$root/build/formal/top94
+work=$root/build/formal/top93
 mode=${1:-prove}
 
 # build one model and run its proof, leaving the engine's status in $status
@@ -12,21 +12,21 @@ run() {
   name=$1 model=$2
   shift 2
   out=$work/$name
-  echo "top94 $name: building the $model model in $out"
+  echo "top93 $name: building the $model model in $out"
   if ! python3 "$here/build.py" "$model" --out "$out" "$@"; then
-    echo "top94 $name: FAIL (no model)"
+    echo "top93 $name: FAIL (no model)"
     status=none
     return
   fi
   cp "$here/$model.sby" "$out/"
-  echo "top94 $name: running $model.sby"
+  echo "top93 $name: running $model.sby"
   start=$(date +%s)
   (cd "$out" && sby -f -d sby "$model.sby") > "$out/sby.log" 2>&1
   code=$?
   seconds=$(( $(date +%s) - start ))
   grep -E 'summary|DONE|failed assertion' "$out/sby.log" | sed 's/^.*\] /  /'
   status=$(awk '{print $1}' "$out/sby/status" 2>/dev/null)
-  echo "top94 $name: sby exit $code, status ${status:-none}, $seconds s"
+  echo "top93 $name: sby exit $code, status ${status:-none}, $seconds s"
   if [ "$code" -ne 0 ] && [ "$status" = PASS ]; then
     status=none
   fi
@@ -36,9 +36,9 @@ run() {
 expect_fail() {
   name=$1
   if [ "$status" = FAIL ] && grep -q 'failed assertion' "$work/$name/sby.log"; then
-    echo "top94 $name: fails with a counterexample, as it must"
+    echo "top93 $name: fails with a counterexample, as it must"
   else
-    echo "top94 $name: ERROR, expected a counterexample, got '${status:-none}'"
+    echo "top93 $name: ERROR, expected a counterexample, got '${status:-none}'"
     result=1
   fi
 }
@@ -72,14 +72,14 @@ case $mode in
     expect_fail environment-early
     ;;
   *)
-    echo "usage: formal/top94/prove.sh [prove|bad|early]" >&2
+    echo "usage: formal/top93/prove.sh [prove|bad|early]" >&2
     exit 1
     ;;
 esac
 
 if [ "$result" -eq 0 ]; then
-  echo "top94 $mode: PASS"
+  echo "top93 $mode: PASS"
 else
-  echo "top94 $mode: FAIL"
+  echo "top93 $mode: FAIL"
 fi
 exit $result
