@@ -864,6 +864,18 @@ The project's own checks cover what the sign-off command does not.
    * - Update hold mutants
      - ``make hold-mutants``
      - Runs ``update_stream`` on five copies of the RTL, each of which must fail with its own error: the hold dropped, the hold kept through the whole invalidate-all, one stage fewer, one stage more, and the row stages without reset, which only a core reset shorter than the minimum shows
+   * - Register clock gates
+     - ``make gating-prove``, ``make gating-registers`` and their bad cases
+     - Proves each gated unit (the miss buffer, the table port, the update port, the register file) equal to its sources at commit 3d3a2fb with ``scan_en`` at 0, and holds the enabled registers left on an ungated clock to 4 in the miss buffer, 9 in the table port, 48 in the update port and 4 in the register file. A copy with a wrong enable must fail the proof, and the bank synthesized from its sources before the gates must fail the count (from release 3.0).
+   * - Final timing
+     - ``make rmc_bank-final-timing``, ``make rmc_top-final-timing``
+     - Extracts the finished level with OpenROAD and times it one corner a session, setup at SS and hold at FF, as the sign-off reads it. The recovery check holds its worst slacks to the sign-off's (from release 3.0).
+   * - Power and baselines of release 3.0
+     - ``make power-breakdown-30``, ``make baseline-30`` and their bad cases
+     - The power of the 3.0 layouts by group and unit beside that of release 2.2, and the SLVT shares, SRAM paths, clock gate enables, bank pins and clock arrivals beside the 2.2 baselines. The bad cases of both must fail on an SRAM without its clock gate and on a missing 2.2 figure, and those of the baselines also on an untimed flat SRAM pin (from release 3.0).
+   * - Recovery
+     - ``make check-recovery``, ``make check-recovery-bad``
+     - The targets of "Step 2 recovery" against the sign-off runs, the 3.0 baselines and the integration notes. A clock moved 11 ps with no published figure and a baseline without the SRAM clock gates must each fail (from release 3.0).
 
 The locked limits keep the specification's bars, the periods of 0.889 ns and 1.778 ns, which
 the release 2.0 constraints meet. The sign-off configuration of each level
@@ -1101,6 +1113,12 @@ the clocks, 1.11, which puts the drops at about 0.45% in a bank and 1.80% at the
 their shares. In the sign-off run of release 2.0 from a clean checkout a bank draws 32.46 mW, of
 which its SRAMs take 26.0 mW, and its grid drops 0.39%. The block draws 277.3 mW, and the top's
 grid drops 1.80% on ``VSS`` and 1.66% on ``VDD``, so the two levels together stay within 2.2%.
+
+Release 3.0 clocks each SRAM only in the cycles that read or write it ("Step 2 recovery"). In its
+layouts a bank draws 20.30 mW, of which its SRAMs take 15.86 mW, and its grid drops 0.35%. The
+block draws 178.87 mW, and the top's grid drops 1.15%, so the two levels together stay within
+1.5%. The IR analysis takes the sign-off's power, in which every SRAM still carries the
+specification's 3 mW on top of its model.
 
 Release 1.1 ECO
 ---------------
@@ -1539,27 +1557,29 @@ dont_touch. A metal-only release changes a bit by moving its net from one tie to
 
 The testbench and the reset edge bench of release 2.1 check that ``ID`` reads 0x524D4301. The
 revision therefore moves only in a metal-only release that changes function, together with its
-benches, and the qualification of the metal-only stage keeps 0x01. Release 2.2 is the first such
-release. Its change moves bits 0 and 1 to their other ties, and its bench patch moves both benches
-to 0x524D4302. Release 3.0 sets ``REVISION`` to 0x03 in the sources, and its layout builds the
-sixteen ties again in the same way.
+benches, and the qualification changes of the metal-only stage keep the revision of their base.
+Release 2.2 is the first such release. Its change moves bits 0 and 1 to their other ties, and its
+bench patch moves both benches to 0x524D4302. Release 3.0 sets ``REVISION`` to 0x03 in the sources,
+and its layout builds the sixteen ties again in the same way. The stage's revision case, which no
+release takes, moves 0x03 to 0x04 on the 3.0 base (bits 0 and 1 to their tie-low cells and bit 2 to
+its tie-high cell) and checks that the base's ties read 0x03.
 
 Metal-only change stage
 ^^^^^^^^^^^^^^^^^^^^^^^
 
-The stage works on the routed database of either level of release 2.1. It reads a patch to
-``rtl/``, applies it to a copy of the sources and synthesizes the changed cones with every master
-set dont-use except those of the spare group, so that each new gate can find a spare of its own
-master. The patch names the change's points, the registers of the level's top module and the
-output ports whose cones it changes, on its ``Points:`` line. From release 2.2 it can also name a
-register inside a kept unit on its ``Splices:`` line ("New edits of the metal-only stage"). The
-stage maps each new flop onto the nearest unused spare flop of the same clock domain and each new
-gate onto the nearest unused spare of the same master, within 30 um (Manhattan) of the pins that
-it joins. Every register lies within 25 um of a group, so the groups around a point hold a few
-spares of each master, and 30 um of wire on the lower layers costs a path a few picoseconds. When
-a cone needs a master that no group within that distance provides, the stage stops with its
-reason, the point, the master and the nearest free spare with its distance, before it changes
-anything.
+The stage works on the routed database of either level of its base, release 2.1 until release 2.2
+and release 3.0 from its step 2. It reads a patch to ``rtl/``, applies it to a copy of the sources
+and synthesizes the changed cones with every master set dont-use except those of the spare group, so
+that each new gate can find a spare of its own master. The patch names the change's points, the
+registers of the level's top module and the output ports whose cones it changes, on its ``Points:``
+line. From release 2.2 it can also name a register inside a kept unit on its ``Splices:`` line ("New
+edits of the metal-only stage"). The stage maps each new flop onto the nearest unused spare flop of
+the same clock domain and each new gate onto the nearest unused spare of the same master, within 30
+um (Manhattan) of the pins that it joins. Every register lies within 25 um of a group, so the groups
+around a point hold a few spares of each master, and 30 um of wire on the lower layers costs a path
+a few picoseconds. When a cone needs a master that no group within that distance provides, the stage
+stops with its reason, the point, the master and the nearest free spare with its distance, before it
+changes anything.
 
 The stage changes connections and wires only. It rewires the pins of spare cells and of the gates
 that the change leaves dead, ties the inputs of each dead gate to the tie net of a nearby group,
@@ -1579,7 +1599,7 @@ budgets in all eight placed contexts and flat timing.
 
 Each level has a sign-off configuration of its own for the stage, with the limits of its base,
 which keeps ``base_layers``, ``ports``, ``pins``, ``pin_order`` and ``outline`` frozen against
-that level's 2.1 base. ``base_layers`` holds every cell, fill included, to its master and place.
+that level's base. ``base_layers`` holds every cell, fill included, to its master and place.
 
 The stage is qualified at each level on a patch of its own, kept in ``tests/cases/``, that keeps
 the function at every port cycle for cycle but that the stage must build from spares, with at
@@ -1920,7 +1940,8 @@ view of the routed 2.2 top, and the bank's against a view of the routed 2.1 bank
 layers are new, so they are not frozen and no list of differing mask layers is made. The
 project's own checks then run on the 3.0 layouts as listed in "Verification", with
 ``make hold-bench`` and ``make hold-mutants`` in place of the runs of release 2.2 on a patched
-copy. Until step 2 the configurations carry the periods of release 2.0 as goals, as before.
+copy. The configurations carry the periods of release 2.0 as goals, as before, and from step 2
+the goals of power and cell area ("Step 2 recovery").
 
 The ECO stage of release 1.1 and the metal-only stage stay in the flow for later changes of
 release 3.0. Their qualification runs were made on the 2.1 base, so step 2 qualifies the
@@ -1953,26 +1974,77 @@ Step 2 recovery
 ^^^^^^^^^^^^^^^
 
 Step 2 sets its goals from the step 1 baselines on the sign-off's ``power_mw`` at each level and
-the top's ``cell_area_um2``, with the 3.0 testbench locked.
+the top's ``cell_area_um2``, with the 3.0 testbench locked. Each goal is the figure of release
+2.2 less 85% of the saving that the power breakdown models for the changes below, and each
+level's sign-off configuration holds it.
 
-* Each SRAM gets a clock gate of its own behind ``rmc_clock_gate``, enabled in the cycles in
-  which the SRAM is read or written, because the kit's model charges every edge of the SRAM's
-  clock pin whatever ``ce`` is. In ``shift`` the gate's test enable keeps the SRAM clocked. Three
-  paths meet at the gate: the enable into the gate, the paths into the SRAM pins (E3 to E4, with
-  the model's 50 ps of setup and hold), and the SRAM's clock pin to the E5 registers (E4 to E5).
-  The clock tree gives each SRAM's clock pin the arrival that it has in release 2.2, so that each
-  of the three keeps its 2.2 setup margin at SS and hold margin at FF without added hold cells.
-  An enable that misses at the gate is made one stage earlier. The saving is that of the kit's
-  model, and a compiled SRAM that gates its own clock saves less, which the release notes say.
-* The hold buffers on the banks' pins are removed at their cause, the clock arrival at the bank's
-  registers against the top's row-tap registers at FF, and not moved into the banks. The bank's
-  inputs and outputs are the same short path in opposite directions, so skew taken from one is
-  given to the other. The fix lies inside the bank (an earlier branch of its tree for the
-  registers concerned, which adds no cells) or in a row-register branch of the top that tracks the
-  bank's tree across SS and FF. The clock-tree run reports the hold slack in both directions in
-  all eight contexts.
-* Registers with an enable and a low duty on the ungated clock get clock gates where the
-  breakdown shows a saving.
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 2.2
+     - Modelled saving
+     - Goal of release 3.0
+   * - ``rmc_bank`` ``power_mw`` (TT, workload run)
+     - 32.43 mW
+     - SRAM clock pins gated at a ``ce`` duty of 0.24 to 0.25, 10.1 mW. The miss buffer's 1,239 enabled registers on the ungated clock, 1.8 mW
+     - at most 22.3 mW
+   * - ``rmc_top`` ``power_mw`` (the block)
+     - 277.72 mW
+     - Eight banks, 95.2 mW. The top's enabled registers on the ungated clock (table port, update port, register file), 1.2 mW. Padding buffers, 0.4 mW
+     - at most 195.5 mW
+   * - ``rmc_top`` ``cell_area_um2``
+     - 5,241.4 um²
+     - Padding buffers on the banks' pins, 223 of their 248.3 um². Enable multiplexers of gated registers
+     - at most 5,050 um²
+   * - ``rmc_bank`` ``cell_area_um2``
+     - 3,841.5 um²
+     - none (must not grow)
+     - at most 3,841.5 um²
+
+The specification's 3 mW for each SRAM (96 mW of the block's figure) is added by the sign-off on
+top of the kit's model, so no change in the block lowers it.
+
+* Each SRAM gets a clock gate of its own behind ``rmc_clock_gate``, enabled by its ``ce`` in the
+  cycles in which the SRAM is read or written, because the kit's model charges every edge of the
+  SRAM's clock pin whatever ``ce`` is. In ``shift`` the gate's test enable keeps the SRAM clocked.
+  Three paths meet at the gate: the enable into the gate, the paths into the SRAM pins (E3 to E4,
+  with the model's 50 ps of setup and hold), and the SRAM's clock pin to the E5 registers (E4 to
+  E5). The clock tree gives each SRAM's clock pin the arrival that it has in release 2.2, so that
+  each of the three keeps its 2.2 setup margin at SS and hold margin at FF without added hold
+  cells. An enable that misses at the gate is made one stage earlier. The saving is that of the
+  kit's model, and a compiled SRAM that gates its own clock saves less, which the release notes
+  say.
+* Registers with an enable and a low duty on the ungated clocks get clock gates where the
+  breakdown shows a saving: in the bank's miss buffer, and in the top's table port, update port
+  and register file. Each gated unit must be equal to its sources of step 1 with ``scan_en`` at 0
+  (``make gating-prove``), and the enabled registers left on an ungated clock are held to a count
+  for each unit (``make gating-registers``): 4 of the miss buffer's 1,239, and 9, 48 and 4 in the
+  table port, update port and register file, 61 of their 912.
+* The hold buffers on the banks' pins are removed at their cause. Each bank output's budget states
+  the bank's least clock-to-output at FF, 45 ps, the bank is closed to it, and the top's padding
+  rule and the budget check count it ("Bank port budgets"). The top's tree gives each row's return
+  registers and the banks' clock pins a common path as far down as the floorplan allows, so that
+  less OCV is charged between them. Skew taken from one direction is given to the other, so the
+  clock tree and route stages report the hold margin of the bank's inputs and outputs in all eight
+  contexts, and the budgets and flat timing must hold. Goal: at most 340 padding buffers on the
+  banks' pins, a tenth of release 2.2's.
+* The flow times the ports as the sign-off does, from the same reference registers ("Top port
+  budgets"), so that its worst paths agree with the sign-off's. The flow's final figures of each
+  level come from OpenROAD's own extraction and timer, one corner a session as the sign-off reads
+  them (``make rmc_bank-final-timing`` and ``make rmc_top-final-timing``), and must equal the
+  sign-off's worst setup at SS and hold at FF within 2 ps. The router's own extraction reads 10 to
+  20% more capacitance on short nets, and its timer puts the worst paths 10 to 15 ps from the
+  sign-off's, so neither decides a figure.
+* A port buffer that the flow puts back before the top's clock tree is dont_touch and can no longer
+  be sized, so it is the strong SLVT buffer (``BUFx6f``) that the timing repair gives the
+  setup-critical inputs. The RVT ``BUFx2`` put back on ``tbl_req_ready`` in the step 1 trial cost
+  that path 27 ps, and the top missed setup there by 1.3 ps.
+* Flat timing reads each level's OpenROAD extraction, with the hierarchy divider that the SPEF's
+  own header gives. The router's top SPEF names flat nets such as ``u_row1/tap_rel_pending[3]``
+  under the divider ``/``, and a timer that reads them with another divider drops their
+  parasitics. Flat timing counts the top's port budgets from the top's own registers ("Top port
+  budgets").
 * Each clock's mean arrival at the port registers stays within 10 ps of release 2.2 at SS and at
   FF, because the chip balances its neighbours against it. A figure that moves further is
   published again in the integration notes and the release notes.
@@ -1982,6 +2054,23 @@ the top's ``cell_area_um2``, with the 3.0 testbench locked.
   bank budgets in all eight contexts, flat timing with every endpoint timed, a hit latency of 9
   from every bank, at least 1,800 lookups per 1,000 cycles, IR drop with each SRAM at 3 mW, the
   layers, the channels, the spare groups at both levels and the revision's ties.
+
+``make signoff`` adds four steps for release 3.0 after the project's other checks: the clock
+gates' proofs and counts with their bad cases, the power breakdown of the 3.0 layouts against
+release 2.2 (``make power-breakdown-30``), the timing baselines against release 2.2 (``make
+baseline-30``), and the recovery check (``make check-recovery``). The recovery check fails on more
+than 340 padding buffers, an SLVT share over 35% at either level or the die, a clock arrival
+moved more than 10 ps at SS or FF that the integration notes do not publish to within 0.05 ps, an
+SRAM path or clock gate enable more than 10 ps below its 2.2 margin, more hold cells on SRAM pins
+than the two of release 2.2, and a final slack of the flow more than 2 ps from the sign-off's. ``make
+check-recovery-bad`` must fail on a clock moved 11 ps with no figure published and on a baseline
+without the SRAM clock gates.
+
+In the 3.0 layouts built from commit c305b3e the block draws 178.87 mW and the bank 20.30 mW, the
+top's cells take 4,859.8 um² and the bank's 3,801.1 um², and 24 padding buffers remain. ``clk``
+arrives 10.3 ps later than in release 2.2 at SS and ``reg_clk`` 28.1 ps later, so both are
+published anew (Karakol-RMC integration notes, "Clock arrival by corner"). The release notes give
+every figure.
 
 Sizes and margins
 -----------------
@@ -2276,6 +2365,15 @@ Top port budgets
 A budget is the delay outside the block, counted from the mean clock arrival at the port
 registers. What remains of the cycle, less the uncertainty, is the block's own.
 
+The sign-off times one corner a session and counts each budget from the register nearest that
+corner's mean arrival, over the registers that the clock reaches at the level, with the hardened
+banks aside. Every session of the flow counts from the same register. A layout session holds the
+slow and the fast corner together, so it takes the register of the slow corner for the ``-max``
+delays and that of the fast corner for the ``-min`` delays. Flat timing sees the banks' registers
+too, and leaves them out of the mean, which they would pull about 16 ps later. Until release 2.2
+the layout took one register for both corners, up to 10 ps from either mean, and flat timing
+took the mean over every register.
+
 .. list-table::
    :header-rows: 1
 
@@ -2317,7 +2415,8 @@ Bank port budgets
 Every bank pin is registered on both sides, in the row tap and at the bank's pins, so the bank's
 budgets come from the crossing between the row tap's register and the bank's pin. The delays
 below count from the mean clock arrival at the bank's registers, as the top's balanced tree
-delivers it. Every minimum input delay is 0 and every minimum output delay -20 ps.
+delivers it. Every minimum input delay is 0. Every minimum output delay is -45 ps from release
+3.0 (-20 ps before), the bank's least clock-to-output at FF, derived below.
 
 .. list-table::
    :header-rows: 1
@@ -2344,8 +2443,8 @@ delivers it. Every minimum input delay is 0 and every minimum output delay -20 p
      - 433 ps
    * - ``treq_valid``, ``treq_page``, ``treq_pending``
      - out
-     - 380 ps
-     - 393 ps
+     - 440 ps
+     - 333 ps
    * - ``scan_out``
      - out
      - 440 ps
@@ -2393,5 +2492,20 @@ by up to two buffers, and the early bank pins are padded to 20 ps. On the top at
 the least margins over the eight banks were +21.7 ps for setup and +4.8 ps for hold against
 budgets of 400 ps. The generated table "Bank port budgets" gives every bank's margins in the
 latest run of the top. It counts them against the bank's sign-off
-limits, which give 2.5 ns in ``shift`` and 0 as the output minimum where the constraints above
-give 5 ns and -20 ps.
+limits, which give 2.5 ns in ``shift`` where the constraints above give 5 ns. From release 3.0
+both give -45 ps as the output minimum, where until release 2.2 the limits gave 0 and the
+constraints -20 ps.
+
+Release 3.0 states in the output minimum what the bank guarantees. No output of the bank changes
+sooner than 45 ps after the bank's clock edge at its registers at FF, and the bank's sign-off
+holds it, with +38.6 ps to spare in the 3.0 layout (``treq_page[28]``). Until release 2.2 the
+minimum of 0 (the constraints' -20 ps) said that an output could change at the edge itself. The
+top's padding rule read it so and counted none of the 82 to 99 ps that the bank's clock-to-output
+and the wire to the row tap take at FF, and about 31 ps of OCV fell between the two clock paths,
+which part near the root. The 2.2 top therefore put 3,406 hold buffers on the banks' pins, 3,387
+of them on the outputs (run record "Baselines of release 2.2"). The top's padding rule and the
+budget check now count the 45 ps, and the 3.0 top holds 24 such buffers, all on the inputs of
+``u_bank0``. The budget check had taken a non-zero output minimum as a delay after the edge with
+the wrong sign, which only a minimum of 0 hid. The bank's inputs and outputs are the same short
+path in opposite directions, so the clock tree and route stages report the hold margin of both in
+all eight contexts (Karakol-RMC design review, finding M5).
