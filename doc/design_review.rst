@@ -523,7 +523,7 @@ hold the 3.0 layouts to them.
      - Release 3.0 builds a new clock tree, adds register clock gates and changes the clock plan between the levels. The hub's mean ``clk`` arrival at the port registers moves, and every path of the chip to the block's neighbours, balanced against the figure of release 2.2, moves with it. Nothing held the published arrival.
      - minor
      - Each clock's mean arrival at the port registers stays within 10 ps of release 2.2 at SS and at FF, or it is published again in the integration notes and the release notes.
-     - The clock report of the 3.0 layouts against the arrivals of the 2.2 layouts in the step 1 record (``make baseline-22``: ``clk`` 382.9 ps at SS and 253.4 ps at FF, ``reg_clk`` 357.2 ps and 200.6 ps, as the sign-off measures them)
+     - The arrivals of the 2.2 layouts in the step 1 record (``make baseline-22``: ``clk`` 382.9 ps at SS and 253.4 ps at FF, ``reg_clk`` 357.2 ps and 200.6 ps, as the sign-off measures them) against the sign-off of the 3.0 top: ``clk`` 393.2 ps and 262.9 ps, ``reg_clk`` 385.3 ps and 220.7 ps. ``clk`` moved 10.3 ps at SS and ``reg_clk`` 28.1 ps and 20.1 ps, so the 3.0 figures are published anew in the integration notes ("Clock arrival by corner") and the release notes, and the recovery check of ``make signoff`` holds the published column to the sign-off's figures within 0.05 ps.
    * - M2
      - Taking about 982 hold buffers that are not SLVT cells out of about 17,000 top cells multiplies the top's SLVT share by about 1.06, so a share near 35% would cross the limit.
      - minor
@@ -538,12 +538,90 @@ hold the 3.0 layouts to them.
      - With the change in ``rtl/``, applying ``eco/upd_hold.patch`` fails or applies twice, so the 3.0 build breaks.
      - minor
      - ``eco/`` holds no patch of release 2.2 at release 3.0, and release 2.2 is rebuilt from its own commit (0cf3ca0).
-     - The removal of both 2.2 patches from ``eco/`` with the change folded into ``rtl/`` and ``tb/``, and ``make signoff`` from a clean checkout at release 3.0, which builds both levels from the sources
+     - The removal of both 2.2 patches from ``eco/`` with the change folded into ``rtl/`` and ``tb/``, and ``make signoff`` at release 3.0, which builds both levels from the sources. The 3.0 layouts built from commit c305b3e, with no ``eco/`` folder, pass every check of both sign-offs but the record of figures, which still holds those of releases 2.1 and 2.2, and the top's check of the bank's verdict, which follows from it.
    * - M5
      - The bank's inputs (row tap to bank) and outputs (bank to the row tap's return registers) are the same short path in opposite directions. Skew that the top's tree takes from the input hold paths is given to the output hold paths, so hold buffers come back on the return side at the top.
      - minor
-     - The cause is fixed inside the bank (an earlier branch of its tree for the registers concerned) or by a row-register branch of the top that tracks the bank's tree across SS and FF. The clock-tree run reports the hold slack in both directions in all eight contexts.
-     - The hold slack at FF of the bank's inputs and outputs at the row taps in all eight contexts in the step 1 record (``make baseline-22``), and the clock-tree and budget runs of step 2. The step 1 power record (run record "Release 2.2: where the power goes") finds 3,387 of the 3,406 hold buffers on the banks' pins on their outputs and 19 on their inputs, so in the 2.2 layouts the case runs the other way, and the fix must take the skew off the output side without giving it to the inputs. Flat hold at FF through the bank inputs is +45.0 to +77.9 ps and through the outputs +54.2 to +66.5 ps in the eight contexts, with the buffers in.
+     - The cause is fixed where it lies, and not by moving skew from one direction to the other. As first planned, that was inside the bank (an earlier branch of its tree for the registers concerned) or in a row-register branch of the top that tracks the bank's tree across SS and FF. Step 1 found the cause in the top's padding rule, so each bank output's budget states the bank's least clock-to-output at FF, the bank is closed to it, and the top's padding rule and budget check count it. The clock tree and route stages report the hold slack in both directions in all eight contexts.
+     - The hold slack at FF of the bank's inputs and outputs at the row taps in all eight contexts in the step 1 record (``make baseline-22``), and the clock-tree and budget runs of step 2. The step 1 power record (run record "Release 2.2: where the power goes") finds 3,387 of the 3,406 hold buffers on the banks' pins on their outputs and 19 on their inputs, so in the 2.2 layouts the case runs the other way, and the fix must take the skew off the output side without giving it to the inputs. Flat hold at FF through the bank inputs is +45.0 to +77.9 ps and through the outputs +54.2 to +66.5 ps in the eight contexts, with the buffers in. In step 2 the least clock-to-output is 45 ps, and the 3.0 top holds 24 padding buffers on the banks' pins, all on the inputs of ``u_bank0``, and every bank keeps a hold margin in both directions in all eight contexts at the clock tree and route stages (table below). ``make check-budgets`` passes all eight banks in both modes, with least margins of +36.3 ps setup and +19.3 ps hold.
+
+The hold margins of finding M5 are the flow's own, reported by the top's clock tree and route
+stages for each bank against the bank's budgets at FF, and the budget margins are those of ``make
+check-budgets`` on the finished top. The clock tree stage put the 24 padding buffers on the inputs
+of ``u_bank0``, and the route stage added none.
+
+.. list-table:: Bank pins of the 3.0 top in their eight contexts, in ps
+   :header-rows: 1
+
+   * - Bank
+     - Output hold at FF, clock tree
+     - Input hold at FF, clock tree
+     - Output hold at FF, route
+     - Input hold at FF, route
+     - Least budget margin, hold at FF
+     - Least budget margin, setup at SS
+   * - ``u_bank0``
+     - 54.5
+     - 20.0
+     - 43.8
+     - 27.3
+     - +19.3
+     - +100.4
+   * - ``u_bank1``
+     - 50.3
+     - 21.8
+     - 41.9
+     - 25.8
+     - +20.4
+     - +97.2
+   * - ``u_bank2``
+     - 30.4
+     - 41.4
+     - 22.0
+     - 46.9
+     - +28.6
+     - +65.8
+   * - ``u_bank3``
+     - 33.7
+     - 44.4
+     - 26.6
+     - 49.5
+     - +31.5
+     - +48.1
+   * - ``u_bank4``
+     - 29.3
+     - 37.8
+     - 23.8
+     - 37.3
+     - +26.5
+     - +82.7
+   * - ``u_bank5``
+     - 28.4
+     - 36.7
+     - 23.9
+     - 35.4
+     - +27.6
+     - +78.0
+   * - ``u_bank6``
+     - 57.0
+     - 21.1
+     - 52.6
+     - 25.8
+     - +22.7
+     - +97.1
+   * - ``u_bank7``
+     - 58.7
+     - 28.7
+     - 54.4
+     - 27.3
+     - +19.7
+     - +36.3
+
+The top's tree already gives each bank's clock pin and its row's return registers a common path
+down to the third level of the tree (the ``clkbuf_3_*`` buffers). The exception is row 2, where 41
+of the 240 return registers part from the banks' path one level higher (traced in the top's final
+netlist). Sharing one level further would gain about 2.5 ps at FF on the banks' outputs. It was
+not done.
 
 The review found no fault in the following. The kit's SRAM model charges 1.345 pJ on each edge of
 the SRAM's clock pin whatever ``ce`` is, 3.36 mW an SRAM at 1.25 GHz and 107.6 mW for the 32. A

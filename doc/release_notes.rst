@@ -1,6 +1,215 @@
 Karakol-RMC release notes
 =========================
 
+Release 3.0
+-----------
+
+Karakol-RMC 3.0 is a new base of the 1.25 GHz grade. It holds the function of release 2.2 at every
+port, cycle for cycle, and ``ID`` reads 0x524D4303. The top keeps the outline, pins and pin order
+of release 2.2 and the bank those of release 2.1, so the block fits your floorplan in place of
+2.2. Both levels are laid out again on every layer, with clock gates in front of the SRAMs and of
+the registers that change rarely, so the block draws about a third less power and the top takes
+7% less standard-cell area (Karakol-RMC design plan, "Release 3.0 new base").
+
+What changes for you
+~~~~~~~~~~~~~~~~~~~~
+
+* Nothing at the ports. Software, the transaction layer, the table side and the migration engine
+  see release 2.2 in every cycle, the update hold of invalidate-all included, and only ``ID``
+  reads another value. Port budgets, clocks, resets and their minimum lengths are those of 2.2.
+* The clocks arrive later, by more than the 10 ps that the release was to hold, so the figures
+  below are published anew and you must balance your clock tree to them (Karakol-RMC integration
+  notes, "Clock arrival by corner").
+* Every view and every mask layer is new. The scan chains are stitched again, so you generate the
+  test patterns again from the netlist of release 3.0.
+
+.. list-table:: Mean clock arrival at the port registers
+   :header-rows: 1
+
+   * - Clock
+     - Corner
+     - Release 2.2
+     - Release 3.0
+     - Moved
+   * - ``clk``
+     - SS
+     - 382.9 ps
+     - 393.2 ps
+     - +10.3 ps
+   * - ``clk``
+     - TT
+     - 299.3 ps
+     - 309.3 ps
+     - +10.0 ps
+   * - ``clk``
+     - FF
+     - 253.4 ps
+     - 262.9 ps
+     - +9.5 ps
+   * - ``reg_clk``
+     - SS
+     - 357.2 ps
+     - 385.3 ps
+     - +28.1 ps
+   * - ``reg_clk``
+     - TT
+     - 257.3 ps
+     - 280.1 ps
+     - +22.8 ps
+   * - ``reg_clk``
+     - FF
+     - 200.6 ps
+     - 220.7 ps
+     - +20.1 ps
+
+Inside a bank the registers see the clock at 175.7 ps at SS and 106.4 ps at FF, within 1 ps of
+release 2.2.
+
+What changed
+~~~~~~~~~~~~
+
+* Each SRAM has a clock gate of its own, behind the project's clock-gate wrapper, enabled by the
+  SRAM's ``ce`` and held open by ``scan_en`` in ``shift``. An SRAM is clocked only in the cycles
+  that read or write it, 24% of the cycles on the workload run, where the kit's model charged its
+  clock pin on every edge.
+* Registers with an enable that sat on the ungated clocks have clock gates. In the bank's miss
+  buffer 4 of its 1,239 such registers stay on the ungated clock, and in the top's table port,
+  update port and register file 61 of 912. A proof shows each gated unit equal to its sources
+  before the gates, with ``scan_en`` at 0 (``make gating-prove``).
+* Each bank output's budget states the bank's least clock-to-output at FF, 45 ps. The top's
+  padding rule and the budget check count it, so the top's hold buffers on the banks' pins fall
+  from 3,406 to 24, all on the inputs of ``u_bank0`` and placed at the clock tree stage. The route
+  stage adds none. The budget check had taken a non-zero output minimum with the wrong sign, which
+  the minimum of 0 in release 2.2 hid.
+* The layout counts the port budgets from the sign-off's reference register at each corner: the
+  register nearest the slow corner's mean for the late bounds and the one nearest the fast
+  corner's mean for the early ones. The flow's final figures come from OpenROAD's own extraction
+  and timer, one corner a session, and equal the sign-off's worst setup and hold to 0.1 ps at both
+  levels. The router's extraction had read 10 to 20% more capacitance, and its timer had put the
+  worst paths 10 to 15 ps from the sign-off's.
+* A port buffer that the flow puts back before the clock tree is the strong SLVT ``BUFx6f`` that
+  the timing repair gives setup-critical inputs, since a buffer put back can no longer be sized.
+  The RVT ``BUFx2`` put back on ``tbl_req_ready`` in the first trial of the 3.0 sources cost that
+  path 27 ps, and the top missed setup there by 1.3 ps.
+* Flat timing counts the top's port budgets from the top's own registers, whose arrival these
+  notes publish. It had counted them from a mean over the flat bank registers too, which lies
+  about 16 ps later. With that reference the 3.0 layouts read -8.4 ps of setup at SS from
+  ``tbl_req_ready`` to ``u_table_port.queue_pop_q`` and fail. With the top's own registers the
+  same layouts read +7.7 ps on that path, as the top's sign-off does, and pass.
+* Flat timing reads each level's OpenROAD extraction and fails on any driven net without
+  parasitics. The top's SPEF names its flat nets (``u_row1/tap_rel_pending[3]``) under another
+  divider, and a run that read it otherwise had left those nets bare and still passed, at
+  +10.4 ps of setup and +3.1 ps of hold. With the old reference that run had also put four
+  ``upd_data`` inputs at -3.5 to -1.1 ps, which a run with every net's parasitics does not
+  confirm (its only failing path is the one above).
+* The update hold of release 2.2 is in the sources, with its four stages as registers on the core
+  reset, so any core reset clears them and the minimum length of ``rst_n`` again has a margin of
+  2 cycles.
+
+Measured figures against the targets
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The figures of 3.0 come from the sign-off runs of the layouts built from commit c305b3e, and from
+the project's checks on the same layouts. The goals of power and cell area were set from the power
+breakdown of release 2.2, as its figure less 85% of the saving that the breakdown modelled.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Release 2.2
+     - Release 3.0
+   * - Core clock 800 ps, setup at SS and hold at FF
+     - Top: +27.2 / +11.5 ps. Bank: +34.8 / +13.0 ps.
+     - Top: +7.7 / +11.1 ps (``tbl_req_ready`` to ``u_table_port.queue_pop_q``). Bank: +43.3 /
+       +12.5 ps.
+   * - Flat timing across both levels, ``func`` setup at SS and hold at FF
+     - +14.8 / +12.0 ps, every endpoint timed
+     - +7.7 / +11.1 ps (``shift``: +4.67 ns / +11.1 ps), every endpoint timed and every net with
+       its parasitics
+   * - Bank port budgets closed in all eight placed contexts
+     - least margin +59.7 ps setup, +15.1 ps hold
+     - least margin +36.3 ps setup (``u_bank7/scan_out[1]``), +19.3 ps hold
+       (``u_bank0/lkp_page[9]``)
+   * - Power on the workload run at TT (estimate)
+     - 277.72 mW, 32.43 mW in each bank
+     - 178.87 mW (goal 195.5 mW), 20.30 mW in each bank (goal 22.3 mW)
+   * - Standard-cell area
+     - Top 5,241.4 um², bank 3,841.5 um²
+     - Top 4,859.8 um² (goal 5,050 um²), bank 3,801.1 um² (goal 3,841.5 um²)
+   * - Hold buffers on the banks' pins at the top
+     - 3,406, 3,387 of them on the banks' outputs
+     - 24, on the inputs of ``u_bank0`` (goal at most 340)
+   * - Mean clock arrival, within 10 ps of release 2.2 at SS and FF or published anew
+     - ``clk`` 382.9 / 253.4 ps, ``reg_clk`` 357.2 / 200.6 ps
+     - ``clk`` 393.2 / 262.9 ps, ``reg_clk`` 385.3 / 220.7 ps, published anew
+   * - The same hit latency from every bank
+     - 9 cycles, spread 0
+     - 9 cycles, spread 0
+   * - 1.8 lookups per cycle
+     - 1,863 per 1,000 cycles
+     - 1,863 per 1,000 cycles
+   * - Static IR drop, 2.0% at the top and 1.0% in a bank
+     - Top 1.80%, bank 0.47%
+     - Top 1.15%, bank 0.35%
+   * - ``ID``
+     - 0x524D4302
+     - 0x524D4303
+
+The SRAM saving is that of the kit's model
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Most of the saving comes from the SRAM clock gates, and it is measured on the kit's
+``fakeram_256x64`` model, which charges its clock pin on every edge whatever ``ce`` is. A compiled
+SRAM that gates its own clock when deselected already draws less than this model in those cycles,
+so the saving on silicon is smaller than these figures show. The sign-off also adds the
+specification's 3 mW for each SRAM, 96 mW of the block's 178.87 mW, which no change in the block
+lowers.
+
+Masks
+~~~~~
+
+Every mask layer of release 3.0 is new. It is a new base laid out from its own sources, so no mask
+of release 2.2 is reused and no list of differing layers is made. Its spare groups and revision
+ties let later fixes of 3.0 be made in the metal and via layers alone.
+
+Limits of release 3.0
+~~~~~~~~~~~~~~~~~~~~~
+
+* Every limit of release 2.2 below stands, except the update hold's stages without reset, which
+  the sources now reset.
+* The clocks moved more than the 10 ps that the release was to hold, so a chip tree balanced to
+  release 2.2 does not serve release 3.0 (see "What changes for you").
+* Both sign-offs read FAIL on the record of figures alone, which still holds those of releases 2.1
+  and 2.2, and the top's also on the bank's verdict, which follows from it. Every other check of
+  both levels passes. The record is renewed with the release runs.
+* The top keeps 7.7 ps of setup at SS on ``tbl_req_ready`` into ``u_table_port.queue_pop_q``,
+  against 27.2 ps in release 2.2.
+* Flat timing keeps +7.7 ps of setup at SS and +11.1 ps of hold at FF, against +14.8 ps and
+  +12.0 ps in release 2.2, with its worst setup on the same path as the top's.
+* The power figures rest on the kit's typical-only SRAM model ("The SRAM saving is that of the
+  kit's model"). The sign-off counts every bank at the activity of ``u_bank7`` and leaves glitch
+  power out.
+* The gated units are proved equal to their sources before the gates with ``scan_en`` at 0 only.
+  In the bank 4 enabled registers stay on the ungated clock, and at the top 61.
+* The top's tree shares each bank's clock path with its row's return registers down to the third
+  level, and in row 2 only to the second for 41 of the 240 return registers. Sharing one level
+  further would gain about 2.5 ps of hold at FF on the banks' outputs and was not done.
+* The gated sources draw new mutants. The bank's sign-off leaves 1 (the clock inverted at one
+  link register's gate in the miss buffer, which loads that register half a cycle early), 102 (a
+  way-usable term stuck at 1 in the enable of way 0's SRAM gate) and 104, and the top leaves
+  control mutant 93, the former 94. ``make prove-mutants`` proves each equal (Mutant proofs,
+  sections "Mutant 1", "Mutant 102", "Mutant 104" and "Mutant 93 of the top"). The proof of
+  mutant 1 holds ``scan_en`` at 0, and that of 102 assumes lookups only while a bank is ready.
+* The update hold's bench drains stay at 42 to 53% of the bound, whose terms overlap in time, and
+  the bound check of the way-sweep round has not failed in its own round. The mutant of the hold
+  stages without reset is killed only by a core reset shorter than the minimum length.
+* The pipeline model holds one update in the bank at the command and no spine stage, so an update
+  taken at H + 9 that is still on the spine when the banks go idle is covered by the bench alone.
+* CI has no equivalence check of the top's synthesized netlist, because the checker gives no
+  verdict with several clocks. The sign-off's equivalence check judges the top.
+* The metal-only stage is qualified again on the 3.0 layouts before any metal-only release of 3.0.
+
 Release 2.2
 -----------
 
