@@ -12,14 +12,25 @@ set -euo pipefail
 
 folder=$(realpath -m "$1")
 netlist=$(realpath "$2")
+
+# The synthesis stages guide the search; nothing in them is believed. Their
+# path is taken before the cd below, since make gives it relative to the root.
+hints=
+if [[ -n ${EQUIV_HINTS:-} ]]; then
+  if [[ ! -d ${EQUIV_HINTS} ]]; then
+    echo "equivalence: no synthesis stages at ${EQUIV_HINTS}" >&2
+    exit 4
+  fi
+  hints=$(realpath "${EQUIV_HINTS}")
+fi
+
 mkdir -p "$folder/in"
 cd "$folder"
 cp "$netlist" in/net.v
-
-# the synthesis stages guide the search; nothing in them is believed
 rm -rf in/stages
-if [[ -n ${EQUIV_HINTS:-} && -d ${EQUIV_HINTS} ]]; then
-  cp -r "${EQUIV_HINTS}" in/stages
+if [[ -n $hints ]]; then
+  cp -r "$hints" in/stages
+  echo "equivalence: the search takes hints from $hints"
 fi
 
 # reference without the scan outputs
