@@ -2040,11 +2040,11 @@ top of the kit's model, so no change in the block lowers it.
   be sized, so it is the strong SLVT buffer (``BUFx6f``) that the timing repair gives the
   setup-critical inputs. The RVT ``BUFx2`` put back on ``tbl_req_ready`` in the step 1 trial cost
   that path 27 ps, and the top missed setup there by 1.3 ps.
-* Flat timing reads each level's OpenROAD extraction, with the hierarchy divider that the SPEF's
-  own header gives. The router's top SPEF names flat nets such as ``u_row1/tap_rel_pending[3]``
-  under the divider ``/``, and a timer that reads them with another divider drops their
-  parasitics. Flat timing counts the top's port budgets from the top's own registers ("Top port
-  budgets").
+* Flat timing reads each level's OpenROAD extraction, for the same reason as the final figures.
+  OpenROAD writes the top's SPEF under the divider ``|``, since the top's flat names hold a slash
+  (``u_row1/tap_rel_pending[3]``), so flat timing escapes the slash in those names as the netlist
+  gives them, and it fails on any driven net with a load that carries no parasitics. Flat timing
+  counts the top's port budgets from the top's own registers ("Top port budgets").
 * Each clock's mean arrival at the port registers stays within 10 ps of release 2.2 at SS and at
   FF, because the chip balances its neighbours against it. A figure that moves further is
   published again in the integration notes and the release notes.

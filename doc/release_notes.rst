@@ -96,12 +96,15 @@ What changed
   about 16 ps later. With that reference the 3.0 layouts read -8.4 ps of setup at SS from
   ``tbl_req_ready`` to ``u_table_port.queue_pop_q`` and fail. With the top's own registers the
   same layouts read +7.7 ps on that path, as the top's sign-off does, and pass.
-* Flat timing reads each level's OpenROAD extraction and fails on any driven net without
-  parasitics. The top's SPEF names its flat nets (``u_row1/tap_rel_pending[3]``) under another
-  divider, and a run that read it otherwise had left those nets bare and still passed, at
-  +10.4 ps of setup and +3.1 ps of hold. With the old reference that run had also put four
+* Flat timing reads each level's OpenROAD extraction, as the sign-off extracts it, where it had
+  read the router's, which puts 10 to 20% more capacitance on short nets. It now fails on any
+  driven net without parasitics. OpenROAD writes the top's SPEF under another divider, since the
+  top's flat names hold a slash (``u_row1/tap_rel_pending[3]``). An intermediate run of step 2
+  that read those names without escaping the slash left their nets bare and still passed, at
+  +10.4 ps of setup and +3.1 ps of hold. With the old reference that run also put four
   ``upd_data`` inputs at -3.5 to -1.1 ps, which a run with every net's parasitics does not
-  confirm (its only failing path is the one above).
+  confirm (its only failing path is the one above). The flat timing of release 2.2, on the
+  router's SPEF, had every net's parasitics.
 * The update hold of release 2.2 is in the sources, with its four stages as registers on the core
   reset, so any core reset clears them and the minimum length of ``rst_n`` again has a margin of
   2 cycles.
