@@ -86,8 +86,7 @@ $(FLAT_OUT)/flat.%.rpt: scripts/flat_timing.tcl $(FLAT_TOP_BUILD)/$(FLAT_SPEF) $
 	mv $@.next $@
 
 # The same timing of shift with the kit's sequential libraries must fail on its untimed endpoints,
-# and timing on the router's own parasitics of the top, whose flat names hold a slash under the
-# divider /, must fail on the nets that it leaves without wires.
+# and timing on a copy of the top's parasitics without 40 of its nets must fail on those nets.
 .PHONY: rmc_top-flat-timing-bad
 rmc_top-flat-timing-bad: scripts/flat_timing.tcl
 	@mkdir -p $(FLAT_OUT)/bad
@@ -101,12 +100,17 @@ rmc_top-flat-timing-bad: scripts/flat_timing.tcl
 	else \
 	  echo "case kit libraries: NOT CAUGHT (exit $$status)"; exit 1; \
 	fi
-	@echo "case router's parasitics: expecting a failure on nets that the timer cannot find"
-	@$(MAKE) --no-print-directory FLAT_SPEF=final.spef FLAT_OUT=$(FLAT_OUT)/bad/spef $(FLAT_OUT)/bad/spef/flat.func.FF.rpt \
-	  > $(FLAT_OUT)/bad/spef.log 2>&1; status=$$?; \
-	grep -E '^flat_timing: (FAIL|every)' $(FLAT_OUT)/bad/spef.log; \
-	if [ $$status -ne 0 ] && grep -q '^flat_timing: FAIL, [0-9]* driven nets without parasitics' $(FLAT_OUT)/bad/spef.log; then \
-	  echo "case router's parasitics: failed as it should"; \
+	@echo "case missing parasitics: expecting a failure on nets of the top that a SPEF copy leaves out"
+	@rm -rf $(FLAT_OUT)/bad/cut && mkdir -p $(FLAT_OUT)/bad/cut/top
+	@ln -sf $(abspath $(FLAT_TOP_BUILD))/final.v $(FLAT_OUT)/bad/cut/top/final.v
+	@python3 -c "import re,sys; t=open(sys.argv[1]).read(); n=[0]; \
+	  print(re.sub(r'\*D_NET .*?\*END\n', lambda m: (n.__setitem__(0, n[0] + 1) or '') if n[0] < 40 and '*I ' in m.group(0) else m.group(0), t, flags=re.S), end='')" \
+	  $(FLAT_TOP_BUILD)/$(FLAT_SPEF) > $(FLAT_OUT)/bad/cut/top/$(FLAT_SPEF)
+	@$(MAKE) --no-print-directory FLAT_TOP_BUILD=$(FLAT_OUT)/bad/cut/top FLAT_OUT=$(FLAT_OUT)/bad/cut \
+	  $(FLAT_OUT)/bad/cut/flat.func.FF.rpt > $(FLAT_OUT)/bad/cut.log 2>&1; status=$$?; \
+	grep -E '^flat_timing: (FAIL|every)' $(FLAT_OUT)/bad/cut.log; \
+	if [ $$status -ne 0 ] && grep -q '^flat_timing: FAIL, [0-9]* driven nets without parasitics' $(FLAT_OUT)/bad/cut.log; then \
+	  echo "case missing parasitics: failed as it should"; \
 	else \
-	  echo "case router's parasitics: NOT CAUGHT (exit $$status)"; exit 1; \
+	  echo "case missing parasitics: NOT CAUGHT (exit $$status)"; exit 1; \
 	fi
