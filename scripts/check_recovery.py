@@ -62,8 +62,10 @@ def published_arrivals(doc_path):
     table = re.search(r"list-table:: Mean clock arrival at the port registers\n(.*?)\n\S", text, re.S)
     if not table:
         raise Failure(f"{doc_path}: no table 'Mean clock arrival at the port registers'")
-    rows = re.split(r"\n   \* - ", "\n" + table.group(1).strip("\n"))
+    rows = re.split(r"\n   \* - ", "\n" + table.group(1).strip("\n"))[1:]
     cells = [re.findall(r"(?:^|\n     - )([^\n]*)", row) for row in rows if row.strip()]
+    if len(cells) < 2:
+        raise Failure(f"{doc_path}: the arrival table has no rows")
     header = [cell.strip() for cell in cells[0]]
     if "Release 3.0" not in header:
         return {}
@@ -76,6 +78,19 @@ def published_arrivals(doc_path):
         if not match:
             raise Failure(f"{doc_path}: release 3.0 arrival of {clock} at {row[1]} does not parse")
         found[(clock, row[1])] = float(match.group(1))
+    return found
+
+
+def open_targets(path):
+    """Targets listed as open, as {name: reason}; every line needs both."""
+    found = {}
+    for number, line in enumerate(Path(path).read_text().splitlines(), 1):
+        if not line.strip() or line.startswith("#"):
+            continue
+        name, tab, reason = line.partition("\t")
+        if not tab or not name.strip() or not reason.strip():
+            raise Failure(f"{path}:{number}: a target and its reason must be separated by a tab")
+        found[name.strip()] = reason.strip()
     return found
 
 
@@ -96,7 +111,9 @@ def main():
     parser.add_argument("--bank-flow", required=True)
     parser.add_argument("--top-flow", required=True)
     parser.add_argument("--integration", required=True)
+    parser.add_argument("--open", help="targets that stand open, one a line: name, a tab, the reason")
     args = parser.parse_args()
+    listed = open_targets(args.open) if args.open else {}
 
     failed = []
     rows = []
@@ -174,10 +191,22 @@ def main():
 
     width = max(len(row[0]) for row in rows)
     for name, value, verdict, bound in rows:
+        if verdict == "FAIL" and name in listed:
+            verdict = "OPEN"
         print(f"{verdict}  {name:<{width}}  {value}  ({bound})")
-    if failed:
-        print(f"check_recovery: FAIL, {len(failed)} of {len(rows)} targets missed")
+    names = {row[0] for row in rows}
+    stale = [name for name in listed if name not in failed]
+    for name in stale:
+        print(f"FAIL  {name}: listed as open, but it {'is met' if name in names else 'is no target'}; remove the row")
+    missed = [name for name in failed if name not in listed]
+    if missed or stale:
+        print(f"check_recovery: FAIL, {len(missed)} of {len(rows)} targets missed and not listed, {len(stale)} stale rows")
         return 1
+    if failed:
+        print(f"check_recovery: OPEN, {len(failed)} of {len(rows)} targets missed, each listed as open with its reason")
+        for name in failed:
+            print(f"  open: {name}: {listed[name]}")
+        return 0
     print(f"check_recovery: PASS, {len(rows)} targets met")
     return 0
 

@@ -124,19 +124,22 @@ layout-picture: $(LAYOUT_GDS) scripts/layout_image.py
 
 # Release 3.0 recovery targets: padding buffers on the banks' pins, SLVT shares, clock arrivals
 # against 2.2 or the published figure, the SRAM paths against 2.2, and the flow's final slacks
-# against the sign-off's. It reads make baseline-30 and both levels' open-timer final timing.
+# against the sign-off's. It reads make baseline-30 and both levels' open-timer final timing. A
+# target missed and listed in runs/recovery-open.txt with its reason stands open; a listed target
+# that is met fails the check until its row is removed.
 RECOVERY_BASELINE ?= $(BUILD)/baseline30/baseline.json
 recovery_check = python3 scripts/check_recovery.py --baseline-old runs/baseline-2.2.json --baseline-new $(1) \
   --top-def $(BUILD)/rmc_top/final.def --bank-report $(BUILD)/signoff/rmc_bank/report.json --top-report $(2) \
   --bank-flow $(BUILD)/rmc_bank/reports/final.sta.txt --top-flow $(BUILD)/rmc_top/reports/final.sta.txt \
-  --integration doc/integration.rst
+  --integration doc/integration.rst --open $(or $(3),runs/recovery-open.txt)
 
 .PHONY: check-recovery check-recovery-bad
 check-recovery: rmc_bank-final-timing rmc_top-final-timing
 	@$(call recovery_check,$(RECOVERY_BASELINE),$(BUILD)/signoff/rmc_top/report.json)
 
-# A top whose clk arrives 11 ps later than in 2.2 at SS, with no figure published, and a baseline
-# without the SRAM clock gates' row must each fail for their own reason.
+# A top whose clk arrives 11 ps later than in 2.2 at SS, with no figure published, a baseline
+# without the SRAM clock gates' row, and an open list with a row for a target that is met must
+# each fail for their own reason.
 RECOVERY_CASES := $(BUILD)/recovery_cases
 check-recovery-bad: rmc_bank-final-timing rmc_top-final-timing
 	@mkdir -p $(RECOVERY_CASES)
@@ -154,3 +157,8 @@ check-recovery-bad: rmc_bank-final-timing rmc_top-final-timing
 	  echo "case no_sram_gates: NOT CAUGHT"; exit 1; fi
 	@grep -q 'no SRAM clock gate under gates' $(RECOVERY_CASES)/no_sram_gates.log \
 	  && echo "case no_sram_gates: failed as it should" || { echo "case no_sram_gates: failed for another reason"; tail -3 $(RECOVERY_CASES)/no_sram_gates.log; exit 1; }
+	@{ cat runs/recovery-open.txt; printf "padding buffers on the banks' pins\tlisted although it is met\n"; } > $(RECOVERY_CASES)/stale_row.txt
+	@if $(call recovery_check,$(RECOVERY_BASELINE),$(BUILD)/signoff/rmc_top/report.json,$(RECOVERY_CASES)/stale_row.txt) > $(RECOVERY_CASES)/stale_row.log 2>&1; then \
+	  echo "case stale_row: NOT CAUGHT"; exit 1; fi
+	@grep -q "listed as open, but it is met" $(RECOVERY_CASES)/stale_row.log \
+	  && echo "case stale_row: failed as it should" || { echo "case stale_row: failed for another reason"; tail -3 $(RECOVERY_CASES)/stale_row.log; exit 1; }
