@@ -27,6 +27,35 @@ step() {
   fi
 }
 
+# Start a step in the background, its output in build/signoff/NAME.step.log, and count it when
+# step_wait collects it.
+step_background() {
+  local name=$1
+  shift
+  mkdir -p build/signoff
+  echo "=== ${name}: started in the background: $*"
+  ( start=$SECONDS; if "$@" > "build/signoff/${name}.step.log" 2>&1; then status=0; else status=1; fi
+    echo "${status} $((SECONDS - start))" > "build/signoff/${name}.step.rc" ) &
+}
+
+step_wait() {
+  local name=$1
+  while [[ ! -s build/signoff/${name}.step.rc ]]; do
+    sleep 10
+  done
+  local status seconds
+  read -r status seconds < "build/signoff/${name}.step.rc"
+  tail -n 3 "build/signoff/${name}.step.log"
+  if [[ ${status} -eq 0 ]]; then
+    passed=$((passed + 1))
+    echo "=== ${name}: passed in ${seconds} s"
+  else
+    failed=$((failed + 1))
+    failures+=("${name}")
+    echo "=== ${name}: FAILED in ${seconds} s"
+  fi
+}
+
 # run the sign-off command on one level; only SIGNOFF PASS passes
 judge() {
   local config=$1
@@ -37,13 +66,13 @@ judge() {
   grep -q '^SIGNOFF PASS' "build/signoff/${name}.log"
 }
 
-# bank partition to GDS and its views, then its sign-off
+# Bank partition to GDS and its views, then the top over them. Each level's sign-off runs in the
+# background while the next steps go on, and the checks that read the sign-off's runs wait for it.
+rm -f build/signoff/*.step.rc
 step bank-layout make --no-print-directory rmc_bank-gds rmc_bank-abstract rmc_bank-final-timing
-step bank-signoff judge signoff/rmc_bank.toml
-
-# top to GDS over the bank's views, then its sign-off
+step_background bank-signoff judge signoff/rmc_bank.toml
 step top-layout make --no-print-directory rmc_top-gds rmc_top-abstract rmc_top-final-timing
-step top-signoff judge signoff/rmc_top.toml
+step_background top-signoff judge signoff/rmc_top.toml
 
 # own checks of what the sign-off command does not measure
 step scan-shift make --no-print-directory check-scan
@@ -58,7 +87,10 @@ step reset-edges make --no-print-directory edges edges-verilator edges-bad
 step update-hold make --no-print-directory hold-bench hold-mutants
 step clock-gating make --no-print-directory gating-prove gating-prove-bad gating-registers gating-registers-bad
 
-# the 3.0 power breakdown and timing baselines against 2.2, then the recovery targets
+# the 3.0 power breakdown and timing baselines against 2.2, then the recovery targets, on the
+# sign-off's runs
+step_wait bank-signoff
+step_wait top-signoff
 step power-breakdown make --no-print-directory power-breakdown-30 power-breakdown-30-bad
 step baselines make --no-print-directory baseline-30 baseline-30-bad
 step recovery make --no-print-directory check-recovery check-recovery-bad
