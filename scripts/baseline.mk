@@ -46,15 +46,17 @@ $(BASELINE_DIR)/top.%.tsv: scripts/baseline.tcl constraints/rmc_top.func.sdc $(B
 
 # Time both levels flat from the netlists and parasitics of the two sign-off runs, loaded as the
 # project's flat timing loads them, and count its untimed endpoints the same way.
+# corner, the top's extraction, output folder
+baseline_flat = env BASELINE_SCOPE=flat BASELINE_CORNER=$(1) BASELINE_OUT=$(3)/flat.$(1).tsv \
+  BASELINE_DETAILS=$(3)/flat.$(1).paths.rpt FLAT_LIBS='$(call flat_libs,$(1))' \
+  FLAT_TOP_NETLIST=$(BASELINE_TOP_SIGNOFF)/layout/final.v FLAT_TOP_SPEF=$(2) \
+  FLAT_BANK_NETLIST=$(BASELINE_BANK_SIGNOFF)/layout/final.v FLAT_BANK_SPEF=$(BASELINE_BANK_SIGNOFF)/parasitics/$(1).spef \
+  FLAT_SDC=constraints/rmc_top.func.sdc $(BASELINE_FLAT_TIMER) scripts/baseline.tcl
+
 $(BASELINE_DIR)/flat.%.tsv: scripts/baseline.tcl scripts/untimed_endpoints.tcl constraints/rmc_top.func.sdc $(BASELINE_LIBS)
 	@mkdir -p $(BASELINE_DIR)/logs
-	@set -o pipefail && env BASELINE_SCOPE=flat BASELINE_CORNER=$* BASELINE_OUT=$@ BASELINE_DETAILS=$(BASELINE_DIR)/flat.$*.paths.rpt \
-	  FLAT_LIBS='$(call flat_libs,$*)' \
-	  FLAT_TOP_NETLIST=$(BASELINE_TOP_SIGNOFF)/layout/final.v FLAT_TOP_SPEF=$(BASELINE_TOP_SIGNOFF)/parasitics/$*.spef \
-	  FLAT_BANK_NETLIST=$(BASELINE_BANK_SIGNOFF)/layout/final.v FLAT_BANK_SPEF=$(BASELINE_BANK_SIGNOFF)/parasitics/$*.spef \
-	  FLAT_SDC=constraints/rmc_top.func.sdc \
-	  $(BASELINE_FLAT_TIMER) scripts/baseline.tcl > $(BASELINE_DIR)/logs/flat.$*.log 2>&1 \
-	  || { tail -3 $(BASELINE_DIR)/logs/flat.$*.log; exit 1; }
+	@set -o pipefail && $(call baseline_flat,$*,$(BASELINE_TOP_SIGNOFF)/parasitics/$*.spef,$(BASELINE_DIR)) \
+	  > $(BASELINE_DIR)/logs/flat.$*.log 2>&1 || { tail -3 $(BASELINE_DIR)/logs/flat.$*.log; exit 1; }
 	@$(BASELINE_SHOW) < $(BASELINE_DIR)/logs/flat.$*.log
 
 # list the bank pin padding's buffers as the top's clock tree stage left them
@@ -82,14 +84,16 @@ $(BASELINE_DIR)/die_vt.txt: $(BASELINE_DIR)/bank.SS.tsv $(BASELINE_DIR)/top.SS.t
 	@mv $@.next $@
 	@cat $@
 
+# A build without the top's clock tree stage database (BASELINE_TOP_STAGE set empty) leaves the
+# padding unsplit by stage.
 BASELINE_RECORDS = $(foreach scope,bank top flat,$(foreach corner,SS FF,$(BASELINE_DIR)/$(scope).$(corner).tsv)) \
-  $(BASELINE_DIR)/names.tsv $(BASELINE_DIR)/die_vt.txt \
+  $(if $(BASELINE_TOP_STAGE),$(BASELINE_DIR)/names.tsv) $(BASELINE_DIR)/die_vt.txt \
   $(foreach corner,SS FF,$(BASELINE_DIR)/levels/rmc_top/reports/clock_tree.$(corner).rpt)
 # records folder, and the reference's figures if not the usual
 baseline_summary = python3 scripts/baseline.py --dir $(1) --bank-signoff $(BASELINE_BANK_SIGNOFF)/report.json \
   --top-signoff $(BASELINE_TOP_SIGNOFF)/report.json --out $(1)/baseline.rpt --json $(1)/baseline.json \
   $(if $(or $(2),$(BASELINE_REFERENCE)),--reference $(or $(2),$(BASELINE_REFERENCE)) --label $(BASELINE_REFERENCE_LABEL)) \
-  $(BASELINE_OPTIONS)
+  $(if $(BASELINE_TOP_STAGE),,--no-stage-names) $(BASELINE_OPTIONS)
 
 # make the tables, holding each session to the sign-off's own figures
 $(BASELINE_DIR)/baseline.rpt: $(BASELINE_RECORDS) scripts/baseline.py $(BASELINE_REFERENCE)
@@ -132,15 +136,18 @@ BASELINE30_BUILD ?= $(BUILD)
 BASELINE30_DIR ?= $(BUILD)/baseline30
 BASELINE30_REFERENCE ?= runs/baseline-2.2.json
 BASELINE30_SRAM_GATES ?= --sram-gates
+BASELINE30_STAGE ?= $(BASELINE30_BUILD)/rmc_top/cts.odb
 baseline30_make = $(MAKE) --no-print-directory BASELINE_BUILD=$(BASELINE30_BUILD) BASELINE_DIR=$(BASELINE30_DIR) \
   BASELINE_TOP_SIGNOFF=$(BASELINE30_BUILD)/signoff/rmc_top BASELINE_TOP_LAYOUT=$(BASELINE30_BUILD)/rmc_top \
+  BASELINE_TOP_STAGE=$(BASELINE30_STAGE) \
   BASELINE_REFERENCE=$(BASELINE30_REFERENCE) BASELINE_OPTIONS='$(BASELINE30_SRAM_GATES)'
 
 baseline-30:
 	@$(baseline30_make) $(BASELINE30_DIR)/baseline.rpt
 
 # The 3.0 cases add an SRAM clocked beside its gate, a bank copy with an untimed SRAM pin in the
-# flat session, and 2.2 figures without the clock gates' enables.
+# flat session, 2.2 figures without the clock gates' enables, and a flat session whose top
+# extraction names the nets of u_row0 under another name.
 baseline-30-bad:
 	@$(baseline30_make) baseline-cases baseline-cases-30
 
@@ -151,6 +158,19 @@ baseline-cases-30: $(BASELINE_RECORDS) $(BASELINE_REFERENCE)
 	@mkdir -p $(BASELINE_CASES) && python3 tests/cases/baseline_missing_figure.py $(BASELINE_REFERENCE) gates \
 	  $(BASELINE_CASES)/no_gates.json
 	@$(call baseline_case,missing_figure,,the reference has no figure gates,$(BASELINE_CASES)/no_gates.json)
+	@rm -rf $(BASELINE_CASES)/unwired_net && mkdir -p $(BASELINE_CASES)/unwired_net
+	@sed -f tests/cases/baseline_unwired_net.sed $(BASELINE_TOP_SIGNOFF)/parasitics/FF.spef \
+	  > $(BASELINE_CASES)/unwired_net/top.spef
+	@if $(call baseline_flat,FF,$(BASELINE_CASES)/unwired_net/top.spef,$(BASELINE_CASES)/unwired_net) \
+	    > $(BASELINE_CASES)/unwired_net.log 2>&1; then \
+	  echo "case unwired_net: NOT CAUGHT"; rm -f $(BASELINE_CASES)/unwired_net/top.spef; exit 1; \
+	elif grep -q '^baseline: FAIL, [1-9][0-9]* driven nets with a load have no wires' $(BASELINE_CASES)/unwired_net.log; then \
+	  echo "case unwired_net: failed as it should"; grep '^baseline: FAIL' $(BASELINE_CASES)/unwired_net.log; \
+	else \
+	  echo "case unwired_net: failed for another reason"; tail -3 $(BASELINE_CASES)/unwired_net.log; \
+	  rm -f $(BASELINE_CASES)/unwired_net/top.spef; exit 1; \
+	fi
+	@rm -f $(BASELINE_CASES)/unwired_net/top.spef
 
 # Copy the 2.2 figures to the committed reference of the 3.0 tables.
 .PHONY: baseline-22-json

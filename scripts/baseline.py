@@ -15,7 +15,7 @@ FIELDS = {
     "scope": 2, "worst": 2, "period": 2, "arrival": 2, "cells": 5, "block": 2,
     "sram_in": 4, "sram_out": 4, "sram_clock": 4, "worst_path": 4, "gate": 3, "insertion": 3,
     "bank_clock": 3, "pin": 5, "buffer": 8, "buffers": 1, "path": 16, "stage": 2, "stage_buffer": 2,
-    "endpoints": 4, "bank_group": 5, "sram_hold": 4, "sram_holds": 2, "end": 1,
+    "endpoints": 4, "bank_group": 5, "sram_hold": 4, "sram_holds": 2, "parasitics": 2, "end": 1,
 }
 
 # what each session must hold
@@ -24,7 +24,7 @@ SECTIONS = {
              "sram_holds"],
     "top": ["worst", "period", "arrival", "cells", "block", "insertion", "bank_clock", "pin", "buffers",
             "gate", "worst_path"],
-    "flat": ["worst", "period", "arrival", "endpoints", "bank_clock", "pin", "path", "bank_group"],
+    "flat": ["worst", "period", "arrival", "parasitics", "endpoints", "bank_clock", "pin", "path", "bank_group"],
     "names": ["stage"],
 }
 
@@ -328,15 +328,21 @@ def buffer_section(sessions):
     if int(sessions["top", "SS"]["buffers"][0][0]) != len(buffers):
         raise BaselineError(f"the top session counts {sessions['top', 'SS']['buffers'][0][0]} hold buffers and lists "
                             f"{len(buffers)}")
-    stage, listed = sessions["names", "SS"]["stage"][0]
-    earlier = {name for _, name in sessions["names", "SS"].get("stage_buffer", [])}
-    if int(listed) != len(earlier):
-        raise BaselineError(f"the {stage} stage counts {listed} padding buffers and lists {len(earlier)}")
+    # split the padding by the stage that placed it, where the clock tree stage's database is given
+    stage = None
+    earlier = set()
+    if ("names", "SS") in sessions:
+        stage, listed = sessions["names", "SS"]["stage"][0]
+        earlier = {name for _, name in sessions["names", "SS"].get("stage_buffer", [])}
+        if int(listed) != len(earlier):
+            raise BaselineError(f"the {stage} stage counts {listed} padding buffers and lists {len(earlier)}")
     counts = defaultdict(int)
     area = defaultdict(float)
     masters = defaultdict(int)
     for name, master, size, origin, bank, port, direction, group in buffers:
-        if origin == "padding":
+        if origin == "padding" and stage is None:
+            round_name = "padding"
+        elif origin == "padding":
             round_name = f"padding, {stage}" if name in earlier else "padding, later"
         else:
             round_name = "repair"
@@ -360,7 +366,10 @@ def buffer_section(sessions):
                         + [counts[round_name, bank, "all"], f"{area[round_name, bank, 'all']:.2f}"])
         text += table(f"Top hold buffers by bank and pin group: {round_name}", ["bank"] + served + ["all", "um2"], rows) + "\n"
     text += "Masters: " + ", ".join(f"{count} {master} ({origin})" for (origin, master), count in sorted(masters.items())) + "\n"
-    text += f"Padding buffers of {stage} missing from the finished top: {len(missing)}\n\n"
+    if stage is None:
+        text += "Padding not split by stage: no clock tree stage database was given\n\n"
+    else:
+        text += f"Padding buffers of {stage} missing from the finished top: {len(missing)}\n\n"
     data = {f"{r} {b} {g}": {"count": c, "area_um2": round(area[r, b, g], 5)} for (r, b, g), c in counts.items()}
 
     # the padding of both stages by bank and pin group
@@ -544,12 +553,13 @@ def flat_internal_section(sessions):
                       ["group", "pins"] + [bank.removeprefix("u_") for bank in banks] + ["spread"], rows) + "\n"
     for corner in ("SS", "FF"):
         total, unconstrained, untimed, bounded = (int(value) for value in sessions["flat", corner]["endpoints"][0])
+        unwired, partial = (int(value) for value in sessions["flat", corner]["parasitics"][0])
         data[f"{corner} endpoints"] = {"endpoints": total, "unconstrained": unconstrained, "untimed": untimed,
-                                       "bounded": bounded}
+                                       "bounded": bounded, "drivers_without_wires": unwired}
         text += (f"Flat at {corner}: worst {'setup' if corner == 'SS' else 'hold'} "
                  f"{fmt(number(sessions['flat', corner]['worst'][0][1], 'worst'))} ps, {unconstrained} unconstrained "
                  f"endpoints, {untimed} of {total} endpoints without a setup or hold check, {bounded} asynchronous "
-                 f"inputs bounded for setup alone\n")
+                 f"inputs bounded for setup alone, {unwired} drivers without wires, none of them with a load\n")
     return text + "\n", data
 
 
@@ -665,6 +675,8 @@ def main():
     parser.add_argument("--reference", type=Path, help="the figures of an earlier release, to put beside these")
     parser.add_argument("--label", default="reference", help="the earlier release's name in the tables")
     parser.add_argument("--sram-gates", action="store_true", help="fail where an SRAM's clock is not gated")
+    parser.add_argument("--no-stage-names", action="store_true",
+                        help="no names.tsv: leave the padding buffers unsplit by the stage that placed them")
     args = parser.parse_args()
 
     try:
@@ -673,7 +685,8 @@ def main():
             for corner in ("SS", "FF"):
                 sessions[scope, corner] = read_records(args.dir / f"{scope}.{corner}.tsv", scope, corner)
                 print(f"baseline: read {scope} at {corner}")
-        sessions["names", "SS"] = read_records(args.dir / "names.tsv", "names", "SS")
+        if not args.no_stage_names:
+            sessions["names", "SS"] = read_records(args.dir / "names.tsv", "names", "SS")
         reports = {}
         for scope, path in (("bank", args.bank_signoff), ("top", args.top_signoff)):
             if not path.is_file():
@@ -710,8 +723,9 @@ def main():
 
     # the top's SLVT share with its bank pin hold buffers taken out, none of them SLVT
     top_cells, top_slvt = slvt["levels"]["rmc_top"][:2]
-    removed = {"later padding": counts.get(("padding, later", "all", "all"), 0),
-               "all padding": counts.get(("all", "all", "all"), 0) - counts.get(("repair", "all", "all"), 0)}
+    removed = {"all padding": counts.get(("all", "all", "all"), 0) - counts.get(("repair", "all", "all"), 0)}
+    if not args.no_stage_names:
+        removed = {"later padding": counts.get(("padding, later", "all", "all"), 0), **removed}
     removed["padding and repair on bank pins"] = removed["all padding"] + sum(
         count for (round_name, bank, served), count in counts.items()
         if round_name == "repair" and bank not in ("all", "-") and served == "all")

@@ -570,12 +570,57 @@ proc load_flat {} {
   if {[llength $banks] != 8} {
     fail "[llength $banks] banks linked, expected 8"
   }
+
+  # Read the top's wires under the slash, not under the divider | of the SPEF's header. The linked
+  # Verilog keeps the slash of a flat name such as u_row0/_0001_ as a character of the name, and
+  # the timer finds such a net under the slash alone. Under | it left 37,927 driven nets of the
+  # 3.0 top without wires and 9,338 drivers with part of them.
   read_spef [need_file [setting FLAT_TOP_SPEF]]
   set bank_spef [need_file [setting FLAT_BANK_SPEF]]
+  if {[spef_divider $bank_spef] ne "/"} {
+    fail "$bank_spef has another divider than /, which read_spef -path cannot take"
+  }
   foreach bank $banks {
     read_spef -path [get_full_name $bank] $bank_spef
   }
+
+  # Fail on a net with a load that carries no wires or part of them, as the project's flat timing
+  # does. The timer also lists the outputs that drive nothing, such as spare cells' outputs.
+  with_output_to_variable text {report_parasitic_annotation -report_unannotated}
+  if {![regexp {Found (\d+) unannotated drivers} $text -> unannotated]
+      || ![regexp {Found (\d+) partially unannotated drivers} $text -> partial]} {
+    fail "report_parasitic_annotation gave no count: [string range $text 0 200]"
+  }
+  set loaded {}
+  foreach line [split $text "\n"] {
+    set name [string trim $line]
+    if {$name eq "" || [string match "Found *" $name]} {
+      continue
+    }
+    set pin [get_pins -quiet $name]
+    if {$pin ne ""} {
+      set net [get_nets -quiet -of_objects $pin]
+    } elseif {[get_ports -quiet $name] ne ""} {
+      set net [get_nets -quiet $name]
+    } else {
+      fail "report_parasitic_annotation names $name, which is neither a pin nor a port"
+    }
+    if {$net ni {"" NULL} && [llength [get_pins -quiet -of_objects $net -filter "direction == input"]] > 0} {
+      lappend loaded $name
+    }
+  }
+  record parasitics $unannotated $partial
+  puts "baseline: $unannotated drivers without wires, [llength $loaded] of them with a load,\
+    $partial with part of their wires"
+  if {[llength $loaded] > 0 || $partial > 0} {
+    fail "[llength $loaded] driven nets with a load have no wires and $partial drivers only part of\
+      them, such as [lrange $loaded 0 2]"
+  }
+
+  # Leave the flat banks' registers out of the port budgets' reference, as the top's sign-off
+  # and the project's flat timing do, since they are clocked up to 40 ps after the top's own.
   set ::clock_tree_built 1
+  set ::port_reference_skip u_bank*
   read_sdc [need_file [setting FLAT_SDC]]
   set_propagated_clock [all_clocks]
   puts "baseline: linked [llength [get_cells -hierarchical *]] instances, wires of the top and 8 banks read"
