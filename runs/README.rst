@@ -439,3 +439,25 @@ cause, fix and report lines.
      - 0
      - 5,226.4 (top), 3,841.5 (bank)
      - release-3.0-trial
+   * - both
+     - release 3.0 candidate: power breakdown against 2.2, bank 20.30 mW and block 178.87 mW (goals 22.3 and 195.5 met), SRAM gates save 10.12 mW a bank against 10.15 modelled
+     - 9761c3e
+     - sign-off, power
+     - +7.7 (top), +43.3 (bank)
+     - 0
+     - +11.1 (top), +12.5 (bank)
+     - not read
+     - not read
+     - 4,859.8 (top), 3,801.1 (bank)
+     - power-3.0
+   * - both
+     - release 3.0 candidate: timing baselines against 2.2, 24 padding buffers (2.2: 3,406), E4 to E5 setup 99.7 ps (2.2: 112.3), 11 hold cells on SRAM pins (2.2: 2), flat hold through the bank pins +42.9 ps or more
+     - 9761c3e
+     - sign-off, flat timing
+     - +7.7 (top), +43.3 (bank), flat +7.7
+     - 0
+     - +11.1 (top), +12.5 (bank), flat +11.1
+     - not read
+     - not read
+     - 4,859.8 (top), 3,801.1 (bank)
+     - baseline-3.0
