@@ -528,12 +528,12 @@ hold the 3.0 layouts to them.
      - Taking about 982 hold buffers that are not SLVT cells out of about 17,000 top cells multiplies the top's SLVT share by about 1.06, so a share near 35% would cross the limit.
      - minor
      - Each level's SLVT share is part of the step 1 baseline, and the share is reported and held within 35% at each level of release 3.0.
-     - The SLVT share of each 2.2 level in the step 1 record (``make baseline-22``: 3.78% of the bank's cells, 17.82% of the top's, 6.13% of the die), and the share of each 3.0 level in the step 2 sign-off and ``make check-targets``. The 2.2 top has 37,470 cells, so taking out 982 buffers raises its share by a factor of 1.027 and taking out all 3,406 on the banks' pins by 1.100 (19.60%).
+     - The SLVT share of each 2.2 level in the step 1 record (``make baseline-22``: 3.78% of the bank's cells, 17.82% of the top's, 6.13% of the die), and the share of each 3.0 level in the step 2 sign-off and ``make check-targets``. The 2.2 top has 37,470 cells, so taking out 982 buffers raises its share by a factor of 1.027 and taking out all 3,406 on the banks' pins by 1.100 (19.60%). The 3.0 layouts hold 2.22% SLVT cells in the bank (494 of 22,239), 19.83% at the top (6,445 of 32,499) and 4.94% of the die (run record "Baselines of release 3.0"), and the recovery check of ``make signoff`` holds each within 35%.
    * - M3
      - A clock gate in front of each SRAM whose delay is absorbed by a later SRAM clock keeps the margin of the path to E5, but every SRAM input (8 address bits, ``ce``, ``we`` and 64 data bits) loses that delay against the model's 50 ps of hold at FF, about 296 hold cells a bank.
      - minor
      - The enable into the gate, the paths into the SRAM pins (E3 to E4) and the path from the SRAM clock pin to the E5 registers (E4 to E5) each keep their 2.2 setup margin at SS and hold margin at FF without added hold cells.
-     - The margins of E3 to E4 and E4 to E5 of the 2.2 bank in the step 1 record (``make baseline-22``: E3 to E4 +93.9 ps setup at SS and +22.7 ps hold at FF, E4 to E5 +112.3 ps and +176.9 ps, the clock gates' enables +77.0 ps and +101.7 ps), and the named paths of the 3.0 bank in step 2
+     - The margins of E3 to E4 and E4 to E5 of the 2.2 bank in the step 1 record (``make baseline-22``: E3 to E4 +93.9 ps setup at SS and +22.7 ps hold at FF, E4 to E5 +112.3 ps and +176.9 ps, the clock gates' enables +77.0 ps and +101.7 ps), and the same figures of the 3.0 bank (``make baseline-30``, run record "Baselines of release 3.0"), which the recovery check of ``make signoff`` holds to those of release 2.2 within 10 ps with no more hold cells on SRAM pins. The 3.0 bank keeps E3 to E4 at +100.8 ps and +28.4 ps and the SRAM gates' enables at +121.1 ps and +92.9 ps, but E4 to E5 falls to +99.7 ps of setup at SS, 12.6 ps below release 2.2, and the hold repair put 11 cells on SRAM pins where release 2.2 had 2. The SRAM clock pins arrive within 6.1 ps of release 2.2 at FF, and the setup lost on E4 to E5 lies in the tag check behind ``rd_out``, which the 3.0 synthesis built about 20 ps slower, while the cause of the hold cells was not analysed. The fix therefore does not hold in full on the 3.0 layouts. Both items stand open in the recovery check with their reasons (``runs/recovery-open.txt``).
    * - M4
      - With the change in ``rtl/``, applying ``eco/upd_hold.patch`` fails or applies twice, so the 3.0 build breaks.
      - minor
@@ -543,7 +543,7 @@ hold the 3.0 layouts to them.
      - The bank's inputs (row tap to bank) and outputs (bank to the row tap's return registers) are the same short path in opposite directions. Skew that the top's tree takes from the input hold paths is given to the output hold paths, so hold buffers come back on the return side at the top.
      - minor
      - The cause is fixed where it lies, and not by moving skew from one direction to the other. As first planned, that was inside the bank (an earlier branch of its tree for the registers concerned) or in a row-register branch of the top that tracks the bank's tree across SS and FF. Step 1 found the cause in the top's padding rule, so each bank output's budget states the bank's least clock-to-output at FF, the bank is closed to it, and the top's padding rule and budget check count it. The clock tree and route stages report the hold slack in both directions in all eight contexts.
-     - The hold slack at FF of the bank's inputs and outputs at the row taps in all eight contexts in the step 1 record (``make baseline-22``), and the clock-tree and budget runs of step 2. The step 1 power record (run record "Release 2.2: where the power goes") finds 3,387 of the 3,406 hold buffers on the banks' pins on their outputs and 19 on their inputs, so in the 2.2 layouts the case runs the other way, and the fix must take the skew off the output side without giving it to the inputs. Flat hold at FF through the bank inputs is +45.0 to +77.9 ps and through the outputs +54.2 to +66.5 ps in the eight contexts, with the buffers in. In step 2 the least clock-to-output is 45 ps, and the 3.0 top holds 24 padding buffers on the banks' pins, all on the inputs of ``u_bank0``, and every bank keeps a hold margin in both directions in all eight contexts at the clock tree and route stages (table below). ``make check-budgets`` passes all eight banks in both modes, with least margins of +36.3 ps setup and +19.3 ps hold.
+     - The hold slack at FF of the bank's inputs and outputs at the row taps in all eight contexts in the step 1 record (``make baseline-22``), and the clock-tree and budget runs of step 2. The step 1 power record (run record "Release 2.2: where the power goes") finds 3,387 of the 3,406 hold buffers on the banks' pins on their outputs and 19 on their inputs, so in the 2.2 layouts the case runs the other way, and the fix must take the skew off the output side without giving it to the inputs. Flat hold at FF through the bank inputs is +45.0 to +77.9 ps and through the outputs +54.2 to +66.5 ps in the eight contexts, with the buffers in. In step 2 the least clock-to-output is 45 ps, flat hold at FF through the bank inputs is +48.4 to +74.7 ps and through the outputs +42.9 to +80.0 ps in the eight contexts (run record "Baselines of release 3.0"), and the 3.0 top holds 24 padding buffers on the banks' pins, all on the inputs of ``u_bank0``, and every bank keeps a hold margin in both directions in all eight contexts at the clock tree and route stages (table below). ``make check-budgets`` passes all eight banks in both modes, with least margins of +36.3 ps setup and +19.3 ps hold.
 
 The hold margins of finding M5 are the flow's own, reported by the top's clock tree and route
 stages for each bank against the bank's budgets at FF, and the budget margins are those of ``make

@@ -2055,22 +2055,24 @@ top of the kit's model, so no change in the block lowers it.
   from every bank, at least 1,800 lookups per 1,000 cycles, IR drop with each SRAM at 3 mW, the
   layers, the channels, the spare groups at both levels and the revision's ties.
 
-``make signoff`` adds four steps for release 3.0 after the project's other checks: the clock
-gates' proofs and counts with their bad cases, the power breakdown of the 3.0 layouts against
-release 2.2 (``make power-breakdown-30``), the timing baselines against release 2.2 (``make
-baseline-30``), and the recovery check (``make check-recovery``). The recovery check fails on more
-than 340 padding buffers, an SLVT share over 35% at either level or the die, a clock arrival
-moved more than 10 ps at SS or FF that the integration notes do not publish to within 0.05 ps, an
-SRAM path or clock gate enable more than 10 ps below its 2.2 margin, more hold cells on SRAM pins
-than the two of release 2.2, and a final slack of the flow more than 2 ps from the sign-off's. ``make
-check-recovery-bad`` must fail on a clock moved 11 ps with no figure published and on a baseline
-without the SRAM clock gates.
+``make signoff`` adds four steps for release 3.0 after the project's other checks: the clock gates'
+proofs and counts with their bad cases, the power breakdown of the 3.0 layouts against release 2.2
+(``make power-breakdown-30``), the timing baselines against release 2.2 (``make baseline-30``), and
+the recovery check (``make check-recovery``). The recovery check fails on more than 340 padding
+buffers, an SLVT share over 35% at either level or the die, a clock arrival moved more than 10 ps at
+SS or FF that the integration notes do not publish to within 0.05 ps, an SRAM path or clock gate
+enable more than 10 ps below its 2.2 margin, more hold cells on SRAM pins than the two of release
+2.2, and a final slack of the flow more than 2 ps from the sign-off's. A missed target that
+``runs/recovery-open.txt`` lists with its reason stands open, and a listed target that is met fails.
+``make check-recovery-bad`` must fail on a clock moved 11 ps with no figure published and on a
+baseline without the SRAM clock gates.
 
 In the 3.0 layouts built from commit c305b3e the block draws 178.87 mW and the bank 20.30 mW, the
 top's cells take 4,859.8 um² and the bank's 3,801.1 um², and 24 padding buffers remain. ``clk``
 arrives 10.3 ps later than in release 2.2 at SS and ``reg_clk`` 28.1 ps later, so both are
-published anew (Karakol-RMC integration notes, "Clock arrival by corner"). The release notes give
-every figure.
+published anew (Karakol-RMC integration notes, "Clock arrival by corner"). Two targets stand open:
+E4 to E5 keeps 12.6 ps less setup than in release 2.2, and the repair put 11 hold cells on SRAM
+pins (run record "Baselines of release 3.0"). The release notes give every figure.
 
 Sizes and margins
 -----------------

@@ -112,9 +112,11 @@ What changed
 Measured figures against the targets
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The figures of 3.0 come from the sign-off runs of the layouts built from commit c305b3e, and from
-the project's checks on the same layouts. The goals of power and cell area were set from the power
-breakdown of release 2.2, as its figure less 85% of the saving that the breakdown modelled.
+The figures of 3.0 come from the sign-off runs of the release candidate, whose layouts were built
+from commit c305b3e (the layout sources of 9761c3e are the same), from the project's checks on the
+same layouts, and from the run records "Baselines of release 3.0" and "Release 3.0: where the
+power goes". The goals of power and cell area were set from the power breakdown of release 2.2, as
+its figure less 85% of the saving that the breakdown modelled.
 
 .. list-table::
    :header-rows: 1
@@ -143,6 +145,15 @@ breakdown of release 2.2, as its figure less 85% of the saving that the breakdow
    * - Hold buffers on the banks' pins at the top
      - 3,406, 3,387 of them on the banks' outputs
      - 24, on the inputs of ``u_bank0`` (goal at most 340)
+   * - SLVT at most 35% of cells
+     - Bank 3.78%, top 17.82%, die 6.13%
+     - Bank 2.22%, top 19.83%, die 4.94%
+   * - Bank's SRAM paths within 10 ps of release 2.2, setup at SS and hold at FF, no hold cell
+       added on an SRAM pin
+     - E3 to E4 +93.9 / +22.7 ps, E4 to E5 +112.3 / +176.9 ps, clock gate enables +77.0 /
+       +101.7 ps, 2 hold cells on SRAM pins
+     - E3 to E4 +100.8 / +28.4 ps, E4 to E5 +99.7 / +173.1 ps (missed at SS), SRAM clock gate
+       enables +121.1 / +92.9 ps, 11 hold cells on SRAM pins (missed)
    * - Mean clock arrival, within 10 ps of release 2.2 at SS and FF or published anew
      - ``clk`` 382.9 / 253.4 ps, ``reg_clk`` 357.2 / 200.6 ps
      - ``clk`` 393.2 / 262.9 ps, ``reg_clk`` 385.3 / 220.7 ps, published anew
@@ -158,6 +169,34 @@ breakdown of release 2.2, as its figure less 85% of the saving that the breakdow
    * - ``ID``
      - 0x524D4302
      - 0x524D4303
+
+Each change saves about what the power breakdown of release 2.2 modelled for it:
+
+.. list-table:: Power saved against release 2.2 on the workload run at TT
+   :header-rows: 1
+
+   * - Change
+     - Modelled
+     - Measured
+   * - SRAM clock gates, a bank
+     - 10.15 mW
+     - 10.12 mW
+   * - Register clock gates of the miss buffer, a bank
+     - 1.79 mW
+     - 1.44 mW
+   * - Register clock gates of the top's table port, update port and register file
+     - 1.22 mW
+     - 0.97 mW
+   * - Padding buffers on the banks' pins
+     - 0.39 mW
+     - 0.39 mW
+   * - The block, the four changes in eight banks and the top
+     - 97.12 mW
+     - 93.89 mW
+
+The block saves 98.85 mW in all, more than the four changes, mostly because each bank's clock tree
+has fewer buffers (343 against 447) now that the gated registers and SRAMs no longer load it on
+every edge.
 
 The SRAM saving is that of the kit's model
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -186,6 +225,14 @@ Limits of release 3.0
 * Both sign-offs read FAIL on the record of figures alone, which still holds those of releases 2.1
   and 2.2, and the top's also on the bank's verdict, which follows from it. Every other check of
   both levels passes. The record is renewed with the release runs.
+* The SRAM clock gates were to leave the bank's SRAM paths their margins of release 2.2 without
+  added hold cells. The read from the SRAM clock pin to the E5 registers keeps +99.7 ps of setup at
+  SS, 12.6 ps less than in release 2.2, and the hold repair puts 11 cells on SRAM pins where
+  release 2.2 had 2. Both miss the recovery targets of the plan (Karakol-RMC design review,
+  finding M3), though the paths meet timing. The SRAM clock arrives as in release 2.2, and the
+  loss lies in the tag check behind the read data, which the 3.0 synthesis built slower. The cause
+  of the added hold cells was not analysed (run record "Baselines of release 3.0", section "SRAM
+  paths and clock gates in the bank").
 * The top keeps 7.7 ps of setup at SS on ``tbl_req_ready`` into ``u_table_port.queue_pop_q``,
   against 27.2 ps in release 2.2.
 * Flat timing keeps +7.7 ps of setup at SS and +11.1 ps of hold at FF, against +14.8 ps and
