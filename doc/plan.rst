@@ -2035,7 +2035,8 @@ top of the kit's model, so no change in the block lowers it.
   them (``make rmc_bank-final-timing`` and ``make rmc_top-final-timing``), and must equal the
   sign-off's worst setup at SS and hold at FF within 2 ps. The router's own extraction reads 10 to
   20% more capacitance on short nets, and its timer puts the worst paths 10 to 15 ps from the
-  sign-off's, so neither decides a figure.
+  sign-off's, so neither decides a final figure. The bank budgets in all eight contexts are still
+  timed in the router's timer on its own extraction of the top (``make check-budgets``).
 * A port buffer that the flow puts back before the top's clock tree is dont_touch and can no longer
   be sized, so it is the strong SLVT buffer (``BUFx6f``) that the timing repair gives the
   setup-critical inputs. The RVT ``BUFx2`` put back on ``tbl_req_ready`` in the step 1 trial cost

@@ -235,6 +235,10 @@ Limits of release 3.0
   paths and clock gates in the bank").
 * The top keeps 7.7 ps of setup at SS on ``tbl_req_ready`` into ``u_table_port.queue_pop_q``,
   against 27.2 ps in release 2.2.
+* The bank budgets in all eight contexts are still timed in the router's timer on its own
+  extraction of the top, which reads 10 to 20% more capacitance on short nets than the sign-off's.
+  The flat sessions of the baselines, on the sign-off's extractions, find every bank pin in all
+  eight contexts with at least +42.9 ps of hold at FF (run record "Baselines of release 3.0").
 * Flat timing keeps +7.7 ps of setup at SS and +11.1 ps of hold at FF, against +14.8 ps and
   +12.0 ps in release 2.2, with its worst setup on the same path as the top's.
 * The power figures rest on the kit's typical-only SRAM model ("The SRAM saving is that of the
