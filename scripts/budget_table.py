@@ -66,6 +66,11 @@ def list_table(widths, header, lines):
     return text + [""]
 
 
+def nanoseconds(value):
+    text = f"{value:.3f}"
+    return text[:-1] if text.endswith("0") else text
+
+
 def budget_range(rows, mode, group, direction):
     bounds = {}
     for corner, check in RUNS:
@@ -75,8 +80,8 @@ def budget_range(rows, mode, group, direction):
                 bounds.setdefault(check, set()).add(float(row["budget_ns"]))
     if any(len(values) > 1 for values in bounds.values()):
         fail(f"the {group} {direction} budget of {mode} differs between banks: {bounds}")
-    low = f"{bounds['hold'].pop():.2f}" if "hold" in bounds else "none timed"
-    high = f"{bounds['setup'].pop():.2f}" if "setup" in bounds else "none timed"
+    low = nanoseconds(bounds["hold"].pop()) if "hold" in bounds else "none timed"
+    high = nanoseconds(bounds["setup"].pop()) if "setup" in bounds else "none timed"
     return f"{low} to {high}"
 
 
@@ -110,7 +115,9 @@ def main():
         "of the bank's own sign-off configuration. A budget is the delay that the top may spend "
         "outside the bank, counted from the mean clock arrival at the bank's registers. Setup is "
         "timed at SS against the late bound and hold at FF against the early bound, and a margin "
-        f"is the time left inside the budget, so a negative one is a miss. The figures come from "
+        "is the time left inside the budget, so a negative one is a miss. An output's early bound "
+        "of -0.045 ns says that the bank's outputs change no sooner than 45 ps after that edge. "
+        f"The figures come from "
         f"the top's {stage} database at commit ``{commit}``.", 100, break_on_hyphens=False)
     text.append("")
 
