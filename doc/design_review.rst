@@ -543,12 +543,12 @@ hold the 3.0 layouts to them.
      - The bank's inputs (row tap to bank) and outputs (bank to the row tap's return registers) are the same short path in opposite directions. Skew that the top's tree takes from the input hold paths is given to the output hold paths, so hold buffers come back on the return side at the top.
      - minor
      - The cause is fixed where it lies, and not by moving skew from one direction to the other. As first planned, that was inside the bank (an earlier branch of its tree for the registers concerned) or in a row-register branch of the top that tracks the bank's tree across SS and FF. Step 1 found the cause in the top's padding rule, so each bank output's budget states the bank's least clock-to-output at FF, the bank is closed to it, and the top's padding rule and budget check count it. The clock tree and route stages report the hold slack in both directions in all eight contexts.
-     - The hold slack at FF of the bank's inputs and outputs at the row taps in all eight contexts in the step 1 record (``make baseline-22``), and the clock-tree and budget runs of step 2. The step 1 power record (run record "Release 2.2: where the power goes") finds 3,387 of the 3,406 hold buffers on the banks' pins on their outputs and 19 on their inputs, so in the 2.2 layouts the case runs the other way, and the fix must take the skew off the output side without giving it to the inputs. Flat hold at FF through the bank inputs is +45.0 to +77.9 ps and through the outputs +54.2 to +66.5 ps in the eight contexts, with the buffers in. In step 2 the least clock-to-output is 45 ps, flat hold at FF through the bank inputs is +48.4 to +74.7 ps and through the outputs +42.9 to +80.0 ps in the eight contexts (run record "Baselines of release 3.0"), and the 3.0 top holds 24 padding buffers on the banks' pins, all on the inputs of ``u_bank0``, and every bank keeps a hold margin in both directions in all eight contexts at the clock tree and route stages (table below). ``make check-budgets``, which times the top in the router's timer on its own extraction, passes all eight banks in both modes, with least margins of +36.3 ps setup and +19.3 ps hold.
+     - The hold slack at FF of the bank's inputs and outputs at the row taps in all eight contexts in the step 1 record (``make baseline-22``), and the clock-tree and budget runs of step 2. The step 1 power record (run record "Release 2.2: where the power goes") finds 3,387 of the 3,406 hold buffers on the banks' pins on their outputs and 19 on their inputs, so in the 2.2 layouts the case runs the other way, and the fix must take the skew off the output side without giving it to the inputs. Flat hold at FF through the bank inputs is +45.0 to +77.9 ps and through the outputs +54.2 to +66.5 ps in the eight contexts, with the buffers in. In step 2 the least clock-to-output is 45 ps, flat hold at FF through the bank inputs is +48.4 to +74.7 ps and through the outputs +42.9 to +80.0 ps in the eight contexts (run record "Baselines of release 3.0"), and the 3.0 top holds 24 padding buffers on the banks' pins, all on the inputs of ``u_bank0``, and every bank keeps a hold margin in both directions in all eight contexts at the clock tree and route stages (table below). ``make check-budgets``, which times the top in the router's timer on its own extraction, passes all eight banks in both modes, with least margins of +36.5 ps setup and +19.2 ps hold (the generated table "Bank port budgets").
 
-The hold margins of finding M5 are the flow's own, reported by the top's clock tree and route
-stages for each bank against the bank's budgets at FF, and the budget margins are those of ``make
-check-budgets`` on the finished top. The clock tree stage put the 24 padding buffers on the inputs
-of ``u_bank0``, and the route stage added none.
+The hold margins of finding M5 are the flow's own, reported by the top's clock tree and route stages
+for each bank against the bank's budgets at FF, and the budget margins are those of
+``make check-budgets`` on the finished top, run from a clean clone of commit c305b3e. The clock tree
+stage put the 24 padding buffers on the inputs of ``u_bank0``, and the route stage added none.
 
 .. list-table:: Bank pins of the 3.0 top in their eight contexts, in ps
    :header-rows: 1
@@ -565,57 +565,57 @@ of ``u_bank0``, and the route stage added none.
      - 20.0
      - 43.8
      - 27.3
-     - +19.3
-     - +100.4
+     - +19.2
+     - +100.5
    * - ``u_bank1``
      - 50.3
      - 21.8
      - 41.9
      - 25.8
-     - +20.4
-     - +97.2
+     - +20.1
+     - +97.4
    * - ``u_bank2``
      - 30.4
      - 41.4
      - 22.0
      - 46.9
      - +28.6
-     - +65.8
+     - +66.1
    * - ``u_bank3``
      - 33.7
      - 44.4
      - 26.6
      - 49.5
-     - +31.5
-     - +48.1
+     - +31.6
+     - +48.6
    * - ``u_bank4``
      - 29.3
      - 37.8
      - 23.8
      - 37.3
-     - +26.5
-     - +82.7
+     - +26.7
+     - +83.2
    * - ``u_bank5``
      - 28.4
      - 36.7
      - 23.9
      - 35.4
      - +27.6
-     - +78.0
+     - +78.4
    * - ``u_bank6``
      - 57.0
      - 21.1
      - 52.6
      - 25.8
-     - +22.7
-     - +97.1
+     - +22.6
+     - +97.7
    * - ``u_bank7``
      - 58.7
      - 28.7
      - 54.4
      - 27.3
-     - +19.7
-     - +36.3
+     - +19.6
+     - +36.5
 
 The top's tree already gives each bank's clock pin and its row's return registers a common path
 down to the third level of the tree (the ``clkbuf_3_*`` buffers). The exception is row 2, where 41

@@ -134,7 +134,7 @@ its figure less 85% of the saving that the breakdown modelled.
        its parasitics
    * - Bank port budgets closed in all eight placed contexts
      - least margin +59.7 ps setup, +15.1 ps hold
-     - least margin +36.3 ps setup (``u_bank7/scan_out[1]``), +19.3 ps hold
+     - least margin +36.5 ps setup (``u_bank7/scan_out[1]``), +19.2 ps hold
        (``u_bank0/lkp_page[9]``)
    * - Power on the workload run at TT (estimate)
      - 277.72 mW, 32.43 mW in each bank
@@ -263,6 +263,8 @@ Limits of release 3.0
 * CI has no equivalence check of the top's synthesized netlist, because the checker gives no
   verdict with several clocks. The sign-off's equivalence check judges the top.
 * The metal-only stage is qualified again on the 3.0 layouts before any metal-only release of 3.0.
+  It measures its 30 um reach from the centre of a pin, and none of its cases has a point that is
+  an output port.
 
 Release 2.2
 -----------
