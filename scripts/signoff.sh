@@ -66,12 +66,14 @@ judge() {
   grep -q '^SIGNOFF PASS' "build/signoff/${name}.log"
 }
 
-# Bank partition to GDS and its views, then the top over them. Each level's sign-off runs in the
-# background while the next steps go on, and the checks that read the sign-off's runs wait for it.
+# Bank partition to GDS and its views, then the top over them. The bank's sign-off runs while the
+# top is laid out, and must end before the top's starts, since the top's run reads the bank's
+# verdict and power. The top's sign-off then runs while the own checks that do not read it go on.
 rm -f build/signoff/*.step.rc
 step bank-layout make --no-print-directory rmc_bank-gds rmc_bank-abstract rmc_bank-final-timing
 step_background bank-signoff judge signoff/rmc_bank.toml
 step top-layout make --no-print-directory rmc_top-gds rmc_top-abstract rmc_top-final-timing
+step_wait bank-signoff
 step_background top-signoff judge signoff/rmc_top.toml
 
 # own checks of what the sign-off command does not measure
@@ -89,7 +91,6 @@ step clock-gating make --no-print-directory gating-prove gating-prove-bad gating
 
 # the 3.0 power breakdown and timing baselines against 2.2, then the recovery targets, on the
 # sign-off's runs
-step_wait bank-signoff
 step_wait top-signoff
 step power-breakdown make --no-print-directory power-breakdown-30 power-breakdown-30-bad
 step baselines make --no-print-directory baseline-30 baseline-30-bad
