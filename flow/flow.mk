@@ -3,6 +3,11 @@
 FLOW_DIR := flow
 VIEWER ?= openroad
 OPEN_PNR ?= openroad -no_init -no_splash -exit -threads $(THREADS)
+
+# Files that the constraints source. They count among every stage's inputs, since a stage whose
+# constraints changed only there must run again: synthesis had once kept a netlist made while
+# the sourced file failed, with no port budget, after the file was mended.
+SDC_SOURCES := constraints/port_reference.tcl
 KLAYOUT ?= klayout
 FLOW_HOME ?= /opt/orfs/flow
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
@@ -91,7 +96,7 @@ $(1).ENV = LEVEL=$(1) LEVEL_BUILD=$$($(1).BUILD) LEVEL_DIR=$$($(1).DIR) FLOW_DIR
 # a stage's inputs besides the previous database: the level's own scripts
 # and settings, its constraints and its macro views
 $(1).INPUTS = $$(filter-out %/targets.tcl,$$(wildcard $$($(1).DIR)/*.tcl)) $$($(1).DIR)/settings.mk $$($(1).SDC_FUNC) $$($(1).SDC_SHIFT) \
-  $$($(1).MACRO_LEFS) $$($(1).MACRO_SLOW_LIBS)
+  $(SDC_SOURCES) $$($(1).MACRO_LEFS) $$($(1).MACRO_SLOW_LIBS)
 
 # Macro views from the clock tree on: a level whose macros carry their own
 # clock trees times its ideal-clock stages with views that have none, and
@@ -126,7 +131,7 @@ gds: $(1)-gds
 # synthesis
 $(1)-synth: $$($(1).BUILD)/synth.v
 $$($(1).BUILD)/synth.stamp: FORCE
-	@$(STAMP) $$@ "$$($(1).SYNTH_ENV)" $$($(1).RTL) $$($(1).SDC_FUNC) $$($(1).MACRO_SLOW_LIBS) $(SYNTH_SCRIPT) tools/tools.mk
+	@$(STAMP) $$@ "$$($(1).SYNTH_ENV)" $$($(1).RTL) $$($(1).SDC_FUNC) $(SDC_SOURCES) $$($(1).MACRO_SLOW_LIBS) $(SYNTH_SCRIPT) tools/tools.mk
 $$($(1).BUILD)/synth.v: $$($(1).BUILD)/synth.stamp
 	@mkdir -p $$($(1).BUILD)/logs
 	@echo "[$(1)] synthesis"

@@ -5,8 +5,10 @@ set -uo pipefail
 cd "$(dirname "$0")/.."
 
 jobs=${SIGNOFF_JOBS:-8}
-# SIGNOFF_RELEASE=1 judges both levels against the release bars, with nothing open
+# SIGNOFF_RELEASE=1 judges both levels against the release bars, with nothing open, and
+# SIGNOFF_RECORD=1 writes their main figures into runs/signoff.csv in place of comparing them
 release=${SIGNOFF_RELEASE:-}
+record=${SIGNOFF_RECORD:-}
 passed=0
 failed=0
 failures=()
@@ -62,7 +64,7 @@ judge() {
   local name
   name=$(basename "${config}" .toml)
   mkdir -p build/signoff
-  signoff run "${config}" -j "${jobs}" ${release:+--release} 2>&1 | tee "build/signoff/${name}.log"
+  signoff run "${config}" -j "${jobs}" ${release:+--release} ${record:+--record} 2>&1 | tee "build/signoff/${name}.log"
   grep -q '^SIGNOFF PASS' "build/signoff/${name}.log"
 }
 
