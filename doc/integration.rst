@@ -22,8 +22,7 @@ its ``ID`` reads 0x524D4302. It takes the place of release 2.1 in your floorplan
 
 Release 3.0 is the next base and is not released yet. It has the function of release 2.2 at every
 port, cycle for cycle, and ``ID`` reads 0x524D4303. Every layer is new, while the outline, pins
-and pin order stay those of release 2.2. Its clocks arrive later than those of release 2.2, so
-your clock tree must be balanced again ("Taking release 3.0").
+and pin order stay those of release 2.2 ("Taking release 3.0").
 
 Release 2.0 takes the place of release 1.1 in your floorplan. It has the same outline, pins and
 function, and new timing views (Karakol-RMC design plan, section "Release 2.0 speed grade"). Its
@@ -169,11 +168,8 @@ port edges move with it. A block that captures 197 ps earlier than the one that 
 balanced to leaves your inputs 197 ps short of setup and your outputs short of hold, and the
 block's own budgets cannot show it. Release 2.0 is built with a shorter tree than release 1.1,
 which brings ``clk`` at SS from 582.4 ps to 385.1 ps, so a chip tree balanced to release 1.1 must
-be balanced again to the arrivals of release 2.0. Release 3.0 moves both clocks later than
-release 2.2, ``clk`` by about 10 ps and ``reg_clk`` by 20 to 28 ps, so a chip tree balanced to
-release 2.2 must be balanced again to the arrivals of release 3.0. The figures are those of the
-sign-off runs of each release (for release 2.0 ``make signoff`` from a clean checkout of commit
-05bfb2c, for release 3.0 the layouts built from commit c305b3e).
+be balanced again to the arrivals of release 2.0. The figures are those of the sign-off runs of
+each release (for release 2.0 ``make signoff`` from a clean checkout of commit 05bfb2c).
 
 .. list-table:: Mean clock arrival at the port registers
    :header-rows: 1
@@ -183,43 +179,36 @@ sign-off runs of each release (for release 2.0 ``make signoff`` from a clean che
      - Release 1.1
      - Release 2.0
      - Releases 2.1 and 2.2
-     - Release 3.0
    * - ``clk``
      - SS
      - 582.4 ps
      - 385.1 ps
      - 382.9 ps
-     - 393.2 ps
    * - ``clk``
      - TT
      - 421.3 ps
      - 301.4 ps
      - 299.3 ps
-     - 309.3 ps
    * - ``clk``
      - FF
      - 327.8 ps
      - 255.4 ps
      - 253.4 ps
-     - 262.9 ps
    * - ``reg_clk``
      - SS
      - 557.1 ps
      - 359.6 ps
      - 357.2 ps
-     - 385.3 ps
    * - ``reg_clk``
      - TT
      - 391.6 ps
      - 259.9 ps
      - 257.3 ps
-     - 280.1 ps
    * - ``reg_clk``
      - FF
      - 296.5 ps
      - 203.1 ps
      - 200.6 ps
-     - 220.7 ps
 
 Each figure is the sign-off's clock arrival of its clock: the mean, midway between the early and
 the late arrival, over the registers that the clock reaches at the top, with the banks and the
@@ -229,15 +218,12 @@ releases by the sign-off's figure. Release 2.2 keeps the tree of release 2.1, an
 reads the figures of release 2.1 to 0.1 ps (run record "Baselines of release 2.2").
 
 Release 3.0 builds both trees again, with a clock gate in front of each SRAM and register clock
-gates in the banks' miss buffers and in the top's table port, update port and register file.
-Against release 2.2, ``clk`` arrives 10.3 ps later at SS, 10.0 ps at TT and 9.5 ps at FF, and
-``reg_clk`` 28.1 ps, 22.8 ps and 20.1 ps later. The design plan holds each clock within 10 ps of
-release 2.2 at SS and FF, so that a chip tree balanced to release 2.2 would serve the new release,
-or else publishes the new figures (Karakol-RMC design plan, "Step 2 recovery"). ``clk`` at SS
-misses that by 0.3 ps and ``reg_clk`` by 10 to 18 ps, so the column of release 3.0 above is
-published anew, and you must balance your tree to it. The recovery check of ``make signoff``
-compares that column at SS and FF with the sign-off's figures and fails on a difference of more
-than 0.05 ps.
+gates in the banks' miss buffers and in the top's table port, update port and register file. The
+design plan holds each clock within 10 ps of release 2.2 at SS and FF, so that a chip tree
+balanced to release 2.2 serves the new release, or else publishes the new figures (Karakol-RMC
+design plan, "Step 2 recovery"). New figures stand in a column "Release 3.0" of the table above,
+which the recovery check of ``make signoff`` compares at SS and FF with the sign-off's figures. It
+fails on a difference of more than 0.05 ps.
 
 Inside each bank the tree of release 2.0 adds 181.7 ps at SS, 135.6 ps at TT and 110.7 ps at FF,
 against 245.1 ps, 171.9 ps and 130.4 ps in release 1.1. The tree of release 2.1, built again
@@ -246,20 +232,17 @@ with the spare flops on it, brings a bank's port registers to 175.2 ps at SS, 13
 chip tree balanced to release 2.0 serves release 2.1. The release 2.1 figures are those of the
 sign-off runs of ``make signoff`` from a clean checkout (named in the release notes). The bank's
 tree of release 3.0 also drives the SRAMs' clock gates and the miss buffer's register clock
-gates, and brings the bank's registers to 175.7 ps at SS, 131.1 ps at TT and 106.4 ps at FF,
-within 1 ps of release 2.1.
+gates.
 
 In release 1.1 the port registers lay within 16.8 ps (``clk``) and 1.2 ps (``reg_clk``) of their
 mean arrival at SS, the clock skew that sign-off reported was 34.6 ps, and the worst clock-pin
 slew was 34.4 ps at TT. Inside each bank the tree added 245 ps at SS with 34.5 ps of skew. The
 tree of release 2.0 must hold the port registers of each clock within 5% of the period of their
 mean (40 ps for ``clk``, 80 ps for ``reg_clk``). In its working build the flow's clock report
-puts the port registers of ``clk`` between 380.2 and 408.0 ps at SS, with 27.8 ps of skew. In
-release 3.0 the sign-off puts every port register of ``clk`` within 15.8 ps of its mean at SS and
-every one of ``reg_clk`` within 9.9 ps, and the worst clock-pin slew at TT is 37.5 ps. The
-Liberty views of each release carry its own insertion delay,
-and each hand-off SDC names, in its header, the register nearest the mean arrival of its corner
-and that register's arrivals ("Hand-off views").
+puts the port registers of ``clk`` between 380.2 and 408.0 ps at SS, with 27.8 ps of skew. The
+Liberty views of each release carry its own insertion delay, and each hand-off SDC names, in its
+header, the register nearest the mean arrival of its corner and that register's arrivals
+("Hand-off views").
 
 Resets
 ------
@@ -531,24 +514,20 @@ bump and its strap is outside the block's share.
      - Release 1.1, ``VDD`` drop
      - Release 1.1, ``VSS`` drop
      - Release 2.0, ``VDD`` and ``VSS``
-     - Release 3.0, ``VDD`` and ``VSS``
      - Limit
    * - Top, bumps to the banks' pins and the top's cells
      - 1.55% (10.8 mV, at ``u_bank1``)
      - 1.68% (11.7 mV, at ``u_bank6``)
      - 1.66% and 1.80% (12.6 mV, at ``u_bank6``)
-     - 1.15% and 1.14% (8.04 mV)
      - 2.0%
    * - Each bank, its M6 pins to its cells
      - 0.42% (2.94 mV)
      - 0.41% (2.83 mV)
      - 0.39% on the worst rail
-     - 0.33% and 0.35% (2.47 mV)
      - 1.0%
 
-The two levels together drop at most 2.1% in release 1.1, 2.2% in release 2.0 and 1.5% in
-release 3.0, against the specification's 3%. Releases 2.1 and 2.2 drop as release 2.0 at the top
-and 0.47% in a bank.
+The two levels together drop at most 2.1% in release 1.1 and 2.2% in release 2.0, against the
+specification's 3%. Releases 2.1 and 2.2 drop as release 2.0 at the top and 0.47% in a bank.
 
 In release 2.0, at 1.25 GHz, the block draws 277.3 mW at TT in ``func`` in its sign-off run from
 a clean checkout, 259.7 mW of it in the eight banks. A bank draws 32.46 mW, of which its four
@@ -557,13 +536,10 @@ activity comes from the testbench's workload run (``+test=workload``), simulated
 delays, so glitch power is not included. Each SRAM counts its typical Liberty power with the
 specification's 3 mW added, so the SRAM share is an estimate.
 
-In release 3.0 the block draws 178.9 mW in the same run, against 277.7 mW in release 2.2, and
-162.4 mW of it in the eight banks. A bank draws 20.30 mW, of which its four SRAMs take 15.86 mW,
-12 mW of that being the specification's 3 mW for each. Each SRAM is now clocked only in the cycles
-that read or write it, about a quarter of the cycles in this run, and the kit's model charges its
-clock pin on every edge that reaches it. A compiled SRAM that gates its own clock when deselected
-draws less than this model in those cycles, so the saving on silicon is smaller than these
-figures show.
+In release 3.0 each SRAM is clocked only in the cycles that read or write it, about a quarter of
+the cycles in this run, and the kit's model charges its clock pin on every edge that reaches it.
+A compiled SRAM that gates its own clock when deselected draws less than this model in those
+cycles, so the saving on silicon is smaller than the model shows.
 
 Layers
 ------
@@ -711,7 +687,7 @@ clock arrival.
 ``ID[7:0]`` is the revision of the layout (Karakol-RMC interface, "Registers"). It reads 0x01 in
 release 2.1 and 0x02 in release 2.2, the first metal-only release that changes function. Release
 3.0 is a new base with its own spare groups and reads 0x03. Its metal-only stage is qualified
-again on the 3.0 layouts before any metal-only release of 3.0 reaches you.
+again on the release layouts of 3.0 before any metal-only release of 3.0 reaches you.
 
 Taking release 2.2
 ^^^^^^^^^^^^^^^^^^
@@ -751,13 +727,10 @@ LEF, Liberty, netlist, parasitics and SDC. Every mask layer is new too, since re
 new base and not a metal-only release. The scan chains are stitched again, so you generate the
 test patterns again from the netlist of release 3.0.
 
-The clocks arrive later than in release 2.2, ``clk`` by 10.3 ps at SS and ``reg_clk`` by 28.1 ps,
-beyond the 10 ps within which release 3.0 was to keep the figures of release 2.2. Balance your
-tree again to the figures of release 3.0 ("Clock arrival by corner"). The port budgets are
-unchanged and count from these arrivals, as the delivered SDCs give them.
+The port budgets are unchanged and count from the clock arrivals of release 3.0, as the
+delivered SDCs give them.
 
-The block draws 178.9 mW on the workload run at TT against 277.7 mW in release 2.2 ("Supply"),
-and the top's standard cells take 4,859.8 um² against 5,241.4 um². The top no longer puts 3,406
-padding buffers on the banks' pins, because each bank's output budget now states the bank's least
-clock-to-output of 45 ps at FF. 24 remain, all on the inputs of ``u_bank0``. None of this is seen
-at the block's ports.
+The top no longer puts 3,406 padding buffers on the banks' pins, because each bank's output
+budget now states the bank's least clock-to-output of 45 ps at FF. 273 remain, 232 on the outputs
+of ``u_bank0``, ``u_bank1`` and ``u_bank3`` and 41 on the inputs of ``u_bank6`` and ``u_bank7``.
+None of this is seen at the block's ports.
