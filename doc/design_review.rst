@@ -523,32 +523,32 @@ hold the 3.0 layouts to them.
      - Release 3.0 builds a new clock tree, adds register clock gates and changes the clock plan between the levels. The hub's mean ``clk`` arrival at the port registers moves, and every path of the chip to the block's neighbours, balanced against the figure of release 2.2, moves with it. Nothing held the published arrival.
      - minor
      - Each clock's mean arrival at the port registers stays within 10 ps of release 2.2 at SS and at FF, or it is published again in the integration notes and the release notes.
-     - The arrivals of the 2.2 layouts in the step 1 record (``make baseline-22``: ``clk`` 382.9 ps at SS and 253.4 ps at FF, ``reg_clk`` 357.2 ps and 200.6 ps, as the sign-off measures them) against the sign-off of the 3.0 top: ``clk`` 393.2 ps and 262.9 ps, ``reg_clk`` 385.3 ps and 220.7 ps. ``clk`` moved 10.3 ps at SS and ``reg_clk`` 28.1 ps and 20.1 ps, so the 3.0 figures are published anew in the integration notes ("Clock arrival by corner") and the release notes, and the recovery check of ``make signoff`` holds the published column to the sign-off's figures within 0.05 ps.
+     - The arrivals of the 2.2 layouts in the step 1 record (``make baseline-22``: ``clk`` 382.9 ps at SS and 253.4 ps at FF, ``reg_clk`` 357.2 ps and 200.6 ps, as the sign-off measures them) against the sign-off of the 3.0 top. The recovery check of ``make signoff`` passes a clock that moved 10 ps or less, and holds a figure that moved further to the column that the integration notes ("Clock arrival by corner") publish for release 3.0, within 0.05 ps. The candidate layouts of commit c305b3e, which synthesis built without port budgets, moved ``clk`` 10.3 ps at SS and ``reg_clk`` 28.1 ps. The release layouts of commit 3ab44b5 are judged on their own sign-off.
    * - M2
      - Taking about 982 hold buffers that are not SLVT cells out of about 17,000 top cells multiplies the top's SLVT share by about 1.06, so a share near 35% would cross the limit.
      - minor
      - Each level's SLVT share is part of the step 1 baseline, and the share is reported and held within 35% at each level of release 3.0.
-     - The SLVT share of each 2.2 level in the step 1 record (``make baseline-22``: 3.78% of the bank's cells, 17.82% of the top's, 6.13% of the die), and the share of each 3.0 level in the step 2 sign-off and ``make check-targets``. The 2.2 top has 37,470 cells, so taking out 982 buffers raises its share by a factor of 1.027 and taking out all 3,406 on the banks' pins by 1.100 (19.60%). The 3.0 layouts hold 2.22% SLVT cells in the bank (494 of 22,239), 19.83% at the top (6,445 of 32,499) and 4.94% of the die (run record "Baselines of release 3.0"), and the recovery check of ``make signoff`` holds each within 35%.
+     - The SLVT share of each 2.2 level in the step 1 record (``make baseline-22``: 3.78% of the bank's cells, 17.82% of the top's, 6.13% of the die), and the share of each 3.0 level in the step 2 sign-off and ``make check-targets``. The 2.2 top has 37,470 cells, so taking out 982 buffers raises its share by a factor of 1.027 and taking out all 3,406 on the banks' pins by 1.100 (19.60%). The release layouts of 3.0 hold 2.66% SLVT cells in the bank (605 of 22,729), 19.19% at the top (6,455 of 33,629) and 5.24% of the die, counted in their final layouts, and the recovery check of ``make signoff`` holds each within 35%.
    * - M3
      - A clock gate in front of each SRAM whose delay is absorbed by a later SRAM clock keeps the margin of the path to E5, but every SRAM input (8 address bits, ``ce``, ``we`` and 64 data bits) loses that delay against the model's 50 ps of hold at FF, about 296 hold cells a bank.
      - minor
      - The enable into the gate, the paths into the SRAM pins (E3 to E4) and the path from the SRAM clock pin to the E5 registers (E4 to E5) each keep their 2.2 setup margin at SS and hold margin at FF without added hold cells.
-     - The margins of E3 to E4 and E4 to E5 of the 2.2 bank in the step 1 record (``make baseline-22``: E3 to E4 +93.9 ps setup at SS and +22.7 ps hold at FF, E4 to E5 +112.3 ps and +176.9 ps, the clock gates' enables +77.0 ps and +101.7 ps), and the same figures of the 3.0 bank (``make baseline-30``, run record "Baselines of release 3.0"), which the recovery check of ``make signoff`` holds to those of release 2.2 within 10 ps with no more hold cells on SRAM pins. The 3.0 bank keeps E3 to E4 at +100.8 ps and +28.4 ps and the SRAM gates' enables at +121.1 ps and +92.9 ps, but E4 to E5 falls to +99.7 ps of setup at SS, 12.6 ps below release 2.2, and the hold repair put 11 cells on SRAM pins where release 2.2 had 2. The SRAM clock pins arrive within 6.1 ps of release 2.2 at FF, and the setup lost on E4 to E5 lies in the tag check behind ``rd_out``, which the 3.0 synthesis built about 20 ps slower, while the cause of the hold cells was not analysed. The fix therefore does not hold in full on the 3.0 layouts. Both items stand open in the recovery check with their reasons (``runs/recovery-open.txt``).
+     - The margins of E3 to E4 and E4 to E5 of the 2.2 bank in the step 1 record (``make baseline-22``: E3 to E4 +93.9 ps setup at SS and +22.7 ps hold at FF, E4 to E5 +112.3 ps and +176.9 ps, the clock gates' enables +77.0 ps and +101.7 ps), and the same figures of the 3.0 bank (``make baseline-30``, run record "Baselines of release 3.0"), which the recovery check of ``make signoff`` holds to those of release 2.2 within 10 ps with no more hold cells on SRAM pins. The candidate layouts of commit c305b3e, which synthesis built without port budgets, kept E3 to E4 at +100.8 ps and +28.4 ps and the SRAM gates' enables at +121.1 ps and +92.9 ps, but E4 to E5 fell to +99.7 ps of setup at SS, 12.6 ps below release 2.2, in the tag check behind ``rd_out``, and the hold repair put 11 cells on SRAM pins where release 2.2 had 2. The release layouts of commit 3ab44b5 were synthesized again with the port budgets, so the finding is judged on their own baselines.
    * - M4
      - With the change in ``rtl/``, applying ``eco/upd_hold.patch`` fails or applies twice, so the 3.0 build breaks.
      - minor
      - ``eco/`` holds no patch of release 2.2 at release 3.0, and release 2.2 is rebuilt from its own commit (0cf3ca0).
-     - The removal of both 2.2 patches from ``eco/`` with the change folded into ``rtl/`` and ``tb/``, and ``make signoff`` at release 3.0, which builds both levels from the sources. The 3.0 layouts built from commit c305b3e, with no ``eco/`` folder, pass every check of both sign-offs but the record of figures, which still holds those of releases 2.1 and 2.2, and the top's check of the bank's verdict, which follows from it.
+     - The removal of both 2.2 patches from ``eco/`` with the change folded into ``rtl/`` and ``tb/``, and ``make signoff`` at release 3.0, which builds both levels from the sources. ``make signoff`` in a clean clone of commit 3ab44b5, with no ``eco/`` folder, builds both levels of the release from the sources.
    * - M5
      - The bank's inputs (row tap to bank) and outputs (bank to the row tap's return registers) are the same short path in opposite directions. Skew that the top's tree takes from the input hold paths is given to the output hold paths, so hold buffers come back on the return side at the top.
      - minor
      - The cause is fixed where it lies, and not by moving skew from one direction to the other. As first planned, that was inside the bank (an earlier branch of its tree for the registers concerned) or in a row-register branch of the top that tracks the bank's tree across SS and FF. Step 1 found the cause in the top's padding rule, so each bank output's budget states the bank's least clock-to-output at FF, the bank is closed to it, and the top's padding rule and budget check count it. The clock tree and route stages report the hold slack in both directions in all eight contexts.
-     - The hold slack at FF of the bank's inputs and outputs at the row taps in all eight contexts in the step 1 record (``make baseline-22``), and the clock-tree and budget runs of step 2. The step 1 power record (run record "Release 2.2: where the power goes") finds 3,387 of the 3,406 hold buffers on the banks' pins on their outputs and 19 on their inputs, so in the 2.2 layouts the case runs the other way, and the fix must take the skew off the output side without giving it to the inputs. Flat hold at FF through the bank inputs is +45.0 to +77.9 ps and through the outputs +54.2 to +66.5 ps in the eight contexts, with the buffers in. In step 2 the least clock-to-output is 45 ps, flat hold at FF through the bank inputs is +48.4 to +74.7 ps and through the outputs +42.9 to +80.0 ps in the eight contexts (run record "Baselines of release 3.0"), and the 3.0 top holds 24 padding buffers on the banks' pins, all on the inputs of ``u_bank0``, and every bank keeps a hold margin in both directions in all eight contexts at the clock tree and route stages (table below). ``make check-budgets``, which times the top in the router's timer on its own extraction, passes all eight banks in both modes, with least margins of +36.5 ps setup and +19.2 ps hold (the generated table "Bank port budgets").
+     - The hold slack at FF of the bank's inputs and outputs at the row taps in all eight contexts in the step 1 record (``make baseline-22``), and the clock-tree and budget runs of step 2. The step 1 power record (run record "Release 2.2: where the power goes") finds 3,387 of the 3,406 hold buffers on the banks' pins on their outputs and 19 on their inputs, so in the 2.2 layouts the case runs the other way, and the fix must take the skew off the output side without giving it to the inputs. Flat hold at FF through the bank inputs is +45.0 to +77.9 ps and through the outputs +54.2 to +66.5 ps in the eight contexts, with the buffers in. In step 2 the least clock-to-output is 45 ps. The release top holds 273 padding buffers on the banks' pins, 232 on the outputs of ``u_bank0``, ``u_bank1`` and ``u_bank3`` and 41 on the inputs of ``u_bank6`` and ``u_bank7``, and every bank keeps a hold margin in both directions in all eight contexts at the clock tree and route stages (table below). ``make check-budgets``, which times the top in the router's timer on its own extraction, passes all eight banks in both modes, with least margins of +44.2 ps setup and +11.1 ps hold (the generated table "Bank port budgets"). The candidate layouts of commit c305b3e had held 24 padding buffers.
 
 The hold margins of finding M5 are the flow's own, reported by the top's clock tree and route stages
-for each bank against the bank's budgets at FF, and the budget margins are those of
-``make check-budgets`` on the finished top, run from a clean clone of commit c305b3e. The clock tree
-stage put the 24 padding buffers on the inputs of ``u_bank0``, and the route stage added none.
+of the release layouts for each bank against the bank's budgets at FF, after each stage's padding.
+The budget margins are those of ``make check-budgets`` on the finished top. The clock tree stage
+put 55 padding buffers in and the route stage 218.
 
 .. list-table:: Bank pins of the 3.0 top in their eight contexts, in ps
    :header-rows: 1
@@ -560,68 +560,80 @@ stage put the 24 padding buffers on the inputs of ``u_bank0``, and the route sta
      - Input hold at FF, route
      - Least budget margin, hold at FF
      - Least budget margin, setup at SS
+     - Padding buffers, outputs and inputs
    * - ``u_bank0``
-     - 54.5
+     - 35.3
+     - 34.6
      - 20.0
-     - 43.8
-     - 27.3
-     - +19.2
-     - +100.5
+     - 46.8
+     - +34.3
+     - +96.0
+     - 38, 0
    * - ``u_bank1``
-     - 50.3
-     - 21.8
-     - 41.9
-     - 25.8
-     - +20.1
-     - +97.4
+     - 34.7
+     - 37.0
+     - 20.0
+     - 48.6
+     - +34.2
+     - +95.7
+     - 32, 0
    * - ``u_bank2``
-     - 30.4
-     - 41.4
-     - 22.0
-     - 46.9
-     - +28.6
-     - +66.1
+     - 39.5
+     - 28.6
+     - 22.7
+     - 42.7
+     - +27.1
+     - +70.4
+     - 0, 0
    * - ``u_bank3``
-     - 33.7
-     - 44.4
-     - 26.6
-     - 49.5
-     - +31.6
-     - +48.6
+     - 20.1
+     - 52.7
+     - 20.0
+     - 65.3
+     - +35.0
+     - +55.2
+     - 162, 0
    * - ``u_bank4``
-     - 29.3
-     - 37.8
-     - 23.8
-     - 37.3
-     - +26.7
-     - +83.2
+     - 30.4
+     - 32.8
+     - 20.9
+     - 40.1
+     - +30.7
+     - +106.9
+     - 0, 0
    * - ``u_bank5``
-     - 28.4
-     - 36.7
-     - 23.9
-     - 35.4
-     - +27.6
-     - +78.4
+     - 31.7
+     - 34.1
+     - 23.3
+     - 39.2
+     - +28.6
+     - +70.8
+     - 0, 0
    * - ``u_bank6``
-     - 57.0
-     - 21.1
-     - 52.6
-     - 25.8
-     - +22.6
-     - +97.7
+     - 65.1
+     - 20.5
+     - 54.9
+     - 23.5
+     - +11.2
+     - +67.1
+     - 0, 37
    * - ``u_bank7``
-     - 58.7
-     - 28.7
-     - 54.4
-     - 27.3
-     - +19.6
-     - +36.5
+     - 61.1
+     - 20.3
+     - 53.2
+     - 21.3
+     - +11.1
+     - +44.2
+     - 0, 4
 
-The top's tree already gives each bank's clock pin and its row's return registers a common path
-down to the third level of the tree (the ``clkbuf_3_*`` buffers). The exception is row 2, where 41
-of the 240 return registers part from the banks' path one level higher (traced in the top's final
-netlist). Sharing one level further would gain about 2.5 ps at FF on the banks' outputs. It was
-not done.
+The top's tree gives the clock pins of ``u_bank0`` and ``u_bank1`` and their row's return
+registers a common path down to the third level of the tree (``clkbuf_3_1__f_clk``), and so it
+does in rows 2 and 3 (``clkbuf_3_0__f_clk``). In row 1 the return registers of ``u_bank2`` and
+``u_bank3`` part from the banks' path one level higher: the banks hang under
+``clkbuf_3_1__f_clk`` and all 240 registers under ``clkbuf_3_0__f_clk`` (traced in the top's final
+netlist). ``u_bank2`` has its clock delayed by one buffer and takes no padding, while ``u_bank3``
+takes 162 buffers on its outputs, so the parting in row 1 is the likely cause of most of the
+padding. It was not confirmed by a run with a common path.
 
 The review found no fault in the following. The kit's SRAM model charges 1.345 pJ on each edge of
 the SRAM's clock pin whatever ``ce`` is, 3.36 mW an SRAM at 1.25 GHz and 107.6 mW for the 32. A
