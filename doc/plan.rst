@@ -1114,11 +1114,9 @@ their shares. In the sign-off run of release 2.0 from a clean checkout a bank dr
 which its SRAMs take 26.0 mW, and its grid drops 0.39%. The block draws 277.3 mW, and the top's
 grid drops 1.80% on ``VSS`` and 1.66% on ``VDD``, so the two levels together stay within 2.2%.
 
-Release 3.0 clocks each SRAM only in the cycles that read or write it ("Step 2 recovery"). In its
-layouts a bank draws 20.30 mW, of which its SRAMs take 15.86 mW, and its grid drops 0.35%. The
-block draws 178.87 mW, and the top's grid drops 1.15%, so the two levels together stay within
-1.5%. The IR analysis takes the sign-off's power, in which every SRAM still carries the
-specification's 3 mW on top of its model.
+Release 3.0 clocks each SRAM only in the cycles that read or write it ("Step 2 recovery"). The
+IR analysis takes the sign-off's power, in which every SRAM still carries the specification's
+3 mW on top of its model.
 
 Release 1.1 ECO
 ---------------
@@ -1945,7 +1943,8 @@ the goals of power and cell area ("Step 2 recovery").
 
 The ECO stage of release 1.1 and the metal-only stage stay in the flow for later changes of
 release 3.0. Their qualification runs were made on the 2.1 base, so step 2 qualifies the
-metal-only stage again on the 3.0 base at both levels before any change of release 3.0 uses it.
+metal-only stage again on the release layouts of 3.0 at both levels before any change of release
+3.0 uses it.
 
 Step 1 baselines
 ^^^^^^^^^^^^^^^^
@@ -2068,12 +2067,14 @@ enable more than 10 ps below its 2.2 margin, more hold cells on SRAM pins than t
 ``make check-recovery-bad`` must fail on a clock moved 11 ps with no figure published and on a
 baseline without the SRAM clock gates.
 
-In the 3.0 layouts built from commit c305b3e the block draws 178.87 mW and the bank 20.30 mW, the
-top's cells take 4,859.8 um² and the bank's 3,801.1 um², and 24 padding buffers remain. ``clk``
-arrives 10.3 ps later than in release 2.2 at SS and ``reg_clk`` 28.1 ps later, so both are
-published anew (Karakol-RMC integration notes, "Clock arrival by corner"). Two targets stand open:
-E4 to E5 keeps 12.6 ps less setup than in release 2.2, and the repair put 11 hold cells on SRAM
-pins (run record "Baselines of release 3.0"). The release notes give every figure.
+The layouts of release 3.0 are those of a clean build of commit 3ab44b5, from which every stage
+counts the files that the constraints source among its inputs. Earlier figures of step 2 came
+from candidate layouts of commit c305b3e, whose synthesis had read no port budget (Karakol-RMC
+release notes, "Candidate and release layouts"). In the release layouts 273 padding buffers
+remain on the banks' pins, against the goal of 340, and the SLVT share is 2.66% in the bank,
+19.19% at the top and 5.24% of the die. The flow's final timing gives the top +42.9 ps of setup
+at SS and +6.3 ps of hold at FF and the bank +45.3 ps and +13.4 ps. The release notes give every
+figure.
 
 Sizes and margins
 -----------------
@@ -2501,14 +2502,14 @@ constraints -20 ps.
 
 Release 3.0 states in the output minimum what the bank guarantees. No output of the bank changes
 sooner than 45 ps after the bank's clock edge at its registers at FF, and the bank's sign-off
-holds it, with +38.6 ps to spare in the 3.0 layout (``treq_page[28]``). Until release 2.2 the
+holds it. Until release 2.2 the
 minimum of 0 (the constraints' -20 ps) said that an output could change at the edge itself. The
 top's padding rule read it so and counted none of the 82 to 99 ps that the bank's clock-to-output
 and the wire to the row tap take at FF, and about 31 ps of OCV fell between the two clock paths,
 which part near the root. The 2.2 top therefore put 3,406 hold buffers on the banks' pins, 3,387
 of them on the outputs (run record "Baselines of release 2.2"). The top's padding rule and the
-budget check now count the 45 ps, and the 3.0 top holds 24 such buffers, all on the inputs of
-``u_bank0``. The budget check had taken a non-zero output minimum as a delay after the edge with
+budget check now count the 45 ps, and the 3.0 top holds 273 such buffers, 232 of them on the
+outputs of ``u_bank0``, ``u_bank1`` and ``u_bank3``. The budget check had taken a non-zero output minimum as a delay after the edge with
 the wrong sign, which only a minimum of 0 hid. The bank's inputs and outputs are the same short
 path in opposite directions, so the clock tree and route stages report the hold margin of both in
 all eight contexts (Karakol-RMC design review, finding M5).
