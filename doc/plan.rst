@@ -2501,15 +2501,15 @@ both give -45 ps as the output minimum, where until release 2.2 the limits gave 
 constraints -20 ps.
 
 Release 3.0 states in the output minimum what the bank guarantees. No output of the bank changes
-sooner than 45 ps after the bank's clock edge at its registers at FF, and the bank's sign-off
-holds it. Until release 2.2 the
-minimum of 0 (the constraints' -20 ps) said that an output could change at the edge itself. The
-top's padding rule read it so and counted none of the 82 to 99 ps that the bank's clock-to-output
-and the wire to the row tap take at FF, and about 31 ps of OCV fell between the two clock paths,
-which part near the root. The 2.2 top therefore put 3,406 hold buffers on the banks' pins, 3,387
-of them on the outputs (run record "Baselines of release 2.2"). The top's padding rule and the
-budget check now count the 45 ps, and the 3.0 top holds 273 such buffers, 232 of them on the
-outputs of ``u_bank0``, ``u_bank1`` and ``u_bank3``. The budget check had taken a non-zero output minimum as a delay after the edge with
-the wrong sign, which only a minimum of 0 hid. The bank's inputs and outputs are the same short
-path in opposite directions, so the clock tree and route stages report the hold margin of both in
-all eight contexts (Karakol-RMC design review, finding M5).
+sooner than 45 ps after the bank's clock edge at its registers at FF, and the bank's sign-off holds
+it. Until release 2.2 the minimum of 0 (the constraints' -20 ps) said that an output could change at
+the edge itself. The top's padding rule read it so and counted none of the 82 to 99 ps that the
+bank's clock-to-output and the wire to the row tap take at FF, and about 31 ps of OCV fell between
+the two clock paths, which part near the root. The 2.2 top therefore put 3,406 hold buffers on the
+banks' pins, 3,387 of them on the outputs (run record "Baselines of release 2.2"). The top's padding
+rule and the budget check now count the 45 ps, and the 3.0 top holds 273 such buffers, 232 of them
+on the outputs of ``u_bank0``, ``u_bank1`` and ``u_bank3``. The budget check had taken a non-zero
+output minimum as a delay after the edge with the wrong sign, which only a minimum of 0 hid. The
+bank's inputs and outputs are the same short path in opposite directions, so the clock tree and
+route stages report the hold margin of both in all eight contexts (Karakol-RMC design review,
+finding M5).
