@@ -172,8 +172,10 @@ Limits of release 3.0
   the sources now reset.
 * The top keeps +6.3 ps of hold at FF, against +11.5 ps in release 2.2, on a scan path into a
   gated register of the egress.
-* The padding buffers stand mostly on the outputs of ``u_bank3`` (162), and why the route stage
-  put that bank's return paths under the rule's 20 ps was not analysed.
+* The padding buffers stand mostly on the outputs of ``u_bank3`` (162). In row 1 the top's tree
+  parts the return registers from the clock path of ``u_bank2`` and ``u_bank3`` at its second
+  level, one level higher than in the other rows, which is the likely cause. No run with a common
+  path confirmed it (Karakol-RMC design review, finding M5).
 * The bank budgets in all eight contexts are still timed in the router's timer on its own
   extraction of the top, which reads 10 to 20% more capacitance on short nets than the sign-off's.
 * The power figures rest on the kit's typical-only SRAM model ("The SRAM saving is that of the
