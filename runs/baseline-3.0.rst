@@ -7,8 +7,9 @@ SRAMs, the enables of every clock gate, the bank pins in all eight places, each 
 arrival and the padding buffers on the banks' pins. They were read from the release candidate
 build ``/var/cache/karakol/snapB/repo/build``, made from the sources of commit 9761c3e, with its
 sign-off runs ``signoff/rmc_bank`` (written at 12:30) and ``signoff/rmc_top`` (13:21) and the
-top's routed layout ``rmc_top/``. Later commits change checks, documents and proofs only, and the
-release run from a clean clone is expected to reproduce these layouts and figures. The commands::
+top's routed layout ``rmc_top/``. That build was synthesized without the port budgets, and the
+release layouts, a clean build of commit 3ab44b5, differ from it (Karakol-RMC release notes,
+"Candidate and release layouts"), so these are the candidate's figures. The commands::
 
     make baseline-30 BASELINE30_BUILD=/var/cache/karakol/snapB/repo/build BASELINE30_STAGE=
     make baseline-30-bad BASELINE30_BUILD=/var/cache/karakol/snapB/repo/build BASELINE30_STAGE=

@@ -5,9 +5,10 @@ This record breaks down the power of the 3.0 layouts on the workload run at TT, 
 for the whole block, and puts each figure beside release 2.2 (run record "Release 2.2: where the
 power goes"). It reads the sign-off runs ``signoff/rmc_bank`` and ``signoff/rmc_top`` of the
 release candidate build ``/var/cache/karakol/snapB/repo/build``, built from the sources of
-commit 9761c3e. The bank's run was written at 12:30 and the top's at 13:21. Later commits change
-checks, documents and proofs only, and the release run from a clean clone is expected to
-reproduce these layouts and figures. You can rebuild the tables with::
+commit 9761c3e. The bank's run was written at 12:30 and the top's at 13:21. That build was
+synthesized without the port budgets, and the release layouts, a clean build of commit 3ab44b5,
+differ from it (Karakol-RMC release notes, "Candidate and release layouts"), so these are the
+candidate's figures. You can rebuild the tables with::
 
    make power-breakdown-30 POWER30_BUILD=/var/cache/karakol/snapB/repo/build
    make power-breakdown-30-bad POWER30_BUILD=/var/cache/karakol/snapB/repo/build
