@@ -103,7 +103,7 @@ $(1).INPUTS = $$(filter-out %/targets.tcl,$$(wildcard $$($(1).DIR)/*.tcl)) $$($(
 # the tree and later stages with the finished ones, at both corners.
 $(1).TREE_SLOW_LIBS = $$(or $$($(1).MACRO_SLOW_LIBS_TREE),$$($(1).MACRO_SLOW_LIBS))
 $(1).TREE_FAST_LIBS = $$(or $$($(1).MACRO_FAST_LIBS_TREE),$$($(1).TREE_SLOW_LIBS))
-$(1).TREE_ENV = MACRO_SLOW_LIBS='$$($(1).TREE_SLOW_LIBS)' MACRO_FAST_LIBS='$$($(1).TREE_FAST_LIBS)'
+$(1).TREE_ENV = MACRO_SLOW_LIBS='$$($(1).TREE_SLOW_LIBS)' MACRO_FAST_LIBS='$$($(1).TREE_FAST_LIBS)'$$(if $$($(1).HOLD_MARGIN), HOLD_MARGIN=$$($(1).HOLD_MARGIN))
 $(1).TREE_INPUTS = $$($(1).INPUTS) $$($(1).TREE_SLOW_LIBS) $$($(1).TREE_FAST_LIBS)
 
 $(1).SYNTH_ENV = THREADS=$(THREADS) SYNTH_TOP=$$($(1).TOP) SYNTH_OUT=$$($(1).BUILD) \

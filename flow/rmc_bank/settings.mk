@@ -18,6 +18,10 @@ rmc_bank.SCAN_OUTPUTS := scan_out[0] scan_out[1]
 
 # placement and routing
 rmc_bank.PLACE_DENSITY := 0.62
+
+# Hold repair keeps 12 ps in hand at the fast corner, where the top keeps 15: at 15 ps the bank's
+# cell area came to 3,856.4 um2, over its goal of 3,841.5 um2 (2.2's), and at 12 ps to 3,831.3.
+rmc_bank.HOLD_MARGIN := 12
 rmc_bank.ROUTING_LAYERS := M2-M6
 rmc_bank.CLOCK_LAYERS := M4-M6
 rmc_bank.SUPPLY_PIN_LAYER := M6
