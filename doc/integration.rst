@@ -179,36 +179,43 @@ each release (for release 2.0 ``make signoff`` from a clean checkout of commit 0
      - Release 1.1
      - Release 2.0
      - Releases 2.1 and 2.2
+     - Release 3.0
    * - ``clk``
      - SS
      - 582.4 ps
      - 385.1 ps
      - 382.9 ps
+     - 382.2 ps
    * - ``clk``
      - TT
      - 421.3 ps
      - 301.4 ps
+     - 299.3 ps
      - 299.3 ps
    * - ``clk``
      - FF
      - 327.8 ps
      - 255.4 ps
      - 253.4 ps
+     - 253.7 ps
    * - ``reg_clk``
      - SS
      - 557.1 ps
      - 359.6 ps
      - 357.2 ps
+     - 378.0 ps
    * - ``reg_clk``
      - TT
      - 391.6 ps
      - 259.9 ps
      - 257.3 ps
+     - 273.5 ps
    * - ``reg_clk``
      - FF
      - 296.5 ps
      - 203.1 ps
      - 200.6 ps
+     - 214.1 ps
 
 Each figure is the sign-off's clock arrival of its clock: the mean, midway between the early and
 the late arrival, over the registers that the clock reaches at the top, with the banks and the
