@@ -8,8 +8,8 @@ Karakol-RMC 3.0 is a new base of the 1.25 GHz grade. It holds the function of re
 port, cycle for cycle, and ``ID`` reads 0x524D4303. The top keeps the outline, pins and pin order
 of release 2.2 and the bank those of release 2.1, so the block fits your floorplan in place of
 2.2. Both levels are laid out again on every layer, with clock gates in front of the SRAMs and of
-the registers that change rarely, and the top puts about a twelfth of the padding buffers of
-release 2.2 on the banks' pins (Karakol-RMC design plan, "Release 3.0 new base").
+the registers that change rarely, and the top puts 197 padding buffers on the banks' pins where
+release 2.2 put 3,406 (Karakol-RMC design plan, "Release 3.0 new base").
 
 What changes for you
 ~~~~~~~~~~~~~~~~~~~~
@@ -17,8 +17,51 @@ What changes for you
 * Nothing at the ports. Software, the transaction layer, the table side and the migration engine
   see release 2.2 in every cycle, the update hold of invalidate-all included, and only ``ID``
   reads another value. Port budgets, clocks, resets and their minimum lengths are those of 2.2.
+* ``reg_clk`` arrives later than in release 2.2, by 20.8 ps at SS and 13.5 ps at FF, more than
+  the 10 ps that the release was to hold, so its figures are published anew and you must balance
+  your ``reg_clk`` tree to them. ``clk`` arrives within 1 ps of release 2.2 (Karakol-RMC
+  integration notes, "Clock arrival by corner").
 * Every view and every mask layer is new. The scan chains are stitched again, so you generate the
   test patterns again from the netlist of release 3.0.
+
+.. list-table:: Mean clock arrival at the port registers
+   :header-rows: 1
+
+   * - Clock
+     - Corner
+     - Release 2.2
+     - Release 3.0
+     - Moved
+   * - ``clk``
+     - SS
+     - 382.9 ps
+     - 382.2 ps
+     - -0.7 ps
+   * - ``clk``
+     - TT
+     - 299.3 ps
+     - 299.3 ps
+     - 0.0 ps
+   * - ``clk``
+     - FF
+     - 253.4 ps
+     - 253.7 ps
+     - +0.3 ps
+   * - ``reg_clk``
+     - SS
+     - 357.2 ps
+     - 378.0 ps
+     - +20.8 ps
+   * - ``reg_clk``
+     - TT
+     - 257.3 ps
+     - 273.5 ps
+     - +16.2 ps
+   * - ``reg_clk``
+     - FF
+     - 200.6 ps
+     - 214.1 ps
+     - +13.5 ps
 
 What changed
 ~~~~~~~~~~~~
@@ -33,8 +76,10 @@ What changed
   before the gates, with ``scan_en`` at 0 (``make gating-prove``).
 * Each bank output's budget states the bank's least clock-to-output at FF, 45 ps. The top's
   padding rule and the budget check count it, so the top's padding buffers on the banks' pins
-  fall from 3,406 to 273. The budget check had taken a non-zero output minimum with the wrong
+  fall from 3,406 to 197. The budget check had taken a non-zero output minimum with the wrong
   sign, which the minimum of 0 in release 2.2 hid.
+* The bank's hold repair keeps 12 ps in hand where the top's keeps 15 ps, so that the bank's cell
+  area stays within that of release 2.2 ("Candidate and release layouts").
 * The layout counts the port budgets from the sign-off's reference register at each corner: the
   register nearest the slow corner's mean for the late bounds and the one nearest the fast
   corner's mean for the early ones. The flow's final figures come from OpenROAD's own extraction
@@ -69,35 +114,43 @@ c305b3e. Their synthesis ran while ``constraints/port_reference.tcl`` failed in 
 tool's SDC reader, which could not call ``::clock_arrival::measure``, so both levels were
 synthesized without any port budget. The file was mended minutes later, but it was not counted
 among the inputs of synthesis, so the working build kept those netlists. Commit 3ab44b5 makes
-every stage count the files that the constraints source. The release layouts are those of a clean
-build of commit 3ab44b5, synthesized with the port budgets, and every figure of release 3.0 in
-these notes is theirs.
+every stage count the files that the constraints source. A clean build of it, synthesized with
+the port budgets, missed the bank's cell area goal, so from commit b17fd02 the bank's hold repair
+keeps 12 ps in hand instead of 15 ps. The release layouts
+are those of a clean build of commit e6997fc, and every figure of release 3.0 in these notes is
+theirs.
 
 .. list-table:: Candidate and release layouts
    :header-rows: 1
 
    * - Figure
      - Candidate (c305b3e, no port budget in synthesis)
-     - Release (3ab44b5)
+     - Clean build of 3ab44b5
+     - Release (e6997fc)
    * - Top, final setup at SS and hold at FF
      - +7.7 / +11.1 ps
      - +42.9 / +6.3 ps
+     - +42.9 / +11.6 ps
    * - Bank, final setup at SS and hold at FF
      - +43.3 / +12.5 ps
      - +45.3 / +13.4 ps
+     - +25.3 / +9.3 ps
+   * - Bank cell area (goal 3,841.5 um²)
+     - 3,801.1 um²
+     - 3,856.4 um²
+     - 3,831.3 um²
    * - Padding buffers on the banks' pins
-     - 24, on the inputs of ``u_bank0``
-     - 273, 232 of them on outputs
-   * - Bank port budgets, least margin of setup at SS and hold at FF
-     - +36.5 / +19.2 ps
-     - +44.2 / +11.1 ps
+     - 24
+     - 273
+     - 197
    * - SLVT share of the bank, the top and the die
      - 2.22%, 19.83%, 4.94%
      - 2.66%, 19.19%, 5.24%
+     - 2.55%, 21.11%, 5.56%
 
 With the port budget, synthesis builds the path from ``tbl_req_ready`` into the table port fast
 enough that the top keeps +42.9 ps of setup there, where the candidate kept +7.7 ps. The final
-figures of both layouts come from OpenROAD's extraction and timer, which on the candidate equalled
+figures of all three come from OpenROAD's extraction and timer, which on the candidate equalled
 the sign-off's worst setup and hold to 0.1 ps at both levels.
 
 Measured figures against the targets
@@ -105,9 +158,10 @@ Measured figures against the targets
 
 The figures of 3.0 come from the release layouts: the flow's final timing of each level in
 OpenROAD's extraction and timer, ``make check-budgets`` on the finished top, the padding buffers
-counted by the top's clock tree and route stages, and the cells of the final layouts. The goals of
-power and cell area were set from the power breakdown of release 2.2, as its figure less 85% of
-the saving that the breakdown modelled.
+counted by the top's clock tree and route stages, the cells of the final layouts, and the SRAM
+paths and clock arrivals timed as the sign-off times them. The goals of power and cell area were
+set from the power breakdown of release 2.2, as its figure less 85% of the saving that the
+breakdown modelled.
 
 .. list-table::
    :header-rows: 1
@@ -117,18 +171,27 @@ the saving that the breakdown modelled.
      - Release 3.0
    * - Core clock 800 ps, setup at SS and hold at FF
      - Top: +27.2 / +11.5 ps. Bank: +34.8 / +13.0 ps.
-     - Top: +42.9 / +6.3 ps. Bank: +45.3 / +13.4 ps.
+     - Top: +42.9 / +11.6 ps. Bank: +25.3 / +9.3 ps.
    * - Bank port budgets closed in all eight placed contexts
      - least margin +59.7 ps setup, +15.1 ps hold
-     - least margin +44.2 ps setup (``u_bank7/res_valid``), +11.1 ps hold
-       (``u_bank7/upd_entry[15]``)
+     - least margin +33.7 ps setup (``u_bank2/way_mask[3]``), +9.8 ps hold
+       (``u_bank6/upd_entry[6]`` and ``u_bank7/upd_entry[15]``)
    * - Padding buffers on the banks' pins at the top
      - 3,406, 3,387 of them on the banks' outputs
-     - 273, 232 of them on the outputs of ``u_bank0`` (38), ``u_bank1`` (32) and ``u_bank3``
-       (162) and 41 on the inputs of ``u_bank6`` (37) and ``u_bank7`` (4) (goal at most 340)
+     - 197, 149 of them on the outputs of ``u_bank3`` (145) and ``u_bank1`` (4) and 48 on the
+       inputs of ``u_bank6`` (41) and ``u_bank7`` (7) (goal at most 340)
    * - SLVT at most 35% of cells
      - Bank 3.78%, top 17.82%, die 6.13%
-     - Bank 2.66% (605 of 22,729), top 19.19% (6,455 of 33,629), die 5.24%
+     - Bank 2.55% (573 of 22,439), top 21.11% (7,329 of 34,719), die 5.56%
+   * - Bank's SRAM paths within 10 ps of release 2.2, setup at SS and hold at FF, no hold cell
+       added on an SRAM pin
+     - E3 to E4 +93.9 / +22.7 ps, E4 to E5 +112.3 / +176.9 ps, clock gate enables +77.0 /
+       +101.7 ps, 2 hold cells on SRAM pins
+     - E3 to E4 +132.1 / +20.1 ps, E4 to E5 +89.6 / +173.4 ps (missed at SS), SRAM clock gate
+       enables +159.7 / +100.6 ps, 5 hold cells on SRAM pins (missed)
+   * - Mean clock arrival, within 10 ps of release 2.2 at SS and FF or published anew
+     - ``clk`` 382.9 / 253.4 ps, ``reg_clk`` 357.2 / 200.6 ps
+     - ``clk`` 382.2 / 253.7 ps, ``reg_clk`` 378.0 / 214.1 ps, published anew
    * - The same hit latency from every bank
      - 9 cycles, spread 0
      - 9 cycles, spread 0
@@ -139,14 +202,13 @@ the saving that the breakdown modelled.
      - 0x524D4302
      - 0x524D4303
 
-The top's worst setup path runs from ``tbl_req_ready`` to ``u_table_port.req_word_q[5]``. Its
-worst hold path is a scan path, from ``u_regs.perr_way_q[15]`` into the scan input of
-``u_egress1.g_rspq[3].entry_q[15]``, a register behind one of the new clock gates.
+The top's worst setup path runs from ``tbl_req_ready`` to ``u_table_port.queue_pop_q``, and the
+bank's from ``rel_grant_port_q`` to ``u_miss_buffer.rel_candidate_group[0]``, in the miss buffer's
+release choice.
 
-The clock tree stage put 55 of the padding buffers in (17 on the outputs of ``u_bank3`` and 38 on
-inputs), and the route stage 218, 145 of them on the outputs of ``u_bank3``. The route stage's
-estimate put the return paths of ``u_bank0``, ``u_bank1`` and ``u_bank3`` under the padding
-rule's 20 ps at FF.
+The clock tree stage put 75 of the padding buffers in (30 on the outputs of ``u_bank3`` and 45 on
+inputs), and the route stage 122, 115 of them on the outputs of ``u_bank3``. The route stage's
+estimate put the return paths of ``u_bank3`` under the padding rule's 20 ps at FF.
 
 The SRAM saving is that of the kit's model
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -170,9 +232,18 @@ Limits of release 3.0
 
 * Every limit of release 2.2 below stands, except the update hold's stages without reset, which
   the sources now reset.
-* The top keeps +6.3 ps of hold at FF, against +11.5 ps in release 2.2, on a scan path into a
-  gated register of the egress.
-* The padding buffers stand mostly on the outputs of ``u_bank3`` (162). In row 1 the top's tree
+* ``reg_clk`` moved more than the 10 ps that the release was to hold, so a chip tree balanced to
+  release 2.2 does not serve release 3.0 (see "What changes for you").
+* The SRAM clock gates were to leave the bank's SRAM paths their margins of release 2.2 without
+  added hold cells. The read from the SRAM clock pin through the tag check to the E5 registers
+  keeps +89.6 ps of setup at SS, 22.7 ps less than in release 2.2, and the hold repair puts 5
+  cells on SRAM pins, on the ``ce_in`` pins of the four ways, where release 2.2 had 2. Both miss
+  the recovery targets of the plan (Karakol-RMC design review, finding M3), though the paths meet
+  timing, and both stand open in the recovery check with their reasons
+  (``runs/recovery-open.txt``). Their causes were not analysed on the release layouts.
+* The bank keeps +25.3 ps of setup at SS, 9.5 ps less than in release 2.2, and +9.3 ps of hold at
+  FF, since its hold repair keeps 12 ps in hand instead of 15 ps.
+* The padding buffers stand mostly on the outputs of ``u_bank3`` (145). In row 1 the top's tree
   parts the return registers from the clock path of ``u_bank2`` and ``u_bank3`` at its second
   level, one level higher than in the other rows, which is the likely cause. No run with a common
   path confirmed it (Karakol-RMC design review, finding M5).
