@@ -22,7 +22,8 @@ its ``ID`` reads 0x524D4302. It takes the place of release 2.1 in your floorplan
 
 Release 3.0 is the next base and is not released yet. It has the function of release 2.2 at every
 port, cycle for cycle, and ``ID`` reads 0x524D4303. Every layer is new, while the outline, pins
-and pin order stay those of release 2.2 ("Taking release 3.0").
+and pin order stay those of release 2.2. Its ``reg_clk`` arrives later than that of release 2.2,
+so your ``reg_clk`` tree must be balanced again ("Taking release 3.0").
 
 Release 2.0 takes the place of release 1.1 in your floorplan. It has the same outline, pins and
 function, and new timing views (Karakol-RMC design plan, section "Release 2.0 speed grade"). Its
@@ -168,8 +169,12 @@ port edges move with it. A block that captures 197 ps earlier than the one that 
 balanced to leaves your inputs 197 ps short of setup and your outputs short of hold, and the
 block's own budgets cannot show it. Release 2.0 is built with a shorter tree than release 1.1,
 which brings ``clk`` at SS from 582.4 ps to 385.1 ps, so a chip tree balanced to release 1.1 must
-be balanced again to the arrivals of release 2.0. The figures are those of the sign-off runs of
-each release (for release 2.0 ``make signoff`` from a clean checkout of commit 05bfb2c).
+be balanced again to the arrivals of release 2.0. Release 3.0 keeps ``clk`` within 1 ps of
+release 2.2 and moves ``reg_clk`` 13.5 to 20.8 ps later, so a chip tree balanced to release 2.2
+must be balanced again to the ``reg_clk`` arrivals of release 3.0. The figures are those of the
+sign-off runs of each release (for release 2.0 ``make signoff`` from a clean checkout of commit
+05bfb2c), and for release 3.0 the sign-off's own measure of the arrival on the release layouts,
+a clean build of commit e6997fc.
 
 .. list-table:: Mean clock arrival at the port registers
    :header-rows: 1
@@ -228,9 +233,12 @@ Release 3.0 builds both trees again, with a clock gate in front of each SRAM and
 gates in the banks' miss buffers and in the top's table port, update port and register file. The
 design plan holds each clock within 10 ps of release 2.2 at SS and FF, so that a chip tree
 balanced to release 2.2 serves the new release, or else publishes the new figures (Karakol-RMC
-design plan, "Step 2 recovery"). New figures stand in a column "Release 3.0" of the table above,
-which the recovery check of ``make signoff`` compares at SS and FF with the sign-off's figures. It
-fails on a difference of more than 0.05 ps.
+design plan, "Step 2 recovery"). Against release 2.2, ``clk`` arrives 0.7 ps earlier at SS, at the
+same time at TT and 0.3 ps later at FF, and ``reg_clk`` arrives 20.8 ps, 16.2 ps and 13.5 ps
+later. ``clk`` therefore serves a chip tree balanced to release 2.2, while ``reg_clk`` is
+published anew in the column of release 3.0 above, and you must balance your ``reg_clk`` tree to
+it. The recovery check of ``make signoff`` compares that column at SS and FF with the sign-off's
+figures and fails on a difference of more than 0.05 ps.
 
 Inside each bank the tree of release 2.0 adds 181.7 ps at SS, 135.6 ps at TT and 110.7 ps at FF,
 against 245.1 ps, 171.9 ps and 130.4 ps in release 1.1. The tree of release 2.1, built again
@@ -734,10 +742,13 @@ LEF, Liberty, netlist, parasitics and SDC. Every mask layer is new too, since re
 new base and not a metal-only release. The scan chains are stitched again, so you generate the
 test patterns again from the netlist of release 3.0.
 
-The port budgets are unchanged and count from the clock arrivals of release 3.0, as the
-delivered SDCs give them.
+``clk`` arrives within 1 ps of release 2.2, while ``reg_clk`` arrives 20.8 ps later at SS and
+13.5 ps later at FF, beyond the 10 ps within which release 3.0 was to keep the figures of release
+2.2. Balance your ``reg_clk`` tree again to the figures of release 3.0 ("Clock arrival by
+corner"). The port budgets are unchanged and count from these arrivals, as the delivered SDCs
+give them.
 
 The top no longer puts 3,406 padding buffers on the banks' pins, because each bank's output
-budget now states the bank's least clock-to-output of 45 ps at FF. 273 remain, 232 on the outputs
-of ``u_bank0``, ``u_bank1`` and ``u_bank3`` and 41 on the inputs of ``u_bank6`` and ``u_bank7``.
-None of this is seen at the block's ports.
+budget now states the bank's least clock-to-output of 45 ps at FF. 197 remain, 149 on the outputs
+of ``u_bank3`` and ``u_bank1`` and 48 on the inputs of ``u_bank6`` and ``u_bank7``. None of this
+is seen at the block's ports.
