@@ -523,32 +523,32 @@ hold the 3.0 layouts to them.
      - Release 3.0 builds a new clock tree, adds register clock gates and changes the clock plan between the levels. The hub's mean ``clk`` arrival at the port registers moves, and every path of the chip to the block's neighbours, balanced against the figure of release 2.2, moves with it. Nothing held the published arrival.
      - minor
      - Each clock's mean arrival at the port registers stays within 10 ps of release 2.2 at SS and at FF, or it is published again in the integration notes and the release notes.
-     - The arrivals of the 2.2 layouts in the step 1 record (``make baseline-22``: ``clk`` 382.9 ps at SS and 253.4 ps at FF, ``reg_clk`` 357.2 ps and 200.6 ps, as the sign-off measures them) against the sign-off of the 3.0 top. The recovery check of ``make signoff`` passes a clock that moved 10 ps or less, and holds a figure that moved further to the column that the integration notes ("Clock arrival by corner") publish for release 3.0, within 0.05 ps. The candidate layouts of commit c305b3e, which synthesis built without port budgets, moved ``clk`` 10.3 ps at SS and ``reg_clk`` 28.1 ps. The release layouts of commit 3ab44b5 are judged on their own sign-off.
+     - The arrivals of the 2.2 layouts in the step 1 record (``make baseline-22``: ``clk`` 382.9 ps at SS and 253.4 ps at FF, ``reg_clk`` 357.2 ps and 200.6 ps, as the sign-off measures them) against the sign-off of the 3.0 top. The recovery check of ``make signoff`` passes a clock that moved 10 ps or less, and holds a figure that moved further to the column that the integration notes ("Clock arrival by corner") publish for release 3.0, within 0.05 ps. The release layouts, a clean build of commit e6997fc, bring ``clk`` to 382.2 ps at SS and 253.7 ps at FF, within 1 ps of release 2.2, and ``reg_clk`` to 378.0 ps and 214.1 ps, 20.8 ps and 13.5 ps later, so ``reg_clk`` is published anew. The candidate layouts of commit c305b3e, which synthesis built without port budgets, had moved ``clk`` 10.3 ps at SS and ``reg_clk`` 28.1 ps.
    * - M2
      - Taking about 982 hold buffers that are not SLVT cells out of about 17,000 top cells multiplies the top's SLVT share by about 1.06, so a share near 35% would cross the limit.
      - minor
      - Each level's SLVT share is part of the step 1 baseline, and the share is reported and held within 35% at each level of release 3.0.
-     - The SLVT share of each 2.2 level in the step 1 record (``make baseline-22``: 3.78% of the bank's cells, 17.82% of the top's, 6.13% of the die), and the share of each 3.0 level in the step 2 sign-off and ``make check-targets``. The 2.2 top has 37,470 cells, so taking out 982 buffers raises its share by a factor of 1.027 and taking out all 3,406 on the banks' pins by 1.100 (19.60%). The release layouts of 3.0 hold 2.66% SLVT cells in the bank (605 of 22,729), 19.19% at the top (6,455 of 33,629) and 5.24% of the die, counted in their final layouts, and the recovery check of ``make signoff`` holds each within 35%.
+     - The SLVT share of each 2.2 level in the step 1 record (``make baseline-22``: 3.78% of the bank's cells, 17.82% of the top's, 6.13% of the die), and the share of each 3.0 level in the step 2 sign-off and ``make check-targets``. The 2.2 top has 37,470 cells, so taking out 982 buffers raises its share by a factor of 1.027 and taking out all 3,406 on the banks' pins by 1.100 (19.60%). The release layouts of 3.0 hold 2.55% SLVT cells in the bank (573 of 22,439), 21.11% at the top (7,329 of 34,719) and 5.56% of the die, counted in their final layouts, and the recovery check of ``make signoff`` holds each within 35%.
    * - M3
      - A clock gate in front of each SRAM whose delay is absorbed by a later SRAM clock keeps the margin of the path to E5, but every SRAM input (8 address bits, ``ce``, ``we`` and 64 data bits) loses that delay against the model's 50 ps of hold at FF, about 296 hold cells a bank.
      - minor
      - The enable into the gate, the paths into the SRAM pins (E3 to E4) and the path from the SRAM clock pin to the E5 registers (E4 to E5) each keep their 2.2 setup margin at SS and hold margin at FF without added hold cells.
-     - The margins of E3 to E4 and E4 to E5 of the 2.2 bank in the step 1 record (``make baseline-22``: E3 to E4 +93.9 ps setup at SS and +22.7 ps hold at FF, E4 to E5 +112.3 ps and +176.9 ps, the clock gates' enables +77.0 ps and +101.7 ps), and the same figures of the 3.0 bank (``make baseline-30``, run record "Baselines of release 3.0"), which the recovery check of ``make signoff`` holds to those of release 2.2 within 10 ps with no more hold cells on SRAM pins. The candidate layouts of commit c305b3e, which synthesis built without port budgets, kept E3 to E4 at +100.8 ps and +28.4 ps and the SRAM gates' enables at +121.1 ps and +92.9 ps, but E4 to E5 fell to +99.7 ps of setup at SS, 12.6 ps below release 2.2, in the tag check behind ``rd_out``, and the hold repair put 11 cells on SRAM pins where release 2.2 had 2. The release layouts of commit 3ab44b5 were synthesized again with the port budgets, so the finding is judged on their own baselines.
+     - The margins of E3 to E4 and E4 to E5 of the 2.2 bank in the step 1 record (``make baseline-22``: E3 to E4 +93.9 ps setup at SS and +22.7 ps hold at FF, E4 to E5 +112.3 ps and +176.9 ps, the clock gates' enables +77.0 ps and +101.7 ps), and the same figures of the 3.0 bank (``make baseline-30``, run record "Baselines of release 3.0"), which the recovery check of ``make signoff`` holds to those of release 2.2 within 10 ps with no more hold cells on SRAM pins. The release layouts of commit e6997fc keep E3 to E4 at +132.1 ps and +20.1 ps and the SRAM gates' enables at +159.7 ps and +100.6 ps, but E4 to E5 falls to +89.6 ps of setup at SS, 22.7 ps below release 2.2, on the read path through the tag check, and the hold repair put 5 cells on SRAM pins, one or two on the ``ce_in`` pin of each way, where release 2.2 had 2. The fix therefore does not hold in full on the release layouts, and both items stand open in the recovery check with their reasons (``runs/recovery-open.txt``). Their causes were not analysed. The candidate layouts of commit c305b3e, which synthesis built without port budgets, had kept +99.7 ps on E4 to E5 and put 11 hold cells on SRAM pins.
    * - M4
      - With the change in ``rtl/``, applying ``eco/upd_hold.patch`` fails or applies twice, so the 3.0 build breaks.
      - minor
      - ``eco/`` holds no patch of release 2.2 at release 3.0, and release 2.2 is rebuilt from its own commit (0cf3ca0).
-     - The removal of both 2.2 patches from ``eco/`` with the change folded into ``rtl/`` and ``tb/``, and ``make signoff`` at release 3.0, which builds both levels from the sources. ``make signoff`` in a clean clone of commit 3ab44b5, with no ``eco/`` folder, builds both levels of the release from the sources.
+     - The removal of both 2.2 patches from ``eco/`` with the change folded into ``rtl/`` and ``tb/``, and ``make signoff`` at release 3.0, which builds both levels from the sources. ``make signoff`` in a clean clone of commit e6997fc, with no ``eco/`` folder, builds both levels of the release from the sources.
    * - M5
      - The bank's inputs (row tap to bank) and outputs (bank to the row tap's return registers) are the same short path in opposite directions. Skew that the top's tree takes from the input hold paths is given to the output hold paths, so hold buffers come back on the return side at the top.
      - minor
      - The cause is fixed where it lies, and not by moving skew from one direction to the other. As first planned, that was inside the bank (an earlier branch of its tree for the registers concerned) or in a row-register branch of the top that tracks the bank's tree across SS and FF. Step 1 found the cause in the top's padding rule, so each bank output's budget states the bank's least clock-to-output at FF, the bank is closed to it, and the top's padding rule and budget check count it. The clock tree and route stages report the hold slack in both directions in all eight contexts.
-     - The hold slack at FF of the bank's inputs and outputs at the row taps in all eight contexts in the step 1 record (``make baseline-22``), and the clock-tree and budget runs of step 2. The step 1 power record (run record "Release 2.2: where the power goes") finds 3,387 of the 3,406 hold buffers on the banks' pins on their outputs and 19 on their inputs, so in the 2.2 layouts the case runs the other way, and the fix must take the skew off the output side without giving it to the inputs. Flat hold at FF through the bank inputs is +45.0 to +77.9 ps and through the outputs +54.2 to +66.5 ps in the eight contexts, with the buffers in. In step 2 the least clock-to-output is 45 ps. The release top holds 273 padding buffers on the banks' pins, 232 on the outputs of ``u_bank0``, ``u_bank1`` and ``u_bank3`` and 41 on the inputs of ``u_bank6`` and ``u_bank7``, and every bank keeps a hold margin in both directions in all eight contexts at the clock tree and route stages (table below). ``make check-budgets``, which times the top in the router's timer on its own extraction, passes all eight banks in both modes, with least margins of +44.2 ps setup and +11.1 ps hold (the generated table "Bank port budgets"). The candidate layouts of commit c305b3e had held 24 padding buffers.
+     - The hold slack at FF of the bank's inputs and outputs at the row taps in all eight contexts in the step 1 record (``make baseline-22``), and the clock-tree and budget runs of step 2. The step 1 power record (run record "Release 2.2: where the power goes") finds 3,387 of the 3,406 hold buffers on the banks' pins on their outputs and 19 on their inputs, so in the 2.2 layouts the case runs the other way, and the fix must take the skew off the output side without giving it to the inputs. Flat hold at FF through the bank inputs is +45.0 to +77.9 ps and through the outputs +54.2 to +66.5 ps in the eight contexts, with the buffers in. In step 2 the least clock-to-output is 45 ps. The release top holds 197 padding buffers on the banks' pins, 149 on the outputs of ``u_bank3`` and ``u_bank1`` and 48 on the inputs of ``u_bank6`` and ``u_bank7``, and every bank keeps a hold margin in both directions in all eight contexts at the clock tree and route stages (table below). ``make check-budgets``, which times the top in the router's timer on its own extraction, passes all eight banks in both modes, with least margins of +33.7 ps setup and +9.8 ps hold (the generated table "Bank port budgets"). The candidate layouts of commit c305b3e had held 24 padding buffers.
 
 The hold margins of finding M5 are the flow's own, reported by the top's clock tree and route stages
 of the release layouts for each bank against the bank's budgets at FF, after each stage's padding.
 The budget margins are those of ``make check-budgets`` on the finished top. The clock tree stage
-put 55 padding buffers in and the route stage 218.
+put 75 padding buffers in and the route stage 122.
 
 .. list-table:: Bank pins of the 3.0 top in their eight contexts, in ps
    :header-rows: 1
@@ -562,69 +562,69 @@ put 55 padding buffers in and the route stage 218.
      - Least budget margin, setup at SS
      - Padding buffers, outputs and inputs
    * - ``u_bank0``
-     - 35.3
-     - 34.6
-     - 20.0
-     - 46.8
-     - +34.3
-     - +96.0
-     - 38, 0
+     - 34.0
+     - 36.4
+     - 20.6
+     - 42.2
+     - +31.2
+     - +76.0
+     - 0, 0
    * - ``u_bank1``
-     - 34.7
-     - 37.0
-     - 20.0
-     - 48.6
-     - +34.2
-     - +95.7
-     - 32, 0
+     - 32.9
+     - 38.3
+     - 20.1
+     - 43.3
+     - +30.4
+     - +75.2
+     - 4, 0
    * - ``u_bank2``
-     - 39.5
-     - 28.6
-     - 22.7
-     - 42.7
-     - +27.1
-     - +70.4
+     - 38.5
+     - 29.7
+     - 25.5
+     - 39.7
+     - +27.4
+     - +33.7
      - 0, 0
    * - ``u_bank3``
      - 20.1
-     - 52.7
+     - 51.9
      - 20.0
-     - 65.3
-     - +35.0
-     - +55.2
-     - 162, 0
+     - 62.0
+     - +33.6
+     - +42.0
+     - 145, 0
    * - ``u_bank4``
-     - 30.4
-     - 32.8
-     - 20.9
-     - 40.1
-     - +30.7
-     - +106.9
+     - 31.5
+     - 30.5
+     - 23.1
+     - 36.5
+     - +28.7
+     - +91.6
      - 0, 0
    * - ``u_bank5``
-     - 31.7
-     - 34.1
-     - 23.3
-     - 39.2
-     - +28.6
-     - +70.8
+     - 32.5
+     - 33.0
+     - 25.2
+     - 38.1
+     - +25.6
+     - +85.2
      - 0, 0
    * - ``u_bank6``
-     - 65.1
-     - 20.5
-     - 54.9
-     - 23.5
-     - +11.2
-     - +67.1
-     - 0, 37
-   * - ``u_bank7``
-     - 61.1
+     - 66.1
      - 20.3
-     - 53.2
-     - 21.3
-     - +11.1
-     - +44.2
-     - 0, 4
+     - 56.9
+     - 20.7
+     - +9.8
+     - +84.7
+     - 0, 41
+   * - ``u_bank7``
+     - 62.1
+     - 20.9
+     - 55.4
+     - 20.9
+     - +9.8
+     - +48.8
+     - 0, 7
 
 The top's tree gives the clock pins of ``u_bank0`` and ``u_bank1`` and their row's return
 registers a common path down to the third level of the tree (``clkbuf_3_1__f_clk``), and so it
@@ -632,7 +632,7 @@ does in rows 2 and 3 (``clkbuf_3_0__f_clk``). In row 1 the return registers of `
 ``u_bank3`` part from the banks' path one level higher: the banks hang under
 ``clkbuf_3_1__f_clk`` and all 240 registers under ``clkbuf_3_0__f_clk`` (traced in the top's final
 netlist). ``u_bank2`` has its clock delayed by one buffer and takes no padding, while ``u_bank3``
-takes 162 buffers on its outputs, so the parting in row 1 is the likely cause of most of the
+takes 145 buffers on its outputs, so the parting in row 1 is the likely cause of most of the
 padding. It was not confirmed by a run with a common path.
 
 The review found no fault in the following. The kit's SRAM model charges 1.345 pJ on each edge of
