@@ -2067,14 +2067,18 @@ enable more than 10 ps below its 2.2 margin, more hold cells on SRAM pins than t
 ``make check-recovery-bad`` must fail on a clock moved 11 ps with no figure published and on a
 baseline without the SRAM clock gates.
 
-The layouts of release 3.0 are those of a clean build of commit 3ab44b5, from which every stage
-counts the files that the constraints source among its inputs. Earlier figures of step 2 came
-from candidate layouts of commit c305b3e, whose synthesis had read no port budget (Karakol-RMC
-release notes, "Candidate and release layouts"). In the release layouts 273 padding buffers
-remain on the banks' pins, against the goal of 340, and the SLVT share is 2.66% in the bank,
-19.19% at the top and 5.24% of the die. The flow's final timing gives the top +42.9 ps of setup
-at SS and +6.3 ps of hold at FF and the bank +45.3 ps and +13.4 ps. The release notes give every
-figure.
+The layouts of release 3.0 are those of a clean build of commit e6997fc. From commit 3ab44b5 every
+stage counts the files that the constraints source among its inputs, and from commit b17fd02 the
+bank's hold repair keeps 12 ps in hand where the top's keeps 15 ps, so that the bank's cell area
+meets its goal. Earlier figures of step 2 came from candidate layouts of commit c305b3e, whose
+synthesis had read no port budget (Karakol-RMC release notes, "Candidate and release layouts").
+In the release layouts 197 padding buffers remain on the banks' pins, against the goal of 340,
+and the SLVT share is 2.55% in the bank, 21.11% at the top and 5.56% of the die. ``clk`` arrives
+within 1 ps of release 2.2 and ``reg_clk`` 20.8 ps later at SS and 13.5 ps later at FF, so
+``reg_clk`` is published anew (Karakol-RMC integration notes, "Clock arrival by corner"). Two
+targets stand open: E4 to E5 keeps 22.7 ps less setup at SS than in release 2.2, and the repair
+put 5 hold cells on the SRAMs' ``ce_in`` pins where release 2.2 had 2. The release notes give
+every figure.
 
 Sizes and margins
 -----------------
@@ -2507,9 +2511,8 @@ the edge itself. The top's padding rule read it so and counted none of the 82 to
 bank's clock-to-output and the wire to the row tap take at FF, and about 31 ps of OCV fell between
 the two clock paths, which part near the root. The 2.2 top therefore put 3,406 hold buffers on the
 banks' pins, 3,387 of them on the outputs (run record "Baselines of release 2.2"). The top's padding
-rule and the budget check now count the 45 ps, and the 3.0 top holds 273 such buffers, 232 of them
-on the outputs of ``u_bank0``, ``u_bank1`` and ``u_bank3``. The budget check had taken a non-zero
-output minimum as a delay after the edge with the wrong sign, which only a minimum of 0 hid. The
-bank's inputs and outputs are the same short path in opposite directions, so the clock tree and
-route stages report the hold margin of both in all eight contexts (Karakol-RMC design review,
-finding M5).
+rule and the budget check now count the 45 ps, and the 3.0 top holds 197 such buffers, 145 of them
+on the outputs of ``u_bank3``. The budget check had taken a non-zero output minimum as a delay after
+the edge with the wrong sign, which only a minimum of 0 hid. The bank's inputs and outputs are the
+same short path in opposite directions, so the clock tree and route stages report the hold margin of
+both in all eight contexts (Karakol-RMC design review, finding M5).
