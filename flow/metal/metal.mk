@@ -215,7 +215,9 @@ metal-timing: $(METAL_BUILD)/rmc_top/final.rcx.spef $(METAL_BANK_DIR)/final.rcx.
 # The splice, the pipeline along the spine and the repair, qualified on a change of the top over
 # the base bank whose new term is never 1, so that the benches and the bank's sign-off stand as
 # they are. The same term spliced in front of a register of the third row tap, across the spine
-# in one cycle and with the slew target lifted, must be mended by setup repair alone.
+# in one cycle and with the slew target lifted, must be mended by setup repair alone. Whether the
+# first route leaves that wire under the repair's margin depends on the base, and where it does
+# not, the case fails its own check, since it then qualifies nothing.
 metal.route.BANK_DIR := $(METAL_BASE_ROOT)/rmc_bank
 $(eval $(call metal_stage,rmc_top,route,,tests/cases/metal_route.patch,$(METAL_SCRIPT)))
 metal.route_setup.BANK_DIR := $(METAL_BASE_ROOT)/rmc_bank
