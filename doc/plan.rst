@@ -1114,7 +1114,8 @@ their shares. In the sign-off run of release 2.0 from a clean checkout a bank dr
 which its SRAMs take 26.0 mW, and its grid drops 0.39%. The block draws 277.3 mW, and the top's
 grid drops 1.80% on ``VSS`` and 1.66% on ``VDD``, so the two levels together stay within 2.2%.
 
-Release 3.0 clocks each SRAM only in the cycles that read or write it ("Step 2 recovery"). The
+Release 3.0 clocks each SRAM only in the cycles that read or write it ("Step 2 recovery"). In its
+layouts a bank draws 20.24 mW, of which its SRAMs take 15.86 mW, and its grid drops 0.38%. The
 IR analysis takes the sign-off's power, in which every SRAM still carries the specification's
 3 mW on top of its model.
 
@@ -2506,7 +2507,7 @@ constraints -20 ps.
 
 Release 3.0 states in the output minimum what the bank guarantees. No output of the bank changes
 sooner than 45 ps after the bank's clock edge at its registers at FF, and the bank's sign-off holds
-it. Until release 2.2 the minimum of 0 (the constraints' -20 ps) said that an output could change at
+it, with +37.5 ps to spare in the release layout (``treq_page[15]``). Until release 2.2 the minimum of 0 (the constraints' -20 ps) said that an output could change at
 the edge itself. The top's padding rule read it so and counted none of the 82 to 99 ps that the
 bank's clock-to-output and the wire to the row tap take at FF, and about 31 ps of OCV fell between
 the two clock paths, which part near the root. The 2.2 top therefore put 3,406 hold buffers on the

@@ -156,8 +156,9 @@ the sign-off's worst setup and hold to 0.1 ps at both levels.
 Measured figures against the targets
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The figures of 3.0 come from the release layouts: the flow's final timing of each level in
-OpenROAD's extraction and timer, ``make check-budgets`` on the finished top, the padding buffers
+The figures of 3.0 come from the release layouts: the bank's sign-off run in ``make signoff``
+from a clean clone of commit e6997fc, the flow's final timing of the top in OpenROAD's extraction
+and timer, ``make check-budgets`` on the finished top, the padding buffers
 counted by the top's clock tree and route stages, the cells of the final layouts, and the SRAM
 paths and clock arrivals timed as the sign-off times them. The goals of power and cell area were
 set from the power breakdown of release 2.2, as its figure less 85% of the saving that the
@@ -176,6 +177,15 @@ breakdown modelled.
      - least margin +59.7 ps setup, +15.1 ps hold
      - least margin +33.7 ps setup (``u_bank2/way_mask[3]``), +9.8 ps hold
        (``u_bank6/upd_entry[6]`` and ``u_bank7/upd_entry[15]``)
+   * - Power on the workload run at TT (estimate)
+     - 277.72 mW, 32.43 mW in each bank
+     - 20.24 mW in each bank (goal 22.3 mW)
+   * - Standard-cell area
+     - Top 5,241.4 um², bank 3,841.5 um²
+     - Bank 3,831.3 um² (goal 3,841.5 um²)
+   * - Static IR drop, 2.0% at the top and 1.0% in a bank
+     - Top 1.80%, bank 0.47%
+     - Bank 0.38%
    * - Padding buffers on the banks' pins at the top
      - 3,406, 3,387 of them on the banks' outputs
      - 197, 149 of them on the outputs of ``u_bank3`` (145) and ``u_bank1`` (4) and 48 on the
