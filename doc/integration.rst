@@ -247,7 +247,8 @@ with the spare flops on it, brings a bank's port registers to 175.2 ps at SS, 13
 chip tree balanced to release 2.0 serves release 2.1. The release 2.1 figures are those of the
 sign-off runs of ``make signoff`` from a clean checkout (named in the release notes). The bank's
 tree of release 3.0 also drives the SRAMs' clock gates and the miss buffer's register clock
-gates.
+gates, and brings the bank's port registers to 177.5 ps at SS, 131.0 ps at TT and 105.5 ps at FF,
+within 2.3 ps of release 2.1.
 
 In release 1.1 the port registers lay within 16.8 ps (``clk``) and 1.2 ps (``reg_clk``) of their
 mean arrival at SS, the clock skew that sign-off reported was 34.6 ps, and the worst clock-pin
