@@ -28,7 +28,7 @@ buffers and in everything that the top placed and routed again.
      - The candidate layouts of commit c305b3e, synthesized without port budgets (bank DEF md5
        9e49c30b...)
      - Clean clone of a4a6b8d, whose ``rtl/`` and sign-off configurations equal those of
-       c305b3e
+       c305b3e, and whose ``constraints/`` differ only in an option that flat timing sets
    * - 3ab44b5
      - A clean build of commit 3ab44b5, synthesized with the port budgets (bank DEF md5
        072df8d1..., top 0d3cef70...)
@@ -39,8 +39,11 @@ buffers and in everything that the top placed and routed again.
      - Clean clone of 3d3a2fb, whose ``rtl/``, ``constraints/`` and sign-off configurations equal
        those of ebc1d3f, with the stage's files of e72b560
 
-The whole qualification passed on the candidate. It was then started again on the build of
-3ab44b5 and stopped when the release moved on, with the results given below. The stage is to be
+On the candidate both levels passed their qualification (change, cell check, sign-off, bank
+budgets and flat timing), and the bad inputs, the revision case and the stage runs of the route
+cases ran as they must. The sign-offs of the route cases and the moved-cell case were not run
+there. The runs were then started again on the build of 3ab44b5 and stopped when the release
+moved on, with the results given below. The stage is to be
 qualified again on the release layouts before a metal-only release of 3.0 uses it, since the
 spares that a change takes, the repair it needs and the slack it keeps all follow from the
 layout (the route-setup case below needed repair on one base and none on another).
