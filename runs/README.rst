@@ -461,3 +461,14 @@ cause, fix and report lines.
      - not read
      - 4,859.8 (top), 3,801.1 (bank)
      - baseline-3.0
+   * - both
+     - metal-only stage qualified on the 3.0 candidate layouts of c305b3e, not the release's: one change a level from spares, SIGNOFF PASS rmc_bank-metal and rmc_top-metal with base layers frozen, budgets and flat timing unchanged; the rerun on a clean build of 3ab44b5 stopped part way
+     - a4a6b8d with tests/cases/metal_*.patch
+     - metal-only change, sign-off
+     - +7.7 (top), +43.3 (bank)
+     - 0
+     - +11.1 (top), +12.5 (bank)
+     - not read
+     - not read
+     - 4,859.8 (top), 3,801.1 (bank)
+     - metal-only-qualification-3.0
