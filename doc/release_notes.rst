@@ -278,10 +278,10 @@ Limits of release 3.0
   taken at H + 9 that is still on the spine when the banks go idle is covered by the bench alone.
 * CI has no equivalence check of the top's synthesized netlist, because the checker gives no
   verdict with several clocks. The sign-off's equivalence check judges the top.
-* The metal-only stage was qualified again on the candidate layouts, not on the release layouts,
-  so it must be qualified on the release layouts before any metal-only release of 3.0. It measures
-  its 30 um reach from the centre of a pin, and none of its cases has a point that is an output
-  port.
+* The metal-only stage was qualified again on the candidate layouts, not on the release layouts
+  (run record "Metal-only change stage: qualification on release 3.0"), so it must be qualified
+  on the release layouts before any metal-only release of 3.0. It measures its 30 um reach from
+  the centre of a pin, and none of its cases has a point that is an output port.
 
 Release 2.2
 -----------
