@@ -158,7 +158,7 @@ Measured figures against the targets
 
 The figures of 3.0 come from the release layouts: the bank's sign-off run in ``make signoff``
 from a clean clone of commit e6997fc, the flow's final timing of the top in OpenROAD's extraction
-and timer, ``make check-budgets`` on the finished top, the padding buffers
+and timer, flat timing of both levels, ``make check-budgets`` on the finished top, the padding buffers
 counted by the top's clock tree and route stages, the cells of the final layouts, and the SRAM
 paths and clock arrivals timed as the sign-off times them. The goals of power and cell area were
 set from the power breakdown of release 2.2, as its figure less 85% of the saving that the
@@ -173,6 +173,10 @@ breakdown modelled.
    * - Core clock 800 ps, setup at SS and hold at FF
      - Top: +27.2 / +11.5 ps. Bank: +34.8 / +13.0 ps.
      - Top: +42.9 / +11.6 ps. Bank: +25.3 / +9.3 ps.
+   * - Flat timing across both levels, ``func`` setup at SS and hold at FF
+     - +14.8 / +12.0 ps, every endpoint timed
+     - +25.3 / +9.3 ps (``shift``: +4.62 ns / +9.3 ps), every endpoint timed and every net with
+       its parasitics
    * - Bank port budgets closed in all eight placed contexts
      - least margin +59.7 ps setup, +15.1 ps hold
      - least margin +33.7 ps setup (``u_bank2/way_mask[3]``), +9.8 ps hold
@@ -252,7 +256,8 @@ Limits of release 3.0
   timing, and both stand open in the recovery check with their reasons
   (``runs/recovery-open.txt``). Their causes were not analysed on the release layouts.
 * The bank keeps +25.3 ps of setup at SS, 9.5 ps less than in release 2.2, and +9.3 ps of hold at
-  FF, since its hold repair keeps 12 ps in hand instead of 15 ps.
+  FF, since its hold repair keeps 12 ps in hand instead of 15 ps. Flat timing reads the same
+  figures on the same paths inside every bank, against +14.8 ps and +12.0 ps in release 2.2.
 * The padding buffers stand mostly on the outputs of ``u_bank3`` (145). In row 1 the top's tree
   parts the return registers from the clock path of ``u_bank2`` and ``u_bank3`` at its second
   level, one level higher than in the other rows, which is the likely cause. No run with a common
