@@ -257,7 +257,7 @@ Limits of release 3.0
   (``runs/recovery-open.txt``). Their causes were not analysed on the release layouts.
 * The bank keeps +25.3 ps of setup at SS, 9.5 ps less than in release 2.2, and +9.3 ps of hold at
   FF, since its hold repair keeps 12 ps in hand instead of 15 ps. Flat timing reads the same
-  figures on the same paths inside every bank, against +14.8 ps and +12.0 ps in release 2.2.
+  figures on the same paths inside the banks, against +14.8 ps and +12.0 ps in release 2.2.
 * The padding buffers stand mostly on the outputs of ``u_bank3`` (145). In row 1 the top's tree
   parts the return registers from the clock path of ``u_bank2`` and ``u_bank3`` at its second
   level, one level higher than in the other rows, which is the likely cause. No run with a common
