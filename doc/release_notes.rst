@@ -8,8 +8,10 @@ Karakol-RMC 3.0 is a new base of the 1.25 GHz grade. It holds the function of re
 port, cycle for cycle, and ``ID`` reads 0x524D4303. The top keeps the outline, pins and pin order
 of release 2.2 and the bank those of release 2.1, so the block fits your floorplan in place of
 2.2. Both levels are laid out again on every layer, with clock gates in front of the SRAMs and of
-the registers that change rarely, and the top puts 197 padding buffers on the banks' pins where
-release 2.2 put 3,406 (Karakol-RMC design plan, "Release 3.0 new base").
+the registers that change rarely, so the block draws 178.05 mW on the workload run at TT where
+release 2.2 drew 277.72 mW. The top puts 197 padding buffers on the banks' pins where release 2.2
+put 3,406, and its standard cells take 5% less area (Karakol-RMC design plan, "Release 3.0 new
+base").
 
 What changes for you
 ~~~~~~~~~~~~~~~~~~~~
@@ -156,13 +158,12 @@ the sign-off's worst setup and hold to 0.1 ps at both levels.
 Measured figures against the targets
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The figures of 3.0 come from the release layouts: the bank's sign-off run in ``make signoff``
-from a clean clone of commit e6997fc, the flow's final timing of the top in OpenROAD's extraction
-and timer, flat timing of both levels, ``make check-budgets`` on the finished top, the padding buffers
-counted by the top's clock tree and route stages, the cells of the final layouts, and the SRAM
-paths and clock arrivals timed as the sign-off times them. The goals of power and cell area were
-set from the power breakdown of release 2.2, as its figure less 85% of the saving that the
-breakdown modelled.
+The figures of 3.0 come from the release layouts: ``make signoff`` in a clean clone of commit
+e6997fc, which gives SIGNOFF PASS at both levels and runs flat timing, ``make check-budgets`` on
+the finished top, the padding buffers counted by the top's clock tree and route stages, the cells
+of the final layouts, and the SRAM paths timed as the sign-off times them. The goals of power and
+cell area were set from the power breakdown of release 2.2, as its figure less 85% of the saving
+that the breakdown modelled.
 
 .. list-table::
    :header-rows: 1
@@ -183,13 +184,13 @@ breakdown modelled.
        (``u_bank6/upd_entry[6]`` and ``u_bank7/upd_entry[15]``)
    * - Power on the workload run at TT (estimate)
      - 277.72 mW, 32.43 mW in each bank
-     - 20.24 mW in each bank (goal 22.3 mW)
+     - 178.05 mW (goal 195.5 mW), 20.24 mW in each bank (goal 22.3 mW)
    * - Standard-cell area
      - Top 5,241.4 um², bank 3,841.5 um²
-     - Bank 3,831.3 um² (goal 3,841.5 um²)
+     - Top 4,966.6 um² (goal 5,050 um²), bank 3,831.3 um² (goal 3,841.5 um²)
    * - Static IR drop, 2.0% at the top and 1.0% in a bank
      - Top 1.80%, bank 0.47%
-     - Bank 0.38%
+     - Top 1.43%, bank 0.38%
    * - Padding buffers on the banks' pins at the top
      - 3,406, 3,387 of them on the banks' outputs
      - 197, 149 of them on the outputs of ``u_bank3`` (145) and ``u_bank1`` (4) and 48 on the
