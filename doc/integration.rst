@@ -173,8 +173,7 @@ be balanced again to the arrivals of release 2.0. Release 3.0 keeps ``clk`` with
 release 2.2 and moves ``reg_clk`` 13.5 to 20.8 ps later, so a chip tree balanced to release 2.2
 must be balanced again to the ``reg_clk`` arrivals of release 3.0. The figures are those of the
 sign-off runs of each release (for release 2.0 ``make signoff`` from a clean checkout of commit
-05bfb2c), and for release 3.0 the sign-off's own measure of the arrival on the release layouts,
-a clean build of commit e6997fc.
+05bfb2c, for release 3.0 ``make signoff`` from a clean clone of commit e6997fc).
 
 .. list-table:: Mean clock arrival at the port registers
    :header-rows: 1
@@ -255,9 +254,11 @@ mean arrival at SS, the clock skew that sign-off reported was 34.6 ps, and the w
 slew was 34.4 ps at TT. Inside each bank the tree added 245 ps at SS with 34.5 ps of skew. The
 tree of release 2.0 must hold the port registers of each clock within 5% of the period of their
 mean (40 ps for ``clk``, 80 ps for ``reg_clk``). In its working build the flow's clock report
-puts the port registers of ``clk`` between 380.2 and 408.0 ps at SS, with 27.8 ps of skew. The
-Liberty views of each release carry its own insertion delay, and each hand-off SDC names, in its
-header, the register nearest the mean arrival of its corner and that register's arrivals
+puts the port registers of ``clk`` between 380.2 and 408.0 ps at SS, with 27.8 ps of skew. In
+release 3.0 the sign-off puts every port register of ``clk`` within 15.0 ps of its mean at each
+corner and every one of ``reg_clk`` within 2.3 ps, and the worst clock-pin slew at TT is 35.4 ps.
+The Liberty views of each release carry its own insertion delay, and each hand-off SDC names, in
+its header, the register nearest the mean arrival of its corner and that register's arrivals
 ("Hand-off views").
 
 Resets
@@ -530,20 +531,24 @@ bump and its strap is outside the block's share.
      - Release 1.1, ``VDD`` drop
      - Release 1.1, ``VSS`` drop
      - Release 2.0, ``VDD`` and ``VSS``
+     - Release 3.0, ``VDD`` and ``VSS``
      - Limit
    * - Top, bumps to the banks' pins and the top's cells
      - 1.55% (10.8 mV, at ``u_bank1``)
      - 1.68% (11.7 mV, at ``u_bank6``)
      - 1.66% and 1.80% (12.6 mV, at ``u_bank6``)
+     - 1.18% and 1.43% (10.0 mV)
      - 2.0%
    * - Each bank, its M6 pins to its cells
      - 0.42% (2.94 mV)
      - 0.41% (2.83 mV)
      - 0.39% on the worst rail
+     - 0.35% and 0.38% (2.67 mV)
      - 1.0%
 
-The two levels together drop at most 2.1% in release 1.1 and 2.2% in release 2.0, against the
-specification's 3%. Releases 2.1 and 2.2 drop as release 2.0 at the top and 0.47% in a bank.
+The two levels together drop at most 2.1% in release 1.1, 2.2% in release 2.0 and 1.8% in
+release 3.0, against the specification's 3%. Releases 2.1 and 2.2 drop as release 2.0 at the top
+and 0.47% in a bank.
 
 In release 2.0, at 1.25 GHz, the block draws 277.3 mW at TT in ``func`` in its sign-off run from
 a clean checkout, 259.7 mW of it in the eight banks. A bank draws 32.46 mW, of which its four
@@ -552,8 +557,11 @@ activity comes from the testbench's workload run (``+test=workload``), simulated
 delays, so glitch power is not included. Each SRAM counts its typical Liberty power with the
 specification's 3 mW added, so the SRAM share is an estimate.
 
-In release 3.0 each SRAM is clocked only in the cycles that read or write it, about a quarter of
-the cycles in this run, and the kit's model charges its clock pin on every edge that reaches it.
+In release 3.0 the block draws 178.05 mW in the same run, against 277.72 mW in release 2.2, and
+161.9 mW of it in the eight banks. A bank draws 20.24 mW, of which its four SRAMs take 15.86 mW,
+12 mW of that being the specification's 3 mW for each. Each SRAM is now clocked only in the
+cycles that read or write it, about a quarter of the cycles in this run, and the kit's model
+charges its clock pin on every edge that reaches it.
 A compiled SRAM that gates its own clock when deselected draws less than this model in those
 cycles, so the saving on silicon is smaller than the model shows.
 
@@ -749,7 +757,9 @@ test patterns again from the netlist of release 3.0.
 corner"). The port budgets are unchanged and count from these arrivals, as the delivered SDCs
 give them.
 
-The top no longer puts 3,406 padding buffers on the banks' pins, because each bank's output
+The block draws 178.05 mW on the workload run at TT against 277.72 mW in release 2.2 ("Supply"),
+and the top's standard cells take 4,966.6 um² against 5,241.4 um². The top no longer puts 3,406
+padding buffers on the banks' pins, because each bank's output
 budget now states the bank's least clock-to-output of 45 ps at FF. 197 remain, 149 on the outputs
 of ``u_bank3`` and ``u_bank1`` and 48 on the inputs of ``u_bank6`` and ``u_bank7``. None of this
 is seen at the block's ports.
