@@ -538,7 +538,7 @@ hold the 3.0 layouts to them.
      - With the change in ``rtl/``, applying ``eco/upd_hold.patch`` fails or applies twice, so the 3.0 build breaks.
      - minor
      - ``eco/`` holds no patch of release 2.2 at release 3.0, and release 2.2 is rebuilt from its own commit (0cf3ca0).
-     - The removal of both 2.2 patches from ``eco/`` with the change folded into ``rtl/`` and ``tb/``, and ``make signoff`` at release 3.0, which builds both levels from the sources. ``make signoff`` in a clean clone of commit e6997fc, with no ``eco/`` folder, builds both levels of the release from the sources.
+     - The removal of both 2.2 patches from ``eco/`` with the change folded into ``rtl/`` and ``tb/``, and ``make signoff`` at release 3.0, which builds both levels from the sources. ``make signoff`` in a clean clone of commit e6997fc, with no ``eco/`` folder, builds both levels of the release from the sources, and both sign-offs pass.
    * - M5
      - The bank's inputs (row tap to bank) and outputs (bank to the row tap's return registers) are the same short path in opposite directions. Skew that the top's tree takes from the input hold paths is given to the output hold paths, so hold buffers come back on the return side at the top.
      - minor

@@ -1116,7 +1116,8 @@ grid drops 1.80% on ``VSS`` and 1.66% on ``VDD``, so the two levels together sta
 
 Release 3.0 clocks each SRAM only in the cycles that read or write it ("Step 2 recovery"). In its
 layouts a bank draws 20.24 mW, of which its SRAMs take 15.86 mW, and its grid drops 0.38%. The
-IR analysis takes the sign-off's power, in which every SRAM still carries the specification's
+block draws 178.05 mW, and the top's grid drops 1.43%, so the two levels together stay within
+1.8%. The IR analysis takes the sign-off's power, in which every SRAM still carries the specification's
 3 mW on top of its model.
 
 Release 1.1 ECO
@@ -2073,13 +2074,15 @@ stage counts the files that the constraints source among its inputs, and from co
 bank's hold repair keeps 12 ps in hand where the top's keeps 15 ps, so that the bank's cell area
 meets its goal. Earlier figures of step 2 came from candidate layouts of commit c305b3e, whose
 synthesis had read no port budget (Karakol-RMC release notes, "Candidate and release layouts").
-In the release layouts 197 padding buffers remain on the banks' pins, against the goal of 340,
-and the SLVT share is 2.55% in the bank, 21.11% at the top and 5.56% of the die. ``clk`` arrives
-within 1 ps of release 2.2 and ``reg_clk`` 20.8 ps later at SS and 13.5 ps later at FF, so
-``reg_clk`` is published anew (Karakol-RMC integration notes, "Clock arrival by corner"). Two
-targets stand open: E4 to E5 keeps 22.7 ps less setup at SS than in release 2.2, and the repair
-put 5 hold cells on the SRAMs' ``ce_in`` pins where release 2.2 had 2. The release notes give
-every figure.
+``make signoff`` in a clean clone of commit e6997fc gives SIGNOFF PASS at both levels. The block
+draws 178.05 mW and the bank 20.24 mW, and the top's cells take 4,966.6 um² and the bank's 3,831.3
+um², all within their goals. In the release layouts 197 padding buffers remain on the banks' pins,
+against the goal of 340, and the SLVT share is 2.55% in the bank, 21.11% at the top and 5.56% of the
+die. ``clk`` arrives within 1 ps of release 2.2 and ``reg_clk`` 20.8 ps later at SS and 13.5 ps
+later at FF, so ``reg_clk`` is published anew (Karakol-RMC integration notes, "Clock arrival by
+corner"). Two targets stand open: E4 to E5 keeps 22.7 ps less setup at SS than in release 2.2, and
+the repair put 5 hold cells on the SRAMs' ``ce_in`` pins where release 2.2 had 2. The release notes
+give every figure.
 
 Sizes and margins
 -----------------
