@@ -223,7 +223,38 @@ release choice.
 
 The clock tree stage put 75 of the padding buffers in (30 on the outputs of ``u_bank3`` and 45 on
 inputs), and the route stage 122, 115 of them on the outputs of ``u_bank3``. The route stage's
-estimate put the return paths of ``u_bank3`` under the padding rule's 20 ps at FF.
+estimate put the return paths of ``u_bank3`` under the padding rule's 20 ps at FF. The top's own
+hold repair put 151 further buffers on the banks' outputs, 64 of them on ``u_bank3``, so 348 hold
+buffers stand on the banks' pins in all. In release 2.2 and in the candidate every hold buffer on
+a bank pin was the padding rule's.
+
+Each change saves about what the power breakdown of release 2.2 modelled for it (run record
+"Release 3.0: where the power goes"):
+
+.. list-table:: Power saved against release 2.2 on the workload run at TT
+   :header-rows: 1
+
+   * - Change
+     - Modelled
+     - Measured
+   * - SRAM clock gates, a bank
+     - 10.15 mW
+     - 10.12 mW
+   * - Register clock gates of the miss buffer, a bank
+     - 1.79 mW
+     - 1.44 mW
+   * - Register clock gates of the top's table port, update port and register file
+     - 1.22 mW
+     - 0.98 mW
+   * - Hold buffers on the banks' pins
+     - 0.39 mW
+     - 0.34 mW
+   * - The block, the four changes in eight banks and the top
+     - 97.12 mW
+     - 93.84 mW
+
+The block saves 99.68 mW in all, more than the four changes, mostly because each bank's clock
+tree draws 0.51 mW less now that the gated registers and SRAMs no longer load it on every edge.
 
 The SRAM saving is that of the kit's model
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -259,6 +290,9 @@ Limits of release 3.0
 * The bank keeps +25.3 ps of setup at SS, 9.5 ps less than in release 2.2, and +9.3 ps of hold at
   FF, since its hold repair keeps 12 ps in hand instead of 15 ps. Flat timing reads the same
   figures on the same paths inside the banks, against +14.8 ps and +12.0 ps in release 2.2.
+* The top's own hold repair put 151 hold buffers on bank outputs besides the 197 padding
+  buffers, so 348 stand on the banks' pins, a tenth of release 2.2's 3,406 but over the 340 that
+  the goal set for padding alone. The recovery check counts the padding rule's buffers only.
 * The padding buffers stand mostly on the outputs of ``u_bank3`` (145). In row 1 the top's tree
   parts the return registers from the clock path of ``u_bank2`` and ``u_bank3`` at its second
   level, one level higher than in the other rows, which is the likely cause. No run with a common
