@@ -291,8 +291,8 @@ Limits of release 3.0
   FF, since its hold repair keeps 12 ps in hand instead of 15 ps. Flat timing reads the same
   figures on the same paths inside the banks, against +14.8 ps and +12.0 ps in release 2.2.
 * The top's own hold repair put 151 hold buffers on bank outputs besides the 197 padding
-  buffers, so 348 stand on the banks' pins, a tenth of release 2.2's 3,406 but over the 340 that
-  the goal set for padding alone. The recovery check counts the padding rule's buffers only.
+  buffers, so 348 stand on the banks' pins, about a tenth of release 2.2's 3,406 but over the 340
+  that the goal set for padding alone. The recovery check counts the padding rule's buffers only.
 * The padding buffers stand mostly on the outputs of ``u_bank3`` (145). In row 1 the top's tree
   parts the return registers from the clock path of ``u_bank2`` and ``u_bank3`` at its second
   level, one level higher than in the other rows, which is the likely cause. No run with a common
