@@ -2077,12 +2077,12 @@ synthesis had read no port budget (Karakol-RMC release notes, "Candidate and rel
 ``make signoff`` in a clean clone of commit e6997fc gives SIGNOFF PASS at both levels. The block
 draws 178.05 mW and the bank 20.24 mW, and the top's cells take 4,966.6 um² and the bank's 3,831.3
 um², all within their goals. In the release layouts 197 padding buffers remain on the banks' pins,
-against the goal of 340, and the SLVT share is 2.55% in the bank, 21.11% at the top and 5.56% of the
-die. ``clk`` arrives within 1 ps of release 2.2 and ``reg_clk`` 20.8 ps later at SS and 13.5 ps
-later at FF, so ``reg_clk`` is published anew (Karakol-RMC integration notes, "Clock arrival by
-corner"). Two targets stand open: E4 to E5 keeps 22.7 ps less setup at SS than in release 2.2, and
-the repair put 5 hold cells on the SRAMs' ``ce_in`` pins where release 2.2 had 2. The release notes
-give every figure.
+against the goal of 340, and the top's own hold repair put 151 more hold buffers there, and the SLVT
+share is 2.55% in the bank, 21.11% at the top and 5.56% of the die. ``clk`` arrives within 1 ps of
+release 2.2 and ``reg_clk`` 20.8 ps later at SS and 13.5 ps later at FF, so ``reg_clk`` is published
+anew (Karakol-RMC integration notes, "Clock arrival by corner"). Two targets stand open: E4 to E5
+keeps 22.7 ps less setup at SS than in release 2.2, and the repair put 5 hold cells on the SRAMs'
+``ce_in`` pins where release 2.2 had 2. The release notes give every figure.
 
 Sizes and margins
 -----------------
