@@ -2077,7 +2077,7 @@ synthesis had read no port budget (Karakol-RMC release notes, "Candidate and rel
 ``make signoff`` in a clean clone of commit e6997fc gives SIGNOFF PASS at both levels. The block
 draws 178.05 mW and the bank 20.24 mW, and the top's cells take 4,966.6 um² and the bank's 3,831.3
 um², all within their goals. In the release layouts 197 padding buffers remain on the banks' pins,
-against the goal of 340, and the top's own hold repair put 151 more hold buffers there, and the SLVT
+against the goal of 340, and the top's own hold repair put 151 more hold buffers there. The SLVT
 share is 2.55% in the bank, 21.11% at the top and 5.56% of the die. ``clk`` arrives within 1 ps of
 release 2.2 and ``reg_clk`` 20.8 ps later at SS and 13.5 ps later at FF, so ``reg_clk`` is published
 anew (Karakol-RMC integration notes, "Clock arrival by corner"). Two targets stand open: E4 to E5
