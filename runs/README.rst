@@ -472,3 +472,14 @@ cause, fix and report lines.
      - not read
      - 4,859.8 (top), 3,801.1 (bank)
      - metal-only-qualification-3.0
+   * - both
+     - release 3.0: power breakdown of the release run against 2.2, bank 20.24 mW and block 178.05 mW (goals 22.3 and 195.5 met), SRAM gates save 10.12 mW a bank against 10.15 modelled, 348 hold buffers on the banks' pins (197 of them padding) against 3,406
+     - e6997fc
+     - sign-off, power
+     - +42.9 (top), +25.3 (bank)
+     - 0
+     - +11.6 (top), +9.3 (bank)
+     - not read
+     - not read
+     - 4,966.6 (top), 3,831.3 (bank)
+     - power-3.0
