@@ -533,7 +533,7 @@ hold the 3.0 layouts to them.
      - A clock gate in front of each SRAM whose delay is absorbed by a later SRAM clock keeps the margin of the path to E5, but every SRAM input (8 address bits, ``ce``, ``we`` and 64 data bits) loses that delay against the model's 50 ps of hold at FF, about 296 hold cells a bank.
      - minor
      - The enable into the gate, the paths into the SRAM pins (E3 to E4) and the path from the SRAM clock pin to the E5 registers (E4 to E5) each keep their 2.2 setup margin at SS and hold margin at FF without added hold cells.
-     - The margins of E3 to E4 and E4 to E5 of the 2.2 bank in the step 1 record (``make baseline-22``: E3 to E4 +93.9 ps setup at SS and +22.7 ps hold at FF, E4 to E5 +112.3 ps and +176.9 ps, the clock gates' enables +77.0 ps and +101.7 ps), and the same figures of the 3.0 bank (``make baseline-30``, run record "Baselines of release 3.0"), which the recovery check of ``make signoff`` holds to those of release 2.2 within 10 ps with no more hold cells on SRAM pins. The release layouts of commit e6997fc keep E3 to E4 at +132.1 ps and +20.1 ps and the SRAM gates' enables at +159.7 ps and +100.6 ps, but E4 to E5 falls to +89.6 ps of setup at SS, 22.7 ps below release 2.2, on the read path through the tag check, and the hold repair put 5 cells on SRAM pins, one or two on the ``ce_in`` pin of each way, where release 2.2 had 2. The fix therefore does not hold in full on the release layouts, and both items stand open in the recovery check with their reasons (``runs/recovery-open.txt``). Their causes were not analysed. The candidate layouts of commit c305b3e, which synthesis built without port budgets, had kept +99.7 ps on E4 to E5 and put 11 hold cells on SRAM pins.
+     - The margins of E3 to E4 and E4 to E5 of the 2.2 bank in the step 1 record (``make baseline-22``: E3 to E4 +93.9 ps setup at SS and +22.7 ps hold at FF, E4 to E5 +112.3 ps and +176.9 ps, the clock gates' enables +77.0 ps and +101.7 ps), and the same figures of the 3.0 bank (``make baseline-30``, run record "Baselines of release 3.0"), which the recovery check of ``make signoff`` holds to those of release 2.2 within 10 ps with no more hold cells on SRAM pins. The release layouts of commit e6997fc keep E3 to E4 at +132.1 ps and +20.1 ps and the SRAM gates' enables at +159.7 ps and +100.6 ps, but E4 to E5 falls to +89.7 ps of setup at SS, 22.6 ps below release 2.2, on the read path through the tag check, and the hold repair put 5 cells on SRAM pins, one or two on the ``ce_in`` pin of each way, where release 2.2 had 2. The fix therefore does not hold in full on the release layouts, and both items stand open in the recovery check with their reasons (``runs/recovery-open.txt``). The SRAM clock pins arrive within 7.6 ps of release 2.2 at FF, and the setup lost on E4 to E5 lies in the tag check behind ``rd_out``, 377.3 ps on the worst path against 351.6 ps (run record "Baselines of release 3.0"). The cause of the hold cells was not analysed. The candidate layouts of commit c305b3e, which synthesis built without port budgets, had kept +99.7 ps on E4 to E5 and put 11 hold cells on SRAM pins.
    * - M4
      - With the change in ``rtl/``, applying ``eco/upd_hold.patch`` fails or applies twice, so the 3.0 build breaks.
      - minor
@@ -632,8 +632,10 @@ does in rows 2 and 3 (``clkbuf_3_0__f_clk``). In row 1 the return registers of `
 ``u_bank3`` part from the banks' path one level higher: the banks hang under
 ``clkbuf_3_1__f_clk`` and all 240 registers under ``clkbuf_3_0__f_clk`` (traced in the top's final
 netlist). ``u_bank2`` has its clock delayed by one buffer and takes no padding, while ``u_bank3``
-takes 145 buffers on its outputs, so the parting in row 1 is the likely cause of most of the
-padding. It was not confirmed by a run with a common path.
+takes 145 buffers on its outputs. The flat baselines find the return registers of ``u_bank3``
+clocked 18.6 ps after the bank's edge at FF, against 3 ps or less for ``u_bank0``, ``u_bank1``,
+``u_bank4`` and ``u_bank5`` (run record "Baselines of release 3.0"), so the parting in row 1 is the
+likely cause of most of the padding. It was not confirmed by a run with a common path.
 
 The review found no fault in the following. The kit's SRAM model charges 1.345 pJ on each edge of
 the SRAM's clock pin whatever ``ce`` is, 3.36 mW an SRAM at 1.25 GHz and 107.6 mW for the 32. A

@@ -232,7 +232,7 @@ Release 3.0 builds both trees again, with a clock gate in front of each SRAM and
 gates in the banks' miss buffers and in the top's table port, update port and register file. The
 design plan holds each clock within 10 ps of release 2.2 at SS and FF, so that a chip tree
 balanced to release 2.2 serves the new release, or else publishes the new figures (Karakol-RMC
-design plan, "Step 2 recovery"). Against release 2.2, ``clk`` arrives 0.7 ps earlier at SS, at the
+design plan, "Step 2 recovery"). Against release 2.2, ``clk`` arrives 0.8 ps earlier at SS, at the
 same time at TT and 0.3 ps later at FF, and ``reg_clk`` arrives 20.8 ps, 16.2 ps and 13.5 ps
 later. ``clk`` therefore serves a chip tree balanced to release 2.2, while ``reg_clk`` is
 published anew in the column of release 3.0 above, and you must balance your ``reg_clk`` tree to

@@ -2081,7 +2081,7 @@ against the goal of 340, and the top's own hold repair put 151 more hold buffers
 share is 2.55% in the bank, 21.11% at the top and 5.56% of the die. ``clk`` arrives within 1 ps of
 release 2.2 and ``reg_clk`` 20.8 ps later at SS and 13.5 ps later at FF, so ``reg_clk`` is published
 anew (Karakol-RMC integration notes, "Clock arrival by corner"). Two targets stand open: E4 to E5
-keeps 22.7 ps less setup at SS than in release 2.2, and the repair put 5 hold cells on the SRAMs'
+keeps 22.6 ps less setup at SS than in release 2.2, and the repair put 5 hold cells on the SRAMs'
 ``ce_in`` pins where release 2.2 had 2. The release notes give every figure.
 
 Sizes and margins

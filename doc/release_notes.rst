@@ -38,7 +38,7 @@ What changes for you
      - SS
      - 382.9 ps
      - 382.2 ps
-     - -0.7 ps
+     - -0.8 ps
    * - ``clk``
      - TT
      - 299.3 ps
@@ -161,8 +161,9 @@ Measured figures against the targets
 The figures of 3.0 come from the release layouts: ``make signoff`` in a clean clone of commit
 e6997fc, which gives SIGNOFF PASS at both levels and runs flat timing, ``make check-budgets`` on
 the finished top, the padding buffers counted by the top's clock tree and route stages, the cells
-of the final layouts, and the SRAM paths timed as the sign-off times them. The goals of power and
-cell area were set from the power breakdown of release 2.2, as its figure less 85% of the saving
+of the final layouts, and the power breakdown and timing baselines of the same run (run records
+"Release 3.0: where the power goes" and "Baselines of release 3.0"). The goals of power and cell
+area were set from the power breakdown of release 2.2, as its figure less 85% of the saving
 that the breakdown modelled.
 
 .. list-table::
@@ -202,7 +203,7 @@ that the breakdown modelled.
        added on an SRAM pin
      - E3 to E4 +93.9 / +22.7 ps, E4 to E5 +112.3 / +176.9 ps, clock gate enables +77.0 /
        +101.7 ps, 2 hold cells on SRAM pins
-     - E3 to E4 +132.1 / +20.1 ps, E4 to E5 +89.6 / +173.4 ps (missed at SS), SRAM clock gate
+     - E3 to E4 +132.1 / +20.1 ps, E4 to E5 +89.7 / +173.4 ps (missed at SS), SRAM clock gate
        enables +159.7 / +100.6 ps, 5 hold cells on SRAM pins (missed)
    * - Mean clock arrival, within 10 ps of release 2.2 at SS and FF or published anew
      - ``clk`` 382.9 / 253.4 ps, ``reg_clk`` 357.2 / 200.6 ps
@@ -282,11 +283,13 @@ Limits of release 3.0
   release 2.2 does not serve release 3.0 (see "What changes for you").
 * The SRAM clock gates were to leave the bank's SRAM paths their margins of release 2.2 without
   added hold cells. The read from the SRAM clock pin through the tag check to the E5 registers
-  keeps +89.6 ps of setup at SS, 22.7 ps less than in release 2.2, and the hold repair puts 5
+  keeps +89.7 ps of setup at SS, 22.6 ps less than in release 2.2, and the hold repair puts 5
   cells on SRAM pins, on the ``ce_in`` pins of the four ways, where release 2.2 had 2. Both miss
   the recovery targets of the plan (Karakol-RMC design review, finding M3), though the paths meet
   timing, and both stand open in the recovery check with their reasons
-  (``runs/recovery-open.txt``). Their causes were not analysed on the release layouts.
+  (``runs/recovery-open.txt``). The SRAM clock arrives as in release 2.2, and the setup is lost in
+  the tag check behind the read data, 377.3 ps on the worst path where release 2.2 took 351.6 ps.
+  The cause of the hold cells was not analysed.
 * The bank keeps +25.3 ps of setup at SS, 9.5 ps less than in release 2.2, and +9.3 ps of hold at
   FF, since its hold repair keeps 12 ps in hand instead of 15 ps. Flat timing reads the same
   figures on the same paths inside the banks, against +14.8 ps and +12.0 ps in release 2.2.
@@ -295,8 +298,11 @@ Limits of release 3.0
   that the goal set for padding alone. The recovery check counts the padding rule's buffers only.
 * The padding buffers stand mostly on the outputs of ``u_bank3`` (145). In row 1 the top's tree
   parts the return registers from the clock path of ``u_bank2`` and ``u_bank3`` at its second
-  level, one level higher than in the other rows, which is the likely cause. No run with a common
-  path confirmed it (Karakol-RMC design review, finding M5).
+  level, one level higher than in the other rows, and at FF the return registers of ``u_bank3``
+  are clocked 18.6 ps after its edge, against 3 ps or less for the banks of rows 0 and 2. This is
+  the likely cause, which no run with a common path confirmed (Karakol-RMC design review, finding
+  M5). By the sign-off's extraction every bank pin would keep at least 21 ps of hold at FF without
+  any of the 348 buffers (run record "Baselines of release 3.0").
 * The bank budgets in all eight contexts are still timed in the router's timer on its own
   extraction of the top, which reads 10 to 20% more capacitance on short nets than the sign-off's.
 * The power figures rest on the kit's typical-only SRAM model ("The SRAM saving is that of the
