@@ -483,3 +483,14 @@ cause, fix and report lines.
      - not read
      - 4,966.6 (top), 3,831.3 (bank)
      - power-3.0
+   * - both
+     - release 3.0: timing baselines of the release run against 2.2, 197 padding and 151 repair buffers on the banks' pins (2.2: 3,406), E4 to E5 setup 89.7 ps (2.2: 112.3), 5 hold cells on SRAM ce_in pins (2.2: 2), flat hold through the bank pins +38.6 ps or more, reg_clk +20.8 ps at SS
+     - e6997fc
+     - sign-off, flat timing
+     - +42.9 (top), +25.3 (bank), flat +25.3
+     - 0
+     - +11.6 (top), +9.3 (bank), flat +9.3
+     - not read
+     - not read
+     - 4,966.6 (top), 3,831.3 (bank)
+     - baseline-3.0
