@@ -112,15 +112,14 @@ Candidate and release layouts
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The figures of step 2 were first measured on candidate layouts, built in a working tree of commit
-c305b3e. Their synthesis ran while ``constraints/port_reference.tcl`` failed in the synthesis
-tool's SDC reader, which could not call ``::clock_arrival::measure``, so both levels were
-synthesized without any port budget. The file was mended minutes later, but it was not counted
-among the inputs of synthesis, so the working build kept those netlists. Commit 3ab44b5 makes
-every stage count the files that the constraints source. A clean build of it, synthesized with
-the port budgets, missed the bank's cell area goal, so from commit b17fd02 the bank's hold repair
-keeps 12 ps in hand instead of 15 ps. The release layouts
-are those of a clean build of commit e6997fc, and every figure of release 3.0 in these notes is
-theirs.
+c305b3e. Their synthesis ran while ``constraints/port_reference.tcl`` failed in the synthesis tool's
+SDC reader, which could not call ``::clock_arrival::measure``, so both levels were synthesized
+without any port budget. The file was mended minutes later, but it was not counted among the inputs
+of synthesis, so the working build kept those netlists. Commit 3ab44b5 makes every stage count the
+files that the constraints source. A clean build of it, synthesized with the port budgets, missed
+the bank's cell area goal, so from commit b17fd02 the bank's hold repair keeps 12 ps in hand instead
+of 15 ps. The release layouts are those of a clean build of commit e6997fc, and every figure of
+release 3.0 in these notes is theirs.
 
 .. list-table:: Candidate and release layouts
    :header-rows: 1
@@ -287,8 +286,9 @@ Limits of release 3.0
   cells on SRAM pins, on the ``ce_in`` pins of the four ways, where release 2.2 had 2. Both miss
   the recovery targets of the plan (Karakol-RMC design review, finding M3), though the paths meet
   timing, and both stand open in the recovery check with their reasons
-  (``runs/recovery-open.txt``). The SRAM clock arrives as in release 2.2, and the setup is lost in
-  the tag check behind the read data, 377.3 ps on the worst path where release 2.2 took 351.6 ps.
+  (``runs/recovery-open.txt``). The SRAM clock is not the cause, since it reaches the worst path's
+  SRAM 5.0 ps earlier than in release 2.2. The setup is lost in the tag check behind the read
+  data, 377.3 ps on the worst path where release 2.2 took 351.6 ps.
   The cause of the hold cells was not analysed.
 * The bank keeps +25.3 ps of setup at SS, 9.5 ps less than in release 2.2, and +9.3 ps of hold at
   FF, since its hold repair keeps 12 ps in hand instead of 15 ps. Flat timing reads the same
