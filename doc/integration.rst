@@ -18,9 +18,9 @@ Release 2.2 is the first metal-only release on that base. It changes the top in 
 layers alone, so that the update port takes no update while invalidate-all drains the block, and
 its ``ID`` reads 0x524D4302. It takes the place of release 2.1 in your floorplan as it stands
 ("Taking release 2.2"), and your chip must keep one rule of its own for it
-("Invalidate-all and the update port"). Release 2.2 is the current release.
+("Invalidate-all and the update port"). Release 2.2 was the release before 3.0.
 
-Release 3.0 is the next base and is not released yet. It has the function of release 2.2 at every
+Release 3.0 is the current release, a new base. It has the function of release 2.2 at every
 port, cycle for cycle, and ``ID`` reads 0x524D4303. Every layer is new, while the outline, pins
 and pin order stay those of release 2.2. Its ``reg_clk`` arrives later than that of release 2.2,
 so your ``reg_clk`` tree must be balanced again ("Taking release 3.0").

@@ -14,9 +14,9 @@ placed copies of one hardened partition, ``rmc_bank``. Release 2.1 is a new base
 with spare cells, so that later fixes can be made in the metal layers alone ("Release 2.1 spare
 cells and metal-only changes"). Release 2.2 is the first metal-only release on that base. It
 holds the update port while invalidate-all drains ("Release 2.2 update hold during
-invalidate-all"), and it is the current release. Release 3.0 is the next base, with the function
+invalidate-all"), and it was the release before 3.0. Release 3.0, the current release, is the next base, with the function
 of release 2.2 at every port and less power and area ("Release 3.0 new base"). Its sources are
-the ones in this tree, and none of it is released yet. Releases 1.0 and 1.1 ran at 1.125 GHz, and
+the ones in this tree. Releases 1.0 and 1.1 ran at 1.125 GHz, and
 they and releases 2.0 to 2.2 are built from their own commits. What you see at the ports and
 registers is defined in the interface specification (Karakol-RMC interface). Figures that rest on the typical-only
 SRAM model are marked as estimates, and measured figures name the run that gave them.
