@@ -494,3 +494,14 @@ cause, fix and report lines.
      - not read
      - 4,966.6 (top), 3,831.3 (bank)
      - baseline-3.0
+   * - both
+     - release 3.0: SIGNOFF_RECORD=1 make signoff in a clean clone, 18 of 18 steps, SIGNOFF PASS rmc_bank and rmc_top, then signoff run --release PASS at both levels; padding 197, recovery targets 17 of 19 met and 2 open
+     - e6997fc
+     - sign-off, release
+     - +42.9 (top), +25.3 (bank), flat +25.3
+     - 0
+     - +11.6 (top), +9.3 (bank), flat +9.3
+     - 0
+     - 0
+     - 4,966.6 (top), 3,831.3 (bank)
+     - release-3.0
