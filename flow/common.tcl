@@ -3,10 +3,16 @@
 set level $::env(LEVEL)
 set build $::env(LEVEL_BUILD)
 set level_dir $::env(LEVEL_DIR)
+set level_scripts $::env(LEVEL_SCRIPTS)
 set platform $::env(PLATFORM_DIR)
 
 proc stage_log {text} {
   puts "\[$::level\] $text"
+}
+
+# read the level's floorplan settings, which the shared scripts of its kind take
+if {[file exists $level_dir/settings.tcl]} {
+  source $level_dir/settings.tcl
 }
 
 # read the technology, the cells and the macros
@@ -97,7 +103,7 @@ proc load_stage {name {wires none}} {
 
 # source the level's own part of a stage where it has one
 proc level_step {name} {
-  set script $::level_dir/$name.tcl
+  set script $::level_scripts/$name.tcl
   if {[file exists $script]} {
     stage_log "running $script"
     uplevel #0 [list source $script]

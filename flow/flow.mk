@@ -80,8 +80,9 @@ FORCE:
 define level_rules
 $(1).BUILD := $(BUILD)/$(1)
 $(1).DIR := $(FLOW_DIR)/$(1)
+$(1).SCRIPT_DIR := $$(or $$($(1).SCRIPTS),$$($(1).DIR))
 
-$(1).ENV = LEVEL=$(1) LEVEL_BUILD=$$($(1).BUILD) LEVEL_DIR=$$($(1).DIR) FLOW_DIR=$(FLOW_DIR) \
+$(1).ENV = LEVEL=$(1) LEVEL_BUILD=$$($(1).BUILD) LEVEL_DIR=$$($(1).DIR) LEVEL_SCRIPTS=$$($(1).SCRIPT_DIR) FLOW_DIR=$(FLOW_DIR) \
   PLATFORM_DIR=$(PLATFORM_DIR) TOOL_HOOKS=$(TOOL_HOOKS) THREADS=$(THREADS) \
   DESIGN_TOP=$$($(1).TOP) TECH_LEF=$(TECH_LEF) CELL_LEFS='$(CELL_LEFS)' \
   MACRO_LEFS='$$($(1).MACRO_LEFS)' SLOW_LIBS='$(SLOW_LIBS)' MACRO_SLOW_LIBS='$$($(1).MACRO_SLOW_LIBS)' \
@@ -95,7 +96,7 @@ $(1).ENV = LEVEL=$(1) LEVEL_BUILD=$$($(1).BUILD) LEVEL_DIR=$$($(1).DIR) FLOW_DIR
 
 # a stage's inputs besides the previous database: the level's own scripts
 # and settings, its constraints and its macro views
-$(1).INPUTS = $$(filter-out %/targets.tcl,$$(wildcard $$($(1).DIR)/*.tcl)) $$($(1).DIR)/settings.mk $$($(1).SDC_FUNC) $$($(1).SDC_SHIFT) \
+$(1).INPUTS = $$(filter-out %/targets.tcl,$$(sort $$(wildcard $$($(1).DIR)/*.tcl $$($(1).SCRIPT_DIR)/*.tcl))) $$($(1).DIR)/settings.mk $$($(1).SDC_FUNC) $$($(1).SDC_SHIFT) \
   $(SDC_SOURCES) $$($(1).MACRO_LEFS) $$($(1).MACRO_SLOW_LIBS)
 
 # Macro views from the clock tree on: a level whose macros carry their own
@@ -361,4 +362,24 @@ check-clock-slew:
 	  echo "FAIL clock-path slew: a constraint file sets a limit that no check measures"; exit 1; \
 	else \
 	  echo "PASS clock-path slew: no constraint file sets set_max_transition -clock_path, so none is measured"; \
+	fi
+
+# Release 3.0's layouts stay byte for byte those of its release. CI builds the bank through
+# placement and compares its placed DEF; make signoff compares both final DEFs. The bad case
+# changes one character of a copy of the placed DEF and must fail.
+DIGESTS := runs/release-3.0.digests
+.PHONY: check-digests-placed check-digests check-digests-bad
+check-digests-placed: rmc_bank-place
+	@scripts/check_digests.sh $(DIGESTS) $(BUILD) rmc_bank/place.def
+check-digests: rmc_bank-finish rmc_top-finish
+	@scripts/check_digests.sh $(DIGESTS) $(BUILD) rmc_bank/final.def rmc_top/final.def
+check-digests-bad: rmc_bank-place
+	@mkdir -p $(BUILD)/cases/digests/rmc_bank
+	@sed '0,/^DIEAREA/s/^DIEAREA ( 0 0 )/DIEAREA ( 0 1 )/' $(BUILD)/rmc_bank/place.def > $(BUILD)/cases/digests/rmc_bank/place.def
+	@if cmp -s $(BUILD)/rmc_bank/place.def $(BUILD)/cases/digests/rmc_bank/place.def; then \
+	  echo "case changed_def: the copy was not changed"; exit 1; fi
+	@if scripts/check_digests.sh $(DIGESTS) $(BUILD)/cases/digests rmc_bank/place.def; then \
+	  echo "case changed_def: NOT CAUGHT"; exit 1; \
+	else \
+	  echo "case changed_def: failed as it should"; \
 	fi

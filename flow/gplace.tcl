@@ -20,7 +20,7 @@ level_step revision
 
 # Stitch the chains by location, in bands of ten rows, unless the level
 # orders its chains itself.
-if {[file exists $::level_dir/scan_chains.tcl]} {
+if {[file exists $::level_scripts/scan_chains.tcl]} {
   level_step scan_chains
 } else {
   set row_height [[[lindex [[ord::get_db_block] getRows] 0] getSite] getHeight]

@@ -148,8 +148,8 @@ foreach lib [concat [setting BUDGET_LIBS] $bank_view] {
 }
 read_db [need_file $build/$stage.odb]
 source $::env(PLATFORM_DIR)/setRC.tcl
-if {[file exists $::env(LEVEL_DIR)/rc.tcl]} {
-  source $::env(LEVEL_DIR)/rc.tcl
+if {[file exists $::env(LEVEL_SCRIPTS)/rc.tcl]} {
+  source $::env(LEVEL_SCRIPTS)/rc.tcl
 }
 if {[file exists $build/$stage.spef]} {
   read_spef $build/$stage.spef

@@ -7,7 +7,7 @@ if {$stage in {place cts}} {
 } else {
   load_stage $stage extracted
 }
-source $::level_dir/named_paths.tcl
+source $::level_scripts/named_paths.tcl
 
 # report each path's worst setup slack and worst hold slack over the loaded corners, and its
 # setup path in full

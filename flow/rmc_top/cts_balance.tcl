@@ -42,7 +42,7 @@ if {$gap >= $tolerance} {
   error "reg_clk is still [format %.1f $gap] ps ahead of clk"
 }
 
-source $::env(LEVEL_DIR)/bank_pins.tcl
+source $::env(LEVEL_SCRIPTS)/bank_pins.tcl
 
 set setup_target 10.0
 foreach inst [$block getInsts] {
