@@ -16,12 +16,13 @@ The 2.2 top held 3,406 padding buffers on the banks' pins, 3,387 of them on the 
 its padding rule took each bank output as changing at the bank's clock edge ("Baselines of release
 2.2", section "Cause"). The bank's output budget now states its least clock-to-output at FF,
 45 ps after the mean clock arrival at its registers (``set_output_delay -min -45``). The bank's
-own timing holds it without a buffer on an output: on the candidate layouts the sign-off's worst
-output hold against the new budget was +38.6 ps (``treq_page[28]``). The top's rule counts the 45 ps, and the
+own timing holds it without a buffer on an output. In the bank's sign-off of the release run the
+worst output hold against the new budget is +37.5 ps at FF (``treq_page[15]``), and on the
+candidate layouts it was +38.6 ps (``treq_page[28]``). The top's rule counts the 45 ps, and the
 budget check counts it too. That check had written an output minimum as a delay after the edge
 with the wrong sign, which a minimum of 0 had hidden.
 
-.. list-table:: Padding buffers on the banks' pins of the release layouts, and the padding rule's least hold margins at FF after each stage (outputs, inputs)
+.. list-table:: Padding buffers on the banks' pins of the release layouts, and the padding rule's least hold margins at FF after each stage (outputs, inputs), from the top's clock tree and route logs of the release run
    :header-rows: 1
 
    * - Bank
@@ -30,45 +31,59 @@ with the wrong sign, which a minimum of 0 had hidden.
      - Route stage (outputs, inputs; margins)
    * - ``u_bank0``
      - 539, 0
-     - 0, 0; +35.3, +34.6 ps
-     - 38, 0; +20.0, +46.8 ps
+     - 0, 0; +34.0, +36.4 ps
+     - 0, 0; +20.6, +42.2 ps
    * - ``u_bank1``
      - 476, 0
-     - 0, 0; +34.7, +37.0 ps
-     - 32, 0; +20.0, +48.6 ps
+     - 0, 0; +32.9, +38.3 ps
+     - 4, 0; +20.1, +43.3 ps
    * - ``u_bank2``
      - 743, 0
-     - 0, 0; +39.5, +28.6 ps
-     - 0, 0; +22.7, +42.7 ps
+     - 0, 0; +38.5, +29.7 ps
+     - 0, 0; +25.5, +39.7 ps
    * - ``u_bank3``
      - 731, 0
-     - 17, 0; +20.1, +52.7 ps
-     - 145, 0; +20.0, +65.3 ps
+     - 30, 0; +20.1, +51.9 ps
+     - 115, 0; +20.0, +62.0 ps
    * - ``u_bank4``
      - 399, 0
-     - 0, 0; +30.4, +32.8 ps
-     - 0, 0; +20.9, +40.1 ps
+     - 0, 0; +31.5, +30.5 ps
+     - 0, 0; +23.1, +36.5 ps
    * - ``u_bank5``
      - 363, 0
-     - 0, 0; +31.7, +34.1 ps
-     - 0, 0; +23.3, +39.2 ps
+     - 0, 0; +32.5, +33.0 ps
+     - 0, 0; +25.2, +38.1 ps
    * - ``u_bank6``
      - 87, 17
-     - 0, 37; +65.1, +20.5 ps
-     - 0, 0; +54.9, +23.5 ps
+     - 0, 41; +66.1, +20.3 ps
+     - 0, 0; +56.9, +20.7 ps
    * - ``u_bank7``
      - 49, 2
-     - 0, 1; +61.1, +20.3 ps
-     - 0, 3; +53.2, +21.3 ps
+     - 0, 4; +62.1, +20.9 ps
+     - 0, 3; +55.4, +20.9 ps
 
-The release layouts hold 273 padding buffers on the banks' pins, 232 on outputs and 41 on inputs,
-against 3,406 in 2.2 and a goal of at most 340. Most stand on the outputs of ``u_bank3`` (162),
-where the route stage's estimate put the return paths under the rule's 20 ps target. The
-candidate layouts of the next section but one held 24. No buffer moved into the banks: the bank's
-outputs meet the new budget unpadded. The top's clock tree gives each bank's clock pin and its
-row's return registers a common path down to the third level of the tree (``clkbuf_3_*``) on the
-candidate layouts; the next level down would share one more buffer, about 2.5 ps less on-chip
-variation at FF, and was not tried.
+The release layouts hold 197 padding buffers on the banks' pins, against 3,406 in 2.2 and a goal
+of at most 340. 149 stand on outputs, 145 of ``u_bank3`` and 4 of ``u_bank1``, and 48 on inputs,
+41 of ``u_bank6`` and 7 of ``u_bank7``. The table takes them from the lines that the top's clock
+tree and route stages log for each bank. They were also counted in the top's final netlist of the
+release run, by following each ``bank_output_hold`` and ``bank_input_hold`` cell through the
+buffers beside it to the bank pin that it serves, which gives the same 197 and the same split. The
+first clean build of 3ab44b5 held 273 (232 on outputs, 162 of them on ``u_bank3``, and 41 on
+inputs), and the candidate 24, all on inputs. No buffer moved into the banks, since the bank's
+outputs meet the new budget unpadded. The top's own hold repair put 151 more hold buffers on bank
+outputs, 64 of them behind the padding of ``u_bank3``, so 348 hold buffers stand on the banks' pins
+in all (run record "Release 3.0: where the power goes").
+
+Most of the padding stands on ``u_bank3``, where the route stage's estimate put the return paths
+under the rule's 20 ps target. In the release top's final netlist the clock paths of each bank and
+of its row's return registers (``u_row<N>/ret_*``) share the tree down to its third level
+(``clkbuf_3_*``) in rows 0, 2 and 3. In row 1 the return registers hang under
+``clkbuf_3_0__f_clk`` and ``u_bank2`` and ``u_bank3`` under ``clkbuf_3_1__f_clk``, so they part
+at the second level, and at FF the return registers of ``u_bank3`` are clocked 18.6 ps after its
+edge ("Baselines of release 3.0"). ``u_bank2`` has its clock held back by one buffer and needs no
+padding. This is the likely cause of the padding of ``u_bank3``, but no run with a common path
+confirmed it. A common path one level further down would save about 2.5 ps more of on-chip
+variation at FF, as estimated on the candidate, and was not tried.
 
 The flow's view of the port budgets
 -----------------------------------
@@ -90,33 +105,67 @@ the 3.0 sources"). Three things stood between the flow and the sign-off:
 The flow's final timing of each level now runs in OpenROAD on its own extraction of the final DEF,
 one corner a session (``make LEVEL-final-timing``). The top's flat names hold a slash
 (``u_row1/tap_rel_pending[3]``), so the SPEF takes the divider ``|`` and the reader takes it
-likewise, as the sign-off does. Before that was done the session had left 15,477 names' nets bare
-and read the top's hold as +3.1 ps.
+likewise, as the sign-off does. An earlier session of step 2, before that was done, had left the
+nets of 15,477 names bare and read the top's hold as +3.1 ps.
 
-.. list-table:: Worst slack of the candidate layouts (ps, setup at SS and hold at FF); the release layouts read in the flow's final timing +45.3 / +13.4 (bank) and +42.9 / +6.3 (top)
+.. list-table:: Worst slack (ps, setup at SS and hold at FF) of the candidate layouts and of the release run's layouts
    :header-rows: 1
 
-   * - Level
+   * - Level and layouts
      - The router's final report
      - The flow's final timing in OpenROAD
      - Sign-off
-   * - ``rmc_bank``
+   * - ``rmc_bank``, candidate
      - +29.6 / +12.4
      - +43.3 / +12.5
      - +43.3 / +12.5
-   * - ``rmc_top``
+   * - ``rmc_bank``, release
+     - +18.5 / +9.9
+     - +25.3 / +9.3
+     - +25.3 / +9.3
+   * - ``rmc_top``, candidate
      - +17.3 / +12.3
      - +7.7 / +11.1
      - +7.7 / +11.1
+   * - ``rmc_top``, release
+     - +45.5 / +12.8
+     - +42.9 / +11.6
+     - +42.9 / +11.6
+
+The release rows come from the stage logs (``final``), the final timing logs and the sign-off
+reports of the release run. The router's own report misses the sign-off by up to 6.8 ps there,
+while the flow's final timing equals it to 0.1 ps.
 
 The cause on ``tbl_req_ready`` itself was the port buffer. Setup repair had taken out the input
 buffer of that port, and the clock tree stage put back an RVT ``BUFx2`` under ``dont_touch``, so
 no later repair could size it (27 ps). A buffer put back is now the SLVT ``BUFx6f`` that the
-repair gives setup-critical inputs. In the 3.0 layouts only ``test_mode`` needed one. The path
-from the port at the die's foot to the table port's register 300 um up the spine takes 243 ps
-through nine buffers, against 236 ps in 2.2. It meets setup by 7.7 ps, against 27.2 ps in 2.2,
-because the 3.0 top's tree clocks its registers about 10 ps later on the mean and that register
-about 46 ps before the reference.
+repair gives setup-critical inputs. In the candidate and in the release layouts only
+``test_mode`` needed one ("1 port buffers added (test_mode)" in the release run's clock tree
+log). On the candidate the path from the port at the die's foot to the table port's register
+300 um up the spine took 243 ps through nine buffers, against 236 ps in 2.2, and met setup by
+7.7 ps, against 27.2 ps in 2.2, because the candidate's tree clocked its registers about 10 ps
+later on the mean and that register about 46 ps before the reference. On the release layouts,
+whose synthesis saw the port budgets, the path takes 206.8 ps through five buffers, an inverter,
+an ``OAI21`` and an ``AND2``, all SLVT, and meets setup by 42.9 ps with its register clocked
+50.9 ps before the reference (the release run's sign-off of ``rmc_top``):
+
+.. code-block:: text
+
+   Startpoint: tbl_req_ready (input port clocked by clk)
+   Endpoint: u_table_port.queue_pop_q$_SDFF_PP0_
+   ...
+                       0.0303    0.0009    0.4079 ^ u_egress0.g_rspq[8].entry_q[27]$_DFF_P_/CLK (SDFHx1_ASAP7_75t_R)
+                                 0.4450    0.8529 ^ input external delay
+   ...
+        2   12.7783    0.0286    0.0218    0.8801 ^ rebuffer214/Y (BUFx6f_ASAP7_75t_SL)
+   ...
+                       0.0100    0.0002    1.0597 ^ u_table_port.queue_pop_q$_SDFF_PP0_/D (SDFHx1_ASAP7_75t_R)
+   ...
+                       0.0327    0.0018    1.1570 ^ u_table_port.queue_pop_q$_SDFF_PP0_/CLK (SDFHx1_ASAP7_75t_R)
+   ...
+                                -0.0274    1.1027   library setup time
+   ...
+                                           0.0429   slack (MET)
 
 Flat timing
 -----------
@@ -136,8 +185,10 @@ Flat timing had also counted the port budgets from the mean clock arrival over e
 the 44,552 flat bank registers included, which lies about 16 ps after the top's own mean. The
 integration notes publish the top's own registers' arrival, and the top's sign-off counts the
 budgets from there, so flat timing now does too (``::port_reference_skip``). With the old
-reference the 3.0 layouts fail flat timing by 8.4 ps on ``tbl_req_ready`` to
-``u_table_port.queue_pop_q``, its only failing path. With the top's own reference they pass.
+reference the candidate layouts fail flat timing by 8.4 ps on ``tbl_req_ready`` to
+``u_table_port.queue_pop_q``, its only failing path. With the top's own reference they pass. The
+release layouts pass flat timing with the top's own reference at +25.3 ps of setup at SS and
++9.3 ps of hold at FF in ``func`` (the release run), and were not timed with the old one.
 
 .. list-table:: Flat timing of the candidate layouts on OpenROAD's extraction (ps)
    :header-rows: 1
@@ -176,7 +227,7 @@ repair now keeps 12 ps in hand at FF, where the top keeps 15 (commit b17fd02), w
 3,831.3 um2. The release layouts are those of a clean build of e6997fc, and the working build of
 the same commit gave the same final DEFs byte for byte.
 
-.. list-table:: Candidate, first clean build and release layouts (flow's final timing in OpenROAD)
+.. list-table:: Candidate, first clean build and release layouts (final timing from the flow's final timing in OpenROAD)
    :header-rows: 1
 
    * - Figure
@@ -210,15 +261,18 @@ the same commit gave the same final DEFs byte for byte.
    * - E4 to E5 setup at SS, hold buffers driving SRAM pins
      - +99.7 ps, 5
      - +85.6 ps, 5
-     - +89.6 ps, 5
+     - +89.7 ps, 5
 
-The arrivals of the last two columns and the SRAM paths come from the sign-off's own procedures
-in OpenROAD on each build's extraction, which gave the candidate's sign-off figures exactly; the
-hold buffers are those that drive an SRAM pin, or another such buffer, in each final netlist, all
-on ``ce_in`` pins. The baselines count every hold buffer on a net that reaches an SRAM pin, 11 on
-the candidate. The power breakdown, the baselines and the metal-only
-qualification were first made on the candidate; their records say which layouts each figure comes
-from.
+The release column is the release run's: its final timing logs, the cell area and arrivals of its
+sign-off, the padding counted as in the first section, its SLVT check, and its baselines for E4 to
+E5 (89.65 ps) and the hold buffers on SRAM pins. For the candidate and the build of 3ab44b5 the
+arrivals and E4 to E5 come from the sign-off's own procedures in OpenROAD on each build's
+extraction, which gave the candidate's sign-off figures exactly, and the hold buffers are those
+that drive an SRAM pin, or another such buffer, in each final netlist. Every one of them stands on
+a ``ce_in`` pin. The baselines count every hold buffer on a net that reaches an SRAM pin, 11 on
+the candidate and 5 on the release layouts. The power breakdown, the baselines and the metal-only
+qualification were first made on the candidate. The power breakdown and the baselines were made
+again in the release run, and the metal-only qualification was not.
 
 The release run
 ---------------
