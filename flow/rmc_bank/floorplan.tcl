@@ -1,10 +1,8 @@
 # Bank partition floorplan
 
 # outline
-set width 103.572
-set height 105.3
 initialize_floorplan -site asap7sc7p5t \
-  -die_area [list 0 0 $width $height] -core_area [list 0 0 $width $height]
+  -die_area [list 0 0 $bank_width $bank_height] -core_area [list 0 0 $bank_width $bank_height]
 make_platform_tracks
 
 # Find the four SRAMs by their master, one per way, in way order.
@@ -20,31 +18,14 @@ if {[llength $srams] != 4} {
   error "expected 4 SRAMs, found [llength $srams]"
 }
 
-# Stand the SRAMs in two columns of two against the west edge, mirrored so
-# that their pins face the spine side. Way 0 and 1 form the outer column
-# and way 2 and 3 the inner one, with a channel between them for the
-# outer column's pins. The two SRAMs of a column stand four rows apart,
-# since a pin at the foot of the upper one is too close to the lower
-# one's obstruction when they abut.
-set sram_width 16.72
-set sram_height 42.0
-set channel 15.12
-set stack_gap 1.08
-set columns [list 0 [expr {$sram_width + $channel}]]
-foreach name $srams way {0 1 2 3} {
-  set x [lindex $columns [expr {$way / 2}]]
-  set y [expr {($way % 2) * ($sram_height + $stack_gap)}]
-  place_macro -macro_name $name -location [list $x $y] -orientation MY
+# place each way's SRAM
+foreach name $srams place $sram_places {
+  lassign $place x y orientation
+  place_macro -macro_name $name -location [list $x $y] -orientation $orientation
 }
 
-# Put every port on the east edge on M4, grouped by interface from south
-# to north, five tracks apart, with the clock at mid-height.
-set pin_layer M4
-set pin_pitch 0.24
-set group_gap 1.2
-set track_offset 0.012
-set track_pitch 0.048
-
+# Put every port on the pin edge, grouped by interface in order along it, with the clock at the
+# middle of the edge.
 proc port_names {patterns} {
   set names {}
   foreach pattern $patterns {
@@ -57,44 +38,87 @@ proc port_names {patterns} {
   return $names
 }
 
-proc on_track {y} {
-  set track [expr {round(($y - $::track_offset) / $::track_pitch)}]
-  return [expr {$::track_offset + $track * $::track_pitch}]
+proc on_track {along} {
+  set track [expr {round(($along - $::pin_track_offset) / $::pin_track_pitch)}]
+  return [expr {$::pin_track_offset + $track * $::pin_track_pitch}]
 }
 
-proc place_group {patterns y} {
-  foreach name [port_names $patterns] {
-    place_pin -pin_name $name -layer $::pin_layer -location [list $::width [on_track $y]] \
-      -force_to_die_boundary
-    set y [expr {$y + $::pin_pitch}]
+proc pin_location {along} {
+  switch $::pin_edge {
+    east { return [list $::bank_width $along] }
+    west { return [list 0 $along] }
+    north { return [list $along $::bank_height] }
+    south { return [list $along 0] }
+    default { error "unknown pin edge $::pin_edge" }
   }
-  return [expr {$y + $::group_gap}]
 }
 
-# south half: updates, fills, lookups
-set y 2.0
-set y [place_group {upd_valid upd_page* upd_entry* upd_done upd_drop} $y]
-set y [place_group {fill_valid fill_page* fill_entry* fill_done fill_drop} $y]
-set y [place_group {lkp_valid lkp_port lkp_page* lkp_tag* lkp_opcode*} $y]
-
-# clock at mid-height
-set middle [expr {$height / 2}]
-if {$y > $middle} {
-  error "south pin groups reach [format %.2f $y] um, above the clock"
+# Find the stretches of the edge under the supply straps of the pin layer, widened by the layer's
+# spacing and half a pin's width. A strap's offset gives its centre.
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+set layer [[ord::get_db_tech] findLayer $pin_layer]
+set clearance [expr {double([$layer getSpacing]) / $dbu + double([$layer getWidth]) / $dbu / 2}]
+set edge_length [expr {$pin_edge in {east west} ? $bank_height : $bank_width}]
+set strap_stretches {}
+foreach strap $supply_straps {
+  lassign $strap strap_layer strap_width strap_spacing strap_pitch strap_offset
+  if {$strap_layer ne $pin_layer || $pin_edge in {east west}} {
+    continue
+  }
+  for {set start $strap_offset} {$start < $edge_length} {set start [expr {$start + $strap_pitch}]} {
+    lappend strap_stretches [expr {$start - $strap_width / 2 - $clearance}] \
+      [expr {$start + 1.5 * $strap_width + $strap_spacing + $clearance}]
+  }
 }
-place_pin -pin_name clk -layer $pin_layer -location [list $width [on_track $middle]] \
+
+# the first track at or after a place that no strap covers
+proc clear_track {along} {
+  set position [on_track $along]
+  foreach {low high} $::strap_stretches {
+    if {$position > $low && $position < $high} {
+      set position [on_track $high]
+      if {$position < $high} {
+        set position [expr {$position + $::pin_track_pitch}]
+      }
+    }
+  }
+  return $position
+}
+
+proc place_group {patterns along} {
+  foreach name [port_names $patterns] {
+    set position [clear_track $along]
+    if {$position != [on_track $along]} {
+      set along [expr {$along + $position - [on_track $along]}]
+    }
+    place_pin -pin_name $name -layer $::pin_layer -location [pin_location $position] \
+      -force_to_die_boundary
+    set along [expr {$along + $::pin_pitch}]
+  }
+  return [expr {$along + $::pin_group_gap}]
+}
+
+# groups before the clock
+set along $pin_start
+foreach group $pin_groups_before_clock {
+  set along [place_group $group $along]
+}
+
+# clock at the middle of the edge
+set middle [expr {$edge_length / 2}]
+if {$along > $middle} {
+  error "pin groups before the clock reach [format %.2f $along] um, past the clock"
+}
+place_pin -pin_name clk -layer $pin_layer -location [pin_location [clear_track $middle]] \
   -force_to_die_boundary
 
-# north half: results, releases, table requests, status, control, scan
-set y [expr {$middle + $group_gap + $pin_pitch}]
-set y [place_group {res_valid res_port res_hit res_merge res_tag* res_opcode* res_entry*} $y]
-set y [place_group {rel_grant rel_grant_port rel_valid rel_port rel_tag* rel_opcode* rel_entry* rel_pending*} $y]
-set y [place_group {treq_grant treq_valid treq_page* treq_pending} $y]
-set y [place_group {hold ready idle perr_valid perr_set* perr_way* evt_hit evt_miss evt_merge} $y]
-set y [place_group {rst way_mask* sweep_start} $y]
-set y [place_group {scan_en scan_in* scan_out*} $y]
-if {$y > $height - 1.0} {
-  error "north pin groups reach [format %.2f $y] um, past the edge"
+# groups after the clock
+set along [expr {$middle + $pin_group_gap + $pin_pitch}]
+foreach group $pin_groups_after_clock {
+  set along [place_group $group $along]
+}
+if {$along > $edge_length - 1.0} {
+  error "pin groups after the clock reach [format %.2f $along] um, past the end of the edge"
 }
 
 # refuse a port left out of the groups
