@@ -119,7 +119,8 @@ of synthesis, so the working build kept those netlists. Commit 3ab44b5 makes eve
 files that the constraints source. A clean build of it, synthesized with the port budgets, missed
 the bank's cell area goal, so from commit b17fd02 the bank's hold repair keeps 12 ps in hand instead
 of 15 ps. The release layouts are those of a clean build of commit e6997fc, and every figure of
-release 3.0 in these notes is theirs.
+release 3.0 in these notes is theirs. Their final DEFs have the MD5 digests ba2b18fa... (bank) and
+26e638a9... (top), and the placed bank's DEF cc14344d..., in full in ``runs/release-3.0.digests``.
 
 .. list-table:: Candidate and release layouts
    :header-rows: 1
@@ -327,7 +328,16 @@ Limits of release 3.0
 * The metal-only stage was qualified again on the candidate layouts, not on the release layouts
   (run record "Metal-only change stage: qualification on release 3.0"), so it must be qualified
   on the release layouts before any metal-only release of 3.0. It measures its 30 um reach from
-  the centre of a pin, and none of its cases has a point that is an output port.
+  the centre of a pin, and none of its cases has a point that is an output port. Its route-setup
+  case needs repair on the candidate but fails its own check on the first clean build of
+  3ab44b5, where the routed wire already meets setup, and its setup repair helps only in its
+  first round, after which each round makes the path slower.
+* The register gates with superset enables (the miss buffer's request and group flags, the table
+  port's head) cut clock power only and keep their registers' enable multiplexers. The miss
+  buffer's two service queues (``rmc_service_queue``) have no gate for each slot.
+* The top's clock tree gives each bank's clock pin and its row's return registers a common path
+  down to the tree's third level, except in row 1. A common path one level further down was not
+  tried.
 
 Release 2.2
 -----------
@@ -966,3 +976,29 @@ following points are not covered by it or rest on estimates.
   port's sequence numbers.
 * No constraint limits the slew on clock paths, so the project measures none. Sign-off holds
   the clock-pin slew at TT to 60 ps (worst 34.4 ps).
+
+Earlier releases
+----------------
+
+Each earlier release is built from its own commit. This checkout builds release 3.0 alone.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Release
+     - Commit
+     - Command
+   * - 2.2
+     - 0cf3ca0
+     - ``make signoff`` rebuilds the 2.1 base, applies the change of ``eco/`` and signs off both
+       levels, and ``make r22-handoff`` writes the views. ``make rmc_bank-gds rmc_top-gds`` at the
+       same commit builds release 2.1.
+   * - 2.0
+     - 05bfb2c
+     - ``make signoff``
+   * - 1.1
+     - cdbc578
+     - ``make signoff``. The release's figures are those of the clean checkout of aa7720e.
+   * - 1.0
+     - 41fa1c3
+     - ``make signoff``
