@@ -174,7 +174,7 @@ cause, fix and report lines.
      - 0
      - 0
      - 4,923.2
-     - README (Status)
+     - README.rst at c543a33 (Status)
    * - rmc_top
      - make signoff from a clean checkout: SIGNOFF OPEN, 29 pass
      - 8baa6c2 (37b5c13)
@@ -441,7 +441,7 @@ cause, fix and report lines.
      - release-3.0-trial
    * - both
      - release 3.0 candidate: power breakdown against 2.2, bank 20.30 mW and block 178.87 mW (goals 22.3 and 195.5 met), SRAM gates save 10.12 mW a bank against 10.15 modelled
-     - 9761c3e
+     - 9761c3e (candidate layouts of c305b3e)
      - sign-off, power
      - +7.7 (top), +43.3 (bank)
      - 0
@@ -449,10 +449,10 @@ cause, fix and report lines.
      - not read
      - not read
      - 4,859.8 (top), 3,801.1 (bank)
-     - power-3.0
+     - power-3.0 as first committed (ce7ccf7), and release-3.0
    * - both
      - release 3.0 candidate: timing baselines against 2.2, 24 padding buffers (2.2: 3,406), E4 to E5 setup 99.7 ps (2.2: 112.3), 11 hold cells on SRAM pins (2.2: 2), flat hold through the bank pins +42.9 ps or more
-     - 9761c3e
+     - 9761c3e (candidate layouts of c305b3e)
      - sign-off, flat timing
      - +7.7 (top), +43.3 (bank), flat +7.7
      - 0
@@ -460,7 +460,18 @@ cause, fix and report lines.
      - not read
      - not read
      - 4,859.8 (top), 3,801.1 (bank)
-     - baseline-3.0
+     - baseline-3.0 as first committed (ce7ccf7), and release-3.0
+   * - both
+     - release 3.0, first clean build of 3ab44b5 (synthesis with the port budgets): bank cell area 3,856.4 um2 over its goal of 3,841.5, 273 padding buffers on the banks' pins; the bank's hold repair then kept 12 ps instead of 15 (b17fd02)
+     - 3ab44b5
+     - GDS, final timing
+     - +42.9 (top), +45.3 (bank)
+     - not read
+     - +6.3 (top), +13.4 (bank)
+     - not read
+     - not read
+     - not read (top), 3,856.4 (bank)
+     - release-3.0
    * - both
      - metal-only stage qualified on the 3.0 candidate layouts of c305b3e, not the release's: one change a level from spares, SIGNOFF PASS rmc_bank-metal and rmc_top-metal with base layers frozen, budgets and flat timing unchanged; the rerun on a clean build of 3ab44b5 stopped part way
      - a4a6b8d with tests/cases/metal_*.patch
