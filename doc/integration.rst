@@ -607,6 +607,11 @@ manifest of their sizes, checksums, commit and sign-off verdicts.
    * - SDC
      - Constraints of both levels for ``func`` and ``shift``, one file for each corner (such as ``rmc_top.func.SS.sdc``), each read with no other file
 
+In the merged GDS of release 3.0, 162 cells carry a suffix ``$N`` (such as
+``AND2x2_ASAP7_75t_L$1``). The bank's GDS and the top's cell library both define these cells,
+and the merge renamed the bank's copies, so match them by the name before the suffix if your flow
+replaces library cells (manifest of the release run's ``make handoff``).
+
 Each SDC gives the port budgets as plain delays against the clock at the port. The source
 constraints count the budgets from the mean clock arrival of the routed tree, so ``make handoff``
 times each level at each corner and adds the clock arrival at the register nearest that mean to
