@@ -69,10 +69,10 @@ tree and route stages log for each bank. They were also counted in the top's fin
 release run, by following each ``bank_output_hold`` and ``bank_input_hold`` cell through the
 buffers beside it to the bank pin that it serves, which gives the same 197 and the same split. The
 first clean build of 3ab44b5 held 273 (232 on outputs, 162 of them on ``u_bank3``, and 41 on
-inputs), and the candidate 24, all on inputs. No buffer moved into the banks, since the bank's
-outputs meet the new budget unpadded. The top's own hold repair put 151 more hold buffers on bank
-outputs, 64 of them behind the padding of ``u_bank3``, so 348 hold buffers stand on the banks' pins
-in all (run record "Release 3.0: where the power goes").
+inputs), and the candidate 24, all on the inputs of ``u_bank0``. No buffer moved into the banks,
+since the bank's outputs meet the new budget unpadded. The top's own hold repair put 151 more hold
+buffers on bank outputs, 64 of them behind the padding of ``u_bank3``, so 348 hold buffers stand on
+the banks' pins in all (run record "Release 3.0: where the power goes").
 
 Most of the padding stands on ``u_bank3``, where the route stage's estimate put the return paths
 under the rule's 20 ps target. In the release top's final netlist the clock paths of each bank and
