@@ -16,7 +16,8 @@ cells and metal-only changes"). Release 2.2 is the first metal-only release on t
 holds the update port while invalidate-all drains ("Release 2.2 update hold during
 invalidate-all"), and it was the release before 3.0. Release 3.0, the current release, is the next base, with the function
 of release 2.2 at every port and less power and area ("Release 3.0 new base"). Its sources are
-the ones in this tree. Releases 1.0 and 1.1 ran at 1.125 GHz, and
+the ones in this tree. Derivative W (release 3.0W) lays the same sources out again for a second chip's wide outline
+("Derivative W (release 3.0W)"). Releases 1.0 and 1.1 ran at 1.125 GHz, and
 they and releases 2.0 to 2.2 are built from their own commits. What you see at the ports and
 registers is defined in the interface specification (Karakol-RMC interface). Figures that rest on the typical-only
 SRAM model are marked as estimates, and measured figures name the run that gave them.
@@ -2083,6 +2084,467 @@ release 2.2 and ``reg_clk`` 20.8 ps later at SS and 13.5 ps later at FF, so ``re
 anew (Karakol-RMC integration notes, "Clock arrival by corner"). Two targets stand open: E4 to E5
 keeps 22.6 ps less setup at SS than in release 2.2, and the repair put 5 hold cells on the SRAMs'
 ``ce_in`` pins where release 2.2 had 2. The release notes give every figure.
+
+Derivative W (release 3.0W)
+---------------------------
+
+A second chip takes the remap cache in a slot that is an L about twice as wide as tall. The
+slot's upper-left corner, 15% of its width by 40% of its height, holds that chip's link-layer
+retry buffer. The transaction layer lies to the west of the slot, the table walker and the
+register bus below it, and the migration engine to the east. Derivative W is release 3.0 laid
+out again for that slot. Its sources, constraints by mode, clocks, port budgets, resets, scan
+chains, ``ID`` (0x524D4303) and testbench are those of release 3.0, and every layer of both of
+its levels is new. The bank of release 3.0 cannot be reused as hardened, because its pins stand
+on a vertical edge, and a partition turned by 90 degrees would put its rows and preferred routing
+directions across the top's.
+
+Release 3.0 in the customer's outline stays the main design. One commit builds and signs off both
+outlines, and the final layouts of release 3.0 stay byte for byte those of its release.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Module
+     - Configuration and limits
+     - Build folder
+   * - ``rmc_top_w``
+     - ``rmc_top``
+     - ``signoff/rmc_top_w.toml``, ``signoff/rmc_top_w.limits.toml``
+     - ``build/rmc_top_w``
+   * - ``rmc_bank_w``
+     - ``rmc_bank``
+     - ``signoff/rmc_bank_w.toml``, ``signoff/rmc_bank_w.limits.toml``
+     - ``build/rmc_bank_w``
+
+Instances, clocks, modes, resets and port prefixes are those of release 3.0. Pair ``k`` (0
+nearest the hub, 3 at the east end) holds ``u_bank<2k>`` above the spine, placed R0, and
+``u_bank<2k+1>`` below it, the same abstract placed MX. The spine's row ``k`` of the RTL
+(``u_row<k>``) serves pair ``k``, so the hit latency stays 9 cycles from every bank with no change
+of stages.
+
+No layout of W has been made yet. The sizes below are worked out from the plan, the kit's tracks
+and 3.0's settings, and the figures of release 3.0 that they are compared with come from its
+release layouts (``make signoff`` in a clean clone of commit e6997fc). The spine's height, the
+bank's paths from the SRAMs, the budgets in W's contexts and the clock arrivals are taken from
+W's first placed trial and later runs, and this section will give each with the run that made it.
+
+Floorplan of W
+^^^^^^^^^^^^^^
+
+The die is the hub, four bank pairs and three channels wide, and two banks and the spine tall.
+The hub is the west strip below the notch. The spine runs east from the hub's east edge, which it
+meets in the hub's upper part, to the east edge of the die. The upper bank of each pair is flush
+with the top edge and the lower bank with the bottom edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - Place (bank of 103.572 x 105.3 um, spine of 134 rows)
+   * - Die
+     - 521.748 x 246.78 um, L-shaped, bounding box 128,757 um²
+   * - Notch (retry buffer)
+     - upper left, x from 0 to 79.92 um and y from 147.96 um to the top edge (79.92 x 98.82 um), free of cells, pins and routing of this block
+   * - Hub
+     - x from 0 to 79.92 um, y from 0 to 147.96 um
+   * - Spine
+     - x from 79.92 um to the east edge, y from 105.3 to 141.48 um (rows 390 to 523), holding the row taps, the update port at the east end and the repeaters of the spine buses
+   * - Banks
+     - four pairs from x = 79.92 um to the east edge, 112.752 um apart
+   * - Channels between pairs
+     - 9.18 um, above and below the spine, no logic
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instance
+     - Pair
+     - Side
+     - Orientation
+     - Lower-left corner (um)
+   * - ``u_bank0``, ``u_bank1``
+     - 0
+     - above, below
+     - R0, MX
+     - (79.92, 141.48), (79.92, 0)
+   * - ``u_bank2``, ``u_bank3``
+     - 1
+     - above, below
+     - R0, MX
+     - (192.672, 141.48), (192.672, 0)
+   * - ``u_bank4``, ``u_bank5``
+     - 2
+     - above, below
+     - R0, MX
+     - (305.424, 141.48), (305.424, 0)
+   * - ``u_bank6``, ``u_bank7``
+     - 3
+     - above, below
+     - R0, MX
+     - (418.176, 141.48), (418.176, 0)
+
+The height is two banks and the spine, 2 x 105.3 + 36.18 = 246.78 um (914 rows). The width is the
+hub, four banks and three channels, 79.92 + 4 x 103.572 + 3 x 9.18 = 521.748 um. The box around
+the L is 128,757 um², against 128,644 um² in release 3.0, and the specification's bound for W is
+130,800 um². The notch takes 15% of the width (78.26 um) rounded out to the hub's width and 40% of
+the height (98.71 um) rounded out to whole rows, 15.3% by 40.0% in all. The hub holds 11,825 um²,
+where 3.0's hub, 145.908 um wide and 79.92 um high, holds 11,661 um².
+
+Every x coordinate of a bank lies on a grid of 0.432 um, the least common multiple of the site
+(0.054 um) and the M3 and M5 pitches (0.036 and 0.048 um), so the banks' M5 pins stand on the top's
+M5 tracks. The hub is 185 steps of that grid wide and the pairs stand 261 steps apart. Note that
+3.0's rule for the channels, the largest pitch on the grid that leaves a channel of at most 10 um,
+would give 262 steps here, channels of 9.612 um and a die 523.044 um wide, whose box at 148 spine
+rows (131,054 um²) exceeds the bound. W therefore fixes the channels at 9.18 um, as in release 3.0.
+
+The spine is 134 rows (36.18 um) tall. Its row count must be even, because the upper bank starts on
+the top's row 390 + 134 = 524 and takes that row's rails as its own bottom rails. At 133 rows the
+upper bank's bottom VSS rail would meet the top's VDD rail along its edge (Karakol-RMC design
+review, finding W3). The spine may grow to 148 rows (39.96 um), which makes the die 250.56 um tall
+and its box 130,729 um², within the bound. This holds only with W's bank abstract cut to the
+bank's outline ("Bank floorplan of W"). With a row of clearance at the top and bottom edges, as
+release 3.0 keeps under its north edge, the die would be 0.54 um taller and the bound would admit
+at most 146 rows.
+
+Spine tracks
+^^^^^^^^^^^^
+
+The kit's preferred directions are horizontal on M2, M4, M6 and M8 and vertical on M1, M3, M5, M7
+and M9. W's spine runs east, so its long buses and the ``clk`` trunk use M2, M4 and M6, where 3.0's
+used M3, M5 and M7 at the same pitches. M3, M5 and M7 cross W's spine to the banks' pins.
+
+.. list-table:: Tracks across the spine and the wires of the release top of 3.0
+   :header-rows: 1
+
+   * - W layer
+     - Tracks in 36.18 um
+     - Clear of the supply
+     - 3.0 layer
+     - Tracks in 36.072 um
+     - Clear of the supply
+     - 3.0 wires at y = 150 um
+     - 3.0 wires, busiest height
+   * - M2
+     - 937
+     - 804
+     - M3
+     - 1,002
+     - 1,002
+     - 505
+     - 546
+   * - M4
+     - 754
+     - 754
+     - M5
+     - 751
+     - 690
+     - 411
+     - 446
+   * - M6
+     - 565
+     - 473
+     - M7
+     - 563
+     - 495
+     - 242
+     - 263
+   * - All
+     - 2,256
+     - 2,031
+     - All
+     - 2,316
+     - 2,187
+     - 1,158
+     - 1,219
+
+Tracks are counted from the kit's track pattern. M2 has seven tracks in each row of 0.27 um, and
+one of them lies on the row's followpin rail, which takes 133 tracks of W's spine. A clear track
+keeps the wide-metal spacing from every supply strap of 3.0's top grid. In W the top's M6 straps
+(0.288 um at 5.4 um) run along the spine and take 92 tracks. In release 3.0 its M5 straps (0.12 um
+at 5.4 um) and M7 straps (0.544 um at 10.8 um) ran along the spine and took 61 and 68.
+
+The wires were counted on the final DEF of the release top as routed segments on a vertical layer
+that cross a horizontal line within the spine's width, on lines 0.5 um apart from y = 80.1 um to
+the north end. At y = 150 um, 70 um above the hub, 1,158 wires of 1,156 nets cross (Karakol-RMC
+design review, finding W4). The busiest line, y = 190.6 um beside the foot of row 1, carries 1,219 wires of 1,207
+nets, and each layer's maximum in the table lies at a height of its own. No wire of the spine runs
+over a bank, and the one wire found outside the spine's width is a clock net in the channel
+between rows 0 and 1. A line also counts the short jogs of wires that cross the spine, so these
+counts bound the spine's buses from above.
+
+W's spine has 7.1% fewer clear tracks than 3.0's (2,031 against 2,187). The first estimate of about
+6% counted the rails alone, while W's M6 straps run along its spine where 3.0's crossed it. The
+busiest line of release 3.0 would fill 60% of W's clear tracks at 134 rows, against 56% of 3.0's
+own, and M2 the most (546 of 804, 68%) if the router keeps 3.0's share of each layer. Global route
+of W's first placement sets the spine's height from its congestion report, between 134 rows and 148
+rows (39.96 um, 2,251 clear tracks).
+
+Pins of W
+^^^^^^^^^
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pins
+     - Edge
+     - Layer
+     - Stretch (um)
+     - Count
+   * - ``req0_*``, ``req1_*``, ``rsp0_*``, ``rsp1_*``
+     - west, below the notch
+     - M4
+     - y from 2.0 to 119.4
+     - 232
+   * - ``clk``, ``reg_clk``
+     - west, at the spine's middle height
+     - M4
+     - y about 122.4 and 124.4
+     - 2
+   * - ``tbl_*``, ``axi_*``, ``rst_n``, ``reg_rst_n``, ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``
+     - bottom, within the hub's width
+     - M5
+     - x from 2.0 to 77.92
+     - 258
+   * - ``upd_*``
+     - east, at the spine's end
+     - M4
+     - y from 107.3 to 139.48
+     - 66
+
+A pin on the west or east edge is on a horizontal layer and one on the bottom edge on a vertical
+layer, as in release 3.0, whose left edge is on M4 and bottom and top edges on M5. The groups keep
+3.0's order along their edges, counted from the die's lower-left corner. On the west edge the
+requests come first and the responses stand nearest the spine, because their registers close the
+return crossing (E7 to E8). On the bottom edge the table port comes first, then AXI4-Lite, the
+resets beside it, and the scan pins at the east end, nearest the banks' chains. So the hub's data
+flow from the ports to the spine is that of release 3.0 turned through 90 degrees. The pins stand
+0.51 um apart on the west edge, 0.29 um on the bottom edge and 0.49 um on the east edge, where
+3.0's stood 0.50, 0.29 and 0.49 um apart on its bottom, left and top edges.
+
+Bank floorplan of W
+^^^^^^^^^^^^^^^^^^^
+
+The bank keeps the outline of release 3.0, 103.572 x 105.3 um (1,918 sites by 390 rows), which 54%
+utilization fixed at RTL freeze, and the same ports. Every signal pin stands on the south edge, the
+spine side (north after MX), on M5, grouped by interface in 3.0's order from west to east, with
+``clk`` at mid-width. MX keeps the pins' x positions, so the two banks of a pair face each other
+across the spine with matching pins, and the pair's row taps stand between them.
+
+The bank's LEF of release 3.0 has 347 signal pins, 185 inputs with ``clk`` and 162 outputs. The
+south edge holds 2,158 M5 tracks, and the bank's own M5 straps (pairs of 0.12 um at 5.4 um) reach
+that edge and leave 1,958 of them. At 3.0's spacing, five tracks (0.24 um) between pins and 1.44 um
+between groups, the pins would run from 2.0 um to between 102.0 and 103.5 um once the straps'
+tracks are skipped, past the 1 um kept free at the edge. W's groups therefore stand 0.96 um apart.
+The south groups (update, fill and lookup inputs) then run from 2.0 to about 48.4 um, ``clk``
+stands at about 51.8 um and the north groups end at about 100.3 um. These positions are computed,
+and the placed pins are those that W's floorplan writes.
+
+The abstract of release 3.0 obstructs M1 to M6 from 0.023 um below the bank's south edge to
+0.023 um above its north edge. In 3.0 this does no harm, since the pins stand on the east edge,
+where the obstruction ends at the outline, and the top keeps a row of clearance under its north
+edge. In W the obstruction would reach past every M5 pin into the spine, and each bank stands
+flush with an edge of the die. W's bank abstract is therefore cut to the bank's outline, as the
+top's abstract is cut to its L.
+
+The SRAMs keep their pins on a vertical edge on M4, so they cannot face the spine. The four stand
+in one row against the north edge (the outer edge), as two pairs whose pin edges face each other
+across a channel of 15.12 um, with the west SRAM of each pair placed MY. The row takes
+4 x 16.72 + 2 x 15.12 = 97.12 um of the 103.572 um width and 42 um of the 105.3 um height. The
+start places the two pairs side by side, meeting at mid-width, where neither has pins:
+
+.. list-table::
+   :header-rows: 1
+
+   * - SRAM
+     - Orientation
+     - x (um)
+     - y (um)
+   * - ``g_way[0]``
+     - MY
+     - 3.24 to 19.96
+     - 63.3 to 105.3
+   * - ``g_way[1]``
+     - R0
+     - 35.08 to 51.8
+     - 63.3 to 105.3
+   * - ``g_way[2]``
+     - MY
+     - 51.8 to 68.52
+     - 63.3 to 105.3
+   * - ``g_way[3]``
+     - R0
+     - 83.64 to 100.36
+     - 63.3 to 105.3
+
+An SRAM's pins stand 63.3 to 105.0 um from the bank's pins. In the bank of release 3.0 the SRAMs
+stand MY at x = 0 and 31.84 um, so their pin edges are 86.9 um (ways 0 and 1) and 55.0 um (ways 2
+and 3) from its pins. Along its pin edge the SRAM has, from its foot, the read data (``rd_out``,
+0.05 to 18.2 um), the write data (19.1 to 37.2 um), the address (38.2 to 40.2 um) and then
+``we``, ``ce`` and ``clk`` (41.1 to 41.7 um). In R0 and MY the read data therefore take the lowest
+18 um of the row, 63 to 81 um from the bank's pins, and the address, enables and clock the top
+4 um, 101 to 105 um away. MX or R180 would turn this round, so no SRAM is placed so.
+
+The compare logic sits below the two channels, and the parked-miss entries between it and the pins.
+Each channel takes the 278 signal pins of its two SRAMs down to the compare logic on M3 and M5,
+which have 420 and 315 tracks across it. Against release 3.0, E3 to E4 runs to address pins about
+102 um from the bank's pins, where 3.0's stood 55 and 87 um away, E4 to E5 adds the read data's run
+of up to 18 um down the pin edge after the SRAM's 240 ps read, and E5 to E6 runs from the compare
+logic to the result registers at the pins. The three paths are taken from W's first placed trial
+(``make rmc_bank_w-named-paths NAMED_STAGE=place``) against the baselines of release 3.0 (run
+record "Baselines of release 3.0"), which give E3 to E4 +132.1 ps of setup at SS and +20.1 ps of
+hold at FF, and E4 to E5 +89.7 ps and +173.4 ps. They hold no figure for E5 to E6, so the same
+trial reads that path on the release bank of 3.0 too. Where placed timing does not support this
+arrangement, this section gives the one that it does.
+
+Clock tree of W
+^^^^^^^^^^^^^^^
+
+Both clock pins enter on the west edge at the spine's middle height, the place that the foot of the
+spine has in release 3.0. The ``clk`` trunk crosses the hub eastward (79.92 um, as 3.0's trunk
+crosses the hub's 79.92 um height), runs east along the spine on M6 with strong buffers and taps at
+each pair for the row registers and the two banks' clock pins, and ends at the update port's
+registers at the east end, 521.7 um from the root (about 529 um in release 3.0). The banks' clock
+pins face each other across the spine at x of about 131.7, 244.5, 357.2 and 470.0 um. The tree
+uses M4 to M7, as in release 3.0, with the trunk on M6 where 3.0's ran on M7.
+
+The tree is balanced over the hub, the east-end registers, the row taps and the banks' registers,
+each bank's own insertion counted, so the port registers of each clock lie within 5% of the period
+(40 ps) of their mean arrival, and ``reg_clk`` is balanced to the hub's ``clk`` arrival. As in
+release 3.0, each pair's return registers and its two banks' clock pins share a path as far down
+the tree as the floorplan allows, and the clock tree and route stages report the hold margin of
+every bank's inputs and outputs in all eight contexts. W's arrivals are its own. W's integration
+notes publish them, and the arrivals of release 3.0 are no reference for a chip that takes W.
+
+Power grid of W
+^^^^^^^^^^^^^^^
+
+The bank's grid is that of release 3.0, with rails on M1 and M2, M5 straps up (0.12 um at 5.4 um)
+and M6 straps across (0.288 um at 5.4 um), which are its supply pins. In W the M6 pins run east,
+along the spine, in both orientations. The top's M7 straps (0.544 um at 10.8 um) run north over the
+whole die and cross them, nine or ten of each net over every bank as in release 3.0, because a
+bank is 103.572 um wide across the straps in both outlines. Over the hub and the spine the top keeps
+3.0's grid, so its M6 straps run along W's spine, which the track count allows for. M8 and M9 carry
+power only, in straps of 1.6 um at 5.4 um for each net, and the supply is fed on M9. IR drop is
+shared as in release 3.0, 1.0% in a bank and 2.0% at the top, with each SRAM at 3 mW.
+
+The IR analysis feeds the top at a bump array that the block assumes. The array of release 3.0 has
+its bumps on a 40 um grid from (20, 20) um, ``VDD`` where the column and row indices add up to an
+even number and ``VSS`` elsewhere, none over the notch, 37 for each net (Karakol-RMC integration
+notes, "Supply"). W assumes the same pitch over its own die, 13 columns (x from 20 to 500 um) by 6
+rows (y from 20 to 220 um). That is 78 sites less the 4 over the notch, again 37 for each net. Each
+bump feeds the M9 strap of its net nearest to it, which with 3.0's grid (``VDD`` straps at
+x = 7.6 + 5.4 k um, ``VSS`` straps at x = 5.0 + 5.4 k um) gives these points:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rows (y, um)
+     - ``VDD`` feed points (x, um)
+     - ``VSS`` feed points (x, um)
+   * - 20, 100
+     - 18.4, 99.4, 180.4, 261.4, 342.4, 418.0, 499.0
+     - 59.0, 140.0, 221.0, 302.0, 377.6, 458.6
+   * - 60, 140
+     - 61.6, 142.6, 218.2, 299.2, 380.2, 461.2
+     - 21.2, 102.2, 177.8, 258.8, 339.8, 420.8, 501.8
+   * - 180
+     - 99.4, 180.4, 261.4, 342.4, 418.0, 499.0
+     - 140.0, 221.0, 302.0, 377.6, 458.6
+   * - 220
+     - 142.6, 218.2, 299.2, 380.2, 461.2
+     - 102.2, 177.8, 258.8, 339.8, 420.8, 501.8
+
+Note that the feed points of release 3.0 were chosen on the top's first grid, whose M9 straps stood
+21.6 um apart for each net. They are still on straps of their own net, up to 9.8 um from their
+bumps, while W's lie within 2.7 um of theirs.
+
+Budgets and targets of W
+^^^^^^^^^^^^^^^^^^^^^^^^
+
+The bank's port budgets are those of release 3.0 wherever they close in W's eight placed contexts,
+four upper banks in R0 and four lower banks in MX. A budget that must change is derived again from
+W's spine and written into W's bank configuration with its reason. The eight contexts are checked
+in both modes at both corners, and flat timing across ``rmc_top_w`` and ``rmc_bank_w`` closes with
+every endpoint timed.
+
+W's targets are those of release 3.0, except for cell area. Power may not exceed 3.0's release
+figures by more than 2%, which is below 3.0's goals. The bank's cells may grow by 2%, above 3.0's
+goal of 3,841.5 um², because W's longer paths from the SRAM pins to the bank's pins may need more
+repair buffers, and the customer bounds the bank's outline, which W keeps, and not its cells. The
+top's cells keep 3.0's goal.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - W
+     - Release 3.0, release layouts
+   * - Periods at SS, hold at FF, both modes
+     - ``clk`` 800 ps, ``reg_clk`` 1,600 ps
+     - the same
+   * - Hit latency from every bank, top-level test on W's netlist
+     - 9 cycles
+     - 9 cycles
+   * - Throughput on the workload run
+     - at least 1,800 lookups per 1,000 cycles
+     - the same target
+   * - ``rmc_bank_w`` ``power_mw``
+     - at most 20.65 mW
+     - 20.24 mW
+   * - ``rmc_top_w`` ``power_mw`` (the block)
+     - at most 181.6 mW
+     - 178.05 mW
+   * - ``rmc_bank_w`` ``cell_area_um2``
+     - at most 3,908 um²
+     - 3,831.3 um²
+   * - ``rmc_top_w`` ``cell_area_um2``
+     - at most 5,050 um²
+     - 4,966.6 um²
+   * - Padding buffers on the banks' pins, with the banks' 45 ps clock-to-output counted
+     - at most 340
+     - 197
+   * - SLVT share of each level and of the die
+     - at most 35%
+     - 2.55%, 21.11% and 5.56%
+   * - Static IR drop, each SRAM at 3 mW
+     - 1.0% in a bank, 2.0% at the top
+     - 0.38% and 1.43%
+   * - Die bounding box
+     - at most 130,800 um²
+     - 128,644 um²
+   * - Channels between partitions
+     - at most 10 um
+     - 9.18 um
+   * - Layers
+     - bank M1 to M6, top M1 to M7, M8 and M9 power only
+     - the same
+   * - Spare groups
+     - at both levels, every flip-flop within 25 um of one
+     - the same
+
+Views and build of W
+^^^^^^^^^^^^^^^^^^^^
+
+W hands over its own GDS, LEF, Liberty at SS, TT and FF, netlists, SPEF and SDC. The module and
+cell names are those of release 3.0, since the function is, so W's views replace 3.0's and must
+never be mixed with them in one chip, which W's integration notes say. The metal-only stage is not
+qualified on W in this release. W's spare groups are placed so that it can be.
+
+``make signoff`` signs off every level that the repository ships, the two of release 3.0 and the two
+of W, with the check that 3.0's final layouts are byte for byte those of its release.
+``make signoff-30`` and ``make signoff-w`` each run one outline, and each outline has build folders
+of its own. Every value in which W's floorplan differs from 3.0's lives in each level's floorplan
+settings and not in the scripts: the outline and notch, the regions, each pin group's edge, layer
+and order, the clock pins' places, the macros' places and orientations, the partitions'
+orientations, and the layers of the trunk and the spine's buses. 3.0's literal values move into its
+settings in a commit of their own before any change for W, and 3.0's placed and final DEFs must
+then be unchanged. A clean build of 3.0's release sources gives final DEF digests (MD5) of
+ba2b18fa350dbcdf4892fa3f73a49f4b for the bank and 26e638a916a14bc2eb0e14f622894540 for the top,
+and cc14344d21d6b616f448e6193d987029 for the placed bank. CI compares the placed bank's digest,
+which it builds anyway (``make check-digests-placed``), ``make signoff`` compares the final ones
+(``make check-digests``), and ``make check-digests-bad`` must fail on a copy of the placed DEF
+with one character changed.
 
 Sizes and margins
 -----------------
