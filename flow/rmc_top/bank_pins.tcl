@@ -105,14 +105,19 @@ set hold_target 20.0
 set setup_room 30.0
 
 # Hold back the pins of a bank that change too early, three buffers at most, outside the bank
-# beside each pin, with the given parasitics estimate.
+# beside each pin, with the given parasitics estimate. The bank's pins face the spine, across it.
 proc hold_back_pins {bank parasitics} {
   set block [ord::get_db_block]
   set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
   set inst [$block findInst $bank]
   set bank_box [$inst getBBox]
   set pin_box [[$inst findITerm clk] getBBox]
-  set outside [expr {[$pin_box xMax] > [$bank_box xCenter] ? [$bank_box xMax] + 4 * $dbu : [$bank_box xMin] - 4 * $dbu}]
+  set across_x [expr {[dict get $::floorplan spine_axis] eq "y"}]
+  if {$across_x} {
+    set outside [expr {[$pin_box xMax] > [$bank_box xCenter] ? [$bank_box xMax] + 4 * $dbu : [$bank_box xMin] - 4 * $dbu}]
+  } else {
+    set outside [expr {[$pin_box yMax] > [$bank_box yCenter] ? [$bank_box yMax] + 4 * $dbu : [$bank_box yMin] - 4 * $dbu}]
+  }
   set padded {output 0 input 0}
   set margins [bank_margins $bank]
   for {set round 0} {$round < 3} {incr round} {
@@ -127,7 +132,11 @@ proc hold_back_pins {bank parasitics} {
     }
     foreach {pin direction} $early {
       set box [[$block findITerm $pin] getBBox]
-      set location [list [expr {double($outside) / $dbu}] [expr {double([$box yMin]) / $dbu}]]
+      if {$across_x} {
+        set location [list [expr {double($outside) / $dbu}] [expr {double([$box yMin]) / $dbu}]]
+      } else {
+        set location [list [expr {double([$box xMin]) / $dbu}] [expr {double($outside) / $dbu}]]
+      }
       if {$direction eq "output"} {
         set buffer [insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -net [get_full_name [get_nets -of_objects [get_pins $pin]]] \
           -location $location -buffer_name bank_output_hold -net_name bank_output_hold]

@@ -8,11 +8,23 @@ set ::clock_tree_built 1
 source /opt/signoff/sdc.tcl
 estimate_parasitics -placement
 
+# the buffers stand 2 um inside the die from the pin
 set block [ord::get_db_block]
 set port [$block findBTerm reg_clk]
 set pin_box [[lindex [$port getBPins] 0] getBBox]
+set die [$block getDieArea]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
-set location [list [expr {double([$pin_box xMin]) / $dbu}] [expr {double([$pin_box yMax]) / $dbu + 2.0}]]
+set pin_x [expr {double([$pin_box xMin]) / $dbu}]
+set pin_y [expr {double([$pin_box yMin]) / $dbu}]
+if {[$pin_box yMin] == [$die yMin]} {
+  set location [list $pin_x [expr {double([$pin_box yMax]) / $dbu + 2.0}]]
+} elseif {[$pin_box xMin] == [$die xMin]} {
+  set location [list [expr {double([$pin_box xMax]) / $dbu + 2.0}] $pin_y]
+} elseif {[$pin_box yMax] == [$die yMax]} {
+  set location [list $pin_x [expr {$pin_y - 2.0}]]
+} else {
+  set location [list [expr {$pin_x - 2.0}] $pin_y]
+}
 
 # balance at the slow corner where the session holds several
 proc arrival {clock} {

@@ -3,16 +3,14 @@
 # place the row taps and the update port by region
 set block [ord::get_db_block]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
-set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
-set die_height [[$block getDieArea] yMax]
+set site [[lindex [$block getRows] 0] getSite]
+set row_height [$site getHeight]
 set banks {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock] && [regexp {^u_bank([0-9]+)$} [$inst getName] -> index]} {
     dict set banks $index [$inst getBBox]
   }
 }
-set spine_left [[dict get $banks 0] xMax]
-set spine_right [[dict get $banks 1] xMin]
 
 proc um {value} {
   return [expr {double($value) / $::dbu}]
@@ -22,12 +20,40 @@ proc grid_up {value grid} {
   return [expr {(($value + $grid - 1) / $grid) * $grid}]
 }
 
+# Work along the spine and across it, as the floorplan does.
+set spine_axis [dict get $floorplan spine_axis]
+proc along {box} {
+  if {$::spine_axis eq "y"} {
+    return [list [$box yMin] [$box yMax]]
+  }
+  return [list [$box xMin] [$box xMax]]
+}
+
+proc across {box} {
+  if {$::spine_axis eq "y"} {
+    return [list [$box xMin] [$box xMax]]
+  }
+  return [list [$box yMin] [$box yMax]]
+}
+
+proc frame_box {along0 across0 along1 across1} {
+  if {$::spine_axis eq "y"} {
+    return [list $across0 $along0 $across1 $along1]
+  }
+  return [list $along0 $across0 $along1 $across1]
+}
+
+set die [$block getDieArea]
+set die_along [lindex [along $die] 1]
+set unit_along [expr {$spine_axis eq "y" ? $row_height : [$site getWidth]}]
+set spine_low [expr {min([lindex [across [dict get $banks 0]] 1], [lindex [across [dict get $banks 1]] 1])}]
+set spine_high [expr {max([lindex [across [dict get $banks 0]] 0], [lindex [across [dict get $banks 1]] 0])}]
+
 # Each row tap holds the E2 and E7 registers of its two banks, so it is fenced into the middle
-# of the spine beside them. Strips of 8 um on either side stay open for the repeaters of the
-# buses that run up the spine, because a region admits no other cell. The update port takes
-# the north end of the spine, under its pins, with a height from its cell area at the
-# placement density.
-set repeater_strip [expr {round(8.0 * $dbu)}]
+# of the spine beside them. Strips on either side stay open for the repeaters of the buses that
+# run along the spine, because a region admits no other cell. The update port takes the far end
+# of the spine, under its pins, with a depth from its cell area at the placement density.
+set repeater_strip [expr {round([dict get $floorplan repeater_strip] * $dbu)}]
 
 proc unit_cells {pattern} {
   set cells {}
@@ -51,9 +77,10 @@ proc cell_area {cells} {
   return $area
 }
 
-proc place_by_region {name cells left low right high} {
+proc place_by_region {name cells box} {
   set region [odb::dbRegion_create $::block $name]
   $region setRegionType INCLUSIVE
+  lassign $box left low right high
   odb::dbBox_create $region $left $low $right $high
   set group [odb::dbGroup_create $region $name]
   foreach inst $cells {
@@ -63,17 +90,19 @@ proc place_by_region {name cells left low right high} {
 }
 
 set update_cells [unit_cells {^u_update_port[./]}]
-set update_height [grid_up [expr {round([cell_area $update_cells] / $::env(PLACE_DENSITY) \
-  / ($spine_right - $spine_left))}] $row_height]
-set update_low [expr {$die_height - $update_height}]
-place_by_region update_port $update_cells $spine_left $update_low $spine_right $die_height
+set update_depth [grid_up [expr {round([cell_area $update_cells] / $::env(PLACE_DENSITY) \
+  / ($spine_high - $spine_low))}] $unit_along]
+set update_low [expr {$die_along - $update_depth}]
+place_by_region update_port $update_cells [frame_box $update_low $spine_low $die_along $spine_high]
 
 # The head and tail registers of a bank chain split its way from the scan pins in the hub to
 # the bank's pins: the bank takes its inputs 400 ps after the edge and the ports 355 ps, too
-# little for one leg from the hub to the upper rows. Each bank's pair stands in the spine's
-# strip on its own side, three fifths of the way from the hub to the middle of its row, which
+# little for one leg from the hub to the far pairs. Each bank's pair of registers stands in the
+# spine's strip on its own side, part of the way from the hub to the middle of its bank, which
 # leaves the bank's leg the shorter budget.
-set hub_top [[dict get $banks 0] yMin]
+set hub_end [lindex [along [dict get $banks 0]] 0]
+set scan_end_fraction [dict get $floorplan scan_end_fraction]
+set half [expr {round([dict get $floorplan scan_end_length] / 2 * $dbu)}]
 set scan_ends {}
 foreach inst [$block getInsts] {
   if {[regexp {^scan_(head|tail)_q\\?\[([0-9]+)\\?\]} [$inst getName] -> end chain]} {
@@ -82,21 +111,20 @@ foreach inst [$block getInsts] {
 }
 dict for {index cells} $scan_ends {
   set bank [dict get $banks $index]
-  set middle [expr {round($hub_top + 0.6 * (([$bank yMin] + [$bank yMax]) / 2 - $hub_top))}]
-  set half [expr {round(4.0 * $dbu)}]
-  if {$index % 2 == 0} {
-    set left $spine_left
+  lassign [along $bank] bank_start bank_end
+  set middle [expr {round($hub_end + $scan_end_fraction * (($bank_start + $bank_end) / 2 - $hub_end))}]
+  lassign [across $bank] bank_low bank_high
+  if {$bank_high <= $spine_low} {
+    set low $spine_low
   } else {
-    set left [expr {$spine_right - $repeater_strip}]
+    set low [expr {$spine_high - $repeater_strip}]
   }
-  place_by_region scan_ends$index $cells $left [expr {$middle - $half}] \
-    [expr {$left + $repeater_strip}] [expr {$middle + $half}]
+  place_by_region scan_ends$index $cells \
+    [frame_box [expr {$middle - $half}] $low [expr {$middle + $half}] [expr {$low + $repeater_strip}]]
 }
 
-for {set row 0} {$row < 4} {incr row} {
-  set low [[dict get $banks [expr {2 * $row}]] yMin]
-  set high [expr {min([[dict get $banks [expr {2 * $row}]] yMax], $update_low)}]
+for {set row 0} {$row < [dict size $banks] / 2} {incr row} {
+  lassign [along [dict get $banks [expr {2 * $row}]]] low high
   place_by_region row_tap$row [unit_cells "^u_row$row\[./\]"] \
-    [expr {$spine_left + $repeater_strip}] $low [expr {$spine_right - $repeater_strip}] $high
+    [frame_box $low [expr {$spine_low + $repeater_strip}] [expr {min($high, $update_low)}] [expr {$spine_high - $repeater_strip}]]
 }
-

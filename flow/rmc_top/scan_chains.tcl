@@ -3,12 +3,13 @@
 # Chains 0 to 15 run through the banks, between a head and a tail register of the top beside
 # the scan pins. The top's own flops form chains 16 to 18 on clk and
 # chain 19 on reg_clk, so that no chain mixes the two clocks. Each domain's flops are ordered
-# along a serpentine over bands of ten rows, from the hub's southwest corner up the spine, and
-# dealt out in turn to its chains. Each chain climbs on every other flop of its share and comes
-# back down on the rest, so that it starts and ends in the hub, beside its scan pins on the west
-# edge.
+# along a serpentine over bands ten rows deep across the spine, from the hub's corner at the
+# origin along the spine, and dealt out in turn to its chains. Each chain goes out on every
+# other flop of its share and comes back on the rest, so that it starts and ends in the hub,
+# beside its scan pins.
 set block [ord::get_db_block]
 set band [expr {10 * [[[lindex [$block getRows] 0] getSite] getHeight]}]
+set spine_axis [dict get $floorplan spine_axis]
 set domains {clk {16 17 18} reg_clk {19}}
 
 # sort the scan flops by clock, keeping the bank chains' own head and tail registers apart
@@ -30,10 +31,16 @@ foreach cell [get_cells *] {
     error "scan flop [$inst getName] is on clocks {$clocks}, not on one of [dict keys $domains]"
   }
   lassign [$inst getLocation] x y
-  dict lappend flops [lindex $clocks 0] [list [expr {$y / $band}] $x [$inst getName] $inst]
+  if {$spine_axis eq "y"} {
+    lassign [list $y $x] along across
+  } else {
+    lassign [list $x $y] along across
+  }
+  dict lappend flops [lindex $clocks 0] [list [expr {$along / $band}] $across [$inst getName] $inst]
 }
 
-# order along the serpentine, west to east in even bands and back in odd ones
+# order along the serpentine, away from the origin across the spine in even bands and back in
+# odd ones
 proc serpentine {members} {
   set bands {}
   foreach flop $members {
