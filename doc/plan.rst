@@ -765,14 +765,17 @@ clocks run at 10 ns in phase, so no lock-up latches are needed.
      - ``scan_in[19]``, ``scan_out[19]``
 
 The chains are stitched in the layout after the first global placement, by location, and each
-starts and ends at the flops nearest its pins. A bank's 5,519 registers form chains of 2,760 and
-2,759. Each bank chain has one register of the top at each end, placed on the bank's own side of
-the spine three fifths of the way from the scan pins (at the north end of the hub's west edge)
-to the bank's row, so both legs of the long path between the pins and the bank fit their
-budgets, and the chain is 2,762 or 2,761 long at the top's pins. The top's 6,735 core-clock scan
-registers are dealt out over three chains of 2,245, near the length of the bank chains, along a
-serpentine from the hub up the spine and back, and the register domain's 86 form chain 19. The
-scan shift check passes through all 20 chains of the routed netlists at commit 0d5a641. Every
+starts and ends at the flops nearest its pins. In release 3.0 a bank's 5,519 registers and the
+flip-flops of its spare groups, 5,568 in all, form two chains of 2,784. Each bank chain has one
+register of the top at each end, placed on the bank's own side of the spine three fifths of the
+way from the scan pins (at the north end of the hub's west edge) to the bank's row, so both legs
+of the long path between the pins and the bank fit their budgets, and the chain is 2,786 long at
+the top's pins. The top's core-clock scan flip-flops are dealt out over three chains of 2,268,
+2,268 and 2,269, near the length of the bank chains, along a serpentine from the hub up the spine
+and back, and the register domain's 89 form chain 19. Spare flip-flops are counted in every chain.
+The scan shift check passes through all 20 chains of the routed netlists of the release run
+(``make signoff`` in a clean clone of commit e6997fc). At commit 0d5a641, before the spare groups,
+the chains were 2,760 and 2,759 in a bank, three of 2,245 and one of 86 at the top. Every
 scan output is gated with ``scan_en`` in the layout, so it reads 0 in ``func``. ``test_mode``
 bypasses the reset synchronizers, so the tester drives the resets directly, and the clock gates
 take ``scan_en`` on their SE input, so every gated register shifts. The SRAM contents are not
@@ -2123,8 +2126,8 @@ nearest the hub, 3 at the east end) holds ``u_bank<2k>`` above the spine, placed
 (``u_row<k>``) serves pair ``k``, so the hit latency stays 9 cycles from every bank with no change
 of stages.
 
-No layout of W has been made yet. The sizes below are worked out from the plan, the kit's tracks
-and 3.0's settings, and the figures of release 3.0 that they are compared with come from its
+No layout of W has been made yet. The sizes below are worked out from the kit's tracks and the
+settings of release 3.0, and the figures of release 3.0 that they are compared with come from its
 release layouts (``make signoff`` in a clean clone of commit e6997fc). The spine's height, the
 bank's paths from the SRAMs, the budgets in W's contexts and the clock arrivals are taken from
 W's first placed trial and later runs, and this section will give each with the run that made it.
@@ -2607,33 +2610,33 @@ Planned size
 
 The first estimate of the design was about 193,000 cells: 22,000 for each bank at N = 32, about
 3,000 of them registers, and 17,000 at the top, about 5,000 of them registers. The planned size
-is now the design as signed off, 170,339 cells at N = 40, the top of the accepted range. The
-figures count the cells at synthesis without buffers and ties, as the sign-off runs of both
-levels at commit 0d5a641 report them.
+is now the design as signed off at N = 40, the top of the accepted range, 170,339 cells in
+releases 1.0 and 1.1 and 164,718 in release 3.0. The figures count the cells at synthesis without
+buffers and ties, as the sign-off's size check reports them in the sign-off runs of both levels at
+commit 0d5a641 and in the release run of 3.0 (``make signoff`` in a clean clone of commit e6997fc).
 
 .. list-table::
    :header-rows: 1
 
    * - Level
-     - Estimate
-     - Registers in the estimate
-     - Signed off
-     - Registers
+     - Estimate, cells and registers
+     - Releases 1.0 and 1.1, cells and registers
+     - Release 3.0, cells and registers
    * - ``rmc_bank``, each
-     - 22,000 (N = 32)
-     - about 3,000
-     - 19,095 (N = 40)
-     - 5,519
+     - 22,000 and about 3,000 (N = 32)
+     - 19,095 and 5,519 (N = 40)
+     - 18,431 and 5,519 (N = 40)
    * - ``rmc_top``
-     - 17,000
-     - about 5,000
-     - 17,579
-     - 6,853
+     - 17,000 and about 5,000
+     - 17,579 and 6,853
+     - 17,270 and 6,860
    * - Both levels
-     - 193,000
-     - about 29,000
-     - 170,339
-     - 51,005
+     - 193,000 and about 29,000
+     - 170,339 and 51,005
+     - 164,718 and 51,012
+
+With port buffers, clock trees, hold cells, ties and spare groups, the release layouts of 3.0 place
+22,439 cells in a bank and 34,719 at the top, 214,231 in all.
 
 Registers run well above the estimate at both levels. Each parked entry holds about 110
 registers (its request, its group's page and entry register, and the links between them), which
@@ -2642,7 +2645,8 @@ pin once more in its row taps (527 registers in each row) and keeps its response
 queues in registers (1,343 in each egress). The bank's other logic comes out far smaller than
 estimated, at about 13,600 cells against the 19,000 that the estimate left beside the
 registers. Even at N = 40 a bank therefore stays 13% under 22,000 cells, and the whole design
-12% under 193,000. The function is the one specified, with nothing added to reach the estimate
+12% under 193,000, and in release 3.0 16% and 15% under. These shares of the logic are those of
+commit 0d5a641. The function is the one specified, with nothing added to reach the estimate
 and nothing removed to stay under it.
 
 Hold threshold
