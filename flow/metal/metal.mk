@@ -32,8 +32,11 @@ METAL_SETUP_MARGIN ?= 20
 METAL_BUFFER_SPAN ?= 30
 
 # A repaired net gets a buffer beside its driver and one every this many um towards its
-# farthest load; about 25 fF of wire, which a spare BUFx4 drives in some 60 ps at SS.
-METAL_REPEATER_UM ?= 100
+# farthest load. On the release top a spare BUFx4 stage took some 80 ps at SS over 50 um of
+# wire, 100 to 120 ps over 100 um and 100 to 150 ps over 190 um, so its own delay of about
+# 60 ps outweighs the wire that a shorter segment saves. Over 376 um, two segments left the
+# path 135 ps faster than four.
+METAL_REPEATER_UM ?= 200
 
 # Synthesis of a change may use the spare set alone: the gates of a spare group, and the flop
 # that the scan swap turns into the group's SDFHx1. Its tie cells give constants, which the
@@ -214,10 +217,9 @@ metal-timing: $(METAL_BUILD)/rmc_top/final.rcx.spef $(METAL_BANK_DIR)/final.rcx.
 
 # The splice, the pipeline along the spine and the repair, qualified on a change of the top over
 # the base bank whose new term is never 1, so that the benches and the bank's sign-off stand as
-# they are. The same term spliced in front of a register of the third row tap, across the spine
-# in one cycle and with the slew target lifted, must be mended by setup repair alone. Whether the
-# first route leaves that wire under the repair's margin depends on the base, and where it does
-# not, the case fails its own check, since it then qualifies nothing.
+# they are. The same term spliced in front of a register of the fourth row tap, about 400 um up
+# the spine in one cycle and with the slew target lifted, must miss setup after the first route
+# and meet it after the setup repair alone.
 metal.route.BANK_DIR := $(METAL_BASE_ROOT)/rmc_bank
 $(eval $(call metal_stage,rmc_top,route,,tests/cases/metal_route.patch,$(METAL_SCRIPT)))
 metal.route_setup.BANK_DIR := $(METAL_BASE_ROOT)/rmc_bank
@@ -232,17 +234,30 @@ metal_top_signoff = mkdir -p $(METAL_SIGNOFF) && \
   --out $(METAL_SIGNOFF)/$(1) 2>&1 | tee $(METAL_SIGNOFF)/$(1).log; \
   grep -q '^SIGNOFF PASS' $(METAL_SIGNOFF)/$(1).log
 
-.PHONY: metal-qualify-route metal-qualify-route-setup
+.PHONY: metal-qualify-route metal-qualify-route-setup metal-route-setup-case
 metal-qualify-route: metal-route metal-route-cells
 	@$(call metal_top_signoff,route)
 
-metal-qualify-route-setup: metal-route_setup metal-route_setup-cells
+metal-route-setup-case: metal-route_setup metal-route_setup-cells
 	@grep -E '^spare.* setup -?[0-9.]+ ps at ' $(METAL_BUILD)/route_setup/reports/metal.changes.rpt \
 	  || { echo "case route_setup: setup repair placed no buffer"; exit 1; }
 	@if grep -qE '^spare.* slew [0-9.]+ ps' $(METAL_BUILD)/route_setup/reports/metal.changes.rpt; then \
 	  echo "case route_setup: a slew buffer was placed with the slew target lifted"; exit 1; fi
+	@grep -E '^round [0-9]+: ' $(METAL_BUILD)/route_setup/reports/metal.changes.rpt \
+	  || { echo "case route_setup: the stage reports no repair round"; exit 1; }
+	@rounds=$$(grep -E '^round [0-9]+: worst setup slack of the change -?[0-9.]+ ps, -?[0-9.]+ ps before$$' \
+	  $(METAL_BUILD)/route_setup/reports/metal.changes.rpt); \
+	routed=$$(echo "$$rounds" | head -n 1 | sed -E 's/.*, (-?[0-9.]+) ps before$$/\1/'); \
+	repaired=$$(echo "$$rounds" | tail -n 1 | sed -E 's/.* change (-?[0-9.]+) ps,.*/\1/'); \
+	echo "case route_setup: setup slack of the change $$routed ps after the first route, $$repaired ps after the repair"; \
+	if ! awk -v value="$$routed" 'BEGIN { exit !(value ~ /^-?[0-9.]+$$/ && value < 0) }'; then \
+	  echo "case route_setup: the first route did not miss setup, so the case qualifies nothing"; exit 1; fi; \
+	if ! awk -v value="$$repaired" 'BEGIN { exit !(value ~ /^-?[0-9.]+$$/ && value >= 0) }'; then \
+	  echo "case route_setup: the repair did not meet setup"; exit 1; fi
 	@cat $(METAL_BUILD)/route_setup/reports/metal.timing.rpt
-	@echo "case route_setup: setup repair alone buffered the change, which meets timing"
+	@echo "case route_setup: the first route missed setup and the setup repair alone met it"
+
+metal-qualify-route-setup: metal-route-setup-case
 	@$(call metal_top_signoff,route_setup)
 
 # A patch that needs a cell that no spare group nearby holds must stop the stage with its reason,

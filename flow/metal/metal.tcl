@@ -903,15 +903,42 @@ proc splice_buffer {net place} {
   return $spare
 }
 
+# report the worst setup path to each endpoint of the change
+proc report_change_paths {name} {
+  set report $::build/reports/$name.change.rpt
+  file delete $report
+  dict for {pin iterm} [change_endpoints] {
+    report_checks -to [sta::db_to_sta_pin $iterm] -path_delay max -format full_clock_expanded \
+      -fields {slew cap input_pins fanout} -digits 1 >> $report
+  }
+}
+
+proc change_worst_setup {} {
+  set worst 1e9
+  dict for {pin iterm} [change_endpoints] {
+    set paths [find_timing_paths -to [sta::db_to_sta_pin $iterm] -path_delay max]
+    if {[llength $paths] > 0} {
+      set worst [expr {min($worst, [get_property [lindex $paths 0] slack])}]
+    }
+  }
+  return $worst
+}
+
 # Repair setup and slew of the change with free spare buffers. A changed net whose loads see
-# more slew than the target, or that carries the longest wire of a path of the change below
-# the setup margin, gets a buffer in front of its distant loads: beside its driver, or halfway
-# to its farthest load when a repair buffer drives it already. The touched nets are routed
-# again after each round.
+# more slew than the target, or that carries the longest unrepaired wire of a path of the
+# change below the setup margin, gets a buffer beside its driver and one every repeater
+# distance towards its farthest load. The touched nets are routed again after each round.
+#
+# A net that a repair buffer drives is split again for slew alone, halfway to its farthest
+# load. Splitting it for setup costs more than it gains, because a spare BUFx4 takes some
+# 60 ps of its own at SS, more than the wire delay saved on a repeater segment. A round that
+# leaves the change's worst setup slack lower than before and under the margin ends the repair.
 set setup_margin $::env(METAL_SETUP_MARGIN)
 set max_slew $::env(METAL_MAX_SLEW)
 set repair_buffers {}
 puts $changes "\nsetup and slew buffers"
+report_change_paths metal.routed
+set change_setup [change_worst_setup]
 for {set round 1} {$round <= $::env(METAL_REPAIR_ROUNDS)} {incr round} {
   set wanted [dict create]
   foreach net [changed_nets] {
@@ -937,13 +964,17 @@ for {set round 1} {$round <= $::env(METAL_REPAIR_ROUNDS)} {incr round} {
         continue
       }
       set net [$object getNet]
+      if {[lsearch -exact $repair_buffers [[$object getInst] getName]] >= 0} {
+        continue
+      }
       if {[lsearch -exact [changed_nets] $net] >= 0 && [net_span $net] > max($longest_span, $::env(METAL_BUFFER_SPAN))} {
         set longest $net
         set longest_span [net_span $net]
       }
     }
     if {$longest eq ""} {
-      stage_log [format "no changed net over %s um on the path to %s, whose setup slack is %.1f ps" $::env(METAL_BUFFER_SPAN) $pin $slack]
+      stage_log [format "no unrepaired changed net over %s um on the path to %s, whose setup slack is %.1f ps" \
+        $::env(METAL_BUFFER_SPAN) $pin $slack]
       continue
     }
     if {![dict exists $wanted [$longest getName]]} {
@@ -967,8 +998,6 @@ for {set round 1} {$round <= $::env(METAL_REPAIR_ROUNDS)} {incr round} {
       }
     }
 
-    # A net that a repair buffer drives already gets one more halfway to its farthest load.
-    # Any other gets one beside its driver and one every repeater distance on the way there.
     if {[lsearch -exact $repair_buffers [$driver getName]] >= 0} {
       set places [list [mean [list $from $far]]]
     } else {
@@ -996,6 +1025,18 @@ for {set round 1} {$round <= $::env(METAL_REPAIR_ROUNDS)} {incr round} {
     dict set rerouted $name 1
   }
   reroute metal.repair$round
+  report_change_paths metal.repair$round
+
+  # compare the round with the one before
+  set previous $change_setup
+  set change_setup [change_worst_setup]
+  puts $changes [format "round %d: worst setup slack of the change %.1f ps, %.1f ps before" $round $change_setup $previous]
+  stage_log [format "repair round %d: worst setup slack of the change %.1f ps, %.1f ps before" $round $change_setup $previous]
+  if {$change_setup < $previous && $change_setup < $setup_margin} {
+    stage_log "repair round $round made the change slower, so the repair stops"
+    set wanted [dict create]
+    break
+  }
 }
 if {[dict size $wanted] > 0} {
   stage_log "setup and slew repair left [dict size $wanted] nets after $::env(METAL_REPAIR_ROUNDS) rounds"
