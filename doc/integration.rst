@@ -499,8 +499,11 @@ The block has one supply, ``VDD`` and ``VSS``, and its supply pins are its M9 st
 The specification allows a static IR drop of 3% on each rail with every SRAM at 3 mW. The block
 shares it out as 2.0% for the top, from the bumps to the banks' M6 pins and the hub's and spine's
 cells, and 1.0% inside each bank. The analysis feeds each net at a bump array that the block
-assumes, one feed point per bump on the nearest M9 strap of its net, 37 bumps for each net in
-rows 40 um apart and none over the notch:
+assumes, 37 bumps for each net on a 40 um grid from (20, 20) um, with ``VDD`` where the column and
+row indices add up to an even number, ``VSS`` where they add up to an odd one, and none over the
+notch. Each bump feeds the M9 strap of its net that lay nearest to it on the first grid of the
+top, whose straps stood 21.6 um apart for each net. The present grid of 5.4 um keeps those straps,
+so every feed point is on a strap of its net, up to 9.8 um from its bump:
 
 .. list-table::
    :header-rows: 1
