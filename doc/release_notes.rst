@@ -290,13 +290,27 @@ Limits of release 3.0
   (``runs/recovery-open.txt``). The SRAM clock is not the cause, since it reaches the worst path's
   SRAM 5.0 ps earlier than in release 2.2. The setup is lost in the tag check behind the read
   data, 377.3 ps on the worst path where release 2.2 took 351.6 ps.
-  The cause of the hold cells was not analysed.
+* The hold cells on the ``ce_in`` pins come from the SRAM clock gate, whose enable is the SRAM's
+  ``ce``. The ``ce`` driver therefore has two loads, and placement upsized it on ways 1 to 3,
+  which made the ``ce`` path 20 to 30 ps faster than in release 2.2, while the SRAM clock moved
+  little against the ``ce`` register's clock. The bank's hold repair also pads paths that already
+  meet its margin, so it buffered all four ways, though at sign-off only way 1 would miss hold
+  without its buffer (-3.2 ps). This was read from the release bank's netlist and timing. No bank
+  was laid out again with the ``ce`` drivers kept at their smallest size, or with a repair that
+  pads only paths that miss (run record "Release 3.0: causes of the open items").
 * The bank keeps +25.3 ps of setup at SS, 9.5 ps less than in release 2.2, and +9.3 ps of hold at
   FF, since its hold repair keeps 12 ps in hand instead of 15 ps. Flat timing reads the same
   figures on the same paths inside the banks, against +14.8 ps and +12.0 ps in release 2.2.
 * The top's own hold repair put 151 hold buffers on bank outputs besides the 197 padding
   buffers, so 348 stand on the banks' pins, about a tenth of release 2.2's 3,406 but over the 340
   that the goal set for padding alone. The recovery check counts the padding rule's buffers only.
+  All 151 come from the route stage's repair, on the release, result and parity-error outputs of
+  ``u_bank0`` to ``u_bank5``, and none was needed. Without them every such path keeps 37.6 ps or
+  more of hold at FF in the sign-off's extraction, and 30.5 ps or more on the route stage's own
+  estimate, against a margin of 15 ps. The repair pads paths that already meet its margin. Run
+  again on the routed top without the 151, it put 146 back on bank outputs, and with its option
+  that pads only missed paths it put 10 buffers in all and none on a bank output. The top was not
+  laid out again with that option (run record "Release 3.0: causes of the open items").
 * The padding buffers stand mostly on the outputs of ``u_bank3`` (145). In row 1 the top's tree
   parts the return registers from the clock path of ``u_bank2`` and ``u_bank3`` at its second
   level, one level higher than in the other rows, and at FF the return registers of ``u_bank3``
