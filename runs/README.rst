@@ -516,3 +516,14 @@ cause, fix and report lines.
      - 0
      - 4,966.6 (top), 3,831.3 (bank)
      - release-3.0
+   * - both
+     - release 3.0: causes of the open items read from the release run's layouts, no new layout; the top's 151 repair hold buffers on bank outputs are the route repair's padding of ends that met its margin (30.4 ps or more without them), E4 to E5 loses 25.8 ps in the tag parity tree, the 5 ``ce_in`` buffers follow x2 ``ce`` drivers and the same padding
+     - e6997fc
+     - sign-off databases, route stage trials
+     - +42.9 (top), +25.3 (bank)
+     - 0
+     - +11.6 (top), +9.3 (bank)
+     - not read
+     - not read
+     - 4,966.6 (top), 3,831.3 (bank)
+     - release-3.0-causes
