@@ -288,8 +288,15 @@ Limits of release 3.0
   the recovery targets of the plan (Karakol-RMC design review, finding M3), though the paths meet
   timing, and both stand open in the recovery check with their reasons
   (``runs/recovery-open.txt``). The SRAM clock is not the cause, since it reaches the worst path's
-  SRAM 5.0 ps earlier than in release 2.2. The setup is lost in the tag check behind the read
-  data, 377.3 ps on the worst path where release 2.2 took 351.6 ps.
+  SRAM 5.0 ps earlier than in release 2.2. Against 2.2's worst path (way 1), 3.0's (way 3) gains
+  4.0 ps at the SRAM clock and loses 25.8 ps on the way from ``rd_out`` to the register (377.3 ps
+  against 351.5 ps), in the tag parity tree. Its worst bit goes through two ``FAx1`` sum outputs and
+  an ``XOR2x2`` in series (308.6 ps), where the four levels of 2.2's tree (XOR, XNOR and full-adder
+  cells) took 260.5 ps. The cells are RVT in both, from the same sources and synthesis, and no
+  repair touches paths that meet by 90 ps. A bound of 700 ps from the SRAMs to the E5 registers
+  during the bank's clock tree and route repair raised the four ways to +128.7 ps or more on the
+  route stage's estimates, with 150 more SLVT cells, and was not routed or signed off (run record
+  "Release 3.0: causes of three open items").
 * The hold cells on the ``ce_in`` pins come from the SRAM clock gate, whose enable is the SRAM's
   ``ce``. The ``ce`` driver therefore has two loads, and placement upsized it on ways 1 to 3,
   which made the ``ce`` path 20 to 30 ps faster than in release 2.2, while the SRAM clock moved
@@ -297,7 +304,7 @@ Limits of release 3.0
   meet its margin, so it buffered all four ways, though at sign-off only way 1 would miss hold
   without its buffer (-3.2 ps). This was read from the release bank's netlist and timing. No bank
   was laid out again with the ``ce`` drivers kept at their smallest size, or with a repair that
-  pads only paths that miss (run record "Release 3.0: causes of the open items").
+  pads only paths that miss (run record "Release 3.0: causes of three open items").
 * The bank keeps +25.3 ps of setup at SS, 9.5 ps less than in release 2.2, and +9.3 ps of hold at
   FF, since its hold repair keeps 12 ps in hand instead of 15 ps. Flat timing reads the same
   figures on the same paths inside the banks, against +14.8 ps and +12.0 ps in release 2.2.
@@ -310,7 +317,7 @@ Limits of release 3.0
   estimate, against a margin of 15 ps. The repair pads paths that already meet its margin. Run
   again on the routed top without the 151, it put 146 back on bank outputs, and with its option
   that pads only missed paths it put 10 buffers in all and none on a bank output. The top was not
-  laid out again with that option (run record "Release 3.0: causes of the open items").
+  laid out again with that option (run record "Release 3.0: causes of three open items").
 * The padding buffers stand mostly on the outputs of ``u_bank3`` (145). In row 1 the top's tree
   parts the return registers from the clock path of ``u_bank2`` and ``u_bank3`` at its second
   level, one level higher than in the other rows, and at FF the return registers of ``u_bank3``
