@@ -610,6 +610,11 @@ manifest of their sizes, checksums, commit and sign-off verdicts.
    * - SDC
      - Constraints of both levels for ``func`` and ``shift``, one file for each corner (such as ``rmc_top.func.SS.sdc``), each read with no other file
 
+In release 3.0 the delivered SPEF of each level and the Liberty views are written from the
+router's own extraction, while the sign-off and flat timing read OpenROAD's extraction of the same
+layout, which puts 10 to 20% less capacitance on short nets. Timing that you run with the views
+therefore differs from the signed-off figures by the longer delays of those nets.
+
 In the merged GDS of release 3.0, 162 cells carry a suffix ``$N`` (such as
 ``AND2x2_ASAP7_75t_L$1``). The bank's GDS and the top's cell library both define these cells,
 and the merge renamed the bank's copies, so match them by the name before the suffix if your flow
