@@ -360,6 +360,7 @@ What was not run
   candidate).
 * The common clock path one level deeper for the banks' clock pins.
 * The cause of the hold buffers on the SRAMs' ``ce_in`` pins and of the slower tag check behind
-  ``rd_out``.
+  ``rd_out``. Both were read later from this run's layouts, with the cause of the top's 151 hold
+  buffers on bank outputs (run record "Release 3.0: causes of three open items").
 
 
