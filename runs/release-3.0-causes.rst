@@ -30,7 +30,8 @@ The wide derivative lays out a bank and a top again, so it takes these fixes whe
      - ``ce`` is also the SRAM clock gate's enable. The placement's repair gave three of the
        four ``ce`` drivers the x2 drive, so ``ce`` reaches the SRAM 20 to 30 ps sooner than in
        2.2. On top of that, the repair pads ends that already meet its margin.
-     - Keep the ``ce`` drivers at x1 and pad only the ends that miss the margin.
+     - Keep the ``ce`` drivers at x1, pad only the ends that miss the margin, and repair hold
+       once more on the routed bank's extraction, where way 1 alone should need a buffer.
 
 How the figures were taken
 --------------------------
@@ -461,13 +462,48 @@ the sign-off with the buffers in, and 14 to 22 ps above it without them:
 The lower hold margin of the 3.0 bank (12 ps against 15 ps in 2.2) is not the cause, since it
 asks for fewer buffers, not more.
 
+The estimates are optimistic here because they give these short nets more capacitance than the
+extraction does: on way 3 the ``ce`` net carries 11.2 fF in the estimate against 7.1 fF extracted.
+The data reaches the pin 17.3 ps later in the estimate, 7.8 ps of it in the ``ce`` register's clock
+branch, while the SRAM's clock arrives 6.5 ps later. The sign-off's session with the three drivers set
+back to x1 and the buffers kept shows what the weaker drive is worth there:
+
+.. list-table:: ``ce_in`` hold at FF by the sign-off's extraction with x1 drivers (ps)
+   :header-rows: 1
+
+   * - Way
+     - Hold, as released
+     - Hold, x1 drivers
+     - Less the buffers, x1 drivers
+   * - 0
+     - 42.1
+     - 42.1 (already x1)
+     - 9.7
+   * - 1
+     - 20.1
+     - 23.6
+     - -1.8
+   * - 2
+     - 29.8
+     - 35.8
+     - 8.7
+   * - 3
+     - 30.4
+     - 37.6
+     - 5.4
+
+With x1 drivers, ways 0, 2 and 3 meet hold at sign-off without a buffer, and way 1 still needs one,
+as 2.2's way 3 did.
+
 Fix for the next bank. Keep each SRAM's ``ce`` driver at the x1 drive (``set_dont_touch`` on the
 driver of every ``g_way[*].u_sram.u_ram/ce_in`` net once synthesis has mapped it, found by that
-query), which gave the estimates 8 to 12 ps more hold, and let the bank's repair pad only the ends
-that miss its margin. Way 1's -3.2 ps by the sign-off's extraction would then become about +5 ps,
-which no run here has confirmed, so the first sign-off of such a bank must read ``ce_in`` hold at
-FF. Padding the missed ends alone without the x1 drivers is not enough, because the flow's estimate
-reads this path up to 22 ps above the sign-off.
+query). The paths keep more than 150 ps of setup. Let the repair on estimates pad only the ends that
+miss its margin, and repair hold once more on OpenROAD's extraction of the routed bank, padding only
+missed ends, which the flow does not do now. That second repair is where way 1's one buffer belongs,
+since no margin on the estimates tells way 1 (25.8 ps estimated, -1.8 ps at sign-off) from way 3
+(35.0 ps estimated, +5.4 ps at sign-off). The result would be one hold buffer on an SRAM pin
+against 2.2's two. No run here has confirmed it, so the first sign-off of such a bank must read
+``ce_in`` hold at FF.
 
 What was read and what was not
 ------------------------------

@@ -164,7 +164,8 @@ def sram_reads(folder):
 
 
 def sram_enables(folder):
-    for release in ("reference", "release"):
+    # the x1 session is the release with its SRAM enables' drivers set back to the x1 drive
+    for release in ("reference", "release", "x1"):
         found = records(folder, f"enables.{release}")
         rows = [[way, register, clock, driver, master, fanout, buffers, delay, sram, gate, slack, without]
                 for way, register, clock, driver, master, fanout, buffers, delay, sram, gate, pessimism, library,

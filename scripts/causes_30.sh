@@ -41,6 +41,7 @@ session reads.release reads SS $release rmc_bank constraints/rmc_bank.func.sdc
 session reads.reference reads SS $reference rmc_bank constraints/rmc_bank.func.sdc
 session enables.release enables FF $release rmc_bank constraints/rmc_bank.func.sdc
 session enables.reference enables FF $reference rmc_bank constraints/rmc_bank.func.sdc
+CAUSES_DRIVER_DRIVE=x1 session enables.x1 enables FF $release rmc_bank constraints/rmc_bank.func.sdc
 for corner in FF SS; do
   session view.$corner view $corner $release rmc_bank $release/rmc_bank/abstract/views.sdc
 done

@@ -364,6 +364,20 @@ proc read_cones {} {
 
 # hold into each SRAM's ce_in, with the buffers and the clock gate that share its driver
 proc sram_enables {} {
+  # give each enable's driver the named drive strength, for the trial of a weaker driver
+  if {[info exists ::env(CAUSES_DRIVER_DRIVE)] && $::env(CAUSES_DRIVER_DRIVE) ne ""} {
+    foreach sram [get_cells -filter "ref_name == fakeram_256x64" *] {
+      set name [get_full_name $sram]
+      lassign [buffers_before [layout_pin $name/ce_in]] buffers driver
+      set cell [get_cells [[$driver getInst] getName]]
+      set master [get_property $cell ref_name]
+      set weaker [regsub {x[0-9]+(_ASAP7)} $master "$::env(CAUSES_DRIVER_DRIVE)\\1"]
+      if {$weaker ne $master} {
+        replace_cell $cell $weaker
+        puts "causes: [get_full_name $cell] $master to $weaker"
+      }
+    }
+  }
   foreach sram [get_cells -filter "ref_name == fakeram_256x64" *] {
     set name [get_full_name $sram]
     regexp {g_way\[([0-9]+)\]} $name -> way
