@@ -2270,15 +2270,15 @@ at 5.4 um) and M7 straps (0.544 um at 10.8 um) ran along the spine and took 61 a
 The wires were counted on the final DEF of the release top as routed segments on a vertical layer
 that cross a horizontal line within the spine's width, on lines 0.5 um apart from y = 80.1 um to
 the north end. At y = 150 um, 70 um above the hub, 1,158 wires of 1,156 nets cross (Karakol-RMC
-design review, finding W4). The busiest line, y = 190.6 um beside the foot of row 1, carries 1,219 wires of 1,207
-nets, and each layer's maximum in the table lies at a height of its own. No wire of the spine runs
+design review, finding W4). The busiest line, y = 190.6 um beside the foot of row 1, carries
+1,219 wires of 1,207 nets, and each layer's maximum in the table lies at a height of its own. No wire of the spine runs
 over a bank, and the one wire found outside the spine's width is a clock net in the channel
 between rows 0 and 1. A line also counts the short jogs of wires that cross the spine, so these
 counts bound the spine's buses from above.
 
 W's spine has 7.1% fewer clear tracks than 3.0's (2,031 against 2,187). The first estimate of about
-6% counted the rails alone, while W's M6 straps run along its spine where 3.0's crossed it. The
-busiest line of release 3.0 would fill 60% of W's clear tracks at 134 rows, against 56% of 3.0's
+6% counted the rails alone. M2's seven tracks in a row also give 65 fewer tracks than M3's pitch,
+while W's supply straps take 37 fewer than 3.0's. The busiest line of release 3.0 would fill 60% of W's clear tracks at 134 rows, against 56% of 3.0's
 own, and M2 the most (546 of 804, 68%) if the router keeps 3.0's share of each layer. Global route
 of W's first placement sets the spine's height from its congestion report, between 134 rows and 148
 rows (39.96 um, 2,251 clear tracks).
