@@ -49,11 +49,12 @@ databases (``cts.odb`` and ``route.odb``), through links in a folder of its own,
     CAUSES_MISSED_ONLY=<option> bash scripts/causes_30.sh
 
 ``CAUSES_MISSED_ONLY`` holds the router's repair option that pads only the ends that miss the
-margin (the tool's own name for it is not repeated here). Without it the three trials that need it
-are reported as not run. The whole command took 6 min 23 s on 4 threads. The sessions reproduce the release
-baselines (run record "Baselines of release 3.0"): E4 to E5 at 89.7 ps (way 3) and 112.3 ps in
-2.2 (way 1), and 20.1 ps of hold on ``ce_in`` of way 1 with 22.7 ps in 2.2 (way 3). The trials
-reproduce the release's repair: run again on the route database without the buffers in question,
+margin (the tool's own name for it is not repeated here). Without it the five trials that need it
+are reported as not run. The whole command took 6 min 23 s on 4 threads, and a second run in a
+folder of its own gave the same tables and trials. The sessions reproduce the release baselines
+(run record "Baselines of release 3.0"): E4 to E5 at 89.7 ps (way 3) and 112.3 ps in 2.2 (way 1),
+and 20.1 ps of hold on ``ce_in`` of way 1 with 22.7 ps in 2.2 (way 3). The trials reproduce the
+release's repair: run again on the route database without the buffers in question,
 the repair put 146 of the 151 back on bank outputs and all 5 back on ``ce_in``.
 
 ``scripts/causes_30.py`` fails on a missing table, a record of the wrong length and a view without
