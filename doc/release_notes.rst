@@ -302,9 +302,11 @@ Limits of release 3.0
   which made the ``ce`` path 20 to 30 ps faster than in release 2.2, while the SRAM clock moved
   little against the ``ce`` register's clock. The bank's hold repair also pads paths that already
   meet its margin, so it buffered all four ways, though at sign-off only way 1 would miss hold
-  without its buffer (-3.2 ps). This was read from the release bank's netlist and timing. No bank
-  was laid out again with the ``ce`` drivers kept at their smallest size, or with a repair that
-  pads only paths that miss (run record "Release 3.0: causes of three open items").
+  without its buffer (-3.2 ps). With the drivers set back to their smallest size in the sign-off's
+  session, ways 0, 2 and 3 meet hold without a buffer and way 1 still misses by 1.8 ps, so one
+  buffer would remain against release 2.2's two. This was read from the release bank's netlist and
+  timing. No bank was laid out again with the smaller drivers, or with a repair that pads only
+  paths that miss (run record "Release 3.0: causes of three open items").
 * The bank keeps +25.3 ps of setup at SS, 9.5 ps less than in release 2.2, and +9.3 ps of hold at
   FF, since its hold repair keeps 12 ps in hand instead of 15 ps. Flat timing reads the same
   figures on the same paths inside the banks, against +14.8 ps and +12.0 ps in release 2.2.
