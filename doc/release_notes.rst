@@ -315,7 +315,7 @@ Limits of release 3.0
   that the goal set for padding alone. The recovery check counts the padding rule's buffers only.
   All 151 come from the route stage's repair, on the release, result and parity-error outputs of
   ``u_bank0`` to ``u_bank5``, and none was needed. Without them every such path keeps 37.6 ps or
-  more of hold at FF in the sign-off's extraction, and 30.5 ps or more on the route stage's own
+  more of hold at FF in the sign-off's extraction, and 30.4 ps or more on the route stage's own
   estimate, against a margin of 15 ps. The repair pads paths that already meet its margin. Run
   again on the routed top without the 151, it put 146 back on bank outputs, and with its option
   that pads only missed paths it put 10 buffers in all and none on a bank output. The top was not
