@@ -1,0 +1,32 @@
+# Wide derivative's bank floorplan targets
+
+set targets [dict create]
+
+# outline, release 3.0's
+dict set targets outline {103.572 105.3}
+
+# cells, taps and macros over the core once placed
+dict set targets utilization {0.45 0.70}
+
+# four SRAMs in one row against the north edge, the west one of each pair mirrored
+dict set targets macros {*g_way*0*.u_sram.u_ram 1 MY *g_way*1*.u_sram.u_ram 1 R0 *g_way*2*.u_sram.u_ram 1 MY *g_way*3*.u_sram.u_ram 1 R0}
+dict set targets macro_edges {fakeram_256x64 north 4}
+dict set targets channel 15.0
+dict set targets halo {2.0 2.0}
+
+# every port on the south edge on M5, clock at mid-width, supplies on M6
+dict set targets pins {* south M5}
+dict set targets clock_pins {clk 1.0}
+dict set targets supply_pins M6
+
+# layers
+dict set targets routing {M2 M6}
+dict set targets supply_top M6
+
+# two chains of equal length
+dict set targets chains {{scan_in[0] scan_out[0]} {scan_in[1] scan_out[1]}}
+dict set targets chain_spread 1
+
+# cells and SRAMs over the outline at synthesis, and the SLVT share of the specification
+dict set targets synthesis_utilization {0.53 0.55}
+dict set targets slvt_share 0.35
