@@ -325,6 +325,10 @@ endef
 include $(FLOW_DIR)/rmc_bank/settings.mk
 $(eval $(call level_rules,rmc_bank))
 
+# the wide derivative's bank, from the bank's scripts and settings of its own
+include $(FLOW_DIR)/rmc_bank_w/settings.mk
+$(eval $(call level_rules,rmc_bank_w))
+
 # CI: the bank through placement, its equivalence, and the floorplan
 # targets of every level that has them
 ci-flow: rmc_bank-ci
