@@ -136,11 +136,12 @@ set spine_high [expr {$die_across - $bank_across}]
 lassign [to_xy $die_along $die_across] die_width die_height
 
 # The notch is cut out of the outline, rounded outward to sites and rows.
-lassign [dict get $floorplan notch] fraction_x0 fraction_y0 fraction_x1 fraction_y1
-set notch_x0 [grid_down [expr {round($fraction_x0 * $die_width)}] $site_width]
-set notch_y0 [grid_down [expr {round($fraction_y0 * $die_height)}] $row_height]
-set notch_x1 [grid_up [expr {round($fraction_x1 * $die_width)}] $site_width]
-set notch_y1 [grid_up [expr {round($fraction_y1 * $die_height)}] $row_height]
+set hub_end $bank_base
+lassign [dict get $floorplan notch] x0 y0 x1 y1
+set notch_x0 [grid_down [expr {round([expr $x0])}] $site_width]
+set notch_y0 [grid_down [expr {round([expr $y0])}] $row_height]
+set notch_x1 [grid_up [expr {round([expr $x1])}] $site_width]
+set notch_y1 [grid_up [expr {round([expr $y1])}] $row_height]
 set notch_box [list $notch_x0 $notch_y0 $notch_x1 $notch_y1]
 if {$spine_axis eq "y"} {
   lassign [list $notch_y0 $notch_y1 $notch_x0 $notch_x1] notch_along0 notch_along1 notch_across0 notch_across1

@@ -13,9 +13,9 @@ dict set floorplan channel_max 10.0
 dict set floorplan head_clearance 0.27
 
 # The lower-right corner, 40% of the width and 15% of the height, belongs to the link layer's
-# retry buffer. It is given as fractions of the die box (x0 y0 x1 y1) and rounded outward to
-# sites and rows.
-dict set floorplan notch {0.6 0.0 1.0 0.15}
+# retry buffer. Its box (x0 y0 x1 y1) is given as expressions in DBU of die_width, die_height
+# and hub_end, and rounded outward to sites and rows.
+dict set floorplan notch {{0.6 * $die_width} 0 {$die_width} {0.15 * $die_height}}
 
 # banks by index parity: side of the spine and orientation
 # Even banks sit flush with the west edge in R0 and odd banks flush with the east edge in MY,

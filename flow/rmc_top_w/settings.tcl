@@ -1,0 +1,61 @@
+# Top level floorplan settings of derivative W
+
+# spine and hub
+# The spine runs east (along x) from the hub in the west strip, and each bank pair stands
+# across it, one bank above and one below. The spine is 134 rows, an even count, so that the
+# upper bank's bottom rail meets a rail of its own net. The hub keeps 3.0's depth, and channels
+# of 9.18 um keep the die's bounding box within 130,800 um2 for a spine of up to 148 rows.
+dict set floorplan spine_axis x
+dict set floorplan spine_width 36.18
+dict set floorplan hub_depth 79.92
+dict set floorplan channel_max 9.18
+dict set floorplan head_clearance 0.0
+
+# The upper-left corner, 15% of the width and 40% of the height, belongs to the link layer's
+# retry buffer. Its width is rounded out to the hub's, so that no sliver of rows is left between
+# the notch and the first upper bank.
+dict set floorplan notch {0 {0.6 * $die_height} {$hub_end} {$die_height}}
+
+# Even banks stand above the spine in R0, flush with the top edge, and odd banks below it in
+# MX, flush with the bottom edge, so that the two banks of a pair face each other across it.
+dict set floorplan bank_sides {even {north R0} odd {south MX}}
+
+# pins
+# West and east pins are on a horizontal layer, bottom pins on a vertical one. Each group keeps
+# 3.0's order along its edge, so the hub's data flow is 3.0's turned through 90 degrees.
+dict set floorplan edge_margin 2.0
+dict set floorplan clock_gap 1.0
+
+# clocks on the west edge at the spine's height, where the trunk starts
+dict set floorplan clock_pins {
+  clk left M4 {$spine_middle - $clock_gap}
+  reg_clk left M4 {$spine_middle + $clock_gap}
+}
+
+# Request and response ports stand on the west edge below the notch, with the responses
+# nearest the spine. Table, AXI4-Lite, reset and test pins stand on the bottom edge within the
+# hub's width, the scan pins nearest the banks' chains. The update port stands on the east edge
+# at the spine's end.
+dict set floorplan pin_groups {
+  {req0_valid req0_ready req0_page* req0_tag* req0_opcode* req1_valid req1_ready req1_page*
+    req1_tag* req1_opcode* rsp0_valid rsp0_ready rsp0_data* rsp1_valid rsp1_ready rsp1_data*}
+  left M4 {$edge_margin} {$spine_middle - 4 * $clock_gap}
+
+  {tbl_req_valid tbl_req_ready tbl_req_addr* tbl_fill_valid tbl_fill_ready tbl_fill_data*
+    axi_awvalid axi_awready axi_awaddr* axi_wvalid axi_wready axi_wdata* axi_wstrb* axi_bvalid
+    axi_bready axi_bresp* axi_arvalid axi_arready axi_araddr* axi_rvalid axi_rready axi_rdata*
+    axi_rresp* rst_n reg_rst_n scan_en test_mode scan_in* scan_out*}
+  bottom M5 {$edge_margin} {$hub_end - $edge_margin}
+
+  {upd_valid upd_ready upd_data*}
+  right M4 {$spine_low + $edge_margin} {$spine_high - $edge_margin}
+}
+
+# regions of global placement, in um, as in 3.0
+dict set floorplan repeater_strip 8.0
+dict set floorplan scan_end_fraction 0.6
+dict set floorplan scan_end_length 8.0
+dict set floorplan update_end_depth 8.0
+
+# Signal wires are priced as on these layers, where the long nets of the spine and the hub run.
+dict set floorplan signal_wire_layers {M4 M5}
