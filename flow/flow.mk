@@ -329,6 +329,10 @@ $(eval $(call level_rules,rmc_bank))
 include $(FLOW_DIR)/rmc_bank_w/settings.mk
 $(eval $(call level_rules,rmc_bank_w))
 
+# the wide derivative's top, which reads the 3.0 top's settings as well
+include $(FLOW_DIR)/rmc_top_w/settings.mk
+$(eval $(call level_rules,rmc_top_w))
+
 # CI: the bank through placement, its equivalence, and the floorplan
 # targets of every level that has them
 ci-flow: rmc_bank-ci
