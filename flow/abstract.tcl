@@ -56,10 +56,102 @@ proc outline_rects {points} {
   return $rects
 }
 
+# The level's own supply shapes beyond its outline, by layer: the via stacks where the straps
+# meet the rails on the die's edge stand up to 23 nm outside it.
+proc overhangs {} {
+  set block [ord::get_db_block]
+  set die [$block getDieArea]
+  set edges [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]]
+  set found [dict create]
+  foreach net [$block getNets] {
+    foreach swire [$net getSWires] {
+      foreach box [$swire getWires] {
+        set shapes {}
+        if {[$box isVia]} {
+          lassign [$box getViaXY] x y
+          set via [$box getTechVia]
+          if {$via eq "NULL"} {
+            set via [$box getBlockVia]
+          }
+          foreach part [$via getBoxes] {
+            lappend shapes [list [$part getTechLayer] [expr {$x + [$part xMin]}] [expr {$y + [$part yMin]}] \
+              [expr {$x + [$part xMax]}] [expr {$y + [$part yMax]}]]
+          }
+        } else {
+          lappend shapes [list [$box getTechLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+        foreach shape $shapes {
+          lassign $shape layer x0 y0 x1 y1
+          if {$layer eq "NULL" || [$layer getType] ne "ROUTING"} {
+            continue
+          }
+          lassign $edges left bottom right top
+          set pieces {}
+          if {$y0 < $bottom} { lappend pieces [list $x0 $y0 $x1 [expr {min($y1, $bottom)}]] }
+          if {$y1 > $top} { lappend pieces [list $x0 [expr {max($y0, $top)}] $x1 $y1] }
+          if {$x0 < $left} { lappend pieces [list $x0 $y0 [expr {min($x1, $left)}] $y1] }
+          if {$x1 > $right} { lappend pieces [list [expr {max($x0, $right)}] $y0 $x1 $y1] }
+          foreach piece $pieces {
+            dict lappend found [$layer getName] $piece
+          }
+        }
+      }
+    }
+  }
+  dict for {name pieces} $found {
+    dict set found $name [lsort -unique $pieces]
+  }
+  return $found
+}
+
 if {$corner eq "SS"} {
   set lef $folder/$::env(DESIGN_TOP).lef
   write_abstract_lef -bloat_occupied_layers $lef
   stage_log "wrote the abstract"
+
+  # A level whose pins stand on an edge across its supply straps keeps its obstructions to its
+  # outline and to its own shapes beyond it, since the bounding box of those shapes would cover
+  # the outer face of every pin.
+  if {[info exists ::abstract_exact_edges] && $::abstract_exact_edges} {
+    set block [ord::get_db_block]
+    set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+    set die [$block getDieArea]
+    set outside [overhangs]
+    set file [open $lef]
+    set text [read $file]
+    close $file
+    set layer ""
+    set cut 0
+    set lines {}
+    foreach line [split $text "\n"] {
+      regexp {^\s*LAYER\s+(\S+)\s*;} $line -> layer
+      if {[regexp {^\s*RECT\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s*;} $line -> x0 y0 x1 y1]
+          && $x0 <= double([$die xMin]) / $dbu && $y0 <= double([$die yMin]) / $dbu
+          && $x1 >= double([$die xMax]) / $dbu && $y1 >= double([$die yMax]) / $dbu} {
+        set rects [list [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]]]
+        if {[dict exists $outside $layer]} {
+          lappend rects {*}[dict get $outside $layer]
+        }
+        foreach rect $rects {
+          lappend lines [format "     RECT  %.3f %.3f %.3f %.3f ;" {*}[lmap value $rect {expr {double($value) / $dbu}}]]
+        }
+        incr cut
+      } else {
+        lappend lines $line
+      }
+    }
+    if {$cut == 0} {
+      error "no obstruction of the abstract covers the die"
+    }
+    set file [open $lef w]
+    puts -nonewline $file [join $lines "\n"]
+    close $file
+    set pieces 0
+    dict for {name list} $outside {
+      incr pieces [llength $list]
+    }
+    stage_log "cut $cut obstructions of the abstract to the outline, with $pieces shapes beyond it"
+  }
 
   # The abstract obstructs the bounding box on every layer. Where the die is not a rectangle
   # (the top's L), cut each of those obstructions down to the die's outline, so that the
