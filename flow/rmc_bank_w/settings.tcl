@@ -56,3 +56,7 @@ set pin_group_gap 1.2
 set supply_straps {
   {M5 0.12 0.072 5.4 0.3}
 }
+
+# Keep the abstract's obstructions to the outline and to the supply shapes beyond it, so that the
+# top reaches the pins on the south edge from outside.
+set abstract_exact_edges 1
