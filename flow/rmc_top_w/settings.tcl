@@ -2,11 +2,13 @@
 
 # spine and hub
 # The spine runs east (along x) from the hub in the west strip, and each bank pair stands
-# across it, one bank above and one below. The spine is 134 rows, an even count, so that the
-# upper bank's bottom rail meets a rail of its own net. The hub keeps 3.0's depth, and channels
-# of 9.18 um keep the die's bounding box within 130,800 um2 for a spine of up to 148 rows.
+# across it, one bank above and one below. Its row count must be even, so that the upper bank's
+# bottom rail meets a rail of its own net. At 134 rows global route found 257 edges over the
+# adjusted capacity across the spine, against 16 in 3.0's top, and at 140 rows 8, so the spine
+# is 140 rows (37.8 um). The hub keeps 3.0's depth, and channels of 9.18 um keep the die's
+# bounding box within 130,800 um2 for a spine of up to 148 rows.
 dict set floorplan spine_axis x
-dict set floorplan spine_width 36.18
+dict set floorplan spine_width 37.8
 dict set floorplan hub_depth 79.92
 dict set floorplan channel_max 9.18
 dict set floorplan head_clearance 0.0

@@ -2,8 +2,8 @@
 
 set targets [dict create]
 
-# outline bounding box, from the bank abstract of 103.572 x 105.3 um and a spine of 134 rows
-dict set targets outline {521.748 246.78}
+# outline bounding box, from the bank abstract of 103.572 x 105.3 um and a spine of 140 rows
+dict set targets outline {521.748 248.4}
 
 # cells, taps and banks over the core once placed
 dict set targets utilization {0.60 0.80}
@@ -18,7 +18,7 @@ dict set targets channel_max 10.0
 dict set targets halo {2.0 2.0}
 
 # The notch belongs to the link layer's retry buffer.
-dict set targets keep_out {0 147.96 79.92 246.78}
+dict set targets keep_out {0 149.04 79.92 248.4}
 
 # pins by interface, clocks on the west edge at the spine's middle height
 dict set targets pins {req* west M4 rsp* west M4 clk west M4 reg_clk west M4 upd* east M4 * south M5}
