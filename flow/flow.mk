@@ -391,3 +391,78 @@ check-digests-bad: rmc_bank-place
 	else \
 	  echo "case changed_def: failed as it should"; \
 	fi
+
+# A bad copy of a placed level must fail the floorplan check on the named items, each with a
+# FAIL line: the edits of tests/cases/floorplan_bad.tcl in LEVEL.FLOORPLAN_CASE, and the names
+# of the items in LEVEL.FLOORPLAN_FAILS, separated by |.
+FLOORPLAN_CASES := $(BUILD)/cases/floorplan
+define floorplan_case
+.PHONY: $(1)-check-floorplan-bad
+$(1)-check-floorplan-bad: $$($(1).BUILD)/place.odb
+	@rm -rf $(FLOORPLAN_CASES)/$(1) && mkdir -p $(FLOORPLAN_CASES)/$(1)/reports
+	@if [ -f $$($(1).BUILD)/reports/floorplan.area.txt ]; then \
+	  cp $$($(1).BUILD)/reports/floorplan.area.txt $(FLOORPLAN_CASES)/$(1)/reports/; fi
+	@set -o pipefail && cd $(ROOT) && env $$($(1).ENV) CASE_SOURCE=$$< CASE_ODB=$(FLOORPLAN_CASES)/$(1)/place.odb \
+	  CASE_EDITS='$$($(1).FLOORPLAN_CASE)' $(PNR) -log $(FLOORPLAN_CASES)/$(1)/edit.log tests/cases/floorplan_bad.tcl \
+	  | { grep -E '^floorplan_bad|ERROR|^Error' || true; }
+	@IFS='|' read -r -a items <<< '$$($(1).FLOORPLAN_FAILS)'; \
+	echo "case $(1): expecting a failure on $$$${#items[@]} items"; \
+	cd $(ROOT) && env $$($(1).ENV) LEVEL_BUILD=$(FLOORPLAN_CASES)/$(1) CHECK_STAGE=place CHECK_TARGETS=$$($(1).DIR)/targets.tcl \
+	  $(PNR) -log $(FLOORPLAN_CASES)/$(1)/check.log scripts/check_floorplan.tcl > $(FLOORPLAN_CASES)/$(1)/check.txt 2>&1; \
+	status=$$$$?; grep -E '^FAIL|^check_floorplan' $(FLOORPLAN_CASES)/$(1)/check.txt; missed=0; \
+	for item in "$$$${items[@]}"; do \
+	  grep -qF "FAIL $$$$item:" $(FLOORPLAN_CASES)/$(1)/check.txt || { echo "case $(1): no FAIL line for $$$$item"; missed=1; }; \
+	done; \
+	if [ $$$$status -ne 0 ] && [ $$$${#items[@]} -gt 0 ] && [ $$$$missed -eq 0 ]; then \
+	  echo "case $(1): failed as it should"; \
+	else \
+	  echo "case $(1): NOT CAUGHT (exit $$$$status)"; exit 1; \
+	fi
+endef
+
+# The 3.0 bank with one SRAM a track off the west edge, which has no tolerance there.
+rmc_bank.FLOORPLAN_CASE := {macro g_way?0?.u_sram.u_ram 0.048 0}
+rmc_bank.FLOORPLAN_FAILS := macro edge fakeram_256x64
+$(eval $(call floorplan_case,rmc_bank))
+
+# W's bank with its first update pin moved to the east end of the south edge, past the other
+# groups, and its west SRAM pair's channel widened by 1 um.
+rmc_bank_w.FLOORPLAN_CASE := {pin upd_valid M5 101.0 0} {macro g_way?1?.u_sram.u_ram 1.0 0}
+rmc_bank_w.FLOORPLAN_FAILS := pin order south|gap x g_way?0?.u_sram.u_ram to g_way?1?.u_sram.u_ram
+$(eval $(call floorplan_case,rmc_bank_w))
+
+# W's top with a request pin on the notch's west edge, the second pair's upper bank 2 um east,
+# a cell in the channel between the third and the last pair, and the last lower bank a row up.
+rmc_top_w.FLOORPLAN_CASE := {pin req0_valid M4 0 200.0} {macro u_bank2 2.0 0} {cell 412.0 200.0} {macro u_bank7 0 0.27}
+rmc_top_w.FLOORPLAN_FAILS := pin spans|pin order west|gap x u_bank0 to u_bank2|gap x u_bank4 to u_bank6|gap y u_bank7 to u_bank6|macro edge u_bank[1357]
+$(eval $(call floorplan_case,rmc_top_w))
+
+# The wide derivative in CI: its bank through placement, and the floorplan targets of its levels
+.PHONY: ci-flow-w ci-floorplan-w check-targets-w check-die-vt-w check-die-vt-bad
+ci-flow-w: rmc_bank_w-ci
+ci-floorplan-w: rmc_bank_w-check-floorplan rmc_top_w-check-floorplan
+
+# W's own checks of the specification's targets on its finished levels, as check-targets does
+# for 3.0's; the constraints are 3.0's, so their reset bounds and clock-path slew are not checked
+# again.
+check-targets-w: check-die-vt-w
+check-die-vt-w: rmc_bank_w-check-final rmc_top_w-check-final
+	@scripts/check_die_vt.sh $(SLVT_LIMIT) $(BUILD)/rmc_top_w/reports/vt.final.txt rmc_bank=rmc_bank_w
+
+# A copy of a top's counts and its bank's with every cell SLVT must fail: make check-die-vt-bad
+# DIE_VT_TOP=rmc_top_w DIE_VT_BANK=rmc_bank_w for W's.
+DIE_VT_TOP ?= rmc_top
+DIE_VT_BANK ?= rmc_bank
+check-die-vt-bad:
+	@rm -rf $(BUILD)/cases/die_vt && mkdir -p $(BUILD)/cases/die_vt/$(DIE_VT_TOP)/reports $(BUILD)/cases/die_vt/$(DIE_VT_BANK)/reports
+	@for level in $(DIE_VT_TOP) $(DIE_VT_BANK); do \
+	  awk '$$1 == "level" { $$6 = $$4 } { print }' $(BUILD)/$$level/reports/vt.final.txt > $(BUILD)/cases/die_vt/$$level/reports/vt.final.txt; \
+	done
+	@if scripts/check_die_vt.sh $(SLVT_LIMIT) $(BUILD)/cases/die_vt/$(DIE_VT_TOP)/reports/vt.final.txt \
+	    rmc_bank=$(DIE_VT_BANK) > $(BUILD)/cases/die_vt/check.log 2>&1; then \
+	  tail -n 1 $(BUILD)/cases/die_vt/check.log; echo "case every cell SLVT: NOT CAUGHT"; exit 1; \
+	elif grep -q '^FAIL SLVT share of the die' $(BUILD)/cases/die_vt/check.log; then \
+	  tail -n 1 $(BUILD)/cases/die_vt/check.log; echo "case every cell SLVT: failed as it should"; \
+	else \
+	  tail -n 3 $(BUILD)/cases/die_vt/check.log; echo "case every cell SLVT: failed for another reason"; exit 1; \
+	fi

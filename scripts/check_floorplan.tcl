@@ -134,7 +134,13 @@ foreach {pattern count orientation} [target macros] {
     "$found placed, target $count in $orientation[expr {[llength $wrong] ? ", wrong: [join $wrong {, }]" : ""}]"
 }
 
-# macros against their edge
+# Macros against their edge. A macro whose pins are put on the track grid may stand up to the
+# tolerance inside the edge, since the grid need not meet the edge.
+set edge_tolerance 0.0
+if {[dict exists $targets macro_edge_tolerance]} {
+  set edge_tolerance [dict get $targets macro_edge_tolerance]
+}
+set tolerance_dbu [expr {round($edge_tolerance * $dbu)}]
 foreach {pattern edge count} [target macro_edges] {
   set found 0
   foreach inst $macros {
@@ -143,14 +149,15 @@ foreach {pattern edge count} [target macro_edges] {
     }
     set box [$inst getBBox]
     switch $edge {
-      west { set touch [expr {[$box xMin] == [$core xMin]}] }
-      east { set touch [expr {[$box xMax] == [$core xMax]}] }
-      south { set touch [expr {[$box yMin] == [$core yMin]}] }
-      north { set touch [expr {[$box yMax] == [$core yMax]}] }
+      west { set inside [expr {[$box xMin] - [$core xMin]}] }
+      east { set inside [expr {[$core xMax] - [$box xMax]}] }
+      south { set inside [expr {[$box yMin] - [$core yMin]}] }
+      north { set inside [expr {[$core yMax] - [$box yMax]}] }
     }
-    incr found $touch
+    incr found [expr {$inside >= 0 && $inside <= $tolerance_dbu}]
   }
-  verdict "macro edge $pattern" [expr {$found == $count}] "$found against the $edge edge, target $count"
+  set within [expr {$tolerance_dbu > 0 ? " within $edge_tolerance um" : ""}]
+  verdict "macro edge $pattern" [expr {$found == $count}] "$found against the $edge edge$within, target $count"
 }
 
 # channels between macros side by side, at least and at most
@@ -248,6 +255,80 @@ if {[dict exists $targets channel_rows]} {
   }
   verdict "stacked channels" [expr {[llength $wrong] == 0}] \
     "$checked channels, target $least to $most um and no cell[expr {[llength $wrong] ? ": [join [lrange $wrong 0 9] {, }]" : ""}]"
+}
+
+# Gaps between two named macros along one axis, at least and at most: x from the east edge of
+# the first to the west edge of the second, y from the top of the first to the bottom of the
+# second. With "empty" no standard cell may stand in the channel over the span that both share,
+# and with "even_rows" the gap must be an even number of rows.
+proc plain_name {name} {
+  return [string map {\\ ""} $name]
+}
+
+proc named_macro {pattern} {
+  set found {}
+  foreach inst $::macros {
+    if {[string match $pattern [plain_name [$inst getName]]] || [string match $pattern [[$inst getMaster] getName]]} {
+      lappend found $inst
+    }
+  }
+  return $found
+}
+
+if {[dict exists $targets gaps]} {
+  set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+  foreach rule [dict get $targets gaps] {
+    lassign $rule axis first_pattern second_pattern least most flags
+    set name "gap $axis $first_pattern to $second_pattern"
+    set first [named_macro $first_pattern]
+    set second [named_macro $second_pattern]
+    if {[llength $first] != 1 || [llength $second] != 1 || $axis ni {x y}} {
+      verdict $name 0 "[llength $first] and [llength $second] macros match, target one each on axis x or y"
+      continue
+    }
+    set a [[lindex $first 0] getBBox]
+    set b [[lindex $second 0] getBBox]
+    if {$axis eq "x"} {
+      set gap [expr {[$b xMin] - [$a xMax]}]
+      set box [list [$a xMax] [expr {max([$a yMin], [$b yMin])}] [$b xMin] [expr {min([$a yMax], [$b yMax])}]]
+      set span [expr {[lindex $box 3] - [lindex $box 1]}]
+    } else {
+      set gap [expr {[$b yMin] - [$a yMax]}]
+      set box [list [expr {max([$a xMin], [$b xMin])}] [$a yMax] [expr {min([$a xMax], [$b xMax])}] [$b yMin]]
+      set span [expr {[lindex $box 2] - [lindex $box 0]}]
+    }
+    set problems {}
+    if {[um $gap] < $least || [um $gap] > $most} {
+      lappend problems "outside $least to $most um"
+    }
+    if {"even_rows" in $flags} {
+      set rows [expr {double($gap) / $row_height}]
+      if {abs($rows - round($rows)) > 1e-6 || round($rows) % 2 != 0} {
+        lappend problems [format "%.2f rows, not an even count" $rows]
+      } else {
+        append name [format " (%d rows)" [expr {round($rows)}]]
+      }
+    }
+    if {"empty" in $flags} {
+      if {$gap <= 0 || $span <= 0} {
+        lappend problems "no channel shared by both"
+      } else {
+        lassign $box x0 y0 x1 y1
+        foreach inst $cells {
+          set cell [$inst getBBox]
+          if {[$inst getPlacementStatus] ni {NONE UNPLACED} &&
+              [$cell xMax] > $x0 && [$cell xMin] < $x1 && [$cell yMax] > $y0 && [$cell yMin] < $y1} {
+            lappend problems "[$inst getName] in the channel"
+            break
+          }
+        }
+      }
+    }
+    verdict $name [expr {[llength $problems] == 0}] \
+      [format "%.3f um, target %s to %s%s%s" [um $gap] $least $most \
+        [expr {"empty" in $flags ? " with no cell" : ""}] \
+        [expr {[llength $problems] ? ": [join $problems {, }]" : ""}]]
+  }
 }
 
 # keep-out boxes: no row, cell, pin, wire or via, and an obstruction on
@@ -365,6 +446,109 @@ foreach bterm [$block getBTerms] {
 }
 verdict "pin edges" [expr {[llength $misplaced] == 0}] \
   "$checked signal pins[expr {[llength $misplaced] ? ", wrong: [join [lrange $misplaced 0 9] {, }]" : " on their edges and layers"}]"
+
+# Pins by group along their edge: each pin's centre within its group's span (um along the edge,
+# x on the south and north edges and y on the west and east ones), and the groups of an edge in
+# order, west to east or south to north, without overlapping.
+proc along_edge {box} {
+  if {[pin_edge $box] in {east west}} {
+    return [expr {([$box yMin] + [$box yMax]) / 2}]
+  }
+  return [expr {([$box xMin] + [$box xMax]) / 2}]
+}
+
+proc signal_pins {} {
+  set pins {}
+  foreach bterm [$::block getBTerms] {
+    if {[$bterm getSigType] ni {POWER GROUND}} {
+      lappend pins $bterm
+    }
+  }
+  return $pins
+}
+
+proc matches_any {patterns name} {
+  foreach pattern $patterns {
+    if {[string match $pattern $name]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+if {[dict exists $targets pin_spans]} {
+  set rules [dict get $targets pin_spans]
+  set wrong {}
+  set counts {}
+  foreach bterm [signal_pins] {
+    set name [$bterm getName]
+    set rule ""
+    foreach {pattern edge from to} $rules {
+      if {[string match $pattern $name]} {
+        set rule [list $pattern $edge $from $to]
+        break
+      }
+    }
+    if {$rule eq ""} {
+      lappend wrong "$name has no span"
+      continue
+    }
+    lassign $rule pattern edge from to
+    dict incr counts $pattern
+    foreach pin [$bterm getBPins] {
+      foreach box [$pin getBoxes] {
+        set place [um [along_edge $box]]
+        if {[pin_edge $box] ne $edge || $place < $from || $place > $to} {
+          lappend wrong [format "%s on %s at %.3f" $name [pin_edge $box] $place]
+        }
+      }
+    }
+  }
+  set spans [lmap {pattern edge from to} $rules {
+    expr {"$pattern [expr {[dict exists $counts $pattern] ? [dict get $counts $pattern] : 0}] on $edge $from to $to"}
+  }]
+  verdict "pin spans" [expr {[llength $wrong] == 0}] \
+    "[join $spans {, }][expr {[llength $wrong] ? "; wrong: [join [lrange $wrong 0 9] {, }]" : ""}]"
+}
+
+if {[dict exists $targets pin_order]} {
+  foreach {edge groups} [dict get $targets pin_order] {
+    set problems {}
+    set last ""
+    set previous ""
+    foreach group $groups {
+      set places {}
+      foreach bterm [signal_pins] {
+        set name [$bterm getName]
+        if {![matches_any $group $name]} {
+          continue
+        }
+        foreach pin [$bterm getBPins] {
+          foreach box [$pin getBoxes] {
+            if {[pin_edge $box] ne $edge} {
+              lappend problems "$name on [pin_edge $box]"
+            } else {
+              lappend places [along_edge $box]
+            }
+          }
+        }
+      }
+      if {[llength $places] == 0} {
+        lappend problems "no pin of {$group}"
+        continue
+      }
+      set low [tcl::mathfunc::min {*}$places]
+      set high [tcl::mathfunc::max {*}$places]
+      if {$last ne "" && $low <= $last} {
+        lappend problems [format "{%s} from %.3f um, before the end of {%s} at %.3f" $group [um $low] $previous [um $last]]
+      }
+      set last $high
+      set previous $group
+    }
+    verdict "pin order $edge" [expr {[llength $problems] == 0}] \
+      "[llength $groups] groups[expr {[llength $problems] ? ", wrong: [join [lrange $problems 0 9] {, }]" : " in order along the edge"}]"
+  }
+}
 
 # clock pins near the middle of their edge
 foreach {name tolerance} [target clock_pins] {
