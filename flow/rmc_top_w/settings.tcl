@@ -61,3 +61,8 @@ dict set floorplan update_end_depth 8.0
 
 # Signal wires are priced as on these layers, where the long nets of the spine and the hub run.
 dict set floorplan signal_wire_layers {M4 M5}
+
+# After the padding rule has held back the banks' early pins, the route stage's hold repair
+# leaves their nets alone. In release 3.0 it put 151 hold buffers on bank outputs that met its
+# margin, because it pads ends that already meet it.
+set keep_bank_pin_nets 1
