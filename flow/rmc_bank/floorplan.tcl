@@ -54,10 +54,14 @@ proc pin_location {along} {
 }
 
 # Find the stretches of the edge under the supply straps of the pin layer, widened by the layer's
-# spacing and half a pin's width. A strap's offset gives its centre.
+# spacing and half a pin's width, or by the level's own clearance from a strap's edge to a pin's
+# centre where that is wider. A strap's offset gives its centre.
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 set layer [[ord::get_db_tech] findLayer $pin_layer]
 set clearance [expr {double([$layer getSpacing]) / $dbu + double([$layer getWidth]) / $dbu / 2}]
+if {[info exists pin_strap_clearance]} {
+  set clearance [expr {max($clearance, $pin_strap_clearance)}]
+}
 set edge_length [expr {$pin_edge in {east west} ? $bank_height : $bank_width}]
 set strap_stretches {}
 foreach strap $supply_straps {

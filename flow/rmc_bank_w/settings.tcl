@@ -47,16 +47,22 @@ set pin_groups_after_clock {
 # First pin, pin pitch and gap between groups. All 346 signal pins share the one 103.6 um edge, so
 # they stand four M5 tracks apart, and the first one is set so that the lookup group ends just
 # before the clock at mid-width.
-set pin_start 12.0
+set pin_start 9.0
 set pin_pitch 0.192
 set pin_group_gap 1.2
 
 # Vertical supply straps, as {layer width spacing pitch offset}, VDD then VSS in each pitch. The
-# pins on M5 keep clear of them.
+# pins on M5 keep three tracks from a strap's edge to their centre: at one track the top's router
+# found the pins hemmed in by the strap and its via onto M6.
 set supply_straps {
   {M5 0.12 0.072 5.4 0.3}
 }
+set pin_strap_clearance 0.144
 
 # Keep the abstract's obstructions to the outline and to the supply shapes beyond it, so that the
 # top reaches the pins on the south edge from outside.
 set abstract_exact_edges 1
+
+# Pad only the hold ends that miss the margin. The repair's default padding of ends that already
+# met it put hold buffers on the SRAMs' ce_in pins in release 3.0's bank.
+set hold_missed_only 1
