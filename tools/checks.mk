@@ -111,15 +111,45 @@ define expect_failure
 	fi
 endef
 
+DFT_CASE_BANK_NETLIST ?= $(BUILD)/rmc_bank/final.v
 check-dft-cases: $(DFT_DIR)/cells/vt.stamp
 	@mkdir -p $(DFT_CASES)
-	@python3 tests/cases/scan_broken_chain.py si $(BUILD)/rmc_bank/final.v $(DFT_CASES)/scan_si.v
+	@python3 tests/cases/scan_broken_chain.py si $(DFT_CASE_BANK_NETLIST) $(DFT_CASES)/scan_si.v
 	$(call expect_failure,scan_si,$(MAKE) --no-print-directory check-scan-bank \
 	  SCAN_BANK_NETLIST=$(DFT_CASES)/scan_si.v SCAN_BANK_OUT=$(DFT_CASES)/scan_si,scan loads after)
-	@python3 tests/cases/scan_broken_chain.py se $(BUILD)/rmc_bank/final.v $(DFT_CASES)/scan_se.v
+	@python3 tests/cases/scan_broken_chain.py se $(DFT_CASE_BANK_NETLIST) $(DFT_CASES)/scan_se.v
 	$(call expect_failure,scan_se,$(MAKE) --no-print-directory check-scan-bank \
 	  SCAN_BANK_NETLIST=$(DFT_CASES)/scan_se.v SCAN_BANK_OUT=$(DFT_CASES)/scan_se,without SE held at 1)
 	@tests/cases/fourstate_no_reset.sh $(DFT_CASES)/fourstate_no_reset
 	$(call expect_failure,fourstate_no_reset,$(MAKE) --no-print-directory check-fourstate-rtl \
 	  FOURSTATE_RTL_DIR=$(DFT_CASES)/fourstate_no_reset/rtl \
 	  FOURSTATE_RTL_OUT=$(DFT_CASES)/fourstate_no_reset/run,SIGNAL req0_ready unknown)
+
+# The same checks on the wide derivative's netlists. Its sources are 3.0's, so the four-state run
+# of the RTL is not repeated, and its bad case is a copy of W's top netlist in which the
+# CTRL.ENABLE register loads an unknown.
+W_SCAN = SCAN_BANK_NETLIST=$(BUILD)/rmc_bank_w/$(SCAN_STAGE).v SCAN_TOP_NETLIST=$(BUILD)/rmc_top_w/final.v \
+  SCAN_TOP_BANK_NETLIST=$(BUILD)/rmc_bank_w/final.v SCAN_BANK_OUT=$(DFT_DIR)/scan/rmc_bank_w \
+  SCAN_TOP_OUT=$(DFT_DIR)/scan/rmc_top_w
+W_FOURSTATE = FOURSTATE_TOP_NETLIST=$(BUILD)/rmc_top_w/final.v FOURSTATE_BANK_NETLIST=$(BUILD)/rmc_bank_w/final.v
+W_DFT_CASES := $(DFT_DIR)/cases_w
+
+.PHONY: check-scan-w check-fourstate-w check-dft-cases-w
+check-scan-w: $(DFT_DIR)/cells/vt.stamp
+	@$(MAKE) --no-print-directory check-scan $(W_SCAN)
+
+check-fourstate-w: $(DFT_DIR)/cells/vt.stamp
+	@$(MAKE) --no-print-directory check-fourstate-netlist $(W_FOURSTATE) \
+	  FOURSTATE_NETLIST_OUT=$(DFT_DIR)/fourstate/netlist_w
+
+check-dft-cases-w: $(DFT_DIR)/cells/vt.stamp
+	@mkdir -p $(DFT_CASES) $(W_DFT_CASES)
+	@python3 tests/cases/scan_broken_chain.py si $(BUILD)/rmc_bank_w/final.v $(W_DFT_CASES)/scan_si.v
+	$(call expect_failure,scan_si_w,$(MAKE) --no-print-directory check-scan-bank $(W_SCAN) \
+	  SCAN_BANK_NETLIST=$(W_DFT_CASES)/scan_si.v SCAN_BANK_OUT=$(W_DFT_CASES)/scan_si,scan loads after)
+	@python3 tests/cases/scan_broken_chain.py se $(BUILD)/rmc_bank_w/final.v $(W_DFT_CASES)/scan_se.v
+	$(call expect_failure,scan_se_w,$(MAKE) --no-print-directory check-scan-bank $(W_SCAN) \
+	  SCAN_BANK_NETLIST=$(W_DFT_CASES)/scan_se.v SCAN_BANK_OUT=$(W_DFT_CASES)/scan_se,without SE held at 1)
+	@python3 tests/cases/fourstate_netlist_x.py $(BUILD)/rmc_top_w/final.v $(W_DFT_CASES)/fourstate_x.v
+	$(call expect_failure,fourstate_x_w,$(MAKE) --no-print-directory check-fourstate-netlist $(W_FOURSTATE) \
+	  FOURSTATE_TOP_NETLIST=$(W_DFT_CASES)/fourstate_x.v FOURSTATE_NETLIST_OUT=$(W_DFT_CASES)/fourstate_x,SIGNAL req0_ready unknown)
