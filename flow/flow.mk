@@ -449,20 +449,56 @@ check-targets-w: check-die-vt-w
 check-die-vt-w: rmc_bank_w-check-final rmc_top_w-check-final
 	@scripts/check_die_vt.sh $(SLVT_LIMIT) $(BUILD)/rmc_top_w/reports/vt.final.txt rmc_bank=rmc_bank_w
 
+# Hold buffers on the banks' pins of a finished top: the padding rule's at most 340, a tenth of
+# release 2.2's, with the top's own hold repair on those pins counted and reported beside them.
+PADDING_LIMIT := 340
+padding_check = python3 scripts/check_padding.py $(1) $(foreach lef,$(CELL_LEFS) $(2),--lef $(lef)) --limit $(PADDING_LIMIT)
+.PHONY: check-padding check-padding-w check-padding-bad
+check-padding: rmc_top-finish rmc_bank-abstract
+	@$(call padding_check,$(BUILD)/rmc_top/final.def,$(BUILD)/rmc_bank/abstract/rmc_bank.lef)
+check-targets-w: check-padding-w
+check-padding-w: rmc_top_w-finish rmc_bank_w-abstract
+	@$(call padding_check,$(BUILD)/rmc_top_w/final.def,$(BUILD)/rmc_bank_w/abstract/rmc_bank.lef)
+
+# A copy of the top's DEF with every buffer of its own hold repair named as a padding buffer must
+# fail on the count: make check-padding-bad PADDING_TOP=rmc_top_w PADDING_BANK=rmc_bank_w for W's.
+PADDING_TOP ?= rmc_top
+PADDING_BANK ?= rmc_bank
+PADDING_CASE = $(BUILD)/cases/padding_$(PADDING_TOP)
+check-padding-bad:
+	@rm -rf $(PADDING_CASE) && mkdir -p $(PADDING_CASE)
+	@sed -E 's/^(\s*-\s+)hold([0-9]+) /\1bank_input_hold00\2 /; s/\( hold([0-9]+) /( bank_input_hold00\1 /g' \
+	  $(BUILD)/$(PADDING_TOP)/final.def > $(PADDING_CASE)/final.def
+	@echo "case repair named as padding: expecting a failure on the count"
+	@$(call padding_check,$(PADDING_CASE)/final.def,$(BUILD)/$(PADDING_BANK)/abstract/rmc_bank.lef) \
+	  > $(PADDING_CASE)/check.log 2>&1; status=$$?; tail -n 2 $(PADDING_CASE)/check.log; \
+	if [ $$status -ne 0 ] && grep -q "^check_padding: FAIL padding buffers on the banks' pins" $(PADDING_CASE)/check.log; then \
+	  echo "case repair named as padding: failed as it should"; \
+	else \
+	  echo "case repair named as padding: NOT CAUGHT (exit $$status)"; exit 1; \
+	fi
+
+# the bad inputs of W's target checks, each of which must fail
+.PHONY: check-targets-w-bad
+check-targets-w-bad: rmc_bank_w-check-floorplan-bad rmc_top_w-check-floorplan-bad check-budgets-w-bad check-spares-w-bad
+	@$(MAKE) --no-print-directory check-die-vt-bad DIE_VT_TOP=rmc_top_w DIE_VT_BANK=rmc_bank_w
+	@$(MAKE) --no-print-directory check-padding-bad PADDING_TOP=rmc_top_w PADDING_BANK=rmc_bank_w
+
 # A copy of a top's counts and its bank's with every cell SLVT must fail: make check-die-vt-bad
 # DIE_VT_TOP=rmc_top_w DIE_VT_BANK=rmc_bank_w for W's.
 DIE_VT_TOP ?= rmc_top
 DIE_VT_BANK ?= rmc_bank
+DIE_VT_CASE = $(BUILD)/cases/die_vt_$(DIE_VT_TOP)
 check-die-vt-bad:
-	@rm -rf $(BUILD)/cases/die_vt && mkdir -p $(BUILD)/cases/die_vt/$(DIE_VT_TOP)/reports $(BUILD)/cases/die_vt/$(DIE_VT_BANK)/reports
+	@rm -rf $(DIE_VT_CASE) && mkdir -p $(DIE_VT_CASE)/$(DIE_VT_TOP)/reports $(DIE_VT_CASE)/$(DIE_VT_BANK)/reports
 	@for level in $(DIE_VT_TOP) $(DIE_VT_BANK); do \
-	  awk '$$1 == "level" { $$6 = $$4 } { print }' $(BUILD)/$$level/reports/vt.final.txt > $(BUILD)/cases/die_vt/$$level/reports/vt.final.txt; \
+	  awk '$$1 == "level" { $$6 = $$4 } { print }' $(BUILD)/$$level/reports/vt.final.txt > $(DIE_VT_CASE)/$$level/reports/vt.final.txt; \
 	done
-	@if scripts/check_die_vt.sh $(SLVT_LIMIT) $(BUILD)/cases/die_vt/$(DIE_VT_TOP)/reports/vt.final.txt \
-	    rmc_bank=$(DIE_VT_BANK) > $(BUILD)/cases/die_vt/check.log 2>&1; then \
-	  tail -n 1 $(BUILD)/cases/die_vt/check.log; echo "case every cell SLVT: NOT CAUGHT"; exit 1; \
-	elif grep -q '^FAIL SLVT share of the die' $(BUILD)/cases/die_vt/check.log; then \
-	  tail -n 1 $(BUILD)/cases/die_vt/check.log; echo "case every cell SLVT: failed as it should"; \
+	@if scripts/check_die_vt.sh $(SLVT_LIMIT) $(DIE_VT_CASE)/$(DIE_VT_TOP)/reports/vt.final.txt \
+	    rmc_bank=$(DIE_VT_BANK) > $(DIE_VT_CASE)/check.log 2>&1; then \
+	  tail -n 1 $(DIE_VT_CASE)/check.log; echo "case every cell SLVT: NOT CAUGHT"; exit 1; \
+	elif grep -q '^FAIL SLVT share of the die' $(DIE_VT_CASE)/check.log; then \
+	  tail -n 1 $(DIE_VT_CASE)/check.log; echo "case every cell SLVT: failed as it should"; \
 	else \
-	  tail -n 3 $(BUILD)/cases/die_vt/check.log; echo "case every cell SLVT: failed for another reason"; exit 1; \
+	  tail -n 3 $(DIE_VT_CASE)/check.log; echo "case every cell SLVT: failed for another reason"; exit 1; \
 	fi
