@@ -185,6 +185,7 @@ set period [get_property [get_clocks clk] period]
 set scale [expr {[sta::time_sta_ui 1e-9]}]
 set failed 0
 set rows {}
+set contexts {}
 for {set index 0} {$index < 8} {incr index} {
   set bank u_bank$index
   with_output_to_variable clock_text [list report_arrival [get_pins $bank/clk]]
@@ -259,8 +260,10 @@ for {set index 0} {$index < 8} {incr index} {
   if {$margin < 0} {
     incr failed
   }
-  puts [format "%s %s: worst %s margin %.1f ps at %s (mean edge %.1f ps, %d pins)" \
-    $verdict $bank $check $margin $name $edge [llength $margins]]
+  set orientation [[[ord::get_db_block] findInst $bank] getOrient]
+  dict incr contexts $orientation
+  puts [format "%s %s (%s): worst %s margin %.1f ps at %s (mean edge %.1f ps, %d pins)" \
+    $verdict $bank $orientation $check $margin $name $edge [llength $margins]]
 
   # Keep the worst pin of each group and direction for the table. A side whose pins are all
   # held constant in this mode gets a row with no margin.
@@ -300,6 +303,7 @@ close $table
 file rename -force $table_path.next $table_path
 puts "check_budgets: wrote $table_path"
 
+puts "check_budgets: banks timed in [join [lmap {orientation count} $contexts {expr {"$count $orientation"}}] {, }]"
 if {$failed} {
   puts "check_budgets: FAIL, $failed banks miss their budget in $mode at $corner"
   exit 1

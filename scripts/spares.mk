@@ -5,7 +5,7 @@ SPARE_LIMIT_UM := 25
 SPARE_LEVELS := rmc_bank rmc_top
 SPARE_LEFS := $(foreach lef,$(CELL_LEFS),--lef $(lef))
 SPARE_CHECK = python3 scripts/check_spares.py $(SPARE_LEFS) --limit $(SPARE_LIMIT_UM)
-SPARE_CASES := $(BUILD)/spares/cases
+SPARE_CASES ?= $(BUILD)/spares/cases
 
 .PHONY: check-spares check-spares-bad spare-report
 check-targets: check-spares
@@ -18,9 +18,10 @@ check-spares:
 	done; exit $$status
 
 # A bad copy of the bank's DEF must fail the check, with the reason given.
+SPARE_CASE_DEF ?= $(BUILD)/rmc_bank/final.def
 define spare_case
 	@echo "case $(1): expecting a failure"
-	@python3 tests/cases/spare_bad_def.py $(1) $(BUILD)/rmc_bank/final.def $(SPARE_CASES)/$(1).def $(SPARE_LEFS)
+	@python3 tests/cases/spare_bad_def.py $(1) $(SPARE_CASE_DEF) $(SPARE_CASES)/$(1).def $(SPARE_LEFS)
 	@$(SPARE_CHECK) $(SPARE_CASES)/$(1).def > $(SPARE_CASES)/$(1).log 2>&1; status=$$?; \
 	grep -E '^(FAIL|  worst)' $(SPARE_CASES)/$(1).log; \
 	if [ $$status -ne 0 ] && grep -q '$(2)' $(SPARE_CASES)/$(1).log; then \
@@ -38,6 +39,14 @@ check-spares-bad:
 	$(call spare_case,nogroups,no spare group found)
 	$(call spare_case,units,no UNITS DISTANCE MICRONS line)
 	$(call spare_case,count,the section declares)
+
+# the same on the wide derivative's finished levels, its bank's DEF for the bad copies
+.PHONY: check-spares-w check-spares-w-bad
+check-targets-w: check-spares-w
+check-spares-w:
+	@$(MAKE) --no-print-directory check-spares SPARE_DEFS="$(BUILD)/rmc_bank_w/final.def $(BUILD)/rmc_top_w/final.def"
+check-spares-w-bad:
+	@$(MAKE) --no-print-directory check-spares-bad SPARE_CASE_DEF=$(BUILD)/rmc_bank_w/final.def SPARE_CASES=$(BUILD)/spares/cases_w
 
 # Spare figures of each finished level, with the typical corner's cells and views beside the
 # slow one that the runner loads. The top's banks come in as their finished typical view.

@@ -23,29 +23,57 @@ ci-floorplan: rmc_top-check-floorplan
 # The banks' port budgets in all eight places, on the finished top, each mode at the slow
 # corner for setup and the fast one for hold. Each run also writes the worst margin of every port
 # group in reports/budgets.MODE.CORNER.csv.
+# A top other than 3.0's (BUDGET_LEVEL) takes its own settings, and its bank's limits.
 BUDGET_STAGE := final
+BUDGET_LEVEL ?= rmc_top
 BUDGET_TOP_BUILD ?= $(BUILD)/rmc_top
 BUDGET_BANK_VIEWS ?= $(BUILD)/rmc_bank/abstract
+BUDGET_LIMITS ?= signoff/rmc_bank.limits.toml signoff/rmc_bank.common.toml
 budget_view = $(BUDGET_BANK_VIEWS)/rmc_bank_$(1).lib
-BUDGET_RUNS := func.SS func.FF shift.SS shift.FF
+BUDGET_RUNS ?= func.SS func.FF shift.SS shift.FF
 
-.PHONY: check-budgets
+.PHONY: check-budgets check-budgets-bad
 check-targets: check-budgets
 check-budgets: $(BUDGET_TOP_BUILD)/$(BUDGET_STAGE).odb
 	@set -o pipefail; status=0; commit=$$(git describe --always --dirty); for run in $(BUDGET_RUNS); do \
 	  mode=$${run%.*}; corner=$${run#*.}; \
 	  if [ $$corner = SS ]; then libs='$(SLOW_LIBS)'; else libs='$(FAST_LIBS)'; fi; \
-	  env $(rmc_top.ENV) LEVEL_BUILD=$(BUDGET_TOP_BUILD) BUDGET_MODE=$$mode BUDGET_CORNER=$$corner BUDGET_STAGE=$(BUDGET_STAGE) BUDGET_COMMIT=$$commit \
-	    BUDGET_LIMITS="signoff/rmc_bank.limits.toml signoff/rmc_bank.common.toml" BUDGET_LIBS="$$libs" \
+	  env $($(BUDGET_LEVEL).ENV) LEVEL_BUILD=$(BUDGET_TOP_BUILD) BUDGET_MODE=$$mode BUDGET_CORNER=$$corner BUDGET_STAGE=$(BUDGET_STAGE) BUDGET_COMMIT=$$commit \
+	    BUDGET_LIMITS="$(BUDGET_LIMITS)" BUDGET_LIBS="$$libs" \
 	    BUDGET_BANK_LIB=$(call budget_view,$$corner) BUDGET_SDC=constraints/rmc_top.$$mode.sdc \
 	    $(PNR) -log $(BUDGET_TOP_BUILD)/logs/budgets.$$run.log scripts/check_budgets.tcl \
 	    | grep -E '^(PASS|FAIL|check_budgets)' || status=1; \
 	done; exit $$status
 
+# The lookup inputs' budget cut to 50 ps in a copy of the bank's limits must fail setup at SS in
+# every bank. The case writes its table into its own folder, so the last run's stays.
+BUDGET_CASES := $(BUDGET_TOP_BUILD)/cases/budgets
+check-budgets-bad: $(BUDGET_TOP_BUILD)/$(BUDGET_STAGE).odb
+	@rm -rf $(BUDGET_CASES) && mkdir -p $(BUDGET_CASES)/logs $(BUDGET_CASES)/reports
+	@ln -s $(abspath $<) $(BUDGET_CASES)/$(BUDGET_STAGE).odb
+	@ln -s $(abspath $(BUDGET_TOP_BUILD)/$(BUDGET_STAGE).spef) $(BUDGET_CASES)/$(BUDGET_STAGE).spef
+	@for file in $(BUDGET_LIMITS); do \
+	  sed '/^name = "lkp_\*"/,/^input_ns/ s/^input_ns = \[\([-0-9.]*\), [-0-9.]*\]/input_ns = [\1, 0.05]/' $$file \
+	    > $(BUDGET_CASES)/$$(basename $$file); \
+	done
+	@if cat $(BUDGET_LIMITS) | cmp -s - <(cd $(BUDGET_CASES) && cat $(notdir $(BUDGET_LIMITS))); then \
+	  echo "case lookup budget 50 ps: the copy was not changed"; exit 1; fi
+	@echo "case lookup budget 50 ps: expecting a failure at SS"
+	@$(MAKE) --no-print-directory check-budgets BUDGET_RUNS=func.SS BUDGET_TOP_BUILD=$(BUDGET_CASES) \
+	  BUDGET_LIMITS="$(addprefix $(BUDGET_CASES)/,$(notdir $(BUDGET_LIMITS)))" > $(BUDGET_CASES)/check.log 2>&1; \
+	status=$$?; grep -E '^FAIL|check_budgets: (FAIL|PASS)' $(BUDGET_CASES)/check.log; \
+	if [ $$status -ne 0 ] && [ $$(grep -c '^FAIL u_bank[0-7] .*/lkp_' $(BUDGET_CASES)/check.log) -eq 8 ]; then \
+	  echo "case lookup budget 50 ps: failed as it should"; \
+	else \
+	  echo "case lookup budget 50 ps: NOT CAUGHT (exit $$status)"; exit 1; \
+	fi
+
 # the documents' table of the bank budgets, from the last check-budgets run
+BUDGET_TABLE ?= doc/budgets.rst
+BUDGET_TABLE_ARGS ?=
 .PHONY: budget-table
 budget-table:
-	@python3 scripts/budget_table.py --reports $(BUDGET_TOP_BUILD)/reports --out doc/budgets.rst
+	@python3 scripts/budget_table.py --reports $(BUDGET_TOP_BUILD)/reports --out $(BUDGET_TABLE) $(BUDGET_TABLE_ARGS)
 
 # Flat timing of the routed top over the routed banks' netlists, each mode at the slow and
 # the fast corner. ASAP7 has one set of extraction rules, so one SPEF of each level serves both.
@@ -114,3 +142,23 @@ rmc_top-flat-timing-bad: scripts/flat_timing.tcl
 	else \
 	  echo "case missing parasitics: NOT CAUGHT (exit $$status)"; exit 1; \
 	fi
+
+# The same checks on the wide derivative's top over its own bank, with that bank's limits
+W_BANK_LIMITS := signoff/rmc_bank_w.limits.toml signoff/rmc_bank_w.common.toml
+W_TOP_CHECKS := BUDGET_LEVEL=rmc_top_w BUDGET_TOP_BUILD=$(BUILD)/rmc_top_w BUDGET_BANK_VIEWS=$(BUILD)/rmc_bank_w/abstract \
+  BUDGET_LIMITS="$(W_BANK_LIMITS)" FLAT_TOP_BUILD=$(BUILD)/rmc_top_w FLAT_BANK_BUILD=$(BUILD)/rmc_bank_w \
+  FLAT_OUT=$(BUILD)/rmc_top_w/reports
+
+.PHONY: check-budgets-w check-budgets-w-bad budget-table-w rmc_top_w-flat-timing rmc_top_w-flat-timing-bad
+check-targets-w: check-budgets-w
+check-budgets-w:
+	@$(MAKE) --no-print-directory check-budgets $(W_TOP_CHECKS)
+check-budgets-w-bad:
+	@$(MAKE) --no-print-directory check-budgets-bad $(W_TOP_CHECKS)
+budget-table-w:
+	@$(MAKE) --no-print-directory budget-table $(W_TOP_CHECKS) BUDGET_TABLE=doc/budgets_w.rst \
+	  BUDGET_TABLE_ARGS='--title "Bank port budgets of derivative W" --contexts "four above the spine in R0 and four below it in MX" --source "make check-budgets-w"'
+rmc_top_w-flat-timing:
+	@$(MAKE) --no-print-directory rmc_top-flat-timing $(W_TOP_CHECKS)
+rmc_top_w-flat-timing-bad:
+	@$(MAKE) --no-print-directory rmc_top-flat-timing-bad $(W_TOP_CHECKS)
