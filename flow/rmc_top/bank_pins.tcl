@@ -153,35 +153,3 @@ proc hold_back_pins {bank parasitics} {
   stage_log [format "%s: %d output and %d input hold buffers; hold margins %.1f ps (outputs) and %.1f ps (inputs) at the fast corner" \
     $bank [dict get $padded output] [dict get $padded input] [least $margins output] [least $margins input]]
 }
-
-# Keep the nets between a bank's pins and the row taps, through the padding buffers above, as
-# they stand. The stage's own hold repair otherwise pads ends that already meet its margin, and
-# it times the bank's outputs by the view's clock-to-output rather than the budget's.
-proc keep_bank_pin_nets {bank} {
-  set block [ord::get_db_block]
-  set kept 0
-  foreach iterm [[$block findInst $bank] getITerms] {
-    set net [$iterm getNet]
-    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [[$iterm getMTerm] getName] eq "clk"} {
-      continue
-    }
-    set pending [list $net]
-    while {[llength $pending]} {
-      set net [lindex $pending 0]
-      set pending [lrange $pending 1 end]
-      set_dont_touch [get_nets [$net getName]]
-      incr kept
-      foreach load [$net getITerms] {
-        set inst [$load getInst]
-        if {[$load isInputSignal] && [string match bank_*_hold* [$inst getName]]} {
-          foreach pin [$inst getITerms] {
-            if {[$pin isOutputSignal] && [$pin getNet] ne "NULL"} {
-              lappend pending [$pin getNet]
-            }
-          }
-        }
-      }
-    }
-  }
-  return $kept
-}

@@ -9,14 +9,3 @@ foreach inst [[ord::get_db_block] getInsts] {
     hold_back_pins [$inst getName] global_routing
   }
 }
-
-# keep the padded nets from the stage's hold repair where the settings ask for it
-if {$keep_bank_pin_nets} {
-  set kept 0
-  foreach inst [[ord::get_db_block] getInsts] {
-    if {[[$inst getMaster] isBlock]} {
-      incr kept [keep_bank_pin_nets [$inst getName]]
-    }
-  }
-  stage_log "$kept nets of the banks' pins kept from hold repair"
-}

@@ -67,7 +67,3 @@ dict set floorplan update_end_depth 8.0
 
 # Signal wires are priced as on these layers, where the long nets of the spine and the hub run.
 dict set floorplan signal_wire_layers {M4 M5}
-
-# Release 3.0's layouts let the route stage's hold repair pad the banks' pins after the padding
-# rule has, and stay as released.
-set keep_bank_pin_nets 0

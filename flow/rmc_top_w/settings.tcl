@@ -62,7 +62,6 @@ dict set floorplan update_end_depth 8.0
 # Signal wires are priced as on these layers, where the long nets of the spine and the hub run.
 dict set floorplan signal_wire_layers {M4 M5}
 
-# After the padding rule has held back the banks' early pins, the route stage's hold repair
-# leaves their nets alone. In release 3.0 it put 151 hold buffers on bank outputs that met its
-# margin, because it pads ends that already meet it.
-set keep_bank_pin_nets 1
+# Hold repair pads only the ends that miss its margin. By default it also pads ends that meet
+# it, which in release 3.0 put 151 hold buffers on bank outputs that needed none.
+set hold_missed_only 1
