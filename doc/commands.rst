@@ -1,10 +1,11 @@
 Make targets
 ============
 
-Every result lands in ``build/``, which is not committed. The tools behind the targets, their
-versions and the step that each runs are listed in ``tools/README.rst``. A target whose name
+These are the commands of release 3.0's two levels. Every result lands in ``build/``, which is not
+committed. The tools behind the targets, their versions and the step that each runs are listed in
+``tools/README.rst``. A target whose name
 ends in ``-bad`` runs its check on inputs that are wrong on purpose, and passes only when the
-check fails on each of them for its own reason.
+check catches each of them for its own reason.
 
 .. list-table::
    :header-rows: 1
@@ -52,6 +53,10 @@ check fails on each of them for its own reason.
      - The formal proofs of the surviving mutants, and the same flow failing on a mutant that is caught
    * - ``make handoff``
      - The hand-off views of both levels in ``build/handoff``, checked against the build and its sign-off runs: the merged GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and SDC, with a manifest
+   * - ``make check-padding``, ``make check-padding-bad``
+     - The hold buffers on the banks' pins of the finished top, the padding rule's held to at most 340
+       and the top's own hold repair on those pins counted beside them, and a copy of the top whose
+       repair buffers are named as padding, which must fail on the count
    * - ``make check-budgets``, ``make budget-table``
      - The bank's port budgets in all eight placed contexts, and the table ``doc/budgets.rst`` from them
    * - ``make layout-picture``
