@@ -3,9 +3,8 @@ Make targets
 
 These are the commands of release 3.0's two levels. Every result lands in ``build/``, which is not
 committed. The tools behind the targets, their versions and the step that each runs are listed in
-``tools/README.rst``. A target whose name
-ends in ``-bad`` runs its check on inputs that are wrong on purpose, and passes only when the
-check catches each of them for its own reason.
+``tools/README.rst``. A target whose name ends in ``-bad`` runs its check on inputs that are wrong
+on purpose, and passes only when the check catches each of them for its own reason.
 
 .. list-table::
    :header-rows: 1
