@@ -17,18 +17,18 @@ rmc_bank,wire_length_um,171138
 rmc_bank-metal,bench_hit_latency_max,9
 rmc_bank-metal,bench_hit_latency_min,9
 rmc_bank-metal,bench_lookups_per_kcycle,1863
-rmc_bank-metal,cell_area_um2,3801.08
+rmc_bank-metal,cell_area_um2,3831.32
 rmc_bank-metal,core_area_um2,10906.1
 rmc_bank-metal,die_area_um2,10906.1
 rmc_bank-metal,excepted_endpoints,0
 rmc_bank-metal,exceptions,2
-rmc_bank-metal,hold_slack_ns,0.012489
+rmc_bank-metal,hold_slack_ns,0.009325
 rmc_bank-metal,period_ns,0.8
-rmc_bank-metal,power_mw,20.2952
-rmc_bank-metal,setup_slack_ns,0.043312
+rmc_bank-metal,power_mw,20.2385
+rmc_bank-metal,setup_slack_ns,0.025347
 rmc_bank-metal,synth_cells,29578
-rmc_bank-metal,timed_endpoints,23428
-rmc_bank-metal,wire_length_um,169085
+rmc_bank-metal,timed_endpoints,23426
+rmc_bank-metal,wire_length_um,171187
 rmc_top,bench_hit_latency_max,9
 rmc_top,bench_hit_latency_min,9
 rmc_top,bench_lookups_per_kcycle,1863
@@ -66,17 +66,17 @@ rmc_top-2.2,wire_length_um,602366
 rmc_top-metal,bench_hit_latency_max,9
 rmc_top-metal,bench_hit_latency_min,9
 rmc_top-metal,bench_lookups_per_kcycle,1863
-rmc_top-metal,cell_area_um2,4859.81
+rmc_top-metal,cell_area_um2,4966.57
 rmc_top-metal,core_area_um2,77175.1
 rmc_top-metal,die_area_um2,128644
 rmc_top-metal,excepted_endpoints,32
 rmc_top-metal,exceptions,7
 rmc_top-metal,hit_latency_spread,0
-rmc_top-metal,hold_slack_ns,0.011051
+rmc_top-metal,hold_slack_ns,0.011562
 rmc_top-metal,max_delays_ns,2.4
 rmc_top-metal,period_ns,0.8
-rmc_top-metal,power_mw,178.871
-rmc_top-metal,setup_slack_ns,0.007695
-rmc_top-metal,synth_cells,25611
-rmc_top-metal,timed_endpoints,31058
-rmc_top-metal,wire_length_um,570396
+rmc_top-metal,power_mw,178.047
+rmc_top-metal,setup_slack_ns,0.0429
+rmc_top-metal,synth_cells,25533
+rmc_top-metal,timed_endpoints,31052
+rmc_top-metal,wire_length_um,600110
