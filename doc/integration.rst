@@ -66,8 +66,11 @@ above as the block's overlap.
 Pins
 ----
 
-Signal pins are on M4 on the left edge and on M5 on the bottom and top edges, 0.24 um apart
-within a group. The table gives each group's range of pin centres, taken from the block's LEF.
+Signal pins are on M4 on the left edge and on M5 on the bottom and top edges. Each group is spread
+evenly over its stretch of the edge on the routing tracks, so pins of a group stand 0.288 um apart
+on the left edge (0.336 um at about one step in eight) and 0.480 or 0.528 um apart on the bottom
+and top edges, as the release run's top DEF places them. The table gives each group's range of pin
+centres, taken from the block's LEF.
 
 .. list-table::
    :header-rows: 1
