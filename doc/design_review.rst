@@ -657,8 +657,8 @@ Review of derivative W (release 3.0W)
 Derivative W lays the sources of release 3.0 out again for a second chip's wide L (plan,
 "Derivative W (release 3.0W)"). It was reviewed like the plan, against the requirements and the
 plan, by working cases through it. Two serious and five minor faults were shown, each fixed in the
-plan. No layout of W has been made yet, so the runs in the last column are still to come unless the
-row says otherwise.
+plan. W's release run is still to come, so the last column gives the trials of W that have run
+and names the runs that are still to come.
 
 .. list-table::
    :header-rows: 1
@@ -673,7 +673,9 @@ row says otherwise.
      - W's bank keeps 3.0's outline, so with only the outline taken from settings every value that makes W's bank different (pins on the south edge on M5, ``clk`` at mid-width, the SRAM row of MY and R0 pairs) would sit in the scripts that 3.0 shares, and so would the top's (MX for MY, the pin edges, the notch's corner, the trunk's layers). Either W's bank comes out as 3.0's, or the change for W edits 3.0's scripts, which a digest notices only afterwards.
      - serious
      - Every value that differs lives in each level's floorplan settings. 3.0's literal values move there first, in a commit of their own, with 3.0's placed and final DEFs unchanged. The digests of a clean build of 3.0's release sources are kept in ``runs/release-3.0.digests``. CI compares the placed bank's digest and ``make signoff`` the final ones.
-     - ``make check-digests-placed`` in CI, ``make check-digests`` in ``make signoff``, and ``make check-digests-bad``, which must fail on a copy of the placed DEF with one character changed. The script behind these targets passes the three DEFs of the release run of commit e6997fc and fails such a copy of its placed bank DEF (digest 05de26c3 against cc14344d).
+     - ``make check-digests-placed`` in CI, ``make check-digests`` in ``make signoff``, and ``make check-digests-bad``, which must fail on a copy of the placed DEF with one character changed. The script behind these targets passes the three DEFs of the release run of commit e6997fc and fails such a copy of its placed bank DEF (digest 05de26c3 against cc14344d). After W's levels joined the
+tree (commit 7821866), ``make check-digests-placed check-digests`` gave the three digests of the
+release.
    * - W2
      - With W only under ``make signoff-w``, a W bank that misses its IR drop or a budget in an MX context leaves ``make signoff`` passing while the README calls the repository signed off.
      - serious
@@ -683,22 +685,22 @@ row says otherwise.
      - A spine of 36.072 um is 133.6 rows. At 133 rows the upper bank (R0) starts on an odd row, and its bottom ``VSS`` rail meets the spine's ``VDD`` rail along the shared edge.
      - minor
      - The spine is 134 rows (36.18 um, y from 105.3 to 141.48 um) and the die 246.78 um tall. A taller spine keeps an even row count.
-     - ``make rmc_top_w-check-floorplan``, which checks an even spine of 134 to 148 rows and must be seen to fail once on an odd count
+     - ``make rmc_top_w-check-floorplan``, which holds each pair's two banks an even row count of 134 to 148 rows apart, and ``make rmc_top_w-check-floorplan-bad``, which moves ``u_bank7`` up one row and must fail on that gap
    * - W4
      - 3.0's spine runs north on M3, M5 and M7 and W's east on M2, M4 and M6 at the same pitches, but M2 carries the followpin rails. The review first assumed that 3.0's spine also used M7 over the banks, which W would lose. A clean build of 3.0's release sources routes 1,158 nets across the foot of its spine (505 on M3, 411 on M5, 242 on M7) and none over the banks, so W loses only about 6% of the free tracks.
      - minor
      - Global route of W's first placement sets the spine's height between 134 and 148 rows, and the bound on W's die allows 148 (130,800 um² against 128,757 um² as planned).
-     - The congestion report of the global route in ``make rmc_top_w-route`` (``reports/route.congestion.rpt`` of ``build/rmc_top_w``). Counted again on the final DEF of the release top (plan, "Spine tracks"), 1,158 wires of 1,156 nets cross the spine at y = 150 um and 1,219 at its busiest height, none over a bank. With the top's supply straps counted, W has 7.1% fewer clear tracks than 3.0, and the busiest height of 3.0 would fill 60% of W's at 134 rows.
+     - The congestion report of the global route in ``make rmc_top_w-route`` (``reports/route.congestion.rpt`` of ``build/rmc_top_w``). Counted again on the final DEF of the release top (plan, "Spine tracks"), 1,158 wires of 1,156 nets cross the spine at y = 150 um and 1,219 at its busiest height, none over a bank. With the top's supply straps counted, W has 7.1% fewer clear tracks than 3.0, and the busiest height of 3.0 would fill 60% of W's at 134 rows. Global route of W's first placements counted 257 gcell edges over the adjusted capacity at 134 rows and 8 at 140, against 16 on 3.0's top, so the spine is 140 rows (commit c6ae5e0).
    * - W5
      - The SRAMs' pin edges run across the bank's pin edge in W, so their pins stand 63 to 105 um from it (55 and 87 um for the two columns in 3.0), and the compare logic sits at the lower end of the 42 um pin edges, which adds up to about 21 um to E4 to E5 after the SRAM's 240 ps read.
      - minor
      - The plan states the distances, and E3 to E4, E4 to E5 and E5 to E6 are taken from W's first placed trial against 3.0's baselines. The SRAMs stand in R0 and MY only, so their read data take the lowest 18 um of the row, next to the compare logic, and the address, enables and clock the top 4 um (plan, "Bank floorplan of W").
-     - ``make rmc_bank_w-named-paths NAMED_STAGE=place`` against the baselines of release 3.0 (E3 to E4 +132.1 ps of setup at SS and +20.1 ps of hold at FF, E4 to E5 +89.7 ps and +173.4 ps). The bank's named paths have no group for E5 to E6 yet, so one must be added and read on the release bank of 3.0 as well.
+     - ``make rmc_bank_w-named-paths NAMED_STAGE=place`` against the baselines of release 3.0 (E3 to E4 +132.1 ps of setup at SS and +20.1 ps of hold at FF, E4 to E5 +89.7 ps and +173.4 ps). The bank's named paths gained a group for E5 to E6, which the baselines lack. At placement W keeps +120.1 ps on E3 to E4, +77.5 ps on E4 to E5 and +84.9 ps on E5 to E6, against +103.2, +75.6 and +100.2 ps on a clean build of 3.0 (run record "rmc_bank_w: layout of the wide derivative's bank", commit c8b1c21), and the sign-off of W's bank reads E4 to E5 at +112.9 ps.
    * - W6
      - W's caps on cell area, 3,908 um² a bank and 5,066 um² at the top, were looser than 3.0's goals of 3,841.5 um² and 5,050 um², while the plan said that W's targets are 3.0's.
      - minor
      - Power takes the lower figure (20.65 mW a bank, 181.6 mW the block). The top's cells keep 3.0's goal of 5,050 um². The bank may grow 2% to 3,908 um², with the reason stated (longer paths from the SRAM pins to the bank's pins, and the customer bounds the bank's outline, which W keeps).
-     - ``make signoff-w`` with these goals in ``signoff/rmc_bank_w.toml`` and ``signoff/rmc_top_w.toml``
+     - ``make signoff-w`` with these goals, which ``signoff/rmc_bank_w.common.toml`` and ``signoff/rmc_top_w.common.toml`` hold. The sign-off of W's bank on the layout of commit c8b1c21 passes them with 20.106 mW and 3,741.2 um².
    * - W7
      - The description of the slot put the table side south of a slot that stands at the die's south edge.
      - minor
@@ -726,8 +728,8 @@ Working the plan's sizes into the specification showed three more faults, which 
    * - WS1
      - The bank's abstract of release 3.0 obstructs M1 to M6 from 0.023 um below its south edge to 0.023 um above its north edge. With W's pins on the south edge on M5, the obstruction reaches past every pin into the spine, so each wire that joins a pin from the spine overlaps it. Each W bank also stands flush with the top or bottom edge of the die, which the obstruction crosses.
      - serious
-     - W's bank abstract is cut to the bank's outline, as the top's abstract is cut to its L. Two clearance rows instead would make the die 0.54 um taller and limit the spine to 146 rows under the bound.
-     - None yet. W's top floorplan check must find no bank obstruction past the die or past a bank's pin edge, and the route of W's top must leave every bank pin joined without a violation at it.
+     - W's bank abstract is cut to the bank's outline, as the top's abstract is cut to its L, and keeps the supply shapes beyond it (the via stacks where the straps meet the edge rail) as obstructions of their own. Two clearance rows instead would make the die 0.54 um taller and limit the spine to 146 rows under the bound.
+     - No check of the abstract itself. The routing and DRC checks of the sign-off of W's top in ``make signoff-w``, over the banks' pins.
    * - WS2
      - 3.0's rule for the channels, the largest pitch on the grid that leaves at most 10 um, gives 9.612 um channels on W's grid of 0.432 um and a die 523.044 um wide. At 148 spine rows its box is 131,054 um², over the bound of 130,800 um².
      - minor
@@ -736,5 +738,5 @@ Working the plan's sizes into the specification showed three more faults, which 
    * - WS3
      - The bank's own M5 straps (pairs of 0.12 um at 5.4 um) reach its south edge and leave 1,958 of its 2,158 M5 tracks. 347 pins at 3.0's spacing (0.24 um, groups 1.44 um apart) then run to between 102.0 and 103.5 um, past the 1 um that 3.0's pin script keeps free at the end of the edge.
      - minor
-     - The pins stand on tracks clear of the straps, and the groups stand 0.96 um apart, so the pins end at about 100.3 um.
-     - W's bank floorplan, which stops with an error when a pin group passes the end of its edge, and ``make rmc_bank_w-check-floorplan`` (pin side and layer)
+     - The pins stand four tracks (0.192 um) apart, each centre at least 0.144 um from a strap's edge, from 9.0 to 95.244 um.
+     - W's bank floorplan, which stops with an error when a pin group passes the end of its edge, ``make rmc_bank_w-check-floorplan`` (347 pins on the south edge on M5, in 3.0's group order), and ``make rmc_bank_w-check-floorplan-bad``, which moves the first update pin past the other groups and must fail on the order

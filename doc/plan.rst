@@ -2126,11 +2126,11 @@ nearest the hub, 3 at the east end) holds ``u_bank<2k>`` above the spine, placed
 (``u_row<k>``) serves pair ``k``, so the hit latency stays 9 cycles from every bank with no change
 of stages.
 
-No layout of W has been made yet. The sizes below are worked out from the kit's tracks and the
-settings of release 3.0, and the figures of release 3.0 that they are compared with come from its
-release layouts (``make signoff`` in a clean clone of commit e6997fc). The spine's height, the
-bank's paths from the SRAMs, the budgets in W's contexts and the clock arrivals are taken from
-W's first placed trial and later runs, and this section will give each with the run that made it.
+The sizes below were first worked out from the kit's tracks and the settings of release 3.0, and
+the figures of release 3.0 that they are compared with come from its release layouts (``make
+signoff`` in a clean clone of commit e6997fc). W's first trials then set the spine's height, the
+bank's pin pitch and the SRAM row, and each figure of W names the run that gave it. The budgets in
+W's contexts and the clock arrivals come from W's release run.
 
 Floorplan of W
 ^^^^^^^^^^^^^^
@@ -2144,15 +2144,15 @@ with the top edge and the lower bank with the bottom edge.
    :header-rows: 1
 
    * - Region
-     - Place (bank of 103.572 x 105.3 um, spine of 134 rows)
+     - Place (bank of 103.572 x 105.3 um, spine of 140 rows)
    * - Die
-     - 521.748 x 246.78 um, L-shaped, bounding box 128,757 um²
+     - 521.748 x 248.4 um, L-shaped, bounding box 129,602 um²
    * - Notch (retry buffer)
-     - upper left, x from 0 to 79.92 um and y from 147.96 um to the top edge (79.92 x 98.82 um), free of cells, pins and routing of this block
+     - upper left, x from 0 to 79.92 um and y from 149.04 um to the top edge (79.92 x 99.36 um), free of cells, pins and routing of this block
    * - Hub
-     - x from 0 to 79.92 um, y from 0 to 147.96 um
+     - x from 0 to 79.92 um, y from 0 to 149.04 um
    * - Spine
-     - x from 79.92 um to the east edge, y from 105.3 to 141.48 um (rows 390 to 523), holding the row taps, the update port at the east end and the repeaters of the spine buses
+     - x from 79.92 um to the east edge, y from 105.3 to 143.1 um (rows 390 to 529), holding the row taps, the update port at the east end and the repeaters of the spine buses
    * - Banks
      - four pairs from x = 79.92 um to the east edge, 112.752 um apart
    * - Channels between pairs
@@ -2170,29 +2170,30 @@ with the top edge and the lower bank with the bottom edge.
      - 0
      - above, below
      - R0, MX
-     - (79.92, 141.48), (79.92, 0)
+     - (79.92, 143.1), (79.92, 0)
    * - ``u_bank2``, ``u_bank3``
      - 1
      - above, below
      - R0, MX
-     - (192.672, 141.48), (192.672, 0)
+     - (192.672, 143.1), (192.672, 0)
    * - ``u_bank4``, ``u_bank5``
      - 2
      - above, below
      - R0, MX
-     - (305.424, 141.48), (305.424, 0)
+     - (305.424, 143.1), (305.424, 0)
    * - ``u_bank6``, ``u_bank7``
      - 3
      - above, below
      - R0, MX
-     - (418.176, 141.48), (418.176, 0)
+     - (418.176, 143.1), (418.176, 0)
 
-The height is two banks and the spine, 2 x 105.3 + 36.18 = 246.78 um (914 rows). The width is the
+The height is two banks and the spine, 2 x 105.3 + 37.8 = 248.4 um (920 rows). The width is the
 hub, four banks and three channels, 79.92 + 4 x 103.572 + 3 x 9.18 = 521.748 um. The box around
-the L is 128,757 um², against 128,644 um² in release 3.0, and the specification's bound for W is
+the L is 129,602 um², against 128,644 um² in release 3.0, and the specification's bound for W is
 130,800 um². The notch takes 15% of the width (78.26 um) rounded out to the hub's width and 40% of
-the height (98.71 um) rounded out to whole rows, 15.3% by 40.0% in all. The hub holds 11,825 um²,
-where 3.0's hub, 145.908 um wide and 79.92 um high, holds 11,661 um².
+the height (99.36 um, whole rows), 15.3% by 40.0% in all. The hub holds 11,911 um², where 3.0's
+hub, 145.908 um wide and 79.92 um high, holds 11,661 um². With the notch 78.3 um wide, a sliver of
+rows 1.62 um wide would stand between it and the first upper bank, inside the banks' halo.
 
 Every x coordinate of a bank lies on a grid of 0.432 um, the least common multiple of the site
 (0.054 um) and the M3 and M5 pitches (0.036 and 0.048 um), so the banks' M5 pins stand on the top's
@@ -2201,14 +2202,20 @@ M5 tracks. The hub is 185 steps of that grid wide and the pairs stand 261 steps 
 would give 262 steps here, channels of 9.612 um and a die 523.044 um wide, whose box at 148 spine
 rows (131,054 um²) exceeds the bound. W therefore fixes the channels at 9.18 um, as in release 3.0.
 
-The spine is 134 rows (36.18 um) tall. Its row count must be even, because the upper bank starts on
-the top's row 390 + 134 = 524 and takes that row's rails as its own bottom rails. At 133 rows the
-upper bank's bottom VSS rail would meet the top's VDD rail along its edge (Karakol-RMC design
-review, finding W3). The spine may grow to 148 rows (39.96 um), which makes the die 250.56 um tall
-and its box 130,729 um², within the bound. This holds only with W's bank abstract cut to the
-bank's outline ("Bank floorplan of W"). With a row of clearance at the top and bottom edges, as
-release 3.0 keeps under its north edge, the die would be 0.54 um taller and the bound would admit
-at most 146 rows.
+The spine's row count must be even, because the upper bank starts on the top's row 390 plus that
+count and takes that row's rails as its own bottom rails. At 133 rows, the count nearest 3.0's
+36.072 um, the upper bank's bottom VSS rail would meet the top's VDD rail along its edge
+(Karakol-RMC design review, finding W3). The spine was first set at 134 rows (36.18 um), and the
+bound admits up to 148 (39.96 um, a die 250.56 um tall and a box of 130,729 um²). That holds only
+with W's bank abstract cut to the bank's outline ("Bank floorplan of W"). With a row of clearance
+at the top and bottom edges, as release 3.0 keeps under its north edge, the die would be 0.54 um
+taller and the bound would admit at most 146 rows.
+
+Global route of W's first placements, with the spine at even heights from 134 to 148 rows and
+the route stage's layer adjustment of 0.25, counted 257 gcell edges over the adjusted capacity at
+134 rows and 8 at 140, against 16 on the top of release 3.0 (commit c6ae5e0, which records the
+counts in W's floorplan settings). The spine is therefore 140 rows (37.8 um,
+y from 105.3 to 143.1 um), and the upper banks stand at y = 143.1 um.
 
 Spine tracks
 ^^^^^^^^^^^^
@@ -2281,7 +2288,9 @@ W's spine has 7.1% fewer clear tracks than 3.0's (2,031 against 2,187). The firs
 while W's supply straps take 37 fewer than 3.0's. The busiest line of release 3.0 would fill 60% of W's clear tracks at 134 rows, against 56% of 3.0's
 own, and M2 the most (546 of 804, 68%) if the router keeps 3.0's share of each layer. Global route
 of W's first placement sets the spine's height from its congestion report, between 134 rows and 148
-rows (39.96 um, 2,251 clear tracks).
+rows (39.96 um, 2,251 clear tracks). At the 140 rows that it set ("Floorplan of W"), W's spine has
+2,124 clear tracks (M2 840, M4 787, M6 497), 2.9% fewer than 3.0's, and the busiest line of
+release 3.0 would fill 57% of them.
 
 Pins of W
 ^^^^^^^^^
@@ -2297,12 +2306,12 @@ Pins of W
    * - ``req0_*``, ``req1_*``, ``rsp0_*``, ``rsp1_*``
      - west, below the notch
      - M4
-     - y from 2.0 to 119.4
+     - y from 2.0 to 120.2
      - 232
    * - ``clk``, ``reg_clk``
      - west, at the spine's middle height
      - M4
-     - y about 122.4 and 124.4
+     - y about 123.2 and 125.2
      - 2
    * - ``tbl_*``, ``axi_*``, ``rst_n``, ``reg_rst_n``, ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``
      - bottom, within the hub's width
@@ -2312,7 +2321,7 @@ Pins of W
    * - ``upd_*``
      - east, at the spine's end
      - M4
-     - y from 107.3 to 139.48
+     - y from 107.3 to 141.1
      - 66
 
 A pin on the west or east edge is on a horizontal layer and one on the bottom edge on a vertical
@@ -2322,7 +2331,7 @@ requests come first and the responses stand nearest the spine, because their reg
 return crossing (E7 to E8). On the bottom edge the table port comes first, then AXI4-Lite, the
 resets beside it, and the scan pins at the east end, nearest the banks' chains. So the hub's data
 flow from the ports to the spine is that of release 3.0 turned through 90 degrees. The pins stand
-0.51 um apart on the west edge, 0.29 um on the bottom edge and 0.49 um on the east edge, where
+0.51 um apart on the west edge, 0.29 um on the bottom edge and 0.51 um on the east edge, where
 3.0's stood 0.50, 0.29 and 0.49 um apart on its bottom, left and top edges.
 
 Bank floorplan of W
@@ -2338,23 +2347,30 @@ The bank's LEF of release 3.0 has 347 signal pins, 185 inputs with ``clk`` and 1
 south edge holds 2,158 M5 tracks, and the bank's own M5 straps (pairs of 0.12 um at 5.4 um) reach
 that edge and leave 1,958 of them. At 3.0's spacing, five tracks (0.24 um) between pins and 1.44 um
 between groups, the pins would run from 2.0 um to between 102.0 and 103.5 um once the straps'
-tracks are skipped, past the 1 um kept free at the edge. W's groups therefore stand 0.96 um apart.
-The south groups (update, fill and lookup inputs) then run from 2.0 to about 48.4 um, ``clk``
-stands at about 51.8 um and the north groups end at about 100.3 um. These positions are computed,
-and the placed pins are those that W's floorplan writes.
+tracks are skipped, past the 1 um kept free at the edge. W's pins therefore stand four tracks
+(0.192 um) apart, with 1.2 um between groups, and each pin's centre keeps at least 0.144 um from
+the edge of an M5 strap. At the spacing of the layer alone, two pins stood one track from a strap
+whose via onto M6 hemmed them in for the top's router. The first pin stands at 9.0 um, so that the
+lookup group ends just before ``clk`` at 51.804 um and the result group starts just after it,
+under the point where the two SRAM pairs meet, and the last pin stands at 95.244 um (run record
+"rmc_bank_w: layout of the wide derivative's bank", commit c8b1c21).
 
 The abstract of release 3.0 obstructs M1 to M6 from 0.023 um below the bank's south edge to
 0.023 um above its north edge. In 3.0 this does no harm, since the pins stand on the east edge,
 where the obstruction ends at the outline, and the top keeps a row of clearance under its north
 edge. In W the obstruction would reach past every M5 pin into the spine, and each bank stands
 flush with an edge of the die. W's bank abstract is therefore cut to the bank's outline, as the
-top's abstract is cut to its L.
+top's abstract is cut to its L. The 23 nm are the via stacks where the bank's straps meet the rail
+on its edge, and the abstract keeps those supply shapes beyond the outline as obstructions of
+their own.
 
 The SRAMs keep their pins on a vertical edge on M4, so they cannot face the spine. The four stand
 in one row against the north edge (the outer edge), as two pairs whose pin edges face each other
 across a channel of 15.12 um, with the west SRAM of each pair placed MY. The row takes
-4 x 16.72 + 2 x 15.12 = 97.12 um of the 103.572 um width and 42 um of the 105.3 um height. The
-start places the two pairs side by side, meeting at mid-width, where neither has pins:
+4 x 16.72 + 2 x 15.12 = 97.12 um of the 103.572 um width and 42 um of the 105.3 um height. The two
+pairs stand side by side, meeting at mid-width, where neither has pins, with 3.226 um left at the
+east and west edges. The placer puts each SRAM's pins on the M4 tracks, which sets the row 36 nm
+below the north edge:
 
 .. list-table::
    :header-rows: 1
@@ -2365,20 +2381,20 @@ start places the two pairs side by side, meeting at mid-width, where neither has
      - y (um)
    * - ``g_way[0]``
      - MY
-     - 3.24 to 19.96
-     - 63.3 to 105.3
+     - 3.226 to 19.946
+     - 63.264 to 105.264
    * - ``g_way[1]``
      - R0
-     - 35.08 to 51.8
-     - 63.3 to 105.3
+     - 35.066 to 51.786
+     - 63.264 to 105.264
    * - ``g_way[2]``
      - MY
-     - 51.8 to 68.52
-     - 63.3 to 105.3
+     - 51.786 to 68.506
+     - 63.264 to 105.264
    * - ``g_way[3]``
      - R0
-     - 83.64 to 100.36
-     - 63.3 to 105.3
+     - 83.626 to 100.346
+     - 63.264 to 105.264
 
 An SRAM's pins stand 63.3 to 105.0 um from the bank's pins. In the bank of release 3.0 the SRAMs
 stand MY at x = 0 and 31.84 um, so their pin edges are 86.9 um (ways 0 and 1) and 55.0 um (ways 2
@@ -2394,11 +2410,47 @@ which have 420 and 315 tracks across it. Against release 3.0, E3 to E4 runs to a
 102 um from the bank's pins, where 3.0's stood 55 and 87 um away, E4 to E5 adds the read data's run
 of up to 18 um down the pin edge after the SRAM's 240 ps read, and E5 to E6 runs from the compare
 logic to the result registers at the pins. The three paths are taken from W's first placed trial
-(``make rmc_bank_w-named-paths NAMED_STAGE=place``) against the baselines of release 3.0 (run
-record "Baselines of release 3.0"), which give E3 to E4 +132.1 ps of setup at SS and +20.1 ps of
-hold at FF, and E4 to E5 +89.7 ps and +173.4 ps. They hold no figure for E5 to E6, so the same
-trial reads that path on the release bank of 3.0 too. Where placed timing does not support this
-arrangement, this section gives the one that it does.
+(``make rmc_bank_w-named-paths NAMED_STAGE=place``) against the same paths of release 3.0, whose
+baselines give E3 to E4 +132.1 ps of setup at SS and +20.1 ps of hold at FF and E4 to E5 +89.7 ps
+and +173.4 ps on the release layouts (run record "Baselines of release 3.0"). The baselines hold
+no figure for E5 to E6, so the bank's named paths gained that group, from the E5 registers to
+every register, and the trial reads it on a clean build of 3.0's release sources too.
+
+.. list-table:: Named paths at placement, ideal clocks, in ps (W at commit c8b1c21)
+   :header-rows: 1
+
+   * - Path
+     - 3.0 setup at SS
+     - W setup at SS
+     - 3.0 hold at FF
+     - W hold at FF
+   * - into the SRAM pins (E3 to E4)
+     - +103.2
+     - +120.1
+     - +110.0
+     - +85.3
+   * - SRAM read to E5 (E4 to E5)
+     - +75.6
+     - +77.5
+     - +189.3
+     - +188.9
+   * - E5 to E6
+     - +100.2
+     - +84.9
+     - +60.1
+     - +60.7
+   * - worst register to register
+     - +43.6
+     - +41.8
+     - +40.8
+     - +39.7
+
+Placed timing supports the arrangement, which is kept. A trial with the pairs at the east and
+west edges and 6.45 um between them left rows 2.4 um wide in that gap and lost about 40 ps on
+E3 to E4 (run record "rmc_bank_w: layout of the wide derivative's bank"). The paths moved by 30 to
+60 ps from one placement trial to the next, so only the worst slack and the trend of E3 to E4 were
+read from the trials. In the sign-off of W's bank, E4 to E5 keeps +112.9 ps at SS, against +89.7 ps
+in release 3.0, and the tag check behind ``rd_out`` stands right below the read pins.
 
 Clock tree of W
 ^^^^^^^^^^^^^^^
