@@ -673,9 +673,7 @@ and names the runs that are still to come.
      - W's bank keeps 3.0's outline, so with only the outline taken from settings every value that makes W's bank different (pins on the south edge on M5, ``clk`` at mid-width, the SRAM row of MY and R0 pairs) would sit in the scripts that 3.0 shares, and so would the top's (MX for MY, the pin edges, the notch's corner, the trunk's layers). Either W's bank comes out as 3.0's, or the change for W edits 3.0's scripts, which a digest notices only afterwards.
      - serious
      - Every value that differs lives in each level's floorplan settings. 3.0's literal values move there first, in a commit of their own, with 3.0's placed and final DEFs unchanged. The digests of a clean build of 3.0's release sources are kept in ``runs/release-3.0.digests``. CI compares the placed bank's digest and ``make signoff`` the final ones.
-     - ``make check-digests-placed`` in CI, ``make check-digests`` in ``make signoff``, and ``make check-digests-bad``, which must fail on a copy of the placed DEF with one character changed. The script behind these targets passes the three DEFs of the release run of commit e6997fc and fails such a copy of its placed bank DEF (digest 05de26c3 against cc14344d). After W's levels joined the
-tree (commit 7821866), ``make check-digests-placed check-digests`` gave the three digests of the
-release.
+     - ``make check-digests-placed`` in CI, ``make check-digests`` in ``make signoff``, and ``make check-digests-bad``, which must fail on a copy of the placed DEF with one character changed. The script behind these targets passes the three DEFs of the release run of commit e6997fc and fails such a copy of its placed bank DEF (digest 05de26c3 against cc14344d). After W's levels joined the tree (commit 7821866), ``make check-digests-placed check-digests`` gave the three digests of the release.
    * - W2
      - With W only under ``make signoff-w``, a W bank that misses its IR drop or a budget in an MX context leaves ``make signoff`` passing while the README calls the repository signed off.
      - serious
