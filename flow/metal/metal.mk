@@ -209,9 +209,14 @@ metal-qualify-top: metal-rmc_top metal-rmc_top-cells
 	@$(call metal_signoff,rmc_top)
 	@$(MAKE) --no-print-directory metal-timing
 
+# The budget check reads the bank's LEF from the top's macro list, which names the level's own
+# build, so it is pointed at the changed bank's LEF, since a clean checkout has no bank build of
+# its own. That setting also enters the settings stamp of the top's change, so the check is told
+# to take the change's database as it stands, or it would run the stage again.
 metal-timing: $(METAL_BUILD)/rmc_top/final.rcx.spef $(METAL_BANK_DIR)/final.rcx.spef $(METAL_BANK_DIR)/abstract/rmc_bank_SS.lib
 	@$(MAKE) --no-print-directory check-budgets BUDGET_TOP_BUILD=$(METAL_BUILD)/rmc_top \
-	  BUDGET_BANK_VIEWS=$(METAL_BANK_DIR)/abstract
+	  BUDGET_BANK_VIEWS=$(METAL_BANK_DIR)/abstract rmc_top.MACRO_LEFS=$(METAL_BANK_DIR)/abstract/rmc_bank.lef \
+	  -o $(METAL_BUILD)/rmc_top/final.odb
 	@$(MAKE) --no-print-directory rmc_top-flat-timing FLAT_TOP_BUILD=$(METAL_BUILD)/rmc_top \
 	  FLAT_BANK_BUILD=$(METAL_BANK_DIR) FLAT_OUT=$(METAL_BUILD)/rmc_top/reports
 
