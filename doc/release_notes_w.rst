@@ -1,0 +1,177 @@
+Karakol-RMC release notes of derivative W
+=========================================
+
+Release 3.0W
+------------
+
+Karakol-RMC 3.0W is release 3.0 laid out again for a second chip's slot, an L about twice as wide
+as tall whose upper-left corner holds that chip's link-layer retry buffer. Its sources,
+constraints, clocks, port budgets, resets, scan chains, ``ID`` (0x524D4303) and testbench are those
+of release 3.0, so the block behaves as release 3.0 in every cycle at every port. Every layer of
+both levels is new, and so is every view. Release 3.0 in the customer's outline stays the main
+design and is built and signed off by the same commit, with final layouts byte for byte those of
+its release (Karakol-RMC design plan, "Derivative W (release 3.0W)").
+
+The figures of W in these notes come from W's layouts of commit f8cc51b, a clean clone of whose
+build gives the final DEFs of the top (MD5 42691af3...) and the bank (664a9d6b...) that W's
+sign-offs read. W's release run, ``make signoff`` over both outlines in a clean clone, follows, and
+these notes will then give its figures. The figures of release 3.0 are those of its release run
+(``make signoff`` in a clean clone of commit e6997fc).
+
+What changes for you
+~~~~~~~~~~~~~~~~~~~~
+
+* W's views replace those of release 3.0 and must never be mixed with them in one chip, because
+  the module and cell names are the same (Karakol-RMC integration notes of derivative W, "W's views
+  and those of release 3.0").
+* The outline is a wide L, 521.748 x 248.4 um with the notch at the upper left, and the pins stand
+  on the west, bottom and east edges: requests, responses and both clocks on the west edge, the
+  table port, AXI4-Lite, resets and test pins on the bottom edge, and the update port on the east
+  edge.
+* The clock arrivals are W's own. At SS ``clk`` reaches the port registers 17.4 ps earlier and
+  ``reg_clk`` 6.8 ps earlier than in release 3.0, so you must balance your trees to W's figures,
+  which W's integration notes publish from its release run.
+* The supply is fed at a bump array of W's own, 37 bumps for each net on a 40 um grid over W's die.
+
+What changed
+~~~~~~~~~~~~
+
+Only the layout changed. No source, constraint or budget of release 3.0 was edited for W.
+
+* The top's floorplan is release 3.0's turned through 90 degrees and mirrored. The hub is the west
+  strip below the notch, the spine runs east from it, and the four bank pairs stand across the
+  spine, one bank above it in R0 and one below it in MX. The spine is 140 rows (37.8 um) tall,
+  which global route of W's first placements chose over the 134 rows first planned (257 gcell
+  edges over capacity at 134 rows, 8 at 140). Channels between pairs are 9.18 um.
+* The spine's buses and the ``clk`` trunk run on M2, M4 and M6, where release 3.0's ran on M3, M5
+  and M7, since W's spine runs across the kit's vertical layers. The router takes these layers
+  from the spine's direction, and no setting forces them.
+* The bank keeps release 3.0's outline and ports. Its 347 signal pins stand on its south edge on
+  M5, four tracks apart and clear of the bank's M5 supply straps, where release 3.0's stand on its
+  east edge on M4. Its four SRAMs stand in one row against the north edge, as two pairs whose pin
+  edges face each other across a 15.12 um channel, where release 3.0's stand in two columns.
+* The bank's abstract is cut to the bank's outline. Release 3.0's reaches 23 nm past the south and
+  north edges, over the outer face of every pin that W puts on the south edge.
+* Hold repair in W's clock-tree and route stages pads only the paths that miss its margin. In
+  release 3.0 it also padded paths that already met the margin, which put 151 hold buffers on the
+  banks' outputs at the top and 5 on the SRAMs' ``ce_in`` pins in the bank, none of them needed.
+
+Measured figures against release 3.0
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 3.0
+     - W
+     - W's target
+   * - Bank, worst setup at SS and hold at FF (sign-off)
+     - +25.3 / +9.3 ps
+     - +43.9 / +8.0 ps
+     - at least 0
+   * - Top, worst setup at SS and hold at FF (sign-off)
+     - +42.9 / +11.6 ps
+     - +32.5 / +10.4 ps
+     - at least 0
+   * - Flat timing across both levels, ``func``, setup at SS and hold at FF
+     - +25.3 / +9.3 ps
+     - +32.5 / +9.7 ps
+     - at least 0, every endpoint timed
+   * - Bank ``power_mw`` (TT, workload run)
+     - 20.24 mW
+     - 20.106 mW
+     - at most 20.65 mW
+   * - Block ``power_mw``
+     - 178.05 mW
+     - 177.17 mW
+     - at most 181.6 mW
+   * - Bank ``cell_area_um2``
+     - 3,831.3 um²
+     - 3,741.2 um²
+     - at most 3,908 um²
+   * - Top ``cell_area_um2``
+     - 4,966.6 um²
+     - 4,799.3 um²
+     - at most 5,050 um²
+   * - Die bounding box
+     - 128,644 um²
+     - 129,602 um²
+     - at most 130,800 um²
+   * - Hold buffers on the banks' pins, padding and the repair's own
+     - 197 and 151
+     - 47 and 0
+     - padding at most 340
+   * - Hold buffers on the SRAMs' pins
+     - 5
+     - 0
+     -
+   * - SLVT share of the bank, the top and the die
+     - 2.55%, 21.11%, 5.56%
+     - 2.3%, 21.8%, 5.35%
+     - at most 35%
+   * - Static IR drop at the top
+     - 1.43%
+     - 1.29%
+     - at most 2.0%
+   * - E4 to E5 in the bank, setup at SS
+     - +89.7 ps
+     - +112.9 ps
+     -
+   * - Bank budgets in eight contexts, least setup and hold margin
+     - +33.7 / +9.8 ps
+     - +45.7 / +14.9 ps
+     - at least 0
+   * - Lookups per 1,000 cycles, hit latency from every bank
+     - 1,863, 9
+     - 1,863, 9
+     - at least 1,800, 9 with a spread of 0
+
+.. list-table:: Mean clock arrival at the port registers (sign-off)
+   :header-rows: 1
+
+   * - Clock
+     - Corner
+     - Release 3.0
+     - W
+   * - ``clk``
+     - SS
+     - 382.2 ps
+     - 364.8 ps
+   * - ``clk``
+     - FF
+     - 253.7 ps
+     - 242.8 ps
+   * - ``reg_clk``
+     - SS
+     - 378.0 ps
+     - 371.2 ps
+   * - ``reg_clk``
+     - FF
+     - 214.1 ps
+     - 211.9 ps
+
+The bank's figures are those of its sign-off on the layout of commit c8b1c21, whose final DEF the
+clone of f8cc51b reproduces (run record "rmc_bank_w: layout of the wide derivative's bank"). The
+flat timing, SLVT shares, budgets, padding count, scan shift and four-state check come from the
+project's own checks on the clone of f8cc51b (``make rmc_top_w-flat-timing`` and ``make
+check-targets-w``). E4 to E5 keeps more setup in W than in release 3.0, because the tag check
+behind ``rd_out`` stands right below the SRAMs' read pins, where release 3.0 loses 22.6 ps against
+release 2.2. The spine crossings to the farthest pair also keep more slack, while the port paths at
+the hub's edges keep less, since the hub's data flow turns through the corner between the west pins
+and the spine's foot.
+
+Limits of release 3.0W
+~~~~~~~~~~~~~~~~~~~~~~
+
+* The metal-only stage is not qualified on W in this release. W's spare groups are placed so that
+  it can be, every flip-flop within 25 um of one.
+* W's clock arrivals differ from those of release 3.0, so no chip tree balanced to release 3.0
+  serves W.
+* The SRAM's typical-only model makes every SRAM-related timing and power figure an estimate, as
+  in release 3.0, and the SRAM clock gates' saving is that of the kit's model.
+* The bank's placement trials were single runs, and its SRAM-side paths moved by 30 to 60 ps from
+  one trial to the next, so the first pin's place is not settled by them.
+* Two of the bank's SRAM ``ce`` drivers are ``AO331x2`` cells. The sign-off reads the ``ce_in``
+  hold of ways 0, 1 and 3 at +14.3 to +20.0 ps without hold buffers, but a later layout that loses
+  that margin would need x1 drivers or a hold repair on the sign-off's extraction.
