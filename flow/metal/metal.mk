@@ -33,7 +33,7 @@ METAL_BUFFER_SPAN ?= 30
 
 # A repaired net gets a buffer beside its driver and one every this many um towards its
 # farthest load. On the release top a spare BUFx4 stage took some 80 ps at SS over 50 um of
-# wire, 100 to 120 ps over 100 um and 100 to 150 ps over 190 um, so its own delay of about
+# wire, 100 to 120 ps over 100 um and 100 to 155 ps over 190 um, so its own delay of about
 # 60 ps outweighs the wire that a shorter segment saves. Over 376 um, two segments left the
 # path 135 ps faster than four.
 METAL_REPEATER_UM ?= 200
