@@ -29,6 +29,21 @@ rmc_bank-metal,setup_slack_ns,0.043312
 rmc_bank-metal,synth_cells,29578
 rmc_bank-metal,timed_endpoints,23428
 rmc_bank-metal,wire_length_um,169085
+rmc_bank_w,bench_hit_latency_max,9
+rmc_bank_w,bench_hit_latency_min,9
+rmc_bank_w,bench_lookups_per_kcycle,1863
+rmc_bank_w,cell_area_um2,3741.2
+rmc_bank_w,core_area_um2,10906.1
+rmc_bank_w,die_area_um2,10906.1
+rmc_bank_w,excepted_endpoints,0
+rmc_bank_w,exceptions,2
+rmc_bank_w,hold_slack_ns,0.007989
+rmc_bank_w,period_ns,0.8
+rmc_bank_w,power_mw,20.1057
+rmc_bank_w,setup_slack_ns,0.043912
+rmc_bank_w,synth_cells,18434
+rmc_bank_w,timed_endpoints,23424
+rmc_bank_w,wire_length_um,157630
 rmc_top,bench_hit_latency_max,9
 rmc_top,bench_hit_latency_min,9
 rmc_top,bench_lookups_per_kcycle,1863
