@@ -58,6 +58,9 @@ step icg-shift make --no-print-directory check-icg-shift check-icg-shift-bad
 step bank-place make --no-print-directory ci-flow
 step bank-equivalence make --no-print-directory ci-equiv
 
+# release 3.0's placed bank byte for byte, and a changed copy that must fail
+step digests make --no-print-directory check-digests-placed check-digests-bad
+
 # floorplan and scan targets of the placed levels
 step floorplan make --no-print-directory ci-floorplan
 
@@ -65,6 +68,13 @@ step floorplan make --no-print-directory ci-floorplan
 step top-synthesis make --no-print-directory ci-top-synth
 step bank-early verdict build/ci/bank-early signoff/rmc_bank.toml --early build/rmc_bank/place.def
 step top-early verdict build/ci/top-early signoff/rmc_top.toml --early build/rmc_top/synth.v
+
+# The wide derivative: its bank through placement, the floorplan targets of both its levels with
+# the bad copies that must fail them, and the constraints of both before routing.
+step bank-place-w make --no-print-directory ci-flow-w
+step floorplan-w make --no-print-directory ci-floorplan-w rmc_bank_w-check-floorplan-bad rmc_top_w-check-floorplan-bad
+step bank-early-w verdict build/ci/bank-early-w signoff/rmc_bank_w.toml --early build/rmc_bank_w/place.def
+step top-early-w verdict build/ci/top-early-w signoff/rmc_top_w.toml --early build/rmc_top_w/synth.v
 
 echo
 if [[ ${failed} -gt 0 ]]; then

@@ -1,11 +1,16 @@
 # Sign-off and continuous integration
 
-.PHONY: ci signoff
+.PHONY: ci signoff signoff-30 signoff-w
 ci:
 	bash scripts/ci.sh
 
+# every level that the repository ships, or one outline: release 3.0's or the wide derivative's
 signoff:
 	bash scripts/signoff.sh
+signoff-30:
+	SIGNOFF_OUTLINES=30 bash scripts/signoff.sh
+signoff-w:
+	SIGNOFF_OUTLINES=w bash scripts/signoff.sh
 
 # Hand-off views of both levels for chip integration. The views of the default build are
 # brought up to date first, with the routed databases taken as they are, so that no stage runs
@@ -13,10 +18,17 @@ signoff:
 HANDOFF_BUILD ?= $(BUILD)
 HANDOFF ?= $(HANDOFF_BUILD)/handoff
 
-HANDOFF_TOP_BUILD ?= $(HANDOFF_BUILD)/rmc_top
+# the levels handed off, their folders and the names of their sign-off runs
+HANDOFF_BANK_LEVEL ?= rmc_bank
+HANDOFF_TOP_LEVEL ?= rmc_top
+HANDOFF_BANK_BUILD ?= $(HANDOFF_BUILD)/$(HANDOFF_BANK_LEVEL)
+HANDOFF_TOP_BUILD ?= $(HANDOFF_BUILD)/$(HANDOFF_TOP_LEVEL)
 HANDOFF_TOP_SDC ?= constraints
 HANDOFF_TOP_STAGES ?=
-HANDOFF_TOP_SIGNOFF ?= rmc_top
+HANDOFF_BANK_SIGNOFF ?= $(HANDOFF_BANK_LEVEL)
+HANDOFF_TOP_SIGNOFF ?= $(HANDOFF_TOP_LEVEL)
+HANDOFF_TITLE ?= Karakol-RMC hand-off views
+HANDOFF_NOTE ?=
 
 # The top's abstract gives the L by its obstructions, which leave the notch free. It has no
 # OVERLAP, since the kit's technology LEF declares no such layer, so that check stays open.
@@ -27,22 +39,36 @@ STA ?= sta
 
 # The SDC sessions read the sequential libraries with the clock gates' falling arc made
 # unconditional, as flat timing does, so that shift times the registers behind the gates.
-.PHONY: handoff
+.PHONY: handoff handoff-w
 handoff: $(ICG_LIBS)
-ifeq ($(HANDOFF_BUILD),$(BUILD))
-	@$(MAKE) --no-print-directory -o $(BUILD)/rmc_bank/final.odb rmc_bank-abstract
-ifeq ($(HANDOFF_TOP_BUILD),$(BUILD)/rmc_top)
-	@$(MAKE) --no-print-directory -o $(BUILD)/rmc_top/final.odb rmc_top-abstract
+ifeq ($(HANDOFF_BANK_BUILD),$(BUILD)/$(HANDOFF_BANK_LEVEL))
+	@$(MAKE) --no-print-directory -o $(BUILD)/$(HANDOFF_BANK_LEVEL)/final.odb $(HANDOFF_BANK_LEVEL)-abstract
 endif
+ifeq ($(HANDOFF_TOP_BUILD),$(BUILD)/$(HANDOFF_TOP_LEVEL))
+	@$(MAKE) --no-print-directory -o $(BUILD)/$(HANDOFF_TOP_LEVEL)/final.odb $(HANDOFF_TOP_LEVEL)-abstract
 endif
-	@python3 scripts/handoff.py --build $(HANDOFF_BUILD) --top-build $(HANDOFF_TOP_BUILD) \
+	@python3 scripts/handoff.py --build $(HANDOFF_BUILD) --bank-build $(HANDOFF_BANK_BUILD) --top-build $(HANDOFF_TOP_BUILD) \
 	  --top-sdc-dir $(HANDOFF_TOP_SDC) $(if $(HANDOFF_TOP_STAGES),--top-stages $(HANDOFF_TOP_STAGES)) \
-	  --top-signoff $(HANDOFF_TOP_SIGNOFF) --out $(HANDOFF) --open '$(HANDOFF_OPEN)' \
+	  --bank-signoff $(HANDOFF_BANK_SIGNOFF) --top-signoff $(HANDOFF_TOP_SIGNOFF) --out $(HANDOFF) --open '$(HANDOFF_OPEN)' \
+	  --title '$(HANDOFF_TITLE)' $(if $(HANDOFF_NOTE),--note '$(HANDOFF_NOTE)') \
 	  --port-libs '$(SLOW_LIBS) $(LIB_DIR)/fakeram_256x64.lib' \
 	  --corner-libs 'SS=$(word 1,$(SLOW_LIBS)) TT=$(word 1,$(TYPICAL_LIBS)) FF=$(word 1,$(FAST_LIBS))' \
 	  --cell-libs SS '$(call icg_libs,$(SLOW_LIBS))' --cell-libs TT '$(call icg_libs,$(TYPICAL_LIBS))' \
 	  --cell-libs FF '$(call icg_libs,$(FAST_LIBS))' \
 	  --sram-lib $(LIB_DIR)/fakeram_256x64.lib --sta $(STA) --jobs $(THREADS)
+
+# W's views, in a folder of their own. They carry 3.0's module and cell names, since the function
+# is 3.0's, so the manifest says that they replace 3.0's.
+HANDOFF_W := HANDOFF=$(BUILD)/handoff-w HANDOFF_BANK_LEVEL=rmc_bank_w HANDOFF_TOP_LEVEL=rmc_top_w \
+  HANDOFF_TITLE='Karakol-RMC hand-off views of derivative W (release 3.0W)' \
+  HANDOFF_NOTE="These views replace those of release 3.0 under the same module and cell names (rmc_top, rmc_bank), so they must never be mixed with them in one chip."
+handoff-w:
+	@$(MAKE) --no-print-directory handoff $(HANDOFF_W)
+
+# the SDC check's cases on W's delivered SDCs
+.PHONY: handoff-sdc-cases-w
+handoff-sdc-cases-w:
+	@$(MAKE) --no-print-directory handoff-sdc-cases HANDOFF=$(BUILD)/handoff-w
 
 # The hand-off's SDC check must pass a delivered SDC and fail each bad copy for the reason
 # given: a failing exit and the quoted text in its log. It reads the sessions of the last
@@ -162,3 +188,34 @@ check-recovery-bad: rmc_bank-final-timing rmc_top-final-timing
 	  echo "case stale_row: NOT CAUGHT"; exit 1; fi
 	@grep -q "listed as open, but it is met" $(RECOVERY_CASES)/stale_row.log \
 	  && echo "case stale_row: failed as it should" || { echo "case stale_row: failed for another reason"; tail -3 $(RECOVERY_CASES)/stale_row.log; exit 1; }
+
+# Each clock's mean arrival at the top's port registers, as a column of the integration notes'
+# arrival table publishes it, against the top's sign-off within 0.05 ps at every corner given:
+# 3.0's against its column, W's against its own. The bad case moves clk 11 ps later at SS in a
+# copy of the report, and must fail there.
+ARRIVALS_DOC ?= doc/integration.rst
+ARRIVALS_SIGNOFF ?= rmc_top
+ARRIVALS_COLUMN ?= Release 3.0
+ARRIVALS_W_COLUMN ?= Derivative W
+ARRIVALS_CASE = $(BUILD)/cases/arrivals_$(ARRIVALS_SIGNOFF)
+check_arrivals = python3 scripts/check_arrivals.py --report $(1) --integration $(ARRIVALS_DOC) --column '$(2)'
+
+.PHONY: check-arrivals check-arrivals-w check-arrivals-bad check-arrivals-w-bad
+check-arrivals:
+	@$(call check_arrivals,$(BUILD)/signoff/$(ARRIVALS_SIGNOFF)/report.json,$(ARRIVALS_COLUMN))
+check-arrivals-w:
+	@$(MAKE) --no-print-directory check-arrivals ARRIVALS_SIGNOFF=rmc_top_w ARRIVALS_COLUMN='$(ARRIVALS_W_COLUMN)'
+check-arrivals-w-bad:
+	@$(MAKE) --no-print-directory check-arrivals-bad ARRIVALS_SIGNOFF=rmc_top_w ARRIVALS_COLUMN='$(ARRIVALS_W_COLUMN)'
+check-arrivals-bad:
+	@rm -rf $(ARRIVALS_CASE) && mkdir -p $(ARRIVALS_CASE)
+	@python3 -c "import json,sys; r=json.load(open(sys.argv[1])); r['figures']['clock_arrival_clk_func_SS_ns'] += 0.011; \
+	  json.dump(r, open(sys.argv[2], 'w'))" $(BUILD)/signoff/$(ARRIVALS_SIGNOFF)/report.json $(ARRIVALS_CASE)/report.json
+	@echo "case clk 11 ps later at SS: expecting a failure"
+	@$(call check_arrivals,$(ARRIVALS_CASE)/report.json,$(ARRIVALS_COLUMN)) > $(ARRIVALS_CASE)/check.log 2>&1; \
+	status=$$?; grep -E '^FAIL|check_arrivals: FAIL' $(ARRIVALS_CASE)/check.log; \
+	if [ $$status -ne 0 ] && grep -q '^FAIL clk at SS' $(ARRIVALS_CASE)/check.log; then \
+	  echo "case clk 11 ps later at SS: failed as it should"; \
+	else \
+	  echo "case clk 11 ps later at SS: NOT CAUGHT (exit $$status)"; exit 1; \
+	fi
