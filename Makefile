@@ -9,7 +9,7 @@ THREADS ?= 4
 all: help
 
 help:
-	@echo "targets: sim model synth place route gds signoff ci"
+	@echo "targets: sim model synth place route gds ci signoff signoff-30 signoff-w handoff handoff-w"
 
 # tool commands and synthesis
 -include tools/*.mk

@@ -101,27 +101,63 @@ foreach bank $banks {
 }
 puts "flat_timing: wires of the top and of 8 banks read"
 
-# Every net that a driver and a load share must carry its extracted wires. The timer lists as
-# unannotated also the outputs that drive nothing, such as an adder's unused carry.
+# Every net that a driver shares with a load, an input pin or an output port, must carry its
+# extracted wires. The timer lists as unannotated also the outputs that drive nothing, such as an
+# adder's unused carry: those on a net without a load, and those with no net at all, which are
+# counted apart. An input pin with no net, or a name or net that can't be looked up, fails.
 with_output_to_variable text {report_parasitic_annotation -report_unannotated}
 set missing {}
+set unloaded {}
+set unconnected {}
+set floating {}
 foreach line [lrange [split $text "\n"] 1 end] {
   set name [string trim $line]
   if {$name eq "" || [string match "Found *" $name]} {
     continue
   }
-  set pin [get_pins -quiet $name]
-  if {$pin ne ""} {
-    set net [get_nets -quiet -of_objects $pin]
-  } elseif {[get_ports -quiet $name] ne ""} {
-    set net [get_nets -quiet $name]
-  } else {
-    lappend missing $name
-    continue
+  if {[catch {
+    set pin [get_pins -quiet $name]
+    if {$pin ne ""} {
+      set net [get_nets -quiet -of_objects $pin]
+      set direction [get_property $pin direction]
+    } elseif {[get_ports -quiet $name] ne ""} {
+      set net [get_nets -quiet $name]
+      set direction port
+    } else {
+      set net ""
+      set direction unknown
+    }
+    if {$direction eq "unknown"} {
+      set kind missing
+    } elseif {$net eq "" || $net eq "NULL"} {
+      set kind [expr {$direction eq "output" ? "unconnected" : "floating"}]
+    } elseif {[llength [get_pins -quiet -of_objects $net -filter "direction == input"]] > 0 ||
+              [llength [get_ports -quiet -of_objects $net -filter "direction == output"]] > 0} {
+      set kind missing
+    } else {
+      set kind unloaded
+    }
+  } error]} {
+    puts "flat_timing: FAIL, the lookup of $name failed: $error"
+    exit 1
   }
-  if {$net ne "" && [llength [get_pins -quiet -of_objects $net -filter "direction == input"]] > 0} {
-    lappend missing $name
+  lappend $kind $name
+}
+set unannotated [regsub {\.rpt(\.next)?$} $report ""].unannotated.txt
+set file [open $unannotated w]
+foreach {title names} [list "driven nets without parasitics" $missing "pins without a net, not outputs" $floating \
+    "outputs without a net" $unconnected "nets without a load" $unloaded] {
+  puts $file "[llength $names] $title"
+  foreach name $names {
+    puts $file "  $name"
   }
+}
+close $file
+puts "flat_timing: unannotated: [llength $unconnected] outputs without a net, [llength $unloaded] nets without a load,\
+  [llength $floating] other pins without a net, [llength $missing] driven nets ($unannotated)"
+if {[llength $floating] > 0} {
+  puts "flat_timing: FAIL, [llength $floating] pins without a net that are not outputs, such as [lrange $floating 0 2]"
+  exit 1
 }
 if {[llength $missing] > 0} {
   puts "flat_timing: FAIL, [llength $missing] driven nets without parasitics, such as [lrange $missing 0 2]"
