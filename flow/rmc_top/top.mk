@@ -155,8 +155,9 @@ check-budgets-w:
 	@$(MAKE) --no-print-directory check-budgets $(W_TOP_CHECKS)
 check-budgets-w-bad:
 	@$(MAKE) --no-print-directory check-budgets-bad $(W_TOP_CHECKS)
+BUDGET_TABLE_W ?= doc/budgets_w.rst
 budget-table-w:
-	@$(MAKE) --no-print-directory budget-table $(W_TOP_CHECKS) BUDGET_TABLE=doc/budgets_w.rst \
+	@$(MAKE) --no-print-directory budget-table $(W_TOP_CHECKS) BUDGET_TABLE=$(BUDGET_TABLE_W) \
 	  BUDGET_TABLE_ARGS='--title "Bank port budgets of derivative W" --contexts "four above the spine in R0 and four below it in MX" --source "make check-budgets-w"'
 rmc_top_w-flat-timing:
 	@$(MAKE) --no-print-directory rmc_top-flat-timing $(W_TOP_CHECKS)
