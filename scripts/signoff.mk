@@ -191,12 +191,14 @@ check-recovery-bad: rmc_bank-final-timing rmc_top-final-timing
 
 # Each clock's mean arrival at the top's port registers, as a column of the integration notes'
 # arrival table publishes it, against the top's sign-off within 0.05 ps at every corner given:
-# 3.0's against its column, W's against its own. The bad case moves clk 11 ps later at SS in a
-# copy of the report, and must fail there.
+# 3.0's in its notes, W's in W's own. The bad case moves clk 11 ps later at SS in a copy of the
+# report, and must fail there.
 ARRIVALS_DOC ?= doc/integration.rst
 ARRIVALS_SIGNOFF ?= rmc_top
 ARRIVALS_COLUMN ?= Release 3.0
+ARRIVALS_W_DOC ?= doc/integration_w.rst
 ARRIVALS_W_COLUMN ?= Derivative W
+ARRIVALS_W := ARRIVALS_SIGNOFF=rmc_top_w ARRIVALS_DOC=$(ARRIVALS_W_DOC) ARRIVALS_COLUMN='$(ARRIVALS_W_COLUMN)'
 ARRIVALS_CASE = $(BUILD)/cases/arrivals_$(ARRIVALS_SIGNOFF)
 check_arrivals = python3 scripts/check_arrivals.py --report $(1) --integration $(ARRIVALS_DOC) --column '$(2)'
 
@@ -204,9 +206,9 @@ check_arrivals = python3 scripts/check_arrivals.py --report $(1) --integration $
 check-arrivals:
 	@$(call check_arrivals,$(BUILD)/signoff/$(ARRIVALS_SIGNOFF)/report.json,$(ARRIVALS_COLUMN))
 check-arrivals-w:
-	@$(MAKE) --no-print-directory check-arrivals ARRIVALS_SIGNOFF=rmc_top_w ARRIVALS_COLUMN='$(ARRIVALS_W_COLUMN)'
+	@$(MAKE) --no-print-directory check-arrivals $(ARRIVALS_W)
 check-arrivals-w-bad:
-	@$(MAKE) --no-print-directory check-arrivals-bad ARRIVALS_SIGNOFF=rmc_top_w ARRIVALS_COLUMN='$(ARRIVALS_W_COLUMN)'
+	@$(MAKE) --no-print-directory check-arrivals-bad $(ARRIVALS_W)
 check-arrivals-bad:
 	@rm -rf $(ARRIVALS_CASE) && mkdir -p $(ARRIVALS_CASE)
 	@python3 -c "import json,sys; r=json.load(open(sys.argv[1])); r['figures']['clock_arrival_clk_func_SS_ns'] += 0.011; \
