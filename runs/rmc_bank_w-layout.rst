@@ -271,6 +271,11 @@ of c8b1c21 (figures committed in ``runs/signoff.csv``)::
     PASS  goals        5 of 5 items passed, 0 s
     SIGNOFF PASS rmc_bank_w: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
 
+A second run without ``--record``, on the same layout, compared its figures with those rows::
+
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS rmc_bank_w: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+
 .. list-table::
    :header-rows: 1
 
