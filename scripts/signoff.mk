@@ -141,12 +141,18 @@ check-icg-shift-bad: $(call icg_libs,$(ICG_SHIFT_KIT_LIB))
 
 # picture of the assembled top for the README: cell rows and SRAMs of every bank, from the merged GDS
 PYTHON ?= $(if $(PYTHON_EXE),$(PYTHON_EXE),python3)
-.PHONY: layout-picture
+.PHONY: layout-picture layout-picture-w
 LAYOUT_GDS ?= $(BUILD)/rmc_top/final.gds
 LAYOUT_PNG ?= doc/images/rmc_top.png
+LAYOUT_WIDTH ?= 360
 layout-picture: $(LAYOUT_GDS) scripts/layout_image.py
 	$(PYTHON) scripts/layout_image.py $(LAYOUT_GDS) $(PLATFORM_DIR)/lef/fakeram_256x64.lef \
-	  $(LAYOUT_PNG) 360
+	  $(LAYOUT_PNG) $(LAYOUT_WIDTH)
+
+# W's top, twice as wide as tall, at about the same number of pixels as 3.0's
+layout-picture-w:
+	@$(MAKE) --no-print-directory layout-picture LAYOUT_GDS=$(BUILD)/rmc_top_w/final.gds \
+	  LAYOUT_PNG=doc/images/rmc_top_w.png LAYOUT_WIDTH=720
 
 # Release 3.0 recovery targets: padding buffers on the banks' pins, SLVT shares, clock arrivals
 # against 2.2 or the published figure, the SRAM paths against 2.2, and the flow's final slacks
