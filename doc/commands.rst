@@ -1,8 +1,8 @@
 Make targets
 ============
 
-These are the commands of release 3.0's two levels. Every result lands in ``build/``, which is not
-committed. The tools behind the targets, their versions and the step that each runs are listed in
+The commands of the first table take release 3.0's two levels, and those of the second the levels
+of derivative W. Every result lands in ``build/``, which is not committed. The tools behind the targets, their versions and the step that each runs are listed in
 ``tools/README.rst``. A target whose name ends in ``-bad`` runs its check on inputs that are wrong
 on purpose, and passes only when the check catches each of them for its own reason.
 
@@ -64,13 +64,51 @@ on purpose, and passes only when the check catches each of them for its own reas
      - The final DEFs of both levels, or the placed bank's DEF, compared with the MD5 digests of
        release 3.0's layouts in ``runs/release-3.0.digests``, and a changed copy of the placed
        DEF that must fail the comparison
-   * - ``make signoff``
-     - Both levels from a clean checkout to GDS, the sign-off command on ``rmc_bank`` and
-       ``rmc_top`` (``SIGNOFF_RELEASE=1`` against the release bars), then the project's own checks
-       on the layouts: scan shift through every chain, the four-state check after reset, flat
-       timing across both levels with every endpoint timed and its bad cases, the spare cover,
-       the bank's budgets in all eight placed contexts and the other targets, the mutant proofs,
-       the reset edge bench, the update-hold case with its mutants, the register clock gates'
-       proofs, the 3.0 power breakdown and timing baselines, and the recovery targets
+   * - ``make check-arrivals``, ``make check-arrivals-bad``
+     - Each clock's mean arrival at the port registers in the top's sign-off report against the
+       column "Release 3.0" of the integration notes' arrival table, to 0.05 ps, and a copy with
+       ``clk`` 11 ps later at SS, which must fail
+   * - ``make signoff``, ``make signoff-30``, ``make signoff-w``
+     - Every level that the repository ships from a clean checkout to GDS, or one outline's levels
+       (release 3.0's or W's), the sign-off command at each level, then the project's own checks on
+       the layouts: scan shift through every chain, the four-state check after reset, flat timing
+       across both levels with every endpoint timed and its bad cases, the spare cover, the bank's
+       budgets in all eight placed contexts and the other targets, the mutant proofs, the reset
+       edge bench, the update-hold case with its mutants, the register clock gates' proofs, and for
+       release 3.0 the digest check of its layouts, the power breakdown, timing baselines and
+       recovery targets. ``SIGNOFF_RELEASE=1`` judges every level against the release bars.
    * - ``make model``
      - The two Murphi models of the bank protocol, both with the drain rule of 2.2 (needs Debian's ``rumur``; not run in CI)
+
+Derivative W
+------------
+
+W's levels, ``rmc_bank_w`` and ``rmc_top_w``, take the same stage scripts with floorplan settings
+of their own, so every ``LEVEL-`` target above also takes them (``make rmc_bank_w-gds``). W's own
+checks mirror those of release 3.0 on W's builds.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Command
+     - Result
+   * - ``make check-targets-w``, ``make check-targets-w-bad``
+     - The floorplan targets of both W levels on their final layouts, the SLVT share of each level
+       and the die, the padding on the banks' pins, the bank budgets in W's four R0 and four MX
+       contexts and the spare cover, and bad copies of the floorplans, budgets and spare cover that
+       must fail
+   * - ``make rmc_top_w-flat-timing``, ``make rmc_top_w-flat-timing-bad``
+     - Flat timing of W's top over W's banks in both modes, and its bad cases
+   * - ``make check-scan-w``, ``make check-fourstate-w``
+     - Scan shift through every chain of W's netlists, and the four-state check of W's top
+   * - ``make budget-table-w``
+     - The table of W's bank budgets, ``doc/budgets_w.rst`` unless ``BUDGET_TABLE_W`` names another
+       file
+   * - ``make check-arrivals-w``, ``make check-arrivals-w-bad``
+     - W's mean clock arrivals against the column "Derivative W" of W's integration notes, and the
+       late-clock copy that must fail
+   * - ``make handoff-w``
+     - W's hand-off views in ``build/handoff-w``, whose manifest says that they replace those of
+       release 3.0
+   * - ``make layout-picture-w``
+     - A picture of W's merged top, ``doc/images/rmc_top_w.png``
