@@ -527,3 +527,47 @@ cause, fix and report lines.
      - not read
      - 4,966.6 (top), 3,831.3 (bank)
      - release-3.0-causes
+   * - rmc_bank_w
+     - derivative W's bank, placement trials: two arrangements of the SRAM pairs and three places of the first pin
+     - 2207b4d with W's settings
+     - placement
+     - +41.2 to +46.3
+     - not read
+     - not read
+     - not run
+     - not run
+     - not read
+     - rmc_bank_w-layout
+   * - rmc_bank_w
+     - derivative W's bank, pairs abutting, first pin at 12 um: placement and global route against release 3.0
+     - c8b1c21
+     - global route
+     - +12.9
+     - not read
+     - +7.8
+     - 928 at the first routes, 0 at the end
+     - not run
+     - not read
+     - rmc_bank_w-layout
+   * - rmc_bank_w
+     - derivative W's bank, first sign-off, before the pin clearance and the hold repair of missed ends only: fails only the record, which had no row for the level
+     - not named in its record
+     - sign-off
+     - +53.3
+     - 0
+     - +9.7
+     - not read
+     - not read
+     - 3,785.6
+     - rmc_bank_w-layout
+   * - rmc_bank_w
+     - derivative W's bank: SIGNOFF PASS rmc_bank_w (28 checks), 20.106 mW, E4 to E5 +112.9 ps, no hold cell on an SRAM pin
+     - c8b1c21
+     - sign-off
+     - +43.9
+     - 0
+     - +8.0
+     - 0
+     - 0
+     - 3,741.2
+     - rmc_bank_w-layout
