@@ -1,66 +1,32 @@
 Metal-only change stage: qualification on release 3.0
 =====================================================
 
-The stage of ``flow/metal/`` was qualified again on routed layouts of the 3.0 sources, with the
-committed cases of ``tests/cases/``. Four of them were written for the 2.1 sources and no longer
-applied, so they were written anew for 3.0 with the purpose they had (``metal_route.patch``,
-``metal_route_direct.patch``, ``metal_bad_kept.patch`` and ``metal_revision.patch``). The other
-four apply as they were and do what their headers say. Every patch applies without offset to
-``rtl/`` with register clock gating (commit 62274ee and later). No qualification database is
-released.
+The stage of ``flow/metal/`` is qualified on the release layouts of 3.0 at both levels. Each level
+took its own qualification change, and the top's run carried the bank's change, so the top was
+timed and signed off over the changed bank's views. Both sign-offs passed with the base layers
+frozen and with the figures of the release's own sign-off, and the bank budgets and flat timing
+passed on the changed views. No qualification database is released.
 
-Bases
------
+Base and runs
+-------------
 
-The runs used three bases, each from a copy in a fixed folder, so that later builds could not
-move it under the runs. None of them is the release layout of 3.0: that is a clean build of
-e6997fc, whose bank keeps 12 ps instead of 15 ps in its hold repair, and whose top was rebuilt
-over that bank. The release layouts therefore differ from every base below in the bank's hold
-buffers and in everything that the top placed and routed again.
+The base is the build of the release run (``make signoff`` in a clean clone of e6997fc), copied
+into a fixed folder with the report of its bank's sign-off run before any change was made. Its
+final DEFs are those of the release::
 
-.. list-table::
-   :header-rows: 1
+    ba2b18fa350dbcdf4892fa3f73a49f4b  rmc_bank/final.def
+    26e638a916a14bc2eb0e14f622894540  rmc_top/final.def
 
-   * - Base
-     - Layouts
-     - Where the stage ran
-   * - Candidate
-     - The candidate layouts of commit c305b3e, synthesized without port budgets (bank DEF md5
-       9e49c30b...)
-     - Clean clone of a4a6b8d, whose ``rtl/`` and sign-off configurations equal those of
-       c305b3e, and whose ``constraints/`` differ only in an option that flat timing sets
-   * - 3ab44b5
-     - A clean build of commit 3ab44b5, synthesized with the port budgets (bank DEF md5
-       072df8d1..., top 0d3cef70...)
-     - Clean clone of e46775a, whose ``rtl/``, ``constraints/``, ``flow/`` and sign-off
-       configurations equal those of 3ab44b5
-   * - Trial
-     - The step 1 trial, ``make signoff`` in a clean clone of ebc1d3f, without any clock gating
-     - Clean clone of 3d3a2fb, whose ``rtl/``, ``constraints/`` and sign-off configurations equal
-       those of ebc1d3f, with the stage's files of e72b560
+The runs were made in a clean clone of 925bd6d with the stage's files of 14161a4. Its ``rtl/``,
+``constraints/`` and the sign-off configurations of both levels equal those of e6997fc (``git
+diff e6997fc`` lists only the limits of the wide derivative). ``METAL_BASE_ROOT`` named the copy,
+with ``SIGNOFF_JOBS=4`` and ``THREADS=4``. The qualification ran in the clone's ``build/metal``
+and the other cases in its ``build/cases`` (``METAL_BUILD``). The stage reads ``constraints/`` and
+``signoff/`` from the checkout that it runs in, so you need a clean clone whose files equal those
+of the base's commit.
 
-On the candidate both levels passed their qualification (change, cell check, sign-off, bank
-budgets and flat timing), and the bad inputs, the revision case and the stage runs of the route
-cases ran as they must. The sign-offs of the route cases and the moved-cell case were not run
-there. The runs were then started again on the build of 3ab44b5 and stopped when the release
-moved on, with the results given below. The stage is to be
-qualified again on the release layouts before a metal-only release of 3.0 uses it, since the
-spares that a change takes, the repair it needs and the slack it keeps all follow from the
-layout (the route-setup case below needed repair on one base and none on another).
-
-The make variables of the stage name the base (``METAL_BASE_ROOT``), the base bank's sign-off
-reports (``METAL_BASE_SIGNOFF``), the tree whose ``rtl/`` the patches go to (``METAL_SOURCE``,
-which must hold the base's own sources) and the stage's folder (``METAL_BUILD``). Each run took
-``METAL_BUILD`` in its clone's ``build/`` and ``METAL_BASE_ROOT`` set to the copy of its base, with
-``SIGNOFF_JOBS=4`` and ``THREADS=4``. The stage reads ``constraints/`` and ``signoff/`` from the
-checkout it runs in, so it needs a clean clone whose files equal those of the base's commit.
-
-Qualification on the candidate
-------------------------------
-
-Each level took its own change, a copy of a register that then feeds one reader of the original,
-and the top's run carried the bank's change, so the top was timed and signed off over the
-changed bank's views.
+Qualification on the release layouts
+------------------------------------
 
 .. list-table::
    :header-rows: 1
@@ -72,242 +38,275 @@ changed bank's views.
      - ``u_miss_buffer.upd_finish_copy`` feeds ``upd_drop``
      - ``u_regs.rd_ready_copy_q`` feeds ``rvalid_q``
    * - Spares used
-     - ``spare015`` flop, NOR2, NAND2 and INV, 4.4 to 12.4 um from the pins they join
-     - ``spare024`` flop, OA21, two NOR2 and INV, ``spare026_inv1``, 6.5 to 28.7 um
+     - ``spare022`` flop and INV, ``spare044_nor2_1``, ``spare003_nand2_1``, 1.6 to 6.2 um from
+       the pins they join
+     - ``spare024`` flop, AO21, INV, NAND2 and two NOR2, 6.7 to 16.5 um
    * - Repair
-     - none needed
-     - ``spare024_buf4`` in front of ``u_regs.rvalid_q/D`` for hold (7.5 ps before, against the
-       flow's 15 ps margin)
+     - ``spare044_buf4`` on the NOR2's output for slew (135.1 ps against the target of 120 ps)
+     - ``spare024_buf4`` in front of ``u_regs.rvalid_q/D`` for hold (6.6 ps before, against the
+       flow's margin of 15 ps)
    * - Dead gates tied, nets rerouted (stage's count)
-     - 2, 9
-     - 4 (among them the base's hold buffers ``hold15400`` and ``hold15401``), 16
+     - 2, 13
+     - 4 (among them the base's hold buffers ``hold12878`` and ``hold12879``), 16
    * - Cells added, removed, resized, moved (own check against the base DEF)
-     - 0, 0, 0, 0 of 52,911
-     - 0, 0, 0, 0 of 137,693
+     - 0, 0, 0, 0 of 52,974
+     - 0, 0, 0, 0 of 142,706
    * - Flow's timing, setup at SS / hold at FF, before and after
-     - +29.1 / +12.5 ps, unchanged
-     - +17.2 / +12.3 ps, unchanged
+     - +18.2 / +9.9 ps, unchanged
+     - +46.4 / +12.8 ps, unchanged
    * - Sign-off (frozen: ``base_layers``, ``ports``, ``pins``, ``pin_order``, ``outline``)
-     - SIGNOFF PASS ``rmc_bank-metal``, 29 passed, frozen 5 of 5, +43.3 / +12.5 ps
-     - SIGNOFF PASS ``rmc_top-metal``, 30 passed, frozen 5 of 5, levels 1 of 1, +7.7 / +11.1 ps
+     - SIGNOFF PASS ``rmc_bank-metal``, 28 passed, frozen 5 of 5, +25.3 / +9.3 ps
+     - SIGNOFF PASS ``rmc_top-metal``, 29 passed, frozen 5 of 5, levels 1 of 1, +42.9 / +11.6 ps
    * - Bank budgets in all eight contexts and flat timing, on the changed views of both levels
      - (run by the top's qualification)
-     - Budgets pass in both modes at SS and FF (least +36.2 ps setup, +19.3 ps hold); flat
-       timing passes in both modes with no untimed endpoint (``func`` +10.4 ps at SS, hold
-       +3.1 ps at FF)
+     - Budgets pass in both modes at SS and FF (least +33.1 ps setup at ``u_bank2/way_mask[3]``,
+       +9.9 ps hold at ``upd_entry`` of ``u_bank6`` and ``u_bank7``). Flat timing passes in both
+       modes with no untimed endpoint (``func`` +25.3 ps at SS, hold +9.3 ps at FF).
 
 Lines from the runs::
 
-    [rmc_bank] spare015_flop takes flop u_miss_buffer.upd_finish_copy, 4.4 um from its pins
-    [rmc_bank] metal-only change: 4 spares used, 0 setup and slew buffers, 0 hold buffers, 2 dead gates tied, 9 nets rerouted
-    PASS cells: 52911 cells: 0 added, 0 removed, 0 resized, 0 moved
-    PASS  frozen       5 of 5 items passed, 58 s
-    SIGNOFF PASS rmc_bank-metal: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
-    [rmc_top] spare024_flop takes flop u_regs.rd_ready_copy_q, 14.0 um from its pins
-    [rmc_top] spare024_buf4 in front of u_regs.rvalid_q$_SDFFE_PP0P_/D: hold 7.5 ps, setup 419.9 ps
+    [rmc_bank] spare022_flop takes flop u_miss_buffer.upd_finish_copy, 4.7 um from its pins
+    [rmc_bank] spare044_buf4 on spare044_nor2_1_Y: slew 135.1 ps
+    [rmc_bank] metal-only change: 4 spares used, 1 setup and slew buffers, 0 hold buffers, 2 dead gates tied, 13 nets rerouted
+    PASS cells: 52974 cells: 0 added, 0 removed, 0 resized, 0 moved
+    PASS  frozen       5 of 5 items passed, 48 s
+    SIGNOFF PASS rmc_bank-metal: 28 passed; not applicable: lock, antenna, rebuilt, levels, faults, record
+    [rmc_top] spare024_flop takes flop u_regs.rd_ready_copy_q, 15.7 um from its pins
+    [rmc_top] spare024_buf4 in front of u_regs.rvalid_q$_SDFFE_PP0P_/D: hold 6.6 ps, setup 467.8 ps
     [rmc_top] metal-only change: 6 spares used, 0 setup and slew buffers, 1 hold buffers, 4 dead gates tied, 16 nets rerouted
-    PASS cells: 137693 cells: 0 added, 0 removed, 0 resized, 0 moved
-    PASS  frozen       5 of 5 items passed, 98 s
+    PASS cells: 142706 cells: 0 added, 0 removed, 0 resized, 0 moved
+    PASS  frozen       5 of 5 items passed, 94 s
     PASS  levels       1 of 1 items passed, 0 s
-    SIGNOFF PASS rmc_top-metal: 30 passed; not applicable: antenna, rebuilt, faults, record
-    PASS u_bank7: worst setup margin 36.2 ps at u_bank7/scan_out[1] (mean edge 411.5 ps, 344 pins)
-    PASS u_bank0: worst hold margin 19.3 ps at u_bank0/lkp_page[9] (mean edge 263.1 ps, 344 pins)
-    flat_timing: worst setup 10.4 ps, worst hold 29.3 ps (build/q30/rmc_top/reports/flat.func.SS.rpt.next)
-    flat_timing: worst setup 119.9 ps, worst hold 3.1 ps (build/q30/rmc_top/reports/flat.func.FF.rpt.next)
-    flat_timing: 0 unconstrained endpoints, 0 of 106539 endpoints without a setup or hold check, 2 asynchronous inputs bounded for setup alone
+    SIGNOFF PASS rmc_top-metal: 29 passed; not applicable: lock, antenna, rebuilt, faults, record
+    PASS u_bank2: worst setup margin 33.1 ps at u_bank2/way_mask[3] (mean edge 396.7 ps, 344 pins)
+    PASS u_bank6: worst hold margin 9.9 ps at u_bank6/upd_entry[6] (mean edge 271.8 ps, 344 pins)
+    flat_timing: worst setup 25.3 ps, worst hold 35.8 ps (build/metal/rmc_top/reports/flat.func.SS.rpt.next)
+    flat_timing: worst setup 142.5 ps, worst hold 9.3 ps (build/metal/rmc_top/reports/flat.func.FF.rpt.next)
+    flat_timing: 0 unconstrained endpoints, 0 of 106527 endpoints without a setup or hold check, 2 asynchronous inputs bounded for setup alone
 
-The sign-off's figures of both changed levels equal those of the candidate's own sign-off runs,
-and flat timing of the candidate itself, run the same way on the same copy, gives the same worst
-slacks:
+The sign-off's figures of both changed levels are those of the release's own sign-off runs:
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
-     - Candidate
+     - Release
      - After both changes
    * - Bank setup at SS / hold at FF, sign-off
-     - +43.3 / +12.5 ps
-     - +43.3 / +12.5 ps
+     - +25.3 / +9.3 ps
+     - +25.3 / +9.3 ps
    * - Top setup at SS / hold at FF, sign-off
-     - +7.7 / +11.1 ps
-     - +7.7 / +11.1 ps
-   * - Flat ``func`` setup at SS / hold at FF
-     - +10.4 / +3.1 ps
-     - +10.4 / +3.1 ps
+     - +42.9 / +11.6 ps
+     - +42.9 / +11.6 ps
    * - Power, bank / block (TT, workload run)
-     - 20.30 / 178.87 mW
-     - 20.30 / 178.87 mW
+     - 20.24 / 178.05 mW
+     - 20.24 / 178.05 mW
    * - Cell area, bank / top
-     - 3,801.1 / 4,859.8 um2
-     - 3,801.1 / 4,859.8 um2
+     - 3,831.3 / 4,966.6 um2
+     - 3,831.3 / 4,966.6 um2
+   * - Wire length, bank / top
+     - 171,138 / 599,995 um
+     - 171,187 / 600,110 um
+   * - Bank budgets, least setup at SS / hold at FF
+     - +33.7 / +9.8 ps
+     - +33.1 / +9.9 ps
+   * - Flat ``func`` setup at SS / hold at FF
+     - +25.3 / +9.3 ps
+     - +25.3 / +9.3 ps
 
-The flat hold of +3.1 ps at FF runs from ``u_row1/tap_rel_pending[3]`` to
-``u_egress0.g_relq[2].entry_q[5]``, a path of the base that the changes do not touch. The benches
-ran unchanged in every sign-off run, ``ID`` reading 0x524D4303. The runs were made with
-``--record`` in their clones, whose ``runs/signoff.csv`` is not committed.
+The release's budgets come from the same check on a copy of the release top with the release
+bank's views, and its flat timing from the release run. Every bank's budget margins moved by 1.0
+ps or less, the changed bank's views giving its outputs some 0.6 ps less setup margin. The benches
+ran unchanged in both sign-off runs. The runs were made with ``--record``, which wrote the rows
+``rmc_bank-metal`` and ``rmc_top-metal`` of ``runs/signoff.csv``.
 
-The build of 3ab44b5 and the trial
-----------------------------------
+The first run of ``make metal-qualify-top`` passed its sign-off and then failed in the bank
+budgets, which read the bank's LEF from the checkout's own bank build::
 
-.. list-table::
-   :header-rows: 1
+    check_budgets: FAIL, build/rmc_bank/abstract/placed/rmc_bank.lef is missing
 
-   * - Item
-     - Bank, 3ab44b5
-     - Top, 3ab44b5
-     - Bank, trial
-     - Top, trial
-   * - Spares used, repair
-     - ``spare022`` flop and INV, ``spare044_nor2_1``, ``spare003_nand2_1``; one slew buffer
-       (``spare044_buf4``, 137.1 ps over 51.7 um)
-     - ``spare024`` flop, OA21, two NOR2 and INV, ``spare041_inv1``; one hold buffer (6.0 ps
-       before)
-     - ``spare037`` flop, NOR2, NAND2 and INV; none
-     - ``spare029`` flop, NOR2 and INV, ``spare024`` OA21, NOR2 and INV; one hold buffer
-   * - Cells added, removed, resized, moved
-     - 0 of 53,372
-     - 0 of 140,129
-     - 0 of 55,562
-     - 0 of 143,991
-   * - Flow's timing, before and after
-     - +37.5 / +13.9 ps, unchanged
-     - +43.1 / +7.9 ps, unchanged
-     - +24.0 / +14.3 ps, unchanged
-     - +4.9 / +9.2 ps, unchanged
-   * - Sign-off
-     - SIGNOFF FAIL, 28 passed, frozen 5 of 5, +45.3 / +13.4 ps; goals failed on cell area,
-       3,856.4 um2 against 3,841.5, which is the base's own figure (the change adds no cell)
-     - Started after the bank's run and stopped unfinished when the release moved on
-     - SIGNOFF PASS, 29 passed, +34.8 / +13.0 ps
-     - SIGNOFF FAIL, 29 passed, slack -1.3 ps on the base's own path from ``tbl_req_ready``
-       to ``u_table_port.queue_pop_q`` (the base's own sign-off fails there too)
-   * - Budgets and flat timing
-     -
-     - not run
-     -
-     - not run, since the sign-off failed first
+A clean clone has no such build, so ``make metal-timing`` now points the check at the changed
+bank's LEF (commit f5fdb74). It was then run again alone, on the top whose final DEF has the
+SHA-256 that the sign-off run recorded for it.
 
-Route and setup repair
-----------------------
+Route-setup case and the setup repair
+-------------------------------------
 
-Both cases decode the dispatch's unused port state (2'b11), which is 0 at every edge after the
-first reset edge, so the change is real in the layout and invisible at the ports. They are
-changes of the top over the base bank, and the top's sign-off reads the base bank's views and the
-report of its sign-off run (``METAL_BASE_SIGNOFF``). Their sign-offs were not run on any base: on
-the candidate the runs were stopped when the base moved, and on the build of 3ab44b5 the base
-bank's report would fail the top's ``levels`` check on the bank's cell area goal. The stage and
-its own cell check ran on both:
+The route-setup case (``make metal-qualify-route-setup``) qualifies the setup repair on a change
+of the top over the base bank. It used to splice the dispatch's unused port state (2'b11) in
+front of ``u_row2/bank_rst``, about 376 um up the spine in one cycle. That wire needed repair on
+the candidate layouts (-35.4 ps after the first route) but met the repair's margin on the first
+clean build of 3ab44b5 (+39.6 ps) and met setup on the release layouts (+35.0 ps), so the case
+qualified nothing there and failed its own check.
+
+The case now splices the same term in front of ``u_row3/upd_hold_out``, the fourth row tap's
+update hold register, about 420 um up the spine. That wire is long enough for a spare x1 inverter
+to miss setup after the first route on each base, and short enough for spare repeaters to close
+it in one round. ``make metal-route-setup-case`` runs the stage and its checks without the
+sign-off: the repair must place buffers for setup alone, the first route must leave the change's
+worst setup slack below 0 and the repair must leave it at 0 or above.
 
 .. list-table::
    :header-rows: 1
 
-   * - Case
-     - Candidate
-     - 3ab44b5
-   * - ``metal_route.patch`` (``make metal-qualify-route``): four stages up the spine into a
-       splice at ``u_update_port/ready_q``, beside the update hold that ``ready_q`` takes from
-       ``u_row3``
-     - 8 spares (flops ``spare021``, ``spare028``, ``spare067``, ``spare060``, splice
-       ``spare057_ao21``) and 6 slew buffers, the base's hold buffer ``hold23699`` in front of
-       ``ready_q`` tied as a dead gate, 0 cells changed, the level's timing unchanged;
-       ``ready_q`` keeps +47.0 ps of setup at SS and +51.5 ps of hold at FF
-     - 8 spares (flops ``spare018``, ``spare033``, ``spare063``, ``spare014``, splice
-       ``spare022_ao21``) and 8 slew buffers, 0 cells changed, the level's timing unchanged;
-       ``ready_q`` at +52.6 / +40.5 ps
-   * - ``metal_route_direct.patch`` (``make metal-qualify-route-setup``): the decode spliced in
-       front of ``u_row2/bank_rst`` in one cycle, about 350 um up the spine, with the slew target
-       lifted
-     - -35.4 ps after the first route, met at +27.1 ps after four repeaters (``spare009``,
-       ``spare052``, ``spare050``, ``spare020`` BUFx4) in one round, no slew buffer, 0 cells
-       changed
-     - +39.6 ps after the first route, above the repair's 20 ps margin, so no repair buffer is
-       placed and the case's own check fails (``setup repair placed no buffer``)
+   * - Base
+     - Span of the wire
+     - After the first route
+     - After the repair
+     - Repeaters (BUFx4)
+   * - Release layouts
+     - 424.5 um
+     - -212.6 ps
+     - +82.7 ps
+     - ``spare009``, ``spare032``, ``spare020``
+   * - Candidate layouts of c305b3e
+     - 416.3 um
+     - -157.1 ps
+     - +116.0 ps
+     - ``spare009``, ``spare056``, ``spare020``
 
-The route case's slew buffers stand on the nets that the spare flops drive, which are also their
-scan chain nets, so the chain passes through a spare BUFx4 after each used flop, as in release
-2.2.
+On both bases the repair took one round, placed no slew buffer, changed no cell and left the
+level's worst setup slack at SS and hold slack at FF as they were. On the release layouts the
+whole case passed, its sign-off included::
 
-Whether the route-setup case calls the repair depends on the base. Trials on both bases show the
-repair itself, and a fault in it:
+    case route_setup: setup slack of the change -212.6 ps after the first route, 82.7 ps after the repair
+    case route_setup: the first route missed setup and the setup repair alone met it
+    PASS  frozen       5 of 5 items passed, 74 s
+    SIGNOFF PASS rmc_top-metal: 30 passed; not applicable: lock, antenna, rebuilt, faults
 
-* With the repair's margin raised to 60 ps on the build of 3ab44b5, one round of four repeaters
-  took the path from +39.6 to +62.6 ps. With the margin at 80 ps the later rounds, each adding a
-  buffer halfway along a wire that a repair buffer already drives, took it to +31.3, -1.8 and
-  -44.4 ps, and the stage stopped on the negative slack. On the candidate, a margin of 45 or
-  60 ps did the same (+27.1, -0.1, -35.0, -76.5 ps).
-* The term spliced one row further, at ``u_row3/bank_rst`` (about 460 um), left -607.4 ps after
-  the first route on the build of 3ab44b5. Repeaters every 100 um gave -27.6 ps and each later
-  round made it worse (-161.4 ps after four). Every 70 um gave -115.9 ps, and every 150 um gave
-  +27.0 ps in one round there but -51.7 ps on the candidate, and worse after.
+The sign-off gave +42.8 / +11.6 ps, against +42.9 / +11.6 ps for the release top. It compared its
+figures with the rows that the qualification had just written, so ``record`` counts among its 30
+passed checks.
 
-The stage stops rather than leave negative slack, so no layout was harmed, but the setup repair
-mends only what its first round mends: a later round never improved a path in these runs. This
-agrees with release 2.2, where one cycle over 460 um of spine did not close.
+The case's check was seen to fail on the former splice at ``u_row2/bank_rst`` with the repair's
+margin raised to 80 ps, where the first route met setup (``the first route did not miss setup, so
+the case qualifies nothing``), and on a report whose last round was made to read -12.0 ps (``the
+repair did not meet setup``).
+
+The setup repair's later rounds
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The repair gave a changed wire a BUFx4 beside its driver and one every 100 um, and in each later
+round it put one more halfway along the longest segment that a repair buffer already drove. On
+the release top, the former splice at ``u_row2/bank_rst`` with the margin raised to 80 ps shows
+what each round did. The paths come from a copy of the former stage that writes the report of
+each round, which the stage now writes itself (``reports/metal.repairN.change.rpt``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Round
+     - Buffer added
+     - Setup slack of the change
+   * - First route
+     - none
+     - +35.0 ps
+   * - 1
+     - four repeaters over 375.9 um
+     - +77.1 ps
+   * - 2
+     - ``spare047`` halfway along the 100.2 um segment of ``spare040``
+     - +43.5 ps
+   * - 3
+     - ``spare038`` halfway along the 98.9 um segment of ``spare009``
+     - +4.1 ps
+   * - 4
+     - ``spare017`` halfway along the 96.9 um segment of ``spare044``
+     - -43.8 ps
+
+The cause is the spare BUFx4's own delay. In round 2 the segment of ``spare040`` went from
+120.4 ps (its 25.4 fF and the wire to the next pin) to 81.7 ps, but ``spare047`` added 83.4 ps of
+its own, so the path lost 44.7 ps at that stage. A BUFx4 stage took 58 to 68 ps at SS with 9 fF
+or less, so no segment of 100 um or less saved what a buffer cost, and the 100 um spacing of the
+first round was already too short. Over the same wire, two repeaters at 200 um left
++212.6 ps against +77.1 ps for four.
+
+The stage was changed in three ways (commit 14161a4):
+
+* Repeaters stand every 200 um (``METAL_REPEATER_UM``).
+* A wire that a repair buffer drives is split again for slew alone, never for setup. A path that
+  still misses after its first round keeps its repeaters, and the stage reports it.
+* The stage reports the change's worst setup slack after each round, and a round that lowers it
+  below the margin ends the repair. The round's buffers then stay, since the stage does not undo
+  a round.
+
+With the margin raised to 300 ps on the same splice, the former repair went from +35.0 to +212.6,
++114.7, +67.0 and +32.7 ps over four rounds, and the changed stage stopped after the first with
++212.6 ps (``no unrepaired changed net over 30 um on the path``).
+
+Route case
+----------
+
+``make metal-qualify-route`` carries the same term through four spare flip-flops up the spine
+into a splice at ``u_update_port/ready_q``. On the release layouts it took the flops ``spare018``,
+``spare033``, ``spare063`` and ``spare014``, the splice ``spare022_ao21``, five slew buffers in
+the first round and one more in the second, and changed no cell of 142,706. The change's worst
+setup slack was +11.3 ps after the first route and +11.9 ps after the repair, on the base's own
+path into ``ready_q``, which now passes the splice. Its sign-off had not ended when
+this record was committed.
 
 Bad inputs and the revision
 ---------------------------
 
-Each bad case stopped or failed for its own reason on every base it ran on. On the build of
-3ab44b5::
+Each bad case stopped or failed for its own reason on the release layouts::
 
     [rmc_bank] STOP point u_miss_buffer.upd_drop: gate u_miss_buffer.u_drop_gate needs AND3x1_ASAP7_75t_R and no spare group has a free one
     [rmc_bank] STOP point u_miss_buffer.upd_drop: gate _30926_ needs XOR2x2_ASAP7_75t_R; the nearest free one, spare020_xor2, lies 31.1 um from the pins it joins (radius 30 um)
     cone: new registers inside kept modules, which the stage does not change: u_update_port/ready_copy_q
-    FAIL cells: 53372 cells: 0 added, 0 removed, 0 resized, 1 moved
-    fail base_layers: 2 changes: spare000_flop (SDFHx1_ASAP7_75t_R gone from 94.446 19.44 MY), spare000_flop (SDFHx1_ASAP7_75t_R new at 94.5 19.44 MY)
-    case bad_move: failed as it should
 
-``make metal-bad-master`` and ``make metal-bad-kept`` stopped the same way on the candidate and
-the trial. ``make metal-bad-move`` ran on the build of 3ab44b5 alone.
+The moved-cell case's stage ran (``build/cases/bad_move``), and its checks (``make
+metal-bad-move``) wait for the route case's sign-off, since only one sign-off runs at a time.
 
-``make metal-revision-case`` takes the revision from 0x03 to 0x04. Bits 0 and 1 move to their
-tie-low cells and bit 2 to its tie-high cell, three nets are routed again, and no cell changes
-(0 of 137,693 on the candidate, 0 of 140,129 on the build of 3ab44b5). The case now also checks
-that the base's ties read 0x03, and it failed as it should when run with
-``METAL_REVISION_NEW=0x06`` and with ``METAL_REVISION_BASE=0x02``::
+``make metal-revision-case`` took the revision from 0x03 to 0x04. Bits 0 and 1 moved to their
+tie-low cells and bit 2 to its tie-high cell, and no cell changed (0 of 142,706)::
 
     revision bits moved: 3, expected 3
     case revision: 0x04 joined as it should
-    case revision: WRONG (expected u_regs.u_revision/tie_hi_1 H u_regs.u_revision/tie_hi_2 H ...)
-    case revision: WRONG base (expected u_regs.u_revision/tie_hi_1 H u_regs.u_revision/tie_lo_0 L ...)
 
-It is not signed off, because ``ID`` then reads 0x524D4304 and the locked benches expect
-0x524D4303.
+It is not signed off, because ``ID`` then reads 0x524D4304 and the benches expect 0x524D4303.
+
+Earlier bases
+-------------
+
+Before the release layouts existed the stage ran on three other bases, none of which is a
+release layout:
+
+* The candidate layouts of c305b3e, synthesized without port budgets. Both levels passed their
+  qualification there (bank +43.3 / +12.5 ps, top +7.7 / +11.1 ps, flat ``func`` +10.4 / +3.1 ps),
+  and the bad inputs, the revision and the route cases' stages ran as they must.
+* A clean build of 3ab44b5. The bank's sign-off failed its cell area goal with the base's own
+  figure (3,856.4 against 3,841.5 um2), so the top's was stopped unfinished.
+* The step 1 trial of ebc1d3f, without clock gating. The bank passed, and the top failed on the
+  base's own path from ``tbl_req_ready`` (-1.3 ps).
+
+Those runs used the stage as it was before 14161a4, with repeaters every 100 um and the former
+route-setup case.
 
 What failed, and what was not checked
 -------------------------------------
 
-* No base is the release layout of 3.0 (e6997fc). The stage must be qualified again there
-  before a metal-only release of 3.0.
-* ``make metal-qualify-route-setup`` fails on the build of 3ab44b5, as described above: the case
-  as written no longer needs the setup repair there. It passed the stage on the candidate, and
-  the case stays as it is. A case that calls the repair on any base needs a wire that the first
-  route always leaves short and that one round always mends, which the trials above did not
-  find.
-* The setup repair's later rounds made the path slower in every trial. A fix would keep a round
-  only when it improves the change's worst endpoint and undo it otherwise. It was not made here,
-  because a change of the stage needs the whole qualification again.
-* The sign-offs of the route cases were not run on any base, nor ``make metal-bad-move`` on the
-  candidate (its first run died when the disk filled up).
-* On the build of 3ab44b5 the bank's sign-off fails the cell area goal with the base's own
-  figure. The top's sign-off reads that bank report, so its ``levels`` check cannot pass there,
-  and the run was stopped unfinished.
-* On the trial base the top's sign-off failed on the base's own path, so budgets and flat timing
-  were not run there. The route cases on the trial ran only in the shared checkout while its
-  constraints were being edited, so their figures were discarded, and the trial's layouts were
-  removed from the disk before they could be run again.
-* The metal-only configurations share the level's goals of power and cell area (the settings
-  check holds them equal), so a base that misses those goals fails its qualification, as the
-  build of 3ab44b5 did. The trial's runs used the configurations of 3d3a2fb, which had no such
-  goals.
-* The stage on the gated sources of HEAD over the trial base, which has no clock gating, stops at
-  its cones on registers that the gating renamed (``u_miss_buffer.g_link[*].next_q``), as it
-  must: ``METAL_SOURCE`` has to hold the base's own sources.
-* The bad XOR case stops on gates whose nearest free XOR2 lies 30.3 to 36.5 um away, close to the
-  30 um reach. A base whose groups stand a little nearer would still stop on the 60-bit parity,
-  but on fewer gates.
-* ``make metal-rmc_top_over_bank`` (the top's base over a changed bank) was not signed off, as in
-  2.1.
-* ``runs/signoff.csv`` keeps the 2.1 figures in its rows ``rmc_bank-metal`` and ``rmc_top-metal``.
-  The candidate's runs wrote their rows in the clone's copy of the file, which is not committed.
+* ``make metal-qualify-top`` was not run again as a whole after the fix of ``make
+  metal-timing``, so its budgets and flat timing come from the second run of that step alone.
+* The repair never undoes a round. A round that leaves the change's worst setup slack lower and
+  under the margin ends the repair with its buffers in place, and the stage then fails only where
+  a corner is left with negative slack.
+* The spacing of 200 um was chosen on one wire of the release top at SS. Segments of 140 to
+  210 um reached 100 to 180 ps of slew at their far ends, mostly above the slew target of
+  120 ps, so a change that needs setup repair under the usual target will have its segments
+  split again for slew, which costs setup. The route-setup case lifts the target and does not
+  test this.
+* The route-setup case was run on two bases, where the first route missed by 157 ps or more and
+  the repair met by 83 ps or more. On the candidate the stage ran with the constraints of
+  e6997fc, which differ from those of c305b3e in ``constraints/port_reference.tcl``, and the
+  case's sign-off was not run there.
+* The qualification changes of both levels needed no setup repair, so the changed repair is
+  qualified by the route-setup and route cases alone.
+* The budget check times the top with placement estimates and ideal clocks, and still passes, when
+  the top's folder has no ``final.spef``. A copy of the release top without it gave every clock
+  edge as 0.0 ps.
+* Notes that the sign-off runs share with the release's own: the bank's equivalence check leaves
+  2 of 17,069 compare points (``u_lookup.job_tag_parity``, ``u_miss_buffer.hold``) to 20,000 random
+  cycles, the DRC deck ran on 265 of the top's 1,325 windows, and the same mutants survive (bank 1,
+  102 and 104, top 93).
+* ``make metal-rmc_top_over_bank`` (the top's base over a changed bank) was not signed off, and
+  the revision case is not signed off because its ``ID`` differs from the benches'.
