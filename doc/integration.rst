@@ -726,8 +726,9 @@ clock arrival.
 
 ``ID[7:0]`` is the revision of the layout (Karakol-RMC interface, "Registers"). It reads 0x01 in
 release 2.1 and 0x02 in release 2.2, the first metal-only release that changes function. Release
-3.0 is a new base with its own spare groups and reads 0x03. Its metal-only stage is qualified
-again on the release layouts of 3.0 before any metal-only release of 3.0 reaches you.
+3.0 is a new base with its own spare groups and reads 0x03. Its metal-only stage is qualified on
+the release layouts of 3.0 at both levels, so later fixes of 3.0 can reach you as metal-only
+releases.
 
 Taking release 2.2
 ^^^^^^^^^^^^^^^^^^

@@ -348,13 +348,15 @@ Limits of release 3.0
   taken at H + 9 that is still on the spine when the banks go idle is covered by the bench alone.
 * CI has no equivalence check of the top's synthesized netlist, because the checker gives no
   verdict with several clocks. The sign-off's equivalence check judges the top.
-* The metal-only stage was qualified again on the candidate layouts, not on the release layouts
-  (run record "Metal-only change stage: qualification on release 3.0"), so it must be qualified
-  on the release layouts before any metal-only release of 3.0. It measures its 30 um reach from
-  the centre of a pin, and none of its cases has a point that is an output port. Its route-setup
-  case needs repair on the candidate but fails its own check on the first clean build of
-  3ab44b5, where the routed wire already meets setup, and its setup repair helps only in its
-  first round, after which each round makes the path slower.
+* The metal-only stage is qualified on the release layouts at both levels, with SIGNOFF PASS of
+  the changed bank and top and the budgets and flat timing passing on the changed views (run
+  record "Metal-only change stage: qualification on release 3.0"). The route case's sign-off and
+  the moved-cell case had not ended when that record was written. The setup repair, which places
+  its repeaters every 200 um, was chosen on one wire and tried on the route-setup and route cases
+  alone, and it never undoes a round that leaves the change slower. The stage measures its 30 um reach from
+  the centre of a pin, and none of its cases has a point that is an output port. The budget check
+  that follows a change still passes, on placement estimates and ideal clocks, when the top's
+  folder holds no extracted parasitics.
 * The register gates with superset enables (the miss buffer's request and group flags, the table
   port's head) cut clock power only and keep their registers' enable multiplexers. The miss
   buffer's two service queues (``rmc_service_queue``) have no gate for each slot.
