@@ -26,9 +26,10 @@ cell and pin names are the same in both, because the function is. Both define ``
 ``rmc_bank``, and both GDS files hold cells of the same names. A tool that reads views of both
 takes whichever definition it reads last, usually without an error, so a W top over the bank GDS
 of release 3.0, or the Liberty of release 3.0 with W's netlist, gives a layout or timing that
-neither release has signed off. Take every view from W's own hand-off: GDS, LEF, Liberty at SS,
-TT and FF, netlists, SPEF and SDC. They hold the same kinds of view as release 3.0's (Karakol-RMC
-integration notes, "Hand-off views"). A chip that needs both outlines must rename one set first,
+neither release has signed off. Take every view from W's own hand-off, which ``make handoff-w``
+collects in ``build/handoff-w`` with its manifest: GDS, LEF, Liberty at SS, TT and FF, netlists,
+SPEF and SDC. They hold the same kinds of view as release 3.0's (Karakol-RMC integration notes,
+"Hand-off views"). A chip that needs both outlines must rename one set first,
 which neither release provides.
 
 W's bank is a new layout of the same ``rmc_bank``. Its pins stand on its south edge on M5, where
