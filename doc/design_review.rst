@@ -688,7 +688,7 @@ and names the runs that are still to come.
      - 3.0's spine runs north on M3, M5 and M7 and W's east on M2, M4 and M6 at the same pitches, but M2 carries the followpin rails. The review first assumed that 3.0's spine also used M7 over the banks, which W would lose. A clean build of 3.0's release sources routes 1,158 nets across the foot of its spine (505 on M3, 411 on M5, 242 on M7) and none over the banks, so W loses only about 6% of the free tracks.
      - minor
      - Global route of W's first placement sets the spine's height between 134 and 148 rows, and the bound on W's die allows 148 (130,800 um² against 128,757 um² as planned).
-     - The congestion report of the global route in ``make rmc_top_w-route`` (``reports/route.congestion.rpt`` of ``build/rmc_top_w``). Counted again on the final DEF of the release top (plan, "Spine tracks"), 1,158 wires of 1,156 nets cross the spine at y = 150 um and 1,219 at its busiest height, none over a bank. With the top's supply straps counted, W has 7.1% fewer clear tracks than 3.0, and the busiest height of 3.0 would fill 60% of W's at 134 rows. Global route of W's first placements counted 257 gcell edges over the adjusted capacity at 134 rows and 8 at 140, against 16 on 3.0's top, so the spine is 140 rows (commit c6ae5e0).
+     - The congestion report of the global route in ``make rmc_top_w-route`` (``reports/route.congestion.rpt`` of ``build/rmc_top_w``). Counted again on the final DEF of the release top (plan, "Spine tracks"), 1,158 wires of 1,156 nets cross the spine at y = 150 um and 1,219 at its busiest height, none over a bank. With the top's supply straps counted, W has 7.1% fewer clear tracks than 3.0, and the busiest height of 3.0 would fill 60% of W's at 134 rows. Global route of W's first placements over the bank abstract cut to its outline counted 522 gcell edges over the adjusted capacity at 134 rows and 2 at 140, against 15 on 3.0's top, so the spine is 140 rows (run record "W's top: floorplan, first trials and the full pass").
    * - W5
      - The SRAMs' pin edges run across the bank's pin edge in W, so their pins stand 63 to 105 um from it (55 and 87 um for the two columns in 3.0), and the compare logic sits at the lower end of the 42 um pin edges, which adds up to about 21 um to E4 to E5 after the SRAM's 240 ps read.
      - minor

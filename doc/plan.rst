@@ -2211,10 +2211,14 @@ with W's bank abstract cut to the bank's outline ("Bank floorplan of W"). With a
 at the top and bottom edges, as release 3.0 keeps under its north edge, the die would be 0.54 um
 taller and the bound would admit at most 146 rows.
 
-Global route of W's first placements, with the spine at even heights from 134 to 148 rows and
-the route stage's layer adjustment of 0.25, counted 257 gcell edges over the adjusted capacity at
-134 rows and 8 at 140, against 16 on the top of release 3.0 (commit c6ae5e0, which records the
-counts in W's floorplan settings). The spine is therefore 140 rows (37.8 um,
+W's first placements were routed globally after the clock tree with the spine at heights from 134
+to 148 rows and the route stage's layer adjustment of 0.25, and the congestion report counted the
+gcell edges over the adjusted capacity. Over W's first bank views, whose abstract still reached
+past the outline, the count was 257 at 134 rows and 8 at 140. Over the abstract cut to the outline
+it was 522 at 134 rows, 90 at 136, 56 at 138, 2 at 140, 164 at 144 and 66 at 148, against 15 on
+the top of release 3.0 by the same count (run record "W's top: floorplan, first trials and the
+full pass"). The count moves with the placement, and the trials' reports were not kept, but 140
+rows gave the lowest count with both bank views. The spine is therefore 140 rows (37.8 um,
 y from 105.3 to 143.1 um), and the upper banks stand at y = 143.1 um.
 
 Spine tracks

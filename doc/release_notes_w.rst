@@ -41,8 +41,8 @@ Only the layout changed. No source, constraint or budget of release 3.0 was edit
 * The top's floorplan is release 3.0's turned through 90 degrees and mirrored. The hub is the west
   strip below the notch, the spine runs east from it, and the four bank pairs stand across the
   spine, one bank above it in R0 and one below it in MX. The spine is 140 rows (37.8 um) tall,
-  which global route of W's first placements chose over the 134 rows first planned (257 gcell
-  edges over capacity at 134 rows, 8 at 140). Channels between pairs are 9.18 um.
+  which global route of W's first placements chose over the 134 rows first planned (522 gcell
+  edges over capacity at 134 rows and 2 at 140, against 15 on the top of release 3.0). Channels between pairs are 9.18 um.
 * The spine's buses and the ``clk`` trunk run on M2, M4 and M6, where release 3.0's ran on M3, M5
   and M7, since W's spine runs across the kit's vertical layers. The router takes these layers
   from the spine's direction, and no setting forces them.
