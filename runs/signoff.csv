@@ -95,3 +95,20 @@ rmc_top-metal,setup_slack_ns,0.007695
 rmc_top-metal,synth_cells,25611
 rmc_top-metal,timed_endpoints,31058
 rmc_top-metal,wire_length_um,570396
+rmc_top_w,bench_hit_latency_max,9
+rmc_top_w,bench_hit_latency_min,9
+rmc_top_w,bench_lookups_per_kcycle,1863
+rmc_top_w,cell_area_um2,4799.28
+rmc_top_w,core_area_um2,77620.4
+rmc_top_w,die_area_um2,129602
+rmc_top_w,excepted_endpoints,32
+rmc_top_w,exceptions,7
+rmc_top_w,hit_latency_spread,0
+rmc_top_w,hold_slack_ns,0.010425
+rmc_top_w,max_delays_ns,2.4
+rmc_top_w,period_ns,0.8
+rmc_top_w,power_mw,177.173
+rmc_top_w,setup_slack_ns,0.032451
+rmc_top_w,synth_cells,17306
+rmc_top_w,timed_endpoints,31046
+rmc_top_w,wire_length_um,576938
