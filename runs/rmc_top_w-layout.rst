@@ -11,7 +11,7 @@ DEFs (commit 2f0da71).
 Each figure of W below comes from a build of branch ``w`` into ``build/rmc_top_w`` over the W
 bank's views named in the text. The finished layout and its sign-off are those of commit c72203a
 over the bank of commit c8b1c21 (views of 19:35), and the trials of the spine's height ran on
-commit c6ae5e0's scripts with the spine's width changed in W's settings. Each figure of 3.0 comes
+the scripts of commit a19c791 with the spine's width changed in W's settings. Each figure of 3.0 comes
 from a clean build of release 3.0's sources at commit 2f0da71 in the same flow, whose final DEFs
 match the release digests. Slack is the flow's own (the router's estimates, then
 its extraction at ``final``) unless a line says the sign-off.
