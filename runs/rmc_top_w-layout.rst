@@ -223,7 +223,7 @@ Bank pins, routing and hold buffers
 
 Release 3.0's top holds 197 padding buffers and 151 of the route stage's hold repair on the
 banks' pins. The repair pads ends that already meet its margin, so W's clock-tree and route
-stages pad only the ends that miss it (``hold_missed_only`` in W's settings, through the tool
+stages pad only the ends that miss it (``hold_repair_margin_only`` in W's settings, through the tool
 hook). Keeping the banks' pin nets from the repair gave the same count and is not used. The
 47 padding buffers are the padding rule's against the banks' 45 ps least clock-to-output, within
 the goal of 340. Cell area of the top falls from 4,866.8 to 4,799.3 um² with the hook (3.0:
