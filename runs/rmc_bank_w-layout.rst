@@ -233,7 +233,7 @@ on the die's edge. With ``abstract_exact_edges`` in W's settings, each obstructi
 outline, and the 203 supply shapes beyond it are kept as obstructions of their own.
 
 Hold buffers on the SRAMs' ``ce_in``. Release 3.0's bank has 5, because the router's hold repair
-also pads ends that already meet its margin. W's settings switch on ``hold_missed_only``, which the
+also pads ends that already meet its margin. W's settings switch on ``hold_repair_margin_only``, which the
 tool hooks of the clock-tree and route stages turn into the repair's option for missed ends only.
 
 .. list-table::

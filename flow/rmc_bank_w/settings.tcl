@@ -65,4 +65,4 @@ set abstract_exact_edges 1
 
 # Pad only the hold ends that miss the margin. The repair's default padding of ends that already
 # met it put hold buffers on the SRAMs' ce_in pins in release 3.0's bank.
-set hold_missed_only 1
+set hold_repair_margin_only 1
