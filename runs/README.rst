@@ -571,3 +571,47 @@ cause, fix and report lines.
      - 0
      - 3,741.2
      - rmc_bank_w-layout
+   * - rmc_top_w
+     - derivative W's top, height of the spine from the first global route, 134 to 148 rows: 522 gcell edges over capacity at 134 rows, 2 at 140 (3.0: 15)
+     - a19c791 with W's settings
+     - global route
+     - not read
+     - not read
+     - not read
+     - 2 edges over the adjusted capacity at 140 rows
+     - not run
+     - not read
+     - rmc_top_w-layout
+   * - rmc_top_w
+     - derivative W's top over bank views whose abstract reached past the outline, then cut to it: router DRC 4,009, then 35 at two pins of every bank beside a strap; 144 padding and 40 repair buffers on the banks' pins
+     - before c72203a
+     - GDS
+     - not read
+     - not read
+     - not read
+     - not read
+     - 4,009, then 35
+     - not read
+     - rmc_top_w-layout
+   * - rmc_top_w
+     - derivative W's top, 140-row spine, bank pins clear of the straps, hold repair of missed ends only: 47 padding and 0 repair buffers on the banks' pins; first sign-off failed power, ir, levels and goals on the bank's missing report and the record on its missing row
+     - c72203a over the bank of c8b1c21
+     - sign-off
+     - +32.5 (flow's final +33.2)
+     - 0
+     - +10.4
+     - not read
+     - 0
+     - 4,799.3
+     - rmc_top_w-layout
+   * - rmc_top_w
+     - derivative W's top: SIGNOFF PASS rmc_top_w (28 checks) with --record, 177.17 mW, IR 1.29%, 1,863 lookups per 1000 cycles, hit latency 9 from every bank
+     - c72203a over the bank of c8b1c21
+     - sign-off
+     - +32.5
+     - 0
+     - +10.4
+     - not read
+     - 0
+     - 4,799.3
+     - rmc_top_w-layout
