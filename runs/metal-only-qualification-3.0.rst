@@ -5,7 +5,9 @@ The stage of ``flow/metal/`` is qualified on the release layouts of 3.0 at both 
 took its own qualification change, and the top's run carried the bank's change, so the top was
 timed and signed off over the changed bank's views. Both sign-offs passed with the base layers
 frozen and with the figures of the release's own sign-off, and the bank budgets and flat timing
-passed on the changed views. No qualification database is released.
+passed on the changed views. Of the other cases, the route-setup case passed with its sign-off,
+the bad inputs stopped or failed as they must, and the route case's sign-off failed its
+``record`` check alone. No qualification database is released.
 
 Base and runs
 -------------
@@ -242,20 +244,34 @@ into a splice at ``u_update_port/ready_q``. On the release layouts it took the f
 ``spare033``, ``spare063`` and ``spare014``, the splice ``spare022_ao21``, five slew buffers in
 the first round and one more in the second, and changed no cell of 142,706. The change's worst
 setup slack was +11.3 ps after the first route and +11.9 ps after the repair, on the base's own
-path into ``ready_q``, which now passes the splice. Its sign-off had not ended when
-this record was committed.
+path into ``ready_q``, which now passes the splice.
+
+Its sign-off passed every check but ``record``, so it ends in SIGNOFF FAIL::
+
+    PASS  frozen       5 of 5 items passed, 92 s
+    PASS  slack        36 of 36 items passed, 486 s
+    FAIL  record       18 of 19 items passed, 0 s
+            fail setup_slack_ns: 0.016242, recorded as 0.0429 (within 0.016)
+    SIGNOFF FAIL rmc_top-metal (not signed off): 29 passed; failed: record; not applicable: lock, antenna, rebuilt, faults
+
+The top's worst setup path now ends at ``u_update_port/ready_q`` with +16.2 ps, since the splice
+lies on that register's own path. The ``record`` check compares the run with the row
+``rmc_top-metal``, which the top's qualification had just written with +42.9 ps, and allows
+16 ps. The case is a different change from the qualification's, so that comparison says little
+about it, but the case has no row of its own and the failure stands.
 
 Bad inputs and the revision
 ---------------------------
 
-Each bad case stopped or failed for its own reason on the release layouts::
+``make metal-bad-master``, ``make metal-bad-kept`` and ``make metal-bad-move`` each stopped or
+failed for its own reason on the release layouts::
 
     [rmc_bank] STOP point u_miss_buffer.upd_drop: gate u_miss_buffer.u_drop_gate needs AND3x1_ASAP7_75t_R and no spare group has a free one
     [rmc_bank] STOP point u_miss_buffer.upd_drop: gate _30926_ needs XOR2x2_ASAP7_75t_R; the nearest free one, spare020_xor2, lies 31.1 um from the pins it joins (radius 30 um)
     cone: new registers inside kept modules, which the stage does not change: u_update_port/ready_copy_q
-
-The moved-cell case's stage ran (``build/cases/bad_move``), and its checks (``make
-metal-bad-move``) wait for the route case's sign-off, since only one sign-off runs at a time.
+    FAIL cells: 52974 cells: 0 added, 0 removed, 0 resized, 1 moved
+    fail base_layers: 2 changes: spare000_flop (SDFHx1_ASAP7_75t_R gone from 94.446 19.44 MY), spare000_flop (SDFHx1_ASAP7_75t_R new at 94.5 19.44 MY)
+    case bad_move: failed as it should
 
 ``make metal-revision-case`` took the revision from 0x03 to 0x04. Bits 0 and 1 moved to their
 tie-low cells and bit 2 to its tie-high cell, and no cell changed (0 of 142,706)::
@@ -285,6 +301,9 @@ route-setup case.
 What failed, and what was not checked
 -------------------------------------
 
+* ``make metal-qualify-route`` ends in SIGNOFF FAIL on its ``record`` check alone, as described
+  above. A row of its own for each case, or a configuration name of its own, would let the
+  sign-off compare the case with itself. Neither was made.
 * ``make metal-qualify-top`` was not run again as a whole after the fix of ``make
   metal-timing``, so its budgets and flat timing come from the second run of that step alone.
 * The repair never undoes a round. A round that leaves the change's worst setup slack lower and
