@@ -484,6 +484,17 @@ cause, fix and report lines.
      - 4,859.8 (top), 3,801.1 (bank)
      - metal-only-qualification-3.0
    * - both
+     - metal-only stage qualified on the release layouts of e6997fc: one change a level from spares, SIGNOFF PASS rmc_bank-metal and rmc_top-metal with base layers frozen and the release's own figures, budgets and flat timing within 1 ps; the route-setup case misses setup after the first route and one repair round meets it (SIGNOFF PASS), the route case's sign-off fails its record check alone
+     - 925bd6d with the stage's files of 14161a4 and f5fdb74
+     - metal-only change, sign-off
+     - +42.9 (top), +25.3 (bank)
+     - 0
+     - +11.6 (top), +9.3 (bank)
+     - not read
+     - not read
+     - 4,966.6 (top), 3,831.3 (bank)
+     - metal-only-qualification-3.0
+   * - both
      - release 3.0: power breakdown of the release run against 2.2, bank 20.24 mW and block 178.05 mW (goals 22.3 and 195.5 met), SRAM gates save 10.12 mW a bank against 10.15 modelled, 348 hold buffers on the banks' pins (197 of them padding) against 3,406
      - e6997fc
      - sign-off, power
