@@ -151,11 +151,13 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 if {[file exists $::env(LEVEL_SCRIPTS)/rc.tcl]} {
   source $::env(LEVEL_SCRIPTS)/rc.tcl
 }
-if {[file exists $build/$stage.spef]} {
-  read_spef $build/$stage.spef
-  set ::clock_tree_built 1
-} else {
+# Only a placed top is timed on placement estimates with ideal clocks; every later stage must
+# bring its own parasitics, or its margins would be read with no clock tree at all.
+if {$stage in {gplace place}} {
   estimate_parasitics -placement
+} else {
+  read_spef [need_file $build/$stage.spef]
+  set ::clock_tree_built 1
 }
 read_sdc [need_file [setting BUDGET_SDC]]
 if {[info exists ::clock_tree_built] && $::clock_tree_built} {

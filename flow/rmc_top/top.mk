@@ -67,6 +67,16 @@ check-budgets-bad: $(BUDGET_TOP_BUILD)/$(BUDGET_STAGE).odb
 	else \
 	  echo "case lookup budget 50 ps: NOT CAUGHT (exit $$status)"; exit 1; \
 	fi
+	@rm -f $(BUDGET_CASES)/$(BUDGET_STAGE).spef
+	@echo "case no parasitics: expecting a failure"
+	@$(MAKE) --no-print-directory check-budgets BUDGET_RUNS=func.FF BUDGET_TOP_BUILD=$(BUDGET_CASES) \
+	  > $(BUDGET_CASES)/no_spef.log 2>&1; \
+	status=$$?; grep -E 'check_budgets: (FAIL|PASS)|is missing' $(BUDGET_CASES)/no_spef.log | head -n 2; \
+	if [ $$status -ne 0 ] && grep -q '$(BUDGET_STAGE).spef is missing' $(BUDGET_CASES)/no_spef.log; then \
+	  echo "case no parasitics: failed as it should"; \
+	else \
+	  echo "case no parasitics: NOT CAUGHT (exit $$status)"; exit 1; \
+	fi
 
 # the documents' table of the bank budgets, from the last check-budgets run
 BUDGET_TABLE ?= doc/budgets.rst
