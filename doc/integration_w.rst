@@ -156,9 +156,36 @@ Clock arrival by corner
 
 The port budgets count from the mean clock arrival at the block's port registers, so your tree
 must be balanced to W's arrivals, not to those of release 3.0. W's tree has its own shape and
-insertion. The arrivals are those of the sign-off of W's top in W's release run, and this section
-gives them once that run exists. Until then no arrival of W is published, and the block must not be
-balanced into a chip from the figures of release 3.0.
+insertion. The arrivals below are those of the sign-off of W's top on the layouts of commit
+94c4830 (``signoff run signoff/rmc_top_w.toml`` in a clean checkout of commit b0d896a, whose
+final DEFs are byte for byte those of 94c4830), and the release run's ``make signoff`` checks them
+against its own sign-off of W's top. Never balance the block into a chip from the figures of
+release 3.0.
+
+.. list-table:: Mean clock arrival at the port registers
+   :header-rows: 1
+
+   * - Clock
+     - Corner
+     - Derivative W
+   * - ``clk``
+     - SS
+     - 364.8 ps
+   * - ``clk``
+     - TT
+     - 286.1 ps
+   * - ``clk``
+     - FF
+     - 242.8 ps
+   * - ``reg_clk``
+     - SS
+     - 371.2 ps
+   * - ``reg_clk``
+     - TT
+     - 269.5 ps
+   * - ``reg_clk``
+     - FF
+     - 211.9 ps
 
 Port budgets
 ------------
