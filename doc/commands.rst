@@ -26,6 +26,10 @@ on purpose, and passes only when the check catches each of them for its own reas
      - The metal-only change stage on the routed bank and top with the qualification changes in ``tests/cases/``, their sign-off with the base layers frozen, then the bank budgets and flat timing on the changed views
    * - ``make metal-qualify-route``, ``make metal-qualify-route-setup``
      - The stage's splice, pipeline and slew repair, and its setup repair, each on a change of the top in ``tests/cases/`` that keeps the function, with its sign-off
+   * - ``make metal-route-setup-case``
+     - The setup repair's case without its sign-off: the stage, its cell check, and a check that the repair placed a setup buffer and no slew buffer
+   * - ``make metal-revision-case``
+     - The revision change on the routed top, which must move the tie joints of the changed bits of ``ID`` and nothing else
    * - ``make metal-bad-master``, ``make metal-bad-kept``, ``make metal-bad-move``
      - The stage stopping on a change that needs a cell no nearby spare group holds or a new register inside a kept unit, and the frozen check failing on a copy of the stage that moves one cell
    * - ``make hold-bench``, ``make hold-mutants``

@@ -350,13 +350,12 @@ Limits of release 3.0
   verdict with several clocks. The sign-off's equivalence check judges the top.
 * The metal-only stage is qualified on the release layouts at both levels, with SIGNOFF PASS of
   the changed bank and top and the budgets and flat timing passing on the changed views (run
-  record "Metal-only change stage: qualification on release 3.0"). The route case's sign-off and
-  the moved-cell case had not ended when that record was written. The setup repair, which places
-  its repeaters every 200 um, was chosen on one wire and tried on the route-setup and route cases
-  alone, and it never undoes a round that leaves the change slower. The stage measures its 30 um reach from
-  the centre of a pin, and none of its cases has a point that is an output port. The budget check
-  that follows a change still passes, on placement estimates and ideal clocks, when the top's
-  folder holds no extracted parasitics.
+  record "Metal-only change stage: qualification on release 3.0"). The route case's change leaves
+  +16.2 ps of setup at ``u_update_port/ready_q``, so its sign-off fails the record check, which
+  allows 16 ps below the recorded +42.9 ps, and passes every other check. The setup repair, which
+  places its repeaters every 200 um, was chosen on one wire and tried on the route-setup and route
+  cases alone, and it never undoes a round that leaves the change slower. The stage measures its
+  30 um reach from the centre of a pin, and none of its cases has a point that is an output port.
 * The register gates with superset enables (the miss buffer's request and group flags, the table
   port's head) cut clock power only and keep their registers' enable multiplexers. The miss
   buffer's two service queues (``rmc_service_queue``) have no gate for each slot.
