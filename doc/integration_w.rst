@@ -156,11 +156,11 @@ Clock arrival by corner
 
 The port budgets count from the mean clock arrival at the block's port registers, so your tree
 must be balanced to W's arrivals, not to those of release 3.0. W's tree has its own shape and
-insertion. The arrivals below are those of the sign-off of W's top on the layouts of commit
-94c4830 (``signoff run signoff/rmc_top_w.toml`` in a clean checkout of commit b0d896a, whose
-final DEFs are byte for byte those of 94c4830), and the release run's ``make signoff`` checks them
-against its own sign-off of W's top. Never balance the block into a chip from the figures of
-release 3.0.
+insertion. The arrivals below are those of the sign-off of W's top in the release run
+(``make signoff`` in a clean clone of commit 0e6df79), which checks the table against its own
+figures to within 0.05 ps. A trial sign-off of the same layout in a clean checkout of commit
+b0d896a gave the same figures. Never balance the block into a chip from the figures of release
+3.0.
 
 .. list-table:: Mean clock arrival at the port registers
    :header-rows: 1
@@ -227,7 +227,61 @@ bounded instead, as for release 3.0.
 
 The eight banks keep the port budgets of the bank of release 3.0, which must close in W's eight
 placed contexts, four banks above the spine in R0 and four below it in MX. The generated table
-"Bank port budgets of derivative W" beside these notes gives every bank's margins.
+"Bank port budgets of derivative W" beside these notes gives every bank's margins. In the release
+run the least margins are +45.7 ps of setup at SS (``u_bank6/res_valid``) and +14.9 ps of hold at
+FF (``u_bank6/upd_entry[3]``) in ``func``.
+
+Hit latency
+-----------
+
+A hit with no contention leaves 9 cycles after its request's handshake, from every bank, as in
+release 3.0. In the release run the latency run on W's top measures 9 cycles at every bank, with a
+spread of 0, and the workload run reaches 1,863 lookups per 1,000 cycles.
+
+Scan
+----
+
+The chains are those of release 3.0 in number, clocks and order of domains, stitched again by
+location in W's layouts, so you generate the test patterns from W's netlist. The scan shift check
+of the release run (``make check-scan-w``) traced every chain of W's routed netlists and shifted a
+random pattern through all 20 without a mismatch.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Registers
+     - Clock
+     - Length
+     - Inverting
+   * - 0 to 15
+     - chain 0 or 1 of bank ``b`` for chain ``2b`` or ``2b + 1``, with one register of the top at each end
+     - ``clk``
+     - 2,786
+     - no
+   * - 16
+     - core-clock registers of the top
+     - ``clk``
+     - 2,269
+     - yes
+   * - 17
+     - core-clock registers of the top
+     - ``clk``
+     - 2,267
+     - yes
+   * - 18
+     - core-clock registers of the top
+     - ``clk``
+     - 2,266
+     - no
+   * - 19
+     - the register domain
+     - ``reg_clk``
+     - 90
+     - no
+
+Every chain holds the spare flip-flops along its path. Every ``scan_out`` reads 0 while ``scan_en``
+is 0.
 
 Supply
 ------
@@ -268,5 +322,7 @@ feeds the M9 strap of its net nearest to it:
      - 102.2, 177.8, 258.8, 339.8, 420.8, 501.8
 
 Your bumps must feed the M9 straps at these positions or closer together. The drop between a bump
-and its strap is outside the block's share. Note that the array is not that of release 3.0 moved
+and its strap is outside the block's share. In the release run W's top drops 1.29% (9.05 mV) from
+these bumps to the banks' pins and the top's cells, and each bank 0.38% (2.63 mV) from its M6 pins
+to its cells, so the two levels together stay within 1.7% of the specification's 3%. Note that the array is not that of release 3.0 moved
 over, because the die and the notch differ, so a chip that takes W must place its own bumps for it.

@@ -12,11 +12,13 @@ both levels is new, and so is every view. Release 3.0 in the customer's outline 
 design and is built and signed off by the same commit, with final layouts byte for byte those of
 its release (Karakol-RMC design plan, "Derivative W (release 3.0W)").
 
-The figures of W in these notes come from W's layouts of commit f8cc51b, a clean clone of whose
-build gives the final DEFs of the top (MD5 42691af3...) and the bank (664a9d6b...) that W's
-sign-offs read. W's release run, ``make signoff`` over both outlines in a clean clone, follows, and
-these notes will then give its figures. The figures of release 3.0 are those of its release run
-(``make signoff`` in a clean clone of commit e6997fc).
+The figures of W in these notes come from the release run of 3.0 and 3.0W, ``make signoff`` with
+every sign-off in its release form in a clean clone of commit 0e6df79. It built all four levels and
+gave SIGNOFF PASS at ``rmc_bank``, ``rmc_top``, ``rmc_bank_w`` and ``rmc_top_w``, with 32 of its 32
+steps passed. W's final DEFs have the MD5 digests 42691af3... (top) and 664a9d6b... (bank), and
+release 3.0's final DEFs in the same run carry the digests of its release. The figures of release
+3.0 are those of its release run (``make signoff`` in a clean clone of commit e6997fc), which this
+run reproduces.
 
 What changes for you
 ~~~~~~~~~~~~~~~~~~~~
@@ -110,10 +112,10 @@ Measured figures against release 3.0
      - 2.55%, 21.11%, 5.56%
      - 2.3%, 21.8%, 5.35%
      - at most 35%
-   * - Static IR drop at the top
-     - 1.43%
-     - 1.29%
-     - at most 2.0%
+   * - Static IR drop at the top and in a bank
+     - 1.43% and 0.38%
+     - 1.29% and 0.38%
+     - at most 2.0% and 1.0%
    * - E4 to E5 in the bank, setup at SS
      - +89.7 ps
      - +112.9 ps
@@ -151,13 +153,14 @@ Measured figures against release 3.0
      - 214.1 ps
      - 211.9 ps
 
-The bank's figures are those of its sign-off on the layout of commit c8b1c21, whose final DEF the
-clone of f8cc51b reproduces (run record "rmc_bank_w: layout of the wide derivative's bank"). The
-flat timing, SLVT shares, budgets, padding count, scan shift and four-state check come from the
-project's own checks on the clone of f8cc51b (``make rmc_top_w-flat-timing`` and ``make
-check-targets-w``). E4 to E5 keeps more setup in W than in release 3.0, because the tag check
-behind ``rd_out`` stands right below the SRAMs' read pins, where release 3.0 loses 22.6 ps against
-release 2.2. The spine crossings to the farthest pair also keep more slack, while the port paths at
+The sign-off figures are those of the four sign-offs of the release run. The flat timing, SLVT
+shares, budgets in the eight contexts, padding count, spare cover, scan shift and four-state check
+come from the project's own checks in the same run (``make rmc_top_w-flat-timing``, ``make
+check-targets-w``, ``make check-scan-w`` and ``make check-fourstate-w``). The figure of E4 to E5 is
+that of the sign-off of W's bank on the same layout (run record "rmc_bank_w: layout of the wide
+derivative's bank"). E4 to E5 keeps more setup in W than in release 3.0, and the tag check behind
+``rd_out`` stands right below the SRAMs' read pins, where release 3.0 loses 22.6 ps against release
+2.2. The spine crossings to the farthest pair also keep more slack, while the port paths at
 the hub's edges keep less, since the hub's data flow turns through the corner between the west pins
 and the spine's foot.
 
