@@ -678,7 +678,7 @@ and names the runs that are still to come.
      - With W only under ``make signoff-w``, a W bank that misses its IR drop or a budget in an MX context leaves ``make signoff`` passing while the README calls the repository signed off.
      - serious
      - ``make signoff`` signs off all four levels with 3.0's digest check. ``make signoff-30`` and ``make signoff-w`` are subsets, and the README's targets table gets a column for W.
-     - ``make signoff`` from a clean checkout at W's release, which must give SIGNOFF PASS at ``rmc_bank``, ``rmc_top``, ``rmc_bank_w`` and ``rmc_top_w`` and pass the digest check
+     - ``make signoff`` from a clean checkout at W's release, which must give SIGNOFF PASS at ``rmc_bank``, ``rmc_top``, ``rmc_bank_w`` and ``rmc_top_w`` and pass the digest check. The release run of 3.0 and 3.0W, in a clean clone of commit 0e6df79, gives SIGNOFF PASS at all four levels, passes the digest check and its bad case, and passes 32 of its 32 steps.
    * - W3
      - A spine of 36.072 um is 133.6 rows. At 133 rows the upper bank (R0) starts on an odd row, and its bottom ``VSS`` rail meets the spine's ``VDD`` rail along the shared edge.
      - minor
@@ -698,7 +698,7 @@ and names the runs that are still to come.
      - W's caps on cell area, 3,908 um² a bank and 5,066 um² at the top, were looser than 3.0's goals of 3,841.5 um² and 5,050 um², while the plan said that W's targets are 3.0's.
      - minor
      - Power takes the lower figure (20.65 mW a bank, 181.6 mW the block). The top's cells keep 3.0's goal of 5,050 um². The bank may grow 2% to 3,908 um², with the reason stated (longer paths from the SRAM pins to the bank's pins, and the customer bounds the bank's outline, which W keeps).
-     - ``make signoff-w`` with these goals, which ``signoff/rmc_bank_w.common.toml`` and ``signoff/rmc_top_w.common.toml`` hold. The sign-off of W's bank on the layout of commit c8b1c21 passes them with 20.106 mW and 3,741.2 um².
+     - ``make signoff-w`` with these goals, which ``signoff/rmc_bank_w.common.toml`` and ``signoff/rmc_top_w.common.toml`` hold. The sign-offs of the release run (clean clone of commit 0e6df79) pass them with 20.106 mW and 3,741.2 um² in the bank and 177.17 mW and 4,799.3 um² at the top.
    * - W7
      - The description of the slot put the table side south of a slot that stands at the die's south edge.
      - minor
@@ -727,7 +727,7 @@ Working the plan's sizes into the specification showed three more faults, which 
      - The bank's abstract of release 3.0 obstructs M1 to M6 from 0.023 um below its south edge to 0.023 um above its north edge. With W's pins on the south edge on M5, the obstruction reaches past every pin into the spine, so each wire that joins a pin from the spine overlaps it. Each W bank also stands flush with the top or bottom edge of the die, which the obstruction crosses.
      - serious
      - W's bank abstract is cut to the bank's outline, as the top's abstract is cut to its L, and keeps the supply shapes beyond it (the via stacks where the straps meet the edge rail) as obstructions of their own. Two clearance rows instead would make the die 0.54 um taller and limit the spine to 146 rows under the bound.
-     - No check of the abstract itself. The routing and DRC checks of the sign-off of W's top in ``make signoff-w``, over the banks' pins.
+     - No check of the abstract itself. The routing, LVS and DRC checks of the sign-off of W's top, over the banks' pins, which pass in the release run (DRC on 265 of the die's 1,325 windows). Over the uncut abstract the router left 4,009 violations, M5 and M6 shorts at every bank edge (run record "W's top: floorplan, first trials and the full pass").
    * - WS2
      - 3.0's rule for the channels, the largest pitch on the grid that leaves at most 10 um, gives 9.612 um channels on W's grid of 0.432 um and a die 523.044 um wide. At 148 spine rows its box is 131,054 um², over the bound of 130,800 um².
      - minor

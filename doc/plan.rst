@@ -2605,6 +2605,10 @@ which it builds anyway (``make check-digests-placed``), ``make signoff`` compare
 (``make check-digests``), and ``make check-digests-bad`` must fail on a copy of the placed DEF
 with one character changed.
 
+The release run of 3.0 and 3.0W, ``make signoff`` in a clean clone of commit 0e6df79, gives SIGNOFF
+PASS at all four levels and keeps release 3.0's final DEFs byte for byte. W's release notes give
+its figures against release 3.0 (Karakol-RMC release notes of derivative W).
+
 Sizes and margins
 -----------------
 
