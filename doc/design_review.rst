@@ -657,8 +657,8 @@ Review of derivative W (release 3.0W)
 Derivative W lays the sources of release 3.0 out again for a second chip's wide L (plan,
 "Derivative W (release 3.0W)"). It was reviewed like the plan, against the requirements and the
 plan, by working cases through it. Two serious and five minor faults were shown, each fixed in the
-plan. W's release run is still to come, so the last column gives the trials of W that have run
-and names the runs that are still to come.
+plan. The last column gives the run that covers each fault, with the trials of W and the release
+run of 3.0 and 3.0W (``make signoff`` in a clean clone of commit 0e6df79) where they have shown it.
 
 .. list-table::
    :header-rows: 1
