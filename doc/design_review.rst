@@ -683,7 +683,7 @@ run of 3.0 and 3.0W (``make signoff`` in a clean clone of commit 0e6df79) where 
      - A spine of 36.072 um is 133.6 rows. At 133 rows the upper bank (R0) starts on an odd row, and its bottom ``VSS`` rail meets the spine's ``VDD`` rail along the shared edge.
      - minor
      - The spine is 134 rows (36.18 um, y from 105.3 to 141.48 um) and the die 246.78 um tall. A taller spine keeps an even row count.
-     - ``make rmc_top_w-check-floorplan``, which holds each pair's two banks an even row count of 134 to 148 rows apart, and ``make rmc_top_w-check-floorplan-bad``, which moves ``u_bank7`` up one row and must fail on that gap
+     - ``make rmc_top_w-check-floorplan``, which holds each pair's two banks an even row count of 134 to 148 rows apart, and ``make rmc_top_w-check-floorplan-bad``, which moves ``u_bank7`` up one row and must fail on that gap. In the release run every pair stands 140 rows (37.8 um) apart, and the moved copy fails with 139 rows, not an even count.
    * - W4
      - 3.0's spine runs north on M3, M5 and M7 and W's east on M2, M4 and M6 at the same pitches, but M2 carries the followpin rails. The review first assumed that 3.0's spine also used M7 over the banks, which W would lose. A clean build of 3.0's release sources routes 1,158 nets across the foot of its spine (505 on M3, 411 on M5, 242 on M7) and none over the banks, so W loses only about 6% of the free tracks.
      - minor
