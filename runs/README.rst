@@ -626,3 +626,14 @@ cause, fix and report lines.
      - 0
      - 4,799.3
      - rmc_top_w-layout
+   * - all four
+     - releases 3.0 and 3.0W: SIGNOFF_RELEASE=1 make signoff over both outlines in a clean clone, 32 of 32 steps, SIGNOFF PASS rmc_bank, rmc_top, rmc_bank_w and rmc_top_w with the release bars, 3.0's final DEFs as released; W: 47 padding and 0 repair buffers on the banks' pins, 177.17 mW, flat +32.5 / +9.7 ps
+     - 0e6df79
+     - release
+     - +42.9 (top), +25.3 (bank), +32.5 (W top), +43.9 (W bank)
+     - 0
+     - +11.6 (top), +9.3 (bank), +10.4 (W top), +8.0 (W bank)
+     - not read
+     - 0
+     - 4,966.6 (top), 3,831.3 (bank), 4,799.3 (W top), 3,741.2 (W bank)
+     - release-3.0W
