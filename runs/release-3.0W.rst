@@ -155,7 +155,14 @@ What failed or was not run
 
 * No step failed. Release 3.0's two open recovery targets stay open as in its own release run
   (run record "Release 3.0: recovery, closure and release").
-* The hand-off views of W (``make handoff-w``) were not made in this run.
+* The hand-off views of W were made after the run, on its build, by ``make handoff-w`` (3 min 40 s):
+  26 views and a manifest in ``build/handoff-w``, both sign-offs read as SIGNOFF PASS of that
+  build's layout and views, every SDC timed as its source, and one item OPEN::
+
+     handoff: OPEN lef-overlap: rmc_top.lef has no OVERLAP geometry, so an integrator sees only its
+       521.748 x 248.4 um SIZE, not the die (0 0) (0 149.04) (79.92 149.04) (79.92 248.4) (521.748 248.4) (521.748 0)
+     handoff: OPEN, 1 open items: 26 views and MANIFEST.txt in build/handoff-w
+
 * The release run makes no power breakdown or timing baselines of W, so W's SRAM paths other than
   E4 to E5 were not compared with 3.0's.
 * The metal-only stage is not qualified on W in this release.
