@@ -5,7 +5,7 @@ W's bank is release 3.0's ``rmc_bank`` (same RTL, constraints, port budgets and 
 105.3 um) laid out for a spine that runs east. Its pins stand on the south edge, and the lower bank
 of each pair is the same abstract placed MX. The level ``rmc_bank_w`` takes the bank's stage scripts
 and reads its own floorplan settings from ``flow/rmc_bank_w/settings.tcl``. Every figure of W below
-comes from the worktree's build (``build/rmc_bank_w``) at the commit named with it. Release 3.0's
+comes from a build of the commit named with it (``build/rmc_bank_w``). Release 3.0's
 figures at the flow's stages come from a clean build of its release sources whose placed and final
 DEFs carry the release digests, and its sign-off figures from the release run of e6997fc.
 
