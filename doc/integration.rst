@@ -660,15 +660,14 @@ Invalidate-all and the update port
 
 An invalidate-all drains the block before it sweeps the cache. The drain waits for the table side
 to answer every read that the block has issued, for ``tbl_req_ready`` to take the reads that are
-still to go, and for the response ports to take every release. From release 2.2 the update port
+still to go, and for every release to leave its bank. From release 2.2 the update port
 holds ``upd_ready`` at 0 while the drain lasts, so that a stream of updates cannot keep the sweep
 from starting.
 
 None of the three may wait on the update port in your chip. If your table side, ``tbl_req_ready``
 or a consumer of a response port waits until the migration engine gets an update accepted, the
-drain never ends and the chip deadlocks. A response port held not ready also holds the update port
-during an invalidate-all, because the drain waits for that port's releases, so the migration
-engine then waits as long as the port is held. The bound on the end of an invalidate-all
+drain never ends and the chip deadlocks. A response port held not ready stops the drain, and the update
+port with it, only while more releases wait for it than its release queue holds (8). The bound on the end of an invalidate-all
 (Karakol-RMC interface, "Register rules") holds only while the response ports take every answer
 at once and ``tbl_req_ready`` stays 1.
 

@@ -297,8 +297,8 @@ Answer bounds
 The bounds below hold while the response port is ready and no hit waits in its response queue.
 A hit stream on the port does not lengthen them.
 
-* A hit is answered within 13 cycles of its handshake when no same-page wait applies and its
-  bank does not hold: the 9 cycles of the pipeline, one for a request ahead of it in its skid
+* A hit is answered within 13 cycles of its handshake when no same-page wait applies to it or to
+  the request ahead of it in its skid buffer and neither of their banks holds: the 9 cycles of the pipeline, one for a request ahead of it in its skid
   buffer, one lost bank conflict for each of the two (the winner alternates) and one withheld
   slot (one in 16 cycles at most). A bank holds while a fill or update waits 12 cycles for the
   SRAM, which can add up to 20 cycles for each such fill or update, and while its free parked
@@ -431,7 +431,7 @@ sequence numbers. It tracks updates in acceptance order and reports in ``UPD_SEQ
 field of the latest update that is applied together with every update accepted before it, so
 you must number updates consecutively modulo 16 for ``UPD_SEQ`` to be meaningful.
 
-An update counts as applied once its bank has written it and every answer that was waiting in
+An update counts as applied once its bank has written or dropped it and every answer that was waiting in
 the block's response and release queues at that time has been taken at its response port.
 Once ``UPD_SEQ`` covers an update for page P, no answer that leaves a response port after that
 ``UPD_SEQ`` read carries an entry of P older than that update. A response port held not ready
@@ -528,7 +528,7 @@ port or SRAM cycle. "Free" means that either order can be seen, and both are cor
    * - A hit and a release for one response port in one cycle
      - The hit goes first. A release that has waited 16 cycles makes the block skip one request of that port, so no release starves (see "Answer bounds").
    * - One response port held not ready and the other port's answers
-     - The other port's hits and releases go on, except releases of a page whose older request waits for the held port. Those leave after it, in acceptance order.
+     - The other port's hits and releases go on, except releases of a page whose older request waits for the held port. Those are released by their bank after it, in acceptance order, and can leave their port before it once it waits in the held port's release queue.
    * - A lookup and a fill or update write in one SRAM cycle
      - The lookup goes first and the write waits. Work that waits 12 cycles stops new lookups to that bank until it is done.
    * - A fill and an update for one page
@@ -562,8 +562,8 @@ AXI4-Lite
 The register port is an AXI4-Lite slave on ``reg_clk`` with 12-bit addresses and 32-bit data.
 Read responses are always OKAY. A write response (``axi_bresp``) is OKAY (``00``) when the write
 has been applied and SLVERR (``10``) when it has not, which happens only across a core reset
-(see "AXI4-Lite across a core reset"). Unmapped addresses read 0 and ignore writes, with an OKAY
-response. Byte strobes apply to every writable register.
+(see "AXI4-Lite across a core reset"). Unmapped addresses read 0. Unmapped addresses and read-only
+registers ignore writes, with an OKAY response outside a core reset. Byte strobes apply to every writable register.
 
 .. list-table::
    :header-rows: 1
@@ -686,7 +686,9 @@ Registers
      - ``UPD_COUNT``
      - RO
      - 0
-     - Updates applied
+     - Updates applied, dropped ones included
+
+Bits that the table does not name read 0 and ignore writes.
 
 ``ID[7:0]`` is the revision of the layout, which a later release can set by a change of the metal
 layers alone. ``ID`` reads 0x524D4303 in release 3.0, 0x524D4302 in release 2.2 and 0x524D4301
@@ -720,7 +722,7 @@ Register rules
   when each read is issued, so a base changed under traffic gives reads from a mixture of the
   two bases.
 * ``STATUS.INIT_DONE`` is 0 during every sweep, the one after a core reset and the one of an
-  invalidate-all. ``STATUS.OPEN`` follows ``ENABLE``, ``INIT_DONE`` and ``INVALIDATING`` within
+  invalidate-all, in an invalidate-all from S + 7 to S + 262 ("Updates during invalidate-all"). ``STATUS.OPEN`` follows ``ENABLE``, ``INIT_DONE`` and ``INVALIDATING`` within
   two core cycles.
 * Invalidate-all closes the request ports before its write response, lets every accepted
   request be answered (fills are accepted meanwhile), holds the update port while it drains the

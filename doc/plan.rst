@@ -371,7 +371,8 @@ The following rules complete the ones above and are fixed by the RTL as built.
   group whose fill has not arrived, so a second fill for one group is dropped and counted.
 * The way of a fill is chosen in this order: the way that holds the page, the lowest enabled
   way with a parity error, the lowest enabled invalid way, and the next enabled way after the
-  one last replaced. An update writes only the way that holds its page. With every way of a
+  one last replaced (one pointer per bank, at way 0 after a core reset, moved only by a
+  round-robin choice). An update writes only the way that holds its page. With every way of a
   bank disabled, fills write nothing and their requests are still released with the fill's
   entry.
 * A parked request, including every merged one, takes one of the N entries. An entry holds one
@@ -2737,8 +2738,8 @@ register and the bank's release register, back to the row tap and into the relea
 round trip of 5 cycles during which up to 5 turns are in flight. Each turn is for one port, so
 the dispatch holds 8 release credits for each port, one per entry of its queue. A turn takes one,
 and it comes back when the release leaves the queue or when the turn returns empty. With 8
-entries against a round trip of 5, the lane still gives one release per cycle while the ports
-take them. The block needs about 0.18 releases per cycle (every miss and merge
+entries against a round trip of 5, the lane gives one release per cycle from several banks, and
+the requests of one group leave their bank at 3 in 7 cycles. The block needs about 0.18 releases per cycle (every miss and merge
 at 1.8 lookups per cycle and 10% misses), so the lane has more than five times that rate.
 
 Table reads
