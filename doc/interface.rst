@@ -223,8 +223,12 @@ Ports ``req0_`` and ``req1_`` are identical. A request transfers at a rising edg
      - 7
      - Opcode, returned with the answer. It has no effect on the lookup.
 
-``ready`` is 1 while the ports are open (``STATUS.OPEN``) and the port's two-entry skid buffer
-has room. It does not depend on ``valid`` in the same cycle, and the block does not require
+``ready`` is 1 while the ports are open (``STATUS.OPEN``), the port's two-entry skid buffer
+has room, and the port's 16 response credits cover every request in its skid buffer and one more.
+A request holds a credit from its acceptance until its hit is taken at the response port or its
+miss has parked in its bank, so no request waits in a skid buffer for a credit. While its
+response port is held not ready, a port takes 16 hits and then holds ``ready`` at 0; a miss gives
+its credit back once parked. It does not depend on ``valid`` in the same cycle, and the block does not require
 ``valid`` to stay high until ``ready`` is 1. Each port accepts at most one request per cycle.
 Tags need not be unique. The block never compares them.
 
@@ -528,7 +532,7 @@ port or SRAM cycle. "Free" means that either order can be seen, and both are cor
    * - A hit and a release for one response port in one cycle
      - The hit goes first. A release that has waited 16 cycles makes the block skip one request of that port, so no release starves (see "Answer bounds").
    * - One response port held not ready and the other port's answers
-     - The other port's hits and releases go on, except releases of a page whose older request waits for the held port. Those are released by their bank after it, in acceptance order, and can leave their port before it once it waits in the held port's release queue.
+     - The other port's hits and releases go on, except releases of a page whose older request waits for the held port. Those are released by their bank after it, in acceptance order, and can leave their port before it once it waits in the held port's release queue. The held port's misses still park: once they leave a bank few free parked entries, that bank holds, and the other port's requests wait from the first one for that bank until the held port takes answers again.
    * - A lookup and a fill or update write in one SRAM cycle
      - The lookup goes first and the write waits. Work that waits 12 cycles stops new lookups to that bank until it is done.
    * - A fill and an update for one page

@@ -157,8 +157,8 @@ The routed block closed timing without them.
 The hit latency is counted from the request handshake to the response handshake of a lookup
 that is dispatched at once and whose response port is ready. Every other case is contention:
 any wait before dispatch (a bank conflict with the other port, an older request in the skid
-buffer, a same-page hold, the bank's ``hold`` or sweep, no response credit, a withheld slot for
-a starving release) and ``rspN_ready`` held low. The latency of each bank is measured in a run
+buffer, a same-page hold, the bank's ``hold`` or sweep, a withheld slot for a starving release),
+``reqN_ready`` held low for want of response credits, and ``rspN_ready`` held low. The latency of each bank is measured in a run
 of its own, in which hits reach the banks in turn with no contention, and the run prints each
 bank's count and the minimum and maximum over the eight banks.
 
@@ -170,7 +170,7 @@ at most one lookup to each bank per cycle. A head is eligible when all of the fo
 
 * it is valid and no older request for the same page waits in the other port's skid buffer,
 * its bank does not show ``hold``,
-* its port has a response credit,
+* its port has a response credit, which a head always has (below),
 * its port's egress has not asked for a withheld slot (``starve``) in this cycle.
 
 When both heads are eligible and map to the same bank, one waits a cycle. The winner
@@ -179,15 +179,20 @@ first conflict after reset.
 
 Requests for one page are released in the order in which the block accepted them. The
 dispatch therefore holds a port's head while the other port's skid buffer holds an older
-request for the same page. Port 0 counts as older when both arrived in the same cycle.
+request for the same page. Port 0 counts as older when both arrived in the same cycle. The older
+request holds its credit, so only the waits of its own port's head (a bank conflict, its bank's
+``hold``, a withheld slot) can delay it.
 
 Each port holds 16 response credits, one per lookup in flight. A credit is taken at dispatch
 and comes back when a hit leaves the response register or when a parked result reaches the hub
 at E8, so a hit always finds room in its port's response queue.
 
 The request ports are open when ``CTRL.ENABLE`` is 1, every bank has finished its sweep and no
-invalidate-all is in progress. ``ready`` of an ingress falls one cycle after the ports close
-and also whenever its second skid entry would be full.
+invalidate-all is in progress. ``ready`` of an ingress falls one cycle after the ports close,
+whenever its second skid entry would be full, and whenever its port's credits after the cycle,
+with their returns, would not exceed the requests in its skid buffer and the one taken in the
+cycle. A dispatch takes a credit and an entry alike, so every request in a skid buffer holds a
+credit (assertion ``credit_covers_skid``) and none waits there for a response handshake.
 
 Releases and the response register
 ----------------------------------
@@ -2728,7 +2733,9 @@ A credit taken at E1 returns, for a hit, when the hit leaves the response regist
 the dispatch can use it again two cycles later, a round trip of 10 cycles. One lookup per cycle
 on a port therefore needs 10 credits. The 16 credits match the 16 entries of the response
 queue, so a hit never finds the queue full, and the 6 beyond the round trip let a port absorb
-6 cycles of ``rspN_ready`` low before the dispatch stops taking its requests.
+6 cycles of ``rspN_ready`` low before its ``reqN_ready`` falls. A port whose response port is
+held takes 16 hits and then holds ``reqN_ready`` low, so none of its requests waits in its skid
+buffer for a credit.
 
 Release queue and turns in flight
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^

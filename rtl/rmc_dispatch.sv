@@ -19,6 +19,7 @@ module rmc_dispatch
   input  logic [1:0][OPCODE_W-1:0]          head_opcode,
   output logic [1:0]                        pop,
   output logic                              open_next,
+  output logic [1:0]                        credit_room,
 
   // bank status from the row taps
   input  logic [BANKS-1:0]                  bank_hold,
@@ -168,6 +169,25 @@ module rmc_dispatch
 
   assign credit_free[0] = credit_q[0] != '0;
   assign credit_free[1] = credit_q[1] != '0;
+
+  // A port takes a request only while its credits cover every request
+  // that its skid buffer holds, so that no request waits there for a
+  // credit, which only the port's response handshakes give back. A pop
+  // takes one credit and one entry alike, so the room after this cycle
+  // is the credits with their returns, less the entries held and the
+  // request taken in this cycle.
+  always_comb begin
+    for (int port = 0; port < 2; port++) begin
+      credit_room[port] = credit_back[port] > CREDIT_W'(entry_valid[port][0])
+                                            + CREDIT_W'(entry_valid[port][1])
+                                            + CREDIT_W'(push[port]);
+    end
+  end
+
+  // every request in a skid buffer holds a credit
+  credit_covers_skid: assert property (@(posedge clk) disable iff (rst !== 1'b0)
+    (credit_q[0] >= CREDIT_W'(entry_valid[0][0]) + CREDIT_W'(entry_valid[0][1]))
+    && (credit_q[1] >= CREDIT_W'(entry_valid[1][0]) + CREDIT_W'(entry_valid[1][1])));
 
   // ---------------------------------------------------------------
   // one lookup per bank per cycle

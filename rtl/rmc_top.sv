@@ -122,6 +122,7 @@ module rmc_top
   logic [1:0]                     push;
   logic [1:0]                     pop;
   logic                           open_next;
+  logic [1:0]                     credit_room;
   logic [1:0][1:0]                entry_valid;
   logic [1:0][1:0][PAGE_W-1:0]    entry_page;
   logic [1:0][BANK_W-1:0]         head_bank;
@@ -257,6 +258,7 @@ module rmc_top
     .req_tag     (req0_tag),
     .req_opcode  (req0_opcode),
     .open_next   (open_next),
+    .credit_room (credit_room[0]),
     .pop         (pop[0]),
     .push        (push[0]),
     .entry_valid (entry_valid[0]),
@@ -277,6 +279,7 @@ module rmc_top
     .req_tag     (req1_tag),
     .req_opcode  (req1_opcode),
     .open_next   (open_next),
+    .credit_room (credit_room[1]),
     .pop         (pop[1]),
     .push        (push[1]),
     .entry_valid (entry_valid[1]),
@@ -299,6 +302,7 @@ module rmc_top
     .head_opcode       (head_opcode),
     .pop               (pop),
     .open_next         (open_next),
+    .credit_room       (credit_room),
     .bank_hold         (tap_hold),
     .bank_ready        (tap_ready),
     .bank_idle         (tap_idle),

@@ -2077,6 +2077,7 @@ module rmc_tb;
       end
     end
     check_counters("after streams", 0, 0);
+    test_held_port();
   endtask
 
   // test invalidate-all in mid-traffic with misses parked
@@ -3794,6 +3795,119 @@ module rmc_tb;
     end
   endtask
 
+  // A response port held not ready stops none of the other port's hits ("Where requests meet",
+  // row "One response port held not ready and the other port's answers"). With port H held,
+  // H is sent 18 hits, P0 to P17 over the eight banks, one a cycle: H takes the 16 that its
+  // response credits cover and no more. The other port O then sends a hit for P17, one for
+  // Q in a third bank, and eight more hits: each is answered 9 cycles after its handshake while
+  // H stays held, and O stays ready. Once H is let go, every request is answered. Each port is
+  // held in turn.
+  task automatic test_held_port();
+    for (int held = 0; held < 2; held++) begin
+      int other;
+      bit [28:0] pages [$];
+      bit [28:0] more [$];
+      bit [28:0] page_q;
+      int held_marks [$];
+      int other_marks [$];
+      longint taken;
+      other = 1 - held;
+      note($sformatf("port %0d held while port %0d sends hits", held, other));
+      pages.delete();
+      more.delete();
+      for (int index = 0; index < 18; index++) begin
+        pages.push_back(fresh_page(index % 8, 200 + 2 * held + index / 8));
+      end
+      page_q = fresh_page((page_bank(pages[17]) + 3) % 8, 210 + held);
+      for (int index = 0; index < 8; index++) begin
+        more.push_back(fresh_page(index, 220 + held));
+      end
+      begin
+        bit [28:0] all [$];
+        all = {pages, page_q, more};
+        warm(all, "warm held-port pages");
+      end
+      ready_mode[held] = 2;
+      wait_cycles(4);
+      taken = accepted[held];
+      foreach (pages[index]) begin
+        held_marks.push_back(new_mark());
+        send(held, pages[index], held_marks[$]);
+      end
+      wait_cycles(200);
+      if (accepted[held] - taken != 16) begin
+        fail($sformatf("port %0d took %0d of 18 hits while its response port was held, expected the 16 its credits cover",
+                       held, accepted[held] - taken));
+      end
+      other_marks.push_back(new_mark());
+      send(other, pages[17], other_marks[$]);
+      other_marks.push_back(new_mark());
+      send(other, page_q, other_marks[$]);
+      foreach (more[index]) begin
+        other_marks.push_back(new_mark());
+        send(other, more[index], other_marks[$]);
+      end
+      wait_cycles(100);
+      foreach (other_marks[index]) begin
+        if (!mark_answer.exists(other_marks[index])) begin
+          fail($sformatf("port %0d request %0d for page %07h not answered within 100 cycles while port %0d is held",
+                         other, index, index == 0 ? pages[17] : index == 1 ? page_q : more[index - 2], held));
+        end else if (!mark_hit[other_marks[index]]) begin
+          fail($sformatf("port %0d request %0d answered as a miss", other, index));
+        end else if (mark_answer[other_marks[index]] - mark_accept[other_marks[index]] != 9) begin
+          fail($sformatf("port %0d hit %0d answered %0d cycles after its handshake while port %0d is held, expected 9",
+                         other, index, mark_answer[other_marks[index]] - mark_accept[other_marks[index]], held));
+        end
+      end
+      foreach (held_marks[index]) begin
+        if (mark_answer.exists(held_marks[index])) begin
+          fail($sformatf("port %0d answered request %0d while its response port was held", held, index));
+        end
+      end
+      ready_mode[held] = 0;
+      wait_quiet(2000, "held port let go");
+      expect_marks_hit(held_marks[0], held_marks[$], 1'b1, "held port's hits");
+      expect_marks_hit(other_marks[0], other_marks[$], 1'b1, "other port's hits");
+    end
+  endtask
+
+  // A response port held not ready while its misses fill one bank's parked entries. Port H,
+  // held, sends 40 misses to bank 3 and their fills arrive; the other port then sends a hit to
+  // bank 3, which should be answered within the 13 cycles of "Answer bounds". The block fails
+  // this run: the held port's requests keep the bank's free parked entries few, so the bank
+  // holds until port H is let go. It is not among the bench's runs.
+  task automatic test_held_port_parked();
+    start_up();
+    for (int held = 0; held < 2; held++) begin
+      int other;
+      int mark;
+      bit [28:0] hot [$];
+      other = 1 - held;
+      note($sformatf("port %0d held with misses parked in bank 3, port %0d hits bank 3", held, other));
+      hot.delete();
+      hot.push_back(fresh_page(3, 250 + held));
+      warm(hot, "warm bank 3");
+      table_latency = 20;
+      ready_mode[held] = 2;
+      for (int index = 0; index < 40; index++) begin
+        send(held, fresh_page(3, 100 * held + index));
+      end
+      wait_cycles(400);
+      mark = new_mark();
+      send(other, hot[0], mark);
+      wait_cycles(100);
+      if (!mark_answer.exists(mark)) begin
+        fail($sformatf("port %0d hit to bank 3 not answered within 100 cycles while port %0d is held with misses parked there",
+                       other, held));
+      end else if (mark_answer[mark] - mark_accept[mark] > 13) begin
+        fail($sformatf("port %0d hit to bank 3 answered after %0d cycles while port %0d is held", other,
+                       mark_answer[mark] - mark_accept[mark], held));
+      end
+      ready_mode[held] = 0;
+      wait_quiet(5000, "held port let go");
+    end
+  endtask
+
   // measure the hit latency of every bank with no contention
   task automatic test_latency();
     bit [28:0] pages [$];
@@ -3993,6 +4107,11 @@ module rmc_tb;
       "basic": test_basic();
       "update_race": test_update_race();
       "release_starve": test_release_starve();
+      "held_port": begin
+        start_up();
+        test_held_port();
+      end
+      "held_port_parked": test_held_port_parked();
       "invalidate_all": test_invalidate_all();
       "update_stream": start_up();
       "reset_core": test_reset_core();
