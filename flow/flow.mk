@@ -92,12 +92,13 @@ $(1).ENV = LEVEL=$(1) LEVEL_BUILD=$$($(1).BUILD) LEVEL_DIR=$$($(1).DIR) LEVEL_SC
   SCAN_ENABLE=$$($(1).SCAN_ENABLE) SCAN_INPUTS='$$($(1).SCAN_INPUTS)' SCAN_OUTPUTS='$$($(1).SCAN_OUTPUTS)' \
   SCAN_TWINS='$(SCAN_TWINS)' SCAN_OUTPUT_GATE=AND2x2_ASAP7_75t_R PLACE_DENSITY=$$($(1).PLACE_DENSITY) \
   ROUTING_LAYERS=$$($(1).ROUTING_LAYERS) CLOCK_LAYERS=$$($(1).CLOCK_LAYERS) \
-  SUPPLY_PIN_LAYER=$$($(1).SUPPLY_PIN_LAYER) SPARE_SHARE=$(SPARE_SHARE) SPARE_COVER_UM=$(SPARE_COVER_UM)
+  SUPPLY_PIN_LAYER=$$($(1).SUPPLY_PIN_LAYER) SPARE_SHARE=$(SPARE_SHARE) SPARE_COVER_UM=$(SPARE_COVER_UM)$$(if $$($(1).BANK_BUDGETS), \
+  BANK_BUDGETS='$$($(1).BANK_BUDGETS)')
 
 # a stage's inputs besides the previous database: the level's own scripts
 # and settings, its constraints and its macro views
 $(1).INPUTS = $$(filter-out %/targets.tcl,$$(sort $$(wildcard $$($(1).DIR)/*.tcl $$($(1).SCRIPT_DIR)/*.tcl))) $$($(1).DIR)/settings.mk $$($(1).SDC_FUNC) $$($(1).SDC_SHIFT) \
-  $(SDC_SOURCES) $$($(1).MACRO_LEFS) $$($(1).MACRO_SLOW_LIBS)
+  $(SDC_SOURCES) $$($(1).MACRO_LEFS) $$($(1).MACRO_SLOW_LIBS) $$($(1).BANK_BUDGETS)
 
 # Macro views from the clock tree on: a level whose macros carry their own
 # clock trees times its ideal-clock stages with views that have none, and

@@ -31,26 +31,10 @@ puts "check_budgets: $mode mode at $corner on $build/$stage.odb"
 
 # Read the bank's budgets and clock uncertainty for this mode from its sign-off files: every
 # [[timing.port]] and the first [[timing.clock]] whose modes take this mode, as sign-off reads them.
-set text ""
-foreach file [setting BUDGET_LIMITS] {
-  set limits [open [need_file $file]]
-  append text [read $limits] "\n"
-  close $limits
-}
-set entries {}
-set section ""
-set entry {}
-foreach line [concat [split $text "\n"] {{[end]}}] {
-  set line [string trim $line]
-  if {[string index $line 0] eq "\["} {
-    if {$section ne ""} {
-      lappend entries [list $section $entry]
-    }
-    set section [string trim $line {[]}]
-    set entry {}
-  } elseif {[regexp {^(\w+)\s*=\s*(.*)$} $line -> key value]} {
-    dict set entry $key [string map {[ "" ] "" , " " \" ""} $value]
-  }
+source [file join [file dirname [info script]] .. flow rmc_top bank_budgets.tcl]
+if {[catch {budget_entries [setting BUDGET_LIMITS]} entries]} {
+  puts "check_budgets: FAIL, $entries"
+  exit 1
 }
 
 proc first_entry {entries section mode keys} {
@@ -77,58 +61,15 @@ proc first_entry {entries section mode keys} {
 set clock [first_entry $entries timing.clock $mode {uncertainty_ns}]
 lassign [dict get $clock uncertainty_ns] hold_uncertainty setup_uncertainty
 
-# Collect the port groups of this mode. A named group can only tighten "*", so a pin takes the
-# tightest bound of every group that matches it, and is counted under the first named one.
-set groups {}
+# Collect the port groups of this mode.
 first_entry $entries timing.port $mode {name input_ns output_ns}
-foreach item $entries {
-  lassign $item section entry
-  if {$section ne "timing.port" || ([dict exists $entry modes] && $mode ni [dict get $entry modes])} {
-    continue
-  }
-  # an entry that gives neither bound only names a pin's driver
-  if {![dict exists $entry input_ns] && ![dict exists $entry output_ns]} {
-    continue
-  }
-  foreach key {name input_ns output_ns} {
-    if {![dict exists $entry $key]} {
-      puts "check_budgets: FAIL, a \[\[timing.port\]\] for $mode has no $key"
-      exit 1
-    }
-  }
-  lappend groups $entry
+if {[catch {budget_groups $entries $mode} groups]} {
+  puts "check_budgets: FAIL, $groups"
+  exit 1
+}
+foreach entry $groups {
   puts "check_budgets: group [dict get $entry name] in [join [dict get $entry input_ns] ..] ns,\
     out [join [dict get $entry output_ns] ..] ns"
-}
-
-proc pin_budget {groups port mode} {
-  set base [regsub {\[[0-9]+\]$} $port ""]
-  set group ""
-  set budget {}
-  foreach entry $groups {
-    set pattern [dict get $entry name]
-    if {![string match $pattern $port] && ![string match $pattern $base]} {
-      continue
-    }
-    if {$group eq "" || ($group eq "*" && $pattern ne "*")} {
-      set group $pattern
-    }
-    lassign [dict get $entry input_ns] input_min input_max
-    lassign [dict get $entry output_ns] output_min output_max
-    foreach {key value tighter} [list input_min $input_min max input_max $input_max min \
-      output_min $output_min max output_max $output_max min] {
-      if {![dict exists $budget $key]} {
-        dict set budget $key $value
-      } else {
-        dict set budget $key [tcl::mathfunc::$tighter [dict get $budget $key] $value]
-      }
-    }
-  }
-  if {$group eq ""} {
-    puts "check_budgets: FAIL, no \[\[timing.port\]\] for $mode matches $port"
-    exit 1
-  }
-  return [dict replace $budget group $group]
 }
 
 # start each run without the last one's table, so that a failed run leaves none
@@ -206,7 +147,10 @@ for {set index 0} {$index < 8} {incr index} {
       continue
     }
     set direction [get_property $pin direction]
-    set budget [pin_budget $groups [string range $name [string length $bank/] end] $mode]
+    if {[catch {pin_budget $groups [string range $name [string length $bank/] end] $mode} budget]} {
+      puts "check_budgets: FAIL, $budget"
+      exit 1
+    }
     set side [list [dict get $budget group] $direction]
     dict set sides $side 1
     set figures {}

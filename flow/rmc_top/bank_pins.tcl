@@ -6,9 +6,11 @@
 # Each pin that misses the hold target at the fast corner gets dont_touch buffers of its own,
 # where its setup budget at the slow corner leaves room. The target stands 20 ps above the
 # budget because the estimate here reads these short wires up to 14 ps slower than extraction.
-set input_budget 370.0
-set output_budget 340.0
-set output_hold_budget 45.0
+# Each pin's budgets are those of its group in the bank's sign-off files (BANK_BUDGETS), in the
+# functional mode, as the budget check reads them.
+source $::env(LEVEL_SCRIPTS)/bank_budgets.tcl
+set bank_budget_groups [budget_groups [budget_entries $::env(BANK_BUDGETS)] func]
+set budget_scale [sta::time_sta_ui 1e-9]
 set hold_uncertainty 8.0
 set setup_uncertainty 27.0
 set period [get_property [get_clocks clk] period]
@@ -66,6 +68,7 @@ proc bank_margins {bank} {
       continue
     }
     set direction [get_property $pin direction]
+    set budget [pin_budget $::bank_budget_groups [string range $name [string length $bank/] end] func]
     if {$direction eq "output"} {
       set fast [scene_times report_required fast $name]
       set slow [scene_times report_required slow $name]
@@ -74,16 +77,16 @@ proc bank_margins {bank} {
       }
       set needed [expr {[tcl::mathfunc::max {*}[lindex $fast 0]] - $::hold_uncertainty}]
       set required [expr {[tcl::mathfunc::min {*}[lindex $slow 1]] + $::setup_uncertainty}]
-      set hold [expr {$fast_edge + $::output_hold_budget - $needed}]
-      set setup [expr {$::output_budget - ($slow_edge + $::period - $required)}]
+      set hold [expr {$fast_edge - [dict get $budget output_min] * $::budget_scale - $needed}]
+      set setup [expr {[dict get $budget output_max] * $::budget_scale - ($slow_edge + $::period - $required)}]
     } else {
       set fast [scene_times report_arrival fast $name]
       set slow [scene_times report_arrival slow $name]
       if {$fast eq {} || $slow eq {}} {
         continue
       }
-      set hold [expr {[tcl::mathfunc::min {*}[lindex $fast 0]] - $fast_edge}]
-      set setup [expr {$::input_budget - ([tcl::mathfunc::max {*}[lindex $slow 1]] - $slow_edge)}]
+      set hold [expr {[tcl::mathfunc::min {*}[lindex $fast 0]] - $fast_edge - [dict get $budget input_min] * $::budget_scale}]
+      set setup [expr {[dict get $budget input_max] * $::budget_scale - ([tcl::mathfunc::max {*}[lindex $slow 1]] - $slow_edge)}]
     }
     lappend margins $name $direction $hold $setup
   }

@@ -18,6 +18,9 @@ rmc_top.MACRO_SLOW_LIBS_TREE := $(BUILD)/rmc_bank/abstract/rmc_bank_SS.lib
 rmc_top.MACRO_FAST_LIBS_TREE := $(BUILD)/rmc_bank/abstract/rmc_bank_FF.lib
 rmc_top.MACRO_GDS := $(BUILD)/rmc_bank/final.gds
 
+# the banks' port budgets by pin group, from the bank's sign-off files
+rmc_top.BANK_BUDGETS := signoff/rmc_bank.limits.toml signoff/rmc_bank.common.toml
+
 # The kit's SRAM inside each bank has no layout of its own, as at the bank's level.
 rmc_top.GDS_ALLOW_EMPTY := fakeram
 rmc_top.BLACKBOXES := rmc_bank

@@ -20,6 +20,7 @@ rmc_top_w.MACRO_SLOW_LIBS := $(W_BANK_BUILD)/abstract/placed/rmc_bank_SS.lib
 rmc_top_w.MACRO_SLOW_LIBS_TREE := $(W_BANK_BUILD)/abstract/rmc_bank_SS.lib
 rmc_top_w.MACRO_FAST_LIBS_TREE := $(W_BANK_BUILD)/abstract/rmc_bank_FF.lib
 rmc_top_w.MACRO_GDS := $(W_BANK_BUILD)/final.gds
+rmc_top_w.BANK_BUDGETS := signoff/rmc_bank_w.limits.toml signoff/rmc_bank_w.common.toml
 
 rmc_top_w.GDS_ALLOW_EMPTY := $(rmc_top.GDS_ALLOW_EMPTY)
 rmc_top_w.BLACKBOXES := $(rmc_top.BLACKBOXES)
