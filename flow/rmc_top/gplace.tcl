@@ -128,3 +128,37 @@ for {set row 0} {$row < [dict size $banks] / 2} {incr row} {
   place_by_region row_tap$row [unit_cells "^u_row$row\[./\]"] \
     [frame_box $low [expr {$spine_low + $repeater_strip}] [expr {min($high, $update_low)}] [expr {$spine_high - $repeater_strip}]]
 }
+
+# tbl_req_ready arrives 445 ps into the cycle and decides the table port's pop, whose register
+# then only counts the freed queue slot in the turn reservation, a whole cycle away. Left free,
+# the placer puts that register beside the reservation, up to 400 um from the pin, which the
+# port's 355 ps cannot cross. It stands in a small box inside the die from the pin instead.
+proc pin_box {name depth_from depth_to half_width} {
+  set port [$::block findBTerm $name]
+  if {$port eq "NULL"} {
+    error "no port $name"
+  }
+  set pin [[lindex [$port getBPins] 0] getBBox]
+  set die [$::block getDieArea]
+  set x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+  set y [expr {([$pin yMin] + [$pin yMax]) / 2}]
+  set near [expr {round($depth_from * $::dbu)}]
+  set far [expr {round($depth_to * $::dbu)}]
+  set half [expr {round($half_width * $::dbu)}]
+  if {[$pin yMin] == [$die yMin]} {
+    set box [list [expr {$x - $half}] [expr {[$die yMin] + $near}] [expr {$x + $half}] [expr {[$die yMin] + $far}]]
+  } elseif {[$pin xMin] == [$die xMin]} {
+    set box [list [expr {[$die xMin] + $near}] [expr {$y - $half}] [expr {[$die xMin] + $far}] [expr {$y + $half}]]
+  } elseif {[$pin yMax] == [$die yMax]} {
+    set box [list [expr {$x - $half}] [expr {[$die yMax] - $far}] [expr {$x + $half}] [expr {[$die yMax] - $near}]]
+  } else {
+    set box [list [expr {[$die xMax] - $far}] [expr {$y - $half}] [expr {[$die xMax] - $near}] [expr {$y + $half}]]
+  }
+  # slide a box beside a corner into the core
+  set core [$::block getCoreArea]
+  lassign $box left low right high
+  set shift_x [expr {max(0, [$core xMin] - $left) - max(0, $right - [$core xMax])}]
+  set shift_y [expr {max(0, [$core yMin] - $low) - max(0, $high - [$core yMax])}]
+  return [list [expr {$left + $shift_x}] [expr {$low + $shift_y}] [expr {$right + $shift_x}] [expr {$high + $shift_y}]]
+}
+place_by_region table_pop [unit_cells {^u_table_port\.queue_pop_q}] [pin_box tbl_req_ready 10.0 16.0 3.0]
