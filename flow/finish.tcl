@@ -4,6 +4,71 @@ source $::env(FLOW_DIR)/common.tcl
 load_stage route extracted
 tool_step finish
 
+# Hold ECO on the routed database. The route stage repairs hold on the global routes with a
+# margin, and the detailed routes can still take an end below zero once extracted. A level
+# that sets eco_hold_margin (ps) mends every end under it here: hold repair to that margin, the
+# new, resized and moved cells placed, their nets' wires taken up and routed again, and the
+# wires extracted again. A level above the margin is left as routed.
+proc hold_eco {margin} {
+  set block [ord::get_db_block]
+  set before [dict create]
+  foreach inst [$block getInsts] {
+    dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+  }
+  set_routing_layers -signal $::env(ROUTING_LAYERS) -clock $::env(CLOCK_LAYERS)
+  set_global_routing_layer_adjustment $::env(ROUTING_LAYERS) 0.25
+  global_route -start_incremental
+  repair_timing -hold -hold_margin $margin
+  detailed_placement
+  set nets [dict create]
+  set cells 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name]
+        && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
+      continue
+    }
+    incr cells
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set nets [$net getName] 1
+      }
+    }
+  }
+  foreach name [dict keys $nets] {
+    set wire [[$block findNet $name] getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  stage_log "hold ECO: $cells cells new, resized or moved, [dict size $nets] nets to route again"
+  global_route -end_incremental
+  lassign [split $::env(ROUTING_LAYERS) -] bottom top
+  set drc $::build/reports/final.eco.drc.rpt
+  detailed_route -bottom_routing_layer $bottom -top_routing_layer $top -output_drc $drc
+  if {[file exists $drc]} {
+    set file [open $drc]
+    set count [regexp -all -line {^\s*violation type} [read $file]]
+    close $file
+    if {$count > 0} {
+      error "hold ECO: $count routing violations, see $drc"
+    }
+  }
+  extract_wires route.eco
+}
+
+if {[info exists ::eco_hold_margin]} {
+  set worst [sta::time_sta_ui [sta::worst_slack_cmd min]]
+  if {$worst < $::eco_hold_margin} {
+    stage_log [format "hold ECO: worst hold slack %.1f ps is under %.1f ps" $worst $::eco_hold_margin]
+    hold_eco $::eco_hold_margin
+    stage_log [format "hold ECO: worst hold slack now %.1f ps" [sta::time_sta_ui [sta::worst_slack_cmd min]]]
+  } else {
+    stage_log [format "hold ECO: none needed, worst hold slack %.1f ps" $worst]
+  }
+}
+
 # fill the rows and connect the new cells
 filler_placement $::env(FILL_CELLS)
 global_connect

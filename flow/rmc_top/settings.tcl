@@ -67,3 +67,7 @@ dict set floorplan update_end_depth 8.0
 
 # Signal wires are priced as on these layers, where the long nets of the spine and the hub run.
 dict set floorplan signal_wire_layers {M4 M5}
+
+# The finishing stage mends, by ECO on the routed database, every end whose extracted hold
+# slack falls under this margin (ps).
+set eco_hold_margin 5.0

@@ -65,3 +65,7 @@ dict set floorplan signal_wire_layers {M4 M5}
 # Hold repair pads only the ends that miss its margin. By default it also pads ends that meet
 # it, which in release 3.0 put 151 hold buffers on bank outputs that needed none.
 set hold_repair_margin_only 1
+
+# The finishing stage mends, by ECO on the routed database, every end whose extracted hold
+# slack falls under this margin (ps).
+set eco_hold_margin 5.0
