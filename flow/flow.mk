@@ -373,15 +373,25 @@ check-clock-slew:
 	  echo "PASS clock-path slew: no constraint file sets set_max_transition -clock_path, so none is measured"; \
 	fi
 
-# Release 3.0's layouts stay byte for byte those of its release. CI builds the bank through
-# placement and compares its placed DEF; make signoff compares both final DEFs. The bad case
-# changes one character of a copy of the placed DEF and must fail.
-DIGESTS := runs/release-3.0.digests
-.PHONY: check-digests-placed check-digests check-digests-bad
+# The layouts stay byte for byte those of the current release. CI builds the bank through
+# placement and compares its placed DEF; make signoff compares the final DEFs of each outline's
+# levels. The bad case changes one character of a copy of the placed DEF and must fail.
+DIGESTS := runs/release-3.0.1.digests
+.PHONY: check-digests-placed check-digests check-digests-w check-digests-bad write-digests
 check-digests-placed: rmc_bank-place
 	@scripts/check_digests.sh $(DIGESTS) $(BUILD) rmc_bank/place.def
 check-digests: rmc_bank-finish rmc_top-finish
 	@scripts/check_digests.sh $(DIGESTS) $(BUILD) rmc_bank/final.def rmc_top/final.def
+check-digests-w: rmc_bank_w-finish rmc_top_w-finish
+	@scripts/check_digests.sh $(DIGESTS) $(BUILD) rmc_bank_w/final.def rmc_top_w/final.def
+
+# The digest file of a release, from a clean build of its sources:
+# make write-digests DIGESTS_OUT=runs/release-NAME.digests
+DIGEST_FILES := rmc_bank/place.def rmc_bank/final.def rmc_top/final.def rmc_bank_w/final.def rmc_top_w/final.def
+write-digests:
+	@test -n "$(DIGESTS_OUT)" || { echo "write-digests: name the file with DIGESTS_OUT"; exit 1; }
+	@{ echo "# MD5 digests of the release's layouts, written by make write-digests from a clean build of its sources"; \
+	  (cd $(BUILD) && md5sum $(DIGEST_FILES)); } > $(DIGESTS_OUT).new && mv $(DIGESTS_OUT).new $(DIGESTS_OUT)
 check-digests-bad: rmc_bank-place
 	@mkdir -p $(BUILD)/cases/digests/rmc_bank
 	@sed '0,/^DIEAREA/s/^DIEAREA ( 0 0 )/DIEAREA ( 0 1 )/' $(BUILD)/rmc_bank/place.def > $(BUILD)/cases/digests/rmc_bank/place.def

@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# Release 3.0 layout digests
+# Release layout digests
 #
 # usage: check_digests.sh DIGESTS BUILD FILE...
 # Compares each named DEF under BUILD with its digest in DIGESTS. A file that is missing, has

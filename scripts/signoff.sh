@@ -125,6 +125,7 @@ outline_w() {
   step bank-layout-w make --no-print-directory rmc_bank_w-gds rmc_bank_w-abstract rmc_bank_w-final-timing
   step_background bank-signoff-w judge signoff/rmc_bank_w.toml
   step top-layout-w make --no-print-directory rmc_top_w-gds rmc_top_w-abstract rmc_top_w-final-timing
+  step digests-w make --no-print-directory check-digests-w
   step_wait bank-signoff-w
   step_background top-signoff-w judge signoff/rmc_top_w.toml
 
