@@ -738,3 +738,35 @@ Working the plan's sizes into the specification showed three more faults, which 
      - minor
      - The pins stand four tracks (0.192 um) apart, each centre at least 0.144 um from a strap's edge, from 9.0 to 95.244 um.
      - W's bank floorplan, which stops with an error when a pin group passes the end of its edge, ``make rmc_bank_w-check-floorplan`` (347 pins on the south edge on M5, in 3.0's group order), and ``make rmc_bank_w-check-floorplan-bad``, which moves the first update pin past the other groups and must fail on the order
+
+Findings on release 3.0 closed in release 3.0.1
+-----------------------------------------------
+
+Two faults of release 3.0, one in the dispatch of the plan and one in the top's clock-tree stage,
+are closed in release 3.0.1 at both outlines. A third case, found while testing the first, stays
+open.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - F1
+     - Response port 0 held not ready. Port 0 sends 18 hits over the eight banks; 16 are dispatched on its credits and 2 stay in its skid buffer. Port 1 then sends a hit for the 18th page and one for a third bank: port 1's head waits behind port 0's older request for its page, which waits for a credit that only port 0's response handshakes give back, so port 1 answers nothing until port 0 is let go.
+     - serious
+     - A port takes a request only while its response credits cover every request in its skid buffer and the one it takes, so no request waits there for a credit (plan, "Dispatch"; interface, "Request ports"). A port whose response port is held takes 16 hits.
+     - ``+test=release_starve``, its held-port case with each port held in turn: 16 of 18 hits taken, and ten hits on the other port each answered 9 cycles after their handshakes. It fails on release 3.0.
+   * - F2
+     - The top's clock-tree and global-route stages judged every bank input against 370 ps and every output against 340 ps. ``u_bank2/upd_entry`` read -34.8 ps of setup where the budget check gives +75.2 ps against 480 ps, and the bank's clock was delayed for it.
+     - minor
+     - The stages read each pin's budget from its group in the bank's sign-off files, with the reader that the budget check uses.
+     - The top's stage logs, and ``make check-budgets`` in all eight contexts on the layouts of release 3.0.1
+   * - F3 (open)
+     - Response port 0 held not ready while port 0 sends 40 misses to bank 3. Their fills arrive, but their releases cannot leave, so bank 3 keeps few free parked entries and holds. Port 1's hit to bank 3 then waits in its skid buffer until port 0 is let go, and every port-1 request behind it too.
+     - serious
+     - None in release 3.0.1. The interface's row "One response port held not ready and the other port's answers" states it. A bound needs parked entries kept for each port in every bank, or a limit on each port's parked requests, which costs throughput.
+     - ``+test=held_port_parked``, outside the bench's runs, which fails on release 3.0.1
