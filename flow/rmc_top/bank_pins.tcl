@@ -106,6 +106,62 @@ proc least {margins direction {kind_of hold}} {
 
 set hold_target 20.0
 set setup_room 30.0
+set setup_target 10.0
+# the most that one delay buffer moves a bank's edge, at either corner
+set clock_step 25.0
+
+# the delay buffers already in front of a bank's clock pin
+proc bank_clock_delays {bank} {
+  set count 0
+  set net [[[ord::get_db_block] findITerm $bank/clk] getNet]
+  while {$net ne "NULL"} {
+    set driver NULL
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    if {$driver eq "NULL" || ![string match bank_clock_delay* [[$driver getInst] getName]]} {
+      break
+    }
+    incr count
+    set net NULL
+    foreach iterm [[$driver getInst] getITerms] {
+      if {[$iterm isInputSignal]} {
+        set net [$iterm getNet]
+      }
+    }
+  }
+  return $count
+}
+
+# The row taps' registers that drive a bank's inputs can sit deeper in the tree than the bank's
+# own edge, which eats into the input budget at the slow corner. Delay that bank's clock by a
+# buffer or two where it does, since its outputs and input hold have room. The bank's edge can
+# also come early against the row taps' registers that its outputs feed, so that its outputs
+# miss the hold target while its inputs keep hold room to spare: delay that bank's clock too,
+# while its inputs' hold and its outputs' setup keep room for another buffer, rather than pad
+# each of its outputs. The clock-tree stage judges on placement estimates and the global-route
+# stage again on the routes, two buffers at most in all.
+proc delay_bank_clock {bank parasitics} {
+  set delayed [bank_clock_delays $bank]
+  set added 0
+  set margins [bank_margins $bank]
+  while {$delayed < 2
+         && (([least $margins input setup] < $::setup_target && [least $margins input] > $::hold_target + 10.0)
+             || ([least $margins output] < $::hold_target && [least $margins input] > $::hold_target + $::clock_step
+                 && [least $margins output setup] > $::setup_room + $::clock_step))} {
+    set buffer [insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -load_pins [list $bank/clk] \
+      -buffer_name bank_clock_delay -net_name bank_clock_delay]
+    set_dont_touch [get_full_name $buffer]
+    incr delayed
+    incr added
+    estimate_parasitics -$parasitics
+    set margins [bank_margins $bank]
+  }
+  stage_log [format "%s: clock delayed by %d buffers here, %d in all; least setup margins %.1f ps (inputs) and %.1f ps (outputs) at the slow corner, least hold margins %.1f ps (inputs) and %.1f ps (outputs) at the fast corner" \
+    $bank $added $delayed [least $margins input setup] [least $margins output setup] [least $margins input] [least $margins output]]
+}
 
 # Hold back the pins of a bank that change too early, three buffers at most, outside the bank
 # beside each pin, with the given parasitics estimate. The bank's pins face the spine, across it.

@@ -56,37 +56,12 @@ if {$gap >= $tolerance} {
 
 source $::env(LEVEL_SCRIPTS)/bank_pins.tcl
 
-set setup_target 10.0
-# the most that one delay buffer moves a bank's edge, at either corner
-set clock_step 25.0
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} {
     continue
   }
   set bank [$inst getName]
-
-  # The row taps' registers that drive a bank's inputs can sit deeper in the tree than the
-  # bank's own edge, which eats into the input budget at the slow corner. Delay that bank's
-  # clock by a buffer or two where it does, since its outputs and input hold have room.
-  # The bank's edge can also come early against the row taps' registers that its outputs
-  # feed, so that its outputs miss the hold target while its inputs keep hold room to spare:
-  # delay that bank's clock too, while its inputs' hold and its outputs' setup keep room for
-  # another buffer, rather than pad each of its outputs.
-  set delayed 0
-  set margins [bank_margins $bank]
-  while {$delayed < 2 && (([least $margins input setup] < $setup_target && [least $margins input] > $hold_target + 10.0)
-         || ([least $margins output] < $hold_target && [least $margins input] > $hold_target + $clock_step
-             && [least $margins output setup] > $setup_room + $clock_step))} {
-    set buffer [insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -load_pins [list $bank/clk] \
-      -buffer_name bank_clock_delay -net_name bank_clock_delay]
-    set_dont_touch [get_full_name $buffer]
-    incr delayed
-    estimate_parasitics -placement
-    set margins [bank_margins $bank]
-  }
-  stage_log [format "%s: clock delayed by %d buffers; least setup margins %.1f ps (inputs) and %.1f ps (outputs) at the slow corner, least hold margins %.1f ps (inputs) and %.1f ps (outputs) at the fast corner" \
-    $bank $delayed [least $margins input setup] [least $margins output setup] [least $margins input] [least $margins output]]
-
+  delay_bank_clock $bank placement
   hold_back_pins $bank placement
 }
 
