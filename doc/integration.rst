@@ -20,10 +20,15 @@ its ``ID`` reads 0x524D4302. It takes the place of release 2.1 in your floorplan
 ("Taking release 2.2"), and your chip must keep one rule of its own for it
 ("Invalidate-all and the update port"). Release 2.2 was the release before 3.0.
 
-Release 3.0 is the current release, a new base. It has the function of release 2.2 at every
-port, cycle for cycle, and ``ID`` reads 0x524D4303. Every layer is new, while the outline, pins
-and pin order stay those of release 2.2. Its ``reg_clk`` arrives later than that of release 2.2,
-so your ``reg_clk`` tree must be balanced again ("Taking release 3.0").
+Release 3.0 is a new base. It has the function of release 2.2 at every port, cycle for cycle,
+and ``ID`` reads 0x524D4303. Every layer is new, while the outline, pins and pin order stay those
+of release 2.2. Its ``reg_clk`` arrives later than that of release 2.2, so your ``reg_clk`` tree
+must be balanced again ("Taking release 3.0").
+
+Release 3.0.1 is the current release. It mends release 3.0's dispatch, so that a response port
+held not ready no longer stops the other request port, and lays the top out again over the bank of
+release 3.0. ``ID`` still reads 0x524D4303. Its request ports take fewer requests while their
+response port is held, and its clock arrivals are its own ("Taking release 3.0.1").
 
 Release 2.0 takes the place of release 1.1 in your floorplan. It has the same outline, pins and
 function, and new timing views (Karakol-RMC design plan, section "Release 2.0 speed grade"). Its
@@ -176,7 +181,9 @@ be balanced again to the arrivals of release 2.0. Release 3.0 keeps ``clk`` with
 release 2.2 and moves ``reg_clk`` 13.5 to 20.8 ps later, so a chip tree balanced to release 2.2
 must be balanced again to the ``reg_clk`` arrivals of release 3.0. The figures are those of the
 sign-off runs of each release (for release 2.0 ``make signoff`` from a clean checkout of commit
-05bfb2c, for release 3.0 ``make signoff`` from a clean clone of commit e6997fc).
+05bfb2c, for release 3.0 ``make signoff`` from a clean clone of commit e6997fc, for release 3.0.1
+its release run, run record "Release 3.0.1"). Release 3.0.1 lays the top out again, and its
+arrivals move against release 3.0 as its column shows.
 
 .. list-table:: Mean clock arrival at the port registers
    :header-rows: 1
@@ -187,42 +194,49 @@ sign-off runs of each release (for release 2.0 ``make signoff`` from a clean che
      - Release 2.0
      - Releases 2.1 and 2.2
      - Release 3.0
+     - Release 3.0.1
    * - ``clk``
      - SS
      - 582.4 ps
      - 385.1 ps
      - 382.9 ps
      - 382.2 ps
+     - 395.3 ps
    * - ``clk``
      - TT
      - 421.3 ps
      - 301.4 ps
      - 299.3 ps
      - 299.3 ps
+     - 310.9 ps
    * - ``clk``
      - FF
      - 327.8 ps
      - 255.4 ps
      - 253.4 ps
      - 253.7 ps
+     - 264.6 ps
    * - ``reg_clk``
      - SS
      - 557.1 ps
      - 359.6 ps
      - 357.2 ps
      - 378.0 ps
+     - 380.2 ps
    * - ``reg_clk``
      - TT
      - 391.6 ps
      - 259.9 ps
      - 257.3 ps
      - 273.5 ps
+     - 274.8 ps
    * - ``reg_clk``
      - FF
      - 296.5 ps
      - 203.1 ps
      - 200.6 ps
      - 214.1 ps
+     - 215.0 ps
 
 Each figure is the sign-off's clock arrival of its clock: the mean, midway between the early and
 the late arrival, over the registers that the clock reaches at the top, with the banks and the
@@ -779,3 +793,30 @@ padding buffers on the banks' pins, because each bank's output
 budget now states the bank's least clock-to-output of 45 ps at FF. 197 remain, 149 on the outputs
 of ``u_bank3`` and ``u_bank1`` and 48 on the inputs of ``u_bank6`` and ``u_bank7``. None of this
 is seen at the block's ports.
+
+Taking release 3.0.1
+^^^^^^^^^^^^^^^^^^^^
+
+Release 3.0.1 changes the top's dispatch and the top's layout. The outline, pins and pin order are
+those of release 3.0, the bank's views are those of release 3.0 byte for byte, and ``ID`` reads
+0x524D4303 as before.
+
+* A request port takes a request only while its 16 response credits cover every request in its
+  skid buffer and the one that it takes (Karakol-RMC interface, "Request ports"). While its
+  response port is held not ready, a port takes 16 hits and then holds ``reqN_ready`` at 0, where
+  release 3.0 took 18 and could then stop the other port at a request for the same page. A
+  consumer of one response port may wait for answers on the other port, within the next rule.
+* A port whose response port is held still takes misses, which give their credits back once
+  parked. Once they leave a bank few free parked entries, that bank holds until the held port
+  takes answers again, and the other port's requests wait from the first one for that bank. Do not
+  let a consumer that holds one response port wait on the other port while misses keep arriving on
+  the held one.
+* The top's views are new: GDS, LEF, Liberty, netlist, parasitics and SDC. The top's scan chains
+  are stitched again, so you generate the test patterns again from the netlist of release 3.0.1.
+* ``clk`` and ``reg_clk`` arrive as the column "Release 3.0.1" of "Clock arrival by corner" gives,
+  so balance your trees again to those figures. The port budgets are unchanged and count from
+  these arrivals.
+* The block draws 178.49 mW on the workload run at TT, and the top's standard cells take
+  4,909.7 um² (release 3.0: 178.05 mW and 4,966.6 um²). The top puts no padding buffer on the
+  banks' pins, and its own hold repair puts 17 hold buffers on them (release 3.0: 197 and 151).
+  None of this is seen at the block's ports.

@@ -11,6 +11,8 @@ ARRIVAL_TOLERANCE_PS = 10.0
 PATH_TOLERANCE_PS = 10.0
 AGREEMENT_PS = 2.0
 PADDING_LIMIT = 340
+# the column of the integration notes' arrival table that publishes the current layouts' arrivals
+PUBLISHED_COLUMN = "Release 3.0.1"
 SLVT_LIMIT_PCT = 35.0
 
 
@@ -57,7 +59,7 @@ def flow_slack(summary_path):
 
 
 def published_arrivals(doc_path):
-    """The release 3.0 column of the integration notes' arrival table, as {(clock, corner): ps}."""
+    """The current release's column of the integration notes' arrival table, as {(clock, corner): ps}."""
     text = Path(doc_path).read_text()
     table = re.search(r"list-table:: Mean clock arrival at the port registers\n(.*?)\n\S", text, re.S)
     if not table:
@@ -67,16 +69,16 @@ def published_arrivals(doc_path):
     if len(cells) < 2:
         raise Failure(f"{doc_path}: the arrival table has no rows")
     header = [cell.strip() for cell in cells[0]]
-    if "Release 3.0" not in header:
+    if PUBLISHED_COLUMN not in header:
         return {}
-    column = header.index("Release 3.0")
+    column = header.index(PUBLISHED_COLUMN)
     found = {}
     for row in cells[1:]:
         row = [cell.strip() for cell in row]
         clock = row[0].strip("`")
         match = re.match(r"(-?[0-9.]+) ps", row[column]) if column < len(row) else None
         if not match:
-            raise Failure(f"{doc_path}: release 3.0 arrival of {clock} at {row[1]} does not parse")
+            raise Failure(f"{doc_path}: {PUBLISHED_COLUMN} arrival of {clock} at {row[1]} does not parse")
         found[(clock, row[1])] = float(match.group(1))
     return found
 
