@@ -143,11 +143,11 @@ proc bank_clock_delays {bank} {
 # while its inputs' hold and its outputs' setup keep room for another buffer, rather than pad
 # each of its outputs. The clock-tree stage judges on placement estimates and the global-route
 # stage again on the routes, two buffers at most in all.
-proc delay_bank_clock {bank parasitics} {
+proc delay_bank_clock {bank parasitics {most 2}} {
   set delayed [bank_clock_delays $bank]
   set added 0
   set margins [bank_margins $bank]
-  while {$delayed < 2
+  while {$delayed < 2 && $added < $most
          && (([least $margins input setup] < $::setup_target && [least $margins input] > $::hold_target + 10.0)
              || ([least $margins output] < $::hold_target && [least $margins input] > $::hold_target + $::clock_step
                  && [least $margins output setup] > $::setup_room + $::clock_step))} {

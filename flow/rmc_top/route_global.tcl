@@ -8,7 +8,7 @@
 source $::env(LEVEL_SCRIPTS)/bank_pins.tcl
 foreach inst [[ord::get_db_block] getInsts] {
   if {[[$inst getMaster] isBlock]} {
-    delay_bank_clock [$inst getName] global_routing
+    delay_bank_clock [$inst getName] global_routing 1
     hold_back_pins [$inst getName] global_routing
   }
 }
