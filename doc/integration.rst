@@ -201,42 +201,42 @@ arrivals move against release 3.0 as its column shows.
      - 385.1 ps
      - 382.9 ps
      - 382.2 ps
-     - 395.3 ps
+     - 394.9 ps
    * - ``clk``
      - TT
      - 421.3 ps
      - 301.4 ps
      - 299.3 ps
      - 299.3 ps
-     - 310.9 ps
+     - 310.7 ps
    * - ``clk``
      - FF
      - 327.8 ps
      - 255.4 ps
      - 253.4 ps
      - 253.7 ps
-     - 264.6 ps
+     - 264.5 ps
    * - ``reg_clk``
      - SS
      - 557.1 ps
      - 359.6 ps
      - 357.2 ps
      - 378.0 ps
-     - 380.2 ps
+     - 379.7 ps
    * - ``reg_clk``
      - TT
      - 391.6 ps
      - 259.9 ps
      - 257.3 ps
      - 273.5 ps
-     - 274.8 ps
+     - 274.5 ps
    * - ``reg_clk``
      - FF
      - 296.5 ps
      - 203.1 ps
      - 200.6 ps
      - 214.1 ps
-     - 215.0 ps
+     - 214.7 ps
 
 Each figure is the sign-off's clock arrival of its clock: the mean, midway between the early and
 the late arrival, over the registers that the clock reaches at the top, with the banks and the
@@ -816,7 +816,7 @@ those of release 3.0, the bank's views are those of release 3.0 byte for byte, a
 * ``clk`` and ``reg_clk`` arrive as the column "Release 3.0.1" of "Clock arrival by corner" gives,
   so balance your trees again to those figures. The port budgets are unchanged and count from
   these arrivals.
-* The block draws 178.49 mW on the workload run at TT, and the top's standard cells take
-  4,909.7 um² (release 3.0: 178.05 mW and 4,966.6 um²). The top puts no padding buffer on the
+* The block draws 178.62 mW on the workload run at TT, and the top's standard cells take
+  4,945.9 um² (release 3.0: 178.05 mW and 4,966.6 um²). The top puts no padding buffer on the
   banks' pins, and its own hold repair puts 17 hold buffers on them (release 3.0: 197 and 151).
   None of this is seen at the block's ports.

@@ -173,27 +173,27 @@ the block into a chip from the figures of release 3.0, or of release 3.0W once y
    * - ``clk``
      - SS
      - 364.8 ps
-     - 369.9 ps
+     - 369.0 ps
    * - ``clk``
      - TT
      - 286.1 ps
-     - 290.5 ps
+     - 289.8 ps
    * - ``clk``
      - FF
      - 242.8 ps
-     - 246.7 ps
+     - 246.0 ps
    * - ``reg_clk``
      - SS
      - 371.2 ps
-     - 385.8 ps
+     - 384.9 ps
    * - ``reg_clk``
      - TT
      - 269.5 ps
-     - 278.6 ps
+     - 277.9 ps
    * - ``reg_clk``
      - FF
      - 211.9 ps
-     - 217.8 ps
+     - 217.2 ps
 
 Port budgets
 ------------
@@ -330,7 +330,7 @@ feeds the M9 strap of its net nearest to it:
      - 102.2, 177.8, 258.8, 339.8, 420.8, 501.8
 
 Your bumps must feed the M9 straps at these positions or closer together. The drop between a bump
-and its strap is outside the block's share. In the release run of 3.0.1W W's top drops 1.79% (12.55 mV)
+and its strap is outside the block's share. In the release run of 3.0.1W W's top drops 1.78% (12.47 mV)
 from these bumps to the banks' pins and the top's cells, and each bank 0.38% (2.63 mV) from its M6
 pins to its cells, so the two levels together stay within 2.2% of the specification's 3%. Note that the array is not that of release 3.0 moved
 over, because the die and the notch differ, so a chip that takes W must place its own bumps for it.

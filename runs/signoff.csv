@@ -47,20 +47,20 @@ rmc_bank_w,wire_length_um,157630
 rmc_top,bench_hit_latency_max,9
 rmc_top,bench_hit_latency_min,9
 rmc_top,bench_lookups_per_kcycle,1863
-rmc_top,cell_area_um2,4909.67
+rmc_top,cell_area_um2,4945.93
 rmc_top,core_area_um2,77175.1
 rmc_top,die_area_um2,128644
 rmc_top,excepted_endpoints,32
 rmc_top,exceptions,7
 rmc_top,hit_latency_spread,0
-rmc_top,hold_slack_ns,0.010961
+rmc_top,hold_slack_ns,0.009623
 rmc_top,max_delays_ns,2.4
 rmc_top,period_ns,0.8
-rmc_top,power_mw,178.487
-rmc_top,setup_slack_ns,0.04222
+rmc_top,power_mw,178.624
+rmc_top,setup_slack_ns,0.045376
 rmc_top,synth_cells,17352
 rmc_top,timed_endpoints,31060
-rmc_top,wire_length_um,599089
+rmc_top,wire_length_um,599374
 rmc_top-2.2,bench_hit_latency_max,9
 rmc_top-2.2,bench_hit_latency_min,9
 rmc_top-2.2,bench_lookups_per_kcycle,1863
@@ -98,17 +98,17 @@ rmc_top-metal,wire_length_um,600110
 rmc_top_w,bench_hit_latency_max,9
 rmc_top_w,bench_hit_latency_min,9
 rmc_top_w,bench_lookups_per_kcycle,1863
-rmc_top_w,cell_area_um2,4863.48
+rmc_top_w,cell_area_um2,4924.38
 rmc_top_w,core_area_um2,77620.4
 rmc_top_w,die_area_um2,129602
 rmc_top_w,excepted_endpoints,32
 rmc_top_w,exceptions,7
 rmc_top_w,hit_latency_spread,0
-rmc_top_w,hold_slack_ns,0.004168
+rmc_top_w,hold_slack_ns,0.005025
 rmc_top_w,max_delays_ns,2.4
 rmc_top_w,period_ns,0.8
-rmc_top_w,power_mw,177.309
-rmc_top_w,setup_slack_ns,0.036176
+rmc_top_w,power_mw,177.445
+rmc_top_w,setup_slack_ns,0.033836
 rmc_top_w,synth_cells,17339
 rmc_top_w,timed_endpoints,31048
-rmc_top_w,wire_length_um,586878
+rmc_top_w,wire_length_um,586545
