@@ -1,6 +1,109 @@
 Karakol-RMC release notes
 =========================
 
+Release 3.0.1
+-------------
+
+Karakol-RMC 3.0.1 mends a fault of release 3.0's dispatch, by which a response port held not
+ready could stop the other request port, and a fault of the top's clock-tree stage, which judged
+every bank pin against one budget. Both outlines take the change: release 3.0.1 in the customer's
+L, and release 3.0.1W in W's (release notes of derivative W). The tops are laid out again; the
+banks' layouts are those of release 3.0 and 3.0W byte for byte. ``ID`` reads 0x524D4303, as in
+release 3.0.
+
+The figures of these notes come from the release run, ``SIGNOFF_RELEASE=1 make signoff`` in a
+clean clone of commit 752e478, which gave SIGNOFF PASS at ``rmc_bank``, ``rmc_top``,
+``rmc_bank_w`` and ``rmc_top_w`` with all 33 of its steps passed, and from its build. The final
+DEFs have the digests of ``runs/release-3.0.1.digests``. The run record "Release 3.0.1" gives the
+runs that led to the layouts.
+
+What changes for you
+~~~~~~~~~~~~~~~~~~~~
+
+* A request port takes a request only while its 16 response credits cover every request in its
+  skid buffer and the one that it takes (Karakol-RMC interface, "Request ports"). While its
+  response port is held not ready a port takes 16 hits and then holds ``reqN_ready`` at 0, where
+  release 3.0 took 18 and then stopped the other port at its next request for one of their pages.
+  With a response port that stays ready, a port's credits in flight never exceed the 10 of the
+  round trip (Karakol-RMC design plan, "Response credits and queue"), so the rule never lowers
+  ``ready`` there, and the hit latency is 9 cycles from every bank.
+* A held port's misses still park and give their credits back. Once they leave a bank few free
+  parked entries, the bank holds until the held port takes answers, and the other port waits from
+  its first request for that bank. This stays open (below).
+* The top's views are all new, and so are its scan chains, so you generate the test patterns
+  again from the netlist of release 3.0.1. The bank's views are those of release 3.0.
+* The clock arrivals at the port registers are those of release 3.0.1 (Karakol-RMC integration
+  notes, "Clock arrival by corner"): balance your trees to them.
+
+What changed
+~~~~~~~~~~~~
+
+* The ingress keeps ``ready`` low unless its port's credits after the cycle, with their returns,
+  exceed the requests in its skid buffer and the one taken in the cycle. A dispatch takes a credit
+  and an entry alike, so every request in a skid buffer holds a credit (assertion
+  ``credit_covers_skid``). The bench's ``release_starve`` run ends with a held-port case, each port
+  held in turn, which fails on release 3.0.
+* The top's clock-tree and global-route stages take each bank pin's budget from its group in the
+  bank's sign-off files (480 ps for ``upd_*`` and scan inputs, 400 ps for ``way_mask*``, 440 ps for
+  ``treq_*`` and scan outputs, 370 and 340 ps for the rest), with the reader that the budget check
+  uses. Release 3.0 took 370 and 340 ps for every pin.
+* Both stages delay a bank's clock where its outputs miss the hold target with its inputs' hold
+  to spare, as well as where its inputs miss setup, so that they pad no output that a delayed
+  clock mends: two buffers at most in all, of which the global-route stage adds one at most,
+  since the routes read the inputs' hold up to 30 ps above the extracted figure. The top puts 4 padding buffers on the banks' pins
+  (release 3.0: 197), and the route stage's hold repair 33 (release 3.0: 151).
+* The table port's pop register, which ``tbl_req_ready`` reaches 445 ps into the cycle, stands in
+  a small box beside that pin.
+* The finishing stage mends, by a hold ECO on the routed database, every end of a top whose hold
+  on extracted wires falls under 5 ps. The 3.0.1 top needed none.
+
+Measured figures against release 3.0
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 3.0
+     - Release 3.0.1
+   * - Top: setup at SS, hold at FF (``func``)
+     - +42.9 / +11.6 ps
+     - +45.4 / +9.6 ps
+   * - Bank: setup at SS, hold at FF
+     - +25.3 / +9.3 ps
+     - +25.3 / +9.3 ps (the same layout)
+   * - Flat timing across both levels, ``func`` and ``shift``
+     - +25.3 / +9.3 ps, +4.62 ns / +9.3 ps
+     - +25.3 / +9.3 ps, +4.66 ns / +9.3 ps
+   * - Bank budgets, least margin in ``func`` in all eight contexts
+     - +33.7 ps setup, +9.8 ps hold
+     - +46.3 ps setup, +24.1 ps hold
+   * - Power on the workload run at TT
+     - 178.05 mW
+     - 178.62 mW
+   * - Top standard-cell area
+     - 4,966.6 um²
+     - 4,945.9 um²
+   * - Static IR drop at the top
+     - 1.43%
+     - 1.55%
+   * - Hit latency, lookups per 1,000 cycles
+     - 9 from every bank, 1,863
+     - 9 from every bank, 1,863
+
+Limits of release 3.0.1
+~~~~~~~~~~~~~~~~~~~~~~~
+
+* A held response port's misses can make a bank hold until the port takes answers, which stops the
+  other port at its first request for that bank (Karakol-RMC design review, finding F3;
+  ``+test=held_port_parked`` fails and stands outside the bench's runs).
+* The bank is that of release 3.0, so its open items stand: the E4 to E5 setup margin of +89.7 ps
+  at SS against 112.3 ps in release 2.2, and 5 hold cells on the SRAMs' ``ce_in`` pins.
+* The metal-only stage and the ECO scripts were qualified on release 3.0's layouts and run at
+  commit 5c0b62d, the last commit whose flow builds them; they are not qualified on 3.0.1.
+* The top's LEF has no ``OVERLAP`` geometry, as in release 3.0.
+* Every other limit of release 3.0 below stands.
+
 Release 3.0
 -----------
 

@@ -1,6 +1,68 @@
 Karakol-RMC release notes of derivative W
 =========================================
 
+Release 3.0.1W
+--------------
+
+Karakol-RMC 3.0.1W is release 3.0.1 in W's outline: the dispatch repair and the top's clock-stage
+repair of release 3.0.1 (release notes, "Release 3.0.1"), with W's top laid out again over the
+bank of release 3.0W, whose layout is unchanged byte for byte. The outline, pins, pin order,
+supply bumps and ``ID`` (0x524D4303) are those of release 3.0W. The figures come from the release
+run of 3.0.1 and 3.0.1W, ``SIGNOFF_RELEASE=1 make signoff`` in a clean clone of commit
+752e478, which gave SIGNOFF PASS at all four levels.
+
+What changes for you
+~~~~~~~~~~~~~~~~~~~~
+
+* The request ports take a request only while their response credits cover their skid buffers, so
+  a port whose response port is held takes 16 hits; a held port's misses can still make a bank
+  hold (Karakol-RMC integration notes, "Taking release 3.0.1").
+* The top's views and scan chains are new; the bank's are those of release 3.0W.
+* The clock arrivals are those of the column "Release 3.0.1W" of W's integration notes: balance
+  your trees to them.
+
+What changed in W's layout
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Besides the flow changes of release 3.0.1, W's top delays the clocks of ``u_bank2`` and
+``u_bank3`` by one buffer each in the global-route stage, where their outputs came early. The
+finishing stage's hold ECO took the top from -0.1 ps to +5.3 ps of hold in the stage, with 38 new,
+resized or moved cells and 76 nets routed again on the routed database.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 3.0W
+     - Release 3.0.1W
+   * - Top: setup at SS, hold at FF (``func``)
+     - +32.5 / +10.4 ps
+     - +33.8 / +5.0 ps
+   * - Flat timing across both levels, ``func`` and ``shift``
+     - +32.5 / +9.7 ps, +4.67 ns / +9.7 ps
+     - +33.8 / +5.0 ps, +4.64 ns / +5.0 ps
+   * - Bank budgets, least margin in all eight contexts
+     - +45.7 ps setup, +14.9 ps hold
+     - +38.0 ps setup, +15.2 ps hold
+   * - Power on the workload run at TT
+     - 177.17 mW
+     - 177.45 mW
+   * - Top standard-cell area
+     - 4,799.3 um²
+     - 4,924.4 um²
+   * - Static IR drop at the top
+     - 1.29%
+     - 1.78%
+   * - Padding and repair buffers on the banks' pins
+     - 47 and 0
+     - 82 and 1
+   * - Hit latency, lookups per 1,000 cycles
+     - 9 from every bank, 1,863
+     - 9 from every bank, 1,863
+
+The limits of release 3.0W stand, and so does the open case of release 3.0.1 (a held port's misses
+can make a bank hold).
+
 Release 3.0W
 ------------
 

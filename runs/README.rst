@@ -637,3 +637,58 @@ cause, fix and report lines.
      - 0
      - 4,966.6 (top), 3,831.3 (bank), 4,799.3 (W top), 3,741.2 (W bank)
      - release-3.0W
+   * - rmc_top, rmc_top_w
+     - release 3.0.1, the dispatch repair with the budgets by pin group: the 3.0 top pads 1,215 outputs of banks 0 to 3 and misses setup at tbl_req_ready into the table port by 13.6 ps
+     - 4eb6274
+     - GDS
+     - -13.6 (3.0 top)
+     - not read
+     - +11.5 (3.0 top)
+     - not read
+     - not read
+     - not read
+     - release-3.0.1
+   * - rmc_top, rmc_top_w
+     - release 3.0.1: a bank's clock is delayed where its outputs come early, the table port's pop register beside its pin, a hold ECO in the finishing stage; both tops SIGNOFF PASS with --record, W's then pads 474 outputs on the routes
+     - ca1767d
+     - sign-off
+     - +44.4 (3.0 top), +16.1 (W top)
+     - 0
+     - +10.1 (3.0 top), +2.7 (W top)
+     - not read
+     - not read
+     - 4,972.1 (3.0 top), 4,923.7 (W top)
+     - release-3.0.1
+   * - rmc_top, rmc_top_w
+     - release 3.0.1: the clock delay also on the global routes, two buffers at most; both tops SIGNOFF PASS with --record, W's u_bank3 then misses its input hold budget by 0.3 ps
+     - 1d8f55b
+     - sign-off
+     - +42.2 (3.0 top), +36.2 (W top)
+     - 0
+     - +11.0 (3.0 top), +4.2 (W top)
+     - not read
+     - not read
+     - 4,909.7 (3.0 top), 4,863.5 (W top)
+     - release-3.0.1
+   * - rmc_top, rmc_top_w
+     - release 3.0.1: one clock-delay buffer at most on the global routes; both tops SIGNOFF PASS with --record, budgets pass at both outlines
+     - 9484ed4
+     - sign-off
+     - +45.4 (3.0 top), +33.8 (W top)
+     - 0
+     - +9.6 (3.0 top), +5.0 (W top)
+     - not read
+     - 0
+     - 4,945.9 (3.0 top), 4,924.4 (W top)
+     - release-3.0.1
+   * - all four
+     - releases 3.0.1 and 3.0.1W: SIGNOFF_RELEASE=1 make signoff over both outlines in a clean clone, 33 of 33 steps in 88 minutes, SIGNOFF PASS rmc_bank, rmc_top, rmc_bank_w and rmc_top_w with the release bars, every final DEF equal to its digest; flat +25.3 / +9.3 ps (3.0.1) and +33.8 / +5.0 ps (W)
+     - 752e478
+     - release
+     - +45.4 (top), +25.3 (bank), +33.8 (W top), +43.9 (W bank)
+     - 0
+     - +9.6 (top), +9.3 (bank), +5.0 (W top), +8.0 (W bank)
+     - not read
+     - 0
+     - 4,945.9 (top), 3,831.3 (bank), 4,924.4 (W top), 3,741.2 (W bank)
+     - release-3.0.1

@@ -133,3 +133,80 @@ nets before reading the margins again moved the reading by 0.2 ps only, and cost
 of setup through the extra legalization, so it was dropped. The stage now adds one buffer at most
 (about 18 ps at FF), and pads what the outputs still miss; W's least budget hold margin is then
 +15.2 ps at ``u_bank3/lkp_page[23]``.
+
+Release run
+-----------
+
+``SIGNOFF_RELEASE=1 SIGNOFF_JOBS=4 make signoff`` in a clean clone of commit 752e478 built all four
+levels and passed all 33 of its steps, in 88 minutes, with SIGNOFF PASS at ``rmc_bank`` (30 checks),
+``rmc_top`` (31), ``rmc_bank_w`` (29) and ``rmc_top_w`` (30) against the release bars. Every final
+DEF equals its digest in ``runs/release-3.0.1.digests``, the banks' those of release 3.0 and 3.0W.
+The tops' sign-off figures equal those of the --record runs of the same layouts:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Setup at SS / hold at FF
+     - Power at TT
+     - Cell area
+     - IR drop
+   * - ``rmc_top``
+     - +45.4 / +9.6 ps
+     - 178.62 mW
+     - 4,945.9 um²
+     - 1.55%
+   * - ``rmc_top_w``
+     - +33.8 / +5.0 ps
+     - 177.45 mW
+     - 4,924.4 um²
+     - 1.78%
+
+The project's checks in the same run: flat timing across both levels (``func`` +25.3 / +9.3 ps at
+3.0.1, +33.8 / +5.0 ps at W; ``shift`` +4.66 ns / +9.3 ps and +4.64 ns / +5.0 ps), scan shift
+through every chain, the four-state check, spare cover (every flip-flop within 23.14 um and
+20.49 um of a spare group at the tops), the floorplan targets, SLVT shares (die 5.58% and
+5.57%), the bank budgets in all eight contexts, the mutant proofs, the reset edge bench, the update
+hold and its mutants, the clock gates' proofs, the published arrivals, and for 3.0.1 the power
+breakdown, baselines and recovery targets. ``make handoff`` and
+``make handoff-w`` on the run's build then gave 26 views and a manifest each, OPEN on one item
+alone, the top LEF's missing ``OVERLAP`` geometry.
+
+The verdict lines of ``rmc_top`` in that run (``build/signoff/rmc_top.log``); ``rmc_top_w``'s are
+the same but for ``frozen``, which W's configuration does not ask for, and their times::
+
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    PASS  lock         3 of 3 items passed, 0 s
+    N/A   antenna      the kit has no antenna rules
+    PASS  placement    4 of 4 items passed, 28 s
+    PASS  size         2 of 2 items passed, 36 s
+    PASS  structure    7 of 7 items passed, 39 s
+    PASS  frozen       4 of 4 items passed, 56 s
+    PASS  design       14 of 14 items passed, 75 s
+    PASS  equiv        6 of 6 items passed, 166 s
+    PASS  grid         7 of 7 items passed, 176 s
+    PASS  rtl          6 of 6 items passed, 280 s
+    PASS  lvs          7 of 7 items passed, 290 s
+    PASS  crossings    3 of 3 items passed, 302 s
+    PASS  parasitics   3 of 3 items passed, 384 s
+    PASS  electrical   13 of 13 items passed, 384 s
+    PASS  slack        36 of 36 items passed, 384 s
+    PASS  corners      11 of 11 items passed, 384 s
+    PASS  power        4 of 4 items passed, 525 s
+    PASS  bench        16 of 16 items passed, 654 s
+    PASS  constrained  19 of 19 items passed, 675 s
+    PASS  clocks       16 of 16 items passed, 675 s
+    PASS  exceptions   3 of 3 items passed, 675 s
+    PASS  sdc          23 of 23 items passed, 675 s
+    PASS  macros       7 of 7 items passed, 834 s
+    PASS  coverage     3 of 3 items passed, 843 s
+    PASS  routing      6 of 6 items passed, 902 s
+    PASS  ir           2 of 2 items passed, 1063 s
+    PASS  gatesim      24 of 24 items passed, 1139 s
+    PASS  mutants      2 of 2 items passed, 2530 s
+    PASS  drc          3 of 3 items passed, 2979 s
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  goals        8 of 8 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS rmc_top: 31 passed; not applicable: antenna, rebuilt, faults
