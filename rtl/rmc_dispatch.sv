@@ -20,6 +20,7 @@ module rmc_dispatch
   output logic [1:0]                        pop,
   output logic                              open_next,
   output logic [1:0]                        credit_room,
+  output logic [1:0]                        bank_room,
 
   // bank status from the row taps
   input  logic [BANKS-1:0]                  bank_hold,
@@ -33,6 +34,12 @@ module rmc_dispatch
   input  logic [1:0]                        starve,
   input  logic [1:0]                        rel_taken,
   input  logic [1:0]                        rel_arrived,
+
+  // lookups that leave their bank as a hit or as a release, and those that
+  // park as the first request of a group, from the row taps
+  input  logic [1:0][BANKS-1:0]             bank_hit,
+  input  logic [1:0][BANKS-1:0]             bank_release,
+  input  logic [1:0][BANKS-1:0]             bank_lead,
 
   // outbound lanes, one per request port
   output logic [1:0][BANKS-1:0]             lane_valid,
@@ -188,6 +195,94 @@ module rmc_dispatch
   credit_covers_skid: assert property (@(posedge clk) disable iff (rst !== 1'b0)
     (credit_q[0] >= CREDIT_W'(entry_valid[0][0]) + CREDIT_W'(entry_valid[0][1]))
     && (credit_q[1] >= CREDIT_W'(entry_valid[1][0]) + CREDIT_W'(entry_valid[1][1])));
+
+  // ---------------------------------------------------------------
+  // parked entries that each port may fill in each bank
+
+  // A bank holds once at most 9 of its 40 parked entries are free, that
+  // is with 31 in use. A request that led a group takes one entry, and one
+  // that joined a group can keep the group's entry in use too once the
+  // group's first request has left, so it takes at most two. A lookup not
+  // yet parked may become either. A port therefore takes a request only
+  // while every bank would stay within 26 entries of its requests if the
+  // request and all that the port holds for the bank joined groups. The
+  // requests of a port whose response port is held then take at most 26
+  // entries of a bank, and 4 more stay for requests of the other port that
+  // wait behind them, for their page, before the bank holds.
+  localparam int ENTRY_BUDGET = 26;
+  localparam int LOOKUP_W = $clog2(ENTRY_BUDGET + 2);
+  localparam int WEIGHT_W = LOOKUP_W + 1;
+
+  // lookups_q counts the port's lookups in the bank from their pop until
+  // they leave the bank as a hit or as a release. leaders_q counts those
+  // that parked as the first request of their group, less one for each
+  // release while it is not zero: a release does not say whether it was
+  // a group's first request, so leaders_q never exceeds the true number,
+  // and the weight below never falls short.
+  logic [1:0][BANKS-1:0][LOOKUP_W-1:0] lookups_q;
+  logic [1:0][BANKS-1:0][LOOKUP_W-1:0] leaders_q;
+  logic [1:0][BANKS-1:0][WEIGHT_W-1:0] weight;
+  logic [1:0]                          room_low;
+  logic [1:0][BANK_W-1:0]              second_bank;
+
+  always_ff @(posedge clk) begin
+    for (int port = 0; port < 2; port++) begin
+      for (int bank = 0; bank < BANKS; bank++) begin
+        if (rst) begin
+          lookups_q[port][bank] <= '0;
+          leaders_q[port][bank] <= '0;
+        end else begin
+          lookups_q[port][bank] <= lookups_q[port][bank]
+                                 + LOOKUP_W'(pop[port] && head_bank[port] == BANK_W'(bank))
+                                 - LOOKUP_W'(bank_hit[port][bank])
+                                 - LOOKUP_W'(bank_release[port][bank]);
+          leaders_q[port][bank] <= leaders_q[port][bank]
+                                 + LOOKUP_W'(bank_lead[port][bank])
+                                 - LOOKUP_W'(bank_release[port][bank] && leaders_q[port][bank] != '0);
+        end
+      end
+    end
+  end
+
+  // Every counted lookup weighs two entries, less one for each that is
+  // known to have led its group. A port takes a request only while every
+  // bank has room for two entries more for each request of the skid
+  // buffer for that bank, for the request taken in this cycle and for one
+  // more. Lookups that leave in this cycle are not counted back, so the
+  // room is never overstated.
+  always_comb begin
+    for (int port = 0; port < 2; port++) begin
+      second_bank[port] = page_bank(entry_page[port][1]);
+      room_low[port] = 1'b0;
+      for (int bank = 0; bank < BANKS; bank++) begin
+        logic [1:0] queued;
+        weight[port][bank] = {lookups_q[port][bank], 1'b0} - WEIGHT_W'(leaders_q[port][bank]);
+        queued = 2'(entry_valid[port][0] && head_bank[port] == BANK_W'(bank))
+               + 2'(entry_valid[port][1] && second_bank[port] == BANK_W'(bank))
+               + 2'(push[port]);
+        room_low[port] = room_low[port]
+                       | (weight[port][bank] + {queued, 1'b0} > WEIGHT_W'(ENTRY_BUDGET - 2));
+      end
+      bank_room[port] = ~room_low[port];
+    end
+  end
+
+  // Every weight stays within the budget, and no count falls below zero,
+  // which would wrap it past the budget.
+  function automatic logic within_budget(input logic [BANKS-1:0][LOOKUP_W-1:0] lookups,
+                                         input logic [BANKS-1:0][LOOKUP_W-1:0] leaders,
+                                         input logic [BANKS-1:0][WEIGHT_W-1:0] weights);
+    within_budget = 1'b1;
+    for (int bank = 0; bank < BANKS; bank++) begin
+      within_budget = within_budget
+                    & (lookups[bank] <= LOOKUP_W'(ENTRY_BUDGET))
+                    & (leaders[bank] <= lookups[bank])
+                    & (weights[bank] <= WEIGHT_W'(ENTRY_BUDGET));
+    end
+  endfunction
+
+  entries_within_budget: assert property (@(posedge clk) disable iff (rst !== 1'b0)
+    within_budget(lookups_q[0], leaders_q[0], weight[0]) && within_budget(lookups_q[1], leaders_q[1], weight[1]));
 
   // ---------------------------------------------------------------
   // one lookup per bank per cycle

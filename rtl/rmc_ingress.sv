@@ -18,6 +18,7 @@ module rmc_ingress
   // dispatch side
   input  logic                          open_next,
   input  logic                          credit_room,
+  input  logic                          bank_room,
   input  logic                          pop,
   output logic                          push,
   output logic [1:0]                    entry_valid,
@@ -66,7 +67,7 @@ module rmc_ingress
       ready_q <= 1'b0;
     end else begin
       valid_q <= valid_next;
-      ready_q <= open_next & ~valid_next[1] & credit_room;
+      ready_q <= open_next & ~valid_next[1] & credit_room & bank_room;
     end
   end
 

@@ -41,6 +41,7 @@ module rmc_spine_row
   // returns, per response port
   output logic [1:0][1:0]               ret_hit,
   output logic [1:0]                    ret_park,
+  output logic [1:0][1:0]               ret_lead,
   output logic [1:0][ANSWER_W-1:0]      ret_answer,
   output logic [1:0]                    ret_rel_valid,
   output logic [1:0]                    ret_rel_side,
@@ -77,6 +78,7 @@ module rmc_spine_row
   input  logic [1:0]                    bank_res_valid,
   input  logic [1:0]                    bank_res_port,
   input  logic [1:0]                    bank_res_hit,
+  input  logic [1:0]                    bank_res_merge,
   input  logic [1:0][TAG_W-1:0]         bank_res_tag,
   input  logic [1:0][OPCODE_W-1:0]      bank_res_opcode,
   input  logic [1:0][ENTRY_W-1:0]       bank_res_entry,
@@ -163,6 +165,7 @@ module rmc_spine_row
   logic [1:0][1:0]          pick_port;
   logic [1:0][1:0]          pick_hit;
   logic [1:0][1:0]          pick_park;
+  logic [1:0][1:0]          pick_lead;
   logic [1:0][ANSWER_W-1:0] bank_answer;
 
   always_comb begin
@@ -172,21 +175,25 @@ module rmc_spine_row
         pick_port[port][side] = bank_res_valid[side] & (bank_res_port[side] == 1'(port));
         pick_hit[port][side] = pick_port[port][side] & bank_res_hit[side];
         pick_park[port][side] = pick_port[port][side] & ~bank_res_hit[side];
+        pick_lead[port][side] = pick_park[port][side] & ~bank_res_merge[side];
       end
     end
   end
 
   // Register each bank's answer as it is, with a hit flag per port and
   // bank, so that the result pins drive only a few gates. The hub selects
-  // the answer of its port by these flags.
+  // the answer of its port by these flags. A miss that leads a new group
+  // is flagged per port and bank too, for the dispatch's entry budget.
   always_ff @(posedge clk) begin
     for (int port = 0; port < 2; port++) begin
       if (rst) begin
         ret_hit[port] <= '0;
         ret_park[port] <= 1'b0;
+        ret_lead[port] <= '0;
       end else begin
         ret_hit[port] <= pick_hit[port];
         ret_park[port] <= |pick_park[port];
+        ret_lead[port] <= pick_lead[port];
       end
     end
   end

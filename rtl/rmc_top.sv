@@ -123,6 +123,7 @@ module rmc_top
   logic [1:0]                     pop;
   logic                           open_next;
   logic [1:0]                     credit_room;
+  logic [1:0]                     bank_room;
   logic [1:0][1:0]                entry_valid;
   logic [1:0][1:0][PAGE_W-1:0]    entry_page;
   logic [1:0][BANK_W-1:0]         head_bank;
@@ -162,6 +163,7 @@ module rmc_top
   // row returns
   logic [3:0][1:0][1:0]           row_hit;
   logic [3:0][1:0]                row_park;
+  logic [3:0][1:0][1:0]           row_lead;
   logic [3:0][1:0][ANSWER_W-1:0]  row_answer;
   logic [3:0][1:0]                row_rel_valid;
   logic [3:0][1:0]                row_rel_side;
@@ -176,6 +178,9 @@ module rmc_top
   logic [PAGE_W-1:0]              treq_ret_page;
   logic [1:0][3:0][1:0]           port_hit;
   logic [1:0][3:0]                port_park;
+  logic [1:0][BANKS-1:0]          port_bank_hit;
+  logic [1:0][BANKS-1:0]          port_bank_release;
+  logic [1:0][BANKS-1:0]          port_bank_lead;
 
   // row status taps
   logic [BANKS-1:0]               tap_hold;
@@ -209,6 +214,7 @@ module rmc_top
   logic [BANKS-1:0]               res_valid;
   logic [BANKS-1:0]               res_port;
   logic [BANKS-1:0]               res_hit;
+  logic [BANKS-1:0]               res_merge;
   logic [BANKS-1:0][TAG_W-1:0]    res_tag;
   logic [BANKS-1:0][OPCODE_W-1:0] res_opcode;
   logic [BANKS-1:0][ENTRY_W-1:0]  res_entry;
@@ -259,6 +265,7 @@ module rmc_top
     .req_opcode  (req0_opcode),
     .open_next   (open_next),
     .credit_room (credit_room[0]),
+    .bank_room   (bank_room[0]),
     .pop         (pop[0]),
     .push        (push[0]),
     .entry_valid (entry_valid[0]),
@@ -280,6 +287,7 @@ module rmc_top
     .req_opcode  (req1_opcode),
     .open_next   (open_next),
     .credit_room (credit_room[1]),
+    .bank_room   (bank_room[1]),
     .pop         (pop[1]),
     .push        (push[1]),
     .entry_valid (entry_valid[1]),
@@ -303,6 +311,7 @@ module rmc_top
     .pop               (pop),
     .open_next         (open_next),
     .credit_room       (credit_room),
+    .bank_room         (bank_room),
     .bank_hold         (tap_hold),
     .bank_ready        (tap_ready),
     .bank_idle         (tap_idle),
@@ -312,6 +321,9 @@ module rmc_top
     .starve            (starve),
     .rel_taken         (rel_taken),
     .rel_arrived       (release_valid),
+    .bank_hit          (port_bank_hit),
+    .bank_release      (port_bank_release),
+    .bank_lead         (port_bank_lead),
     .lane_valid        (lane_valid),
     .lane_page         (lane_page),
     .lane_tag          (lane_tag),
@@ -355,6 +367,7 @@ module rmc_top
     .upd_entry           (upd_out_entry),
     .ret_hit             (row_hit[0]),
     .ret_park            (row_park[0]),
+    .ret_lead            (row_lead[0]),
     .ret_answer          (row_answer[0]),
     .ret_rel_valid       (row_rel_valid[0]),
     .ret_rel_side        (row_rel_side[0]),
@@ -387,6 +400,7 @@ module rmc_top
     .bank_res_valid      (res_valid[1:0]),
     .bank_res_port       (res_port[1:0]),
     .bank_res_hit        (res_hit[1:0]),
+    .bank_res_merge      (res_merge[1:0]),
     .bank_res_tag        (res_tag[1:0]),
     .bank_res_opcode     (res_opcode[1:0]),
     .bank_res_entry      (res_entry[1:0]),
@@ -449,6 +463,7 @@ module rmc_top
     .upd_entry           (upd_out_entry),
     .ret_hit             (row_hit[1]),
     .ret_park            (row_park[1]),
+    .ret_lead            (row_lead[1]),
     .ret_answer          (row_answer[1]),
     .ret_rel_valid       (row_rel_valid[1]),
     .ret_rel_side        (row_rel_side[1]),
@@ -481,6 +496,7 @@ module rmc_top
     .bank_res_valid      (res_valid[3:2]),
     .bank_res_port       (res_port[3:2]),
     .bank_res_hit        (res_hit[3:2]),
+    .bank_res_merge      (res_merge[3:2]),
     .bank_res_tag        (res_tag[3:2]),
     .bank_res_opcode     (res_opcode[3:2]),
     .bank_res_entry      (res_entry[3:2]),
@@ -543,6 +559,7 @@ module rmc_top
     .upd_entry           (upd_out_entry),
     .ret_hit             (row_hit[2]),
     .ret_park            (row_park[2]),
+    .ret_lead            (row_lead[2]),
     .ret_answer          (row_answer[2]),
     .ret_rel_valid       (row_rel_valid[2]),
     .ret_rel_side        (row_rel_side[2]),
@@ -575,6 +592,7 @@ module rmc_top
     .bank_res_valid      (res_valid[5:4]),
     .bank_res_port       (res_port[5:4]),
     .bank_res_hit        (res_hit[5:4]),
+    .bank_res_merge      (res_merge[5:4]),
     .bank_res_tag        (res_tag[5:4]),
     .bank_res_opcode     (res_opcode[5:4]),
     .bank_res_entry      (res_entry[5:4]),
@@ -637,6 +655,7 @@ module rmc_top
     .upd_entry           (upd_out_entry),
     .ret_hit             (row_hit[3]),
     .ret_park            (row_park[3]),
+    .ret_lead            (row_lead[3]),
     .ret_answer          (row_answer[3]),
     .ret_rel_valid       (row_rel_valid[3]),
     .ret_rel_side        (row_rel_side[3]),
@@ -669,6 +688,7 @@ module rmc_top
     .bank_res_valid      (res_valid[7:6]),
     .bank_res_port       (res_port[7:6]),
     .bank_res_hit        (res_hit[7:6]),
+    .bank_res_merge      (res_merge[7:6]),
     .bank_res_tag        (res_tag[7:6]),
     .bank_res_opcode     (res_opcode[7:6]),
     .bank_res_entry      (res_entry[7:6]),
@@ -708,8 +728,8 @@ module rmc_top
   // ---------------------------------------------------------------
   // banks
 
-  // The merge flag of a result is not needed here, because each bank
-  // counts merges on evt_merge.
+  // The merge flag of a result tells the dispatch which misses led a new
+  // group; each bank counts merges for the registers on evt_merge.
   /* verilator lint_off PINCONNECTEMPTY */
   rmc_bank u_bank0 (
     .clk            (clk),
@@ -725,7 +745,7 @@ module rmc_top
     .res_valid      (res_valid[0]),
     .res_port       (res_port[0]),
     .res_hit        (res_hit[0]),
-    .res_merge      (),
+    .res_merge      (res_merge[0]),
     .res_tag        (res_tag[0]),
     .res_opcode     (res_opcode[0]),
     .res_entry      (res_entry[0]),
@@ -778,7 +798,7 @@ module rmc_top
     .res_valid      (res_valid[1]),
     .res_port       (res_port[1]),
     .res_hit        (res_hit[1]),
-    .res_merge      (),
+    .res_merge      (res_merge[1]),
     .res_tag        (res_tag[1]),
     .res_opcode     (res_opcode[1]),
     .res_entry      (res_entry[1]),
@@ -831,7 +851,7 @@ module rmc_top
     .res_valid      (res_valid[2]),
     .res_port       (res_port[2]),
     .res_hit        (res_hit[2]),
-    .res_merge      (),
+    .res_merge      (res_merge[2]),
     .res_tag        (res_tag[2]),
     .res_opcode     (res_opcode[2]),
     .res_entry      (res_entry[2]),
@@ -884,7 +904,7 @@ module rmc_top
     .res_valid      (res_valid[3]),
     .res_port       (res_port[3]),
     .res_hit        (res_hit[3]),
-    .res_merge      (),
+    .res_merge      (res_merge[3]),
     .res_tag        (res_tag[3]),
     .res_opcode     (res_opcode[3]),
     .res_entry      (res_entry[3]),
@@ -937,7 +957,7 @@ module rmc_top
     .res_valid      (res_valid[4]),
     .res_port       (res_port[4]),
     .res_hit        (res_hit[4]),
-    .res_merge      (),
+    .res_merge      (res_merge[4]),
     .res_tag        (res_tag[4]),
     .res_opcode     (res_opcode[4]),
     .res_entry      (res_entry[4]),
@@ -990,7 +1010,7 @@ module rmc_top
     .res_valid      (res_valid[5]),
     .res_port       (res_port[5]),
     .res_hit        (res_hit[5]),
-    .res_merge      (),
+    .res_merge      (res_merge[5]),
     .res_tag        (res_tag[5]),
     .res_opcode     (res_opcode[5]),
     .res_entry      (res_entry[5]),
@@ -1043,7 +1063,7 @@ module rmc_top
     .res_valid      (res_valid[6]),
     .res_port       (res_port[6]),
     .res_hit        (res_hit[6]),
-    .res_merge      (),
+    .res_merge      (res_merge[6]),
     .res_tag        (res_tag[6]),
     .res_opcode     (res_opcode[6]),
     .res_entry      (res_entry[6]),
@@ -1096,7 +1116,7 @@ module rmc_top
     .res_valid      (res_valid[7]),
     .res_port       (res_port[7]),
     .res_hit        (res_hit[7]),
-    .res_merge      (),
+    .res_merge      (res_merge[7]),
     .res_tag        (res_tag[7]),
     .res_opcode     (res_opcode[7]),
     .res_entry      (res_entry[7]),
@@ -1173,6 +1193,11 @@ module rmc_top
       for (int port = 0; port < 2; port++) begin
         port_hit[port][row] = row_hit[row][port];
         port_park[port][row] = row_park[row][port];
+        for (int side = 0; side < 2; side++) begin
+          port_bank_hit[port][2 * row + side] = row_hit[row][port][side];
+          port_bank_lead[port][2 * row + side] = row_lead[row][port][side];
+          port_bank_release[port][2 * row + side] = row_rel_valid[row][port] & row_rel_side[row][side];
+        end
       end
     end
   end

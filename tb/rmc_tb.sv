@@ -2078,6 +2078,7 @@ module rmc_tb;
     end
     check_counters("after streams", 0, 0);
     test_held_port();
+    test_held_port_parked();
   endtask
 
   // test invalidate-all in mid-traffic with misses parked
@@ -3765,9 +3766,10 @@ module rmc_tb;
     end
   endtask
 
-  // Park thirty misses in a bank, then three requests for one page, which
-  // take entries 30 to 32 and link in that order. All three must be
-  // released once the fills come.
+  // Park thirty misses in a bank, fifteen from each port, since one port
+  // may not fill thirty entries of a bank, then three requests for one
+  // page, which take entries 30 to 32 and link in that order. All three
+  // must be released once the fills come.
   task automatic check_high_chain();
     note("three requests of one page in parked entries 30 to 32");
     for (int bank = 0; bank < 8; bank++) begin
@@ -3778,7 +3780,7 @@ module rmc_tb;
       fill_hold = 1'b1;
       for (int index = 0; index < 30; index++) begin
         parked.push_back(fresh_page(bank, random_below(256)));
-        send(1, parked[index]);
+        send(index % 2, parked[index]);
       end
       foreach (parked[index]) begin
         wait_read(parked[index], 500, "reads of thirty parked misses");
@@ -3871,40 +3873,247 @@ module rmc_tb;
     end
   endtask
 
-  // A response port held not ready while its misses fill one bank's parked entries. Port H,
-  // held, sends 40 misses to bank 3 and their fills arrive; the other port then sends a hit to
-  // bank 3, which should be answered within the 13 cycles of "Answer bounds". The block fails
-  // this run: the held port's requests keep the bank's free parked entries few, so the bank
-  // holds until port H is let go. It is not among the bench's runs.
+  // A response port held not ready while its misses park ("Where requests meet", row "One
+  // response port held not ready and the other port's answers"). Each port H is held in turn
+  // while the other port O goes on, in three phases.
+  //
+  // Misses of new pages: pages Pb in bank B, Pc in bank C and Pd in bank D are cached. H offers
+  // 48 misses of new pages of bank B, one a cycle while it is ready, each fill 30 cycles after its
+  // read. H takes the 34 that its entry budget in bank B allows: 25 stay parked, and 9 are
+  // released to its release queue and response register. At cycle 800 O sends Pb and then Pc:
+  // both are answered 9 cycles after their handshakes, as are four more hits to bank B behind
+  // them. H offers 12 misses more and takes none.
+  //
+  // Requests behind the held port's: with the fills held, H offers 40 misses of new pages of
+  // bank B and takes 25. O sends requests for the pages of H's last four requests taken, then
+  // Pc, Pb and a miss of a new page of bank B whose fill is let through. The two hits are
+  // answered 9 cycles after their handshakes and the miss once its fill has come, while H stays
+  // held. The four requests behind H's are not answered while H is held, even once their fills
+  // have come.
+  //
+  // Requests that join groups: H's release queue and response register are first filled from
+  // bank E. O then parks misses of 20 new pages of bank D with their fills held, and H sends the
+  // same 20 pages, which join O's groups. H takes 13, as each may keep two entries in use. The
+  // fills come, O's requests leave, and H's stay, each with its group's entry: 26 entries in all.
+  // O's hits to bank D are answered 9 cycles after their handshakes.
+  //
+  // Once H is let go, every request is answered, the misses that H took as misses.
   task automatic test_held_port_parked();
-    start_up();
     for (int held = 0; held < 2; held++) begin
       int other;
-      int mark;
-      bit [28:0] hot [$];
+      int bank_b;
+      int bank_c;
+      int bank_d;
+      int bank_e;
+      bit [28:0] page_b;
+      bit [28:0] page_c;
+      bit [28:0] page_d;
+      bit [28:0] misses [$];
+      bit [28:0] joined [$];
+      bit [28:0] fresh;
+      int held_marks [$];
+      int taken_marks [$];
+      int hit_marks [$];
+      int behind_marks [$];
+      int miss_mark;
+      longint taken;
       other = 1 - held;
-      note($sformatf("port %0d held with misses parked in bank 3, port %0d hits bank 3", held, other));
-      hot.delete();
-      hot.push_back(fresh_page(3, 250 + held));
-      warm(hot, "warm bank 3");
-      table_latency = 20;
+      bank_b = 3 + held;
+      bank_c = (bank_b + 3) % 8;
+      bank_d = (bank_b + 2) % 8;
+      bank_e = (bank_b + 5) % 8;
+      page_b = fresh_page(bank_b, 250 + held);
+      page_c = fresh_page(bank_c, 250 + held);
+      page_d = fresh_page(bank_d, 250 + held);
+      begin
+        bit [28:0] all [$];
+        all = {page_b, page_c, page_d};
+        warm(all, "warm held-port-parked pages");
+      end
+      table_latency = 30;
+
+      note($sformatf("port %0d held with misses of new pages of bank %0d, port %0d sends hits", held, bank_b, other));
       ready_mode[held] = 2;
-      for (int index = 0; index < 40; index++) begin
-        send(held, fresh_page(3, 100 * held + index));
+      wait_cycles(4);
+      taken = accepted[held];
+      misses.delete();
+      held_marks.delete();
+      for (int index = 0; index < 48; index++) begin
+        misses.push_back(fresh_page(bank_b, (100 * held + index) % 240));
+        held_marks.push_back(new_mark());
+        send(held, misses[index], held_marks[index]);
       end
-      wait_cycles(400);
-      mark = new_mark();
-      send(other, hot[0], mark);
+      wait_cycles(800);
+      note($sformatf("port %0d took %0d of 48 misses of bank %0d while held", held, accepted[held] - taken, bank_b));
+      if (accepted[held] - taken != 34) begin
+        fail($sformatf("port %0d took %0d of 48 misses of bank %0d while its response port was held, expected 34",
+                       held, accepted[held] - taken, bank_b));
+      end
+      taken_marks = held_marks[0:33];
+      hit_marks.delete();
+      hit_marks.push_back(new_mark());
+      send(other, page_b, hit_marks[$]);
+      hit_marks.push_back(new_mark());
+      send(other, page_c, hit_marks[$]);
+      for (int index = 0; index < 4; index++) begin
+        hit_marks.push_back(new_mark());
+        send(other, page_b, hit_marks[$]);
+      end
       wait_cycles(100);
-      if (!mark_answer.exists(mark)) begin
-        fail($sformatf("port %0d hit to bank 3 not answered within 100 cycles while port %0d is held with misses parked there",
-                       other, held));
-      end else if (mark_answer[mark] - mark_accept[mark] > 13) begin
-        fail($sformatf("port %0d hit to bank 3 answered after %0d cycles while port %0d is held", other,
-                       mark_answer[mark] - mark_accept[mark], held));
+      check_held_hits(held, other, hit_marks, "behind misses of new pages");
+      taken = accepted[held];
+      for (int index = 0; index < 12; index++) begin
+        held_marks.push_back(new_mark());
+        send(held, fresh_page(bank_b, (100 * held + 48 + index) % 240), held_marks[$]);
       end
+      wait_cycles(200);
+      if (accepted[held] != taken) begin
+        fail($sformatf("port %0d took %0d misses of bank %0d beyond its entry budget", held, accepted[held] - taken,
+                       bank_b));
+      end
+      expect_none_answered(held, held_marks);
       ready_mode[held] = 0;
       wait_quiet(5000, "held port let go");
+      expect_list_hit(taken_marks, 1'b0, "held port's misses");
+
+      note($sformatf("port %0d held with its fills held, port %0d sends requests behind its last four, hits and a miss",
+                     held, other));
+      ready_mode[held] = 2;
+      wait_cycles(4);
+      fill_hold = 1'b1;
+      taken = accepted[held];
+      misses.delete();
+      held_marks.delete();
+      for (int index = 0; index < 40; index++) begin
+        misses.push_back(fresh_page(bank_b, (100 * held + 60 + index) % 240));
+        held_marks.push_back(new_mark());
+        send(held, misses[index], held_marks[index]);
+      end
+      wait_cycles(300);
+      note($sformatf("port %0d took %0d of 40 misses of bank %0d with their fills held", held, accepted[held] - taken,
+                     bank_b));
+      if (accepted[held] - taken != 25) begin
+        fail($sformatf("port %0d took %0d of 40 misses of bank %0d with their fills held, expected 25", held,
+                       accepted[held] - taken, bank_b));
+      end
+      taken_marks = held_marks[0:24];
+      behind_marks.delete();
+      for (int index = 21; index < 25; index++) begin
+        behind_marks.push_back(new_mark());
+        send(other, misses[index], behind_marks[$]);
+      end
+      hit_marks.delete();
+      hit_marks.push_back(new_mark());
+      send(other, page_c, hit_marks[$]);
+      hit_marks.push_back(new_mark());
+      send(other, page_b, hit_marks[$]);
+      fresh = fresh_page(bank_b, 245);
+      fill_pass[fresh] = 1'b1;
+      miss_mark = new_mark();
+      send(other, fresh, miss_mark);
+      wait_cycles(200);
+      check_held_hits(held, other, hit_marks, "behind a request for a page of the held port");
+      if (!mark_answer.exists(miss_mark)) begin
+        fail($sformatf("port %0d miss of bank %0d not answered within 200 cycles while port %0d is held", other,
+                       bank_b, held));
+      end else if (mark_hit[miss_mark]) begin
+        fail($sformatf("port %0d request for a new page answered as a hit", other));
+      end
+      fill_hold = 1'b0;
+      fill_pass.delete();
+      wait_cycles(300);
+      foreach (behind_marks[index]) begin
+        if (mark_answer.exists(behind_marks[index])) begin
+          fail($sformatf("port %0d request for page %07h answered while the older request of held port %0d waits",
+                         other, misses[21 + index], held));
+        end
+      end
+      expect_none_answered(held, held_marks);
+      ready_mode[held] = 0;
+      wait_quiet(5000, "held port let go");
+      expect_list_hit(taken_marks, 1'b0, "held port's misses with their fills held");
+      expect_list_hit(behind_marks, 1'b0, "requests behind the held port's");
+
+      note($sformatf("port %0d held, its requests join groups of port %0d in bank %0d", held, other, bank_d));
+      ready_mode[held] = 2;
+      wait_cycles(4);
+      held_marks.delete();
+      for (int index = 0; index < 12; index++) begin
+        fresh = fresh_page(bank_e, (100 * held + index) % 240);
+        held_marks.push_back(new_mark());
+        send(held, fresh, held_marks[$]);
+        wait_fill(fresh, 500, "fills of bank E");
+      end
+      wait_cycles(100);
+      fill_hold = 1'b1;
+      joined.delete();
+      for (int index = 0; index < 20; index++) begin
+        joined.push_back(fresh_page(bank_d, (100 * held + index) % 240));
+        send(other, joined[index]);
+      end
+      wait_read(joined[$], 500, "reads of the groups of the other port");
+      taken = accepted[held];
+      foreach (joined[index]) begin
+        held_marks.push_back(new_mark());
+        send(held, joined[index], held_marks[$]);
+      end
+      wait_cycles(200);
+      note($sformatf("port %0d took %0d of 20 requests that join groups of bank %0d", held, accepted[held] - taken,
+                     bank_d));
+      if (accepted[held] - taken != 13) begin
+        fail($sformatf("port %0d took %0d of 20 requests that join groups while held, expected 13", held,
+                       accepted[held] - taken));
+      end
+      taken_marks = held_marks[0:24];
+      fill_hold = 1'b0;
+      foreach (joined[index]) begin
+        wait_fill(joined[index], 500, "fills of the joined groups");
+      end
+      wait_cycles(100);
+      hit_marks.delete();
+      for (int index = 0; index < 6; index++) begin
+        hit_marks.push_back(new_mark());
+        send(other, page_d, hit_marks[$]);
+      end
+      wait_cycles(100);
+      check_held_hits(held, other, hit_marks, "beside requests that joined groups");
+      expect_none_answered(held, held_marks);
+      ready_mode[held] = 0;
+      wait_quiet(5000, "held port let go");
+      expect_list_hit(taken_marks, 1'b0, "held port's requests that joined groups");
+    end
+  endtask
+
+  // each of the other port's hits is answered 9 cycles after its handshake
+  task automatic check_held_hits(input int held, input int other, input int marks [$], input string what);
+    foreach (marks[index]) begin
+      if (!mark_answer.exists(marks[index])) begin
+        fail($sformatf("%s: port %0d hit %0d not answered while port %0d is held", what, other, index, held));
+      end else if (!mark_hit[marks[index]]) begin
+        fail($sformatf("%s: port %0d request %0d answered as a miss", what, other, index));
+      end else if (mark_answer[marks[index]] - mark_accept[marks[index]] != 9) begin
+        fail($sformatf("%s: port %0d hit %0d answered %0d cycles after its handshake while port %0d is held, expected 9",
+                       what, other, index, mark_answer[marks[index]] - mark_accept[marks[index]], held));
+      end
+    end
+  endtask
+
+  // no request of the held port is answered while it is held
+  task automatic expect_none_answered(input int held, input int marks [$]);
+    foreach (marks[index]) begin
+      if (mark_answer.exists(marks[index])) begin
+        fail($sformatf("port %0d answered request %0d while its response port was held", held, index));
+      end
+    end
+  endtask
+
+  task automatic expect_list_hit(input int marks [$], input bit hit, input string what);
+    foreach (marks[index]) begin
+      if (!mark_answer.exists(marks[index])) begin
+        fail($sformatf("%s: request %0d not answered", what, index));
+      end else if (mark_hit[marks[index]] != hit) begin
+        fail($sformatf("%s: request %0d answered with hit %0d, expected %0d", what, index, mark_hit[marks[index]], hit));
+      end
     end
   endtask
 
@@ -4111,7 +4320,10 @@ module rmc_tb;
         start_up();
         test_held_port();
       end
-      "held_port_parked": test_held_port_parked();
+      "held_port_parked": begin
+        start_up();
+        test_held_port_parked();
+      end
       "invalidate_all": test_invalidate_all();
       "update_stream": start_up();
       "reset_core": test_reset_core();
