@@ -249,20 +249,28 @@ module rmc_dispatch
   // bank has room for two entries more for each request of the skid
   // buffer for that bank, for the request taken in this cycle and for one
   // more. Lookups that leave in this cycle are not counted back, so the
-  // room is never overstated.
+  // room is never overstated. The request taken in this cycle comes from
+  // the port's valid pin late in the cycle, so the room is found both
+  // with and without it, and the push only selects.
+  logic [1:0] low_stay;
+  logic [1:0] low_push;
+
   always_comb begin
     for (int port = 0; port < 2; port++) begin
       second_bank[port] = page_bank(entry_page[port][1]);
-      room_low[port] = 1'b0;
+      low_stay[port] = 1'b0;
+      low_push[port] = 1'b0;
       for (int bank = 0; bank < BANKS; bank++) begin
-        logic [1:0] queued;
+        logic [1:0]          queued;
+        logic [WEIGHT_W-1:0] need;
         weight[port][bank] = {lookups_q[port][bank], 1'b0} - WEIGHT_W'(leaders_q[port][bank]);
         queued = 2'(entry_valid[port][0] && head_bank[port] == BANK_W'(bank))
-               + 2'(entry_valid[port][1] && second_bank[port] == BANK_W'(bank))
-               + 2'(push[port]);
-        room_low[port] = room_low[port]
-                       | (weight[port][bank] + {queued, 1'b0} > WEIGHT_W'(ENTRY_BUDGET - 2));
+               + 2'(entry_valid[port][1] && second_bank[port] == BANK_W'(bank));
+        need = weight[port][bank] + WEIGHT_W'({queued, 1'b0});
+        low_stay[port] = low_stay[port] | (need > WEIGHT_W'(ENTRY_BUDGET - 2));
+        low_push[port] = low_push[port] | (need > WEIGHT_W'(ENTRY_BUDGET - 4));
       end
+      room_low[port] = push[port] ? low_push[port] : low_stay[port];
       bank_room[port] = ~room_low[port];
     end
   end
