@@ -204,12 +204,12 @@ module rmc_dispatch
   // that joined a group can keep the group's entry in use too once the
   // group's first request has left, so it takes at most two. A lookup not
   // yet parked may become either. A port therefore takes a request only
-  // while every bank would stay within 26 entries of its requests if the
+  // while every bank would stay within 28 entries of its requests if the
   // request and all that the port holds for the bank joined groups. The
-  // requests of a port whose response port is held then take at most 26
-  // entries of a bank, and 4 more stay for requests of the other port that
+  // requests of a port whose response port is held then take at most 28
+  // entries of a bank, and 2 more stay for requests of the other port that
   // wait behind them, for their page, before the bank holds.
-  localparam int ENTRY_BUDGET = 26;
+  localparam int ENTRY_BUDGET = 28;
   localparam int LOOKUP_W = $clog2(ENTRY_BUDGET + 2);
   localparam int WEIGHT_W = LOOKUP_W + 1;
 
@@ -225,6 +225,25 @@ module rmc_dispatch
   logic [1:0]                          room_low;
   logic [1:0][BANK_W-1:0]              second_bank;
 
+  // Land the flags from the row taps in registers first, so that the
+  // counts see them a cycle later, which only keeps a count high for a
+  // cycle longer, and the spine's wires end at a register.
+  logic [1:0][BANKS-1:0] hit_q;
+  logic [1:0][BANKS-1:0] release_q;
+  logic [1:0][BANKS-1:0] lead_q;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      hit_q <= '0;
+      release_q <= '0;
+      lead_q <= '0;
+    end else begin
+      hit_q <= bank_hit;
+      release_q <= bank_release;
+      lead_q <= bank_lead;
+    end
+  end
+
   always_ff @(posedge clk) begin
     for (int port = 0; port < 2; port++) begin
       for (int bank = 0; bank < BANKS; bank++) begin
@@ -234,11 +253,11 @@ module rmc_dispatch
         end else begin
           lookups_q[port][bank] <= lookups_q[port][bank]
                                  + LOOKUP_W'(pop[port] && head_bank[port] == BANK_W'(bank))
-                                 - LOOKUP_W'(bank_hit[port][bank])
-                                 - LOOKUP_W'(bank_release[port][bank]);
+                                 - LOOKUP_W'(hit_q[port][bank])
+                                 - LOOKUP_W'(release_q[port][bank]);
           leaders_q[port][bank] <= leaders_q[port][bank]
-                                 + LOOKUP_W'(bank_lead[port][bank])
-                                 - LOOKUP_W'(bank_release[port][bank] && leaders_q[port][bank] != '0);
+                                 + LOOKUP_W'(lead_q[port][bank])
+                                 - LOOKUP_W'(release_q[port][bank] && leaders_q[port][bank] != '0);
         end
       end
     end

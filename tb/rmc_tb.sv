@@ -3879,22 +3879,22 @@ module rmc_tb;
   //
   // Misses of new pages: pages Pb in bank B, Pc in bank C and Pd in bank D are cached. H offers
   // 48 misses of new pages of bank B, one a cycle while it is ready, each fill 30 cycles after its
-  // read. H takes the 34 that its entry budget in bank B allows: 25 stay parked, and 9 are
+  // read. H takes the 36 that its entry budget in bank B allows: 27 stay parked, and 9 are
   // released to its release queue and response register. At cycle 800 O sends Pb and then Pc:
   // both are answered 9 cycles after their handshakes, as are four more hits to bank B behind
   // them. H offers 12 misses more and takes none.
   //
   // Requests behind the held port's: with the fills held, H offers 40 misses of new pages of
-  // bank B and takes 25. O sends requests for the pages of H's last four requests taken, then
+  // bank B and takes 27. O sends requests for the pages of H's last two requests taken, then
   // Pc, Pb and a miss of a new page of bank B whose fill is let through. The two hits are
   // answered 9 cycles after their handshakes and the miss once its fill has come, while H stays
-  // held. The four requests behind H's are not answered while H is held, even once their fills
+  // held. The two requests behind H's are not answered while H is held, even once their fills
   // have come.
   //
   // Requests that join groups: H's release queue and response register are first filled from
   // bank E. O then parks misses of 20 new pages of bank D with their fills held, and H sends the
-  // same 20 pages, which join O's groups. H takes 13, as each may keep two entries in use. The
-  // fills come, O's requests leave, and H's stay, each with its group's entry: 26 entries in all.
+  // same 20 pages, which join O's groups. H takes 14, as each may keep two entries in use. The
+  // fills come, O's requests leave, and H's stay, each with its group's entry: 28 entries in all.
   // O's hits to bank D are answered 9 cycles after their handshakes.
   //
   // Once H is let go, every request is answered, the misses that H took as misses.
@@ -3945,11 +3945,11 @@ module rmc_tb;
       end
       wait_cycles(800);
       note($sformatf("port %0d took %0d of 48 misses of bank %0d while held", held, accepted[held] - taken, bank_b));
-      if (accepted[held] - taken != 34) begin
-        fail($sformatf("port %0d took %0d of 48 misses of bank %0d while its response port was held, expected 34",
+      if (accepted[held] - taken != 36) begin
+        fail($sformatf("port %0d took %0d of 48 misses of bank %0d while its response port was held, expected 36",
                        held, accepted[held] - taken, bank_b));
       end
-      taken_marks = held_marks[0:33];
+      taken_marks = held_marks[0:35];
       hit_marks.delete();
       hit_marks.push_back(new_mark());
       send(other, page_b, hit_marks[$]);
@@ -3976,7 +3976,7 @@ module rmc_tb;
       wait_quiet(5000, "held port let go");
       expect_list_hit(taken_marks, 1'b0, "held port's misses");
 
-      note($sformatf("port %0d held with its fills held, port %0d sends requests behind its last four, hits and a miss",
+      note($sformatf("port %0d held with its fills held, port %0d sends requests behind its last two, hits and a miss",
                      held, other));
       ready_mode[held] = 2;
       wait_cycles(4);
@@ -3992,13 +3992,13 @@ module rmc_tb;
       wait_cycles(300);
       note($sformatf("port %0d took %0d of 40 misses of bank %0d with their fills held", held, accepted[held] - taken,
                      bank_b));
-      if (accepted[held] - taken != 25) begin
-        fail($sformatf("port %0d took %0d of 40 misses of bank %0d with their fills held, expected 25", held,
+      if (accepted[held] - taken != 27) begin
+        fail($sformatf("port %0d took %0d of 40 misses of bank %0d with their fills held, expected 27", held,
                        accepted[held] - taken, bank_b));
       end
-      taken_marks = held_marks[0:24];
+      taken_marks = held_marks[0:26];
       behind_marks.delete();
-      for (int index = 21; index < 25; index++) begin
+      for (int index = 25; index < 27; index++) begin
         behind_marks.push_back(new_mark());
         send(other, misses[index], behind_marks[$]);
       end
@@ -4025,7 +4025,7 @@ module rmc_tb;
       foreach (behind_marks[index]) begin
         if (mark_answer.exists(behind_marks[index])) begin
           fail($sformatf("port %0d request for page %07h answered while the older request of held port %0d waits",
-                         other, misses[21 + index], held));
+                         other, misses[25 + index], held));
         end
       end
       expect_none_answered(held, held_marks);
@@ -4060,11 +4060,11 @@ module rmc_tb;
       wait_cycles(200);
       note($sformatf("port %0d took %0d of 20 requests that join groups of bank %0d", held, accepted[held] - taken,
                      bank_d));
-      if (accepted[held] - taken != 13) begin
-        fail($sformatf("port %0d took %0d of 20 requests that join groups while held, expected 13", held,
+      if (accepted[held] - taken != 14) begin
+        fail($sformatf("port %0d took %0d of 20 requests that join groups while held, expected 14", held,
                        accepted[held] - taken));
       end
-      taken_marks = held_marks[0:24];
+      taken_marks = held_marks[0:25];
       fill_hold = 1'b0;
       foreach (joined[index]) begin
         wait_fill(joined[index], 500, "fills of the joined groups");
