@@ -739,12 +739,12 @@ Working the plan's sizes into the specification showed three more faults, which 
      - The pins stand four tracks (0.192 um) apart, each centre at least 0.144 um from a strap's edge, from 9.0 to 95.244 um.
      - W's bank floorplan, which stops with an error when a pin group passes the end of its edge, ``make rmc_bank_w-check-floorplan`` (347 pins on the south edge on M5, in 3.0's group order), and ``make rmc_bank_w-check-floorplan-bad``, which moves the first update pin past the other groups and must fail on the order
 
-Findings on release 3.0 closed in release 3.0.1
------------------------------------------------
+Findings on release 3.0 closed in releases 3.0.1 and 3.0.2
+----------------------------------------------------------
 
 Two faults of release 3.0, one in the dispatch of the plan and one in the top's clock-tree stage,
-are closed in release 3.0.1 at both outlines. A third case, found while testing the first, stays
-open.
+are closed in release 3.0.1 at both outlines. A third case, found while testing the first, is
+closed in release 3.0.2 at both outlines.
 
 .. list-table::
    :header-rows: 1
@@ -765,8 +765,13 @@ open.
      - minor
      - The stages read each pin's budget from its group in the bank's sign-off files, with the reader that the budget check uses.
      - The top's stage logs, and ``make check-budgets`` in all eight contexts on the layouts of release 3.0.1
-   * - F3 (open)
+   * - F3
      - Response port 0 held not ready while port 0 sends 40 misses to bank 3. Their fills arrive, but their releases cannot leave, so bank 3 keeps few free parked entries and holds. Port 1's hit to bank 3 then waits in its skid buffer until port 0 is let go, and every port-1 request behind it too.
      - serious
-     - None in release 3.0.1. The interface's row "One response port held not ready and the other port's answers" states it. A bound needs parked entries kept for each port in every bank, or a limit on each port's parked requests, which costs throughput.
-     - ``+test=held_port_parked``, outside the bench's runs, which fails on release 3.0.1
+     - Release 3.0.2: an entry budget for each port in each bank (plan, "Entry budget"; interface, "Request ports"). A port takes a request only while its requests in every bank, each counted as two entries until it is known to have led its group, stay within 28 of the 40 entries, three under the bank's hold. A held port's requests then never make a bank hold alone, and up to two requests of the other port that wait behind them for their page never make it hold either. A held port takes 36 misses of new pages of one bank with their fills 30 cycles after their reads.
+     - ``+test=release_starve``, its held-port-parked case with each port held in turn: six hits of the other port answered 9 cycles after their handshakes behind 36 misses of the held port, then behind two of its requests waiting for the held port's with the fills held, then beside 14 requests of the held port that joined its groups. It fails on release 3.0.1 with 38 errors, and with every lookup counted as one entry with 14.
+   * - F4 (open)
+     - Found by reasoning on the fix of F3. Response port 0 held not ready with 28 entries of bank B in use by its requests, as its budget allows. Port 1 sends three or more requests for pages whose older request waits for port 0, each joining its page's group behind it. They keep three entries of bank B in use, the bank holds, and port 1's other requests for bank B wait until port 0 takes answers.
+     - minor
+     - None in release 3.0.2. The interface states the bound ("Request ports"): two such requests in one bank never make it hold. Any fix keeps entries for such requests, which the budget then takes from the throughput.
+     - Two such requests in the held-port-parked case of ``+test=release_starve``, which pass. No bench case sends three.

@@ -224,13 +224,37 @@ Ports ``req0_`` and ``req1_`` are identical. A request transfers at a rising edg
      - Opcode, returned with the answer. It has no effect on the lookup.
 
 ``ready`` is 1 while the ports are open (``STATUS.OPEN``), the port's two-entry skid buffer
-has room, and the port's 16 response credits cover every request in its skid buffer and one more.
-A request holds a credit from its acceptance until its hit is taken at the response port or its
-miss has parked in its bank, so no request waits in a skid buffer for a credit. While its
-response port is held not ready, a port takes 16 hits and then holds ``ready`` at 0; a miss gives
-its credit back once parked. It does not depend on ``valid`` in the same cycle, and the block does not require
-``valid`` to stay high until ``ready`` is 1. Each port accepts at most one request per cycle.
-Tags need not be unique. The block never compares them.
+has room, the port's 16 response credits cover every request in its skid buffer and one more, and
+every bank has room in the port's entry budget for the requests in the skid buffer for that bank,
+the request taken in the cycle and one more. A request holds a credit from its acceptance until
+its hit is taken at the response port or its miss has parked in its bank, so no request waits in
+a skid buffer for a credit.
+
+The entry budget keeps each port to 28 of a bank's 40 parked entries, 3 fewer than a bank holds
+at. A request counts from its acceptance until its hit leaves the bank or its release leaves the
+bank for the port's release queue. It counts two entries while it is in the skid buffer or in the
+pipeline and once it has parked as a later request of an open group, since such a request can keep
+its group's entry in use after the group's first request has left, and one entry once it has
+parked as the first request of a group. ``ready`` leaves room for the requests in the skid buffer
+at two entries each, so no request waits in a skid buffer for the budget. A port whose response
+port is held therefore never fills a bank's parked entries alone, and the bank never holds on its
+account. Requests of the other port that wait behind the held port's requests for their page take
+entries too: up to 2 of them in one bank never make it hold, and with more the bank can hold until
+the held port takes answers, so that the other port's requests for that bank wait as well.
+
+The budget sets how many misses a port takes before ``ready`` falls:
+
+* Misses of new pages of one bank whose fills are held back: 27, all parked. This holds whether
+  or not the port's response port is ready.
+* The same with the response port held not ready and each fill 30 cycles after its read: 36. Of
+  these, 27 stay parked and 9 leave for the release queue and the response register.
+* Requests that join open groups of the other port while the response port is held: 14.
+* Hits while the response port is held: 16, the response credits.
+
+``ready`` then stays 0 until the port takes answers, or with its response port ready until its
+misses in that bank leave. It does not depend on ``valid`` in the same cycle, and the block does
+not require ``valid`` to stay high until ``ready`` is 1. Each port accepts at most one request per
+cycle. Tags need not be unique. The block never compares them.
 
 Response ports
 --------------
@@ -532,7 +556,7 @@ port or SRAM cycle. "Free" means that either order can be seen, and both are cor
    * - A hit and a release for one response port in one cycle
      - The hit goes first. A release that has waited 16 cycles makes the block skip one request of that port, so no release starves (see "Answer bounds").
    * - One response port held not ready and the other port's answers
-     - The other port's hits and releases go on, except releases of a page whose older request waits for the held port. Those are released by their bank after it, in acceptance order, and can leave their port before it once it waits in the held port's release queue. The held port's misses still park: once they leave a bank few free parked entries, that bank holds, and the other port's requests wait from the first one for that bank until the held port takes answers again.
+     - The other port's hits and releases go on, except releases of a page whose older request waits for the held port. Those are released by their bank after it, in acceptance order, and can leave their port before it once it waits in the held port's release queue.
    * - A lookup and a fill or update write in one SRAM cycle
      - The lookup goes first and the write waits. Work that waits 12 cycles stops new lookups to that bank until it is done.
    * - A fill and an update for one page

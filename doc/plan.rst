@@ -158,7 +158,8 @@ The hit latency is counted from the request handshake to the response handshake 
 that is dispatched at once and whose response port is ready. Every other case is contention:
 any wait before dispatch (a bank conflict with the other port, an older request in the skid
 buffer, a same-page hold, the bank's ``hold`` or sweep, a withheld slot for a starving release),
-``reqN_ready`` held low for want of response credits, and ``rspN_ready`` held low. The latency of each bank is measured in a run
+``reqN_ready`` held low for want of response credits or of room in a bank's entry budget, and
+``rspN_ready`` held low. The latency of each bank is measured in a run
 of its own, in which hits reach the banks in turn with no contention, and the run prints each
 bank's count and the minimum and maximum over the eight banks.
 
@@ -189,10 +190,13 @@ at E8, so a hit always finds room in its port's response queue.
 
 The request ports are open when ``CTRL.ENABLE`` is 1, every bank has finished its sweep and no
 invalidate-all is in progress. ``ready`` of an ingress falls one cycle after the ports close,
-whenever its second skid entry would be full, and whenever its port's credits after the cycle,
+whenever its second skid entry would be full, whenever its port's credits after the cycle,
 with their returns, would not exceed the requests in its skid buffer and the one taken in the
-cycle. A dispatch takes a credit and an entry alike, so every request in a skid buffer holds a
-credit (assertion ``credit_covers_skid``) and none waits there for a response handshake.
+cycle, and whenever some bank lacks room in its port's entry budget ("Entry budget" below). A
+dispatch takes a credit and an entry alike, so every request in a skid buffer holds a credit
+(assertion ``credit_covers_skid``). The entry budget counts every request in a skid buffer too,
+so no request waits there for a response handshake, and no bank holds on the account of a port
+whose response port is held.
 
 Releases and the response register
 ----------------------------------
@@ -808,7 +812,7 @@ measures coverage and kills mutants with them.
    * - ``update_race``
      - fills against updates, a lookup against a closing group, same-page order across ports
    * - ``release_starve``
-     - releases under a stream of hits with misses parked on both ports, and one port held
+     - releases under a stream of hits with misses parked on both ports, one port held while the other releases, each port held with hits and then with misses parked (``held_port`` and ``held_port_parked`` also run alone)
    * - ``invalidate_all``
      - invalidate-all in mid-traffic with misses parked
    * - ``reset_core``
@@ -2725,6 +2729,50 @@ those then in E1 to E5 (five) and the three dispatched while ``hold`` crosses th
 register, the row tap and the dispatch's register: 8 in all. The bank asserts ``hold`` when at
 most 9 entries are free (``HOLD_RESERVE`` = 9), so even if every one of those lookups misses, one
 entry stays free as a spare against one more register on the path.
+
+Entry budget
+^^^^^^^^^^^^
+
+A bank's parked entries are shared by both ports, and the requests of a port whose response port
+is held cannot leave their bank once its release queue and response register are full. Without a
+limit they could fill the bank to its hold threshold alone, and the bank would then hold the other
+port's requests until the held port took answers again. The dispatch therefore keeps each port
+within a budget of entries in each bank.
+
+A bank holds with 31 of its 40 entries in use. A request that parks as the first of a new group
+takes one entry, the group's own. A request that joins an open group takes an entry of its own,
+and it can keep the group's entry in use as well once the group's first request has left, for the
+group stays open while any of its requests waits. A lookup not yet parked may become either, and
+a hit takes none. For each port and bank the dispatch counts the port's lookups from their
+dispatch until they leave the bank as a hit or as a release, and among them those that parked as
+the first of a group, from the bank's ``res_merge`` flag, which the row tap passes on per port and
+bank. The dispatch lands the row taps' flags in registers before it counts them, so a count falls a
+cycle late, which only overstates it. A release does not say whether it led its group, so each
+release lowers the count of first requests while it is above zero: that count never exceeds the
+true one. The port's weight in the bank is two entries for each counted lookup less one for each
+that led its group, an upper bound of the entries that its requests can keep in use.
+
+A port takes a request only while, in every bank, its weight plus two entries for each request in
+its skid buffer for that bank, for the request taken in the cycle and for one more stays within 28.
+The skid buffer's requests are counted at their worst before they are taken, so a request that is
+taken never finds its bank without room, and none waits in a skid buffer for the budget. The room
+is found from registers both with and without a request taken in the cycle, and the request port's
+``valid`` only selects between the two. The assertion ``entries_within_budget`` checks every
+weight against 28 in every bench run.
+
+The requests of a held port therefore keep at most 28 entries of a bank in use, and 2 more stay
+below the hold threshold for requests of the other port that wait behind them for their page. A
+third such request in the same bank can make the bank hold until the held port takes answers,
+and the other port's requests for that bank then wait too. The interface states this bound
+(Karakol-RMC interface, section "Request ports"), and a bench case sends two such requests.
+
+The budget trades throughput against that margin. In the workload run (+test=workload, 90% hits,
+450-cycle table latency), with the flags counted as they arrive, a budget of 30 gave 1,863 lookups
+per 1,000 cycles, 26 gave 1,860, 24 gave 1,838 and 20 gave 1,662, and a flat limit of 15 lookups a
+bank, which bounds the entries without the lead flag, gave 1,821. Landing the flags in registers
+took 18 from the figure at 26, and the budget of 28 gives 1,859. Each figure changes only the
+budget or the registers, and comes from the simulator of ``make sim`` (run record "Release 3.0.2").
+The sign-off's build of the same bench gives 1,863 at 28.
 
 Response credits and queue
 ^^^^^^^^^^^^^^^^^^^^^^^^^^
