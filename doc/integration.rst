@@ -25,10 +25,11 @@ and ``ID`` reads 0x524D4303. Every layer is new, while the outline, pins and pin
 of release 2.2. Its ``reg_clk`` arrives later than that of release 2.2, so your ``reg_clk`` tree
 must be balanced again ("Taking release 3.0").
 
-Release 3.0.1 is the current release. It mends release 3.0's dispatch, so that a response port
-held not ready no longer stops the other request port, and lays the top out again over the bank of
-release 3.0. ``ID`` still reads 0x524D4303. Its request ports take fewer requests while their
-response port is held, and its clock arrivals are its own ("Taking release 3.0.1").
+Release 3.0.2 is the current release. It mends the dispatch of releases 3.0 and 3.0.1, so that a
+response port held not ready stops the other request port neither through a skid buffer (mended in
+3.0.1) nor through a bank's parked entries, and lays the top out again over the bank of release
+3.0. ``ID`` still reads 0x524D4303. Its request ports keep each port within an entry budget in
+every bank, and its clock arrivals are its own ("Taking release 3.0.1", "Taking release 3.0.2").
 
 Release 2.0 takes the place of release 1.1 in your floorplan. It has the same outline, pins and
 function, and new timing views (Karakol-RMC design plan, section "Release 2.0 speed grade"). Its
@@ -181,9 +182,9 @@ be balanced again to the arrivals of release 2.0. Release 3.0 keeps ``clk`` with
 release 2.2 and moves ``reg_clk`` 13.5 to 20.8 ps later, so a chip tree balanced to release 2.2
 must be balanced again to the ``reg_clk`` arrivals of release 3.0. The figures are those of the
 sign-off runs of each release (for release 2.0 ``make signoff`` from a clean checkout of commit
-05bfb2c, for release 3.0 ``make signoff`` from a clean clone of commit e6997fc, for release 3.0.1
-its release run, run record "Release 3.0.1"). Release 3.0.1 lays the top out again, and its
-arrivals move against release 3.0 as its column shows.
+05bfb2c, for release 3.0 ``make signoff`` from a clean clone of commit e6997fc, for releases 3.0.1
+and 3.0.2 their release runs, run records "Release 3.0.1" and "Release 3.0.2"). Releases 3.0.1 and
+3.0.2 lay the top out again, and their arrivals move against release 3.0 as their columns show.
 
 .. list-table:: Mean clock arrival at the port registers
    :header-rows: 1
@@ -195,6 +196,7 @@ arrivals move against release 3.0 as its column shows.
      - Releases 2.1 and 2.2
      - Release 3.0
      - Release 3.0.1
+     - Release 3.0.2
    * - ``clk``
      - SS
      - 582.4 ps
@@ -202,6 +204,7 @@ arrivals move against release 3.0 as its column shows.
      - 382.9 ps
      - 382.2 ps
      - 394.9 ps
+     - 393.5 ps
    * - ``clk``
      - TT
      - 421.3 ps
@@ -209,6 +212,7 @@ arrivals move against release 3.0 as its column shows.
      - 299.3 ps
      - 299.3 ps
      - 310.7 ps
+     - 310.0 ps
    * - ``clk``
      - FF
      - 327.8 ps
@@ -216,6 +220,7 @@ arrivals move against release 3.0 as its column shows.
      - 253.4 ps
      - 253.7 ps
      - 264.5 ps
+     - 264.3 ps
    * - ``reg_clk``
      - SS
      - 557.1 ps
@@ -223,6 +228,7 @@ arrivals move against release 3.0 as its column shows.
      - 357.2 ps
      - 378.0 ps
      - 379.7 ps
+     - 378.2 ps
    * - ``reg_clk``
      - TT
      - 391.6 ps
@@ -230,6 +236,7 @@ arrivals move against release 3.0 as its column shows.
      - 257.3 ps
      - 273.5 ps
      - 274.5 ps
+     - 273.3 ps
    * - ``reg_clk``
      - FF
      - 296.5 ps
@@ -237,6 +244,7 @@ arrivals move against release 3.0 as its column shows.
      - 200.6 ps
      - 214.1 ps
      - 214.7 ps
+     - 213.6 ps
 
 Each figure is the sign-off's clock arrival of its clock: the mean, midway between the early and
 the late arrival, over the registers that the clock reaches at the top, with the banks and the
@@ -804,19 +812,45 @@ those of release 3.0, the bank's views are those of release 3.0 byte for byte, a
 * A request port takes a request only while its 16 response credits cover every request in its
   skid buffer and the one that it takes (Karakol-RMC interface, "Request ports"). While its
   response port is held not ready, a port takes 16 hits and then holds ``reqN_ready`` at 0, where
-  release 3.0 took 18 and could then stop the other port at a request for the same page. A
-  consumer of one response port may wait for answers on the other port, within the next rule.
+  release 3.0 took 18 and could then stop the other port at a request for the same page.
 * A port whose response port is held still takes misses, which give their credits back once
   parked. Once they leave a bank few free parked entries, that bank holds until the held port
-  takes answers again, and the other port's requests wait from the first one for that bank. Do not
-  let a consumer that holds one response port wait on the other port while misses keep arriving on
-  the held one.
+  takes answers again, and the other port's requests wait from the first one for that bank.
+  Release 3.0.2 mends this ("Taking release 3.0.2").
 * The top's views are new: GDS, LEF, Liberty, netlist, parasitics and SDC. The top's scan chains
   are stitched again, so you generate the test patterns again from the netlist of release 3.0.1.
 * ``clk`` and ``reg_clk`` arrive as the column "Release 3.0.1" of "Clock arrival by corner" gives,
   so balance your trees again to those figures. The port budgets are unchanged and count from
   these arrivals.
 * The block draws 178.62 mW on the workload run at TT, and the top's standard cells take
-  4,945.9 um² (release 3.0: 178.05 mW and 4,966.6 um²). The top puts no padding buffer on the
-  banks' pins, and its own hold repair puts 17 hold buffers on them (release 3.0: 197 and 151).
+  4,945.9 um² (release 3.0: 178.05 mW and 4,966.6 um²). The top puts 4 padding buffers on the
+  banks' pins, and its own hold repair puts 33 hold buffers on them (release 3.0: 197 and 151).
   None of this is seen at the block's ports.
+
+Taking release 3.0.2
+^^^^^^^^^^^^^^^^^^^^
+
+Release 3.0.2 changes the top's dispatch and the top's layout. The outline, pins and pin order are
+those of release 3.0, the bank's views are those of release 3.0 byte for byte, and ``ID`` reads
+0x524D4303 as before.
+
+* A response port held not ready no longer stops the other request port, so a consumer of one
+  response port may wait for answers on the other (Karakol-RMC interface, "Where requests meet").
+* A request port takes a request only while every bank has room in the port's entry budget, 28 of
+  the bank's 40 parked entries (Karakol-RMC interface, "Request ports"). A port that sends misses
+  of new pages of one bank takes 27 before their fills come and then holds ``reqN_ready`` at 0
+  until some of them leave the bank; with its response port held it takes 36 such misses when
+  their fills come 30 cycles after their reads. Spread over the banks, at 90% hits and a 450-cycle
+  table latency, the ports take 1,863 lookups per 1,000 cycles, as in release 3.0.1.
+* Requests of the other port for pages whose older request waits for the held port are answered
+  after it, as the interface's row allows. Up to 2 of them waiting in one bank never make it hold;
+  with more, that bank can hold until the held port takes answers.
+* The top's views are new: GDS, LEF, Liberty, netlist, parasitics and SDC. The top's scan chains
+  are stitched again, so you generate the test patterns again from the netlist of release 3.0.2.
+* ``clk`` and ``reg_clk`` arrive as the column "Release 3.0.2" of "Clock arrival by corner" gives,
+  so balance your trees again to those figures. The port budgets are unchanged and count from
+  these arrivals.
+* The block draws 178.01 mW on the workload run at TT, and the top's standard cells take
+  5,279.6 um² (release 3.0.1: 178.62 mW and 4,945.9 um²). The top puts 43 padding buffers on the
+  banks' pins, and its own hold repair puts 183 hold buffers on them (release 3.0.1: 4 and
+  33). None of this is seen at the block's ports.

@@ -1,16 +1,16 @@
 Karakol-RMC integration notes of derivative W
 =============================================
 
-You integrate derivative W of Karakol-RMC (release 3.0.1W) as one hard block, ``rmc_top``, with
-its eight bank partitions placed inside it. W is release 3.0.1 laid out again for a slot that is an L
+You integrate derivative W of Karakol-RMC (release 3.0.2W) as one hard block, ``rmc_top``, with
+its eight bank partitions placed inside it. W is release 3.0.2 laid out again for a slot that is an L
 about twice as wide as tall. Its upper-left corner is left free for your link-layer retry buffer.
 The block expects the transaction layer to its west, the table walker and the register bus below
 it, and the migration engine to its east. The block is built in ASAP7 and runs its core at
 1.25 GHz.
 
-Ports, registers and function are those of release 3.0.1, cycle for cycle, and ``ID`` reads
-0x524D4303 (Karakol-RMC interface). Release 3.0.1W replaces release 3.0W ("Taking release
-3.0.1W"). These notes give what differs from release 3.0: the views, the
+Ports, registers and function are those of release 3.0.2, cycle for cycle, and ``ID`` reads
+0x524D4303 (Karakol-RMC interface). Release 3.0.2W replaces release 3.0.1W ("Taking release
+3.0.2W"), which replaced release 3.0W ("Taking release 3.0.1W"). These notes give what differs from release 3.0: the views, the
 outline, the pins, the clock arrivals and the supply bumps. Everything else in the integration
 notes of release 3.0 (Karakol-RMC integration notes) holds for W as written there, namely the
 resets and their bounds, the rule that nothing in your chip waits on the update
@@ -158,10 +158,10 @@ Clock arrival by corner
 The port budgets count from the mean clock arrival at the block's port registers, so your tree
 must be balanced to W's arrivals, not to those of release 3.0. W's tree has its own shape and
 insertion. The arrivals below are those of the sign-off of W's top in each release run (``make
-signoff`` in a clean clone of commit 0e6df79 for release 3.0W, and the release run of run record
-"Release 3.0.1" for release 3.0.1W), which checks the current column against its own figures to
-within 0.05 ps. Never balance
-the block into a chip from the figures of release 3.0, or of release 3.0W once you take 3.0.1W.
+signoff`` in a clean clone of commit 0e6df79 for release 3.0W, and the release runs of run records
+"Release 3.0.1" and "Release 3.0.2" for releases 3.0.1W and 3.0.2W), which checks the current
+column against its own figures to within 0.05 ps. Never balance the block into a chip from the
+figures of an earlier release once you take a later one.
 
 .. list-table:: Mean clock arrival at the port registers
    :header-rows: 1
@@ -170,30 +170,37 @@ the block into a chip from the figures of release 3.0, or of release 3.0W once y
      - Corner
      - Release 3.0W
      - Release 3.0.1W
+     - Release 3.0.2W
    * - ``clk``
      - SS
      - 364.8 ps
      - 369.0 ps
+     - 368.2 ps
    * - ``clk``
      - TT
      - 286.1 ps
      - 289.8 ps
+     - 287.1 ps
    * - ``clk``
      - FF
      - 242.8 ps
      - 246.0 ps
+     - 242.5 ps
    * - ``reg_clk``
      - SS
      - 371.2 ps
      - 384.9 ps
+     - 384.0 ps
    * - ``reg_clk``
      - TT
      - 269.5 ps
      - 277.9 ps
+     - 278.5 ps
    * - ``reg_clk``
      - FF
      - 211.9 ps
      - 217.2 ps
+     - 218.5 ps
 
 Port budgets
 ------------
@@ -330,7 +337,7 @@ feeds the M9 strap of its net nearest to it:
      - 102.2, 177.8, 258.8, 339.8, 420.8, 501.8
 
 Your bumps must feed the M9 straps at these positions or closer together. The drop between a bump
-and its strap is outside the block's share. In the release run of 3.0.1W W's top drops 1.78% (12.47 mV)
+and its strap is outside the block's share. In the release run of 3.0.2W W's top drops 1.77% (12.40 mV)
 from these bumps to the banks' pins and the top's cells, and each bank 0.38% (2.63 mV) from its M6
 pins to its cells, so the two levels together stay within 2.2% of the specification's 3%. Note that the array is not that of release 3.0 moved
 over, because the die and the notch differ, so a chip that takes W must place its own bumps for it.
@@ -345,3 +352,16 @@ take fewer requests while their response port is held, and the rule on misses of
 applies (Karakol-RMC integration notes, "Taking release 3.0.1"). The top's views are new, so take
 every view of the top from the hand-off of 3.0.1W, generate the test patterns again from its
 netlist, and balance your trees again to the column "Release 3.0.1W" of "Clock arrival by corner".
+
+Taking release 3.0.2W
+---------------------
+
+Release 3.0.2W is release 3.0.2 in W's outline. It replaces release 3.0.1W in your floorplan as it
+stands: the outline, pins, pin order and supply bumps are those of release 3.0W, the bank's views
+are those of release 3.0W byte for byte, and ``ID`` reads 0x524D4303 as before. A response port
+held not ready no longer stops the other request port, and the request ports keep each port within
+an entry budget in every bank (Karakol-RMC integration notes, "Taking release 3.0.2"). The top's
+views are new, so take every view of the top from the hand-off of 3.0.2W, generate the test
+patterns again from its netlist, and balance your trees again to the column "Release 3.0.2W" of
+"Clock arrival by corner". The block draws 177.34 mW on the workload run at TT, and the top's
+standard cells take 5,183.7 um² (release 3.0.1W: 177.45 mW and 4,924.4 um²).

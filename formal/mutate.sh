@@ -63,7 +63,7 @@ case $mutant in
     ;;
   top93)
     # bit 3 of the sweep wait count inverted at the adder's input
-    edit rmc_dispatch.sv 486 "wait_q <= wait_q + 1'b1;" "wait_q <= (wait_q ^ 4'b1000) + 1'b1;"
+    edit rmc_dispatch.sv 513 "wait_q <= wait_q + 1'b1;" "wait_q <= (wait_q ^ 4'b1000) + 1'b1;"
     ;;
   *)
     echo "mutate: unknown mutant $mutant" >&2

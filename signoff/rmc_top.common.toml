@@ -18,9 +18,11 @@ max = 1.600
 figure = "power_mw"
 max = 195.5
 
+# Release 3.0's area goal of 5,050 um² plus 350 um² for the dispatch's entry budget of release
+# 3.0.2, which adds 1,268 cells at synthesis (17,352 to 18,620) and 334 um² to the finished top
 [[goal]]
 figure = "cell_area_um2"
-max = 5050.0
+max = 5400.0
 
 [[macro]]
 name = "fakeram_256x64"

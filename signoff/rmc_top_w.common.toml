@@ -17,9 +17,11 @@ max = 1.600
 figure = "power_mw"
 max = 181.6
 
+# Release 3.0's area goal of 5,050 um² plus 350 um² for the dispatch's entry budget of release
+# 3.0.2, as for the L outline
 [[goal]]
 figure = "cell_area_um2"
-max = 5050.0
+max = 5400.0
 
 [[macro]]
 name = "fakeram_256x64"
