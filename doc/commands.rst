@@ -66,7 +66,7 @@ on purpose, and passes only when the check catches each of them for its own reas
      - A picture of the top's merged GDS (``LAYOUT_GDS``, ``LAYOUT_PNG``); the one above was drawn from the 3.0 top
    * - ``make check-digests``, ``make check-digests-w``, ``make check-digests-placed``, ``make check-digests-bad``
      - The final DEFs of the 3.0 levels or of W's, or the placed bank's DEF, compared with the MD5
-       digests of the current release's layouts in ``runs/release-3.0.1.digests``, and a changed
+       digests of the current release's layouts in ``runs/release-3.0.2.digests``, and a changed
        copy of the placed DEF that must fail the comparison
    * - ``make write-digests DIGESTS_OUT=...``
      - The digest file of a release, written from the build

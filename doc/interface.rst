@@ -230,9 +230,10 @@ the request taken in the cycle and one more. A request holds a credit from its a
 its hit is taken at the response port or its miss has parked in its bank, so no request waits in
 a skid buffer for a credit.
 
-The entry budget keeps each port to 28 of a bank's 40 parked entries, 3 fewer than a bank holds
-at. A request counts from its acceptance until its hit leaves the bank or its release leaves the
-bank for the port's release queue. It counts two entries while it is in the skid buffer or in the
+The entry budget keeps each port to 28 of a bank's 40 parked entries, three under the 31 at which
+a bank holds. A request counts from its acceptance until the dispatch learns, a few cycles after
+the fact, that its hit has left the bank or that its release has left for the port's release
+queue. It counts two entries while it is in the skid buffer or in the
 pipeline and once it has parked as a later request of an open group, since such a request can keep
 its group's entry in use after the group's first request has left, and one entry once it has
 parked as the first request of a group. ``ready`` leaves room for the requests in the skid buffer

@@ -1,6 +1,112 @@
 Karakol-RMC release notes
 =========================
 
+Release 3.0.2
+-------------
+
+Karakol-RMC 3.0.2 mends the case that release 3.0.1 left open, in which a response port held not
+ready stopped the other request port once the held port's misses had filled a bank's parked
+entries. Both outlines take the change: release 3.0.2 in the customer's L, and release 3.0.2W in
+W's (release notes of derivative W). The tops are laid out again; the banks' layouts are those of
+release 3.0 and 3.0W byte for byte. ``ID`` reads 0x524D4303, as in release 3.0.
+
+The figures of these notes come from the release run, ``SIGNOFF_RELEASE=1 make signoff`` in a
+clean clone of commit bce9668, which gave SIGNOFF PASS at ``rmc_bank``, ``rmc_top``,
+``rmc_bank_w`` and ``rmc_top_w`` with all 33 of its steps passed, and from its build.
+The final DEFs have the digests of ``runs/release-3.0.2.digests``. The run record "Release 3.0.2"
+gives the runs that led to the design and the layouts.
+
+What changes for you
+~~~~~~~~~~~~~~~~~~~~
+
+* A response port held not ready no longer stops the other port: its hits and releases go on,
+  except releases of a page whose older request waits for the held port (Karakol-RMC interface,
+  "Where requests meet"). You may let a consumer that holds one response port wait on the other,
+  within the limit on requests behind the held port's below.
+* A request port also takes a request only while every bank has room in the port's entry budget:
+  28 of the bank's 40 parked entries, with each request counted as two entries until it is known
+  to have led its group (Karakol-RMC interface, "Request ports"). A port that sends misses of new
+  pages of one bank takes 27 of them before their fills come, whether or not its response port is
+  ready, and ``reqN_ready`` then stays 0 until some of them leave the bank. In release 3.0.1 one
+  port could fill a bank to its hold, 31 entries, after which every request of both ports for that
+  bank waited.
+* A port whose response port is held takes 16 hits, 36 misses of new pages of one bank whose fills
+  come 30 cycles after their reads (27 stay parked, 9 fill its release queue and response
+  register), or 14 requests that join the other port's groups.
+* Requests of the other port that wait behind the held port's requests for their page take parked
+  entries of their own. Up to 2 of them in one bank never make it hold; with more the bank can
+  hold until the held port takes answers (limits below).
+* The top's views are all new, and so are its scan chains, so you generate the test patterns
+  again from the netlist of release 3.0.2. The bank's views are those of release 3.0.
+* The clock arrivals at the port registers are those of release 3.0.2 (Karakol-RMC integration
+  notes, "Clock arrival by corner"): balance your trees to them.
+
+What changed
+~~~~~~~~~~~~
+
+* The dispatch counts, for each port and bank, the port's lookups from their dispatch until they
+  leave the bank as a hit or as a release, and those among them that parked as the first request
+  of their group. The bank's ``res_merge`` pin, unconnected at the top until now, gives the latter
+  through the row taps, and the dispatch lands the row taps' flags in registers before it counts
+  them. A port's weight in a bank is two entries for each counted lookup, less one for each that
+  led its group (Karakol-RMC design plan, "Entry budget"). The assertion
+  ``entries_within_budget`` checks every weight in every bench run.
+* The ingress keeps ``ready`` low unless every bank has room in its port's budget for the requests
+  of its skid buffer for that bank, the request taken in the cycle and one more, at two entries
+  each. The room is found from registers with and without the request taken, and the request
+  port's ``valid`` only selects between the two.
+* The bench's ``release_starve`` run ends with a held-port-parked case, each port held in turn,
+  which fails on release 3.0.1 with 38 errors. ``check_high_chain`` parks its thirty misses from
+  both ports.
+
+Measured figures against release 3.0.1
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 3.0.1
+     - Release 3.0.2
+   * - Top: setup at SS, hold at FF (``func``)
+     - +45.4 / +9.6 ps
+     - +44.0 / +13.4 ps
+   * - Bank: setup at SS, hold at FF
+     - +25.3 / +9.3 ps
+     - +25.3 / +9.3 ps (the same layout)
+   * - Flat timing across both levels, ``func`` and ``shift``
+     - +25.3 / +9.3 ps, +4.66 ns / +9.3 ps
+     - +25.3 / +9.3 ps, +4.68 ns / +9.3 ps
+   * - Bank budgets, least margin in ``func`` in all eight contexts
+     - +46.3 ps setup, +24.1 ps hold
+     - +4.2 ps setup, +18.2 ps hold
+   * - Power on the workload run at TT
+     - 178.62 mW
+     - 178.01 mW
+   * - Top standard-cell area
+     - 4,945.9 um²
+     - 5,279.6 um² (the goal, 5,400 um², rose by 350 um² for the entry budget)
+   * - Static IR drop at the top
+     - 1.55%
+     - 1.13%
+   * - Hit latency, lookups per 1,000 cycles
+     - 9 from every bank, 1,863
+     - 9 from every bank, 1,863
+
+Limits of release 3.0.2
+~~~~~~~~~~~~~~~~~~~~~~~
+
+* More than 2 requests of the other port waiting behind a held port's requests for their page in
+  one bank can make that bank hold until the held port takes answers, and the other port's
+  requests for that bank then wait too (Karakol-RMC design review, finding F4). No bench case sends
+  more than 2.
+* The bank is that of release 3.0, so its open items stand: the E4 to E5 setup margin of +89.7 ps
+  at SS against 112.3 ps in release 2.2, and 5 hold cells on the SRAMs' ``ce_in`` pins.
+* The metal-only stage and the ECO scripts were qualified on release 3.0's layouts and run at
+  commit 5c0b62d, the last commit whose flow builds them; they are not qualified on 3.0.2.
+* The top's LEF has no ``OVERLAP`` geometry, as in release 3.0.
+* Every other limit of release 3.0 below stands.
+
 Release 3.0.1
 -------------
 
@@ -29,7 +135,7 @@ What changes for you
   ``ready`` there, and the hit latency is 9 cycles from every bank.
 * A held port's misses still park and give their credits back. Once they leave a bank few free
   parked entries, the bank holds until the held port takes answers, and the other port waits from
-  its first request for that bank. This stays open (below).
+  its first request for that bank (below; mended in release 3.0.2).
 * The top's views are all new, and so are its scan chains, so you generate the test patterns
   again from the netlist of release 3.0.1. The bank's views are those of release 3.0.
 * The clock arrivals at the port registers are those of release 3.0.1 (Karakol-RMC integration
@@ -95,8 +201,8 @@ Limits of release 3.0.1
 ~~~~~~~~~~~~~~~~~~~~~~~
 
 * A held response port's misses can make a bank hold until the port takes answers, which stops the
-  other port at its first request for that bank (Karakol-RMC design review, finding F3;
-  ``+test=held_port_parked`` fails and stands outside the bench's runs).
+  other port at its first request for that bank (Karakol-RMC design review, finding F3). Release
+  3.0.2 mends it.
 * The bank is that of release 3.0, so its open items stand: the E4 to E5 setup margin of +89.7 ps
   at SS against 112.3 ps in release 2.2, and 5 hold cells on the SRAMs' ``ce_in`` pins.
 * The metal-only stage and the ECO scripts were qualified on release 3.0's layouts and run at

@@ -1,6 +1,60 @@
 Karakol-RMC release notes of derivative W
 =========================================
 
+Release 3.0.2W
+--------------
+
+Karakol-RMC 3.0.2W is release 3.0.2 in W's outline: the entry budget of release 3.0.2 (release
+notes, "Release 3.0.2"), with W's top laid out again over the bank of release 3.0W, whose layout
+is unchanged byte for byte. The outline, pins, pin order, supply bumps and ``ID`` (0x524D4303) are
+those of release 3.0W. The figures come from the release run of 3.0.2 and 3.0.2W,
+``SIGNOFF_RELEASE=1 make signoff`` in a clean clone of commit bce9668, which gave SIGNOFF
+PASS at all four levels.
+
+What changes for you
+~~~~~~~~~~~~~~~~~~~~
+
+* A response port held not ready no longer stops the other request port, and the request ports
+  take a request only while every bank has room in the port's entry budget (Karakol-RMC
+  integration notes, "Taking release 3.0.2").
+* The top's views and scan chains are new; the bank's are those of release 3.0W.
+* The clock arrivals are those of the column "Release 3.0.2W" of W's integration notes: balance
+  your trees to them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 3.0.1W
+     - Release 3.0.2W
+   * - Top: setup at SS, hold at FF (``func``)
+     - +33.8 / +5.0 ps
+     - +22.5 / +7.6 ps
+   * - Flat timing across both levels, ``func`` and ``shift``
+     - +33.8 / +5.0 ps, +4.64 ns / +5.0 ps
+     - +22.5 / +7.6 ps, +4.66 ns / +7.6 ps
+   * - Bank budgets, least margin in all eight contexts
+     - +38.0 ps setup, +15.2 ps hold
+     - +5.6 ps setup, +23.5 ps hold
+   * - Power on the workload run at TT
+     - 177.45 mW
+     - 177.34 mW
+   * - Top standard-cell area
+     - 4,924.4 um²
+     - 5,183.7 um²
+   * - Static IR drop at the top
+     - 1.78%
+     - 1.77%
+   * - Padding and repair buffers on the banks' pins
+     - 82 and 1
+     - 15 and 0
+   * - Hit latency, lookups per 1,000 cycles
+     - 9 from every bank, 1,863
+     - 9 from every bank, 1,863
+
+The limits of release 3.0W stand, and so does the limit of release 3.0.2 on requests of the other
+port that wait behind a held port's (release notes, "Limits of release 3.0.2").
+
 Release 3.0.1W
 --------------
 
@@ -60,8 +114,8 @@ resized or moved cells and 76 nets routed again on the routed database.
      - 9 from every bank, 1,863
      - 9 from every bank, 1,863
 
-The limits of release 3.0W stand, and so does the open case of release 3.0.1 (a held port's misses
-can make a bank hold).
+The limits of release 3.0W stand, and so did the open case of release 3.0.1 (a held port's misses
+could make a bank hold), which release 3.0.2W mends.
 
 Release 3.0W
 ------------

@@ -692,3 +692,47 @@ cause, fix and report lines.
      - 0
      - 4,945.9 (top), 3,831.3 (bank), 4,924.4 (W top), 3,741.2 (W bank)
      - release-3.0.1
+   * - rmc_top, rmc_top_w
+     - release 3.0.2, the entry budget of 26 with the row taps' flags counted as they arrive: W's top misses setup from req0_valid into u_ingress0.ready_q
+     - 441b77e
+     - GDS
+     - +3.9 (3.0 top), -5.4 (W top), open timer
+     - not read
+     - +12.0 (3.0 top), +10.0 (W top)
+     - not read
+     - not read
+     - not read
+     - release-3.0.2
+   * - rmc_top, rmc_top_w
+     - release 3.0.2: the budget's room found from registers, the push selecting; the 3.0 top misses setup from u_row3/ret_lead into the dispatch's counts and from rsp1_ready into u_egress1.rel_taken
+     - d6e5c0a
+     - GDS
+     - -69.4 (3.0 top), +16.8 (W top), open timer
+     - not read
+     - +13.1 (3.0 top), +8.3 (W top)
+     - not read
+     - not read
+     - not read
+     - release-3.0.2
+   * - rmc_top, rmc_top_w
+     - release 3.0.2: the row taps' flags landed in registers, budget 28; both tops pass every check of the sign-off with --record but the area goal of 5,050 um², which rises to 5,400 um²
+     - 51cc473
+     - sign-off
+     - +44.0 (3.0 top), +22.5 (W top)
+     - 0
+     - +13.4 (3.0 top), +7.6 (W top)
+     - not read
+     - 0
+     - 5,279.6 (3.0 top), 5,183.7 (W top)
+     - release-3.0.2
+   * - all four
+     - releases 3.0.2 and 3.0.2W: SIGNOFF_RELEASE=1 make signoff over both outlines in a clean clone, 33 of 33 steps in 88 minutes, SIGNOFF PASS rmc_bank, rmc_top, rmc_bank_w and rmc_top_w with the release bars, every final DEF equal to its digest; flat +25.3 / +9.3 ps (3.0.2) and +22.5 / +7.6 ps (W)
+     - bce9668
+     - release
+     - +44.0 (top), +25.3 (bank), +22.5 (W top), +43.9 (W bank)
+     - 0
+     - +13.4 (top), +9.3 (bank), +7.6 (W top), +8.0 (W bank)
+     - not read
+     - 0
+     - 5,279.6 (top), 3,831.3 (bank), 5,183.7 (W top), 3,741.2 (W bank)
+     - release-3.0.2

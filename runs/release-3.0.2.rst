@@ -126,3 +126,87 @@ d6e5c0a the 3.0 top missed by 56 ps from ``u_row3/ret_lead[3]`` into the dispatc
 the spine's wire from the top row ran straight into the counts' adders, and by 71.5 ps from
 ``rsp1_ready`` into ``u_egress1.rel_taken``, which the placer had drawn toward the dispatch behind
 seven buffers; with the flags landed in registers neither path is among the worst.
+
+The least budget margin of the 3.0 top fell from +46.3 ps (release 3.0.1) to +4.2 ps of setup at
+``u_bank0/res_port``, and W's from +38.0 ps to +5.6 ps at ``u_bank3/way_mask[3]`` (``make
+check-budgets``, ``doc/budgets.rst``); every bank passes in both modes. The route stage's hold
+repair put 183 buffers on the 3.0 top's bank outputs, where 3.0.1's put 33.
+
+Release run
+-----------
+
+``SIGNOFF_RELEASE=1 SIGNOFF_JOBS=4 make signoff`` in a clean clone of commit bce9668 built all four
+levels and passed all 33 of its steps, in 88 minutes, with SIGNOFF PASS at ``rmc_bank`` (30 checks),
+``rmc_top`` (31), ``rmc_bank_w`` (29) and ``rmc_top_w`` (30) against the release bars. Every final
+DEF equals its digest in ``runs/release-3.0.2.digests``, the banks' those of release 3.0 and 3.0W.
+The tops' sign-off figures equal those of the --record runs of the same layouts:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Setup at SS / hold at FF
+     - Power at TT
+     - Cell area
+     - IR drop
+   * - ``rmc_top``
+     - +44.0 / +13.4 ps
+     - 178.01 mW
+     - 5,279.6 um²
+     - 1.13%
+   * - ``rmc_top_w``
+     - +22.5 / +7.6 ps
+     - 177.34 mW
+     - 5,183.7 um²
+     - 1.77%
+
+The project's checks in the same run: flat timing across both levels (``func`` +25.3 / +9.3 ps at
+3.0.2, +22.5 / +7.6 ps at W; ``shift`` +4.68 ns / +9.3 ps and +4.66 ns / +7.6 ps), scan shift
+through every chain (51,700 and 51,697 flip-flops), the four-state check, spare cover (every
+flip-flop within 20.66 um and 19.82 um of a spare group at the tops), the floorplan targets, SLVT
+shares (die 5.34% and 6.15%), the bank budgets in all eight contexts, the mutant proofs, the reset
+edge bench, the update hold and its mutants, the clock gates' proofs, the published arrivals, and
+for 3.0.2 the power breakdown, baselines and recovery targets. ``make handoff`` and ``make
+handoff-w`` on the run's build then gave 26 views and a manifest each, OPEN on one item alone, the
+top LEF's missing ``OVERLAP`` geometry. ``make budget-table``, ``make budget-table-w``, ``make
+layout-picture`` and ``make layout-picture-w`` on the same build wrote the budget tables and the
+README's pictures.
+
+The verdict lines of ``rmc_top`` in that run (``build/signoff/rmc_top.log``); ``rmc_top_w``'s are
+the same but for ``frozen``, which W's configuration does not ask for, and their times::
+
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    PASS  lock         3 of 3 items passed, 0 s
+    N/A   antenna      the kit has no antenna rules
+    PASS  placement    4 of 4 items passed, 26 s
+    PASS  size         2 of 2 items passed, 28 s
+    PASS  structure    7 of 7 items passed, 31 s
+    PASS  design       14 of 14 items passed, 45 s
+    PASS  frozen       4 of 4 items passed, 55 s
+    PASS  crossings    3 of 3 items passed, 143 s
+    PASS  equiv        6 of 6 items passed, 175 s
+    PASS  parasitics   3 of 3 items passed, 206 s
+    PASS  electrical   13 of 13 items passed, 206 s
+    PASS  slack        36 of 36 items passed, 208 s
+    PASS  corners      11 of 11 items passed, 210 s
+    PASS  grid         7 of 7 items passed, 260 s
+    PASS  lvs          7 of 7 items passed, 268 s
+    PASS  macros       7 of 7 items passed, 433 s
+    PASS  power        4 of 4 items passed, 530 s
+    PASS  exceptions   3 of 3 items passed, 625 s
+    PASS  clocks       16 of 16 items passed, 625 s
+    PASS  constrained  19 of 19 items passed, 625 s
+    PASS  sdc          23 of 23 items passed, 626 s
+    PASS  rtl          6 of 6 items passed, 631 s
+    PASS  ir           2 of 2 items passed, 780 s
+    PASS  coverage     3 of 3 items passed, 810 s
+    PASS  bench        16 of 16 items passed, 832 s
+    PASS  routing      6 of 6 items passed, 917 s
+    PASS  gatesim      24 of 24 items passed, 1281 s
+    PASS  mutants      2 of 2 items passed, 2692 s
+    PASS  drc          3 of 3 items passed, 3070 s
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  goals        8 of 8 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS rmc_top: 31 passed; not applicable: antenna, rebuilt, faults
