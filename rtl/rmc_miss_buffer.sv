@@ -71,6 +71,12 @@ module rmc_miss_buffer
   // bank, row tap and dispatch registers. One more is kept spare.
   localparam int HOLD_RESERVE = 9;
 
+  // Cycles that a bank shows a release pending for a port with no turn for
+  // that port before it passes that port's ready requests (PASS_WAIT_W - 1
+  // bits of count). With the port's release queue able to take releases,
+  // its turns reach every pending bank well within this.
+  localparam int PASS_WAIT_W = 6;
+
   typedef enum logic [1:0] {
     SVC_IDLE,
     SVC_MATCH,
@@ -111,6 +117,8 @@ module rmc_miss_buffer
   logic [ENTRIES-1:0][INDEX_W-1:0]    req_next;
   logic [ENTRIES-1:0][INDEX_W-1:0]    req_group;
   logic [ENTRIES-1:0]                 req_port;
+  logic [ENTRIES-1:0]                 req_wait;
+  logic [ENTRIES-1:0][INDEX_W-1:0]    req_after;
   logic [ENTRIES-1:0][TAG_W-1:0]      req_tag;
   logic [ENTRIES-1:0][OPCODE_W-1:0]   req_opcode;
 
@@ -120,7 +128,7 @@ module rmc_miss_buffer
   logic [ENTRIES-1:0]                 grp_updated;
   logic [ENTRIES-1:0]                 grp_writing;
   logic [ENTRIES-1:0]                 grp_treq;
-  logic [ENTRIES-1:0]                 grp_members;
+  logic [1:0][ENTRIES-1:0]            grp_members;
   logic [ENTRIES-1:0][PAGE_W-1:0]     grp_page;
   logic [ENTRIES-1:0][ENTRY_W-1:0]    grp_entry;
 
@@ -164,6 +172,9 @@ module rmc_miss_buffer
   logic [INDEX_W-1:0]                 new_group;
   logic                               new_head;
   logic                               new_ready;
+  logic                               new_wait;
+  logic [ENTRIES-1:0]                 after_pick;
+  logic [INDEX_W-1:0]                 new_after;
   logic [ENTRIES-1:0]                 alloc;
   logic [ENTRIES-1:0]                 lead;
 
@@ -174,13 +185,21 @@ module rmc_miss_buffer
   logic [1:0][INDEX_W-1:0]            rel_next_candidate_group;
   logic [1:0][ENTRIES-1:0]            rel_candidate;
   logic [1:0][INDEX_W-1:0]            rel_candidate_group;
+  logic [1:0][INDEX_W-1:0]            rel_next_candidate_index;
+  logic [1:0][INDEX_W-1:0]            rel_candidate_index;
+  logic [INDEX_W-1:0]                 rel_index;
   logic [ENTRIES-1:0]                 rel_pick;
   logic                               rel_fire;
   logic [INDEX_W-1:0]                 rel_group;
   logic [INDEX_W-1:0]                 rel_next;
   logic                               rel_last;
-  logic [ENTRIES-1:0]                 rel_emptied;
-  logic [ENTRIES-1:0]                 live_members;
+  logic [1:0][ENTRIES-1:0]            rel_emptied;
+  logic [1:0][ENTRIES-1:0]            live_members;
+
+  // passing a port whose releases get no turns
+  logic [1:0][PASS_WAIT_W-1:0]        pass_count;
+  logic [1:0]                         pass;
+  logic [ENTRIES-1:0]                 wait_end;
 
   // fills and updates applied to groups
   logic [ENTRIES-1:0]                 svc_hits;
@@ -207,15 +226,18 @@ module rmc_miss_buffer
   assign new_group = park_lead ? slot_index : merge_index;
 
   // A turn is for one response port, so a port held not ready never stops
-  // the other's releases. The group's head still goes first. The request
+  // the other's releases. A group's requests of one port are linked in
+  // acceptance order, and a request goes when it heads its port's list and
+  // waits for no older request of the other port (req_wait). The request
   // for each port's turn is chosen a cycle ahead, leaving out the one that
   // leaves now, and a request stays releasable until it leaves.
-  assign releasable = req_valid & req_head & req_ready;
+  assign releasable = req_valid & req_head & req_ready & ~req_wait;
   assign releasable_port[0] = releasable & ~req_port;
   assign releasable_port[1] = releasable & req_port;
   assign rel_pick = rel_grant ? rel_candidate[rel_grant_port] : '0;
   assign rel_fire = |rel_pick;
   assign rel_group = rel_candidate_group[rel_grant_port];
+  assign rel_index = rel_candidate_index[rel_grant_port];
   assign rel_last = |(rel_pick & req_tail);
 
   always_comb begin
@@ -228,6 +250,7 @@ module rmc_miss_buffer
   always_comb begin
     for (int p = 0; p < 2; p++) begin
       rel_next_candidate[p] = lowest(releasable_port[p] & ~rel_pick);
+      rel_next_candidate_index[p] = encode(rel_next_candidate[p]);
       rel_next_candidate_group[p] = '0;
       for (int i = 0; i < ENTRIES; i++) begin
         rel_next_candidate_group[p] = rel_next_candidate_group[p] | (req_group[i] & {INDEX_W{rel_next_candidate[p][i]}});
@@ -239,23 +262,69 @@ module rmc_miss_buffer
     if (rst) begin
       rel_candidate <= '0;
       rel_candidate_group <= '0;
+      rel_candidate_index <= '0;
     end else begin
       rel_candidate <= rel_next_candidate;
       rel_candidate_group <= rel_next_candidate_group;
+      rel_candidate_index <= rel_next_candidate_index;
     end
   end
 
+  // the last request of a port's list in a group leaves
   always_comb begin
-    for (int g = 0; g < ENTRIES; g++) begin
-      rel_emptied[g] = rel_fire & rel_last & (rel_group == INDEX_W'(g));
+    for (int p = 0; p < 2; p++) begin
+      for (int g = 0; g < ENTRIES; g++) begin
+        rel_emptied[p][g] = rel_fire & rel_last & (rel_grant_port == 1'(p)) & (rel_group == INDEX_W'(g));
+      end
     end
   end
 
   // A tail that leaves in the cycle of a merge is not linked, so the
-  // joining request becomes the head itself.
-  assign live_members = grp_members & ~rel_emptied;
-  assign new_head = park_lead | ~|(found_groups & live_members);
+  // joining request becomes the head of its port's list itself, and it
+  // waits for no request of the other port whose last one leaves then.
+  assign live_members[0] = grp_members[0] & ~rel_emptied[0];
+  assign live_members[1] = grp_members[1] & ~rel_emptied[1];
+  assign new_head = park_lead | ~|(found_groups & live_members[e5_port]);
   assign new_ready = park_merge & |(found_groups & (grp_filled | fill_apply));
+  assign new_wait = park_merge & |(found_groups & live_members[~e5_port]);
+
+  // the youngest request of the other port in the joined group
+  always_comb begin
+    for (int i = 0; i < ENTRIES; i++) begin
+      after_pick[i] = req_valid[i] & req_tail[i] & (req_port[i] != e5_port) & (req_group[i] == merge_index);
+    end
+  end
+
+  assign new_after = encode(after_pick);
+
+  // A bank that has shown a release pending for port p for 2^(PASS_WAIT_W-1)
+  // cycles with no turn for p passes p: every ready request of the other
+  // port stops waiting for older requests of p, and leaves before them.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      pass_count <= '0;
+    end else begin
+      for (int p = 0; p < 2; p++) begin
+        if (rel_pending[p] && !(rel_grant && rel_grant_port == 1'(p))) begin
+          pass_count[p] <= pass_count[p] + {{(PASS_WAIT_W - 1){1'b0}}, ~pass[p]};
+        end else begin
+          pass_count[p] <= '0;
+        end
+      end
+    end
+  end
+
+  assign pass[0] = pass_count[0][PASS_WAIT_W-1];
+  assign pass[1] = pass_count[1][PASS_WAIT_W-1];
+
+  // A wait ends when the youngest older request of the other port leaves,
+  // since that port's requests of the group leave in acceptance order, or
+  // when that port is passed once the group is filled.
+  always_comb begin
+    for (int i = 0; i < ENTRIES; i++) begin
+      wait_end[i] = req_wait[i] & ((rel_fire & (req_after[i] == rel_index)) | (req_ready[i] & pass[~req_port[i]]));
+    end
+  end
 
   assign svc_hits = (svc_state == SVC_APPLY) ? (svc_match & grp_open) : '0;
   assign fill_apply = svc_update ? '0 : svc_hits;
@@ -270,17 +339,17 @@ module rmc_miss_buffer
 
   always_comb begin
     for (int i = 0; i < ENTRIES; i++) begin
-      link[i] = park_merge & req_valid[i] & req_tail[i] & (req_group[i] == merge_index);
+      link[i] = park_merge & req_valid[i] & req_tail[i] & (req_port[i] == e5_port) & (req_group[i] == merge_index);
     end
   end
 
   // The request flags change only in a cycle with a lookup in E5, a
-  // release turn or a service apply, so their clock runs only then.
+  // release turn, a service apply or a pass, so their clock runs only then.
   logic request_flag_clock;
 
   rmc_clock_gate u_request_flag_gate (
     .clk      (clk),
-    .enable   (e5_lookup | rel_grant | (svc_state == SVC_APPLY)),
+    .enable   (e5_lookup | rel_grant | (svc_state == SVC_APPLY) | |pass),
     .force_on (rst),
     .scan_en  (scan_en),
     .gclk     (request_flag_clock)
@@ -293,6 +362,7 @@ module rmc_miss_buffer
       req_head <= '0;
       req_tail <= '0;
       req_ready <= '0;
+      req_wait <= '0;
     end else begin
       for (int i = 0; i < ENTRIES; i++) begin
         if (alloc[i]) begin
@@ -300,7 +370,11 @@ module rmc_miss_buffer
           req_head[i] <= new_head;
           req_tail[i] <= 1'b1;
           req_ready[i] <= new_ready;
+          req_wait[i] <= new_wait;
         end else begin
+          if (wait_end[i]) begin
+            req_wait[i] <= 1'b0;
+          end
           if (rel_pick[i]) begin
             req_valid[i] <= 1'b0;
             req_head[i] <= 1'b0;
@@ -364,18 +438,21 @@ module rmc_miss_buffer
 
     logic [INDEX_W-1:0]  group_q;
     logic                port_q;
+    logic [INDEX_W-1:0]  after_q;
     logic [TAG_W-1:0]    tag_q;
     logic [OPCODE_W-1:0] opcode_q;
 
     always_ff @(posedge request_clock) begin
       group_q <= new_group;
       port_q <= e5_port;
+      after_q <= new_after;
       tag_q <= e5_tag;
       opcode_q <= e5_opcode;
     end
 
     assign req_group[i] = group_q;
     assign req_port[i] = port_q;
+    assign req_after[i] = after_q;
     assign req_tag[i] = tag_q;
     assign req_opcode[i] = opcode_q;
   end
@@ -388,7 +465,7 @@ module rmc_miss_buffer
 
   // The lookup in E5 may still join a group that it matched, so that group
   // stays open for one more cycle.
-  assign group_close = grp_open & grp_filled & ~grp_writing & ~grp_members & ~(e5_lookup ? lookup_match : '0);
+  assign group_close = grp_open & grp_filled & ~grp_writing & ~grp_members[0] & ~grp_members[1] & ~(e5_lookup ? lookup_match : '0);
 
   // A group flag changes only with a lookup in E5, a release or table
   // turn, a service apply or write, or a group that closes.
@@ -418,7 +495,8 @@ module rmc_miss_buffer
           grp_updated[g] <= 1'b0;
           grp_writing[g] <= 1'b0;
           grp_treq[g] <= 1'b1;
-          grp_members[g] <= 1'b1;
+          grp_members[e5_port][g] <= 1'b1;
+          grp_members[~e5_port][g] <= 1'b0;
         end else begin
           if (group_close[g]) begin
             grp_open[g] <= 1'b0;
@@ -436,10 +514,12 @@ module rmc_miss_buffer
           if (upd_apply[g]) begin
             grp_updated[g] <= 1'b1;
           end
-          if (park_merge && found_groups[g]) begin
-            grp_members[g] <= 1'b1;
-          end else if (rel_emptied[g]) begin
-            grp_members[g] <= 1'b0;
+          for (int p = 0; p < 2; p++) begin
+            if (park_merge && found_groups[g] && e5_port == 1'(p)) begin
+              grp_members[p][g] <= 1'b1;
+            end else if (rel_emptied[p][g]) begin
+              grp_members[p][g] <= 1'b0;
+            end
           end
         end
       end
@@ -802,12 +882,25 @@ module rmc_miss_buffer
     end
   endfunction
 
+  // a waiting request's older request of the other port is still parked in its group
+  function automatic logic waits_on_parked(input logic [ENTRIES-1:0] valid, input logic [ENTRIES-1:0] waiting,
+                                           input logic [ENTRIES-1:0][INDEX_W-1:0] after,
+                                           input logic [ENTRIES-1:0] port, input logic [ENTRIES-1:0][INDEX_W-1:0] group);
+    waits_on_parked = 1'b1;
+    for (int i = 0; i < ENTRIES; i++) begin
+      if (valid[i] && waiting[i]) begin
+        waits_on_parked = waits_on_parked & valid[after[i]] & (port[after[i]] != port[i]) & (group[after[i]] == group[i]);
+      end
+    end
+  endfunction
+
   one_group_per_page: assert property (@(posedge clk) disable iff (rst !== 1'b0) !(park_lead) || (!page_in_group(e5_page, grp_open, grp_page)));
   one_group_found: assert property (@(posedge clk) disable iff (rst !== 1'b0) !(park) || ((found_groups & (found_groups - 1'b1)) == '0));
   slot_available: assert property (@(posedge clk) disable iff (rst !== 1'b0) !(park) || (|slot_free));
   release_ready: assert property (@(posedge clk) disable iff (rst !== 1'b0) (rel_pick & ~releasable) == '0);
   release_filled: assert property (@(posedge clk) disable iff (rst !== 1'b0) !(rel_fire) || (grp_filled[rel_group] && grp_open[rel_group]));
   request_group_open: assert property (@(posedge clk) disable iff (rst !== 1'b0) requests_in_open_groups(req_valid, req_group, grp_open));
+  wait_on_parked: assert property (@(posedge clk) disable iff (rst !== 1'b0) waits_on_parked(req_valid, req_wait, req_after, req_port, req_group));
   merge_open: assert property (@(posedge clk) disable iff (rst !== 1'b0) !(park_merge) || (|(found_groups & grp_open)));
 
 endmodule

@@ -2,8 +2,11 @@
 # enabled registers left on the ungated clocks
 
 GATING_DIR ?= $(BUILD)/gating-checks
-# the last commit before the register gating, whose gated files are the reference
+# the last commit before the register gating, whose gated files are the reference, and the
+# functional changes made to those files since, applied to it
 GATING_BASE := 3d3a2fb
+GATING_PATCHES := tests/gating/miss_buffer_pass.patch
+GATING_PATCH_ARGS := $(addprefix --gold-patch ,$(GATING_PATCHES))
 GATING_LIMITS_BANK := u_miss_buffer=4
 GATING_LIMITS_TOP := u_table_port=9 u_update_port=48 u_regs=4
 GATING_GOLD_FILES := rmc_miss_buffer.sv rmc_table_port.sv rmc_update_port.sv rmc_regs.sv
@@ -12,7 +15,7 @@ GATING_GOLD_FILES := rmc_miss_buffer.sv rmc_table_port.sv rmc_update_port.sv rmc
 
 # every gated unit equal to its sources before gating, with scan_en at 0
 gating-prove:
-	@python3 tests/gating/prove_gating.py --base $(GATING_BASE) --out $(GATING_DIR)/prove
+	@python3 tests/gating/prove_gating.py --base $(GATING_BASE) $(GATING_PATCH_ARGS) --out $(GATING_DIR)/prove
 
 # A copy whose match register loads in the apply state instead of the match
 # state must fail the proof on that register.
@@ -21,7 +24,7 @@ gating-prove-bad:
 	@sed -i 's/\.enable   (svc_state == SVC_MATCH),/.enable   (svc_state == SVC_APPLY),/' $(GATING_DIR)/bad/rtl/rmc_miss_buffer.sv
 	@if cmp -s rtl/rmc_miss_buffer.sv $(GATING_DIR)/bad/rtl/rmc_miss_buffer.sv; then \
 	  echo "gating-prove-bad: the bad copy is the same as rtl/"; exit 1; fi
-	@if python3 tests/gating/prove_gating.py --base $(GATING_BASE) --rtl $(GATING_DIR)/bad/rtl \
+	@if python3 tests/gating/prove_gating.py --base $(GATING_BASE) $(GATING_PATCH_ARGS) --rtl $(GATING_DIR)/bad/rtl \
 	    --out $(GATING_DIR)/bad/prove --unit rmc_bank > $(GATING_DIR)/bad/prove.log 2>&1; then \
 	  echo "gating-prove-bad: the proof passed on a wrong enable"; exit 1; \
 	elif grep -q 'Unproven .*svc_match' $(GATING_DIR)/bad/prove.log; then \

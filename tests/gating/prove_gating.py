@@ -55,8 +55,9 @@ def run_yosys(script, logfile):
     return result.returncode
 
 
-def write_trees(base, gold_rtl, gate_rtl, work):
-    """Gold: the gate tree with the gated files as they were at the base commit, or a tree of its own."""
+def write_trees(base, gold_rtl, gate_rtl, work, patches):
+    """Gold: the gate tree with the gated files as they were at the base commit and the later
+    functional changes applied as patches, or a tree of its own."""
     gold = work / "gold_rtl"
     gate = work / "gate_rtl"
     for tree, source in ((gold, gold_rtl or gate_rtl), (gate, gate_rtl)):
@@ -71,6 +72,12 @@ def write_trees(base, gold_rtl, gate_rtl, work):
         if result.returncode != 0:
             fail(f"no rtl/{name} at {base}: {result.stderr.strip()}")
         (gold / name).write_text(result.stdout)
+    for patch in patches:
+        result = subprocess.run(["patch", "-s", "-p1", "-d", str(gold), "-i", str(patch)],
+                                capture_output=True, text=True)
+        if result.returncode != 0:
+            fail(f"patch {patch} does not apply to the gold: {(result.stdout + result.stderr).strip()}")
+        log(f"gold: {Path(patch).name} applied")
     return gold, gate
 
 
@@ -223,6 +230,8 @@ def main():
     parser.add_argument("--base", help="commit whose gated files are the gold")
     parser.add_argument("--rtl", default=str(ROOT / "rtl"), help="tree of the gated sources")
     parser.add_argument("--gold-rtl", help="tree of the gold, in place of the base commit's gated files")
+    parser.add_argument("--gold-patch", action="append", default=[],
+                        help="functional change made after the base commit, applied to its gated files")
     parser.add_argument("--unmatched", action="append", default=[], help="net that may differ")
     parser.add_argument("--out", required=True)
     parser.add_argument("--unit", action="append", choices=sorted(UNITS))
@@ -233,7 +242,8 @@ def main():
     work = Path(args.out).resolve()
     work.mkdir(parents=True, exist_ok=True)
     gold_rtl = Path(args.gold_rtl).resolve() if args.gold_rtl else None
-    gold_tree, gate_tree = write_trees(args.base, gold_rtl, Path(args.rtl).resolve(), work)
+    patches = [Path(patch).resolve() for patch in args.gold_patch]
+    gold_tree, gate_tree = write_trees(args.base, gold_rtl, Path(args.rtl).resolve(), work, patches)
     failed = []
     for unit in args.unit or sorted(UNITS):
         if prove(unit, gold_tree, gate_tree, work / unit, args.unmatched):
