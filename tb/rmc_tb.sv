@@ -1928,6 +1928,58 @@ module rmc_tb;
       end
     end
 
+    // Release one page's group, accepted before its fill: 12 requests from
+    // each port in turn, 12 from one port (as many as its entry budget takes
+    // at once), and 6 from port 1 followed by 6 from port 0. Each port's
+    // answers and, with both ports ready, the answers across the ports leave
+    // in acceptance order.
+    note("release of one group from both ports and from one");
+    table_latency = 200;
+    for (int shape = 0; shape < 3; shape++) begin
+      int group_marks [$];
+      longint last_answer;
+      page = fresh_page(6, 170 + shape);
+      group_marks.delete();
+      if (shape == 2) begin
+        for (int index = 0; index < 6; index++) begin
+          group_marks.push_back(new_mark());
+          send(1, page, group_marks[$]);
+        end
+        for (int index = 0; index < 6; index++) begin
+          group_marks.push_back(new_mark());
+          send(0, page, group_marks[$], index == 0 ? 10 : 0);
+        end
+      end else begin
+        for (int index = 0; index < 12; index++) begin
+          group_marks.push_back(new_mark());
+          send(0, page, group_marks[$]);
+          if (shape == 0) begin
+            group_marks.push_back(new_mark());
+            send(1, page, group_marks[$]);
+          end
+        end
+      end
+      wait_quiet(3000, "one group's release");
+      expect_list_hit(group_marks, 1'b0, "one group's requests");
+      group_marks.sort() with (mark_serial[item]);
+      last_answer = 0;
+      foreach (group_marks[index]) begin
+        if (mark_answer.exists(group_marks[index])) begin
+          if (mark_answer[group_marks[index]] <= last_answer) begin
+            fail($sformatf("group of page %07h: request %0d of port %0d answered at %0d, not after the one before it (%0d)",
+                           page, index, mark_port[group_marks[index]], mark_answer[group_marks[index]], last_answer));
+          end
+          last_answer = mark_answer[group_marks[index]];
+        end
+      end
+      if (mark_answer.exists(group_marks[0]) && mark_answer.exists(group_marks[$])) begin
+        note($sformatf("group of %0d requests %s: answered from cycle %0d to %0d, %0d cycles from first to last",
+                       group_marks.size(), shape == 0 ? "from both ports in turn" : shape == 1 ? "from one port" :
+                       "from port 1 and then port 0", mark_answer[group_marks[0]],
+                       mark_answer[group_marks[$]], mark_answer[group_marks[$]] - mark_answer[group_marks[0]]));
+      end
+    end
+
     // An update that meets its page's open group while the fill is still
     // held is taken by the group, so it must not count as dropped.
     note("update ahead of a held fill in every bank");
@@ -2079,6 +2131,7 @@ module rmc_tb;
     check_counters("after streams", 0, 0);
     test_held_port();
     test_held_port_parked();
+    test_held_port_behind();
   endtask
 
   // test invalidate-all in mid-traffic with misses parked
@@ -3888,8 +3941,8 @@ module rmc_tb;
   // bank B and takes 27. O sends requests for the pages of H's last two requests taken, then
   // Pc, Pb and a miss of a new page of bank B whose fill is let through. The two hits are
   // answered 9 cycles after their handshakes and the miss once its fill has come, while H stays
-  // held. The two requests behind H's are not answered while H is held, even once their fills
-  // have come.
+  // held. Once their fills are let through, the two requests behind H's are answered as misses
+  // within 300 cycles, with H still held.
   //
   // Requests that join groups: H's release queue and response register are first filled from
   // bank E. O then parks misses of 20 new pages of bank D with their fills held, and H sends the
@@ -4023,9 +4076,12 @@ module rmc_tb;
       fill_pass.delete();
       wait_cycles(300);
       foreach (behind_marks[index]) begin
-        if (mark_answer.exists(behind_marks[index])) begin
-          fail($sformatf("port %0d request for page %07h answered while the older request of held port %0d waits",
+        if (!mark_answer.exists(behind_marks[index])) begin
+          fail($sformatf("port %0d request for page %07h not answered within 300 cycles while the older request of held port %0d waits",
                          other, misses[25 + index], held));
+        end else if (mark_hit[behind_marks[index]]) begin
+          fail($sformatf("port %0d request for page %07h behind the held port's answered as a hit", other,
+                         misses[25 + index]));
         end
       end
       expect_none_answered(held, held_marks);
@@ -4081,6 +4137,131 @@ module rmc_tb;
       ready_mode[held] = 0;
       wait_quiet(5000, "held port let go");
       expect_list_hit(taken_marks, 1'b0, "held port's requests that joined groups");
+    end
+  endtask
+
+  // Requests of the other port behind a held port's misses (design review, F4). Pages Pb in
+  // bank B and Pc in bank C are cached, and each fill comes 200 cycles after its read. From
+  // cycle 0 the held port H offers 72 misses of new pages of bank B and takes 27 in the first
+  // 60 cycles. At cycle 60 the other port O sends requests for the pages of H's 13th to 16th
+  // requests taken, each joining its page's group behind H's request, and in a second round 14
+  // such requests, for H's 13th to 26th, as many as O's entry budget takes in one bank. Each is
+  // answered as a miss while H stays held, within 100 cycles of its fill, and by cycle 960 H has
+  // taken 36. At cycle 960 O sends Pb and then Pc, each answered 9 cycles after its handshake.
+  // Once H is let go, every request is answered. Each port is held in turn.
+  task automatic test_held_port_behind();
+    int latency_before;
+    bit [28:0] cached [$];
+    latency_before = table_latency;
+    for (int held = 1; held >= 0; held--) begin
+      cached.push_back(fresh_page(2 + 4 * held, 252));
+      cached.push_back(fresh_page((5 + 4 * held) % 8, 252));
+    end
+    warm(cached, "warm held-port-behind pages");
+
+    for (int held = 1; held >= 0; held--) begin
+      int other;
+      int bank_b;
+      bit [28:0] page_b;
+      bit [28:0] page_c;
+      other = 1 - held;
+      page_b = cached[2 * (1 - held)];
+      page_c = cached[2 * (1 - held) + 1];
+      bank_b = page_bank(page_b);
+      for (int round = 0; round < 2; round++) begin
+        bit [28:0] misses [$];
+        int held_marks [$];
+        int behind_marks [$];
+        int hit_marks [$];
+        int behind_count;
+        int delay;
+        int delay_min;
+        int delay_max;
+        longint start;
+        longint taken;
+        behind_count = round == 0 ? 4 : 14;
+        misses.delete();
+        held_marks.delete();
+        behind_marks.delete();
+        hit_marks.delete();
+        note($sformatf("port %0d held with 72 misses of bank %0d, port %0d sends %0d requests behind them",
+                       held, bank_b, other, behind_count));
+        table_latency = 200;
+        ready_mode[held] = 2;
+        wait_cycles(4);
+
+        // offer the held port's misses
+        start = cycle;
+        taken = accepted[held];
+        for (int index = 0; index < 72; index++) begin
+          misses.push_back(fresh_page(bank_b, 72 * round + index));
+          held_marks.push_back(new_mark());
+          send(held, misses[index], held_marks[index]);
+        end
+        wait_cycles(60);
+        note($sformatf("port %0d took %0d misses in the first 60 cycles", held, accepted[held] - taken));
+        if (accepted[held] - taken != 27) begin
+          fail($sformatf("port %0d took %0d misses of bank %0d in the first 60 cycles, expected 27", held,
+                         accepted[held] - taken, bank_b));
+        end
+
+        // join the groups of the held port's 13th and later requests
+        for (int index = 12; index < 12 + behind_count; index++) begin
+          behind_marks.push_back(new_mark());
+          send(other, misses[index], behind_marks[$]);
+        end
+        while (cycle < start + 960) begin
+          @(posedge clk);
+        end
+        note($sformatf("port %0d took %0d misses by cycle 960", held, accepted[held] - taken));
+        if (accepted[held] - taken != 36) begin
+          fail($sformatf("port %0d took %0d misses of bank %0d by cycle 960 while held, expected 36", held,
+                         accepted[held] - taken, bank_b));
+        end
+
+        // check the requests behind the held port's against their fills
+        delay_min = 1 << 30;
+        delay_max = -1;
+        foreach (behind_marks[index]) begin
+          if (!mark_answer.exists(behind_marks[index])) begin
+            fail($sformatf("port %0d request %0d for page %07h not answered while the older request of held port %0d waits",
+                           other, index, misses[12 + index], held));
+          end else if (mark_hit[behind_marks[index]]) begin
+            fail($sformatf("port %0d request %0d behind the held port's answered as a hit", other, index));
+          end else if (!fill_done_cycle.exists(misses[12 + index])) begin
+            fail($sformatf("port %0d request %0d for page %07h answered with no fill", other, index, misses[12 + index]));
+          end else begin
+            delay = int'(mark_answer[behind_marks[index]] - fill_done_cycle[misses[12 + index]]);
+            delay_min = delay < delay_min ? delay : delay_min;
+            delay_max = delay > delay_max ? delay : delay_max;
+            if (delay > 100) begin
+              fail($sformatf("port %0d request %0d for page %07h answered %0d cycles after its fill while port %0d is held, bound 100",
+                             other, index, misses[12 + index], delay, held));
+            end
+          end
+        end
+        if (delay_max >= 0) begin
+          note($sformatf("port %0d answered its requests behind the held port's %0d to %0d cycles after their fills",
+                         other, delay_min, delay_max));
+        end
+
+        // send the hits
+        hit_marks.push_back(new_mark());
+        send(other, page_b, hit_marks[$]);
+        hit_marks.push_back(new_mark());
+        send(other, page_c, hit_marks[$]);
+        wait_cycles(50);
+        check_held_hits(held, other, hit_marks, "behind requests of the held port's pages");
+        expect_none_answered(held, held_marks);
+
+        // restore the table latency to shorten the drain
+        table_latency = latency_before;
+        ready_mode[held] = 0;
+        wait_quiet(5000, "held port let go");
+        expect_list_hit(held_marks, 1'b0, "held port's misses");
+        expect_list_hit(behind_marks, 1'b0, "requests behind the held port's");
+        expect_list_hit(hit_marks, 1'b1, "hits behind the held port's pages");
+      end
     end
   endtask
 
@@ -4323,6 +4504,10 @@ module rmc_tb;
       "held_port_parked": begin
         start_up();
         test_held_port_parked();
+      end
+      "held_port_behind": begin
+        start_up();
+        test_held_port_behind();
       end
       "invalidate_all": test_invalidate_all();
       "update_stream": start_up();
