@@ -21,7 +21,10 @@ const
   -- its SRAM write waits, 6 updates skip groups whose fill has arrived,
   -- 7 a fill for an updated group is dropped, 8 updates are taken during
   -- the drain (release 2.1), 9 the drain loses an update taken before the
-  -- hold and still counts it applied.
+  -- hold and still counts it applied, 10 one release list per group across
+  -- both ports and no pass (release 3.0.2), 11 a merge records no wait for
+  -- the other port, 12 every parked request heads its port's list, 13 a
+  -- merge waits for the oldest request of the other port.
   FAULT : 0;
 
 type
@@ -39,12 +42,17 @@ type
 
   SlotState : enum { Free, Waiting, Parked };
 
-  -- Waiting is a request accepted at a port and not yet looked up
+  -- Waiting is a request accepted at a port and not yet looked up. A parked
+  -- request that joined behind a request of the other port waits for it
+  -- (after) until it leaves or the bank passes that port.
   Request : record
     state : SlotState;
     port : Port;
     page : Page;
     rank : Rank;
+    wait : boolean;
+    after : Slot;
+    passed : boolean;
   end;
 
   Line : record
@@ -82,7 +90,7 @@ type
 
   -- Work is the most steps that the bank and its environment can still
   -- take before the bank is idle, with the ports closed and no new update.
-  Work : 0..6 * SLOTS + 4 * GROUPS + 2 * READS + FILLS + 1 + ERRORS + STRAYS;
+  Work : 0..6 * SLOTS + PARKED + 4 * GROUPS + 2 * READS + FILLS + 1 + ERRORS + STRAYS;
 
 var
   requests : array [Slot] of Request;
@@ -155,6 +163,55 @@ begin
   return exists g : Group do groups[g].open & groups[g].page = p endexists;
 end;
 
+function filled_page(p : Page) : boolean;
+begin
+  return exists g : Group do groups[g].open & groups[g].page = p & groups[g].filled endexists;
+end;
+
+-- an older request of port q for the page of s is still parked
+function parked_before(s : Slot; q : Port) : boolean;
+begin
+  return exists t : Slot do
+           t != s & requests[t].state = Parked & requests[t].port = q
+           & requests[t].page = requests[s].page & requests[t].rank < requests[s].rank
+         endexists;
+end;
+
+-- The members of a group are kept in acceptance order, so a request heads
+-- its port's list when no member ahead of it has its port.
+function heads_list(s : Slot) : boolean;
+begin
+  for g : Group do
+    if groups[g].open & groups[g].page = requests[s].page then
+      for i : Position do
+        if i < groups[g].count then
+          if groups[g].members[i] = s then return true; end;
+          if FAULT = 10
+             | (FAULT != 12 & requests[groups[g].members[i]].port = requests[s].port) then
+            return false;
+          end;
+        end;
+      end;
+    end;
+  end;
+  return false;
+end;
+
+function releasable(s : Slot) : boolean;
+begin
+  return requests[s].state = Parked & filled_page(requests[s].page)
+         & !requests[s].wait & heads_list(s);
+end;
+
+-- The bank may pass a port that shows a release. A release takes a turn of
+-- its port, and the model leaves any number of steps between turns, so
+-- the 32 cycles with a release pending and no turn can end at any step.
+function pass_possible(p : Port) : boolean;
+begin
+  return FAULT != 10
+         & exists s : Slot do releasable(s) & requests[s].port = p endexists;
+end;
+
 -- the dispatch's idle: no request, group or update left in the bank
 function bank_idle() : boolean;
 begin
@@ -165,6 +222,7 @@ end;
 
 -- A request still to be looked up can lead a group, so it counts its
 -- lookup, the group's read, table read, fill and write, and its release.
+-- A parked request that waits for the other port counts the pass as well.
 function drain_work() : Work;
 var n : Work;
 begin
@@ -172,6 +230,7 @@ begin
   for s : Slot do
     if requests[s].state = Waiting then n := n + 6; end;
     if requests[s].state = Parked then n := n + 1; end;
+    if requests[s].state = Parked & requests[s].wait then n := n + 1; end;
   end;
   for g : Group do
     if groups[g].open & !groups[g].read_sent then n := n + 3; end;
@@ -331,10 +390,21 @@ ruleset s : Slot do
       end;
     end;
 
-    -- join the open group of the page
+    -- join the open group of the page, behind the youngest member of the
+    -- other port
     for g : Group do
       if !done & groups[g].open & groups[g].page = p then
         assert groups[g].count < PARKED "group overflow";
+        requests[s].wait := false;
+        requests[s].passed := false;
+        for i : Position do
+          if i < groups[g].count & FAULT != 10 & FAULT != 11
+             & requests[groups[g].members[i]].port != requests[s].port
+             & !(FAULT = 13 & requests[s].wait) then
+            requests[s].wait := true;
+            requests[s].after := groups[g].members[i];
+          end;
+        end;
         groups[g].members[groups[g].count] := s;
         groups[g].count := groups[g].count + 1;
         requests[s].state := Parked;
@@ -350,6 +420,8 @@ ruleset s : Slot do
         groups[g].members[0] := s;
         groups[g].count := 1;
         requests[s].state := Parked;
+        requests[s].wait := false;
+        requests[s].passed := false;
         done := true;
       end;
     end;
@@ -519,29 +591,81 @@ begin
   drain_step(work);
 end;
 
--- release the oldest request of a filled group
-ruleset g : Group do
+-- Release a request that heads its port's list and waits for no request
+-- of the other port, on a turn of its port. A held port takes no turn, so
+-- its requests stay parked for as long as this rule does not fire for them.
+ruleset g : Group; i : Position do
   rule "release"
-    groups[g].open & groups[g].filled & groups[g].count > 0
+    groups[g].open & groups[g].filled & i < groups[g].count
+    & releasable(groups[g].members[i])
   ==>
   var s : Slot;
   var work : Work;
   begin
     work := drain_work();
-    s := groups[g].members[0];
+    s := groups[g].members[i];
     assert !(exists t : Slot do
                requests[t].state != Free & t != s & requests[t].page = requests[s].page
-               & requests[t].rank < requests[s].rank
-             endexists) "release overtakes an older request for its page";
+               & requests[t].port = requests[s].port & requests[t].rank < requests[s].rank
+             endexists) "release overtakes an older request of its port";
+    assert requests[s].passed
+      | !(exists t : Slot do
+            requests[t].state != Free & requests[t].page = requests[s].page
+            & requests[t].port != requests[s].port & requests[t].rank < requests[s].rank
+          endexists) "release overtakes the other port without a pass";
+
+    -- end the waits recorded on the leaving request
+    for t : Slot do
+      if requests[t].state = Parked & t != s & requests[t].wait & requests[t].after = s then
+        requests[t].wait := false;
+        undefine requests[t].after;
+      end;
+    end;
     answer(s, groups[g].entry);
-    for i : Position do
-      if i + 1 < groups[g].count then
-        groups[g].members[i] := groups[g].members[i + 1];
+
+    -- forget a pass once no older request of the other port is left
+    for t : Slot do
+      if requests[t].state = Parked & requests[t].passed
+         & !(exists u : Slot do
+               requests[u].state != Free & requests[u].page = requests[t].page
+               & requests[u].port != requests[t].port & requests[u].rank < requests[t].rank
+             endexists) then
+        requests[t].passed := false;
+      end;
+    end;
+
+    for j : Position do
+      if j >= i & j + 1 < groups[g].count then
+        groups[g].members[j] := groups[g].members[j + 1];
       end;
     end;
     groups[g].count := groups[g].count - 1;
     undefine groups[g].members[groups[g].count];
     if groups[g].count = 0 & !groups[g].write_pending then close_group(g); end;
+    drain_step(work);
+  end;
+end;
+
+-- Pass a port. Every filled request of the other port stops waiting for
+-- it for good, and the passed requests leave later in their own order.
+ruleset p : Port do
+  rule "pass"
+    pass_possible(p)
+    & exists s : Slot do
+        requests[s].state = Parked & requests[s].port != p & requests[s].wait
+        & filled_page(requests[s].page)
+      endexists
+  ==>
+  var work : Work;
+  begin
+    work := drain_work();
+    for s : Slot do
+      if requests[s].state = Parked & requests[s].port != p & filled_page(requests[s].page) then
+        if parked_before(s, p) then requests[s].passed := true; end;
+        requests[s].wait := false;
+        undefine requests[s].after;
+      end;
+    end;
     drain_step(work);
   end;
 end;
@@ -633,6 +757,18 @@ invariant "parked request outside its group"
          groups[g].open & groups[g].page = requests[s].page
          & exists i : Position do i < groups[g].count & groups[g].members[i] = s endexists
        endexists
+  endforall;
+
+-- A filled request can leave on a turn of its own port, or waits for an
+-- older request of its own port, or for a pass of the other port. None of
+-- these needs a release of the other port, so holding it stops no request
+-- of this port.
+invariant "request stuck behind the other port"
+  forall s : Slot do
+    requests[s].state = Parked & filled_page(requests[s].page)
+    -> releasable(s) | parked_before(s, requests[s].port)
+       | (requests[s].wait
+          & exists p : Port do p != requests[s].port & pass_possible(p) endexists)
   endforall;
 
 invariant "waiting group without a request"
