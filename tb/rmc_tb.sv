@@ -1930,17 +1930,25 @@ module rmc_tb;
 
     // Release one page's group, accepted before its fill: 12 requests from
     // each port in turn, 12 from one port (as many as its entry budget takes
-    // at once), and 6 from port 1 followed by 6 from port 0. Each port's
-    // answers and, with both ports ready, the answers across the ports leave
-    // in acceptance order.
+    // at once), and 6 from port 1 followed by 6 from port 0. The last shape
+    // runs behind 0, 7, 13 and 19 misses of other pages parked first, so the
+    // first request that waits for the other port takes entry 6, 13, 19 or 25.
+    // Each port's answers and, with both ports ready, the answers across the
+    // ports leave in acceptance order.
     note("release of one group from both ports and from one");
     table_latency = 200;
-    for (int shape = 0; shape < 3; shape++) begin
+    for (int shape = 0; shape < 6; shape++) begin
       int group_marks [$];
       longint last_answer;
+      int parked_first [4] = '{0, 7, 13, 19};
       page = fresh_page(6, 170 + shape);
       group_marks.delete();
-      if (shape == 2) begin
+      if (shape >= 2) begin
+        fill_hold = 1'b1;
+        fill_pass[page] = 1'b1;
+        for (int index = 0; index < parked_first[shape - 2]; index++) begin
+          send(index % 2, fresh_page(6, 100 + index));
+        end
         for (int index = 0; index < 6; index++) begin
           group_marks.push_back(new_mark());
           send(1, page, group_marks[$]);
@@ -1959,6 +1967,14 @@ module rmc_tb;
           end
         end
       end
+      // let the held fills go once the group has left
+      if (shape >= 2) begin
+        for (int waited = 0; waited < 1000 && !mark_answer.exists(group_marks[$]); waited++) begin
+          @(posedge clk);
+        end
+        fill_hold = 1'b0;
+        fill_pass.delete();
+      end
       wait_quiet(3000, "one group's release");
       expect_list_hit(group_marks, 1'b0, "one group's requests");
       group_marks.sort() with (mark_serial[item]);
@@ -1975,7 +1991,8 @@ module rmc_tb;
       if (mark_answer.exists(group_marks[0]) && mark_answer.exists(group_marks[$])) begin
         note($sformatf("group of %0d requests %s: answered from cycle %0d to %0d, %0d cycles from first to last",
                        group_marks.size(), shape == 0 ? "from both ports in turn" : shape == 1 ? "from one port" :
-                       "from port 1 and then port 0", mark_answer[group_marks[0]],
+                       $sformatf("from port 1 and then port 0 behind %0d parked", parked_first[shape - 2]),
+                       mark_answer[group_marks[0]],
                        mark_answer[group_marks[$]], mark_answer[group_marks[$]] - mark_answer[group_marks[0]]));
       end
     end
