@@ -1930,24 +1930,27 @@ module rmc_tb;
 
     // Release one page's group, accepted before its fill: 12 requests from
     // each port in turn, 12 from one port (as many as its entry budget takes
-    // at once), and 6 from port 1 followed by 6 from port 0. The last shape
-    // runs behind 0, 7, 13 and 19 misses of other pages parked first, so the
-    // first request that waits for the other port takes entry 6, 13, 19 or 25.
-    // Each port's answers and, with both ports ready, the answers across the
-    // ports leave in acceptance order.
+    // at once), or 6 from port 1 followed by 6 from port 0. The last kind runs
+    // behind misses of other pages of the bank, parked with their fills held
+    // until the group has left, so that the first request that waits for the
+    // other port takes a higher entry (6 more than those parked). Each port's
+    // answers and, with both ports ready, the answers across the ports leave
+    // in acceptance order.
     note("release of one group from both ports and from one");
     table_latency = 200;
-    for (int shape = 0; shape < 6; shape++) begin
+    for (int shape = 0; shape < 8; shape++) begin
       int group_marks [$];
       longint last_answer;
-      int parked_first [4] = '{0, 7, 13, 19};
-      page = fresh_page(6, 170 + shape);
+      int group_bank [8] = '{6, 6, 6, 6, 6, 6, 3, 5};
+      int group_kind [8] = '{0, 1, 2, 2, 2, 2, 1, 2};
+      int parked_first [8] = '{0, 0, 0, 7, 13, 19, 0, 15};
+      page = fresh_page(group_bank[shape], 170 + shape);
       group_marks.delete();
-      if (shape >= 2) begin
+      if (group_kind[shape] == 2) begin
         fill_hold = 1'b1;
         fill_pass[page] = 1'b1;
-        for (int index = 0; index < parked_first[shape - 2]; index++) begin
-          send(index % 2, fresh_page(6, 100 + index));
+        for (int index = 0; index < parked_first[shape]; index++) begin
+          send(index % 2, fresh_page(group_bank[shape], 100 + index));
         end
         for (int index = 0; index < 6; index++) begin
           group_marks.push_back(new_mark());
@@ -1961,14 +1964,15 @@ module rmc_tb;
         for (int index = 0; index < 12; index++) begin
           group_marks.push_back(new_mark());
           send(0, page, group_marks[$]);
-          if (shape == 0) begin
+          if (group_kind[shape] == 0) begin
             group_marks.push_back(new_mark());
             send(1, page, group_marks[$]);
           end
         end
       end
+
       // let the held fills go once the group has left
-      if (shape >= 2) begin
+      if (group_kind[shape] == 2) begin
         for (int waited = 0; waited < 1000 && !mark_answer.exists(group_marks[$]); waited++) begin
           @(posedge clk);
         end
@@ -1989,11 +1993,12 @@ module rmc_tb;
         end
       end
       if (mark_answer.exists(group_marks[0]) && mark_answer.exists(group_marks[$])) begin
-        note($sformatf("group of %0d requests %s: answered from cycle %0d to %0d, %0d cycles from first to last",
-                       group_marks.size(), shape == 0 ? "from both ports in turn" : shape == 1 ? "from one port" :
-                       $sformatf("from port 1 and then port 0 behind %0d parked", parked_first[shape - 2]),
-                       mark_answer[group_marks[0]],
-                       mark_answer[group_marks[$]], mark_answer[group_marks[$]] - mark_answer[group_marks[0]]));
+        note($sformatf("group of %0d requests in bank %0d %s: answered from cycle %0d to %0d, %0d cycles from first to last",
+                       group_marks.size(), group_bank[shape], group_kind[shape] == 0 ? "from both ports in turn" :
+                       group_kind[shape] == 1 ? "from one port" :
+                       $sformatf("from port 1 and then port 0 behind %0d parked", parked_first[shape]),
+                       mark_answer[group_marks[0]], mark_answer[group_marks[$]],
+                       mark_answer[group_marks[$]] - mark_answer[group_marks[0]]));
       end
     end
 
