@@ -12,9 +12,12 @@ max = 0.800
 figure = "power_mw"
 max = 22.3
 
+# 3.0's area goal of 3,841.5 um2 plus the 299 um2 by which release 3.0.3's release order (a wait
+# pointer and flag for each parked entry, a member flag for each port and group, the pass counts)
+# grew the finished bank, from 3,831.3 to 4,130.3 um2
 [[goal]]
 figure = "cell_area_um2"
-max = 3841.5
+max = 4141
 
 [[macro]]
 name = "fakeram_256x64"

@@ -7,16 +7,16 @@ figure = "period_clk_ns"
 max = 0.800
 
 # Power may be at most 2% over release 3.0's bank (20.24 mW), below 3.0's goal of 22.3 mW. Cell
-# area may grow 2% over 3.0's bank (3,831.3 um2), above 3.0's goal of 3,841.5 um2: W's paths from
-# the SRAM pins to the bank pins are longer and may need more repair buffers, and the customer
-# bounds the bank's outline, which W keeps, not its cells.
+# area may grow 2% over the bank of release 3.0.3 (4,130.3 um2), above its goal of 4,141 um2: W's
+# paths from the SRAM pins to the bank pins are longer and may need more repair buffers, and the
+# customer bounds the bank's outline, which W keeps, not its cells.
 [[goal]]
 figure = "power_mw"
 max = 20.65
 
 [[goal]]
 figure = "cell_area_um2"
-max = 3908
+max = 4213
 
 [[macro]]
 name = "fakeram_256x64"

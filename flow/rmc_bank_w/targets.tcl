@@ -52,6 +52,8 @@ dict set targets supply_top M6
 dict set targets chains {{scan_in[0] scan_out[0]} {scan_in[1] scan_out[1]}}
 dict set targets chain_spread 1
 
-# cells and SRAMs over the outline at synthesis, and the SLVT share of the specification
-dict set targets synthesis_utilization {0.53 0.55}
+# Cells and SRAMs over the outline at synthesis, and the SLVT share of the specification. The
+# outline was fixed from 54% at RTL freeze and stays, so the upper bound allows the release-order
+# registers of release 3.0.3, which take the bank to 55.6%.
+dict set targets synthesis_utilization {0.53 0.56}
 dict set targets slvt_share 0.35
