@@ -2002,6 +2002,29 @@ module rmc_tb;
       end
     end
 
+    // Hold both response ports while 15 misses of new pages from each port
+    // park in bank 3 and are filled, so that up to 15 releases of each port
+    // wait in the bank at once, then let both go. Each turn must take one
+    // request, and every miss must be answered once.
+    note("many releases waiting in one bank");
+    table_latency = 30;
+    begin
+      int many_marks [$];
+      ready_mode[0] = 2;
+      ready_mode[1] = 2;
+      for (int index = 0; index < 15; index++) begin
+        for (int port = 0; port < 2; port++) begin
+          many_marks.push_back(new_mark());
+          send(port, fresh_page(3, 130 + 2 * index + port), many_marks[$]);
+        end
+      end
+      wait_cycles(400);
+      ready_mode[0] = 0;
+      ready_mode[1] = 0;
+      wait_quiet(3000, "many releases in one bank");
+      expect_list_hit(many_marks, 1'b0, "many releases in one bank");
+    end
+
     // An update that meets its page's open group while the fill is still
     // held is taken by the group, so it must not count as dropped.
     note("update ahead of a held fill in every bank");
