@@ -4308,6 +4308,60 @@ module rmc_tb;
         expect_list_hit(hit_marks, 1'b1, "hits behind the held port's pages");
       end
     end
+    check_pass_before_fill();
+    table_latency = latency_before;
+  endtask
+
+  // A bank passes a held port only for requests whose fill has come. Port 1
+  // is held until one of its misses waits in bank 7 for a turn, so the bank
+  // passes it. With the fills held, port 0 parks 12 misses there, then port 1
+  // sends R and port 0 sends X for one page, X joining behind R in entry 14.
+  // Port 1 is let go and drains before the page's fill comes, so R and X are
+  // filled with both ports taking answers and nothing else to release: R's
+  // answer must leave first.
+  task automatic check_pass_before_fill();
+    bit [28:0] page;
+    int held_marks [$];
+    int other_marks [$];
+    int pair_marks [2];
+    note("pass of a held port before the fill of a request behind it");
+    table_latency = 30;
+    ready_mode[1] = 2;
+    for (int index = 0; index < 10; index++) begin
+      held_marks.push_back(new_mark());
+      send(1, fresh_page(7, 40 + index), held_marks[$]);
+    end
+    wait_cycles(300);
+    fill_hold = 1'b1;
+    for (int index = 0; index < 12; index++) begin
+      other_marks.push_back(new_mark());
+      send(0, fresh_page(7, 60 + index), other_marks[$]);
+    end
+    wait_cycles(40);
+    page = fresh_page(7, 80);
+    pair_marks[0] = new_mark();
+    send(1, page, pair_marks[0]);
+    wait_cycles(4);
+    pair_marks[1] = new_mark();
+    send(0, page, pair_marks[1]);
+    wait_cycles(100);
+    ready_mode[1] = 0;
+    wait_cycles(200);
+    fill_pass[page] = 1'b1;
+    for (int waited = 0; waited < 1000 && !mark_answer.exists(pair_marks[1]); waited++) begin
+      @(posedge clk);
+    end
+    fill_hold = 1'b0;
+    fill_pass.delete();
+    wait_quiet(3000, "pass before the fill");
+    expect_list_hit(held_marks, 1'b0, "held port's misses before the pass");
+    expect_list_hit(other_marks, 1'b0, "misses parked before the pair");
+    expect_list_hit(pair_marks, 1'b0, "pair of one page");
+    if (mark_answer.exists(pair_marks[0]) && mark_answer.exists(pair_marks[1]) &&
+        mark_answer[pair_marks[1]] <= mark_answer[pair_marks[0]]) begin
+      fail($sformatf("page %07h: port 0's request answered at %0d, not after port 1's older one (%0d)", page,
+                     mark_answer[pair_marks[1]], mark_answer[pair_marks[0]]));
+    end
   endtask
 
   // each of the other port's hits is answered 9 cycles after its handshake
