@@ -295,7 +295,7 @@ sign-off, and the fifth was found by the check that closes the second.
      - The testbench's release checks of the core ports accept the first handshake at the third rising edge after the reset pin rises, where the interface gives the fourth, or the fifth when the first synchronizer stage misses the rise. A design that opens its ports one edge early passes.
      - minor
      - A check of its own, beside the locked testbench, holds ``tbl_fill_ready`` and ``upd_ready`` after ``rst_n`` and ``axi_arready`` after ``reg_rst_n`` to exactly the edge that the interface gives.
-     - The reset edge bench (``make edges``, also in Verilator), and ``make edges-bad``, in which copies of the synchronizer that release one edge early or late must fail
+     - The reset edge bench (``make edges``, also in the sign-off's simulator), and ``make edges-bad``, in which copies of the synchronizer that release one edge early or late must fail
    * - F3
      - Bank control mutant 108 (group 3's entry clock gate not forced on in reset) is proved equal at every bank port only with ``scan_en`` held at 0. With ``scan_en`` free the proof's invariants fail with a trace at step 13, and whether a port can then differ is not settled.
      - minor
@@ -739,12 +739,13 @@ Working the plan's sizes into the specification showed three more faults, which 
      - The pins stand four tracks (0.192 um) apart, each centre at least 0.144 um from a strap's edge, from 9.0 to 95.244 um.
      - W's bank floorplan, which stops with an error when a pin group passes the end of its edge, ``make rmc_bank_w-check-floorplan`` (347 pins on the south edge on M5, in 3.0's group order), and ``make rmc_bank_w-check-floorplan-bad``, which moves the first update pin past the other groups and must fail on the order
 
-Findings on release 3.0 closed in releases 3.0.1 and 3.0.2
-----------------------------------------------------------
+Findings on release 3.0 closed in releases 3.0.1 to 3.0.3
+---------------------------------------------------------
 
 Two faults of release 3.0, one in the dispatch of the plan and one in the top's clock-tree stage,
 are closed in release 3.0.1 at both outlines. A third case, found while testing the first, is
-closed in release 3.0.2 at both outlines.
+closed in release 3.0.2 at both outlines, and a fourth, found by reasoning on the fix of the
+third, in release 3.0.3 at both outlines.
 
 .. list-table::
    :header-rows: 1
@@ -770,8 +771,8 @@ closed in release 3.0.2 at both outlines.
      - serious
      - Release 3.0.2: an entry budget for each port in each bank (plan, "Entry budget"; interface, "Request ports"). A port takes a request only while its requests in every bank, each counted as two entries until it is known to have led its group, stay within 28 of the 40 entries, three under the bank's hold. A held port's requests then never make a bank hold alone, and up to two requests of the other port that wait behind them for their page never make it hold either. A held port takes 36 misses of new pages of one bank with their fills 30 cycles after their reads.
      - ``+test=release_starve``, its held-port-parked case with each port held in turn: six hits of the other port answered 9 cycles after their handshakes behind 36 misses of the held port, then behind two of its requests waiting for the held port's with the fills held, then beside 14 requests of the held port that joined its groups. It fails on release 3.0.1 with 38 errors, and with every lookup counted as one entry with 14.
-   * - F4 (open)
+   * - F4
      - Found by reasoning on the fix of F3. Response port 0 held not ready with 28 entries of bank B in use by its requests, as its budget allows. Port 1 sends three or more requests for pages whose older request waits for port 0, each joining its page's group behind it. They keep three entries of bank B in use, the bank holds, and port 1's other requests for bank B wait until port 0 takes answers.
      - minor
-     - None in release 3.0.2. The interface states the bound ("Request ports"): two such requests in one bank never make it hold. Any fix keeps entries for such requests, which the budget then takes from the throughput.
-     - Two such requests in the held-port-parked case of ``+test=release_starve``, which pass. No bench case sends three.
+     - Release 3.0.3, in the bank's miss buffer: a group's requests are linked in acceptance order for each port, and a request is released only when it heads its own port's list and no older request of the other port for its page is still in the bank. A bank that has shown a release pending for a port for 32 cycles with no turn for it passes that port, and every request of the other port whose fill has come is then released before that port's older requests (plan, "Releases and the response register"; interface, "Where requests meet"). The entry budget and its figures are unchanged, so such requests can still bring the bank to its hold, but only until their fills have come and the bank has passed the held port.
+     - ``+test=held_port_behind``, also at the end of ``+test=release_starve``, with each port held in turn: the held port takes 27 of 72 misses of new pages of bank B in 60 cycles and 36 by cycle 960, the other port sends 4 and then 14 requests that join the held port's groups, and then hits for cached pages of bank B and bank C. The hits are answered 9 cycles after their handshakes, and the requests behind the held port's within 100 cycles of their fills, while the held port stays held. It fails on release 3.0.2 with 46 errors. In the second phase of the held-port-parked case the other port's two requests behind the held port's must be answered within 300 cycles of the fills being let through while the held port stays held. The assertion ``wait_on_parked`` checks in every bench run that the older request of the other port that a request waits for is parked in the same group.

@@ -25,11 +25,13 @@ and ``ID`` reads 0x524D4303. Every layer is new, while the outline, pins and pin
 of release 2.2. Its ``reg_clk`` arrives later than that of release 2.2, so your ``reg_clk`` tree
 must be balanced again ("Taking release 3.0").
 
-Release 3.0.2 is the current release. It mends the dispatch of releases 3.0 and 3.0.1, so that a
-response port held not ready stops the other request port neither through a skid buffer (mended in
-3.0.1) nor through a bank's parked entries, and lays the top out again over the bank of release
-3.0. ``ID`` still reads 0x524D4303. Its request ports keep each port within an entry budget in
-every bank, and its clock arrivals are its own ("Taking release 3.0.1", "Taking release 3.0.2").
+Release 3.0.3 is the current release. Releases 3.0.1 and 3.0.2 mended the top's dispatch, so that
+a response port held not ready stops the other request port neither through a skid buffer nor
+through a bank's parked entries, and their request ports keep each port within an entry budget in
+every bank. Release 3.0.3 mends the order in which a bank releases the requests of one page, so
+that the other port's requests for the held port's pages no longer keep a bank on hold until the
+held port takes answers, and lays out both levels again. ``ID`` still reads 0x524D4303. Its views
+and clock arrivals are its own ("Taking release 3.0.1" to "Taking release 3.0.3").
 
 Release 2.0 takes the place of release 1.1 in your floorplan. It has the same outline, pins and
 function, and new timing views (Karakol-RMC design plan, section "Release 2.0 speed grade"). Its
@@ -183,8 +185,9 @@ release 2.2 and moves ``reg_clk`` 13.5 to 20.8 ps later, so a chip tree balanced
 must be balanced again to the ``reg_clk`` arrivals of release 3.0. The figures are those of the
 sign-off runs of each release (for release 2.0 ``make signoff`` from a clean checkout of commit
 05bfb2c, for release 3.0 ``make signoff`` from a clean clone of commit e6997fc, for releases 3.0.1
-and 3.0.2 their release runs, run records "Release 3.0.1" and "Release 3.0.2"). Releases 3.0.1 and
-3.0.2 lay the top out again, and their arrivals move against release 3.0 as their columns show.
+to 3.0.3 their release runs, run records "Release 3.0.1", "Release 3.0.2" and "Release 3.0.3").
+Releases 3.0.1 to 3.0.3 lay the top out again, and their arrivals move against release 3.0 as their
+columns show.
 
 .. list-table:: Mean clock arrival at the port registers
    :header-rows: 1
@@ -197,6 +200,7 @@ and 3.0.2 their release runs, run records "Release 3.0.1" and "Release 3.0.2"). 
      - Release 3.0
      - Release 3.0.1
      - Release 3.0.2
+     - Release 3.0.3
    * - ``clk``
      - SS
      - 582.4 ps
@@ -205,6 +209,7 @@ and 3.0.2 their release runs, run records "Release 3.0.1" and "Release 3.0.2"). 
      - 382.2 ps
      - 394.9 ps
      - 393.5 ps
+     - 374.6 ps
    * - ``clk``
      - TT
      - 421.3 ps
@@ -213,6 +218,7 @@ and 3.0.2 their release runs, run records "Release 3.0.1" and "Release 3.0.2"). 
      - 299.3 ps
      - 310.7 ps
      - 310.0 ps
+     - 293.1 ps
    * - ``clk``
      - FF
      - 327.8 ps
@@ -221,6 +227,7 @@ and 3.0.2 their release runs, run records "Release 3.0.1" and "Release 3.0.2"). 
      - 253.7 ps
      - 264.5 ps
      - 264.3 ps
+     - 248.3 ps
    * - ``reg_clk``
      - SS
      - 557.1 ps
@@ -229,6 +236,7 @@ and 3.0.2 their release runs, run records "Release 3.0.1" and "Release 3.0.2"). 
      - 378.0 ps
      - 379.7 ps
      - 378.2 ps
+     - 349.7 ps
    * - ``reg_clk``
      - TT
      - 391.6 ps
@@ -237,6 +245,7 @@ and 3.0.2 their release runs, run records "Release 3.0.1" and "Release 3.0.2"). 
      - 273.5 ps
      - 274.5 ps
      - 273.3 ps
+     - 254.7 ps
    * - ``reg_clk``
      - FF
      - 296.5 ps
@@ -245,6 +254,7 @@ and 3.0.2 their release runs, run records "Release 3.0.1" and "Release 3.0.2"). 
      - 214.1 ps
      - 214.7 ps
      - 213.6 ps
+     - 200.7 ps
 
 Each figure is the sign-off's clock arrival of its clock: the mean, midway between the early and
 the late arrival, over the registers that the clock reaches at the top, with the banks and the
@@ -842,9 +852,9 @@ those of release 3.0, the bank's views are those of release 3.0 byte for byte, a
   until some of them leave the bank; with its response port held it takes 36 such misses when
   their fills come 30 cycles after their reads. Spread over the banks, at 90% hits and a 450-cycle
   table latency, the ports take 1,863 lookups per 1,000 cycles, as in release 3.0.1.
-* Requests of the other port for pages whose older request waits for the held port are answered
-  after it, as the interface's row allows. Up to 2 of them waiting in one bank never make it hold;
-  with more, that bank can hold until the held port takes answers.
+* Requests of the other port for pages whose older request waited for the held port were answered
+  after it. Up to 2 of them waiting in one bank never made it hold; with more, that bank could hold
+  until the held port took answers. Release 3.0.3 mends this ("Taking release 3.0.3").
 * The top's views are new: GDS, LEF, Liberty, netlist, parasitics and SDC. The top's scan chains
   are stitched again, so you generate the test patterns again from the netlist of release 3.0.2.
 * ``clk`` and ``reg_clk`` arrive as the column "Release 3.0.2" of "Clock arrival by corner" gives,
@@ -854,3 +864,37 @@ those of release 3.0, the bank's views are those of release 3.0 byte for byte, a
   5,279.6 um² (release 3.0.1: 178.62 mW and 4,945.9 um²). The top puts 43 padding buffers on the
   banks' pins, and its own hold repair puts 183 hold buffers on them (release 3.0.1: 4 and
   33). None of this is seen at the block's ports.
+
+Taking release 3.0.3
+^^^^^^^^^^^^^^^^^^^^
+
+Release 3.0.3 changes the bank's miss buffer and lays out both levels again. The top's sources are
+those of release 3.0.2. The top's outline, pins and pin order are those of release 3.0 and the
+bank's those of release 2.1, so your floorplan and your wiring to the block stay as they are, and
+``ID`` reads 0x524D4303 as before.
+
+* A request whose page has an older request waiting for the other response port, held not ready, is
+  answered once its fill has come and its bank has passed the held port. A bank passes a port that
+  has had a release ready in it for 32 cycles with no release turn (Karakol-RMC interface, "Where
+  requests meet"). Such requests therefore no longer keep a bank on hold until the held port takes
+  answers, and a consumer of one response port may wait for answers on the other whatever pages the
+  two ports share.
+* With both response ports taking answers, the requests of one page are still released in
+  acceptance order across both ports. Once a bank has passed a port, the other port's younger
+  requests for a page leave before that port's older ones. Each answer carries the entry that its
+  page's group held when it left its bank, so a passed request that leaves after an update carries
+  the update's entry, while the other port's younger request, released before the update, carries
+  the older one. Every other rule at the ports is that of release 3.0.2, the entry budget and the
+  number of requests that a port takes before ``reqN_ready`` falls included.
+* Every view is new, the bank's and the top's: GDS, LEF, Liberty, netlist, parasitics and SDC. The
+  bank holds about 340 registers more, and the scan chains of both levels are stitched again, so
+  you generate the test patterns again from the netlists of release 3.0.3.
+* ``clk`` and ``reg_clk`` arrive as the column "Release 3.0.3" of "Clock arrival by corner" gives,
+  so balance your trees again to those figures. The port budgets are unchanged and count from
+  these arrivals.
+* The block draws 180.11 mW on the workload run at TT and each bank 20.37 mW, and
+  the standard cells take 4,130.3 um² in a bank and 5,200.2 um² at the top
+  (release 3.0.2: 178.01 mW, 20.09 mW, 3,831.3 um² and 5,279.6 um²). The top puts
+  12 padding buffers on the banks' pins, and its own hold repair puts
+  178 hold buffers on them (release 3.0.2: 43 and 183). None of this is
+  seen at the block's ports.

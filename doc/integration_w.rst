@@ -1,20 +1,21 @@
 Karakol-RMC integration notes of derivative W
 =============================================
 
-You integrate derivative W of Karakol-RMC (release 3.0.2W) as one hard block, ``rmc_top``, with
-its eight bank partitions placed inside it. W is release 3.0.2 laid out again for a slot that is an L
+You integrate derivative W of Karakol-RMC (release 3.0.3W) as one hard block, ``rmc_top``, with
+its eight bank partitions placed inside it. W is release 3.0.3 laid out again for a slot that is an L
 about twice as wide as tall. Its upper-left corner is left free for your link-layer retry buffer.
 The block expects the transaction layer to its west, the table walker and the register bus below
 it, and the migration engine to its east. The block is built in ASAP7 and runs its core at
 1.25 GHz.
 
-Ports, registers and function are those of release 3.0.2, cycle for cycle, and ``ID`` reads
-0x524D4303 (Karakol-RMC interface). Release 3.0.2W replaces release 3.0.1W ("Taking release
-3.0.2W"), which replaced release 3.0W ("Taking release 3.0.1W"). These notes give what differs from release 3.0: the views, the
-outline, the pins, the clock arrivals and the supply bumps. Everything else in the integration
-notes of release 3.0 (Karakol-RMC integration notes) holds for W as written there, namely the
-resets and their bounds, the rule that nothing in your chip waits on the update
-port during an invalidate-all, the scan modes, the layers and the spare cells.
+Ports, registers and function are those of release 3.0.3, cycle for cycle, and ``ID`` reads
+0x524D4303 (Karakol-RMC interface). Release 3.0.3W replaces release 3.0.2W ("Taking release
+3.0.3W"), and the sections before it give the earlier steps from release 3.0W. These notes give
+what differs from release 3.0: the views, the outline, the pins, the clock arrivals and the supply
+bumps. Everything else in the integration notes of release 3.0 (Karakol-RMC integration notes)
+holds for W as written there, namely the resets and their bounds, the rule that nothing in your
+chip waits on the update port during an invalidate-all, the scan modes, the layers and the spare
+cells.
 
 The SRAM model (``fakeram_256x64``) has a typical view only, so every timing and power figure that
 involves the SRAMs is an estimate.
@@ -159,7 +160,7 @@ The port budgets count from the mean clock arrival at the block's port registers
 must be balanced to W's arrivals, not to those of release 3.0. W's tree has its own shape and
 insertion. The arrivals below are those of the sign-off of W's top in each release run (``make
 signoff`` in a clean clone of commit 0e6df79 for release 3.0W, and the release runs of run records
-"Release 3.0.1" and "Release 3.0.2" for releases 3.0.1W and 3.0.2W), which checks the current
+"Release 3.0.1" to "Release 3.0.3" for releases 3.0.1W to 3.0.3W), which checks the current
 column against its own figures to within 0.05 ps. Never balance the block into a chip from the
 figures of an earlier release once you take a later one.
 
@@ -171,36 +172,43 @@ figures of an earlier release once you take a later one.
      - Release 3.0W
      - Release 3.0.1W
      - Release 3.0.2W
+     - Release 3.0.3W
    * - ``clk``
      - SS
      - 364.8 ps
      - 369.0 ps
      - 368.2 ps
+     - 378.2 ps
    * - ``clk``
      - TT
      - 286.1 ps
      - 289.8 ps
      - 287.1 ps
+     - 294.4 ps
    * - ``clk``
      - FF
      - 242.8 ps
      - 246.0 ps
      - 242.5 ps
+     - 247.6 ps
    * - ``reg_clk``
      - SS
      - 371.2 ps
      - 384.9 ps
      - 384.0 ps
+     - 389.6 ps
    * - ``reg_clk``
      - TT
      - 269.5 ps
      - 277.9 ps
      - 278.5 ps
+     - 282.0 ps
    * - ``reg_clk``
      - FF
      - 211.9 ps
      - 217.2 ps
      - 218.5 ps
+     - 221.0 ps
 
 Port budgets
 ------------
@@ -243,15 +251,15 @@ bounded instead, as for release 3.0.
 The eight banks keep the port budgets of the bank of release 3.0, which must close in W's eight
 placed contexts, four banks above the spine in R0 and four below it in MX. The generated table
 "Bank port budgets of derivative W" beside these notes gives every bank's margins. In the release
-run the least margins are +45.7 ps of setup at SS (``u_bank6/res_valid``) and +14.9 ps of hold at
-FF (``u_bank6/upd_entry[3]``) in ``func``.
+run of 3.0.3W the least margins in ``func`` are +28.7 ps of setup at SS and
++19.4 ps of hold at FF.
 
 Hit latency
 -----------
 
 A hit with no contention leaves 9 cycles after its request's handshake, from every bank, as in
-release 3.0. In the release run the latency run on W's top measures 9 cycles at every bank, with a
-spread of 0, and the workload run reaches 1,863 lookups per 1,000 cycles.
+release 3.0. In the release run of 3.0.3W the latency run on W's top measures 9 cycles,
+and the workload run reaches 1,863 lookups per 1,000 cycles.
 
 Scan
 ----
@@ -272,28 +280,28 @@ random pattern through all 20 without a mismatch.
    * - 0 to 15
      - chain 0 or 1 of bank ``b`` for chain ``2b`` or ``2b + 1``, with one register of the top at each end
      - ``clk``
-     - 2,786
+     - 2,960
      - no
    * - 16
      - core-clock registers of the top
      - ``clk``
-     - 2,269
+     - 2,343
      - yes
    * - 17
      - core-clock registers of the top
      - ``clk``
-     - 2,267
+     - 2,341
      - yes
    * - 18
      - core-clock registers of the top
      - ``clk``
-     - 2,266
+     - 2,344
      - no
    * - 19
      - the register domain
      - ``reg_clk``
-     - 90
-     - no
+     - 91
+     - yes
 
 Every chain holds the spare flip-flops along its path. Every ``scan_out`` reads 0 while ``scan_en``
 is 0.
@@ -337,9 +345,10 @@ feeds the M9 strap of its net nearest to it:
      - 102.2, 177.8, 258.8, 339.8, 420.8, 501.8
 
 Your bumps must feed the M9 straps at these positions or closer together. The drop between a bump
-and its strap is outside the block's share. In the release run of 3.0.2W W's top drops 1.77% (12.40 mV)
-from these bumps to the banks' pins and the top's cells, and each bank 0.38% (2.63 mV) from its M6
-pins to its cells, so the two levels together stay within 2.2% of the specification's 3%. Note that the array is not that of release 3.0 moved
+and its strap is outside the block's share. In the release run of 3.0.3W W's top drops
+1.51% from these bumps to the banks' pins and the top's cells, and each bank
+0.46% from its M6 pins to its cells, so the two levels together stay within
+1.97% of the specification's 3%. Note that the array is not that of release 3.0 moved
 over, because the die and the notch differ, so a chip that takes W must place its own bumps for it.
 
 Taking release 3.0.1W
@@ -359,9 +368,25 @@ Taking release 3.0.2W
 Release 3.0.2W is release 3.0.2 in W's outline. It replaces release 3.0.1W in your floorplan as it
 stands: the outline, pins, pin order and supply bumps are those of release 3.0W, the bank's views
 are those of release 3.0W byte for byte, and ``ID`` reads 0x524D4303 as before. A response port
-held not ready no longer stops the other request port, and the request ports keep each port within
-an entry budget in every bank (Karakol-RMC integration notes, "Taking release 3.0.2"). The top's
-views are new, so take every view of the top from the hand-off of 3.0.2W, generate the test
-patterns again from its netlist, and balance your trees again to the column "Release 3.0.2W" of
-"Clock arrival by corner". The block draws 177.34 mW on the workload run at TT, and the top's
-standard cells take 5,183.7 um² (release 3.0.1W: 177.45 mW and 4,924.4 um²).
+held not ready no longer stops the other request port through a bank's parked entries, and the
+request ports keep each port within an entry budget in every bank (Karakol-RMC integration notes,
+"Taking release 3.0.2"). The top's views are new, so take every view of the top from the hand-off
+of 3.0.2W, generate the test patterns again from its netlist, and balance your trees again to the
+column "Release 3.0.2W" of "Clock arrival by corner". The block draws 177.34 mW on the workload run
+at TT, and the top's standard cells take 5,183.7 um² (release 3.0.1W: 177.45 mW and 4,924.4 um²).
+
+Taking release 3.0.3W
+---------------------
+
+Release 3.0.3W is release 3.0.3 in W's outline. It replaces release 3.0.2W in your floorplan as it
+stands: the outline, pins, pin order and supply bumps are those of release 3.0W, the bank keeps
+its outline and pins, and ``ID`` reads 0x524D4303 as before. The bank's miss buffer releases the
+requests of one page in a new order, so that the other port's requests for the pages of a held
+port's requests no longer keep a bank on hold until the held port takes answers (Karakol-RMC
+integration notes, "Taking release 3.0.3"). Both levels are laid out again, so take every view of
+the bank and of the top from the hand-off of 3.0.3W, generate the test patterns again from its
+netlists, whose scan chains are stitched again, and balance your trees again to the column
+"Release 3.0.3W" of "Clock arrival by corner". The block draws 179.83 mW on the workload
+run at TT and each bank 20.29 mW, and the standard cells take 4,057.4 um² in a
+bank and 5,198.3 um² at the top (release 3.0.2W: 177.34 mW, 19.96 mW, 3,741.2 um² and
+5,183.7 um²).

@@ -7,8 +7,9 @@ its request. A page that the cache holds is answered at a fixed latency. A page 
 not hold is read from the memory-resident table through the table port and answered when the
 table's entry arrives. The migration engine changes entries through the update port, and
 software configures the block and reads its counters over AXI4-Lite. This page defines what is
-visible at the ports and registers of ``rmc_top``. It holds for release 2.2 and for release 3.0,
-which differ at the ports only in the value of ``ID``.
+visible at the ports and registers of ``rmc_top`` in release 3.0.3. Release 3.0 has the function
+of release 2.2 at the ports with another value of ``ID``, and the release notes give what releases
+3.0.1 to 3.0.3 change (Karakol-RMC release notes).
 
 Clocks and resets
 -----------------
@@ -239,9 +240,9 @@ its group's entry in use after the group's first request has left, and one entry
 parked as the first request of a group. ``ready`` leaves room for the requests in the skid buffer
 at two entries each, so no request waits in a skid buffer for the budget. A port whose response
 port is held therefore never fills a bank's parked entries alone, and the bank never holds on its
-account. Requests of the other port that wait behind the held port's requests for their page take
-entries too: up to 2 of them in one bank never make it hold, and with more the bank can hold until
-the held port takes answers, so that the other port's requests for that bank wait as well.
+account. Requests of the other port that join the held port's groups take entries of their own.
+Once their fill has come they leave when their bank passes the held port ("Where requests
+meet"), so a bank that holds on their account holds only until the table answers them.
 
 The budget sets how many misses a port takes before ``ready`` falls:
 
@@ -343,6 +344,9 @@ A hit stream on the port does not lengthen them.
 * Each fill or update waiting ahead of it in its bank adds up to 46 cycles, because work that
   waits 12 cycles for the SRAM stops new lookups to the bank. Each release of its bank for the
   same port ahead of it adds up to 16 cycles.
+* A parked request that waits for an older request of the other port for its page counts these
+  bounds from the cycle in which that request leaves its bank or its bank passes that port
+  ("Where requests meet").
 
 The sum of these terms bounds the time from the fill's handshake to the answer's handshake.
 
@@ -547,7 +551,7 @@ port or SRAM cycle. "Free" means that either order can be seen, and both are cor
    * - Case
      - Outcome
    * - Two requests for one page on different ports
-     - Answers after a miss are released by their bank in acceptance order, port 0's request counting as older when both were accepted in the same cycle. With both response ports ready and no release waiting ahead of them, they leave in that order. Otherwise each response port keeps the order of its own answers and the order across the ports is free, as is the order of a hit on one port and any answer on the other.
+     - Answers after a miss are released by their bank in acceptance order, port 0's request counting as older when both were accepted in the same cycle, unless the bank has passed the older request's port (row "One response port held not ready and the other port's answers"). With both response ports ready and no release waiting ahead of them, they leave in that order. Otherwise each response port keeps the order of its own answers and the order across the ports is free, as is the order of a hit on one port and any answer on the other.
    * - Two requests for one page on one port
      - Hits leave in acceptance order. A later request can hit once the fill has been written to the cache, and it can then leave before older requests of the same page that still wait for their release. Answers after a miss leave in acceptance order.
    * - Two requests for different pages in one bank in one cycle
@@ -557,7 +561,7 @@ port or SRAM cycle. "Free" means that either order can be seen, and both are cor
    * - A hit and a release for one response port in one cycle
      - The hit goes first. A release that has waited 16 cycles makes the block skip one request of that port, so no release starves (see "Answer bounds").
    * - One response port held not ready and the other port's answers
-     - The other port's hits and releases go on, except releases of a page whose older request waits for the held port. Those are released by their bank after it, in acceptance order, and can leave their port before it once it waits in the held port's release queue.
+     - The other port's hits and releases go on. A bank releases the requests of one page for each port in acceptance order, and a request also waits until every older request of the other port for its page has left the bank. A bank that has had a release ready for a port for 32 cycles with no release turn for that port passes it: every request of the other port whose fill has come stops waiting for that port's older requests, for good, and is released before them. The passed requests stay parked and leave later, in their own port's order, once that port takes answers again. Every answer carries the entry that its group held when it left its bank, so a passed request that leaves after an update carries the update's entry, which the other port's younger request, released before the update, does not.
    * - A lookup and a fill or update write in one SRAM cycle
      - The lookup goes first and the write waits. Work that waits 12 cycles stops new lookups to that bank until it is done.
    * - A fill and an update for one page
@@ -720,8 +724,8 @@ Registers
 Bits that the table does not name read 0 and ignore writes.
 
 ``ID[7:0]`` is the revision of the layout, which a later release can set by a change of the metal
-layers alone. ``ID`` reads 0x524D4303 in release 3.0, 0x524D4302 in release 2.2 and 0x524D4301
-in release 2.1 and every release before it.
+layers alone. ``ID`` reads 0x524D4303 in releases 3.0 to 3.0.3, 0x524D4302 in release 2.2 and
+0x524D4301 in release 2.1 and every release before it.
 
 Configuration registers (``CTRL.ENABLE``, ``TABLE_BASE``, ``WAY_MASK``) and counters are
 held in the core domain and reset by ``rst_n`` only. Reads return the core's copy. A write

@@ -9,18 +9,21 @@ where later requests for the same page merge with it, and one read goes to the
 memory-resident table. The migration engine changes entries through the update port, and
 software configures and observes the cache over AXI4-Lite.
 
-Release 2.0 builds the block in ASAP7 at 1.25 GHz as a top level, ``rmc_top``, and eight
-placed copies of one hardened partition, ``rmc_bank``. Release 2.1 is a new base of the same grade
-with spare cells, so that later fixes can be made in the metal layers alone ("Release 2.1 spare
-cells and metal-only changes"). Release 2.2 is the first metal-only release on that base. It
-holds the update port while invalidate-all drains ("Release 2.2 update hold during
-invalidate-all"), and it was the release before 3.0. Release 3.0, the current release, is the next base, with the function
-of release 2.2 at every port and less power and area ("Release 3.0 new base"). Its sources are
-the ones in this tree. Derivative W (release 3.0W) lays the same sources out again for a second chip's wide outline
-("Derivative W (release 3.0W)"). Releases 1.0 and 1.1 ran at 1.125 GHz, and
-they and releases 2.0 to 2.2 are built from their own commits. What you see at the ports and
-registers is defined in the interface specification (Karakol-RMC interface). Figures that rest on the typical-only
-SRAM model are marked as estimates, and measured figures name the run that gave them.
+Release 2.0 builds the block in ASAP7 at 1.25 GHz as a top level, ``rmc_top``, and eight placed
+copies of one hardened partition, ``rmc_bank``. Release 2.1 is a new base of the same grade with
+spare cells, so that later fixes can be made in the metal layers alone ("Release 2.1 spare cells
+and metal-only changes"). Release 2.2 is the first metal-only release on that base. It holds the
+update port while invalidate-all drains ("Release 2.2 update hold during invalidate-all"), and it
+was the release before 3.0. Release 3.0 is the next base, with the function of release 2.2 at every
+port and less power and area ("Release 3.0 new base"). Releases 3.0.1 and 3.0.2 change the top's
+dispatch ("Dispatch", "Entry budget"), and release 3.0.3, the current release, changes the order in
+which a bank's miss buffer releases the requests of one page ("Releases and the response
+register"). The sources in this tree are those of release 3.0.3. Derivative W (release 3.0W) lays
+the same sources out again for a second chip's wide outline ("Derivative W (release 3.0W)"), and
+release 3.0.3W is its current release. Releases 1.0 and 1.1 ran at 1.125 GHz, and they and releases
+2.0 to 2.2 are built from their own commits. What you see at the ports and registers is defined in
+the interface specification (Karakol-RMC interface). Figures that rest on the typical-only SRAM
+model are marked as estimates, and measured figures name the run that gave them.
 
 Levels and units
 ----------------
@@ -178,11 +181,12 @@ When both heads are eligible and map to the same bank, one waits a cycle. The wi
 alternates, so the port that lost the last conflict wins the next one, and port 0 wins the
 first conflict after reset.
 
-Requests for one page are released in the order in which the block accepted them. The
-dispatch therefore holds a port's head while the other port's skid buffer holds an older
-request for the same page. Port 0 counts as older when both arrived in the same cycle. The older
-request holds its credit, so only the waits of its own port's head (a bank conflict, its bank's
-``hold``, a withheld slot) can delay it.
+Requests for one page are released in the order in which the block accepted them, unless their bank
+passes a port whose releases get no turns ("Releases and the response register"). The dispatch
+therefore holds a port's head while the other port's skid buffer holds an older request for the
+same page. Port 0 counts as older when both arrived in the same cycle. The older request holds its
+credit, so only the waits of its own port's head (a bank conflict, its bank's ``hold``, a withheld
+slot) can delay it.
 
 Each port holds 16 response credits, one per lookup in flight. A credit is taken at dispatch
 and comes back when a hit leaves the response register or when a parked result reaches the hub
@@ -207,10 +211,32 @@ queue for each response port. Each turn is for one response port. A port is elig
 when some bank shows a releasable request for it (``rel_pending[p]``) and its release queue has
 room for every turn for that port still in flight. The dispatch alternates between the eligible
 ports and goes round robin over the banks pending for the chosen port, and the bank then
-releases only a request for that port. Releases for one port therefore never block the other's,
-except within one page. The requests of one group leave in acceptance order across both ports,
-so a group whose oldest waiting request is for a port held not ready waits, with its later
-requests for the other port.
+releases only a request for that port.
+
+Within a group the bank links each port's requests in acceptance order and releases a request
+only when it heads its own port's list, so each port's answers of one page keep their order. A
+request that joins a group holding requests of the other port records the youngest of them and
+waits until that one has left the bank. The other port's requests leave in their own order, so
+every older one has left by then. With both response ports taking answers, the requests of one
+page are therefore released in acceptance order across both ports, port 0's counting as older
+when both were accepted in one cycle ("Dispatch").
+
+A port whose release queue stays full gets no turns, and the other port's requests that wait for
+its requests would wait with it. A bank that has shown a release pending for port p for 32 cycles
+with no turn for p therefore passes p. Every request of the other port whose fill has come then
+stops waiting for p's older requests of its page, for good, and is released before them. While a
+port's release queue can take releases, its longest wait for a turn is about 16 cycles, since the
+dispatch alternates the eligible ports and goes round robin over at most 8 pending banks, so only
+a port that takes no answers, or takes them too slowly to keep room in its queue, is passed. The
+passed requests stay parked and leave later in their own port's order. Each release reads its
+group's entry register as it leaves, so a passed request that leaves after an update carries the
+update's entry, which the other port's younger request, released before the update, did not.
+Releases for one port therefore wait for the other port's releases only within one page, and only
+until the pass.
+
+The release order costs each parked entry a 6-bit pointer to the request that it waits for and a
+wait flag, each group a member flag for each port, and each bank two 6-bit pass counters, about
+340 registers a bank ("Bank area").
 
 The response register takes, in this order of priority, the oldest hit waiting in the response
 queue, a hit arriving at E8 (bypassing the empty queue), or the oldest release. A release
@@ -269,7 +295,7 @@ marked. Widths use the interface specification's fields (entry = ``{mapped, tier
    * - ``rel_pending``
      - out (level)
      - 2
-     - Bit p: the oldest waiting request of some filled group is for response port p
+     - Bit p: some filled group holds a request for response port p that heads that port's requests in the group and waits for no request of the other port
    * - ``treq_grant``
      - in
      - 1
@@ -360,8 +386,9 @@ Bank rules
 * An update overwrites the entry register of an open group for its page and marks it updated,
   and rewrites the page's way if the page is cached. A group is open from its allocation until
   its last request has left and its SRAM write has finished.
-* Releases of one group leave in arrival order, each reading the group's entry register as it
-  leaves. Groups become releasable once their fill has arrived.
+* Releases of one group leave in arrival order for each port, and across the ports unless the
+  bank passes a port ("Releases and the response register"). Each reads the group's entry
+  register as it leaves. Groups become releasable once their fill has arrived.
 * ``upd_done`` leaves the bank no earlier than the result of every lookup that read the SRAM
   before the update's write.
 * ``hold`` is asserted when the free parked entries fall to the lookups that can still reach
@@ -390,11 +417,12 @@ The following rules complete the ones above and are fixed by the RTL as built.
   whichever read it answers. The bank has no read numbers, so this is correct only because the
   table side is reset with the core and sends no fill of a read from before the reset.
 * A lookup that reads the page's way after the fill's write hits, even while older requests of
-  its group still wait for release, and its hit can leave before them. The order of release is
-  kept among the parked requests of a page. The answers agree, because the way and the group's
+  its group still wait for release, and its hit can leave before them. The parked requests of a
+  page keep the order of release above. The answers agree, because the way and the group's
   entry register hold the same entry and an update rewrites both.
-* Between groups the release order is free. The bank releases the ready head of the group in
-  the lowest entry.
+* Between groups the release order is free. On a turn the bank releases, among the requests for
+  the turn's port that head their port's list in a filled group and wait for no request of the
+  other port, the one in the lowest entry.
 * SRAM work that has waited 12 cycles for a cycle without a lookup asserts ``hold`` until it
   gets its cycle.
 * ``upd_done`` leaves the bank two cycles after the update's SRAM write, or after its probe when
@@ -469,9 +497,13 @@ own guide (Protocol models, in the model directory) gives every check, mutation 
      - Size
      - Result
    * - Messages (``bank_messages.m``)
-     - One message at a time: requests on two ports with the same-page hold, lookup, park and merge, table reads answered in any order, fills, a stray fill, an update, releases, a core reset, an invalidate-all with the update hold of release 2.2, and a parity error
+     - One message at a time: requests on two ports with the same-page hold, lookup, park and merge, table reads answered in any order, fills, a stray fill, an update, releases on turns of each port with the wait for the other port and the pass, a core reset, an invalidate-all with the update hold of release 2.2, and a parity error
      - 2 pages, 2 ways, 2 parked entries and 2 skid entries, 2 groups, 2 reads, 2 fills, 1 update
-     - pass, 2,200,527 states, about 2 minutes
+     - pass, 2,330,665 states, about 3 minutes
+   * - Messages, three parked entries
+     - The same without the core reset, the parity error and the stray fill
+     - 3 parked entries and 5 request slots
+     - pass, 428,278 states, under a minute
    * - Pipeline (``bank_pipeline.m``)
      - One clock edge per step from E3 to E6, with only the stalls and bypasses of "Bank rules": SRAM arbiter, page match, allocation bypass, group entry registers, fill and update service, release, ``upd_done`` timing, ``hold``, and an invalidate-all with the update hold
      - 2 pages, 2 ways, 3 parked entries, 2 groups, 2 reads, 2 updates
@@ -484,7 +516,14 @@ invalidate-all can still complete from every state, and that no state deadlocks.
 that the bank sent must find its group waiting, which is the message that no other state
 expects. The pipeline model also checks that no lookup merges into a closed group. The message
 model also checks acceptance and release order within a page and that the answers of a page
-never go back in version. In the pipeline that last check does not hold and is not made. Before
+never go back in version. Since release 3.0.3 it checks release order for each port, and across the
+ports unless the bank passed the older request's port, and that every parked request whose group is
+filled can leave on a turn of its own port, waits behind an older request of its own port, or waits
+for the other port while a pass of that port is possible, so a port held for good stops none of the
+other port's releases. A held port is a port whose releases never fire, and the model lets the bank
+pass a port whenever it shows a releasable request, so the 32-cycle count is left out. Mutation 10,
+one release list per group across both ports as in release 3.0.2, must fail with "request stuck
+behind the other port". In the pipeline that last check does not hold and is not made. Before
 an update's ``upd_done``, a release can read the updated entry register one edge before a hit
 that read the SRAM ahead of the update's write leaves with the older entry, which the plan
 allows because both leave before the update counts as applied.
@@ -526,11 +565,12 @@ is now a testbench case:
 
 The models leave out the other banks and sets, the way mask and its sweep, traffic that never
 stops (so release starvation under a hit stream and invalidate-all under a running stream of
-updates are not shown), the response slots, credits and release turns, and the update port's
+updates are not shown), the response slots, credits and the dispatch's choice of release turns, and the update port's
 sequence numbers, its limit of 15 and its barrier of applied updates. The message model checks the
 drain with one update, because it ran past five minutes with two. The message model has two
 parked entries because it ran past five minutes with three. The pipeline model has no core reset,
-parity error or stray fill, which the message model covers. The barrier of "Applied updates" is
+parity error or stray fill, which the message model covers, and no ports, so it does not choose
+which request of a group leaves. The barrier of "Applied updates" is
 checked by the update port's unit bench, with the answer flow delayed by 0 to 3 cycles, and by
 ``+test=update_burst``.
 
@@ -812,7 +852,7 @@ measures coverage and kills mutants with them.
    * - ``update_race``
      - fills against updates, a lookup against a closing group, same-page order across ports
    * - ``release_starve``
-     - releases under a stream of hits with misses parked on both ports, one port held while the other releases, each port held with hits and then with misses parked (``held_port`` and ``held_port_parked`` also run alone)
+     - releases under a stream of hits with misses parked on both ports, one port held while the other releases, each port held with hits, then with misses parked, then with the other port's requests behind the held port's (``held_port``, ``held_port_parked`` and ``held_port_behind`` also run alone)
    * - ``invalidate_all``
      - invalidate-all in mid-traffic with misses parked
    * - ``reset_core``
@@ -865,7 +905,7 @@ The project's own checks cover what the sign-off command does not.
      - The floorplan and scan targets on the finished levels, utilization, the SLVT share of each level and of the whole die, the bank budgets in all eight placed contexts, and the reset pins' bounds against one period of each pin's clock at the release's periods. No constraint limits the clock-path slew, and the check fails if one does, because the project has no measurement of it.
    * - Reset edges
      - ``make edges``
-     - Holds the first handshake after each reset pin rises to exactly the edge that the interface gives, for ``tbl_fill_ready``, ``upd_ready`` and the write readies after ``rst_n`` and the AXI4-Lite readies after ``reg_rst_n``, at several phases of the rise and with a missed rise. CI and ``make signoff`` run it, and the top's sign-off runs it as an extra bench in Verilator.
+     - Holds the first handshake after each reset pin rises to exactly the edge that the interface gives, for ``tbl_fill_ready``, ``upd_ready`` and the write readies after ``rst_n`` and the AXI4-Lite readies after ``reg_rst_n``, at several phases of the rise and with a missed rise. CI and ``make signoff`` run it, and the top's sign-off runs it as an extra bench in the sign-off's simulator.
    * - Bad reset edges
      - ``make edges-bad``
      - Runs the reset edge bench on copies of the synchronizer that release one edge early or late, each of which must fail
@@ -880,7 +920,7 @@ The project's own checks cover what the sign-off command does not.
      - Runs ``update_stream`` on five copies of the RTL, each of which must fail with its own error: the hold dropped, the hold kept through the whole invalidate-all, one stage fewer, one stage more, and the row stages without reset, which only a core reset shorter than the minimum shows
    * - Register clock gates
      - ``make gating-prove``, ``make gating-registers`` and their bad cases
-     - Proves each gated unit (the miss buffer, the table port, the update port, the register file) equal to its sources at commit 3d3a2fb with ``scan_en`` at 0, and holds the enabled registers left on an ungated clock to 4 in the miss buffer, 9 in the table port, 48 in the update port and 4 in the register file. A copy with a wrong enable must fail the proof, and the bank synthesized from its sources before the gates must fail the count (from release 3.0).
+     - Proves each gated unit (the miss buffer, the table port, the update port, the register file) equal to its sources at commit 3d3a2fb with ``scan_en`` at 0, the miss buffer's release order of release 3.0.3 applied to those sources as a patch (``tests/gating/miss_buffer_pass.patch``), and holds the enabled registers left on an ungated clock to 4 in the miss buffer, 9 in the table port, 48 in the update port and 4 in the register file. A copy with a wrong enable must fail the proof, and the bank synthesized from its sources before the gates must fail the count (from release 3.0).
    * - Final timing
      - ``make rmc_bank-final-timing``, ``make rmc_top-final-timing``
      - Extracts the finished level with OpenROAD and times it one corner a session, setup at SS and hold at FF, as the sign-off reads it. The recovery check holds its worst slacks to the sign-off's (from release 3.0).
@@ -1883,7 +1923,7 @@ the hold in its own sources ("Release 3.0 new base").
    * - Run
      - What it must show
    * - ``+test=update_stream``, ``make r22-bench`` and ``make r22-bench-verilator``
-     - Every run of the 2.2 testbench passes on the 2.2 sources, in the simulator and in Verilator. The new run offers updates to the eight banks in turn at the port's full rate with invalidate-all issued into them, and checks the bound, the fall and the rise of ``upd_ready`` at their edges, that every accepted update is applied, a ``WAY_MASK`` write and a second invalidate-all during the drain, and each reset alone and both together at their minimum lengths while the hold stands.
+     - Every run of the 2.2 testbench passes on the 2.2 sources, in the flow's simulator and in the sign-off's. The new run offers updates to the eight banks in turn at the port's full rate with invalidate-all issued into them, and checks the bound, the fall and the rise of ``upd_ready`` at their edges, that every accepted update is applied, a ``WAY_MASK`` write and a second invalidate-all during the drain, and each reset alone and both together at their minimum lengths while the hold stands.
    * - ``make r22-bench-on-21``
      - The new run fails on the 2.1 RTL, because the sweep does not start within the bound. Its log lines are kept in the run record.
    * - ``make r22-mutants``
@@ -2601,7 +2641,7 @@ never be mixed with them in one chip, which W's integration notes say. The metal
 qualified on W in this release. W's spare groups are placed so that it can be.
 
 ``make signoff`` signs off every level that the repository ships, the two of release 3.0 and the two
-of W, with the check that 3.0's final layouts are byte for byte those of its release.
+of W, with the check that every final layout is byte for byte that of the current release's run.
 ``make signoff-30`` and ``make signoff-w`` each run one outline, and each outline has build folders
 of its own. Every value in which W's floorplan differs from 3.0's lives in each level's floorplan
 settings and not in the scripts: the outline and notch, the regions, each pin group's edge, layer
@@ -2610,7 +2650,9 @@ orientations, and the layers of the trunk and the spine's buses. 3.0's literal v
 settings in a commit of their own before any change for W, and 3.0's placed and final DEFs must
 then be unchanged. A clean build of 3.0's release sources gives final DEF digests (MD5) of
 ba2b18fa350dbcdf4892fa3f73a49f4b for the bank and 26e638a916a14bc2eb0e14f622894540 for the top,
-and cc14344d21d6b616f448e6193d987029 for the placed bank. CI compares the placed bank's digest,
+and cc14344d21d6b616f448e6193d987029 for the placed bank. Each later release keeps the digests of
+its own release run, and the checks compare a build with those of the current release. CI
+compares the placed bank's digest,
 which it builds anyway (``make check-digests-placed``), ``make signoff`` compares the final ones
 (``make check-digests``), and ``make check-digests-bad`` must fail on a copy of the placed DEF
 with one character changed.
@@ -2760,19 +2802,20 @@ is found from registers both with and without a request taken in the cycle, and 
 ``valid`` only selects between the two. The assertion ``entries_within_budget`` checks every
 weight against 28 in every bench run.
 
-The requests of a held port therefore keep at most 28 entries of a bank in use, and 2 more stay
-below the hold threshold for requests of the other port that wait behind them for their page. A
-third such request in the same bank can make the bank hold until the held port takes answers,
-and the other port's requests for that bank then wait too. The interface states this bound
-(Karakol-RMC interface, section "Request ports"), and a bench case sends two such requests.
+The requests of a held port therefore keep at most 28 entries of a bank in use. Requests of the
+other port that join the held port's groups take entries beside them, and 3 of them in one bank
+can bring it to its hold. Each leaves once its fill has come and the bank has passed the held port
+("Releases and the response register"), so the bank holds on their account only until the table
+answers them (Karakol-RMC interface, section "Request ports").
 
-The budget trades throughput against that margin. In the workload run (+test=workload, 90% hits,
-450-cycle table latency), with the flags counted as they arrive, a budget of 30 gave 1,863 lookups
-per 1,000 cycles, 26 gave 1,860, 24 gave 1,838 and 20 gave 1,662, and a flat limit of 15 lookups a
-bank, which bounds the entries without the lead flag, gave 1,821. Landing the flags in registers
-took 18 from the figure at 26, and the budget of 28 gives 1,859. Each figure changes only the
-budget or the registers, and comes from the simulator of ``make sim`` (run record "Release 3.0.2").
-The sign-off's build of the same bench gives 1,863 at 28.
+The budget trades throughput against the entries that it leaves below the hold for the other port.
+In the workload run (+test=workload, 90% hits, 450-cycle table latency), with the flags counted as
+they arrive, a budget of 30 gave 1,863 lookups per 1,000 cycles, 26 gave 1,860, 24 gave 1,838 and
+20 gave 1,662, and a flat limit of 15 lookups a bank, which bounds the entries without the lead
+flag, gave 1,821. Landing the flags in registers took 18 from the figure at 26, and the budget of
+28 gives 1,859. Each figure changes only the budget or the registers, and comes from the simulator
+of ``make sim`` (run record "Release 3.0.2"). The sign-off's build of the same bench gives 1,863 at
+28.
 
 Response credits and queue
 ^^^^^^^^^^^^^^^^^^^^^^^^^^
@@ -2793,9 +2836,13 @@ register and the bank's release register, back to the row tap and into the relea
 round trip of 5 cycles during which up to 5 turns are in flight. Each turn is for one port, so
 the dispatch holds 8 release credits for each port, one per entry of its queue. A turn takes one,
 and it comes back when the release leaves the queue or when the turn returns empty. With 8
-entries against a round trip of 5, the lane gives one release per cycle from several banks, and
-the requests of one group leave their bank at 3 in 7 cycles. The block needs about 0.18 releases per cycle (every miss and merge
-at 1.8 lookups per cycle and 10% misses), so the lane has more than five times that rate.
+entries against a round trip of 5, the lane gives one release per cycle from several banks. The
+requests of one group for one port leave their bank at 3 in 7 cycles: 12 of them are answered
+within 25 cycles of the first. Requests of a group that alternate between the ports, such as 12 of
+one page on each port accepted before the fill, leave one every 7 cycles, 161 cycles from the first
+answer to the last, because each waits until the other port's older request has left the bank. Both
+figures come from ``+test=update_race``, which reports them. The block needs about 0.18 releases per cycle (every miss and merge at 1.8 lookups per cycle
+and 10% misses), so the lane has more than five times that rate.
 
 Table reads
 ^^^^^^^^^^^
@@ -2832,6 +2879,11 @@ The outline was fixed at RTL freeze. In releases 1.0 and 1.1 the bank's synthesi
 gave 19,102 cells (5,519 registers) and 3,045.8 um² of cells, 53.7% in that outline, and the
 finished bank, with its port buffers, clock tree and hold cells, filled 62%. Release 2.0 keeps
 the outline whatever its utilization ("Threshold voltages").
+
+The release order of release 3.0.3 adds about 340 registers to each bank ("Releases and the
+response register"), and the finished bank's standard cells take 4,130.3 um², where those
+of release 3.0 took 3,831.3 um². Release 3.0's goal of 3,841.5 um² allowed the bank no growth,
+so the goal rises to 4,141 um² for these registers. The outline stays as it is.
 
 Die outline
 ^^^^^^^^^^^

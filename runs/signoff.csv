@@ -2,18 +2,18 @@ name,figure,value
 rmc_bank,bench_hit_latency_max,9
 rmc_bank,bench_hit_latency_min,9
 rmc_bank,bench_lookups_per_kcycle,1863
-rmc_bank,cell_area_um2,3831.32
+rmc_bank,cell_area_um2,4130.32
 rmc_bank,core_area_um2,10906.1
 rmc_bank,die_area_um2,10906.1
 rmc_bank,excepted_endpoints,0
 rmc_bank,exceptions,2
-rmc_bank,hold_slack_ns,0.009325
+rmc_bank,hold_slack_ns,0.010105
 rmc_bank,period_ns,0.8
-rmc_bank,power_mw,20.0946
-rmc_bank,setup_slack_ns,0.025347
-rmc_bank,synth_cells,18434
-rmc_bank,timed_endpoints,23424
-rmc_bank,wire_length_um,171138
+rmc_bank,power_mw,20.3698
+rmc_bank,setup_slack_ns,0.031316
+rmc_bank,synth_cells,19997
+rmc_bank,timed_endpoints,24808
+rmc_bank,wire_length_um,187785
 rmc_bank-metal,bench_hit_latency_max,9
 rmc_bank-metal,bench_hit_latency_min,9
 rmc_bank-metal,bench_lookups_per_kcycle,1863
@@ -32,35 +32,35 @@ rmc_bank-metal,wire_length_um,171187
 rmc_bank_w,bench_hit_latency_max,9
 rmc_bank_w,bench_hit_latency_min,9
 rmc_bank_w,bench_lookups_per_kcycle,1863
-rmc_bank_w,cell_area_um2,3741.2
+rmc_bank_w,cell_area_um2,4057.41
 rmc_bank_w,core_area_um2,10906.1
 rmc_bank_w,die_area_um2,10906.1
 rmc_bank_w,excepted_endpoints,0
 rmc_bank_w,exceptions,2
-rmc_bank_w,hold_slack_ns,0.007989
+rmc_bank_w,hold_slack_ns,0.010094
 rmc_bank_w,period_ns,0.8
-rmc_bank_w,power_mw,19.964
-rmc_bank_w,setup_slack_ns,0.043912
-rmc_bank_w,synth_cells,18434
-rmc_bank_w,timed_endpoints,23424
-rmc_bank_w,wire_length_um,157630
+rmc_bank_w,power_mw,20.2932
+rmc_bank_w,setup_slack_ns,0.028725
+rmc_bank_w,synth_cells,19997
+rmc_bank_w,timed_endpoints,24808
+rmc_bank_w,wire_length_um,176596
 rmc_top,bench_hit_latency_max,9
 rmc_top,bench_hit_latency_min,9
 rmc_top,bench_lookups_per_kcycle,1863
-rmc_top,cell_area_um2,5279.59
+rmc_top,cell_area_um2,5200.16
 rmc_top,core_area_um2,77175.1
 rmc_top,die_area_um2,128644
 rmc_top,excepted_endpoints,32
 rmc_top,exceptions,7
 rmc_top,hit_latency_spread,0
-rmc_top,hold_slack_ns,0.013354
+rmc_top,hold_slack_ns,0.009033
 rmc_top,max_delays_ns,2.4
 rmc_top,period_ns,0.8
-rmc_top,power_mw,178.011
-rmc_top,setup_slack_ns,0.043978
-rmc_top,synth_cells,18620
+rmc_top,power_mw,180.112
+rmc_top,setup_slack_ns,0.043701
+rmc_top,synth_cells,18635
 rmc_top,timed_endpoints,31958
-rmc_top,wire_length_um,635228
+rmc_top,wire_length_um,612278
 rmc_top-2.2,bench_hit_latency_max,9
 rmc_top-2.2,bench_hit_latency_min,9
 rmc_top-2.2,bench_lookups_per_kcycle,1863
@@ -98,17 +98,17 @@ rmc_top-metal,wire_length_um,600110
 rmc_top_w,bench_hit_latency_max,9
 rmc_top_w,bench_hit_latency_min,9
 rmc_top_w,bench_lookups_per_kcycle,1863
-rmc_top_w,cell_area_um2,5183.69
+rmc_top_w,cell_area_um2,5198.32
 rmc_top_w,core_area_um2,77620.4
 rmc_top_w,die_area_um2,129602
 rmc_top_w,excepted_endpoints,32
 rmc_top_w,exceptions,7
 rmc_top_w,hit_latency_spread,0
-rmc_top_w,hold_slack_ns,0.007612
+rmc_top_w,hold_slack_ns,0.003079
 rmc_top_w,max_delays_ns,2.4
 rmc_top_w,period_ns,0.8
-rmc_top_w,power_mw,177.337
-rmc_top_w,setup_slack_ns,0.022465
-rmc_top_w,synth_cells,18625
-rmc_top_w,timed_endpoints,31952
-rmc_top_w,wire_length_um,595670
+rmc_top_w,power_mw,179.83
+rmc_top_w,setup_slack_ns,0.044686
+rmc_top_w,synth_cells,18660
+rmc_top_w,timed_endpoints,31948
+rmc_top_w,wire_length_um,600532
