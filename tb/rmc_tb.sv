@@ -2025,6 +2025,44 @@ module rmc_tb;
       expect_list_hit(many_marks, 1'b0, "many releases in one bank");
     end
 
+    // Fill a bank beyond its hold: with the fills held, both ports send 20
+    // requests each into one bank, and those still in flight when the bank
+    // holds at 31 entries take entries up to 38. In bank 3 every request
+    // leads a group of its own, and port 1 starts a cycle late so that
+    // entry 37 takes a request of port 0. In bank 5 the last 9 join the
+    // groups of the first 9. The fills then come with both response ports held, so
+    // that many releases wait at once, and both ports are let go.
+    for (int deep = 0; deep < 2; deep++) begin
+      int deep_marks [$];
+      bit [28:0] deep_pages [$];
+      int deep_bank;
+      deep_bank = deep == 0 ? 3 : 5;
+      note($sformatf("bank %0d filled beyond its hold", deep_bank));
+      fill_hold = 1'b1;
+      ready_mode[0] = 2;
+      ready_mode[1] = 2;
+      for (int index = 0; index < 40; index++) begin
+        if (deep == 1 && index >= 31) begin
+          deep_pages.push_back(deep_pages[index - 31]);
+        end else begin
+          deep_pages.push_back(fresh_page(deep_bank, 20 + index));
+        end
+        deep_marks.push_back(new_mark());
+        send(index % 2, deep_pages[$], deep_marks[$], (deep == 0 && index == 1) ? 1 : 0);
+      end
+      wait_cycles(300);
+      fill_hold = 1'b0;
+      wait_cycles(400);
+      ready_mode[0] = 0;
+      ready_mode[1] = 0;
+      wait_quiet(5000, "bank filled beyond its hold");
+      foreach (deep_marks[index]) begin
+        if (!mark_answer.exists(deep_marks[index])) begin
+          fail($sformatf("bank %0d filled beyond its hold: request %0d not answered", deep_bank, index));
+        end
+      end
+    end
+
     // An update that meets its page's open group while the fill is still
     // held is taken by the group, so it must not count as dropped.
     note("update ahead of a held fill in every bank");
