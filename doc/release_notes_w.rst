@@ -1,6 +1,69 @@
 Karakol-RMC release notes of derivative W
 =========================================
 
+Release 3.0.3W
+--------------
+
+Karakol-RMC 3.0.3W is release 3.0.3 in W's outline: the release order of release 3.0.3 in the
+bank's miss buffer (release notes, "Release 3.0.3"), with both of W's levels laid out again. The
+outline, pins, pin order, supply bumps and ``ID`` (0x524D4303) are those of release 3.0W, and the
+bank keeps its outline and pins. The figures come from the release run of 3.0.3 and 3.0.3W,
+``SIGNOFF_RELEASE=1 SIGNOFF_JOBS=4 make signoff`` in a clean clone of commit 047620e,
+which gave SIGNOFF PASS at all four levels.
+
+What changes for you
+~~~~~~~~~~~~~~~~~~~~
+
+* The other port's requests for pages whose older request waits for a port held not ready are
+  answered once their fills have come and their bank has passed the held port, so they no longer
+  keep a bank on hold until the held port takes answers (Karakol-RMC integration notes, "Taking
+  release 3.0.3").
+* Every view is new, the bank's and the top's, and so are the scan chains of both levels.
+* The clock arrivals are those of the column "Release 3.0.3W" of W's integration notes: balance
+  your trees to them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 3.0.2W
+     - Release 3.0.3W
+   * - Top: setup at SS, hold at FF (``func``)
+     - +22.5 / +7.6 ps
+     - +44.7 ps / +3.1 ps
+   * - Bank: setup at SS, hold at FF
+     - +43.9 / +8.0 ps (the layout of release 3.0W)
+     - +28.7 ps / +10.1 ps
+   * - Flat timing across both levels, ``func`` and ``shift``
+     - +22.5 / +7.6 ps, +4.66 ns / +7.6 ps
+     - +28.7 ps / +3.1 ps, +4.67 ns / +3.1 ps
+   * - Bank budgets, least margin in all eight contexts
+     - +5.6 ps setup, +23.5 ps hold
+     - +28.7 ps setup, +19.4 ps hold
+   * - Power on the workload run at TT, the block and each bank
+     - 177.34 mW, 19.96 mW
+     - 179.83 mW, 20.29 mW
+   * - Top standard-cell area
+     - 5,183.7 um² (goal 5,400 um²)
+     - 5,198.3 um² (goal 5,400 um²)
+   * - Bank standard-cell area
+     - 3,741.2 um² (goal 3,908 um²)
+     - 4,057.4 um² (goal 4,213 um²)
+   * - Static IR drop, worst rail, at the top and in a bank
+     - 1.77% and 0.38%
+     - 1.51% and 0.46%
+   * - Padding and repair buffers on the banks' pins
+     - 15 and 0
+     - 32 and none
+   * - Hit latency, lookups per 1,000 cycles
+     - 9 from every bank, 1,863
+     - 9 cycles, 1,863
+
+The limits of release 3.0.3 stand (release notes, "Limits of release 3.0.3"), and so do those of
+release 3.0W. W's bank is laid out again, and the release run makes no baselines of W, so the
+SRAM paths of W's new bank (release 3.0W: E4 to E5 +112.9 ps of setup at SS, no hold cell on an
+SRAM pin) are not measured on 3.0.3W.
+
 Release 3.0.2W
 --------------
 
@@ -52,8 +115,9 @@ What changes for you
      - 9 from every bank, 1,863
      - 9 from every bank, 1,863
 
-The limits of release 3.0W stand, and so does the limit of release 3.0.2 on requests of the other
-port that wait behind a held port's (release notes, "Limits of release 3.0.2").
+The limits of release 3.0W stood, and so did the limit of release 3.0.2 on requests of the other
+port that waited behind a held port's (release notes, "Limits of release 3.0.2"), which release
+3.0.3W mends.
 
 Release 3.0.1W
 --------------

@@ -736,3 +736,25 @@ cause, fix and report lines.
      - 0
      - 5,279.6 (top), 3,831.3 (bank), 5,183.7 (W top), 3,741.2 (W bank)
      - release-3.0.2
+   * - rmc_bank, rmc_top, rmc_bank_w, rmc_top_w
+     - release 3.0.3, the record build: the release order in the miss buffer; both banks pass every check of the sign-off with --record but the area goal of 3,841.5 um² (W 3,908 um²), which rises to 4,141 um² (W 4,213 um²), and the tops fail only levels, which reads the banks' verdicts
+     - 3a21ba9
+     - sign-off
+     - +31.3 (bank), +43.7 (top), +28.7 (W bank), +44.7 (W top)
+     - 0
+     - +10.1 (bank), +9.0 (top), +10.1 (W bank), +3.1 (W top)
+     - not read
+     - 0
+     - 4,130.3 (bank), 5,200.2 (top), 4,057.4 (W bank), 5,198.3 (W top)
+     - release-3.0.3
+   * - all four
+     - releases 3.0.3 and 3.0.3W: SIGNOFF_RELEASE=1 make signoff over both outlines in a clean clone, 32 of 33 steps (mutant-proofs failed), SIGNOFF PASS rmc_bank, rmc_top, rmc_bank_w and rmc_top_w with the release bars, every final DEF equal to its digest; flat +31.3 / +9.0 ps (3.0.3) and +28.7 / +3.1 ps (W)
+     - 047620e
+     - release
+     - +43.7 (top), +31.3 (bank), +44.7 (W top), +28.7 (W bank)
+     - 0
+     - +9.0 (top), +10.1 (bank), +3.1 (W top), +10.1 (W bank)
+     - not read
+     - 0
+     - 5,200.2 (top), 4,130.3 (bank), 5,198.3 (W top), 4,057.4 (W bank)
+     - release-3.0.3
