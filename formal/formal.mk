@@ -17,8 +17,9 @@ prove-mutants:
 # group 3's entry clock gate deaf to scan_en, so that it differs from the RTL
 # only where scan_en is high; each must give a counterexample. bank1bad reads
 # slot 37's link past its register in every cycle and must leave registers
-# unproven.
-FAILING_MUTANTS ?= bank107 bank108scan bank1bad
+# unproven. bankxlive resets a group's member flags to undefined values, and its
+# miter must not be built.
+FAILING_MUTANTS ?= bank107 bank108scan bank1bad bankxlive
 
 prove-mutants-bad:
 	@status=0; \
@@ -29,6 +30,8 @@ prove-mutants-bad:
 	    echo "prove-mutants-bad: $$mutant fails with a counterexample, as it must"; \
 	  elif grep -q 'Unproven .*_gold' $(BUILD)/formal/$$mutant/equiv/rmc_bank/equiv.log.full 2>/dev/null; then \
 	    echo "prove-mutants-bad: $$mutant fails on unproven registers or ports, as it must"; \
+	  elif grep -q 'undefined bits reach a register or an output' $(BUILD)/formal/$$mutant/miter.log 2>/dev/null; then \
+	    echo "prove-mutants-bad: $$mutant fails on an undefined bit that reaches a register, as it must"; \
 	  else \
 	    echo "prove-mutants-bad: $$mutant failed without a counterexample"; status=1; \
 	  fi; \

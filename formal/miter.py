@@ -187,6 +187,53 @@ def transform(netlist, top, new_name, cut_srams, probes):
     return len(gates), folded, cut, sorted(registers)
 
 
+def undefined_bits(module):
+    """Count the undefined (x) bits that the elaboration left in cell inputs and nets."""
+    count = 0
+    for cell in module["cells"].values():
+        for conn in cell["connections"].values():
+            count += sum(1 for b in conn if b == "x")
+    for net in module["netnames"].values():
+        count += sum(1 for b in net["bits"] if b == "x")
+    return count
+
+
+def zero_undefined(module):
+    """Give every undefined bit the value 0, as setundef -zero does."""
+    for cell in module["cells"].values():
+        for port, conn in cell["connections"].items():
+            cell["connections"][port] = ["0" if b == "x" else b for b in conn]
+    for net in module["netnames"].values():
+        net["bits"] = ["0" if b == "x" else b for b in net["bits"]]
+
+
+def prove_undefined_dead(work, name, module_name):
+    """Prove that no undefined bit reaches a register or an output of one copy.
+
+    The copy with each undefined bit free in every cycle is matched by name against the copy
+    with each at 0, and every matched register, output and named net is proved equal from any
+    common state. Only then may the miter give them 0, since no value of theirs changes what the
+    copy stores or shows."""
+    source = work / f"{name}.json"
+    logfile = work / f"{name}.undefined.log"
+    script = (f"read_json {source}; rename {module_name} free; "
+              f"read_json {source}; rename {module_name} zero; "
+              "setundef -zero zero; setundef -anyseq free; "
+              "equiv_make zero free undefined; hierarchy -top undefined; "
+              "equiv_struct; equiv_simple; equiv_status -assert")
+    with open(logfile, "w") as handle:
+        result = subprocess.run(["yosys", "-q", "-l", str(logfile) + ".full", "-p", script],
+                                stdout=handle, stderr=subprocess.STDOUT)
+    text = Path(str(logfile) + ".full").read_text() if Path(str(logfile) + ".full").exists() else ""
+    if result.returncode != 0 or "Equivalence successfully proven!" not in text:
+        unproven = [line.strip() for line in text.splitlines() if "Unproven $equiv" in line]
+        for line in unproven[:5]:
+            log(f"{name}: {line}")
+        sys.exit(f"miter: {name}: undefined bits reach a register or an output, see {logfile}.full")
+    proved = [line.strip() for line in text.splitlines() if "are proven and" in line]
+    log(f"{name}: no undefined bit reaches a register or an output ({proved[-1] if proved else 'proved'})")
+
+
 def probe_port(net_name):
     return "probe_" + re.sub(r"[^A-Za-z0-9]+", "_", net_name).strip("_")
 
@@ -312,6 +359,15 @@ def main():
         log(f"{name}: {gates} clock gates folded into {folded} register enables, {len(cut)} SRAMs cut, "
             f"{len(these_registers)} registers")
         (work / f"{name}.json").write_text(json.dumps(netlist))
+        # Undefined bits would be free in each copy apart, so that no register pair could be
+        # merged. They are proved dead first, then set to 0 in both copies.
+        module = netlist["modules"][f"design_{name}"]
+        undefined = undefined_bits(module)
+        if undefined:
+            log(f"{name}: {undefined} undefined bits from the elaboration")
+            prove_undefined_dead(work, name, f"design_{name}")
+            zero_undefined(module)
+            (work / f"{name}.json").write_text(json.dumps(netlist))
         these = port_list(netlist["modules"][f"design_{name}"])
         if ports is not None and (these != ports or these_registers != registers):
             sys.exit("miter: gold and gate differ in their ports or registers")

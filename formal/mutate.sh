@@ -61,6 +61,11 @@ case $mutant in
     # not of the draw: group 3's entry clock gate is deaf to scan_en
     edit rmc_miss_buffer.sv 546 ".scan_en  (scan_en)," ".scan_en  (g == 3 ? 1'b0 : scan_en),"
     ;;
+  bankxlive)
+    # not of the draw: a group's member flags take undefined values in reset, so that an
+    # undefined bit reaches registers
+    edit rmc_miss_buffer.sv 489 "grp_members <= '0;" "grp_members <= 'x;"
+    ;;
   top93)
     # bit 3 of the sweep wait count inverted at the adder's input
     edit rmc_dispatch.sv 513 "wait_q <= wait_q + 1'b1;" "wait_q <= (wait_q ^ 4'b1000) + 1'b1;"

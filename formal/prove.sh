@@ -50,11 +50,14 @@ fi
 
 # build the miter
 echo "prove $mutant: building the miter in $work"
+mkdir -p "$work"
 # shellcheck disable=SC2046
-if ! python3 formal/miter.py --mutant "$mutant" --out "$work" $(cat "$config/miter.args"); then
+if ! python3 formal/miter.py --mutant "$mutant" --out "$work" $(cat "$config/miter.args") > "$work/miter.log" 2>&1; then
+  cat "$work/miter.log"
   echo "prove $mutant: FAIL (no miter)"
   exit 1
 fi
+cat "$work/miter.log"
 
 # run the proof
 echo "prove $mutant: running $config/$mutant.sby"
