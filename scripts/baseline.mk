@@ -111,7 +111,7 @@ baseline_case = rm -rf $(BASELINE_CASES)/$(1) && mkdir -p $(BASELINE_CASES)/$(1)
   if $(call baseline_summary,$(BASELINE_CASES)/$(1),$(4)) $(5) > $(BASELINE_CASES)/$(1).log 2>&1; then \
     echo "case $(1): NOT CAUGHT"; exit 1; \
   elif grep -q "$(3)" $(BASELINE_CASES)/$(1).log; then \
-    echo "case $(1): failed as it should"; grep 'FAIL' $(BASELINE_CASES)/$(1).log; \
+    echo "case $(1): failed as it should"; grep 'FAIL' $(BASELINE_CASES)/$(1).log | sed 's/^/  expected: /'; \
   else \
     echo "case $(1): failed for another reason"; tail -3 $(BASELINE_CASES)/$(1).log; exit 1; \
   fi
@@ -124,7 +124,7 @@ baseline-22-bad baseline-cases: $(BASELINE_RECORDS)
 	    > $(BASELINE_CASES)/missing_file.log 2>&1; then \
 	  echo "case missing_file: NOT CAUGHT"; exit 1; \
 	elif grep -q '^baseline: FAIL, .*/no_signoff/.* is missing' $(BASELINE_CASES)/missing_file.log; then \
-	  echo "case missing_file: failed as it should"; grep '^baseline: FAIL' $(BASELINE_CASES)/missing_file.log; \
+	  echo "case missing_file: failed as it should"; grep '^baseline: FAIL' $(BASELINE_CASES)/missing_file.log | sed 's/^/  expected: /'; \
 	else \
 	  echo "case missing_file: failed for another reason"; tail -3 $(BASELINE_CASES)/missing_file.log; exit 1; \
 	fi
@@ -165,7 +165,7 @@ baseline-cases-30: $(BASELINE_RECORDS) $(BASELINE_REFERENCE)
 	    > $(BASELINE_CASES)/unwired_net.log 2>&1; then \
 	  echo "case unwired_net: NOT CAUGHT"; rm -f $(BASELINE_CASES)/unwired_net/top.spef; exit 1; \
 	elif grep -q '^baseline: FAIL, [1-9][0-9]* driven nets with a load have no wires' $(BASELINE_CASES)/unwired_net.log; then \
-	  echo "case unwired_net: failed as it should"; grep '^baseline: FAIL' $(BASELINE_CASES)/unwired_net.log; \
+	  echo "case unwired_net: failed as it should"; grep '^baseline: FAIL' $(BASELINE_CASES)/unwired_net.log | sed 's/^/  expected: /'; \
 	else \
 	  echo "case unwired_net: failed for another reason"; tail -3 $(BASELINE_CASES)/unwired_net.log; \
 	  rm -f $(BASELINE_CASES)/unwired_net/top.spef; exit 1; \
