@@ -758,3 +758,14 @@ cause, fix and report lines.
      - 0
      - 5,200.2 (top), 4,130.3 (bank), 5,198.3 (W top), 4,057.4 (W bank)
      - release-3.0.3
+   * - all four
+     - make signoff over both outlines in a clean clone after the mutant proofs' repair, 33 of 33 steps, SIGNOFF PASS at all four levels, every final DEF equal to its digest; flat +31.3 / +9.0 ps (3.0.3) and +28.7 / +3.1 ps (W)
+     - c754f41
+     - sign-off
+     - +43.7 (top), +31.3 (bank), +44.7 (W top), +28.7 (W bank)
+     - 0
+     - +9.0 (top), +10.1 (bank), +3.1 (W top), +10.1 (W bank)
+     - not read
+     - 0
+     - 5,200.2 (top), 4,130.3 (bank), 5,198.3 (W top), 4,057.4 (W bank)
+     - release-3.0.3

@@ -87,11 +87,10 @@ miss buffer with the same change run in the simulator.
 The bank 3 case puts a request of port 0 in entry 37 only because port 1 starts a cycle late and
 the dispatch's alternation then falls that way, so a change ahead of it in the run can move it.
 
-The mutant proofs of bank mutants 102 and 104 (now 105 and 107 in the draw) no longer finish on the
-new miss buffer: the register correspondence leaves over a thousand registers to PDR, against 33
-before. Runs of 23 to 37 minutes, and of 25 minutes with other correspondence settings, did not
-finish, so each proof now stops at 1,200 s and fails, and ``make prove-mutants`` fails (the
-proofs' own notes, "Mutant proofs").
+On the release commit the proofs of bank mutants 102 and 104 (105 and 107 in the draw) did not
+finish on the new miss buffer. Runs of 23 to 37 minutes, and of 25 minutes with other
+correspondence settings, did not finish, so each proof stopped at its limit of 1,200 s and failed.
+Both pass since commit 878fa6e (section "make signoff on commit c754f41").
 
 Layouts
 -------
@@ -207,3 +206,32 @@ The verdict lines of ``rmc_top`` in that run (``build/signoff/rmc_top.log``)::
     N/A   faults       no [[fault]] is listed for this run
     PASS  record       19 of 19 items passed, 0 s
     SIGNOFF PASS rmc_top: 31 passed; not applicable: antenna, rebuilt, faults
+
+make signoff on commit c754f41
+------------------------------
+
+``make signoff`` (``SIGNOFF_JOBS`` at its default of 4) in a clean clone of commit c754f41, on an
+empty build, passed all 33 steps in 138 minutes (8,305 s), with CI running beside it for 36 of
+them. The sources, constraints and layout scripts are those of 047620e; the commits after it
+change the mutant proofs' miter, the output of the baseline cases and documents. Every final DEF
+equals its digest, and the sign-off figures equal those of the release run: SIGNOFF PASS at
+``rmc_bank`` (+31.3 / +10.1 ps), ``rmc_top`` (+43.7 / +9.0 ps), ``rmc_bank_w`` (+28.7 / +10.1 ps)
+and ``rmc_top_w`` (+44.7 / +3.1 ps). Flat timing in ``func``: +31.3 / +9.0 ps (L) and
++28.7 / +3.1 ps (W).
+
+The ``mutant-proofs`` step passed in 639 s. The proofs of bank mutants 102 and 104 had failed
+because the elaboration leaves 5,453 undefined bits in each copy of the bank, and the formal flow
+made each a free value of its own in each copy, so the register correspondence merged no register
+pair. The miter now proves them dead and sets them to 0 (the mutant proofs' notes, "The miter").
+The step's lines::
+
+    top93 environment: sby exit 0, status PASS, 6 s
+    top93 dispatch: sby exit 0, status PASS, 6 s
+    prove bank1: PASS after 120 s
+    prove bank102: PASS after 97 s
+    prove bank104: PASS after 64 s
+
+``make prove-mutants-bad`` on the same sources passed: bank107 and bank108scan fail with
+counterexamples, bank1bad on unproven registers, bankxlive, whose reset gives a group's member
+flags undefined values, on an undefined bit that reaches a register, and the three top 93 cases
+with counterexamples.
