@@ -38,6 +38,7 @@ module rmc_bank
   output logic [OPCODE_W-1:0] rel_opcode,
   output logic [ENTRY_W-1:0]  rel_entry,
   output logic [1:0]          rel_pending,
+  input  logic [1:0]          rsp_held,
 
   // table reads
   input  logic                treq_grant,
@@ -93,6 +94,7 @@ module rmc_bank
   logic [ENTRY_W-1:0]  upd_entry_q;
   logic [WAYS-1:0]     way_mask_q;
   logic                sweep_start_q;
+  logic [1:0]          rsp_held_q;
 
   always_ff @(posedge clk) begin
     rst_q <= rst;
@@ -107,6 +109,7 @@ module rmc_bank
       upd_valid_q <= 1'b0;
       way_mask_q <= '0;
       sweep_start_q <= 1'b0;
+      rsp_held_q <= '0;
     end else begin
       lkp_valid_q <= lkp_valid;
       rel_grant_q <= rel_grant;
@@ -115,6 +118,7 @@ module rmc_bank
       upd_valid_q <= upd_valid;
       way_mask_q <= way_mask;
       sweep_start_q <= sweep_start;
+      rsp_held_q <= rsp_held;
     end
   end
 
@@ -225,6 +229,7 @@ module rmc_bank
     .rel_opcode     (rel_opcode),
     .rel_entry      (rel_entry),
     .rel_pending    (rel_pending),
+    .rsp_held       (rsp_held_q),
     .treq_grant     (treq_grant_q),
     .treq_valid     (treq_valid),
     .treq_page      (treq_page),

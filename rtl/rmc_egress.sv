@@ -30,6 +30,9 @@ module rmc_egress
   output logic                          starve,
   output logic                          rel_taken,
 
+  // an answer offered and not taken, for the banks' passes of this port
+  output logic                          held,
+
   // answer flow for the update port
   output logic                          ans_enter_hit,
   output logic                          ans_enter_rel,
@@ -324,6 +327,17 @@ module rmc_egress
       ans_enter_rel <= rel_valid;
       ans_leave_hit <= take & out_hit_q;
       ans_leave_rel <= take & ~out_hit_q;
+    end
+  end
+
+  // Flag each cycle in which the port holds an answer and is not ready, one
+  // cycle after it, for the banks. Only such cycles count toward a bank's
+  // pass of this port, so a port that takes every answer is never passed.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      held <= 1'b0;
+    end else begin
+      held <= out_valid_q & ~rsp_ready;
     end
   end
 

@@ -28,6 +28,7 @@ module rmc_miss_buffer
   output logic [OPCODE_W-1:0]  rel_opcode,
   output logic [ENTRY_W-1:0]   rel_entry,
   output logic [1:0]           rel_pending,
+  input  logic [1:0]           rsp_held,
 
   // table reads
   input  logic                 treq_grant,
@@ -72,9 +73,9 @@ module rmc_miss_buffer
   localparam int HOLD_RESERVE = 9;
 
   // Cycles that a bank shows a release pending for a port with no turn for
-  // that port before it passes that port's ready requests (PASS_WAIT_W - 1
-  // bits of count). With the port's release queue able to take releases,
-  // its turns reach every pending bank well within this.
+  // that port, while that port's response register holds an answer that is
+  // not taken, before it passes that port's ready requests (PASS_WAIT_W - 1
+  // bits of count). A port that takes every answer is never passed.
   localparam int PASS_WAIT_W = 6;
 
   typedef enum logic [1:0] {
@@ -297,16 +298,19 @@ module rmc_miss_buffer
 
   assign new_after = encode(after_pick);
 
-  // A bank that has shown a release pending for port p for 2^(PASS_WAIT_W-1)
-  // cycles with no turn for p passes p: every ready request of the other
-  // port stops waiting for older requests of p, and leaves before them.
+  // A bank that has shown a release pending for port p, with no turn for p,
+  // in 2^(PASS_WAIT_W-1) cycles in which response port p held an answer not
+  // taken (rsp_held, some cycles late) passes p: every ready request of the
+  // other port stops waiting for older requests of p, and leaves before them.
+  // A port that takes its answers keeps its requests' order, since its
+  // release queue drains and its turns come however long they take.
   always_ff @(posedge clk) begin
     if (rst) begin
       pass_count <= '0;
     end else begin
       for (int p = 0; p < 2; p++) begin
         if (rel_pending[p] && !(rel_grant && rel_grant_port == 1'(p))) begin
-          pass_count[p] <= pass_count[p] + {{(PASS_WAIT_W - 1){1'b0}}, ~pass[p]};
+          pass_count[p] <= pass_count[p] + {{(PASS_WAIT_W - 1){1'b0}}, ~pass[p] & rsp_held[p]};
         end else begin
           pass_count[p] <= '0;
         end

@@ -22,6 +22,7 @@ module rmc_spine_row
   // bank control
   input  logic [1:0][3:0]               way_mask,
   input  logic                          sweep_start,
+  input  logic [1:0]                    rsp_held,
 
   // turns
   input  logic [1:0]                    rel_grant,
@@ -70,6 +71,7 @@ module rmc_spine_row
   output logic                          bank_rst,
   output logic [1:0][3:0]               bank_way_mask,
   output logic                          bank_sweep_start,
+  output logic [1:0]                    bank_rsp_held,
   output logic [1:0]                    bank_lkp_valid,
   output logic [1:0]                    bank_lkp_port,
   output logic [1:0][PAGE_W-1:0]        bank_lkp_page,
@@ -237,12 +239,14 @@ module rmc_spine_row
     if (rst) begin
       bank_way_mask <= '0;
       bank_sweep_start <= 1'b0;
+      bank_rsp_held <= '0;
       bank_rel_grant <= '0;
       bank_rel_grant_port <= 1'b0;
       bank_treq_grant <= '0;
     end else begin
       bank_way_mask <= way_mask;
       bank_sweep_start <= sweep_start;
+      bank_rsp_held <= rsp_held;
       bank_rel_grant <= rel_grant;
       bank_rel_grant_port <= rel_grant_port;
       bank_treq_grant <= treq_grant;

@@ -145,6 +145,7 @@ module rmc_top
   logic [1:0]                     credit_park;
   logic [1:0]                     starve;
   logic [1:0]                     rel_taken;
+  logic [1:0]                     rsp_held;
   logic [1:0]                     ans_enter_hit;
   logic [1:0]                     ans_enter_rel;
   logic [1:0]                     ans_leave_hit;
@@ -206,6 +207,7 @@ module rmc_top
   logic [3:0]                     bank_rst;
   logic [BANKS-1:0][3:0]          bank_way_mask;
   logic [3:0]                     bank_sweep_start;
+  logic [3:0][1:0]                bank_rsp_held;
   logic [BANKS-1:0]               lkp_valid;
   logic [BANKS-1:0]               lkp_port;
   logic [BANKS-1:0][PAGE_W-1:0]   lkp_page;
@@ -354,6 +356,7 @@ module rmc_top
     .lane_opcode         (lane_opcode),
     .way_mask            (cfg_way_mask[7:0]),
     .sweep_start         (sweep_start),
+    .rsp_held            (rsp_held),
     .rel_grant           (rel_grant[1:0]),
     .rel_grant_port      (rel_grant_port),
     .treq_grant          (treq_grant[1:0]),
@@ -392,6 +395,7 @@ module rmc_top
     .bank_rst            (bank_rst[0]),
     .bank_way_mask       (bank_way_mask[1:0]),
     .bank_sweep_start    (bank_sweep_start[0]),
+    .bank_rsp_held       (bank_rsp_held[0]),
     .bank_lkp_valid      (lkp_valid[1:0]),
     .bank_lkp_port       (lkp_port[1:0]),
     .bank_lkp_page       (lkp_page[1:0]),
@@ -450,6 +454,7 @@ module rmc_top
     .lane_opcode         (lane_opcode),
     .way_mask            (cfg_way_mask[15:8]),
     .sweep_start         (sweep_start),
+    .rsp_held            (rsp_held),
     .rel_grant           (rel_grant[3:2]),
     .rel_grant_port      (rel_grant_port),
     .treq_grant          (treq_grant[3:2]),
@@ -488,6 +493,7 @@ module rmc_top
     .bank_rst            (bank_rst[1]),
     .bank_way_mask       (bank_way_mask[3:2]),
     .bank_sweep_start    (bank_sweep_start[1]),
+    .bank_rsp_held       (bank_rsp_held[1]),
     .bank_lkp_valid      (lkp_valid[3:2]),
     .bank_lkp_port       (lkp_port[3:2]),
     .bank_lkp_page       (lkp_page[3:2]),
@@ -546,6 +552,7 @@ module rmc_top
     .lane_opcode         (lane_opcode),
     .way_mask            (cfg_way_mask[23:16]),
     .sweep_start         (sweep_start),
+    .rsp_held            (rsp_held),
     .rel_grant           (rel_grant[5:4]),
     .rel_grant_port      (rel_grant_port),
     .treq_grant          (treq_grant[5:4]),
@@ -584,6 +591,7 @@ module rmc_top
     .bank_rst            (bank_rst[2]),
     .bank_way_mask       (bank_way_mask[5:4]),
     .bank_sweep_start    (bank_sweep_start[2]),
+    .bank_rsp_held       (bank_rsp_held[2]),
     .bank_lkp_valid      (lkp_valid[5:4]),
     .bank_lkp_port       (lkp_port[5:4]),
     .bank_lkp_page       (lkp_page[5:4]),
@@ -642,6 +650,7 @@ module rmc_top
     .lane_opcode         (lane_opcode),
     .way_mask            (cfg_way_mask[31:24]),
     .sweep_start         (sweep_start),
+    .rsp_held            (rsp_held),
     .rel_grant           (rel_grant[7:6]),
     .rel_grant_port      (rel_grant_port),
     .treq_grant          (treq_grant[7:6]),
@@ -680,6 +689,7 @@ module rmc_top
     .bank_rst            (bank_rst[3]),
     .bank_way_mask       (bank_way_mask[7:6]),
     .bank_sweep_start    (bank_sweep_start[3]),
+    .bank_rsp_held       (bank_rsp_held[3]),
     .bank_lkp_valid      (lkp_valid[7:6]),
     .bank_lkp_port       (lkp_port[7:6]),
     .bank_lkp_page       (lkp_page[7:6]),
@@ -757,6 +767,7 @@ module rmc_top
     .rel_opcode     (rel_opcode[0]),
     .rel_entry      (rel_entry[0]),
     .rel_pending    (rel_pending[0]),
+    .rsp_held       (bank_rsp_held[0]),
     .treq_grant     (bank_treq_grant[0]),
     .treq_valid     (treq_valid[0]),
     .treq_page      (treq_page[0]),
@@ -810,6 +821,7 @@ module rmc_top
     .rel_opcode     (rel_opcode[1]),
     .rel_entry      (rel_entry[1]),
     .rel_pending    (rel_pending[1]),
+    .rsp_held       (bank_rsp_held[0]),
     .treq_grant     (bank_treq_grant[1]),
     .treq_valid     (treq_valid[1]),
     .treq_page      (treq_page[1]),
@@ -863,6 +875,7 @@ module rmc_top
     .rel_opcode     (rel_opcode[2]),
     .rel_entry      (rel_entry[2]),
     .rel_pending    (rel_pending[2]),
+    .rsp_held       (bank_rsp_held[1]),
     .treq_grant     (bank_treq_grant[2]),
     .treq_valid     (treq_valid[2]),
     .treq_page      (treq_page[2]),
@@ -916,6 +929,7 @@ module rmc_top
     .rel_opcode     (rel_opcode[3]),
     .rel_entry      (rel_entry[3]),
     .rel_pending    (rel_pending[3]),
+    .rsp_held       (bank_rsp_held[1]),
     .treq_grant     (bank_treq_grant[3]),
     .treq_valid     (treq_valid[3]),
     .treq_page      (treq_page[3]),
@@ -969,6 +983,7 @@ module rmc_top
     .rel_opcode     (rel_opcode[4]),
     .rel_entry      (rel_entry[4]),
     .rel_pending    (rel_pending[4]),
+    .rsp_held       (bank_rsp_held[2]),
     .treq_grant     (bank_treq_grant[4]),
     .treq_valid     (treq_valid[4]),
     .treq_page      (treq_page[4]),
@@ -1022,6 +1037,7 @@ module rmc_top
     .rel_opcode     (rel_opcode[5]),
     .rel_entry      (rel_entry[5]),
     .rel_pending    (rel_pending[5]),
+    .rsp_held       (bank_rsp_held[2]),
     .treq_grant     (bank_treq_grant[5]),
     .treq_valid     (treq_valid[5]),
     .treq_page      (treq_page[5]),
@@ -1075,6 +1091,7 @@ module rmc_top
     .rel_opcode     (rel_opcode[6]),
     .rel_entry      (rel_entry[6]),
     .rel_pending    (rel_pending[6]),
+    .rsp_held       (bank_rsp_held[3]),
     .treq_grant     (bank_treq_grant[6]),
     .treq_valid     (treq_valid[6]),
     .treq_page      (treq_page[6]),
@@ -1128,6 +1145,7 @@ module rmc_top
     .rel_opcode     (rel_opcode[7]),
     .rel_entry      (rel_entry[7]),
     .rel_pending    (rel_pending[7]),
+    .rsp_held       (bank_rsp_held[3]),
     .treq_grant     (bank_treq_grant[7]),
     .treq_valid     (treq_valid[7]),
     .treq_page      (treq_page[7]),
@@ -1219,6 +1237,7 @@ module rmc_top
     .credit_park   (credit_park[0]),
     .starve        (starve[0]),
     .rel_taken     (rel_taken[0]),
+    .held          (rsp_held[0]),
     .ans_enter_hit (ans_enter_hit[0]),
     .ans_enter_rel (ans_enter_rel[0]),
     .ans_leave_hit (ans_leave_hit[0]),
@@ -1242,6 +1261,7 @@ module rmc_top
     .credit_park   (credit_park[1]),
     .starve        (starve[1]),
     .rel_taken     (rel_taken[1]),
+    .held          (rsp_held[1]),
     .ans_enter_hit (ans_enter_hit[1]),
     .ans_enter_rel (ans_enter_rel[1]),
     .ans_leave_hit (ans_leave_hit[1]),

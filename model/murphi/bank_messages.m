@@ -204,8 +204,9 @@ begin
 end;
 
 -- The bank may pass a port that shows a release. A release takes a turn of
--- its port, and the model leaves any number of steps between turns, so
--- the 32 cycles with a release pending and no turn can end at any step.
+-- its port, and the model has no response ports and leaves any number of
+-- steps between turns, so the 32 counted cycles (a release pending, no
+-- turn, the response port refusing an answer) can end at any step.
 function pass_possible(p : Port) : boolean;
 begin
   return FAULT != 10

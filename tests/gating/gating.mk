@@ -5,7 +5,7 @@ GATING_DIR ?= $(BUILD)/gating-checks
 # the last commit before the register gating, whose gated files are the reference, and the
 # functional changes made to those files since, applied to it
 GATING_BASE := 3d3a2fb
-GATING_PATCHES := tests/gating/miss_buffer_pass.patch
+GATING_PATCHES := tests/gating/miss_buffer_pass.patch tests/gating/miss_buffer_held.patch
 GATING_PATCH_ARGS := $(addprefix --gold-patch ,$(GATING_PATCHES))
 GATING_LIMITS_BANK := u_miss_buffer=4
 GATING_LIMITS_TOP := u_table_port=9 u_update_port=48 u_regs=4
