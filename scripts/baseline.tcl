@@ -73,7 +73,7 @@ set pin_groups {
   table input {treq_grant}
   fill input {fill_valid fill_page* fill_entry*}
   update input {upd_valid upd_page* upd_entry*}
-  control input {rst way_mask* sweep_start}
+  control input {rst way_mask* sweep_start rsp_held*}
   scan input {scan_en scan_in*}
   result output {res_*}
   release output {rel_*}

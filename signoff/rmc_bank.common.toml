@@ -134,6 +134,14 @@ driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5.0
 
 [[timing.port]]
+name = "rsp_held*"
+modes = ["func"]
+input_ns = [0.0, 0.37]
+output_ns = [-0.045, 0.34]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5.0
+
+[[timing.port]]
 name = "way_mask*"
 modes = ["func"]
 input_ns = [0.0, 0.40]

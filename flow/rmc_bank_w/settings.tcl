@@ -42,6 +42,7 @@ set pin_groups_after_clock {
   {hold ready idle perr_valid perr_set* perr_way* evt_hit evt_miss evt_merge}
   {rst way_mask* sweep_start}
   {scan_en scan_in* scan_out*}
+  {rsp_held*}
 }
 
 # First pin, pin pitch and gap between groups. All 346 signal pins share the one 103.6 um edge, so

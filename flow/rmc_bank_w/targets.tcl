@@ -42,6 +42,7 @@ dict set targets pin_order {south {
   {hold ready idle perr_* evt_*}
   {rst way_mask* sweep_start}
   {scan_*}
+  {rsp_held*}
 }}
 
 # layers
