@@ -162,3 +162,52 @@ proc pin_box {name depth_from depth_to half_width} {
   return [list [expr {$left + $shift_x}] [expr {$low + $shift_y}] [expr {$right + $shift_x}] [expr {$high + $shift_y}]]
 }
 place_by_region table_pop [unit_cells {^u_table_port\.queue_pop_q}] [pin_box tbl_req_ready 10.0 16.0 3.0]
+
+# Each response register drives its port's data pins, and the table port's head registers take
+# tbl_req_ready, within the ports' budgets. In W's hub the placer left them free up to 300 um
+# along the spine from their pins, which those budgets cannot cross. A level that lists
+# port_boxes puts each group of registers in a box that spans its pins, at a depth range (um)
+# inside the die, as {name pins cells depth_from depth_to}.
+proc port_span_box {pattern depth_from depth_to} {
+  set low ""
+  set high ""
+  set edge ""
+  set die [$::block getDieArea]
+  foreach port [$::block getBTerms] {
+    if {![string match $pattern [$port getName]]} {
+      continue
+    }
+    set pin [[lindex [$port getBPins] 0] getBBox]
+    if {[$pin xMin] == [$die xMin]} {
+      set side west
+      lassign [list [$pin yMin] [$pin yMax]] from to
+    } elseif {[$pin yMin] == [$die yMin]} {
+      set side south
+      lassign [list [$pin xMin] [$pin xMax]] from to
+    } else {
+      error "port [$port getName] is on neither the west nor the south edge"
+    }
+    if {$edge ne "" && $edge ne $side} {
+      error "ports $pattern stand on more than one edge"
+    }
+    set edge $side
+    set low [expr {$low eq "" ? $from : min($low, $from)}]
+    set high [expr {$high eq "" ? $to : max($high, $to)}]
+  }
+  if {$edge eq ""} {
+    error "no port matches $pattern"
+  }
+  set near [expr {round($depth_from * $::dbu)}]
+  set far [expr {round($depth_to * $::dbu)}]
+  if {$edge eq "west"} {
+    return [list [expr {[$die xMin] + $near}] $low [expr {[$die xMin] + $far}] $high]
+  }
+  return [list $low [expr {[$die yMin] + $near}] $high [expr {[$die yMin] + $far}]]
+}
+if {[dict exists $floorplan port_boxes]} {
+  foreach box [dict get $floorplan port_boxes] {
+    lassign $box name pins cells depth_from depth_to
+    place_by_region $name [unit_cells $cells] [port_span_box $pins $depth_from $depth_to]
+  }
+}
+

@@ -1,7 +1,7 @@
 # Top level placement settings
 
-# Legalize the placement by region, then hold the registers of the row taps and the update
-# port where they stand and drop the regions. Repair moves cells without regard to regions,
+# Legalize the placement by region, then hold the registers of the row taps, the update port
+# and any other region where they stand and drop the regions. Repair moves cells without regard to regions,
 # and legalization would then carry them back from across the die, while the repeaters of
 # the spine buses must be free to stand anywhere along them.
 set block [ord::get_db_block]
@@ -18,7 +18,7 @@ foreach group [$block getGroups] {
   odb::dbGroup_destroy $group
   odb::dbRegion_destroy $region
 }
-stage_log "$held registers of the row taps and the update port held in place"
+stage_log "$held registers of the regions held in place"
 
 # Each clock gate stands at the head of its gated branch and takes its edge up to 240 ps before
 # the registers' mean arrival, from which the port budgets count, so a port that reaches a gate's

@@ -59,6 +59,14 @@ dict set floorplan scan_end_fraction 0.6
 dict set floorplan scan_end_length 8.0
 dict set floorplan update_end_depth 8.0
 
+# Registers that face a port stand 2 to 8 um inside the die across their pins: each response
+# register on the west edge, and the table port's head and request registers on the bottom.
+dict set floorplan port_boxes {
+  {response0 rsp0_* {^u_egress0\.out_} 2.0 8.0}
+  {response1 rsp1_* {^u_egress1\.out_} 2.0 8.0}
+  {table_head tbl_req_* {^u_table_port\.(head_|queue_rd_ptr|out_valid_q|req_word_q)} 2.0 8.0}
+}
+
 # Signal wires are priced as on these layers, where the long nets of the spine and the hub run.
 dict set floorplan signal_wire_layers {M4 M5}
 
