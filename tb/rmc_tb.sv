@@ -2215,6 +2215,7 @@ module rmc_tb;
     test_held_port();
     test_held_port_parked();
     test_held_port_behind();
+    test_release_order();
   endtask
 
   // test invalidate-all in mid-traffic with misses parked
@@ -4435,6 +4436,185 @@ module rmc_tb;
     end
   endtask
 
+  // pick a new page of a bank in the first set from the cursor that no fill has reached
+  function automatic bit [28:0] page_in_empty_set(input int bank, inout int set);
+    bit [28:0] page;
+    while (set < 255 && set_pages.exists(11'({8'(set), 3'(bank)}))) begin
+      set = set + 1;
+    end
+    page = fresh_page(bank, set % 256);
+    set = set + 1;
+    return page;
+  endfunction
+
+  // Release order of one page under a hit stream of the older request's port. Both response
+  // ports take every answer, and the table answers every read 100 cycles after its handshake.
+  // Four pages in every bank are cached. From cycle 0 port P sends 12 misses of new pages, one a
+  // cycle, to the seven banks other than B in turn, then at cycle 26 a miss of page X in bank B,
+  // and port Q sends X at cycle 29. From cycle 32 P sends a hit to one of the 28 cached pages of
+  // those banks whenever it is ready, so its release queue stays full and its releases take only
+  // withheld slots. An update of X goes to the update port as Q's answer for X leaves. Bank B
+  // must release P's request before Q's, since P never refuses an answer, so both answers carry
+  // the fill's entry.
+  //
+  // At the ports, P's request holds one of P's 8 release credits from its turn until it leaves
+  // the release queue, and its turn comes before Q's request leaves the bank. At most 7 releases
+  // of P wait ahead of it in the queue then, and one more in the response register, so at most 8
+  // of P's releases leave port P between Q's answer for X and P's. Each port is P in turn, with
+  // its own bank B.
+  task automatic test_release_order();
+    int latency_before;
+    int hot_percent_before;
+    bit [28:0] hot_before [$];
+    int set_cursor [8];
+    bit [28:0] warmed [$];
+    latency_before = table_latency;
+    hot_percent_before = hot_percent;
+    hot_before = hot_pages;
+    ready_mode[0] = 0;
+    ready_mode[1] = 0;
+    foreach (set_cursor[bank]) begin
+      set_cursor[bank] = 0;
+    end
+
+    // cache four pages in every bank
+    warmed.delete();
+    for (int index = 0; index < 4; index++) begin
+      for (int bank = 0; bank < 8; bank++) begin
+        warmed.push_back(page_in_empty_set(bank, set_cursor[bank]));
+      end
+    end
+    warm(warmed, "warm release-order pages");
+
+    for (int port_p = 0; port_p < 2; port_p++) begin
+      int port_q;
+      int bank_b;
+      bit [28:0] cached [$];
+      bit [28:0] page_x;
+      int miss_marks [$];
+      int mark_p;
+      int mark_q;
+      int fill_version;
+      int update_version;
+      int between;
+      longint start;
+      longint hits_before;
+      longint waited;
+      bit update_sent;
+      port_q = 1 - port_p;
+      bank_b = port_p == 0 ? 5 : 2;
+      note($sformatf("release order of a page of bank %0d: port %0d older under its own hits, port %0d younger",
+                     bank_b, port_p, port_q));
+
+      // hit the cached pages of the other banks
+      cached.delete();
+      foreach (warmed[index]) begin
+        if (page_bank(warmed[index]) != bank_b) begin
+          cached.push_back(warmed[index]);
+        end
+      end
+      table_latency = 100;
+      hot_pages = cached;
+      hot_percent = 100;
+
+      // queue both ports' requests, timed by gaps from P's first handshake
+      @(posedge clk);
+      #(drive_ns);
+      miss_marks.delete();
+      for (int index = 0; index < 12; index++) begin
+        int bank;
+        bank = (bank_b + 1 + index % 7) % 8;
+        miss_marks.push_back(new_mark());
+        send(port_p, page_in_empty_set(bank, set_cursor[bank]), miss_marks[$]);
+      end
+      page_x = page_in_empty_set(bank_b, set_cursor[bank_b]);
+      mark_p = new_mark();
+      send(port_p, page_x, mark_p, 14);
+      send(port_p, cached[0], 0, 5);
+      mark_q = new_mark();
+      send(port_q, page_x, mark_q, 29);
+      generate_on[port_p] = 1'b1;
+      hits_before = count_hits;
+
+      // Send the update as Q's answer for X leaves. Each look comes after its edge's handshakes
+      // are recorded, so the update is offered from the next edge in every simulator.
+      fill_version = latest_version(page_x);
+      update_sent = 1'b0;
+      waited = 0;
+      while (!(mark_answer.exists(mark_p) && mark_answer.exists(mark_q)) && waited < 2000) begin
+        @(posedge clk);
+        #(drive_ns);
+        waited = waited + 1;
+        if (!update_sent && mark_answer.exists(mark_q)) begin
+          push_update(page_x);
+          update_sent = 1'b1;
+        end
+      end
+      generate_on[port_p] = 1'b0;
+      start = mark_accept.exists(miss_marks[0]) ? mark_accept[miss_marks[0]] : 0;
+      if (!mark_accept.exists(mark_p) || !mark_accept.exists(mark_q)) begin
+        fail($sformatf("page %07h: a request of port %0d or %0d not taken within 2000 cycles", page_x, port_p, port_q));
+      end else begin
+        note($sformatf("port %0d took X at cycle %0d from its first miss, port %0d at cycle %0d, %0d hits answered by cycle %0d",
+                       port_p, mark_accept[mark_p] - start, port_q, mark_accept[mark_q] - start,
+                       count_hits - hits_before, cycle - start));
+        if (mark_accept[mark_p] >= mark_accept[mark_q]) begin
+          fail($sformatf("page %07h: port %0d's request taken at cycle %0d, not before port %0d's at cycle %0d", page_x,
+                         port_p, mark_accept[mark_p] - start, port_q, mark_accept[mark_q] - start));
+        end
+      end
+      wait_quiet(3000, "release order");
+      wait_updates_applied(1000, "update of the release-order page");
+      update_version = latest_version(page_x);
+
+      // check both answers for X
+      if (!mark_answer.exists(mark_q)) begin
+        fail($sformatf("port %0d request for page %07h of bank %0d not answered", port_q, page_x, bank_b));
+      end else begin
+        note($sformatf("port %0d answered X at cycle %0d with version %0d", port_q, mark_answer[mark_q] - start,
+                       mark_version[mark_q]));
+        if (mark_version[mark_q] != fill_version) begin
+          fail($sformatf("port %0d request for page %07h answered with version %0d, expected the fill's %0d", port_q,
+                         page_x, mark_version[mark_q], fill_version));
+        end
+      end
+      if (!mark_answer.exists(mark_p)) begin
+        fail($sformatf("port %0d request for page %07h of bank %0d not answered", port_p, page_x, bank_b));
+      end else begin
+        note($sformatf("port %0d answered X at cycle %0d with version %0d", port_p, mark_answer[mark_p] - start,
+                       mark_version[mark_p]));
+        if (mark_version[mark_p] == update_version && update_version != fill_version) begin
+          fail($sformatf("port %0d request for page %07h answered at cycle %0d with the update's version %0d, so bank %0d released it after port %0d's younger request",
+                         port_p, page_x, mark_answer[mark_p] - start, update_version, bank_b, port_q));
+        end else if (mark_version[mark_p] != fill_version) begin
+          fail($sformatf("port %0d request for page %07h answered with version %0d, expected the fill's %0d", port_p,
+                         page_x, mark_version[mark_p], fill_version));
+        end
+      end
+      if (mark_answer.exists(mark_p) && mark_answer.exists(mark_q)) begin
+        between = 0;
+        foreach (miss_marks[index]) begin
+          if (mark_answer.exists(miss_marks[index]) && mark_answer[miss_marks[index]] > mark_answer[mark_q] &&
+              mark_answer[miss_marks[index]] < mark_answer[mark_p]) begin
+            between = between + 1;
+          end
+        end
+        note($sformatf("port %0d released %0d of its misses between the two answers for X", port_p, between));
+        if (between > 8) begin
+          fail($sformatf("port %0d released %0d requests between port %0d's answer for page %07h and its own, more than the 8 that its release queue and response register hold",
+                         port_p, between, port_q, page_x));
+        end
+      end
+      expect_list_hit(miss_marks, 1'b0, "misses ahead of X");
+      if (!update_sent) begin
+        fail($sformatf("no update of page %07h sent", page_x));
+      end
+    end
+    table_latency = latency_before;
+    hot_percent = hot_percent_before;
+    hot_pages = hot_before;
+  endtask
+
   // measure the hit latency of every bank with no contention
   task automatic test_latency();
     bit [28:0] pages [$];
@@ -4645,6 +4825,10 @@ module rmc_tb;
       "held_port_behind": begin
         start_up();
         test_held_port_behind();
+      end
+      "release_order": begin
+        start_up();
+        test_release_order();
       end
       "invalidate_all": test_invalidate_all();
       "update_stream": start_up();
