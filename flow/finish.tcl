@@ -4,12 +4,13 @@ source $::env(FLOW_DIR)/common.tcl
 load_stage route extracted
 tool_step finish
 
-# Hold ECO on the routed database. The route stage repairs hold on the global routes with a
-# margin, and the detailed routes can still take an end below zero once extracted. A level
-# that sets eco_hold_margin (ps) mends every end under it here: hold repair to that margin, the
-# new, resized and moved cells placed, their nets' wires taken up and routed again, and the
-# wires extracted again. A level above the margin is left as routed.
-proc hold_eco {margin} {
+# Timing ECO on the routed database. The route stage repairs on the global routes with
+# margins, and the detailed routes can still take an end below zero once extracted. A level
+# that sets eco_setup_margin or eco_hold_margin (ps) mends every end under it here: repair to
+# that margin, setup first so that hold repair sees the final paths, then the new, resized and
+# moved cells placed, their nets' wires taken up and routed again, and the wires extracted
+# again. A level above both margins is left as routed.
+proc timing_eco {kind margin} {
   set block [ord::get_db_block]
   set before [dict create]
   foreach inst [$block getInsts] {
@@ -18,7 +19,7 @@ proc hold_eco {margin} {
   set_routing_layers -signal $::env(ROUTING_LAYERS) -clock $::env(CLOCK_LAYERS)
   set_global_routing_layer_adjustment $::env(ROUTING_LAYERS) 0.25
   global_route -start_incremental
-  repair_timing -hold -hold_margin $margin
+  repair_timing -$kind -${kind}_margin $margin
   detailed_placement
   set nets [dict create]
   set cells 0
@@ -42,30 +43,34 @@ proc hold_eco {margin} {
       odb::dbWire_destroy $wire
     }
   }
-  stage_log "hold ECO: $cells cells new, resized or moved, [dict size $nets] nets to route again"
+  stage_log "$kind ECO: $cells cells new, resized or moved, [dict size $nets] nets to route again"
   global_route -end_incremental
   lassign [split $::env(ROUTING_LAYERS) -] bottom top
-  set drc $::build/reports/final.eco.drc.rpt
+  set drc [expr {$kind eq "hold" ? "$::build/reports/final.eco.drc.rpt" : "$::build/reports/final.eco_$kind.drc.rpt"}]
   detailed_route -bottom_routing_layer $bottom -top_routing_layer $top -output_drc $drc
   if {[file exists $drc]} {
     set file [open $drc]
     set count [regexp -all -line {^\s*violation type} [read $file]]
     close $file
     if {$count > 0} {
-      error "hold ECO: $count routing violations, see $drc"
+      error "$kind ECO: $count routing violations, see $drc"
     }
   }
-  extract_wires route.eco
+  extract_wires [expr {$kind eq "hold" ? "route.eco" : "route.eco_$kind"}]
 }
 
-if {[info exists ::eco_hold_margin]} {
-  set worst [sta::time_sta_ui [sta::worst_slack_cmd min]]
-  if {$worst < $::eco_hold_margin} {
-    stage_log [format "hold ECO: worst hold slack %.1f ps is under %.1f ps" $worst $::eco_hold_margin]
-    hold_eco $::eco_hold_margin
-    stage_log [format "hold ECO: worst hold slack now %.1f ps" [sta::time_sta_ui [sta::worst_slack_cmd min]]]
+foreach {kind side} {setup max hold min} {
+  if {![info exists ::eco_${kind}_margin]} {
+    continue
+  }
+  set margin [set ::eco_${kind}_margin]
+  set worst [sta::time_sta_ui [sta::worst_slack_cmd $side]]
+  if {$worst < $margin} {
+    stage_log [format "%s ECO: worst %s slack %.1f ps is under %.1f ps" $kind $kind $worst $margin]
+    timing_eco $kind $margin
+    stage_log [format "%s ECO: worst %s slack now %.1f ps" $kind $kind [sta::time_sta_ui [sta::worst_slack_cmd $side]]]
   } else {
-    stage_log [format "hold ECO: none needed, worst hold slack %.1f ps" $worst]
+    stage_log [format "%s ECO: none needed, worst %s slack %.1f ps" $kind $kind $worst]
   }
 }
 

@@ -59,11 +59,13 @@ dict set floorplan scan_end_fraction 0.6
 dict set floorplan scan_end_length 8.0
 dict set floorplan update_end_depth 8.0
 
-# Registers that face a port stand 2 to 8 um inside the die across their pins: each response
-# register on the west edge, and the table port's head and request registers on the bottom.
+# Registers that face a port stand across their pins. Each response register stands at the
+# hub's spine side, 60 to 76 um from the west edge, between the rows that feed it and its pins:
+# at 2 to 8 um the rows' result logic followed it west and missed the banks' output budgets.
+# The table port's head and request registers stand 2 to 8 um inside the bottom edge.
 dict set floorplan port_boxes {
-  {response0 rsp0_* {^u_egress0\.out_} 2.0 8.0}
-  {response1 rsp1_* {^u_egress1\.out_} 2.0 8.0}
+  {response0 rsp0_* {^u_egress0\.out_} 60.0 76.0}
+  {response1 rsp1_* {^u_egress1\.out_} 60.0 76.0}
   {table_head tbl_req_* {^u_table_port\.(head_|queue_rd_ptr|out_valid_q|req_word_q)} 2.0 8.0}
 }
 
@@ -74,6 +76,7 @@ dict set floorplan signal_wire_layers {M4 M5}
 # it, which in release 3.0 put 151 hold buffers on bank outputs that needed none.
 set hold_repair_margin_only 1
 
-# The finishing stage mends, by ECO on the routed database, every end whose extracted hold
-# slack falls under this margin (ps).
+# The finishing stage mends, by ECO on the routed database, every end whose extracted setup or
+# hold slack falls under these margins (ps). The route left one ingress ready path at -5.2 ps.
+set eco_setup_margin 5.0
 set eco_hold_margin 5.0
