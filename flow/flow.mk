@@ -376,7 +376,7 @@ check-clock-slew:
 # The layouts stay byte for byte those of the current release. CI builds the bank through
 # placement and compares its placed DEF; make signoff compares the final DEFs of each outline's
 # levels. The bad case changes one character of a copy of the placed DEF and must fail.
-DIGESTS := runs/release-3.0.3.digests
+DIGESTS := runs/release-3.0.4.digests
 .PHONY: check-digests-placed check-digests check-digests-w check-digests-bad write-digests
 check-digests-placed: rmc_bank-place
 	@scripts/check_digests.sh $(DIGESTS) $(BUILD) rmc_bank/place.def
