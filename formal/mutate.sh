@@ -39,11 +39,11 @@ case $mutant in
     # falling edge, half a cycle early, so every edge-triggered reader sees the
     # new link one edge early: the read of slot 37 bypasses the register while
     # the gate is open. The reset loads 0 the same way.
-    edit rmc_miss_buffer.sv 417 "assign req_next[i] = next_q;" "assign req_next[i] = (i == 37 && (rst || link[i])) ? (rst ? '0 : slot_index) : next_q;"
+    edit rmc_miss_buffer.sv 421 "assign req_next[i] = next_q;" "assign req_next[i] = (i == 37 && (rst || link[i])) ? (rst ? '0 : slot_index) : next_q;"
     ;;
   bank1bad)
     # not of the draw: slot 37's link read bypasses the register in every cycle
-    edit rmc_miss_buffer.sv 417 "assign req_next[i] = next_q;" "assign req_next[i] = (i == 37) ? slot_index : next_q;"
+    edit rmc_miss_buffer.sv 421 "assign req_next[i] = next_q;" "assign req_next[i] = (i == 37) ? slot_index : next_q;"
     ;;
   bank102)
     # way 0's SRAM enable of a write ignores way_usable
@@ -55,16 +55,16 @@ case $mutant in
     ;;
   bank107)
     # a fill is reported dropped even when it meets its group
-    edit rmc_miss_buffer.sv 851 "~svc_update & ~|svc_hits;" "~svc_update & 1'b1;"
+    edit rmc_miss_buffer.sv 855 "~svc_update & ~|svc_hits;" "~svc_update & 1'b1;"
     ;;
   bank108scan|bank108scan_late)
     # not of the draw: group 3's entry clock gate is deaf to scan_en
-    edit rmc_miss_buffer.sv 546 ".scan_en  (scan_en)," ".scan_en  (g == 3 ? 1'b0 : scan_en),"
+    edit rmc_miss_buffer.sv 550 ".scan_en  (scan_en)," ".scan_en  (g == 3 ? 1'b0 : scan_en),"
     ;;
   bankxlive)
     # not of the draw: a group's member flags take undefined values in reset, so that an
     # undefined bit reaches registers
-    edit rmc_miss_buffer.sv 489 "grp_members <= '0;" "grp_members <= 'x;"
+    edit rmc_miss_buffer.sv 493 "grp_members <= '0;" "grp_members <= 'x;"
     ;;
   top93)
     # bit 3 of the sweep wait count inverted at the adder's input
