@@ -40,11 +40,15 @@ gating-registers: $(BUILD)/rmc_bank/synth.v $(BUILD)/rmc_top/synth.v
 	@python3 tests/gating/register_report.py $(BUILD)/rmc_top/synth.v --top rmc_top \
 	  --cells $(BUILD)/rmc_top/synth.cells.rpt $(addprefix --unit ,$(GATING_LIMITS_TOP))
 
-# The bank synthesized from its sources before gating must fail the same limit.
-$(GATING_DIR)/gold/rtl/stamp:
+# The bank synthesized from its sources before gating, with the later functional changes,
+# must fail the same limit.
+$(GATING_DIR)/gold/rtl/stamp: $(GATING_PATCHES)
 	@rm -rf $(GATING_DIR)/gold/rtl && mkdir -p $(GATING_DIR)/gold/rtl && cp rtl/*.sv $(GATING_DIR)/gold/rtl/
 	@for file in $(GATING_GOLD_FILES); do \
 	  git show $(GATING_BASE):rtl/$$file > $(GATING_DIR)/gold/rtl/$$file || exit 1; \
+	done
+	@for patch in $(GATING_PATCHES); do \
+	  patch -s -p1 -d $(GATING_DIR)/gold/rtl -i $(CURDIR)/$$patch || exit 1; \
 	done
 	@touch $@
 
