@@ -5,6 +5,14 @@ load_stage gplace
 tool_step place
 level_step place
 
+# A level whose regions push spare groups out of them as they are legalized sets
+# spare_cover_after_regions, and covers the registers again once the regions are gone.
+if {[info exists ::spare_cover_after_regions] && $::spare_cover_after_regions} {
+  source $::env(FLOW_DIR)/spares.tcl
+  cover_spare_gaps $::env(SPARE_COVER_UM)
+  release_spare_groups
+}
+
 set_routing_layers -signal $::env(ROUTING_LAYERS) -clock $::env(CLOCK_LAYERS)
 
 # buffer every port, then repair slew, capacitance and fanout, and legalize

@@ -76,7 +76,17 @@ dict set floorplan signal_wire_layers {M4 M5}
 # it, which in release 3.0 put 151 hold buffers on bank outputs that needed none.
 set hold_repair_margin_only 1
 
+# The row taps' regions push the spare groups that stand in them out as they are legalized, by
+# up to 11 um, which left four row tap registers 25.7 um from every group. The place stage
+# covers the registers again once the regions are gone.
+set spare_cover_after_regions 1
+
 # The finishing stage mends, by ECO on the routed database, every end whose extracted setup or
 # hold slack falls under these margins (ps). The route left one ingress ready path at -5.2 ps.
 set eco_setup_margin 5.0
 set eco_hold_margin 5.0
+
+# The finishing stage also takes the drivers of every bank input under 10 ps of its setup
+# budget one size up. The top's own timing cannot see these budgets, and the row tap's way
+# mask leg to u_bank1 finished 17.1 ps over its 400 ps.
+set eco_budget_margin 10.0
