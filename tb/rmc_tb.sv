@@ -2086,6 +2086,79 @@ module rmc_tb;
     end
     expect_register(REG_UPD_DROP_COUNT, drops_before, "UPD_DROP_COUNT after updates ahead of their fills");
 
+    // A group stays open while requests of one port are parked in it, after
+    // those of the other port have left. With the fills held, misses of new
+    // pages take group slots 0 to 23 of bank 7. Port O then sends two
+    // requests for page A, which lead its group in slot 24, and port H, whose
+    // response port is held with its release queue full, sends four that
+    // join it. A's fill comes and O's requests leave, then O sends a new
+    // page B, whose group must not take the slot of A's. Once H is let go,
+    // H's requests must carry A's entry. Each port is held in turn.
+    for (int held = 0; held < 2; held++) begin
+      bit [28:0] slot_pages [$];
+      bit [28:0] page_a;
+      bit [28:0] page_b;
+      int joined_marks [$];
+      int other;
+      other = 1 - held;
+      note($sformatf("port %0d requests parked in group slot 24 of bank 7 after port %0d's have left", held, other));
+      table_latency = 20;
+
+      // fill the held port's release queue and response register from bank 6
+      ready_mode[held] = 2;
+      for (int index = 0; index < 10; index++) begin
+        page = fresh_page(6, 40 + index);
+        send(held, page);
+      end
+      wait_fill(page, 500, "fills of bank 6 for the held port");
+      wait_cycles(60);
+
+      // take group slots 0 to 23 of bank 7
+      fill_hold = 1'b1;
+      slot_pages.delete();
+      for (int slot = 0; slot < 24; slot++) begin
+        slot_pages.push_back(fresh_page(7, 200 + slot));
+        send(slot % 2, slot_pages[slot]);
+      end
+      foreach (slot_pages[slot]) begin
+        wait_read(slot_pages[slot], 500, "reads of group slots 0 to 23");
+      end
+
+      // lead A's group from port O and join it from port H
+      page_a = fresh_page(7, 230 + held);
+      fill_pass[page_a] = 1'b1;
+      send(other, page_a);
+      send(other, page_a);
+      joined_marks.delete();
+      for (int index = 0; index < 4; index++) begin
+        joined_marks.push_back(new_mark());
+        send(held, page_a, joined_marks[$], index == 0 ? 6 : 0);
+      end
+      wait_fill(page_a, 500, "fill of the group in slot 24");
+      wait_cycles(60);
+
+      // send a new page from port O while H's requests stay parked
+      page_b = fresh_page(7, 240 + held);
+      fill_pass[page_b] = 1'b1;
+      send(other, page_b);
+      wait_fill(page_b, 500, "fill of a new page beside the group in slot 24");
+      wait_cycles(60);
+      expect_none_answered(held, joined_marks);
+
+      // let the held port and the fills go
+      ready_mode[held] = 0;
+      fill_hold = 1'b0;
+      fill_pass.delete();
+      wait_quiet(3000, "requests parked in group slot 24");
+      expect_list_hit(joined_marks, 1'b0, "requests parked in group slot 24");
+      foreach (joined_marks[index]) begin
+        if (mark_answer.exists(joined_marks[index]) && mark_version[joined_marks[index]] < 0) begin
+          fail($sformatf("port %0d request %0d for page %07h, parked in group slot 24 of bank 7, answered with no entry of its page",
+                         held, index, page_a));
+        end
+      end
+    end
+
     check_counters("after races", 0, -1);
   endtask
 
