@@ -25,13 +25,15 @@ and ``ID`` reads 0x524D4303. Every layer is new, while the outline, pins and pin
 of release 2.2. Its ``reg_clk`` arrives later than that of release 2.2, so your ``reg_clk`` tree
 must be balanced again ("Taking release 3.0").
 
-Release 3.0.3 is the current release. Releases 3.0.1 and 3.0.2 mended the top's dispatch, so that
+Release 3.0.4 is the current release. Releases 3.0.1 and 3.0.2 mended the top's dispatch, so that
 a response port held not ready stops the other request port neither through a skid buffer nor
 through a bank's parked entries, and their request ports keep each port within an entry budget in
-every bank. Release 3.0.3 mends the order in which a bank releases the requests of one page, so
+every bank. Release 3.0.3 mended the order in which a bank releases the requests of one page, so
 that the other port's requests for the held port's pages no longer keep a bank on hold until the
-held port takes answers, and lays out both levels again. ``ID`` still reads 0x524D4303. Its views
-and clock arrivals are its own ("Taking release 3.0.1" to "Taking release 3.0.3").
+held port takes answers. Release 3.0.4 passes a port only while its response port refuses
+answers, so a port that takes every answer keeps the acceptance order of each page across both
+ports, and lays out both levels again. ``ID`` still reads 0x524D4303. Its views and clock arrivals
+are its own ("Taking release 3.0.1" to "Taking release 3.0.4").
 
 Release 2.0 takes the place of release 1.1 in your floorplan. It has the same outline, pins and
 function, and new timing views (Karakol-RMC design plan, section "Release 2.0 speed grade"). Its
@@ -185,9 +187,9 @@ release 2.2 and moves ``reg_clk`` 13.5 to 20.8 ps later, so a chip tree balanced
 must be balanced again to the ``reg_clk`` arrivals of release 3.0. The figures are those of the
 sign-off runs of each release (for release 2.0 ``make signoff`` from a clean checkout of commit
 05bfb2c, for release 3.0 ``make signoff`` from a clean clone of commit e6997fc, for releases 3.0.1
-to 3.0.3 their release runs, run records "Release 3.0.1", "Release 3.0.2" and "Release 3.0.3").
-Releases 3.0.1 to 3.0.3 lay the top out again, and their arrivals move against release 3.0 as their
-columns show.
+to 3.0.3 their release runs, run records "Release 3.0.1", "Release 3.0.2" and "Release 3.0.3",
+and for release 3.0.4 its record build, run record "Release 3.0.4"). Releases 3.0.1 to 3.0.4 lay
+the top out again, and their arrivals move against release 3.0 as their columns show.
 
 .. list-table:: Mean clock arrival at the port registers
    :header-rows: 1
@@ -201,6 +203,7 @@ columns show.
      - Release 3.0.1
      - Release 3.0.2
      - Release 3.0.3
+     - Release 3.0.4
    * - ``clk``
      - SS
      - 582.4 ps
@@ -210,6 +213,7 @@ columns show.
      - 394.9 ps
      - 393.5 ps
      - 374.6 ps
+     - 393.1 ps
    * - ``clk``
      - TT
      - 421.3 ps
@@ -219,6 +223,7 @@ columns show.
      - 310.7 ps
      - 310.0 ps
      - 293.1 ps
+     - 308.1 ps
    * - ``clk``
      - FF
      - 327.8 ps
@@ -228,6 +233,7 @@ columns show.
      - 264.5 ps
      - 264.3 ps
      - 248.3 ps
+     - 261.5 ps
    * - ``reg_clk``
      - SS
      - 557.1 ps
@@ -237,6 +243,7 @@ columns show.
      - 379.7 ps
      - 378.2 ps
      - 349.7 ps
+     - 382.3 ps
    * - ``reg_clk``
      - TT
      - 391.6 ps
@@ -246,6 +253,7 @@ columns show.
      - 274.5 ps
      - 273.3 ps
      - 254.7 ps
+     - 276.6 ps
    * - ``reg_clk``
      - FF
      - 296.5 ps
@@ -255,6 +263,7 @@ columns show.
      - 214.7 ps
      - 213.6 ps
      - 200.7 ps
+     - 216.5 ps
 
 Each figure is the sign-off's clock arrival of its clock: the mean, midway between the early and
 the late arrival, over the registers that the clock reaches at the top, with the banks and the
@@ -865,6 +874,37 @@ those of release 3.0, the bank's views are those of release 3.0 byte for byte, a
   banks' pins, and its own hold repair puts 183 hold buffers on them (release 3.0.1: 4 and
   33). None of this is seen at the block's ports.
 
+Taking release 3.0.4
+^^^^^^^^^^^^^^^^^^^^
+
+Release 3.0.4 changes when a bank passes a port, and lays out both levels again. The top's
+outline, pins and pin order are those of release 3.0, so your floorplan and your wiring to the
+block stay as they are, and ``ID`` reads 0x524D4303 as before.
+
+* A bank passes a port only while that response port holds an answer and is not ready: once it has
+  had a release ready for the port, with no release turn for it, in 32 cycles in which
+  ``rspN_valid`` was 1 and ``rspN_ready`` 0 (Karakol-RMC interface, "Where requests meet"). A port
+  that takes every answer is never passed, so with both response ports ready in every cycle the
+  requests of one page are released in acceptance order across both ports, whatever mix of hits
+  and misses either port sends. In release 3.0.3 a port whose own hits kept its release queue full
+  was passed too, and its older request for a page could then leave after the other port's
+  younger one and carry an update's entry.
+* A held port is passed as in release 3.0.3, so the other port's requests behind a held port's
+  requests are still answered once their fills have come while the held port stays held. Every
+  other rule at the ports is that of release 3.0.3.
+* Every view is new, the bank's and the top's: GDS, LEF, Liberty, netlist, parasitics and SDC. The
+  bank has two inputs more, ``rsp_held[1:0]``, after its scan pins, and the scan chains of both
+  levels are stitched again, so you generate the test patterns again from the netlists of release
+  3.0.4.
+* ``clk`` and ``reg_clk`` arrive as the column "Release 3.0.4" of "Clock arrival by corner" gives,
+  18.5 ps later than in release 3.0.3 for ``clk`` at SS, so balance your trees again to those
+  figures. The port budgets are unchanged and count from these arrivals.
+* The block draws 180.69 mW on the workload run at TT and each bank 20.44 mW, and the standard
+  cells take 4,133.9 um² in a bank and 5,247.2 um² at the top (release 3.0.3: 180.11 mW,
+  20.37 mW, 4,130.3 um² and 5,200.2 um²). The top puts 5 padding buffers on the banks' pins, and
+  its own hold repair puts 242 hold buffers on them (release 3.0.3: 12 and 178). None of this is
+  seen at the block's ports.
+
 Taking release 3.0.3
 ^^^^^^^^^^^^^^^^^^^^
 
@@ -874,9 +914,10 @@ bank's those of release 2.1, so your floorplan and your wiring to the block stay
 ``ID`` reads 0x524D4303 as before.
 
 * A request whose page has an older request waiting for the other response port, held not ready, is
-  answered once its fill has come and its bank has passed the held port. A bank passes a port that
-  has had a release ready in it for 32 cycles with no release turn (Karakol-RMC interface, "Where
-  requests meet"). Such requests therefore no longer keep a bank on hold until the held port takes
+  answered once its fill has come and its bank has passed the held port. In release 3.0.3 a bank
+  passes a port that has had a release ready in it for 32 cycles with no release turn; release
+  3.0.4 counts only the cycles in which that response port refuses an answer ("Taking release
+  3.0.4"). Such requests therefore no longer keep a bank on hold until the held port takes
   answers, and a consumer of one response port may wait for answers on the other whatever pages the
   two ports share.
 * With both response ports taking answers, the requests of one page are still released in

@@ -12,7 +12,7 @@ PATH_TOLERANCE_PS = 10.0
 AGREEMENT_PS = 2.0
 PADDING_LIMIT = 340
 # the column of the integration notes' arrival table that publishes the current layouts' arrivals
-PUBLISHED_COLUMN = "Release 3.0.3"
+PUBLISHED_COLUMN = "Release 3.0.4"
 SLVT_LIMIT_PCT = 35.0
 
 

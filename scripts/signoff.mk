@@ -201,9 +201,9 @@ check-recovery-bad: rmc_bank-final-timing rmc_top-final-timing
 # report, and must fail there.
 ARRIVALS_DOC ?= doc/integration.rst
 ARRIVALS_SIGNOFF ?= rmc_top
-ARRIVALS_COLUMN ?= Release 3.0.3
+ARRIVALS_COLUMN ?= Release 3.0.4
 ARRIVALS_W_DOC ?= doc/integration_w.rst
-ARRIVALS_W_COLUMN ?= Release 3.0.3W
+ARRIVALS_W_COLUMN ?= Release 3.0.4W
 ARRIVALS_W := ARRIVALS_SIGNOFF=rmc_top_w ARRIVALS_DOC=$(ARRIVALS_W_DOC) ARRIVALS_COLUMN='$(ARRIVALS_W_COLUMN)'
 ARRIVALS_CASE = $(BUILD)/cases/arrivals_$(ARRIVALS_SIGNOFF)
 check_arrivals = python3 scripts/check_arrivals.py --report $(1) --integration $(ARRIVALS_DOC) --column '$(2)'

@@ -45,7 +45,7 @@ set pin_groups_after_clock {
   {rsp_held*}
 }
 
-# First pin, pin pitch and gap between groups. All 346 signal pins share the one 103.6 um edge, so
+# First pin, pin pitch and gap between groups. All 348 signal pins share the one 103.6 um edge, so
 # they stand four M5 tracks apart, and the first one is set so that the lookup group ends just
 # before the clock at mid-width.
 set pin_start 9.0
