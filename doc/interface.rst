@@ -561,7 +561,7 @@ port or SRAM cycle. "Free" means that either order can be seen, and both are cor
    * - A hit and a release for one response port in one cycle
      - The hit goes first. A release that has waited 16 cycles makes the block skip one request of that port, so no release starves (see "Answer bounds").
    * - One response port held not ready and the other port's answers
-     - The other port's hits and releases go on. A bank releases the requests of one page for each port in acceptance order, and a request also waits until every older request of the other port for its page has left the bank. A bank that has had a release ready for a port for 32 cycles with no release turn for that port passes it: every request of the other port whose fill has come stops waiting for that port's older requests, for good, and is released before them. The passed requests stay parked and leave later, in their own port's order, once that port takes answers again. Every answer carries the entry that its group held when it left its bank, so a passed request that leaves after an update carries the update's entry, which the other port's younger request, released before the update, does not.
+     - The other port's hits and releases go on. A bank releases the requests of one page for each port in acceptance order, and a request also waits until every older request of the other port for its page has left the bank. A bank passes a port only while that response port holds an answer and is not ready. Once a bank has had a release ready for a port, with no release turn for that port, in 32 cycles in which ``rspN_valid`` was 1 and ``rspN_ready`` was 0 on that port (counted three cycles late), it passes the port: every request of the other port whose fill has come stops waiting for that port's older requests, for good, and is released before them. A port that takes every answer is never passed, however long its own hits keep its release queue full, so with both response ports ready in every cycle the requests of one page leave in acceptance order across both ports. The passed requests stay parked and leave later, in their own port's order, once that port takes answers again. Every answer carries the entry that its group held when it left its bank, so a passed request that leaves after an update carries the update's entry, which the other port's younger request, released before the update, does not.
    * - A lookup and a fill or update write in one SRAM cycle
      - The lookup goes first and the write waits. Work that waits 12 cycles stops new lookups to that bank until it is done.
    * - A fill and an update for one page

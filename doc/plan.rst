@@ -222,13 +222,19 @@ page are therefore released in acceptance order across both ports, port 0's coun
 when both were accepted in one cycle ("Dispatch").
 
 A port whose release queue stays full gets no turns, and the other port's requests that wait for
-its requests would wait with it. A bank that has shown a release pending for port p for 32 cycles
-with no turn for p therefore passes p. Every request of the other port whose fill has come then
-stops waiting for p's older requests of its page, for good, and is released before them. While a
-port's release queue can take releases, its longest wait for a turn is about 16 cycles, since the
-dispatch alternates the eligible ports and goes round robin over at most 8 pending banks, so only
-a port that takes no answers, or takes them too slowly to keep room in its queue, is passed. The
-passed requests stay parked and leave later in their own port's order. Each release reads its
+its requests would wait with it. Each egress therefore flags every cycle in which its response
+register holds an answer and ``rspN_ready`` is 0 (``rsp_held``), and the flag reaches every bank
+through its row tap, three edges later. A bank that has shown a release pending for port p, with
+no turn for p, in 32 cycles in which p's flag was set passes p. Every request of the other port
+whose fill has come then stops waiting for p's older requests of its page, for good, and is
+released before them. While a port's release queue can take releases, its longest wait for a
+turn is about 16 cycles, since the dispatch alternates the eligible ports and goes round robin
+over at most 8 pending banks, so fewer than 32 of its refusals fall in that wait. A port under a
+stream of its own hits also keeps its release queue full, since its response register takes a
+release only in a withheld slot, but a port that takes every answer refuses none, so its turns
+come however long they take and its requests keep their order. Only a port that takes no
+answers, or takes them too slowly to keep room in its queue, is passed. The passed requests stay
+parked and leave later in their own port's order. Each release reads its
 group's entry register as it leaves, so a passed request that leaves after an update carries the
 update's entry, which the other port's younger request, released before the update, did not.
 Releases for one port therefore wait for the other port's releases only within one page, and only
@@ -296,6 +302,10 @@ marked. Widths use the interface specification's fields (entry = ``{mapped, tier
      - out (level)
      - 2
      - Bit p: some filled group holds a request for response port p that heads that port's requests in the group and waits for no request of the other port
+   * - ``rsp_held``
+     - in
+     - 2
+     - Bit p: response port p held an answer and was not ready, three cycles earlier. Such cycles count toward the bank's pass of p.
    * - ``treq_grant``
      - in
      - 1
@@ -1089,11 +1099,12 @@ Pins
 
 Every bank pin is on the spine-side edge (east in the bank's own frame), grouped by interface,
 with the clock pin at mid-height. MY keeps the pins' heights, so the two banks of a row face
-each other across the spine with matching pins. A bank has 184 signal inputs and 162 outputs
+each other across the spine with matching pins. A bank has 186 signal inputs and 162 outputs
 on M4, five tracks (0.24 um) apart with a gap of 1.2 um between groups, which spread over its
-105.3 um edge from y = 2.0 um to 100.7 um. From the bottom the groups are the update, fill and
+105.3 um edge from y = 2.0 um to 102.3 um. From the bottom the groups are the update, fill and
 lookup inputs, ``clk`` at 52.7 um, the result, release and table-request outputs, the status
-and event outputs, and then ``rst``, ``way_mask``, ``sweep_start`` and the scan pins.
+and event outputs, then ``rst``, ``way_mask``, ``sweep_start`` and the scan pins, and last the two
+``rsp_held`` inputs, which stand after every pin of release 2.1.
 
 Layers
 ^^^^^^
@@ -2397,7 +2408,8 @@ spine side (north after MX), on M5, grouped by interface in 3.0's order from wes
 ``clk`` at mid-width. MX keeps the pins' x positions, so the two banks of a pair face each other
 across the spine with matching pins, and the pair's row taps stand between them.
 
-The bank's LEF of release 3.0 has 347 signal pins, 185 inputs with ``clk`` and 162 outputs. The
+The bank's LEF of release 3.0 has 347 signal pins, 185 inputs with ``clk`` and 162 outputs, and
+that of release 3.0.4 two inputs more, ``rsp_held``, at the east end of the edge. The
 south edge holds 2,158 M5 tracks, and the bank's own M5 straps (pairs of 0.12 um at 5.4 um) reach
 that edge and leave 1,958 of them. At 3.0's spacing, five tracks (0.24 um) between pins and 1.44 um
 between groups, the pins would run from 2.0 um to between 102.0 and 103.5 um once the straps'
@@ -2883,7 +2895,9 @@ the outline whatever its utilization ("Threshold voltages").
 The release order of release 3.0.3 adds about 340 registers to each bank ("Releases and the
 response register"), and the finished bank's standard cells take 4,130.3 um², where those
 of release 3.0 took 3,831.3 um². Release 3.0's goal of 3,841.5 um² allowed the bank no growth,
-so the goal rises to 4,141 um² for these registers. The outline stays as it is.
+so the goal rises to 4,141 um² for these registers. The outline stays as it is. The finished bank
+of release 3.0.4, with the two ``rsp_held`` input registers, takes 4,133.9 um², which meets the
+raised goal and stays 292.4 um² over release 3.0's.
 
 Die outline
 ^^^^^^^^^^^
@@ -3071,7 +3085,7 @@ delivers it. Every minimum input delay is 0. Every minimum output delay is -45 p
      - Direction
      - Delay outside, max
      - Left inside the bank
-   * - ``lkp_*``, ``rel_grant``, ``rel_grant_port``, ``treq_grant``, ``fill_*``, ``rst``, ``sweep_start``
+   * - ``lkp_*``, ``rel_grant``, ``rel_grant_port``, ``treq_grant``, ``fill_*``, ``rst``, ``sweep_start``, ``rsp_held``
      - in
      - 370 ps
      - 403 ps
