@@ -163,11 +163,10 @@ proc pin_box {name depth_from depth_to half_width} {
 }
 place_by_region table_pop [unit_cells {^u_table_port\.queue_pop_q}] [pin_box tbl_req_ready 10.0 16.0 3.0]
 
-# Each response register drives its port's data pins, and the table port's head registers take
-# tbl_req_ready, within the ports' budgets. In W's hub the placer left them free up to 300 um
-# along the spine from their pins, which those budgets cannot cross. A level that lists
-# port_boxes puts each group of registers in a box that spans its pins, at a depth range (um)
-# inside the die, as {name pins cells depth_from depth_to}.
+# Registers that face a port within its budget, such as the table port's head registers that
+# take tbl_req_ready, can end up far along the spine from their pins in W's hub. A level that
+# lists port_boxes puts each group of registers in a box that spans its pins, at a depth range
+# (um) inside the die, as {name pins cells depth_from depth_to}.
 proc port_span_box {pattern depth_from depth_to} {
   set low ""
   set high ""

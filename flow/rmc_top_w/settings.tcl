@@ -59,13 +59,12 @@ dict set floorplan scan_end_fraction 0.6
 dict set floorplan scan_end_length 8.0
 dict set floorplan update_end_depth 8.0
 
-# Registers that face a port stand across their pins. Each response register stands at the
-# hub's spine side, 60 to 76 um from the west edge, between the rows that feed it and its pins:
-# at 2 to 8 um the rows' result logic followed it west and missed the banks' output budgets.
-# The table port's head and request registers stand 2 to 8 um inside the bottom edge.
+# The table port's head and request registers stand 2 to 8 um inside the bottom edge across
+# tbl_req_*, which they face. Left free, they ended up to 220 um along the spine, and the path
+# from tbl_req_ready to head_page_q missed setup by 30.4 ps. The response registers stay free:
+# fenced in the hub, they drew the egresses' queues in after them, and the hub's VSS drop
+# reached 2.04%.
 dict set floorplan port_boxes {
-  {response0 rsp0_* {^u_egress0\.out_} 60.0 76.0}
-  {response1 rsp1_* {^u_egress1\.out_} 60.0 76.0}
   {table_head tbl_req_* {^u_table_port\.(head_|queue_rd_ptr|out_valid_q|req_word_q)} 2.0 8.0}
 }
 
