@@ -159,8 +159,9 @@ Clock arrival by corner
 The port budgets count from the mean clock arrival at the block's port registers, so your tree
 must be balanced to W's arrivals, not to those of release 3.0. W's tree has its own shape and
 insertion. The arrivals below are those of the sign-off of W's top in each release run (``make
-signoff`` in a clean clone of commit 0e6df79 for release 3.0W, and the release runs of run records
-"Release 3.0.1" to "Release 3.0.3" for releases 3.0.1W to 3.0.3W), which checks the current
+signoff`` in a clean clone of commit 0e6df79 for release 3.0W, the release runs of run records
+"Release 3.0.1" to "Release 3.0.3" for releases 3.0.1W to 3.0.3W, and the sign-off of the
+release's layout for 3.0.4W, run record "Release 3.0.4"), which checks the current
 column against its own figures to within 0.05 ps. Never balance the block into a chip from the
 figures of an earlier release once you take a later one.
 
@@ -173,42 +174,49 @@ figures of an earlier release once you take a later one.
      - Release 3.0.1W
      - Release 3.0.2W
      - Release 3.0.3W
+     - Release 3.0.4W
    * - ``clk``
      - SS
      - 364.8 ps
      - 369.0 ps
      - 368.2 ps
      - 378.2 ps
+     - 372.8 ps
    * - ``clk``
      - TT
      - 286.1 ps
      - 289.8 ps
      - 287.1 ps
      - 294.4 ps
+     - 291.0 ps
    * - ``clk``
      - FF
      - 242.8 ps
      - 246.0 ps
      - 242.5 ps
      - 247.6 ps
+     - 246.1 ps
    * - ``reg_clk``
      - SS
      - 371.2 ps
      - 384.9 ps
      - 384.0 ps
      - 389.6 ps
+     - 384.0 ps
    * - ``reg_clk``
      - TT
      - 269.5 ps
      - 277.9 ps
      - 278.5 ps
      - 282.0 ps
+     - 278.8 ps
    * - ``reg_clk``
      - FF
      - 211.9 ps
      - 217.2 ps
      - 218.5 ps
      - 221.0 ps
+     - 219.0 ps
 
 Port budgets
 ------------

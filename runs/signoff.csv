@@ -2,18 +2,18 @@ name,figure,value
 rmc_bank,bench_hit_latency_max,9
 rmc_bank,bench_hit_latency_min,9
 rmc_bank,bench_lookups_per_kcycle,1863
-rmc_bank,cell_area_um2,4130.32
+rmc_bank,cell_area_um2,4133.91
 rmc_bank,core_area_um2,10906.1
 rmc_bank,die_area_um2,10906.1
 rmc_bank,excepted_endpoints,0
 rmc_bank,exceptions,2
-rmc_bank,hold_slack_ns,0.010105
+rmc_bank,hold_slack_ns,0.010356
 rmc_bank,period_ns,0.8
-rmc_bank,power_mw,20.3698
-rmc_bank,setup_slack_ns,0.031316
-rmc_bank,synth_cells,19997
-rmc_bank,timed_endpoints,24808
-rmc_bank,wire_length_um,187785
+rmc_bank,power_mw,20.44
+rmc_bank,setup_slack_ns,0.037659
+rmc_bank,synth_cells,20127
+rmc_bank,timed_endpoints,24818
+rmc_bank,wire_length_um,193522
 rmc_bank-metal,bench_hit_latency_max,9
 rmc_bank-metal,bench_hit_latency_min,9
 rmc_bank-metal,bench_lookups_per_kcycle,1863
@@ -32,35 +32,35 @@ rmc_bank-metal,wire_length_um,171187
 rmc_bank_w,bench_hit_latency_max,9
 rmc_bank_w,bench_hit_latency_min,9
 rmc_bank_w,bench_lookups_per_kcycle,1863
-rmc_bank_w,cell_area_um2,4057.41
+rmc_bank_w,cell_area_um2,4100.89
 rmc_bank_w,core_area_um2,10906.1
 rmc_bank_w,die_area_um2,10906.1
 rmc_bank_w,excepted_endpoints,0
 rmc_bank_w,exceptions,2
-rmc_bank_w,hold_slack_ns,0.010094
+rmc_bank_w,hold_slack_ns,0.009799
 rmc_bank_w,period_ns,0.8
-rmc_bank_w,power_mw,20.2932
-rmc_bank_w,setup_slack_ns,0.028725
-rmc_bank_w,synth_cells,19997
-rmc_bank_w,timed_endpoints,24808
-rmc_bank_w,wire_length_um,176596
+rmc_bank_w,power_mw,20.3826
+rmc_bank_w,setup_slack_ns,0.02972
+rmc_bank_w,synth_cells,20127
+rmc_bank_w,timed_endpoints,24816
+rmc_bank_w,wire_length_um,182389
 rmc_top,bench_hit_latency_max,9
 rmc_top,bench_hit_latency_min,9
 rmc_top,bench_lookups_per_kcycle,1863
-rmc_top,cell_area_um2,5200.16
+rmc_top,cell_area_um2,5247.15
 rmc_top,core_area_um2,77175.1
 rmc_top,die_area_um2,128644
 rmc_top,excepted_endpoints,32
 rmc_top,exceptions,7
 rmc_top,hit_latency_spread,0
-rmc_top,hold_slack_ns,0.009033
+rmc_top,hold_slack_ns,0.007403
 rmc_top,max_delays_ns,2.4
 rmc_top,period_ns,0.8
-rmc_top,power_mw,180.112
-rmc_top,setup_slack_ns,0.043701
-rmc_top,synth_cells,18635
-rmc_top,timed_endpoints,31958
-rmc_top,wire_length_um,612278
+rmc_top,power_mw,180.685
+rmc_top,setup_slack_ns,0.031666
+rmc_top,synth_cells,18676
+rmc_top,timed_endpoints,32024
+rmc_top,wire_length_um,592290
 rmc_top-2.2,bench_hit_latency_max,9
 rmc_top-2.2,bench_hit_latency_min,9
 rmc_top-2.2,bench_lookups_per_kcycle,1863
