@@ -1,16 +1,16 @@
 Karakol-RMC integration notes of derivative W
 =============================================
 
-You integrate derivative W of Karakol-RMC (release 3.0.3W) as one hard block, ``rmc_top``, with
-its eight bank partitions placed inside it. W is release 3.0.3 laid out again for a slot that is an L
+You integrate derivative W of Karakol-RMC (release 3.0.4W) as one hard block, ``rmc_top``, with
+its eight bank partitions placed inside it. W is release 3.0.4 laid out again for a slot that is an L
 about twice as wide as tall. Its upper-left corner is left free for your link-layer retry buffer.
 The block expects the transaction layer to its west, the table walker and the register bus below
 it, and the migration engine to its east. The block is built in ASAP7 and runs its core at
 1.25 GHz.
 
-Ports, registers and function are those of release 3.0.3, cycle for cycle, and ``ID`` reads
-0x524D4303 (Karakol-RMC interface). Release 3.0.3W replaces release 3.0.2W ("Taking release
-3.0.3W"), and the sections before it give the earlier steps from release 3.0W. These notes give
+Ports, registers and function are those of release 3.0.4, cycle for cycle, and ``ID`` reads
+0x524D4303 (Karakol-RMC interface). Release 3.0.4W replaces release 3.0.3W ("Taking release
+3.0.4W"), and the sections before it give the earlier steps from release 3.0W. These notes give
 what differs from release 3.0: the views, the outline, the pins, the clock arrivals and the supply
 bumps. Everything else in the integration notes of release 3.0 (Karakol-RMC integration notes)
 holds for W as written there, namely the resets and their bounds, the rule that nothing in your
@@ -398,3 +398,19 @@ netlists, whose scan chains are stitched again, and balance your trees again to 
 run at TT and each bank 20.29 mW, and the standard cells take 4,057.4 um² in a
 bank and 5,198.3 um² at the top (release 3.0.2W: 177.34 mW, 19.96 mW, 3,741.2 um² and
 5,183.7 um²).
+
+Taking release 3.0.4W
+---------------------
+
+Release 3.0.4W is release 3.0.4 in W's outline. It replaces release 3.0.3W in your floorplan as it
+stands: the outline, pins, pin order and supply bumps are those of release 3.0W, the bank keeps
+its outline and its pins and has two inputs more, ``rsp_held[1:0]``, at the east end of its pin
+edge, and ``ID`` reads 0x524D4303 as before. A bank passes a port only while that response port
+refuses answers, so a port that takes every answer keeps the acceptance order of each page across
+both ports (Karakol-RMC integration notes, "Taking release 3.0.4"). Both levels are laid out again,
+so take every view of the bank and of the top from the hand-off of 3.0.4W, generate the test
+patterns again from its netlists, whose scan chains are stitched again, and balance your trees
+again to the column "Release 3.0.4W" of "Clock arrival by corner". The block draws
+180.44 mW on the workload run at TT and each bank 20.38 mW, and the standard cells take
+4,100.9 um² in a bank and 5,169.3 um² at the top (release 3.0.3W: 179.83 mW, 20.29 mW,
+4,057.4 um² and 5,198.3 um²).

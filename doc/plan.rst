@@ -860,9 +860,9 @@ measures coverage and kills mutants with them.
    * - ``basic``
      - hits, misses, merges and releases on both ports, registers and counters
    * - ``update_race``
-     - fills against updates, a lookup against a closing group, same-page order across ports, one page's group released from both ports in several banks and entries, many releases waiting in one bank, and banks filled beyond their hold
+     - fills against updates, a lookup against a closing group, same-page order across ports, one page's group released from both ports in several banks and entries, many releases waiting in one bank, banks filled beyond their hold, and one port's requests parked in group slot 24 of bank 7 after the other port's have left
    * - ``release_starve``
-     - releases under a stream of hits with misses parked on both ports, one port held while the other releases, each port held with hits, then with misses parked, then with the other port's requests behind the held port's, and a pass before a fill (``held_port``, ``held_port_parked`` and ``held_port_behind`` also run alone)
+     - releases under a stream of hits with misses parked on both ports, one port held while the other releases, each port held with hits, then with misses parked, then with the other port's requests behind the held port's, a pass before a fill, and the order of one page's requests while the older request's port streams hits with both response ports ready (``held_port``, ``held_port_parked``, ``held_port_behind`` and ``release_order`` also run alone)
    * - ``invalidate_all``
      - invalidate-all in mid-traffic with misses parked
    * - ``reset_core``

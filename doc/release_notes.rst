@@ -1,6 +1,125 @@
 Karakol-RMC release notes
 =========================
 
+Release 3.0.4
+-------------
+
+Karakol-RMC 3.0.4 mends the release order of release 3.0.3 for a port that takes every answer.
+Release 3.0.3 let a bank pass a port after 32 cycles with a release pending for it and no release
+turn. That also came to a port whose own hits kept its release queue full, and the other port's
+younger request for a page then left the bank before this port's older one, although both response
+ports took every answer. Both outlines take the change: release 3.0.4 in the customer's L, and
+release 3.0.4W in W's (release notes of derivative W). Both levels are laid out again. ``ID`` reads
+0x524D4303, as in release 3.0.
+
+The figures of these notes come from the record build, ``SIGNOFF_RECORD=1 SIGNOFF_JOBS=8 make
+signoff`` in a clean clone of commit 8577737 on an empty build, and from its build. The final DEFs have the digests of
+``runs/release-3.0.4.digests``. The run record "Release 3.0.4" gives the runs that led to the
+layouts and the ``make signoff`` run from a clean checkout that confirmed them.
+
+What changes for you
+~~~~~~~~~~~~~~~~~~~~
+
+* A bank passes a port only while that response port holds an answer and is not ready: once it has
+  had a release ready for the port, with no release turn for it, in 32 cycles in which
+  ``rspN_valid`` was 1 and ``rspN_ready`` 0 (Karakol-RMC interface, "Where requests meet"). A port
+  that takes every answer is never passed. With both response ports taking every answer, the
+  requests of one page are therefore released in acceptance order across both ports, port 0's
+  counting as older when both were accepted in one cycle, for every mix of hits and misses.
+* A held port is still passed, so the other port's requests behind a held port's requests are
+  answered once their fills have come while the held port stays held. Each answer carries the entry
+  that its group held when it left its bank, and ``UPD_SEQ`` keeps its rule.
+* The entry budget, the number of requests that a port takes before ``reqN_ready`` falls, the
+  bank's hold at 31 of its 40 entries, the hit latency of 9 cycles from every bank, the release
+  queue, its turns and credits are those of release 3.0.3.
+* Every view is new, the bank's and the top's, and so are the scan chains of both levels, so you
+  generate the test patterns again from the netlists of release 3.0.4. The bank's LEF has two pins
+  more, ``rsp_held[1:0]``, after its scan pins.
+* The clock arrivals at the port registers are those of release 3.0.4 (Karakol-RMC integration
+  notes, "Clock arrival by corner"), ``clk`` 18.5 ps later at SS than in release 3.0.3: balance
+  your trees to them.
+
+What changed
+~~~~~~~~~~~~
+
+* Each egress flags the cycles in which its response register holds an answer and the port is
+  not ready, one edge later. The flag reaches every bank through its row tap on the bank's new
+  inputs ``rsp_held[1:0]``, three edges after the cycle in all, and a bank counts toward its pass
+  of port p only the cycles in which p's flag is set (Karakol-RMC design plan, "Releases and the
+  response register"). The bank takes the pins as a group of their own after the scan pins, so
+  every pin of release 2.1 keeps its place, with the control inputs' budget of 370 ps.
+* The bench's ``release_starve`` run ends with a release-order case, also run alone as
+  ``+test=release_order``, with each port in turn sending a hit stream after its older miss of a
+  page. On the sources of release 3.0.3 it fails for both ports, with the older request's answer
+  carrying the update's entry.
+* W's top fences its table port's head registers by their pins, covers its registers with spare
+  groups again after the row taps' regions, and mends bank input budgets and its last setup paths
+  by ECO in the finishing stage (release notes of derivative W).
+* ``make gating-prove`` takes this change as a second patch on the sources before the gates
+  (``tests/gating/miss_buffer_held.patch``).
+
+Measured figures against release 3.0.3
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 3.0.3
+     - Release 3.0.4
+   * - Top: setup at SS, hold at FF (``func``)
+     - +43.7 / +9.0 ps
+     - +31.7 / +7.4 ps
+   * - Bank: setup at SS, hold at FF
+     - +31.3 / +10.1 ps
+     - +37.7 / +10.4 ps
+   * - Flat timing across both levels, ``func`` and ``shift``
+     - +31.3 / +9.0 ps, +4.64 ns / +9.0 ps
+     - +31.7 / +7.4 ps, +4.65 ns / +7.4 ps
+   * - Bank budgets, least margin in ``func`` in all eight contexts
+     - +52.9 ps setup, +11.7 ps hold
+     - +18.7 ps setup, +20.7 ps hold
+   * - Power on the workload run at TT, the block and each bank
+     - 180.11 mW, 20.37 mW
+     - 180.69 mW, 20.44 mW
+   * - Top standard-cell area
+     - 5,200.2 um² (goal 5,400 um²)
+     - 5,247.2 um² (goal 5,400 um²)
+   * - Bank standard-cell area
+     - 4,130.3 um² (goal 4,141 um²)
+     - 4,133.9 um² (goal 4,141 um²)
+   * - Static IR drop, worst rail, at the top and in a bank
+     - 1.46% and 0.31%
+     - 1.15% and 0.34%
+   * - Hit latency, lookups per 1,000 cycles
+     - 9 from every bank, 1,863
+     - 9 from every bank, 1,863
+
+Limits of release 3.0.4
+~~~~~~~~~~~~~~~~~~~~~~~
+
+* The bank's standard cells take 4,133.9 um², 292.4 um² (7.6%) over release 3.0's goal of
+  3,841.5 um², and W's bank 4,100.9 um², 192.9 um² (4.9%) over W's goal of 3,908 um². The goals
+  were raised to 4,141 um² and 4,213 um² in release 3.0.3 for the release order's registers, and
+  both banks meet the raised goals. The top's 5,247.2 um² misses release 3.0's goal of 5,050 um²
+  in the same way, against a goal raised to 5,400 um² for the entry budget of release 3.0.2.
+* The bank is laid out again, so its open items of release 3.0 are measured anew: the E3 to E4
+  setup margin, the SRAM address of a fill's or an update's work, is +80.7 ps at SS against
+  93.9 ps in release 2.2, newly 3.2 ps beyond the 10 ps allowed; the E4 to E5 setup margin is
+  +88.8 ps against 112.3 ps; and the hold repair puts 9 hold buffers on SRAM pins against 2 in
+  release 2.2. The E4 to E5 hold margin at FF, +172.8 ps, is met again.
+* The synthesized bank fills 55.7% of its outline, over the 54% that fixed the outline at RTL
+  freeze. The outline is frozen, so the floorplan check's band stands at 53%-56%.
+* The gating proof takes this change as a patch on the sources before the gates, so it shows the
+  clock gates equal to the patched sources and says nothing of the change itself, which the bench
+  checks.
+* The metal-only stage and the ECO scripts of ``tests/cases/`` were qualified on release 3.0's
+  layouts and run at commit 5c0b62d, the last commit whose flow builds them; they are not qualified
+  on 3.0.4.
+* The top's LEF has no ``OVERLAP`` geometry, as in release 3.0.
+* Every other limit of release 3.0 below stands, with the bank's figures of release 3.0.4 where
+  they name the bank's timing.
+
 Release 3.0.3
 -------------
 
@@ -31,7 +150,8 @@ What changes for you
   interface, "Where requests meet"). You may let a consumer that holds one response port wait on
   the other whatever pages the two ports share.
 * With both response ports taking answers, the requests of one page are released in acceptance
-  order across both ports, as before. Once a bank has passed a port, the other port's younger
+  order across both ports, as before, except where a port's own hits keep its release queue full:
+  such a port is passed too, which release 3.0.4 mends (limits below). Once a bank has passed a port, the other port's younger
   requests for a page leave before that port's older ones, which leave later in their own order.
   Each answer carries the entry that its page's group held when it left its bank, so a passed
   request that leaves after an update carries the update's entry and the other port's younger
@@ -107,6 +227,12 @@ Measured figures against release 3.0.2
 Limits of release 3.0.3
 ~~~~~~~~~~~~~~~~~~~~~~~
 
+* A bank passes a port that takes every answer when that port's own hits keep its release queue
+  full, and the other port's younger request for a page then leaves before that port's older one,
+  which can carry an update's entry. Release 3.0.4 passes only a port whose response port refuses
+  answers.
+* The bank's standard cells take 4,130.3 um², 288.8 um² over release 3.0's goal of 3,841.5 um²
+  (W's 4,057.4 um² against 3,908 um²); the goals were raised to 4,141 um² and 4,213 um².
 * The bank is laid out again, so its open items of release 3.0 are measured anew: the E4 to E5
   setup margin is +84.2 ps at SS against 112.3 ps in release 2.2, and the hold repair puts 8 hold
   buffers on SRAM pins against 2 in release 2.2. The E4 to E5 hold margin at FF, +165.6 ps against

@@ -1,6 +1,79 @@
 Karakol-RMC release notes of derivative W
 =========================================
 
+Release 3.0.4W
+--------------
+
+Karakol-RMC 3.0.4W is release 3.0.4 in W's outline: a bank passes only a port whose response port
+refuses answers (release notes, "Release 3.0.4"), with both of W's levels laid out again. The
+outline, pins, pin order, supply bumps and ``ID`` (0x524D4303) are those of release 3.0W, and the
+bank keeps its outline and pins, with ``rsp_held[1:0]`` added at the east end of its pin edge. The
+figures come from the record build of 3.0.4 and 3.0.4W, ``SIGNOFF_RECORD=1 make signoff`` in a
+clean clone of commit 8577737, which gave SIGNOFF PASS at all four levels.
+
+What changes for you
+~~~~~~~~~~~~~~~~~~~~
+
+* With both response ports taking every answer, the requests of one page leave in acceptance
+  order across both ports, whatever either port sends (Karakol-RMC integration notes, "Taking
+  release 3.0.4").
+* Every view is new, the bank's and the top's, and so are the scan chains of both levels.
+* The clock arrivals are those of the column "Release 3.0.4W" of W's integration notes: balance
+  your trees to them.
+
+What changed in W's layout
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* The table port's head and request registers stand in a box 2 to 8 um inside the bottom edge,
+  across the ``tbl_req_*`` pins. Left free, they stood up to 220 um along the spine.
+* The place stage covers the registers with spare groups again once the row taps' regions are
+  gone, since the regions push out the groups that stand in them.
+* The finishing stage takes the drivers of every bank input under 10 ps of its setup budget one
+  drive size up, and repairs setup to a margin of 5 ps, both by ECO on the routed database (run
+  record "Release 3.0.4").
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 3.0.3W
+     - Release 3.0.4W
+   * - Top: setup at SS, hold at FF (``func``)
+     - +44.7 ps / +3.1 ps
+     - +19.4 ps / +9.3 ps
+   * - Bank: setup at SS, hold at FF
+     - +28.7 ps / +10.1 ps
+     - +29.7 ps / +9.8 ps
+   * - Flat timing across both levels, ``func`` and ``shift``
+     - +28.7 ps / +3.1 ps, +4.67 ns / +3.1 ps
+     - +19.4 ps / +9.3 ps, +4.64 ns / +9.3 ps
+   * - Bank budgets, least margin in all eight contexts
+     - +28.7 ps setup, +19.4 ps hold
+     - +16.6 ps setup, +15.5 ps hold
+   * - Power on the workload run at TT, the block and each bank
+     - 179.83 mW, 20.29 mW
+     - 180.44 mW, 20.38 mW
+   * - Top standard-cell area
+     - 5,198.3 um² (goal 5,400 um²)
+     - 5,169.3 um² (goal 5,400 um²)
+   * - Bank standard-cell area
+     - 4,057.4 um² (goal 4,213 um²)
+     - 4,100.9 um² (goal 4,213 um²)
+   * - Static IR drop, worst rail, at the top and in a bank
+     - 1.51% and 0.46%
+     - 1.48% and 0.42%
+   * - Padding and repair buffers on the banks' pins
+     - 32 and none
+     - 87 and none
+   * - Hit latency, lookups per 1,000 cycles
+     - 9 cycles, 1,863
+     - 9 from every bank, 1,863
+
+The limits of release 3.0.4 stand (release notes, "Limits of release 3.0.4"), and so do those of
+release 3.0W. W's bank takes 4,100.9 um² of standard cells, 192.9 um² over release 3.0W's goal of
+3,908 um², within the goal of 4,213 um² raised in release 3.0.3W. The build makes no baselines of
+W, so the SRAM paths of W's bank are not measured on 3.0.4W.
+
 Release 3.0.3W
 --------------
 

@@ -769,3 +769,25 @@ cause, fix and report lines.
      - 0
      - 5,200.2 (top), 4,130.3 (bank), 5,198.3 (W top), 4,057.4 (W bank)
      - release-3.0.3
+   * - rmc_top_w
+     - release 3.0.4W layout, runs 1 to 8 of the run record: response and table head registers fenced by their pins, setup ECO, spare cover after the regions, bank input budget ECO, response registers left free again
+     - f40aa00 to bcc597f
+     - finish
+     - -20.2 (run 1) to +6.8 (run 8)
+     - not read
+     - +5.5 (run 1) to +10.5 (run 8)
+     - not read
+     - 0
+     - not read
+     - release-3.0.4
+   * - all four
+     - release 3.0.4 record build: SIGNOFF_RECORD=1 make signoff over both outlines in a clean clone, 33 of 33 steps, SIGNOFF PASS rmc_bank, rmc_top, rmc_bank_w and rmc_top_w, every final DEF equal to its digest; flat +31.7 / +7.4 ps (3.0.4) and +19.4 / +9.3 ps (W)
+     - 8577737
+     - sign-off
+     - +37.7 (bank), +31.7 (top), +29.7 (W bank), +19.4 (W top)
+     - 0
+     - +10.4 (bank), +7.4 (top), +9.8 (W bank), +9.3 (W top)
+     - not read
+     - 0
+     - 4,133.9 (bank), 5,247.2 (top), 4,100.9 (W bank), 5,169.3 (W top)
+     - release-3.0.4

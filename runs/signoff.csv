@@ -98,17 +98,17 @@ rmc_top-metal,wire_length_um,600110
 rmc_top_w,bench_hit_latency_max,9
 rmc_top_w,bench_hit_latency_min,9
 rmc_top_w,bench_lookups_per_kcycle,1863
-rmc_top_w,cell_area_um2,5198.32
+rmc_top_w,cell_area_um2,5169.3
 rmc_top_w,core_area_um2,77620.4
 rmc_top_w,die_area_um2,129602
 rmc_top_w,excepted_endpoints,32
 rmc_top_w,exceptions,7
 rmc_top_w,hit_latency_spread,0
-rmc_top_w,hold_slack_ns,0.003079
+rmc_top_w,hold_slack_ns,0.009333
 rmc_top_w,max_delays_ns,2.4
 rmc_top_w,period_ns,0.8
-rmc_top_w,power_mw,179.83
-rmc_top_w,setup_slack_ns,0.044686
-rmc_top_w,synth_cells,18660
-rmc_top_w,timed_endpoints,31948
-rmc_top_w,wire_length_um,600532
+rmc_top_w,power_mw,180.438
+rmc_top_w,setup_slack_ns,0.01937
+rmc_top_w,synth_cells,18679
+rmc_top_w,timed_endpoints,32040
+rmc_top_w,wire_length_um,612678
